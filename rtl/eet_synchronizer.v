@@ -1,0 +1,27 @@
+// Two-flop synchronizer
+
+module eet_synchronizer #(
+    parameter WIDTH = 1
+) (
+    input  wire             clock,
+    input  wire             reset_n,
+    input  wire [WIDTH-1:0] data_in,
+    output wire [WIDTH-1:0] data_out
+);
+
+    reg [WIDTH-1:0] stage_first;
+    reg [WIDTH-1:0] stage_second;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            stage_first <= {WIDTH{1'b0}};
+            stage_second <= {WIDTH{1'b0}};
+        end else begin
+            stage_first <= data_in;
+            stage_second <= stage_first;
+        end
+    end
+
+    assign data_out = stage_second;
+
+endmodule
