@@ -1,0 +1,439 @@
+Tumut-EET specification
+=======================
+
+Tumut-EET sits in the video path of the printer controller, between the
+raster controller and the four beam modulators. It receives halftoned 1-bit
+cyan, magenta, yellow and black planes on a 32-bit stream, smooths the edges
+of each plane by template matching, widens the pulses of lighter planes under
+the edges of darker ones (trapping), and sends each modulator an 8-bit pulse
+code for every pixel, two pixels per plane per core cycle. Configuration
+packets travel in-band on the same stream and take effect between pages.
+
+The block is built on IHP SG13G2 at a core clock of 115 MHz. The top level,
+``tumut_eet``, holds the stream interface, the configuration, the line timer,
+trapping and the output framer. Each plane is processed by its own copy of
+the hardened partition ``eet_plane`` (instances ``u_plane_c``, ``u_plane_m``,
+``u_plane_y`` and ``u_plane_k``), which contains three 512x64 SRAMs, so the
+block holds twelve.
+
+Everything you see at the ports is specified in *Tumut-EET interface*: the
+ports, the stream and packet formats, the register map, the line cadence,
+status, resets and collisions. This page covers how the block is built, where
+it is placed and how its sizes and margins were derived.
+
+Units
+-----
+
+Top level
+~~~~~~~~~
+
+==============================  ==========  ===================================================
+Unit                            Clock       Function
+==============================  ==========  ===================================================
+``eet_stream_fifo``             both        16 entries of 35 bits (``tdata``, ``tlast``,
+                                            ``tuser``), Gray pointers through ``eet_synchronizer``
+``eet_unpacker``                clk_core    reads one pixel pair per plane per cycle straight
+                                            out of the FIFO storage, counts beats against W/8,
+                                            runs the discards
+``eet_packet_decoder``          clk_core    reads a packet one beat per cycle, writes the
+                                            global and trapping registers and each partition's
+                                            ``config_*`` port, tracks validity
+``eet_config_registers``        clk_core    W, P, H, the three ``TRAP_*`` words and the status
+                                            flags
+``eet_line_timer``              clk_core    page start, line starts every P cycles, line slots,
+                                            flush lines, drain and ``status_busy``
+``eet_trapping``                clk_core    widens the cyan, magenta and yellow codes under
+                                            darker edges
+``eet_framer``                  clk_core    drives the ``beam_*`` ports from registers
+``eet_reset_synchronizer`` (2)  one each    releases each domain's reset, with a ``test_mode``
+                                            bypass
+==============================  ==========  ===================================================
+
+The stream FIFO, unpacker, decoder, configuration registers, line timer and
+both reset synchronizers are placed in the west column. Trapping and the
+framer are placed in the east column.
+
+Partition
+~~~~~~~~~
+
+=========================  =====================================================================
+Unit                       Function
+=========================  =====================================================================
+``eet_line_store``         the last eight lines, eight pixels by eight lines per 64-bit word,
+                           1,280 words over three ``eet_sram_512x64`` (words 0 to 511, 512 to
+                           1023 and 1024 to 1279)
+``eet_window``             9 lines by 10 columns of registers, the 9x9 windows of two pixels
+``eet_matcher``            ``TEMPLATES`` templates per pixel for two pixels, three stages
+``eet_pulse_generator``    the 128-entry pulse table, the two no-match codes, the summaries
+=========================  =====================================================================
+
+The parameter ``TEMPLATES`` of ``eet_plane`` sets the partition's size. It is
+48 in the build and accepted from 32 to 64.
+
+Pipeline and latency
+--------------------
+
+Cycle e is the cycle in which a pixel pair is read out of the FIFO. The
+pipeline has a fixed depth D, and every stage below runs in every cycle of a
+line slot, so no pixel waits longer than another.
+
+=======  =====================================  ==========
+Cycle    Stage                                  Level
+=======  =====================================  ==========
+e        pair register                          top, west
+e+1      partition input register               partition
+e+2      pair and its stored lines enter the    partition
+         window
+e+3      window, pair j + 1 enters              partition
+e+4      window complete, pair j + 2 enters     partition
+e+5      matcher, care-bit mismatches           partition
+e+6      matcher, counts against tolerance      partition
+e+7      matcher, winner                        partition
+e+8      pulse table read                       partition
+e+9      partition output register              partition
+e+10     trapping input register                top, east
+e+11     trapping result                        top, east
+e+12     ``beam_*`` output register             top, east
+=======  =====================================  ==========
+
+The window of pair j is complete when pair j + 2 has arrived, because the odd
+pixel needs the column four to its right. The code of pixel (x, y) needs
+line y + 4, so it leaves 4P + D cycles after its own pair was read, with
+D = 12 against the limit of 16 (see *Tumut-EET interface*, "Line cadence and
+latency"). The four spare cycles are kept for flight registers, should
+placement show that one is needed. Any register added must be added for
+every pixel, so D stays the same for all of them.
+
+Line cadence
+------------
+
+The line timer runs from three registers: the line width W, the line period
+P and the lines per page H. Once a page has started, line k starts exactly
+k·P cycles after line 0, whatever the stream does. Lines 0 to H - 1 carry the
+page and lines H to H + 3 are flush lines of white that read no beats. The
+line counter is therefore 17 bits wide, because H + 3 exceeds 16 bits at
+H = 65,535.
+
+Each line slot runs W/2 + 3 cycles. In the first W/2 cycles the pairs of the
+line are read, four per beat. The last three cycles shift white columns into
+the window, so the last pairs of a line are complete without waiting for the
+next line.
+
+The page has drained 4P + 12 + W/2 cycles after line H - 1 starts, when the
+last code of its last row has left. At the reset values (W = 10,240,
+P = 5,136) that is 25,676 cycles, or 0.22 ms. ``status_busy`` stays high up
+to that point. A page start and a waiting packet are held at the FIFO head
+until then, so two pages never share the line store or the window. The line
+store is not cleared between pages, because the window masks every row by
+its line number within the page.
+
+The rules for beats that do not fit the cadence (underrun, short and long
+lines, stray beats, packets during a page) and for configuration validity
+are in *Tumut-EET interface*, "Stream handling" and "Validity".
+
+Line store and window
+---------------------
+
+A column group of eight pixels is one 64-bit word that holds those pixels
+for the last eight lines. It is used for four cycles, one per pair. In each
+group the line store reads the next group ahead of use and writes back the
+previous group with its oldest line dropped and the current line added, so
+each single-port SRAM is accessed at most twice in four cycles. The order of
+the read and the write-back is given in *Tumut-EET interface*, "Collisions
+on one resource". Read data is captured in registers placed at the SRAM
+pins, and each SRAM is enabled only in its own access cycles.
+
+The window holds nine lines (the eight stored lines and the current one) by
+ten columns, which covers the 9x9 windows of the even and the odd pixel.
+Rows above the page's first line read as white, and so do columns outside
+the line (``pixel_inside`` low) and the flush lines, whose ``pixel_data`` is
+zero.
+
+Templates and classes
+---------------------
+
+The template family is fixed in the RTL and defined in *Tumut-EET
+interface*, "Templates". Template t has direction t mod 16 and takes its
+offset from t div 16, so ``TEMPLATES`` selects how many offsets are built:
+
+===============  ==================  ===================================
+``TEMPLATES``    Offsets c           Templates built per pixel
+===============  ==================  ===================================
+32               0, 2                32
+48               0, 2, -2            48
+64               0, 2, -2, 4         64
+===============  ==================  ===================================
+
+Values in between build the templates below ``TEMPLATES`` in the same order.
+
+The matcher has three stages for each of the two pixels. The first marks
+every care bit at which the window differs from the template's value. The
+second counts them and compares each count with ``TOLERANCE``. The third
+picks the winner among the enabled matches: the fewest mismatches, then the
+lowest number.
+
+A class is seven bits, an edge bit and the 6-bit template number. "No edge"
+has the edge bit low. At 32 templates the top bit of the number is always
+zero and synthesis removes it, so the coding is the same for every accepted
+value of ``TEMPLATES``.
+
+Pulse generator
+---------------
+
+The pulse table has 128 entries of 8 bits in clock-gated registers, read
+twice per cycle. It is indexed by {center pixel, template number}, that is
+entry 64·v + t, so every template up to 64 has one entry for a white and one
+for a black center. Below 64 templates the entries of the missing numbers
+are written and never read. A pixel with no edge takes its code from one of
+two 8-bit registers, one for a white and one for a black center, both loaded
+from ``NO_MATCH_CODE``. The code format is in *Tumut-EET interface*, "Code".
+
+Beside the codes, the pulse generator sends trapping a 6-bit summary of each
+pixel: the edge bit, the center value and the density of its 3x3
+neighborhood.
+
+Trapping and framing
+--------------------
+
+Trapping ranks the planes by darkness: black, cyan, magenta, yellow. Black is
+never changed. Each lighter plane has its own threshold and width increment
+in its ``TRAP_*`` register. A code is widened when the threshold is not zero,
+the plane's own density reaches the threshold and at least one darker plane
+has an edge at the same pixel. The widened width saturates at 31 sixteenths.
+Trapping compares the codes of the four planes before any of them is
+widened. The full rule is in *Tumut-EET interface*, "Trapping".
+
+All four partitions output the same pair in the same cycle, so trapping
+needs no alignment. The framer registers the codes and the framing and
+drives the code ports to zero while ``beam_valid`` is low.
+
+Clock gating
+------------
+
+Clock gates (``eet_clock_gate``) are used where a register group is idle
+most cycles:
+
+* the pulse table and the no-match registers, loaded only by packets;
+* the template enables, ``TOLERANCE`` and the global and trapping registers;
+* the line store staging registers, loaded once every four cycles.
+
+The window, matcher and output registers run every cycle of a line slot and
+are not gated. Each gate's scan enable keeps its clock running in shift.
+
+Scan and test
+-------------
+
+Every flip-flop is a scan flop, the synchronizers' too. Chains stay inside
+one clock domain and one level, hold at most about 700 flops each and never
+end on the first stage of a synchronizer. There are 20 chains:
+
+================  ======================================
+Chains            Registers
+================  ======================================
+``[4p+3:4p]``     partition p (0 cyan, 1 magenta, 2 yellow, 3 black)
+``[18:16]``       the top's ``clk_core`` registers
+``[19]``          the top's ``clk_stream`` registers
+================  ======================================
+
+In the shift mode both clocks run at 25 MHz with ``scan_en`` and
+``test_mode`` high. In ``test_mode`` each reset synchronizer passes its pin
+straight through, so a pattern shifted through its stages never resets the
+domain, and the SRAMs are held idle. Scan flops are inserted by synthesis and
+the chains are stitched in placement order during layout.
+
+Floorplan
+---------
+
+Top level
+~~~~~~~~~
+
+The outline is about 3,100 by 1,950 um. The four partitions are stacked
+north to south in the order c, m, y, k, all in orientation R0, at y offsets
+that are multiples of 15.12 um. The channels between them are at most 40 um
+wide. A west column about 300 um wide holds the stream interface, the
+decoder, the configuration registers and the line timer, and an east column
+about 340 um wide holds trapping and the framer. Each partition's inputs
+face the west column and its outputs the east column, so the pixel and code
+traffic crosses no channel.
+
+The partitions block Metal1 to Metal5 and carry their TopMetal1 supply
+straps, so the top's own west-to-east nets (the trapping configuration, the
+core reset, scan control and the clock trunk to the east column) run in the
+channels, which also hold rows of the top's own cells for repeaters.
+
+Partition
+~~~~~~~~~
+
+A partition is about 2,440 by 470 um. Its three SRAMs (784.48 by 191.34 um)
+stand in a row along the north edge in orientation R0, in address order from
+west to east. Every signal pin of the macro lies on its south edge, so in R0
+the pins face the logic band below. The band follows the data from west to
+east: input registers and line store control, then the window and matcher
+under the middle SRAM, then the pulse table and output registers at the east
+end.
+
+=====================================  ======  ============================
+Pins                                   Edge    Layer
+=====================================  ======  ============================
+``pixel_*``, ``config_*``              west    Metal3
+``rst_core_n``, ``scan_en``,           west    Metal3
+``test_mode``, ``scan_in``
+``clk_core``                           west    Metal5, on a free track
+``out_*``, ``scan_out``                east    Metal3
+supplies                               area    TopMetal1 straps
+=====================================  ======  ============================
+
+The clock pin is on Metal5 because every clock net above the leaf-driving
+stage must run on Metal4 and Metal5 only, and the nets on both sides of the
+pin are such nets. The top's own pins are given in the integration notes.
+
+Reserved Metal5 tracks
+~~~~~~~~~~~~~~~~~~~~~~
+
+Metal5 tracks run at 0.42 um from y = 0 of each level, and every fourth one,
+at y = 1.68·k um, stays empty across the whole outline at both levels, with
+the spacing that a minimum-width wire on it needs. The standard-cell row is
+3.78 um, so 15.12 um is the least common multiple of the row and the
+reserved period. Placing the partitions on that grid puts their reserved
+tracks on the top's.
+
+Power grid
+----------
+
+Partition
+~~~~~~~~~
+
+The Metal1 rails follow the 3.78 um rows. A row is nine Metal5 pitches, so
+the rails step through all four track phases, and at least one rail in four
+lies under a reserved track. The rails therefore never stack straight up to
+Metal5. They join narrow vertical Metal4 straps, which meet the horizontal
+Metal5 straps only inside the free bands between reserved tracks. A free
+band is about 1.06 um (1.68 um less a 0.20 um track and its 0.21 um spacing
+on both sides), so the Metal5 straps are at most about 1.0 um wide. The
+Metal5 straps also cross the SRAMs' Metal4 supply pins, and ``VDDARRAY`` is
+tied to ``VDD``. Vertical TopMetal1 straps tie the Metal5 straps together
+and are the partition's supply pins.
+
+Top level
+~~~~~~~~~
+
+The top carries its power on horizontal TopMetal2 straps, which are also the
+block's supply pins. A TopMetal2 strap wider than 5 um keeps 5 um from any
+strap that runs beside it for over 50 um, so the straps are at most 5 um
+wide or at least 5 um apart. TopMetal2 reaches the partitions through their
+TopMetal1 pins. It cannot serve the top's own rows alone, because its 4.0 um
+pitch lines up with few of the 3.78 um rails. The west and east columns and
+the channels therefore get their own vertical Metal4 and TopMetal1 straps,
+tied to TopMetal2, with the same rule for Metal5 landings as the partitions.
+
+Clocks
+------
+
+``clk_core`` enters on Metal5 at the middle of the west edge. The top's tree
+feeds the west column and the four partition clock pins on their west edges,
+and a trunk through the middle channel feeds the east column. Every clock net
+above the leaf-driving stage is routed on Metal4 and Metal5 only, pins
+included. The top balances its own registers to the partitions' internal
+clock latency, taken from the partition timing views, so hold is met across
+the boundary.
+
+``clk_stream`` feeds only the west column: the FIFO's write side, its
+pointer synchronizer and ``s_axis_tready``. The two clocks are asynchronous.
+The crossings are the FIFO's Gray pointers, its storage, which the core
+side reads only after the entry's write pointer has passed the synchronizer,
+and the reset handshake that holds ``s_axis_tready`` low until both domains
+have left reset.
+
+The block's insertion delay at the slow corner is at most 5.1 ns, shared as
+1.8 ns from the top's pin to a partition pin and 2.8 ns from the partition
+pin to its leaves. Port budgets are counted from the mean clock arrival at
+the port registers, because the chip's tree balances the block's insertion
+delay.
+
+Sizes and margins
+-----------------
+
+Cells and outline
+~~~~~~~~~~~~~~~~~
+
+The partition's outline is set from its first synthesis so that the
+standard-cell area over the core less the SRAM footprints is 52% at the
+final routed stage. The three SRAMs cover 450,307 um². At 2,440 by 470 um
+the remaining 696,493 um² hold 362,000 um² of cells at 52%, within the
+estimate of 322,000 to 372,000 um² after scan, padding and the clock tree.
+The width is set by the three SRAMs (2,353 um) and the gaps at their ends.
+
+===========================  ==========  ==================  ==================
+Level                        Estimate    First synthesis     Routed
+===========================  ==========  ==================  ==================
+``eet_plane``, cells each    15,000      to be measured      to be measured
+``eet_plane``, utilization   52%         to be measured      to be measured
+``tumut_eet``, own cells     12,000      to be measured      to be measured
+block, placed cells          72,000      to be measured      to be measured
+===========================  ==========  ==================  ==================
+
+The top's outline follows from the partitions: 300 um of west column,
+2,440 um of partition and 340 um of east column give about 3,100 um, and
+four partitions on the 15.12 um grid give about 1,950 um, close to the
+required 1.6 to 1.
+
+Channels
+~~~~~~~~
+
+The partition pitch is the least multiple of 15.12 um that leaves each
+channel at least two rows of the top's cells. With the 470 um estimate that
+is 483.84 um (32 grid steps), which leaves 13.84 um channels, and the
+partitions sit at y = 15.12, 498.96, 982.80 and 1,466.64 um (k, y, m, c). A
+13.84 um channel holds three rows and 32 tracks on each of Metal3 and
+Metal5, 24 of them free on Metal5. The three channels together carry the
+trapping configuration (27 bits), the core reset, scan control, four scan
+chains and the clock trunk, about 35 nets, in a fraction of their tracks.
+If the first synthesis makes the partition taller, the pitch rises in steps
+of 15.12 um. The rule above never leaves a channel wider than
+7.56 + 15.12 = 22.68 um, well inside the limit of 40 um.
+
+IR drop
+~~~~~~~
+
+The drops of the two levels add, so the 3% per rail is shared as 1.0% at the
+top and 2.0% in the partition, 10.8 mV and 21.6 mV at 1.08 V. The partition
+gets the larger share, because its current passes through narrow Metal4
+straps and Metal5 straps of at most 1.0 um, while the top's passes through
+the thick TopMetal2.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The top's tree runs from the west edge to four partition pins up to about
+1,000 um away and to the east column, about 2,800 um away. The partition
+tree spans a 2,440 um band and passes through the clock gates. The split of
+1.8 ns and 2.8 ns gives 4.6 ns and leaves 0.5 ns of the 5.1 ns limit as
+margin for OCV and the routed result.
+
+Port budgets
+~~~~~~~~~~~~
+
+Counted from the mean clock arrival at the port registers, the output paths
+keep 8.695 - 3.5 - 0.261 = 4.934 ns of the core period for clock to output,
+the route to the pin and the register's skew from the mean. The stream
+inputs and ``s_axis_tready`` keep 7.518 - 3.4 - 0.226 = 3.892 ns. These
+figures do not depend on the insertion delay, which cancels.
+
+Latency
+~~~~~~~
+
+The top spends four cycles (e and e+10 to e+12) and the partition nine
+(e+1 to e+9, with the window's wait of two pairs), for D = 12 of the 16
+allowed beyond four line periods. The four spare cycles cover one flight
+register on each of the partition's input and output paths with two left
+over.
+
+Throughput
+~~~~~~~~~~
+
+A letter page at 1200 dpi is 10,200 by 13,200 pixels. At W = 10,200 the
+shortest legal period is P = 5,116, and 13,200 lines take
+13,200 × 5,116 × 8.695 ns = 0.587 s, about 0.59 s, plus 0.22 ms of drain,
+against the 1 s per page that 60 pages per minute allow. During a slot the
+unpacker takes one beat every four core cycles, 28.75 million beats per
+second, against the 133 million that the stream port can accept.
