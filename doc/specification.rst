@@ -188,20 +188,19 @@ are written and never read. A pixel with no edge takes its code from one of
 two 8-bit registers, one for a white and one for a black center, both loaded
 from ``NO_MATCH_CODE``. The code format is in *Tumut-EET interface*, "Code".
 
-Beside the codes, the pulse generator sends trapping a 6-bit summary of each
-pixel: the edge bit, the center value and the density of its 3x3
-neighborhood.
+Beside the codes, the pulse generator sends trapping the 6-bit summary of
+each pixel (edge bit, center value and 3x3 density).
 
 Trapping and framing
 --------------------
 
-Trapping ranks the planes by darkness: black, cyan, magenta, yellow. Black is
-never changed. Each lighter plane has its own threshold and width increment
-in its ``TRAP_*`` register. A code is widened when the threshold is not zero,
-the plane's own density reaches the threshold and at least one darker plane
-has an edge at the same pixel. The widened width saturates at 31 sixteenths.
-Trapping compares the codes of the four planes before any of them is
-widened. The full rule is in *Tumut-EET interface*, "Trapping".
+Trapping ranks the planes by darkness in the order black, cyan, magenta,
+yellow, and leaves black unchanged. A lighter plane's code is widened by the
+increment in its ``TRAP_*`` register where its own density reaches the
+register's threshold and a darker plane has an edge, as given in *Tumut-EET
+interface*, "Trapping". Only the summaries and codes of the same pair are
+needed, and the darker planes' codes are taken before trapping, so the
+result is one stage of logic.
 
 All four partitions output the same pair in the same cycle, so trapping
 needs no alignment. The framer registers the codes and the framing and
@@ -213,9 +212,9 @@ Clock gating
 Clock gates (``eet_clock_gate``) are used where a register group is idle
 most cycles:
 
-* the pulse table and the no-match registers, loaded only by packets;
-* the template enables, ``TOLERANCE`` and the global and trapping registers;
-* the line store staging registers, loaded once every four cycles.
+* the pulse table and the no-match registers, loaded only by packets
+* the template enables, ``TOLERANCE`` and the global and trapping registers
+* the line store staging registers, loaded once every four cycles
 
 The window, matcher and output registers run every cycle of a line slot and
 are not gated. Each gate's scan enable keeps its clock running in shift.

@@ -1,0 +1,194 @@
+Tumut-EET design review
+=======================
+
+Each row below is a case that was worked through the design and failed, with
+the fix that followed and the test or run that now covers it. The facts that
+the fixes settled are in *Tumut-EET specification* and *Tumut-EET
+interface*. Bench runs are named by what they exercise.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - With the SRAMs mirrored on the partition's north edge, all of some 350
+       signal pins per macro faced the outline, and the routes back to the
+       logic band had only the 87 um of gaps between the macros, since
+       Metal1 to Metal4 are blocked over them.
+     - serious
+     - SRAMs in R0, pins facing the logic band.
+     - CI floorplan check (macro orientation, pin side)
+   * - 2
+     - At 64 templates a class naming the template needs 65 values with "no
+       edge", and with the center pixel 130 table entries, over the 128 of
+       the pulse table.
+     - serious at 64 templates
+     - Table indexed by {center pixel, template number}. Pixels with no edge
+       take their code from two no-match registers.
+     - elaboration of ``eet_plane`` at 32 and 64 templates; bench run: pulse
+       table corners (entries 0 and 127, both no-match codes)
+   * - 3
+     - Nothing marked a page's last line. A 13,200-line page followed by a
+       0.41 s gap kept the line timer running, raised underrun for about
+       9,200 white lines and dropped the packet in the gap as mid-page.
+     - serious
+     - ``PAGE_LINES`` register H. The page drains after four flush lines
+       behind line H - 1 and the pipeline depth.
+     - bench run: configuration between pages (two pages, a packet between
+       them, the second page on the new tables)
+   * - 4
+     - At W = 10,240 and P = 5,136 the next page's first beat reached the FIFO
+       head 16 cycles before the first flush slot. Starting it overwrote rows
+       that the last four output rows still needed.
+     - serious
+     - A page start waits at the FIFO head until the previous page has
+       drained.
+     - bench run: back-to-back pages at full stream rate, every code checked
+   * - 5
+     - At W = 10,240 a ``tlast`` on beat 999 let the next line fill slots
+       1,000 to 1,279 and shifted every later line by 2,240 pixels. A late
+       ``tlast`` shifted the rest by 8. After a core-only reset the rest of
+       the page arrived with no page start and blocked the FIFO head.
+     - serious
+     - Beats are counted against W/8. Short lines are filled with white, long
+       lines are cut and the rest discarded, stray beats are discarded, and
+       each sets the framing flag.
+     - bench run: framing errors with a core-only reset
+   * - 6
+     - A packet of about 140 beats is written as it arrives. A ``tlast`` or a
+       stream reset at beat 70 left cyan and magenta on new tables and yellow
+       and black on old ones, and the next page printed with the mix.
+     - serious
+     - A cut packet makes the configuration invalid, and no page prints until
+       a complete packet has been written (tightened by row 19).
+     - bench run: cut packet and stream reset in a packet
+   * - 7
+     - With every flop on a chain, a zero shifted into a reset synchronizer's
+       last stage reset its whole domain, all four partitions included, and
+       the chains unloaded zeros.
+     - serious
+     - In ``test_mode`` each reset synchronizer passes its pin straight
+       through.
+     - scan shift simulation through every chain of both levels
+   * - 8
+     - The 3.78 um row is nine Metal5 pitches, so at least one Metal1 rail in
+       four lies under a reserved track. A Metal5 landing there breaks the
+       rule, and leaving it out floats the rail.
+     - serious
+     - Rails join narrow vertical Metal4 straps, which meet the Metal5 straps
+       only inside the free bands.
+     - rule script report on the routed databases of both levels; sign-off
+       grid check
+   * - 9
+     - TopMetal2 runs parallel to the rails at a 4.0 um pitch against the
+       3.78 um rows, so its straps lie over few rails of the top's own rows.
+     - serious
+     - Vertical Metal4 and TopMetal1 straps in the top's own areas, tied to
+       TopMetal2.
+     - sign-off grid and IR checks at the top
+   * - 10
+     - ``clk_core`` as a Metal3 pin put the pin segments of two clock nets
+       above the leaf-driving stage on Metal3, at both levels.
+     - serious
+     - Clock pin on Metal5, on a free track.
+     - rule script clock-trunk report at both levels
+   * - 11
+     - A window that advanced only on an arriving pair held the last two
+       pairs of a line until the next line, and their codes left 16 or more
+       cycles late.
+     - minor
+     - Each line slot runs W/2 + 3 cycles and shifts white columns in past
+       the line's end.
+     - bench latency figures, which include the last pixels of every line;
+       bench run: widest line
+   * - 12
+     - With the top balanced to 4.6 ns, the framer's launch plus OCV and clock
+       to output seemed to exceed the 4.93 ns that the 3.5 ns output delay
+       leaves.
+     - none
+     - No change. Port budgets count from the mean clock arrival at the port
+       registers, because the chip's tree balances the insertion delay, so
+       the delay cancels. The specification now states the reference.
+     - sign-off port budget checks; flat timing run
+   * - 13
+     - At 2,440 by 454 um the partition held about 342,000 um² of cells at
+       52%, below the top of the estimate of 322,000 to 372,000 um².
+     - minor
+     - Partition 470 um tall, and its outline set from the first synthesis.
+     - utilization script on the routed partition
+   * - 14
+     - Abbreviated names (``sts_``, ``mod_``, ``pix_``, ``pulse_gen``) broke
+       the whole-word naming rule.
+     - minor
+     - ``status_``, ``beam_``, ``pixel_``, ``config_``,
+       ``eet_pulse_generator``, ``eet_synchronizer``, ``eet_trapping``.
+     - every bench run, which connects to the ports by the names in
+       *Tumut-EET interface*; module names are not tested
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 15
+     - With one ``tuser`` bit on every packet beat, a header could not be told
+       from packet data, so data left behind a cut packet or a reset could be
+       read as a header. A reset could also leave the configuration
+       counted as valid.
+     - serious
+     - Headers carry ``tuser`` = 2'b11. Packet data with no header before it
+       is discarded and sets the configuration error. Every reset leaves the
+       configuration invalid.
+     - bench run: packet data without a header; bench run: resets
+   * - 16
+     - Pages consumed without printing still ran the line timer, so a packet
+       sent to repair the configuration was discarded as mid-page. A packet
+       discarded mid-page was lost without a trace in the configuration, and
+       later pages printed on the tables that it was meant to replace.
+     - serious
+     - While the configuration is invalid, page beats are discarded without
+       starting the line timer and a packet is accepted at once. A packet
+       discarded mid-page makes the configuration invalid once the page has
+       drained.
+     - bench run: invalid configuration
+   * - 17
+     - A discard to ``tlast`` ran on through a page start or a packet header
+       when the ``tlast`` was missing, and a page start that arrived while
+       lines were still due could be taken into the previous page.
+     - serious
+     - Every discard ends before a beat whose ``tuser`` is not 2'b00. A page
+       start is always held until the previous page has drained, so a page
+       one line short loses its last line and the next page stays whole.
+     - bench run: discard ending at a page start and a header; bench run:
+       page one line short
+   * - 18
+     - A drain of 4P + D after the last line started ends when the last row's
+       first code leaves, so the next page or a packet could start, and
+       ``status_busy`` fall, while W/2 codes of that row were still due.
+     - serious
+     - The drain is 4P + 12 + W/2 after the last line starts, and
+       ``status_busy`` stays high until the last code has left.
+     - bench run: drain time (next page and packet at the first legal cycle)
+   * - 19
+     - After a reset or a cut packet, a short complete packet made the
+       configuration valid while the registers it did not write kept reset
+       or stale values, the mixed tables of row 6 again.
+     - serious
+     - Only a full packet (address 0, 320 words) with legal values makes an
+       invalid configuration valid.
+     - bench run: short packet while invalid
