@@ -421,9 +421,9 @@ figures do not depend on the insertion delay, which cancels.
 Latency
 ~~~~~~~
 
-The top spends four cycles (e and e+10 to e+12) and the partition nine
-(e+1 to e+9, with the window's wait of two pairs), for D = 12 of the 16
-allowed beyond four line periods. The four spare cycles cover one flight
+Of the thirteen register stages from e to e+12, the top holds four (e and
+e+10 to e+12) and the partition nine (e+1 to e+9, with the window's wait of
+two pairs), so D = 12 cycles of the 16 allowed beyond four line periods. The four spare cycles cover one flight
 register on each of the partition's input and output paths with two left
 over.
 
