@@ -65,6 +65,7 @@ Unit                       Function
 ``eet_window``             9 lines by 10 columns of registers, the 9x9 windows of two pixels
 ``eet_matcher``            ``TEMPLATES`` templates per pixel for two pixels, three stages
 ``eet_pulse_generator``    the 128-entry pulse table, the two no-match codes, the summaries
+``eet_plane_registers``    the template enables and ``TOLERANCE``, written through ``config_*``
 =========================  =====================================================================
 
 The parameter ``TEMPLATES`` of ``eet_plane`` sets the partition's size. It is
