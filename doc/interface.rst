@@ -31,7 +31,7 @@ Port                       Dir    Clock       Function
 ``beam_page_start``        out    clk_core    first pixel pair of a page (with ``beam_line_start``)
 ``status_underrun``        out    clk_core    sticky: a column group had no beat at its slot
 ``status_framing_error``   out    clk_core    sticky: a line or beat broke the framing
-``status_config_error``    out    clk_core    sticky: a packet was cut, discarded or out of range
+``status_config_error``    out    clk_core    sticky: a packet was cut or discarded, or left illegal values
 ``status_config_valid``    out    clk_core    the configuration is complete and pages print
 ``status_busy``            out    clk_core    a page is in flight, from its first pair to its drain
 ``scan_en``                in     --          scan shift enable
@@ -71,8 +71,9 @@ pixel. A line of W pixels is W/8 beats, and ``tlast`` marks its last beat.
 A packet is one header and N data beats. The header carries the first word
 address in ``tdata[15:0]`` and N in ``tdata[31:16]``. Data beat n writes
 ``tdata`` to address + n. The packet is complete when ``tlast`` comes on data
-beat N and on no earlier beat. Writes to reserved addresses or above 0x13F are
-dropped.
+beat N and on no earlier beat. A header with N = 0 starts a cut packet,
+which ends at its ``tlast``. Writes to reserved addresses or above 0x13F are
+dropped without a flag.
 
 Configuration registers
 -----------------------
@@ -128,7 +129,9 @@ A full packet with illegal values leaves the configuration invalid and sets
 ``status_config_error``.
 
 Once valid, a complete packet of any length keeps it valid, provided the
-values are still legal after it. The configuration becomes invalid, and
+values are still legal after it. A complete packet that is not full, read
+while the configuration is invalid, is written as usual and leaves the
+configuration invalid, with no flag. The configuration becomes invalid, and
 ``status_config_error`` is set, when:
 
 * a packet is cut: ``tlast`` comes before data beat N, or does not come on it;
@@ -270,8 +273,11 @@ Discards
 ~~~~~~~~
 
 A discard removes one beat per cycle and never moves the line cadence.
-Every discard stops before a beat whose ``tuser`` is not ``2'b00``, so a page
-start or a packet header is never discarded by a discard of page data.
+A discard of page data ends with the first beat that has ``tlast``, or
+before the first beat whose ``tuser`` is not ``2'b00``, so a page start or a
+packet is never discarded with page data. A discard of a packet ends with
+the first beat that has ``tlast``, or before the first beat that is not
+packet data (``tuser`` not ``2'b10``).
 
 Beats outside the line slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -384,8 +390,8 @@ Port                      Dir    Function
 ``scan_out[3:0]``         out    scan chain outputs
 ========================  =====  ===============================================================
 
-When pair j of line L enters on the ``pixel_*`` ports in cycle c, the codes
-and summaries of pair j of line L - 4 leave on the ``out_*`` ports in cycle
-c + 8. The partition counts lines from
+When the top drives pair j of line L on the ``pixel_*`` ports in cycle c
+(cycle e of the pipeline), the codes and summaries of pair j of line L - 4
+are on the ``out_*`` ports in cycle c + 9 (cycle e + 9). The partition counts lines from
 ``pixel_page_start`` and masks rows above the page's first line; rows from
 line 4 of the page on are output with ``out_valid``.
