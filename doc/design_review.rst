@@ -146,20 +146,21 @@ Second review
      - Fix or reason for none
      - Covered by
    * - 15
-     - With one ``tuser`` bit on every packet beat, a header could not be told
-       from packet data, so data left behind a cut packet or a reset could be
-       read as a header. A reset could also leave the configuration
-       counted as valid.
+     - A core-only reset while 20 packet beats remained: the sender went on
+       when ``s_axis_tready`` rose, and with one ``tuser`` value on every
+       packet beat the next data word was read as a header. With a length of
+       20 or less the rest counted as a complete packet, wrote wrong
+       addresses and made the configuration valid.
      - serious
      - Headers carry ``tuser`` = 2'b11. Packet data with no header before it
        is discarded and sets the configuration error. Every reset leaves the
        configuration invalid.
      - bench run: packet data without a header; bench run: resets
    * - 16
-     - Pages consumed without printing still ran the line timer, so a packet
-       sent to repair the configuration was discarded as mid-page. A packet
-       discarded mid-page was lost without a trace in the configuration, and
-       later pages printed on the tables that it was meant to replace.
+     - A packet cut before its ``PAGE_LINES`` word left H at 13,200. A page
+       of 6,600 lines then ran the timer for 13,200 lines, so the good packet
+       after it was discarded as mid-page, and so was every later one: no
+       page printed again.
      - serious
      - While the configuration is invalid, page beats are discarded without
        starting the line timer and a packet is accepted at once. A packet
@@ -167,11 +168,13 @@ Second review
        drained.
      - bench run: invalid configuration
    * - 17
-     - A discard to ``tlast`` ran on through a page start or a packet header
-       when the ``tlast`` was missing, and a page start that arrived while
-       lines were still due could be taken into the previous page.
+     - A page one line short: in its last slot the next page's start beat was
+       at the FIFO head, and the rule for a line with no ``tlast`` discarded
+       up to ``tlast``, taking the new page's start and first line. The rest
+       of that page then arrived outside a page and was lost.
      - serious
-     - Every discard ends before a beat whose ``tuser`` is not 2'b00. A page
+     - A discard of page data ends before a beat whose ``tuser`` is not
+       2'b00, and a packet discard before a beat that is not packet data. A page
        start is always held until the previous page has drained, so a page
        one line short loses its last line and the next page stays whole.
      - bench run: discard ending at a page start and a header; bench run:
@@ -185,9 +188,10 @@ Second review
        ``status_busy`` stays high until the last code has left.
      - bench run: drain time (next page and packet at the first legal cycle)
    * - 19
-     - After a reset or a cut packet, a short complete packet made the
-       configuration valid while the registers it did not write kept reset
-       or stale values, the mixed tables of row 6 again.
+     - Packet A was cut after half of a pulse table, and packet B, complete,
+       wrote one trap threshold. B counted as a complete packet and made the
+       configuration valid, so the next page printed with half of the old
+       table and half of the new one.
      - serious
      - Only a full packet (address 0, 320 words) with legal values makes an
        invalid configuration valid.
