@@ -13,13 +13,13 @@ module eet_packet_decoder (
     input  wire        packet_fault,
 
     input  wire        page_active,
-    input  wire        page_drain,
     input  wire [13:0] line_width,
     input  wire [15:0] line_period,
     input  wire [15:0] page_lines,
 
     output wire        busy,
     output reg         config_valid,
+    output wire        config_usable,
     output wire        config_error,
 
     output reg         global_write,
@@ -55,10 +55,9 @@ module eet_packet_decoder (
 
     // Completeness
 
-    wire complete_data = data_pop && head_last && (remaining == 16'd1);
+    wire complete = data_pop && head_last && (remaining == 16'd1);
     wire cut_data = data_pop && (head_last ? (remaining != 16'd1) : (remaining == 16'd1));
-    wire complete_header = header_loaded && header_ended && (remaining == 16'd0);
-    wire cut_header = header_loaded && (header_ended ? (remaining != 16'd0) : (remaining == 16'd0));
+    wire cut_header = header_loaded && (header_ended || (remaining == 16'd0));
     wire cut = cut_data || cut_header || packet_cut;
 
     // Validity
@@ -70,11 +69,13 @@ module eet_packet_decoder (
     wire lines_legal = (page_lines != 16'd0);
     wire legal = width_legal && period_legal && lines_legal;
 
-    wire invalidate = cut
-                   || (packet_fault && !page_active)
-                   || (page_drain && (invalid_pending || packet_fault));
+    // A fault during a page takes effect in the first cycle after its drain,
+    // when status_busy falls, but no page may start in that cycle.
+    wire invalidate = cut || ((packet_fault || invalid_pending) && !page_active);
+    wire judged = complete_second && (config_valid || full_packet);
 
-    assign config_error = cut || packet_fault || (complete_second && !legal);
+    assign config_usable = config_valid && !invalid_pending;
+    assign config_error = cut || packet_fault || (judged && !legal);
     assign busy = header_loaded || complete_first || complete_second;
 
     always @(posedge clock or negedge reset_n) begin
@@ -104,17 +105,17 @@ module eet_packet_decoder (
             if (header_loaded)
                 full_packet <= (address == 17'd0) && ({1'b0, remaining} == FULL_LENGTH);
 
-            complete_first <= complete_data || complete_header;
+            complete_first <= complete;
             complete_second <= complete_first;
 
             if (invalidate)
                 config_valid <= 1'b0;
-            else if (complete_second)
-                config_valid <= legal && (config_valid || full_packet);
+            else if (judged)
+                config_valid <= legal;
 
-            if (page_drain)
+            if (!page_active)
                 invalid_pending <= 1'b0;
-            else if (packet_fault && page_active)
+            else if (packet_fault)
                 invalid_pending <= 1'b1;
 
             global_write <= word_due && global_hit;

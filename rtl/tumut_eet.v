@@ -45,7 +45,7 @@ module tumut_eet (
 
     wire        page_start;
     wire        page_active;
-    wire        page_drain;
+    wire        config_usable;
     wire        line_first;
     wire        line_end;
     wire        slot_valid;
@@ -171,7 +171,7 @@ module tumut_eet (
         .beats_due        (beats_due),
         .last_line        (last_line),
         .page_start       (page_start),
-        .config_valid     (status_config_valid),
+        .config_valid     (config_usable),
         .decoder_busy     (decoder_busy),
         .header_pop       (header_pop),
         .data_pop         (data_pop),
@@ -200,12 +200,12 @@ module tumut_eet (
         .packet_cut    (packet_cut),
         .packet_fault  (packet_fault),
         .page_active   (page_active),
-        .page_drain    (page_drain),
         .line_width    (line_width),
         .line_period   (line_period),
         .page_lines    (page_lines),
         .busy          (decoder_busy),
         .config_valid  (status_config_valid),
+        .config_usable (config_usable),
         .config_error  (config_error),
         .global_write  (global_write),
         .plane_write   (plane_write),
@@ -245,7 +245,7 @@ module tumut_eet (
         .line_period (line_period),
         .page_lines  (page_lines),
         .page_active (page_active),
-        .page_drain  (page_drain),
+        .page_busy   (status_busy),
         .line_first  (line_first),
         .line_end    (line_end),
         .slot_valid  (slot_valid),
@@ -255,8 +255,6 @@ module tumut_eet (
         .beats_due   (beats_due),
         .last_line   (last_line)
     );
-
-    assign status_busy = page_active;
 
     // Planes
 
