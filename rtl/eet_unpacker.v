@@ -68,6 +68,8 @@ module eet_unpacker (
 
     // Page state
 
+    // The page's last line stops taking beats once an early tlast is taken
+    // or its last beat slot has begun, and the page is draining from then on.
     wire idle = (mode == MODE_IDLE);
     wire reading = (mode == MODE_READ);
     wire in_packet = (mode == MODE_PACKET) || (mode == MODE_PACKET_DISCARD);
@@ -84,6 +86,8 @@ module eet_unpacker (
 
     // Head actions outside the line slots
 
+    // Hold them while the decoder settles a packet, so that no page starts
+    // on a validity that is about to change.
     wire act = idle && !decoder_busy;
     wire stray_data = act && head_page_data && !lines_due;
     wire page_reject = act && head_page_start && !page_active && !config_valid;
@@ -93,6 +97,8 @@ module eet_unpacker (
 
     // Discards and packets
 
+    // A beat of another kind ends a discard or a packet without being popped.
+    // It is handled from idle in the next cycle.
     wire line_discard = (mode == MODE_LINE_DISCARD) && head_page_data;
     wire page_discard = (mode == MODE_PAGE_DISCARD) && head_page_data;
     wire packet_beat = in_packet && head_packet_data;
