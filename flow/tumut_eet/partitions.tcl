@@ -1,0 +1,54 @@
+# Partition stack
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+proc um {value} { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }
+
+# find the partitions by their master, in stacking order from north to south
+set order {u_plane_c u_plane_m u_plane_y u_plane_k}
+set planes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "eet_plane"} {
+        dict set planes [$inst getName] $inst
+    }
+}
+if {[lsort [dict keys $planes]] ne [lsort $order]} {
+    error "partitions: found [dict keys $planes], expected $order"
+}
+
+# Stack them in the middle of the die's height, one channel apart. Every
+# offset is a multiple of 15.12 um, the least common multiple of the 3.78 um
+# rows and the 1.68 um period of the reserved Metal5 tracks, so the
+# partitions' rows and reserved tracks lie on the top's.
+set step [um 15.12]
+set master [[dict get $planes u_plane_c] getMaster]
+set height [$master getHeight]
+set channel [um $::env(TOP_CHANNEL)]
+if {$height % $step || $channel % $step} {
+    error "partitions: height [expr {$height / double($dbu)}] or channel $::env(TOP_CHANNEL) um is no multiple of 15.12 um"
+}
+set stack [expr {4 * $height + 3 * $channel}]
+set bottom [expr {(([$die dy] - $stack) / 2 / $step) * $step}]
+set x [um $::env(TOP_WEST_COLUMN)]
+
+set y [expr {$bottom + 3 * ($height + $channel)}]
+foreach name $order {
+    set inst [dict get $planes $name]
+    $inst setOrient R0
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    puts [format "partitions: %s at (%.2f, %.2f) R0" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set y [expr {$y - $height - $channel}]
+}
+
+# Keep standard cells a halo away from each partition: wider on the west and
+# east edges, where the pins are, one row on the north and south edges.
+set keepout_x [um $::env(TOP_HALO_X)]
+set keepout_y [um $::env(TOP_HALO_Y)]
+foreach name $order {
+    set box [[dict get $planes $name] getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $keepout_x}] [expr {[$box yMin] - $keepout_y}] \
+        [expr {[$box xMax] + $keepout_x}] [expr {[$box yMax] + $keepout_y}]
+}
+puts "partitions: halos of $::env(TOP_HALO_X) um west and east, $::env(TOP_HALO_Y) um north and south"
