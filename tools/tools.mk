@@ -36,3 +36,14 @@ endef
 define layout_script
 	$(2) $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit $(1)
 endef
+
+# Synthesize the top into the folder $(1), from the SDC $(2), the RTL folder
+# $(3) and the partition's timing view $(4), if there is one yet.
+define synthesize_top
+	@mkdir -p $(1)
+	@echo "synthesis: tumut_eet into $(1)"
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) \
+	    $(SYNTH_EXE) --run-record $(1)/run_record.json tools/synthesis_top.tcl $(1) $(2) $(3) "$(4)" \
+	    > $(1)/synthesis.log 2>&1 || { tail -30 $(1)/synthesis.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(1)/synthesis.log
+endef
