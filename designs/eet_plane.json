@@ -1,0 +1,79 @@
+{
+  "top": "eet_plane",
+  "files": [
+    "rtl/eet_plane.v",
+    "rtl/eet_plane_registers.v",
+    "rtl/eet_line_store.v",
+    "rtl/eet_window.v",
+    "rtl/eet_matcher.v",
+    "rtl/eet_pulse_generator.v",
+    "rtl/eet_sram_512x64.v",
+    "rtl/eet_clock_gate.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [],
+  "bench": {
+    "top": "tb_tumut_eet",
+    "files": [
+      "rtl/tumut_eet.v",
+      "rtl/eet_reset_synchronizer.v",
+      "rtl/eet_synchronizer.v",
+      "rtl/eet_stream_fifo.v",
+      "rtl/eet_unpacker.v",
+      "rtl/eet_packet_decoder.v",
+      "rtl/eet_config_registers.v",
+      "rtl/eet_line_timer.v",
+      "rtl/eet_trapping.v",
+      "rtl/eet_framer.v",
+      "tb/tb_tumut_eet.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=config",
+      "+test=framing",
+      "+test=packets +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=codes",
+      "+test=widest",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=sweep +verilator+rand+reset+2 +verilator+seed+7"
+    ],
+    "instance": "dut.u_plane_c"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/eet_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/eet_plane/config.mk",
+    "sdc": [
+      "constraints/eet_plane/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_plane_pixels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

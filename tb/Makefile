@@ -1,0 +1,42 @@
+# Top-level testbench
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BUILD := $(ROOT)/build/tb
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+DESIGN := $(ROOT)/designs/tumut_eet.json
+JOBS ?= 4
+
+# Sources and runs as the design states them
+SOURCES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' $(DESIGN))
+PERIOD = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN))
+
+# Kit models of the cells and macros that the RTL instantiates
+KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+                   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL -DUNIT_DELAY= \
+                   --x-initial unique --x-assign unique --top-module tb_tumut_eet -j $(JOBS) \
+                   -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+
+.PHONY: cases build run clean
+
+cases:
+	cd $(ROOT) && python3 model/generate_cases.py
+
+build: $(BUILD)/obj/Vtb_tumut_eet
+
+$(BUILD)/obj/Vtb_tumut_eet: $(addprefix $(ROOT)/,$(SOURCES)) $(DESIGN)
+	mkdir -p $(BUILD)
+	cd $(ROOT) && verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/obj $(KIT_MODELS) $(SOURCES) > $(BUILD)/build.log 2>&1 \
+	  || { grep -m 20 '%Error' $(BUILD)/build.log; exit 1; }
+	@echo "bench built in $(BUILD)/obj"
+
+run: build
+	mkdir -p $(BUILD)/runs
+	cd $(ROOT) && python3 tb/run_bench.py --design $(DESIGN) --program $(BUILD)/obj/Vtb_tumut_eet \
+	  --logs $(BUILD)/runs --jobs $(JOBS)
+
+clean:
+	rm -rf $(BUILD)/obj $(BUILD)/runs
