@@ -5,6 +5,7 @@ export GPL_TIMING_DRIVEN = 0
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/rules.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/rules.tcl
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/rules.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/rules.tcl
