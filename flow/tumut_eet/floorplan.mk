@@ -6,9 +6,13 @@ export CORE_AREA = 9.60 15.12 3036.48 1890.00
 
 # partition stack and columns, in um
 export TOP_WEST_COLUMN = 302.40
-export TOP_CHANNEL = 30.24
+export TOP_CHANNEL = 15.12
 export TOP_HALO_X = 10.08
 export TOP_HALO_Y = 3.78
+
+# Metal5 landing straps: VDD and VSS bands of every 26 (floorplan.rst)
+export TOP_M5_PERIOD = 26
+export TOP_M5_BANDS = 14 18
 
 # The partition script draws the halos as placement blockages, so the stock
 # macro placer adds none of its own.

@@ -42,6 +42,25 @@ foreach name $order {
     set y [expr {$y - $height - $channel}]
 }
 
+# Each channel must hold the Metal5 landing straps of both supplies.
+set band [um 1.68]
+set period $::env(TOP_M5_PERIOD)
+set y [expr {$bottom + $height}]
+for {set index 0} {$index < 3} {incr index} {
+    set first [expr {$y / $band}]
+    set last [expr {($y + $channel) / $band - 1}]
+    foreach strap $::env(TOP_M5_BANDS) {
+        set found 0
+        for {set k [expr {$first + 1}]} {$k < $last} {incr k} {
+            if {$k % $period == $strap} { set found 1 }
+        }
+        if {!$found} {
+            error "partitions: the channel at y = [expr {$y / double($dbu)}] holds no Metal5 strap in band $strap of $period"
+        }
+    }
+    set y [expr {$y + $height + $channel}]
+}
+
 # Keep standard cells a halo away from each partition: wider on the west and
 # east edges, where the pins are, one row on the north and south edges.
 set keepout_x [um $::env(TOP_HALO_X)]

@@ -14,15 +14,16 @@ set core_bottom [expr {[$core yMin] / double($dbu)}]
 
 # Metal5 carries only the landings between the Metal4 and TopMetal1 straps.
 # Its straps are 1.0 um wide, centred between two reserved tracks (y = 1.68 k
-# + 0.84), which leaves 0.24 um to a wire on either reserved track. The pitch
-# is 27 bands (45.36 um), which divides the 408.24 um period of the partition
-# stack, so every channel holds a VDD strap (band 20 of every 27) and a VSS
-# strap (band 6) at the same place. The grid's offsets count from the core's
-# lower edge to a strap's centre.
+# + 0.84), which leaves 0.24 um to a wire on either reserved track. The band
+# period divides the partition pitch, so every channel holds one VDD and one
+# VSS strap at the same place, and the grid generator adds no strap of its
+# own there. The grid's offsets count from the core's lower edge to a strap's
+# centre.
+lassign $::env(TOP_M5_BANDS) vdd_band vss_band
 set m5_width 1.0
-set m5_pitch [expr {27 * 1.68}]
-set m5_offset [expr {fmod(20 * 1.68 + 0.84 - fmod($core_bottom, $m5_pitch) + $m5_pitch, $m5_pitch)}]
-set m5_spacing [expr {13 * 1.68 - $m5_width}]
+set m5_pitch [expr {$::env(TOP_M5_PERIOD) * 1.68}]
+set m5_offset [expr {fmod($vdd_band * 1.68 + 0.84 - fmod($core_bottom, $m5_pitch) + $m5_pitch, $m5_pitch)}]
+set m5_spacing [expr {($vss_band - $vdd_band) * 1.68 - $m5_width}]
 
 # TopMetal2 straps stay under 5 um wide, so the kit's wide-line spacing rule
 # (TM2.bR) never applies to them.

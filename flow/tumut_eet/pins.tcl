@@ -40,11 +40,16 @@ set east_ports [port_names {beam_* scan_out[*]}]
 place_column $east_ports $die_width $die_middle
 
 # The clocks enter on Metal5, each on the middle free track of a band between
-# reserved tracks (y = 1.68 k + 0.84). The power grid's Metal5 straps take
-# bands 6 and 20 of every 27 (pdn.tcl), so the clocks keep to others.
+# reserved tracks (y = 1.68 k + 0.84), away from the bands of the power grid's
+# Metal5 straps.
 proc clock_band {y} {
+    set period $::env(TOP_M5_PERIOD)
+    set taken {}
+    foreach band $::env(TOP_M5_BANDS) {
+        lappend taken [expr {($band - 1) % $period}] $band [expr {($band + 1) % $period}]
+    }
     set band [expr {int(floor($y / 1.68))}]
-    while {[expr {$band % 27}] in {5 6 7 19 20 21}} {
+    while {[expr {$band % $period}] in $taken} {
         incr band
     }
     return $band
