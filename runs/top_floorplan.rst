@@ -1,0 +1,69 @@
+Top floorplan: first placements
+===============================
+
+These runs took ``tumut_eet`` from its first synthesis through placement,
+with the preliminary abstract of the partition's floorplan. Each was
+``make floorplan-top place-top`` with four threads, and the figures are those
+of ``reports/place.rpt`` and the placer's log.
+
+Stock macro halos
+-----------------
+
+The first placement reached a setup WNS of -5.2 ns, with chains of up to
+seven repeaters inside the unpacker. Its cells were spread over the die's
+edges (``u_fifo`` from x = 10 to 2,824 um), and the placer reported:
+
+.. code-block:: text
+
+   [INFO GPL-0019] Utilization:                    82.092 %
+   [INFO GPL-1003] Available Free Area        120530.7470
+
+The stock macro placer runs after the partition script. Its halo came from
+variables that the partition script had overwritten (``halo_x`` and
+``halo_y``, in the same scope), and it laid soft blockages of up to 315 um
+round the stack. The script's variables were renamed and
+``MACRO_PLACE_HALO`` set to 0, since the script draws the halos itself.
+
+===========================  ==========  ==========
+Figure                       Before      After
+===========================  ==========  ==========
+free area for placement      0.12 mm²    1.94 mm²
+setup WNS, slow corner       -5.225 ns   +1.763 ns
+setup TNS, slow corner       -209.2 ns   0 ns
+===========================  ==========  ==========
+
+Metal5 straps and the reserved tracks
+-------------------------------------
+
+With the track blockages made before the grid, the grid kept 5 of its
+Metal5 straps on each net, no Metal5 to TopMetal1 via was made, and the
+rails were cut off from the TopMetal2 pins:
+
+.. code-block:: text
+
+   [WARNING PSM-9098] Cut off from the main part of net VDD: 1 part(s) with 0 cell and 0 block pins.
+
+The blockages were moved after the grid (``POST_PDN_TCL``). The grid then
+connected, but the manufacturability report found 247 Metal5 shapes on
+reserved tracks. They were straps that the grid generator lays in the middle
+of a channel that lacks one supply, such as VDD at y = 952.48 to 953.48 um
+over the track at 952.56 um. The Metal5 period was set to divide the
+partition pitch (27 bands with the 30.24 um channels of these runs, 26 bands
+with the 15.12 um channels that followed), so each channel holds both
+supplies, and the report found none.
+
+===========================  ==============  ===============  ==============
+Run                          Metal5 straps   reserved-track   grid
+                             (VSS)           shapes           connected
+===========================  ==============  ===============  ==============
+blockages before the grid    5               0                no
+blockages after the grid     68              247              yes
+period dividing the pitch    73              0                yes
+===========================  ==============  ===============  ==============
+
+Not checked
+-----------
+
+The partitions were black boxes with no timing view, so no path into or
+out of them was timed. The clock tree, routing, IR drop and the routed
+rule report were not run.
