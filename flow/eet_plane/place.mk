@@ -1,0 +1,10 @@
+# Placement settings
+
+export PLACE_DENSITY = 0.62
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export PRE_GLOBAL_PLACE_TCL = $(PLANE_FLOW_DIR)/rules.tcl
+export POST_GLOBAL_PLACE_TCL = $(PLANE_FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(PLANE_FLOW_DIR)/rules.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export TNS_END_PERCENT = 100
