@@ -271,17 +271,38 @@ proc manufacturability::check_clock_layers {block offenders_var} {
         if {$level > 0 && $level < $lowest} { lappend low_layers $layer }
     }
     set trunks [trunk_nets $block]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
     set count 0
 
     foreach net $trunks {
         set name [$net getName]
 
-        # routed segments and patches; vias down to a cell pin are its access
+        # Outlines of the net's cells, one site wider on each side. Vias,
+        # patches and wires inside them are the way down to a cell pin.
+        set access {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            lappend access [list [expr {[$box xMin] - $site_width}] [$box yMin] \
+                [expr {[$box xMax] + $site_width}] [$box yMax]]
+        }
+
+        # routed segments and patches outside the pin access
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             foreach shape [wire_shapes $wire $low_layers] {
                 lassign $shape kind layer xlo ylo xhi yhi
                 if {$kind eq "via"} continue
+                set inside 0
+                foreach box $access {
+                    lassign $box ax1 ay1 ax2 ay2
+                    if {$xlo >= $ax1 && $xhi <= $ax2 && $ylo >= $ay1 && $yhi <= $ay2} {
+                        set inside 1
+                        break
+                    }
+                }
+                if {$inside} continue
                 incr count
                 lappend offenders "clock_layers $name [$layer getName] [rect_text $block $xlo $ylo $xhi $yhi] $kind"
             }
