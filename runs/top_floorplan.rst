@@ -61,6 +61,31 @@ blockages after the grid     68              247              yes
 period dividing the pitch    73              0                yes
 ===========================  ==============  ===============  ==============
 
+Clock trunks on the router's layer range
+----------------------------------------
+
+A scratch session built a clock tree on the placed top, then routed it
+globally and in detail, to see whether the router keeps the trunk nets on
+Metal4 and Metal5. With the rule script's layer range alone, the report
+found trunk wires on Metal2 and Metal3 outside the cells' pin access, on the
+nets into clock gates and into the partitions' clock pins, which the router
+takes for leaf nets. The hook ``tools/clock_trunk_layers.tcl`` gives every
+trunk net the clock layers by name. The figures below use the report's
+final count, in which shapes inside a connected cell's outline are pin
+access. (The hook's commit message gives 239, the count of low segments
+before that exemption.)
+
+==========================  ===================  ====================  ===============
+Route                       trunk nets           trunk wires below     router markers
+                                                 Metal4
+==========================  ===================  ====================  ===============
+layer range alone           81                   84                    0
+range and per-net hook      81                   0                     0
+==========================  ===================  ====================  ===============
+
+This was a scratch run outside the flow, without timing repair, fill or
+antenna repair.
+
 Not checked
 -----------
 
