@@ -55,21 +55,23 @@
       "tests/cases"
     ],
     "seconds": 20,
-    "plusargs": [
-      "+test=workload",
-      "+test=config",
-      "+test=framing",
-      "+test=packets +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=codes",
-      "+test=widest",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=sweep +verilator+rand+reset+2 +verilator+seed+7"
-    ]
+    "plusargs": {
+      "workload": "+test=workload",
+      "config": "+test=config",
+      "framing": "+test=framing",
+      "packets": "+test=packets +verilator+rand+reset+2 +verilator+seed+3",
+      "collisions": "+test=collisions",
+      "codes": "+test=codes",
+      "widest": "+test=widest",
+      "resets": "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
+      "sweep": "+test=sweep +verilator+rand+reset+2 +verilator+seed+7"
+    }
   },
   "spec": "doc/interface.rst",
   "model": "model/eet_model.py",
   "macros": [
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "eet_plane"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -199,6 +199,12 @@ class Beat:
 
 
 @dataclasses.dataclass
+class Hold:
+    """The sender stops until cycle of the page in flight (from its t0)."""
+    cycle: int
+
+
+@dataclasses.dataclass
 class Page:
     setting: Setting
     images: np.ndarray
@@ -209,13 +215,15 @@ class Core:
     """The core side at the beat level, with the line slots of a page counted in core cycles.
 
     Beats of one segment (between quiet points and resets) are taken to be in the FIFO
-    whenever the core looks for them. slow_discard makes every discard take two cycles a
-    beat, so that a case can be shown not to rest on how fast the FIFO refills.
+    whenever the core looks for them, except behind a hold, where they arrive
+    resume_latency cycles after it. slow_discard makes every discard take two cycles a
+    beat. Both let a case be shown not to rest on how fast the FIFO fills.
     """
 
-    def __init__(self, templates, slow_discard=False):
+    def __init__(self, templates, slow_discard=False, resume_latency=6):
         self.templates = templates
         self.slow_discard = slow_discard
+        self.resume_latency = resume_latency
         self.registers = Registers()
         self.pages = []
         self.queue = collections.deque()
@@ -301,6 +309,9 @@ class Core:
             return
         while self.queue:
             head = self.queue[0]
+            if isinstance(head, Hold):
+                self.queue.popleft()
+                continue
             if head.kind == PAGE_DATA:
                 self.queue.popleft()
                 if not self.page_skip:
@@ -347,11 +358,18 @@ class Core:
                 state["discard"] = "page"
                 state["next_discard"] = cycle + 4
 
+        def available():
+            while queue and isinstance(queue[0], Hold):
+                if cycle < queue[0].cycle + self.resume_latency:
+                    return None
+                queue.popleft()
+            return queue[0] if queue else None
+
         def discard_one():
             kind = state["discard"]
-            if not queue:
+            head = available()
+            if head is None:
                 return
-            head = queue[0]
             if kind == "page":
                 if head.kind != PAGE_DATA:
                     state["discard"] = None
@@ -383,8 +401,8 @@ class Core:
             if state["discard"] and cycle >= state["next_discard"] and cycle >= state["busy_until"]:
                 discard_one()
             slot = line < lines and offset < half and offset % 4 == 0
+            head = available()
             if slot:
-                head = queue[0] if queue else None
                 if state["line_over"]:
                     pass
                 elif state["discard"] or cycle < state["busy_until"] or head is None or head.kind != PAGE_DATA:
@@ -392,8 +410,7 @@ class Core:
                 else:
                     take(queue.popleft(), line, offset // 4)
                     state["busy_until"] = cycle + 4
-            elif not state["discard"] and cycle >= state["busy_until"] and queue:
-                head = queue[0]
+            elif not state["discard"] and cycle >= state["busy_until"] and head is not None:
                 if head.kind == PACKET_HEADER:
                     self.config_error = True
                     invalid_after = True
@@ -413,10 +430,9 @@ class Core:
             cycle += 1
 
         # Let a running discard finish while the page drains.
+        cycle = 1 << 40
         while state["discard"] and queue:
-            cycle = max(cycle, state["next_discard"])
             discard_one()
-            cycle += 1
         if invalid_after:
             self.valid = False
 

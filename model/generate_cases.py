@@ -47,7 +47,7 @@ class Program:
         self.commands.append(("delay", int(round(ns * 1000))))
 
     def wait_page(self, cycles):
-        """Wait until a page is in flight and its t0 lies cycles back."""
+        """Hold the stream until a page is in flight and its t0 lies cycles back."""
         self.commands.append(("wait_page", cycles))
 
 
@@ -85,12 +85,14 @@ class Configuration:
 
     def packet(self, clear=0b111):
         words = list(self.words)
-        words[model.STATUS_CLEAR] = clear
+        words[model.STATUS_CLEAR] = (words[model.STATUS_CLEAR] & ~0x7) | clear
         return model.packet_beats(0, words, last_at="end")
 
 
-def random_configuration(rng, width, period, lines, templates):
+def random_configuration(rng, width, period, lines, templates, noise=True):
     configuration = Configuration(width, period, lines)
+    if noise:
+        scatter_noise(rng, configuration)
     for plane in range(4):
         bits = int(rng.integers(0, 1 << 62)) | int(rng.integers(0, 1 << 62)) << 2
         bits |= int(rng.integers(0, 1 << 62)) << 1
@@ -101,6 +103,21 @@ def random_configuration(rng, width, period, lines, templates):
     for plane in range(3):
         configuration.trap(plane, int(rng.integers(0, 10)), int(rng.integers(0, 32)))
     return configuration
+
+
+def scatter_noise(rng, configuration):
+    """Fill reserved words and the unused bits of each register with noise, which the block must ignore."""
+    registers = model.Registers()
+    for address in range(model.FULL_WORDS):
+        noise = int(rng.integers(0, 1 << 32))
+        if address == model.STATUS_CLEAR:
+            configuration.words[address] |= noise & ~0x7 & 0xFFFFFFFF
+            continue
+        mask = registers.writable(address)
+        if mask is None:
+            configuration.words[address] = noise
+        else:
+            configuration.words[address] = (configuration.words[address] & mask) | (noise & ~mask & 0xFFFFFFFF)
 
 
 # Page images
@@ -135,7 +152,7 @@ def shortest_period(width):
 # Cases
 
 def case_workload(program, rng):
-    width, lines = 256, 12
+    width, lines = 512, 16
     period = shortest_period(width)
     configuration = random_configuration(rng, width, period, lines, program.templates)
     program.step("configure")
@@ -171,6 +188,12 @@ def case_config(program, rng):
     period = shortest_period(width) + 3
     program.beats(model.packet_beats(0, [width, period, lines], last_at="end"))
     program.beats(model.page_beats(page_images(rng, lines, width)))
+    program.step("narrowest line, one beat a line")
+    width, lines = 8, 6
+    period = shortest_period(width)
+    program.beats(model.packet_beats(0, [width, period, lines], last_at="end"))
+    program.beats(model.page_beats(page_images(rng, lines, width, noise=0.3)))
+    program.beats(model.page_beats(page_images(rng, lines, width, noise=0.3)))
     program.quiet()
     program.check()
     return dict(last_line=(images, first, second, lines - 1))
@@ -204,6 +227,23 @@ def case_framing(program, rng):
     program.quiet()
     program.check()
 
+    program.step("tlast on the page start beat, late tlast by one beat, late tlast on the last line")
+    program.beats(model.packet_beats(model.STATUS_CLEAR, [0b111], last_at="end"))
+    images = page_images(rng, lines, width)
+    extra = [int(value) for value in rng.integers(0, 1 << 32, 2)]
+    program.beats(model.page_beats(images, last_of={(0, 0): True, (5, 2): True}, extra={2: extra[:1], lines - 1: extra}))
+    program.quiet()
+    program.check()
+
+    program.step("stream held back for two lines in mid-page")
+    program.beats(model.packet_beats(model.STATUS_CLEAR, [0b111], last_at="end"))
+    beats = model.page_beats(page_images(rng, lines, width))
+    program.beats(beats[:3 * width // 8 + 1])
+    program.wait_page(6 * period - 14)
+    program.beats(beats[3 * width // 8 + 1:])
+    program.quiet()
+    program.check()
+
     program.step("core reset in the middle of row 1, the rest of the page behind it")
     beats = model.page_beats(page_images(rng, lines, width))
     program.beats(model.packet_beats(model.STATUS_CLEAR, [0b111], last_at="end"))
@@ -232,6 +272,8 @@ def case_packets(program, rng):
     width, lines = 24, 3
     period = shortest_period(width) + 2
     configuration = random_configuration(rng, width, period, lines, program.templates)
+
+    program.reset(STREAM, 20.0, offer=False)
 
     def restore(text):
         program.step(text)
@@ -311,6 +353,42 @@ def case_packets(program, rng):
     program.beats(model.packet_beats(model.LINE_WIDTH, [width + 4], last_at="end"))
     refused_page()
     restore("full packet after the illegal width")
+
+    program.step("packets above the register map and on reserved words")
+    program.beats(model.packet_beats(0x8001, [8, 0], last_at="end"))
+    program.beats(model.packet_beats(0x13C, [int(value) for value in rng.integers(0, 1 << 32, 8)], last_at="end"))
+    program.beats(model.packet_beats(0x044, [int(value) for value in rng.integers(0, 1 << 32, 28)], last_at="end"))
+    program.beats(model.packet_beats(0x007, [int(value) for value in rng.integers(0, 1 << 32, 57)], last_at="end"))
+    program.beats(model.page_beats(page_images(rng, lines, width)))
+    program.quiet()
+    program.check()
+
+
+
+def case_collisions(program, rng):
+    width, lines = 24, 3
+    period = shortest_period(width)
+    configuration = random_configuration(rng, width, period, lines, program.templates)
+
+    def restore(text):
+        program.step(text)
+        program.beats(configuration.packet())
+        program.beats(model.page_beats(page_images(rng, lines, width)))
+        program.quiet()
+        program.check()
+
+    restore("configure and print")
+    program.step("short packet with an illegal period that clears the flags on its last word")
+    program.beats(model.packet_beats(model.LINE_PERIOD, [width // 2 + 15, lines, 0b111], last_at="end"))
+    program.quiet()
+    program.check()
+    restore("full packet after the illegal period")
+
+    program.step("configuration flag set and cleared in one cycle")
+    program.beats(model.packet_beats(model.STATUS_CLEAR, [0b100], last_at=None))
+    program.quiet()
+    program.check()
+    restore("full packet after the unterminated clear")
 
 
 def case_codes(program, rng):
@@ -430,18 +508,20 @@ def case_sweep(program, rng):
 
 
 CASES = dict(workload=case_workload, config=case_config, framing=case_framing, packets=case_packets,
-             codes=case_codes, widest=case_widest, resets=case_resets, sweep=case_sweep)
+             collisions=case_collisions, codes=case_codes, widest=case_widest, resets=case_resets, sweep=case_sweep)
 
 
 # Model runs
 
-def run_model(program, slow_discard):
-    core = model.Core(program.templates, slow_discard)
+def run_model(program, slow):
+    core = model.Core(program.templates, slow_discard=slow, resume_latency=12 if slow else 6)
     checks, segment = [], []
     for command in program.commands:
         kind = command[0]
         if kind == "beat":
             segment.append(command[1])
+        elif kind == "wait_page":
+            segment.append(model.Hold(command[1]))
         elif kind == "quiet":
             core.process(segment, ending=True)
             segment = []
@@ -535,10 +615,10 @@ def generate(name, templates, folder):
     facts = CASES[name](program, rng) or {}
     if program.commands[0][0] != "reset":
         program.commands.insert(0, ("reset", BOTH, 100_000, False))
-    pages, checks = run_model(program, slow_discard=False)
-    slow_pages, slow_checks = run_model(program, slow_discard=True)
+    pages, checks = run_model(program, slow=False)
+    slow_pages, slow_checks = run_model(program, slow=True)
     if not same_pages(pages, slow_pages) or checks != slow_checks:
-        raise SystemExit(f"{name}: the expected result depends on the discard rate")
+        raise SystemExit(f"{name}: the expected result depends on how fast the FIFO fills")
     expected, entries = expectations(program, pages)
 
     if "entries" in facts:
