@@ -47,3 +47,26 @@ define synthesize_top
 	    > $(1)/synthesis.log 2>&1 || { tail -30 $(1)/synthesis.log; exit 1; }
 	@grep -h "FLOW-040\|PROOF-001" $(1)/synthesis.log
 endef
+
+# Prove the netlist $(3) of level $(1) equal to its RTL in the folder $(2), with
+# the job file $(4), the synthesis stages $(5) as hints and the RTL folder $(6).
+# The checker refuses inputs in its working folder and paths through a link,
+# so the inputs go to in/ and it runs in the folder's real path. The scan
+# outputs are taken off the reference, as the netlist copy lacks them.
+define check_equivalence
+	@mkdir -p $(2)/in
+	@echo "equivalence: $(1) in $(2)"
+	rm -rf $(2)/in/stages $(2)/report.json
+	cp -r $(5) $(2)/in/stages
+	cp $(3) $(2)/in/net.v
+	cp $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib $(2)/in/
+	cp $(4) $(2)/job.yaml
+	$(SYNTH_EXE) ref --top $(1) --remove-port scan_out --findings $(2)/in/findings.txt \
+	    --lib $(2)/in/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --lib $(2)/in/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+	    -o $(2)/in/ref.v -y $(6) +libext+.v $(6)/$(1).v > $(2)/reference.log 2>&1 \
+	    || { tail -20 $(2)/reference.log; exit 1; }
+	cd $$(realpath $(2)) && eqcheck --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	@grep -o "Verdict: .*" $$(realpath $(2))/run.log | cut -c1-160
+endef
