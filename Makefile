@@ -104,6 +104,15 @@ check-plane: $(PLANE_RESULTS)/3_place.odb
 	    CHECK_SDC=$(CURDIR)/constraints/eet_plane/$(mode).sdc$(newline))
 	$(call layout_script,flow/rules/report.tcl,RULES_DESIGN=$(PLANE_RESULTS)/3_place.odb)
 
+# Prove the placed netlist, scan chains and repair included, equal to the RTL
+# with scan_en held low.
+.PHONY: equiv-plane
+equiv-plane: $(PLANE_RESULTS)/3_place.odb
+	$(PLANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=3_netlist \
+	    DESIGN_ODB=$(CURDIR)/$(PLANE_RESULTS)/3_place.odb NETLIST=$(CURDIR)/$(PLANE)/eet_plane_placed.v \
+	    CHECK_NETLIST=$(CURDIR)/$(PLANE)/eet_plane_placed_check.v
+	$(call check_equivalence,eet_plane,$(PLANE)/equivalence,$(PLANE)/eet_plane_placed_check.v,tools/eqcheck_plane.yaml,$(PLANE)/synth/stages,rtl)
+
 # early sign-off: constraints in every mode and corner on the placed DEF
 .PHONY: early-plane
 early-plane: $(PLANE)/eet_plane_placed.def
@@ -111,8 +120,115 @@ early-plane: $(PLANE)/eet_plane_placed.def
 
 # the partition's part of CI
 .PHONY: ci-plane
-ci-plane: place-plane check-plane early-plane
+ci-plane: place-plane check-plane equiv-plane early-plane
 
 .PHONY: clean-plane
 clean-plane:
 	rm -rf $(PLANE)
+
+# ------------------------------------------------------------------------------
+# Top level tumut_eet
+# ------------------------------------------------------------------------------
+
+TOP ?= build/tumut_eet
+TOP_RESULTS = $(TOP)/results
+TOP_NETLIST = $(TOP)/synth/tumut_eet.v
+TOP_SDC := constraints/tumut_eet/func.sdc
+TOP_RTL = $(sort $(wildcard rtl/*.v))
+TOP_FLOORPLAN_FILES = flow/tumut_eet/config.mk flow/tumut_eet/floorplan.mk \
+    $(addprefix flow/tumut_eet/,fastroute.tcl tracks.tcl pins.tcl rules.tcl partitions.tcl scan_replace.tcl pdn.tcl) \
+    $(PLANE_RULES) tools/tools.mk
+TOP_PLACE_FILES = flow/tumut_eet/place.mk flow/tumut_eet/scan_stitch.tcl tools/clock_trunk_layers.tcl \
+    flow/scripts/report_place.tcl
+
+# The partition's abstract and timing view come from its own run. Until they
+# exist, a preliminary abstract of its floorplan serves the top's floorplan,
+# and the partition stays a black box in synthesis and timing.
+TOP_PLANE_LEF = $(if $(wildcard $(PLANE_RESULTS)/eet_plane.lef),$(PLANE_RESULTS)/eet_plane.lef,$(TOP)/plane_views/eet_plane.lef)
+TOP_PLANE_LIB = $(wildcard $(PLANE_RESULTS)/eet_plane.lib)
+TOP_VIEWS = PLANE_LEF=$(CURDIR)/$(TOP_PLANE_LEF) PLANE_LIB=$(addprefix $(CURDIR)/,$(TOP_PLANE_LIB))
+
+# run the stock flow on the top
+TOP_FLOW = $(call layout_flow,tumut_eet,$(TOP),$(TOP_NETLIST),$(TOP_SDC))
+
+# keys
+$(eval $(call stage_key,$(TOP)/keys/synth.key,,$(TOP_RTL) tools/synthesis_top.tcl $(TOP_SDC) $(TOP_PLANE_LIB),$(TOOL_VERSIONS)))
+$(eval $(call stage_key,$(TOP)/keys/floorplan.key,$(TOP_NETLIST),$(TOP_FLOORPLAN_FILES) $(TOP_SDC) $(TOP_PLANE_LEF),))
+$(eval $(call stage_key,$(TOP)/keys/place.key,$(TOP)/keys/floorplan.key,$(TOP_PLACE_FILES),))
+
+# preliminary partition abstract, from the partition's floorplan
+$(TOP)/plane_views/eet_plane.lef: $(PLANE_RESULTS)/2_floorplan.odb flow/tumut_eet/plane_abstract.tcl
+	@mkdir -p $(@D)
+	$(call layout_script,flow/tumut_eet/plane_abstract.tcl,DESIGN_ODB=$< LEF=$@)
+
+# synthesis
+$(TOP_NETLIST): $(TOP)/keys/synth.key
+	$(call synthesize_top,$(@D),$(TOP_SDC),rtl,$(TOP_PLANE_LIB))
+
+.PHONY: synth-top
+synth-top: $(TOP_NETLIST)
+
+# floorplan: outline, partition stack, pins, scan flops, power grid and rules
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP)/keys/floorplan.key
+	$(TOP_FLOW) do-1_synth $(TOP_VIEWS)
+	$(TOP_FLOW) do-floorplan $(TOP_VIEWS)
+
+.PHONY: floorplan-top
+floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
+
+# placement: global placement, scan chains, repair and detailed placement
+$(TOP_RESULTS)/3_place.odb: $(TOP)/keys/place.key $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_FLOW) do-place $(TOP_VIEWS)
+
+$(TOP)/tumut_eet_placed.def $(TOP)/reports/place.rpt &: $(TOP_RESULTS)/3_place.odb
+	$(TOP_FLOW) run $(TOP_VIEWS) RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report \
+	    DESIGN_ODB=$(CURDIR)/$(TOP_RESULTS)/3_place.odb REPORT_SDC=$(CURDIR)/$(TOP_SDC) \
+	    DEF=$(CURDIR)/$(TOP)/tumut_eet_placed.def REPORT=$(CURDIR)/$(TOP)/reports/place.rpt
+
+.PHONY: place-top
+place-top: $(TOP)/tumut_eet_placed.def $(TOP)/reports/place.rpt
+
+# floorplan and scan targets of the placed top, with the flow's settings
+.PHONY: check-floorplan-top
+check-floorplan-top: $(TOP_RESULTS)/3_place.odb
+	$(TOP_FLOW) run $(TOP_VIEWS) RUN_SCRIPT=$(CURDIR)/flow/checks/floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan \
+	    CHECK_DESIGN=$(CURDIR)/$(TOP_RESULTS)/3_place.odb
+
+# the same check on the placed partition
+.PHONY: check-floorplan-plane
+check-floorplan-plane: $(PLANE_RESULTS)/3_place.odb
+	$(PLANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/checks/floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan \
+	    CHECK_DESIGN=$(CURDIR)/$(PLANE_RESULTS)/3_place.odb
+
+# manufacturability report on the placed top
+.PHONY: rules-top
+rules-top: $(TOP_RESULTS)/3_place.odb
+	$(call layout_script,flow/rules/report.tcl,RULES_DESIGN=$(TOP_RESULTS)/3_place.odb)
+
+# Both checks must fail on broken copies of the placed top.
+.PHONY: test-checks
+test-checks: $(TOP_RESULTS)/3_place.odb
+	LAYOUT_EXE=$(LAYOUT_EXE) tests/rules/bad_layout.sh $(TOP_RESULTS)/3_place.odb
+	LAYOUT_EXE=$(LAYOUT_EXE) tests/checks/bad_floorplan.sh $(TOP_RESULTS)/3_place.odb
+
+# Prove the placed netlist, scan chains and repair included, equal to the RTL
+# with scan_en held low.
+.PHONY: equiv-plane
+equiv-plane: $(PLANE_RESULTS)/3_place.odb
+	$(PLANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=3_netlist \
+	    DESIGN_ODB=$(CURDIR)/$(PLANE_RESULTS)/3_place.odb NETLIST=$(CURDIR)/$(PLANE)/eet_plane_placed.v \
+	    CHECK_NETLIST=$(CURDIR)/$(PLANE)/eet_plane_placed_check.v
+	$(call check_equivalence,eet_plane,$(PLANE)/equivalence,$(PLANE)/eet_plane_placed_check.v,tools/eqcheck_plane.yaml,$(PLANE)/synth/stages,rtl)
+
+# early sign-off: constraints in every mode and corner on the placed DEF
+.PHONY: early-top
+early-top: $(TOP)/tumut_eet_placed.def $(TOP_PLANE_LEF)
+	signoff run signoff/tumut_eet.toml --early $< --out $(TOP)/signoff_early -j $(THREADS) -D plane_lef=$(TOP_PLANE_LEF)
+
+# the top's part of CI
+.PHONY: ci-top
+ci-top: place-top check-floorplan-top rules-top test-checks early-top
+
+.PHONY: clean-top
+clean-top:
+	rm -rf $(TOP)/synth $(TOP)/results $(TOP)/logs $(TOP)/reports $(TOP)/objects $(TOP)/keys
