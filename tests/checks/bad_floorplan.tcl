@@ -12,12 +12,12 @@ $plane setPlacementStatus PLACED
 $plane setOrient MX
 puts "bad_floorplan: u_plane_m mirrored to MX"
 
-# Move u_plane_k 20 um south, which widens its channel past 40 um.
+# Move u_plane_k 30 um south, which widens its channel past 40 um.
 set plane [$block findInst u_plane_k]
 $plane setPlacementStatus PLACED
 lassign [$plane getLocation] x y
-$plane setLocation $x [expr {$y - 20 * $dbu}]
-puts "bad_floorplan: u_plane_k moved 20 um south"
+$plane setLocation $x [expr {$y - 30 * $dbu}]
+puts "bad_floorplan: u_plane_k moved 30 um south"
 
 # Put a standard cell into the west halo of u_plane_c.
 set box [[$block findInst u_plane_c] getBBox]
