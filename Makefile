@@ -141,29 +141,46 @@ TOP_FLOORPLAN_FILES = flow/tumut_eet/config.mk flow/tumut_eet/floorplan.mk \
 TOP_PLACE_FILES = flow/tumut_eet/place.mk flow/tumut_eet/scan_stitch.tcl tools/clock_trunk_layers.tcl \
     flow/scripts/report_place.tcl
 
-# The partition's abstract and timing view come from its own run. Until they
-# exist, a preliminary abstract of its floorplan serves the top's floorplan,
-# and the partition stays a black box in synthesis and timing.
-TOP_PLANE_LEF = $(if $(wildcard $(PLANE_RESULTS)/eet_plane.lef),$(PLANE_RESULTS)/eet_plane.lef,$(TOP)/plane_views/eet_plane.lef)
-TOP_PLANE_LIB = $(wildcard $(PLANE_RESULTS)/eet_plane.lib)
-TOP_VIEWS = PLANE_LEF=$(CURDIR)/$(TOP_PLANE_LEF) PLANE_LIB=$(addprefix $(CURDIR)/,$(TOP_PLANE_LIB))
+# The partition's abstract and timing views come from its own run. Until they
+# exist, preliminary ones from its floorplan and placement serve the top, and
+# the top's timing on them is an estimate.
+TOP_PLANE_VIEWS = $(TOP)/plane_views
+TOP_PLANE_LEF = $(firstword $(wildcard $(PLANE_RESULTS)/eet_plane.lef) $(TOP_PLANE_VIEWS)/eet_plane.lef)
+TOP_PLANE_SLOW_LIB = $(firstword $(wildcard $(PLANE_RESULTS)/eet_plane_slow.lib) $(TOP_PLANE_VIEWS)/eet_plane_slow.lib)
+TOP_PLANE_FAST_LIB = $(firstword $(wildcard $(PLANE_RESULTS)/eet_plane_fast.lib) $(TOP_PLANE_VIEWS)/eet_plane_fast.lib)
+TOP_VIEWS = PLANE_LEF=$(CURDIR)/$(TOP_PLANE_LEF) \
+    PLANE_SLOW_LIB=$(CURDIR)/$(TOP_PLANE_SLOW_LIB) PLANE_FAST_LIB=$(CURDIR)/$(TOP_PLANE_FAST_LIB)
 
 # run the stock flow on the top
 TOP_FLOW = $(call layout_flow,tumut_eet,$(TOP),$(TOP_NETLIST),$(TOP_SDC))
 
 # keys
-$(eval $(call stage_key,$(TOP)/keys/synth.key,,$(TOP_RTL) tools/synthesis_top.tcl $(TOP_SDC) $(TOP_PLANE_LIB),$(TOOL_VERSIONS)))
-$(eval $(call stage_key,$(TOP)/keys/floorplan.key,$(TOP_NETLIST),$(TOP_FLOORPLAN_FILES) $(TOP_SDC) $(TOP_PLANE_LEF),))
+$(eval $(call stage_key,$(TOP)/keys/synth.key,$(TOP_PLANE_SLOW_LIB),$(TOP_RTL) tools/synthesis_top.tcl $(TOP_SDC),$(TOOL_VERSIONS)))
+$(eval $(call stage_key,$(TOP)/keys/floorplan.key,$(TOP_NETLIST) $(TOP_PLANE_LEF) $(TOP_PLANE_FAST_LIB),$(TOP_FLOORPLAN_FILES) $(TOP_SDC),))
 $(eval $(call stage_key,$(TOP)/keys/place.key,$(TOP)/keys/floorplan.key,$(TOP_PLACE_FILES),))
 
 # preliminary partition abstract, from the partition's floorplan
-$(TOP)/plane_views/eet_plane.lef: $(PLANE_RESULTS)/2_floorplan.odb flow/tumut_eet/plane_abstract.tcl
+$(TOP_PLANE_VIEWS)/eet_plane.lef: $(PLANE_RESULTS)/2_floorplan.odb flow/tumut_eet/plane_abstract.tcl
 	@mkdir -p $(@D)
 	$(call layout_script,flow/tumut_eet/plane_abstract.tcl,DESIGN_ODB=$< LEF=$@)
 
+# preliminary partition timing views, from the placed partition, each corner
+# in a session of its own
+TOP_PLANE_slow_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+TOP_PLANE_fast_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+TOP_PLANE_typ_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+
+$(TOP_PLANE_VIEWS)/eet_plane_%.lib: $(PLANE_RESULTS)/3_place.odb $(PLANE_SDC) flow/tumut_eet/plane_timing.tcl
+	@mkdir -p $(@D)
+	$(call layout_script,flow/tumut_eet/plane_timing.tcl,CORNER=$* CORNER_LIBS="$(TOP_PLANE_$*_LIBS)" \
+	    PLANE_SDC=$(PLANE_SDC) DESIGN_ODB=$< LIB=$@)
+
 # synthesis
 $(TOP_NETLIST): $(TOP)/keys/synth.key
-	$(call synthesize_top,$(@D),$(TOP_SDC),rtl,$(TOP_PLANE_LIB))
+	$(call synthesize_top,$(@D),$(TOP_SDC),rtl,$(TOP_PLANE_SLOW_LIB))
 
 .PHONY: synth-top
 synth-top: $(TOP_NETLIST)
@@ -221,9 +238,11 @@ equiv-plane: $(PLANE_RESULTS)/3_place.odb
 	$(call check_equivalence,eet_plane,$(PLANE)/equivalence,$(PLANE)/eet_plane_placed_check.v,tools/eqcheck_plane.yaml,$(PLANE)/synth/stages,rtl)
 
 # early sign-off: constraints in every mode and corner on the placed DEF
+TOP_SIGNOFF_VIEWS = $(if $(wildcard $(PLANE_RESULTS)/eet_plane.lef),$(PLANE_RESULTS),$(TOP_PLANE_VIEWS))
+
 .PHONY: early-top
-early-top: $(TOP)/tumut_eet_placed.def $(TOP_PLANE_LEF)
-	signoff run signoff/tumut_eet.toml --early $< --out $(TOP)/signoff_early -j $(THREADS) -D plane_lef=$(TOP_PLANE_LEF)
+early-top: $(TOP)/tumut_eet_placed.def $(addprefix $(TOP_SIGNOFF_VIEWS)/,eet_plane.lef eet_plane_slow.lib eet_plane_typ.lib eet_plane_fast.lib)
+	signoff run signoff/tumut_eet.toml --early $< --out $(TOP)/signoff_early -j $(THREADS) -D plane_views=$(TOP_SIGNOFF_VIEWS)
 
 # the top's part of CI
 .PHONY: ci-top

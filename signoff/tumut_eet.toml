@@ -2,8 +2,8 @@ include = "signoff/tumut_eet.limits.toml"
 design = "designs/tumut_eet.json"
 
 [vars]
-# the partition's abstract; the preliminary one of its floorplan until its own run writes one
-plane_lef = "build/tumut_eet/plane_views/eet_plane.lef"
+# the partition's abstract and timing views; preliminary ones until its own run writes them
+plane_views = "build/tumut_eet/plane_views"
 
 [files]
 synth = "build/tumut_eet/synth/tumut_eet.v"
@@ -18,4 +18,5 @@ sdc = ["constraints/tumut_eet/shift.sdc"]
 
 [[macro]]
 name = "eet_plane"
-lef = "$plane_lef"
+lef = "$plane_views/eet_plane.lef"
+lib = { slow = "$plane_views/eet_plane_slow.lib", typical = "$plane_views/eet_plane_typ.lib", fast = "$plane_views/eet_plane_fast.lib" }

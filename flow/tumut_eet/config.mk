@@ -9,17 +9,17 @@ PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
 
 export SDC_FILE = $(PROJECT_DIR)/constraints/tumut_eet/func.sdc
 
-# The partition's abstract and timing view come from its own run. Until they
-# exist, the make targets pass a preliminary abstract of its floorplan.
-export PLANE_LEF ?= $(PROJECT_DIR)/build/eet_plane/eet_plane.lef
-export PLANE_LIB ?=
+# The partition's abstract and timing views, one a corner. The make targets
+# pass those of its own run, or preliminary ones until they exist.
+export PLANE_LEF ?=
+export PLANE_SLOW_LIB ?=
+export PLANE_FAST_LIB ?=
 
 # libraries and corners
 export ADDITIONAL_LEFS = $(PLANE_LEF)
-export ADDITIONAL_LIBS = $(PLANE_LIB)
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLANE_LIB)
-export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLANE_LIB)
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLANE_SLOW_LIB)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLANE_FAST_LIB)
 
 # The pin script stands in the footprint hook, which has the flow keep its
 # pins. The kit's pad cells stay out.
