@@ -124,15 +124,20 @@ Target                         Result
 ``make floorplan-top``         ``build/tumut_eet/results/2_floorplan.odb``
 ``make place-top``             placed database, DEF and ``reports/place.rpt``
 ``make check-floorplan-top``   floorplan and scan check on the placed top
+``make check-floorplan-plane``  the same check on the placed partition
 ``make rules-top``             manufacturability report on the placed top
 ``make test-checks``           both checks on broken copies, which must fail
 ``make early-top``             early sign-off on the placed DEF
 =============================  ===========================================================
 
-Until the partition's own run writes its abstract and timing view, the top
-uses a preliminary abstract that ``write_abstract_lef`` makes from the
-partition's floorplan database, and the partitions are black boxes in
-synthesis and timing. Paths into and out of them are then not timed.
+Until the partition's own run writes its abstract and timing views
+(``build/eet_plane/results/eet_plane.lef`` and ``eet_plane_slow.lib``,
+``_typ`` and ``_fast``), the top uses preliminary ones in
+``build/tumut_eet/plane_views``: an abstract of the partition's floorplan
+(``plane_abstract.tcl``) and a view of its placed database for each corner
+(``plane_timing.tcl``), written in a session of its own from the partition's
+SDC without its driving cells. Timing on the preliminary views is an
+estimate, since they carry ideal clocks and placement parasitics.
 
 The floorplan check (``flow/checks/floorplan.tcl``) reads a placed or routed
 database of either level with the flow's settings, and fails on any of these:
@@ -155,20 +160,21 @@ database of either level with the flow's settings, and fails on any of these:
 Results
 -------
 
-Placed with the preliminary partition abstract, at commit 58aa7ea
-(``make place-top``):
+Placed on the preliminary partition views, at commit 2d274ac
+(``make ci-top``):
 
 ===================================  ===============================
 Figure                               Value
 ===================================  ===============================
-standard cells (registers)           3,675 (1,100)
-cell area                            92,444 um²
-setup WNS / TNS, slow corner         +0.756 ns / 0 ns
-hold WNS, slow / fast corner         +0.218 ns / +0.057 ns
+standard cells (registers)           3,754 (1,100)
+cell area                            93,663 um²
+setup WNS / TNS, slow corner         +0.610 ns / 0 ns (estimate)
+hold WNS, slow / fast corner         +0.202 ns / +0.050 ns (estimate)
 floorplan check                      PASS, 8 of 8
 manufacturability report             PASS, 0 violations
+both checks on broken copies         FAIL as expected, 1 passed
 early sign-off, both modes           SIGNOFF PARTIAL, 4 of 4 passed
 ===================================  ===============================
 
-Slack is from ideal clocks and placement parasitics, with the partitions as
-black boxes. The clock tree, routing and sign-off timing were not run.
+Slack is from ideal clocks and placement parasitics. The clock tree,
+routing and sign-off timing were not run in the flow.
