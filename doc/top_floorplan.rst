@@ -153,6 +153,7 @@ database of either level with the flow's settings, and fails on any of these:
 * a pin on the wrong edge or layer, a Metal5 clock pin on a reserved track,
   or a top ``clk_core`` more than 5% of the height from the middle;
 * signal or clock layers other than the level's;
+* a TopMetal2 line wider than 5 um within 5 um of another for over 50 um;
 * scan chains of the wrong number, over 700 flops, across two clocks or
   ending on a synchronizer's first stage. Before the chains are stitched
   this check is skipped and says so.
@@ -170,7 +171,7 @@ standard cells (registers)           3,754 (1,100)
 cell area                            93,663 um²
 setup WNS / TNS, slow corner         +0.610 ns / 0 ns (estimate)
 hold WNS, slow / fast corner         +0.202 ns / +0.050 ns (estimate)
-floorplan check                      PASS, 8 of 8
+floorplan check                      PASS, 9 of 9
 manufacturability report             PASS, 0 violations
 both checks on broken copies         FAIL as expected, 1 passed
 early sign-off, both modes           SIGNOFF PARTIAL, 4 of 4 passed

@@ -355,6 +355,46 @@ if {$clock_low <= 0 || [[$tech findRoutingLayer $clock_low] getName] ne "Metal4"
 }
 verdict routing_layers $problems "signals up to $top_layer, clock trunks on Metal4 and Metal5"
 
+# TopMetal2: a line wider than 5 um keeps 5 um from any line that runs beside
+# it for over 50 um (the kit's TM2.bR), straps and rings alike
+set tm2 [$tech findLayer TopMetal2]
+set lines {}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [$sbox getTechLayer] ne $tm2} continue
+            lappend lines [list [$net getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+    }
+}
+set problems {}
+set widest 0
+foreach line $lines {
+    lassign $line name x1 y1 x2 y2
+    set width [expr {min($x2 - $x1, $y2 - $y1)}]
+    set widest [expr {max($widest, $width)}]
+    if {$width <= [dbu 5.0]} continue
+    foreach other $lines {
+        if {$other eq $line} continue
+        lassign $other other_name u1 v1 u2 v2
+        set gap_x [expr {max($u1 - $x2, $x1 - $u2)}]
+        set gap_y [expr {max($v1 - $y2, $y1 - $v2)}]
+        if {$gap_x < 0 && $gap_y >= 0} {
+            set run [expr {min($x2, $u2) - max($x1, $u1)}]
+            set gap $gap_y
+        } elseif {$gap_y < 0 && $gap_x >= 0} {
+            set run [expr {min($y2, $v2) - max($y1, $v1)}]
+            set gap $gap_x
+        } else {
+            continue
+        }
+        if {$gap < [dbu 5.0] && $run > [dbu 50.0]} {
+            lappend problems [format "%s line %.2f um wide %.2f um from %s over %.2f um" $name [um $width] [um $gap] $other_name [um $run]]
+        }
+    }
+}
+verdict topmetal2_spacing $problems [format "%d lines, the widest %.2f um" [llength $lines] [um $widest]]
+
 # scan chains: from each scan input through the scan data pins to a scan output
 proc next_loads {net} {
     set loads {}

@@ -3,8 +3,9 @@
 #
 # Usage: LAYOUT_EXE=... tests/checks/bad_floorplan.sh DATABASE
 # DATABASE is the top's placed database. The copy gets a mirrored partition,
-# a channel wider than 40 um, a cell in a partition's halo and an output pin
-# on the wrong edge and layer. The check must fail on each of these.
+# a channel wider than 40 um, a cell in a partition's halo, an output pin on
+# the wrong edge and layer and a wide TopMetal2 line too near a strap. The
+# check must fail on each of these.
 
 set -euo pipefail
 source_database=${1:?give the placed top database to copy}
@@ -34,7 +35,7 @@ grep -E "^(check|result|  )" "$work/bad.rpt" || { echo "bad_floorplan: no report
 
 # Each broken item must fail, and the check must exit non-zero.
 failed=0
-for check in macro_orientation channels keepout pins; do
+for check in macro_orientation channels keepout pins topmetal2_spacing; do
     if grep -q "^check $check FAIL" "$work/bad.rpt"; then
         echo "bad_floorplan: $check caught"
     else

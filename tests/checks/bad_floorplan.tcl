@@ -37,4 +37,17 @@ odb::dbBox_create $bpin [[ord::get_db_tech] findLayer Metal2] 0 [expr {100 * $db
 $bpin setPlacementStatus PLACED
 puts "bad_floorplan: beam_valid moved to the west edge on Metal2"
 
+# Lay an 8 um VDD line on TopMetal2 3 um beside a VSS strap for 100 um.
+set tm2 [[ord::get_db_tech] findLayer TopMetal2]
+foreach swire [[$block findNet VSS] getSWires] {
+    foreach sbox [$swire getWires] {
+        if {![$sbox isVia] && [$sbox getTechLayer] eq $tm2} { set strap $sbox }
+    }
+}
+set x [expr {[$strap xMin] + 100 * $dbu}]
+set y [expr {[$strap yMax] + 3 * $dbu}]
+set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
+odb::dbSBox_create $swire $tm2 $x $y [expr {$x + 100 * $dbu}] [expr {$y + 8 * $dbu}] STRIPE
+puts [format "bad_floorplan: 8 um TopMetal2 line 3 um above the VSS strap at y = %.2f" [expr {double([$strap yMax]) / $dbu}]]
+
 write_db $work/bad.odb
