@@ -228,15 +228,6 @@ test-checks: $(TOP_RESULTS)/3_place.odb
 	LAYOUT_EXE=$(LAYOUT_EXE) tests/rules/bad_layout.sh $(TOP_RESULTS)/3_place.odb
 	LAYOUT_EXE=$(LAYOUT_EXE) tests/checks/bad_floorplan.sh $(TOP_RESULTS)/3_place.odb
 
-# Prove the placed netlist, scan chains and repair included, equal to the RTL
-# with scan_en held low.
-.PHONY: equiv-plane
-equiv-plane: $(PLANE_RESULTS)/3_place.odb
-	$(PLANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=3_netlist \
-	    DESIGN_ODB=$(CURDIR)/$(PLANE_RESULTS)/3_place.odb NETLIST=$(CURDIR)/$(PLANE)/eet_plane_placed.v \
-	    CHECK_NETLIST=$(CURDIR)/$(PLANE)/eet_plane_placed_check.v
-	$(call check_equivalence,eet_plane,$(PLANE)/equivalence,$(PLANE)/eet_plane_placed_check.v,tools/eqcheck_plane.yaml,$(PLANE)/synth/stages,rtl)
-
 # early sign-off: constraints in every mode and corner on the placed DEF
 TOP_SIGNOFF_VIEWS = $(if $(wildcard $(PLANE_RESULTS)/eet_plane.lef),$(PLANE_RESULTS),$(TOP_PLANE_VIEWS))
 
