@@ -48,7 +48,8 @@ The stock macro placer adds no halo of its own (``MACRO_PLACE_HALO`` is 0).
 Pins
 ----
 
-The signal pins stand in one column on each edge, on Metal3 tracks 2.52 um
+Signals route on Metal2 to TopMetal1. Metal1 holds the cells' pins and
+rails, and TopMetal2 the supply. The signal pins stand in one column on each edge, on Metal3 tracks 2.52 um
 apart, centred on the middle of the edge. The clocks are on Metal5, each on
 the middle track of a free band (y = 1.68 k + 0.84 um), away from the bands
 of the Metal5 supply straps.
@@ -95,8 +96,8 @@ TopMetal2 vias only.
 Manufacturability rules
 -----------------------
 
-``flow/tumut_eet/rules.tcl`` applies the chip's rules
-(``flow/rules/README.rst``) after the power grid and again before global
+``flow/tumut_eet/rules.tcl`` applies the chip's rules (*Manufacturability
+rules*) after the power grid and again before global
 placement, detailed placement, the clock tree and global routing, because
 the placer holds the padding in memory only. The grid is built first,
 because the grid generator drops Metal5 straps beside the track blockages.
