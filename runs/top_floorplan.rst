@@ -6,6 +6,21 @@ with the preliminary abstract of the partition's floorplan. Each was
 ``make floorplan-top place-top`` with four threads, and the figures are those
 of ``reports/place.rpt`` and the placer's log.
 
+==================================  ======  =========  =========  ===========  =========  ==========
+Run                                 Stage   WNS (ns)   TNS (ns)   hold (ns)    overflow   area (um²)
+==================================  ======  =========  =========  ===========  =========  ==========
+stock macro halos                   placed  -5.225     -209.2     +0.124       0.164      96,575
+halos drawn by the script           placed  +1.763     0          +0.117       0.099      92,184
+scan chains stitched                placed  +1.294     0          +0.051       --         92,309
+15.12 um channels                   placed  +0.756     0          +0.057       --         92,444
+preliminary partition views         placed  +0.610     0          +0.050       0.098      93,663
+==================================  ======  =========  =========  ===========  =========  ==========
+
+WNS and TNS are setup at the slow corner, hold is the fast corner's WNS,
+all with ideal clocks and placement parasitics. No run was routed in the
+flow, so there is no DRC count. Until the last row the partitions were black
+boxes.
+
 Stock macro halos
 -----------------
 
