@@ -1,5 +1,9 @@
 # Floorplan settings
 
+# Signals route on Metal2 to Metal5. TopMetal1 carries the supply pins alone.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
 export MAKE_TRACKS = $(PLANE_FLOW_DIR)/tracks.tcl
 export FOOTPRINT_TCL = $(PLANE_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PLANE_FLOW_DIR)/macros.tcl
