@@ -12,7 +12,7 @@ set sram_height [expr {[[[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bis
 set band_bottom [expr {[$core yMin] / double($dbu)}]
 set band_top [expr {[$core yMax] / double($dbu) - $sram_height}]
 set band_middle [expr {($band_bottom + $band_top) / 2}]
-puts "pins: logic band from $band_bottom to $band_top um"
+puts [format "pins: logic band from %.2f to %.2f um" $band_bottom $band_top]
 
 proc port_names {patterns} {
     set names {}

@@ -20,7 +20,7 @@ if {$total == 0} {
 }
 set chain_length [expr {($total + $chain_count - 1) / $chain_count}]
 
-proc port_net {block name} {
+proc port_term {block name} {
     set term [$block findBTerm $name]
     if {$term eq "NULL"} {
         error "scan: no port $name"
@@ -46,7 +46,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set ordered [lsort -integer -index 0 $ordered]
 
     # scan_in[i] feeds the first flop
-    set in_term [port_net $block "scan_in\[$chain\]"]
+    set in_term [port_term $block "scan_in\[$chain\]"]
     set net [$in_term getNet]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $block "scan_in\[$chain\]"]
@@ -72,7 +72,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
     # The RTL ties scan_out[i] low. Move the port to the last flop's output
     # and drop the tie cell once it drives nothing.
-    set out_term [port_net $block "scan_out\[$chain\]"]
+    set out_term [port_term $block "scan_out\[$chain\]"]
     set old_net [$out_term getNet]
     $out_term disconnect
     $out_term connect $net
