@@ -242,3 +242,13 @@ ci-top: place-top check-floorplan-top rules-top test-checks early-top
 .PHONY: clean-top
 clean-top:
 	rm -rf $(TOP)/synth $(TOP)/results $(TOP)/logs $(TOP)/reports $(TOP)/objects $(TOP)/keys
+
+# Landing checks
+#
+# The README's test command. It runs the specification and testbench checks
+# of both levels, the partition and the top through placement, and the early
+# sign-off, and ends with a count of passed and failed steps.
+
+.PHONY: ci
+ci:
+	scripts/ci.sh

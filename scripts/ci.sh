@@ -1,0 +1,43 @@
+#!/bin/bash
+# Landing checks
+set -u
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+# Run one step, keep its log, count the result.
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$(date +%s)
+    echo "ci: $name: $*"
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name: PASS ($(( $(date +%s) - start )) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "ci: $name: FAIL ($(( $(date +%s) - start )) s), last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/    /'
+    fi
+}
+
+jobs=${CI_JOBS:-8}
+
+# Specification and testbench, both levels
+step function-top signoff run signoff/tumut_eet.toml -j "$jobs" --only lock,design,bench,mutants --out build/ci/function_top
+step function-plane signoff run signoff/eet_plane.toml -j "$jobs" --only lock,design,bench --out build/ci/function_plane
+
+# Partition through placement, equivalence and early sign-off
+step flow-plane make ci-plane
+
+# Top through placement, floorplan and rule checks, early sign-off
+step flow-top make ci-top
+
+echo "ci: failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
