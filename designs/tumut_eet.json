@@ -62,6 +62,7 @@
       "packets": "+test=packets +verilator+rand+reset+2 +verilator+seed+3",
       "collisions": "+test=collisions",
       "codes": "+test=codes",
+      "templates": "+test=templates",
       "widest": "+test=widest",
       "resets": "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
       "sweep": "+test=sweep +verilator+rand+reset+2 +verilator+seed+7"

@@ -140,7 +140,8 @@ class Registers:
 # Pixel function
 
 def plane_function(image, plane, templates):
-    """Codes, edge, center value and density of one plane's page image (lines x width, 0 or 1)."""
+    """Codes, edge, center value, density, pulse table entry (-1 and -2 for no match) and the
+    winner's mismatch count of one plane's page image (lines x width, 0 or 1)."""
     lines, width = image.shape
     padded = np.zeros((lines + 8, width + 8), dtype=np.int16)
     padded[4:4 + lines, 4:4 + width] = image
@@ -168,11 +169,11 @@ def plane_function(image, plane, templates):
     codes = np.where(edge, matched, unmatched).astype(np.int16)
     density = sum(shifted(dx, dy) for dy in (-1, 0, 1) for dx in (-1, 0, 1))
     entries = np.where(edge, 64 * center + best_class, -1 - center)
-    return codes, edge, center, density, entries
+    return codes, edge, center, density, entries, np.where(edge, best_count, -1)
 
 
 def page_codes(images, setting, templates):
-    """Codes after trapping, per plane, and the pulse table entries used (-1 and -2 for no match)."""
+    """Codes after trapping, and per plane the pulse table entries and mismatch counts of the winners."""
     results = [plane_function(images[plane], setting.planes[plane], templates) for plane in range(4)]
     codes = [result[0].copy() for result in results]
     for plane, darker in DARKER.items():
@@ -185,7 +186,7 @@ def page_codes(images, setting, templates):
         widen &= np.logical_or.reduce([results[other][1] for other in darker])
         widened = (original & 0xE0) | np.minimum((original & 0x1F) + increment, 31)
         codes[plane] = np.where(widen, widened, original)
-    entries = [result[4] for result in results]
+    entries = [(result[4], result[5]) for result in results]
     return codes, entries
 
 

@@ -332,6 +332,15 @@ def case_packets(program, rng):
     refused_page()
     restore("full packet after the stray packet data")
 
+    program.step("header inside a long packet, then a full packet that keeps the flags")
+    program.beats(model.packet_beats(0x200, [int(value) for value in rng.integers(0, 1 << 32, 6)], count=1030,
+                                     last_at=None))
+    program.beats(configuration.packet(clear=0))
+    program.beats(model.page_beats(page_images(rng, lines, width)))
+    program.quiet()
+    program.check()
+    restore("full packet after the cut long packet")
+
     program.step("packet while lines are still due")
     images = page_images(rng, lines + 2, width)
     program.beats(model.page_beats(images, lines=2))
@@ -507,8 +516,67 @@ def case_sweep(program, rng):
             program.check()
 
 
+def template_bands(rng, lines, width, numbers, flips):
+    """A page image of bands, four for each template number, each band holding that template's edge
+    through a pixel of either parity. In two bands the edge is clean. In the other two the pixel on
+    the edge is flipped, and a few pixels near the edge in the last rows."""
+    band = width // (4 * len(numbers))
+    y, x = np.mgrid[0:lines, 0:width]
+    image = np.zeros((lines, width), dtype=np.uint8)
+    for index, number in enumerate(numbers):
+        a, b = model.NORMALS[number % 16]
+        c = model.OFFSETS[number // 16]
+        for kind in range(4):
+            left = (4 * index + kind) * band
+            parity, flipped = kind % 2, kind // 2
+            x0 = left + band // 2 - 1 + parity
+            y0 = 4 + int(rng.integers(0, lines - 8)) if not flipped else 6
+            s = a * (x - x0) + b * (y - y0) + c
+            inside = (x >= left) & (x < left + band)
+            image[inside] = s[inside] > 0
+            if flipped:
+                image[y0, x0] ^= 1
+                lower = inside & (y > y0 + 4) & (x > left) & (x < left + band - 1) & (abs(s) <= 8)
+                candidates = np.argwhere(lower)
+                for row, column in candidates[rng.choice(len(candidates), size=min(flips, len(candidates)), replace=False)]:
+                    image[row, column] ^= 1
+    return image
+
+
+def case_templates(program, rng):
+    templates = program.templates
+    width, lines = 256, 14
+    period = shortest_period(width)
+    per_page = 4
+    configuration = random_configuration(rng, width, period, lines, templates)
+    for plane in range(3):
+        configuration.trap(plane, 0, 0)
+    for plane in range(4):
+        configuration.pulse(plane, [int(value) for value in rng.permutation(256)[:128]])
+    program.step("configure")
+    program.beats(configuration.packet())
+    program.quiet()
+    program.check()
+    rounds = -(-templates // per_page)
+    for page in range(2 * rounds):
+        if page % 6 == 0:
+            program.step(f"templates by edge, pages {page + 1} to {min(page + 6, 2 * rounds)} of {2 * rounds}")
+        images = np.zeros((4, lines, width), dtype=np.uint8)
+        for plane in range(4):
+            numbers = [(per_page * page + index + 12 * plane) % templates for index in range(per_page)]
+            bits = sum(1 << number for number in numbers)
+            tolerance = (page + plane + 2 * (page // rounds)) % 4
+            program.beats(model.packet_beats(model.PLANE_BASE[plane], [bits & 0xFFFFFFFF, bits >> 32, tolerance],
+                                             last_at="end"))
+            images[plane] = template_bands(rng, lines, width, numbers, 2 + page % 3)
+        program.beats(model.page_beats(images))
+    program.quiet()
+    program.check()
+    return dict(every_entry=True)
+
+
 CASES = dict(workload=case_workload, config=case_config, framing=case_framing, packets=case_packets,
-             collisions=case_collisions, codes=case_codes, widest=case_widest, resets=case_resets, sweep=case_sweep)
+             collisions=case_collisions, codes=case_codes, templates=case_templates, widest=case_widest, resets=case_resets, sweep=case_sweep)
 
 
 # Model runs
@@ -595,7 +663,10 @@ def expectations(program, pages):
         setting = page.setting
         codes, used = model.page_codes(page.images, setting, program.templates)
         for plane in range(4):
-            entries |= set(int(value) for value in np.unique(used[plane]))
+            entry, count = used[plane]
+            for parity in range(2):
+                for value, mismatches in set(zip(entry[:, parity::2].ravel().tolist(), count[:, parity::2].ravel().tolist())):
+                    entries.add((plane, parity, value, mismatches))
         mark = PAGE_CUT if page.cut_by_reset else PAGE_MARK
         lines.append(f"{mark:02X}00{setting.lines:04X}{setting.period:04X}{setting.width:04X}")
         for row in range(setting.lines):
@@ -621,10 +692,20 @@ def generate(name, templates, folder):
         raise SystemExit(f"{name}: the expected result depends on how fast the FIFO fills")
     expected, entries = expectations(program, pages)
 
+    reached = {entry for _, _, entry, _ in entries}
     if "entries" in facts:
-        missing = [entry for entry in (*facts["entries"], -1, -2) if entry not in entries]
+        missing = [entry for entry in (*facts["entries"], -1, -2) if entry not in reached]
         if missing:
             raise SystemExit(f"{name}: pulse table entries {missing} are not reached")
+    if "every_entry" in facts:
+        wanted = {(plane, parity, 64 * center + number) for plane in range(4) for parity in range(2)
+                  for center in range(2) for number in range(templates)}
+        found = {(plane, parity, entry) for plane, parity, entry, _ in entries}
+        if wanted - found:
+            raise SystemExit(f"{name}: {len(wanted - found)} of {len(wanted)} pulse table entries by plane and "
+                             f"pixel are not reached, such as {sorted(wanted - found)[:4]}")
+        print(f"{name}: every pulse table entry reached in every plane by even and odd pixels, with mismatch "
+              f"counts {sorted({count for *_, count in entries if count >= 0})}")
     if "last_line" in facts:
         images, first, second, row = facts["last_line"]
         old = model.page_codes(images, model_setting(first, templates), templates)[0]
