@@ -18,6 +18,7 @@ module eet_plane_registers #(
     localparam TOLERANCE = 6'h02;
 
     wire       low_clock;
+    wire       tolerance_clock;
     reg [31:0] enable_low;
 
     // templates 0 to 31
@@ -62,10 +63,17 @@ module eet_plane_registers #(
     endgenerate
 
     // mismatch tolerance
-    always @(posedge clock or negedge reset_n) begin
+    eet_clock_gate u_tolerance_gate (
+        .clock       (clock),
+        .enable      (config_write && config_address == TOLERANCE),
+        .scan_en     (scan_en),
+        .gated_clock (tolerance_clock)
+    );
+
+    always @(posedge tolerance_clock or negedge reset_n) begin
         if (!reset_n)
             tolerance <= 2'd0;
-        else if (config_write && config_address == TOLERANCE)
+        else
             tolerance <= config_data[1:0];
     end
 

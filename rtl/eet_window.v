@@ -43,8 +43,8 @@ module eet_window (
     // current line
     always @(posedge clock) begin
         columns[80 +: 8] <= columns[82 +: 8];
-        columns[88] <= pixel_data[0];
-        columns[89] <= pixel_data[1];
+        columns[88] <= pixel_inside & pixel_data[0];
+        columns[89] <= pixel_inside & pixel_data[1];
     end
 
     assign window = columns;
