@@ -204,10 +204,8 @@ module eet_matcher #(
             wire [5:0]             winner;
             wire [5:0]             number;
             reg  [3:0]             density_a;
-            reg                    center_a;
             reg  [6*GROUPS-1:0]    group_best;
             reg  [3:0]             density_b;
-            reg                    center_b;
             reg                    edge_c;
             reg  [NUMBER_WIDTH-1:0] number_c;
             reg  [3:0]             density_c;
@@ -241,10 +239,8 @@ module eet_matcher #(
                 assign counts[3*t +: 3] = count;
             end
 
-            always @(posedge clock) begin
+            always @(posedge clock)
                 density_a <= ones({square[50:48], square[41:39], square[32:30]});
-                center_a <= square[40];
-            end
 
             // stage 2: best match within each group of eight
             for (group = 0; group < GROUPS; group = group + 1) begin : g_group
@@ -267,10 +263,8 @@ module eet_matcher #(
                     group_best[6*group +: 6] <= best_of_eight(candidates);
             end
 
-            always @(posedge clock) begin
+            always @(posedge clock)
                 density_b <= density_a;
-                center_b <= center_a;
-            end
 
             // stage 3: best group
             for (group = 0; group < 8; group = group + 1) begin : g_group_candidate
@@ -292,8 +286,13 @@ module eet_matcher #(
                 edge_c <= winner[5];
                 number_c <= number[NUMBER_WIDTH-1:0];
                 density_c <= density_b;
-                center_c <= center_b;
             end
+
+            // Take the center from the window, which has shifted it two
+            // columns left by now. A delay line of its own would only repeat
+            // window registers.
+            always @(posedge clock)
+                center_c <= window[40 + pixel];
 
             assign edge_found[pixel] = edge_c;
             if (NUMBER_WIDTH == 6) begin : g_number_full
