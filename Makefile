@@ -94,6 +94,36 @@ $(PLANE)/eet_plane_placed.png: $(PLANE)/eet_plane_placed.def
 .PHONY: place-plane
 place-plane: $(PLANE)/eet_plane_placed.def $(PLANE)/reports/place.rpt $(PLANE)/eet_plane_placed.png
 
+# clock tree, with timing repair and the edge diodes in its hook
+PLANE_CTS_FILES = flow/eet_plane/cts.mk flow/eet_plane/post_cts.tcl flow/eet_plane/edge_antennas.tcl
+$(eval $(call stage_key,$(PLANE)/keys/cts.key,$(PLANE)/keys/place.key,$(PLANE_CTS_FILES),))
+
+$(PLANE_RESULTS)/4_cts.odb: $(PLANE)/keys/cts.key $(PLANE_RESULTS)/3_place.odb
+	$(PLANE_FLOW) do-cts
+
+.PHONY: cts-plane
+cts-plane: $(PLANE_RESULTS)/4_cts.odb
+
+# global routing, with repair on its parasitics and antenna repair
+PLANE_GRT_FILES = flow/eet_plane/route.mk flow/eet_plane/global_route.tcl tools/clock_trunk_layers.tcl
+$(eval $(call stage_key,$(PLANE)/keys/grt.key,$(PLANE)/keys/cts.key,$(PLANE_GRT_FILES),))
+
+$(PLANE_RESULTS)/5_1_grt.odb: $(PLANE)/keys/grt.key $(PLANE_RESULTS)/4_cts.odb
+	$(PLANE_FLOW) do-5_1_grt
+
+.PHONY: grt-plane
+grt-plane: $(PLANE_RESULTS)/5_1_grt.odb
+
+# detailed routing and fill cells
+PLANE_ROUTE_FILES = flow/eet_plane/route.mk
+$(eval $(call stage_key,$(PLANE)/keys/route.key,$(PLANE)/keys/grt.key,$(PLANE_ROUTE_FILES),))
+
+$(PLANE_RESULTS)/5_route.odb: $(PLANE)/keys/route.key $(PLANE_RESULTS)/5_1_grt.odb
+	$(PLANE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+.PHONY: route-plane
+route-plane: $(PLANE_RESULTS)/5_route.odb
+
 # Check the placed partition in each mode: every constraint matches, every
 # endpoint is timed, the SRAMs are legal and every supply pin reaches its grid.
 # The manufacturability report runs on the same database.

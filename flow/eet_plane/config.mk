@@ -27,3 +27,5 @@ export LOAD_ADDITIONAL_FILES = 0
 include $(PLANE_FLOW_DIR)/outline.mk
 include $(PLANE_FLOW_DIR)/floorplan.mk
 include $(PLANE_FLOW_DIR)/place.mk
+include $(PLANE_FLOW_DIR)/cts.mk
+include $(PLANE_FLOW_DIR)/route.mk
