@@ -31,7 +31,7 @@ module eet_line_store (
     wire         staging_clock;
     wire         write_data_clock;
 
-    // position of the pair in its line
+    // count pairs and groups in the line
     wire [1:0]  pair = pixel_line_start ? 2'd0 : pair_count;
     wire [10:0] group = pixel_line_start ? 11'd0 : group_count;
     wire [10:0] next_group = group + 11'd1;
@@ -87,7 +87,7 @@ module eet_line_store (
         end
     end
 
-    // memories and capture registers
+    // capture each memory's read data at its pins
     genvar bank;
     generate
         for (bank = 0; bank < 3; bank = bank + 1) begin : g_bank

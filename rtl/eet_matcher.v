@@ -19,7 +19,7 @@ module eet_matcher #(
     // No template has more than 39 care bits.
     localparam CARE_LIMIT = 45;
 
-    // edge normal and offset
+    // derive the edge normal and offset
     function integer normal_x;
         input integer t;
         begin
@@ -71,7 +71,7 @@ module eet_matcher #(
         end
     endfunction
 
-    // care bits in raster order
+    // list the care bits in raster order
     function integer care_count;
         input integer t;
         integer dx;
@@ -130,7 +130,7 @@ module eet_matcher #(
         end
     endfunction
 
-    // saturating counts
+    // count up to four
     function [2:0] limited_sum;
         input [2:0] first;
         input [2:0] second;
@@ -169,7 +169,7 @@ module eet_matcher #(
         end
     endfunction
 
-    // winner of two candidates {hit, mismatches[1:0], number[2:0]}, left lower
+    // pick the better of two candidates {hit, mismatches[1:0], number[2:0]}, the left one lower
     function [5:0] better;
         input [5:0] left;
         input [5:0] right;
@@ -211,12 +211,12 @@ module eet_matcher #(
             reg  [3:0]             density_c;
             reg                    center_c;
 
-            // the pixel's 9x9 square, raster order
+            // cut out the pixel's 9x9 square, raster order
             for (k = 0; k < 81; k = k + 1) begin : g_square
                 assign square[k] = window[10 * (k / 9) + k % 9 + pixel];
             end
 
-            // stage 1: mismatches of every template, density
+            // count the mismatches of every template, and the density (stage 1)
             for (t = 0; t < TEMPLATES; t = t + 1) begin : g_template
                 localparam integer CARE_COUNT = care_count(t);
                 localparam [7*CARE_LIMIT-1:0] POSITIONS = care_positions(t);
@@ -242,7 +242,7 @@ module eet_matcher #(
             always @(posedge clock)
                 density_a <= ones({square[50:48], square[41:39], square[32:30]});
 
-            // stage 2: best match within each group of eight
+            // find the best match within each group of eight (stage 2)
             for (group = 0; group < GROUPS; group = group + 1) begin : g_group
                 wire [47:0] candidates;
 
@@ -266,7 +266,7 @@ module eet_matcher #(
             always @(posedge clock)
                 density_b <= density_a;
 
-            // stage 3: best group
+            // find the best group (stage 3)
             for (group = 0; group < 8; group = group + 1) begin : g_group_candidate
                 localparam [2:0] GROUP = group;
 

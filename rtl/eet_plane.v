@@ -48,7 +48,7 @@ module eet_plane #(
     wire [1:0]          center;
     wire [7:0]          density;
 
-    // input registers
+    // register the inputs
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             valid_in <= 1'b0;
@@ -79,7 +79,7 @@ module eet_plane #(
         word_in <= config_data;
     end
 
-    // configuration
+    // decode the plane registers
     eet_plane_registers #(
         .TEMPLATES (TEMPLATES)
     ) u_registers (
@@ -93,7 +93,7 @@ module eet_plane #(
         .tolerance       (tolerance)
     );
 
-    // last eight lines
+    // store the last eight lines
     eet_line_store u_line_store (
         .clock               (clk_core),
         .reset_n             (rst_core_n),
@@ -108,7 +108,7 @@ module eet_plane #(
         .stored_odd          (stored_odd)
     );
 
-    // 9 x 10 window
+    // build the 9 x 10 window
     eet_window u_window (
         .clock            (clk_core),
         .reset_n          (rst_core_n),
@@ -122,7 +122,7 @@ module eet_plane #(
         .window           (window)
     );
 
-    // templates
+    // match the templates
     eet_matcher #(
         .TEMPLATES (TEMPLATES)
     ) u_matcher (
@@ -136,7 +136,7 @@ module eet_plane #(
         .density         (density)
     );
 
-    // codes and summaries
+    // look up codes and summaries
     eet_pulse_generator #(
         .TEMPLATES (TEMPLATES)
     ) u_pulse_generator (
@@ -172,7 +172,7 @@ module eet_plane #(
     assign out_line_start = frame_line_start[7];
     assign out_page_start = frame_page_start[7];
 
-    // chains are stitched in layout
+    // tie off the scan outputs, which layout stitches
     assign scan_out = 4'b0000;
 
 endmodule

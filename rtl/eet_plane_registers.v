@@ -21,7 +21,7 @@ module eet_plane_registers #(
     wire       tolerance_clock;
     reg [31:0] enable_low;
 
-    // templates 0 to 31
+    // enable templates 0 to 31
     eet_clock_gate u_low_gate (
         .clock       (clock),
         .enable      (config_write && config_address == TEMPLATE_ENABLE_0),
@@ -38,7 +38,7 @@ module eet_plane_registers #(
 
     assign template_enable[31:0] = enable_low;
 
-    // templates 32 and up
+    // enable templates 32 and up
     generate
         if (TEMPLATES > 32) begin : g_high
             wire                    high_clock;
@@ -62,7 +62,7 @@ module eet_plane_registers #(
         end
     endgenerate
 
-    // mismatch tolerance
+    // hold the mismatch tolerance
     eet_clock_gate u_tolerance_gate (
         .clock       (clock),
         .enable      (config_write && config_address == TOLERANCE),

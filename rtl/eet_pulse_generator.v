@@ -31,7 +31,7 @@ module eet_pulse_generator #(
     reg  [1:0]    center_read;
     reg  [7:0]    density_read;
 
-    // pulse table, one gated word per address
+    // hold the pulse table, one gated word per address
     genvar level;
     genvar quad;
     generate
@@ -65,7 +65,7 @@ module eet_pulse_generator #(
         end
     endgenerate
 
-    // codes of unmatched white and black pixels
+    // hold the codes of unmatched white and black pixels
     eet_clock_gate u_no_match_gate (
         .clock       (clock),
         .enable      (config_write && config_address == NO_MATCH_CODE),

@@ -40,7 +40,7 @@ module eet_window (
         end
     endgenerate
 
-    // current line
+    // shift in the current line
     always @(posedge clock) begin
         columns[80 +: 8] <= columns[82 +: 8];
         columns[88] <= pixel_inside & pixel_data[0];
