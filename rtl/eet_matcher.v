@@ -1,7 +1,7 @@
 // Template matcher
 
 module eet_matcher #(
-    parameter TEMPLATES = 48
+    parameter TEMPLATES = 64
 ) (
     input  wire                 clock,
     input  wire [89:0]          window,

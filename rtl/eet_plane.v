@@ -1,7 +1,7 @@
 // Toner plane partition
 
 module eet_plane #(
-    parameter TEMPLATES = 48
+    parameter TEMPLATES = 64
 ) (
     input  wire        clk_core,
     input  wire        rst_core_n,

@@ -1,7 +1,7 @@
 // Plane configuration registers
 
 module eet_plane_registers #(
-    parameter TEMPLATES = 48
+    parameter TEMPLATES = 64
 ) (
     input  wire                 clock,
     input  wire                 reset_n,

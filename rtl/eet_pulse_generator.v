@@ -1,7 +1,7 @@
 // Pulse generator
 
 module eet_pulse_generator #(
-    parameter TEMPLATES = 48
+    parameter TEMPLATES = 64
 ) (
     input  wire        clock,
     input  wire        reset_n,
