@@ -114,15 +114,67 @@ $(PLANE_RESULTS)/5_1_grt.odb: $(PLANE)/keys/grt.key $(PLANE_RESULTS)/4_cts.odb
 .PHONY: grt-plane
 grt-plane: $(PLANE_RESULTS)/5_1_grt.odb
 
-# detailed routing and fill cells
-PLANE_ROUTE_FILES = flow/eet_plane/route.mk
+# detailed routing, then the clean-up of the routed database and fill cells
+PLANE_ROUTE_FILES = flow/eet_plane/route.mk flow/eet_plane/eco.tcl
 $(eval $(call stage_key,$(PLANE)/keys/route.key,$(PLANE)/keys/grt.key,$(PLANE_ROUTE_FILES),))
 
 $(PLANE_RESULTS)/5_route.odb: $(PLANE)/keys/route.key $(PLANE_RESULTS)/5_1_grt.odb
-	$(PLANE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(PLANE_FLOW) do-5_2_route
+	$(PLANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eet_plane/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+	test -s $(PLANE_RESULTS)/5_3_fillcell.odb -a $(PLANE_RESULTS)/5_3_fillcell.odb -nt $(PLANE_RESULTS)/5_2_route.odb
+	$(PLANE_FLOW) do-5_route do-5_route.sdc
 
 .PHONY: route-plane
 route-plane: $(PLANE_RESULTS)/5_route.odb
+
+# final database, DEF, netlist and SPEF, then the merged GDS
+$(PLANE_RESULTS)/6_final.def $(PLANE_RESULTS)/6_final.spef &: $(PLANE_RESULTS)/5_route.odb
+	$(PLANE_FLOW) do-finish
+
+$(PLANE_RESULTS)/6_final.gds: $(PLANE_RESULTS)/6_final.def
+	$(PLANE_FLOW) do-gds
+
+.PHONY: finish-plane
+finish-plane: $(PLANE_RESULTS)/6_final.gds
+
+# Hand-off views for the top: the abstract, a timing view at each corner,
+# each written in a session of its own, the netlist, SPEF and SDC.
+PLANE_SRAM = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist
+PLANE_slow_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLANE_SRAM)_slow_1p08V_125C.lib
+PLANE_typ_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLANE_SRAM)_typ_1p20V_25C.lib
+PLANE_fast_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLANE_SRAM)_fast_1p32V_m55C.lib
+
+$(PLANE_RESULTS)/eet_plane_%.lib: $(PLANE_RESULTS)/6_final.def flow/eet_plane/views.tcl $(PLANE_SDC)
+	$(call layout_script,flow/eet_plane/views.tcl,CORNER=$* CORNER_LIBS="$(PLANE_$*_LIBS)" PLANE_SDC=$(PLANE_SDC) \
+	    DESIGN_ODB=$(PLANE_RESULTS)/6_final.odb DESIGN_SPEF=$(PLANE_RESULTS)/6_final.spef VIEWS_DIR=$(PLANE_RESULTS))
+
+$(PLANE_RESULTS)/eet_plane.lef: $(PLANE_RESULTS)/eet_plane_slow.lib
+	test -s $@
+
+$(PLANE_RESULTS)/eet_plane.v: $(PLANE_RESULTS)/6_final.def
+	cp $(PLANE_RESULTS)/6_final.v $@
+
+$(PLANE_RESULTS)/eet_plane.spef: $(PLANE_RESULTS)/6_final.def
+	cp $(PLANE_RESULTS)/6_final.spef $@
+
+$(PLANE_RESULTS)/eet_plane.sdc: $(PLANE_SDC)
+	cp $< $@
+
+.PHONY: views-plane
+views-plane: $(addprefix $(PLANE_RESULTS)/eet_plane,.lef _slow.lib _typ.lib _fast.lib .v .spef .sdc)
+
+$(PLANE)/eet_plane_routed.png: $(PLANE_RESULTS)/6_final.def flow/eet_plane/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ WIDTH=1200 openroad -no_init -no_splash -exit flow/eet_plane/picture.tcl
+
+# manufacturability report on the routed partition, then its picture
+.PHONY: check-routed-plane
+check-routed-plane: $(PLANE_RESULTS)/6_final.gds $(PLANE)/eet_plane_routed.png
+	$(call layout_script,flow/rules/report.tcl,RULES_DESIGN=$(PLANE_RESULTS)/6_final.odb)
+
+# the whole sign-off of the routed partition
+.PHONY: signoff-plane
+signoff-plane: $(PLANE_RESULTS)/6_final.gds
+	signoff run signoff/eet_plane.toml -j $(THREADS) --out $(PLANE)/signoff
 
 # Check the placed partition in each mode: every constraint matches, every
 # endpoint is timed, the SRAMs are legal and every supply pin reaches its grid.

@@ -3,7 +3,8 @@ design = "designs/eet_plane.json"
 
 [files]
 synth = "build/eet_plane/synth/eet_plane.v"
-def = "build/eet_plane/eet_plane_placed.def"
+def = "build/eet_plane/results/6_final.def"
+gds = "build/eet_plane/results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -19,3 +20,7 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[timing.macro_pin]]
+name = ["u_line_store.g_bank*.u_memory.u_macro/A_DOUT*"]
+reason = "the SRAM Liberty gives A_DOUT a maximum capacitance of 6.4e-14 in picofarad units, below any load; the read data is held to the SDC's limits"

@@ -9,6 +9,31 @@ estimate_parasitics -placement
 
 repair_timing_helper
 
+# Buffer every output port that shares its net with logic. The scan chains
+# end on a register whose output also feeds logic, and they are stitched
+# after the ports are buffered.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {[$term getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+    set cells [$net getITerms]
+    if {[llength $cells] == 1 && [string match sg13g2_buf_* [[[[lindex $cells 0] getInst] getMaster] getName]]} continue
+    set name [string map {[ _ ] {}} [$term getName]]
+    set port_net [odb::dbNet_create $block "port_$name"]
+    set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$name"]
+    $term disconnect
+    $term connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+    set pin_box [[lindex [$term getBPins] 0] getBBox]
+    $buffer setLocation [expr {[$pin_box xMin] - [[$buffer getMaster] getWidth]}] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [$buffer getName]
+    puts "port buffers: [$term getName] behind [$buffer getName]"
+}
+global_connect
+
 source [file join [file dirname [info script]] edge_antennas.tcl]
 
 detailed_placement
