@@ -14,6 +14,7 @@ import eet_model as model  # noqa: E402
 ROOT = Path(__file__).resolve().parent.parent
 CORE_NS = 8.695
 STREAM_NS = 7.518
+BENCH_WORDS = 1 << 17  # the size of each of the bench's two memories
 
 # Program operations
 BEAT, QUIET, CHECK, RESET, DELAY, WAIT_PAGE, STEP, TEXT = 0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x07, 0x08
@@ -543,35 +544,133 @@ def template_bands(rng, lines, width, numbers, flips):
     return image
 
 
+def template_stripes(lines, width, numbers):
+    """A page image of regions, two for each template number, filled with stripes whose rising edges
+    are that template's edge, so that many pixels of one parity match it exactly."""
+    region = width // (2 * len(numbers))
+    y, x = np.mgrid[0:lines, 0:width]
+    image = np.zeros((lines, width), dtype=np.uint8)
+    for index, number in enumerate(numbers):
+        a, b = model.NORMALS[number % 16]
+        c = model.OFFSETS[number // 16]
+        for parity in range(2):
+            left = (2 * index + parity) * region
+            inside = (x >= left) & (x < left + region)
+            centers = inside & (x >= left + 4) & (x < left + region - 4) & (y >= 4) & (y < lines - 4) & (x % 2 == parity)
+            phase = max(range(20), key=lambda phase: int((centers & ((a * x + b * y + phase - c) % 20 == 0)).sum()))
+            level = (a * x + b * y + phase) % 20
+            image[inside] = ((level >= 1) & (level <= 10))[inside]
+    return image
+
+
+def mismatches(image, number):
+    """Per care bit of template number, where each pixel's window differs from it."""
+    lines, width = image.shape
+    padded = np.zeros((lines + 8, width + 8), dtype=np.uint8)
+    padded[4:4 + lines, 4:4 + width] = image
+    return np.stack([padded[4 + dy:4 + dy + lines, 4 + dx:4 + dx + width] != value
+                     for dx, dy, value in model.template(number)])
+
+
+def place_flips(rng, image, numbers):
+    """Flip pixels so that each exact match of a template sees at most one of them among its care bits,
+    reaching as many care bits of each template, from even and odd pixels, as it can."""
+    care = {number: [(dx, dy) for dx, dy, _ in model.template(number)] for number in numbers}
+    exact = {number: {(row, column) for row, column in np.argwhere(mismatches(image, number).sum(0) == 0)}
+             for number in numbers}
+    seen = set()
+    reached = set()
+    lines, width = image.shape
+    for number in numbers:
+        for parity in range(2):
+            offsets = list(care[number])
+            rng.shuffle(offsets)
+            centers = sorted(pixel for pixel in exact[number] if pixel[1] % 2 == parity)
+            for dx, dy in offsets:
+                if (number, parity, dx, dy) in reached:
+                    continue
+                for index in rng.permutation(len(centers)):
+                    row, column = centers[index]
+                    target = (row + dy, column + dx)
+                    if not (0 <= target[0] < lines and 0 <= target[1] < width):
+                        continue
+                    touched = [(other, target[0] - oy, target[1] - ox) for other in numbers for ox, oy in care[other]
+                               if (target[0] - oy, target[1] - ox) in exact[other]]
+                    if any(entry in seen for entry in touched):
+                        continue
+                    image[target] ^= 1
+                    for other, center_row, center_column in touched:
+                        seen.add((other, center_row, center_column))
+                        reached.add((other, center_column % 2, target[1] - center_column, target[0] - center_row))
+                    break
+    return image
+
+
+def care_bit_tests(image, numbers):
+    """(template, parity, care bit) of each pixel that would change its code if that one care bit
+    were counted wrong, with the templates numbers enabled at a tolerance of 0."""
+    differences = {number: mismatches(image, number) for number in sorted(numbers)}
+    counts = {number: differences[number].sum(0) for number in differences}
+    found = set()
+    lower_exact = np.zeros(image.shape, dtype=bool)
+    for number in sorted(numbers):
+        single = (counts[number] == 1) & ~lower_exact
+        bit = differences[number].argmax(0)
+        for row, column in np.argwhere(single):
+            found.add((number, column % 2, int(bit[row, column])))
+        winner = (counts[number] == 0) & ~lower_exact
+        for row, column in np.argwhere(winner):
+            found.add((number, column % 2, -1))
+        lower_exact |= counts[number] == 0
+    return found
+
+
 def case_templates(program, rng):
     templates = program.templates
-    width, lines = 256, 14
+    width, lines, flipped_lines = 256, 30, 14
     period = shortest_period(width)
     per_page = 4
     configuration = random_configuration(rng, width, period, lines, templates)
     for plane in range(3):
         configuration.trap(plane, 0, 0)
     for plane in range(4):
-        configuration.pulse(plane, [int(value) for value in rng.permutation(256)[:128]])
+        values = [int(value) for value in rng.permutation(256)]
+        configuration.pulse(plane, values[:128])
+        configuration.plane(plane, model.NO_MATCH_CODE, values[128] | values[129] << 8)
     program.step("configure")
     program.beats(configuration.packet())
     program.quiet()
     program.check()
+
     rounds = -(-templates // per_page)
+    wanted, found = 0, 0
     for page in range(2 * rounds):
         if page % 6 == 0:
-            program.step(f"templates by edge, pages {page + 1} to {min(page + 6, 2 * rounds)} of {2 * rounds}")
+            kind = "every care bit, tolerance 0" if page < rounds else "flipped edges, tolerance 1 to 3"
+            program.step(f"templates by edge, pages {page + 1} to {min(page + 6, 2 * rounds)} of {2 * rounds}: {kind}")
+        if page == rounds:
+            lines = flipped_lines
+            program.beats(model.packet_beats(model.PAGE_LINES, [lines], last_at="end"))
         images = np.zeros((4, lines, width), dtype=np.uint8)
         for plane in range(4):
             numbers = [(per_page * page + index + 12 * plane) % templates for index in range(per_page)]
             bits = sum(1 << number for number in numbers)
-            tolerance = (page + plane + 2 * (page // rounds)) % 4
+            if page < rounds:
+                tolerance = 0
+                images[plane] = place_flips(rng, template_stripes(lines, width, numbers), numbers)
+                reached = care_bit_tests(images[plane], numbers)
+                wanted += sum(2 * (len(model.template(number)) + 1) for number in numbers)
+                found += len(reached)
+            else:
+                tolerance = 1 + (page + plane) % 3
+                images[plane] = template_bands(rng, lines, width, numbers, 2 + page % 3)
             program.beats(model.packet_beats(model.PLANE_BASE[plane], [bits & 0xFFFFFFFF, bits >> 32, tolerance],
                                              last_at="end"))
-            images[plane] = template_bands(rng, lines, width, numbers, 2 + page % 3)
         program.beats(model.page_beats(images))
     program.quiet()
     program.check()
+    print(f"templates: {found} of {wanted} care bits and exact matches, by template, plane and parity, "
+          f"decide a code at a tolerance of 0")
     return dict(every_entry=True)
 
 
@@ -716,6 +815,8 @@ def generate(name, templates, folder):
     limit_ns = 1.5 * estimate_ns(program, pages) + 50_000
     header = f"// Generated by model/generate_cases.py with TEMPLATES = {templates}; do not edit"
     stimulus = encode(program, checks, limit_ns)
+    if max(len(stimulus), len(expected)) > BENCH_WORDS:
+        raise SystemExit(f"{name}: {max(len(stimulus), len(expected))} words do not fit the bench's memories")
     (folder / f"{name}.program.hex").write_text("\n".join([header] + stimulus) + "\n")
     (folder / f"{name}.expect.hex").write_text("\n".join([header] + expected) + "\n")
     printed = sum(1 for page in pages if not page.cut_by_reset)

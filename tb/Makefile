@@ -20,10 +20,16 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
                    --x-initial unique --x-assign unique --top-module tb_tumut_eet -j $(JOBS) \
                    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-.PHONY: cases build run clean
+.PHONY: cases check-cases build run clean
 
 cases:
 	cd $(ROOT) && python3 model/generate_cases.py
+
+# Fail where tests/cases no longer matches the model or the RTL's TEMPLATES
+check-cases:
+	rm -rf $(BUILD)/cases
+	cd $(ROOT) && python3 model/generate_cases.py --out $(BUILD)/cases > /dev/null
+	diff -rq $(BUILD)/cases $(ROOT)/tests/cases && echo "tests/cases matches the model"
 
 build: $(BUILD)/obj/Vtb_tumut_eet
 
