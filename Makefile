@@ -166,9 +166,14 @@ views-plane: $(addprefix $(PLANE_RESULTS)/eet_plane,.lef _slow.lib _typ.lib _fas
 $(PLANE)/eet_plane_routed.png: $(PLANE_RESULTS)/6_final.def flow/eet_plane/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ WIDTH=1200 openroad -no_init -no_splash -exit flow/eet_plane/picture.tcl
 
-# manufacturability report on the routed partition, then its picture
+# timing, tree and area of the routed partition, its rule report and picture
+$(PLANE)/reports/routed.rpt: $(PLANE_RESULTS)/6_final.def flow/eet_plane/report_routed.tcl
+	$(PLANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eet_plane/report_routed.tcl RUN_LOG_NAME_STEM=6_report_routed \
+	    DESIGN_ODB=$(CURDIR)/$(PLANE_RESULTS)/6_final.odb DESIGN_SPEF=$(CURDIR)/$(PLANE_RESULTS)/6_final.spef \
+	    REPORT_SDC=$(CURDIR)/$(PLANE_SDC) REPORT=$(CURDIR)/$@
+
 .PHONY: check-routed-plane
-check-routed-plane: $(PLANE_RESULTS)/6_final.gds $(PLANE)/eet_plane_routed.png
+check-routed-plane: $(PLANE_RESULTS)/6_final.gds $(PLANE)/reports/routed.rpt $(PLANE)/eet_plane_routed.png
 	$(call layout_script,flow/rules/report.tcl,RULES_DESIGN=$(PLANE_RESULTS)/6_final.odb)
 
 # the whole sign-off of the routed partition
@@ -217,58 +222,79 @@ TOP_RESULTS = $(TOP)/results
 TOP_NETLIST = $(TOP)/synth/tumut_eet.v
 TOP_SDC := constraints/tumut_eet/func.sdc
 TOP_RTL = $(sort $(wildcard rtl/*.v))
-TOP_FLOORPLAN_FILES = flow/tumut_eet/config.mk flow/tumut_eet/floorplan.mk \
+TOP_FLOORPLAN_FILES = flow/tumut_eet/config.mk flow/tumut_eet/outline.mk flow/tumut_eet/floorplan.mk \
     $(addprefix flow/tumut_eet/,fastroute.tcl tracks.tcl pins.tcl rules.tcl partitions.tcl scan_replace.tcl pdn.tcl) \
     $(PLANE_RULES) tools/tools.mk
-TOP_PLACE_FILES = flow/tumut_eet/place.mk flow/tumut_eet/scan_stitch.tcl tools/clock_trunk_layers.tcl \
-    flow/scripts/report_place.tcl
+TOP_PLACE_FILES = flow/tumut_eet/place.mk flow/tumut_eet/scan_stitch.tcl flow/scripts/report_place.tcl
 
-# The partition's abstract and timing views come from its own run. Until they
-# exist, preliminary ones from its floorplan and placement serve the top, and
-# the top's timing on them is an estimate.
+# Partition views
+#
+# The partition's own views serve the top once its abstract has the outline
+# of flow/eet_plane/outline.mk. Until then preliminary ones, written from a
+# copy of the placed partition, serve, and the top's timing on them is an
+# estimate. PLANE_VIEWS=preliminary forces these.
 TOP_PLANE_VIEWS = $(TOP)/plane_views
-TOP_PLANE_LEF = $(firstword $(wildcard $(PLANE_RESULTS)/eet_plane.lef) $(TOP_PLANE_VIEWS)/eet_plane.lef)
-TOP_PLANE_SLOW_LIB = $(firstword $(wildcard $(PLANE_RESULTS)/eet_plane_slow.lib) $(TOP_PLANE_VIEWS)/eet_plane_slow.lib)
-TOP_PLANE_FAST_LIB = $(firstword $(wildcard $(PLANE_RESULTS)/eet_plane_fast.lib) $(TOP_PLANE_VIEWS)/eet_plane_fast.lib)
-TOP_VIEWS = PLANE_LEF=$(CURDIR)/$(TOP_PLANE_LEF) \
-    PLANE_SLOW_LIB=$(CURDIR)/$(TOP_PLANE_SLOW_LIB) PLANE_FAST_LIB=$(CURDIR)/$(TOP_PLANE_FAST_LIB)
+PLANE_OUTLINE_SIZE := $(shell awk '$$2 == "DIE_AREA" {printf "%.2f %.2f", $$6, $$7}' flow/eet_plane/outline.mk)
+PLANE_OWN_SIZE := $(shell awk '$$1 == "SIZE" {printf "%.2f %.2f", $$2, $$4; exit}' $(PLANE_RESULTS)/eet_plane.lef 2>/dev/null)
+PLANE_VIEWS ?= $(if $(and $(PLANE_OWN_SIZE),$(filter $(PLANE_OUTLINE_SIZE),$(PLANE_OWN_SIZE))),own,preliminary)
+TOP_VIEWS_DIR = $(if $(filter own,$(PLANE_VIEWS)),$(PLANE_RESULTS),$(TOP_PLANE_VIEWS))
+TOP_PLANE_FILES = $(addprefix $(TOP_VIEWS_DIR)/eet_plane,.lef _slow.lib _typ.lib _fast.lib)
+TOP_PLANE_GDS = $(if $(filter own,$(PLANE_VIEWS)),$(CURDIR)/$(PLANE_RESULTS)/6_final.gds)
+TOP_VIEWS = PLANE_LEF=$(CURDIR)/$(TOP_VIEWS_DIR)/eet_plane.lef PLANE_GDS=$(TOP_PLANE_GDS) \
+    PLANE_SLOW_LIB=$(CURDIR)/$(TOP_VIEWS_DIR)/eet_plane_slow.lib PLANE_FAST_LIB=$(CURDIR)/$(TOP_VIEWS_DIR)/eet_plane_fast.lib
+
+# Only the preliminary views are made here. The partition's own are its run's,
+# so they are hashed into the keys but never made from this section.
+TOP_VIEW_PREREQUISITES = $(if $(filter own,$(PLANE_VIEWS)),,$(TOP_PLANE_FILES))
 
 # run the stock flow on the top
 TOP_FLOW = $(call layout_flow,tumut_eet,$(TOP),$(TOP_NETLIST),$(TOP_SDC))
 
 # keys
-$(eval $(call stage_key,$(TOP)/keys/synth.key,$(TOP_PLANE_SLOW_LIB),$(TOP_RTL) tools/synthesis_top.tcl $(TOP_SDC),$(TOOL_VERSIONS)))
-$(eval $(call stage_key,$(TOP)/keys/floorplan.key,$(TOP_NETLIST) $(TOP_PLANE_LEF) $(TOP_PLANE_FAST_LIB),$(TOP_FLOORPLAN_FILES) $(TOP_SDC),))
+$(eval $(call stage_key,$(TOP)/keys/synth.key,$(TOP_VIEW_PREREQUISITES),$(TOP_RTL) tools/synthesis_top.tcl $(TOP_SDC) $(TOP_VIEWS_DIR)/eet_plane_slow.lib,$(TOOL_VERSIONS)))
+$(eval $(call stage_key,$(TOP)/keys/floorplan.key,$(TOP_NETLIST) $(TOP_VIEW_PREREQUISITES),$(TOP_FLOORPLAN_FILES) $(TOP_SDC) $(TOP_PLANE_FILES),))
 $(eval $(call stage_key,$(TOP)/keys/place.key,$(TOP)/keys/floorplan.key,$(TOP_PLACE_FILES),))
 
-# preliminary partition abstract, from the partition's floorplan
-$(TOP_PLANE_VIEWS)/eet_plane.lef: $(PLANE_RESULTS)/2_floorplan.odb flow/tumut_eet/plane_abstract.tcl
+# Copy the placed partition once, so that its run can go on beside the top.
+# make plane-views-top takes a new copy.
+$(TOP_PLANE_VIEWS)/plane_place.odb:
 	@mkdir -p $(@D)
+	cp $(PLANE_RESULTS)/3_place.odb $@
+
+$(TOP_PLANE_VIEWS)/eet_plane.lef: $(TOP_PLANE_VIEWS)/plane_place.odb flow/tumut_eet/plane_abstract.tcl
 	$(call layout_script,flow/tumut_eet/plane_abstract.tcl,DESIGN_ODB=$< LEF=$@)
 
-# preliminary partition timing views, from the placed partition, each corner
-# in a session of its own
-TOP_PLANE_slow_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-TOP_PLANE_fast_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
-TOP_PLANE_typ_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-    $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+# preliminary timing views, each corner in a session of its own
+TOP_PLANE_slow_LIBS = $(PLANE_slow_LIBS)
+TOP_PLANE_typ_LIBS = $(PLANE_typ_LIBS)
+TOP_PLANE_fast_LIBS = $(PLANE_fast_LIBS)
 
-$(TOP_PLANE_VIEWS)/eet_plane_%.lib: $(PLANE_RESULTS)/3_place.odb $(PLANE_SDC) flow/tumut_eet/plane_timing.tcl
-	@mkdir -p $(@D)
+$(TOP_PLANE_VIEWS)/eet_plane_%.lib: $(TOP_PLANE_VIEWS)/plane_place.odb $(PLANE_SDC) flow/tumut_eet/plane_timing.tcl
 	$(call layout_script,flow/tumut_eet/plane_timing.tcl,CORNER=$* CORNER_LIBS="$(TOP_PLANE_$*_LIBS)" \
 	    PLANE_SDC=$(PLANE_SDC) DESIGN_ODB=$< LIB=$@)
 
+.PHONY: plane-views-top
+plane-views-top:
+	rm -f $(TOP_PLANE_VIEWS)/*
+	$(MAKE) --no-print-directory PLANE_VIEWS=preliminary $(addprefix $(TOP_PLANE_VIEWS)/eet_plane,.lef _slow.lib _typ.lib _fast.lib)
+
+# Recompute the committed outline from the partition's abstract.
+.PHONY: outline-top
+outline-top: $(TOP_VIEW_PREREQUISITES)
+	$(call layout_script,flow/tumut_eet/outline.tcl,PLATFORM_DIR=$(PLATFORM_DIR) PLANE_LEF=$(TOP_VIEWS_DIR)/eet_plane.lef \
+	    OUTLINE=flow/tumut_eet/outline.mk)
+
 # synthesis
 $(TOP_NETLIST): $(TOP)/keys/synth.key
-	$(call synthesize_top,$(@D),$(TOP_SDC),rtl,$(TOP_PLANE_SLOW_LIB))
+	@echo "partition views: $(PLANE_VIEWS), from $(TOP_VIEWS_DIR)"
+	$(call synthesize_top,$(@D),$(TOP_SDC),rtl,$(TOP_VIEWS_DIR)/eet_plane_slow.lib)
 
 .PHONY: synth-top
 synth-top: $(TOP_NETLIST)
 
 # floorplan: outline, partition stack, pins, scan flops, power grid and rules
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP)/keys/floorplan.key
+	@echo "partition views: $(PLANE_VIEWS), from $(TOP_VIEWS_DIR)"
 	$(TOP_FLOW) do-1_synth $(TOP_VIEWS)
 	$(TOP_FLOW) do-floorplan $(TOP_VIEWS)
 
@@ -311,11 +337,9 @@ test-checks: $(TOP_RESULTS)/3_place.odb
 	LAYOUT_EXE=$(LAYOUT_EXE) tests/checks/bad_floorplan.sh $(TOP_RESULTS)/3_place.odb
 
 # early sign-off: constraints in every mode and corner on the placed DEF
-TOP_SIGNOFF_VIEWS = $(if $(wildcard $(PLANE_RESULTS)/eet_plane.lef),$(PLANE_RESULTS),$(TOP_PLANE_VIEWS))
-
 .PHONY: early-top
-early-top: $(TOP)/tumut_eet_placed.def $(addprefix $(TOP_SIGNOFF_VIEWS)/,eet_plane.lef eet_plane_slow.lib eet_plane_typ.lib eet_plane_fast.lib)
-	signoff run signoff/tumut_eet.toml --early $< --out $(TOP)/signoff_early -j $(THREADS) -D plane_views=$(TOP_SIGNOFF_VIEWS)
+early-top: $(TOP)/tumut_eet_placed.def $(TOP_VIEW_PREREQUISITES)
+	signoff run signoff/tumut_eet.toml --early $< --out $(TOP)/signoff_early -j $(THREADS) -D plane_views=$(TOP_VIEWS_DIR)
 
 # the top's part of CI
 .PHONY: ci-top

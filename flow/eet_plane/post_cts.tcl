@@ -11,7 +11,8 @@ repair_timing_helper
 
 # Buffer every output port that shares its net with logic. The scan chains
 # end on a register whose output also feeds logic, and they are stitched
-# after the ports are buffered.
+# after the ports are buffered. The port keeps its net, and the cells move to
+# a new one, so that no inner net takes the port's name.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 foreach term [$block getBTerms] {
@@ -20,12 +21,14 @@ foreach term [$block getBTerms] {
     set cells [$net getITerms]
     if {[llength $cells] == 1 && [string match sg13g2_buf_* [[[[lindex $cells 0] getInst] getMaster] getName]]} continue
     set name [string map {[ _ ] {}} [$term getName]]
-    set port_net [odb::dbNet_create $block "port_$name"]
+    set inner_net [odb::dbNet_create $block "${name}_inner"]
+    foreach iterm $cells {
+        $iterm disconnect
+        $iterm connect $inner_net
+    }
     set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$name"]
-    $term disconnect
-    $term connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $port_net
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm X] connect $net
     set pin_box [[lindex [$term getBPins] 0] getBBox]
     $buffer setLocation [expr {[$pin_box xMin] - [[$buffer getMaster] getWidth]}] [$pin_box yMin]
     $buffer setPlacementStatus PLACED
