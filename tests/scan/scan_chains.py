@@ -1,0 +1,457 @@
+#!/usr/bin/env python3
+# Scan chain tracer
+
+import argparse
+import os
+import re
+import sys
+
+TOKEN = re.compile(r"""
+    (?P<space>\s+)
+  | (?P<comment>//[^\n]*|/\*.*?\*/)
+  | (?P<escaped>\\\S+)
+  | (?P<number>\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+)
+  | (?P<name>[A-Za-z_][A-Za-z0-9_$]*)
+  | (?P<symbol>[()\[\]{}.,;:=])
+""", re.VERBOSE | re.DOTALL)
+
+
+class NetlistError(Exception):
+    pass
+
+
+def tokenize(text, path):
+    tokens = []
+    position = 0
+    while position < len(text):
+        match = TOKEN.match(text, position)
+        if not match:
+            line = text.count("\n", 0, position) + 1
+            raise NetlistError(f"{path}:{line}: cannot read '{text[position:position + 20]}'")
+        kind = match.lastgroup
+        if kind not in ("space", "comment"):
+            tokens.append((kind, match.group()))
+        position = match.end()
+    return tokens
+
+
+class Module:
+    def __init__(self, name):
+        self.name = name
+        self.ports = {}
+        self.ranges = {}
+        self.instances = []
+        self.assigns = []
+
+
+class Parser:
+    def __init__(self, tokens, path):
+        self.tokens = tokens
+        self.index = 0
+        self.path = path
+
+    def peek(self):
+        return self.tokens[self.index][1] if self.index < len(self.tokens) else None
+
+    def take(self, expected=None):
+        if self.index >= len(self.tokens):
+            raise NetlistError(f"{self.path}: ends early")
+        value = self.tokens[self.index][1]
+        if expected is not None and value != expected:
+            raise NetlistError(f"{self.path}: expected '{expected}', found '{value}'")
+        self.index += 1
+        return value
+
+    def range_(self):
+        self.take("[")
+        high = int(self.take())
+        self.take(":")
+        low = int(self.take())
+        self.take("]")
+        return high, low
+
+    def expression(self):
+        # a list of terms, each a name with an optional select, or a constant
+        if self.peek() == "{":
+            self.take("{")
+            terms = []
+            while True:
+                terms.extend(self.expression())
+                if self.take() == "}":
+                    return terms
+        kind, value = self.tokens[self.index]
+        self.index += 1
+        if kind == "number":
+            return [("const", value)]
+        if self.peek() == "[":
+            self.take("[")
+            high = int(self.take())
+            if self.peek() == ":":
+                self.take(":")
+                low = int(self.take())
+                self.take("]")
+                return [("net", value, (high, low))]
+            self.take("]")
+            return [("net", value, (high, high))]
+        return [("net", value, None)]
+
+    def modules(self):
+        found = {}
+        while self.peek() is not None:
+            if self.take() != "module":
+                continue
+            module = Module(self.take())
+            self.take("(")
+            while self.take() != ")":
+                pass
+            self.take(";")
+            self.body(module)
+            found[module.name] = module
+        return found
+
+    def body(self, module):
+        while True:
+            word = self.take()
+            if word == "endmodule":
+                return
+            if word in ("input", "output", "inout", "wire", "tri", "supply0", "supply1"):
+                bits = self.range_() if self.peek() == "[" else None
+                while True:
+                    name = self.take()
+                    module.ranges[name] = bits
+                    if word in ("input", "output", "inout"):
+                        module.ports[name] = word
+                    if self.take() == ";":
+                        break
+            elif word == "assign":
+                left = self.expression()
+                self.take("=")
+                right = self.expression()
+                self.take(";")
+                module.assigns.append((left, right))
+            else:
+                cell = word
+                name = self.take()
+                if name.startswith("\\"):
+                    name = name[1:]
+                self.take("(")
+                connections = {}
+                while self.peek() != ")":
+                    self.take(".")
+                    pin = self.take()
+                    self.take("(")
+                    connections[pin] = self.expression() if self.peek() != ")" else []
+                    self.take(")")
+                    if self.peek() == ",":
+                        self.take(",")
+                self.take(")")
+                self.take(";")
+                module.instances.append((cell, name, connections))
+
+
+def expand(module, terms):
+    bits = []
+    for term in terms:
+        if term[0] == "const":
+            width, _, digits = term[1].partition("'")
+            width = int(width) if digits else 32
+            value = digits[1:] if digits else term[1]
+            base = {"b": 2, "o": 8, "d": 10, "h": 16}[digits[0].lower()] if digits else 10
+            number = int(value.replace("_", ""), base) if not re.search("[xXzZ]", value) else 0
+            bits.extend(f"1'b{(number >> shift) & 1}" for shift in range(width - 1, -1, -1))
+            continue
+        _, name, select = term
+        if select is None:
+            select = module.ranges.get(name)
+        if select is None:
+            bits.append(name)
+            continue
+        high, low = select
+        step = -1 if high >= low else 1
+        bits.extend(f"{name}[{index}]" for index in range(high, low + step, step))
+    return bits
+
+
+def port_bits(module, name):
+    bits = module.ranges.get(name)
+    if bits is None:
+        return [name]
+    high, low = bits
+    step = -1 if high >= low else 1
+    return [f"{name}[{index}]" for index in range(high, low + step, step)]
+
+
+class Cells:
+    """Cell kinds from the kit's Verilog models."""
+
+    def __init__(self, paths):
+        self.buffers = set()
+        self.inverters = set()
+        self.scan_flops = set()
+        self.outputs = {}
+        for path in paths:
+            text = open(path).read()
+            for match in re.finditer(r"^module\s+(\w+)\s*\(([^)]*)\)\s*;(.*?)^endmodule", text, re.M | re.S):
+                name, body = match.group(1), match.group(3)
+                inputs = re.findall(r"^\s*input\s+([\w\s,]+);", body, re.M)
+                outputs = re.findall(r"^\s*output\s+([\w\s,]+);", body, re.M)
+                inputs = [pin.strip() for group in inputs for pin in group.split(",")]
+                outputs = [pin.strip() for group in outputs for pin in group.split(",")]
+                self.outputs[name] = outputs
+                function = body.split("specify")[0]
+                gates = re.findall(r"^\s*(\w+)\s*\(", function, re.M)
+                if "SCD" in inputs and "Q" in outputs:
+                    self.scan_flops.add(name)
+                elif inputs == ["A"] and len(outputs) == 1 and gates == ["buf"]:
+                    self.buffers.add(name)
+                elif inputs == ["A"] and len(outputs) == 1 and gates == ["not"]:
+                    self.inverters.add(name)
+        if not self.scan_flops or not self.buffers or not self.inverters:
+            raise NetlistError("no scan flops, buffers or inverters in the cell models")
+
+
+class Level:
+    """One module's nets, with the loads that a scan chain can take."""
+
+    def __init__(self, module, modules, cells):
+        self.module = module
+        self.modules = modules
+        self.cells = cells
+        self.parent = {}
+        for left, right in module.assigns:
+            left_bits, right_bits = expand(module, left), expand(module, right)
+            if len(left_bits) != len(right_bits):
+                raise NetlistError(f"{module.name}: assign of {len(right_bits)} bits to {len(left_bits)}")
+            for a, b in zip(left_bits, right_bits):
+                self.join(a, b)
+        self.loads = {}
+        self.pins = {}
+        self.flops = []
+        self.blocks = []
+        for cell, name, connections in module.instances:
+            if cell in modules:
+                self.blocks.append((name, cell))
+                block = modules[cell]
+                for pin, terms in connections.items():
+                    if pin not in block.ports:
+                        raise NetlistError(f"{module.name}: {name} has no port {pin}")
+                    inner = port_bits(block, pin)
+                    outer = expand(module, terms)
+                    if outer and len(outer) != len(inner):
+                        raise NetlistError(f"{module.name}: {name}.{pin} joins {len(outer)} bits to {len(inner)}")
+                    for inner_bit, outer_bit in zip(inner, outer):
+                        self.attach(name, cell, inner_bit, outer_bit, block.ports[pin] == "input")
+                continue
+            if cell in cells.scan_flops:
+                self.flops.append(name)
+            if cell not in cells.outputs:
+                continue
+            for pin, terms in connections.items():
+                bits = expand(module, terms)
+                if len(bits) > 1:
+                    raise NetlistError(f"{module.name}: {name}.{pin} has {len(bits)} bits")
+                if bits:
+                    self.attach(name, cell, pin, bits[0], pin not in cells.outputs.get(cell, []))
+
+    def find(self, net):
+        root = net
+        while self.parent.get(root, root) != root:
+            root = self.parent[root]
+        self.parent[net] = root
+        return root
+
+    def join(self, a, b):
+        a, b = self.find(a), self.find(b)
+        if a != b:
+            self.parent[a] = b
+
+    def attach(self, instance, cell, pin, net, is_input):
+        self.pins[(instance, pin)] = (cell, net)
+        if is_input:
+            self.loads.setdefault(self.find(net), []).append((instance, cell, pin))
+
+    def net_of(self, instance, pin):
+        entry = self.pins.get((instance, pin))
+        return None if entry is None else self.find(entry[1])
+
+    def next_links(self, net):
+        """The scan inputs and scan outputs that a net reaches through buffers and inverters."""
+        links = []
+        seen = set()
+        stack = [(self.find(net), 0)]
+        outputs = {self.find(bit): bit for name, kind in self.module.ports.items()
+                   if kind == "output" and name == "scan_out" for bit in port_bits(self.module, name)}
+        while stack:
+            net, parity = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in outputs:
+                links.append(("port", outputs[net], parity))
+            for instance, cell, pin in self.loads.get(net, []):
+                if cell in self.cells.scan_flops and pin == "SCD":
+                    links.append(("flop", instance, parity))
+                elif cell in self.modules and pin.startswith("scan_in["):
+                    links.append(("block", (instance, cell, pin), parity))
+                elif pin == "A" and (cell in self.cells.buffers or cell in self.cells.inverters):
+                    out = self.cells.outputs[cell][0]
+                    following = self.net_of(instance, out)
+                    if following is not None:
+                        stack.append((following, parity ^ (cell in self.cells.inverters)))
+        return links
+
+
+class Tracer:
+    def __init__(self, modules, cells):
+        self.modules = modules
+        self.cells = cells
+        self.levels = {}
+        self.cache = {}
+        self.walked = {}
+        self.entered = set()
+
+    def level(self, name):
+        if name not in self.levels:
+            self.levels[name] = Level(self.modules[name], self.modules, self.cells)
+        return self.levels[name]
+
+    def chain(self, name, index):
+        """Walk scan_in[index] of module name to its scan output."""
+        key = (name, index)
+        if key in self.cache:
+            return self.cache[key]
+        level = self.level(name)
+        start = f"scan_in[{index}]"
+        if "scan_in" not in level.module.ports or start not in port_bits(level.module, "scan_in"):
+            raise NetlistError(f"{name}: no port {start}")
+        net = level.find(start)
+        parity = 0
+        length = 0
+        segments = []
+        flops = []
+        self.walked[key] = flops
+        last = start
+        limit = len(level.flops) + 1
+        while True:
+            links = level.next_links(net)
+            if not links:
+                raise NetlistError(f"{name} chain {index}: broken after {length} flops, {last} reaches no scan input")
+            if len(links) > 1:
+                found = ", ".join(str(link[1]) for link in links[:4])
+                raise NetlistError(f"{name} chain {index}: {last} forks to {found}")
+            kind, target, step = links[0]
+            parity ^= step
+            if kind == "port":
+                if target != f"scan_out[{index}]":
+                    raise NetlistError(f"{name} chain {index}: leaves at {target}")
+                break
+            if kind == "flop":
+                if target in flops:
+                    raise NetlistError(f"{name} chain {index}: loops at {target}")
+                flops.append(target)
+                length += 1
+                net = level.net_of(target, "Q")
+                if net is None:
+                    raise NetlistError(f"{name} chain {index}: {target} has no Q connection")
+                last = target
+            else:
+                instance, cell, pin = target
+                if (name, instance, pin) in self.entered:
+                    raise NetlistError(f"{name} chain {index}: enters {instance}.{pin} a second time")
+                self.entered.add((name, instance, pin))
+                inner = self.chain(cell, int(pin[len("scan_in["):-1]))
+                parity ^= inner["inverted"]
+                length += inner["length"]
+                segments.append(f"{instance}.{pin} ({inner['length']})")
+                net = level.net_of(instance, f"scan_out[{pin[len('scan_in['):-1]}]")
+                if net is None:
+                    raise NetlistError(f"{name} chain {index}: {instance} has no scan_out connection")
+                last = f"{instance}.scan_out"
+            if len(flops) > limit:
+                raise NetlistError(f"{name} chain {index}: does not end")
+        result = {"length": length, "inverted": parity, "flops": flops, "segments": segments}
+        self.cache[key] = result
+        return result
+
+
+def main():
+    parser = argparse.ArgumentParser(description="trace the scan chains of a netlist")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--cells", required=True, nargs="+", help="the kit's cell models")
+    parser.add_argument("--out", required=True, help="chain table for the testbench")
+    parser.add_argument("--flops", help="every chain's flops in shift order")
+    parser.add_argument("netlists", nargs="+")
+    options = parser.parse_args()
+
+    try:
+        modules = {}
+        for path in options.netlists:
+            if not os.path.isfile(path):
+                raise NetlistError(f"no netlist {path}")
+            print(f"scan: reading {path}", flush=True)
+            text = open(path).read()
+            for name, module in Parser(tokenize(text, path), path).modules().items():
+                if name in modules:
+                    raise NetlistError(f"module {name} defined twice")
+                modules[name] = module
+        if options.top not in modules:
+            raise NetlistError(f"no module {options.top} in the netlists")
+        tracer = Tracer(modules, Cells(options.cells))
+        top = tracer.level(options.top)
+        if "scan_in" not in top.module.ports or "scan_out" not in top.module.ports:
+            raise NetlistError(f"{options.top} has no scan_in or scan_out port")
+        count = len(port_bits(top.module, "scan_in"))
+        if count != len(port_bits(top.module, "scan_out")):
+            raise NetlistError(f"{options.top}: scan_in and scan_out differ in width")
+    except (NetlistError, OSError, ValueError) as error:
+        print(f"scan: ERROR {error}")
+        return 1
+
+    # Trace every chain and report each problem
+    failures = 0
+    rows = []
+    for index in range(count):
+        try:
+            chain = tracer.chain(options.top, index)
+        except NetlistError as error:
+            print(f"scan: ERROR {error}")
+            failures += 1
+            continue
+        if chain["length"] == 0:
+            print(f"scan: ERROR chain {index} holds no flop")
+            failures += 1
+        parts = list(chain["segments"])
+        if chain["flops"]:
+            parts.append(f"{len(chain['flops'])} flops of {options.top}")
+        print(f"scan: chain {index}: {chain['length']} flops{', inverted' if chain['inverted'] else ''}: "
+              f"{' + '.join(parts)}")
+        rows.append((index, chain["length"], chain["inverted"], chain))
+
+    # Check that every scan flop and every block chain is on a chain
+    for name, level in tracer.levels.items():
+        chained = {flop for (module, _), flops in tracer.walked.items() if module == name for flop in flops}
+        loose = [flop for flop in level.flops if flop not in chained]
+        if loose:
+            print(f"scan: ERROR {len(loose)} scan flops of {name} lie on no chain, such as {loose[0]}")
+            failures += 1
+    for instance, cell in top.blocks:
+        inputs = port_bits(modules[cell], "scan_in") if "scan_in" in modules[cell].ports else []
+        for pin in inputs:
+            if (options.top, instance, pin) not in tracer.entered:
+                print(f"scan: ERROR {instance}.{pin} is on no chain of {options.top}")
+                failures += 1
+
+    with open(options.out, "w") as table:
+        for index, length, inverted, _ in rows:
+            table.write(f"{index} {length} {inverted}\n")
+    if options.flops:
+        with open(options.flops, "w") as listing:
+            for index, _, _, chain in rows:
+                for position, flop in enumerate(chain["flops"]):
+                    listing.write(f"{index} {position} {flop}\n")
+    print(f"scan: {len(rows)} of {count} chains traced, {failures} errors")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
