@@ -358,3 +358,48 @@ clean-top:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# ------------------------------------------------------------------------------
+# Scan shift and reset checks
+# ------------------------------------------------------------------------------
+
+# Each level is checked on its routed netlist once its layout has written one,
+# and on the placed netlist before that. DFT_STAGE=placed or routed chooses for
+# both levels. A routed netlist is taken as the layout left it.
+DFT = build/dft
+dft_stage = $(or $(DFT_STAGE),$(if $(wildcard $(1)/results/6_final.v),routed,placed))
+DFT_PLANE_NETLIST = $(if $(filter routed,$(call dft_stage,$(PLANE))),$(PLANE_RESULTS)/6_final.v,$(PLANE)/eet_plane_placed.v)
+DFT_TOP_NETLIST = $(if $(filter routed,$(call dft_stage,$(TOP))),$(TOP_RESULTS)/6_final.v,$(TOP)/tumut_eet_placed.v)
+
+# placed netlists, with their scan chains
+$(PLANE)/eet_plane_placed.v: $(PLANE_RESULTS)/3_place.odb
+	$(call layout_script,flow/scripts/write_netlist.tcl,DESIGN_ODB=$< NETLIST=$@ CHECK_NETLIST=$(PLANE)/eet_plane_placed_check.v)
+
+$(TOP)/tumut_eet_placed.v: $(TOP_RESULTS)/3_place.odb
+	$(call layout_script,flow/scripts/write_netlist.tcl,DESIGN_ODB=$< NETLIST=$@ CHECK_NETLIST=$(TOP)/tumut_eet_placed_check.v)
+
+# shift a random pattern through every chain
+.PHONY: scan-shift-plane scan-shift-top
+scan-shift-plane: $(DFT_PLANE_NETLIST)
+	tools/scan_shift.sh -o $(DFT)/scan_plane plane $<
+
+scan-shift-top: $(DFT_TOP_NETLIST) $(DFT_PLANE_NETLIST)
+	tools/scan_shift.sh -o $(DFT)/scan_top top $^
+
+# control outputs known after reset, at the RTL and on both netlists
+.PHONY: xcheck
+xcheck: $(DFT_PLANE_NETLIST) $(DFT_TOP_NETLIST)
+	status=0; \
+	tools/xcheck.sh -o $(DFT)/xcheck_rtl_plane plane rtl || status=1; \
+	tools/xcheck.sh -o $(DFT)/xcheck_rtl_top top rtl || status=1; \
+	tools/xcheck.sh -o $(DFT)/xcheck_plane plane $(DFT_PLANE_NETLIST) || status=1; \
+	tools/xcheck.sh -o $(DFT)/xcheck_top top $(DFT_TOP_NETLIST) $(DFT_PLANE_NETLIST) || status=1; \
+	exit $$status
+
+# both checks must fail on broken copies
+.PHONY: test-scan-shift test-xcheck
+test-scan-shift: $(DFT_PLANE_NETLIST)
+	tests/scan/bad_netlist.sh $<
+
+test-xcheck:
+	tests/xcheck/bad_rtl.sh
