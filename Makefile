@@ -387,14 +387,20 @@ scan-shift-top: $(DFT_TOP_NETLIST) $(DFT_PLANE_NETLIST)
 	tools/scan_shift.sh -o $(DFT)/scan_top top $^
 
 # control outputs known after reset, at the RTL and on both netlists
-.PHONY: xcheck
-xcheck: $(DFT_PLANE_NETLIST) $(DFT_TOP_NETLIST)
+.PHONY: xcheck xcheck-rtl xcheck-plane xcheck-top
+xcheck: xcheck-rtl xcheck-plane xcheck-top
+
+xcheck-rtl:
 	status=0; \
 	tools/xcheck.sh -o $(DFT)/xcheck_rtl_plane plane rtl || status=1; \
 	tools/xcheck.sh -o $(DFT)/xcheck_rtl_top top rtl || status=1; \
-	tools/xcheck.sh -o $(DFT)/xcheck_plane plane $(DFT_PLANE_NETLIST) || status=1; \
-	tools/xcheck.sh -o $(DFT)/xcheck_top top $(DFT_TOP_NETLIST) $(DFT_PLANE_NETLIST) || status=1; \
 	exit $$status
+
+xcheck-plane: $(DFT_PLANE_NETLIST)
+	tools/xcheck.sh -o $(DFT)/xcheck_plane plane $<
+
+xcheck-top: $(DFT_TOP_NETLIST) $(DFT_PLANE_NETLIST)
+	tools/xcheck.sh -o $(DFT)/xcheck_top top $^
 
 # both checks must fail on broken copies
 .PHONY: test-scan-shift test-xcheck
