@@ -188,6 +188,7 @@ class Cells:
         self.buffers = set()
         self.inverters = set()
         self.scan_flops = set()
+        self.clock_gates = set()
         self.outputs = {}
         for path in paths:
             text = open(path).read()
@@ -202,6 +203,8 @@ class Cells:
                 gates = re.findall(r"^\s*(\w+)\s*\(", function, re.M)
                 if "SCD" in inputs and "Q" in outputs:
                     self.scan_flops.add(name)
+                elif "CLK" in inputs and outputs == ["GCLK"]:
+                    self.clock_gates.add(name)
                 elif inputs == ["A"] and len(outputs) == 1 and gates == ["buf"]:
                     self.buffers.add(name)
                 elif inputs == ["A"] and len(outputs) == 1 and gates == ["not"]:
@@ -225,6 +228,7 @@ class Level:
             for a, b in zip(left_bits, right_bits):
                 self.join(a, b)
         self.loads = {}
+        self.drivers = {}
         self.pins = {}
         self.flops = []
         self.blocks = []
@@ -269,10 +273,33 @@ class Level:
         self.pins[(instance, pin)] = (cell, net)
         if is_input:
             self.loads.setdefault(self.find(net), []).append((instance, cell, pin))
+        else:
+            self.drivers[self.find(net)] = (instance, cell, pin)
 
     def net_of(self, instance, pin):
         entry = self.pins.get((instance, pin))
         return None if entry is None else self.find(entry[1])
+
+    def clock_root(self, net):
+        """The input port that clocks a net, through buffers, inverters and clock gates."""
+        inputs = {self.find(bit): bit for name, kind in self.module.ports.items()
+                  if kind == "input" for bit in port_bits(self.module, name)}
+        for _ in range(256):
+            if net is None:
+                return "no clock"
+            if net in inputs:
+                return inputs[net]
+            driver = self.drivers.get(net)
+            if driver is None:
+                return "an undriven net"
+            instance, cell, _ = driver
+            if cell in self.cells.buffers or cell in self.cells.inverters:
+                net = self.net_of(instance, "A")
+            elif cell in self.cells.clock_gates:
+                net = self.net_of(instance, "CLK")
+            else:
+                return f"logic ({instance})"
+        return "a loop"
 
     def next_links(self, net):
         """The scan inputs and scan outputs that a net reaches through buffers and inverters."""
@@ -329,6 +356,7 @@ class Tracer:
         length = 0
         segments = []
         flops = []
+        entered = []
         self.walked[key] = flops
         last = start
         limit = len(level.flops) + 1
@@ -359,6 +387,7 @@ class Tracer:
                 if (name, instance, pin) in self.entered:
                     raise NetlistError(f"{name} chain {index}: enters {instance}.{pin} a second time")
                 self.entered.add((name, instance, pin))
+                entered.append((instance, cell, pin))
                 inner = self.chain(cell, int(pin[len("scan_in["):-1]))
                 parity ^= inner["inverted"]
                 length += inner["length"]
@@ -369,7 +398,11 @@ class Tracer:
                 last = f"{instance}.scan_out"
             if len(flops) > limit:
                 raise NetlistError(f"{name} chain {index}: does not end")
-        result = {"length": length, "inverted": parity, "flops": flops, "segments": segments}
+        clocks = {level.clock_root(level.net_of(flop, "CLK")) for flop in flops}
+        for instance, cell, pin in entered:
+            for port in self.cache[(cell, int(pin[len("scan_in["):-1]))]["clocks"]:
+                clocks.add(level.clock_root(level.net_of(instance, port)) if port in self.modules[cell].ports else port)
+        result = {"length": length, "inverted": parity, "flops": flops, "segments": segments, "clocks": clocks}
         self.cache[key] = result
         return result
 
@@ -420,11 +453,15 @@ def main():
         if chain["length"] == 0:
             print(f"scan: ERROR chain {index} holds no flop")
             failures += 1
+        clocks = ", ".join(sorted(chain["clocks"]))
+        if len(chain["clocks"]) > 1:
+            print(f"scan: ERROR chain {index} mixes clocks: {clocks}")
+            failures += 1
         parts = list(chain["segments"])
         if chain["flops"]:
             parts.append(f"{len(chain['flops'])} flops of {options.top}")
-        print(f"scan: chain {index}: {chain['length']} flops{', inverted' if chain['inverted'] else ''}: "
-              f"{' + '.join(parts)}")
+        print(f"scan: chain {index}: {chain['length']} flops{', inverted' if chain['inverted'] else ''}, "
+              f"clocked by {clocks}: {' + '.join(parts)}")
         rows.append((index, chain["length"], chain["inverted"], chain))
 
     # Check that every scan flop and every block chain is on a chain
