@@ -333,14 +333,15 @@ def case_packets(program, rng):
     refused_page()
     restore("full packet after the stray packet data")
 
-    program.step("header inside a long packet, then a full packet that keeps the flags")
-    program.beats(model.packet_beats(0x200, [int(value) for value in rng.integers(0, 1 << 32, 6)], count=1030,
-                                     last_at=None))
-    program.beats(configuration.packet(clear=0))
-    program.beats(model.page_beats(page_images(rng, lines, width)))
-    program.quiet()
-    program.check()
-    restore("full packet after the cut long packet")
+    for beats in (5, 6, 7):
+        program.step(f"header after {beats} of 1030 data beats, then a full packet that keeps the flags")
+        program.beats(model.packet_beats(0x200, [int(value) for value in rng.integers(0, 1 << 32, beats)], count=1030,
+                                         last_at=None))
+        program.beats(configuration.packet(clear=0))
+        program.beats(model.page_beats(page_images(rng, lines, width)))
+        program.quiet()
+        program.check()
+        restore("full packet after the cut long packet")
 
     program.step("packet while lines are still due")
     images = page_images(rng, lines + 2, width)
@@ -454,7 +455,7 @@ def case_codes(program, rng):
 
 
 def case_widest(program, rng):
-    width, lines = 10240, 2
+    width, lines = 10240, 8
     period = 5136
     configuration = random_configuration(rng, width, period, lines, program.templates)
     program.step("widest line at the shortest period")
@@ -666,6 +667,19 @@ def case_templates(program, rng):
                 images[plane] = template_bands(rng, lines, width, numbers, 2 + page % 3)
             program.beats(model.packet_beats(model.PLANE_BASE[plane], [bits & 0xFFFFFFFF, bits >> 32, tolerance],
                                              last_at="end"))
+        program.beats(model.page_beats(images))
+
+    program.step("every template enabled, on stripes of sixteen templates a page")
+    lines = 30
+    program.beats(model.packet_beats(model.PAGE_LINES, [lines], last_at="end"))
+    everything = (1 << 64) - 1
+    for page in range(templates // 16):
+        images = np.zeros((4, lines, width), dtype=np.uint8)
+        for plane in range(4):
+            numbers = [(16 * page + 4 * plane + index) % templates for index in range(16)]
+            images[plane] = place_flips(rng, template_stripes(lines, width, numbers), numbers)
+            program.beats(model.packet_beats(model.PLANE_BASE[plane], [everything & 0xFFFFFFFF, everything >> 32,
+                                                                       (page + plane) % 4], last_at="end"))
         program.beats(model.page_beats(images))
     program.quiet()
     program.check()
