@@ -223,7 +223,7 @@ TOP_NETLIST = $(TOP)/synth/tumut_eet.v
 TOP_SDC := constraints/tumut_eet/func.sdc
 TOP_RTL = $(sort $(wildcard rtl/*.v))
 TOP_FLOORPLAN_FILES = flow/tumut_eet/config.mk flow/tumut_eet/outline.mk flow/tumut_eet/floorplan.mk \
-    $(addprefix flow/tumut_eet/,fastroute.tcl tracks.tcl pins.tcl rules.tcl partitions.tcl scan_replace.tcl pdn.tcl) \
+    $(addprefix flow/tumut_eet/,fastroute.tcl tracks.tcl pins.tcl rules.tcl partitions.tcl rows.tcl scan_replace.tcl pdn.tcl) \
     $(PLANE_RULES) tools/tools.mk
 TOP_PLACE_FILES = flow/tumut_eet/place.mk flow/tumut_eet/scan_stitch.tcl flow/scripts/report_place.tcl
 

@@ -16,34 +16,47 @@ The partitions are stacked from north to south in the order c, m, y, k, all
 in R0, so that each one's inputs face the west column and its outputs the
 east column. Every y offset is a multiple of 15.12 um, the least common
 multiple of the 3.78 um row and the 1.68 um period of the reserved Metal5
-tracks, so the partitions' rows and reserved tracks lie on the top's. The
-partition pitch is the least such multiple that leaves two rows of top cells
-in each channel between the partition halos.
+tracks, so the partitions' rows and reserved tracks lie on the top's.
+
+The outline follows from the partition's abstract. ``make outline-top`` runs
+``outline.tcl``, which reads the abstract's size and writes
+``flow/tumut_eet/outline.mk`` (die, core, columns, channel and Metal5 bands).
+``partitions.tcl`` then takes the partition's height from its master and
+centres the stack in the die, so no position of a partition is written down.
 
 =============================  ==============  ==========================================
 Size                           Value           Derivation
 =============================  ==============  ==========================================
-partition                      2403.36 x 378   the partition's own outline (25 x 15.12)
+partition                      2403.36 x       the partition's abstract (29 x 15.12)
+                               438.48
 channel                        15.12 um        2 x 3.78 halo + 2 rows of 3.78
-partition pitch                393.12 um       378 + 15.12 (26 x 15.12)
-stack height                   1557.36 um      4 x 378 + 3 x 15.12
-west column                    302.40 um       630 sites of 0.48 um
-east column                    340.32 um       die width less column and partition
-die width                      3046.08 um      302.40 + 2403.36 + 340.32
-die height                     1905.12 um      126 x 15.12, for a ratio of 1.60
-stack bottom (``u_plane_k``)   166.32 um       the stack centred, rounded down to 15.12
-core                           9.60 / 15.12    margins in x and y, 496 rows
+partition pitch                453.60 um       438.48 + 15.12 (30 x 15.12)
+stack height                   1799.28 um      4 x 438.48 + 3 x 15.12
+north and south margins        45.36 um        3 x 15.12
+die height                     1890.00 um      125 x 15.12
+die width                      3024.00 um      1.6 x 1890, on the 0.48 um site grid
+west column                    302.40 um       630 sites
+east column                    318.24 um       die width less column and partition
+core                           9.60 / 15.12    margins in x and y, 492 rows
 =============================  ==============  ==========================================
 
-The partitions stand at y = 166.32 (k), 559.44 (y), 952.56 (m) and
-1345.68 um (c), all at x = 302.40 um. The stack is shorter than the 1,950 um
-that the first partition estimate gave, so the die keeps its 1.6 to 1 ratio
-with about 166 um of top rows above and below the stack.
+The partitions stand at y = 45.36 (k), 498.96 (y), 952.56 (m) and
+1406.16 um (c), all at x = 302.40 um. The die's middle (y = 945.00 um) falls
+in the middle of the channel between ``u_plane_y`` and ``u_plane_m``, which
+carries the ``clk_core`` trunk to the east column. The columns hold about 7%
+of the core in cells, so their width is set by the ratio, not by the logic.
 
 Standard cells keep a halo of 10.08 um on the west and east edges of each
 partition, where its pins are, and 3.78 um (one row) on its north and south
 edges. The halos are hard placement blockages drawn by ``partitions.tcl``.
 The stock macro placer adds no halo of its own (``MACRO_PLACE_HALO`` is 0).
+
+The rows are cut round the partitions by ``rows.tcl`` with margins of
+2.40 um in x and 1.00 um in y. This keeps the two middle rows of each channel
+(for the clock trunk and its repeaters) and drops the rows that touch a
+partition, whose Metal1 rails would short to its outline. The tool's default
+margin takes every channel row out, and the tree builder then ran the east
+trunk round the north margin.
 
 Pins
 ----
@@ -57,11 +70,11 @@ of the Metal5 supply straps.
 =================================================  ======  =======  =====================
 Ports                                              Edge    Layer    Position (um)
 =================================================  ======  =======  =====================
-``status_*``, resets, ``s_axis_*``, ``scan_en``,   west    Metal3   y = 870.66 to 1034.46
+``status_*``, resets, ``s_axis_*``, ``scan_en``,   west    Metal3   y = 863.10 to 1026.90
 ``test_mode``, ``scan_in[19:0]``
-``clk_core``                                       west    Metal5   y = 953.40
-``clk_stream``                                     west    Metal5   y = 978.60
-``beam_*``, ``scan_out[19:0]``                     east    Metal3   y = 844.20 to 1060.92
+``clk_core``                                       west    Metal5   y = 945.00
+``clk_stream``                                     west    Metal5   y = 970.20
+``beam_*``, ``scan_out[19:0]``                     east    Metal3   y = 836.64 to 1053.36
 =================================================  ======  =======  =====================
 
 Power grid
@@ -74,19 +87,21 @@ Layer        Width (um)   Pitch (um)   Use
 ===========  ===========  ===========  =============================================
 Metal1       0.44         3.78         rails of the top's rows
 Metal4       0.50         50.40        vertical straps, tied to the rails
-Metal5       1.00         43.68        landings in free bands, VDD band 14, VSS band 18
+Metal5       1.00         50.40        landings in free bands, VDD band 20, VSS band 24
 TopMetal1    2.20         75.60        vertical straps in the columns and channels
 TopMetal2    4.00         30.24        horizontal straps and pins, over the partitions
 ===========  ===========  ===========  =============================================
 
 A Metal5 strap of 1.0 um centred in a free band leaves 0.24 um to a
 minimum-width wire on either reserved track, which is the spacing that a
-wire of 1.0 um needs. The Metal5 period of 26 bands (43.68 um) divides the
-partition pitch (234 bands), so every channel holds one VDD and one VSS
-strap at the same place (bands 14 and 18 of 26, checked by
-``partitions.tcl``). With a supply missing from a channel, the grid
-generator lays a strap of its own in the channel's middle, which can fall on
-a reserved track.
+wire of 1.0 um needs. The Metal5 period of 30 bands (50.40 um) divides the
+partition pitch (270 bands), so every channel holds one VDD and one VSS
+strap at the same place. The seven bands strictly inside a channel are 19
+to 25 of the period, and ``outline.tcl`` takes the second and the sixth
+(bands 20 and 24), which leaves bands 21 to 23 for the clock trunk.
+``partitions.tcl`` checks that each channel holds both. With a supply
+missing from a channel, the grid generator lays a strap of its own in the
+channel's middle, which can fall on a reserved track.
 
 The TopMetal2 straps are 4.0 um wide, under the 5 um at which the kit's
 wide-line spacing rule (TM2.bR) starts, and they cross every partition's

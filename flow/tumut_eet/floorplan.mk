@@ -1,19 +1,12 @@
 # Floorplan settings
 
-# outline, about 1.6 to 1 (Tumut-EET top-level floorplan, Outline and stack)
-export DIE_AREA = 0 0 3046.08 1905.12
-export CORE_AREA = 9.60 15.12 3036.48 1890.00
+# outline, columns, channels and Metal5 bands, from the partition's size
+include $(TOP_FLOW_DIR)/outline.mk
 
-# partition stack and columns, in um
-export TOP_WEST_COLUMN = 302.40
-export TOP_CHANNEL = 15.12
+# Halos round each partition: wider on the west and east edges, where the
+# pins are, one row on the north and south edges.
 export TOP_HALO_X = 10.08
 export TOP_HALO_Y = 3.78
-
-# Metal5 landing straps: VDD and VSS bands of every 26 (Tumut-EET top-level
-# floorplan, Power grid)
-export TOP_M5_PERIOD = 26
-export TOP_M5_BANDS = 14 18
 
 # The partition script draws the halos as placement blockages, so the stock
 # macro placer adds none of its own.
@@ -29,6 +22,7 @@ export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/partitions.tcl
+export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
 export PRE_PDN_TCL = $(TOP_FLOW_DIR)/scan_replace.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/rules.tcl
