@@ -313,6 +313,49 @@ $(TOP)/tumut_eet_placed.def $(TOP)/reports/place.rpt &: $(TOP_RESULTS)/3_place.o
 .PHONY: place-top
 place-top: $(TOP)/tumut_eet_placed.def $(TOP)/reports/place.rpt
 
+# clock tree, with timing repair and the partition diodes in its hook
+TOP_CTS_FILES = flow/tumut_eet/cts.mk flow/tumut_eet/post_cts.tcl flow/tumut_eet/partition_antennas.tcl
+$(eval $(call stage_key,$(TOP)/keys/cts.key,$(TOP)/keys/place.key,$(TOP_CTS_FILES),))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP)/keys/cts.key $(TOP_RESULTS)/3_place.odb
+	$(TOP_FLOW) do-cts $(TOP_VIEWS)
+
+.PHONY: cts-top
+cts-top: $(TOP_RESULTS)/4_cts.odb
+
+# global routing, with repair on its parasitics and antenna repair
+TOP_GRT_FILES = flow/tumut_eet/route.mk flow/tumut_eet/global_route.tcl tools/clock_trunk_layers.tcl
+$(eval $(call stage_key,$(TOP)/keys/grt.key,$(TOP)/keys/cts.key,$(TOP_GRT_FILES),))
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP)/keys/grt.key $(TOP_RESULTS)/4_cts.odb
+	$(TOP_FLOW) do-5_1_grt $(TOP_VIEWS)
+
+.PHONY: grt-top
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+
+# detailed routing, then the clean-up of the routed database and fill cells
+TOP_ROUTE_FILES = flow/tumut_eet/route.mk flow/tumut_eet/eco.tcl
+$(eval $(call stage_key,$(TOP)/keys/route.key,$(TOP)/keys/grt.key,$(TOP_ROUTE_FILES),))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP)/keys/route.key $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) do-5_2_route $(TOP_VIEWS)
+	$(TOP_FLOW) run $(TOP_VIEWS) RUN_SCRIPT=$(CURDIR)/flow/tumut_eet/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+	test -s $(TOP_RESULTS)/5_3_fillcell.odb -a $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_RESULTS)/5_2_route.odb
+	$(TOP_FLOW) do-5_route do-5_route.sdc $(TOP_VIEWS)
+
+.PHONY: route-top
+route-top: $(TOP_RESULTS)/5_route.odb
+
+# final database, DEF, netlist and SPEF, then the GDS with the partitions' merged in
+$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.spef &: $(TOP_RESULTS)/5_route.odb
+	$(TOP_FLOW) do-finish $(TOP_VIEWS)
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def
+	$(TOP_FLOW) do-gds $(TOP_VIEWS)
+
+.PHONY: finish-top
+finish-top: $(TOP_RESULTS)/6_final.gds
+
 # floorplan and scan targets of the placed top, with the flow's settings
 .PHONY: check-floorplan-top
 check-floorplan-top: $(TOP_RESULTS)/3_place.odb

@@ -14,6 +14,7 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/tumut_eet/func.sdc
 export PLANE_LEF ?=
 export PLANE_SLOW_LIB ?=
 export PLANE_FAST_LIB ?=
+export PLANE_GDS ?=
 
 # libraries and corners
 export ADDITIONAL_LEFS = $(PLANE_LEF)
@@ -27,3 +28,5 @@ export LOAD_ADDITIONAL_FILES = 0
 
 include $(TOP_FLOW_DIR)/floorplan.mk
 include $(TOP_FLOW_DIR)/place.mk
+include $(TOP_FLOW_DIR)/cts.mk
+include $(TOP_FLOW_DIR)/route.mk

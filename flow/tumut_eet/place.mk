@@ -7,10 +7,5 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/rules.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/rules.tcl
-export PRE_CTS_TCL = $(TOP_FLOW_DIR)/rules.tcl
-
-# The router's clock layer range misses the nets into clock gates and into
-# the partitions' clock pins, so the hook holds every trunk net by name.
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/tools/clock_trunk_layers.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100

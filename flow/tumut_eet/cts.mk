@@ -1,0 +1,19 @@
+# Clock tree settings
+
+# Leaves drive eight pins at most, the kit's fanout limit. The skew bound
+# keeps the tree builder from spending skew on data paths, because sign-off
+# holds the port registers to 500 ps of their mean arrival. The tree balances
+# the top's registers against the partitions' clock pins plus the internal
+# latency that their timing views state.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+export CTS_SKEW = 0.30
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+    -max_skew $(CTS_SKEW)
+
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/rules.tcl
+
+# Timing repair runs in the hook once the port delays follow the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export TOP_SDC = $(SDC_FILE)

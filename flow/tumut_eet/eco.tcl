@@ -1,0 +1,200 @@
+# Routed clean-up
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(RESULTS_DIR)/5_2_route.odb
+read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# rules, layers and clock trunk layers
+source [file join [file dirname [file normalize [info script]]] global_route.tcl]
+set block [ord::get_db_block]
+
+proc trunk_offenders {} {
+    set offenders {}
+    manufacturability::check_clock_layers [ord::get_db_block] offenders
+    return $offenders
+}
+
+proc reroute {nets} {
+    global_route -start_incremental
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -verbose 0
+}
+
+proc signal_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# True when the box overlaps a placed cell other than the one named, or
+# leaves the rows.
+proc blocked {block inst xlo ylo xhi yhi} {
+    foreach other [$block getInsts] {
+        if {$other eq $inst || ![$other isPlaced]} continue
+        set box [$other getBBox]
+        if {[$box xMax] > $xlo && [$box xMin] < $xhi && [$box yMax] > $ylo && [$box yMin] < $yhi} {
+            return 1
+        }
+    }
+    foreach obstruction [$block getBlockages] {
+        set box [$obstruction getBBox]
+        if {[$box xMax] > $xlo && [$box xMin] < $xhi && [$box yMax] > $ylo && [$box yMin] < $yhi} {
+            return 1
+        }
+    }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$ylo >= [$box yMin] && $yhi <= [$box yMax] && $xlo >= [$box xMin] && $xhi <= [$box xMax]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The row under a point, or NULL.
+proc row_at {block x y} {
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$y == [$box yMin] && $x >= [$box xMin] && $x < [$box xMax]} {
+            return $row
+        }
+    }
+    return NULL
+}
+
+# Moves to try, as pairs of rows and sites: first along the row, then one
+# and two rows away, out to 30 um from the crowded pin columns.
+proc shifts {} {
+    set moves {}
+    foreach rows {0 1 -1 2 -2} {
+        foreach sites {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 12 -12 16 -16 24 -24 32 -32 48 -48 64 -64} {
+            if {$rows == 0 && $sites == 0} continue
+            lappend moves $rows $sites
+        }
+    }
+    return $moves
+}
+
+# Route the trunk nets with wire below Metal4 once more.
+set nets [lsort -unique [lmap line [trunk_offenders] {lindex $line 1}]]
+puts "eco: [llength $nets] clock trunk nets with wire below Metal4"
+if {[llength $nets]} {
+    reroute [lmap name $nets {$block findNet $name}]
+}
+
+# Where the router takes the same way again, the pin lies under a Metal4
+# strap, beside the next cell of the net or in the crowded pin columns at a
+# partition's edge. Move the net's cell nearest the wire along its row or
+# into the next rows, keeping its neighbours' padding, and route its nets
+# again. A move is kept only if it clears the net and leaves fewer offenders.
+proc mend {line} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    lassign $line rule name layer xlo ylo xhi yhi
+    set net [$block findNet $name]
+    set before [llength [trunk_offenders]]
+    if {[llength [lsearch -all -index 1 [trunk_offenders] $name]] == 0} return
+    set x [expr {round(($xlo + $xhi) / 2 * $dbu)}]
+    set y [expr {round(($ylo + $yhi) / 2 * $dbu)}]
+
+    # the net's cells in the row of the wire, nearest first
+    set candidates {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$y < [$box yMin] || $y > [$box yMax]} continue
+        set gap [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
+        if {$gap < 10 * $dbu} {
+            lappend candidates [list $gap $inst]
+        }
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 $candidates] {
+        if {[lindex $entry 1] ni $ordered} {
+            lappend ordered [lindex $entry 1]
+        }
+    }
+    set candidates $ordered
+    if {![llength $candidates]} {
+        puts "eco: $name has no cell in the row of its wire at ($xlo, $ylo)"
+        return
+    }
+    set moved 0
+    foreach nearest $candidates {
+        lassign [$nearest getLocation] origin_x origin_y
+        set origin_orient [$nearest getOrient]
+        set box [$nearest getBBox]
+        foreach {rows sites} [shifts] {
+            set shift [expr {$sites * $site_width}]
+            set lift [expr {$rows * [$box dy]}]
+            set row [row_at $block [expr {[$box xMin] + $shift}] [expr {[$box yMin] + $lift}]]
+            if {$row eq "NULL"} continue
+            if {[blocked $block $nearest [expr {[$box xMin] + $shift}] [expr {[$box yMin] + $lift}] \
+                    [expr {[$box xMax] + $shift}] [expr {[$box yMax] + $lift}]]} continue
+            $nearest setOrient [$row getOrient]
+            $nearest setLocation [expr {$origin_x + $shift}] [expr {$origin_y + $lift}]
+            set padding_offenders {}
+            if {[lindex [manufacturability::check_padding $block padding_offenders] 1]} {
+                $nearest setOrient $origin_orient
+                $nearest setLocation $origin_x $origin_y
+                continue
+            }
+            reroute [signal_nets $nearest]
+            set after [trunk_offenders]
+            if {[llength [lsearch -all -index 1 $after $name]] == 0 && [llength $after] < $before} {
+                puts [format "eco: %s moved by %.2f um and %d rows, %s clean" [$nearest getName] \
+                    [expr {double($shift) / $dbu}] $rows $name]
+                set moved 1
+                break
+            }
+            $nearest setOrient $origin_orient
+            $nearest setLocation $origin_x $origin_y
+            reroute [signal_nets $nearest]
+        }
+        if {$moved} break
+    }
+    if {!$moved} {
+        puts "eco: no shift of [join [lmap inst $candidates {$inst getName}] {, }] cleared $name"
+    }
+}
+
+# A move can shift the problem to the next net of the tree, so take up to
+# three passes.
+for {set pass 1} {$pass <= 3 && [llength [trunk_offenders]]} {incr pass} {
+    foreach line [trunk_offenders] {
+        mend $line
+    }
+}
+
+# Mend antennas that the new wires made.
+if {[check_antennas]} {
+    repair_antennas
+    detailed_route -verbose 0
+}
+
+check_placement
+puts "eco: [llength [trunk_offenders]] clock trunk wires below Metal4 remain"
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
