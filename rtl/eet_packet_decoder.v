@@ -38,6 +38,7 @@ module eet_packet_decoder (
     reg        complete_first;
     reg        complete_second;
     reg        invalid_pending;
+    reg        error_found;
 
     // Word decode
 
@@ -75,7 +76,7 @@ module eet_packet_decoder (
     wire judged = complete_second && (config_valid || full_packet);
 
     assign config_usable = config_valid && !invalid_pending;
-    assign config_error = cut || packet_fault || (judged && !legal);
+    assign config_error = error_found;
     assign busy = header_loaded || complete_first || complete_second;
 
     always @(posedge clock or negedge reset_n) begin
@@ -88,6 +89,7 @@ module eet_packet_decoder (
             complete_first <= 1'b0;
             complete_second <= 1'b0;
             invalid_pending <= 1'b0;
+            error_found <= 1'b0;
             config_valid <= 1'b0;
             global_write <= 1'b0;
             plane_write <= 4'd0;
@@ -107,6 +109,10 @@ module eet_packet_decoder (
 
             complete_first <= complete;
             complete_second <= complete_first;
+
+            // Delay the error to the cycle in which the beat's word is
+            // written, so that a cut packet's own STATUS_CLEAR never wipes it.
+            error_found <= cut || packet_fault || (judged && !legal);
 
             if (invalidate)
                 config_valid <= 1'b0;
