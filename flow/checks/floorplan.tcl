@@ -404,8 +404,9 @@ proc next_loads {net} {
     return $loads
 }
 
-# Follow a net through buffers to the scan data pins, partition scan inputs
-# and scan output ports that it reaches.
+# Follow a net through buffers and inverters to the scan data pins, partition
+# scan inputs and scan output ports that it reaches. Timing repair puts
+# inverter pairs into the chains of a routed layout.
 proc scan_targets {net} {
     set found {}
     set queue [list $net]
@@ -423,6 +424,9 @@ proc scan_targets {net} {
                 lappend found [list block "[$inst getName]/$pin"]
             } elseif {[llength [$inst getITerms]] <= 4 && [$inst findITerm X] ne "NULL"} {
                 set out [[$inst findITerm X] getNet]
+                if {$out ne "NULL"} { lappend queue $out }
+            } elseif {[llength [$inst getITerms]] <= 4 && [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+                set out [[$inst findITerm Y] getNet]
                 if {$out ne "NULL"} { lappend queue $out }
             }
         }

@@ -48,7 +48,11 @@ $buffer setPlacementStatus PLACED
 [$buffer findITerm A] connect $clock_net
 [$buffer findITerm X] connect $leaf_net
 
+# A routed database already holds the net's wire: replace it.
 set metal2 [$tech findLayer Metal2]
+if {[$clock_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$clock_net getWire]
+}
 set encoder [odb::new_dbWireEncoder]
 $encoder begin [odb::dbWire_create $clock_net]
 $encoder newPath $metal2 ROUTED
