@@ -356,6 +356,121 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def
 .PHONY: finish-top
 finish-top: $(TOP_RESULTS)/6_final.gds
 
+# Hand-off views: the GDS, the abstract, a timing view at each corner, each
+# written in a session of its own, the netlist, SPEF and both modes' SDC.
+TOP_slow_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_VIEWS_DIR)/eet_plane_slow.lib
+TOP_typ_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(TOP_VIEWS_DIR)/eet_plane_typ.lib
+TOP_fast_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(TOP_VIEWS_DIR)/eet_plane_fast.lib
+
+$(TOP_RESULTS)/tumut_eet_%.lib: $(TOP_RESULTS)/6_final.def flow/tumut_eet/views.tcl $(TOP_SDC)
+	$(call layout_script,flow/tumut_eet/views.tcl,CORNER=$* CORNER_LIBS="$(TOP_$*_LIBS)" TOP_SDC=$(TOP_SDC) \
+	    DESIGN_ODB=$(TOP_RESULTS)/6_final.odb DESIGN_SPEF=$(TOP_RESULTS)/6_final.spef VIEWS_DIR=$(TOP_RESULTS))
+
+$(TOP_RESULTS)/tumut_eet.lef: $(TOP_RESULTS)/tumut_eet_slow.lib
+	test -s $@
+
+$(TOP_RESULTS)/tumut_eet.gds: $(TOP_RESULTS)/6_final.gds
+	cp $< $@
+
+$(TOP_RESULTS)/tumut_eet.v: $(TOP_RESULTS)/6_final.def
+	cp $(TOP_RESULTS)/6_final.v $@
+
+$(TOP_RESULTS)/tumut_eet.spef: $(TOP_RESULTS)/6_final.def
+	cp $(TOP_RESULTS)/6_final.spef $@
+
+$(TOP_RESULTS)/tumut_eet.sdc: $(TOP_SDC)
+	cp $< $@
+
+$(TOP_RESULTS)/tumut_eet_shift.sdc: constraints/tumut_eet/shift.sdc
+	cp $< $@
+
+.PHONY: views-top
+views-top: $(addprefix $(TOP_RESULTS)/tumut_eet,.gds .lef _slow.lib _typ.lib _fast.lib .v .spef .sdc _shift.sdc)
+
+# routed picture, from the GDS, with the partitions as frames
+$(TOP)/tumut_eet_routed.png: $(TOP_RESULTS)/6_final.gds flow/tumut_eet/picture.py
+	QT_QPA_PLATFORM=offscreen LAYOUT=$< IMAGE=$@ WIDTH=1200 LEVELS=1 LAYER_PROPERTIES=$(PLATFORM_DIR)/sg13g2.lyp \
+	    HIDDEN_LAYERS="Metal1 TopMetal1 TopMetal2 TopVia" klayout -zz -r flow/tumut_eet/picture.py
+
+# Floorplan check (channels, TopMetal2 spacing, pins, layers, scan) and the
+# manufacturability report on the routed top.
+.PHONY: check-routed-top
+check-routed-top: $(TOP_RESULTS)/6_final.gds $(TOP)/tumut_eet_routed.png
+	$(TOP_FLOW) run $(TOP_VIEWS) RUN_SCRIPT=$(CURDIR)/flow/checks/floorplan.tcl RUN_LOG_NAME_STEM=6_check_floorplan \
+	    CHECK_DESIGN=$(CURDIR)/$(TOP_RESULTS)/6_final.odb
+	$(call layout_script,flow/rules/report.tcl,RULES_DESIGN=$(TOP_RESULTS)/6_final.odb)
+
+# Both checks must fail on broken copies of the routed top.
+.PHONY: test-routed-checks
+test-routed-checks: $(TOP_RESULTS)/6_final.gds
+	LAYOUT_EXE=$(LAYOUT_EXE) tests/rules/bad_layout.sh $(TOP_RESULTS)/6_final.odb
+	LAYOUT_EXE=$(LAYOUT_EXE) tests/checks/bad_floorplan.sh $(TOP_RESULTS)/6_final.odb
+
+# Flat timing and insertion delay through the hierarchy
+#
+# Both levels' netlists are linked, and each level is annotated with the wires
+# that the sign-off extracts at each corner, the partitions by their path. The
+# extraction runs on the routed top and on the partition's own files.
+TOP_EXTRACTED = $(TOP)/extracted
+PLANE_EXTRACTED = $(TOP)/plane_extracted
+FLAT_slow_CORNER = slow_1p08V_125C
+FLAT_fast_CORNER = fast_1p32V_m40C
+INSERTION_LIMIT = 5.1
+PLANE_PIN_LIMIT = 1.8
+
+.PHONY: extract-top
+extract-top: $(TOP_RESULTS)/6_final.gds
+	signoff run signoff/tumut_eet.toml -j $(THREADS) --only parasitics --out $(TOP_EXTRACTED)
+	signoff run signoff/eet_plane.toml -j $(THREADS) --only parasitics --out $(PLANE_EXTRACTED)
+
+# flat_env MODE, CORNER, SDC
+flat_env = MODE=$(1) CORNER=$(2) FLAT_SDC=$(3) CORNER_LIBS="$(PLANE_$(2)_LIBS)" \
+    TOP_NETLIST=$(TOP_EXTRACTED)/layout/final.v PLANE_NETLIST=$(PLANE_EXTRACTED)/layout/final.v \
+    TOP_SPEF=$(TOP_EXTRACTED)/parasitics/$(FLAT_$(2)_CORNER).spef \
+    PLANE_SPEF=$(PLANE_EXTRACTED)/parasitics/$(FLAT_$(2)_CORNER).spef
+
+# Every mode and corner runs, and the target fails if any of them does.
+.PHONY: flat-timing-top
+flat-timing-top:
+	@mkdir -p $(TOP)/reports
+	failed=0; \
+	$(foreach mode,func shift,$(foreach corner,slow fast, \
+	    $(call flat_env,$(mode),$(corner),constraints/tumut_eet/$(mode).sdc) REPORT=$(TOP)/reports/flat_$(mode)_$(corner).rpt \
+	    $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit flow/tumut_eet/flat_timing.tcl > $(TOP)/logs/flat_$(mode)_$(corner).log 2>&1 \
+	    || failed=1; grep -h "^flat: $(mode) $(corner) [a-zA-Z]" $(TOP)/logs/flat_$(mode)_$(corner).log;)) \
+	exit $$failed
+
+.PHONY: insertion-delay-top
+insertion-delay-top:
+	@mkdir -p $(TOP)/reports
+	$(call flat_env,func,slow,$(TOP_SDC)) INSERTION_LIMIT=$(INSERTION_LIMIT) PLANE_PIN_LIMIT=$(PLANE_PIN_LIMIT) REPORT=$(TOP)/reports/insertion_delay.rpt \
+	    $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit flow/tumut_eet/insertion_delay.tcl > $(TOP)/logs/insertion_delay.log 2>&1 \
+	    || { grep "^insertion delay" $(TOP)/logs/insertion_delay.log; tail -3 $(TOP)/logs/insertion_delay.log; exit 1; }
+	grep "^insertion delay" $(TOP)/logs/insertion_delay.log
+
+# Both must fail on bad inputs: a clock cut to 2 ns for flat timing, and a
+# 3 ns source latency on both clocks for the insertion delay.
+.PHONY: test-flat-top
+test-flat-top:
+	@mkdir -p $(TOP)/bad_flat
+	sed 's/-period 8.695/-period 2.0/' $(TOP_SDC) > $(TOP)/bad_flat/short_period.sdc
+	{ cat $(TOP_SDC); echo 'set_clock_latency -source 3.0 [all_clocks]'; } > $(TOP)/bad_flat/late_clock.sdc
+	if $(call flat_env,func,slow,$(TOP)/bad_flat/short_period.sdc) REPORT=$(TOP)/bad_flat/flat.rpt \
+	    $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit flow/tumut_eet/flat_timing.tcl > $(TOP)/bad_flat/flat.log 2>&1; \
+	    then echo "test-flat: flat timing passed a 2 ns clock"; exit 1; fi
+	grep -h "^flat: func slow [a-zA-Z]" $(TOP)/bad_flat/flat.log
+	if $(call flat_env,func,slow,$(TOP)/bad_flat/late_clock.sdc) INSERTION_LIMIT=$(INSERTION_LIMIT) PLANE_PIN_LIMIT=$(PLANE_PIN_LIMIT) \
+	    REPORT=$(TOP)/bad_flat/insertion.rpt $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit \
+	    flow/tumut_eet/insertion_delay.tcl > $(TOP)/bad_flat/insertion.log 2>&1; \
+	    then echo "test-flat: the insertion delay passed a 3 ns source latency"; exit 1; fi
+	grep -h "^insertion delay: clk" $(TOP)/bad_flat/insertion.log
+	@echo "test-flat: both checks failed on their bad inputs"
+
+# the whole sign-off of the routed top, once the partition's has finished
+.PHONY: signoff-top
+signoff-top: $(TOP_RESULTS)/6_final.gds
+	signoff run signoff/tumut_eet.toml -j $(THREADS) --out $(TOP)/signoff
+
 # floorplan and scan targets of the placed top, with the flow's settings
 .PHONY: check-floorplan-top
 check-floorplan-top: $(TOP_RESULTS)/3_place.odb

@@ -104,15 +104,17 @@ if {[llength $nets]} {
 # strap, beside the next cell of the net or in the crowded pin columns at a
 # partition's edge. Move the net's cell nearest the wire along its row or
 # into the next rows, keeping its neighbours' padding, and route its nets
-# again. A move is kept only if it clears the net and leaves fewer offenders.
+# again. A move is kept only if it leaves fewer offenders, on the net and in all.
 proc mend {line} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
     lassign $line rule name layer xlo ylo xhi yhi
     set net [$block findNet $name]
-    set before [llength [trunk_offenders]]
-    if {[llength [lsearch -all -index 1 [trunk_offenders] $name]] == 0} return
+    set offenders [trunk_offenders]
+    set before [llength $offenders]
+    set before_net [llength [lsearch -all -index 1 $offenders $name]]
+    if {$before_net == 0} return
     set x [expr {round(($xlo + $xhi) / 2 * $dbu)}]
     set y [expr {round(($ylo + $yhi) / 2 * $dbu)}]
 
@@ -161,9 +163,10 @@ proc mend {line} {
             }
             reroute [signal_nets $nearest]
             set after [trunk_offenders]
-            if {[llength [lsearch -all -index 1 $after $name]] == 0 && [llength $after] < $before} {
-                puts [format "eco: %s moved by %.2f um and %d rows, %s clean" [$nearest getName] \
-                    [expr {double($shift) / $dbu}] $rows $name]
+            set after_net [llength [lsearch -all -index 1 $after $name]]
+            if {$after_net < $before_net && [llength $after] < $before} {
+                puts [format "eco: %s moved by %.2f um and %d rows, %d wires of %s left" [$nearest getName] \
+                    [expr {double($shift) / $dbu}] $rows $after_net $name]
                 set moved 1
                 break
             }

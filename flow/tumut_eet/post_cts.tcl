@@ -7,8 +7,16 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# report the tree as built
+# Report the tree as built, and stop where a partition's clock pin comes
+# later than its share of the insertion delay.
 report_clock_latency
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == eet_plane"] -filter "name == clk_core"] {
+    set arrival [get_property $pin arrival_max_rise]
+    puts [format "tree: %s at %.3f ns" [get_full_name $pin] $arrival]
+    if {$arrival > $::env(TOP_PLANE_CLOCK_LIMIT)} {
+        error "tree: [get_full_name $pin] at $arrival ns, over $::env(TOP_PLANE_CLOCK_LIMIT) ns"
+    }
+}
 
 repair_timing_helper
 

@@ -1,0 +1,37 @@
+# Top-level views
+
+# Each corner is written in a session of its own, because with several
+# corners loaded the fast view takes the slow clock-to-output. The SDC is read
+# without its driving cells, which the view would otherwise count into every
+# arc.
+set corner $::env(CORNER)
+set sdc_lines {}
+set sdc [open $::env(TOP_SDC)]
+foreach line [split [read $sdc] "\n"] {
+    if {![string match set_driving_cell* $line]} {
+        lappend sdc_lines $line
+    }
+}
+close $sdc
+set plain_sdc $::env(VIEWS_DIR)/tumut_eet_views_$corner.sdc
+set sdc [open $plain_sdc w]
+puts $sdc [join $sdc_lines "\n"]
+close $sdc
+
+foreach lib $::env(CORNER_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(DESIGN_ODB)
+set ::clock_tree_built 1
+read_sdc $plain_sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(DESIGN_SPEF)
+
+write_timing_model -library_name tumut_eet_$corner $::env(VIEWS_DIR)/tumut_eet_$corner.lib
+puts "views: tumut_eet_$corner.lib written"
+
+# The abstract is the same at every corner and comes with the slow view.
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/tumut_eet.lef
+    puts "views: tumut_eet.lef written"
+}
