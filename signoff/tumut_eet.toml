@@ -31,3 +31,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flops become scan flops after the floorplan and its four chains are stitched after global placement; the RTL ties scan_out[19:16] low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.read_gray", "u_fifo.write_gray"]
+reason = "the stream FIFO's pointers, Gray coded, each through a two-flop synchronizer into the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.core_ready"]
+reason = "rises once after the core reset is released and holds s_axis_tready low until then, through a two-flop synchronizer into clk_stream"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.gen_entry[*].word"]
+reason = "FIFO storage, written on clk_stream and read on clk_core only at entries that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_stream_n"]
+modes = ["func"]
+reason = "either pin resets both domains, asserted at once and released through each domain's two-flop reset synchronizer; test_mode bypasses them in shift"
