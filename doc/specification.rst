@@ -87,8 +87,8 @@ e+2      pair and its stored lines enter the    partition
          window
 e+3      window, pair j + 1 enters              partition
 e+4      window complete, pair j + 2 enters     partition
-e+5      matcher, care-bit mismatches           partition
-e+6      matcher, counts against tolerance      partition
+e+5      matcher, mismatch counts               partition
+e+6      matcher, best of each group of eight   partition
 e+7      matcher, winner                        partition
 e+8      pulse table read                       partition
 e+9      partition output register              partition
@@ -112,8 +112,8 @@ The line timer runs from three registers: the line width W, the line period
 P and the lines per page H. Once a page has started, line k starts exactly
 k·P cycles after line 0, whatever the stream does. Lines 0 to H - 1 carry the
 page and lines H to H + 3 are flush lines of white that read no beats. The
-line counter is therefore 17 bits wide, because H + 3 exceeds 16 bits at
-H = 65,535.
+timer counts the page's lines down from H and then the four flush lines
+with a counter of their own, so H = 65,535 needs no wider counter.
 
 Each line slot runs W/2 + 3 cycles. In the first W/2 cycles the pairs of the
 line are read, four per beat. The last three cycles shift white columns into
@@ -167,11 +167,15 @@ offset from t div 16, so ``TEMPLATES`` selects how many offsets are built:
 
 Values in between build the templates below ``TEMPLATES`` in the same order.
 
-The matcher has three stages for each of the two pixels. The first marks
-every care bit at which the window differs from the template's value. The
-second counts them and compares each count with ``TOLERANCE``. The third
-picks the winner among the enabled matches: the fewest mismatches, then the
-lowest number.
+The matcher has three stages for each of the two pixels. The first counts,
+for every template, the care bits at which the window differs from the
+template's value, saturating at four, since ``TOLERANCE`` is at most three.
+It also counts the density of the 3x3 neighbourhood. The second compares
+each count with ``TOLERANCE``, masks the disabled templates and picks the
+best match in each group of eight templates. The third picks the winner of
+the groups: the fewest mismatches, then the lowest number. Registering the
+counts rather than every care bit keeps the first stage at three bits a
+template.
 
 A class is seven bits, an edge bit and the 6-bit template number. "No edge"
 has the edge bit low. At 32 templates the top bit of the number is always
