@@ -1,6 +1,10 @@
 include = "signoff/tumut_eet.limits.toml"
 design = "designs/tumut_eet.json"
 
+# The decks read the four partitions' layout in the top's GDS, on a die of
+# 5.7 mm2.
+patience = 3
+
 [vars]
 # the partition's abstract and timing views: its own run's, or preliminary ones
 # (make plane-views-top) before it has routed
