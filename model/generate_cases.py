@@ -333,6 +333,13 @@ def case_packets(program, rng):
     refused_page()
     restore("full packet after the stray packet data")
 
+    program.step("complete packet of 1024 words from the black plane's window up, most of them above the map")
+    words = configuration.words[0x100:0x140] + [int(value) for value in rng.integers(0, 1 << 32, 1024 - 0x40)]
+    program.beats(model.packet_beats(0x100, words, last_at="end"))
+    program.beats(model.page_beats(page_images(rng, lines, width)))
+    program.quiet()
+    program.check()
+
     for beats in (5, 6, 7):
         program.step(f"header after {beats} of 1030 data beats, then a full packet that keeps the flags")
         program.beats(model.packet_beats(0x200, [int(value) for value in rng.integers(0, 1 << 32, beats)], count=1030,
@@ -626,6 +633,50 @@ def care_bit_tests(image, numbers):
     return found
 
 
+def tied_window(rng, first, second, enabled):
+    """A 9 x 9 window on which templates first and second share out the care bits where they disagree,
+    so that both match at a tolerance of 3 with first ahead or level, and first wins among the enabled
+    templates, or None where they disagree too often."""
+    cares = {number: {(dx, dy): value for dx, dy, value in model.template(number)} for number in enabled}
+    disagree = [place for place, value in cares[first].items() if cares[second].get(place, value) != value]
+    if len(disagree) > 6:
+        return None
+    for _ in range(50):
+        window = {(dx, dy): int(rng.integers(0, 2)) for dy in range(-4, 5) for dx in range(-4, 5)}
+        window.update(cares[second])
+        window.update(cares[first])
+        for index in rng.permutation(len(disagree))[:len(disagree) // 2]:
+            window[disagree[index]] = cares[second][disagree[index]]
+        counts = {number: sum(window[place] != value for place, value in care.items()) for number, care in cares.items()}
+        if counts[second] > 3:
+            continue
+        if min(enabled, key=lambda number: (counts[number], number)) == first:
+            return window
+    return None
+
+
+def selection_page(rng, width, groups):
+    """Per plane, a page image of nine lines holding windows on which two templates of its group tie or
+    nearly tie, for every pair that can, from even and from odd pixels."""
+    images = np.zeros((4, 9, width), dtype=np.uint8)
+    made = 0
+    for plane, group_index in enumerate(groups):
+        group = list(range(8 * group_index, 8 * group_index + 8))
+        squares = [column for column in range(4, width - 4, 9)]
+        for first in group:
+            for second in group[group.index(first) + 1:]:
+                for parity in range(2):
+                    window = tied_window(rng, first, second, group)
+                    column = next((column for column in squares if column % 2 == parity), None)
+                    if window is None or column is None:
+                        continue
+                    squares.remove(column)
+                    made += 1
+                    for (dx, dy), value in window.items():
+                        images[plane, 4 + dy, column + dx] = value
+    return images, made
+
+
 def case_templates(program, rng):
     templates = program.templates
     width, lines, flipped_lines = 256, 30, 14
@@ -681,8 +732,22 @@ def case_templates(program, rng):
             program.beats(model.packet_beats(model.PLANE_BASE[plane], [everything & 0xFFFFFFFF, everything >> 32,
                                                                        (page + plane) % 4], last_at="end"))
         program.beats(model.page_beats(images))
+
+    program.step("two templates of eight consecutive ones matching at once")
+    lines = 9
+    program.beats(model.packet_beats(model.PAGE_LINES, [lines], last_at="end"))
+    tied = 0
+    for page in range(templates // 8):
+        groups = [(page + 2 * plane) % (templates // 8) for plane in range(4)]
+        for plane, group in enumerate(groups):
+            bits = 0xFF << (8 * group)
+            program.beats(model.packet_beats(model.PLANE_BASE[plane], [bits & 0xFFFFFFFF, bits >> 32, 3], last_at="end"))
+        images, made = selection_page(rng, width, groups)
+        tied += made
+        program.beats(model.page_beats(images))
     program.quiet()
     program.check()
+    print(f"templates: {tied} windows on which two templates of eight consecutive ones match at once")
     print(f"templates: {found} of {wanted} care bits and exact matches, by template, plane and parity, "
           f"decide a code at a tolerance of 0")
     return dict(every_entry=True)
