@@ -205,9 +205,9 @@ equiv-plane: $(PLANE_RESULTS)/3_place.odb
 early-plane: $(PLANE)/eet_plane_placed.def
 	signoff run signoff/eet_plane.toml --early $< --out $(PLANE)/signoff_early
 
-# the partition's part of CI
+# the partition's part of CI, through the routed checks and the views
 .PHONY: ci-plane
-ci-plane: place-plane check-plane equiv-plane early-plane
+ci-plane: place-plane check-plane equiv-plane early-plane check-routed-plane views-plane
 
 .PHONY: clean-plane
 clean-plane:
