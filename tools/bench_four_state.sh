@@ -1,7 +1,5 @@
 #!/bin/bash
 # Bench runs in the four-state simulator
-#
-# Usage: tools/bench_four_state.sh [RUN...]   (from the project's root; default: every run)
 
 set -u
 design=designs/tumut_eet.json
@@ -15,6 +13,8 @@ printf '%s\n' $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/v
     $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
     $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v >> $out/files.f
 period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $design)
+
+# Take the runs named on the command line, else every run
 runs=${*:-$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $design)}
 
 passed=0
