@@ -41,8 +41,8 @@ class Program:
     def check(self):
         self.commands.append(("check",))
 
-    def reset(self, which, ns=20.0, offer=True):
-        self.commands.append(("reset", which, int(round(ns * 1000)), offer))
+    def reset(self, which, ns=20.0, offer=True, test_mode=False):
+        self.commands.append(("reset", which, int(round(ns * 1000)), offer | test_mode << 1))
 
     def delay(self, ns):
         self.commands.append(("delay", int(round(ns * 1000))))
@@ -500,6 +500,16 @@ def case_resets(program, rng):
         program.beats(model.page_beats(page_images(rng, lines, width)))
         program.quiet()
         program.check()
+
+    program.step("both resets in mid-page with test_mode high, which passes them straight through")
+    beats = model.page_beats(page_images(rng, lines, width))
+    program.beats(beats[:6 * width // 8])
+    program.wait_page(5 * period + 12 + width // 4)
+    program.reset(BOTH, 40.0, test_mode=True)
+    program.beats(configuration.packet())
+    program.beats(model.page_beats(page_images(rng, lines, width)))
+    program.quiet()
+    program.check()
 
 
 def case_sweep(program, rng):
