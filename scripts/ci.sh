@@ -29,14 +29,17 @@ step() {
 jobs=${CI_JOBS:-8}
 
 # Specification and testbench, both levels
-step function-top signoff run signoff/tumut_eet.toml -j "$jobs" --only lock,design,bench,mutants --out build/ci/function_top
-step function-plane signoff run signoff/eet_plane.toml -j "$jobs" --only lock,design,bench --out build/ci/function_plane
+step function-top signoff run signoff/tumut_eet.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/function_top
+step function-plane signoff run signoff/eet_plane.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/function_plane
 
 # Partition through placement, equivalence and early sign-off
 step flow-plane make ci-plane
 
 # Top through placement, floorplan and rule checks, early sign-off
 step flow-top make ci-top
+
+# Scan shift and reset X checks, and their failing cases
+step scan-and-reset make scan-shift-plane scan-shift-top xcheck test-scan-shift test-xcheck
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
