@@ -4,10 +4,10 @@ Tumut-EET top-level floorplan
 The top level ``tumut_eet`` holds four copies of the hardened partition
 ``eet_plane`` and its own logic: the stream FIFO, unpacker, packet decoder,
 configuration registers and line timer in a west column, and trapping and the
-framer in an east column. This page derives the top's outline, stack, pins
-and power grid, and tells you how to build and check the top through
-placement. The settings live in ``flow/tumut_eet/``, and the scripts there
-find every object by query.
+framer in an east column. This page derives the top's outline, stack, pins,
+power grid and clock tree, and tells you how to build the top to its GDS and
+hand-off views and how to check it. The settings live in
+``flow/tumut_eet/``, and the scripts there find every object by query.
 
 Outline and stack
 -----------------
@@ -128,6 +128,61 @@ the top's own flops, each in one clock domain: chains 16 to 18 take the
 the next, and never ends on a synchronizer's first stage. Chains 0 to 15
 pass from the ports straight to the partitions.
 
+Clock tree
+----------
+
+``clk_core`` enters at the middle of the west edge and feeds the west
+column, the four partitions' clock pins (Metal5, on their west edges) and,
+through the channel between ``u_plane_y`` and ``u_plane_m``, the east
+column. ``clk_stream`` feeds the west column alone. The tree builder takes
+each partition's clock pin as a sink whose internal latency is that of the
+partition's timing view (``max_clock_tree_path``, 1.92 to 2.23 ns at the
+slow corner), and delays the top's registers by that much, so hold holds
+across the boundary without latency set by hand.
+
+================================  =====================  ================
+Figure (slow corner)              Value                  Limit
+================================  =====================  ================
+top pin to a partition pin        0.37 to 0.41 ns        1.8 ns
+top pin to the latest register    2.56 ns, both levels   5.1 ns
+trunk repeaters                   up to 450 um apart
+================================  =====================  ================
+
+The figures are the routed top's, on extracted wires (``make
+insertion-delay-top``). The specification shares the 5.1 ns as 1.8 ns up to
+a partition pin and 2.8 ns inside it, and ``post_cts.tcl`` stops the flow
+when a partition pin comes later than 1.8 ns on placement wires. With
+repeaters every 160 um the trunk took 16 of them, the east registers came
+late, and the tree delayed every other sink to match, the partition pins to
+2.1 ns.
+
+Every clock net above the leaf-driving stage is routed on Metal4 and Metal5
+only. The rule script gives the router that range, and
+``tools/clock_trunk_layers.tcl`` holds each trunk net to it by name, since
+the router takes the nets into clock gates and into the partitions for leaf
+nets. After detailed routing, ``eco.tcl`` routes the trunk nets with any
+wire below Metal4 again, and moves the cell nearest such a wire by a few
+sites or rows until the rule report counts none. The usual cause is a pin
+under a Metal4 strap or in the crowded pin columns at a partition's west
+edge.
+
+Routing
+-------
+
+Signals route on Metal2 to TopMetal1 with a layer adjustment of 0.3, and the
+supply stays on TopMetal2 below 5 um. Before global routing ``post_cts.tcl``
+places an ``sg13g2_antennanp`` just west of each partition input's halo,
+level with the pin, and one beside each gate that a partition output drives
+(321 diodes), because the antenna values of a partition's abstract stop at
+its pins. The clock pins get none, since a diode would make their nets leaf
+nets. The router's own antenna repair runs after detailed routing. The rows
+are then filled with plain fill cells, because decap cells break the kit's
+rule M1.b beside routed Metal1.
+
+The GDS is the flow's merge of the top's DEF with the kit's cells and the
+partition's own GDS (``build/eet_plane/results/6_final.gds``). With
+preliminary views the partitions have no GDS and stay empty frames.
+
 Building and checking
 ---------------------
 
@@ -136,9 +191,23 @@ Run the steps from the repository's root:
 =============================  ===========================================================
 Target                         Result
 =============================  ===========================================================
+``make outline-top``           ``flow/tumut_eet/outline.mk`` from the partition's abstract
 ``make synth-top``             ``build/tumut_eet/synth/tumut_eet.v``
 ``make floorplan-top``         ``build/tumut_eet/results/2_floorplan.odb``
 ``make place-top``             placed database, DEF and ``reports/place.rpt``
+``make cts-top``               clock tree, repair and partition diodes, ``4_cts.odb``
+``make grt-top``               global routing with repair, ``5_1_grt.odb``
+``make route-top``             detailed routing, clean-up and fill, ``5_route.odb``
+``make finish-top``            ``6_final`` database, DEF, netlist, SPEF and merged GDS
+``make views-top``             ``tumut_eet.gds``, ``.lef``, ``_slow/_typ/_fast.lib``,
+                               ``.v``, ``.spef``, ``.sdc`` and ``_shift.sdc``
+``make check-routed-top``      floorplan check and rule report on the routed top, picture
+``make test-routed-checks``    both checks on broken copies of the routed top
+``make extract-top``           both levels' wires at every corner, by the sign-off
+``make flat-timing-top``       flat timing of both levels, both modes, slow and fast
+``make insertion-delay-top``   latest clock pin of both levels and the partition pins
+``make test-flat-top``         both scripts on bad inputs, which must fail
+``make signoff-top``           the whole sign-off of the routed top
 ``make check-floorplan-top``   floorplan and scan check on the placed top
 ``make check-floorplan-plane``  the same check on the placed partition
 ``make rules-top``             manufacturability report on the placed top
@@ -146,14 +215,27 @@ Target                         Result
 ``make early-top``             early sign-off on the placed DEF
 =============================  ===========================================================
 
-Until the partition's own run writes its abstract and timing views
+Each stage keeps its database, and a stage is redone only when the content
+of its own files or of the stage before it changes. A new partition view
+therefore redoes the whole top, from synthesis.
+
+The top uses the partition's own abstract and timing views
 (``build/eet_plane/results/eet_plane.lef`` and ``eet_plane_slow.lib``,
-``_typ`` and ``_fast``), the top uses preliminary ones in
-``build/tumut_eet/plane_views``: an abstract of the partition's floorplan
-(``plane_abstract.tcl``) and a view of its placed database for each corner
-(``plane_timing.tcl``), written in a session of its own from the partition's
-SDC without its driving cells. Timing on the preliminary views is an
-estimate, since they carry ideal clocks and placement parasitics.
+``_typ`` and ``_fast``) once the abstract has the outline of the partition's
+``outline.mk``. Until then it uses preliminary ones in
+``build/tumut_eet/plane_views``, written from a copy of the placed partition
+(``make plane-views-top``): an abstract (``plane_abstract.tcl``) and a view
+for each corner (``plane_timing.tcl``), each in a session of its own from the
+partition's SDC without its driving cells. Timing on the preliminary views is
+an estimate, since they carry ideal clocks and placement parasitics.
+``PLANE_VIEWS=preliminary`` forces them.
+
+``make flat-timing-top`` links the top's and the partition's routed netlists
+and reads each level's wires as the sign-off extracts them at each corner,
+the partitions by their instance path, because the sign-off times the top by
+the partition's Liberty view alone. It fails on a negative setup or hold
+slack in any mode and corner, or when over a tenth of the partition nets
+carry no wire.
 
 The floorplan check (``flow/checks/floorplan.tcl``) reads a placed or routed
 database of either level with the flow's settings, and fails on any of these:
@@ -171,27 +253,37 @@ database of either level with the flow's settings, and fails on any of these:
 * signal or clock layers other than the level's;
 * a TopMetal2 line wider than 5 um within 5 um of another for over 50 um;
 * scan chains of the wrong number, over 700 flops, across two clocks or
-  ending on a synchronizer's first stage. Before the chains are stitched
-  this check is skipped and says so.
+  ending on a synchronizer's first stage. A chain is followed through
+  buffers and inverters. Before the chains are stitched this check is
+  skipped and says so.
 
 Results
 -------
 
-Placed on the preliminary partition views, at commit 2d274ac
-(``make ci-top``):
+Routed at commit 1e7700c on the partition's own views, and signed off at
+commit a103b07 (``make signoff-top``, from the same layout):
 
-===================================  ===============================
+===================================  ==============================================
 Figure                               Value
-===================================  ===============================
-standard cells (registers)           3,754 (1,100)
-cell area                            93,663 um²
-setup WNS / TNS, slow corner         +0.610 ns / 0 ns (estimate)
-hold WNS, slow / fast corner         +0.202 ns / +0.050 ns (estimate)
-floorplan check                      PASS, 9 of 9
+===================================  ==============================================
+die, core                            3024.00 x 1890.00 um, 3004.80 x 1859.76 um
+placed cells, cell area              4,348 (fill and partitions aside), 98,968 um²
+setup WNS, slow corner               +1.623 ns (func), +4.778 ns (shift), TNS 0
+hold WNS, fast / slow corner         +0.079 ns / +0.284 ns, both modes
+flat timing, both levels             setup +0.290 ns, hold +0.046 ns at worst
+partition pins, latest clock pin     0.37 to 0.39 ns, 2.56 ns (slow corner)
+router violations, DRC, LVS          0, 0, clean
+antenna                              0 nets
+IR drop, VDD / VSS                   0.110 % / 0.306 % (limit 1 %)
 manufacturability report             PASS, 0 violations
-both checks on broken copies         FAIL as expected, 1 passed
-early sign-off, both modes           SIGNOFF PARTIAL, 4 of 4 passed
-===================================  ===============================
+floorplan check, routed              PASS, 9 of 9
+===================================  ==============================================
 
-Slack is from ideal clocks and placement parasitics. The clock tree,
-routing and sign-off timing were not run in the flow.
+The sign-off's DRC and LVS take each partition as a black box that its own
+run has passed. The levels check waits for the partition's own whole
+sign-off to pass on the same GDS. Metal density was not checked, and no
+metal fill is laid. The run record *Top routing and sign-off* has each run
+and the sign-off's summary.
+
+.. image:: ../runs/tumut_eet_routed.png
+   :alt: routed top, the partitions as frames, the clock trunk in the middle channel
