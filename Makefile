@@ -499,9 +499,14 @@ test-checks: $(TOP_RESULTS)/3_place.odb
 early-top: $(TOP)/tumut_eet_placed.def $(TOP_VIEW_PREREQUISITES)
 	signoff run signoff/tumut_eet.toml --early $< --out $(TOP)/signoff_early -j $(THREADS) -D plane_views=$(TOP_VIEWS_DIR)
 
-# the top's part of CI
+# The top's part of CI: placement and its checks, then routing, the routed
+# checks, views, flat timing and insertion delay, each check with its
+# failing case.
 .PHONY: ci-top
 ci-top: place-top check-floorplan-top rules-top test-checks early-top
+	$(MAKE) --no-print-directory finish-top views-top check-routed-top test-routed-checks
+	$(MAKE) --no-print-directory extract-top
+	$(MAKE) --no-print-directory flat-timing-top insertion-delay-top test-flat-top
 
 .PHONY: clean-top
 clean-top:

@@ -126,7 +126,9 @@ the top's own flops, each in one clock domain: chains 16 to 18 take the
 ``clk_core`` flops in three bands from south to north, chain 19 the
 ``clk_stream`` flops. Each chain runs through 40 um columns, up one and down
 the next, and never ends on a synchronizer's first stage. Chains 0 to 15
-pass from the ports straight to the partitions.
+pass from the ports straight to the partitions. ``scan_en`` reaches its
+1,109 loads through a buffer tree of 203 cells in 14 levels, which the
+placement repair builds, none driving more than eight.
 
 Clock tree
 ----------
