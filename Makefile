@@ -572,3 +572,16 @@ test-scan-shift: $(DFT_PLANE_NETLIST)
 
 test-xcheck:
 	tests/xcheck/bad_rtl.sh
+
+# Whole sign-off
+#
+# Rebuilds both levels to GDS, runs the sign-off command on the partition and
+# then on the top, whose levels check reads the partition's verdict, and then
+# the project's own checks on the routed databases.
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory signoff-plane
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory check-routed-plane check-routed-top flat-timing-top insertion-delay-top
+	$(MAKE) --no-print-directory scan-shift-plane scan-shift-top xcheck
