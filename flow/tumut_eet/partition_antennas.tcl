@@ -1,10 +1,10 @@
 # Antenna diodes at the partitions' edges
 
-# The partitions' abstract is no complete account of the gates behind their
-# pins, so put a diode beside each partition input, just outside its halo,
-# and beside each gate that a partition output drives. The clock pins get
-# none: a diode would make their nets leaf nets, which the clock layer rule
-# then no longer holds to Metal4 and Metal5.
+# The antenna check sees a net across a partition's edge only through the
+# values that the abstract states, so put a diode beside each partition
+# input, just outside its halo, and beside each gate that a partition output
+# drives. The clock pins get none: a diode would make their nets leaf nets,
+# which the clock layer rule then no longer holds to Metal4 and Metal5.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
