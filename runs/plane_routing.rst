@@ -17,6 +17,7 @@ Run                            Stage   WNS (ns)  TNS (ns)  hold (ns)  overflow  
 64 templates, 29 periods       routed  +0.735    0         +0.073     0          0      293,537
 sign-off, first whole run      final   +0.290    0         +0.070     --         0      293,540
 sign-off, second whole run     final   +0.290    0         +0.070     --         0      293,537
+sign-off, third whole run      final   +0.290    0         +0.070     --         0      293,537
 =============================  ======  ========  ========  =========  =========  =====  ==========
 
 WNS and TNS are setup at the slow corner, hold is the fast corner's WNS,
@@ -25,7 +26,7 @@ after detailed routing (sign-off: the kit's deck), and area is the standard
 cell area without fill. The flow's figures are on propagated clocks and,
 from the second row on, on the extracted SPEF. The first three rows are from
 the flow at commits 0fae236 and 7659308, the sign-off rows from commits
-84b8794 and 93c084e.
+84b8794, 93c084e and c696f32, the last two on the same layout.
 
 Clock tree
 ----------
@@ -135,9 +136,7 @@ The second whole run (commit 93c084e, ``make signoff-plane`` with
 ``--record``, 16 minutes on eight threads) passed every layout, timing and
 logic check. It failed ``coverage`` and ``gatesim`` and left ``bench`` and
 ``mutants`` open, all on the testbench's collisions run, which failed on the
-RTL itself. Once the packet decoder, which lies outside the partition, was
-mended (commit 22e28af), ``--only coverage,gatesim`` passed both checks on
-the same layout, and the partition's synthesis gave the same netlist.
+RTL itself:
 
 .. code-block:: text
 
@@ -151,6 +150,21 @@ the same layout, and the partition's synthesis gave the same netlist.
             period_ns=8.695 setup_slack_ns=0.29048 hold_slack_ns=0.069797
    SIGNOFF FAIL eet_plane (not signed off): 24 passed; failed: coverage, gatesim;
             open: bench, mutants; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Once the packet decoder, which lies outside the partition, was mended
+(commit 22e28af), the partition's synthesis gave the same netlist, and the
+third whole run (commit c696f32, 17 minutes) on the same layout passed every
+check:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 576 s
+   PASS  drc          3 of 3 items passed, 662 s
+   PASS  rtl          6 of 6 items passed, 926 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS eet_plane: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+The figures of the two runs agree:
 
 ==================================  ==============  ==============  ==============
 Figure                              slow            typical         fast
