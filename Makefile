@@ -466,6 +466,23 @@ test-flat-top:
 	grep -h "^insertion delay: clk" $(TOP)/bad_flat/insertion.log
 	@echo "test-flat: both checks failed on their bad inputs"
 
+# The kit's antenna deck, in a run-time copy that credits no diode with less
+# than 0.16 um2 of area, on the top's merged GDS. The sign-off's antenna check
+# reads the partitions' abstract, and the kit's own deck counts a driver that
+# only a higher metal joins, so this copy is the one that shows a net across a
+# partition's edge. It takes about ten minutes.
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+.PHONY: antenna-top
+antenna-top: $(TOP_RESULTS)/6_final.gds
+	@mkdir -p $(TOP)/antenna
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(TOP)/antenna/strict.drc
+	klayout -b -r $(TOP)/antenna/strict.drc -rd input=$(CURDIR)/$< -rd topcell=tumut_eet \
+	    -rd report=$(CURDIR)/$(TOP)/antenna/antenna.lyrdb > $(TOP)/antenna/strict.log 2>&1
+	@markers=$$(grep -c "<item>" $(TOP)/antenna/antenna.lyrdb || true); \
+	    echo "antenna: $$markers markers in $(TOP)/antenna/antenna.lyrdb"; test "$$markers" -eq 0
+
 # the whole sign-off of the routed top, once the partition's has finished
 .PHONY: signoff-top
 signoff-top: $(TOP_RESULTS)/6_final.gds
