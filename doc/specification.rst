@@ -360,41 +360,46 @@ Sizes and margins
 Cells and outline
 ~~~~~~~~~~~~~~~~~
 
-The partition's outline is set from its first synthesis so that the
-standard-cell area over the core less the SRAM footprints is 52% at the
-final routed stage. The three SRAMs cover 450,307 um². At 2,440 by 470 um
-the remaining 696,493 um² hold 362,000 um² of cells at 52%, within the
-estimate of 322,000 to 372,000 um² after scan, padding and the clock tree.
-The width is set by the three SRAMs (2,353 um) and the gaps at their ends.
+The partition's outline is set from its synthesis so that the standard-cell
+area over the core less the SRAM footprints is 52% at the final routed
+stage. ``flow/eet_plane/outline.tcl`` takes the synthesized cell area with
+scan flops, multiplies it by the growth from synthesis to routing (1.13,
+measured on the first routed partition), and solves the height for 52%,
+rounded up to whole periods of 15.12 um. The width is set by the three SRAMs
+(3 x 784.48 um) and the gaps beside them. At 64 templates this gives
+2,403.36 by 438.48 um (29 periods); 28 periods would give 53.9% once routed,
+29 give 50.5%, the nearer of the two.
 
 ===========================  ==========  ==================  ==================
-Level                        Estimate    First synthesis     Routed
+Level                        Estimate    Synthesis           Routed
 ===========================  ==========  ==================  ==================
-``eet_plane``, cells each    15,000      to be measured      to be measured
-``eet_plane``, utilization   52%         to be measured      to be measured
-``tumut_eet``, own cells     12,000      to be measured      to be measured
-block, placed cells          72,000      to be measured      to be measured
+``eet_plane``, cells each    15,000      15,573              18,965
+``eet_plane``, utilization   52%         45% (with scan)     50.5%
+``tumut_eet``, own cells     12,000      2,950               4,348
+block, placed cells          72,000      65,242              80,208
 ===========================  ==========  ==================  ==================
 
-The top's outline follows from the partitions: 300 um of west column,
-2,440 um of partition and 340 um of east column give about 3,100 um, and
-four partitions on the 15.12 um grid give about 1,950 um, close to the
-required 1.6 to 1.
+The routed figures are those of the whole sign-off runs recorded in
+``runs/signoff.csv`` and the run records in ``runs/``. The top's own logic
+is a quarter of its estimate: the stream FIFO, unpacker, decoder, timer,
+trapping and framer need no more, and nothing was added to reach a size.
+
+The top's outline follows from the partitions. A 302.40 um west column,
+the 2,403.36 um partition and a 318.24 um east column give 3,024 um, and
+four partitions at a pitch of 453.60 um with margins give 1,890 um, exactly
+1.6 to 1. The derivation is in ``doc/top_floorplan.rst``.
 
 Channels
 ~~~~~~~~
 
 The partition pitch is the least multiple of 15.12 um that leaves each
-channel at least two rows of the top's cells. With the 470 um estimate that
-is 483.84 um (32 grid steps), which leaves 13.84 um channels, and the
-partitions sit at y = 15.12, 498.96, 982.80 and 1,466.64 um (k, y, m, c). A
-13.84 um channel holds three rows and 32 tracks on each of Metal3 and
-Metal5, 24 of them free on Metal5. The three channels together carry the
-trapping configuration (27 bits), the core reset, scan control, four scan
-chains and the clock trunk, about 35 nets, in a fraction of their tracks.
-If the first synthesis makes the partition taller, the pitch rises in steps
-of 15.12 um. The rule above never leaves a channel wider than
-7.56 + 15.12 = 22.68 um, well inside the limit of 40 um.
+channel two rows of the top's cells between the halos: 438.48 + 15.12 =
+453.60 um. The partitions stand at y = 45.36 (k), 498.96 (y), 952.56 (m)
+and 1,406.16 um (c), so each channel is 15.12 um wide, well inside the
+limit of 40 um. The channels carry the trapping configuration, the core
+reset, scan control, the scan chains and the clock trunk to the east
+column, which runs through the channel between ``u_plane_y`` and
+``u_plane_m`` at the die's middle.
 
 IR drop
 ~~~~~~~
