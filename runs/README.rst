@@ -1,0 +1,50 @@
+Runs
+====
+
+Every run that decided something, failed ones included, with its record.
+WNS and TNS are setup at the slow corner, hold is the fast corner's WNS,
+overflow is global routing's at its end, DRC is the router's count after
+detailed routing (for sign-off rows, the kit's deck), and area is standard
+cell area without fill, SRAMs or partitions. Flow rows use the flow's own
+parasitics; sign-off rows use sign-off's extraction. A dash means the stage
+did not report the figure.
+
+=====  ==========================================  =======  ========  =======  ======  ========  =====  ==========  ==========================
+Level  Run                                         Stage    WNS (ns)  TNS      hold    overflow  DRC    area (um²)  Record, commit
+=====  ==========================================  =======  ========  =======  ======  ========  =====  ==========  ==========================
+plane  48 templates, first floorplan               placed   +0.004    0        -0.207  --        --     235,246     plane_placement, 581dab9
+plane  64 templates, outline for 64                placed   +0.562    0        -0.209  --        --     283,763     sizing, 8a5f1a2
+plane  48 templates, 25 periods                    grt      +0.849    0        +0.10   0         --     236,897     plane_routing, 0fae236
+plane  48 templates, 26 periods                    routed   +0.83     0        +0.07   0         0      235,792     plane_routing, 0fae236
+plane  64 templates, flat 0.30 adjustment          grt      --        --       --      547       --     --          plane_routing, 7659308
+plane  64 templates, 29 periods                    routed   +0.735    0        +0.073  0         0      293,537     plane_routing, 7659308
+plane  sign-off, first whole run                   final    +0.290    0        +0.070  --        0      293,540     plane_routing, 84b8794
+plane  sign-off, second whole run (FAIL: bench)    final    +0.290    0        +0.070  --        0      293,537     plane_routing, 93c084e
+plane  sign-off, third whole run: SIGNOFF PASS     final    +0.290    0        +0.070  --        0      293,537     plane_routing, c696f32
+top    stock macro halos                           placed   -5.225    -209.2   +0.124  0.164     --     96,575      top_floorplan
+top    halos drawn by the script                   placed   +1.763    0        +0.117  0.099     --     92,184      top_floorplan
+top    preliminary partition views                 placed   +0.610    0        +0.050  0.098     --     93,663      top_floorplan
+top    rows cut by the default                     routed   +1.50     0        +0.09   0         0      --          top_routing
+top    stock tree through the channel              routed   +1.61     0        --      0         928    --          top_routing
+top    rows 2.40 / 1.00 um from partitions         routed   +1.58     0        +0.09   0         0      99,964      top_routing
+top    repeaters 450 um                            routed   +1.67     0        +0.08   0         0      98,968      top_routing, 1e7700c
+top    sign-off, first whole run (FAIL: levels)    final    +1.623    0        +0.079  --        0      98,968      top_routing, a103b07
+=====  ==========================================  =======  ========  =======  ======  ========  =====  ==========  ==========================
+
+Records
+-------
+
+============================  ===================================================================
+Record                        What it decided
+============================  ===================================================================
+``sizing.rst``                ``TEMPLATES`` = 64 from the first synthesis at 32, 48 and 64
+``plane_placement.rst``       partition outline, Metal5 strap offsets, macro halos, placed paths
+``plane_routing.rst``         partition clock tree, layer adjustments, growth, clean-up, sign-off
+``top_floorplan.rst``         top halos, Metal5 landing straps, scan chains, preliminary views
+``top_routing.rst``           top rows in the channels, trunk, repeater spacing, sign-off
+``dft_checks.rst``            scan shift and reset X checks and their failing cases
+``signoff.csv``               the main figures of the last whole sign-off of each level
+============================  ===================================================================
+
+The pictures ``eet_plane_routed.png`` and ``tumut_eet_routed.png`` show the
+routed levels.
