@@ -198,7 +198,7 @@ equiv-plane: $(PLANE_RESULTS)/3_place.odb
 	$(PLANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=3_netlist \
 	    DESIGN_ODB=$(CURDIR)/$(PLANE_RESULTS)/3_place.odb NETLIST=$(CURDIR)/$(PLANE)/eet_plane_placed.v \
 	    CHECK_NETLIST=$(CURDIR)/$(PLANE)/eet_plane_placed_check.v
-	$(call check_equivalence,eet_plane,$(PLANE)/equivalence,$(PLANE)/eet_plane_placed_check.v,tools/eqcheck_plane.yaml,$(PLANE)/synth/stages,rtl)
+	$(call check_equivalence,eet_plane,$(PLANE)/equivalence,$(PLANE)/eet_plane_placed_check.v,tools/equivalence_plane.yaml,$(PLANE)/synth/stages,rtl)
 
 # early sign-off: constraints in every mode and corner on the placed DEF
 .PHONY: early-plane
