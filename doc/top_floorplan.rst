@@ -263,7 +263,8 @@ Results
 -------
 
 Routed at commit 1e7700c on the partition's own views, and signed off at
-commit a103b07 (``make signoff-top``, from the same layout):
+commit c009d98 on the same layout (``make signoff-top``: SIGNOFF PASS, 31
+checks):
 
 ===================================  ==============================================
 Figure                               Value
@@ -275,16 +276,15 @@ hold WNS, fast / slow corner         +0.079 ns / +0.284 ns, both modes
 flat timing, both levels             setup +0.290 ns, hold +0.046 ns at worst
 partition pins, latest clock pin     0.37 to 0.39 ns, 2.56 ns (slow corner)
 router violations, DRC, LVS          0, 0, clean
-antenna                              0 nets
+antenna                              0 nets, and no marker of the kit's deck
 IR drop, VDD / VSS                   0.110 % / 0.306 % (limit 1 %)
 manufacturability report             PASS, 0 violations
 floorplan check, routed              PASS, 9 of 9
 ===================================  ==============================================
 
 The sign-off's DRC and LVS take each partition as a black box that its own
-run has passed. The levels check waits for the partition's own whole
-sign-off to pass on the same GDS. Metal density was not checked, and no
-metal fill is laid. The run record *Top routing and sign-off* has each run
+run has passed on the same GDS, which the levels check confirms. Metal
+density was not checked, and no metal fill is laid. The run record *Top routing and sign-off* has each run
 and the sign-off's summary.
 
 .. image:: ../runs/tumut_eet_routed.png

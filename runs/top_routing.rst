@@ -20,7 +20,8 @@ stock tree through the channel             routed  +1.61     0         --       
 rows 2.40 um and 1.00 um from partitions   routed  +1.58     0         +0.09      0         0      99,964
 new partition views, repeaters 160 um      cts     --        --        --         --        --     --
 repeaters 450 um                           routed  +1.67     0         +0.08      0         0      98,968
-sign-off, whole run                        final   +1.623    0         +0.079     --        0      98,968
+sign-off, first whole run                  final   +1.623    0         +0.079     --        0      98,968
+sign-off, second whole run                 final   +1.623    0         +0.079     --        0      98,968
 =========================================  ======  ========  ========  =========  ========  =====  ==========
 
 WNS and TNS are setup at the slow corner, hold is the fast corner's WNS,
@@ -30,8 +31,9 @@ cell area without fill or partitions. The flow's figures are on propagated
 clocks and the flow's SPEF, the cts rows on placement wires. The runs before
 the last two were made on the working tree between commits 8a5f1a2 and
 37dcbf8, the last flow run at commit 1e7700c and the sign-off run at commit
-a103b07. (The commit that recorded the sign-off figures names another
-commit by mistake.)
+a103b07, the second at commit c009d98 on the same layout (a rebuild from
+the clock tree gave the same DEF and netlist). The commit that recorded the
+sign-off figures names another commit by mistake.
 
 Rows in the channels
 --------------------
@@ -119,8 +121,9 @@ a pin column. The last clean-up moved seven cells by one to twelve sites:
 Sign-off
 --------
 
-The whole sign-off ran at commit a103b07 with ``-j 6`` on six cores, from
-14:37 to 15:22. Its summary:
+The first whole sign-off ran at commit a103b07 with ``-j 6`` on six cores,
+from 14:37 to 15:22, most of it in the comparison with the RTL (45 min).
+Its summary:
 
 .. code-block:: text
 
@@ -153,9 +156,21 @@ power                             47.1 mW, 43.6 mW of it in the four partitions
 ================================  ==================================================
 
 The mutants row stood in the bench's pending list, which was dropped while
-the run went on; mutants alone passed again on the routed top afterwards.
-The levels check waits for the partition's own whole sign-off to pass on
-the same GDS, and has a pending row until then.
+the run went on, and mutants alone then passed on the routed top. levels
+failed because the partition's own whole sign-off on the same GDS said FAIL
+at the time. It passed at 15:38, on the GDS that the top merges, and the
+second whole run, at commit c009d98 from 15:39 to 16:24, ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 770 s
+   PASS  mutants      2 of 2 items passed, 860 s
+   PASS  rtl          6 of 6 items passed, 2710 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tumut_eet: 31 passed; not applicable: frozen, rebuilt, faults
+
+Its figures equal the first run's.
 
 The sign-off times the top by the partition's Liberty views. The flat run
 of both levels (``make flat-timing-top``, same database and the sign-off's
@@ -180,10 +195,13 @@ against 1.8 ns and 5.1 ns. ``make check-routed-top`` passed the floorplan
 check (channels of 15.12 um, TopMetal2 lines at most 4.00 um wide) and the
 rule report with no violation.
 
+``make antenna-top`` ran the kit's antenna deck, in a copy that credits no
+diode under 0.16 um², on the merged GDS in about nine minutes, and found no
+marker.
+
 Not checked
 -----------
 
-Metal density was not checked by the sign-off (the metal fill is not laid).
-The top's GDS was not checked with the stricter antenna deck of the closing
-notes. The partitions' inside is checked by their own run, which the top's
-DRC and LVS take as passed.
+Metal density was not checked by the sign-off, and no metal fill is laid.
+The partitions' inside is checked by their own run, which the top's DRC and
+LVS take as passed.
