@@ -43,8 +43,9 @@ core                           9.60 / 15.12    margins in x and y, 492 rows
 The partitions stand at y = 45.36 (k), 498.96 (y), 952.56 (m) and
 1406.16 um (c), all at x = 302.40 um. The die's middle (y = 945.00 um) falls
 in the middle of the channel between ``u_plane_y`` and ``u_plane_m``, which
-carries the ``clk_core`` trunk to the east column. The columns hold about 7%
-of the core in cells, so their width is set by the ratio, not by the logic.
+carries the ``clk_core`` trunk to the east column. The top's cells fill about
+7% of the core outside the partitions, so the columns' width is set by the
+ratio, not by the logic.
 
 Standard cells keep a halo of 10.08 um on the west and east edges of each
 partition, where its pins are, and 3.78 um (one row) on its north and south
@@ -145,7 +146,7 @@ across the boundary without latency set by hand.
 ================================  =====================  ================
 Figure (slow corner)              Value                  Limit
 ================================  =====================  ================
-top pin to a partition pin        0.37 to 0.41 ns        1.8 ns
+top pin to a partition pin        0.37 to 0.39 ns        1.8 ns
 top pin to the latest register    2.56 ns, both levels   5.1 ns
 trunk repeaters                   up to 450 um apart
 ================================  =====================  ================
@@ -175,8 +176,8 @@ Signals route on Metal2 to TopMetal1 with a layer adjustment of 0.3, and the
 supply stays on TopMetal2 below 5 um. Before global routing ``post_cts.tcl``
 places an ``sg13g2_antennanp`` just west of each partition input's halo,
 level with the pin, and one beside each gate that a partition output drives
-(321 diodes), because the antenna values of a partition's abstract stop at
-its pins. The clock pins get none, since a diode would make their nets leaf
+(321 diodes), because the antenna check sees a net across a partition's
+edge only through the values that its abstract states. The clock pins get none, since a diode would make their nets leaf
 nets. The router's own antenna repair runs after detailed routing. The rows
 are then filled with plain fill cells, because decap cells break the kit's
 rule M1.b beside routed Metal1.
