@@ -350,7 +350,11 @@ route-top: $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.spef &: $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) do-finish $(TOP_VIEWS)
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def
+# The merge is redone when the partition's GDS changes, even with its views
+# unchanged.
+$(eval $(call stage_key,$(TOP)/keys/gds.key,$(TOP)/keys/route.key,$(filter-out $(CURDIR)/,$(TOP_PLANE_GDS)),))
+
+$(TOP_RESULTS)/6_final.gds: $(TOP)/keys/gds.key $(TOP_RESULTS)/6_final.def
 	$(TOP_FLOW) do-gds $(TOP_VIEWS)
 
 .PHONY: finish-top
