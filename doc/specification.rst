@@ -446,3 +446,13 @@ shortest legal period is P = 5,116, and 13,200 lines take
 against the 1 s per page that 60 pages per minute allow. During a slot the
 unpacker takes one beat every four core cycles, 28.75 million beats per
 second, against the 133 million that the stream port can accept.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 22e28af, the RTL on which both levels passed
+their whole sign-off (the partition at commit c696f32, the top at commit
+c009d98). From here on an RTL change needs a reason from a report, a review
+or a failing test, and is made as an ECO: the frozen RTL and scripts stay as
+they are, and the change is a patch in ``eco/`` with its own sign-off
+configuration.

@@ -45,11 +45,21 @@ SRAM timing comes from the kit's Liberty at each corner.
 
 ## Status
 
-Both levels are routed to GDS and have been through whole sign-off runs in
-both modes (`func` and `shift`) at the slow, typical and fast corners. The
-verdicts and any item still open are listed in `signoff/pending` and in the
-run records; the latest state is in [runs/](runs/). Metal density was not
-checked, because no metal fill is laid.
+Both levels are routed to GDS and signed off: the whole sign-off run gave
+SIGNOFF PASS for `eet_plane` at commit c696f32 and for `tumut_eet` at commit
+c009d98, in both modes (`func` and `shift`) at the slow, typical and fast
+corners, with no pending row. The project's own checks (flat timing across
+the hierarchy, insertion delay, the floorplan and manufacturability reports
+on the routed databases, scan shift through all twenty chains and the reset
+X check) pass on the same layouts.
+
+The RTL is frozen at commit 22e28af. An RTL change from here on needs a
+reason from a report, a review or a failing test, and is made as an ECO.
+
+Not checked: metal density (no metal fill is laid), the inside of the
+kit's SRAMs (black boxes in DRC and LVS), and glitch power. The static IR
+drop is fed at every supply pin of each level's top layer, as the chip's
+grid will feed it; the two levels' drops are added in the table above.
 
 ## Building
 
