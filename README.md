@@ -27,11 +27,11 @@ SRAM timing comes from the kit's Liberty at each corner.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup at slow corner (1.08 V, 125 C), OCV 5% | 8.695 ns, WNS >= 0 | partition +0.290 ns, top +1.623 ns, flat +0.290 ns | partition sign-off at 93c084e; top sign-off at a103b07; `make flat-timing-top` at 1e7700c ([runs/top_routing.rst](runs/top_routing.rst)) |
-| stream clock 133 MHz, asynchronous | 7.518 ns, crossings <= 7.5 ns | met (top slack +1.623 ns is the worst of both clocks) | top sign-off at a103b07 |
-| hold at slow and fast corners, 50 ps uncertainty | WNS >= 0 | partition +0.070 ns, top +0.079 ns, flat +0.046 ns | as above |
-| scan shift at 25 MHz | WNS >= 0 | top +4.778 ns setup, +0.079 ns hold | top sign-off at a103b07 |
-| stream input delay / modulator output delay | 3.4 ns / 3.5 ns | met (sign-off's sdc and slack checks) | top sign-off at a103b07 |
+| core clock, setup at slow corner (1.08 V, 125 C), OCV 5% | 8.695 ns, WNS >= 0 | partition +0.290 ns, top +1.623 ns, flat +0.290 ns | partition sign-off at c696f32; top sign-off at c009d98; `make flat-timing-top` at 1e7700c ([runs/top_routing.rst](runs/top_routing.rst)) |
+| stream clock 133 MHz, asynchronous | 7.518 ns, crossings <= 7.5 ns | met (top slack +1.623 ns is the worst of both clocks) | top sign-off at c009d98 |
+| hold at slow and fast corners, 50 ps uncertainty | WNS >= 0 | partition +0.070 ns, top +0.079 ns, flat +0.046 ns | sign-off of each level; flat run as above |
+| scan shift at 25 MHz | WNS >= 0 | setup: partition +30.657 ns, top +4.778 ns; hold: partition +0.086 ns, top +0.079 ns | top sign-off at c009d98 |
+| stream input delay / modulator output delay | 3.4 ns / 3.5 ns | met (sign-off's sdc and slack checks) | top sign-off at c009d98 |
 | clock insertion through the hierarchy | <= 5.1 ns | 2.56 ns (partition pins 0.37 to 0.39 ns) | `make insertion-delay-top` at 1e7700c |
 | partition utilization | 52% | 50.5% routed (28 rows of 15.12 um would give 53.9%) | [runs/plane_routing.rst](runs/plane_routing.rst) |
 | channels between partitions | <= 40 um | 15.12 um | `make check-routed-top` |
@@ -40,7 +40,7 @@ SRAM timing comes from the kit's Liberty at each corner.
 | latency, every pixel | <= 4 line periods + 16 cycles, identical | 4P + 12 for every pixel (spread 0, excess 12) | bench runs, all ten |
 | throughput | 2 pixels per plane per core cycle | 2.000 | bench run `workload` |
 | partition cells (estimate) | about 15,000 | 15,573 synthesized, 18,965 routed | sign-off `size`; [runs/sizing.rst](runs/sizing.rst) |
-| top's own cells (estimate) | about 12,000 | 2,950 synthesized, 4,348 placed | top sign-off at a103b07 |
+| top's own cells (estimate) | about 12,000 | 2,950 synthesized, 4,348 placed | top sign-off at c009d98 |
 | DRC, LVS, router violations, antennas | none | none at both levels (SRAMs and, at the top, partitions as black boxes) | sign-off `drc`, `lvs`, `routing`, `antenna` |
 
 ## Status
