@@ -33,8 +33,8 @@ Review of the plan
      - serious at 64 templates
      - Table indexed by {center pixel, template number}. Pixels with no edge
        take their code from two no-match registers.
-     - elaboration of ``eet_plane`` at 32 and 64 templates; bench run: pulse
-       table corners (entries 0 and 127, both no-match codes)
+     - elaboration of ``eet_plane`` at 32, 48 and 64 templates in CI; bench
+       run ``codes`` (entries 0 and 127, both no-match codes)
    * - 3
      - Nothing marked a page's last line. A 13,200-line page followed by a
        0.41 s gap kept the line timer running, raised underrun for about
@@ -42,8 +42,8 @@ Review of the plan
      - serious
      - ``PAGE_LINES`` register H. The page drains after four flush lines
        behind line H - 1 and the pipeline depth.
-     - bench run: configuration between pages (two pages, a packet between
-       them, the second page on the new tables)
+     - bench run ``config`` (two pages, a packet between them, the second
+       page on the new tables)
    * - 4
      - At W = 10,240 and P = 5,136 the next page's first beat reached the FIFO
        head 16 cycles before the first flush slot. Starting it overwrote rows
@@ -51,7 +51,8 @@ Review of the plan
      - serious
      - A page start waits at the FIFO head until the previous page has
        drained.
-     - bench run: back-to-back pages at full stream rate, every code checked
+     - bench run ``workload`` (three back-to-back pages at full stream rate,
+       every code checked)
    * - 5
      - At W = 10,240 a ``tlast`` on beat 999 let the next line fill slots
        1,000 to 1,279 and shifted every later line by 2,240 pixels. A late
@@ -61,7 +62,7 @@ Review of the plan
      - Beats are counted against W/8. Short lines are filled with white, long
        lines are cut and the rest discarded, stray beats are discarded, and
        each sets the framing flag.
-     - bench run: framing errors with a core-only reset
+     - bench run ``framing``
    * - 6
      - A packet of about 140 beats is written as it arrives. A ``tlast`` or a
        stream reset at beat 70 left cyan and magenta on new tables and yellow
@@ -69,7 +70,7 @@ Review of the plan
      - serious
      - A cut packet makes the configuration invalid, and no page prints until
        a complete packet has been written (tightened by row 19).
-     - bench run: cut packet and stream reset in a packet
+     - bench run ``packets``
    * - 7
      - With every flop on a chain, a zero shifted into a reset synchronizer's
        last stage reset its whole domain, all four partitions included, and
@@ -107,8 +108,8 @@ Review of the plan
      - minor
      - Each line slot runs W/2 + 3 cycles and shifts white columns in past
        the line's end.
-     - bench latency figures, which include the last pixels of every line;
-       bench run: widest line
+     - latency figures of every bench run, which include the last pixels of
+       every line; bench run ``widest``
    * - 12
      - With the top balanced to 4.6 ns, the framer's launch plus OCV and clock
        to output seemed to exceed the 4.93 ns that the 3.5 ns output delay
@@ -155,7 +156,8 @@ Second review
      - Headers carry ``tuser`` = 2'b11. Packet data with no header before it
        is discarded and sets the configuration error. Every reset leaves the
        configuration invalid.
-     - bench run: packet data without a header; bench run: resets
+     - bench runs ``packets`` (a core reset with 20 packet beats left, packet
+       data with no header) and ``resets``
    * - 16
      - A packet cut before its ``PAGE_LINES`` word left H at 13,200. A page
        of 6,600 lines then ran the timer for 13,200 lines, so the good packet
@@ -166,7 +168,8 @@ Second review
        starting the line timer and a packet is accepted at once. A packet
        discarded mid-page makes the configuration invalid once the page has
        drained.
-     - bench run: invalid configuration
+     - bench run ``packets`` (a packet cut before ``PAGE_LINES``, then
+       complete packets)
    * - 17
      - A page one line short: in its last slot the next page's start beat was
        at the FIFO head, and the rule for a line with no ``tlast`` discarded
@@ -177,8 +180,7 @@ Second review
        2'b00, and a packet discard before a beat that is not packet data. A page
        start is always held until the previous page has drained, so a page
        one line short loses its last line and the next page stays whole.
-     - bench run: discard ending at a page start and a header; bench run:
-       page one line short
+     - bench run ``framing`` (a page one line short, then the next page)
    * - 18
      - A drain of 4P + D after the last line started ends when the last row's
        first code leaves, so the next page or a packet could start, and
@@ -186,7 +188,8 @@ Second review
      - serious
      - The drain is 4P + 12 + W/2 after the last line starts, and
        ``status_busy`` stays high until the last code has left.
-     - bench run: drain time (next page and packet at the first legal cycle)
+     - bench run ``config`` (a last line that is not white, then at once a
+       packet with new tables and the next page)
    * - 19
      - Packet A was cut after half of a pulse table, and packet B, complete,
        wrote one trap threshold. B counted as a complete packet and made the
@@ -195,4 +198,4 @@ Second review
      - serious
      - Only a full packet (address 0, 320 words) with legal values makes an
        invalid configuration valid.
-     - bench run: short packet while invalid
+     - bench run ``packets`` (a cut packet, then a short complete packet)

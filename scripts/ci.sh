@@ -28,6 +28,9 @@ step() {
 
 jobs=${CI_JOBS:-8}
 
+# Partition elaboration at 32, 48 and 64 templates, and at 0, which must fail
+step elaborate bash -c 'scripts/elaborate.sh && ! ELABORATE_SIZES=0 scripts/elaborate.sh'
+
 # Specification and testbench, both levels
 step function-top signoff run signoff/tumut_eet.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/function_top
 step function-plane signoff run signoff/eet_plane.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/function_plane
