@@ -205,3 +205,23 @@ Not checked
 Metal density was not checked by the sign-off, and no metal fill is laid.
 The partitions' inside is checked by their own run, which the top's DRC and
 LVS take as passed.
+
+Thread count
+------------
+
+A ``make signoff THREADS=8`` from a clean clone at commit e694dcc passed the
+partition's whole sign-off (SIGNOFF PASS, 28 passed) and then stopped in the
+top's clock tree stage:
+
+.. code-block:: text
+
+   tree: u_plane_c/clk_core at 1.834 ns
+   Error: cts.tcl, 90 tree: u_plane_c/clk_core at 1.833955 ns, over 1.8 ns
+
+The signed-off top was built at six threads, where the same pin is reached
+at 0.39 ns. The partition's routed DEF is the same at six and eight
+threads, but the top's tree is not, so a clock tree that meets its budget
+at one thread count can miss it at another. The Makefile now pins the count
+at six (commit 5208ff6), and ``post_cts.tcl`` keeps stopping the flow when a
+partition pin passes 1.8 ns. Why the tree builder's result moves so far with
+the thread count was not found; it is listed as a weakness of the flow.
