@@ -1,8 +1,8 @@
 Tumut-EET integration notes
 ===========================
 
-Tumut-EET is delivered as one hard block, ``tumut_eet``, about 3,100 by
-1,950 um, with four copies of the partition ``eet_plane`` and twelve SRAMs
+Tumut-EET is delivered as one hard block, ``tumut_eet``, 3,024 by
+1,890 um, with four copies of the partition ``eet_plane`` and twelve SRAMs
 inside it. You place it between the raster controller on its west side and
 the video PHYs on its east side, in orientation R0. The ports, their
 functions and the reset behavior are given in *Tumut-EET interface*; the
@@ -113,7 +113,8 @@ What the chip provides
 Hand-off views
 --------------
 
-The project's Makefile builds every view from a clean checkout. Look in the
+The project's Makefile builds every view from a clean checkout (``make
+views-plane views-top``). Look in the
 README for the state of sign-off before you take them.
 
 =====================  ==================================================================
