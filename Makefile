@@ -7,9 +7,7 @@ SHELL := /bin/bash
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
-# Layout runs repeat exactly only at one thread count: at eight threads the
-# top's clock tree came out with a partition pin at 1.83 ns, over its 1.8 ns
-# budget, where six threads give 0.39 ns. The count is therefore pinned.
+# Layout runs repeat exactly only at a fixed thread count, so it is pinned.
 override THREADS := 6
 
 include tools/tools.mk
@@ -601,11 +599,14 @@ test-xcheck:
 #
 # Rebuilds both levels to GDS, runs the sign-off command on the partition and
 # then on the top, whose levels check reads the partition's verdict, and then
-# the project's own checks on the routed databases.
+# the project's own checks on the routed databases. The partition's views are
+# written before the top is built, because without them the top falls back
+# to preliminary views and its clock tree misses the partition pin budget.
 
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory signoff-plane
-	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory views-plane
+	$(MAKE) --no-print-directory signoff-top PLANE_VIEWS=own
 	$(MAKE) --no-print-directory check-routed-plane check-routed-top flat-timing-top insertion-delay-top
 	$(MAKE) --no-print-directory scan-shift-plane scan-shift-top xcheck
