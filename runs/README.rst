@@ -30,7 +30,7 @@ top    rows 2.40 / 1.00 um from partitions         routed   +1.58     0        +
 top    repeaters 450 um                            routed   +1.67     0        +0.08   0         0      98,968      top_routing, 1e7700c
 top    sign-off, first whole run (FAIL: levels)    final    +1.623    0        +0.079  --        0      98,968      top_routing, a103b07
 top    sign-off, second whole run: SIGNOFF PASS    final    +1.623    0        +0.079  --        0      98,968      top_routing, c009d98
-top    clean clone at 8 threads (stopped in CTS)   cts      --        --       --      --        --     --          top_routing, e694dcc
+top    clean clone, preliminary views (CTS stop)   cts      --        --       --      --        --     --          top_routing, e694dcc
 =====  ==========================================  =======  ========  =======  ======  ========  =====  ==========  ==========================
 
 Records

@@ -206,8 +206,8 @@ Metal density was not checked by the sign-off, and no metal fill is laid.
 The partitions' inside is checked by their own run, which the top's DRC and
 LVS take as passed.
 
-Thread count
-------------
+Clean-checkout sign-off
+-----------------------
 
 A ``make signoff THREADS=8`` from a clean clone at commit e694dcc passed the
 partition's whole sign-off (SIGNOFF PASS, 28 passed) and then stopped in the
@@ -218,10 +218,12 @@ top's clock tree stage:
    tree: u_plane_c/clk_core at 1.834 ns
    Error: cts.tcl, 90 tree: u_plane_c/clk_core at 1.833955 ns, over 1.8 ns
 
-The signed-off top was built at six threads, where the same pin is reached
-at 0.39 ns. The partition's routed DEF is the same at six and eight
-threads, but the top's tree is not, so a clock tree that meets its budget
-at one thread count can miss it at another. The Makefile now pins the count
-at six (commit 5208ff6), and ``post_cts.tcl`` keeps stopping the flow when a
-partition pin passes 1.8 ns. Why the tree builder's result moves so far with
-the thread count was not found; it is listed as a weakness of the flow.
+The same happened at six threads (commit 5208ff6), so the thread count was
+not the cause. ``signoff-plane`` writes no views, so the top found no
+partition abstract of the routed outline and fell back to the preliminary
+views from a placed copy; on them the tree builder balanced the partition
+pins against a different internal latency. CI never met this, because its
+partition step writes the views first. ``make signoff`` now runs
+``views-plane`` before the top (commit e38ca94), and ``post_cts.tcl`` still
+stops the flow when a partition pin passes 1.8 ns. The thread count stays
+pinned at six, where the signed-off layouts were built.

@@ -56,11 +56,6 @@ X check) pass on the same layouts.
 The RTL is frozen at commit 22e28af. An RTL change from here on needs a
 reason from a report, a review or a failing test, and is made as an ECO.
 
-Layout runs are pinned at six threads: at eight, the top's clock tree
-came out with a partition clock pin at 1.83 ns, over its 1.8 ns budget
-([runs/top_routing.rst](runs/top_routing.rst), "Thread count"). The cause
-was not found.
-
 Not checked: metal density (no metal fill is laid), the inside of the
 kit's SRAMs (black boxes in DRC and LVS), and glitch power. The static IR
 drop is fed at every supply pin of each level's top layer, as the chip's
