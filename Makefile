@@ -608,5 +608,6 @@ signoff:
 	$(MAKE) --no-print-directory signoff-plane
 	$(MAKE) --no-print-directory views-plane
 	$(MAKE) --no-print-directory signoff-top PLANE_VIEWS=own
-	$(MAKE) --no-print-directory check-routed-plane check-routed-top flat-timing-top insertion-delay-top
+	$(MAKE) --no-print-directory check-routed-plane check-routed-top extract-top
+	$(MAKE) --no-print-directory flat-timing-top insertion-delay-top
 	$(MAKE) --no-print-directory scan-shift-plane scan-shift-top xcheck
