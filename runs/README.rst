@@ -31,6 +31,7 @@ top    repeaters 450 um                            routed   +1.67     0        +
 top    sign-off, first whole run (FAIL: levels)    final    +1.623    0        +0.079  --        0      98,968      top_routing, a103b07
 top    sign-off, second whole run: SIGNOFF PASS    final    +1.623    0        +0.079  --        0      98,968      top_routing, c009d98
 top    clean clone, preliminary views (CTS stop)   cts      --        --       --      --        --     --          top_routing, e694dcc
+top    clean clone, make signoff: SIGNOFF PASS     final    +1.623    0        +0.079  --        0      98,968      top_routing, e38ca94
 =====  ==========================================  =======  ========  =======  ======  ========  =====  ==========  ==========================
 
 Records

@@ -227,3 +227,14 @@ partition step writes the views first. ``make signoff`` now runs
 ``views-plane`` before the top (commit e38ca94), and ``post_cts.tcl`` still
 stops the flow when a partition pin passes 1.8 ns. The thread count stays
 pinned at six, where the signed-off layouts were built.
+
+The rebuild from the same clean clone, with the views written first, gave
+SIGNOFF PASS for the partition at commit 5208ff6 and for the top at commit
+e38ca94 (30 passed, the levels check reading the partition's pass in the
+same clone), with the same figures as the runs above. The project's own
+checks then passed on that layout at commit 541aec7: flat timing
+(func slow setup +0.290 ns, hold +0.046 ns at the fast corner), insertion
+delay (latest clock pin 2.560 ns, partition pins 0.368 to 0.387 ns), the
+routed floorplan and rule reports, scan shift through every chain and the
+reset X checks. The partition's whole sign-off was not repeated after the
+Makefile fix, since its RTL, scripts and layout did not change.

@@ -53,6 +53,11 @@ the hierarchy, insertion delay, the floorplan and manufacturability reports
 on the routed databases, scan shift through all twenty chains and the reset
 X check) pass on the same layouts.
 
+A clean-checkout rebuild with `make signoff` repeated both passes (the
+partition at commit 5208ff6, the top at commit e38ca94) and the project's own
+checks at commit 541aec7
+([runs/top_routing.rst](runs/top_routing.rst), "Clean-checkout sign-off").
+
 The RTL is frozen at commit 22e28af. An RTL change from here on needs a
 reason from a report, a review or a failing test, and is made as an ECO.
 
