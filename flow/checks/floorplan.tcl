@@ -123,9 +123,17 @@ if {$unplaced} { lappend problems "$unplaced standard cells are not placed" }
 if {$target eq ""} {
     set detail [format "%.1f %% (no target at this level)" [expr {100 * $utilization}]]
 } elseif {$routed} {
-    # The outline is sized to reach the target once routed.
-    if {abs($utilization - $target) > 0.02} { lappend problems [format "%.1f %% against %.0f %% +- 2 once routed" [expr {100 * $utilization}] [expr {100 * $target}]] }
-    set detail [format "%.1f %% routed, target %.0f %%" [expr {100 * $utilization}] [expr {100 * $target}]]
+    # The core is the whole number of rows that comes nearest the target
+    # once routed, so one row more or less must not come nearer.
+    set row_area [expr {[um [$core dx]] * 3.78}]
+    foreach rows {-1 1} {
+        set other [expr {$cell_area / ($free_area + $rows * $row_area)}]
+        if {abs($other - $target) < abs($utilization - $target)} {
+            lappend problems [format "%.1f %% routed, and %+d row would give %.1f %%, nearer %.0f %%" \
+                [expr {100 * $utilization}] $rows [expr {100 * $other}] [expr {100 * $target}]]
+        }
+    }
+    set detail [format "%.1f %% routed, target %.0f %% to the nearest row" [expr {100 * $utilization}] [expr {100 * $target}]]
 } else {
     # Before routing the tree and repairs are still to come, so only an
     # excess counts.

@@ -39,25 +39,28 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts [format "outline: standard cells %.0f um2, %d SRAMs %.0f um2" $cell_area $sram_count $sram_area]
 
 # The SRAM row sets the width: three SRAMs and four gaps of 10 um on the 0.48 um
-# site grid, inside a margin of ten sites. The height follows from the routed
-# utilization over the core less the SRAMs, rounded up to whole periods of
-# 15.12 um (the least common multiple of the 3.78 um row and the 1.68 um
-# reserved track period). The core is one row in from the top and bottom.
+# site grid, inside a margin of ten sites. The core height is the whole number
+# of 3.78 um rows whose routed utilization over the core less the SRAMs lies
+# nearest the target, with one row above and below the core. Only the
+# partition's origin in the top has to sit on the 15.12 um grid of rows and
+# reserved tracks, so the height need not be a whole number of periods.
 # The growth covers port buffers, the clock tree, timing and hold repair and
-# the edge diodes, as measured from synthesis to the routed partition.
+# the edge diodes, as measured from synthesis to the routed partition
+# (264,099 um2 to 293,537 um2 at commit c696f32).
 set utilization 0.52
-set growth 1.13
+set growth 1.11
+set row 3.78
 set inset_x 4.80
-set inset_y 3.78
+set inset_y $row
 set sram_width [expr {[[$db findMaster $sram] getWidth] / double($dbu)}]
 set core_width [expr {ceil((3 * $sram_width + 4 * 10.0) / 0.48) * 0.48}]
 set die_width [expr {$core_width + 2 * $inset_x}]
-set core_height [expr {($cell_area * $growth / $utilization + $sram_area) / $core_width}]
-set periods [expr {int(ceil(($core_height + 2 * $inset_y) / 15.12))}]
-set die_height [expr {$periods * 15.12}]
-set core_height [expr {$die_height - 2 * $inset_y}]
-set reached [expr {100 * $cell_area * $growth / ($core_width * $core_height - $sram_area)}]
-puts [format "outline: die %.2f x %.2f um (%d periods), utilization %.1f %% once routed" $die_width $die_height $periods $reached]
+set routed_area [expr {$cell_area * $growth}]
+set rows [expr {int(round(($routed_area / $utilization + $sram_area) / $core_width / $row))}]
+set core_height [expr {$rows * $row}]
+set die_height [expr {$core_height + 2 * $inset_y}]
+set reached [expr {100 * $routed_area / ($core_width * $core_height - $sram_area)}]
+puts [format "outline: die %.2f x %.2f um (%d core rows), utilization %.1f %% once routed" $die_width $die_height $rows $reached]
 
 set file [open $::env(OUTLINE) w]
 puts $file "# Partition outline"
