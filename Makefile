@@ -50,6 +50,7 @@ PLANE_FLOORPLAN_FILES = flow/eet_plane/config.mk flow/eet_plane/outline.mk flow/
     $(addprefix flow/eet_plane/,tracks.tcl pins.tcl macros.tcl scan_replace.tcl pdn.tcl rules.tcl) \
     $(PLANE_RULES) tools/tools.mk
 PLANE_PLACE_FILES = flow/eet_plane/place.mk flow/eet_plane/scan_stitch.tcl \
+    flow/eet_plane/stage.tcl flow/eet_plane/corner_rc.tcl \
     flow/scripts/report_place.tcl
 
 # run the stock flow on the partition
@@ -96,7 +97,8 @@ $(PLANE)/eet_plane_placed.png: $(PLANE)/eet_plane_placed.def
 place-plane: $(PLANE)/eet_plane_placed.def $(PLANE)/reports/place.rpt $(PLANE)/eet_plane_placed.png
 
 # clock tree, with timing repair and the edge diodes in its hook
-PLANE_CTS_FILES = flow/eet_plane/cts.mk flow/eet_plane/post_cts.tcl flow/eet_plane/edge_antennas.tcl
+PLANE_CTS_FILES = flow/eet_plane/cts.mk flow/eet_plane/post_cts.tcl flow/eet_plane/edge_antennas.tcl \
+    flow/eet_plane/stage.tcl flow/eet_plane/corner_rc.tcl
 $(eval $(call stage_key,$(PLANE)/keys/cts.key,$(PLANE)/keys/place.key,$(PLANE_CTS_FILES),))
 
 $(PLANE_RESULTS)/4_cts.odb: $(PLANE)/keys/cts.key $(PLANE_RESULTS)/3_place.odb
@@ -106,7 +108,8 @@ $(PLANE_RESULTS)/4_cts.odb: $(PLANE)/keys/cts.key $(PLANE_RESULTS)/3_place.odb
 cts-plane: $(PLANE_RESULTS)/4_cts.odb
 
 # global routing, with repair on its parasitics and antenna repair
-PLANE_GRT_FILES = flow/eet_plane/route.mk flow/eet_plane/global_route.tcl tools/clock_trunk_layers.tcl
+PLANE_GRT_FILES = flow/eet_plane/route.mk flow/eet_plane/global_route.tcl tools/clock_trunk_layers.tcl \
+    flow/eet_plane/corner_rc.tcl
 $(eval $(call stage_key,$(PLANE)/keys/grt.key,$(PLANE)/keys/cts.key,$(PLANE_GRT_FILES),))
 
 $(PLANE_RESULTS)/5_1_grt.odb: $(PLANE)/keys/grt.key $(PLANE_RESULTS)/4_cts.odb
@@ -116,7 +119,7 @@ $(PLANE_RESULTS)/5_1_grt.odb: $(PLANE)/keys/grt.key $(PLANE_RESULTS)/4_cts.odb
 grt-plane: $(PLANE_RESULTS)/5_1_grt.odb
 
 # detailed routing, then the clean-up of the routed database and fill cells
-PLANE_ROUTE_FILES = flow/eet_plane/route.mk flow/eet_plane/eco.tcl
+PLANE_ROUTE_FILES = flow/eet_plane/route.mk flow/eet_plane/eco.tcl flow/scripts/corner_spef.tcl
 $(eval $(call stage_key,$(PLANE)/keys/route.key,$(PLANE)/keys/grt.key,$(PLANE_ROUTE_FILES),))
 
 $(PLANE_RESULTS)/5_route.odb: $(PLANE)/keys/route.key $(PLANE_RESULTS)/5_1_grt.odb
@@ -168,7 +171,7 @@ $(PLANE)/eet_plane_routed.png: $(PLANE_RESULTS)/6_final.def flow/eet_plane/pictu
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ WIDTH=1200 openroad -no_init -no_splash -exit flow/eet_plane/picture.tcl
 
 # timing, tree and area of the routed partition, its rule report and picture
-$(PLANE)/reports/routed.rpt: $(PLANE_RESULTS)/6_final.def flow/eet_plane/report_routed.tcl
+$(PLANE)/reports/routed.rpt: $(PLANE_RESULTS)/6_final.def flow/eet_plane/report_routed.tcl flow/scripts/corner_spef.tcl
 	$(PLANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eet_plane/report_routed.tcl RUN_LOG_NAME_STEM=6_report_routed \
 	    DESIGN_ODB=$(CURDIR)/$(PLANE_RESULTS)/6_final.odb DESIGN_SPEF=$(CURDIR)/$(PLANE_RESULTS)/6_final.spef \
 	    REPORT_SDC=$(CURDIR)/$(PLANE_SDC) REPORT=$(CURDIR)/$@

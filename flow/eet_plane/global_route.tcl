@@ -1,5 +1,7 @@
 # Global routing layers
 
+source [file join [file dirname [file normalize [info script]]] corner_rc.tcl]
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.30
 set_global_routing_layer_adjustment Metal3 0.20

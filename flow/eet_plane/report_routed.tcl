@@ -11,9 +11,8 @@ read_db $::env(DESIGN_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(DESIGN_SPEF)
-}
+source [file join [file dirname [file normalize [info script]]] .. scripts corner_spef.tcl]
+read_corner_spef $::env(DESIGN_SPEF) [file join [file dirname $::env(REPORT)] parasitics]
 
 set report [open $::env(REPORT) w]
 proc out {text} {
