@@ -17,29 +17,30 @@ if {[lsort [dict keys $planes]] ne [lsort $order]} {
     error "partitions: found [dict keys $planes], expected $order"
 }
 
-# Stack them in the middle of the die's height, one channel apart. Every
-# offset is a multiple of 15.12 um, the least common multiple of the 3.78 um
+# Stack them in the middle of the die's height, one pitch apart. Every
+# origin is a multiple of 15.12 um, the least common multiple of the 3.78 um
 # rows and the 1.68 um period of the reserved Metal5 tracks, so the
 # partitions' rows and reserved tracks lie on the top's.
 set step [um 15.12]
 set master [[dict get $planes u_plane_c] getMaster]
 set height [$master getHeight]
-set channel [um $::env(TOP_CHANNEL)]
-if {$height % $step || $channel % $step} {
-    error "partitions: height [expr {$height / double($dbu)}] or channel $::env(TOP_CHANNEL) um is no multiple of 15.12 um"
+set pitch [um $::env(TOP_PITCH)]
+if {$pitch % $step || $height % [um 3.78]} {
+    error "partitions: pitch $::env(TOP_PITCH) um is no multiple of 15.12 um, or height [expr {$height / double($dbu)}] um no whole number of rows"
 }
-set stack [expr {4 * $height + 3 * $channel}]
+set channel [expr {$pitch - $height}]
+set stack [expr {3 * $pitch + $height}]
 set bottom [expr {(([$die dy] - $stack) / 2 / $step) * $step}]
 set x [um $::env(TOP_WEST_COLUMN)]
 
-set y [expr {$bottom + 3 * ($height + $channel)}]
+set y [expr {$bottom + 3 * $pitch}]
 foreach name $order {
     set inst [dict get $planes $name]
     $inst setOrient R0
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     puts [format "partitions: %s at (%.2f, %.2f) R0" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    set y [expr {$y - $height - $channel}]
+    set y [expr {$y - $pitch}]
 }
 
 # Each channel must hold the Metal5 landing straps of both supplies.
@@ -58,7 +59,7 @@ for {set index 0} {$index < 3} {incr index} {
             error "partitions: the channel at y = [expr {$y / double($dbu)}] holds no Metal5 strap in band $strap of $period"
         }
     }
-    set y [expr {$y + $height + $channel}]
+    set y [expr {$y + $pitch}]
 }
 
 # Keep standard cells a halo away from each partition: wider on the west and
