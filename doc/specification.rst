@@ -363,12 +363,19 @@ Cells and outline
 The partition's outline is set from its synthesis so that the standard-cell
 area over the core less the SRAM footprints is 52% at the final routed
 stage. ``flow/eet_plane/outline.tcl`` takes the synthesized cell area with
-scan flops, multiplies it by the growth from synthesis to routing (1.13,
-measured on the first routed partition), and solves the height for 52%,
-rounded up to whole periods of 15.12 um. The width is set by the three SRAMs
-(3 x 784.48 um) and the gaps beside them. At 64 templates this gives
-2,403.36 by 438.48 um (29 periods); 28 periods would give 53.9% once routed,
-29 give 50.5%, the nearer of the two.
+scan flops, multiplies it by the growth from synthesis to routing (1.11,
+measured on the routed partition at commit c696f32: 264,099 to 293,537 um2),
+and solves the core height for 52%, rounded to the nearest whole row of
+3.78 um. One row more or less moves the routed utilization by about 0.85
+points, so the nearest row keeps it within half a row of 52%. The width is
+set by the three SRAMs (3 x 784.48 um) and the gaps beside them. At 64
+templates this gives a core of 112 rows and a die of 2,403.36 by 430.92 um
+(114 rows, 1,035,656 um2).
+
+Only the partition's origin in the top must lie on the 15.12 um grid, the
+least common multiple of the 3.78 um rows and the 1.68 um reserved-track
+period. Its height needs to be whole rows only, because its reserved tracks
+count from its own origin.
 
 ===========================  ==========  ==================  ==================
 Level                        Estimate    Synthesis           Routed
@@ -392,14 +399,13 @@ four partitions at a pitch of 453.60 um with margins give 1,890 um, exactly
 Channels
 ~~~~~~~~
 
-The partition pitch is the least multiple of 15.12 um that leaves each
-channel two rows of the top's cells between the halos: 438.48 + 15.12 =
-453.60 um. The partitions stand at y = 45.36 (k), 498.96 (y), 952.56 (m)
-and 1,406.16 um (c), so each channel is 15.12 um wide, well inside the
-limit of 40 um. The channels carry the trapping configuration, the core
-reset, scan control, the scan chains and the clock trunk to the east
-column, which runs through the channel between ``u_plane_y`` and
-``u_plane_m`` at the die's middle.
+The partition pitch is the next multiple of 15.12 um above the partition's
+height plus one period of channel: 30 periods, 453.60 um. The partitions
+stand at y = 45.36 (k), 498.96 (y), 952.56 (m) and 1,406.16 um (c), so each
+channel is 453.60 - 430.92 = 22.68 um wide, inside the limit of 40 um. The
+channels carry the trapping configuration, the core reset, scan control,
+the scan chains and the clock trunk to the east column, which runs through
+the channel between ``u_plane_y`` and ``u_plane_m`` at the die's middle.
 
 IR drop
 ~~~~~~~

@@ -16,24 +16,27 @@ The partitions are stacked from north to south in the order c, m, y, k, all
 in R0, so that each one's inputs face the west column and its outputs the
 east column. Every y offset is a multiple of 15.12 um, the least common
 multiple of the 3.78 um row and the 1.68 um period of the reserved Metal5
-tracks, so the partitions' rows and reserved tracks lie on the top's.
+tracks, so the partitions' rows and reserved tracks lie on the top's. The
+partition itself is a whole number of rows high, not of periods.
 
 The outline follows from the partition's abstract. ``make outline-top`` runs
 ``outline.tcl``, which reads the abstract's size and writes
-``flow/tumut_eet/outline.mk`` (die, core, columns, channel and Metal5 bands).
+``flow/tumut_eet/outline.mk`` (die, core, columns, partition pitch and Metal5 bands).
 ``partitions.tcl`` then takes the partition's height from its master and
 centres the stack in the die, so no position of a partition is written down.
 
 =============================  ==============  ==========================================
 Size                           Value           Derivation
 =============================  ==============  ==========================================
-partition                      2403.36 x       the partition's abstract (29 x 15.12)
-                               438.48
-channel                        15.12 um        2 x 3.78 halo + 2 rows of 3.78
-partition pitch                453.60 um       438.48 + 15.12 (30 x 15.12)
-stack height                   1799.28 um      4 x 438.48 + 3 x 15.12
-north and south margins        45.36 um        3 x 15.12
-die height                     1890.00 um      125 x 15.12
+partition                      2403.36 x       the partition's abstract (114 rows)
+                               430.92
+partition pitch                453.60 um       next period above it (29 x 15.12) + one
+                                               period, 30 x 15.12
+channel                        22.68 um        453.60 - 430.92
+stack height                   1791.72 um      3 x 453.60 + 430.92
+south and north margins        45.36 um and    3 x 15.12, and the rest
+                               52.92 um
+die height                     1890.00 um      125 x 15.12 (4 x 29 + 3 + 2 x 3 periods)
 die width                      3024.00 um      1.6 x 1890, on the 0.48 um site grid
 west column                    302.40 um       630 sites
 east column                    318.24 um       die width less column and partition
@@ -53,9 +56,9 @@ edges. The halos are hard placement blockages drawn by ``partitions.tcl``.
 The stock macro placer adds no halo of its own (``MACRO_PLACE_HALO`` is 0).
 
 The rows are cut round the partitions by ``rows.tcl`` with margins of
-2.40 um in x and 1.00 um in y. This keeps the two middle rows of each channel
-(for the clock trunk and its repeaters) and drops the rows that touch a
-partition, whose Metal1 rails would short to its outline. The tool's default
+2.40 um in x and 1.00 um in y. This keeps the four middle rows of each
+six-row channel (for the clock trunk and its repeaters) and drops the rows
+that touch a partition, whose Metal1 rails would short to its outline. The tool's default
 margin takes every channel row out, and the tree builder then ran the east
 trunk round the north margin.
 
@@ -88,7 +91,7 @@ Layer        Width (um)   Pitch (um)   Use
 ===========  ===========  ===========  =============================================
 Metal1       0.44         3.78         rails of the top's rows
 Metal4       0.50         50.40        vertical straps, tied to the rails
-Metal5       1.00         50.40        landings in free bands, VDD band 20, VSS band 24
+Metal5       1.00         50.40        landings in free bands, VDD band 16, VSS band 20
 TopMetal1    2.20         75.60        vertical straps in the columns and channels
 TopMetal2    4.00         30.24        horizontal straps and pins, over the partitions
 ===========  ===========  ===========  =============================================
@@ -97,9 +100,9 @@ A Metal5 strap of 1.0 um centred in a free band leaves 0.24 um to a
 minimum-width wire on either reserved track, which is the spacing that a
 wire of 1.0 um needs. The Metal5 period of 30 bands (50.40 um) divides the
 partition pitch (270 bands), so every channel holds one VDD and one VSS
-strap at the same place. The seven bands strictly inside a channel are 19
-to 25 of the period, and ``outline.tcl`` takes the second and the sixth
-(bands 20 and 24), which leaves bands 21 to 23 for the clock trunk.
+strap at the same place. The thirteen bands strictly inside a channel are 14
+to 26 of the period, and ``outline.tcl`` takes the third and the seventh
+(bands 16 and 20), which leaves bands 17 to 19 for the clock trunk.
 ``partitions.tcl`` checks that each channel holds both. With a supply
 missing from a channel, the grid generator lays a strap of its own in the
 channel's middle, which can fall on a reserved track.

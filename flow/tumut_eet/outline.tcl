@@ -50,8 +50,8 @@ set inset_x [expr {20 * $site}]
 set inset_y [expr {4 * 3.78}]
 
 # Metal5 straps: a period of 30 bands (50.4 um) divides the partition pitch,
-# so every channel holds the same bands. Take the second and sixth of the
-# seven bands strictly inside a channel, which leaves three free bands
+# so every channel holds the same bands. Take the third and seventh of the
+# bands whose strap clears the partition below, which leaves three free bands
 # between the straps for the clock trunk.
 set band 1.68
 set m5_period 30
