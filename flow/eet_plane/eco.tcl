@@ -158,61 +158,11 @@ foreach line [trunk_offenders] {
     }
 }
 
-# Repair timing on the routed wires as sign-off reads them: the nominal
-# extraction, scaled for each corner. The placement's own estimates miss
-# most of the routed capacitance, and the slow corner's 12 % on top of it.
-source [file join [file dirname [file normalize [info script]]] .. scripts corner_spef.tcl]
-set eco_spef $::env(RESULTS_DIR)/5_3_eco.spef
+# Repair timing on the extracted wires of each corner. Hold takes a margin
+# of 0.02 ns only: the partition's hold repair before routing leaves more.
 set setup_margin 0.05
 set hold_margin 0.02
-
-proc routed_timing {label} {
-    global eco_spef
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $eco_spef
-    read_corner_spef $eco_spef [file rootname $eco_spef]
-    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    puts [format "eco: %s timing on extracted wires, setup WNS %.3f ns, hold WNS %.3f ns" $label $setup $hold]
-    return [list $setup $hold]
-}
-
-# The wiring of a net: its pins and where their cells stand.
-proc net_signatures {} {
-    set signatures {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] [$inst getOrient]]
-        }
-        dict set signatures [$net getName] [lsort $pins]
-    }
-    return $signatures
-}
-
-lassign [routed_timing "routed"] setup hold
-for {set round 1} {$round <= 2 && ($setup < $setup_margin || $hold < 0)} {incr round} {
-    set before [net_signatures]
-    global_route -start_incremental
-    repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
-    detailed_placement
-    set touched 0
-    dict for {name pins} [net_signatures] {
-        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr touched
-    }
-    global_route -end_incremental
-    detailed_route -verbose 0
-    puts "eco: timing round $round routed $touched changed nets again"
-    lassign [routed_timing "round $round"] setup hold
-}
+source [file join [file dirname [file normalize [info script]]] .. scripts routed_timing.tcl]
 
 # Mend antennas that the new wires made.
 if {[check_antennas]} {

@@ -1,6 +1,6 @@
 # Global routing layers
 
-source [file join [file dirname [file normalize [info script]]] corner_rc.tcl]
+source [file join [file dirname [file normalize [info script]]] .. scripts corner_rc.tcl]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.30

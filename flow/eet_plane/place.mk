@@ -6,6 +6,6 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PRE_GLOBAL_PLACE_TCL = $(PLANE_FLOW_DIR)/stage.tcl
 export POST_GLOBAL_PLACE_TCL = $(PLANE_FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(PLANE_FLOW_DIR)/stage.tcl
-export PRE_RESIZE_TCL = $(PLANE_FLOW_DIR)/corner_rc.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/corner_rc.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100

@@ -15,7 +15,7 @@ export CTS_SKEW = 0.30
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
     -max_skew $(CTS_SKEW)
 
-export PRE_CTS_TCL = $(TOP_FLOW_DIR)/rules.tcl
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/stage.tcl
 
 # Timing repair runs in the hook once the port delays follow the tree.
 export SKIP_CTS_REPAIR_TIMING = 1

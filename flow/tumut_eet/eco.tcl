@@ -189,6 +189,13 @@ for {set pass 1} {$pass <= 3 && [llength [trunk_offenders]]} {incr pass} {
     }
 }
 
+# Repair timing on the extracted wires of each corner. The top's hold
+# margin is 0.05 ns, because flat timing reads its registers' hold at the
+# fast corner through the partitions' own wires too.
+set setup_margin 0.05
+set hold_margin 0.05
+source [file join [file dirname [file normalize [info script]]] .. scripts routed_timing.tcl]
+
 # Mend antennas that the new wires made.
 if {[check_antennas]} {
     repair_antennas
