@@ -50,7 +50,7 @@ PLANE_FLOORPLAN_FILES = flow/eet_plane/config.mk flow/eet_plane/outline.mk flow/
     $(addprefix flow/eet_plane/,tracks.tcl pins.tcl macros.tcl scan_replace.tcl pdn.tcl rules.tcl) \
     $(PLANE_RULES) tools/tools.mk
 PLANE_PLACE_FILES = flow/eet_plane/place.mk flow/eet_plane/scan_stitch.tcl \
-    flow/eet_plane/stage.tcl flow/eet_plane/corner_rc.tcl \
+    flow/eet_plane/stage.tcl flow/scripts/corner_rc.tcl \
     flow/scripts/report_place.tcl
 
 # run the stock flow on the partition
@@ -98,7 +98,7 @@ place-plane: $(PLANE)/eet_plane_placed.def $(PLANE)/reports/place.rpt $(PLANE)/e
 
 # clock tree, with timing repair and the edge diodes in its hook
 PLANE_CTS_FILES = flow/eet_plane/cts.mk flow/eet_plane/post_cts.tcl flow/eet_plane/edge_antennas.tcl \
-    flow/eet_plane/stage.tcl flow/eet_plane/corner_rc.tcl
+    flow/eet_plane/stage.tcl flow/scripts/corner_rc.tcl
 $(eval $(call stage_key,$(PLANE)/keys/cts.key,$(PLANE)/keys/place.key,$(PLANE_CTS_FILES),))
 
 $(PLANE_RESULTS)/4_cts.odb: $(PLANE)/keys/cts.key $(PLANE_RESULTS)/3_place.odb
@@ -109,7 +109,7 @@ cts-plane: $(PLANE_RESULTS)/4_cts.odb
 
 # global routing, with repair on its parasitics and antenna repair
 PLANE_GRT_FILES = flow/eet_plane/route.mk flow/eet_plane/global_route.tcl tools/clock_trunk_layers.tcl \
-    flow/eet_plane/corner_rc.tcl
+    flow/scripts/corner_rc.tcl
 $(eval $(call stage_key,$(PLANE)/keys/grt.key,$(PLANE)/keys/cts.key,$(PLANE_GRT_FILES),))
 
 $(PLANE_RESULTS)/5_1_grt.odb: $(PLANE)/keys/grt.key $(PLANE_RESULTS)/4_cts.odb
@@ -119,7 +119,7 @@ $(PLANE_RESULTS)/5_1_grt.odb: $(PLANE)/keys/grt.key $(PLANE_RESULTS)/4_cts.odb
 grt-plane: $(PLANE_RESULTS)/5_1_grt.odb
 
 # detailed routing, then the clean-up of the routed database and fill cells
-PLANE_ROUTE_FILES = flow/eet_plane/route.mk flow/eet_plane/eco.tcl flow/scripts/corner_spef.tcl
+PLANE_ROUTE_FILES = flow/eet_plane/route.mk flow/eet_plane/eco.tcl flow/scripts/corner_spef.tcl flow/scripts/routed_timing.tcl
 $(eval $(call stage_key,$(PLANE)/keys/route.key,$(PLANE)/keys/grt.key,$(PLANE_ROUTE_FILES),))
 
 $(PLANE_RESULTS)/5_route.odb: $(PLANE)/keys/route.key $(PLANE_RESULTS)/5_1_grt.odb
@@ -148,9 +148,26 @@ PLANE_slow_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLANE
 PLANE_typ_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLANE_SRAM)_typ_1p20V_25C.lib
 PLANE_fast_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLANE_SRAM)_fast_1p32V_m55C.lib
 
-$(PLANE_RESULTS)/eet_plane_%.lib: $(PLANE_RESULTS)/6_final.def flow/eet_plane/views.tcl $(PLANE_SDC)
+# The views are written on the wires that sign-off extracts at each corner
+# (the kit's rules, via resistance, and 1.12 and 0.88 times the capacitance
+# at the slow and fast corners), so that they time as sign-off does.
+CORNER_NAME_slow = slow_1p08V_125C
+CORNER_NAME_typ = typ_1p20V_25C
+CORNER_NAME_fast = fast_1p32V_m40C
+PLANE_EXTRACTED = $(PLANE)/extracted
+PLANE_CORNER_SPEFS = $(foreach corner,slow typ fast,$(PLANE_EXTRACTED)/parasitics/$(CORNER_NAME_$(corner)).spef)
+
+$(PLANE_CORNER_SPEFS) &: $(PLANE_RESULTS)/6_final.def
+	signoff run signoff/eet_plane.toml -j $(THREADS) --only parasitics --out $(PLANE_EXTRACTED)
+
+$(PLANE_RESULTS)/eet_plane_%.lib: $(PLANE_RESULTS)/6_final.def flow/eet_plane/views.tcl $(PLANE_SDC) \
+    flow/scripts/abstract.tcl flow/rules/manufacturability.tcl $(PLANE_CORNER_SPEFS)
 	$(call layout_script,flow/eet_plane/views.tcl,CORNER=$* CORNER_LIBS="$(PLANE_$*_LIBS)" PLANE_SDC=$(PLANE_SDC) \
-	    DESIGN_ODB=$(PLANE_RESULTS)/6_final.odb DESIGN_SPEF=$(PLANE_RESULTS)/6_final.spef VIEWS_DIR=$(PLANE_RESULTS))
+	    DESIGN_ODB=$(PLANE_RESULTS)/6_final.odb DESIGN_SPEF=$(PLANE_EXTRACTED)/parasitics/$(CORNER_NAME_$*).spef \
+	    VIEWS_DIR=$(PLANE_RESULTS))
+
+$(PLANE_RESULTS)/eet_plane_%.spef: $(PLANE_CORNER_SPEFS)
+	cp $(PLANE_EXTRACTED)/parasitics/$(CORNER_NAME_$*).spef $@
 
 $(PLANE_RESULTS)/eet_plane.lef: $(PLANE_RESULTS)/eet_plane_slow.lib
 	test -s $@
@@ -158,14 +175,11 @@ $(PLANE_RESULTS)/eet_plane.lef: $(PLANE_RESULTS)/eet_plane_slow.lib
 $(PLANE_RESULTS)/eet_plane.v: $(PLANE_RESULTS)/6_final.def
 	cp $(PLANE_RESULTS)/6_final.v $@
 
-$(PLANE_RESULTS)/eet_plane.spef: $(PLANE_RESULTS)/6_final.def
-	cp $(PLANE_RESULTS)/6_final.spef $@
-
 $(PLANE_RESULTS)/eet_plane.sdc: $(PLANE_SDC)
 	cp $< $@
 
 .PHONY: views-plane
-views-plane: $(addprefix $(PLANE_RESULTS)/eet_plane,.lef _slow.lib _typ.lib _fast.lib .v .spef .sdc)
+views-plane: $(addprefix $(PLANE_RESULTS)/eet_plane,.lef _slow.lib _typ.lib _fast.lib .v _slow.spef _typ.spef _fast.spef .sdc)
 
 $(PLANE)/eet_plane_routed.png: $(PLANE_RESULTS)/6_final.def flow/eet_plane/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ WIDTH=1200 openroad -no_init -no_splash -exit flow/eet_plane/picture.tcl
@@ -229,7 +243,8 @@ TOP_RTL = $(sort $(wildcard rtl/*.v))
 TOP_FLOORPLAN_FILES = flow/tumut_eet/config.mk flow/tumut_eet/outline.mk flow/tumut_eet/floorplan.mk \
     $(addprefix flow/tumut_eet/,fastroute.tcl tracks.tcl pins.tcl rules.tcl partitions.tcl rows.tcl scan_replace.tcl pdn.tcl) \
     $(PLANE_RULES) tools/tools.mk
-TOP_PLACE_FILES = flow/tumut_eet/place.mk flow/tumut_eet/scan_stitch.tcl flow/scripts/report_place.tcl
+TOP_PLACE_FILES = flow/tumut_eet/place.mk flow/tumut_eet/scan_stitch.tcl flow/scripts/report_place.tcl \
+    flow/tumut_eet/stage.tcl flow/scripts/corner_rc.tcl
 
 # Partition views
 #
@@ -318,7 +333,8 @@ $(TOP)/tumut_eet_placed.def $(TOP)/reports/place.rpt &: $(TOP_RESULTS)/3_place.o
 place-top: $(TOP)/tumut_eet_placed.def $(TOP)/reports/place.rpt
 
 # clock tree, with timing repair and the partition diodes in its hook
-TOP_CTS_FILES = flow/tumut_eet/cts.mk flow/tumut_eet/post_cts.tcl flow/tumut_eet/partition_antennas.tcl
+TOP_CTS_FILES = flow/tumut_eet/cts.mk flow/tumut_eet/post_cts.tcl flow/tumut_eet/partition_antennas.tcl \
+    flow/tumut_eet/stage.tcl flow/scripts/corner_rc.tcl
 $(eval $(call stage_key,$(TOP)/keys/cts.key,$(TOP)/keys/place.key,$(TOP_CTS_FILES),))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP)/keys/cts.key $(TOP_RESULTS)/3_place.odb
@@ -328,7 +344,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP)/keys/cts.key $(TOP_RESULTS)/3_place.odb
 cts-top: $(TOP_RESULTS)/4_cts.odb
 
 # global routing, with repair on its parasitics and antenna repair
-TOP_GRT_FILES = flow/tumut_eet/route.mk flow/tumut_eet/global_route.tcl tools/clock_trunk_layers.tcl
+TOP_GRT_FILES = flow/tumut_eet/route.mk flow/tumut_eet/global_route.tcl tools/clock_trunk_layers.tcl \
+    flow/scripts/corner_rc.tcl
 $(eval $(call stage_key,$(TOP)/keys/grt.key,$(TOP)/keys/cts.key,$(TOP_GRT_FILES),))
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP)/keys/grt.key $(TOP_RESULTS)/4_cts.odb
@@ -338,7 +355,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP)/keys/grt.key $(TOP_RESULTS)/4_cts.odb
 grt-top: $(TOP_RESULTS)/5_1_grt.odb
 
 # detailed routing, then the clean-up of the routed database and fill cells
-TOP_ROUTE_FILES = flow/tumut_eet/route.mk flow/tumut_eet/eco.tcl
+TOP_ROUTE_FILES = flow/tumut_eet/route.mk flow/tumut_eet/eco.tcl flow/scripts/corner_spef.tcl flow/scripts/routed_timing.tcl
 $(eval $(call stage_key,$(TOP)/keys/route.key,$(TOP)/keys/grt.key,$(TOP_ROUTE_FILES),))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP)/keys/route.key $(TOP_RESULTS)/5_1_grt.odb
@@ -364,15 +381,27 @@ $(TOP_RESULTS)/6_final.gds: $(TOP)/keys/gds.key $(TOP_RESULTS)/6_final.def
 .PHONY: finish-top
 finish-top: $(TOP_RESULTS)/6_final.gds
 
-# Hand-off views: the GDS, the abstract, a timing view at each corner, each
-# written in a session of its own, the netlist, SPEF and both modes' SDC.
+# Hand-off views: the GDS, the abstract, a timing view and the extracted wires
+# at each corner, the netlist and both modes' stand-alone SDC. Each timing
+# view is written in a session of its own, on the wires that sign-off
+# extracts at its corner.
 TOP_slow_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_VIEWS_DIR)/eet_plane_slow.lib
 TOP_typ_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(TOP_VIEWS_DIR)/eet_plane_typ.lib
 TOP_fast_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(TOP_VIEWS_DIR)/eet_plane_fast.lib
+TOP_EXTRACTED = $(TOP)/extracted
+TOP_CORNER_SPEFS = $(foreach corner,slow typ fast,$(TOP_EXTRACTED)/parasitics/$(CORNER_NAME_$(corner)).spef)
 
-$(TOP_RESULTS)/tumut_eet_%.lib: $(TOP_RESULTS)/6_final.def flow/tumut_eet/views.tcl $(TOP_SDC)
+$(TOP_CORNER_SPEFS) &: $(TOP_RESULTS)/6_final.def
+	signoff run signoff/tumut_eet.toml -j $(THREADS) --only parasitics --out $(TOP_EXTRACTED)
+
+$(TOP_RESULTS)/tumut_eet_%.lib: $(TOP_RESULTS)/6_final.def flow/tumut_eet/views.tcl $(TOP_SDC) \
+    flow/scripts/abstract.tcl flow/rules/manufacturability.tcl $(TOP_CORNER_SPEFS)
 	$(call layout_script,flow/tumut_eet/views.tcl,CORNER=$* CORNER_LIBS="$(TOP_$*_LIBS)" TOP_SDC=$(TOP_SDC) \
-	    DESIGN_ODB=$(TOP_RESULTS)/6_final.odb DESIGN_SPEF=$(TOP_RESULTS)/6_final.spef VIEWS_DIR=$(TOP_RESULTS))
+	    DESIGN_ODB=$(TOP_RESULTS)/6_final.odb DESIGN_SPEF=$(TOP_EXTRACTED)/parasitics/$(CORNER_NAME_$*).spef \
+	    VIEWS_DIR=$(TOP_RESULTS))
+
+$(TOP_RESULTS)/tumut_eet_%.spef: $(TOP_CORNER_SPEFS)
+	cp $(TOP_EXTRACTED)/parasitics/$(CORNER_NAME_$*).spef $@
 
 $(TOP_RESULTS)/tumut_eet.lef: $(TOP_RESULTS)/tumut_eet_slow.lib
 	test -s $@
@@ -383,17 +412,30 @@ $(TOP_RESULTS)/tumut_eet.gds: $(TOP_RESULTS)/6_final.gds
 $(TOP_RESULTS)/tumut_eet.v: $(TOP_RESULTS)/6_final.def
 	cp $(TOP_RESULTS)/6_final.v $@
 
-$(TOP_RESULTS)/tumut_eet.spef: $(TOP_RESULTS)/6_final.def
-	cp $(TOP_RESULTS)/6_final.spef $@
+# The hand-off SDC of each mode takes every port budget's reference pin from
+# the routed top on the extracted wires at every corner, and needs no file of
+# the sign-off command. HANDOFF_RUN names the commit that made the layout.
+HANDOFF_RUN ?= $(shell git describe --always --dirty)
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_slow_CELLS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+HANDOFF_typ_CELLS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+HANDOFF_fast_CELLS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+$(foreach corner,$(HANDOFF_CORNERS),$(eval \
+    HANDOFF_$(corner)_LIBS = $(HANDOFF_$(corner)_CELLS) $(TOP_VIEWS_DIR)/eet_plane_$(corner).lib$(newline) \
+    HANDOFF_$(corner)_SPEF = $(TOP_EXTRACTED)/parasitics/$(CORNER_NAME_$(corner)).spef))
 
-$(TOP_RESULTS)/tumut_eet.sdc: $(TOP_SDC)
-	cp $< $@
-
-$(TOP_RESULTS)/tumut_eet_shift.sdc: constraints/tumut_eet/shift.sdc
-	cp $< $@
+$(TOP_RESULTS)/tumut_eet_func.sdc $(TOP_RESULTS)/tumut_eet_shift.sdc: $(TOP_RESULTS)/tumut_eet_%.sdc: \
+    constraints/tumut_eet/%.sdc flow/tumut_eet/handoff_sdc.tcl $(TOP_RESULTS)/6_final.def $(TOP_CORNER_SPEFS) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS_DIR)/eet_plane_$(corner).lib)
+	$(call layout_script,flow/tumut_eet/handoff_sdc.tcl,MODE=$* MODE_SDC=$< CORNERS="$(HANDOFF_CORNERS)" \
+	    $(foreach corner,$(HANDOFF_CORNERS),LIBS_$(corner)="$(HANDOFF_$(corner)_LIBS)" SPEF_$(corner)=$(HANDOFF_$(corner)_SPEF)) \
+	    DESIGN_ODB=$(TOP_RESULTS)/6_final.odb HANDOFF_RUN="$(HANDOFF_RUN)" OUTPUT=$@) \
+	    > $(TOP)/logs/handoff_sdc_$*.log 2>&1 || { tail -5 $(TOP)/logs/handoff_sdc_$*.log; exit 1; }
+	grep "^handoff sdc:" $(TOP)/logs/handoff_sdc_$*.log
 
 .PHONY: views-top
-views-top: $(addprefix $(TOP_RESULTS)/tumut_eet,.gds .lef _slow.lib _typ.lib _fast.lib .v .spef .sdc _shift.sdc)
+views-top: $(addprefix $(TOP_RESULTS)/tumut_eet,.gds .lef _slow.lib _typ.lib _fast.lib .v \
+    _slow.spef _typ.spef _fast.spef _func.sdc _shift.sdc)
 
 # routed picture, from the GDS, with the partitions as frames
 $(TOP)/tumut_eet_routed.png: $(TOP_RESULTS)/6_final.gds flow/tumut_eet/picture.py
@@ -414,22 +456,121 @@ test-routed-checks: $(TOP_RESULTS)/6_final.gds
 	LAYOUT_EXE=$(LAYOUT_EXE) tests/rules/bad_layout.sh $(TOP_RESULTS)/6_final.odb
 	LAYOUT_EXE=$(LAYOUT_EXE) tests/checks/bad_floorplan.sh $(TOP_RESULTS)/6_final.odb
 
+# Hand-off timing
+#
+# A fresh timing session on the hand-off files alone (netlist, extracted
+# wires, the kit's and the partition's Liberty, the hand-off SDC) must give
+# the whole sign-off's setup and hold WNS of the same layout in each mode at
+# the slow and fast corners, within 10 ps. The sign-off's record must name
+# this layout's DEF and partition views.
+HANDOFF = $(TOP)/handoff
+TOP_SIGNOFF = $(TOP)/signoff
+HANDOFF_TOLERANCE_PS = 10
+HANDOFF_CHECK_CORNERS = slow fast
+HANDOFF_RECORDED = $(TOP)/results/6_final.def=$(TOP_RESULTS)/6_final.def \
+    $(foreach corner,$(HANDOFF_CORNERS),$(PLANE)/results/eet_plane_$(corner).lib=$(TOP_VIEWS_DIR)/eet_plane_$(corner).lib)
+check_handoff_inputs = python3 flow/checks/handoff_inputs.py --record $(TOP_SIGNOFF)/report.json \
+    --recorded $(HANDOFF_RECORDED) --netlist $(TOP_RESULTS)/tumut_eet.v --def $(TOP_RESULTS)/6_final.def
+
+# handoff_timing_env MODE, CORNER, SDC, RESULT_STEM[, SPEF]
+handoff_timing_env = MODE=$(1) CORNER=$(2) SDC=$(3) TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+    LIBS="$(HANDOFF_$(2)_LIBS)" NETLIST=$(TOP_RESULTS)/tumut_eet.v SPEF=$(or $(5),$(HANDOFF_$(2)_SPEF)) \
+    SIGNOFF_FACTS=$(TOP_SIGNOFF)/timing/$(1)/$(CORNER_NAME_$(2))/sta.tsv RESULT=$(4).tsv REPORT=$(4).rpt
+
+.PHONY: check-handoff-timing
+check-handoff-timing: $(TOP_RESULTS)/tumut_eet_func.sdc $(TOP_RESULTS)/tumut_eet_shift.sdc $(TOP_RESULTS)/tumut_eet.v
+	@mkdir -p $(HANDOFF)/timing
+	$(check_handoff_inputs)
+	rm -f $(HANDOFF)/timing/*.tsv
+	failed=0; \
+	$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
+	    $(call handoff_timing_env,$(mode),$(corner),$(TOP_RESULTS)/tumut_eet_$(mode).sdc,$(HANDOFF)/timing/$(mode)_$(corner)) \
+	    sta -no_init -no_splash -threads $(THREADS) -exit flow/checks/handoff_timing.tcl \
+	    > $(HANDOFF)/timing/$(mode)_$(corner).log 2>&1 || failed=1; \
+	    grep -h "^handoff timing: $(mode) $(corner)" $(HANDOFF)/timing/$(mode)_$(corner).log;)) \
+	python3 flow/checks/handoff_tables.py timing $(HANDOFF)/timing $(HANDOFF)/handoff_timing.csv \
+	    $(HANDOFF)/handoff_timing.rst --corners $(HANDOFF_CHECK_CORNERS) || failed=1; \
+	exit $$failed
+
+# The timing check must fail on a changed input delay, an early or a missing
+# reference pin, a missing SPEF and a sign-off record without its figure. The
+# input check must fail on another DEF and on a netlist that is not the DEF's.
+.PHONY: test-handoff
+test-handoff: $(TOP_RESULTS)/tumut_eet_func.sdc $(TOP_RESULTS)/tumut_eet.v
+	@mkdir -p $(HANDOFF)/test
+	$(call handoff_timing_env,func,slow,$(TOP_RESULTS)/tumut_eet_func.sdc,$(HANDOFF)/test/good) STA_THREADS=$(THREADS) \
+	    tests/handoff/bad_handoff.sh
+	tests/handoff/bad_inputs.sh $(TOP_SIGNOFF)/report.json $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/tumut_eet.v
+
+# The same sessions on the flow's own SPEF, which serves every corner, and
+# the totals of both extractions. This is a study: differences are tabled,
+# not failed, but a session without a result still fails.
+.PHONY: compare-handoff-spef
+compare-handoff-spef: $(TOP_RESULTS)/tumut_eet_func.sdc $(TOP_RESULTS)/tumut_eet_shift.sdc
+	@mkdir -p $(HANDOFF)/timing_flow_spef
+	rm -f $(HANDOFF)/timing_flow_spef/*.tsv
+	$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
+	    $(call handoff_timing_env,$(mode),$(corner),$(TOP_RESULTS)/tumut_eet_$(mode).sdc,$(HANDOFF)/timing_flow_spef/$(mode)_$(corner),$(TOP_RESULTS)/6_final.spef) \
+	    sta -no_init -no_splash -threads $(THREADS) -exit flow/checks/handoff_timing.tcl \
+	    > $(HANDOFF)/timing_flow_spef/$(mode)_$(corner).log 2>&1 || true; \
+	    grep -h "^handoff timing: $(mode) $(corner) .*WNS" $(HANDOFF)/timing_flow_spef/$(mode)_$(corner).log;))
+	python3 flow/checks/handoff_tables.py timing $(HANDOFF)/timing_flow_spef $(HANDOFF)/handoff_timing_flow_spef.csv \
+	    $(HANDOFF)/handoff_timing_flow_spef.rst --corners $(HANDOFF_CHECK_CORNERS) --study
+	python3 flow/checks/handoff_tables.py spef $(HANDOFF)/spef_totals.csv $(HANDOFF)/spef_totals.rst \
+	    "flow SPEF=$(TOP_RESULTS)/6_final.spef" \
+	    $(foreach corner,$(HANDOFF_CORNERS),"extracted $(corner)=$(HANDOFF_$(corner)_SPEF)")
+
+# model_compare VIEW, CORNER, LIBS, SPEF
+define model_compare
+	VIEW=$(1) CORNER=$(2) LIBS="$(3)" SPEF=$(4) NETLIST=$(TOP_RESULTS)/tumut_eet.v SDC=$(TOP_RESULTS)/tumut_eet_func.sdc \
+	    RESULT=$(HANDOFF)/model/$(1)_$(2).tsv sta -no_init -no_splash -threads $(THREADS) -exit flow/checks/model_compare.tcl \
+	    > $(HANDOFF)/model/$(1)_$(2).log 2>&1 || { grep "^model compare" $(HANDOFF)/model/$(1)_$(2).log; exit 1; }
+	grep "^model compare: " $(HANDOFF)/model/$(1)_$(2).log
+
+endef
+
+# The top's timing views against the routed top at each corner, on the
+# extracted wires that the views were written on.
+.PHONY: model-compare
+model-compare: $(TOP_RESULTS)/tumut_eet_func.sdc $(addprefix $(TOP_RESULTS)/tumut_eet,_slow.lib _typ.lib _fast.lib .v)
+	@mkdir -p $(HANDOFF)/model
+	rm -f $(HANDOFF)/model/*.tsv
+	$(foreach corner,$(HANDOFF_CORNERS), \
+	    $(call model_compare,model,$(corner),$(HANDOFF_$(corner)_CELLS) $(TOP_RESULTS)/tumut_eet_$(corner).lib,) \
+	    $(call model_compare,routed_signoff,$(corner),$(HANDOFF_$(corner)_LIBS),$(HANDOFF_$(corner)_SPEF)) \
+	    $(call model_compare,routed_flow,$(corner),$(HANDOFF_$(corner)_LIBS),$(TOP_RESULTS)/6_final.spef))
+	python3 flow/checks/handoff_tables.py model $(HANDOFF)/model $(HANDOFF)/model_compare.csv $(HANDOFF)/model_compare.rst
+
+# Reserved tracks in the abstracts
+#
+# Both abstracts must leave every reserved Metal5 track open, and the check
+# must fail on bloated, pin-on-track and unreadable copies of the top's. The
+# writer must refuse a Metal5 pin on a track.
+ABSTRACT_TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+
+.PHONY: check-abstract
+check-abstract: $(PLANE_RESULTS)/eet_plane.lef $(TOP_RESULTS)/tumut_eet.lef
+	failed=0; \
+	for lef in $^; do python3 flow/checks/abstract_tracks.py $$lef $(ABSTRACT_TECH_LEF) || failed=1; done; \
+	exit $$failed
+
+.PHONY: test-abstract
+test-abstract: $(TOP_RESULTS)/tumut_eet.lef
+	LAYOUT_EXE=$(LAYOUT_EXE) THREADS=$(THREADS) TECH_LEF=$(ABSTRACT_TECH_LEF) \
+	    tests/checks/abstract_tracks.sh $< $(TOP_RESULTS)/6_final.odb
+
 # Flat timing and insertion delay through the hierarchy
 #
 # Both levels' netlists are linked, and each level is annotated with the wires
 # that the sign-off extracts at each corner, the partitions by their path. The
 # extraction runs on the routed top and on the partition's own files.
-TOP_EXTRACTED = $(TOP)/extracted
-PLANE_EXTRACTED = $(TOP)/plane_extracted
-FLAT_slow_CORNER = slow_1p08V_125C
-FLAT_fast_CORNER = fast_1p32V_m40C
+FLAT_slow_CORNER = $(CORNER_NAME_slow)
+FLAT_fast_CORNER = $(CORNER_NAME_fast)
 INSERTION_LIMIT = 5.1
 PLANE_PIN_LIMIT = 1.8
 
 .PHONY: extract-top
-extract-top: $(TOP_RESULTS)/6_final.gds
-	signoff run signoff/tumut_eet.toml -j $(THREADS) --only parasitics --out $(TOP_EXTRACTED)
-	signoff run signoff/eet_plane.toml -j $(THREADS) --only parasitics --out $(PLANE_EXTRACTED)
+extract-top: $(TOP_CORNER_SPEFS) $(PLANE_CORNER_SPEFS)
 
 # flat_env MODE, CORNER, SDC
 flat_env = MODE=$(1) CORNER=$(2) FLAT_SDC=$(3) CORNER_LIBS="$(PLANE_$(2)_LIBS)" \
@@ -529,7 +670,7 @@ early-top: $(TOP)/tumut_eet_placed.def $(TOP_VIEW_PREREQUISITES)
 # failing case.
 .PHONY: ci-top
 ci-top: place-top check-floorplan-top rules-top test-checks early-top
-	$(MAKE) --no-print-directory finish-top views-top check-routed-top test-routed-checks
+	$(MAKE) --no-print-directory finish-top views-top check-routed-top test-routed-checks check-abstract test-abstract
 	$(MAKE) --no-print-directory extract-top
 	$(MAKE) --no-print-directory flat-timing-top insertion-delay-top test-flat-top
 
@@ -613,4 +754,5 @@ signoff:
 	$(MAKE) --no-print-directory signoff-top PLANE_VIEWS=own
 	$(MAKE) --no-print-directory check-routed-plane check-routed-top extract-top
 	$(MAKE) --no-print-directory flat-timing-top insertion-delay-top
+	$(MAKE) --no-print-directory views-top check-abstract check-handoff-timing test-handoff model-compare
 	$(MAKE) --no-print-directory scan-shift-plane scan-shift-top xcheck

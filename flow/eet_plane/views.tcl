@@ -33,8 +33,10 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name eet_plane_$corner $::env(VIEWS_DIR)/eet_plane_$corner.lib
 puts "views: eet_plane_$corner.lib written"
 
-# The abstract is the same at every corner and comes with the slow view.
+# The abstract is the same at every corner and comes with the slow view. It
+# leaves the reserved Metal5 tracks open.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/eet_plane.lef
+    set abstract_lef $::env(VIEWS_DIR)/eet_plane.lef
+    source [file join [file dirname [info script]] .. scripts abstract.tcl]
     puts "views: eet_plane.lef written"
 }

@@ -30,8 +30,10 @@ read_spef $::env(DESIGN_SPEF)
 write_timing_model -library_name tumut_eet_$corner $::env(VIEWS_DIR)/tumut_eet_$corner.lib
 puts "views: tumut_eet_$corner.lib written"
 
-# The abstract is the same at every corner and comes with the slow view.
+# The abstract is the same at every corner and comes with the slow view. It
+# leaves the reserved Metal5 tracks open.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/tumut_eet.lef
+    set abstract_lef $::env(VIEWS_DIR)/tumut_eet.lef
+    source [file join [file dirname [info script]] .. scripts abstract.tcl]
     puts "views: tumut_eet.lef written"
 }

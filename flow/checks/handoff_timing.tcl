@@ -1,0 +1,116 @@
+# Hand-off timing against sign-off
+
+# Any error fails the check, because sta -exit ends with 0 after one.
+set label "(no mode and corner)"
+proc fail {message} {
+    global label
+    puts "handoff timing: $label FAIL: $message"
+    exit 1
+}
+
+if {[catch {
+    set label "$::env(MODE) $::env(CORNER)"
+    set tolerance [expr {$::env(TOLERANCE_PS) / 1000.0}]
+
+    # check the inputs
+    set inputs [concat $::env(LIBS) [list $::env(NETLIST) $::env(SPEF) $::env(SDC) $::env(SIGNOFF_FACTS)]]
+    foreach path $inputs {
+        if {![file readable $path] || [file size $path] == 0} {
+            fail "missing or empty input $path"
+        }
+    }
+    puts "handoff timing: $label, [file tail $::env(SDC)] with [file tail $::env(SPEF)]"
+
+    # read the hand-off netlist and views
+    foreach lib $::env(LIBS) {
+        read_liberty $lib
+    }
+    read_verilog $::env(NETLIST)
+    link_design tumut_eet
+
+    # The SDC must read without a single warning, so that no port, clock or
+    # reference pin is quietly lost.
+    sta::redirect_string_begin
+    set sdc_status [catch {read_sdc $::env(SDC)} sdc_error]
+    set sdc_messages [sta::redirect_string_end]
+    if {$sdc_status} {
+        fail "SDC not read: $sdc_error"
+    }
+    if {[regexp -line {^(Warning|Error).*$} $sdc_messages message]} {
+        fail "SDC: $message"
+    }
+
+    # The netlist leaves out the antenna diodes that the layout places beside
+    # the partitions, so the SPEF names their pins and nets in vain. Any other
+    # name it cannot find fails.
+    sta::redirect_string_begin
+    set spef_status [catch {read_spef $::env(SPEF)} spef_error]
+    set spef_messages [sta::redirect_string_end]
+    if {$spef_status} {
+        fail "SPEF not read: $spef_error"
+    }
+    set diode_names 0
+    foreach line [split $spef_messages "\n"] {
+        if {![regexp {^(Warning|Error)} $line]} continue
+        if {[regexp {(instance|net) partition_diode_\d+(:A)? not found} $line]} {
+            incr diode_names
+            continue
+        }
+        fail "SPEF: $line"
+    }
+    puts "handoff timing: $label, $diode_names SPEF names of antenna diodes absent from the netlist"
+
+    # time as the sign-off does
+    set_operating_conditions -analysis_type on_chip_variation
+    set sta_recovery_removal_checks_enabled 1
+    set sta_gated_clock_checks_enabled 1
+    foreach clock [all_clocks] {
+        if {![get_property $clock is_propagated]} {
+            fail "clock [get_name $clock] is not propagated by the SDC"
+        }
+    }
+
+    # read the sign-off figures
+    set facts [open $::env(SIGNOFF_FACTS)]
+    set signoff {}
+    while {[gets $facts line] >= 0} {
+        if {[regexp {^worst\t(max|min)\t(\S+)$} $line -> side value]} {
+            if {![string is double -strict $value]} {
+                fail "sign-off figure not a number: $line"
+            }
+            dict set signoff $side $value
+        }
+    }
+    close $facts
+
+    # compare setup and hold
+    set failed 0
+    set result [open $::env(RESULT) w]
+    foreach {kind side} {setup max hold min} {
+        if {![dict exists $signoff $side]} {
+            fail "no 'worst $side' line in $::env(SIGNOFF_FACTS)"
+        }
+        set reference [dict get $signoff $side]
+        set slack [worst_slack -$side]
+        if {![string is double -strict $slack]} {
+            fail "$kind slack not a number: $slack"
+        }
+        set difference [expr {$slack - $reference}]
+        set verdict [expr {abs($difference) <= $tolerance ? "PASS" : "FAIL"}]
+        if {$verdict eq "FAIL"} {
+            set failed 1
+        }
+        set line [format "%s\t%s\t%s\t%.6f\t%.6f\t%.1f\t%s" \
+            $::env(MODE) $::env(CORNER) $kind $slack $reference [expr {$difference * 1000}] $verdict]
+        puts $result $line
+        puts [format "handoff timing: %s %s WNS %.4f ns, sign-off %.4f ns, difference %+.1f ps (tolerance %s ps) %s" \
+            $label $kind $slack $reference [expr {$difference * 1000}] $::env(TOLERANCE_PS) $verdict]
+    }
+    close $result
+    report_checks -path_delay max -format full_clock_expanded -digits 4 > $::env(REPORT)
+    report_checks -path_delay min -format full_clock_expanded -digits 4 >> $::env(REPORT)
+    puts "handoff timing: $label [expr {$failed ? "FAIL" : "PASS"}]"
+    exit $failed
+} error]} {
+    fail $error
+}
