@@ -197,7 +197,7 @@ check-routed-plane: $(PLANE_RESULTS)/6_final.gds $(PLANE)/reports/routed.rpt $(P
 # the whole sign-off of the routed partition
 .PHONY: signoff-plane
 signoff-plane: $(PLANE_RESULTS)/6_final.gds
-	signoff run signoff/eet_plane.toml -j $(THREADS) --out $(PLANE)/signoff
+	signoff run signoff/eet_plane.toml -j $(THREADS) --out $(PLANE)/signoff $(SIGNOFF_FLAGS)
 
 # Check the placed partition in each mode: every constraint matches, every
 # endpoint is timed, the SRAMs are legal and every supply pin reaches its grid.
@@ -635,7 +635,7 @@ antenna-top: $(TOP_RESULTS)/6_final.gds
 # the whole sign-off of the routed top, once the partition's has finished
 .PHONY: signoff-top
 signoff-top: $(TOP_RESULTS)/6_final.gds
-	signoff run signoff/tumut_eet.toml -j $(THREADS) --out $(TOP)/signoff
+	signoff run signoff/tumut_eet.toml -j $(THREADS) --out $(TOP)/signoff $(SIGNOFF_FLAGS)
 
 # floorplan and scan targets of the placed top, with the flow's settings
 .PHONY: check-floorplan-top
@@ -747,6 +747,7 @@ test-xcheck:
 # written before the top is built, because without them the top falls back
 # to preliminary views and its clock tree misses the partition pin budget.
 
+# SIGNOFF_FLAGS passes --release or --record to both whole runs.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory signoff-plane

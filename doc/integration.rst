@@ -2,34 +2,42 @@ Tumut-EET integration notes
 ===========================
 
 Tumut-EET is delivered as one hard block, ``tumut_eet``, 3,024 by
-1,890 um, with four copies of the partition ``eet_plane`` and twelve SRAMs
-inside it. You place it between the raster controller on its west side and
-the video PHYs on its east side, in orientation R0. The ports, their
-functions and the reset behavior are given in *Tumut-EET interface*; the
-block's structure and budgets are in *Tumut-EET specification*.
+1,890 um (5.715 mm²), with four copies of the partition ``eet_plane`` and
+twelve SRAMs inside it. You place it in orientation R0 between the raster
+controller on its west side and the video PHYs on its east side, at a y
+offset that is a multiple of 1.68 um, so that its reserved Metal5 tracks lie
+on yours, and of 15.12 um if your standard-cell rows run through the
+block's rows. The ports, their functions and the reset behavior are given in
+*Tumut-EET interface*; the block's structure and budgets are in *Tumut-EET
+specification*.
+
+Every figure in these notes comes from the release runs named in the
+README's table, on the layout of the release commit, unless a figure names
+another run.
 
 Pins
 ----
 
-Signal pins sit on the west and east edges on Metal3. The clock pins are on
-Metal5, on free tracks, because every clock net above the leaf-driving stage
-must run on Metal4 and Metal5 only. This holds on your side of the pin too,
-so route the clock nets to the block on Metal4 and Metal5.
+Signal pins sit on the west and east edges on Metal3, on tracks 2.52 um
+apart and centred on the middle of each edge. The clock pins are on Metal5,
+each on the middle track of a free band, because every clock net above the
+leaf-driving stage must run on Metal4 and Metal5 only. This holds on your
+side of the pin too, so route the clock nets to the block on Metal4 and
+Metal5.
 
-=====================================================  ========================  ===================
-Ports                                                  Edge                      Layer
-=====================================================  ========================  ===================
-``clk_core``                                           west, middle              Metal5, free track
-``clk_stream``                                         west                      Metal5, free track
-``rst_core_n``, ``rst_stream_n``                       west                      Metal3
-``s_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``,    west                      Metal3
-``s_axis_tready``
-``status_*``                                           west                      Metal3
-``scan_en``, ``test_mode``, ``scan_in[19:0]``          west                      Metal3
-``beam_*``                                             east                      Metal3
-``scan_out[19:0]``                                     east                      Metal3
-``VDD``, ``VSS``                                       over the block            TopMetal2 straps
-=====================================================  ========================  ===================
+=====================================================  ======  ==========  ========================
+Ports                                                  Edge    Layer       Position (um)
+=====================================================  ======  ==========  ========================
+``status_*``, ``rst_core_n``, ``rst_stream_n``,        west    Metal3      y = 863.10 to 1,026.90
+``s_axis_*``, ``scan_en``, ``test_mode``,
+``scan_in[19:0]``
+``clk_core``                                           west    Metal5      y = 945.00
+``clk_stream``                                         west    Metal5      y = 970.20
+``beam_*``, ``scan_out[19:0]``                         east    Metal3      y = 836.64 to 1,053.36
+``VDD``, ``VSS``                                       over    TopMetal2   horizontal straps
+                                                       the
+                                                       block
+=====================================================  ======  ==========  ========================
 
 Reserved Metal5 tracks
 ----------------------
@@ -37,26 +45,65 @@ Reserved Metal5 tracks
 Metal5 tracks run at a pitch of 0.42 um from y = 0 of the block's outline,
 and every fourth one, at y = 1.68·k um for k = 0, 1, 2 and so on, is left
 empty across the whole block, with the spacing that a minimum-width wire on
-it needs. The partitions are placed at y offsets that are multiples of
-15.12 um, the least common multiple of the 3.78 um row and the 1.68 um
-period, so their own reserved tracks (y = 1.68·k um from each partition's
-origin) lie on the top's.
+it needs. The partitions stand at y offsets that are multiples of 15.12 um,
+the least common multiple of the 3.78 um row and the 1.68 um period, so
+their own reserved tracks lie on the top's. These tracks are kept for your
+routing across the block, and the block offers no other routing resource
+across its area below TopMetal2.
 
-These tracks are kept for your routing across the block. Place the block at
-a y offset that puts them on your own reserved tracks: a multiple of
-1.68 um, and of 15.12 um if your standard-cell rows run through the block's
-rows. The abstract leaves the tracks open on Metal5, and the block offers no
-other routing resource across its area.
+Abstract
+--------
+
+The abstract (LEF) gives the outline, the pins as the layout tool writes
+them, and obstructions that close every layer the block uses, except for
+the reserved Metal5 tracks and the space between the TopMetal2 supply
+straps.
+
+=========  ==========================================================================
+Layer      In the abstract
+=========  ==========================================================================
+Metal1     obstructed over the whole outline
+Metal2     obstructed over the whole outline
+Metal3     obstructed over the whole outline, signal pins on the west and east edges
+Metal4     obstructed over the whole outline
+Metal5     obstructed in strips 1.06 um high, open in a band 0.62 um high centred on
+           every reserved track, the two clock pins
+TopMetal1  obstructed over the whole outline
+TopMetal2  not obstructed, the ``VDD`` and ``VSS`` straps as pins
+=========  ==========================================================================
+
+Each Metal5 band is one minimum-width wire (0.20 um) with the minimum Metal5
+spacing (0.21 um) on both sides, as the technology LEF gives them, which is
+also the clearance that the block's own Metal5 keeps. A wire of the minimum
+width on the track's centre line meets the spacing to the strips on either
+side if your router takes obstructions as minimum-width shapes
+(``USEMINSPACING OBS ON``, the LEF default, which the technology LEF keeps).
+A router that takes a strip's own height of 1.06 um as its width applies
+0.24 um and finds the tracks closed, so check that setting if the tracks
+look blocked. The bands at y = 0 and y = 1,890 um are open on their inner
+half. The clock pins lie between two bands, 0.64 um clear of a wire on
+either neighbouring track.
+
+``make check-abstract`` lays a minimum-width Metal5 wire along every
+reserved track from the west edge to the east edge (k = 1 to 1,124 for the
+block, 1 to 256 for the partition) and fails if any Metal5 obstruction or
+pin comes nearer than 0.21 um. Both hand-off abstracts pass it.
+``make test-abstract`` shows it failing on the abstract that the layout
+tool writes with whole-layer obstructions (all 1,124 tracks blocked), on a
+copy with a pin moved onto a track, and on unreadable files.
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS`` (the SRAMs' ``VDDARRAY``
-is tied to ``VDD`` inside). Its supply pins are the horizontal TopMetal2
-straps of the top level. Each strap is at most 5 um wide, or at least 5 um
-from its neighbors, and your TopMetal2 must keep the same rule towards them:
-5 um between TopMetal2 lines where one is wider than 5 um and they run side
-by side for over 50 um.
+is tied to ``VDD`` inside). Its supply pins are horizontal TopMetal2 straps
+over the whole block, 4.0 um wide, with ``VDD`` and ``VSS`` alternating
+every 15.12 um, so 11.12 um lies between neighbouring straps. Your
+TopMetal2 lines may run there. Keep the kit's minimum TopMetal2 spacing of
+2.0 um (TM2.b) to the straps, and 5.0 um (TM2.bR) where your line is wider
+than 5.0 um and runs beside a strap for over 50 um. A line of up to 5.0 um
+fits between two straps, and a wider one cannot run between them for more
+than 50 um.
 
 Inside the block the partitions take their supply on vertical TopMetal1
 straps, which are their supply pins and are tied to the top's TopMetal2.
@@ -76,62 +123,213 @@ Clock           Functional    Shift       Notes
 ``clk_stream``  133 MHz       25 MHz      7.518 ns, asynchronous to the core
 ==============  ============  ==========  =================================
 
-The block's clock insertion delay is at most 5.1 ns at the slow corner
-(1.08 V, 125 C), and the Liberty views give its value at each corner. Your
-clock tree must balance it: the block's port registers should see the clock
-at the same time as your registers that talk to them.
+Every port budget is counted from the mean clock arrival at the block's
+registers, not from the clock pin. Your clock tree must balance the block's
+insertion delay, so that the block's port registers see the clock at the
+same time as your registers that talk to them, and the budgets below then
+apply to your side of the ports as they are.
 
-Every port budget is counted from the mean clock arrival at the block's port
-registers, not from the clock pin. Because your tree balances the insertion
-delay, the budgets below apply to your side of the ports as they are.
-
-==============================  ==========  ===========  ===========
+==============================  ==========  ===========  ============
 Ports                           Clock       Input delay  Output delay
-==============================  ==========  ===========  ===========
+==============================  ==========  ===========  ============
 ``s_axis_*`` inputs             clk_stream  3.4 ns
 ``s_axis_tready``               clk_stream               3.4 ns
 ``beam_*``, ``status_*``        clk_core                 3.5 ns
 other ports                     --          3.4 ns       3.5 ns
 every port, shift               both        10.0 ns      10.0 ns
-==============================  ==========  ===========  ===========
+==============================  ==========  ===========  ============
 
 The budgets assume a ``sg13g2_buf_4`` driving each input and 15 fF on each
 output. The setup uncertainty is 3% of the period and the hold uncertainty
 50 ps.
 
-What the chip provides
-----------------------
+Insertion delay
+~~~~~~~~~~~~~~~
 
-* Both clocks, running whenever the block must leave reset.
-* ``rst_core_n`` and ``rst_stream_n``, asserted asynchronously and each held
-  low for at least 20 ns. Either one resets the whole block.
-* Scan control. Hold ``test_mode`` high for the whole of a test, shift and
-  capture, and low in functional mode. In shift, drive ``scan_en`` high and
-  both clocks at 25 MHz. The 20 chains hold at most about 700 flops each.
-* Routing on the reserved Metal5 tracks only, where it crosses the block.
+The block's clock insertion delay is at most 5.1 ns at the slow corner
+(1.08 V, 125 C). The mean arrival at the block's own registers is the
+reference of the port budgets, and the hand-off SDCs name it at every
+corner:
+
+==============  =========  ===========  ========  =============================
+Clock           Slow (ns)  Typical      Fast      Latest register, slow (ns)
+==============  =========  ===========  ========  =============================
+``clk_core``    2.532      1.578        1.048     2.714
+``clk_stream``  0.736      0.462        0.308     0.810
+==============  =========  ===========  ========  =============================
+
+The latest ``clk_core`` register includes the partitions' own trees, which
+the top reaches in 0.34 to 0.37 ns at the slow corner, against a budget of
+1.8 ns.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_stream_n`` are asserted asynchronously and
+released through a two-flop synchronizer in each clock domain. Either pin
+resets the whole block. Hold each one low for at least 20 ns, with both
+clocks running whenever the block must leave reset.
+
+Scan
+----
+
+Hold ``test_mode`` high for the whole of a test, shift and capture, and low
+in functional mode. In shift, drive ``scan_en`` high and both clocks at
+25 MHz. The chains are as follows:
+
+==========  ==============  ==========================  =======
+Chains      Clock           Flops                       Length
+==========  ==============  ==========================  =======
+0 to 3      ``clk_core``    partition ``u_plane_c``     555, 555, 555, 554
+4 to 7      ``clk_core``    partition ``u_plane_m``     555, 555, 555, 554
+8 to 11     ``clk_core``    partition ``u_plane_y``     555, 555, 555, 554
+12 to 15    ``clk_core``    partition ``u_plane_k``     555, 555, 555, 554
+16 to 18    ``clk_core``    top level                   165, 165, 163
+19          ``clk_stream``  top level                   585
+==========  ==============  ==========================  =======
+
+``scan_in[n]`` enters chain n on the west edge and ``scan_out[n]`` leaves it
+on the east edge. The chains have no lockup latch between clock domains,
+because no chain crosses one.
+
+Timing hand-off
+---------------
+
+You time the block in one of two ways: flat, from its netlist, the
+extracted wires of each corner and the partition's Liberty views, or as one
+cell, from the block's own Liberty views. Both take the stand-alone SDCs,
+one for each mode.
+
+Constraints
+~~~~~~~~~~~
+
+The project's constraints find the mean clock arrival with a helper of the
+sign-off tool, which you do not have. ``make views-top`` therefore writes
+``tumut_eet_func.sdc`` and ``tumut_eet_shift.sdc`` by
+``flow/tumut_eet/handoff_sdc.tcl``, which reads the routed top at the slow,
+typical and fast corners on their extracted wires, sources the project's
+SDC as the sign-off does, and writes it again with each mean-arrival
+reference resolved to an explicit ``-clock`` and ``-reference_pin``. Each
+file begins with a header that names the source SDC, the database, the
+commit and the mean arrival at every corner. A reference pin serves every
+corner, where a number would be right at one corner only. When you time the
+block as one cell, the reference pins do not exist: count the budgets from
+the clock pin plus the mean arrival of the table above at your corner.
+
+Parasitics
+~~~~~~~~~~
+
+Use the extracted wires of each corner, ``tumut_eet_slow.spef``,
+``_typ.spef`` and ``_fast.spef``. They are extracted as sign-off extracts
+them, with the kit's rules, the vias' resistance, and 1.12 and 0.88 times
+the capacitance at the slow and fast corners. The flow's own single SPEF
+gives vias under a third of that resistance and serves every corner, and on
+the layout signed off at commit c009d98 it moved the worst slack by up to
+133 ps (shift mode, slow corner, setup), so it is not handed off.
+
+Checking the hand-off
+~~~~~~~~~~~~~~~~~~~~~
+
+``make check-handoff-timing`` times each mode at the slow and fast corners,
+each in a fresh OpenSTA session that reads only the hand-off netlist, the
+kit's and the partition's Liberty, the corner's SPEF and the hand-off SDC,
+and compares the setup and hold WNS with the whole sign-off's for the same
+mode and corner. It fails on a difference over 10 ps. Only the choice of
+reference pin can move the slack here, by about 1 ps, while a wrong
+reference or budget moves it by 20 ps and more. It first requires the
+routed DEF and the partition views to be those that the sign-off recorded.
+``make test-handoff`` shows it failing on a changed input delay, an early
+and a missing reference pin, a missing SPEF, a sign-off record without its
+figure, another DEF and a netlist that is not the DEF's. The typical corner
+is not compared.
+
+The netlist leaves out the antenna diodes beside the partitions and the
+fill cells, so the diodes' pins (1.1 fF each) are no loads in a netlist
+session. The check accepts exactly these names in the SPEF.
+
+.. include:: ../runs/handoff_timing.rst
+
+Liberty views against the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make model-compare`` times the block's Liberty view, as one cell in a
+wrapper with the block's ports, against the routed netlist on its extracted
+wires, at each corner, in the functional mode. The view's arcs start at the
+clock pins, so both sessions read the functional SDC without its reference
+pins, with every port delay and clock uncertainty set to zero. Setup is
+then the period less the worst setup slack, hold the negated hold slack,
+and clock to output the period less the setup slack (late) or the hold
+slack (early), all from the clock pin's edge.
+
+The views are written on the same extracted wires, one corner a session,
+and follow the routed top to within 16 ps on every port arc. They are
+slightly pessimistic on the clock to output. The insertion delay of a view
+is its clock tree path across every sink, while the routed figure is the
+earliest and latest arrival at the port registers, so the two are not the
+same quantity. The ``clk_core`` figures of the view include the partitions'
+sinks, rest on the partition's Liberty view, and are estimates.
+
+.. include:: ../runs/model_compare.rst
 
 Hand-off views
 --------------
 
-The project's Makefile builds every view from a clean checkout (``make
-views-plane views-top``). Look in the
+The project's Makefile builds every view from a clean checkout. Look in the
 README for the state of sign-off before you take them.
 
-=====================  ==================================================================
-View                   Contents
-=====================  ==================================================================
-GDS                    the block's layout, partitions and SRAMs merged in
-LEF                    the abstract: outline, pins, obstructions, reserved tracks open
-Liberty                timing models of the block at the slow (1.08 V, 125 C), typical
-                       (1.20 V, 25 C) and fast (1.32 V, -40 C) corners
-Verilog netlist        the gate-level netlist of the top and the partition
-SPEF                   the extracted parasitics of the top and the partition, per corner
-SDC                    the block's constraints for the functional and the shift mode
-rule script            ``flow/rules/``, the manufacturability rules, which report each
-                       rule's violations on a routed database
-=====================  ==================================================================
+=====================  ==========================  =====================================================
+View                   Make target                 Contents
+=====================  ==========================  =====================================================
+GDS                    ``views-top``               ``tumut_eet.gds``, partitions and SRAMs merged in
+LEF                    ``views-top``               ``tumut_eet.lef``, the abstract with the reserved
+                                                   tracks open
+Liberty                ``views-top``               ``tumut_eet_slow.lib``, ``_typ.lib``, ``_fast.lib``
+                                                   at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C
+Verilog netlist        ``views-top``,              ``tumut_eet.v`` and ``eet_plane.v``
+                       ``views-plane``
+SPEF                   ``views-top``,              ``tumut_eet_slow.spef`` and so on, and the
+                       ``views-plane``             partition's ``eet_plane_slow.spef`` and so on
+SDC                    ``views-top``               ``tumut_eet_func.sdc`` and ``tumut_eet_shift.sdc``,
+                                                   stand-alone
+partition views        ``views-plane``             ``eet_plane.lef`` and ``eet_plane_*.lib``, for
+                                                   timing the block flat
+rule script            ``flow/rules/``             the manufacturability rules, which report each
+                                                   rule's violations on a routed database
+=====================  ==========================  =====================================================
 
-Run the rule script on your routed chip as well. It checks that no clock net
-above the leaf-driving stage runs below Metal4, that every cell with five or
-more signal pins has one site of padding on each side, and that no shape
-lies on a reserved Metal5 track.
+The views land in ``build/tumut_eet/results`` and
+``build/eet_plane/results``.
+
+Running the rule script on your chip
+------------------------------------
+
+The rule script checks that no clock net above the leaf-driving stage runs
+below Metal4, that every cell with five or more signal pins has one site of
+padding on each side, and that no shape lies on a reserved Metal5 track. It
+uses OpenROAD's Tcl commands and database alone. Load your routed chip from
+an OpenROAD database, or from its DEF with the LEF files that it needs:
+
+.. code-block:: sh
+
+   RULES_DESIGN=chip.odb openroad -exit flow/rules/report.tcl
+   RULES_DESIGN=chip.def RULES_LEFS="tech.lef cells.lef tumut_eet.lef" openroad -exit flow/rules/report.tcl
+
+It prints one line a rule and exits with 1 when any rule is broken. A
+clock net that reaches the clock pin of a hardened block counts as a trunk
+only if the block's master is listed in ``trunk_masters`` of
+``flow/rules/manufacturability.tcl``, which names ``eet_plane`` alone. Add
+``tumut_eet``, and every hardened block of your own with a tree inside it,
+to that list before you run the script on your chip, or the nets to their
+clock pins are taken as leaf nets and left unchecked.
+
+Not checked
+-----------
+
+* Metal fill and density: no fill is laid, and the sign-off's decks ran
+  without the density rules.
+* The inside of the kit's SRAMs, which DRC and LVS take as black boxes.
+* Glitch power: the power figures come from a run without cell delays.
+* The typical corner in the hand-off timing check.
+* The rule script read the block's routed DEF in OpenROAD and passed, but
+  took 115 nets as clock nets there, against 150 in the layout tool's own
+  database of the same layout. The difference was not traced.
