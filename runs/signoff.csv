@@ -25,7 +25,7 @@ tumut_eet,exceptions,16
 tumut_eet,hold_slack_ns,0.099057
 tumut_eet,max_delays_ns,7.5
 tumut_eet,period_ns,8.695
-tumut_eet,power_mw,3.62809
+tumut_eet,power_mw,46.8605
 tumut_eet,setup_slack_ns,1.65264
 tumut_eet,synth_cells,2952
 tumut_eet,timed_endpoints,5252
