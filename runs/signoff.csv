@@ -20,6 +20,7 @@ tumut_eet,bench_plane_pixels_per_cycle,2
 tumut_eet,cell_area_um2,99652.3
 tumut_eet,core_area_um2,5.58821e+06
 tumut_eet,die_area_um2,5.71536e+06
+tumut_eet,die_aspect_ratio,1.6
 tumut_eet,excepted_endpoints,368
 tumut_eet,exceptions,16
 tumut_eet,hold_slack_ns,0.099057
