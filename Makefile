@@ -172,8 +172,8 @@ $(PLANE_RESULTS)/eet_plane_%.spef: $(PLANE_CORNER_SPEFS)
 $(PLANE_RESULTS)/eet_plane.lef: $(PLANE_RESULTS)/eet_plane_slow.lib
 	test -s $@
 
-$(PLANE_RESULTS)/eet_plane.v: $(PLANE_RESULTS)/6_final.def
-	cp $(PLANE_RESULTS)/6_final.v $@
+$(PLANE_RESULTS)/eet_plane.v: $(PLANE_RESULTS)/6_final.def flow/scripts/handoff_netlist.tcl
+	$(call layout_script,flow/scripts/handoff_netlist.tcl,DESIGN_ODB=$(PLANE_RESULTS)/6_final.odb NETLIST=$@)
 
 $(PLANE_RESULTS)/eet_plane.sdc: $(PLANE_SDC)
 	cp $< $@
@@ -409,8 +409,8 @@ $(TOP_RESULTS)/tumut_eet.lef: $(TOP_RESULTS)/tumut_eet_slow.lib
 $(TOP_RESULTS)/tumut_eet.gds: $(TOP_RESULTS)/6_final.gds
 	cp $< $@
 
-$(TOP_RESULTS)/tumut_eet.v: $(TOP_RESULTS)/6_final.def
-	cp $(TOP_RESULTS)/6_final.v $@
+$(TOP_RESULTS)/tumut_eet.v: $(TOP_RESULTS)/6_final.def flow/scripts/handoff_netlist.tcl
+	$(call layout_script,flow/scripts/handoff_netlist.tcl,DESIGN_ODB=$(TOP_RESULTS)/6_final.odb NETLIST=$@)
 
 # The hand-off SDC of each mode takes every port budget's reference pin from
 # the routed top on the extracted wires at every corner, and needs no file of

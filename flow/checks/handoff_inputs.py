@@ -10,7 +10,7 @@ from collections import Counter
 from pathlib import Path
 
 # cells that the netlist writer leaves out, as they carry no logic
-PHYSICAL_ONLY = re.compile(r"^sg13g2_(fill|decap|antenna|tap)\w*$")
+PHYSICAL_ONLY = re.compile(r"^sg13g2_(fill|decap|tap)\w*$")
 
 
 def fail(message):
@@ -90,7 +90,7 @@ def main():
             fail(f"{path} is not the sign-off's {key} (sha256 {found[:12]}, recorded {recorded[key][:12]})")
         print(f"handoff inputs: {path} is the sign-off's {key}")
 
-    # The netlist must be the layout's, less its physical-only cells.
+    # The netlist must be the layout's, less its cells without a signal pin.
     components = def_components(Path(arguments.def_file))
     instances = netlist_instances(Path(arguments.netlist))
     foreign = [name for name in instances if name not in components]

@@ -70,21 +70,31 @@ def write(header, rows, csv_path, rst_path):
 
 def timing(arguments):
     rows = []
+    endpoint_rows = []
     failed = 0
     for mode in arguments.modes:
         for corner in arguments.corners:
             path = Path(arguments.folder) / f"{mode}_{corner}.tsv"
             found = read_rows(path, 7)
-            if [row[2] for row in found] != ["setup", "hold"]:
-                fail(f"{path}: expected a setup and a hold line")
-            for row in found:
+            if [row[2] for row in found] != ["setup", "hold", "endpoints"]:
+                fail(f"{path}: expected a setup, a hold and an endpoints line")
+            for row in found[:2]:
                 slack = number(row[3], path)
                 reference = number(row[4], path)
                 difference = number(row[5], path)
                 failed += row[6] != "PASS"
                 rows.append([mode, corner, row[2], f"{slack:.4f}", f"{reference:.4f}", f"{difference:+.1f}", row[6]])
+            compared = int(number(found[2][3], path))
+            beyond = int(number(found[2][4], path))
+            largest = number(found[2][5], path)
+            failed += found[2][6] != "PASS"
+            endpoint_rows.append([mode, corner, f"{compared}", f"{beyond}", f"{largest:+.1f}", found[2][6]])
     header = ["Mode", "Corner", "Check", "Hand-off WNS (ns)", "Sign-off WNS (ns)", "Difference (ps)", "Result"]
     write(header, rows, arguments.csv, arguments.rst)
+    endpoint_header = ["Mode", "Corner", "Endpoints", "Beyond tolerance", "Largest difference (ps)", "Result"]
+    with open(arguments.rst, "a") as file:
+        file.write("\n")
+        file.write(rst_table(endpoint_header, endpoint_rows))
     if failed and not arguments.study:
         fail(f"{failed} comparisons beyond the tolerance")
     if failed:

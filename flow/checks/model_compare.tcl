@@ -92,7 +92,7 @@ if {[catch {
             fail "SPEF not read: $spef_error"
         }
         foreach line [split $spef_messages "\n"] {
-            if {[regexp {^(Warning|Error)} $line] && ![regexp {(instance|net) partition_diode_\d+(:A)? not found} $line]} {
+            if {[regexp {^(Warning|Error)} $line]} {
                 fail "SPEF: $line"
             }
         }

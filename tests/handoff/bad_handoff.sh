@@ -6,7 +6,7 @@
 # The check must pass on the inputs as given, and fail on each bad copy.
 
 set -uo pipefail
-work=build/handoff/test
+work=${WORK:-build/tumut_eet/handoff/test}
 rm -rf "$work"
 mkdir -p "$work"
 good_sdc=$SDC
@@ -24,13 +24,15 @@ run_check() {
 # make the bad inputs
 echo "bad_handoff: making the bad inputs in $work"
 sed -E 's/-max 3\.4 \$stream_inputs/-max 3.45 $stream_inputs/' "$good_sdc" > "$work/input_delay.sdc"
-sed -E '/\$stream_(inputs|outputs|scan)/s/-reference_pin \[get_pins \{[^}]*\}\]/-reference_pin [get_pins {u_fifo.gen_entry[0].word[19]$_DFF_P_\/CLK}]/' \
-    "$good_sdc" > "$work/early_reference.sdc"
-sed -E 's/-reference_pin \[get_pins \{u_trapping[^}]*\}\]/-reference_pin [get_pins {u_trapping.no_such_register\/CLK}]/' \
+# Count the stream budgets from the clock port, ahead of the stream side's
+# tree, in place of the register at its mean arrival.
+sed -E '/-clock clk_stream/s/-reference_pin \[get_pins \{[^}]*\}\]/-reference_pin [get_ports clk_stream]/' \
+    "$good_sdc" > "$work/wrong_reference.sdc"
+sed -E 's/-reference_pin \[get_pins \{[^}]*\}\]/-reference_pin [get_pins {no_such_register\/CLK}]/' \
     "$good_sdc" > "$work/missing_reference.sdc"
 grep -v "^worst	max	" "$good_facts" > "$work/no_setup_figure.tsv"
 sed -E 's/^(worst	min	).*/\1n\/a/' "$good_facts" > "$work/unparsed_hold_figure.tsv"
-for made in input_delay early_reference missing_reference; do
+for made in input_delay wrong_reference missing_reference; do
     if cmp -s "$good_sdc" "$work/$made.sdc"; then
         echo "bad_handoff: ERROR the $made case is the same as $good_sdc"
         exit 1
@@ -40,7 +42,7 @@ done
 # each case: name, expected message, settings
 cases=(
     "input_delay|setup WNS .* FAIL|SDC=$work/input_delay.sdc"
-    "early_reference|setup WNS .* FAIL|SDC=$work/early_reference.sdc"
+    "wrong_reference|ps FAIL|SDC=$work/wrong_reference.sdc"
     "missing_reference|FAIL: SDC|SDC=$work/missing_reference.sdc"
     "missing_spef|FAIL: missing or empty input|SPEF=$work/none.spef"
     "no_setup_figure|FAIL: no 'worst max' line|SIGNOFF_FACTS=$work/no_setup_figure.tsv"

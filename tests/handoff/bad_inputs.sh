@@ -9,7 +9,7 @@ record=${1:?give the sign-off report.json}
 def_file=${2:?give the routed DEF that the sign-off recorded}
 netlist=${3:?give the hand-off netlist}
 key=build/tumut_eet/results/6_final.def
-work=build/handoff/test_inputs
+work=${WORK:-build/tumut_eet/handoff/test_inputs}
 rm -rf "$work"
 mkdir -p "$work"
 
