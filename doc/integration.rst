@@ -232,20 +232,24 @@ Checking the hand-off
 
 ``make check-handoff-timing`` times each mode at the slow and fast corners,
 each in a fresh OpenSTA session that reads only the hand-off netlist, the
-kit's and the partition's Liberty, the corner's SPEF and the hand-off SDC,
-and compares the setup and hold WNS with the whole sign-off's for the same
-mode and corner. It fails on a difference over 10 ps. Only the choice of
-reference pin can move the slack here, by about 1 ps, while a wrong
-reference or budget moves it by 20 ps and more. It first requires the
-routed DEF and the partition views to be those that the sign-off recorded.
-``make test-handoff`` shows it failing on a changed input delay, an early
-and a missing reference pin, a missing SPEF, a sign-off record without its
-figure, another DEF and a netlist that is not the DEF's. The typical corner
-is not compared.
+kit's and the partition's Liberty, the corner's SPEF and the hand-off SDC.
+It compares the setup and hold WNS, and the slack of every endpoint that the
+whole sign-off lists (5,557 in the functional mode, 4,919 in shift), with
+the sign-off's for the same mode and corner, and fails on any difference
+over 10 ps. Only the choice of reference pin can move the slack here, by
+about 1 ps, while a wrong reference or budget moves it by 50 ps and more. It
+first requires the routed DEF and the partition views to be those that the
+sign-off recorded, and the netlist to hold every cell of the DEF that has a
+signal pin. ``make test-handoff`` shows it failing on an input delay 50 ps
+longer, on stream budgets counted from the clock port, on a missing
+reference pin, a missing SPEF, a sign-off record without its figure or with
+an unreadable one, another DEF, a foreign instance and a missing register.
+The typical corner is not compared.
 
-The netlist leaves out the antenna diodes beside the partitions and the
-fill cells, so the diodes' pins (1.1 fF each) are no loads in a netlist
-session. The check accepts exactly these names in the SPEF.
+The hand-off netlists keep the antenna diodes that the layout places beside
+the partitions' pins, because their pins load the nets (about 1.1 fF each).
+Without them the endpoint slack of the reset paths into the partitions came
+out up to 38 ps better than the sign-off's on this layout.
 
 .. include:: ../runs/handoff_timing.rst
 

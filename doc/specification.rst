@@ -380,21 +380,21 @@ count from its own origin.
 ===========================  ==========  ==================  ==================
 Level                        Estimate    Synthesis           Routed
 ===========================  ==========  ==================  ==================
-``eet_plane``, cells each    15,000      15,573              18,965
-``eet_plane``, utilization   52%         45% (with scan)     50.5%
-``tumut_eet``, own cells     12,000      2,950               4,348
-block, placed cells          72,000      65,242              80,208
+``eet_plane``, cells each    15,000      15,573              19,027
+``eet_plane``, utilization   52%         45% (with scan)     52.4%
+``tumut_eet``, own cells     12,000      2,952               4,388
+block, placed cells          72,000      65,244              80,496
 ===========================  ==========  ==================  ==================
 
-The routed figures are those of the whole sign-off runs recorded in
-``runs/signoff.csv`` and the run records in ``runs/``. The top's own logic
-is a quarter of its estimate: the stream FIFO, unpacker, decoder, timer,
+The routed figures are those of the release runs recorded in
+``runs/signoff.csv`` and ``runs/release.rst``. The top's own logic is a
+quarter of its estimate: the stream FIFO, unpacker, decoder, timer,
 trapping and framer need no more, and nothing was added to reach a size.
 
 The top's outline follows from the partitions. A 302.40 um west column,
 the 2,403.36 um partition and a 318.24 um east column give 3,024 um, and
 four partitions at a pitch of 453.60 um with margins give 1,890 um, exactly
-1.6 to 1. The derivation is in ``doc/top_floorplan.rst``.
+1.6 to 1. The derivation is in *Tumut-EET top-level floorplan*.
 
 Channels
 ~~~~~~~~

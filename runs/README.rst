@@ -32,6 +32,15 @@ top    sign-off, first whole run (FAIL: levels)    final    +1.623    0        +
 top    sign-off, second whole run: SIGNOFF PASS    final    +1.623    0        +0.079  --        0      98,968      top_routing, c009d98
 top    clean clone, preliminary views (CTS stop)   cts      --        --       --      --        --     --          top_routing, e694dcc
 top    clean clone, make signoff: SIGNOFF PASS     final    +1.623    0        +0.079  --        0      98,968      top_routing, e38ca94
+plane  114 rows, corner wire values                grt      +0.88     0        +0.10   0         --     --          plane_outline, e01e40a
+plane  114 rows, routed timing stage               routed   +0.520    0        +0.070  0         0      295,061     plane_outline, e01e40a
+plane  sign-off, whole run (FAIL: record)          final    +0.629    0        +0.061  --        0      295,061     plane_outline, 21da974
+top    114-row views, corner wire values           routed   +1.643    0        +0.092  0         0      --          release, 3f7760f
+plane  sign-off, whole run: SIGNOFF PASS           final    +0.629    0        +0.061  --        0      295,061     release, af048a9
+plane  clean clone, --release: SIGNOFF PASS        final    +0.629    0        +0.061  --        0      295,061     release, 71e0aad
+top    clean clone, --release (FAIL: record)       final    +1.653    0        +0.099  --        0      99,652      release, 71e0aad
+plane  --release: SIGNOFF PASS                     final    +0.629    0        +0.061  --        0      295,061     release, 6bc296e
+top    --release: SIGNOFF PASS                     final    +1.653    0        +0.099  --        0      99,652      release, 6bc296e
 =====  ==========================================  =======  ========  =======  ======  ========  =====  ==========  ==========================
 
 Records
@@ -46,6 +55,8 @@ Record                        What it decided
 ``top_floorplan.rst``         top halos, Metal5 landing straps, scan chains, preliminary views
 ``top_routing.rst``           top rows in the channels, trunk, repeater spacing, sign-off
 ``dft_checks.rst``            scan shift and reset X checks and their failing cases
+``plane_outline.rst``         partition at 114 rows, the flow-to-sign-off gap and its fix
+``release.rst``               release 1.0: the release runs, own checks and hand-off checks
 ``signoff.csv``               the main figures of the last whole sign-off of each level
 ============================  ===================================================================
 

@@ -1,0 +1,132 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 9f46eb5: the 114-row partition, the top re-closed on
+its views, the hand-off views and their checks, and the figures recorded in
+``signoff.csv``.
+
+Runs
+----
+
+The release runs were made in the project's checkout, from commit 6bc296e,
+with ``make signoff SIGNOFF_FLAGS=--release`` on six threads. Commit
+9f46eb5 landed while the sign-off ran, and changes only the hand-off
+scripts that the own checks at its end used. The checkout's build was
+up to date, so the command ran the whole sign-off of each level with the
+release bars, then the project's own checks on the routed databases and
+every hand-off view, in 52 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS eet_plane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tumut_eet: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both runs checked ``lock`` (the limits files against the locked ones),
+``goals`` (die areas and the top's aspect ratio) and ``record`` (the
+figures of ``signoff.csv``), and the top's ``levels`` check found the
+partition's run passed on the same GDS and RTL. Commit 9f46eb5 and the
+document commits after it change nothing that sign-off reads.
+
+A clean clone of commit 71e0aad, with an empty ``build/``, ran the same
+command before. It rebuilt both levels from the RTL to GDS, byte for byte
+the layouts of the checkout (routed DEF SHA-256 be6c5a5e for the
+partition, ec689e69 for the top). The partition passed with the release
+bars. The top passed every check but ``record``, because
+``runs/signoff.csv`` lacked the aspect-ratio figure of the new goal, which
+commit 6bc296e recorded:
+
+.. code-block:: text
+
+   SIGNOFF PASS eet_plane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   FAIL  record       17 of 18 items passed
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): die_aspect_ratio
+   SIGNOFF FAIL tumut_eet (not signed off): 29 passed; failed: record; not applicable: lock, frozen, rebuilt, faults
+
+The clone lies outside the folder that holds the locked limits, so its
+``lock`` check had nothing to compare there. The own checks then ran in the
+clone on its layouts. There ``make test-handoff`` failed at first: its
+missing-reference case named a register of the earlier layout, and, once
+that was mended, its wrong-reference case still passed. The hand-off check
+compared the worst slack alone, which no stream port path sets, and the
+case's failure pattern held a ``|`` that split its settings. Commit 9f46eb5
+makes the check compare the slack of every endpoint as well, counts the bad
+case's stream budgets from the clock port, and makes the hand-off netlists
+keep the antenna diodes, without which 275 endpoints of the reset paths
+into the partitions read up to 38 ps better than sign-off. With these
+scripts every own check passed in the clone and in the checkout.
+
+CI (``.ci/run`` on another clean clone of commit 71e0aad) passed its six
+steps in 10 minutes 34 seconds.
+
+Figures
+-------
+
+=============================  ==================  ==================
+Figure                         ``eet_plane``       ``tumut_eet``
+=============================  ==================  ==================
+die (um)                       2403.36 x 430.92    3024.00 x 1890.00
+die area (um²)                 1,035,656           5,715,360
+cells, synthesis               15,573              2,952
+cells, routed                  19,027              4,388
+cell area (um²)                295,061             99,652
+utilization, core less macros  52.4 %              --
+setup WNS, func slow (ns)      +0.629              +1.653
+hold WNS, func fast (ns)       +0.061              +0.099
+setup WNS, shift slow (ns)     +30.995             +5.014
+hold WNS, shift fast (ns)      +0.061              +0.099
+mean clock arrival, slow (ns)  1.951               2.531 (clk_core),
+                                                   0.736 (clk_stream)
+static IR drop, VDD / VSS      0.15 % / 0.13 %     0.14 % / 0.13 %
+power, workload (mW)           10.81               46.86 (partitions
+                                                   from their runs)
+DRC, LVS, antennas             0, pass, 0          0, pass, 0
+=============================  ==================  ==================
+
+The top's IR drop and power take the partitions as their own runs give
+them, so at the top they are estimates. Top and partition drops add to
+0.29 % on VDD and 0.26 % on VSS, against 3 %.
+
+Own checks
+----------
+
+=====================================  ==================================================
+Check                                  Result
+=====================================  ==================================================
+flat timing, func slow setup           +0.628 ns at the matcher's first stage
+flat timing, func fast hold            +0.026 ns at ``u_decoder.address[14]`` from
+                                       ``scan_in[16]``
+flat timing, shift                     setup +5.014 ns, hold +0.026 ns
+insertion delay                        latest ``clk_core`` register 2.714 ns (limit 5.1),
+                                       partition pins 0.340 to 0.366 ns (budget 1.8)
+floorplan, routed top                  pass: channels 22.68 um, TopMetal2 lines at most
+                                       4.00 um wide, 20 chains
+rule report                            0 violations of each rule at both levels
+abstracts                              tracks open: 1,124 of 1,124 (top), 256 of 256
+                                       (partition)
+scan shift                             20 chains at the top, 4 in the partition, no
+                                       mismatch
+reset X check                          no unknown control output at RTL and on both
+                                       netlists
+=====================================  ==================================================
+
+The flat hold figure is a port path: ``scan_in[16]`` has a minimum input
+delay of 0 from the mean clock arrival. Flat timing, which sees the
+partitions' registers too, counts it from 0.917 ns at the fast corner,
+where the top's sign-off counts it from 1.048 ns, the mean over the top's
+own registers, and reads the same path at +0.104 ns.
+
+Hand-off timing
+---------------
+
+.. include:: handoff_timing.rst
+
+Liberty views against the routed top
+------------------------------------
+
+.. include:: model_compare.rst
+
+Not checked
+-----------
+
+Metal density (no fill is laid), the inside of the kit's SRAMs, glitch
+power, and the typical corner in the hand-off timing check.
