@@ -458,7 +458,8 @@ RTL freeze
 
 The RTL is frozen at commit 22e28af, the RTL on which both levels passed
 their whole sign-off (the partition at commit c696f32, the top at commit
-c009d98). From here on an RTL change needs a reason from a report, a review
+c009d98), and again with the release bars on the 114-row partition (commit
+6bc296e). From here on an RTL change needs a reason from a report, a review
 or a failing test, and is made as an ECO: the frozen RTL and scripts stay as
 they are, and the change is a patch in ``eco/`` with its own sign-off
 configuration.

@@ -142,15 +142,15 @@ column, the four partitions' clock pins (Metal5, on their west edges) and,
 through the channel between ``u_plane_y`` and ``u_plane_m``, the east
 column. ``clk_stream`` feeds the west column alone. The tree builder takes
 each partition's clock pin as a sink whose internal latency is that of the
-partition's timing view (``max_clock_tree_path``, 1.92 to 2.23 ns at the
+partition's timing view (``max_clock_tree_path``, 2.15 to 2.45 ns at the
 slow corner), and delays the top's registers by that much, so hold holds
 across the boundary without latency set by hand.
 
 ================================  =====================  ================
 Figure (slow corner)              Value                  Limit
 ================================  =====================  ================
-top pin to a partition pin        0.37 to 0.39 ns        1.8 ns
-top pin to the latest register    2.56 ns, both levels   5.1 ns
+top pin to a partition pin        0.34 to 0.37 ns        1.8 ns
+top pin to the latest register    2.71 ns, both levels   5.1 ns
 trunk repeaters                   up to 450 um apart
 ================================  =====================  ================
 
@@ -266,30 +266,30 @@ database of either level with the flow's settings, and fails on any of these:
 Results
 -------
 
-Routed at commit 1e7700c on the partition's own views, and signed off at
-commit c009d98 on the same layout (``make signoff-top``: SIGNOFF PASS, 31
+Routed on the 114-row partition's own views and signed off with the
+release bars in the release runs of commit 6bc296e (SIGNOFF PASS, 31
 checks):
 
 ===================================  ==============================================
 Figure                               Value
 ===================================  ==============================================
 die, core                            3024.00 x 1890.00 um, 3004.80 x 1859.76 um
-placed cells, cell area              4,348 (fill and partitions aside), 98,968 um²
-setup WNS, slow corner               +1.623 ns (func), +4.778 ns (shift), TNS 0
-hold WNS, fast / slow corner         +0.079 ns / +0.284 ns, both modes
-flat timing, both levels             setup +0.290 ns, hold +0.046 ns at worst
-partition pins, latest clock pin     0.37 to 0.39 ns, 2.56 ns (slow corner)
+placed cells, cell area              4,388 (fill and partitions aside), 99,652 um²
+setup WNS, slow corner               +1.653 ns (func), +5.014 ns (shift), TNS 0
+hold WNS, fast / slow corner         +0.099 ns / +0.316 ns, both modes
+flat timing, both levels             setup +0.628 ns, hold +0.026 ns at worst
+partition pins, latest clock pin     0.34 to 0.37 ns, 2.71 ns (slow corner)
 router violations, DRC, LVS          0, 0, clean
 antenna                              0 nets, and no marker of the kit's deck
-IR drop, VDD / VSS                   0.110 % / 0.306 % (limit 1 %)
+IR drop, VDD / VSS                   0.14 % / 0.13 % (limit 1 %), an estimate
 manufacturability report             PASS, 0 violations
 floorplan check, routed              PASS, 9 of 9
 ===================================  ==============================================
 
 The sign-off's DRC and LVS take each partition as a black box that its own
 run has passed on the same GDS, which the levels check confirms. Metal
-density was not checked, and no metal fill is laid. The run record *Top routing and sign-off* has each run
-and the sign-off's summary.
+density was not checked, and no metal fill is laid. The run records *Top routing and sign-off* and *Release
+1.0* have each run and the sign-off's summary.
 
 .. image:: ../runs/tumut_eet_routed.png
    :alt: routed top, the partitions as frames, the clock trunk in the middle channel
