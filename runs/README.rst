@@ -41,6 +41,8 @@ plane  clean clone, --release: SIGNOFF PASS        final    +0.629    0        +
 top    clean clone, --release (FAIL: record)       final    +1.653    0        +0.099  --        0      99,652      release, 71e0aad
 plane  --release: SIGNOFF PASS                     final    +0.629    0        +0.061  --        0      295,061     release, 6bc296e
 top    --release: SIGNOFF PASS                     final    +1.653    0        +0.099  --        0      99,652      release, 6bc296e
+plane  clean clone, --release: SIGNOFF PASS        final    +0.629    0        +0.061  --        0      295,061     release, 4e2496f
+top    clean clone, --release: SIGNOFF PASS        final    +1.653    0        +0.099  --        0      99,652      release, 4e2496f
 =====  ==========================================  =======  ========  =======  ======  ========  =====  ==========  ==========================
 
 Records

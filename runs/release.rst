@@ -55,8 +55,21 @@ keep the antenna diodes, without which 275 endpoints of the reset paths
 into the partitions read up to 38 ps better than sign-off. With these
 scripts every own check passed in the clone and in the checkout.
 
-CI (``.ci/run`` on another clean clone of commit 71e0aad) passed its six
-steps in 10 minutes 34 seconds.
+A second clean clone, of commit 4e2496f (the release with its first
+records), repeated the whole command in 55 minutes with nothing built
+before. It rebuilt the same two layouts byte for byte, and every check
+passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS eet_plane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS tumut_eet: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The own checks there gave the figures below again, the hand-off timing
+check included. Its ``lock`` is N/A for the reason above.
+
+CI (``.ci/run`` on clean clones) passed its six steps at commit 71e0aad in
+10 minutes 34 seconds and at commit 4e2496f in 9 minutes 46 seconds.
 
 Figures
 -------

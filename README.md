@@ -27,7 +27,9 @@ with the release bars on its sign-off inputs (unchanged since commit
 hand-off scripts of 9f46eb5 and built every hand-off view:
 `signoff run signoff/NAME.toml --release` gave SIGNOFF PASS for `eet_plane`
 and for `tumut_eet`, with nothing open. Later commits change documents only
-([runs/release.rst](runs/release.rst)).
+([runs/release.rst](runs/release.rst)). From a clean checkout of commit
+4e2496f the same command rebuilt both layouts byte for byte and passed
+again at both levels, with every own check.
 
 ## Targets and results
 
