@@ -689,6 +689,39 @@ ci:
 	scripts/ci.sh
 
 # ------------------------------------------------------------------------------
+# Release 1.1: functional ECO on the routed top
+# ------------------------------------------------------------------------------
+
+# The release 1.0 RTL and bench stay as they are. The ECO's changes are
+# patches in eco/, applied here to copies that the ECO's synthesis, sign-off
+# and bench read.
+ECO = build/eco
+ECO_TOP = build/tumut_eet_eco
+ECO_RTL = $(ECO)/rtl
+ECO_NETLIST = $(ECO_TOP)/synth/tumut_eet.v
+ECO_PATCHES = eco/rtl.patch eco/tb.patch
+
+$(ECO)/sources.stamp: $(TOP_RTL) tb/tb_tumut_eet.sv $(wildcard $(ECO_PATCHES))
+	rm -rf $(ECO_RTL) $(ECO)/tb
+	mkdir -p $(ECO_RTL) $(ECO)/tb
+	cp $(TOP_RTL) $(ECO_RTL)/
+	cp tb/tb_tumut_eet.sv $(ECO)/tb/
+	$(foreach patch,$(ECO_PATCHES),patch -s -d $(ECO) -p1 --no-backup-if-mismatch < $(patch)$(newline))
+	touch $@
+
+.PHONY: eco-sources
+eco-sources: $(ECO)/sources.stamp
+
+# synthesis of the patched RTL, against the partition's own timing view
+$(eval $(call stage_key,$(ECO_TOP)/keys/synth.key,$(ECO)/sources.stamp,$(ECO_RTL)/*.v tools/synthesis_top.tcl $(TOP_SDC) $(PLANE_RESULTS)/eet_plane_slow.lib,$(TOOL_VERSIONS)))
+
+$(ECO_NETLIST): $(ECO_TOP)/keys/synth.key
+	$(call synthesize_top,$(@D),$(TOP_SDC),$(ECO_RTL),$(PLANE_RESULTS)/eet_plane_slow.lib)
+
+.PHONY: synth-eco
+synth-eco: $(ECO_NETLIST)
+
+# ------------------------------------------------------------------------------
 # Scan shift and reset checks
 # ------------------------------------------------------------------------------
 

@@ -31,7 +31,7 @@ Port                       Dir    Clock       Function
 ``beam_page_start``        out    clk_core    first pixel pair of a page (with ``beam_line_start``)
 ``status_underrun``        out    clk_core    sticky: a column group had no beat at its slot
 ``status_framing_error``   out    clk_core    sticky: a line or beat broke the framing
-``status_config_error``    out    clk_core    sticky: a packet was cut or discarded, or left illegal values
+``status_config_error``    out    clk_core    sticky: a packet was cut or discarded, left illegal values or held a reserved word
 ``status_config_valid``    out    clk_core    the configuration is complete and pages print
 ``status_busy``            out    clk_core    a page is in flight, from its first pair to its drain
 ``scan_en``                in     --          scan shift enable
@@ -72,8 +72,17 @@ A packet is one header and N data beats. The header carries the first word
 address in ``tdata[15:0]`` and N in ``tdata[31:16]``. Data beat n writes
 ``tdata`` to address + n. The packet is complete when ``tlast`` comes on data
 beat N and on no earlier beat. A header with N = 0 starts a cut packet,
-which ends at its ``tlast``. Writes to reserved addresses or above 0x13F are
-dropped without a flag.
+which ends at its ``tlast``.
+
+A data word inside the packet's length whose address is reserved (global
+0x007 to 0x03F, plane offsets 0x04 to 0x1F, or any address above 0x13F) is
+dropped and sets ``status_config_error``, in the cycle in which a word at a
+legal address in its place would be written. It changes neither the
+configuration's validity nor any register. Beats after a cut packet's length
+are not words of the packet and set no flag of their own. A packet that is
+discarded whole (see "Beats outside the line slots") writes nothing, so its
+reserved words add nothing to the flag that the discard sets. Release 1.0
+dropped reserved words without the flag.
 
 Configuration registers
 -----------------------
@@ -131,7 +140,9 @@ A full packet with illegal values leaves the configuration invalid and sets
 Once valid, a complete packet of any length keeps it valid, provided the
 values are still legal after it. A complete packet that is not full, read
 while the configuration is invalid, is written as usual and leaves the
-configuration invalid, with no flag. The configuration becomes invalid, and
+configuration invalid, with no flag unless it holds a reserved word. A
+reserved word sets ``status_config_error`` and leaves the validity as it
+was. The configuration becomes invalid, and
 ``status_config_error`` is set, when:
 
 * a packet is cut: ``tlast`` comes before data beat N, or does not come on it;
@@ -163,17 +174,17 @@ Template t, for t from 0 to ``TEMPLATES`` - 1, has a direction i = t mod 16
 and an offset c from the list (0, 2, -2, 4), indexed by t div 16. Its edge
 normal (a, b) is
 
-====  =======  ====  =======  ====  =======  ====  =======
-i     (a, b)   i     (a, b)   i     (a, b)   i     (a, b)
-====  =======  ====  =======  ====  =======  ====  =======
-0     (5, 0)   4     (0, 5)   8     (-5, 0)  12    (0, -5)
-1     (5, 2)   5     (-2, 5)  9     (-5, -2) 13    (2, -5)
-2     (4, 4)   6     (-4, 4)  10    (-4, -4) 14    (4, -4)
-3     (2, 5)   7     (-5, 2)  11    (-2, -5) 15    (5, -2)
-====  =======  ====  =======  ====  =======  ====  =======
+====  ========  ====  ========  ====  ========  ====  ========
+i     (a, b)    i     (a, b)    i     (a, b)    i     (a, b)
+====  ========  ====  ========  ====  ========  ====  ========
+0     (5, 0)    4     (0, 5)    8     (-5, 0)   12    (0, -5)
+1     (5, 2)    5     (-2, 5)   9     (-5, -2)  13    (2, -5)
+2     (4, 4)    6     (-4, 4)   10    (-4, -4)  14    (4, -4)
+3     (2, 5)    7     (-5, 2)   11    (-2, -5)  15    (5, -2)
+====  ========  ====  ========  ====  ========  ====  ========
 
 With s = a·dx + b·dy + c, window position (dx, dy) is a care bit of the
-template when |s| <= 8, and its value is 1 when s > 0.
+template when abs(s) <= 8, and its value is 1 when s > 0.
 
 Matching and class
 ~~~~~~~~~~~~~~~~~~
@@ -316,6 +327,10 @@ Status
 ``status_underrun``, ``status_framing_error`` and ``status_config_error`` are
 sticky. They are cleared by a reset or by writing 1 to their bit of
 ``STATUS_CLEAR``; a flag set in the same cycle as its clear stays set.
+The words of a packet act one at a time in the packet's order, so a reserved
+word after a ``STATUS_CLEAR`` that clears bit 2 leaves
+``status_config_error`` set, and a reserved word before it leaves the flag
+clear, unless another error follows.
 ``status_config_valid`` and ``status_busy`` follow the state.
 
 Resets
@@ -358,6 +373,7 @@ discard running when a beat's slot begins       the beat is white, ``status_unde
 reset during a stream transfer                  the beat on the port is not accepted; beats in the FIFO are lost
 packet write and the pipeline                   cannot meet: writes happen only with no page in flight
 flag set and ``STATUS_CLEAR`` in one cycle      the flag stays set
+reserved word and ``STATUS_CLEAR`` in a packet  the later word decides ``status_config_error`` (see Status)
 ==============================================  ===============================================================
 
 Partition ports

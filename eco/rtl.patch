@@ -1,0 +1,26 @@
+--- a/rtl/eet_packet_decoder.v
++++ b/rtl/eet_packet_decoder.v
+@@ -54,6 +54,11 @@
+         end
+     endgenerate
+ 
++    // Reserved addresses: global 0x007 to 0x03F, plane offsets 0x04 to 0x1F
++    // and anything above the black plane's window
++    wire plane_register = (address[5:2] == 4'd0) || address[5];
++    wire reserved_word = word_due && !global_hit && !((|plane_hit) && plane_register);
++
+     // Completeness
+ 
+     wire complete = data_pop && head_last && (remaining == 16'd1);
+@@ -111,8 +116,9 @@
+             complete_second <= complete_first;
+ 
+             // Delay the error to the cycle in which the beat's word is
+-            // written, so that a cut packet's own STATUS_CLEAR never wipes it.
+-            error_found <= cut || packet_fault || (judged && !legal);
++            // written, so that a cut packet's own STATUS_CLEAR never wipes it
++            // and a reserved word and a clear act in the packet's order.
++            error_found <= cut || packet_fault || (judged && !legal) || reserved_word;
+ 
+             if (invalidate)
+                 config_valid <= 1'b0;
