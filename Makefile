@@ -721,6 +721,55 @@ $(ECO_NETLIST): $(ECO_TOP)/keys/synth.key
 .PHONY: synth-eco
 synth-eco: $(ECO_NETLIST)
 
+# The start is the routed release 1.0 top, copied so that the ECO and its
+# sign-off's frozen check keep it whatever is built later.
+ECO_START = $(ECO_TOP)/start
+ECO_RESULTS = $(ECO_TOP)/results
+
+$(ECO_START)/6_final.odb $(ECO_START)/6_final.def $(ECO_START)/6_final.v $(ECO_START)/6_final.sdc &: $(TOP_RESULTS)/6_final.def
+	@mkdir -p $(ECO_START)
+	$(foreach file,6_final.odb 6_final.def 6_final.v 6_final.sdc,cp $(TOP_RESULTS)/$(file) $(ECO_START)/$(file)$(newline))
+
+# The patch: the cones of the registers whose next state differs between the
+# start netlist and the patched RTL's, built from the patched netlist's
+# cells wherever the start netlist has no net of the same function.
+ECO_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_PATCH = $(ECO_TOP)/patch/patch.tcl
+
+$(ECO_PATCH): $(ECO_START)/6_final.v $(ECO_NETLIST) flow/scripts/eco_patch.py $(PLANE_RESULTS)/eet_plane.lef
+	@mkdir -p $(@D)
+	python3 flow/scripts/eco_patch.py --liberty $(ECO_LIBS) --lef $(PLANE_RESULTS)/eet_plane.lef \
+	    --start $(ECO_START)/6_final.v --new $(ECO_NETLIST) --tcl $@ --report $(@D)/patch.rpt
+
+.PHONY: patch-eco
+patch-eco: $(ECO_PATCH)
+
+# The layout stage: the patch in the routed database, new cells placed with
+# every start cell locked, changed nets routed again, timing repaired on the
+# extracted wires, then the stock final report and GDS merge.
+ECO_FLOW = $(call layout_flow,tumut_eet,$(ECO_TOP),$(ECO_NETLIST),$(TOP_SDC))
+ECO_LAYOUT_FILES = flow/tumut_eet/functional_eco.tcl flow/tumut_eet/global_route.tcl flow/tumut_eet/rules.tcl \
+    flow/scripts/routed_timing.tcl flow/scripts/corner_spef.tcl flow/scripts/corner_rc.tcl $(PLANE_RULES) \
+    tools/clock_trunk_layers.tcl flow/tumut_eet/route.mk
+$(eval $(call stage_key,$(ECO_TOP)/keys/layout.key,$(ECO_PATCH) $(ECO_START)/6_final.odb,$(ECO_LAYOUT_FILES),))
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_TOP)/keys/layout.key
+	$(ECO_FLOW) run $(TOP_VIEWS) RUN_SCRIPT=$(CURDIR)/flow/tumut_eet/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    START_ODB=$(CURDIR)/$(ECO_START)/6_final.odb START_SDC=$(CURDIR)/$(ECO_START)/6_final.sdc \
+	    ECO_PATCH=$(CURDIR)/$(ECO_PATCH)
+	grep -h "^eco: start cells\|^eco: .*timing on extracted" $(ECO_TOP)/logs/6_0_eco.log
+
+$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v &: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_FLOW) do-6_report $(TOP_VIEWS)
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(ECO_FLOW) do-gds $(TOP_VIEWS)
+
+.PHONY: layout-eco
+layout-eco: $(ECO_RESULTS)/6_final.gds
+
 # ------------------------------------------------------------------------------
 # Scan shift and reset checks
 # ------------------------------------------------------------------------------

@@ -1,0 +1,515 @@
+#!/usr/bin/env python3
+# Functional ECO patch
+
+import argparse
+import random
+import re
+import sys
+
+sys.setrecursionlimit(100000)
+
+PATTERN_BITS = 2048
+# each segment of the patterns draws its bits with its own chance of a one
+SEGMENT_ONES = [0.5, 0.5, 0.25, 0.75, 0.125, 0.875, 0.0625, 0.9375]
+WIDTH = PATTERN_BITS * len(SEGMENT_ONES)
+MASK = (1 << WIDTH) - 1
+
+
+# Liberty
+
+def group_body(text, start):
+    depth = 0
+    for index in range(start, len(text)):
+        if text[index] == '{':
+            depth += 1
+        elif text[index] == '}':
+            depth -= 1
+            if depth == 0:
+                return text[start + 1:index], index
+    raise ValueError('unbalanced group')
+
+
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        text = re.sub(r'/\*.*?\*/', '', open(path).read(), flags=re.S)
+        text = text.replace('\\\n', ' ')
+        for match in re.finditer(r'\bcell\s*\(\s*"?([\w$]+)"?\s*\)\s*\{', text):
+            body, _ = group_body(text, match.end() - 1)
+            cell = {'inputs': [], 'outputs': [], 'functions': {}}
+            cell['sequential'] = bool(re.search(r'\b(ff|latch|statetable)\s*\(|clock_gating_integrated_cell', body))
+            for pin in re.finditer(r'\bpin\s*\(\s*"?([\w$]+)"?\s*\)\s*\{', body):
+                pin_body, _ = group_body(body, pin.end() - 1)
+                top_level = re.sub(r'\{[^{}]*\}', '', pin_body)
+                while re.search(r'\{[^{}]*\}', top_level):
+                    top_level = re.sub(r'\{[^{}]*\}', '', top_level)
+                direction = re.search(r'\bdirection\s*:\s*"?(\w+)"?', top_level)
+                if not direction:
+                    continue
+                if direction.group(1) == 'input':
+                    cell['inputs'].append(pin.group(1))
+                elif direction.group(1) == 'output':
+                    cell['outputs'].append(pin.group(1))
+                    function = re.search(r'\bfunction\s*:\s*"([^"]*)"', top_level)
+                    if function:
+                        cell['functions'][pin.group(1)] = function.group(1)
+            cells[match.group(1)] = cell
+    return cells
+
+
+def read_lef_pins(paths):
+    macros = {}
+    for path in paths:
+        name = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == 'MACRO':
+                name = words[1]
+                macros[name] = {'inputs': [], 'outputs': [], 'functions': {}, 'sequential': True, 'block': True}
+            elif words[0] == 'PIN' and name:
+                pin = words[1]
+            elif words[0] == 'DIRECTION' and name and pin:
+                side = 'inputs' if words[1] == 'INPUT' else 'outputs'
+                macros[name][side].append(pin)
+            elif words[0] == 'END' and len(words) > 1 and words[1] == name:
+                name = None
+    return macros
+
+
+# Liberty functions as Python expressions on bit vectors
+
+def compile_function(text):
+    tokens = re.findall(r"[A-Za-z_][\w]*|[01]|[()!'*&+|^]", text)
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def primary():
+        token = take()
+        if token == '(':
+            value = expression()
+            assert take() == ')'
+        elif token == '!':
+            value = '(MASK ^ %s)' % primary()
+        elif token == '0':
+            value = '0'
+        elif token == '1':
+            value = 'MASK'
+        else:
+            value = 'v[%r]' % token
+        while peek() == "'":
+            take()
+            value = '(MASK ^ %s)' % value
+        return value
+
+    def product():
+        value = primary()
+        while peek() in ('*', '&') or (peek() is not None and peek() not in ('+', '|', '^', ')')):
+            if peek() in ('*', '&'):
+                take()
+            value = '(%s & %s)' % (value, primary())
+        return value
+
+    def exclusive():
+        value = product()
+        while peek() == '^':
+            take()
+            value = '(%s ^ %s)' % (value, product())
+        return value
+
+    def expression():
+        value = exclusive()
+        while peek() in ('+', '|'):
+            take()
+            value = '(%s | %s)' % (value, exclusive())
+        return value
+
+    result = expression()
+    assert position[0] == len(tokens), text
+    return eval('lambda v, MASK=MASK: ' + result)
+
+
+# Netlists
+
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bhd][0-9a-fA-FxXzZ]+|\d+|[()\[\]{},.;:]")
+
+
+def net_name(tokens, index):
+    token = tokens[index]
+    if token.startswith('\\'):
+        return token[1:], index + 1
+    if "'" in token:
+        value = int(token.split("'")[1][1:], 2 if token.split("'")[1][0] == 'b' else 16)
+        return ('1' if value else '0'), index + 1
+    if index + 1 < len(tokens) and tokens[index + 1] == '[':
+        return '%s[%s]' % (token, tokens[index + 2]), index + 4
+    return token, index + 1
+
+
+class Netlist:
+    def __init__(self, path, top, cells):
+        text = open(path).read()
+        text = re.sub(r'/\*.*?\*/', '', text, flags=re.S)
+        text = re.sub(r'//[^\n]*', '', text)
+        start = re.search(r'\bmodule\s+%s\b' % re.escape(top), text)
+        body = text[start.start():text.index('endmodule', start.start())]
+        self.inputs = []
+        self.outputs = []
+        self.instances = {}
+        statements = []
+        current = []
+        for token in TOKEN.findall(body):
+            if token == ';':
+                statements.append(current)
+                current = []
+            else:
+                current.append(token)
+        for words in statements[1:]:
+            if not words:
+                continue
+            if words[0] in ('input', 'output', 'inout'):
+                ports = self.inputs if words[0] == 'input' else self.outputs
+                names = words[1:]
+                if names and names[0] == '[':
+                    high, low = int(names[1]), int(names[3])
+                    for name in names[5:]:
+                        if name != ',':
+                            ports.extend('%s[%d]' % (name, bit) for bit in range(min(high, low), max(high, low) + 1))
+                else:
+                    ports.extend(name for name in names if name != ',')
+            elif words[0] in ('wire', 'reg', 'assign'):
+                if words[0] == 'assign':
+                    raise ValueError('assign statements are not read: %s' % ' '.join(words))
+            else:
+                self.read_instance(words)
+        self.cells = cells
+        self.drivers = {}
+        self.loads = {}
+        for name, instance in self.instances.items():
+            cell = cells[instance['master']]
+            for pin, nets in instance['pins'].items():
+                for bit, net in enumerate(nets):
+                    key = pin if len(nets) == 1 and pin in cell['inputs'] + cell['outputs'] else '%s[%d]' % (pin, len(nets) - 1 - bit)
+                    if key in cell['outputs']:
+                        self.drivers[net] = (name, key)
+                    else:
+                        self.loads.setdefault(net, []).append((name, key))
+        self.values = {}
+
+    def read_instance(self, words):
+        master = words[0]
+        name = words[1][1:] if words[1].startswith('\\') else words[1]
+        pins = {}
+        index = 3
+        while index < len(words) and words[index] == '.':
+            pin = words[index + 1]
+            index += 3
+            nets = []
+            if words[index] == '{':
+                index += 1
+                while words[index] != '}':
+                    if words[index] == ',':
+                        index += 1
+                        continue
+                    net, index = net_name(words, index)
+                    nets.append(net)
+                index += 1
+            elif words[index] != ')':
+                net, index = net_name(words, index)
+                nets.append(net)
+            if nets:
+                pins[pin] = nets
+            index += 1
+            if index < len(words) and words[index] == ',':
+                index += 1
+        self.instances[name] = {'master': master, 'pins': pins}
+
+    def pin_net(self, instance, pin):
+        nets = self.instances[instance]['pins'].get(pin.split('[')[0])
+        if nets is None:
+            return None
+        if '[' in pin:
+            return nets[len(nets) - 1 - int(pin.split('[')[1][:-1])]
+        return nets[0]
+
+    def is_state(self, instance):
+        cell = self.cells[self.instances[instance]['master']]
+        return cell['sequential']
+
+
+def random_vector(rng):
+    value = 0
+    for segment, ones in enumerate(SEGMENT_ONES):
+        draw = rng.getrandbits(PATTERN_BITS)
+        if ones == 0.5:
+            bits = draw
+        else:
+            depth = {0.25: 2, 0.75: 2, 0.125: 3, 0.875: 3, 0.0625: 4, 0.9375: 4}[ones]
+            bits = draw
+            for _ in range(depth - 1):
+                bits &= rng.getrandbits(PATTERN_BITS)
+            if ones > 0.5:
+                bits ^= (1 << PATTERN_BITS) - 1
+        value |= bits << (segment * PATTERN_BITS)
+    return value
+
+
+class Evaluator:
+    """Bit-parallel values of every net, with state and block outputs as free inputs."""
+
+    def __init__(self, netlist, seed):
+        self.netlist = netlist
+        self.seed = seed
+        self.sources = {}
+        self.values = {'0': 0, '1': MASK}
+        self.functions = {}
+
+    def source(self, key):
+        if key not in self.sources:
+            rng = random.Random('%d:%s' % (self.seed, key))
+            self.sources[key] = random_vector(rng)
+        return self.sources[key]
+
+    def value(self, net):
+        if net in self.values:
+            return self.values[net]
+        netlist = self.netlist
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            if net in netlist.inputs:
+                result = self.source('port:' + net)
+            else:
+                raise ValueError('net %s has no driver' % net)
+        else:
+            instance, pin = driver
+            master = netlist.instances[instance]['master']
+            cell = netlist.cells[master]
+            if cell['sequential']:
+                function = cell['functions'].get(pin, '')
+                if cell.get('block'):
+                    result = self.source('block:%s/%s' % (instance, pin))
+                elif re.fullmatch(r'\s*(IQN|!\s*IQ|IQ\s*\')\s*', function):
+                    result = MASK ^ self.source('state:' + instance)
+                elif re.fullmatch(r'\s*IQ\s*', function):
+                    result = self.source('state:' + instance)
+                else:
+                    result = self.source('state:%s/%s' % (instance, pin))
+            else:
+                key = (master, pin)
+                if key not in self.functions:
+                    self.functions[key] = compile_function(cell['functions'][pin])
+                inputs = {}
+                for name in cell['inputs']:
+                    connected = netlist.pin_net(instance, name)
+                    inputs[name] = self.value(connected) if connected is not None else 0
+                result = self.functions[key](inputs)
+        self.values[net] = result
+        return result
+
+
+# Observed points: data pins of state cells and blocks, and output ports.
+# Scan inputs are left out, because the functional mode holds scan enable low.
+SCAN_PINS = {'SCD', 'SCE', 'scan_in', 'scan_en', 'test_mode'}
+
+
+def observed(netlist):
+    points = {}
+    for name, instance in netlist.instances.items():
+        cell = netlist.cells[instance['master']]
+        if not cell['sequential']:
+            continue
+        for pin in cell['inputs']:
+            if pin.split('[')[0] in SCAN_PINS or pin in ('CLK', 'clk_core'):
+                continue
+            net = netlist.pin_net(name, pin)
+            if net is not None:
+                points['%s/%s' % (name, pin)] = net
+    for port in netlist.outputs:
+        if port.split('[')[0] not in SCAN_PINS and not port.startswith('scan_out'):
+            points['port:' + port] = port
+    return points
+
+
+def cone(netlist, net, stop):
+    """Instances of the combinational cone behind a net, down to the stop set."""
+    seen = set()
+    order = []
+
+    def visit(current):
+        if current in stop or current in ('0', '1'):
+            return
+        driver = netlist.drivers.get(current)
+        if driver is None or driver[0] in seen:
+            return
+        instance = driver[0]
+        if netlist.is_state(instance):
+            return
+        seen.add(instance)
+        cell = netlist.cells[netlist.instances[instance]['master']]
+        for pin in cell['inputs']:
+            connected = netlist.pin_net(instance, pin)
+            if connected is not None:
+                visit(connected)
+        order.append(instance)
+
+    visit(net)
+    return order
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--top', default='tumut_eet')
+    parser.add_argument('--liberty', nargs='+', required=True)
+    parser.add_argument('--lef', nargs='*', default=[])
+    parser.add_argument('--start', required=True, help='netlist of the routed start database')
+    parser.add_argument('--new', required=True, help='netlist of the patched RTL')
+    parser.add_argument('--tcl', required=True, help='patch for the layout script')
+    parser.add_argument('--report', required=True)
+    parser.add_argument('--prefix', default='eco_')
+    parser.add_argument('--seed', type=int, default=1)
+    arguments = parser.parse_args()
+
+    cells = read_liberty(arguments.liberty)
+    cells.update(read_lef_pins(arguments.lef))
+    start = Netlist(arguments.start, arguments.top, cells)
+    new = Netlist(arguments.new, arguments.top, cells)
+    print('eco patch: start netlist %d instances, patched netlist %d instances' % (len(start.instances), len(new.instances)))
+
+    # Compare every observed point on the same random inputs.
+    start_values = Evaluator(start, arguments.seed)
+    new_values = Evaluator(new, arguments.seed)
+    start_points = observed(start)
+    new_points = observed(new)
+    missing = sorted(set(new_points) ^ set(start_points))
+    if missing:
+        print('eco patch: points in one netlist only: %s' % ', '.join(missing[:20]))
+        return 1
+    changed = [point for point in sorted(new_points)
+               if new_values.value(new_points[point]) != start_values.value(start_points[point])]
+    print('eco patch: %d observed points, %d changed: %s' % (len(new_points), len(changed), ', '.join(changed)))
+    if not changed:
+        print('eco patch: nothing to change')
+        return 1
+
+    # Index the start netlist's nets by value.
+    by_value = {}
+    for net in list(start.drivers) + start.inputs:
+        if net in ('0', '1'):
+            continue
+        try:
+            by_value.setdefault(start_values.value(net), []).append(net)
+        except ValueError:
+            continue
+
+    # Rebuild each changed point's cone from the patched netlist, taking
+    # every net whose value the start netlist already has.
+    matched = {}
+    added = []
+    new_nets = {}
+
+    def resolve(net):
+        if net in ('0', '1'):
+            return None
+        if net in matched:
+            return matched[net]
+        if net in new_nets:
+            return new_nets[net]
+        candidates = by_value.get(new_values.value(net))
+        if candidates:
+            matched[net] = sorted(candidates, key=lambda name: (len(start.loads.get(name, [])) > 8, name))[0]
+            return matched[net]
+        instance, pin = new.drivers[net]
+        master = new.instances[instance]['master']
+        if new.is_state(instance):
+            raise ValueError('state cell %s is not in the start netlist' % instance)
+        cell = cells[master]
+        name = '%s%d' % (arguments.prefix, len(new_nets))
+        output = '%snet%d' % (arguments.prefix, len(new_nets))
+        new_nets[net] = output
+        connections = {}
+        for input_pin in cell['inputs']:
+            source = new.pin_net(instance, input_pin)
+            resolved = resolve(source)
+            if resolved is None:
+                raise ValueError('constant input %s/%s is not patched' % (instance, input_pin))
+            connections[input_pin] = resolved
+        connections[pin] = output
+        added.append({'name': name, 'master': master, 'from': instance, 'pins': connections})
+        return output
+
+    reconnect = []
+    for point in changed:
+        if point.startswith('port:'):
+            print('eco patch: output port %s changed, which this patch does not handle' % point)
+            return 1
+        instance, pin = point.split('/')
+        reconnect.append((instance, pin, resolve(new_points[point])))
+
+    # Sweep what the reconnection leaves without loads.
+    loads = {net: list(sinks) for net, sinks in start.loads.items()}
+    for instance, pin, _ in reconnect:
+        net = start.pin_net(instance, pin)
+        loads[net] = [sink for sink in loads[net] if sink != (instance, pin)]
+    removed = []
+    pending = [start.pin_net(instance, pin) for instance, pin, _ in reconnect]
+    while pending:
+        net = pending.pop()
+        if loads.get(net) or net in start.outputs or net not in start.drivers:
+            continue
+        instance = start.drivers[net][0]
+        if start.is_state(instance) or instance in removed:
+            continue
+        outputs = [start.pin_net(instance, pin) for pin in cells[start.instances[instance]['master']]['outputs']]
+        if any(loads.get(output) for output in outputs if output):
+            continue
+        removed.append(instance)
+        for pin in cells[start.instances[instance]['master']]['inputs']:
+            source = start.pin_net(instance, pin)
+            if source in loads:
+                loads[source] = [sink for sink in loads[source] if sink[0] != instance]
+                pending.append(source)
+
+    # Write the patch as Tcl lists for the layout script.
+    with open(arguments.tcl, 'w') as tcl:
+        tcl.write('# Generated by flow/scripts/eco_patch.py from %s and %s\n' % (arguments.start, arguments.new))
+        tcl.write('set eco_cells {\n')
+        for cell in added:
+            pins = ' '.join('{%s %s}' % (pin, net) for pin, net in sorted(cell['pins'].items()))
+            tcl.write('    {%s %s {%s}}\n' % (cell['name'], cell['master'], pins))
+        tcl.write('}\n')
+        tcl.write('set eco_reconnect {\n')
+        for instance, pin, net in reconnect:
+            tcl.write('    {{%s} %s %s}\n' % (instance, pin, net))
+        tcl.write('}\n')
+        tcl.write('set eco_removed {\n')
+        for instance in removed:
+            tcl.write('    {%s}\n' % instance)
+        tcl.write('}\n')
+
+    with open(arguments.report, 'w') as report:
+        report.write('changed points: %s\n' % ' '.join(changed))
+        report.write('cells added: %d\n' % len(added))
+        for cell in added:
+            report.write('  %s %s (patched netlist %s) %s\n' % (cell['name'], cell['master'], cell['from'],
+                                                               ' '.join('%s=%s' % item for item in sorted(cell['pins'].items()))))
+        report.write('nets taken from the start netlist: %d\n' % len(matched))
+        for net, start_net in sorted(matched.items()):
+            report.write('  %s = %s\n' % (net, start_net))
+        report.write('cells removed: %d\n' % len(removed))
+        for instance in removed:
+            report.write('  %s %s\n' % (instance, start.instances[instance]['master']))
+    print('eco patch: %d cells added, %d nets of the start netlist reused, %d cells removed'
+          % (len(added), len(matched), len(removed)))
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
