@@ -236,6 +236,7 @@ clean-plane:
 # ------------------------------------------------------------------------------
 
 TOP ?= build/tumut_eet
+TOP_CONFIG ?= signoff/tumut_eet.toml
 TOP_RESULTS = $(TOP)/results
 TOP_NETLIST = $(TOP)/synth/tumut_eet.v
 TOP_SDC := constraints/tumut_eet/func.sdc
@@ -392,7 +393,7 @@ TOP_EXTRACTED = $(TOP)/extracted
 TOP_CORNER_SPEFS = $(foreach corner,slow typ fast,$(TOP_EXTRACTED)/parasitics/$(CORNER_NAME_$(corner)).spef)
 
 $(TOP_CORNER_SPEFS) &: $(TOP_RESULTS)/6_final.def
-	signoff run signoff/tumut_eet.toml -j $(THREADS) --only parasitics --out $(TOP_EXTRACTED)
+	signoff run $(TOP_CONFIG) -j $(THREADS) --only parasitics --out $(TOP_EXTRACTED)
 
 $(TOP_RESULTS)/tumut_eet_%.lib: $(TOP_RESULTS)/6_final.def flow/tumut_eet/views.tcl $(TOP_SDC) \
     flow/scripts/abstract.tcl flow/rules/manufacturability.tcl $(TOP_CORNER_SPEFS)
@@ -635,7 +636,7 @@ antenna-top: $(TOP_RESULTS)/6_final.gds
 # the whole sign-off of the routed top, once the partition's has finished
 .PHONY: signoff-top
 signoff-top: $(TOP_RESULTS)/6_final.gds
-	signoff run signoff/tumut_eet.toml -j $(THREADS) --out $(TOP)/signoff $(SIGNOFF_FLAGS)
+	signoff run $(TOP_CONFIG) -j $(THREADS) --out $(TOP)/signoff $(SIGNOFF_FLAGS)
 
 # floorplan and scan targets of the placed top, with the flow's settings
 .PHONY: check-floorplan-top
@@ -700,7 +701,10 @@ ECO_TOP = build/tumut_eet_eco
 ECO_RTL = $(ECO)/rtl
 ECO_NETLIST = $(ECO_TOP)/synth/tumut_eet.v
 ECO_PATCHES = eco/rtl.patch eco/tb.patch
+ECO_CONFIG = signoff/tumut_eet_eco.toml
+ECO_RESULTS = $(ECO_TOP)/results
 
+ifneq ($(TOP),$(ECO_TOP))
 $(ECO)/sources.stamp: $(TOP_RTL) tb/tb_tumut_eet.sv $(wildcard $(ECO_PATCHES))
 	rm -rf $(ECO_RTL) $(ECO)/tb
 	mkdir -p $(ECO_RTL) $(ECO)/tb
@@ -713,9 +717,9 @@ $(ECO)/sources.stamp: $(TOP_RTL) tb/tb_tumut_eet.sv $(wildcard $(ECO_PATCHES))
 eco-sources: $(ECO)/sources.stamp
 
 # synthesis of the patched RTL, against the partition's own timing view
-$(eval $(call stage_key,$(ECO_TOP)/keys/synth.key,$(ECO)/sources.stamp,$(ECO_RTL)/*.v tools/synthesis_top.tcl $(TOP_SDC) $(PLANE_RESULTS)/eet_plane_slow.lib,$(TOOL_VERSIONS)))
+$(eval $(call stage_key,$(ECO_TOP)/keys/eco_synth.key,$(ECO)/sources.stamp,$(ECO_RTL)/*.v tools/synthesis_top.tcl $(TOP_SDC) $(PLANE_RESULTS)/eet_plane_slow.lib,$(TOOL_VERSIONS)))
 
-$(ECO_NETLIST): $(ECO_TOP)/keys/synth.key
+$(ECO_NETLIST): $(ECO_TOP)/keys/eco_synth.key
 	$(call synthesize_top,$(@D),$(TOP_SDC),$(ECO_RTL),$(PLANE_RESULTS)/eet_plane_slow.lib)
 
 .PHONY: synth-eco
@@ -724,7 +728,6 @@ synth-eco: $(ECO_NETLIST)
 # The start is the routed release 1.0 top, copied so that the ECO and its
 # sign-off's frozen check keep it whatever is built later.
 ECO_START = $(ECO_TOP)/start
-ECO_RESULTS = $(ECO_TOP)/results
 
 $(ECO_START)/6_final.odb $(ECO_START)/6_final.def $(ECO_START)/6_final.v $(ECO_START)/6_final.sdc &: $(TOP_RESULTS)/6_final.def
 	@mkdir -p $(ECO_START)
@@ -751,9 +754,9 @@ ECO_FLOW = $(call layout_flow,tumut_eet,$(ECO_TOP),$(ECO_NETLIST),$(TOP_SDC))
 ECO_LAYOUT_FILES = flow/tumut_eet/functional_eco.tcl flow/tumut_eet/global_route.tcl flow/tumut_eet/rules.tcl \
     flow/scripts/routed_timing.tcl flow/scripts/corner_spef.tcl flow/scripts/corner_rc.tcl $(PLANE_RULES) \
     tools/clock_trunk_layers.tcl flow/tumut_eet/route.mk
-$(eval $(call stage_key,$(ECO_TOP)/keys/layout.key,$(ECO_PATCH) $(ECO_START)/6_final.odb,$(ECO_LAYOUT_FILES),))
+$(eval $(call stage_key,$(ECO_TOP)/keys/eco_layout.key,$(ECO_PATCH) $(ECO_START)/6_final.odb,$(ECO_LAYOUT_FILES),))
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_TOP)/keys/layout.key
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_TOP)/keys/eco_layout.key
 	$(ECO_FLOW) run $(TOP_VIEWS) RUN_SCRIPT=$(CURDIR)/flow/tumut_eet/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    START_ODB=$(CURDIR)/$(ECO_START)/6_final.odb START_SDC=$(CURDIR)/$(ECO_START)/6_final.sdc \
 	    ECO_PATCH=$(CURDIR)/$(ECO_PATCH)
@@ -770,6 +773,29 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 .PHONY: layout-eco
 layout-eco: $(ECO_RESULTS)/6_final.gds
 
+# the whole sign-off of the ECO'd top
+.PHONY: signoff-eco
+signoff-eco: $(ECO_RESULTS)/6_final.gds $(ECO)/sources.stamp
+	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(ECO_TOP)/signoff $(SIGNOFF_FLAGS)
+
+# The routed top's own checks and hand-off views, made on the ECO'd database
+# by the same targets with TOP set to it. Its results are never remade
+# there, since only the ECO stage above builds them.
+ECO_MAKE = $(MAKE) --no-print-directory TOP=$(ECO_TOP) TOP_CONFIG=$(ECO_CONFIG) DFT=build/dft_eco \
+    XCHECK_RTL=$(ECO_RTL) PLANE_VIEWS=own \
+    $(foreach file,synth/tumut_eet.v results/6_final.odb results/6_final.def results/6_final.v results/6_final.gds \
+    results/6_final.spef,-o $(ECO_TOP)/$(file))
+
+.PHONY: checks-eco handoff-eco
+checks-eco: $(ECO_RESULTS)/6_final.gds $(ECO)/sources.stamp
+	$(ECO_MAKE) check-routed-top extract-top
+	$(ECO_MAKE) flat-timing-top insertion-delay-top
+	$(ECO_MAKE) scan-shift-top xcheck-top xcheck-rtl
+
+handoff-eco: $(ECO_RESULTS)/6_final.gds
+	$(ECO_MAKE) views-top check-abstract check-handoff-timing test-handoff model-compare
+endif
+
 # ------------------------------------------------------------------------------
 # Scan shift and reset checks
 # ------------------------------------------------------------------------------
@@ -777,7 +803,8 @@ layout-eco: $(ECO_RESULTS)/6_final.gds
 # Each level is checked on its routed netlist once its layout has written one,
 # and on the placed netlist before that. DFT_STAGE=placed or routed chooses for
 # both levels. A routed netlist is taken as the layout left it.
-DFT = build/dft
+DFT ?= build/dft
+XCHECK_RTL ?= rtl
 dft_stage = $(or $(DFT_STAGE),$(if $(wildcard $(1)/results/6_final.v),routed,placed))
 DFT_PLANE_NETLIST = $(if $(filter routed,$(call dft_stage,$(PLANE))),$(PLANE_RESULTS)/6_final.v,$(PLANE)/eet_plane_placed.v)
 DFT_TOP_NETLIST = $(if $(filter routed,$(call dft_stage,$(TOP))),$(TOP_RESULTS)/6_final.v,$(TOP)/tumut_eet_placed.v)
@@ -803,8 +830,8 @@ xcheck: xcheck-rtl xcheck-plane xcheck-top
 
 xcheck-rtl:
 	status=0; \
-	tools/xcheck.sh -o $(DFT)/xcheck_rtl_plane plane rtl || status=1; \
-	tools/xcheck.sh -o $(DFT)/xcheck_rtl_top top rtl || status=1; \
+	tools/xcheck.sh -o $(DFT)/xcheck_rtl_plane plane $(XCHECK_RTL) || status=1; \
+	tools/xcheck.sh -o $(DFT)/xcheck_rtl_top top $(XCHECK_RTL) || status=1; \
 	exit $$status
 
 xcheck-plane: $(DFT_PLANE_NETLIST)

@@ -31,7 +31,7 @@ Port                       Dir    Clock       Function
 ``beam_page_start``        out    clk_core    first pixel pair of a page (with ``beam_line_start``)
 ``status_underrun``        out    clk_core    sticky: a column group had no beat at its slot
 ``status_framing_error``   out    clk_core    sticky: a line or beat broke the framing
-``status_config_error``    out    clk_core    sticky: a packet was cut or discarded, left illegal values or held a reserved word
+``status_config_error``    out    clk_core    sticky: a packet was cut or discarded, left illegal values or wrote a reserved word that is not zero
 ``status_config_valid``    out    clk_core    the configuration is complete and pages print
 ``status_busy``            out    clk_core    a page is in flight, from its first pair to its drain
 ``scan_en``                in     --          scan shift enable
@@ -74,15 +74,18 @@ address in ``tdata[15:0]`` and N in ``tdata[31:16]``. Data beat n writes
 beat N and on no earlier beat. A header with N = 0 starts a cut packet,
 which ends at its ``tlast``.
 
-A data word inside the packet's length whose address is reserved (global
-0x007 to 0x03F, plane offsets 0x04 to 0x1F, or any address above 0x13F) is
-dropped and sets ``status_config_error``, in the cycle in which a word at a
-legal address in its place would be written. It changes neither the
-configuration's validity nor any register. Beats after a cut packet's length
+Reserved words (global 0x007 to 0x03F, plane offsets 0x04 to 0x1F, and any
+address above 0x13F) must be written as zero. A full packet covers the
+reserved words of the map, so they are part of every valid configuration.
+A data word inside the packet's length whose address is reserved and whose
+value is not zero is dropped and sets ``status_config_error``, in the cycle
+in which a word at a legal address in its place would be written. It
+changes neither the configuration's validity nor any register. A reserved
+word of zero is dropped without a flag. Beats after a cut packet's length
 are not words of the packet and set no flag of their own. A packet that is
 discarded whole (see "Beats outside the line slots") writes nothing, so its
 reserved words add nothing to the flag that the discard sets. Release 1.0
-dropped reserved words without the flag.
+dropped every reserved word without the flag.
 
 Configuration registers
 -----------------------
@@ -140,9 +143,9 @@ A full packet with illegal values leaves the configuration invalid and sets
 Once valid, a complete packet of any length keeps it valid, provided the
 values are still legal after it. A complete packet that is not full, read
 while the configuration is invalid, is written as usual and leaves the
-configuration invalid, with no flag unless it holds a reserved word. A
-reserved word sets ``status_config_error`` and leaves the validity as it
-was. The configuration becomes invalid, and
+configuration invalid, with no flag unless it holds a reserved word that
+is not zero. Such a word sets ``status_config_error`` and leaves the
+validity as it was. The configuration becomes invalid, and
 ``status_config_error`` is set, when:
 
 * a packet is cut: ``tlast`` comes before data beat N, or does not come on it;
@@ -328,9 +331,9 @@ Status
 sticky. They are cleared by a reset or by writing 1 to their bit of
 ``STATUS_CLEAR``; a flag set in the same cycle as its clear stays set.
 The words of a packet act one at a time in the packet's order, so a reserved
-word after a ``STATUS_CLEAR`` that clears bit 2 leaves
-``status_config_error`` set, and a reserved word before it leaves the flag
-clear, unless another error follows.
+word that is not zero after a ``STATUS_CLEAR`` that clears bit 2 leaves
+``status_config_error`` set, and one before it leaves the flag clear, unless
+another error follows.
 ``status_config_valid`` and ``status_busy`` follow the state.
 
 Resets

@@ -143,6 +143,68 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
 }
 
+# Split every start net that the new loads take over the kit's fanout limit
+# of 8. A buffer takes the new loads and the start loads nearest to them,
+# so that the driver keeps at most 7 start loads and the buffer.
+set max_fanout 8
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
+set buffers 0
+foreach name $routed {
+    set net [find_net $name]
+    set driver NULL
+    set new_loads {}
+    set start_loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm getInst] in $added} {
+            lappend new_loads $iterm
+        } else {
+            lappend start_loads $iterm
+        }
+    }
+    set fanout [expr {[llength $new_loads] + [llength $start_loads]}]
+    if {$fanout <= $max_fanout || ![llength $new_loads]} continue
+
+    # new loads' mean place
+    set x 0
+    set y 0
+    foreach iterm $new_loads {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+    }
+    set x [expr {$x / [llength $new_loads]}]
+    set y [expr {$y / [llength $new_loads]}]
+
+    # start loads nearest to them first
+    set by_distance {}
+    foreach iterm $start_loads {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        lappend by_distance [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $iterm]
+    }
+    set moved_count [expr {[llength $start_loads] - ($max_fanout - 1)}]
+    set moved $new_loads
+    foreach entry [lrange [lsort -integer -index 0 $by_distance] 0 [expr {$moved_count - 1}]] {
+        lappend moved [lindex $entry 1]
+    }
+
+    set buffer [odb::dbInst_create $block $buffer_master eco_buffer_$buffers]
+    set buffered [odb::dbNet_create $block eco_buffer_net_$buffers]
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+    lappend routed [$buffered getName]
+    puts "eco: $name had $fanout loads, eco_buffer_$buffers takes [llength $moved] of them"
+    incr buffers
+}
+
 # Open the fill around each new cell's start place, lock every other cell
 # and legalize the new cells alone. Locked cells return to PLACED after.
 set window [expr {12 * $dbu}]
