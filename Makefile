@@ -747,6 +747,12 @@ $(ECO_PATCH): $(ECO_START)/6_final.v $(ECO_NETLIST) flow/scripts/eco_patch.py $(
 .PHONY: patch-eco
 patch-eco: $(ECO_PATCH)
 
+# The generator must refuse an unchanged and a broken patched netlist.
+.PHONY: test-eco-patch
+test-eco-patch: $(ECO_START)/6_final.v $(ECO_NETLIST)
+	tests/eco/bad_patch.sh $(ECO_LIBS) $(PLANE_RESULTS)/eet_plane.lef $(ECO_START)/6_final.v $(ECO_NETLIST) \
+	    $(ECO_TOP)/test_patch
+
 # The layout stage: the patch in the routed database, new cells placed with
 # every start cell locked, changed nets routed again, timing repaired on the
 # extracted wires, then the stock final report and GDS merge.

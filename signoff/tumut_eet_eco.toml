@@ -18,8 +18,7 @@ gds = "build/tumut_eet_eco/results/6_final.gds"
 [frozen]
 start = "build/tumut_eet_eco/start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_3846_", "_3847_"]
-reason = "_3846_ (nor2_1) and _3847_ (o21ai_1) formed the release 1.0 next state of u_decoder.error_found; the ECO's cells eco_* take their place and leave them without loads, so they are removed"
+reason = "release 1.1 adds the reserved-word check to u_decoder.error_found by an ECO on the routed release 1.0 top"
 
 [[goal]]
 figure = "cells_added"

@@ -415,6 +415,48 @@ def main():
     added = []
     new_nets = {}
 
+    def extra_cell(master, pins, origin='a gate over start nets'):
+        name = '%s%d' % (arguments.prefix, len(new_nets))
+        output = '%snet%d' % (arguments.prefix, len(new_nets))
+        new_nets[name] = output
+        pins = dict(pins)
+        pins[cells[master]['outputs'][0]] = output
+        added.append({'name': name, 'master': master, 'from': origin, 'pins': pins})
+        return output
+
+    def pick(candidates):
+        return sorted(candidates, key=lambda name: (len(start.loads.get(name, [])) > 8, name))[0]
+
+    def or_cover(value):
+        """Start nets whose OR is the value, at most 32, or None."""
+        subsets = [(bin(key).count('1'), key) for key in by_value if key and key & ~value & MASK == 0]
+        chosen = []
+        remaining = value
+        while remaining:
+            gain, key = max(((bin(key & remaining).count('1'), key) for _, key in subsets), default=(0, 0))
+            if gain == 0 or len(chosen) == 32:
+                return None
+            chosen.append(pick(by_value[key]))
+            remaining &= ~key
+        return chosen
+
+    def tree_cells(count):
+        return 0 if count <= 1 else 1 if count <= 4 else tree_cells((count + 3) // 4) + (count + 3) // 4
+
+    def build_tree(nets, inverted_inputs, inverted_output):
+        """OR of the nets (or of their complements), or its complement."""
+        if len(nets) == 1:
+            if inverted_inputs == inverted_output:
+                return nets[0]
+            return extra_cell('sg13g2_inv_1', {'A': nets[0]})
+        if len(nets) <= 4:
+            kind = {(False, False): 'or', (False, True): 'nor', (True, False): 'nand', (True, True): 'and'}
+            master = 'sg13g2_%s%d_1' % (kind[(inverted_inputs, inverted_output)], len(nets))
+            inputs = sorted(cells[master]['inputs'])
+            return extra_cell(master, dict(zip(inputs, nets)))
+        groups = [build_tree(nets[start:start + 4], inverted_inputs, True) for start in range(0, len(nets), 4)]
+        return build_tree(groups, True, inverted_output)
+
     def resolve(net):
         if net in ('0', '1'):
             return None
@@ -422,10 +464,28 @@ def main():
             return matched[net]
         if net in new_nets:
             return new_nets[net]
-        candidates = by_value.get(new_values.value(net))
+        value = new_values.value(net)
+        candidates = by_value.get(value)
         if candidates:
-            matched[net] = sorted(candidates, key=lambda name: (len(start.loads.get(name, [])) > 8, name))[0]
+            matched[net] = pick(candidates)
             return matched[net]
+
+        # Take an OR of start nets, or the complement of one, where that
+        # needs fewer cells than the patched netlist's own cone.
+        copy_cost = len(copies(net, set()))
+        best = None
+        for inverted_output, target in ((False, value), (True, MASK ^ value)):
+            nets = or_cover(target)
+            if nets is not None:
+                cost = tree_cells(len(nets)) + (1 if len(nets) == 1 else 0)
+                if cost < copy_cost and (best is None or cost < best[0]):
+                    best = (cost, nets, inverted_output)
+        if best is not None:
+            cost, nets, inverted_output = best
+            new_nets[net] = build_tree(nets, False, inverted_output)
+            print('eco patch: %s is the %s of %d start nets (%d cells, its cone %d)'
+                  % (net, 'NOR' if inverted_output else 'OR', len(nets), cost, copy_cost))
+            return new_nets[net]
         instance, pin = new.drivers[net]
         master = new.instances[instance]['master']
         if new.is_state(instance):
@@ -445,16 +505,62 @@ def main():
         added.append({'name': name, 'master': master, 'from': instance, 'pins': connections})
         return output
 
+    def copies(net, seen):
+        """Nets of the patched netlist that resolve would have to copy."""
+        if net in ('0', '1') or net in seen or net in matched or net in new_nets:
+            return seen
+        if new_values.value(net) in by_value:
+            return seen
+        seen.add(net)
+        instance = new.drivers[net][0]
+        for input_pin in cells[new.instances[instance]['master']]['inputs']:
+            copies(new.pin_net(instance, input_pin), seen)
+        return seen
+
+    # Where the start value implies the new one, the new value is the start
+    # net OR a net of the patched netlist that covers every new one and no
+    # other. Take the cheapest such net, or the whole cone where that is
+    # cheaper.
     reconnect = []
     for point in changed:
         if point.startswith('port:'):
             print('eco patch: output port %s changed, which this patch does not handle' % point)
             return 1
         instance, pin = point.split('/')
-        reconnect.append((instance, pin, resolve(new_points[point])))
+        target = new_values.value(new_points[point])
+        start_net = start_points[point]
+        before = start_values.value(start_net)
+        best = (len(copies(new_points[point], set())), None, False)
+        if before & ~target & MASK == 0:
+            rising = target & ~before & MASK
+            for member in cone(new, new_points[point], set()):
+                for output in cells[new.instances[member]['master']]['outputs']:
+                    net = new.pin_net(member, output)
+                    value = new_values.value(net)
+                    for inverted, cover in ((False, value), (True, MASK ^ value)):
+                        if cover & ~target & MASK == 0 and rising & ~cover & MASK == 0:
+                            cost = len(copies(net, set())) + (1 if not inverted else 1)
+                            if cost < best[0]:
+                                best = (cost, net, inverted)
+        cost, net, inverted = best
+        if net is None:
+            print('eco patch: %s takes the whole cone of the patched netlist (%d cells)' % (point, cost))
+            reconnect.append((instance, pin, resolve(new_points[point])))
+            continue
+        print('eco patch: %s becomes the start net OR %s%s (%d cells)' % (point, 'NOT ' if inverted else '', net, cost))
+        cover = resolve(net)
+        if inverted:
+            output = extra_cell('sg13g2_nand2b_1', {'A_N': start_net, 'B': cover}, 'the start next state OR the cover')
+        else:
+            output = extra_cell('sg13g2_or2_1', {'A': start_net, 'B': cover}, 'the start next state OR the cover')
+        reconnect.append((instance, pin, output))
 
     # Sweep what the reconnection leaves without loads.
     loads = {net: list(sinks) for net, sinks in start.loads.items()}
+    for cell in added:
+        for pin, net in cell['pins'].items():
+            if pin in cells[cell['master']]['inputs'] and net in loads:
+                loads[net].append((cell['name'], pin))
     for instance, pin, _ in reconnect:
         net = start.pin_net(instance, pin)
         loads[net] = [sink for sink in loads[net] if sink != (instance, pin)]
@@ -498,7 +604,7 @@ def main():
         report.write('changed points: %s\n' % ' '.join(changed))
         report.write('cells added: %d\n' % len(added))
         for cell in added:
-            report.write('  %s %s (patched netlist %s) %s\n' % (cell['name'], cell['master'], cell['from'],
+            report.write('  %s %s (from %s) %s\n' % (cell['name'], cell['master'], cell['from'],
                                                                ' '.join('%s=%s' % item for item in sorted(cell['pins'].items()))))
         report.write('nets taken from the start netlist: %d\n' % len(matched))
         for net, start_net in sorted(matched.items()):

@@ -295,4 +295,9 @@ foreach inst [$block getInsts] {
 }
 puts "eco: start cells moved $moved, resized $resized, removed $removed (fill included); cells new $new_cells (fill included)"
 
+# Run the rule script on the patched layout, and stop on any violation.
+if {[manufacturability::report] > 0} {
+    error "eco: the patched layout breaks a manufacturability rule"
+}
+
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
