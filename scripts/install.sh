@@ -12,6 +12,12 @@ if [ -n "$packages" ]; then
     apt-get update -q && apt-get install -y -q $packages || exit 1
 fi
 
+# Python packages: the ECO patch generator proves its patch with a SAT solver.
+if ! python3 -c "import pysat.solvers" >/dev/null 2>&1; then
+    echo "install: pip install python-sat==1.9.dev27"
+    python3 -m pip install -q python-sat==1.9.dev27 || exit 1
+fi
+
 # Report what the flow needs from the machine's own tool set.
 missing=0
 for tool in signoff openroad yosys verilator klayout; do

@@ -262,6 +262,96 @@ def random_vector(rng):
     return value
 
 
+class Prover:
+    """Proves equalities on the cones of both netlists with a SAT solver."""
+
+    def __init__(self):
+        from pysat.solvers import Solver
+        self.solver = Solver(name='g4')
+        self.count = 0
+        self.sources = {}
+        self.literals = {}
+        self.tables = {}
+        self.true = self.fresh()
+        self.solver.add_clause([self.true])
+        self.proofs = 0
+
+    def fresh(self):
+        self.count += 1
+        return self.count
+
+    def source(self, key):
+        if key not in self.sources:
+            self.sources[key] = self.fresh()
+        return self.sources[key]
+
+    def table(self, master, pin, cell):
+        if (master, pin) not in self.tables:
+            inputs = cell['inputs']
+            rows = 1 << len(inputs)
+            values = {name: sum(((row >> index) & 1) << row for row in range(rows))
+                      for index, name in enumerate(inputs)}
+            result = compile_function(cell['functions'][pin])(values) & ((1 << rows) - 1)
+            self.tables[(master, pin)] = result
+        return self.tables[(master, pin)]
+
+    def literal(self, netlist, net):
+        key = (id(netlist), net)
+        if key in self.literals:
+            return self.literals[key]
+        if net == '0':
+            return -self.true
+        if net == '1':
+            return self.true
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            if net not in netlist.inputs:
+                raise ValueError('net %s has no driver' % net)
+            result = self.source('port:' + net)
+        else:
+            instance, pin = driver
+            master = netlist.instances[instance]['master']
+            cell = netlist.cells[master]
+            if cell['sequential']:
+                function = cell['functions'].get(pin, '')
+                if cell.get('block'):
+                    result = self.source('block:%s/%s' % (instance, pin))
+                elif re.fullmatch(r'\s*(IQN|!\s*IQ|IQ\s*\')\s*', function):
+                    result = -self.source('state:' + instance)
+                elif re.fullmatch(r'\s*IQ\s*', function):
+                    result = self.source('state:' + instance)
+                else:
+                    result = self.source('state:%s/%s' % (instance, pin))
+            else:
+                inputs = []
+                for name in cell['inputs']:
+                    connected = netlist.pin_net(instance, name)
+                    inputs.append(self.literal(netlist, connected) if connected is not None else -self.true)
+                result = self.fresh()
+                table = self.table(master, pin, cell)
+                for row in range(1 << len(inputs)):
+                    clause = [-literal if (row >> index) & 1 else literal for index, literal in enumerate(inputs)]
+                    clause.append(result if (table >> row) & 1 else -result)
+                    self.solver.add_clause(clause)
+        self.literals[key] = result
+        return result
+
+    def any_of(self, literals):
+        result = self.fresh()
+        for literal in literals:
+            self.solver.add_clause([-literal, result])
+        self.solver.add_clause([-result] + list(literals))
+        return result
+
+    def equal(self, first, second):
+        """True when no input makes the two literals differ."""
+        self.proofs += 1
+        miter = self.fresh()
+        self.solver.add_clause([-miter, first, second])
+        self.solver.add_clause([-miter, -first, -second])
+        return not self.solver.solve(assumptions=[miter])
+
+
 class Evaluator:
     """Bit-parallel values of every net, with state and block outputs as free inputs."""
 
@@ -399,6 +489,16 @@ def main():
         print('eco patch: nothing to change')
         return 1
 
+    # Prove every other point unchanged, so that the patch misses nothing
+    # that the random inputs did not reach.
+    prover = Prover()
+    missed = [point for point in sorted(new_points) if point not in changed
+              and not prover.equal(prover.literal(new, new_points[point]), prover.literal(start, start_points[point]))]
+    print('eco patch: %d unchanged points proved equal, %d differ' % (len(new_points) - len(changed) - len(missed), len(missed)))
+    if missed:
+        print('eco patch: points that the random inputs missed: %s' % ', '.join(missed[:20]))
+        return 1
+
     # Index the start netlist's nets by value.
     by_value = {}
     for net in list(start.drivers) + start.inputs:
@@ -411,6 +511,7 @@ def main():
 
     # Rebuild each changed point's cone from the patched netlist, taking
     # every net whose value the start netlist already has.
+    refuted = set()
     matched = {}
     added = []
     new_nets = {}
@@ -424,8 +525,11 @@ def main():
         added.append({'name': name, 'master': master, 'from': origin, 'pins': pins})
         return output
 
+    def ordered(candidates):
+        return sorted(candidates, key=lambda name: (len(start.loads.get(name, [])) > 8, name))
+
     def pick(candidates):
-        return sorted(candidates, key=lambda name: (len(start.loads.get(name, [])) > 8, name))[0]
+        return ordered(candidates)[0]
 
     def or_cover(value):
         """Start nets whose OR is the value, at most 32, or None."""
@@ -465,10 +569,11 @@ def main():
         if net in new_nets:
             return new_nets[net]
         value = new_values.value(net)
-        candidates = by_value.get(value)
-        if candidates:
-            matched[net] = pick(candidates)
-            return matched[net]
+        for candidate in ordered(by_value.get(value, [])):
+            if prover.equal(prover.literal(new, net), prover.literal(start, candidate)):
+                matched[net] = candidate
+                return matched[net]
+            refuted.add(net)
 
         # Take an OR of start nets, or the complement of one, where that
         # needs fewer cells than the patched netlist's own cone.
@@ -479,7 +584,11 @@ def main():
             if nets is not None:
                 cost = tree_cells(len(nets)) + (1 if len(nets) == 1 else 0)
                 if cost < copy_cost and (best is None or cost < best[0]):
-                    best = (cost, nets, inverted_output)
+                    union = prover.any_of([prover.literal(start, name) for name in nets])
+                    if prover.equal(prover.literal(new, net), -union if inverted_output else union):
+                        best = (cost, nets, inverted_output)
+                    else:
+                        refuted.add(net)
         if best is not None:
             cost, nets, inverted_output = best
             new_nets[net] = build_tree(nets, False, inverted_output)
@@ -539,9 +648,12 @@ def main():
                     value = new_values.value(net)
                     for inverted, cover in ((False, value), (True, MASK ^ value)):
                         if cover & ~target & MASK == 0 and rising & ~cover & MASK == 0:
-                            cost = len(copies(net, set())) + (1 if not inverted else 1)
+                            cost = len(copies(net, set())) + 1
                             if cost < best[0]:
-                                best = (cost, net, inverted)
+                                divisor = prover.literal(new, net)
+                                union = prover.any_of([prover.literal(start, start_net), -divisor if inverted else divisor])
+                                if prover.equal(prover.literal(new, new_points[point]), union):
+                                    best = (cost, net, inverted)
         cost, net, inverted = best
         if net is None:
             print('eco patch: %s takes the whole cone of the patched netlist (%d cells)' % (point, cost))
@@ -614,6 +726,7 @@ def main():
             report.write('  %s %s\n' % (instance, start.instances[instance]['master']))
     print('eco patch: %d cells added, %d nets of the start netlist reused, %d cells removed'
           % (len(added), len(matched), len(removed)))
+    print('eco patch: %d equalities proved or refuted by SAT, %d candidates refuted' % (prover.proofs, len(refuted)))
     return 0
 
 
