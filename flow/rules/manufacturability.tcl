@@ -7,6 +7,11 @@ namespace eval manufacturability {
     # Hardened blocks whose clock pin feeds a tree of their own. The nets on
     # both sides of such a pin are trunk nets, unlike those at an SRAM.
     variable trunk_masters {eet_plane}
+    # Integrated clock gates of the kit and the pin that takes their clock.
+    # The clock is followed through them from that pin to their output, so
+    # that the nets behind a gate are clock nets whether the database typed
+    # them as clock or not: a DEF of another tool may not.
+    variable clock_gates {sg13g2_lgcp_1 CLK sg13g2_slgcp_1 CLK}
 
     # cell padding
     variable padded_pin_count 5
@@ -111,9 +116,14 @@ proc manufacturability::apply {} {
 }
 
 # Nets that carry a clock: the clock ports' nets, the nets typed as clock, and
-# those behind buffers and inverters on them.
+# those behind buffers, inverters and the kit's clock gates on them. The
+# clock gates are known by their master's name and clock pin, which a LEF
+# gives as well as the layout tool's database; the pins' own clock type is
+# not used, because a LEF leaves it out (USE SIGNAL) where the layout tool's
+# database has it from Liberty.
 proc manufacturability::clock_nets {block} {
     variable clock_ports
+    variable clock_gates
     set nets {}
     foreach name $clock_ports {
         set bterm [$block findBTerm $name]
@@ -133,14 +143,18 @@ proc manufacturability::clock_nets {block} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[[$inst getMaster] getType] ne "CORE"} continue
+            set master [$inst getMaster]
+            if {[$master getType] ne "CORE"} continue
             set inputs 0
             set outputs {}
             foreach other [$inst getITerms] {
                 if {[$other isInputSignal]} { incr inputs }
                 if {[$other isOutputSignal]} { lappend outputs $other }
             }
-            if {$inputs != 1 || [llength $outputs] != 1} continue
+            set gate [expr {[dict exists $clock_gates [$master getName]]
+                && [dict get $clock_gates [$master getName]] eq [[$iterm getMTerm] getName]}]
+            if {!$gate && $inputs != 1} continue
+            if {[llength $outputs] != 1} continue
             set out_net [[lindex $outputs 0] getNet]
             if {$out_net eq "NULL" || [dict exists $nets $out_net]} continue
             dict set nets $out_net 1
@@ -152,9 +166,12 @@ proc manufacturability::clock_nets {block} {
 
 # Clock nets above the leaf-driving stage: every load passes the clock on,
 # through a cell whose output is a clock net or into a hardened block's tree.
-proc manufacturability::trunk_nets {block} {
+# The clock nets may be given, as clock_nets returns them.
+proc manufacturability::trunk_nets {block {clocks ""}} {
     variable trunk_masters
-    set clocks [clock_nets $block]
+    if {$clocks eq ""} {
+        set clocks [clock_nets $block]
+    }
     set trunks {}
     dict for {net unused} $clocks {
         set loads 0
@@ -271,7 +288,11 @@ proc manufacturability::check_clock_layers {block offenders_var} {
         if {$level > 0 && $level < $lowest} { lappend low_layers $layer }
     }
     set trunks [trunk_nets $block]
-    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    # A chip without rows takes the cells' outlines as they are.
+    set site_width 0
+    if {[llength [$block getRows]]} {
+        set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    }
     set count 0
 
     foreach net $trunks {
@@ -539,14 +560,43 @@ proc manufacturability::check_reserved_tracks {block offenders_var} {
 # total. The lines are 'rule NAME checked N violations N', then 'offender'
 # lines and a closing 'result PASS' or 'result FAIL'. The counts stay in the
 # dictionary counts, by rule.
-proc manufacturability::report {} {
+#
+# Options: -nets FILE writes every clock net, one a line, as 'clock NAME
+# trunk' or 'clock NAME leaf'. The line 'clock nets N trunk nets N' comes
+# before the rules.
+proc manufacturability::report {args} {
     variable offender_limit
     variable counts
+    set nets_file ""
+    foreach {option value} $args {
+        switch -- $option {
+            -nets { set nets_file $value }
+            default { error "manufacturability::report: unknown option $option" }
+        }
+    }
     set counts {}
     set block [ord::get_db_block]
     set total 0
     set listed {}
     puts "manufacturability report: block [$block getName]"
+
+    # clock and trunk nets
+    set clocks [clock_nets $block]
+    set trunks [trunk_nets $block $clocks]
+    puts "clock nets [dict size $clocks] trunk nets [llength $trunks]"
+    dict set counts clock_nets [dict size $clocks]
+    dict set counts trunk_nets [llength $trunks]
+    if {$nets_file ne ""} {
+        set trunk_set {}
+        foreach net $trunks { dict set trunk_set $net 1 }
+        set lines {}
+        foreach net [dict keys $clocks] {
+            lappend lines "clock [$net getName] [expr {[dict exists $trunk_set $net] ? "trunk" : "leaf"}]"
+        }
+        set channel [open $nets_file w]
+        puts -nonewline $channel [join [lsort $lines] \n]\n
+        close $channel
+    }
 
     foreach {rule check} {
         clock_layers check_clock_layers

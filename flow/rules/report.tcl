@@ -2,6 +2,9 @@
 
 # Load the database named by RULES_DESIGN: an .odb as it stands, or a DEF on
 # the LEF files listed in RULES_LEFS.
+#
+# RULES_NETS, where set, is a file that gets every clock net, one a line, as
+# 'clock NAME trunk' or 'clock NAME leaf'.
 set design $::env(RULES_DESIGN)
 if {[file extension $design] eq ".odb"} {
     read_db $design
@@ -14,6 +17,11 @@ if {[file extension $design] eq ".odb"} {
 
 source [file join [file dirname [info script]] manufacturability.tcl]
 
+set options {}
+if {[info exists ::env(RULES_NETS)] && $::env(RULES_NETS) ne ""} {
+    lappend options -nets $::env(RULES_NETS)
+}
+
 # Fail on any violation.
-set violations [manufacturability::report]
+set violations [manufacturability::report {*}$options]
 exit [expr {$violations > 0}]
