@@ -5,8 +5,11 @@ namespace eval manufacturability {
     variable clock_ports {clk_core clk_stream}
     variable clock_layers {Metal4 Metal5}
     # Hardened blocks whose clock pin feeds a tree of their own. The nets on
-    # both sides of such a pin are trunk nets, unlike those at an SRAM.
+    # both sides of such a pin are trunk nets, unlike those at an SRAM. The
+    # caller names them with trunk_blocks (report.tcl: RULES_TRUNK_BLOCKS);
+    # the default is this chip's own partition.
     variable trunk_masters {eet_plane}
+    variable trunk_masters_named 0
     # Integrated clock gates of the kit and the pin that takes their clock.
     # The clock is followed through them from that pin to their output, so
     # that the nets behind a gate are clock nets whether the database typed
@@ -113,6 +116,21 @@ proc manufacturability::apply {} {
     puts "manufacturability: clock trunks on [join $clock_layers -],\
           [llength $masters] masters padded by $padding_sites site,\
           $created new track blockages"
+}
+
+# Name the hardened blocks with a tree of their own, replacing the default,
+# or, without an argument, return those named. An empty list names none.
+proc manufacturability::trunk_blocks {args} {
+    variable trunk_masters
+    variable trunk_masters_named
+    if {[llength $args] > 1} {
+        error "usage: manufacturability::trunk_blocks ?NAMES?"
+    }
+    if {[llength $args]} {
+        set trunk_masters [lindex $args 0]
+        set trunk_masters_named 1
+    }
+    return $trunk_masters
 }
 
 # Nets that carry a clock: the clock ports' nets, the nets typed as clock, and
@@ -561,15 +579,19 @@ proc manufacturability::check_reserved_tracks {block offenders_var} {
 # lines and a closing 'result PASS' or 'result FAIL'. The counts stay in the
 # dictionary counts, by rule.
 #
-# Options: -nets FILE writes every clock net, one a line, as 'clock NAME
-# trunk' or 'clock NAME leaf'. The line 'clock nets N trunk nets N' comes
-# before the rules.
+# Options: -trunk_blocks NAMES names the hardened blocks with a tree of their
+# own, as trunk_blocks does; -nets FILE writes every clock net, one a line,
+# as 'clock NAME trunk' or 'clock NAME leaf'. The line 'clock nets N trunk
+# nets N' and the blocks taken as having their own tree come before the rules.
 proc manufacturability::report {args} {
     variable offender_limit
     variable counts
+    variable trunk_masters
+    variable trunk_masters_named
     set nets_file ""
     foreach {option value} $args {
         switch -- $option {
+            -trunk_blocks { trunk_blocks $value }
             -nets { set nets_file $value }
             default { error "manufacturability::report: unknown option $option" }
         }
@@ -579,6 +601,17 @@ proc manufacturability::report {args} {
     set total 0
     set listed {}
     puts "manufacturability report: block [$block getName]"
+
+    # The hardened blocks with a tree of their own. A name that the caller
+    # gave and that no loaded library has is told, as it may be misspelt.
+    puts "trunk blocks [expr {[llength $trunk_masters] ? [join $trunk_masters] : "none"}]"
+    if {$trunk_masters_named} {
+        foreach name $trunk_masters {
+            if {[[ord::get_db] findMaster $name] eq "NULL"} {
+                puts "note: trunk block $name is no master of the loaded libraries"
+            }
+        }
+    }
 
     # clock and trunk nets
     set clocks [clock_nets $block]

@@ -3,6 +3,9 @@
 # Load the database named by RULES_DESIGN: an .odb as it stands, or a DEF on
 # the LEF files listed in RULES_LEFS.
 #
+# RULES_TRUNK_BLOCKS, where set, names the hardened blocks whose clock pin
+# feeds a tree of their own, in place of the default (eet_plane); the nets to
+# their clock pins are then trunk nets. Set it empty to name none.
 # RULES_NETS, where set, is a file that gets every clock net, one a line, as
 # 'clock NAME trunk' or 'clock NAME leaf'.
 set design $::env(RULES_DESIGN)
@@ -18,6 +21,9 @@ if {[file extension $design] eq ".odb"} {
 source [file join [file dirname [info script]] manufacturability.tcl]
 
 set options {}
+if {[info exists ::env(RULES_TRUNK_BLOCKS)]} {
+    lappend options -trunk_blocks $::env(RULES_TRUNK_BLOCKS)
+}
 if {[info exists ::env(RULES_NETS)] && $::env(RULES_NETS) ne ""} {
     lappend options -nets $::env(RULES_NETS)
 }
