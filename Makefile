@@ -456,6 +456,16 @@ test-routed-checks: $(TOP_RESULTS)/6_final.gds
 	LAYOUT_EXE=$(LAYOUT_EXE) tests/rules/bad_layout.sh $(TOP_RESULTS)/6_final.odb
 	LAYOUT_EXE=$(LAYOUT_EXE) tests/checks/bad_floorplan.sh $(TOP_RESULTS)/6_final.odb
 
+# The trunk block setting: the routed top passes with and without naming
+# tumut_eet, and a small chip around the top's abstract with its clock on
+# Metal2 into clk_core fails only when tumut_eet is named.
+RULES_CELL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+.PHONY: test-trunk-blocks
+test-trunk-blocks: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/tumut_eet.lef
+	LAYOUT_EXE=$(LAYOUT_EXE) CHIP_LEFS="$(RULES_CELL_LEFS)" \
+	    tests/rules/trunk_blocks.sh $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/tumut_eet.lef
+
 # Hand-off timing
 #
 # A fresh timing session on the hand-off files alone (netlist, extracted
@@ -670,7 +680,7 @@ early-top: $(TOP)/tumut_eet_placed.def $(TOP_VIEW_PREREQUISITES)
 # failing case.
 .PHONY: ci-top
 ci-top: place-top check-floorplan-top rules-top test-checks early-top
-	$(MAKE) --no-print-directory finish-top views-top check-routed-top test-routed-checks check-abstract test-abstract
+	$(MAKE) --no-print-directory finish-top views-top check-routed-top test-routed-checks test-trunk-blocks check-abstract test-abstract
 	$(MAKE) --no-print-directory extract-top
 	$(MAKE) --no-print-directory flat-timing-top insertion-delay-top test-flat-top
 
