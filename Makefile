@@ -466,6 +466,28 @@ test-trunk-blocks: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/tumut_eet.lef
 	LAYOUT_EXE=$(LAYOUT_EXE) CHIP_LEFS="$(RULES_CELL_LEFS)" \
 	    tests/rules/trunk_blocks.sh $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/tumut_eet.lef
 
+# The rule script on both inputs of each level: the layout tool's .odb, and
+# the DEF on the LEFs in OpenROAD, as an integrator runs it. The table of
+# clock nets, trunk nets and violations lands in RULES_TABLE; the run fails
+# where the inputs give other trunk nets. Another layout's table, an ECO'd
+# top's say: make rules-inputs-table RULES_TOP=DIR/6_final.odb RULES_TABLE=DIR2
+# (each DEF is taken beside its .odb unless RULES_TOP_DEF or RULES_PLANE_DEF
+# names it; the top's DEF reads the partition abstract RULES_PLANE_LEF;
+# RULES_PLANE= leaves the partition out).
+RULES_TOP ?= $(TOP_RESULTS)/6_final.odb
+RULES_PLANE ?= $(PLANE_RESULTS)/6_final.odb
+RULES_TOP_DEF ?= $(RULES_TOP:.odb=.def)
+RULES_PLANE_DEF ?= $(RULES_PLANE:.odb=.def)
+RULES_PLANE_LEF ?= $(PLANE_RESULTS)/eet_plane.lef
+RULES_TABLE ?= build/rules/inputs_table
+
+.PHONY: rules-inputs-table
+rules-inputs-table:
+	python3 flow/checks/rules_inputs.py --out $(RULES_TABLE) --layout-exe $(LAYOUT_EXE) \
+	    $(if $(RULES_PLANE),--level eet_plane $(RULES_PLANE) $(RULES_PLANE_DEF) \
+	        "$(RULES_CELL_LEFS) $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef") \
+	    $(if $(RULES_TOP),--level tumut_eet $(RULES_TOP) $(RULES_TOP_DEF) "$(RULES_CELL_LEFS) $(RULES_PLANE_LEF)")
+
 # Hand-off timing
 #
 # A fresh timing session on the hand-off files alone (netlist, extracted
