@@ -318,13 +318,62 @@ an OpenROAD database, or from its DEF with the LEF files that it needs:
    RULES_DESIGN=chip.odb openroad -exit flow/rules/report.tcl
    RULES_DESIGN=chip.def RULES_LEFS="tech.lef cells.lef tumut_eet.lef" openroad -exit flow/rules/report.tcl
 
-It prints one line a rule and exits with 1 when any rule is broken. A
-clock net that reaches the clock pin of a hardened block counts as a trunk
-only if the block's master is listed in ``trunk_masters`` of
-``flow/rules/manufacturability.tcl``, which names ``eet_plane`` alone. Add
+It prints how many clock and trunk nets it found, one line a rule, and
+exits with 1 when any rule is broken. The clock nets are the nets of ports
+named ``clk_core`` and ``clk_stream``, every net typed as clock (``USE
+CLOCK`` in a DEF) and every net behind a buffer, an inverter or one of the
+kit's clock gates (``sg13g2_lgcp_1``, ``sg13g2_slgcp_1``) on them. Your
+chip's clock ports will have other names, so make sure that your DEF types
+your clock nets as clock, as OpenROAD's clock tree does.
+
+A clock net that reaches the clock pin of a hardened block counts as a trunk
+only if you name the block as one with a tree of its own. Name
 ``tumut_eet``, and every hardened block of your own with a tree inside it,
-to that list before you run the script on your chip, or the nets to their
-clock pins are taken as leaf nets and left unchecked.
+in ``RULES_TRUNK_BLOCKS``:
+
+.. code-block:: sh
+
+   RULES_TRUNK_BLOCKS="tumut_eet" RULES_DESIGN=chip.def RULES_LEFS="tech.lef cells.lef tumut_eet.lef" \
+       openroad -exit flow/rules/report.tcl
+
+The report then prints ``trunk blocks tumut_eet``, and a name that no loaded
+library has adds a ``note`` line. Without the setting only ``eet_plane`` is
+named, and the nets to ``tumut_eet``'s clock pins are taken as leaf nets
+and left unchecked, as at an SRAM. In a Tcl session, call
+``manufacturability::trunk_blocks {tumut_eet}`` or
+``manufacturability::report -trunk_blocks {tumut_eet}`` instead.
+``make test-trunk-blocks`` shows the difference on a small chip around the
+abstract with a Metal2 clock into ``clk_core``: it passes while
+``tumut_eet`` is not named and fails once it is.
+
+The script reads the layout tool's database and OpenROAD's DEF alike. On the
+release 1.0 layouts both inputs give the same clock and trunk nets, net by
+net, and the same violations (``make rules-inputs-table``, run record *Rule
+script clock nets*):
+
+=========  ====================  ==========  ==========  ============  ============  ===============  ======
+Level      Input                 Clock nets  Trunk nets  clock_layers  cell_padding  reserved_tracks  Result
+=========  ====================  ==========  ==========  ============  ============  ===============  ======
+eet_plane  layout tool, .odb     587         281         0             0             0                PASS
+eet_plane  OpenROAD, DEF + LEFs  587         281         0             0             0                PASS
+tumut_eet  layout tool, .odb     287         115         0             0             0                PASS
+tumut_eet  OpenROAD, DEF + LEFs  287         115         0             0             0                PASS
+=========  ====================  ==========  ==========  ============  ============  ===============  ======
+
+``make rules-inputs-table`` makes this table for any layout and fails where
+the inputs disagree on a trunk net or on the clock rule's count. For another
+top, such as an ECO'd one, give its database, and the DEF is taken from the
+same folder:
+
+.. code-block:: sh
+
+   make rules-inputs-table RULES_TOP=eco/results/6_final.odb RULES_PLANE= RULES_TABLE=build/rules/eco_table
+
+``RULES_PLANE`` names the partition's database (empty leaves it out),
+``RULES_TOP_DEF`` and ``RULES_PLANE_DEF`` name a DEF elsewhere, and
+``RULES_PLANE_LEF`` names the partition abstract that the top's DEF is read
+with. ``RULES_TRUNK_BLOCKS`` reaches every report. The table, each report,
+each level's net list and the differences land in ``RULES_TABLE``.
 
 Not checked
 -----------
@@ -334,6 +383,15 @@ Not checked
 * The inside of the kit's SRAMs, which DRC and LVS take as black boxes.
 * Glitch power: the power figures come from a run without cell delays.
 * The typical corner in the hand-off timing check.
-* The rule script read the block's routed DEF in OpenROAD and passed, but
-  took 115 nets as clock nets there, against 150 in the layout tool's own
-  database of the same layout. The difference was not traced.
+* An earlier version of these notes gave 115 clock nets for the routed top's
+  DEF in OpenROAD against 150 in the layout tool's database. The 150 could
+  not be reproduced. On the release 1.0 layouts the rule script as released
+  gives, net by net, 287 clock and 115 trunk nets on the top and 587 and 281
+  on the partition from both inputs, and 115 is the top's trunk count. The
+  inputs do differ in the pins' clock type, which the layout tool's
+  database takes from Liberty and the LEFs leave out, and the script uses
+  none of it. A DEF whose nets lost ``USE CLOCK`` gave only 106 clock and 45
+  trunk nets on the top, because the nets behind the clock gates were clock
+  nets only by their type. The script now follows the clock through the
+  gates and gives 287 and 115 there too (run record *Rule script clock
+  nets*).

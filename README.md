@@ -108,6 +108,8 @@ that names them.
 | `make ci` | the test command: function checks of both levels (bench, coverage, mutants), both levels through routing with their checks, early sign-off, scan shift and reset X checks |
 | `make signoff` | rebuilds every level from a clean checkout to GDS, runs the whole sign-off, the project's own checks and builds the hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make views-plane views-top` | hand-off views: GDS, LEF, Liberty, SPEF per corner, netlist, stand-alone SDC |
+| `make rules-inputs-table` | the rule report on each level from the layout tool's database and from the DEF in OpenROAD, compared net by net, with a table of clock nets, trunk nets and violations; `RULES_TOP=` and `RULES_PLANE=` name other databases |
+| `make test-trunk-blocks` | the rule report's trunk block setting on the routed top and on a small chip around its abstract |
 | `make -f tb/Makefile run` | the testbench's ten runs |
 
 `build/` holds every result and is never committed.
