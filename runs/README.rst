@@ -59,6 +59,7 @@ Record                        What it decided
 ``dft_checks.rst``            scan shift and reset X checks and their failing cases
 ``plane_outline.rst``         partition at 114 rows, the flow-to-sign-off gap and its fix
 ``release.rst``               release 1.0: the release runs, own checks and hand-off checks
+``rules_clock_nets.rst``      rule script's clock nets on both inputs, clock gates, trunk blocks
 ``signoff.csv``               the main figures of the last whole sign-off of each level
 ============================  ===================================================================
 
