@@ -888,15 +888,30 @@ test-xcheck:
 
 # Whole sign-off
 #
-# Rebuilds both levels to GDS, runs the sign-off command on the partition and
-# then on the top, whose levels check reads the partition's verdict, and then
-# the project's own checks on the routed databases. The partition's views are
-# written before the top is built, because without them the top falls back
-# to preliminary views and its clock tree misses the partition pin budget.
+# Rebuilds both release 1.0 levels to GDS and runs the sign-off command on the
+# partition and then on the top, whose levels check reads the partition's
+# verdict. The partition's views are written before the top is built, because
+# without them the top falls back to preliminary views and its clock tree
+# misses the partition pin budget. Then the ECO of release 1.1 is made on the
+# routed top and signed off in its own configuration, and the project's own
+# checks and the hand-off views are made on the ECO'd top.
 
-# SIGNOFF_FLAGS passes --release or --record to both whole runs.
+# SIGNOFF_FLAGS passes --release or --record to every whole run.
 .PHONY: signoff
 signoff:
+	$(MAKE) --no-print-directory signoff-plane
+	$(MAKE) --no-print-directory views-plane
+	$(MAKE) --no-print-directory signoff-top PLANE_VIEWS=own
+	$(MAKE) --no-print-directory signoff-eco PLANE_VIEWS=own
+	$(MAKE) --no-print-directory check-routed-plane test-eco-patch
+	$(MAKE) --no-print-directory checks-eco
+	$(MAKE) --no-print-directory handoff-eco
+	$(MAKE) --no-print-directory scan-shift-plane xcheck-plane
+
+# Release 1.0 as it was signed off: both levels, the own checks on the
+# routed release 1.0 top and its hand-off views.
+.PHONY: signoff-1.0
+signoff-1.0:
 	$(MAKE) --no-print-directory signoff-plane
 	$(MAKE) --no-print-directory views-plane
 	$(MAKE) --no-print-directory signoff-top PLANE_VIEWS=own
