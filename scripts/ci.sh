@@ -35,11 +35,17 @@ step elaborate bash -c 'scripts/elaborate.sh && ! ELABORATE_SIZES=0 scripts/elab
 step function-top signoff run signoff/tumut_eet.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/function_top
 step function-plane signoff run signoff/eet_plane.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/function_plane
 
+# Release 1.1 ECO: its function checks on the patched copies
+step function-eco bash -c "make eco-sources && signoff run signoff/tumut_eet_eco.toml -j $jobs --only lock,design,bench,coverage,mutants --out build/ci/function_eco"
+
 # Partition through placement, equivalence and early sign-off
 step flow-plane make ci-plane
 
 # Top through placement, floorplan and rule checks, early sign-off
 step flow-top make ci-top
+
+# Release 1.1 ECO on the routed top, and the patch generator's failing cases
+step layout-eco make layout-eco test-eco-patch
 
 # Scan shift and reset X checks, and their failing cases
 step scan-and-reset make scan-shift-plane scan-shift-top xcheck test-scan-shift test-xcheck
