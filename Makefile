@@ -716,6 +716,39 @@ $(ECO)/sources.stamp: $(TOP_RTL) tb/tb_tumut_eet.sv $(wildcard $(ECO_PATCHES))
 .PHONY: eco-sources
 eco-sources: $(ECO)/sources.stamp
 
+# The patched bench is built twice: on the patched RTL, where all its runs
+# must pass, and on the release 1.0 RTL, where the run reserved must fail.
+# A release run that ends without the bench's own verdict (a crash or the
+# watchdog) counts as no verdict, never as the expected failure.
+ECO_BENCH = build/tb_eco
+ECO_RELEASE_BENCH = build/tb_eco_release
+
+$(ECO)/release_bench.json: designs/tumut_eet_eco.json
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["files"] = [f.replace("$(ECO_RTL)/", "rtl/") for f in d["files"]]; json.dump(d, sys.stdout, indent=2)' $< > $@
+
+.PHONY: test-eco-bench
+test-eco-bench: $(ECO)/sources.stamp $(ECO)/release_bench.json
+	$(MAKE) --no-print-directory -C tb build DESIGN=$(CURDIR)/designs/tumut_eet_eco.json BUILD=$(CURDIR)/$(ECO_BENCH)
+	$(MAKE) --no-print-directory -C tb build DESIGN=$(CURDIR)/$(ECO)/release_bench.json BUILD=$(CURDIR)/$(ECO_RELEASE_BENCH)
+	@echo "test-eco-bench: every run on the patched RTL, which must pass"
+	@patched=PASS; \
+	python3 tb/run_bench.py --design designs/tumut_eet_eco.json --program $(ECO_BENCH)/obj/Vtb_tumut_eet \
+	    --logs $(ECO_BENCH)/runs --jobs $(THREADS) || patched=FAIL; \
+	echo "test-eco-bench: run reserved on the release 1.0 RTL, which must fail"; \
+	log=$(ECO_RELEASE_BENCH)/runs/reserved.log; \
+	rm -f $$log; \
+	python3 tb/run_bench.py --design $(ECO)/release_bench.json --program $(ECO_RELEASE_BENCH)/obj/Vtb_tumut_eet \
+	    --logs $(ECO_RELEASE_BENCH)/runs --only reserved || true; \
+	release="no verdict"; \
+	if [ -f $$log ] && tail -n 20 $$log | grep -q '^BENCH PASS'; then release=PASS; fi; \
+	if [ -f $$log ] && grep -q '^[0-9]* pages, [0-9]* resets, [1-9][0-9]* errors' $$log \
+	    && grep -q '^BENCH FAIL' $$log; then release=FAIL; fi; \
+	echo "test-eco-bench: steps and errors of the release 1.0 run ($$log)"; \
+	if [ -f $$log ]; then grep -E '^(step [0-9]+ |ERROR)' $$log | sed 's/^/    /'; fi; \
+	echo "test-eco-bench: patched RTL $$patched (must pass), release 1.0 RTL $$release (must fail)"; \
+	[ "$$patched" = PASS ] && [ "$$release" = FAIL ]
+
 # synthesis of the patched RTL, against the partition's own timing view
 $(eval $(call stage_key,$(ECO_TOP)/keys/eco_synth.key,$(ECO)/sources.stamp,$(ECO_RTL)/*.v tools/synthesis_top.tcl $(TOP_SDC) $(PLANE_RESULTS)/eet_plane_slow.lib,$(TOOL_VERSIONS)))
 
