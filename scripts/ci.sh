@@ -36,7 +36,7 @@ step function-top signoff run signoff/tumut_eet.toml -j "$jobs" --only lock,desi
 step function-plane signoff run signoff/eet_plane.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/function_plane
 
 # Release 1.1 ECO: its function checks on the patched copies
-step function-eco bash -c "make eco-sources && signoff run signoff/tumut_eet_eco.toml -j $jobs --only lock,design,bench,coverage,mutants --out build/ci/function_eco"
+step function-eco bash -c "make eco-sources test-eco-bench && signoff run signoff/tumut_eet_eco.toml -j $jobs --only lock,design,bench,coverage,mutants --out build/ci/function_eco"
 
 # Partition through placement, equivalence and early sign-off
 step flow-plane make ci-plane
