@@ -69,9 +69,10 @@ each byte the lowest bit is the leftmost pixel, and 1 is a printed (black)
 pixel. A line of W pixels is W/8 beats, and ``tlast`` marks its last beat.
 
 A packet is one header and N data beats. The header carries the first word
-address in ``tdata[15:0]`` and N in ``tdata[31:16]``. Data beat n writes
-``tdata`` to address + n. The packet is complete when ``tlast`` comes on data
-beat N and on no earlier beat. A header with N = 0 starts a cut packet,
+address in ``tdata[15:0]`` and N in ``tdata[31:16]``. Data beat n, counted
+from 0, writes ``tdata`` to address + n, which does not wrap at 0xFFFF. The
+packet is complete when ``tlast`` comes on the last data beat (n = N - 1)
+and on no earlier beat. A header with N = 0 starts a cut packet,
 which ends at its ``tlast``.
 
 Reserved words (global 0x007 to 0x03F, plane offsets 0x04 to 0x1F, and any
@@ -330,10 +331,11 @@ Status
 ``status_underrun``, ``status_framing_error`` and ``status_config_error`` are
 sticky. They are cleared by a reset or by writing 1 to their bit of
 ``STATUS_CLEAR``; a flag set in the same cycle as its clear stays set.
-The words of a packet act one at a time in the packet's order, so a reserved
-word that is not zero after a ``STATUS_CLEAR`` that clears bit 2 leaves
-``status_config_error`` set, and one before it leaves the flag clear, unless
-another error follows.
+The words of a packet act one at a time in the packet's order. Addresses
+rise through a packet, so a ``STATUS_CLEAR`` that clears bit 2 comes before
+every reserved word of its packet, and a reserved word that is not zero in
+the same packet leaves ``status_config_error`` set. A reserved word in an
+earlier packet is cleared by it.
 ``status_config_valid`` and ``status_busy`` follow the state.
 
 Resets
@@ -376,7 +378,7 @@ discard running when a beat's slot begins       the beat is white, ``status_unde
 reset during a stream transfer                  the beat on the port is not accepted; beats in the FIFO are lost
 packet write and the pipeline                   cannot meet: writes happen only with no page in flight
 flag set and ``STATUS_CLEAR`` in one cycle      the flag stays set
-reserved word and ``STATUS_CLEAR`` in a packet  the later word decides ``status_config_error`` (see Status)
+reserved word and ``STATUS_CLEAR`` in a packet  the reserved word, which comes later, sets ``status_config_error``
 ==============================================  ===============================================================
 
 Partition ports
