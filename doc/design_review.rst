@@ -199,3 +199,36 @@ Second review
      - Only a full packet (address 0, 320 words) with legal values makes an
        invalid configuration valid.
      - bench run ``packets`` (a cut packet, then a short complete packet)
+
+Review of the release 1.1 change
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 20
+     - With a flag on every word at a reserved address, a full packet, the
+       only packet that makes the configuration valid, sets
+       ``status_config_error`` through its words at 0x007 to 0x03F and at
+       each plane's offsets 0x04 to 0x1F. The release 1.0 workload failed
+       on the first ECO netlist with the flag set after its configuration.
+     - serious
+     - Reserved words are written as zero, and only a reserved word that is
+       not zero sets the flag.
+     - bench run ``reserved`` (a full packet with zero reserved words and
+       one with a word at 0x03F that is not zero)
+   * - 21
+     - A ``STATUS_CLEAR`` and a reserved word in one packet: the interface
+       document gave both orders, but addresses rise through a packet and
+       do not wrap, so the clear always comes first.
+     - minor
+     - The document gives the one order that can occur, and the order of
+       two packets for the other.
+     - bench run ``reserved`` (a clear and a reserved word in one packet,
+       and in two packets)
