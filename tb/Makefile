@@ -1,4 +1,4 @@
-# Top-level testbench
+# Testbenches
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 BUILD := $(ROOT)/build/tb
@@ -20,7 +20,7 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
                    --x-initial unique --x-assign unique --top-module tb_tumut_eet -j $(JOBS) \
                    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-.PHONY: cases check-cases build run clean
+.PHONY: cases check-cases build run clean plane-build
 
 cases:
 	cd $(ROOT) && python3 model/generate_cases.py
@@ -44,5 +44,21 @@ run: build
 	cd $(ROOT) && python3 tb/run_bench.py --design $(DESIGN) --program $(BUILD)/obj/Vtb_tumut_eet \
 	  --logs $(BUILD)/runs --jobs $(JOBS)
 
+# Partition testbench, on the RTL folder PLANE_RTL
+PLANE_BUILD ?= $(BUILD)/plane
+PLANE_RTL ?= rtl
+PLANE_DESIGN := $(ROOT)/designs/eet_plane.json
+PLANE_SOURCES = $(patsubst rtl/%,$(PLANE_RTL)/%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PLANE_DESIGN))) \
+                tb/tb_eet_plane.sv
+PLANE_FLAGS := $(subst --top-module tb_tumut_eet,--top-module tb_eet_plane,$(VERILATOR_FLAGS))
+
+plane-build: $(PLANE_BUILD)/obj/Vtb_eet_plane
+
+$(PLANE_BUILD)/obj/Vtb_eet_plane: $(addprefix $(ROOT)/,$(PLANE_SOURCES)) $(PLANE_DESIGN)
+	mkdir -p $(PLANE_BUILD)
+	cd $(ROOT) && verilator $(PLANE_FLAGS) --Mdir $(PLANE_BUILD)/obj $(KIT_MODELS) $(PLANE_SOURCES) > $(PLANE_BUILD)/build.log 2>&1 \
+	  || { grep -m 20 '%Error' $(PLANE_BUILD)/build.log; exit 1; }
+	@echo "partition bench built in $(PLANE_BUILD)/obj from $(PLANE_RTL)"
+
 clean:
-	rm -rf $(BUILD)/obj $(BUILD)/runs
+	rm -rf $(BUILD)/obj $(BUILD)/runs $(BUILD)/plane
