@@ -30,3 +30,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops replace the plain ones after the floorplan and the chains are stitched after global placement; the RTL ties scan_out low"
+
+[[extra_bench]]
+top = "tb_eet_plane"
+files = ["tb/tb_eet_plane.sv"]
+plusargs = [
+    "+test=reset_values +verilator+rand+reset+2 +verilator+seed+11",
+    "+test=registers",
+    "+test=templates",
+    "+test=resets +verilator+rand+reset+2 +verilator+seed+13",
+    "+test=widths",
+]

@@ -20,7 +20,7 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
                    --x-initial unique --x-assign unique --top-module tb_tumut_eet -j $(JOBS) \
                    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-.PHONY: cases check-cases build run clean plane-build
+.PHONY: cases check-cases build run clean plane-build plane-run
 
 cases:
 	cd $(ROOT) && python3 model/generate_cases.py
@@ -59,6 +59,12 @@ $(PLANE_BUILD)/obj/Vtb_eet_plane: $(addprefix $(ROOT)/,$(PLANE_SOURCES)) $(PLANE
 	cd $(ROOT) && verilator $(PLANE_FLAGS) --Mdir $(PLANE_BUILD)/obj $(KIT_MODELS) $(PLANE_SOURCES) > $(PLANE_BUILD)/build.log 2>&1 \
 	  || { grep -m 20 '%Error' $(PLANE_BUILD)/build.log; exit 1; }
 	@echo "partition bench built in $(PLANE_BUILD)/obj from $(PLANE_RTL)"
+
+# Runs as the partition's sign-off configuration lists them
+plane-run: plane-build
+	mkdir -p $(PLANE_BUILD)/runs
+	cd $(ROOT) && python3 tb/run_bench.py --config signoff/eet_plane.toml --bench tb_eet_plane \
+	  --program $(PLANE_BUILD)/obj/Vtb_eet_plane --logs $(PLANE_BUILD)/runs --jobs $(JOBS)
 
 clean:
 	rm -rf $(BUILD)/obj $(BUILD)/runs $(BUILD)/plane

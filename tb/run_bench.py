@@ -7,11 +7,11 @@ import json
 import re
 import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 
-def runs_of(design):
-    bench = design["bench"]
+def runs_of(bench):
     entries = bench.get("plusargs") or [""]
     if isinstance(entries, dict):
         return {name: words.split() for name, words in entries.items()}
@@ -28,16 +28,29 @@ def verdict(output):
 
 def main():
     parser = argparse.ArgumentParser(description="Run every bench run of a design, as the sign-off does.")
-    parser.add_argument("--design", required=True)
+    parser.add_argument("--design", help="design file, for the design's own bench")
+    parser.add_argument("--config", help="sign-off configuration, for one of its extra benches")
+    parser.add_argument("--bench", help="top of the extra bench in --config")
     parser.add_argument("--program", required=True)
     parser.add_argument("--logs", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--only", nargs="*", help="names of the runs to make")
     arguments = parser.parse_args()
 
-    design = json.loads(Path(arguments.design).read_text())
+    if arguments.config:
+        config = tomllib.loads(Path(arguments.config).read_text())
+        design = json.loads(Path(config["design"]).read_text())
+        benches = [bench for bench in config.get("extra_bench", []) if bench["top"] == arguments.bench]
+        if len(benches) != 1:
+            parser.error(f"{arguments.config} has no extra bench {arguments.bench}")
+        bench = benches[0]
+    elif arguments.design:
+        design = json.loads(Path(arguments.design).read_text())
+        bench = design["bench"]
+    else:
+        parser.error("give --design or --config")
     period = design["clocks"][0]["period_ns"]
-    runs = runs_of(design)
+    runs = runs_of(bench)
     if arguments.only:
         runs = {name: words for name, words in runs.items() if name in arguments.only}
     logs = Path(arguments.logs)
