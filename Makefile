@@ -688,6 +688,15 @@ clean-top:
 ci:
 	scripts/ci.sh
 
+# The partition's own bench, and its failing case on a copy of the RTL whose
+# NO_MATCH_CODE register has no reset
+.PHONY: plane-bench test-plane-bench
+plane-bench:
+	$(MAKE) --no-print-directory -f tb/Makefile plane-run
+
+test-plane-bench:
+	$(MAKE) --no-print-directory -f tb/Makefile test-plane-bench
+
 # ------------------------------------------------------------------------------
 # Scan shift and reset checks
 # ------------------------------------------------------------------------------

@@ -20,7 +20,7 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
                    --x-initial unique --x-assign unique --top-module tb_tumut_eet -j $(JOBS) \
                    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-.PHONY: cases check-cases build run clean plane-build plane-run
+.PHONY: cases check-cases build run clean plane-build plane-run test-plane-bench
 
 cases:
 	cd $(ROOT) && python3 model/generate_cases.py
@@ -66,5 +66,28 @@ plane-run: plane-build
 	cd $(ROOT) && python3 tb/run_bench.py --config signoff/eet_plane.toml --bench tb_eet_plane \
 	  --program $(PLANE_BUILD)/obj/Vtb_eet_plane --logs $(PLANE_BUILD)/runs --jobs $(JOBS)
 
+# The bench must pass on the RTL and fail on a copy whose NO_MATCH_CODE register has no reset.
+PLANE_MUTANT := build/tb/plane_mutant
+PLANE_PATCH := tests/mutants/no_match_code_reset.patch
+
+test-plane-bench:
+	@echo "test-plane-bench: the RTL"
+	$(MAKE) --no-print-directory -f $(ROOT)/tb/Makefile plane-run
+	@echo "test-plane-bench: passed on the RTL"
+	rm -rf $(ROOT)/$(PLANE_MUTANT)
+	mkdir -p $(ROOT)/$(PLANE_MUTANT)
+	cp -r $(ROOT)/rtl $(ROOT)/$(PLANE_MUTANT)/rtl
+	patch -p1 -d $(ROOT)/$(PLANE_MUTANT) < $(ROOT)/$(PLANE_PATCH)
+	@echo "test-plane-bench: the RTL with $(PLANE_PATCH)"
+	$(MAKE) --no-print-directory -f $(ROOT)/tb/Makefile plane-build PLANE_RTL=$(PLANE_MUTANT)/rtl PLANE_BUILD=$(ROOT)/$(PLANE_MUTANT)
+	@if $(MAKE) --no-print-directory -f $(ROOT)/tb/Makefile plane-run PLANE_RTL=$(PLANE_MUTANT)/rtl \
+	    PLANE_BUILD=$(ROOT)/$(PLANE_MUTANT); then \
+	  echo "test-plane-bench: ERROR every run passed on the copy without the reset"; exit 1; fi
+	@failed=$$(grep -l "^BENCH FAIL" $(ROOT)/$(PLANE_MUTANT)/runs/*.log | wc -l); \
+	  if [ "$$failed" -eq 0 ]; then echo "test-plane-bench: ERROR no run printed BENCH FAIL"; exit 1; fi; \
+	  for log in $(ROOT)/$(PLANE_MUTANT)/runs/*.log; do \
+	    if grep -q "^BENCH FAIL" $$log; then echo "  $$(basename $$log .log): $$(grep -m 1 '^ERROR' $$log)"; fi; done; \
+	  echo "test-plane-bench: failed on the copy without the reset, as it must ($$failed runs printed BENCH FAIL)"
+
 clean:
-	rm -rf $(BUILD)/obj $(BUILD)/runs $(BUILD)/plane
+	rm -rf $(BUILD)/obj $(BUILD)/runs $(BUILD)/plane $(BUILD)/plane_mutant
