@@ -35,6 +35,9 @@ step elaborate bash -c 'scripts/elaborate.sh && ! ELABORATE_SIZES=0 scripts/elab
 step function-top signoff run signoff/tumut_eet.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/function_top
 step function-plane signoff run signoff/eet_plane.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/function_plane
 
+# Partition bench at its own ports, on the RTL and on its failing copy
+step plane-bench make test-plane-bench
+
 # Partition through placement, equivalence and early sign-off
 step flow-plane make ci-plane
 
