@@ -74,11 +74,15 @@ check) pass on the same layouts. The RTL is frozen at commit 22e28af.
 
 Open: nothing is pending at either level. These are not checked: metal
 density (no metal fill is laid), the inside of the kit's SRAMs (black boxes
-in DRC and LVS), glitch power, and the typical corner in the hand-off timing
-check. Five mutants survive the mutation check within its bars; the
-testbench documentation lists them with the reason no port behaviour shows
-them. The static IR drop is fed at every supply pin of each level's top
-layer, as the chip's grid will feed it.
+in DRC and LVS), glitch power, and the typical corner in the hand-off
+timing check. Five mutants survive the top's bench in the mutation check
+within its bars; the testbench documentation lists them with the reason no
+port behaviour shows them. The partition's own bench catches one of them,
+the lost reset of `NO_MATCH_CODE`, in the partition's function check at
+commit 29ba809, which then catches 30 of 30 drawn mutants. It is an extra
+bench, so at a release the partition's score stays at 29 of 30. The static
+IR drop is fed at every supply pin of each level's top layer, as the chip's
+grid will feed it.
 
 ## Hand-off views
 
@@ -105,9 +109,11 @@ that names them.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks of both levels (bench, coverage, mutants), both levels through routing with their checks, early sign-off, scan shift and reset X checks |
+| `make ci` | the test command: function checks of both levels (bench, coverage, mutants), the partition testbench and its failing case, both levels through routing with their checks, early sign-off, scan shift and reset X checks |
 | `make signoff` | rebuilds every level from a clean checkout to GDS, runs the whole sign-off, the project's own checks and builds the hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make views-plane views-top` | hand-off views: GDS, LEF, Liberty, SPEF per corner, netlist, stand-alone SDC |
-| `make -f tb/Makefile run` | the testbench's ten runs |
+| `make -f tb/Makefile run` | the top-level testbench's ten runs |
+| `make plane-bench` | the partition testbench's five runs at the partition's own ports |
+| `make test-plane-bench` | the partition testbench on the RTL, where it must pass, and on a copy without `NO_MATCH_CODE`'s reset, where it must fail |
 
 `build/` holds every result and is never committed.
