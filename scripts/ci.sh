@@ -35,6 +35,9 @@ step elaborate bash -c 'scripts/elaborate.sh && ! ELABORATE_SIZES=0 scripts/elab
 step function-top signoff run signoff/tumut_eet.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/function_top
 step function-plane signoff run signoff/eet_plane.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/function_plane
 
+# Partition bench at its own ports, on the RTL and on its failing copy
+step plane-bench make test-plane-bench
+
 # Release 1.1 ECO: its function checks on the patched copies
 step function-eco bash -c "make eco-sources test-eco-bench && signoff run signoff/tumut_eet_eco.toml -j $jobs --only lock,design,bench,coverage,mutants --out build/ci/function_eco"
 
