@@ -69,7 +69,8 @@ Unit                       Function
 =========================  =====================================================================
 
 The parameter ``TEMPLATES`` of ``eet_plane`` sets the partition's size. It is
-48 in the build and accepted from 32 to 64.
+64 in the build, the size that the trial synthesis chose (run record
+*Partition size: templates per pixel*), and accepted from 32 to 64.
 
 Pipeline and latency
 --------------------
