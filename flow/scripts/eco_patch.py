@@ -721,6 +721,9 @@ def main():
         report.write('nets taken from the start netlist: %d\n' % len(matched))
         for net, start_net in sorted(matched.items()):
             report.write('  %s = %s\n' % (net, start_net))
+        used = sorted({net for cell in added for pin, net in cell['pins'].items()
+                       if pin in cells[cell['master']]['inputs'] and net in start.drivers})
+        report.write('start nets that the new cells read: %d\n' % len(used))
         report.write('cells removed: %d\n' % len(removed))
         for instance in removed:
             report.write('  %s %s\n' % (instance, start.instances[instance]['master']))
