@@ -31,3 +31,20 @@ tumut_eet,setup_slack_ns,1.65264
 tumut_eet,synth_cells,2952
 tumut_eet,timed_endpoints,5252
 tumut_eet,wire_length_um,368383
+tumut_eet_eco,bench_latency_excess_cycles,12
+tumut_eet_eco,bench_latency_spread_cycles,0
+tumut_eet_eco,bench_plane_pixels_per_cycle,2
+tumut_eet_eco,cell_area_um2,99928.1
+tumut_eet_eco,core_area_um2,5.58821e+06
+tumut_eet_eco,die_area_um2,5.71536e+06
+tumut_eet_eco,die_aspect_ratio,1.6
+tumut_eet_eco,excepted_endpoints,372
+tumut_eet_eco,exceptions,16
+tumut_eet_eco,hold_slack_ns,0.098995
+tumut_eet_eco,max_delays_ns,7.5
+tumut_eet_eco,period_ns,8.695
+tumut_eet_eco,power_mw,46.8628
+tumut_eet_eco,setup_slack_ns,1.65323
+tumut_eet_eco,synth_cells,2994
+tumut_eet_eco,timed_endpoints,5252
+tumut_eet_eco,wire_length_um,370315
