@@ -26,20 +26,52 @@ step() {
     fi
 }
 
-jobs=${CI_JOBS:-8}
+# Start one step in the background; finish_steps waits for it and counts it.
+background=""
+background_step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    echo "ci: $name: $* (in the background)"
+    rm -f "build/ci/$name.status"
+    (
+        start=$(date +%s)
+        if "$@" >"$log" 2>&1; then verdict=PASS; else verdict=FAIL; fi
+        echo "$verdict $(( $(date +%s) - start ))" > "build/ci/$name.status"
+    ) &
+    background="$background $name"
+}
+
+finish_steps() {
+    wait
+    local name verdict seconds
+    for name in $background; do
+        verdict=FAIL
+        seconds=0
+        [ -s "build/ci/$name.status" ] && read -r verdict seconds < "build/ci/$name.status"
+        if [ "$verdict" = PASS ]; then
+            passed=$((passed + 1))
+            echo "ci: $name: PASS ($seconds s)"
+        else
+            failed=$((failed + 1))
+            failures="$failures $name"
+            echo "ci: $name: FAIL ($seconds s), last lines of build/ci/$name.log:"
+            tail -n 25 "build/ci/$name.log" | sed 's/^/    /'
+        fi
+    done
+    background=""
+}
+
+jobs=${CI_JOBS:-5}
 
 # Partition elaboration at 32, 48 and 64 templates, and at 0, which must fail
 step elaborate bash -c 'scripts/elaborate.sh && ! ELABORATE_SIZES=0 scripts/elaborate.sh'
 
-# Specification and testbench, both levels
-step function-top signoff run signoff/tumut_eet.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/function_top
-step function-plane signoff run signoff/eet_plane.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/function_plane
-
-# Partition bench at its own ports, on the RTL and on its failing copy
-step plane-bench make test-plane-bench
-
-# Release 1.1 ECO: its function checks on the patched copies
-step function-eco bash -c "make eco-sources test-eco-bench && signoff run signoff/tumut_eet_eco.toml -j $jobs --only lock,design,bench,coverage,mutants --out build/ci/function_eco"
+# Specification and testbench of both levels and of the ECO, side by side
+background_step function-top signoff run signoff/tumut_eet.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/function_top
+background_step function-eco bash -c "make eco-sources test-eco-bench && signoff run signoff/tumut_eet_eco.toml -j $jobs --only lock,design,bench,coverage,mutants --out build/ci/function_eco"
+background_step function-plane bash -c "signoff run signoff/eet_plane.toml -j 3 --only lock,design,bench,coverage,mutants --out build/ci/function_plane && make test-plane-bench"
+finish_steps
 
 # Partition through placement, equivalence and early sign-off
 step flow-plane make ci-plane
