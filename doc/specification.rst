@@ -464,3 +464,15 @@ c009d98), and again with the release bars on the 114-row partition (commit
 or a failing test, and is made as an ECO: the frozen RTL and scripts stay as
 they are, and the change is a patch in ``eco/`` with its own sign-off
 configuration.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is the first such change. A reserved configuration word that is
+not zero sets ``status_config_error`` (*Tumut-EET interface*, "Stream
+beats"). The RTL change is ``eco/rtl.patch`` in the packet decoder, and the
+layout change is an ECO on the routed release 1.0 top, described in the ECO
+notes (``eco/README.rst``) and signed off by ``signoff/tumut_eet_eco.toml``
+with the same limits, a frozen table against the release 1.0 top and its
+own goals: at most 45 cells added, no start cell moved and the clock tree
+unchanged. The partitions are those of release 1.0.
