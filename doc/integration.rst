@@ -15,6 +15,35 @@ Every figure in these notes comes from the release runs named in the
 README's table, on the layout of the release commit, unless a figure names
 another run.
 
+Release 1.1
+-----------
+
+Release 1.1 changes one behaviour: a configuration word at a reserved
+address that is not zero now sets ``status_config_error`` (*Tumut-EET
+interface*, "Stream beats"). Your driver must write reserved words as zero,
+the gaps of a full packet included. The change is an ECO of 28 cells on the
+routed release 1.0 top (run record *Release 1.1: reserved configuration
+words*), and the partitions are those of release 1.0. For you it changes:
+
+=====================  =============================================================
+View                   Release 1.1 against release 1.0
+=====================  =============================================================
+pins, abstract (LEF)   unchanged: ``tumut_eet.lef`` is the same file byte for byte
+timing views           every port arc within 1.6 ps at every corner (the widest is
+                       the early clock to ``status_*`` at the slow corner, 3.051
+                       against 3.050 ns)
+SDC                    the same constraints; the mean arrival of ``clk_core`` at the
+                       typical corner is 1.579 ns (1.578 ns), and its reference pin
+                       is ``u_decoder.write_data[19]$_DFF_P_/CLK`` on the same
+                       gated branch
+GDS, netlist, SPEF     28 cells added in the top's decoder and 92 nets routed again;
+                       take the release 1.1 files
+=====================  =============================================================
+
+The release 1.1 views land in ``build/tumut_eet_eco/results``, made by
+``make handoff-eco``, and the release 1.0 views stay in
+``build/tumut_eet/results``, made by ``make views-top``.
+
 Pins
 ----
 
@@ -301,8 +330,10 @@ rule script            ``flow/rules/``             the manufacturability rules, 
                                                    rule's violations on a routed database
 =====================  ==========================  =====================================================
 
-The views land in ``build/tumut_eet/results`` and
-``build/eet_plane/results``.
+The targets build release 1.0's top views in ``build/tumut_eet/results``.
+``make handoff-eco`` runs the same targets on the ECO'd top and puts release
+1.1's in ``build/tumut_eet_eco/results``. The partition's views are in
+``build/eet_plane/results`` for both releases.
 
 Running the rule script on your chip
 ------------------------------------
@@ -347,8 +378,8 @@ abstract with a Metal2 clock into ``clk_core``: it passes while
 ``tumut_eet`` is not named and fails once it is.
 
 The script reads the layout tool's database and OpenROAD's DEF alike. On the
-release 1.0 layouts both inputs give the same clock and trunk nets, net by
-net, and the same violations (``make rules-inputs-table``, run record *Rule
+release 1.0 and 1.1 layouts both inputs give the same clock and trunk nets,
+net by net, and the same violations (``make rules-inputs-table``, run record *Rule
 script clock nets*):
 
 =========  ====================  ==========  ==========  ============  ============  ===============  ======
@@ -358,7 +389,12 @@ eet_plane  layout tool, .odb     587         281         0             0        
 eet_plane  OpenROAD, DEF + LEFs  587         281         0             0             0                PASS
 tumut_eet  layout tool, .odb     287         115         0             0             0                PASS
 tumut_eet  OpenROAD, DEF + LEFs  287         115         0             0             0                PASS
+1.1 top    layout tool, .odb     287         115         0             0             0                PASS
+1.1 top    OpenROAD, DEF + LEFs  287         115         0             0             0                PASS
 =========  ====================  ==========  ==========  ============  ============  ===============  ======
+
+The last two rows are the ECO'd top of release 1.1, whose partitions are
+those of release 1.0.
 
 ``make rules-inputs-table`` makes this table for any layout and fails where
 the inputs disagree on a trunk net or on the clock rule's count. For another

@@ -141,6 +141,22 @@ fast timing views, and the top's abstract are identical too. The GDS files diffe
 (partition) and 1,784 (top) bytes of their time stamps, and KLayout's
 ``strmcmp`` found no difference in their layout.
 
+Release 1.1
+-----------
+
+On the ECO'd top of release 1.1 (built at commit 20f673e from the routed
+release 1.0 top), ``make rules-inputs-table
+RULES_TOP=build/tumut_eet_eco/results/6_final.odb RULES_PLANE=`` gave the
+same nets on both inputs. The partitions are those of release 1.0, whose
+rows are above.
+
+=========  ====================  ==========  ==========  ============  ============  ===============  ======
+Level      Input                 Clock nets  Trunk nets  clock_layers  cell_padding  reserved_tracks  Result
+=========  ====================  ==========  ==========  ============  ============  ===============  ======
+1.1 top    layout tool, .odb     287         115         0             0             0                PASS
+1.1 top    OpenROAD, DEF + LEFs  287         115         0             0             0                PASS
+=========  ====================  ==========  ==========  ============  ============  ===============  ======
+
 Not run
 -------
 
