@@ -853,6 +853,15 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 .PHONY: layout-eco
 layout-eco: $(ECO_RESULTS)/6_final.gds
 
+# picture of the ECO's cells among their neighbours, from the routed DEF
+$(ECO_TOP)/tumut_eet_eco_cells.png: $(ECO_RESULTS)/6_final.def flow/tumut_eet/eco_picture.py
+	QT_QPA_PLATFORM=offscreen LAYOUT=$< IMAGE=$@ WIDTH=900 LAYER_PROPERTIES=$(PLATFORM_DIR)/sg13g2.lyp \
+	    LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CURDIR)/$(PLANE_RESULTS)/eet_plane.lef" \
+	    klayout -zz -r flow/tumut_eet/eco_picture.py
+
+.PHONY: picture-eco
+picture-eco: $(ECO_TOP)/tumut_eet_eco_cells.png
+
 # the whole sign-off of the ECO'd top
 .PHONY: signoff-eco
 signoff-eco: $(ECO_RESULTS)/6_final.gds $(ECO)/sources.stamp

@@ -34,6 +34,12 @@ the nearest start loads. The stage routed the 78 nets whose pins changed
 again, and the router moved the wires of 14 neighbouring nets as well. Ports, pins,
 pin order, outline, clock tree and placement are those of release 1.0.
 
+.. figure:: tumut_eet_eco_cells.png
+   :width: 40%
+
+   The 28 ECO cells (yellow) beside the decoder, with Metal1 and the cells
+   around them (``make picture-eco``, from the ECO'd top's DEF).
+
 Timing of the ECO'd top against release 1.0, both from sign-off's
 extraction (release 1.0: release run at 6bc296e; release 1.1: ECO
 sign-off at 505a21f):
