@@ -43,6 +43,10 @@ plane  --release: SIGNOFF PASS                     final    +0.629    0        +
 top    --release: SIGNOFF PASS                     final    +1.653    0        +0.099  --        0      99,652      release, 6bc296e
 plane  clean clone, --release: SIGNOFF PASS        final    +0.629    0        +0.061  --        0      295,061     release, 4e2496f
 top    clean clone, --release: SIGNOFF PASS        final    +1.653    0        +0.099  --        0      99,652      release, 4e2496f
+eco    every reserved word flags (FAIL: power)     final    +1.653    0        +0.099  --        --     99,823      eco_reserved_words, 4d3a87d
+eco    words not zero, whole cone: 67 + 4 cells    routed   +1.640    0        +0.092  --        0      --          eco_reserved_words, 4bfa2ea
+eco    covers by simulation (FAIL: equiv)          final    +1.653    0        +0.099  --        --     99,959      eco_reserved_words, 62a4721
+eco    proved patch, 28 cells                      final    +1.653    0        +0.099  --        0      99,928      eco_reserved_words, 5c810e8
 =====  ==========================================  =======  ========  =======  ======  ========  =====  ==========  ==========================
 
 Records
@@ -58,10 +62,12 @@ Record                        What it decided
 ``top_routing.rst``           top rows in the channels, trunk, repeater spacing, sign-off
 ``dft_checks.rst``            scan shift and reset X checks and their failing cases
 ``plane_outline.rst``         partition at 114 rows, the flow-to-sign-off gap and its fix
-``release.rst``               release 1.0: the release runs, own checks and hand-off checks
+``eco_reserved_words.rst``    the release 1.1 ECO: the rule for words that are not zero, the
+                              patch's covers and proofs, fanout buffers, timing before and after
+``release.rst``               the release runs of both releases, own checks and hand-off checks
 ``rules_clock_nets.rst``      rule script's clock nets on both inputs, clock gates, trunk blocks
 ``signoff.csv``               the main figures of the last whole sign-off of each level
 ============================  ===================================================================
 
 The pictures ``eet_plane_routed.png`` and ``tumut_eet_routed.png`` show the
-routed levels.
+routed levels, and ``tumut_eet_eco_cells.png`` the ECO's cells.
