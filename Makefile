@@ -532,8 +532,9 @@ check-handoff-timing: $(TOP_RESULTS)/tumut_eet_func.sdc $(TOP_RESULTS)/tumut_eet
 test-handoff: $(TOP_RESULTS)/tumut_eet_func.sdc $(TOP_RESULTS)/tumut_eet.v
 	@mkdir -p $(HANDOFF)/test
 	$(call handoff_timing_env,func,slow,$(TOP_RESULTS)/tumut_eet_func.sdc,$(HANDOFF)/test/good) STA_THREADS=$(THREADS) \
-	    tests/handoff/bad_handoff.sh
-	tests/handoff/bad_inputs.sh $(TOP_SIGNOFF)/report.json $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/tumut_eet.v
+	    WORK=$(HANDOFF)/test tests/handoff/bad_handoff.sh
+	WORK=$(HANDOFF)/test_inputs tests/handoff/bad_inputs.sh $(TOP_SIGNOFF)/report.json $(TOP_RESULTS)/6_final.def \
+	    $(TOP_RESULTS)/tumut_eet.v
 
 # The same sessions on the flow's own SPEF, which serves every corner, and
 # the totals of both extractions. This is a study: differences are tabled,

@@ -8,7 +8,7 @@ set -uo pipefail
 record=${1:?give the sign-off report.json}
 def_file=${2:?give the routed DEF that the sign-off recorded}
 netlist=${3:?give the hand-off netlist}
-key=build/tumut_eet/results/6_final.def
+key=$def_file
 work=${WORK:-build/tumut_eet/handoff/test_inputs}
 rm -rf "$work"
 mkdir -p "$work"
