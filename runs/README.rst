@@ -47,6 +47,9 @@ eco    every reserved word flags (FAIL: power)     final    +1.653    0        +
 eco    words not zero, whole cone: 67 + 4 cells    routed   +1.640    0        +0.092  --        0      --          eco_reserved_words, 4bfa2ea
 eco    covers by simulation (FAIL: equiv)          final    +1.653    0        +0.099  --        --     99,959      eco_reserved_words, 62a4721
 eco    proved patch, 28 cells                      final    +1.653    0        +0.099  --        0      99,928      eco_reserved_words, 5c810e8
+plane  clean clone, --release: SIGNOFF PASS        final    +0.629    0        +0.061  --        0      295,061     release, 2e301f4
+top    clean clone, --release: SIGNOFF PASS        final    +1.653    0        +0.099  --        0      99,652      release, 2e301f4
+eco    clean clone, --release: SIGNOFF PASS        final    +1.653    0        +0.099  --        0      99,928      release, 2e301f4
 =====  ==========================================  =======  ========  =======  ======  ========  =====  ==========  ==========================
 
 Records

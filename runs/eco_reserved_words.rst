@@ -119,5 +119,12 @@ timing views against release 1.0           every port arc within 1.6 ps (status 
 patch generator on bad inputs              refuses an unchanged and a broken netlist
 =========================================  =======================================================
 
-Not run here: the hand-off timing check and the ECO's whole sign-off
-runs, which the release record gives.
+The release run (*Releases*, "Release 1.1") repeated these checks from a
+clean checkout, gave SIGNOFF PASS for the ECO's configuration with the
+release bars, and held the hand-off views to the ECO's sign-off within
+1.3 ps at every endpoint.
+
+Not checked: registers that act only where a template matches are not
+observed by the ECO bench's ``reserved`` run, whose pages match none, and
+the patch generator handles changed register and partition inputs, not
+changed output ports.

@@ -1,12 +1,73 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 09aac56: the release 1.0 partition and top, the ECO of
+the reserved-word flag on the routed top (run record *Release 1.1: reserved
+configuration words*), and the hand-off views of the ECO'd top.
+
+A clean clone of commit 2e301f4, placed beside the project's checkout so
+that ``lock`` compared the locked limits, ran ``make signoff
+SIGNOFF_FLAGS=--release`` from an empty ``build/`` on six threads. It
+rebuilt both release 1.0 levels from the RTL, byte for byte the release
+layouts (routed DEF SHA-256 be6c5a5e for the partition, ec689e69 for the
+top), made the ECO (routed DEF 4e2e70d9, the same as in the checkout) and
+ran the three whole sign-offs with the release bars in 1 h 50 min:
+
+.. code-block:: text
+
+   SIGNOFF PASS eet_plane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tumut_eet: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS tumut_eet_eco: 32 passed; not applicable: rebuilt, faults
+
+Each run checked ``lock``, ``goals`` and ``record``, both tops' ``levels``
+found the partition's run passed on the same GDS and RTL, and the ECO's
+``frozen`` check held ports, pins, pin order, outline, clock tree and
+placement against the release 1.0 top (28 cells added, 0 removed, resized or
+moved, 92 nets rerouted; goals at most 45 added and none moved).
+
+The command then ran the project's own checks on the ECO'd top and its
+hand-off targets. ``make test-handoff`` failed there: its input test named
+the release 1.0 top's DEF as the recorded one, which the ECO's record does
+not hold. Commit 09aac56 takes the DEF that it is given; ``make
+handoff-eco`` and the remaining partition checks then passed in the same
+clone. Nothing that sign-off reads changed after 2e301f4.
+
+=====================================  ==================================================
+Own check on the ECO'd top             Result
+=====================================  ==================================================
+floorplan and rule reports             pass; rules 0, 0, 0 (115 trunk nets, 1,636 padded
+                                       cells, 4,698 tracks); partition 0, 0, 0
+flat timing                            setup +0.628 ns, hold +0.025 ns (fast corner, the
+                                       scan path into ``u_decoder.address[14]``)
+insertion delay                        latest 2.714 ns; partition pins 0.340 to 0.366 ns
+scan shift, 20 and 4 chains            no mismatch
+reset X check                          no unknown control output at the patched RTL and
+                                       on both netlists
+patch generator on bad netlists        refused both, gave the patch on the real ones
+reserved tracks in the abstracts       1,124 of 1,124 (top), 256 of 256 (partition)
+hand-off timing                        every endpoint within 1.3 ps of sign-off, slow and
+                                       fast, both modes (table below)
+=====================================  ==================================================
+
+.. include:: handoff_timing.rst
+
+The Liberty views of the ECO'd top follow it as those of release 1.0 did,
+and every port arc is within 1.6 ps of release 1.0's.
+
+.. include:: model_compare.rst
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit 9f46eb5: the 114-row partition, the top re-closed on
 its views, the hand-off views and their checks, and the figures recorded in
 ``signoff.csv``.
 
 Runs
-----
+~~~~
 
 The release runs were made in the project's checkout, from commit 6bc296e,
 with ``make signoff SIGNOFF_FLAGS=--release`` on six threads. Commit
@@ -72,7 +133,7 @@ CI (``.ci/run`` on clean clones) passed its six steps at commit 71e0aad in
 10 minutes 34 seconds and at commit 4e2496f in 9 minutes 46 seconds.
 
 Figures
--------
+~~~~~~~
 
 =============================  ==================  ==================
 Figure                         ``eet_plane``       ``tumut_eet``
@@ -100,7 +161,7 @@ them, so at the top they are estimates. Top and partition drops add to
 0.29 % on VDD and 0.26 % on VSS, against 3 %.
 
 Own checks
-----------
+~~~~~~~~~~
 
 =====================================  ==================================================
 Check                                  Result
@@ -129,17 +190,17 @@ where the top's sign-off counts it from 1.048 ns, the mean over the top's
 own registers, and reads the same path at +0.104 ns.
 
 Hand-off timing
----------------
+~~~~~~~~~~~~~~~
 
-.. include:: handoff_timing.rst
+.. include:: handoff_timing_1.0.rst
 
 Liberty views against the routed top
-------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. include:: model_compare.rst
+.. include:: model_compare_1.0.rst
 
 Not checked
------------
+~~~~~~~~~~~
 
 Metal density (no fill is laid), the inside of the kit's SRAMs, glitch
 power, and the typical corner in the hand-off timing check.
