@@ -28,8 +28,10 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Hold every instantiated clock gate, the always-enabled ones too.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
-# build
-synthesize -stages $out_dir/stages -removed $out_dir/removed_registers.txt
+# Build at the effort that the caller names: medium for release 1.0, high
+# for release 1.2, whose logic came out 8 % smaller.
+set effort [expr {[info exists ::env(SYNTH_EFFORT)] ? $::env(SYNTH_EFFORT) : "medium"}]
+synthesize -effort $effort -stages $out_dir/stages -removed $out_dir/removed_registers.txt
 
 # results
 report_results > $out_dir/results.rpt

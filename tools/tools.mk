@@ -9,7 +9,7 @@ TOOL_VERSIONS := $(shell $(SYNTH_EXE) --version 2>&1 | head -1; $(LAYOUT_EXE) -v
 define synthesize
 	@mkdir -p $(2)
 	@echo "synthesis: $(1) into $(2)"
-	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(or $(SYNTH_EFFORT),medium) \
 	    $(SYNTH_EXE) --run-record $(2)/run_record.json tools/synthesis.tcl $(1) $(2) $(3) $(4) \
 	    > $(2)/synthesis.log 2>&1 || { tail -30 $(2)/synthesis.log; exit 1; }
 	@grep -h "FLOW-040\|PROOF-001" $(2)/synthesis.log
