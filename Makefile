@@ -41,6 +41,7 @@ endef
 # ------------------------------------------------------------------------------
 
 PLANE ?= build/eet_plane
+PLANE_CONFIG ?= signoff/eet_plane.toml
 PLANE_RESULTS = $(PLANE)/results
 PLANE_NETLIST = $(PLANE)/synth/eet_plane.v
 PLANE_SDC := constraints/eet_plane/func.sdc
@@ -51,15 +52,20 @@ PLANE_FLOORPLAN_FILES = flow/eet_plane/config.mk flow/eet_plane/outline.mk flow/
     $(PLANE_RULES) tools/tools.mk
 PLANE_PLACE_FILES = flow/eet_plane/place.mk flow/eet_plane/scan_stitch.tcl \
     flow/eet_plane/stage.tcl flow/scripts/corner_rc.tcl \
-    flow/scripts/report_place.tcl
+    flow/scripts/report_place.tcl $(PLANE_RELEASE_FILES)
+
+# Settings of a later release, given by its section below: more flow
+# variables and the files that they name. Release 1.0 has none.
+PLANE_FLOW_ARGS ?=
+PLANE_RELEASE_FILES ?=
 
 # run the stock flow on the partition
-PLANE_FLOW = $(call layout_flow,eet_plane,$(PLANE),$(PLANE_NETLIST),$(PLANE_SDC))
+PLANE_FLOW = $(call layout_flow,eet_plane,$(PLANE),$(PLANE_NETLIST),$(PLANE_SDC)) $(PLANE_FLOW_ARGS)
 
 # keys
-$(eval $(call stage_key,$(PLANE)/keys/synth.key,,$(PLANE_RTL) tools/synthesis.tcl $(PLANE_SDC),$(TOOL_VERSIONS)))
+$(eval $(call stage_key,$(PLANE)/keys/synth.key,,$(PLANE_RTL) tools/synthesis.tcl $(PLANE_SDC),$(TOOL_VERSIONS)$(if $(SYNTH_EFFORT), effort $(SYNTH_EFFORT))))
 $(eval $(call stage_key,$(PLANE)/keys/floorplan.key,$(PLANE_NETLIST),$(PLANE_FLOORPLAN_FILES) $(PLANE_SDC),))
-$(eval $(call stage_key,$(PLANE)/keys/place.key,$(PLANE)/keys/floorplan.key,$(PLANE_PLACE_FILES),))
+$(eval $(call stage_key,$(PLANE)/keys/place.key,$(PLANE)/keys/floorplan.key,$(PLANE_PLACE_FILES),$(PLANE_FLOW_ARGS)))
 
 # synthesis
 $(PLANE_NETLIST): $(PLANE)/keys/synth.key
@@ -158,7 +164,7 @@ PLANE_EXTRACTED = $(PLANE)/extracted
 PLANE_CORNER_SPEFS = $(foreach corner,slow typ fast,$(PLANE_EXTRACTED)/parasitics/$(CORNER_NAME_$(corner)).spef)
 
 $(PLANE_CORNER_SPEFS) &: $(PLANE_RESULTS)/6_final.def
-	signoff run signoff/eet_plane.toml -j $(THREADS) --only parasitics --out $(PLANE_EXTRACTED)
+	signoff run $(PLANE_CONFIG) -j $(THREADS) --only parasitics --out $(PLANE_EXTRACTED)
 
 $(PLANE_RESULTS)/eet_plane_%.lib: $(PLANE_RESULTS)/6_final.def flow/eet_plane/views.tcl $(PLANE_SDC) \
     flow/scripts/abstract.tcl flow/rules/manufacturability.tcl $(PLANE_CORNER_SPEFS)
@@ -197,7 +203,7 @@ check-routed-plane: $(PLANE_RESULTS)/6_final.gds $(PLANE)/reports/routed.rpt $(P
 # the whole sign-off of the routed partition
 .PHONY: signoff-plane
 signoff-plane: $(PLANE_RESULTS)/6_final.gds
-	signoff run signoff/eet_plane.toml -j $(THREADS) --out $(PLANE)/signoff $(SIGNOFF_FLAGS)
+	signoff run $(PLANE_CONFIG) -j $(THREADS) --out $(PLANE)/signoff $(SIGNOFF_FLAGS)
 
 # Check the placed partition in each mode: every constraint matches, every
 # endpoint is timed, the SRAMs are legal and every supply pin reaches its grid.
@@ -885,6 +891,29 @@ checks-eco: $(ECO_RESULTS)/6_final.gds $(ECO)/sources.stamp
 handoff-eco: $(ECO_RESULTS)/6_final.gds
 	$(ECO_MAKE) views-top check-abstract check-handoff-timing test-handoff model-compare
 endif
+
+# ------------------------------------------------------------------------------
+# Release 1.2: spare cells
+# ------------------------------------------------------------------------------
+
+# The partition is laid out again in its release 1.0 outline, with the tie
+# cells shared, global placement's own buffering left out and a spare cluster
+# within reach of every register. The trial is the same layout without the
+# spares, which shows the recovered area.
+R12_PLANE = build/eet_plane_r12
+R12_TRIAL = build/eet_plane_trial12
+R12_PLANE_ARGS = POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/eet_plane/spares_place.tcl SPARE_REACH=130 \
+    SETUP_SLACK_MARGIN=0.3 ROUTED_SETUP_MARGIN=0.25
+R12_PLANE_FILES = flow/eet_plane/spares_place.tcl flow/scripts/spares.tcl flow/scripts/spare_sites.py
+r12_plane_make = $(MAKE) --no-print-directory PLANE=$(1) PLANE_CONFIG=$(2) SYNTH_EFFORT=high \
+    PLANE_FLOW_ARGS="$(R12_PLANE_ARGS) PLANE_SPARES=$(3)" PLANE_RELEASE_FILES="$(R12_PLANE_FILES)"
+
+.PHONY: trial-plane-r12 layout-plane-r12
+trial-plane-r12:
+	$(call r12_plane_make,$(R12_TRIAL),signoff/eet_plane_trial12.toml,0) finish-plane
+
+layout-plane-r12:
+	$(call r12_plane_make,$(R12_PLANE),signoff/eet_plane_r12.toml,1) finish-plane
 
 # ------------------------------------------------------------------------------
 # Scan shift and reset checks

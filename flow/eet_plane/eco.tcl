@@ -160,7 +160,8 @@ foreach line [trunk_offenders] {
 
 # Repair timing on the extracted wires of each corner. Hold takes a margin
 # of 0.02 ns only: the partition's hold repair before routing leaves more.
-set setup_margin 0.05
+# A release may ask for more setup margin (ROUTED_SETUP_MARGIN).
+set setup_margin [expr {[info exists ::env(ROUTED_SETUP_MARGIN)] ? $::env(ROUTED_SETUP_MARGIN) : 0.05}]
 set hold_margin 0.02
 source [file join [file dirname [file normalize [info script]]] .. scripts routed_timing.tcl]
 
