@@ -457,9 +457,10 @@ test-routed-checks: $(TOP_RESULTS)/6_final.gds
 	LAYOUT_EXE=$(LAYOUT_EXE) tests/rules/bad_layout.sh $(TOP_RESULTS)/6_final.odb
 	LAYOUT_EXE=$(LAYOUT_EXE) tests/checks/bad_floorplan.sh $(TOP_RESULTS)/6_final.odb
 
-# The trunk block setting: the routed top passes with and without naming
-# tumut_eet, and a small chip around the top's abstract with its clock on
-# Metal2 into clk_core fails only when tumut_eet is named.
+# The trunk and leaf block settings: the routed top passes with and without
+# naming tumut_eet, and a small chip around the top's abstract with its clock
+# on Metal2 or Metal4 into clk_core fails while tumut_eet is in neither list,
+# fails on Metal2 alone as a trunk block and passes as a leaf block.
 RULES_CELL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
 .PHONY: test-trunk-blocks

@@ -90,7 +90,7 @@ def main():
     parser = argparse.ArgumentParser(
         description="Report the rules on each level from the layout tool's .odb and from the DEF on the "
         "LEFs in OpenROAD, compare the clock and trunk nets net by net and table the counts. "
-        "RULES_TRUNK_BLOCKS, where set, reaches every report.")
+        "RULES_TRUNK_BLOCKS and RULES_LEAF_BLOCKS, where set, reach every report.")
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--layout-exe", required=True)
     parser.add_argument("--openroad-exe", default="openroad")

@@ -10,6 +10,13 @@ namespace eval manufacturability {
     # the default is this chip's own partition.
     variable trunk_masters {eet_plane}
     variable trunk_masters_named 0
+    # Hardened blocks whose clock pins are leaves, a PHY say: the nets to
+    # those pins are leaf nets, as at an SRAM. The caller names them with
+    # leaf_blocks (report.tcl: RULES_LEAF_BLOCKS); the default names none.
+    # The report fails on a placed block with clock pins that neither list
+    # names, unless its master is one of the kit's memories.
+    variable leaf_masters {}
+    variable memory_masters {RM_IHPSG13_*}
     # Integrated clock gates of the kit and the pin that takes their clock.
     # The clock is followed through them from that pin to their output, so
     # that the nets behind a gate are clock nets whether the database typed
@@ -131,6 +138,19 @@ proc manufacturability::trunk_blocks {args} {
         set trunk_masters_named 1
     }
     return $trunk_masters
+}
+
+# Name the hardened blocks whose clock pins are leaves, replacing those named
+# before, or, without an argument, return those named.
+proc manufacturability::leaf_blocks {args} {
+    variable leaf_masters
+    if {[llength $args] > 1} {
+        error "usage: manufacturability::leaf_blocks ?NAMES?"
+    }
+    if {[llength $args]} {
+        set leaf_masters [lindex $args 0]
+    }
+    return $leaf_masters
 }
 
 # Nets that carry a clock: the clock ports' nets, the nets typed as clock, and
@@ -574,24 +594,65 @@ proc manufacturability::check_reserved_tracks {block offenders_var} {
     return [list [llength $shapes] $count]
 }
 
+# Rule 4: placed hardened blocks with clock pins, the inputs on clock nets,
+# that are named neither trunk blocks nor leaf blocks. The kit's memories
+# need no name: their clock pins are leaves.
+proc manufacturability::check_named_blocks {block offenders_var} {
+    variable trunk_masters
+    variable leaf_masters
+    variable memory_masters
+    upvar $offenders_var offenders
+    set clocks [clock_nets $block]
+    set checked 0
+    set count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || ![$inst isPlaced]} continue
+        set name [$master getName]
+        set memory 0
+        foreach pattern $memory_masters {
+            if {[string match $pattern $name]} { set memory 1 }
+        }
+        if {$memory} continue
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [dict exists $clocks $net]} {
+                lappend pins [[$iterm getMTerm] getName]
+            }
+        }
+        if {![llength $pins]} continue
+        incr checked
+        if {$name in $trunk_masters || $name in $leaf_masters} continue
+        incr count
+        lappend offenders "named_blocks [$inst getName] $name is neither a trunk nor a leaf block, clock pins [join [lsort $pins]]"
+    }
+    return [list $checked $count]
+}
+
 # Report every rule's violations on the loaded database and return their
 # total. The lines are 'rule NAME checked N violations N', then 'offender'
 # lines and a closing 'result PASS' or 'result FAIL'. The counts stay in the
 # dictionary counts, by rule.
 #
 # Options: -trunk_blocks NAMES names the hardened blocks with a tree of their
-# own, as trunk_blocks does; -nets FILE writes every clock net, one a line,
+# own, as trunk_blocks does; -leaf_blocks NAMES those whose clock pins are
+# leaves, as leaf_blocks does; -nets FILE writes every clock net, one a line,
 # as 'clock NAME trunk' or 'clock NAME leaf'. The line 'clock nets N trunk
-# nets N' and the blocks taken as having their own tree come before the rules.
+# nets N' and the blocks of both lists come before the rules. A block named
+# in both lists is an error.
 proc manufacturability::report {args} {
     variable offender_limit
     variable counts
     variable trunk_masters
     variable trunk_masters_named
+    variable leaf_masters
     set nets_file ""
     foreach {option value} $args {
         switch -- $option {
             -trunk_blocks { trunk_blocks $value }
+            -leaf_blocks { leaf_blocks $value }
             -nets { set nets_file $value }
             default { error "manufacturability::report: unknown option $option" }
         }
@@ -611,6 +672,16 @@ proc manufacturability::report {args} {
                 puts "note: trunk block $name is no master of the loaded libraries"
             }
         }
+    }
+    puts "leaf blocks [expr {[llength $leaf_masters] ? [join $leaf_masters] : "none"}]"
+    foreach name $leaf_masters {
+        if {[[ord::get_db] findMaster $name] eq "NULL"} {
+            puts "note: leaf block $name is no master of the loaded libraries"
+        }
+    }
+    set both [lmap name $leaf_masters { expr {$name in $trunk_masters ? $name : [continue]} }]
+    if {[llength $both]} {
+        error "manufacturability::report: [join $both] named both trunk and leaf block"
     }
 
     # clock and trunk nets
@@ -635,6 +706,7 @@ proc manufacturability::report {args} {
         clock_layers check_clock_layers
         cell_padding check_padding
         reserved_tracks check_reserved_tracks
+        named_blocks check_named_blocks
     } {
         set offenders {}
         lassign [$check $block offenders] checked count
