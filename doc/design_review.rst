@@ -232,3 +232,34 @@ Review of the release 1.1 change
        two packets for the other.
      - bench run ``reserved`` (a clear and a reserved word in one packet,
        and in two packets)
+
+Review of the rule script
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 22
+     - A chip that holds ``tumut_eet`` and does not name it in
+       ``RULES_TRUNK_BLOCKS`` passed the rule script with a Metal2 clock
+       trunk into its ``clk_core``: a hardened block that is not named was
+       taken as an SRAM, so the net to its clock pin was a leaf net and went
+       unchecked. A rule that failed every block not named a trunk block
+       would leave a block whose clock pins are leaves, a PHY say, no way to
+       pass.
+     - serious
+     - A second list, ``RULES_LEAF_BLOCKS``, names the blocks whose clock
+       pins are leaves. The report fails on every placed block with clock
+       pins that neither list names, the kit's SRAMs aside, naming its
+       instance and master; a block in both lists is an error. The rules
+       applied while a layout is built are unchanged.
+     - ``make test-trunk-blocks`` (a chip around the abstract with its
+       clock on Metal2 and on Metal4: in neither list both fail, as a trunk
+       block Metal4 passes and Metal2 fails, as a leaf block both pass, in
+       both lists both fail; .odb and DEF)

@@ -367,15 +367,32 @@ in ``RULES_TRUNK_BLOCKS``:
    RULES_TRUNK_BLOCKS="tumut_eet" RULES_DESIGN=chip.def RULES_LEFS="tech.lef cells.lef tumut_eet.lef" \
        openroad -exit flow/rules/report.tcl
 
-The report then prints ``trunk blocks tumut_eet``, and a name that no loaded
-library has adds a ``note`` line. Without the setting only ``eet_plane`` is
-named, and the nets to ``tumut_eet``'s clock pins are taken as leaf nets
-and left unchecked, as at an SRAM. In a Tcl session, call
-``manufacturability::trunk_blocks {tumut_eet}`` or
-``manufacturability::report -trunk_blocks {tumut_eet}`` instead.
-``make test-trunk-blocks`` shows the difference on a small chip around the
-abstract with a Metal2 clock into ``clk_core``: it passes while
-``tumut_eet`` is not named and fails once it is.
+Name every hardened block of yours whose clock pins are leaves, a PHY say,
+in ``RULES_LEAF_BLOCKS``. The nets to its clock pins are then leaf nets and
+left unchecked, as at an SRAM:
+
+.. code-block:: sh
+
+   RULES_TRUNK_BLOCKS="tumut_eet" RULES_LEAF_BLOCKS="my_phy" RULES_DESIGN=chip.def \
+       RULES_LEFS="tech.lef cells.lef tumut_eet.lef my_phy.lef" openroad -exit flow/rules/report.tcl
+
+The report then prints ``trunk blocks tumut_eet`` and ``leaf blocks
+my_phy``, and a name that no loaded library has adds a ``note`` line.
+Without the settings only ``eet_plane`` is named. Every placed hardened
+block with a clock pin that neither list names, the kit's SRAMs
+(``RM_IHPSG13_*``) aside, fails the report: it counts in the line ``rule
+named_blocks`` and gets an ``offender named_blocks`` line with its instance
+and master, so a chip that forgets to name ``tumut_eet`` fails rather than
+passing with its clock trunk unchecked. A block named in both lists is an
+error: the report prints ``error: ...`` and ``result FAIL error`` and exits
+with 1. In a Tcl session, call ``manufacturability::trunk_blocks
+{tumut_eet}`` and ``manufacturability::leaf_blocks {my_phy}``, or give
+``-trunk_blocks`` and ``-leaf_blocks`` to ``manufacturability::report``,
+instead. ``make test-trunk-blocks`` shows each case on a small chip around
+the abstract with its clock into ``clk_core`` on Metal4 and on Metal2:
+``tumut_eet`` in neither list fails on both layers, as a trunk block the
+Metal2 clock fails the clock rule and the Metal4 one passes, as a leaf
+block both pass, and in both lists the report fails with the error.
 
 The script reads the layout tool's database and OpenROAD's DEF alike. On the
 release 1.0 and 1.1 layouts both inputs give the same clock and trunk nets,
@@ -408,7 +425,7 @@ same folder:
 ``RULES_PLANE`` names the partition's database (empty leaves it out),
 ``RULES_TOP_DEF`` and ``RULES_PLANE_DEF`` name a DEF elsewhere, and
 ``RULES_PLANE_LEF`` names the partition abstract that the top's DEF is read
-with. ``RULES_TRUNK_BLOCKS`` reaches every report. The table, each report,
+with. ``RULES_TRUNK_BLOCKS`` and ``RULES_LEAF_BLOCKS`` reach every report. The table, each report,
 each level's net list and the differences land in ``RULES_TABLE``.
 
 Not checked
