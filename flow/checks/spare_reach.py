@@ -1,0 +1,205 @@
+#!/usr/bin/env python3
+"""Spare cell reach: how far each register is from the nearest spare of each kind."""
+
+import argparse
+import csv
+import sys
+from pathlib import Path
+
+# The roles of a cluster and their masters, as flow/scripts/spare_list.tcl
+# takes them. The kinds are the masters; the three tielo roles are one kind.
+ROLES = {
+    "inv_1": "sg13g2_inv_1",
+    "inv_4": "sg13g2_inv_4",
+    "buf_1": "sg13g2_buf_1",
+    "buf_4": "sg13g2_buf_4",
+    "nand2": "sg13g2_nand2_1",
+    "nor2": "sg13g2_nor2_1",
+    "a21oi": "sg13g2_a21oi_1",
+    "o21ai": "sg13g2_o21ai_1",
+    "xnor2": "sg13g2_xnor2_1",
+    "mux2": "sg13g2_mux2_1",
+    "flop": "sg13g2_sdfrbpq_1",
+    "tiehi": "sg13g2_tiehi",
+    "tielo_0": "sg13g2_tielo",
+    "tielo_1": "sg13g2_tielo",
+    "tielo_2": "sg13g2_tielo",
+}
+KINDS = list(dict.fromkeys(ROLES.values()))
+SPARE_COLUMNS = ["instance", "master", "role", "cluster", "clock", "x_um", "y_um"]
+REGISTER_COLUMNS = ["instance", "master", "clock", "x_um", "y_um"]
+LISTED_PROBLEMS = 20
+
+
+class Unread(Exception):
+    pass
+
+
+def read_list(path, columns):
+    """Rows of a generated list, its comment lines left out."""
+    try:
+        with open(path, newline="") as stream:
+            lines = [line for line in stream if not line.startswith("#")]
+    except OSError as error:
+        raise Unread(f"cannot read {path}: {error.strerror}")
+    reader = csv.DictReader(lines)
+    if reader.fieldnames is None:
+        raise Unread(f"{path} has no header line")
+    missing = [column for column in columns if column not in reader.fieldnames]
+    if missing:
+        raise Unread(f"{path}: no column {', '.join(missing)}")
+    rows = []
+    for number, row in enumerate(reader, 2):
+        if None in row or any(row[column] is None for column in columns):
+            raise Unread(f"{path}: row {number} has {len(row)} fields, the header {len(reader.fieldnames)}")
+        try:
+            row["x"] = float(row["x_um"])
+            row["y"] = float(row["y_um"])
+        except ValueError:
+            raise Unread(f"{path}: row {number} ({row['instance']}): no coordinates")
+        rows.append(row)
+    return rows
+
+
+def check_clusters(spares):
+    """Clusters with their clock, and the problems found in them."""
+    problems = []
+    clusters = {}
+    seen = set()
+    for row in spares:
+        name = row["instance"]
+        if name in seen:
+            problems.append(f"{name} is listed twice")
+        seen.add(name)
+        role = row["role"]
+        if role not in ROLES:
+            problems.append(f"{name}: no role {role}")
+        elif ROLES[role] != row["master"]:
+            problems.append(f"{name}: master {row['master']}, the role {role} takes {ROLES[role]}")
+        cluster = clusters.setdefault(row["cluster"], {"roles": {}, "clocks": set()})
+        cluster["roles"][role] = row
+        cluster["clocks"].add(row["clock"])
+    for name, cluster in clusters.items():
+        missing = [role for role in ROLES if role not in cluster["roles"]]
+        if missing:
+            problems.append(f"cluster {name} is incomplete: no {', '.join(missing)}")
+        if len(cluster["clocks"]) != 1 or "" in cluster["clocks"]:
+            problems.append(f"cluster {name} has no single clock: {', '.join(sorted(cluster['clocks']))}")
+        cluster["clock"] = sorted(cluster["clocks"])[0]
+    return clusters, problems
+
+
+def worst_reach(registers, spares):
+    """The register farthest from its nearest spare, that spare and the distance."""
+    worst = None
+    for register in registers:
+        nearest = None
+        for spare in spares:
+            distance = abs(register["x"] - spare["x"]) + abs(register["y"] - spare["y"])
+            if nearest is None or distance < nearest[0]:
+                nearest = (distance, spare)
+        if worst is None or nearest[0] > worst[0]:
+            worst = (nearest[0], register, nearest[1])
+    return worst
+
+
+def rst_table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Report, for each spare kind and clock, the worst x-plus-y distance from a register to "
+        "the nearest spare of that kind in a cluster on the register's clock, from the lists that "
+        "flow/scripts/spare_list.tcl writes. Fails on a distance over the limit, a clock with registers "
+        "and no cluster, or an incomplete cluster.")
+    parser.add_argument("spares", help="spare list (CSV)")
+    parser.add_argument("registers", help="register list (CSV)")
+    parser.add_argument("--limit", required=True, type=float, help="worst distance allowed, um")
+    parser.add_argument("--csv", type=Path, help="write the table here as CSV")
+    parser.add_argument("--rst", type=Path, help="write the table here as reStructuredText")
+    arguments = parser.parse_args()
+
+    try:
+        spares = read_list(arguments.spares, SPARE_COLUMNS)
+        registers = read_list(arguments.registers, REGISTER_COLUMNS)
+    except Unread as error:
+        print(f"spare_reach: ERROR {error}")
+        print("spare_reach: FAIL, the lists could not be read")
+        return 2
+    clusters, problems = check_clusters(spares)
+    print(f"spare_reach: {len(spares)} spares in {len(clusters)} clusters from {arguments.spares}")
+    print(f"spare_reach: {len(registers)} registers from {arguments.registers}")
+    print(f"spare_reach: limit {arguments.limit:g} um")
+
+    clocks = sorted({row["clock"] for row in registers} | {cluster["clock"] for cluster in clusters.values()})
+    cluster_count = {clock: sum(1 for cluster in clusters.values() if cluster["clock"] == clock) for clock in clocks}
+    header = ["clock", "kind", "clusters", "registers", "worst_um", "register", "register_x_um", "register_y_um",
+              "spare", "spare_x_um", "spare_y_um", "verdict"]
+    rows = []
+    for clock in clocks:
+        on_clock = [row for row in registers if row["clock"] == clock]
+        print(f"spare_reach: {clock}: {len(on_clock)} registers, {cluster_count[clock]} clusters", flush=True)
+        if not on_clock:
+            continue
+        if cluster_count[clock] == 0:
+            problems.append(f"{clock} has {len(on_clock)} registers and no cluster")
+        for kind in KINDS:
+            candidates = [row for row in spares if row["master"] == kind and row["cluster"] in clusters
+                          and clusters[row["cluster"]]["clock"] == clock]
+            if not candidates:
+                rows.append([clock, kind, cluster_count[clock], len(on_clock), "none", "", "", "", "", "", "",
+                             "no spare"])
+                if cluster_count[clock]:
+                    problems.append(f"{clock}: no {kind} spare")
+                continue
+            distance, register, spare = worst_reach(on_clock, candidates)
+            verdict = "over" if distance > arguments.limit else "ok"
+            if distance > arguments.limit:
+                problems.append(f"{clock} {kind}: worst distance {distance:.3f} um over the limit "
+                                f"{arguments.limit:g} um, from {register['instance']} to {spare['instance']}")
+            rows.append([clock, kind, cluster_count[clock], len(on_clock), f"{distance:.3f}",
+                         register["instance"], register["x_um"], register["y_um"],
+                         spare["instance"], spare["x_um"], spare["y_um"], verdict])
+
+    short = [[row[0], row[1], str(row[2]), row[4], row[11], f"``{row[5]}``" if row[5] else "",
+              f"``{row[8]}``" if row[8] else ""] for row in rows]
+    text = rst_table(["clock", "kind", "clusters", "worst (um)", "verdict", "register at the worst point",
+                      "nearest spare"], short)
+    counts = ", ".join(f"{clock} {cluster_count[clock]}" for clock in clocks)
+    verdict = "FAIL" if problems else "PASS"
+    text += f"\nLimit {arguments.limit:g} um. Clusters per clock: {counts or 'none'}. {verdict}.\n"
+    print(text, end="")
+
+    if arguments.csv:
+        with open(arguments.csv, "w", newline="") as stream:
+            writer = csv.writer(stream)
+            writer.writerow(header)
+            writer.writerows(rows)
+        print(f"spare_reach: table written to {arguments.csv}")
+    if arguments.rst:
+        arguments.rst.write_text(text)
+        print(f"spare_reach: table written to {arguments.rst}")
+
+    for problem in problems[:LISTED_PROBLEMS]:
+        print(f"spare_reach: ERROR {problem}")
+    if len(problems) > LISTED_PROBLEMS:
+        print(f"spare_reach: and {len(problems) - LISTED_PROBLEMS} more")
+    worst = max((float(row[4]) for row in rows if row[4] != "none"), default=None)
+    worst_text = "no distance" if worst is None else f"worst {worst:.3f} um"
+    if problems:
+        print(f"spare_reach: FAIL {len(problems)} problem{'s' if len(problems) > 1 else ''}, {worst_text} "
+              f"against {arguments.limit:g} um")
+        return 1
+    print(f"spare_reach: PASS {worst_text} against {arguments.limit:g} um, clusters per clock: {counts}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,87 @@
+#!/bin/bash
+# Spare reach report on good and broken spare lists
+
+set -uo pipefail
+spares=${1:?give a spare list, its register list and the limit in um}
+registers=${2:?give the register list}
+limit=${3:?give the limit in um (150 partition, 300 top)}
+check=flow/checks/spare_reach.py
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+
+passed=0
+failed=0
+
+# Run the report on one case and compare its exit status; a failing case
+# must also fail for the reason given.
+expect() {
+    local name=$1 status=$2 reason=$3 list=$4 actual=0
+    echo "spare_reach test: $name"
+    python3 "$check" "$list" "$registers" --limit "$limit" --csv "$work/$name.csv" \
+        > "$work/$name.log" 2>&1 || actual=$?
+    grep "^spare_reach: ERROR" "$work/$name.log" | head -3
+    grep -E "^spare_reach: (PASS|FAIL)" "$work/$name.log"
+    if [[ $actual -eq $status ]] && { [[ -z $reason ]] || grep -q "^spare_reach: ERROR .*$reason" "$work/$name.log"; }; then
+        echo "spare_reach test: $name exited $actual as expected"
+        passed=$((passed + 1))
+    else
+        echo "spare_reach test: $name exited $actual, expected $status${reason:+ with '$reason'}"
+        failed=$((failed + 1))
+    fi
+}
+
+expect given 0 "" "$spares"
+
+# Remove the cluster nearest the worst-served register: that of the spare at
+# the worst point of the table, the nearest of its kind to that register.
+# The worst distance then grows past the limit.
+{ read -r cluster; read -r detail; } < <(python3 - "$work/given.csv" "$spares" <<'PYTHON'
+import csv, sys
+rows = [row for row in csv.DictReader(open(sys.argv[1])) if row["worst_um"] != "none"]
+if rows:
+    worst = max(rows, key=lambda row: float(row["worst_um"]))
+    lines = [line for line in open(sys.argv[2]) if not line.startswith("#")]
+    clusters = {row["instance"]: row["cluster"] for row in csv.DictReader(lines)}
+    print(clusters[worst["spare"]])
+    print(f"worst {worst['worst_um']} um from {worst['register']} to {worst['spare']}")
+PYTHON
+)
+if [[ -z ${cluster:-} ]]; then
+    echo "spare_reach test: no worst point in the report on $spares"
+    failed=$((failed + 1))
+else
+    echo "spare_reach test: $detail; cluster $cluster removed"
+    python3 - "$spares" "$work/cluster_removed.csv" "$cluster" <<'PYTHON'
+import csv, sys
+lines = open(sys.argv[1]).readlines()
+reader = csv.DictReader([line for line in lines if not line.startswith("#")])
+with open(sys.argv[2], "w", newline="") as stream:
+    stream.write("".join(line for line in lines if line.startswith("#")))
+    writer = csv.DictWriter(stream, reader.fieldnames, lineterminator="\n")
+    writer.writeheader()
+    writer.writerows(row for row in reader if row["cluster"] != sys.argv[3])
+PYTHON
+    expect cluster_removed 1 "over the limit\|no cluster" "$work/cluster_removed.csv"
+    if grep -q "^spare_reach: PASS" "$work/cluster_removed.log"; then
+        echo "spare_reach test: every register stays within the limit of a second cluster, so removing one does not show"
+    fi
+fi
+
+# Remove one role, the nand2 of the first cluster that has one.
+python3 - "$spares" "$work/role_removed.csv" <<'PYTHON'
+import csv, sys
+lines = open(sys.argv[1]).readlines()
+reader = csv.DictReader([line for line in lines if not line.startswith("#")])
+rows = list(reader)
+victim = next(row for row in rows if row["role"] == "nand2")
+print(f"spare_reach test: {victim['instance']} removed")
+with open(sys.argv[2], "w", newline="") as stream:
+    stream.write("".join(line for line in lines if line.startswith("#")))
+    writer = csv.DictWriter(stream, reader.fieldnames, lineterminator="\n")
+    writer.writeheader()
+    writer.writerows(row for row in rows if row is not victim)
+PYTHON
+expect role_removed 1 "incomplete" "$work/role_removed.csv"
+
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]
