@@ -614,7 +614,7 @@ PLANE_PIN_LIMIT = 1.8
 extract-top: $(TOP_CORNER_SPEFS) $(PLANE_CORNER_SPEFS)
 
 # flat_env MODE, CORNER, SDC
-flat_env = MODE=$(1) CORNER=$(2) FLAT_SDC=$(3) CORNER_LIBS="$(PLANE_$(2)_LIBS)" \
+flat_env = MODE=$(1) CORNER=$(2) FLAT_SDC=$(3) CORNER_LIBS="$(PLANE_$(2)_LIBS)" $(if $(FLAT_SETUP_MIN),FLAT_SETUP_MIN=$(FLAT_SETUP_MIN)) \
     TOP_NETLIST=$(TOP_EXTRACTED)/layout/final.v PLANE_NETLIST=$(PLANE_EXTRACTED)/layout/final.v \
     TOP_SPEF=$(TOP_EXTRACTED)/parasitics/$(FLAT_$(2)_CORNER).spef \
     PLANE_SPEF=$(PLANE_EXTRACTED)/parasitics/$(FLAT_$(2)_CORNER).spef
@@ -683,6 +683,12 @@ signoff-top: $(TOP_RESULTS)/6_final.gds
 check-floorplan-top: $(TOP_RESULTS)/3_place.odb
 	$(TOP_FLOW) run $(TOP_VIEWS) RUN_SCRIPT=$(CURDIR)/flow/checks/floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan \
 	    CHECK_DESIGN=$(CURDIR)/$(TOP_RESULTS)/3_place.odb
+
+# the same check on the routed partition, with PLANNED_AREA for cells still to come
+.PHONY: check-floorplan-routed-plane
+check-floorplan-routed-plane: $(PLANE_RESULTS)/6_final.gds
+	$(PLANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/checks/floorplan.tcl RUN_LOG_NAME_STEM=6_check_floorplan \
+	    CHECK_DESIGN=$(CURDIR)/$(PLANE_RESULTS)/6_final.odb PLANNED_AREA=$(PLANNED_AREA)
 
 # the same check on the placed partition
 .PHONY: check-floorplan-plane
@@ -903,18 +909,135 @@ endif
 # spares, which shows the recovered area.
 R12_PLANE = build/eet_plane_r12
 R12_TRIAL = build/eet_plane_trial12
-R12_PLANE_ARGS = POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/eet_plane/spares_place.tcl SPARE_REACH=130 \
+R12_PLANE_ARGS = POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/eet_plane/spares_place.tcl SPARE_REACH=125 \
     SETUP_SLACK_MARGIN=0.3 ROUTED_SETUP_MARGIN=0.25
 R12_PLANE_FILES = flow/eet_plane/spares_place.tcl flow/scripts/spares.tcl flow/scripts/spare_sites.py
 r12_plane_make = $(MAKE) --no-print-directory PLANE=$(1) PLANE_CONFIG=$(2) SYNTH_EFFORT=high \
     PLANE_FLOW_ARGS="$(R12_PLANE_ARGS) PLANE_SPARES=$(3)" PLANE_RELEASE_FILES="$(R12_PLANE_FILES)"
 
-.PHONY: trial-plane-r12 layout-plane-r12
+R12_PLANE_MAKE = $(call r12_plane_make,$(R12_PLANE),signoff/eet_plane_r12.toml,1) DFT=build/dft_r12
+R12_TRIAL_MAKE = $(call r12_plane_make,$(R12_TRIAL),signoff/eet_plane_trial12.toml,0) DFT=build/dft_trial12
+
+.PHONY: trial-plane-r12 layout-plane-r12 views-plane-r12
 trial-plane-r12:
-	$(call r12_plane_make,$(R12_TRIAL),signoff/eet_plane_trial12.toml,0) finish-plane
+	$(R12_TRIAL_MAKE) finish-plane
 
 layout-plane-r12:
-	$(call r12_plane_make,$(R12_PLANE),signoff/eet_plane_r12.toml,1) finish-plane
+	$(R12_PLANE_MAKE) finish-plane
+
+views-plane-r12:
+	$(R12_PLANE_MAKE) views-plane
+
+# The frozen check compares the release 1.2 partition with the routed
+# release 1.0 one, copied so that later builds leave it.
+$(R12_PLANE)/start/6_final.def: $(PLANE_RESULTS)/6_final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: signoff-plane-r12
+signoff-plane-r12: $(R12_PLANE)/start/6_final.def
+	$(R12_PLANE_MAKE) signoff-plane
+
+# The partition's own checks: floorplan (utilization with the spares, pins,
+# layers) and rule report on the routed database, scan shift and reset X
+# check on its netlist. The trial gets the floorplan check too, with the
+# spares' planned area added to its cells.
+
+.PHONY: checks-plane-r12 check-trial-r12
+checks-plane-r12:
+	$(R12_PLANE_MAKE) check-routed-plane check-floorplan-routed-plane
+	$(R12_PLANE_MAKE) scan-shift-plane xcheck-plane
+
+check-trial-r12:
+	$(R12_TRIAL_MAKE) check-floorplan-routed-plane
+
+# Spare lists, the reach report and its failing cases, for a level's routed
+# database: spare_reach LEVEL_DIR, NAME, LIMIT
+define spare_reach
+	$(call layout_script,flow/scripts/spare_list.tcl,DESIGN_ODB=$(1)/results/6_final.odb \
+	    SPARE_LIST=$(1)/results/$(2)_spares.csv REGISTER_LIST=$(1)/results/$(2)_registers.csv)
+	python3 flow/checks/spare_reach.py $(1)/results/$(2)_spares.csv $(1)/results/$(2)_registers.csv --limit $(3) \
+	    --csv $(1)/reports/spare_reach.csv --rst $(1)/reports/spare_reach.rst
+	tests/checks/spare_reach.sh $(1)/results/$(2)_spares.csv $(1)/results/$(2)_registers.csv $(3)
+endef
+
+.PHONY: spares-plane-r12 spares-top-r12
+spares-plane-r12:
+	$(call spare_reach,$(R12_PLANE),eet_plane,150)
+
+# Cells and area by kind at each stage, for release 1.0 and 1.2 and the trial
+.PHONY: area-table-r12
+area-table-r12:
+	@mkdir -p build/area
+	$(foreach level,$(PLANE) $(R12_TRIAL) $(R12_PLANE),$(foreach stage,2_1_floorplan 3_place 4_cts 6_final, \
+	    $(call layout_script,flow/checks/area_by_kind.tcl,DESIGN_ODB=$(level)/results/$(stage).odb \
+	    RESULT=build/area/$(notdir $(level))_$(stage).csv) > /dev/null$(newline)))
+	python3 flow/checks/area_table.py build/area $(notdir $(PLANE) $(R12_TRIAL) $(R12_PLANE)) > build/area/area_by_kind.rst
+	cat build/area/area_by_kind.rst
+
+# The top: a change on the routed release 1.1 top. Spare clusters go in with
+# every start cell locked, spare flops on leaves of their clock with a free
+# place or on new leaf buffers, and timing is repaired on the release 1.2
+# partition's views.
+R12_TOP = build/tumut_eet_r12
+R12_TOP_RESULTS = $(R12_TOP)/results
+R12_START = $(R12_TOP)/start
+R12_PLANE_RESULTS = $(R12_PLANE)/results
+R12_TOP_VIEWS = PLANE_LEF=$(CURDIR)/$(R12_PLANE_RESULTS)/eet_plane.lef PLANE_GDS=$(CURDIR)/$(R12_PLANE_RESULTS)/6_final.gds \
+    PLANE_SLOW_LIB=$(CURDIR)/$(R12_PLANE_RESULTS)/eet_plane_slow.lib PLANE_FAST_LIB=$(CURDIR)/$(R12_PLANE_RESULTS)/eet_plane_fast.lib
+R12_TOP_FLOW = $(call layout_flow,tumut_eet,$(R12_TOP),$(ECO_NETLIST),$(TOP_SDC))
+R12_TOP_FILES = flow/tumut_eet/spare_eco.tcl flow/scripts/spares.tcl flow/scripts/spare_sites.py \
+    flow/tumut_eet/global_route.tcl flow/tumut_eet/rules.tcl flow/scripts/routed_timing.tcl flow/scripts/corner_spef.tcl \
+    flow/scripts/corner_rc.tcl $(PLANE_RULES) tools/clock_trunk_layers.tcl flow/tumut_eet/route.mk
+
+$(R12_START)/6_final.odb $(R12_START)/6_final.def $(R12_START)/6_final.sdc &: $(ECO_RESULTS)/6_final.def
+	@mkdir -p $(R12_START)
+	$(foreach file,6_final.odb 6_final.def 6_final.sdc,cp $(ECO_RESULTS)/$(file) $(R12_START)/$(file)$(newline))
+
+$(R12_TOP)/synth/tumut_eet.v: $(ECO_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(eval $(call stage_key,$(R12_TOP)/keys/spares.key,$(R12_START)/6_final.odb $(R12_TOP)/synth/tumut_eet.v,$(R12_TOP_FILES) \
+    $(addprefix $(R12_PLANE_RESULTS)/eet_plane,.lef _slow.lib _fast.lib),))
+
+$(R12_TOP_RESULTS)/6_1_fill.odb: $(R12_TOP)/keys/spares.key
+	$(R12_TOP_FLOW) run $(R12_TOP_VIEWS) RUN_SCRIPT=$(CURDIR)/flow/tumut_eet/spare_eco.tcl RUN_LOG_NAME_STEM=6_0_spares \
+	    START_ODB=$(CURDIR)/$(R12_START)/6_final.odb START_SDC=$(CURDIR)/$(R12_START)/6_final.sdc SPARE_REACH=260
+	grep -h "^spares: .*clusters\|^spares: start cells\|^eco: .*timing on extracted" $(R12_TOP)/logs/6_0_spares.log
+
+$(R12_TOP_RESULTS)/6_final.def $(R12_TOP_RESULTS)/6_final.v &: $(R12_TOP_RESULTS)/6_1_fill.odb
+	cp $(R12_START)/6_final.sdc $(R12_TOP_RESULTS)/6_1_fill.sdc
+	cp $(R12_START)/6_final.sdc $(R12_TOP_RESULTS)/6_final.sdc
+	$(R12_TOP_FLOW) do-6_report $(R12_TOP_VIEWS)
+
+$(R12_TOP_RESULTS)/6_final.gds: $(R12_TOP_RESULTS)/6_final.def
+	$(R12_TOP_FLOW) do-gds $(R12_TOP_VIEWS)
+
+.PHONY: layout-top-r12 signoff-top-r12
+layout-top-r12: $(R12_TOP_RESULTS)/6_final.gds
+
+signoff-top-r12: $(R12_TOP_RESULTS)/6_final.gds $(ECO)/sources.stamp
+	signoff run signoff/tumut_eet_r12.toml -j $(THREADS) --out $(R12_TOP)/signoff $(SIGNOFF_FLAGS)
+
+spares-top-r12:
+	$(call spare_reach,$(R12_TOP),tumut_eet,300)
+
+# The routed top's own checks and hand-off views on the release 1.2 top,
+# by the same targets with TOP and PLANE set to it, as for release 1.1.
+R12_TOP_MAKE = $(MAKE) --no-print-directory TOP=$(R12_TOP) PLANE=$(R12_PLANE) PLANE_CONFIG=signoff/eet_plane_r12.toml \
+    TOP_CONFIG=signoff/tumut_eet_r12.toml DFT=build/dft_r12 XCHECK_RTL=$(ECO_RTL) PLANE_VIEWS=own FLAT_SETUP_MIN=0.30 \
+    $(foreach file,synth/tumut_eet.v results/6_final.odb results/6_final.def results/6_final.v results/6_final.gds \
+    results/6_final.spef,-o $(R12_TOP)/$(file))
+
+.PHONY: checks-top-r12 handoff-top-r12
+checks-top-r12: $(R12_TOP_RESULTS)/6_final.gds $(ECO)/sources.stamp
+	$(R12_TOP_MAKE) check-routed-top extract-top
+	$(R12_TOP_MAKE) flat-timing-top insertion-delay-top
+	$(R12_TOP_MAKE) scan-shift-top xcheck-top xcheck-rtl
+
+handoff-top-r12: $(R12_TOP_RESULTS)/6_final.gds
+	$(R12_TOP_MAKE) views-top check-abstract check-handoff-timing test-handoff model-compare
 
 # ------------------------------------------------------------------------------
 # Scan shift and reset checks

@@ -111,6 +111,9 @@ foreach inst [$block getInsts] {
         if {![$inst isPlaced]} { incr unplaced }
     }
 }
+# A trial layout counts the cells still to come (PLANNED_AREA, um2).
+set planned_area [expr {[info exists ::env(PLANNED_AREA)] && $::env(PLANNED_AREA) ne "" ? $::env(PLANNED_AREA) : 0.0}]
+set cell_area [expr {$cell_area + $planned_area}]
 set free_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
 set utilization [expr {$cell_area / $free_area}]
 set routed 0
@@ -133,7 +136,8 @@ if {$target eq ""} {
                 [expr {100 * $utilization}] $rows [expr {100 * $other}] [expr {100 * $target}]]
         }
     }
-    set detail [format "%.1f %% routed, target %.0f %% to the nearest row" [expr {100 * $utilization}] [expr {100 * $target}]]
+    set detail [format "%.1f %% routed (%.0f um2 of cells%s), target %.0f %% to the nearest row" [expr {100 * $utilization}] \
+        $cell_area [expr {$planned_area > 0 ? [format ", %.0f um2 of them planned" $planned_area] : ""}] [expr {100 * $target}]]
 } else {
     # Before routing the tree and repairs are still to come, so only an
     # excess counts.

@@ -23,7 +23,6 @@ ROLES = {
     "tiehi": "sg13g2_tiehi",
     "tielo_0": "sg13g2_tielo",
     "tielo_1": "sg13g2_tielo",
-    "tielo_2": "sg13g2_tielo",
 }
 KINDS = list(dict.fromkeys(ROLES.values()))
 SPARE_COLUMNS = ["instance", "master", "role", "cluster", "clock", "x_um", "y_um"]

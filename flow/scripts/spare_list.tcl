@@ -54,7 +54,6 @@ set roles {
     tiehi sg13g2_tiehi
     tielo_0 sg13g2_tielo
     tielo_1 sg13g2_tielo
-    tielo_2 sg13g2_tielo
 }
 # tie masters: output pin and level
 set ties {sg13g2_tiehi {L_HI 1} sg13g2_tielo {L_LO 0}}
@@ -487,7 +486,7 @@ foreach number [lsort -integer [dict keys $cluster_numbers]] {
 
 # A tie cell of a cluster that also ties cells outside it is noted only.
 dict for {cluster members} $clusters {
-    foreach role {tiehi tielo_0 tielo_1 tielo_2} {
+    foreach role {tiehi tielo_0 tielo_1} {
         if {![dict exists $members $role]} continue
         set inst [dict get $members $role]
         foreach iterm [$inst getITerms] {

@@ -33,6 +33,8 @@ report_checks -path_delay min -group_path_count 3 -fields {slew cap} -digits 3 >
 
 # A tenth of the partition nets may stand without wire: ties, nets inside a
 # cell's pin and the physical cells that the netlist leaves out.
-set failed [expr {[dict get $results setup] < 0 || [dict get $results hold] < 0 || $bare_nets > $partition_nets / 10}]
+# A release may keep setup slack in hand (FLAT_SETUP_MIN, ns).
+set setup_min [expr {[info exists ::env(FLAT_SETUP_MIN)] ? $::env(FLAT_SETUP_MIN) : 0.0}]
+set failed [expr {[dict get $results setup] < $setup_min || [dict get $results hold] < 0 || $bare_nets > $partition_nets / 10}]
 puts "flat: $label [expr {$failed ? "FAIL" : "PASS"}]"
 exit $failed

@@ -1,0 +1,300 @@
+# Spare clusters on the routed top
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(START_ODB)
+read_sdc $::env(START_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# rules, layers and clock trunk layers, as the routed stages set them
+source [file join [file dirname [file normalize [info script]]] global_route.tcl]
+source [file join [file dirname [file normalize [info script]]] .. scripts spares.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set work [file join $::env(RESULTS_DIR) spares]
+file mkdir $work
+
+# Note the start placement of every cell, so that the report can show that
+# none has moved.
+set start_places {}
+foreach inst [$block getInsts] {
+    dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+# The clock port behind a clock pin, through buffers and inverters; a clock
+# gate on the way makes the branch a gated one.
+proc clock_source {net} {
+    set gated 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} {
+            return [list [[lindex [$net getBTerms] 0] getName] $gated]
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            return {}
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_*lgcp* $master]} {
+            set gated 1
+            set input [$inst findITerm CLK]
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            set input [$inst findITerm A]
+        } else {
+            return {}
+        }
+        set net [$input getNet]
+    }
+    return {}
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Sort the top's own registers by clock, and note every ungated leaf net of
+# each clock with its sinks and its driver's place.
+set registers [open [file join $work registers.txt] w]
+set leaves {}
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL" || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        continue
+    }
+    set net [$clock_pin getNet]
+    set source [clock_source $net]
+    if {![llength $source]} {
+        error "spares: no clock port behind [$inst getName]"
+    }
+    lassign $source clock gated
+    puts $registers "$clock [center $inst]"
+    if {!$gated && ![dict exists $leaves [$net getName]]} {
+        dict set leaves [$net getName] $clock
+    }
+}
+close $registers
+
+# Cluster sites in the strips beside the partitions, whose column with its
+# channels spans x 302.4 to 2705.76 um.
+set keepout [list 300.0 40.0 2708.0 1842.0]
+puts [exec python3 [file join [file dirname [file normalize [info script]]] .. scripts spare_sites.py] \
+    [file join $work registers.txt] --reach $::env(SPARE_REACH) --area 25 25 3000 1865 \
+    --keepout {*}$keepout --output [file join $work sites.txt]]
+
+# Hang each spare flop on the nearest ungated leaf of its clock with a free
+# place under the fanout limit of 8. Where the nearest such leaf lies beyond
+# leaf_reach, a new leaf buffer beside the cluster takes the flop, driven
+# from the net that drives the nearest full leaf's buffer.
+set max_fanout 8
+set leaf_reach 120.0
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+set added {}
+set routed {}
+set cluster 0
+set leaf_buffers 0
+set stream [open [file join $work sites.txt]]
+while {[gets $stream line] >= 0} {
+    lassign $line clock x y
+    set best {}
+    set nearest_full {}
+    dict for {name leaf_clock} $leaves {
+        if {$leaf_clock ne $clock} continue
+        set net [$block findNet $name]
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} continue
+        lassign [center $driver] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        if {$loads < $max_fanout} {
+            if {![llength $best] || $distance < [lindex $best 1]} {
+                set best [list $net $distance]
+            }
+        }
+        if {![llength $nearest_full] || $distance < [lindex $nearest_full 1]} {
+            set nearest_full [list $driver $distance]
+        }
+    }
+
+    set name [format "spare_c%02d" $cluster]
+    if {[llength $best] && [lindex $best 1] <= $leaf_reach} {
+        set clock_net [lindex $best 0]
+        puts [format "spares: %s on %s, leaf %s, %.1f um away" $name $clock [$clock_net getName] [lindex $best 1]]
+    } else {
+        set parent [[[lindex $nearest_full 0] findITerm A] getNet]
+        set buffer [odb::dbInst_create $block $leaf_master "${name}_clock_buffer"]
+        set clock_net [odb::dbNet_create $block "${name}_clock"]
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm X] connect $clock_net
+        $buffer setLocation [expr {round(($x - 20.0) * $dbu)}] [expr {round($y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        lappend added $buffer
+        lappend routed [$parent getName]
+        dict set leaves [$clock_net getName] $clock
+        incr leaf_buffers
+        puts [format "spares: %s on %s, new leaf buffer on %s (nearest free leaf %s)" $name $clock \
+            [$parent getName] [expr {[llength $best] ? [format "%.1f um" [lindex $best 1]] : "none"}]]
+    }
+    lappend routed [$clock_net getName]
+    foreach inst [spares::add_cluster $name $x $y $clock_net ""] {
+        lappend added $inst
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend routed [$net getName]
+            }
+        }
+    }
+    incr cluster
+}
+close $stream
+set routed [lsort -unique $routed]
+puts "spares: $cluster clusters, $leaf_buffers new leaf buffers"
+
+# Open the fill around each new cell's start place, lock every other cell
+# and legalize the new cells alone. Locked cells return to PLACED after.
+set window [expr {20 * $dbu}]
+set fillers_removed 0
+foreach inst $added {
+    lassign [$inst getLocation] x y
+    foreach other [$block getInsts] {
+        if {[[$other getMaster] getType] ne "CORE_SPACER"} continue
+        set box [$other getBBox]
+        if {[$box xMax] > $x - $window && [$box xMin] < $x + $window
+                && [$box yMax] > $y - $window && [$box yMin] < $y + $window} {
+            odb::dbInst_destroy $other
+            incr fillers_removed
+        }
+    }
+}
+puts "spares: $fillers_removed fill cells removed around the new cells"
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {$inst in $added || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+manufacturability::apply
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach inst $added {
+    if {[string match *_clock_buffer [$inst getName]]} {
+        set_dont_touch [$inst getName]
+    }
+}
+
+# Route the changed nets again.
+global_route -start_incremental
+foreach name $routed {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+detailed_route -verbose 0
+puts "spares: [llength $routed] nets routed again"
+
+# Repair timing on the extracted wires, with the top's routed margins and the
+# partition's new views.
+set setup_margin 0.05
+set hold_margin 0.05
+source [file join [file dirname [file normalize [info script]]] .. scripts routed_timing.tcl]
+
+# Report each spare flop's clock arrival against the registers of its leaf
+# and of its clock; the top's tree is not built again, so these are not
+# balanced.
+set skew_report [open [file join $::env(REPORTS_DIR) spare_skew.rpt] w]
+puts $skew_report "# spare flop, clock, leaf net, clock arrival at the slow corner (ns), mean arrival of the leaf's other registers (ns)"
+set arrivals {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == CLK"]
+    dict lappend arrivals [[[$inst findITerm CLK] getNet] getName] [list [$inst getName] [get_property $pin arrival_max_rise]]
+}
+foreach inst $added {
+    if {![string match *_flop [$inst getName]]} continue
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    set spare_arrival {}
+    set others {}
+    foreach entry [dict get $arrivals $leaf] {
+        lassign $entry name arrival
+        if {$name eq [$inst getName]} {
+            set spare_arrival $arrival
+        } else {
+            lappend others $arrival
+        }
+    }
+    set mean [expr {[llength $others] ? [tcl::mathop::+ {*}$others] / [llength $others] : $spare_arrival}]
+    puts $skew_report [format "%s, %s, %s, %.3f, %.3f" [$inst getName] [lindex [clock_source [[$inst findITerm CLK] getNet]] 0] \
+        $leaf $spare_arrival $mean]
+    puts [format "spares: %s clock arrival %.3f ns, its leaf's registers %.3f ns" [$inst getName] $spare_arrival $mean]
+}
+close $skew_report
+
+# Mend antennas that the new wires made.
+if {[check_antennas]} {
+    repair_antennas
+    detailed_route -verbose 0
+}
+
+# Fill the gaps again and join the supplies.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Compare every start cell's place and master with the start.
+set moved 0
+set resized 0
+set removed 0
+dict for {name place} $start_places {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        incr removed
+        continue
+    }
+    lassign $place x y orient master
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+        incr moved
+        puts "spares: moved $name"
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+        incr resized
+        puts "spares: resized $name"
+    }
+}
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $start_places [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+        lappend new_cells [$inst getName]
+    }
+}
+puts "spares: start cells moved $moved, resized $resized, removed $removed (fill included); new cells [llength $new_cells] besides fill"
+puts "spares: new cells [join [lsort $new_cells] { }]"
+
+# Run the rule script on the changed layout, and stop on any violation.
+if {[manufacturability::report] > 0} {
+    error "spares: the changed layout breaks a manufacturability rule"
+}
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
