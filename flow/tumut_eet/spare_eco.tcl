@@ -94,6 +94,33 @@ puts [exec python3 [file join [file dirname [file normalize [info script]]] .. s
     [file join $work registers.txt] --reach $::env(SPARE_REACH) --area 25 25 3000 1865 \
     --keepout {*}$keepout --output [file join $work sites.txt]]
 
+# The chain link nearest to X Y on CLOCK: a top register of that clock whose
+# scan data comes from the chain, with the net of its scan enable, which must
+# take one more load within the fanout limit. A register already given a
+# spare ahead of it is passed over.
+set chained {}
+proc chain_link {clock x y max_fanout} {
+    global chained
+    set block [ord::get_db_block]
+    set best {}
+    foreach inst [$block getInsts] {
+        set scan_data [$inst findITerm SCD]
+        if {$scan_data eq "NULL" || [string match spare_c* [$inst getName]] || [dict exists $chained [$inst getName]]} continue
+        set data_net [$scan_data getNet]
+        set enable_net [[$inst findITerm SCE] getNet]
+        if {$data_net eq "NULL" || $enable_net eq "NULL" || [llength [$data_net getBTerms]] > 0} continue
+        if {[llength [$enable_net getITerms]] - 1 >= $max_fanout} continue
+        set source [clock_source [[$inst findITerm CLK] getNet]]
+        if {[lindex $source 0] ne $clock} continue
+        lassign [center $inst] flop_x flop_y
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {![llength $best] || $distance < [lindex $best 2]} {
+            set best [list $inst $enable_net $distance]
+        }
+    }
+    return [lrange $best 0 1]
+}
+
 # Hang each spare flop on the nearest ungated leaf of its clock with a free
 # place under the fanout limit of 8. Where the nearest such leaf lies beyond
 # leaf_reach, a new leaf buffer beside the cluster takes the flop, driven
@@ -153,7 +180,29 @@ while {[gets $stream line] >= 0} {
             [$parent getName] [expr {[llength $best] ? [format "%.1f um" [lindex $best 1]] : "none"}]]
     }
     lappend routed [$clock_net getName]
-    foreach inst [spares::add_cluster $name $x $y $clock_net ""] {
+
+    # Put the spare flop on the chain of its clock: it takes the scan data of
+    # the nearest register of that clock on a chain, and passes it on, with
+    # that register's scan enable.
+    set link [chain_link $clock $x $y $max_fanout]
+    if {![llength $link]} {
+        error "spares: no chain link of $clock near $name"
+    }
+    lassign $link next_flop scan_enable_net
+    set scan_data [$next_flop findITerm SCD]
+    set scan_data_net [$scan_data getNet]
+    set created [spares::add_cluster $name $x $y $clock_net $scan_enable_net]
+    set flop [$block findInst "${name}_flop"]
+    [$flop findITerm SCD] connect $scan_data_net
+    set chain_net [odb::dbNet_create $block "${name}_scan_out"]
+    [$flop findITerm Q] connect $chain_net
+    $scan_data disconnect
+    $scan_data connect $chain_net
+    lappend routed [$scan_data_net getName] [$chain_net getName] [$scan_enable_net getName]
+    dict set chained [$next_flop getName] 1
+    puts "spares: ${name}_flop on the chain ahead of [$next_flop getName]"
+
+    foreach inst $created {
         lappend added $inst
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -221,34 +270,44 @@ set setup_margin 0.05
 set hold_margin 0.05
 source [file join [file dirname [file normalize [info script]]] .. scripts routed_timing.tcl]
 
-# Report each spare flop's clock arrival against the registers of its leaf
-# and of its clock; the top's tree is not built again, so these are not
-# balanced.
-set skew_report [open [file join $::env(REPORTS_DIR) spare_skew.rpt] w]
-puts $skew_report "# spare flop, clock, leaf net, clock arrival at the slow corner (ns), mean arrival of the leaf's other registers (ns)"
+# Report each spare flop's clock arrival against the other registers of its
+# leaf, or for a new leaf buffer, those of the leaves beside it on the same
+# net. The top's tree is not built again, so these are not balanced.
 set arrivals {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [string match spare_c* [$inst getName]]} continue
     set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == CLK"]
-    dict lappend arrivals [[[$inst findITerm CLK] getNet] getName] [list [$inst getName] [get_property $pin arrival_max_rise]]
+    dict lappend arrivals [[[$inst findITerm CLK] getNet] getName] [get_property $pin arrival_max_rise]
 }
+set skew_report [open [file join $::env(REPORTS_DIR) spare_skew.rpt] w]
+puts $skew_report "# spare flop, clock, leaf net, arrival (ns), reference registers, their mean arrival (ns), skew (ns); slow corner, extracted wires"
 foreach inst $added {
     if {![string match *_flop [$inst getName]]} continue
-    set leaf [[[$inst findITerm CLK] getNet] getName]
-    set spare_arrival {}
-    set others {}
-    foreach entry [dict get $arrivals $leaf] {
-        lassign $entry name arrival
-        if {$name eq [$inst getName]} {
-            set spare_arrival $arrival
-        } else {
-            lappend others $arrival
+    set leaf [[$inst findITerm CLK] getNet]
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == CLK"]
+    set arrival [get_property $pin arrival_max_rise]
+    set reference [expr {[dict exists $arrivals [$leaf getName]] ? [dict get $arrivals [$leaf getName]] : {}}]
+    set basis "its leaf"
+    if {![llength $reference]} {
+        set basis "leaves beside it"
+        foreach iterm [$leaf getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            foreach sibling [[[[$iterm getInst] findITerm A] getNet] getITerms] {
+                set output [[$sibling getInst] findITerm X]
+                if {[$sibling isOutputSignal] || $output eq "NULL" || [$output getNet] eq "NULL"} continue
+                set name [[$output getNet] getName]
+                if {[dict exists $arrivals $name]} {
+                    lappend reference {*}[dict get $arrivals $name]
+                }
+            }
         }
     }
-    set mean [expr {[llength $others] ? [tcl::mathop::+ {*}$others] / [llength $others] : $spare_arrival}]
-    puts $skew_report [format "%s, %s, %s, %.3f, %.3f" [$inst getName] [lindex [clock_source [[$inst findITerm CLK] getNet]] 0] \
-        $leaf $spare_arrival $mean]
-    puts [format "spares: %s clock arrival %.3f ns, its leaf's registers %.3f ns" [$inst getName] $spare_arrival $mean]
+    set mean [expr {[llength $reference] ? [tcl::mathop::+ {*}$reference] / [llength $reference] : $arrival}]
+    set clock [lindex [clock_source $leaf] 0]
+    puts $skew_report [format "%s, %s, %s, %.3f, %d on %s, %.3f, %+.3f" [$inst getName] $clock [$leaf getName] \
+        $arrival [llength $reference] $basis $mean [expr {$arrival - $mean}]]
+    puts [format "spares: %s on %s, clock arrival %.3f ns, %d registers on %s %.3f ns, skew %+.3f ns" [$inst getName] \
+        $clock $arrival [llength $reference] $basis $mean [expr {$arrival - $mean}]]
 }
 close $skew_report
 
