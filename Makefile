@@ -227,7 +227,7 @@ equiv-plane: $(PLANE_RESULTS)/3_place.odb
 # early sign-off: constraints in every mode and corner on the placed DEF
 .PHONY: early-plane
 early-plane: $(PLANE)/eet_plane_placed.def
-	signoff run signoff/eet_plane.toml --early $< --out $(PLANE)/signoff_early
+	signoff run $(PLANE_CONFIG) --early $< --out $(PLANE)/signoff_early
 
 # the partition's part of CI, through the routed checks and the views
 .PHONY: ci-plane
@@ -909,16 +909,20 @@ endif
 # spares, which shows the recovered area.
 R12_PLANE = build/eet_plane_r12
 R12_TRIAL = build/eet_plane_trial12
-R12_PLANE_ARGS = POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/eet_plane/spares_place.tcl SPARE_REACH=125 \
-    SETUP_SLACK_MARGIN=0.3 ROUTED_SETUP_MARGIN=0.25
-R12_PLANE_FILES = flow/eet_plane/spares_place.tcl flow/scripts/spares.tcl flow/scripts/spare_sites.py
+R12_PLANE_ARGS = POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/eet_plane/spares_place.tcl \
+    POST_CTS_TCL=$(CURDIR)/flow/eet_plane/spares_cts.tcl CTS_MAX_SLEW=0.10 SETUP_SLACK_MARGIN=0.3 \
+    ROUTED_SETUP_MARGIN=0.25
+R12_PLANE_FILES = flow/eet_plane/spares_place.tcl flow/eet_plane/spares_cts.tcl flow/scripts/spares.tcl
 r12_plane_make = $(MAKE) --no-print-directory PLANE=$(1) PLANE_CONFIG=$(2) SYNTH_EFFORT=high \
     PLANE_FLOW_ARGS="$(R12_PLANE_ARGS) PLANE_SPARES=$(3)" PLANE_RELEASE_FILES="$(R12_PLANE_FILES)"
 
 R12_PLANE_MAKE = $(call r12_plane_make,$(R12_PLANE),signoff/eet_plane_r12.toml,1) DFT=build/dft_r12
 R12_TRIAL_MAKE = $(call r12_plane_make,$(R12_TRIAL),signoff/eet_plane_trial12.toml,0) DFT=build/dft_trial12
 
-.PHONY: trial-plane-r12 layout-plane-r12 views-plane-r12
+.PHONY: trial-plane-r12 layout-plane-r12 views-plane-r12 early-plane-r12
+early-plane-r12:
+	$(R12_PLANE_MAKE) early-plane
+
 trial-plane-r12:
 	$(R12_TRIAL_MAKE) finish-plane
 
@@ -941,7 +945,8 @@ signoff-plane-r12: $(R12_PLANE)/start/6_final.def
 # The partition's own checks: floorplan (utilization with the spares, pins,
 # layers) and rule report on the routed database, scan shift and reset X
 # check on its netlist. The trial gets the floorplan check too, with the
-# spares' planned area added to its cells.
+# spares' planned area added to its cells: 35 clusters of 210.5 um2.
+R12_PLANNED_SPARE_AREA = 7366
 
 .PHONY: checks-plane-r12 check-trial-r12
 checks-plane-r12:
@@ -949,7 +954,7 @@ checks-plane-r12:
 	$(R12_PLANE_MAKE) scan-shift-plane xcheck-plane
 
 check-trial-r12:
-	$(R12_TRIAL_MAKE) check-floorplan-routed-plane
+	$(R12_TRIAL_MAKE) check-floorplan-routed-plane PLANNED_AREA=$(R12_PLANNED_SPARE_AREA)
 
 # Spare lists, the reach report and its failing cases, for a level's routed
 # database: spare_reach LEVEL_DIR, NAME, LIMIT
@@ -969,7 +974,7 @@ spares-plane-r12:
 .PHONY: area-table-r12
 area-table-r12:
 	@mkdir -p build/area
-	$(foreach level,$(PLANE) $(R12_TRIAL) $(R12_PLANE),$(foreach stage,2_1_floorplan 3_place 4_cts 6_final, \
+	$(foreach level,$(PLANE) $(R12_TRIAL) $(R12_PLANE),$(foreach stage,1_synth 3_place 4_cts 6_final, \
 	    $(call layout_script,flow/checks/area_by_kind.tcl,DESIGN_ODB=$(level)/results/$(stage).odb \
 	    RESULT=build/area/$(notdir $(level))_$(stage).csv) > /dev/null$(newline)))
 	python3 flow/checks/area_table.py build/area $(notdir $(PLANE) $(R12_TRIAL) $(R12_PLANE)) > build/area/area_by_kind.rst
@@ -1093,17 +1098,29 @@ test-xcheck:
 
 # Whole sign-off
 #
-# Rebuilds both release 1.0 levels to GDS and runs the sign-off command on the
-# partition and then on the top, whose levels check reads the partition's
-# verdict. The partition's views are written before the top is built, because
-# without them the top falls back to preliminary views and its clock tree
-# misses the partition pin budget. Then the ECO of release 1.1 is made on the
-# routed top and signed off in its own configuration, and the project's own
-# checks and the hand-off views are made on the ECO'd top.
+# Release 1.2: the release 1.0 partition and top and the release 1.1 ECO are
+# rebuilt as the starts of the release 1.2 layouts, then the release 1.2
+# partition is laid out and signed off, its views are written, the spares go
+# into the routed release 1.1 top and that is signed off, whose levels check
+# reads the partition's verdict. The project's own checks and the hand-off
+# views follow on the release 1.2 databases.
 
 # SIGNOFF_FLAGS passes --release or --record to every whole run.
 .PHONY: signoff
 signoff:
+	$(MAKE) --no-print-directory views-plane
+	$(MAKE) --no-print-directory layout-eco PLANE_VIEWS=own
+	$(MAKE) --no-print-directory signoff-plane-r12
+	$(MAKE) --no-print-directory views-plane-r12
+	$(MAKE) --no-print-directory signoff-top-r12
+	$(MAKE) --no-print-directory checks-plane-r12 spares-plane-r12 trial-plane-r12 check-trial-r12 area-table-r12
+	$(MAKE) --no-print-directory checks-top-r12 spares-top-r12
+	$(MAKE) --no-print-directory handoff-top-r12
+
+# Release 1.1 as it was signed off: both release 1.0 levels, the ECO and its
+# sign-off, the own checks and hand-off views on the ECO'd top.
+.PHONY: signoff-1.1
+signoff-1.1:
 	$(MAKE) --no-print-directory signoff-plane
 	$(MAKE) --no-print-directory views-plane
 	$(MAKE) --no-print-directory signoff-top PLANE_VIEWS=own

@@ -82,6 +82,11 @@ step flow-top make ci-top
 # Release 1.1 ECO on the routed top, and the patch generator's failing cases
 step layout-eco make layout-eco test-eco-patch
 
+# Release 1.2: the partition with spares, its early sign-off, own checks and
+# reach report with its failing cases, then the spares on the release 1.1 top
+step release-1.2 make layout-plane-r12 early-plane-r12 checks-plane-r12 spares-plane-r12 views-plane-r12 \
+    layout-top-r12 spares-top-r12
+
 # Scan shift and reset X checks, and their failing cases
 step scan-and-reset make scan-shift-plane scan-shift-top xcheck test-scan-shift test-xcheck
 

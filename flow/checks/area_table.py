@@ -5,7 +5,7 @@ import csv
 import sys
 from pathlib import Path
 
-STAGES = [("2_1_floorplan", "scan flops in"), ("3_place", "placed"), ("4_cts", "after the tree"),
+STAGES = [("1_synth", "synthesis"), ("3_place", "placed"), ("4_cts", "after the tree"),
           ("6_final", "routed")]
 
 

@@ -10,9 +10,9 @@ from pathlib import Path
 # takes them. The kinds are the masters; the three tielo roles are one kind.
 ROLES = {
     "inv_1": "sg13g2_inv_1",
-    "inv_4": "sg13g2_inv_4",
+    "inv_2": "sg13g2_inv_2",
     "buf_1": "sg13g2_buf_1",
-    "buf_4": "sg13g2_buf_4",
+    "buf_2": "sg13g2_buf_2",
     "nand2": "sg13g2_nand2_1",
     "nor2": "sg13g2_nor2_1",
     "a21oi": "sg13g2_a21oi_1",
@@ -127,6 +127,14 @@ def main():
 
     try:
         spares = read_list(arguments.spares, SPARE_COLUMNS)
+        # Leaf buffers that a routed top added for spare flops, and the clock
+        # gates that hold a partition's spare flops off, are clock cells,
+        # listed with their cluster but not spares themselves.
+        clock_cells = [row for row in spares if row["role"] in ("clock_buffer", "clock_gate")]
+        spares = [row for row in spares if row["role"] not in ("clock_buffer", "clock_gate")]
+        if clock_cells:
+            print(f"spare_reach: {len(clock_cells)} leaf buffers and clock gates of spare flops listed,"
+                  " not counted as spares")
         registers = read_list(arguments.registers, REGISTER_COLUMNS)
     except Unread as error:
         print(f"spare_reach: ERROR {error}")

@@ -8,7 +8,7 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 160
 export CTS_SKEW = 0.30
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
-    -max_skew $(CTS_SKEW)
+    -max_skew $(CTS_SKEW) $(if $(CTS_MAX_SLEW),-max_slew $(CTS_MAX_SLEW))
 
 export PRE_CTS_TCL = $(PLANE_FLOW_DIR)/stage.tcl
 

@@ -8,7 +8,7 @@ set column_width [expr {round(40.0 * $dbu)}]
 # collect the scan flops with their placed centres
 set flops {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [string match spare_c* [$inst getName]]} {
         continue
     }
     set box [$inst getBBox]

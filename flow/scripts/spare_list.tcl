@@ -41,9 +41,9 @@ if {[info exists ::env(SPARE_SCAN_ENABLE)] && $::env(SPARE_SCAN_ENABLE) ne ""} {
 # the roles of a cluster and their masters, in the order of the list
 set roles {
     inv_1 sg13g2_inv_1
-    inv_4 sg13g2_inv_4
+    inv_2 sg13g2_inv_2
     buf_1 sg13g2_buf_1
-    buf_4 sg13g2_buf_4
+    buf_2 sg13g2_buf_2
     nand2 sg13g2_nand2_1
     nor2 sg13g2_nor2_1
     a21oi sg13g2_a21oi_1
@@ -221,6 +221,8 @@ proc trace_scan {net} {
 
 # Spares by cluster: cluster -> role -> inst
 set clusters {}
+set leaf_buffers {}
+set clock_gates_of {}
 set cluster_numbers {}
 set registers {}
 set latches 0
@@ -230,6 +232,23 @@ foreach inst [$block getInsts] {
     if {[string match spare_* $name]} {
         if {![regexp {^spare_(c[0-9]{2,})_([a-z0-9_]+)$} $name -> cluster role]} {
             problem "$name: a spare's name is spare_c<NN>_<role>"
+            continue
+        }
+        # A leaf buffer that a routed top added for the cluster's flop is
+        # listed with it, as part of the clock tree.
+        if {$role eq "clock_buffer"} {
+            if {$master ne "sg13g2_buf_4"} {
+                problem "$name: master $master, a leaf buffer is sg13g2_buf_4"
+            }
+            dict set leaf_buffers $cluster $inst
+            continue
+        }
+        # The spare flop's own clock gate, held off, where the level has one.
+        if {$role eq "clock_gate"} {
+            if {$master ne "sg13g2_slgcp_1"} {
+                problem "$name: master $master, a spare clock gate is sg13g2_slgcp_1"
+            }
+            dict set clock_gates_of $cluster $inst
             continue
         }
         if {![dict exists $roles $role]} {
@@ -481,6 +500,38 @@ foreach number [lsort -integer [dict keys $cluster_numbers]] {
         }
         lassign [place_of $inst] x y
         lappend spare_rows [list [$inst getName] $master $role $cluster $clock $x $y [$inst getOrient] [join $text {; }]]
+    }
+    if {[dict exists $clock_gates_of $cluster]} {
+        set inst [dict get $clock_gates_of $cluster]
+        set gate_tie [tie_of $inst [$inst findITerm GATE] $cluster]
+        if {[lindex $gate_tie 1] ne "0"} {
+            problem "[$inst getName]: GATE is not tied low"
+        }
+        set gate_clock_net [[$inst findITerm CLK] getNet]
+        lassign [trace_clock $gate_clock_net] kind gate_clock
+        if {$kind ne "port"} {
+            problem "[$inst getName]: its clock pin is on no clock"
+        }
+        set output [[$inst findITerm GCLK] getNet]
+        set flop [expr {[dict exists $members flop] ? [dict get $members flop] : "NULL"}]
+        if {$output eq "NULL" || $flop eq "NULL" || [[$flop findITerm CLK] getNet] ne $output} {
+            problem "[$inst getName]: does not clock its cluster's flop"
+        }
+        set scan_enable_net [[$inst findITerm SCE] getNet]
+        lassign [place_of $inst] x y
+        lappend spare_rows [list [$inst getName] sg13g2_slgcp_1 clock_gate $cluster $gate_clock $x $y [$inst getOrient] \
+            "CLK=clock $gate_clock; GATE=0 ([lindex $gate_tie 2]); SCE=net [expr {$scan_enable_net eq "NULL" ? "none" : [$scan_enable_net getName]}]"]
+    }
+    if {[dict exists $leaf_buffers $cluster]} {
+        set inst [dict get $leaf_buffers $cluster]
+        set input_net [[$inst findITerm A] getNet]
+        lassign [trace_clock $input_net] kind buffer_clock
+        if {$kind ne "port"} {
+            problem "[$inst getName]: its input is on no clock"
+        }
+        lassign [place_of $inst] x y
+        lappend spare_rows [list [$inst getName] sg13g2_buf_4 clock_buffer $cluster $buffer_clock $x $y [$inst getOrient] \
+            "A=clock $buffer_clock (net [expr {$input_net eq "NULL" ? "none" : [$input_net getName]}])"]
     }
 }
 

@@ -167,7 +167,7 @@ while {[gets $stream line] >= 0} {
     } else {
         set parent [[[lindex $nearest_full 0] findITerm A] getNet]
         set buffer [odb::dbInst_create $block $leaf_master "${name}_clock_buffer"]
-        set clock_net [odb::dbNet_create $block "${name}_clock"]
+        set clock_net [odb::dbNet_create $block "${name}_leaf"]
         [$buffer findITerm A] connect $parent
         [$buffer findITerm X] connect $clock_net
         $buffer setLocation [expr {round(($x - 20.0) * $dbu)}] [expr {round($y * $dbu)}]
@@ -191,7 +191,7 @@ while {[gets $stream line] >= 0} {
     lassign $link next_flop scan_enable_net
     set scan_data [$next_flop findITerm SCD]
     set scan_data_net [$scan_data getNet]
-    set created [spares::add_cluster $name $x $y $clock_net $scan_enable_net]
+    set created [spares::add_cluster $name $x $y $clock_net $scan_enable_net 0 1]
     set flop [$block findInst "${name}_flop"]
     [$flop findITerm SCD] connect $scan_data_net
     set chain_net [odb::dbNet_create $block "${name}_scan_out"]

@@ -32,26 +32,32 @@ expect() {
 
 expect given 0 "" "$spares"
 
-# Remove the cluster nearest the worst-served register: that of the spare at
-# the worst point of the table, the nearest of its kind to that register.
-# The worst distance then grows past the limit.
-{ read -r cluster; read -r detail; } < <(python3 - "$work/given.csv" "$spares" <<'PYTHON'
+# Remove one cluster at a time, the one at the worst point of the table first
+# and then the others in list order, until a list without it fails. Where
+# the clusters overlap, most single removals leave every register in reach
+# of another, so the case takes the first that does not.
+mapfile -t order < <(python3 - "$work/given.csv" "$spares" <<'PYTHON'
 import csv, sys
 rows = [row for row in csv.DictReader(open(sys.argv[1])) if row["worst_um"] != "none"]
+lines = [line for line in open(sys.argv[2]) if not line.startswith("#")]
+spares = list(csv.DictReader(lines))
+clusters = list(dict.fromkeys(row["cluster"] for row in spares))
+by_instance = {row["instance"]: row["cluster"] for row in spares}
 if rows:
     worst = max(rows, key=lambda row: float(row["worst_um"]))
-    lines = [line for line in open(sys.argv[2]) if not line.startswith("#")]
-    clusters = {row["instance"]: row["cluster"] for row in csv.DictReader(lines)}
-    print(clusters[worst["spare"]])
-    print(f"worst {worst['worst_um']} um from {worst['register']} to {worst['spare']}")
+    first = by_instance[worst["spare"]]
+    clusters.remove(first)
+    clusters.insert(0, first)
+print("\n".join(clusters))
 PYTHON
 )
-if [[ -z ${cluster:-} ]]; then
-    echo "spare_reach test: no worst point in the report on $spares"
+if [[ ${#order[@]} -eq 0 ]]; then
+    echo "spare_reach test: no cluster in $spares"
     failed=$((failed + 1))
 else
-    echo "spare_reach test: $detail; cluster $cluster removed"
-    python3 - "$spares" "$work/cluster_removed.csv" "$cluster" <<'PYTHON'
+    shown=""
+    for cluster in "${order[@]}"; do
+        python3 - "$spares" "$work/cluster_removed.csv" "$cluster" <<'PYTHON'
 import csv, sys
 lines = open(sys.argv[1]).readlines()
 reader = csv.DictReader([line for line in lines if not line.startswith("#")])
@@ -61,9 +67,18 @@ with open(sys.argv[2], "w", newline="") as stream:
     writer.writeheader()
     writer.writerows(row for row in reader if row["cluster"] != sys.argv[3])
 PYTHON
-    expect cluster_removed 1 "over the limit\|no cluster" "$work/cluster_removed.csv"
-    if grep -q "^spare_reach: PASS" "$work/cluster_removed.log"; then
-        echo "spare_reach test: every register stays within the limit of a second cluster, so removing one does not show"
+        if ! python3 "$check" "$work/cluster_removed.csv" "$registers" --limit "$limit" > /dev/null 2>&1; then
+            shown=$cluster
+            break
+        fi
+        echo "spare_reach test: without cluster $cluster every register stays in reach of another"
+    done
+    if [[ -z $shown ]]; then
+        echo "spare_reach test: no single cluster's removal breaks the reach"
+        failed=$((failed + 1))
+    else
+        echo "spare_reach test: cluster $shown removed"
+        expect cluster_removed 1 "over the limit\|no cluster" "$work/cluster_removed.csv"
     fi
 fi
 

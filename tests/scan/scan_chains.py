@@ -468,6 +468,12 @@ def main():
     for name, level in tracer.levels.items():
         chained = {flop for (module, _), flops in tracer.walked.items() if module == name for flop in flops}
         loose = [flop for flop in level.flops if flop not in chained]
+        # The partition's spare flops stand off the chains behind their own
+        # clock gates, held off (Tumut-EET specification, "Spare cells").
+        spares = [flop for flop in loose if re.fullmatch(r"spare_c[0-9]+_flop", flop)]
+        loose = [flop for flop in loose if flop not in spares]
+        if spares:
+            print(f"scan: {len(spares)} spare flops of {name} stand off the chains, such as {spares[0]}")
         if loose:
             print(f"scan: ERROR {len(loose)} scan flops of {name} lie on no chain, such as {loose[0]}")
             failures += 1
