@@ -233,8 +233,11 @@ Review of the release 1.1 change
      - bench run ``reserved`` (a clear and a reserved word in one packet,
        and in two packets)
 
-Review of the rule script
--------------------------
+Review of release 1.2
+---------------------
+
+These are the faults found in the plan for spare cells, before it was
+built, and the run or test that answers each.
 
 .. list-table::
    :header-rows: 1
@@ -246,6 +249,39 @@ Review of the rule script
      - Fix or reason for none
      - Covered by
    * - 22
+     - The partition's utilization rule (52% to the nearest of 112 rows)
+       holds for 290,450 to 295,150 um2 of routed cells, and release 1.0
+       routed 295,061 um2, so 89 um2 were left. Spares covering the logic
+       band within 150 um take some 30 to 40 clusters, far more than that,
+       and one more row breaks the frozen outline.
+     - serious
+     - Area is recovered first, on a routed trial without spares, to a
+       target stated from the planned spares (at most 287,225 um2 for 42
+       clusters). Synthesis at high effort took the trial to 284,928 um2.
+     - ``make check-trial-r12`` (floorplan check on the trial with the
+       planned area) and the floorplan check on the release 1.2
+       partition (``make checks-plane-r12``)
+   * - 23
+     - Spare flops on a running clock cost about 4 to 5 uW each, so a power
+       goal of at most release 1.1's would fail on the spares alone.
+     - minor
+     - The goals allow 2% over release 1.1 at each level (11.03 mW and
+       47.80 mW).
+     - sign-off's power figure against the goals of
+       ``signoff/eet_plane_r12.toml`` and ``signoff/tumut_eet_r12.toml``
+   * - 24
+     - The top's tree is built in leaves of up to 8 sinks and is not built
+       again in a change on the routed top, so a spare flop on a full leaf
+       breaks the fanout limit, and a new leaf buffer is a clock-tree cell
+       that the frozen check flags.
+     - serious
+     - A spare flop takes a leaf with a free place within 120 um, or else a
+       new leaf buffer named after its cluster, which the frozen check's
+       ``except`` names with its reason. The skew of each spare flop is
+       reported against the registers beside it.
+     - sign-off's fanout, frozen and timing checks on the release 1.2 top;
+       ``build/tumut_eet_r12/reports/spare_skew.rpt``
+   * - 25
      - A chip that holds ``tumut_eet`` and does not name it in
        ``RULES_TRUNK_BLOCKS`` passed the rule script with a Metal2 clock
        trunk into its ``clk_core``: a hardened block that is not named was
@@ -263,3 +299,16 @@ Review of the rule script
        clock on Metal2 and on Metal4: in neither list both fail, as a trunk
        block Metal4 passes and Metal2 fails, as a leaf block both pass, in
        both lists both fail; .odb and DEF)
+   * - 26
+     - ``clk_stream`` clocks 585 of the top's registers. Spare flops all on
+       ``clk_core`` would pass a reach report by cell kind while a fix on the
+       stream side found no flop on its clock, and a spare flop kept off the
+       chains would break full scan or the chain trace once used.
+     - serious
+     - Spare flops are on the clock of the registers they serve, three
+       clusters on ``clk_stream`` beside the stream FIFO, and reach is
+       reported per clock. Every spare flop is on a scan chain, with only D
+       tied.
+     - ``make spares-plane-r12`` and ``make spares-top-r12`` (reach per kind
+       and clock, failing on a list with a cluster or a role removed); scan
+       shift through every chain of both levels

@@ -44,6 +44,38 @@ The release 1.1 views land in ``build/tumut_eet_eco/results``, made by
 ``make handoff-eco``, and the release 1.0 views stay in
 ``build/tumut_eet/results``, made by ``make views-top``.
 
+Metal-only changes
+------------------
+
+From release 1.2 both levels hold spare clusters, listed in the hand-off
+views ``eet_plane_spares.csv`` and ``tumut_eet_spares.csv`` with each
+instance, its cell, role, cluster, clock, place and what its inputs are tied
+to. A cluster holds two inverters, two buffers, a NAND2, a NOR2, an
+AND-OR-invert, an OR-AND-invert, an XNOR2, a MUX2, a scan flop with reset
+and three tie cells (*Tumut-EET specification*, "Spare cells"). Every
+register has a complete cluster on its own clock within 150 um in a
+partition and 300 um at the top, x plus y.
+
+To make a fix in the metal layers alone:
+
+1. Choose the clusters nearest the logic that changes, with the reach
+   table (``make spares-plane-r12`` or ``make spares-top-r12``), and take
+   the cells from the list. Leave the tie cells in place.
+2. Cut each input of a chosen cell from its tie cell and connect it to the
+   nets of the fix. Inputs that the fix leaves unused stay tied.
+3. For a new state bit, connect the spare flop's D to the new logic and its
+   Q to the loads. Its clock, reset, scan data and scan enable are already
+   wired, and its Q keeps driving the next register on its chain, so the
+   chain order in the scan hand-off stays as it is.
+4. Route only the changed nets, keep every cell where it stands, and
+   check the base layers against the previous release (the frozen check's
+   ``base_layers``).
+
+A spare flop at the top hangs on a leaf of the tree that is not balanced for
+it: its clock arrives within 13 ps of the registers beside it
+(``build/tumut_eet_r12/reports/spare_skew.rpt``). Time the fix with that
+arrival, not with an ideal one.
+
 Pins
 ----
 

@@ -476,3 +476,153 @@ notes (``eco/README.rst``) and signed off by ``signoff/tumut_eet_eco.toml``
 with the same limits, a frozen table against the release 1.0 top and its
 own goals: at most 45 cells added, no start cell moved and the clock tree
 unchanged. The partitions are those of release 1.0.
+
+Release 1.2: spare cells
+------------------------
+
+Release 1.2 puts spare cells into both levels, so that the next change can
+be made in the metal layers alone. It changes no function: the release 1.0
+RTL, the release 1.1 patch and the ports stay as they are. The partition is
+laid out again in its release 1.0 outline, ports and pins
+(``signoff/eet_plane_r12.toml``), and the top is a change on the routed
+release 1.1 top (``signoff/tumut_eet_r12.toml``) that adds the spares with
+every start cell left in place.
+
+Spare cells
+~~~~~~~~~~~
+
+Spares come in clusters. A cluster holds the cells that a small fix takes:
+release 1.1's patch needed 12 cells of address decode, 10 of zero test, one
+gate into a register's next state and two fanout buffers, and a fix in the
+partition is most likely a matcher term, a pulse-table bit or a line-store
+control bit, each a few gates in front of a register.
+
+==========  ====================  ==========================================
+Role        Cell                  Serves
+==========  ====================  ==========================================
+inv_1       ``sg13g2_inv_1``      inversion on a short net
+inv_2       ``sg13g2_inv_2``      inversion driving a longer net or fanout
+buf_1       ``sg13g2_buf_1``      splitting a net that a fix loads
+buf_2       ``sg13g2_buf_2``      driving a spare wire of 100 um and more
+nand2       ``sg13g2_nand2_1``    decode and zero tests
+nor2        ``sg13g2_nor2_1``     decode and zero tests
+a21oi       ``sg13g2_a21oi_1``    a term into a next state (AND-OR-invert)
+o21ai       ``sg13g2_o21ai_1``    a term into a next state (OR-AND-invert)
+xnor2       ``sg13g2_xnor2_1``    a compare bit of a matcher term
+mux2        ``sg13g2_mux2_1``     a select or a hold in front of a register
+flop        ``sg13g2_sdfrbpq_1``  a new state bit, the scan flop the design
+                                  uses
+clock_gate  ``sg13g2_slgcp_1``    holds the flop's clock off until a fix
+                                  needs it
+tiehi       ``sg13g2_tiehi``      ties the flop's reset and seven inputs
+                                  high
+tielo_0     ``sg13g2_tielo``      ties the flop's D and seven inputs low
+tielo_1     ``sg13g2_tielo``      ties the rest low, the gate's GATE too
+==========  ====================  ==========================================
+
+A cluster covers 210.5 um2. Every input is tied through the cluster's own
+tie cells, each within the kit's fanout limit of 8, on wires of a few
+microns in the lowest metals, and every output is left open. The logic
+cells, ties and clock gate are kept from optimization (``dont_touch``). The
+flop is left free, because the tree builder must take it as a sink. Spares
+are ordinary cells for the padding rule.
+
+A spare flop's reset is tied inactive and its D tied low. It is on a scan
+chain, with its scan data from the chain and its scan enable on the
+design's ``scan_en``, so that a fix that uses it connects D and Q and
+leaves the chain as it is, and full scan and the chain trace survive the
+fix. Off a chain, with SCD and SCE tied as well, a used spare would leave
+the chain or break it.
+
+The flop's clock comes through its own clock gate, whose GATE is tied low
+and whose test enable is ``scan_en``, like every clock gate of the design.
+In functional mode the flop's clock is held off, and in shift mode it runs,
+so the chain passes through it. A fix that uses the flop ties GATE high
+through the cluster's ``tiehi``. On a running clock the spare flops would
+cost 0.21 mW, 2% of the partition's power, on top of the tree that serves
+them.
+
+Reach
+~~~~~
+
+Every register has a complete cluster on its own clock within 150 um in the
+partition and 300 um at the top, measured x plus y between cell centres, as
+a metal-only wire runs. A wire of that length in Metal2 to Metal4 adds about
+0.1 ns at the slow corner, which the setup margin below covers.
+
+In the partition the clusters stand on a fixed grid over the logic band
+under the SRAMs (about 2,394 by 228 um, where every register lies): rows at
+y = 40, 116 and 192 um, 220 um apart along a row and staggered by half that
+between rows. Every point of the band then lies within 128 um of a
+cluster's centre, and every cell of a cluster within 16 um of it, so the
+reach holds wherever placement puts the registers. The grid takes 35
+clusters. They are placed after global placement, and the other cells are
+placed again around them. On the release 1.2 layout the worst register is
+133.3 um from a spare of each kind.
+
+At the top, the registers of each clock are covered within 260 um, from the
+strips beside the partitions: ``clk_core`` needs seven clusters and
+``clk_stream`` three, beside the stream FIFO. Each spare flop is put on the
+chain of its clock ahead of the nearest register of that clock.
+
+The count follows from the reach, not from the aim of 1% of the
+standard-cell area: the partition's 35 clusters are 2.5% of its cell area,
+the top's ten 2.4% of its own.
+
+Spare clocks
+~~~~~~~~~~~~
+
+In the partition, the tree builder takes each spare flop as a sink on the
+ungated ``clk_core`` and balances it with the registers around it. Once
+the tree is built, the flop's clock gate is put between the flop and its
+leaf, in the flop's place. The flop's clock then arrives one gate delay
+after the leaf's registers. Spare clock gates as sinks of their own cost
+0.35 mW of clock power, because the tree builder gave each a leaf, and
+hanging them on free places of the built tree found none near in some
+trees.
+
+At the top, where the tree is not built again, a spare clock gate hangs on
+the nearest ungated leaf of its clock with a free place under the fanout
+limit, within 120 um, or else on a new leaf buffer (``sg13g2_buf_4``, named
+``spare_cNN_clock_buffer``) driven from the net that drives the nearest
+leaf buffer. The skew of these flops is reported, not balanced.
+
+The partition's tree aims at a register clock slew of 0.10 ns at the slow
+corner (``CTS_MAX_SLEW``), where the tree builder's own aim was 0.084 ns.
+Sign-off allows 150 ps at the typical corner. The looser aim took 26 cells
+and 0.11 mW out of the tree.
+
+Area
+~~~~
+
+The partition's utilization rule (52% to the nearest whole row of the 112
+core rows) holds for a routed standard-cell area of 290,450 to 295,150 um2.
+Release 1.0 routed 295,061 um2, and the spares count like any cell, so they
+are paid for by recovered area. The routed trial without spares must land
+at most 295,150 - 7,366 = 287,784 um2 and at least 283,084 um2, for the 35
+clusters planned.
+
+Where the area went from synthesis to routing, and what was recovered, is
+in the release 1.2 record (``runs/release_1.2.rst``). The layout adds the
+scan flops (32,300 um2), repair buffers for slew, load and the fanout limit
+of 8 (about 18,000 um2, 375 of them for ``scan_en`` and 202 for the reset),
+the clock tree (7,400 um2), a tie cell on the reset pin of each of the
+1,002 flops without reset (5,800 um2) and hold buffers (2,200 um2). None of
+these could be shared away: tie cells grouped onto shared nets were split
+again by the repair, which keeps the tie nets of reset pins short against
+crosstalk. The recovery is in the logic itself. Synthesis at high effort
+maps the same RTL into 101,380 um2 of logic against 109,804, with fewer
+buffers behind it, and the trial routed at 285,276 um2, 9,785 um2 below
+release 1.0. With the spares' 7,366 um2 the release 1.2 partition routes at
+292,808 um2, 52.1%.
+
+Margins
+~~~~~~~
+
+Release 1.2 keeps 0.30 ns of setup slack at the slow corner in the partition
+and in flat timing, for a later fix through long spare wires, where release
+1.0 closed at 0 with about 0.6 ns to spare. The partition's repairs aim at
+0.30 ns after the tree and at 0.25 ns on the extracted routed wires, which
+the flow reads about 0.1 ns pessimistic against sign-off. Power may rise by
+2% over release 1.1 at each level (10.81 mW partition, 46.86 mW top).
+Hold stays at or above zero at both corners.
