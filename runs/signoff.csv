@@ -14,6 +14,21 @@ eet_plane,setup_slack_ns,0.628826
 eet_plane,synth_cells,15573
 eet_plane,timed_endpoints,12736
 eet_plane,wire_length_um,1.31709e+06
+eet_plane_r12,bench_latency_excess_cycles,12
+eet_plane_r12,bench_latency_spread_cycles,0
+eet_plane_r12,bench_plane_pixels_per_cycle,2
+eet_plane_r12,cell_area_um2,293517
+eet_plane_r12,core_area_um2,1.01342e+06
+eet_plane_r12,die_area_um2,1.03566e+06
+eet_plane_r12,excepted_endpoints,0
+eet_plane_r12,exceptions,3
+eet_plane_r12,hold_slack_ns,0.063909
+eet_plane_r12,period_ns,8.695
+eet_plane_r12,power_mw,10.9401
+eet_plane_r12,setup_slack_ns,1.07796
+eet_plane_r12,synth_cells,14398
+eet_plane_r12,timed_endpoints,12771
+eet_plane_r12,wire_length_um,1.32128e+06
 tumut_eet,bench_latency_excess_cycles,12
 tumut_eet,bench_latency_spread_cycles,0
 tumut_eet,bench_plane_pixels_per_cycle,2
