@@ -913,8 +913,9 @@ R12_PLANE_ARGS = POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/eet_plane/spares_place.tcl
     POST_CTS_TCL=$(CURDIR)/flow/eet_plane/spares_cts.tcl CTS_MAX_SLEW=0.10 SETUP_SLACK_MARGIN=0.3 \
     ROUTED_SETUP_MARGIN=0.25
 R12_PLANE_FILES = flow/eet_plane/spares_place.tcl flow/eet_plane/spares_cts.tcl flow/scripts/spares.tcl
-r12_plane_make = $(MAKE) --no-print-directory PLANE=$(1) PLANE_CONFIG=$(2) SYNTH_EFFORT=high \
+r12_plane_settings = PLANE=$(1) PLANE_CONFIG=$(2) SYNTH_EFFORT=high \
     PLANE_FLOW_ARGS="$(R12_PLANE_ARGS) PLANE_SPARES=$(3)" PLANE_RELEASE_FILES="$(R12_PLANE_FILES)"
+r12_plane_make = $(MAKE) --no-print-directory $(call r12_plane_settings,$(1),$(2),$(3))
 
 R12_PLANE_MAKE = $(call r12_plane_make,$(R12_PLANE),signoff/eet_plane_r12.toml,1) DFT=build/dft_r12
 R12_TRIAL_MAKE = $(call r12_plane_make,$(R12_TRIAL),signoff/eet_plane_trial12.toml,0) DFT=build/dft_trial12
@@ -969,6 +970,15 @@ endef
 .PHONY: spares-plane-r12 spares-top-r12
 spares-plane-r12:
 	$(call spare_reach,$(R12_PLANE),eet_plane,150)
+
+# picture of the partition's spare clusters, from its routed DEF
+$(R12_PLANE)/eet_plane_spares.png: $(R12_PLANE)/results/6_final.def flow/tumut_eet/eco_picture.py
+	QT_QPA_PLATFORM=offscreen LAYOUT=$< IMAGE=$@ WIDTH=1600 PREFIX=spare_ MARGIN=5 LAYER_PROPERTIES=$(PLATFORM_DIR)/sg13g2.lyp \
+	    LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef" \
+	    klayout -zz -r flow/tumut_eet/eco_picture.py
+
+.PHONY: picture-plane-r12
+picture-plane-r12: $(R12_PLANE)/eet_plane_spares.png
 
 # Cells and area by kind at each stage, for release 1.0 and 1.2 and the trial
 .PHONY: area-table-r12
@@ -1029,19 +1039,27 @@ spares-top-r12:
 	$(call spare_reach,$(R12_TOP),tumut_eet,300)
 
 # The routed top's own checks and hand-off views on the release 1.2 top,
-# by the same targets with TOP and PLANE set to it, as for release 1.1.
-R12_TOP_MAKE = $(MAKE) --no-print-directory TOP=$(R12_TOP) PLANE=$(R12_PLANE) PLANE_CONFIG=signoff/eet_plane_r12.toml \
+# by the same targets with TOP and PLANE set to it, as for release 1.1. The
+# partition's settings are passed too, so that its keys hold and nothing of
+# it is built again here.
+R12_TOP_MAKE = $(MAKE) --no-print-directory TOP=$(R12_TOP) $(call r12_plane_settings,$(R12_PLANE),signoff/eet_plane_r12.toml,1) \
     TOP_CONFIG=signoff/tumut_eet_r12.toml DFT=build/dft_r12 XCHECK_RTL=$(ECO_RTL) PLANE_VIEWS=own FLAT_SETUP_MIN=0.30 \
     $(foreach file,synth/tumut_eet.v results/6_final.odb results/6_final.def results/6_final.v results/6_final.gds \
     results/6_final.spef,-o $(R12_TOP)/$(file))
 
-.PHONY: checks-top-r12 handoff-top-r12
-checks-top-r12: $(R12_TOP_RESULTS)/6_final.gds $(ECO)/sources.stamp
+# The top's results are passed as old to the targets below, so extraction
+# older than the routed DEF is dropped here, to be made again.
+.PHONY: checks-top-r12 handoff-top-r12 r12-top-extraction
+r12-top-extraction: $(R12_TOP_RESULTS)/6_final.def
+	if [ -e $(R12_TOP)/extracted/parasitics/slow_1p08V_125C.spef ] && \
+	    [ $< -nt $(R12_TOP)/extracted/parasitics/slow_1p08V_125C.spef ]; then rm -rf $(R12_TOP)/extracted; fi
+
+checks-top-r12: $(R12_TOP_RESULTS)/6_final.gds $(ECO)/sources.stamp r12-top-extraction
 	$(R12_TOP_MAKE) check-routed-top extract-top
 	$(R12_TOP_MAKE) flat-timing-top insertion-delay-top
 	$(R12_TOP_MAKE) scan-shift-top xcheck-top xcheck-rtl
 
-handoff-top-r12: $(R12_TOP_RESULTS)/6_final.gds
+handoff-top-r12: $(R12_TOP_RESULTS)/6_final.gds r12-top-extraction
 	$(R12_TOP_MAKE) views-top check-abstract check-handoff-timing test-handoff model-compare
 
 # ------------------------------------------------------------------------------

@@ -307,8 +307,12 @@ built, and the run or test that answers each.
      - serious
      - Spare flops are on the clock of the registers they serve, three
        clusters on ``clk_stream`` beside the stream FIFO, and reach is
-       reported per clock. Every spare flop is on a scan chain, with only D
-       tied.
+       reported per clock. The top's spare flops are on the chains, with only
+       D tied. The partition's stand behind clock gates held off for power,
+       which the timing tools take as unclocked, so they are off the chains
+       with SCD and SCE tied, and the integration notes give the metal
+       change that links one into a chain when a fix uses it.
      - ``make spares-plane-r12`` and ``make spares-top-r12`` (reach per kind
        and clock, failing on a list with a cluster or a role removed); scan
-       shift through every chain of both levels
+       shift through every chain of both levels, whose trace reports the
+       partition's spare flops off the chains

@@ -52,7 +52,8 @@ views ``eet_plane_spares.csv`` and ``tumut_eet_spares.csv`` with each
 instance, its cell, role, cluster, clock, place and what its inputs are tied
 to. A cluster holds two inverters, two buffers, a NAND2, a NOR2, an
 AND-OR-invert, an OR-AND-invert, an XNOR2, a MUX2, a scan flop with reset
-and three tie cells (*Tumut-EET specification*, "Spare cells"). Every
+and three tie cells, and in a partition a clock gate held off in front of
+the flop (*Tumut-EET specification*, "Spare cells"). Every
 register has a complete cluster on its own clock within 150 um in a
 partition and 300 um at the top, x plus y.
 
@@ -63,10 +64,15 @@ To make a fix in the metal layers alone:
    the cells from the list. Leave the tie cells in place.
 2. Cut each input of a chosen cell from its tie cell and connect it to the
    nets of the fix. Inputs that the fix leaves unused stay tied.
-3. For a new state bit, connect the spare flop's D to the new logic and its
-   Q to the loads. Its clock, reset, scan data and scan enable are already
-   wired, and its Q keeps driving the next register on its chain, so the
-   chain order in the scan hand-off stays as it is.
+3. For a new state bit at the top, connect the spare flop's D to the new
+   logic and its Q to the loads. Its clock, reset, scan data and scan enable
+   are already wired, and its Q keeps driving the next register on its
+   chain, so the chain order in the scan hand-off stays as it is. In a
+   partition, also move the clock gate's GATE from ``tielo_1`` to
+   ``tiehi``, and link the flop into the nearest chain: take the scan data
+   net of a register nearby on the flop's SCD, drive that register's SCD
+   from the flop's Q, and put the flop's SCE on that register's scan enable.
+   Then the chain order in the scan hand-off gains the flop.
 4. Route only the changed nets, keep every cell where it stands, and
    check the base layers against the previous release (the frozen check's
    ``base_layers``).

@@ -513,34 +513,46 @@ mux2        ``sg13g2_mux2_1``     a select or a hold in front of a register
 flop        ``sg13g2_sdfrbpq_1``  a new state bit, the scan flop the design
                                   uses
 clock_gate  ``sg13g2_slgcp_1``    holds the flop's clock off until a fix
-                                  needs it
+                                  needs it (partition only)
 tiehi       ``sg13g2_tiehi``      ties the flop's reset and seven inputs
                                   high
 tielo_0     ``sg13g2_tielo``      ties the flop's D and seven inputs low
-tielo_1     ``sg13g2_tielo``      ties the rest low, the gate's GATE too
+tielo_1     ``sg13g2_tielo``      ties the rest low, with the gate's GATE
+                                  and, off a chain, the flop's SCD and SCE
 ==========  ====================  ==========================================
 
-A cluster covers 210.5 um2. Every input is tied through the cluster's own
+A partition cluster covers 210.5 um2 and a top cluster, without the gate,
+179.6 um2. Every input is tied through the cluster's own
 tie cells, each within the kit's fanout limit of 8, on wires of a few
 microns in the lowest metals, and every output is left open. The logic
 cells, ties and clock gate are kept from optimization (``dont_touch``). The
 flop is left free, because the tree builder must take it as a sink. Spares
 are ordinary cells for the padding rule.
 
-A spare flop's reset is tied inactive and its D tied low. It is on a scan
-chain, with its scan data from the chain and its scan enable on the
-design's ``scan_en``, so that a fix that uses it connects D and Q and
-leaves the chain as it is, and full scan and the chain trace survive the
-fix. Off a chain, with SCD and SCE tied as well, a used spare would leave
-the chain or break it.
+A spare flop's reset is tied inactive and its D tied low. Where it stands
+differs by level, because the power budgets differ:
 
-The flop's clock comes through its own clock gate, whose GATE is tied low
-and whose test enable is ``scan_en``, like every clock gate of the design.
-In functional mode the flop's clock is held off, and in shift mode it runs,
-so the chain passes through it. A fix that uses the flop ties GATE high
-through the cluster's ``tiehi``. On a running clock the spare flops would
-cost 0.21 mW, 2% of the partition's power, on top of the tree that serves
-them.
+* In the partition the flop's clock comes through its own clock gate
+  (``clock_gate``), whose GATE is tied low and whose test enable is
+  ``scan_en``, like every clock gate of the design. On a running clock the
+  35 spare flops would cost 0.21 mW, 2% of the partition's power, on top of
+  the tree that serves them, and the partition's power goal leaves no room
+  for that. The timing tools take a flop behind a gate held off as
+  unclocked, in shift mode too, so on a chain it would leave the next
+  register's scan data unconstrained. The partition's spare flops are
+  therefore off the chains, with SCD and SCE tied low as well.
+* At the top the ten spare flops run on their clocks (0.05 mW), and each is
+  on a scan chain ahead of the nearest register of its clock, with its scan
+  data from the chain and the chain's scan enable. Only D is tied.
+
+A fix that uses a spare flop on a chain connects D and Q and leaves the chain
+as it is, so full scan and the chain trace survive. A fix that uses a
+partition spare flop ties the gate's GATE high through the cluster's
+``tiehi``, connects D and Q, and links the flop into the nearest chain: it
+cuts the scan data net of a register nearby, takes that net on its SCD and
+drives the register's SCD from its Q, with SCE on that register's scan
+enable. All of this is metal. A fix that leaves the chain out breaks full
+scan for that flop, and the scan hand-off must then list it.
 
 Reach
 ~~~~~
@@ -575,15 +587,15 @@ Spare clocks
 In the partition, the tree builder takes each spare flop as a sink on the
 ungated ``clk_core`` and balances it with the registers around it. Once
 the tree is built, the flop's clock gate is put between the flop and its
-leaf, in the flop's place. The flop's clock then arrives one gate delay
-after the leaf's registers. Spare clock gates as sinks of their own cost
-0.35 mW of clock power, because the tree builder gave each a leaf, and
-hanging them on free places of the built tree found none near in some
-trees.
+leaf, in the flop's place, so the leaf keeps its load and the flop's clock
+arrives one gate delay after the leaf's registers once a fix turns the gate
+on. Spare clock gates as sinks of their own cost 0.35 mW of clock power,
+because the tree builder gave each a leaf, and hanging them on free places
+of the built tree found none near in some trees.
 
-At the top, where the tree is not built again, a spare clock gate hangs on
-the nearest ungated leaf of its clock with a free place under the fanout
-limit, within 120 um, or else on a new leaf buffer (``sg13g2_buf_4``, named
+At the top, where the tree is not built again, a spare flop hangs on the
+nearest ungated leaf of its clock with a free place under the fanout limit,
+within 120 um, or else on a new leaf buffer (``sg13g2_buf_4``, named
 ``spare_cNN_clock_buffer``) driven from the net that drives the nearest
 leaf buffer. The skew of these flops is reported, not balanced.
 

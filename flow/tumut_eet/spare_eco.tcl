@@ -124,7 +124,8 @@ proc chain_link {clock x y max_fanout} {
 # Hang each spare flop on the nearest ungated leaf of its clock with a free
 # place under the fanout limit of 8. Where the nearest such leaf lies beyond
 # leaf_reach, a new leaf buffer beside the cluster takes the flop, driven
-# from the net that drives the nearest full leaf's buffer.
+# from the input net of the nearest leaf buffer that has a free place; where
+# no such net is left, the nearest free leaf takes it at any distance.
 set max_fanout 8
 set leaf_reach 120.0
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
@@ -161,11 +162,42 @@ while {[gets $stream line] >= 0} {
     }
 
     set name [format "spare_c%02d" $cluster]
+    set parent NULL
     if {[llength $best] && [lindex $best 1] <= $leaf_reach} {
         set clock_net [lindex $best 0]
         puts [format "spares: %s on %s, leaf %s, %.1f um away" $name $clock [$clock_net getName] [lindex $best 1]]
     } else {
-        set parent [[[lindex $nearest_full 0] findITerm A] getNet]
+        # the input net of the nearest leaf buffer of this clock that has a
+        # free place under the fanout limit
+        set parent NULL
+        set parent_distance Inf
+        dict for {leaf_name leaf_clock} $leaves {
+            if {$leaf_clock ne $clock} continue
+            set driver NULL
+            foreach iterm [[$block findNet $leaf_name] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} continue
+            set input [[$driver findITerm A] getNet]
+            if {[llength [$input getITerms]] - 1 >= $max_fanout} continue
+            lassign [center $driver] driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$distance < $parent_distance} {
+                set parent $input
+                set parent_distance $distance
+            }
+        }
+    }
+    if {[llength $best] && [lindex $best 1] > $leaf_reach && $parent eq "NULL"} {
+        set clock_net [lindex $best 0]
+        puts [format "spares: %s on %s, leaf %s, %.1f um away, no net with a free place for a leaf buffer" $name $clock \
+            [$clock_net getName] [lindex $best 1]]
+    } elseif {!([llength $best] && [lindex $best 1] <= $leaf_reach)} {
+        if {$parent eq "NULL"} {
+            error "spares: no leaf and no net of the $clock tree with a free place near $name"
+        }
         set buffer [odb::dbInst_create $block $leaf_master "${name}_clock_buffer"]
         set clock_net [odb::dbNet_create $block "${name}_leaf"]
         [$buffer findITerm A] connect $parent
@@ -264,6 +296,79 @@ global_route -end_incremental
 detailed_route -verbose 0
 puts "spares: [llength $routed] nets routed again"
 
+# A new leaf buffer's input pin can pull its trunk net below Metal4 where
+# the via up lands past the pin's access area. Route such a net again, and
+# failing that, shift the new buffer along its row by a few sites, clear of
+# its neighbours, until the trunk stays on Metal4 and Metal5.
+proc trunk_offenders {} {
+    set offenders {}
+    manufacturability::check_clock_layers [ord::get_db_block] offenders
+    return $offenders
+}
+
+proc reroute {nets} {
+    global_route -start_incremental
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -verbose 0
+}
+
+proc overlaps_cell {block inst xlo ylo xhi yhi} {
+    foreach other [$block getInsts] {
+        if {$other eq $inst || ![$other isPlaced] || [[$other getMaster] getType] eq "CORE_SPACER"} continue
+        set box [$other getBBox]
+        if {[$box xMax] > $xlo && [$box xMin] < $xhi && [$box yMax] > $ylo && [$box yMin] < $yhi} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc in_row {block xlo y xhi} {
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $y && [$box xMin] <= $xlo && [$box xMax] >= $xhi} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach name [lsort -unique [lmap line [trunk_offenders] {lindex $line 1}]] {
+    set net [$block findNet $name]
+    reroute [list $net]
+    if {![llength [lsearch -all -index 1 [trunk_offenders] $name]]} {
+        puts "spares: $name routed again, clean"
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set buffer [$iterm getInst]
+        if {![string match spare_c*_clock_buffer [$buffer getName]]} continue
+        lassign [$buffer getLocation] origin_x origin_y
+        set width [[$buffer getMaster] getWidth]
+        set height [[$buffer getMaster] getHeight]
+        foreach sites {2 -2 4 -4 6 -6 8 -8} {
+            set x [expr {$origin_x + $sites * $site_width}]
+            if {![in_row $block $x $origin_y [expr {$x + $width}]]} continue
+            if {[overlaps_cell $block $buffer [expr {$x - $site_width}] $origin_y \
+                    [expr {$x + $width + $site_width}] [expr {$origin_y + $height}]]} continue
+            $buffer setLocation $x $origin_y
+            reroute [list $net [[$buffer findITerm X] getNet]]
+            if {![llength [lsearch -all -index 1 [trunk_offenders] $name]]} {
+                puts "spares: [$buffer getName] moved by $sites sites, $name clean"
+                break
+            }
+            $buffer setLocation $origin_x $origin_y
+        }
+    }
+}
+puts "spares: [llength [trunk_offenders]] clock trunk wires below Metal4 remain"
+
 # Repair timing on the extracted wires, with the top's routed margins and the
 # partition's new views.
 set setup_margin 0.05
@@ -311,6 +416,83 @@ foreach inst $added {
 }
 close $skew_report
 
+# Pad the hold of the scan inputs that start the top's own chains. Flat
+# timing of both levels counts their input delay from the mean clock arrival
+# over the port registers of both levels, which the release 1.2 partition's
+# tree moved 62 ps earlier than the top's own timing sees, and took the
+# scan_in[16] path 37 ps below zero there. A delay cell ahead of each first
+# register whose hold slack here is under pad_margin gives that back.
+set pad_margin 0.15
+set pads {}
+foreach term [$block getBTerms] {
+    if {![string match scan_in* [$term getName]] || [$term getNet] eq "NULL"} continue
+    set front [list [$term getNet]]
+    set first_pins {}
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+                    lappend next [[$inst findITerm X] getNet]
+                } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
+                    lappend first_pins $iterm
+                }
+            }
+        }
+        set front $next
+    }
+    foreach iterm $first_pins {
+        set pin_name "[[$iterm getInst] getName]/SCD"
+        set slack [get_property [get_pins $pin_name] slack_min]
+        if {$slack >= $pad_margin} continue
+        lassign [center [$iterm getInst]] pad_x pad_y
+        set pad [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $pin_name] \
+            -buffer_name port_hold_pad -net_name port_hold_pad_net -location [list [expr {$pad_x - 5.0}] $pad_y]]
+        lappend pads [$block findInst [get_full_name $pad]]
+        puts [format "spares: %s hold %.3f ns, a delay cell ahead of it (%s)" $pin_name $slack [$term getName]]
+    }
+}
+if {[llength $pads]} {
+    foreach inst $pads {
+        lassign [$inst getLocation] x y
+        foreach other [$block getInsts] {
+            if {[[$other getMaster] getType] ne "CORE_SPACER"} continue
+            set box [$other getBBox]
+            if {[$box xMax] > $x - $window && [$box xMin] < $x + $window
+                    && [$box yMax] > $y - $window && [$box yMin] < $y + $window} {
+                odb::dbInst_destroy $other
+            }
+        }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {$inst in $pads || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    manufacturability::apply
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -start_incremental
+    foreach inst $pads {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        lappend added $inst
+    }
+    global_route -end_incremental
+    detailed_route -verbose 0
+    source [file join [file dirname [file normalize [info script]]] .. scripts routed_timing.tcl]
+}
+
 # Mend antennas that the new wires made.
 if {[check_antennas]} {
     repair_antennas
@@ -320,7 +502,7 @@ if {[check_antennas]} {
 # Fill the gaps again and join the supplies.
 filler_placement $::env(FILL_CELLS)
 global_connect
-check_placement
+check_placement -verbose
 
 # Compare every start cell's place and master with the start.
 set moved 0

@@ -1,0 +1,172 @@
+Release 1.2: spare cells
+========================
+
+Release 1.2 puts spare-cell clusters into both levels for metal-only fixes,
+inside the released outlines. The partition is laid out again (``make
+layout-plane-r12``) in the ports, pins, pin order and outline of the routed
+release 1.0 partition, and the top is a change on the routed release 1.1 top
+(``make layout-top-r12``). The cluster content, reach and clocking are given
+in *Tumut-EET specification*, "Release 1.2: spare cells". Figures are from
+the runs named with them; the sign-off figures are recorded in
+``runs/signoff.csv`` under ``eet_plane_r12`` and ``tumut_eet_r12``.
+
+Spares
+------
+
+=========  ==========  ========  ========  =============  ===================
+Level      Clock       Clusters  Cells     Area (um2)     Worst register to
+                                                          spare (limit)
+=========  ==========  ========  ========  =============  ===================
+eet_plane  clk_core    35        525       7,366 (2.5%)   134.5 um (150 um)
+tumut_eet  clk_core    7         105 + 4   1,257 + 58     271.6 um (300 um)
+tumut_eet  clk_stream  3         45 + 3    539 + 44       (with clk_core)
+=========  ==========  ========  ========  =============  ===================
+
+Each cluster holds one of each kind, so the count of each kind equals the
+count of clusters. The top's extra cells are the new leaf buffers for spare
+flops (``spare_cNN_clock_buffer``). The worst distances are those of the
+reach report (``make spares-plane-r12``, ``make spares-top-r12``) on the
+routed databases, per kind and clock in
+``build/*_r12/reports/spare_reach.rst``; the worst kind in the partition is
+the tie cell, and every other kind is within 3 um of it.
+
+.. figure:: eet_plane_r12_spares.png
+   :width: 100%
+
+   The partition's 35 clusters (yellow) on their grid in the logic band,
+   Metal1 and cells around them (``make picture-plane-r12``).
+
+Skew of the top's spare flops
+-----------------------------
+
+The top's tree was not built again. Each spare flop hangs on a leaf with a
+free place or on a new leaf buffer, and its clock arrival at the slow
+corner on extracted wires is reported against the registers beside it
+(``build/tumut_eet_r12/reports/spare_skew.rpt``):
+
+==============  ==========  ======================  =============  ======
+Spare flop      Clock       Leaf                    Arrival (ns)   Skew
+==============  ==========  ======================  =============  ======
+spare_c00_flop  clk_core    clknet_leaf_20          2.659          +0.000
+spare_c01_flop  clk_core    new leaf buffer         2.674          +0.013
+spare_c02_flop  clk_core    clknet_leaf_34          2.638          +0.000
+spare_c03_flop  clk_core    new leaf buffer         2.663          -0.009
+spare_c04_flop  clk_core    c01's new leaf buffer   2.674          +0.013
+spare_c05_flop  clk_core    new leaf buffer         2.681          +0.012
+spare_c06_flop  clk_core    new leaf buffer         2.641          -0.002
+spare_c07_flop  clk_stream  new leaf buffer         1.006          -0.002
+spare_c08_flop  clk_stream  new leaf buffer         1.007          -0.001
+spare_c09_flop  clk_stream  new leaf buffer         1.007          -0.000
+==============  ==========  ======================  =============  ======
+
+Area by kind
+------------
+
+Cells and standard-cell area by kind at synthesis, placement, after the
+tree and routed (``make area-table-r12``; routed area without fill):
+
+=============  ===========  ===========  ===========  ======================
+Kind (um2)     1.0 synth.   1.0 routed   1.2 trial    1.2 routed
+=============  ===========  ===========  ===========  ======================
+flop           108,708      141,037      140,990      141,004
+logic          109,532      109,804      101,380      101,367
+logic buffer   12,340       8,228        6,964        6,978
+repair buffer  --           18,342       17,090       18,244
+clock tree     --           7,381        8,065        7,893
+tie            15           5,770        5,668        5,683
+hold           --           2,206        2,872        2,729
+clock gate     1,296        1,296        1,296        1,296
+port buffer    --           709          664          664
+antenna        --           288          288          294
+spare          --           --           --           7,366
+total          231,889      295,061      285,276      293,517
+=============  ===========  ===========  ===========  ======================
+
+The synthesized flops are plain; the floorplan swaps them for scan flops
+(+32,300 um2), which the utilization counts. Release 1.0 grew from
+264,099 um2 with scan flops to 295,061 um2 routed: repair buffers for slew,
+load and the fanout limit of 8, 375 of them on ``scan_en`` and 202 on the
+core reset; the clock tree; a tie cell on the reset pin of each of the
+1,002 flops without reset; and hold buffers. Cells sized up on paths with
+slack added 272 um2 of logic.
+
+Recovery by cause, release 1.0 routed against the release 1.2 trial
+(``build/eet_plane_trial12``, the same flow without spares):
+
+======================================================  ==========
+Cause                                                   um2
+======================================================  ==========
+logic mapped at high synthesis effort                   -8,424
+synthesis and repair buffers behind that logic          -2,516
+tie cells                                               -102
+clock tree (tree aim 0.10 ns, placement)                +684
+hold buffers                                            +666
+scan flops, port buffers, antenna diodes                -93
+total                                                   -9,785
+======================================================  ==========
+
+What was tried and did not recover area:
+
+* Sharing tie cells. Grouping the reset pins of flops without reset, up to
+  8 within 40 um, cut the ties from 1,623 to 278 after global placement,
+  and the repair that follows split them again to 809 ("tie cells held too
+  many pins or too much wire"; the repair keeps the tie nets of set and
+  reset pins short against crosstalk). Tried at 2, 4 and 8 pins and 10 to
+  40 um: 797 to 824 tie cells each time.
+* Keeping global placement from buffering (``GPL_KEEP_OVERFLOW=0``): the
+  repair after placement buffered the same nets for slew, load and fanout,
+  and the routed area fell by only 366 um2.
+* Giving slack back for area in every repair (``spend_slack``): 1,643 um2
+  less at a flow setup slack of +0.05 ns with release 1.0's margins, and
+  none (285,080 against 285,276 um2) once the repairs kept 0.30 ns.
+
+The trial routed at 285,276 um2 against a target of at most 287,784 um2
+for the 35 planned clusters (7,366 um2), and its floorplan check with the
+planned area passed at 52.0% (``make check-trial-r12``). With the spares
+the partition routes at 293,517 um2, 52.1%, the nearest row to 52%
+(``make checks-plane-r12``).
+
+Timing and power
+----------------
+
+Sign-off figures, release 1.1 (release runs of 2e301f4) against release 1.2:
+
+========================================  ==========  ==========
+Figure                                    1.1         1.2
+========================================  ==========  ==========
+partition setup, slow (goal >= +0.30)     +0.629      PART_SETUP
+partition hold, worst corner              +0.061      PART_HOLD
+partition power, mW (goal <= 11.03)       10.81       PART_POWER
+top setup, slow                           +1.653      TOP_SETUP
+top hold, worst corner                    +0.099      TOP_HOLD
+top power, mW (goal <= 47.80)             46.86       TOP_POWER
+flat setup, slow (goal >= +0.30)          +0.628      FLAT_SETUP
+flat hold                                 +0.025      FLAT_HOLD
+========================================  ==========  ==========
+
+What failed on the way
+----------------------
+
+The spares went in several ways before these. Each was judged on a routed
+partition and, for power, on sign-off's power check alone.
+
+=====================================================  ===========  ======  =========  ================================
+Way                                                    Area (um2)   Setup   Power      Result
+=====================================================  ===========  ======  =========  ================================
+clusters after global placement, no placement again    301,200      -0.23   --         flow setup before repair -0.23 ns
+same, cells placed again around the clusters           293,102      +0.98   --         reach 191 um: registers moved
+passes until every register is in reach (42)           294,826      +1.23   11.361     power goal failed at sign-off
+one shared clock gate for all spare flops              297,894      +1.26   --         tree of 694 cells, over the area
+a clock gate per cluster, gates as tree sinks          296,284      +0.82   11.298     tree +0.36 mW, latency +0.45 ns
+gates hung on free leaves after the tree (36)          295,310      +0.75   10.975     over the area
+same, grid of 35, x2 cells                             --           --      --         no free leaf in that tree
+leaves of 7 to leave room for the gates                293,984      +0.81   11.185     tree +0.21 mW
+gates on free places at any level of the tree          295,422      -2.40   11.324     gating checks on ``scan_en``
+flops as tree sinks, gates put in after the tree       294,276      +0.93   11.060     power 0.03 mW over
+same, tree slew aim 0.10 ns, flops on the chains       292,808      +1.07   10.952     ``constrained``: 35 unclocked
+                                                                                       scan launches
+same, spare flops off the chains                       293,517      +1.08   10.940     this release
+=====================================================  ===========  ======  =========  ================================
+
+Setup is the flow's figure on extracted wires, which reads about 0.1 ns
+below sign-off's. The power figures are sign-off's (``--only power``).
