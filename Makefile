@@ -1038,6 +1038,13 @@ signoff-top-r12: $(R12_TOP_RESULTS)/6_final.gds $(ECO)/sources.stamp
 spares-top-r12:
 	$(call spare_reach,$(R12_TOP),tumut_eet,300)
 
+# the rule report on both inputs of both release 1.2 levels
+.PHONY: rules-inputs-r12
+rules-inputs-r12: $(R12_TOP_RESULTS)/6_final.def $(R12_PLANE_RESULTS)/eet_plane.lef
+	$(MAKE) --no-print-directory rules-inputs-table RULES_TOP=$(R12_TOP_RESULTS)/6_final.odb \
+	    RULES_PLANE=$(R12_PLANE_RESULTS)/6_final.odb RULES_PLANE_LEF=$(R12_PLANE_RESULTS)/eet_plane.lef \
+	    RULES_TABLE=build/rules/inputs_table_r12
+
 # The routed top's own checks and hand-off views on the release 1.2 top,
 # by the same targets with TOP and PLANE set to it, as for release 1.1. The
 # partition's settings are passed too, so that its keys hold and nothing of
@@ -1132,7 +1139,7 @@ signoff:
 	$(MAKE) --no-print-directory views-plane-r12
 	$(MAKE) --no-print-directory signoff-top-r12
 	$(MAKE) --no-print-directory checks-plane-r12 spares-plane-r12 trial-plane-r12 check-trial-r12 area-table-r12
-	$(MAKE) --no-print-directory checks-top-r12 spares-top-r12
+	$(MAKE) --no-print-directory checks-top-r12 spares-top-r12 rules-inputs-r12
 	$(MAKE) --no-print-directory handoff-top-r12
 
 # Release 1.1 as it was signed off: both release 1.0 levels, the ECO and its

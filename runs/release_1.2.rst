@@ -18,13 +18,19 @@ Level      Clock       Clusters  Cells     Area (um2)     Worst register to
                                                           spare (limit)
 =========  ==========  ========  ========  =============  ===================
 eet_plane  clk_core    35        525       7,366 (2.5%)   134.5 um (150 um)
-tumut_eet  clk_core    7         105 + 4   1,257 + 58     271.6 um (300 um)
-tumut_eet  clk_stream  3         45 + 3    539 + 44       (with clk_core)
+tumut_eet  clk_core    7         98 + 4    1,257 + 58     271.6 um (300 um)
+tumut_eet  clk_stream  3         42 + 2    539 + 29       (with clk_core)
 =========  ==========  ========  ========  =============  ===================
 
 Each cluster holds one of each kind, so the count of each kind equals the
-count of clusters. The top's extra cells are the new leaf buffers for spare
-flops (``spare_cNN_clock_buffer``). The worst distances are those of the
+count of clusters; the partition's clusters hold a clock gate besides. The
+top's extra cells are the new leaf buffers for spare flops
+(``spare_cNN_clock_buffer``). The top stage also put two delay cells
+(``port_hold_pad*``) ahead of the first registers of the chains of
+``scan_in[16]`` and ``scan_in[19]``, because flat timing counts the scan
+inputs' budget from the mean clock arrival over the port registers of both
+levels, which the new partition's tree moved 62 ps earlier, and read the
+``scan_in[16]`` path at -0.037 ns there without them. The worst distances are those of the
 reach report (``make spares-plane-r12``, ``make spares-top-r12``) on the
 routed databases, per kind and clock in
 ``build/*_r12/reports/spare_reach.rst``; the worst kind in the partition is
@@ -52,12 +58,18 @@ spare_c01_flop  clk_core    new leaf buffer         2.674          +0.013
 spare_c02_flop  clk_core    clknet_leaf_34          2.638          +0.000
 spare_c03_flop  clk_core    new leaf buffer         2.663          -0.009
 spare_c04_flop  clk_core    c01's new leaf buffer   2.674          +0.013
-spare_c05_flop  clk_core    new leaf buffer         2.681          +0.012
-spare_c06_flop  clk_core    new leaf buffer         2.641          -0.002
-spare_c07_flop  clk_stream  new leaf buffer         1.006          -0.002
-spare_c08_flop  clk_stream  new leaf buffer         1.007          -0.001
-spare_c09_flop  clk_stream  new leaf buffer         1.007          -0.000
+spare_c05_flop  clk_core    new leaf buffer         2.683          +0.013
+spare_c06_flop  clk_core    new leaf buffer         2.641          -0.003
+spare_c07_flop  clk_stream  new leaf buffer         1.014          +0.021
+spare_c08_flop  clk_stream  new leaf buffer         0.990          -0.002
+spare_c09_flop  clk_stream  c07's new leaf buffer   1.014          +0.022
 ==============  ==========  ======================  =============  ======
+
+The stream tree's net that drives its leaves took two new leaf buffers to
+reach its fanout limit of 8, so ``spare_c09_flop`` hangs on
+``spare_c07``'s leaf, 130 um away. A first layout gave all three stream
+clusters a new leaf buffer on that net, and sign-off's fanout check failed
+at 9 loads.
 
 Area by kind
 ------------

@@ -19,8 +19,8 @@ gds = "build/tumut_eet_r12/results/6_final.gds"
 [frozen]
 start = "build/tumut_eet_r12/start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["spare_c*", "port_hold_pad*"]
-reason = "release 1.2 adds spare clusters (spare_c*: logic, ties, and spare flops on leaves of their clock or on new leaf buffers spare_c*_clock_buffer) to the routed release 1.1 top, for metal-only fixes; the release 1.2 partition's tree moves the mean clock arrival that flat timing counts port budgets from, and delay cells (port_hold_pad*) ahead of the first registers of the top's chains keep the scan_in hold there"
+except = ["spare_c*"]
+reason = "release 1.2 adds spare clusters (spare_c*: logic, ties, and spare flops on leaves of their clock or on new leaf buffers spare_c*_clock_buffer) to the routed release 1.1 top, for metal-only fixes"
 
 # Release 1.2 goal: power within 2 % of release 1.1 (46.86 mW), the spares'
 # clock included.

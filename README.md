@@ -20,6 +20,15 @@ notes [doc/integration.rst](doc/integration.rst) and the review table
 
 ## Releases
 
+Release 1.2 is commit RELEASE_COMMIT. It puts spare-cell clusters into both
+levels for metal-only fixes, inside the released outlines, and changes no
+function: the RTL is release 1.0's with release 1.1's patch, and the ports
+stay as they are. The partition is laid out again in its release 1.0
+outline, ports and pins, with the area for the spares recovered by
+synthesizing its logic at high effort, and the top is a change on the routed
+release 1.1 top that adds the spares with every start cell in place
+([runs/release_1.2.rst](runs/release_1.2.rst)). RELEASE_RUN
+
 Release 1.1 is commit 09aac56. It adds one behaviour to release 1.0:
 a configuration word at a reserved address that is not zero sets
 `status_config_error` (doc/interface.rst, "Stream beats"). The change is an
