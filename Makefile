@@ -940,7 +940,7 @@ $(R12_PLANE)/start/6_final.def: $(PLANE_RESULTS)/6_final.def
 	cp $< $@
 
 .PHONY: signoff-plane-r12
-signoff-plane-r12: $(R12_PLANE)/start/6_final.def
+signoff-plane-r12: $(R12_PLANE)/start/6_final.def $(R12_PLANE)/results/eet_plane_spares.csv
 	$(R12_PLANE_MAKE) signoff-plane
 
 # The partition's own checks: floorplan (utilization with the spares, pins,
@@ -957,18 +957,27 @@ checks-plane-r12:
 check-trial-r12:
 	$(R12_TRIAL_MAKE) check-floorplan-routed-plane PLANNED_AREA=$(R12_PLANNED_SPARE_AREA)
 
-# Spare lists, the reach report and its failing cases, for a level's routed
-# database: spare_reach LEVEL_DIR, NAME, LIMIT
-define spare_reach
-	$(call layout_script,flow/scripts/spare_list.tcl,DESIGN_ODB=$(1)/results/6_final.odb \
+# Spare lists of each level, a hand-off view, and the register lists beside
+# them: spare_lists LEVEL_DIR, NAME
+define spare_lists
+$(1)/results/$(2)_spares.csv $(1)/results/$(2)_registers.csv &: $(1)/results/6_final.def flow/scripts/spare_list.tcl
+	$$(call layout_script,flow/scripts/spare_list.tcl,DESIGN_ODB=$(1)/results/6_final.odb \
 	    SPARE_LIST=$(1)/results/$(2)_spares.csv REGISTER_LIST=$(1)/results/$(2)_registers.csv)
+endef
+$(eval $(call spare_lists,$(R12_PLANE),eet_plane))
+$(eval $(call spare_lists,$(R12_TOP),tumut_eet))
+
+# The reach report on a level's lists and its failing cases:
+# spare_reach LEVEL_DIR, NAME, LIMIT
+define spare_reach
+	@mkdir -p $(1)/reports
 	python3 flow/checks/spare_reach.py $(1)/results/$(2)_spares.csv $(1)/results/$(2)_registers.csv --limit $(3) \
 	    --csv $(1)/reports/spare_reach.csv --rst $(1)/reports/spare_reach.rst
 	tests/checks/spare_reach.sh $(1)/results/$(2)_spares.csv $(1)/results/$(2)_registers.csv $(3)
 endef
 
 .PHONY: spares-plane-r12 spares-top-r12
-spares-plane-r12:
+spares-plane-r12: $(R12_PLANE)/results/eet_plane_spares.csv
 	$(call spare_reach,$(R12_PLANE),eet_plane,150)
 
 # picture of the partition's spare clusters, from its routed DEF
@@ -1032,10 +1041,10 @@ $(R12_TOP_RESULTS)/6_final.gds: $(R12_TOP_RESULTS)/6_final.def
 .PHONY: layout-top-r12 signoff-top-r12
 layout-top-r12: $(R12_TOP_RESULTS)/6_final.gds
 
-signoff-top-r12: $(R12_TOP_RESULTS)/6_final.gds $(ECO)/sources.stamp
+signoff-top-r12: $(R12_TOP_RESULTS)/6_final.gds $(R12_TOP)/results/tumut_eet_spares.csv $(ECO)/sources.stamp
 	signoff run signoff/tumut_eet_r12.toml -j $(THREADS) --out $(R12_TOP)/signoff $(SIGNOFF_FLAGS)
 
-spares-top-r12:
+spares-top-r12: $(R12_TOP)/results/tumut_eet_spares.csv
 	$(call spare_reach,$(R12_TOP),tumut_eet,300)
 
 # the rule report on both inputs of both release 1.2 levels

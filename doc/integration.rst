@@ -15,6 +15,37 @@ Every figure in these notes comes from the release runs named in the
 README's table, on the layout of the release commit, unless a figure names
 another run.
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells for metal-only fixes and changes no function.
+The partitions are laid out again in their release 1.0 outline, ports and
+pins, and the top is release 1.1's with the spares added around its cells
+(run record *Release 1.2: spare cells*). For you it changes:
+
+=====================  =============================================================
+View                   Release 1.2 against release 1.1
+=====================  =============================================================
+pins, abstract (LEF)   the same pins, shapes, obstructions and reserved tracks
+                       (1,124 of 1,124 open); only the antenna areas of some pins
+                       differ
+timing views           VIEWS_FIGURE
+SDC                    the same constraints; the mean arrival of ``clk_core`` at the
+                       typical corner is 1.582 ns (1.579 ns) and of ``clk_stream``
+                       0.468 ns (0.462 ns), with new reference pins
+scan chains            the top's own four chains hold 167, 168, 165 and 588 flops
+                       (165, 165, 163, 585): each gained its spare flops; the
+                       partitions' chains are unchanged in length (555, 555, 555,
+                       554)
+spare lists            new: ``tumut_eet_spares.csv`` and ``eet_plane_spares.csv``
+GDS, netlist, SPEF     35 spare clusters in each partition, ten at the top, six new
+                       leaf buffers and two delay cells; take the release 1.2 files
+=====================  =============================================================
+
+The release 1.2 views land in ``build/tumut_eet_r12/results`` and
+``build/eet_plane_r12/results``, made by ``make handoff-top-r12`` and
+``make views-plane-r12``.
+
 Release 1.1
 -----------
 

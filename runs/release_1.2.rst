@@ -121,14 +121,14 @@ What was tried and did not recover area:
 
 * Sharing tie cells. Grouping the reset pins of flops without reset, up to
   8 within 40 um, cut the ties from 1,623 to 278 after global placement,
-  and the repair that follows split them again to 809 ("tie cells held too
-  many pins or too much wire"; the repair keeps the tie nets of set and
-  reset pins short against crosstalk). Tried at 2, 4 and 8 pins and 10 to
+  and the repair that follows split them again to 809; it keeps the tie
+  nets of set and reset pins short against crosstalk (the tool notes in
+  ``tools/README.rst`` give its message). Tried at 2, 4 and 8 pins and 10 to
   40 um: 797 to 824 tie cells each time.
 * Keeping global placement from buffering (``GPL_KEEP_OVERFLOW=0``): the
   repair after placement buffered the same nets for slew, load and fanout,
   and the routed area fell by only 366 um2.
-* Giving slack back for area in every repair (``spend_slack``): 1,643 um2
+* Having every repair give slack beyond its margin back for area: 1,643 um2
   less at a flow setup slack of +0.05 ns with release 1.0's margins, and
   none (285,080 against 285,276 um2) once the repairs kept 0.30 ns.
 

@@ -28,6 +28,11 @@ min = 0.30
 figure = "hold_slack_ns"
 min = 0.0
 
+# the spare list, a hand-off view, against the one just built
+[[rebuilt]]
+committed = "handoff/eet_plane_spares.csv"
+built = "build/eet_plane_r12/results/eet_plane_spares.csv"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/eet_plane/func.sdc"]

@@ -32,6 +32,11 @@ max = 47.80
 figure = "cells_moved"
 max = 0
 
+# the spare list, a hand-off view, against the one just built
+[[rebuilt]]
+committed = "handoff/tumut_eet_spares.csv"
+built = "build/tumut_eet_r12/results/tumut_eet_spares.csv"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tumut_eet/func.sdc"]
