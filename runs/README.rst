@@ -50,6 +50,15 @@ eco    proved patch, 28 cells                      final    +1.653    0        +
 plane  clean clone, --release: SIGNOFF PASS        final    +0.629    0        +0.061  --        0      295,061     release, 2e301f4
 top    clean clone, --release: SIGNOFF PASS        final    +1.653    0        +0.099  --        0      99,652      release, 2e301f4
 eco    clean clone, --release: SIGNOFF PASS        final    +1.653    0        +0.099  --        0      99,928      release, 2e301f4
+plane  1.2 trial without spares, high effort       routed   +0.604    0        +0.077  0         0      285,276     release_1.2, 5b88558
+plane  1.2 spares after placement, 34 clusters     routed   -0.232    --       +0.053  0         0      301,199     release_1.2, d973113
+plane  1.2 passes to full reach, 42 clusters       routed   +1.233    0        +0.071  0         0      294,826     release_1.2, 7ac4f1e
+plane  1.2 sign-off, 42 clusters (FAIL: goals)     final    +1.244    0        +0.055  --        0      294,830     release_1.2, 7ac4f1e
+plane  1.2 gated spares, tree sinks                routed   +0.824    0        +0.095  0         0      296,284     release_1.2, 3ee5b6d
+plane  1.2 flops on chains (FAIL: constrained)     final    +1.067    0        +0.069  --        0      292,808     release_1.2, 3ee5b6d
+plane  1.2 sign-off: SIGNOFF PASS                  final    +1.078    0        +0.064  --        0      293,517     release_1.2, 3ee5b6d
+top    1.2 spares on 1.1 top (FAIL: fanout 9)      routed   +1.642    0        +0.078  --        0      --          release_1.2, effbd30
+top    1.2 flat hold -0.037 before pads            routed   +1.643    0        +0.076  --        0      --          release_1.2, 1cff40a
 =====  ==========================================  =======  ========  =======  ======  ========  =====  ==========  ==========================
 
 Records
@@ -69,8 +78,11 @@ Record                        What it decided
                               patch's covers and proofs, fanout buffers, timing before and after
 ``release.rst``               the release runs of both releases, own checks and hand-off checks
 ``rules_clock_nets.rst``      rule script's clock nets on both inputs, clock gates, trunk blocks
+``release_1.2.rst``           release 1.2's spare cells: area recovered by cause, spares, reach,
+                              skew, timing and power, and the ways that failed
 ``signoff.csv``               the main figures of the last whole sign-off of each level
 ============================  ===================================================================
 
 The pictures ``eet_plane_routed.png`` and ``tumut_eet_routed.png`` show the
-routed levels, and ``tumut_eet_eco_cells.png`` the ECO's cells.
+routed levels, ``tumut_eet_eco_cells.png`` the ECO's cells and
+``eet_plane_r12_spares.png`` the release 1.2 partition's spare clusters.
