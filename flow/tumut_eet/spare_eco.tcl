@@ -124,8 +124,9 @@ proc chain_link {clock x y max_fanout} {
 # Hang each spare flop on the nearest ungated leaf of its clock with a free
 # place under the fanout limit of 8. Where the nearest such leaf lies beyond
 # leaf_reach, a new leaf buffer beside the cluster takes the flop, driven
-# from the input net of the nearest leaf buffer that has a free place; where
-# no such net is left, the nearest free leaf takes it at any distance.
+# from the input net of the nearest leaf buffer while that net keeps two
+# free places; where no such net is left, the nearest free leaf takes the
+# flop at any distance.
 set max_fanout 8
 set leaf_reach 120.0
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
@@ -167,8 +168,12 @@ while {[gets $stream line] >= 0} {
         set clock_net [lindex $best 0]
         puts [format "spares: %s on %s, leaf %s, %.1f um away" $name $clock [$clock_net getName] [lindex $best 1]]
     } else {
-        # the input net of the nearest leaf buffer of this clock that has a
-        # free place under the fanout limit
+        # The input net of the nearest leaf buffer of this clock that keeps
+        # two free places under the fanout limit. That net drives the leaves
+        # of its part of the tree: two new buffers on the stream tree's one
+        # such net, filled to 8, took the 25 registers below it 0.21 ns
+        # later, and a net higher up gave the spare flops clocks far ahead
+        # of their chain neighbours'.
         set parent NULL
         set parent_distance Inf
         dict for {leaf_name leaf_clock} $leaves {
@@ -181,7 +186,7 @@ while {[gets $stream line] >= 0} {
             }
             if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} continue
             set input [[$driver findITerm A] getNet]
-            if {[llength [$input getITerms]] - 1 >= $max_fanout} continue
+            if {[llength [$input getITerms]] - 1 > $max_fanout - 3} continue
             lassign [center $driver] driver_x driver_y
             set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
             if {$distance < $parent_distance} {
