@@ -276,9 +276,11 @@ built, and the run or test that answers each.
        that the frozen check flags.
      - serious
      - A spare flop takes a leaf with a free place within 120 um, or else a
-       new leaf buffer named after its cluster, which the frozen check's
-       ``except`` names with its reason. The skew of each spare flop is
-       reported against the registers beside it.
+       new leaf buffer named after its cluster on a leaf buffer's input net
+       that keeps two free places, or else the nearest free leaf. The
+       frozen check's ``except`` names the spares with their reason. The
+       skew of each spare flop, and the move of the registers already on
+       the tree, are reported.
      - sign-off's fanout, frozen and timing checks on the release 1.2 top;
        ``build/tumut_eet_r12/reports/spare_skew.rpt``
    * - 25

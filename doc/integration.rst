@@ -38,7 +38,7 @@ scan chains            the top's own four chains hold 167, 168, 165 and 588 flop
                        partitions' chains are unchanged in length (555, 555, 555,
                        554)
 spare lists            new: ``tumut_eet_spares.csv`` and ``eet_plane_spares.csv``
-GDS, netlist, SPEF     35 spare clusters in each partition, ten at the top, six new
+GDS, netlist, SPEF     35 spare clusters in each partition, ten at the top, four new
                        leaf buffers and two delay cells; take the release 1.2 files
 =====================  =============================================================
 
@@ -109,7 +109,7 @@ To make a fix in the metal layers alone:
    ``base_layers``).
 
 A spare flop at the top hangs on a leaf of the tree that is not balanced for
-it: its clock arrives within 13 ps of the registers beside it
+it: its clock arrives within 29 ps of the registers beside it
 (``build/tumut_eet_r12/reports/spare_skew.rpt``). Time the fix with that
 arrival, not with an ideal one.
 

@@ -595,9 +595,14 @@ of the built tree found none near in some trees.
 
 At the top, where the tree is not built again, a spare flop hangs on the
 nearest ungated leaf of its clock with a free place under the fanout limit,
-within 120 um, or else on a new leaf buffer (``sg13g2_buf_4``, named
-``spare_cNN_clock_buffer``) driven from the net that drives the nearest
-leaf buffer. The skew of these flops is reported, not balanced.
+within 120 um. Failing that, it gets a new leaf buffer (``sg13g2_buf_4``,
+named ``spare_cNN_clock_buffer``) beside its cluster, driven from the input
+net of the nearest leaf buffer while that net keeps two free places, and
+failing that it takes the nearest free leaf at any distance. The stream
+tree has one net over all its leaves, and two new buffers on it took its 25
+registers 0.21 ns later, so the stream flops take free leaves 147 to 427 um
+away. The skew of the spare flops is reported, not balanced, and so is the
+move of the registers already on the tree (at most 66 ps).
 
 The partition's tree aims at a register clock slew of 0.10 ns at the slow
 corner (``CTS_MAX_SLEW``), where the tree builder's own aim was 0.084 ns.

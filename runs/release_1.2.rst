@@ -19,7 +19,7 @@ Level      Clock       Clusters  Cells     Area (um2)     Worst register to
 =========  ==========  ========  ========  =============  ===================
 eet_plane  clk_core    35        525       7,366 (2.5%)   134.5 um (150 um)
 tumut_eet  clk_core    7         98 + 4    1,257 + 58     271.6 um (300 um)
-tumut_eet  clk_stream  3         42 + 2    539 + 29       (with clk_core)
+tumut_eet  clk_stream  3         42        539            (with clk_core)
 =========  ==========  ========  ========  =============  ===================
 
 Each cluster holds one of each kind, so the count of each kind equals the
@@ -53,23 +53,34 @@ corner on extracted wires is reported against the registers beside it
 ==============  ==========  ======================  =============  ======
 Spare flop      Clock       Leaf                    Arrival (ns)   Skew
 ==============  ==========  ======================  =============  ======
-spare_c00_flop  clk_core    clknet_leaf_20          2.659          +0.000
-spare_c01_flop  clk_core    new leaf buffer         2.674          +0.013
-spare_c02_flop  clk_core    clknet_leaf_34          2.638          +0.000
-spare_c03_flop  clk_core    new leaf buffer         2.663          -0.009
-spare_c04_flop  clk_core    c01's new leaf buffer   2.674          +0.013
-spare_c05_flop  clk_core    new leaf buffer         2.683          +0.013
-spare_c06_flop  clk_core    new leaf buffer         2.641          -0.003
-spare_c07_flop  clk_stream  new leaf buffer         1.014          +0.021
-spare_c08_flop  clk_stream  new leaf buffer         0.990          -0.002
-spare_c09_flop  clk_stream  c07's new leaf buffer   1.014          +0.022
+spare_c00_flop  clk_core    clknet_leaf_20          2.630          +0.000
+spare_c01_flop  clk_core    new leaf buffer         2.713          +0.012
+spare_c02_flop  clk_core    clknet_leaf_34          2.637          +0.000
+spare_c03_flop  clk_core    new leaf buffer         2.693          -0.008
+spare_c04_flop  clk_core    c01's new leaf buffer   2.714          +0.012
+spare_c05_flop  clk_core    new leaf buffer         2.679          +0.029
+spare_c06_flop  clk_core    new leaf buffer         2.641          -0.002
+spare_c07_flop  clk_stream  clknet_leaf_7, 238 um   0.824          +0.002
+spare_c08_flop  clk_stream  clknet_leaf_3, 427 um   0.853          +0.005
+spare_c09_flop  clk_stream  clknet_leaf_3, 147 um   0.851          +0.003
 ==============  ==========  ======================  =============  ======
 
-The stream tree's net that drives its leaves took two new leaf buffers to
-reach its fanout limit of 8, so ``spare_c09_flop`` hangs on
-``spare_c07``'s leaf, 130 um away. A first layout gave all three stream
-clusters a new leaf buffer on that net, and sign-off's fanout check failed
-at 9 loads.
+The new loads move the registers already on the tree too. Against release
+1.1, on the stage's extracted wires at the slow corner, 87 of the top's
+1,078 registers arrive more than 10 ps later, 64 more than 30 ps, and the
+most 66 ps: the stream leaf that also feeds ``u_fifo.s_axis_tready`` and
+the stream reset synchronizer, which ``spare_c08`` reaches over 427 um. No
+register arrives earlier.
+
+The stream tree has one net that drives all its leaves, and it had two free
+places. A first layout hung two new leaf buffers on it and the third stream
+flop on one of their leaves: the 25 registers on that net then arrived
+0.21 ns later, and ``s_axis_tready``'s clock to output in the timing view
+moved by 226 ps. An earlier one had hung three new leaf buffers there, and
+sign-off's fanout check failed at 9 loads. A new leaf buffer now goes only
+on a leaf buffer's input net that keeps two free places, and otherwise the
+spare flop takes the nearest free leaf at any distance, as all three stream
+flops do.
 
 Area by kind
 ------------
@@ -182,3 +193,19 @@ same, spare flops off the chains                       293,517      +1.08   10.9
 
 Setup is the flow's figure on extracted wires, which reads about 0.1 ns
 below sign-off's. The power figures are sign-off's (``--only power``).
+
+The top's stage went through these:
+
+============================================================  ==========================================
+Way                                                           Result
+============================================================  ==========================================
+a new leaf buffer per far cluster on the nearest leaf         sign-off ``electrical``: the stream tree's
+buffer's input net                                            net at 9 loads
+the same with a free place kept                               flat hold -0.037 ns at ``scan_in[16]``
+                                                              (own check), no delay cells yet
+new buffers on the nearest tree net above the leaves          spare flops clocked far ahead, hold repair
+                                                              stopped on congestion
+two new buffers on the stream net, third flop on their leaf   25 stream registers 0.21 ns later
+a new buffer only where two places stay free, else a free     this release: at most 66 ps on one leaf
+leaf at any distance
+============================================================  ==========================================
