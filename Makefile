@@ -920,9 +920,15 @@ r12_plane_make = $(MAKE) --no-print-directory $(call r12_plane_settings,$(1),$(2
 R12_PLANE_MAKE = $(call r12_plane_make,$(R12_PLANE),signoff/eet_plane_r12.toml,1) DFT=build/dft_r12
 R12_TRIAL_MAKE = $(call r12_plane_make,$(R12_TRIAL),signoff/eet_plane_trial12.toml,0) DFT=build/dft_trial12
 
+# The spare clock gates go in at the tree step, and until then their test
+# enables have no clock, so the early sign-off of release 1.2's partition runs
+# on the database after the tree.
+$(R12_PLANE)/eet_plane_cts.def: $(R12_PLANE)/results/4_cts.odb flow/scripts/write_def.tcl
+	$(call layout_script,flow/scripts/write_def.tcl,DESIGN_ODB=$< DEF=$@)
+
 .PHONY: trial-plane-r12 layout-plane-r12 views-plane-r12 early-plane-r12
-early-plane-r12:
-	$(R12_PLANE_MAKE) early-plane
+early-plane-r12: $(R12_PLANE)/eet_plane_cts.def
+	signoff run signoff/eet_plane_r12.toml --early $< --out $(R12_PLANE)/signoff_early
 
 trial-plane-r12:
 	$(R12_TRIAL_MAKE) finish-plane
