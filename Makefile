@@ -1070,11 +1070,16 @@ R12_TOP_MAKE = $(MAKE) --no-print-directory TOP=$(R12_TOP) $(call r12_plane_sett
     results/6_final.spef,-o $(R12_TOP)/$(file))
 
 # The top's results are passed as old to the targets below, so extraction
-# older than the routed DEF is dropped here, to be made again.
+# and hand-off views older than the routed DEF are dropped here, to be made
+# again.
+R12_TOP_VIEW_FILES = $(addprefix $(R12_TOP_RESULTS)/tumut_eet,.gds .lef _slow.lib _typ.lib _fast.lib .v \
+    _slow.spef _typ.spef _fast.spef _func.sdc _shift.sdc)
+
 .PHONY: checks-top-r12 handoff-top-r12 r12-top-extraction
 r12-top-extraction: $(R12_TOP_RESULTS)/6_final.def
 	if [ -e $(R12_TOP)/extracted/parasitics/slow_1p08V_125C.spef ] && \
 	    [ $< -nt $(R12_TOP)/extracted/parasitics/slow_1p08V_125C.spef ]; then rm -rf $(R12_TOP)/extracted; fi
+	for view in $(R12_TOP_VIEW_FILES); do if [ -e $$view ] && [ $< -nt $$view ]; then rm -f $$view; fi; done
 
 checks-top-r12: $(R12_TOP_RESULTS)/6_final.gds $(ECO)/sources.stamp r12-top-extraction
 	$(R12_TOP_MAKE) check-routed-top extract-top
