@@ -971,7 +971,6 @@ $(1)/results/$(2)_spares.csv $(1)/results/$(2)_registers.csv &: $(1)/results/6_f
 	    SPARE_LIST=$(1)/results/$(2)_spares.csv REGISTER_LIST=$(1)/results/$(2)_registers.csv)
 endef
 $(eval $(call spare_lists,$(R12_PLANE),eet_plane))
-$(eval $(call spare_lists,$(R12_TOP),tumut_eet))
 
 # The reach report on a level's lists and its failing cases:
 # spare_reach LEVEL_DIR, NAME, LIMIT
@@ -1011,6 +1010,7 @@ area-table-r12:
 # partition's views.
 R12_TOP = build/tumut_eet_r12
 R12_TOP_RESULTS = $(R12_TOP)/results
+$(eval $(call spare_lists,$(R12_TOP),tumut_eet))
 R12_START = $(R12_TOP)/start
 R12_PLANE_RESULTS = $(R12_PLANE)/results
 R12_TOP_VIEWS = PLANE_LEF=$(CURDIR)/$(R12_PLANE_RESULTS)/eet_plane.lef PLANE_GDS=$(CURDIR)/$(R12_PLANE_RESULTS)/6_final.gds \

@@ -29,7 +29,14 @@ View                   Release 1.2 against release 1.1
 pins, abstract (LEF)   the same pins, shapes, obstructions and reserved tracks
                        (1,124 of 1,124 open); only the antenna areas of some pins
                        differ
-timing views           VIEWS_FIGURE
+timing views           port arcs move by up to 233 ps at the slow corner and 95 ps at
+                       the fast one: the scan ports most, by the delay cells at
+                       ``scan_in[16]`` and ``scan_in[19]`` and the partitions' new
+                       trees, ``status_framing_error``'s clock to output by up to
+                       161 ps at the largest load, the stream ports by up to 101 ps
+                       (the leaf of ``s_axis_tready`` arrives 66 ps later); every
+                       other arc within 35 ps. The views follow the routed top within
+                       16 ps (``make model-compare``); take the release 1.2 views
 SDC                    the same constraints; the mean arrival of ``clk_core`` at the
                        typical corner is 1.582 ns (1.579 ns) and of ``clk_stream``
                        0.468 ns (0.462 ns), with new reference pins
@@ -349,7 +356,7 @@ the partitions' pins, because their pins load the nets (about 1.1 fF each).
 Without them the endpoint slack of the reset paths into the partitions came
 out up to 38 ps better than the sign-off's on this layout.
 
-.. include:: ../runs/handoff_timing.rst
+.. include:: ../runs/handoff_timing_1.2.rst
 
 Liberty views against the routed top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -364,14 +371,14 @@ and clock to output the period less the setup slack (late) or the hold
 slack (early), all from the clock pin's edge.
 
 The views are written on the same extracted wires, one corner a session,
-and follow the routed top to within 16 ps on every port arc. They are
+and follow the routed top to within 16 ps on every port arc (release 1.2). They are
 slightly pessimistic on the clock to output. The insertion delay of a view
 is its clock tree path across every sink, while the routed figure is the
 earliest and latest arrival at the port registers, so the two are not the
 same quantity. The ``clk_core`` figures of the view include the partitions'
 sinks, rest on the partition's Liberty view, and are estimates.
 
-.. include:: ../runs/model_compare.rst
+.. include:: ../runs/model_compare_1.2.rst
 
 Hand-off views
 --------------

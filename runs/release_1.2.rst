@@ -157,15 +157,56 @@ Sign-off figures, release 1.1 (release runs of 2e301f4) against release 1.2:
 ========================================  ==========  ==========
 Figure                                    1.1         1.2
 ========================================  ==========  ==========
-partition setup, slow (goal >= +0.30)     +0.629      PART_SETUP
-partition hold, worst corner              +0.061      PART_HOLD
-partition power, mW (goal <= 11.03)       10.81       PART_POWER
-top setup, slow                           +1.653      TOP_SETUP
-top hold, worst corner                    +0.099      TOP_HOLD
-top power, mW (goal <= 47.80)             46.86       TOP_POWER
-flat setup, slow (goal >= +0.30)          +0.628      FLAT_SETUP
-flat hold                                 +0.025      FLAT_HOLD
+partition setup, slow (goal >= +0.30)     +0.629      +1.078
+partition hold, worst corner              +0.061      +0.064
+partition power, mW (goal <= 11.03)       10.81       10.94
+top setup, slow                           +1.653      +1.645
+top hold, worst corner                    +0.099      +0.099
+top power, mW (goal <= 47.80)             46.86       47.50
+flat setup, slow (goal >= +0.30)          +0.628      +1.078
+flat hold                                 +0.025      +0.032
 ========================================  ==========  ==========
+
+The figures are those of the release 1.2 sign-off runs (``--record``,
+then ``--release``) and of ``make checks-top-r12`` for flat timing. Setup
+in the partition rose because its logic is new and its repairs keep
+0.30 ns in hand; the worst partition path is now a line-store capture, not
+the matcher. Flat hold is the ``scan_in[16]`` port path, which the delay
+cell holds at +0.032 ns; without it flat timing read -0.037 ns there. In
+shift mode the top's setup is +4.004 ns and hold +0.099 ns.
+
+Power rose by 0.13 mW in each partition (10.81 to 10.94 mW): the new
+partition's clock tree took 0.15 mW more than release 1.0's and its logic
+0.06 mW less, and the 35 spare clock gates, held off, take 0.06 mW while
+their flops take none. The top rose by 0.64 mW, four partitions' worth and
+0.12 mW of its own ten spare flops and leaf buffers.
+
+Checks on the release 1.2 databases
+-----------------------------------
+
+=========================================  =======================================================
+Check                                      Result
+=========================================  =======================================================
+floorplan check, partition                 PASS: 52.1%, the nearest row to 52%; pins, SRAMs,
+                                           layers; chains of 555, 555, 555, 554 flops
+trial floorplan check, planned spares       PASS: 52.0% with 7,366 um2 planned
+floorplan check, top                       PASS: channels 22.68 um, TopMetal2 at most 4.00 um;
+                                           chains of 167, 168, 165, 588 flops
+rule report, both levels, both inputs      clock layers, padding, reserved tracks 0 / 0 / 0;
+                                           662 / 279 and 293 / 115 clock / trunk nets
+spare reach report and its failing cases   PASS (134.5 um, 271.6 um); a cluster removed and a
+                                           role removed both fail
+flat timing, both modes, slow and fast     setup +1.078 ns, hold +0.032 ns (func); +4.004 ns,
+                                           +0.051 ns (shift)
+insertion delay                            latest 2.749 ns; partition pins 0.339 to 0.366 ns
+scan shift                                 20 chains of the top, 4 of the partition: no mismatch;
+                                           the partition's 35 spare flops off the chains
+reset X check                              RTL and both netlists: no unknown control output
+reserved tracks in the hand-off abstracts  1,124 of 1,124 and 256 of 256 open
+hand-off timing                            WNS within 0.8 ps and every endpoint within 1.2 ps
+                                           (5,577 func, 4,939 shift), slow and fast
+Liberty views against the routed top       within 16 ps on every port arc
+=========================================  =======================================================
 
 What failed on the way
 ----------------------
