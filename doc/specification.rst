@@ -620,7 +620,7 @@ at most 295,150 - 7,366 = 287,784 um2 and at least 283,084 um2, for the 35
 clusters planned.
 
 Where the area went from synthesis to routing, and what was recovered, is
-in the release 1.2 record (``runs/release_1.2.rst``). The layout adds the
+in the run record *Release 1.2: spare cells*. The layout adds the
 scan flops (32,300 um2), repair buffers for slew, load and the fanout limit
 of 8 (about 18,000 um2, 375 of them for ``scan_en`` and 202 for the reset),
 the clock tree (7,400 um2), a tie cell on the reset pin of each of the

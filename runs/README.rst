@@ -59,6 +59,10 @@ plane  1.2 flops on chains (FAIL: constrained)     final    +1.067    0        +
 plane  1.2 sign-off: SIGNOFF PASS                  final    +1.078    0        +0.064  --        0      293,517     release_1.2, 3ee5b6d
 top    1.2 spares on 1.1 top (FAIL: fanout 9)      routed   +1.642    0        +0.078  --        0      --          release_1.2, effbd30
 top    1.2 flat hold -0.037 before pads            routed   +1.643    0        +0.076  --        0      --          release_1.2, 1cff40a
+plane  1.2 --release: SIGNOFF PASS                 final    +1.078    0        +0.064  --        0      293,517     release_1.2, 0c80ca5
+top    1.2 sign-off, --record: SIGNOFF PASS        final    +1.645    0        +0.099  --        0      101,811     release_1.2, 1f2a50c
+top    1.2 --release (FAIL: rebuilt spare list)    final    +1.645    0        +0.099  --        0      101,811     release_1.2, 6763636
+top    1.2 --release: SIGNOFF PASS                 final    +1.645    0        +0.099  --        0      101,811     release_1.2, dae8b4a
 =====  ==========================================  =======  ========  =======  ======  ========  =====  ==========  ==========================
 
 Records

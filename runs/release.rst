@@ -1,6 +1,12 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2's release runs, its own checks and its hand-off checks are in
+the run record *Release 1.2: spare cells* (``release_1.2.rst``).
+
 Release 1.1
 -----------
 
