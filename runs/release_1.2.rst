@@ -168,7 +168,22 @@ flat hold                                 +0.025      +0.032
 ========================================  ==========  ==========
 
 The figures are those of the release 1.2 sign-off runs (``--record``,
-then ``--release``) and of ``make checks-top-r12`` for flat timing. Setup
+then ``--release``) and of ``make checks-top-r12`` for flat timing:
+
+.. code-block:: text
+
+   SIGNOFF PASS eet_plane_r12: 30 passed; not applicable: rebuilt, levels, faults, record   (3ee5b6d, --record)
+   SIGNOFF PASS eet_plane_r12: 32 passed; not applicable: levels, faults                    (0c80ca5, --release)
+   SIGNOFF PASS tumut_eet_r12: 32 passed; not applicable: faults, record                    (1f2a50c, --record)
+   SIGNOFF FAIL tumut_eet_r12 (not signed off): 32 passed; failed: rebuilt; not applicable: faults
+           fail handoff/tumut_eet_spares.csv: differs from build/tumut_eet_r12/results/tumut_eet_spares.csv
+                                                                                             (6763636, --release)
+   SIGNOFF PASS tumut_eet_r12: 33 passed; not applicable: faults                            (dae8b4a, --release)
+
+The failed release run found the committed top spare list stale: it came
+from a list that make had not made again after the last top layout, because
+the rule for it named the top's folder before that was set. The list was
+copied again from the build and the run repeated. Setup
 in the partition rose because its logic is new and its repairs keep
 0.30 ns in hand; the worst partition path is now a line-store capture, not
 the matcher. Flat hold is the ``scan_in[16]`` port path, which the delay

@@ -20,14 +20,27 @@ notes [doc/integration.rst](doc/integration.rst) and the review table
 
 ## Releases
 
-Release 1.2 is commit RELEASE_COMMIT. It puts spare-cell clusters into both
+Release 1.2 is commit dae8b4a. It puts spare-cell clusters into both
 levels for metal-only fixes, inside the released outlines, and changes no
 function: the RTL is release 1.0's with release 1.1's patch, and the ports
 stay as they are. The partition is laid out again in its release 1.0
 outline, ports and pins, with the area for the spares recovered by
 synthesizing its logic at high effort, and the top is a change on the routed
 release 1.1 top that adds the spares with every start cell in place
-([runs/release_1.2.rst](runs/release_1.2.rst)). RELEASE_RUN
+([runs/release_1.2.rst](runs/release_1.2.rst)). In the project checkout,
+`signoff run` with `--record` and then with `--release` gave SIGNOFF PASS for
+`eet_plane_r12` (release run at 0c80ca5, whose partition inputs dae8b4a
+keeps) and `tumut_eet_r12` (release run at dae8b4a), with nothing open, and
+the project's own checks and the hand-off checks passed on the same
+databases. A clean clone of 6763636, which differs from dae8b4a only in the
+committed top spare list, rebuilt both release 1.2 layouts byte for byte in
+CI (routed DEF SHA-256 6325b895 partition, 32cfa42a top). `make signoff` from a
+clean checkout, which also rebuilds the release 1.0 and 1.1 starts, was not
+run whole for release 1.2. With release 1.2's scripts the release 1.0
+partition and top and the release 1.1 ECO rebuild byte for byte (DEF
+SHA-256 be6c5a5e, ec689e69, 4e2e70d9), so `make signoff-1.0` and
+`make signoff-1.1` still build those releases. Later commits change documents
+only.
 
 Release 1.1 is commit 09aac56. It adds one behaviour to release 1.0:
 a configuration word at a reserved address that is not zero sets
@@ -35,8 +48,8 @@ a configuration word at a reserved address that is not zero sets
 ECO of 28 cells on the routed release 1.0 top, with the release 1.0 RTL,
 bench, constraints and scripts unchanged and the changes as patches in
 [eco/](eco/README.rst). The four partitions are those of release 1.0.
-`make signoff SIGNOFF_FLAGS=--release`, from a clean checkout of commit
-2e301f4, rebuilt both release 1.0 levels byte for byte, made the ECO and
+`make signoff SIGNOFF_FLAGS=--release` (now `make signoff-1.1`), from a
+clean checkout of commit 2e301f4, rebuilt both release 1.0 levels byte for byte, made the ECO and
 gave SIGNOFF PASS for `eet_plane`, `tumut_eet` and the ECO's own
 configuration `tumut_eet_eco`, with nothing open, then passed the
 project's own checks on the ECO'd top and built its hand-off views, with
@@ -55,7 +68,7 @@ it was released, with its own checks and hand-off views in
 
 Release 1.0 figures are from its release runs at commit 6bc296e, release
 1.1 figures from the release run at commit 2e301f4, and release 1.2 figures
-from its release runs at commit R12_COMMIT, all recorded in
+from its release runs at commits 0c80ca5 and dae8b4a, all recorded in
 [runs/signoff.csv](runs/signoff.csv), [runs/release.rst](runs/release.rst)
 and [runs/release_1.2.rst](runs/release_1.2.rst), unless a row names another
 run. "Partition" is `eet_plane` (laid out again in release 1.2, as
@@ -69,14 +82,14 @@ sign-off extracts. SRAM timing comes from the kit's Liberty at each corner.
 | core clock, setup at slow corner (1.08 V, 125 C), OCV 5% | 8.695 ns, WNS >= 0 (1.2: >= +0.30 ns in the partition and flat) | partition +0.629 ns, top +1.653 ns, flat +0.628 ns | partition +0.629 ns, top +1.653 ns, flat +0.628 ns | partition +1.078 ns, top +1.645 ns, flat +1.078 ns | release sign-off of each level; `make flat-timing-top` |
 | stream clock 133 MHz, asynchronous | 7.518 ns, crossings <= 7.5 ns | met (top slack +1.653 ns is the worst of both clocks) | met (+1.653 ns) | met (+1.645 ns) | top release sign-off |
 | hold at slow and fast corners, 50 ps uncertainty | WNS >= 0 | partition +0.061 ns, top +0.099 ns, flat +0.026 ns | partition +0.061 ns, top +0.099 ns, flat +0.025 ns | partition +0.064 ns, top +0.099 ns, flat +0.032 ns | release sign-off of each level; flat run |
-| scan shift at 25 MHz | WNS >= 0 | setup: partition +30.995 ns, top +5.014 ns; hold: partition +0.061 ns, top +0.099 ns | setup: top +4.028 ns; hold: top +0.099 ns; partition unchanged | TOP_SHIFT | release sign-off of each level |
+| scan shift at 25 MHz | WNS >= 0 | setup: partition +30.995 ns, top +5.014 ns; hold: partition +0.061 ns, top +0.099 ns | setup: top +4.028 ns; hold: top +0.099 ns; partition unchanged | setup: partition +31.444 ns, top +4.004 ns; hold: partition +0.092 ns, top +0.099 ns | release sign-off of each level |
 | stream input delay / modulator output delay | 3.4 ns / 3.5 ns | met (sign-off's sdc and slack checks) | met | met | top release sign-off |
 | clock insertion through the hierarchy | <= 5.1 ns | 2.71 ns (partition pins 0.34 to 0.37 ns, budget 1.8 ns) | 2.71 ns (0.34 to 0.37 ns) | 2.75 ns (0.34 to 0.37 ns) | `make insertion-delay-top`, `make checks-eco`, `make checks-top-r12` |
 | partition utilization | 52% | 52.4% routed (114 rows, nearest row to 52%) | same partition | 52.1%, 293,517 um² with 7,366 um² of spares (nearest row) | partition release sign-off; `make checks-plane-r12` |
 | partition die area | <= 1,037,100 um² | 1,035,656 um² (2,403.36 x 430.92 um) | same partition | the same outline, held by `frozen` | sign-off `goals`, `frozen` |
 | top die area, aspect ratio | <= 5,716,000 um², 1.55 to 1.65 | 5,715,360 um² (3,024 x 1,890 um), 1.600 | the same outline | the same outline | sign-off `goals` |
 | channels between partitions | <= 40 um | 22.68 um | 22.68 um | 22.68 um | `make check-routed-top`, `make checks-eco`, `make checks-top-r12` |
-| static IR drop per rail, top + partition | <= 3% (1.0% + 2.0%) | VDD 0.14% + 0.15%, VSS 0.13% + 0.13% (top's are estimates, partitions by their own runs) | VDD 0.14% + 0.15%, VSS 0.13% + 0.13% (top's are estimates) | IR_FIGURES | sign-off `ir` of both levels |
+| static IR drop per rail, top + partition | <= 3% (1.0% + 2.0%) | VDD 0.14% + 0.15%, VSS 0.13% + 0.13% (top's are estimates, partitions by their own runs) | VDD 0.14% + 0.15%, VSS 0.13% + 0.13% (top's are estimates) | VDD 0.14% + 0.13%, VSS 0.13% + 0.13% (top's are estimates) | sign-off `ir` of both levels |
 | power (project goal, 1.2 only) | 1.2: <= 2% over 1.1 (11.03 mW, 47.80 mW) | partition 10.81 mW, top 46.86 mW (typical, bench workload) | the same | partition 10.94 mW, top 47.50 mW | sign-off `power`, `goals` |
 | spare cells (1.2 only) | every register within 150 um (partition) / 300 um (top) of a complete cluster on its clock | -- | -- | partition 35 clusters, worst 134.5 um; top 7 on `clk_core` and 3 on `clk_stream`, worst 271.6 um | `make spares-plane-r12`, `make spares-top-r12` |
 | clock nets above the leaf stage on Metal4/Metal5, padding, reserved Metal5 tracks | no violation | 0, 0, 0 at both levels, on the database and on the DEF | 0, 0, 0, on both | 0, 0, 0 at both levels, on both | rule report; `make rules-inputs-table`, `make rules-inputs-r12` |
