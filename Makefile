@@ -1090,6 +1090,30 @@ handoff-top-r12: $(R12_TOP_RESULTS)/6_final.gds r12-top-extraction
 	$(R12_TOP_MAKE) views-top check-abstract check-handoff-timing test-handoff model-compare
 
 # ------------------------------------------------------------------------------
+# Release 1.3: isolated dots, a metal-only change on the release 1.2 spares
+# ------------------------------------------------------------------------------
+
+# The release 1.3 sources are copies of release 1.2's (release 1.0 with the
+# release 1.1 patches), with the patches in eco/release_1.3 applied on top.
+R13 = build/r13
+R13_SRC = $(R13)/src
+R13_RTL = $(R13_SRC)/rtl
+R13_PATCHES = eco/rtl.patch eco/tb.patch $(sort $(wildcard eco/release_1.3/*.patch))
+
+$(R13_SRC)/sources.stamp: $(TOP_RTL) tb/tb_tumut_eet.sv tb/tb_eet_plane.sv model/eet_model.py model/generate_cases.py \
+    $(R13_PATCHES)
+	rm -rf $(R13_SRC)
+	mkdir -p $(R13_RTL) $(R13_SRC)/tb $(R13_SRC)/model
+	cp $(TOP_RTL) $(R13_RTL)/
+	cp tb/tb_tumut_eet.sv tb/tb_eet_plane.sv $(R13_SRC)/tb/
+	cp model/eet_model.py model/generate_cases.py $(R13_SRC)/model/
+	$(foreach patch,$(R13_PATCHES),patch -s -d $(R13_SRC) -p1 --no-backup-if-mismatch < $(patch)$(newline))
+	touch $@
+
+.PHONY: r13-sources
+r13-sources: $(R13_SRC)/sources.stamp
+
+# ------------------------------------------------------------------------------
 # Scan shift and reset checks
 # ------------------------------------------------------------------------------
 

@@ -124,7 +124,8 @@ Offset       Name                   Bits    Reset   Function
 0x00         ``TEMPLATE_ENABLE_0``  31:0    0       enable of templates 0 to 31
 0x01         ``TEMPLATE_ENABLE_1``  31:0    0       enable of templates 32 to 63
 0x02         ``TOLERANCE``          1:0     0       mismatching care bits a match may have
-0x03         ``NO_MATCH_CODE``      15:0    0x1000  ``[7:0]`` code of a white pixel, ``[15:8]`` of a black one
+0x03         ``NO_MATCH_CODE``      16:0    0x1000  ``[7:0]`` code of a white pixel, ``[15:8]`` of a black one;
+                                                    bit 16 ``ISOLATED_DOT`` (see "Isolated dots")
 0x20 - 0x3F  ``PULSE_TABLE``        31:0    0       entries 4n to 4n+3 at offset 0x20+n, entry 4n+i in bits ``[8i+7:8i]``
 ===========  =====================  ======  ======  ================================================
 
@@ -209,6 +210,43 @@ pixel). The code of a pixel with class t and center value v is pulse table
 entry 64·v + t. A pixel with no edge gets ``NO_MATCH_CODE[7:0]`` when v is 0
 and ``NO_MATCH_CODE[15:8]`` when v is 1.
 
+Isolated dots
+~~~~~~~~~~~~~
+
+Bit 16 of ``NO_MATCH_CODE``, ``ISOLATED_DOT``, resets to 0 and is written
+with the rest of the word, so it takes effect between pages like every
+register (see "Line cadence and latency"). ``NO_MATCH_CODE[15:0]`` work as
+before whatever bit 16 holds.
+
+With ``ISOLATED_DOT`` set, a pixel whose center value v is 1 and whose
+density (see "Summary") is 1 is an isolated dot: the only set pixel of its
+3x3 neighbourhood. Its code, found as above (a pulse table entry or a
+``NO_MATCH_CODE`` byte, whatever its class), gets bit 4 set, so that a
+width w below 16 becomes w + 16 and prints as a full pixel; a width of 16
+or above is left as it is. Bits ``[7:5]`` and ``[3:0]`` of the code are
+unchanged, and so is the pixel's summary. Every other pixel keeps its code.
+With ``ISOLATED_DOT`` clear every code is that of release 1.2.
+
+Examples, with ``ISOLATED_DOT`` set unless stated:
+
+* An isolated dot whose window matches template 5, with pulse table entry
+  64 + 5 = 0x43 (start 2, width 3): its code is 0x53 (start 2, width 19).
+* An isolated dot with no match, ``NO_MATCH_CODE[15:8]`` = 0x0C (width 12):
+  its code is 0x1C (width 28). With the reset value 0x1000 the black code
+  0x10 already has bit 4 set and stays 0x10.
+* A set pixel with one set neighbour has density 2: its code is unchanged.
+* A white pixel (v = 0) whose neighbourhood holds one set pixel has density
+  1 but is not a dot: its code is unchanged.
+* With ``ISOLATED_DOT`` clear, the isolated dot of the first example keeps
+  0x43.
+
+Both pixels of a pair are judged on their own. The rule adds no cycle:
+latency, throughput and the summary are as before.
+
+Software that wrote bit 16 of ``NO_MATCH_CODE`` as 1 under release 1.2,
+where unused bits were ignored, now turns the rule on; to keep release
+1.2's codes, write bit 16 as 0. Releases 1.0 to 1.2 ignore bit 16.
+
 Summary
 ~~~~~~~
 
@@ -230,7 +268,10 @@ all of these hold:
 * at least one darker plane has an edge at (x, y).
 
 A widened code keeps bits ``[7:5]`` and gets width min(width + w, 31). The
-darker planes' codes used here are their codes before trapping.
+darker planes' codes used here are their codes before trapping. Trapping
+works on the codes after the isolated-dot rule: a widened isolated dot of
+width w + 16 gets min(w + 16 + increment, 31), and a darker plane's code
+before trapping is its code after that rule.
 
 Line cadence and latency
 ------------------------
