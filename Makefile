@@ -1113,6 +1113,83 @@ $(R13_SRC)/sources.stamp: $(TOP_RTL) tb/tb_tumut_eet.sv tb/tb_eet_plane.sv model
 .PHONY: r13-sources
 r13-sources: $(R13_SRC)/sources.stamp
 
+# The partition: the change is made on a copy of the routed release 1.2
+# partition, which must be the released one, byte for byte: a rebuild that
+# differs (a filler a site over, say) would pass the frozen check against
+# itself and give masks that no longer fit release 1.2's wafers.
+R13_PLANE = build/eet_plane_r13
+R13_PLANE_RESULTS = $(R13_PLANE)/results
+R13_PLANE_START_SHA256 = 6325b89587d9ae18a94010b6fe206e5a6ba6b1bdb51a411cbef90dccad1f8908
+R13_TOP_START_SHA256 = 32cfa42a0dbb1e92c21fbaac9af51fc0d42d7cd2d9efb4020266928acd86af32
+R13_ECO = $(R13_PLANE)/eco
+R13_NETLIST = $(R13_PLANE)/synth/eet_plane.v
+
+# the layers that the change may touch; every other layer stays as released
+R13_METALS = Metal2,Metal3,Metal4
+R13_CUTS = Via1,Via2,Via3
+
+# start check
+$(R13_PLANE)/start/6_final.def: $(R12_PLANE_RESULTS)/6_final.def $(R12_PLANE_RESULTS)/6_final.gds flow/scripts/start_check.sh
+	flow/scripts/start_check.sh $< $(R12_PLANE_RESULTS)/6_final.gds $(R13_PLANE_START_SHA256) $@
+	cp $(R12_PLANE_RESULTS)/6_final.sdc $(@D)/6_final.sdc
+
+.PHONY: test-start-check
+test-start-check: $(R12_PLANE_RESULTS)/6_final.def
+	tests/eco/start_check.sh $< $(R12_PLANE_RESULTS)/6_final.gds $(R13_PLANE_START_SHA256)
+
+# synthesis of the patched RTL, which the equivalence check compares
+$(eval $(call stage_key,$(R13_PLANE)/keys/synth.key,$(R13_SRC)/sources.stamp,$(R13_RTL)/*.v tools/synthesis.tcl $(PLANE_SDC),$(TOOL_VERSIONS) effort high))
+
+$(R13_NETLIST): SYNTH_EFFORT = high
+$(R13_NETLIST): $(R13_PLANE)/keys/synth.key
+	$(call synthesize,eet_plane,$(@D),$(PLANE_SDC),$(R13_RTL))
+
+.PHONY: synth-plane-r13
+synth-plane-r13: $(R13_NETLIST)
+
+# the new logic on spares, the changed nets routed alone, their wires put
+# into the start's DEF
+R13_EDIT_FILES = flow/eet_plane/metal_edit.tcl flow/eet_plane/metal_route.tcl flow/scripts/hold_nets.py \
+    flow/scripts/splice_routes.py handoff/eet_plane_spares.csv
+$(eval $(call stage_key,$(R13_PLANE)/keys/metal.key,$(R13_PLANE)/start/6_final.def,$(R13_EDIT_FILES),$(R13_METALS) $(R13_CUTS)))
+
+$(R13_ECO)/final.def: $(R13_PLANE)/keys/metal.key
+	@mkdir -p $(@D)
+	$(call layout_script,flow/eet_plane/metal_edit.tcl,START_DEF=$(R13_PLANE)/start/6_final.def \
+	    SPARE_LIST=handoff/eet_plane_spares.csv CHANGED_NETS=$(@D)/changed_nets.txt SPARES_USED=$(@D)/spares_used.csv \
+	    EDITED_DEF=$(@D)/edited.def) > $(@D)/edit.log 2>&1 || { tail -20 $(@D)/edit.log; exit 1; }
+	grep "^metal change" $(@D)/edit.log
+	python3 flow/scripts/hold_nets.py $(@D)/edited.def $(@D)/changed_nets.txt $(@D)/held.def
+	$(call layout_script,flow/eet_plane/metal_route.tcl,HELD_DEF=$(@D)/held.def ROUTE_BOTTOM_LAYER=Metal2 \
+	    ROUTE_TOP_LAYER=Metal4 ROUTE_DRC_REPORT=$(@D)/route_drc.rpt ROUTE_ANTENNA_REPORT=$(@D)/route_antenna.rpt \
+	    ROUTED_DEF=$(@D)/routed.def) > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
+	grep "^metal route\|GRT-0302\|DRT-0199\|^Violations left\|ANT-000" $(@D)/route.log | tail -6
+	python3 flow/scripts/splice_routes.py --start $(R13_PLANE)/start/6_final.def --edited $(@D)/edited.def \
+	    --routed $(@D)/routed.def --changed $(@D)/changed_nets.txt --metals $(R13_METALS) --cuts $(R13_CUTS) \
+	    --drc $(@D)/route_drc.rpt --output $@ --table $(@D)/changed_layers.csv
+
+# the stock final report and GDS on the changed database
+R13_PLANE_FLOW = $(call layout_flow,eet_plane,$(R13_PLANE),$(R13_NETLIST),$(PLANE_SDC))
+
+$(R13_PLANE_RESULTS)/6_1_fill.odb: $(R13_ECO)/final.def $(R13_NETLIST) flow/eet_plane/metal_database.tcl
+	@mkdir -p $(@D)
+	$(call layout_script,flow/eet_plane/metal_database.tcl,DEF=$< DESIGN_ODB=$@)
+	cp $(R13_PLANE)/start/6_final.sdc $(R13_PLANE_RESULTS)/6_1_fill.sdc
+
+$(R13_PLANE_RESULTS)/6_final.def $(R13_PLANE_RESULTS)/6_final.v &: $(R13_PLANE_RESULTS)/6_1_fill.odb
+	$(R13_PLANE_FLOW) do-6_report
+
+$(R13_PLANE_RESULTS)/6_final.gds: $(R13_PLANE_RESULTS)/6_final.def
+	$(R13_PLANE_FLOW) do-gds
+
+.PHONY: layout-plane-r13
+layout-plane-r13: $(R13_PLANE_RESULTS)/6_final.gds
+
+# the splice on its inputs, a wire on a kept layer and a held net changed
+.PHONY: test-splice
+test-splice: $(R13_ECO)/final.def
+	tests/eco/splice.sh $(R13_PLANE)
+
 # ------------------------------------------------------------------------------
 # Scan shift and reset checks
 # ------------------------------------------------------------------------------

@@ -1,0 +1,78 @@
+include = "signoff/eet_plane.limits.toml"
+name = "eet_plane_r13"
+design = "designs/eet_plane_r13.json"
+
+[files]
+synth = "build/eet_plane_r13/synth/eet_plane.v"
+def = "build/eet_plane_r13/results/6_final.def"
+gds = "build/eet_plane_r13/results/6_final.gds"
+
+# Release 1.3 is a metal-only change on the routed release 1.2 partition:
+# spare cells take the isolated-dot rule, only the changed nets are routed
+# again, on Via1 to Metal4, and every cell, fill included, stays where
+# release 1.2 put it.
+[frozen]
+start = "build/eet_plane_r13/start/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["Metal1", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.3 must fit wafers made on release 1.2's base masks, with new Via1 to Metal4 masks only"
+
+# Release 1.3 goals: no cell added, removed, resized or moved; no more nets
+# routed again than the change's count; power within 1% of release 1.2
+# (10.94 mW); the release 1.2 margins of setup and hold.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 44
+
+[[goal]]
+figure = "power_mw"
+max = 11.05
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.30
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eet_plane/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eet_plane/shift.sdc"]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.macro_pin]]
+name = ["u_line_store.g_bank*.u_memory.u_macro/A_DOUT*"]
+reason = "the SRAM Liberty gives A_DOUT a maximum capacitance of 6.4e-14 in picofarad units, below any load; the read data is held to the SDC's limits"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops replace the plain ones after the floorplan and the chains are stitched after global placement; the RTL ties scan_out low"
