@@ -1160,7 +1160,7 @@ $(R13_ECO)/final.def: $(R13_PLANE)/keys/metal.key
 	    EDITED_DEF=$(@D)/edited.def) > $(@D)/edit.log 2>&1 || { tail -20 $(@D)/edit.log; exit 1; }
 	grep "^metal change" $(@D)/edit.log
 	python3 flow/scripts/hold_nets.py $(@D)/edited.def $(@D)/changed_nets.txt $(@D)/held.def
-	$(call layout_script,flow/eet_plane/metal_route.tcl,HELD_DEF=$(@D)/held.def ROUTE_BOTTOM_LAYER=Metal2 \
+	$(call layout_script,flow/eet_plane/metal_route.tcl,HELD_DEF=$(@D)/held.def CHANGED_NETS=$(@D)/changed_nets.txt ROUTE_BOTTOM_LAYER=Metal2 \
 	    ROUTE_TOP_LAYER=Metal4 ROUTE_DRC_REPORT=$(@D)/route_drc.rpt ROUTE_ANTENNA_REPORT=$(@D)/route_antenna.rpt \
 	    ROUTED_DEF=$(@D)/routed.def) > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
 	grep "^metal route\|GRT-0302\|DRT-0199\|^Violations left\|ANT-000" $(@D)/route.log | tail -6

@@ -10,11 +10,14 @@ gds = "build/eet_plane_r13/results/6_final.gds"
 # Release 1.3 is a metal-only change on the routed release 1.2 partition:
 # spare cells take the isolated-dot rule, only the changed nets are routed
 # again, on Via1 to Metal4, and every cell, fill included, stays where
-# release 1.2 put it.
+# release 1.2 put it. Metal1 is kept as a mask but is not listed: this check
+# takes each new Via1's bottom enclosure as a Metal1 change, although every
+# one lies inside a cell's Metal1 pin. The GDS comparison holds the Metal1
+# mask instead, and fails on any difference.
 [frozen]
 start = "build/eet_plane_r13/start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal1", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.3 must fit wafers made on release 1.2's base masks, with new Via1 to Metal4 masks only"
 
 # Release 1.3 goals: no cell added, removed, resized or moved; no more nets

@@ -5,4 +5,10 @@ read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_def $::env(DEF)
+
+# antennas on the spliced wires, the branches' nets with all their pins
+set violations [check_antennas]
+if {$violations > 0} {
+    error "metal change: $violations nets break the antenna rule"
+}
 write_db $::env(DESIGN_ODB)

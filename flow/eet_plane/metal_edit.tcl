@@ -83,20 +83,26 @@ close $list_file
 puts "metal change: [llength [concat {*}[dict values $free]]] spares listed"
 
 set changed {}
+set lost {}
+set gained {}
 proc touch {net} {
     global changed
     dict set changed [$net getName] 1
 }
 
-# Move a pin to a net, noting both nets as changed.
+# Move a pin to a net, noting both nets as changed, the pins that the new
+# net gains and that the old one loses.
 proc move_pin {iterm net} {
+    global lost gained
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         touch $old
+        dict set lost [$old getName] 1
         $iterm disconnect
     }
     $iterm connect $net
     touch $net
+    dict lappend gained [$net getName] $iterm
 }
 
 set used {}
@@ -402,16 +408,43 @@ if {[llength [$block getInsts]] != [dict size $start_cells]} {
     error "metal change: cell count changed"
 }
 
-# The changed nets lose their wires, to be routed again.
+# A start net that only gains loads keeps its wires, and a branch is
+# routed from the nearest of its start pins to each new load, so that its
+# wires on the layers that the change keeps stay as they are. Every other
+# changed net loses its wires and is routed again.
 set names [lsort [dict keys $changed]]
+set stream [open $::env(CHANGED_NETS) w]
+set extended 0
 foreach name $names {
-    set wire [[find_net $name] getWire]
+    set net [find_net $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL" && ![dict exists $lost $name]} {
+        set new_pins [dict get $gained $name]
+        set best {}
+        foreach iterm [$net getITerms] {
+            if {$iterm in $new_pins} continue
+            foreach new_pin $new_pins {
+                set gap [distance [center [$iterm getInst]] [center [$new_pin getInst]]]
+                if {$best eq "" || $gap < [lindex $best 0]} {
+                    set best [list $gap $iterm]
+                }
+            }
+        }
+        set tap [lindex $best 1]
+        set box [$tap getBBox]
+        set line "$name extend [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$tap getInst] getName] [[$tap getMTerm] getName]"
+        foreach new_pin $new_pins {
+            append line " [[$new_pin getInst] getName] [[$new_pin getMTerm] getName]"
+        }
+        puts $stream $line
+        incr extended
+        continue
+    }
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
+    puts $stream "$name route"
 }
-set stream [open $::env(CHANGED_NETS) w]
-puts $stream [join $names "\n"]
 close $stream
 
 # spares used, as a table
@@ -437,5 +470,5 @@ foreach node [dict keys $used] {
 }
 close $stream
 
-puts "metal change: [dict size $used] spares used, [llength $names] nets changed ($tie_nets tie nets), no cell moved"
+puts "metal change: [dict size $used] spares used, [llength $names] nets changed ($tie_nets tie nets, $extended with a branch added), no cell moved"
 write_def $::env(EDITED_DEF)

@@ -96,6 +96,53 @@ def special_entry(entry):
     return "\n".join(lines) + " ;\n"
 
 
+def read_changed(path):
+    """Changed nets: None for one routed again, or its tap and new pins."""
+    changed = {}
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[1:] == ["route"]:
+            changed[words[0]] = None
+        elif len(words) >= 10 and words[1] == "extend" and len(words) % 2 == 0:
+            box = tuple(int(word) for word in words[2:6])
+            pairs = list(zip(words[6::2], words[7::2]))
+            changed[words[0]] = (box, pairs[0], pairs[1:])
+        else:
+            raise Unread(f"{path}: line not read: {line.strip()}")
+    return changed
+
+
+def branch_entries(entry, box, tap, new_pins):
+    """A net that gains loads: the branch to route, from its tap pin to the
+    new pins, and its start wires as special wiring of the same net, which
+    the router takes as its own metal. The other start pins stay off the
+    net, so that only the branch is routed."""
+    name = net_name(entry)
+    head, plus, rest = entry.partition("+")
+    pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+    for pin in [tap] + new_pins:
+        if pin not in pins:
+            raise Unread(f"{name} has no pin {pin[0]} {pin[1]}")
+    use = re.search(r"\+ USE (\S+)", entry)
+    use = f" + USE {use.group(1)}" if use else ""
+    branch = f"    - {name} " + " ".join(f"( {i} {p} )" for i, p in [tap] + new_pins) + use + " ;\n"
+    # The start's vias down to the tap pin are left out, or they would shut
+    # the pin in; the branch lands on the pin beside them or on them.
+    statements = re.split(r"(\n\s*NEW )", plus + rest)
+    kept = [statements[0]]
+    for separator, statement in zip(statements[1::2], statements[2::2]):
+        via = re.match(r"Metal1 \( (\d+) (\d+) \) Via1\w*", statement.strip())
+        if via and box[0] <= int(via.group(1)) <= box[2] and box[1] <= int(via.group(2)) <= box[3]:
+            if statement.rstrip().endswith(";"):
+                kept[-1] = kept[-1].rstrip() + " ;\n"
+            continue
+        kept += [separator, statement]
+    held = f"    - {name} " + "".join(kept)
+    return branch, held
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -105,10 +152,20 @@ def main():
 
     try:
         text = open(args.def_file).read()
-        changed = set(open(args.changed).read().split())
+        changed = read_changed(args.changed)
         before, entries, after = sections(text)
-        routed = [entry for entry in entries if net_name(entry) in changed]
-        held = [special_entry(entry) for entry in entries if net_name(entry) not in changed]
+        routed = []
+        held = []
+        for entry in entries:
+            name = net_name(entry)
+            if name not in changed:
+                held.append(special_entry(entry))
+            elif changed[name] is None:
+                routed.append(entry)
+            else:
+                routed_part, held_part = branch_entries(entry, *changed[name])
+                routed.append(routed_part)
+                held.append(special_entry(held_part))
         if len(routed) != len(changed):
             raise Unread(f"{len(changed) - len(routed)} changed nets not in the DEF")
         match = re.search(r"^SPECIALNETS (\d+) ;\n", before, re.M)

@@ -37,6 +37,32 @@ def pins(entry):
     return sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
 
 
+def routing(entry):
+    return entry.partition("+ ROUTED")[2]
+
+
+def spliced_entry(edited, routed, mode):
+    """The edited entry with the routed copy's wires: in place of none, or
+    after the start's wires for a branch."""
+    wires = routing(routed).rstrip().rstrip(";").rstrip()
+    if mode == "route":
+        return routed
+    body = edited.rstrip().rstrip(";").rstrip()
+    return body + "\n      NEW " + wires.lstrip() + " ;\n"
+
+
+def held_via(entry, bbox):
+    """Whether a violation's box lies on one of the net's own start vias to
+    Metal1 (within a via's enclosure)."""
+    numbers = [float(value) * 1000 for value in re.findall(r"-?\d+\.?\d*", bbox.split(" on ")[0])]
+    x = (numbers[0] + numbers[2]) / 2
+    y = (numbers[1] + numbers[3]) / 2
+    for via_x, via_y in re.findall(r"Metal1 \( (\d+) (\d+) \) Via1", entry):
+        if abs(int(via_x) - x) <= 300 and abs(int(via_y) - y) <= 300:
+            return True
+    return False
+
+
 def via_cut(name):
     for cut in VIA_LAYERS:
         if name.startswith(cut + "_") or name == cut:
@@ -98,7 +124,14 @@ def main():
 
     problems = []
     try:
-        changed = open(args.changed).read().split()
+        modes = {}
+        for line in open(args.changed):
+            words = line.split()
+            if len(words) >= 2 and words[1] in ("route", "extend"):
+                modes[words[0]] = words[1]
+            elif words:
+                raise Unread(f"{args.changed}: line not read: {line.strip()}")
+        changed = list(modes)
         start_before, start_nets, start_after = sections(open(args.start).read(), args.start)
         edited_text = open(args.edited).read()
         edited_before, edited_nets, edited_after = sections(edited_text, args.edited)
@@ -123,10 +156,21 @@ def main():
             if name not in edited_nets or name not in routed_nets:
                 problems.append(f"changed net {name} missing from the edited or routed DEF")
                 continue
-            if pins(edited_nets[name]) != pins(routed_nets[name]):
-                problems.append(f"{name} has other pins in the routed copy")
-            if "+ ROUTED" in edited_nets[name]:
-                problems.append(f"{name} still has its old wires in the edited DEF")
+            if modes[name] == "route":
+                if pins(edited_nets[name]) != pins(routed_nets[name]):
+                    problems.append(f"{name} has other pins in the routed copy")
+                if "+ ROUTED" in edited_nets[name]:
+                    problems.append(f"{name} still has its old wires in the edited DEF")
+            else:
+                # a branch: the start's wires kept whole, new pins added
+                if name not in start_nets:
+                    problems.append(f"{name} gains a branch but is not a start net")
+                elif routing(edited_nets[name]) != routing(start_nets[name]):
+                    problems.append(f"{name} gains a branch but its start wires changed")
+                elif not set(pins(start_nets[name])) < set(pins(edited_nets[name])):
+                    problems.append(f"{name} gains a branch but lost a pin")
+                if not set(pins(routed_nets[name])) <= set(pins(edited_nets[name])):
+                    problems.append(f"{name}'s branch has pins that the net lacks")
             lengths, vias = layers_used(routed_nets[name])
             if not lengths and not vias and len(pins(routed_nets[name])) > 1:
                 problems.append(f"{name} is not routed")
@@ -148,6 +192,16 @@ def main():
         report = open(args.drc).read()
         for violation in re.findall(r"violation type: (.*?)\n\s*srcs: (.*?)\n\s*bbox = (.*?)\n", report):
             nets = re.findall(r"net:(\S+)", violation[1])
+            own = {net[:-len("__held")] if net.endswith("__held") else net for net in nets}
+            if violation[0] == "Short" and len(own) == 1 and len(set(nets)) == 2:
+                # a branch meets its own start wires at the tap pin
+                continue
+            if len(own) == 1 and modes.get(next(iter(own))) == "extend" and violation[2].endswith("Metal1") \
+                    and held_via(start_nets[next(iter(own))], violation[2]):
+                # A branch's start pins are off its net in the routing copy,
+                # so its start vias on them read as shorts and small shapes.
+                held_only += 1
+                continue
             if any(net in changed for net in nets) or not nets:
                 problems.append(f"router: {violation[0]} of {violation[1]} at {violation[2]}")
             else:
@@ -168,7 +222,7 @@ def main():
     # the edited DEF with the new wiring of each changed net
     spliced = edited_text
     for name in changed:
-        spliced = spliced.replace(edited_nets[name], routed_nets[name], 1)
+        spliced = spliced.replace(edited_nets[name], spliced_entry(edited_nets[name], routed_nets[name], modes[name]), 1)
     with open(args.output, "w") as stream:
         stream.write(spliced)
 
