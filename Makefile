@@ -964,10 +964,13 @@ check-trial-r12:
 	$(R12_TRIAL_MAKE) check-floorplan-routed-plane PLANNED_AREA=$(R12_PLANNED_SPARE_AREA)
 
 # Spare lists of each level, a hand-off view, and the register lists beside
-# them: spare_lists LEVEL_DIR, NAME
+# them: spare_lists LEVEL_DIR, NAME. The cells are told apart by their
+# Liberty functions.
+SPARE_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
 define spare_lists
 $(1)/results/$(2)_spares.csv $(1)/results/$(2)_registers.csv &: $(1)/results/6_final.def flow/scripts/spare_list.tcl
-	$$(call layout_script,flow/scripts/spare_list.tcl,DESIGN_ODB=$(1)/results/6_final.odb \
+	$$(call layout_script,flow/scripts/spare_list.tcl,DESIGN_ODB=$(1)/results/6_final.odb LIB_FILES="$(SPARE_LIBS)" \
 	    SPARE_LIST=$(1)/results/$(2)_spares.csv REGISTER_LIST=$(1)/results/$(2)_registers.csv)
 endef
 $(eval $(call spare_lists,$(R12_PLANE),eet_plane))

@@ -1,7 +1,8 @@
 # Spare cell list and register list of a routed level
 
 # Load DESIGN_ODB as it stands, or DESIGN_DEF on the LEF files listed in LEFS
-# (OpenROAD). The lists go to SPARE_LIST and REGISTER_LIST, as CSV with one
+# (OpenROAD), and the Liberty files in LIB_FILES, which tell what each cell
+# does. The lists go to SPARE_LIST and REGISTER_LIST, as CSV with one
 # comment line first. SPARE_CLOCK_PORTS, where set, names the clock ports in
 # place of the level's own; SPARE_SCAN_ENABLE the scan enable port (scan_en).
 if {[info exists ::env(DESIGN_ODB)] && $::env(DESIGN_ODB) ne ""} {
@@ -16,6 +17,15 @@ if {[info exists ::env(DESIGN_ODB)] && $::env(DESIGN_ODB) ne ""} {
 }
 set spare_path $::env(SPARE_LIST)
 set register_path $::env(REGISTER_LIST)
+
+# read the cell functions
+if {![info exists ::env(LIB_FILES)] || [llength $::env(LIB_FILES)] == 0} {
+    puts "spare list: FAIL no Liberty files (LIB_FILES), so no cell can be told apart"
+    exit 1
+}
+foreach liberty $::env(LIB_FILES) {
+    read_liberty $liberty
+}
 
 set block [ord::get_db_block]
 set level [$block getName]
@@ -38,29 +48,25 @@ if {[info exists ::env(SPARE_SCAN_ENABLE)] && $::env(SPARE_SCAN_ENABLE) ne ""} {
     set scan_enable $::env(SPARE_SCAN_ENABLE)
 }
 
-# the roles of a cluster and their masters, in the order of the list
+# The roles of a cluster in the order of the list, with the function each
+# must have: a kind of cell, a constant, or a Liberty function of the inputs
+# a, b and c in any order.
 set roles {
-    inv_1 sg13g2_inv_1
-    inv_2 sg13g2_inv_2
-    buf_1 sg13g2_buf_1
-    buf_2 sg13g2_buf_2
-    nand2 sg13g2_nand2_1
-    nor2 sg13g2_nor2_1
-    a21oi sg13g2_a21oi_1
-    o21ai sg13g2_o21ai_1
-    xnor2 sg13g2_xnor2_1
-    mux2 sg13g2_mux2_1
-    flop sg13g2_sdfrbpq_1
-    tiehi sg13g2_tiehi
-    tielo_0 sg13g2_tielo
-    tielo_1 sg13g2_tielo
+    inv_1 inverter
+    inv_2 inverter
+    buf_1 buffer
+    buf_2 buffer
+    nand2 {!(a && b)}
+    nor2 {!(a || b)}
+    a21oi {!((a && b) || c)}
+    o21ai {!((a || b) && c)}
+    xnor2 {!(a ^ b)}
+    mux2 {(!c && a) || (c && b)}
+    flop scan_flop
+    tiehi 1
+    tielo_0 0
+    tielo_1 0
 }
-# tie masters: output pin and level
-set ties {sg13g2_tiehi {L_HI 1} sg13g2_tielo {L_LO 0}}
-# The kit's clock gates and the pins that take and give the clock.
-set clock_gates {sg13g2_lgcp_1 {CLK GCLK} sg13g2_slgcp_1 {CLK GCLK}}
-# flip-flops of the kit (the latches sg13g2_dl[hl]* are not flip-flops)
-set flop_pattern {sg13g2_*df*}
 
 puts "spare list: $level from $design, clock ports $clock_ports"
 
@@ -87,6 +93,260 @@ proc csv_line {fields} {
     join [lmap field $fields { csv_field $field }] ,
 }
 
+# Cell kinds
+#
+# Each master is classed once from its Liberty cell: block, physical, tie,
+# buffer, inverter, clock_gate, flop, latch or logic, with its pins by role.
+set kinds {}
+proc kind_of {master} {
+    global kinds
+    set name [$master getName]
+    if {[dict exists $kinds $name]} {
+        return [dict get $kinds $name]
+    }
+    set kind [classify $master]
+    dict set kinds $name $kind
+    return $kind
+}
+
+proc classify {master} {
+    if {[$master isBlock] || [$master isPad]} {
+        return {kind block}
+    }
+    set cell [sta::find_liberty_cell [$master getName]]
+    if {$cell eq "NULL"} {
+        return {kind unknown}
+    }
+    set inputs {}
+    set outputs {}
+    set clocks {}
+    set scan {}
+    set functions {}
+    set iterator [$cell liberty_port_iterator]
+    while {[$iterator has_next]} {
+        set port [$iterator next]
+        if {[$port is_pwr_gnd]} continue
+        set pin [$port name]
+        switch -- [get_property $port direction] {
+            input {
+                lappend inputs $pin
+                if {[get_property $port is_clock]} {
+                    lappend clocks $pin
+                }
+            }
+            output {
+                lappend outputs $pin
+                dict set functions $pin [$port function]
+            }
+        }
+        # Some readers keep the test_cell's scan roles on a cell of its own.
+        set signal [$port scan_signal_type]
+        set test [$cell test_cell]
+        if {$test ne "NULL" && [$test find_liberty_port $pin] ne "NULL"} {
+            set signal [[$test find_liberty_port $pin] scan_signal_type]
+        }
+        switch -- $signal {
+            test_scan_in - input { dict set scan scan_in $pin }
+            test_scan_enable - enable { dict set scan scan_enable $pin }
+            test_scan_out - output { dict set scan scan_out $pin }
+        }
+    }
+    $iterator finish
+    set inputs [lsort -dictionary $inputs]
+    set kind [dict create inputs $inputs outputs $outputs]
+
+    # clock-to-output and set/clear arcs
+    set register_clocks {}
+    set latch_enables {}
+    set asynchronous {}
+    set gated {}
+    set checked {}
+    foreach arc_set [$cell timing_arc_sets] {
+        set arc [lindex [$arc_set timing_arcs] 0]
+        set from [[$arc_set from] name]
+        set to [[$arc_set to] name]
+        switch -- [$arc_set role] {
+            "Reg Clk to Q" { lappend register_clocks $from }
+            "Latch En to Q" { lappend latch_enables $from }
+            "Reg Set/Clr" {
+                # a pin that acts on its falling edge is active low
+                dict set asynchronous $from [expr {[$arc from_edge_name] eq "fall" ? 1 : 0}]
+            }
+            combinational {
+                if {$from in $clocks && $to in $outputs} { dict set gated $from $to }
+            }
+            setup {
+                if {$from in $clocks} { dict lappend checked $from $to }
+            }
+        }
+    }
+
+    # A clock gate passes its clock pin to its one output and checks setup
+    # of its enables against that pin.
+    if {![llength $register_clocks] && ![llength $latch_enables] && [llength $outputs] == 1 \
+        && [dict size $gated] == 1 && [dict exists $checked [lindex [dict keys $gated] 0]]} {
+        set clock [lindex [dict keys $gated] 0]
+        dict set kind kind clock_gate
+        dict set kind clock $clock
+        dict set kind output [dict get $gated $clock]
+        dict set kind enables [lsearch -all -inline -exact -not $inputs $clock]
+        return $kind
+    }
+    if {[llength $register_clocks]} {
+        set clock [lindex $register_clocks 0]
+        dict set kind kind flop
+        dict set kind clock $clock
+        dict set kind asynchronous $asynchronous
+        set kind [dict merge $kind $scan]
+        set data {}
+        foreach pin $inputs {
+            if {$pin eq $clock || [dict exists $asynchronous $pin]} continue
+            if {[dict exists $kind scan_in] && $pin eq [dict get $kind scan_in]} continue
+            if {[dict exists $kind scan_enable] && $pin eq [dict get $kind scan_enable]} continue
+            lappend data $pin
+        }
+        dict set kind data $data
+        return $kind
+    }
+    if {[llength $latch_enables]} {
+        dict set kind kind latch
+        return $kind
+    }
+    if {[llength $inputs] == 0 && [llength $outputs] == 1 && [dict get $functions [lindex $outputs 0]] in {0 1}} {
+        dict set kind kind tie
+        dict set kind output [lindex $outputs 0]
+        dict set kind value [dict get $functions [lindex $outputs 0]]
+        return $kind
+    }
+    if {[llength $outputs] == 0} {
+        dict set kind kind physical
+        return $kind
+    }
+    if {[$cell is_buffer] || [$cell is_inverter]} {
+        dict set kind kind [expr {[$cell is_buffer] ? "buffer" : "inverter"}]
+        dict set kind input [lindex $inputs 0]
+        dict set kind output [lindex $outputs 0]
+        return $kind
+    }
+    dict set kind kind logic
+    if {[llength $outputs] == 1} {
+        dict set kind output [lindex $outputs 0]
+        dict set kind function [dict get $functions [lindex $outputs 0]]
+    }
+    return $kind
+}
+
+proc kind_name {inst} {
+    dict get [kind_of [$inst getMaster]] kind
+}
+
+proc pin_of {inst role} {
+    set kind [kind_of [$inst getMaster]]
+    expr {[dict exists $kind $role] ? [dict get $kind $role] : ""}
+}
+
+# A Liberty function as a Tcl expression on the array 'value', or {} where
+# it has an operator this reader does not take.
+proc function_expression {function} {
+    set text {}
+    set operand_before 0
+    foreach token [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*|[01]|[()!*&+|^]|\S} $function] {
+        set operand [regexp {^[A-Za-z_01(!]} $token]
+        if {$operand && $operand_before} {
+            # operands side by side are ANDed
+            append text " && "
+        }
+        switch -regexp -- $token {
+            {^[A-Za-z_]} { append text "\$value($token)"; set operand_before 1 }
+            {^[01]$} { append text $token; set operand_before 1 }
+            {^[*&]$} { append text " && "; set operand_before 0 }
+            {^[+|]$} { append text " || "; set operand_before 0 }
+            {^\^$} { append text " ^ "; set operand_before 0 }
+            {^!$} { append text "!"; set operand_before 0 }
+            {^\($} { append text "("; set operand_before 0 }
+            {^\)$} { append text ")"; set operand_before 1 }
+            default { return {} }
+        }
+    }
+    return $text
+}
+
+proc permutations {items} {
+    if {[llength $items] <= 1} {
+        return [list $items]
+    }
+    set result {}
+    foreach item $items {
+        foreach rest [permutations [lsearch -all -inline -exact -not $items $item]] {
+            lappend result [list $item {*}$rest]
+        }
+    }
+    return $result
+}
+
+# Whether a logic cell computes the expected function of a, b and c, with
+# its inputs taken in some order.
+proc computes {kind expected} {
+    if {![dict exists $kind function]} {
+        return 0
+    }
+    set actual [function_expression [dict get $kind function]]
+    set inputs [dict get $kind inputs]
+    set variables [lrange {a b c d} 0 [expr {[llength $inputs] - 1}]]
+    if {$actual eq "" || [llength $inputs] > 4} {
+        return 0
+    }
+    foreach order [permutations $inputs] {
+        set same 1
+        for {set row 0} {$row < (1 << [llength $inputs])} {incr row} {
+            foreach pin $order variable $variables bit [lrange {0 1 2 3} 0 [expr {[llength $inputs] - 1}]] {
+                set value($pin) [expr {($row >> $bit) & 1}]
+                set $variable $value($pin)
+            }
+            if {[catch {expr $actual} left] || [catch {expr [regsub -all {\m([abcd])\M} $expected {$\1}]} right]} {
+                return 0
+            }
+            if {!!$left != !!$right} {
+                set same 0
+                break
+            }
+        }
+        if {$same} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The reason a spare's cell does not fit its role, or {}.
+proc misfit {inst role} {
+    global roles
+    set kind [kind_of [$inst getMaster]]
+    set have [dict get $kind kind]
+    set want [dict get $roles $role]
+    switch -- $want {
+        inverter - buffer {
+            if {$have ne $want} { return "the role $role takes an $want, the cell is $have" }
+        }
+        scan_flop {
+            if {$have ne "flop" || ![dict exists $kind scan_in] || ![dict exists $kind scan_enable]} {
+                return "the role $role takes a scan flip-flop, the cell is $have"
+            }
+        }
+        0 - 1 {
+            if {$have ne "tie" || [dict get $kind value] ne $want} {
+                return "the role $role takes a tie to $want, the cell is $have"
+            }
+        }
+        default {
+            if {$have ne "logic" || ![computes $kind $want]} {
+                return "the role $role takes [string map {"&&" AND "||" OR "^" XOR} $want], the cell is $have"
+            }
+        }
+    }
+    return {}
+}
+
 # The one driver of a net: {port NAME}, {pin ITERM}, or {none} / {many}.
 proc driver {net} {
     set found {}
@@ -109,18 +369,15 @@ proc driver {net} {
     return [lindex $found 0]
 }
 
-proc is_buffer {master} {
-    string match {sg13g2_buf_[0-9]*} $master
-}
-proc is_inverter {master} {
-    string match {sg13g2_inv_[0-9]*} $master
+proc net_name {net} {
+    expr {$net eq "NULL" ? "none" : [$net getName]}
 }
 
-# Follow a clock net back through buffers, inverters and the kit's clock
-# gates. Return {port NAME} at a port, or {fail REASON}.
+# Follow a clock net back through buffers, inverters and clock gates. Return
+# {port NAME} at a port, or {fail REASON}.
 set clock_memo {}
 proc trace_clock {net} {
-    global clock_memo clock_gates
+    global clock_memo
     set seen {}
     set walked {}
     set result {}
@@ -147,14 +404,14 @@ proc trace_clock {net} {
             pin {
                 set iterm [lindex $source 1]
                 set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
+                set kind [kind_name $inst]
                 set pin [[$iterm getMTerm] getName]
-                if {[is_buffer $master] || [is_inverter $master]} {
-                    set net [[$inst findITerm A] getNet]
-                } elseif {[dict exists $clock_gates $master] && [lindex [dict get $clock_gates $master] 1] eq $pin} {
-                    set net [[$inst findITerm [lindex [dict get $clock_gates $master] 0]] getNet]
+                if {$kind in {buffer inverter}} {
+                    set net [[$inst findITerm [pin_of $inst input]] getNet]
+                } elseif {$kind eq "clock_gate" && $pin eq [pin_of $inst output]} {
+                    set net [[$inst findITerm [pin_of $inst clock]] getNet]
                 } else {
-                    set result [list fail "net [$net getName] is driven by [$inst getName]/$pin ($master)"]
+                    set result [list fail "net [$net getName] is driven by [$inst getName]/$pin ([[$inst getMaster] getName])"]
                 }
             }
         }
@@ -165,12 +422,13 @@ proc trace_clock {net} {
     return $result
 }
 
-# The clock port of a clock pin, or {} with a problem named.
+# The clock port of a register or gate, or {} with a problem named.
 proc clock_of {inst} {
     global clock_ports
-    set iterm [$inst findITerm CLK]
+    set pin [pin_of $inst clock]
+    set iterm [expr {$pin eq "" ? "NULL" : [$inst findITerm $pin]}]
     if {$iterm eq "NULL"} {
-        problem "[$inst getName] ([[$inst getMaster] getName]): no CLK pin"
+        problem "[$inst getName] ([[$inst getMaster] getName]): no clock pin"
         return {}
     }
     lassign [trace_clock [$iterm getNet]] kind what
@@ -185,9 +443,9 @@ proc clock_of {inst} {
     return $what
 }
 
-# Follow a scan net back through buffers, inverters and delay cells to a
-# port or to another cell's output. Return {port NAME INVERSIONS},
-# {pin ITERM INVERSIONS} or {fail REASON}.
+# Follow a scan net back through buffers (delay cells among them) and
+# inverters to a port or to another cell's output. Return
+# {port NAME INVERSIONS}, {pin ITERM INVERSIONS} or {fail REASON}.
 proc trace_scan {net} {
     set inversions 0
     set seen {}
@@ -207,16 +465,21 @@ proc trace_scan {net} {
         }
         set iterm [lindex $source 1]
         set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[is_buffer $master] || [string match sg13g2_dlygate* $master]} {
-            set net [[$inst findITerm A] getNet]
-        } elseif {[is_inverter $master]} {
-            set net [[$inst findITerm A] getNet]
-            incr inversions
-        } else {
+        set kind [kind_name $inst]
+        if {$kind ni {buffer inverter}} {
             return [list pin $iterm $inversions]
         }
+        set net [[$inst findITerm [pin_of $inst input]] getNet]
+        if {$kind eq "inverter"} {
+            incr inversions
+        }
     }
+}
+
+proc on_scan_enable {net} {
+    global scan_enable
+    lassign [trace_scan $net] kind what inversions
+    expr {$kind eq "port" && $what eq $scan_enable && $inversions % 2 == 0}
 }
 
 # Spares by cluster: cluster -> role -> inst
@@ -226,9 +489,15 @@ set clock_gates_of {}
 set cluster_numbers {}
 set registers {}
 set latches 0
+set unknown {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
+    set kind [kind_name $inst]
+    if {$kind eq "unknown"} {
+        dict lappend unknown $master $name
+        continue
+    }
     if {[string match spare_* $name]} {
         if {![regexp {^spare_(c[0-9]{2,})_([a-z0-9_]+)$} $name -> cluster role]} {
             problem "$name: a spare's name is spare_c<NN>_<role>"
@@ -237,16 +506,16 @@ foreach inst [$block getInsts] {
         # A leaf buffer that a routed top added for the cluster's flop is
         # listed with it, as part of the clock tree.
         if {$role eq "clock_buffer"} {
-            if {$master ne "sg13g2_buf_4"} {
-                problem "$name: master $master, a leaf buffer is sg13g2_buf_4"
+            if {$kind ne "buffer"} {
+                problem "$name: master $master is a $kind, a leaf buffer is a buffer"
             }
             dict set leaf_buffers $cluster $inst
             continue
         }
         # The spare flop's own clock gate, held off, where the level has one.
         if {$role eq "clock_gate"} {
-            if {$master ne "sg13g2_slgcp_1"} {
-                problem "$name: master $master, a spare clock gate is sg13g2_slgcp_1"
+            if {$kind ne "clock_gate"} {
+                problem "$name: master $master is a $kind, not a clock gate"
             }
             dict set clock_gates_of $cluster $inst
             continue
@@ -255,8 +524,9 @@ foreach inst [$block getInsts] {
             problem "$name: no role $role"
             continue
         }
-        if {[dict get $roles $role] ne $master} {
-            problem "$name: master $master, the role $role takes [dict get $roles $role]"
+        set reason [misfit $inst $role]
+        if {$reason ne ""} {
+            problem "$name: master $master, $reason"
             continue
         }
         scan [string range $cluster 1 end] %d number
@@ -266,44 +536,54 @@ foreach inst [$block getInsts] {
         }
         dict set cluster_numbers $number $cluster
         dict set clusters $cluster $role $inst
-    } elseif {[string match $flop_pattern $master]} {
+    } elseif {$kind eq "flop"} {
         lappend registers $inst
-    } elseif {[string match {sg13g2_dl[hl]*} $master]} {
+    } elseif {$kind eq "latch"} {
         incr latches
     }
+}
+
+# A cell that Liberty does not describe could be a register that the list
+# would leave out, so it stops the list.
+dict for {master names} $unknown {
+    problem "[llength $names] cells of master $master ([lindex $names 0] ...) have no Liberty cell or no clear kind in LIB_FILES"
 }
 puts "spare list: [dict size $clusters] clusters, [llength $registers] registers"
 if {$latches} {
     puts "spare list: $latches latches, which are not flip-flops and not listed"
 }
 
-# What an input of a spare in the cluster is tied to, as 'PIN=0 (TIE)', or {}
-# with a problem named.
-proc tie_of {inst iterm cluster} {
-    global ties
+# What an input of a spare is on: {tie PIN VALUE TIE} for a tie cell of its
+# own cluster, {net PIN NET} for any other driven net, or {} with a problem
+# named.
+proc input_of {inst iterm cluster} {
     set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
     set where "[$inst getName]/$pin"
     if {$net eq "NULL"} {
-        problem "$where: open, not tied"
+        problem "$where: open, neither tied nor on a net"
         return {}
     }
     set source [driver $net]
-    if {[lindex $source 0] ne "pin"} {
-        problem "$where: net [$net getName] is not driven by a tie cell"
+    if {[lindex $source 0] in {none many}} {
+        problem "$where: net [$net getName] has [expr {[lindex $source 0] eq "none" ? "no driver" : "more than one driver"}]"
         return {}
     }
-    set tie [[lindex $source 1] getInst]
-    set tie_master [[$tie getMaster] getName]
-    if {![dict exists $ties $tie_master]} {
-        problem "$where: net [$net getName] is driven by [$tie getName] ($tie_master), not a tie cell"
-        return {}
+    if {[lindex $source 0] eq "pin"} {
+        set tie [[lindex $source 1] getInst]
+        if {[kind_name $tie] eq "tie" && [string match "spare_${cluster}_tie*" [$tie getName]]} {
+            return [list tie $pin [pin_of $tie value] [$tie getName]]
+        }
     }
-    if {![string match "spare_${cluster}_tie*" [$tie getName]]} {
-        problem "$where: tied by [$tie getName], not by a tie cell of cluster $cluster"
-        return {}
+    return [list net $pin [$net getName]]
+}
+
+proc describe {input} {
+    lassign $input what pin value tie
+    if {$what eq "tie"} {
+        return "$pin=$value ($tie)"
     }
-    return [list $pin [lindex [dict get $ties $tie_master] 1] [$tie getName]]
+    return "$pin=net $value"
 }
 
 proc inputs_of {inst} {
@@ -316,78 +596,123 @@ proc inputs_of {inst} {
     return [lsort -dictionary -index 0 $found]
 }
 
-# The input descriptions of the spare flop, or {} with problems named.
-proc flop_inputs {inst cluster clock} {
-    global scan_enable flop_pattern
+# The nets that a spare's outputs drive, as {PIN NET LOADS} for each output
+# with a load on it.
+proc driven {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        set loads {}
+        foreach bterm [$net getBTerms] {
+            lappend loads [list port [$bterm getName]]
+        }
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} {
+                lappend loads [list pin $other]
+            }
+        }
+        if {[llength $loads]} {
+            lappend found [list [[$iterm getMTerm] getName] [$net getName] $loads]
+        }
+    }
+    return $found
+}
+
+proc output_text {outputs} {
+    lmap output $outputs { format "%s=net %s (output)" [lindex $output 0] [lindex $output 1] }
+}
+
+# A spare flop on a chain drives the chain only: scan data pins, the
+# buffers and inverters of the chain, or a port. Return whether it does.
+proc chain_only {inst} {
+    foreach output [driven $inst] {
+        foreach load [lindex $output 2] {
+            if {[lindex $load 0] eq "port"} continue
+            set other [lindex $load 1]
+            set pin [[$other getMTerm] getName]
+            set load_inst [$other getInst]
+            if {[kind_name $load_inst] in {buffer inverter} || $pin eq [pin_of $load_inst scan_in]} continue
+            return 0
+        }
+    }
+    return 1
+}
+
+# The row text and use of the spare flop, or {} with problems named.
+proc flop_row {inst cluster clock} {
     set name [$inst getName]
-    set text {}
-    set tied {}
+    set kind [kind_of [$inst getMaster]]
+    set scan_in [dict get $kind scan_in]
+    set scan_enable_pin [dict get $kind scan_enable]
+    set asynchronous [dict get $kind asynchronous]
+    set used 0
     set failed 0
+    set entries {}
     foreach pair [inputs_of $inst] {
         lassign $pair pin iterm
-        if {$pin eq "CLK"} {
-            lappend text "CLK=$clock"
-            continue
-        }
-        if {$pin ni {RESET_B D SCD SCE}} {
-            problem "$name/$pin: an input the spare flop does not have"
+        if {$pin eq [dict get $kind clock]} continue
+        set input [input_of $inst $iterm $cluster]
+        if {$input eq ""} {
             incr failed
             continue
         }
-        if {$pin in {SCD SCE}} {
-            # tied low off the chains, or on a chain
-            set net [$iterm getNet]
-            set source [expr {$net eq "NULL" ? "none" : [driver $net]}]
-            if {[lindex $source 0] eq "pin" && [[[[lindex $source 1] getInst] getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
-                set tie [tie_of $inst $iterm $cluster]
-                if {$tie eq ""} {
+        set tied [expr {[lindex $input 0] eq "tie"}]
+
+        # scan pins: tied low off the chains, or on a chain
+        if {$pin in [list $scan_in $scan_enable_pin]} {
+            if {$tied} {
+                if {[lindex $input 2] != 0} {
+                    problem "$name/$pin: tied to [lindex $input 2] by [lindex $input 3], must be 0"
                     incr failed
-                } else {
-                    dict set tied $pin $tie
                 }
+                dict set entries $pin [list 0 [describe $input]]
                 continue
             }
-            lassign [trace_scan $net] kind what inversions
-            if {$kind eq "fail"} {
+            set net [$iterm getNet]
+            lassign [trace_scan $net] trace what inversions
+            if {$trace eq "fail"} {
                 problem "$name/$pin: neither tied nor on a chain: $what"
                 incr failed
-            } elseif {$pin eq "SCE"} {
-                if {$kind ne "port" || $what ne $scan_enable || $inversions % 2} {
-                    set from [expr {$kind eq "port" ? "port $what" : "[[$what getInst] getName]/[[$what getMTerm] getName]"}]
-                    problem "$name/SCE: on net [$net getName] from $from with $inversions inversions, not on $scan_enable"
+            } elseif {$pin eq $scan_enable_pin} {
+                if {![on_scan_enable $net]} {
+                    set from [expr {$trace eq "port" ? "port $what" : "[[$what getInst] getName]/[[$what getMTerm] getName]"}]
+                    problem "$name/$pin: on net [$net getName] from $from with $inversions inversions, not on $::scan_enable"
                     incr failed
                 } else {
-                    dict set tied SCE [list SCE chain "$scan_enable (net [$net getName])"]
+                    dict set entries $pin [list chain "$pin=$::scan_enable (net [$net getName])"]
                 }
             } else {
-                if {$kind eq "port"} {
+                if {$trace eq "port"} {
                     set from "port $what"
-                } elseif {[string match $flop_pattern [[[$what getInst] getMaster] getName]] && [[$what getMTerm] getName] eq "Q"} {
-                    set from "[[$what getInst] getName]/Q"
+                } elseif {[kind_name [$what getInst]] eq "flop"} {
+                    set from "[[$what getInst] getName]/[[$what getMTerm] getName]"
                 } else {
-                    problem "$name/SCD: on net [$net getName] from [[$what getInst] getName]/[[$what getMTerm] getName], not a flop's Q or a port"
+                    problem "$name/$pin: on net [$net getName] from [[$what getInst] getName]/[[$what getMTerm] getName], not a flop's output or a port"
                     incr failed
                     continue
                 }
-                dict set tied SCD [list SCD chain "scan chain (net [$net getName] from $from)"]
+                dict set entries $pin [list chain "$pin=scan chain (net [$net getName] from $from)"]
             }
             continue
         }
-        set tie [tie_of $inst $iterm $cluster]
-        if {$tie eq ""} {
+
+        # data and set/clear pins: tied off, or on a net once used
+        if {!$tied} {
+            set used 1
+            dict set entries $pin [list net [describe $input]]
+            continue
+        }
+        set want [expr {[dict exists $asynchronous $pin] ? [dict get $asynchronous $pin] : 0}]
+        if {[lindex $input 2] != $want} {
+            problem "$name/$pin: tied to [lindex $input 2] by [lindex $input 3], must be $want"
             incr failed
             continue
         }
-        set want [expr {$pin eq "RESET_B" ? 1 : 0}]
-        if {[lindex $tie 1] != $want} {
-            problem "$name/$pin: tied to [lindex $tie 1] by [lindex $tie 2], must be $want"
-            incr failed
-            continue
-        }
-        dict set tied $pin $tie
+        dict set entries $pin [list $want [describe $input]]
     }
-    foreach pin {RESET_B D SCD SCE} {
-        if {![dict exists $tied $pin] && !$failed} {
+    foreach pin [list {*}[dict get $kind data] {*}[dict keys $asynchronous] $scan_in $scan_enable_pin] {
+        if {![dict exists $entries $pin] && !$failed} {
             problem "$name/$pin: missing"
             incr failed
         }
@@ -395,60 +720,67 @@ proc flop_inputs {inst cluster clock} {
     if {$failed} {
         return {}
     }
-    # on a chain: data from the chain and the scan enable, and the output on
-    # the chain; off the chains: both scan pins low and the output open
-    set scan "[lindex [dict get $tied SCD] 1] [lindex [dict get $tied SCE] 1]"
+
+    # on a chain with both scan pins, off the chains with both tied low
+    set scan "[lindex [dict get $entries $scan_in] 0] [lindex [dict get $entries $scan_enable_pin] 0]"
     if {$scan eq "chain chain"} {
-        chain_output $inst
+        if {![chain_only $inst]} {
+            set used 1
+        }
     } elseif {$scan eq "0 0"} {
-        outputs_open $inst
+        if {[llength [driven $inst]]} {
+            set used 1
+        }
     } else {
-        problem "$name: SCD [lindex $scan 0] and SCE [lindex $scan 1], a spare flop is on a chain with both or off the chains with both tied low"
+        problem "$name: $scan_in [lindex $scan 0] and $scan_enable_pin [lindex $scan 1], a spare flop is on a chain with both or off the chains with both tied low"
         return {}
     }
-    foreach pin {D RESET_B SCD SCE} {
-        lassign [dict get $tied $pin] pin value what
-        if {$value eq "chain"} {
-            lappend text "$pin=$what"
-        } else {
-            lappend text "$pin=$value ($what)"
-        }
+    set text [list "[dict get $kind clock]=$clock"]
+    foreach pin [lsort -dictionary [dict keys $entries]] {
+        lappend text [lindex [dict get $entries $pin] 1]
     }
-    return $text
+    if {$used} {
+        lappend text {*}[output_text [driven $inst]]
+    }
+    return [list $text $used]
 }
 
-# A logic spare drives nothing, so that it is free for an ECO.
-proc outputs_open {inst} {
-    set open 1
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        set net [$iterm getNet]
-        set loads [llength [$net getBTerms]]
-        foreach other [$net getITerms] {
-            if {[$other isInputSignal]} { incr loads }
+# The row text and use of a logic spare or tie cell. A logic spare is used
+# once an input leaves its cluster's ties or its output drives a load, a
+# tie once it ties a cell outside its cluster.
+proc logic_row {inst cluster role} {
+    set used 0
+    set text {}
+    if {[string match tie* $role]} {
+        foreach output [driven $inst] {
+            foreach load [lindex $output 2] {
+                set outside [expr {[lindex $load 0] eq "port" || ![string match "spare_${cluster}_*" [[[lindex $load 1] getInst] getName]]}]
+                if {$outside} {
+                    set what [expr {[lindex $load 0] eq "port" ? "port [lindex $load 1]" : "[[[lindex $load 1] getInst] getName]/[[[lindex $load 1] getMTerm] getName]"}]
+                    puts "spare list: note [$inst getName] also ties $what"
+                    set used 1
+                }
+            }
         }
-        if {$loads} {
-            problem "[$inst getName]/[[$iterm getMTerm] getName]: $loads loads on net [$net getName], not open"
-            set open 0
+        if {$used} {
+            lappend text {*}[output_text [driven $inst]]
         }
+        return [list $text $used]
     }
-    return $open
-}
-
-# A spare flop on a chain drives the chain only: scan data pins, the
-# buffers, inverters and delay cells of the chain, or a port.
-proc chain_output {inst} {
-    set net [[$inst findITerm Q] getNet]
-    if {$net eq "NULL"} {
-        return
+    foreach pair [inputs_of $inst] {
+        set input [input_of $inst [lindex $pair 1] $cluster]
+        if {$input eq ""} continue
+        if {[lindex $input 0] ne "tie"} {
+            set used 1
+        }
+        lappend text [describe $input]
     }
-    foreach other [$net getITerms] {
-        if {![$other isInputSignal]} continue
-        set master [[[$other getInst] getMaster] getName]
-        set pin [[$other getMTerm] getName]
-        if {$pin eq "SCD" || [is_buffer $master] || [is_inverter $master] || [string match sg13g2_dlygate* $master]} continue
-        problem "[$inst getName]/Q: drives [[$other getInst] getName]/$pin on net [$net getName], not only the chain"
+    set outputs [driven $inst]
+    if {[llength $outputs]} {
+        set used 1
+        lappend text {*}[output_text $outputs]
     }
+    return [list $text $used]
 }
 
 proc place_of {inst} {
@@ -459,14 +791,19 @@ proc place_of {inst} {
     list [um [expr {([$box xMin] + [$box xMax]) / 2.0}]] [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
+proc use_name {used} {
+    expr {$used ? "used" : "free"}
+}
+
 # spare rows, cluster by cluster in number order
 set spare_rows {}
 set per_clock {}
+set used_count 0
 foreach number [lsort -integer [dict keys $cluster_numbers]] {
     set cluster [dict get $cluster_numbers $number]
     set members [dict get $clusters $cluster]
     set missing {}
-    dict for {role master} $roles {
+    dict for {role function} $roles {
         if {![dict exists $members $role]} {
             lappend missing $role
         }
@@ -481,73 +818,84 @@ foreach number [lsort -integer [dict keys $cluster_numbers]] {
     if {$clock ne ""} {
         dict lappend per_clock $clock $cluster
     }
-    dict for {role master} $roles {
+    dict for {role function} $roles {
         if {![dict exists $members $role]} continue
         set inst [dict get $members $role]
         if {$role eq "flop"} {
-            set text [expr {$clock eq "" ? {} : [flop_inputs $inst $cluster $clock]}]
+            set row [expr {$clock eq "" ? {} : [flop_row $inst $cluster $clock]}]
         } else {
-            set text {}
-            foreach pair [inputs_of $inst] {
-                set tie [tie_of $inst [lindex $pair 1] $cluster]
-                if {$tie ne ""} {
-                    lappend text "[lindex $tie 0]=[lindex $tie 1] ([lindex $tie 2])"
-                }
-            }
-            if {![string match tie* $role]} {
-                outputs_open $inst
-            }
+            set row [logic_row $inst $cluster $role]
         }
+        lassign $row text used
+        incr used_count [expr {$used eq "1"}]
         lassign [place_of $inst] x y
-        lappend spare_rows [list [$inst getName] $master $role $cluster $clock $x $y [$inst getOrient] [join $text {; }]]
+        lappend spare_rows [list [$inst getName] [[$inst getMaster] getName] $role $cluster $clock $x $y \
+            [$inst getOrient] [use_name [expr {$used eq "1"}]] [join $text {; }]]
     }
+
+    # The clock gate is held off by an enable tied low, and its test enable
+    # follows the scan enable. Any other enable makes it used.
     if {[dict exists $clock_gates_of $cluster]} {
         set inst [dict get $clock_gates_of $cluster]
-        set gate_tie [tie_of $inst [$inst findITerm GATE] $cluster]
-        if {[lindex $gate_tie 1] ne "0"} {
-            problem "[$inst getName]: GATE is not tied low"
-        }
-        set gate_clock_net [[$inst findITerm CLK] getNet]
+        set used 0
+        set text {}
+        set gate_clock_net [[$inst findITerm [pin_of $inst clock]] getNet]
         lassign [trace_clock $gate_clock_net] kind gate_clock
         if {$kind ne "port"} {
             problem "[$inst getName]: its clock pin is on no clock"
         }
-        set output [[$inst findITerm GCLK] getNet]
-        set flop [expr {[dict exists $members flop] ? [dict get $members flop] : "NULL"}]
-        if {$output eq "NULL" || $flop eq "NULL" || [[$flop findITerm CLK] getNet] ne $output} {
-            problem "[$inst getName]: does not clock its cluster's flop"
+        lappend text "[pin_of $inst clock]=clock $gate_clock"
+        set held 0
+        foreach pin [pin_of $inst enables] {
+            set iterm [$inst findITerm $pin]
+            set input [input_of $inst $iterm $cluster]
+            if {$input eq ""} continue
+            if {[lindex $input 0] eq "tie"} {
+                if {[lindex $input 2] ne "0"} {
+                    problem "[$inst getName]: $pin is tied high"
+                }
+                incr held
+            } elseif {![on_scan_enable [$iterm getNet]]} {
+                set used 1
+            }
+            lappend text [describe $input]
         }
-        set scan_enable_net [[$inst findITerm SCE] getNet]
+        if {!$held && !$used} {
+            problem "[$inst getName]: no enable tied low"
+        }
+        set output [[$inst findITerm [pin_of $inst output]] getNet]
+        set flop [expr {[dict exists $members flop] ? [dict get $members flop] : "NULL"}]
+        set flop_clock [expr {$flop eq "NULL" ? "" : [pin_of $flop clock]}]
+        if {$output eq "NULL" || $flop_clock eq "" || [[$flop findITerm $flop_clock] getNet] ne $output} {
+            problem "[$inst getName]: does not clock its cluster's flop"
+        } elseif {[llength [$output getITerms]] > 2 || [llength [$output getBTerms]]} {
+            set used 1
+        }
+        if {$used} {
+            lappend text {*}[output_text [driven $inst]]
+        }
+        incr used_count $used
         lassign [place_of $inst] x y
-        lappend spare_rows [list [$inst getName] sg13g2_slgcp_1 clock_gate $cluster $gate_clock $x $y [$inst getOrient] \
-            "CLK=clock $gate_clock; GATE=0 ([lindex $gate_tie 2]); SCE=net [expr {$scan_enable_net eq "NULL" ? "none" : [$scan_enable_net getName]}]"]
+        lappend spare_rows [list [$inst getName] [[$inst getMaster] getName] clock_gate $cluster $gate_clock $x $y \
+            [$inst getOrient] [use_name $used] [join $text {; }]]
     }
+
+    # A leaf buffer takes the use of the flop it was added for, since it
+    # may clock registers of the tree beside that flop.
     if {[dict exists $leaf_buffers $cluster]} {
         set inst [dict get $leaf_buffers $cluster]
-        set input_net [[$inst findITerm A] getNet]
+        set flop_row [lsearch -inline -index 0 -exact $spare_rows spare_${cluster}_flop]
+        set used [expr {[lindex $flop_row 8] eq "used"}]
+        set input_net [[$inst findITerm [pin_of $inst input]] getNet]
         lassign [trace_clock $input_net] kind buffer_clock
         if {$kind ne "port"} {
             problem "[$inst getName]: its input is on no clock"
         }
+        set text [list "[pin_of $inst input]=clock $buffer_clock (net [net_name $input_net])"]
+        incr used_count $used
         lassign [place_of $inst] x y
-        lappend spare_rows [list [$inst getName] sg13g2_buf_4 clock_buffer $cluster $buffer_clock $x $y [$inst getOrient] \
-            "A=clock $buffer_clock (net [expr {$input_net eq "NULL" ? "none" : [$input_net getName]}])"]
-    }
-}
-
-# A tie cell of a cluster that also ties cells outside it is noted only.
-dict for {cluster members} $clusters {
-    foreach role {tiehi tielo_0 tielo_1} {
-        if {![dict exists $members $role]} continue
-        set inst [dict get $members $role]
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-            foreach other [[$iterm getNet] getITerms] {
-                if {[$other isInputSignal] && ![string match "spare_${cluster}_*" [[$other getInst] getName]]} {
-                    puts "spare list: note [$inst getName] also ties [[$other getInst] getName]/[[$other getMTerm] getName]"
-                }
-            }
-        }
+        lappend spare_rows [list [$inst getName] [[$inst getMaster] getName] clock_buffer $cluster $buffer_clock $x $y \
+            [$inst getOrient] [use_name $used] [join $text {; }]]
     }
 }
 
@@ -565,6 +913,7 @@ foreach clock $clock_ports {
     set spare_count [expr {[dict exists $per_clock $clock] ? [llength [dict get $per_clock $clock]] : 0}]
     puts "spare list: $clock: $count registers, $spare_count clusters"
 }
+puts "spare list: $used_count of [llength $spare_rows] spares used"
 
 if {[llength $errors]} {
     foreach text [lrange $errors 0 29] {
@@ -582,7 +931,7 @@ if {[llength $errors]} {
 set comment "# generated by flow/scripts/spare_list.tcl from $design (level $level); generated file, do not edit"
 set stream [open $spare_path w]
 puts $stream $comment
-puts $stream [csv_line {instance master role cluster clock x_um y_um orientation inputs}]
+puts $stream [csv_line {instance master role cluster clock x_um y_um orientation use inputs}]
 foreach row $spare_rows {
     puts $stream [csv_line $row]
 }
