@@ -6,26 +6,27 @@ import csv
 import sys
 from pathlib import Path
 
-# The roles of a cluster and their masters, as flow/scripts/spare_list.tcl
-# takes them. The kinds are the masters; the three tielo roles are one kind.
+# The roles of a cluster, as flow/scripts/spare_list.tcl lists them, and
+# the kind each counts as. The spare list has already checked each role's
+# function, so a kind is named here by the master that the list gives it.
 ROLES = {
-    "inv_1": "sg13g2_inv_1",
-    "inv_2": "sg13g2_inv_2",
-    "buf_1": "sg13g2_buf_1",
-    "buf_2": "sg13g2_buf_2",
-    "nand2": "sg13g2_nand2_1",
-    "nor2": "sg13g2_nor2_1",
-    "a21oi": "sg13g2_a21oi_1",
-    "o21ai": "sg13g2_o21ai_1",
-    "xnor2": "sg13g2_xnor2_1",
-    "mux2": "sg13g2_mux2_1",
-    "flop": "sg13g2_sdfrbpq_1",
-    "tiehi": "sg13g2_tiehi",
-    "tielo_0": "sg13g2_tielo",
-    "tielo_1": "sg13g2_tielo",
+    "inv_1": "inv_1",
+    "inv_2": "inv_2",
+    "buf_1": "buf_1",
+    "buf_2": "buf_2",
+    "nand2": "nand2",
+    "nor2": "nor2",
+    "a21oi": "a21oi",
+    "o21ai": "o21ai",
+    "xnor2": "xnor2",
+    "mux2": "mux2",
+    "flop": "flop",
+    "tiehi": "tiehi",
+    "tielo_0": "tielo",
+    "tielo_1": "tielo",
 }
-KINDS = list(dict.fromkeys(ROLES.values()))
-SPARE_COLUMNS = ["instance", "master", "role", "cluster", "clock", "x_um", "y_um"]
+SPARE_COLUMNS = ["instance", "master", "role", "cluster", "clock", "x_um", "y_um", "use"]
+USES = ("free", "used")
 REGISTER_COLUMNS = ["instance", "master", "clock", "x_um", "y_um"]
 LISTED_PROBLEMS = 20
 
@@ -51,6 +52,8 @@ def read_list(path, columns):
     for number, row in enumerate(reader, 2):
         if None in row or any(row[column] is None for column in columns):
             raise Unread(f"{path}: row {number} has {len(row)} fields, the header {len(reader.fieldnames)}")
+        if "use" in columns and row["use"] not in USES:
+            raise Unread(f"{path}: row {number} ({row['instance']}): use '{row['use']}', not free or used")
         try:
             row["x"] = float(row["x_um"])
             row["y"] = float(row["y_um"])
@@ -73,8 +76,6 @@ def check_clusters(spares):
         role = row["role"]
         if role not in ROLES:
             problems.append(f"{name}: no role {role}")
-        elif ROLES[role] != row["master"]:
-            problems.append(f"{name}: master {row['master']}, the role {role} takes {ROLES[role]}")
         cluster = clusters.setdefault(row["cluster"], {"roles": {}, "clocks": set()})
         cluster["roles"][role] = row
         cluster["clocks"].add(row["clock"])
@@ -86,6 +87,16 @@ def check_clusters(spares):
             problems.append(f"cluster {name} has no single clock: {', '.join(sorted(cluster['clocks']))}")
         cluster["clock"] = sorted(cluster["clocks"])[0]
     return clusters, problems
+
+
+def kind_names(spares):
+    """Each kind's name: its one master in the list, or its role where the list gives it several."""
+    masters = {}
+    for row in spares:
+        if row["role"] in ROLES:
+            masters.setdefault(ROLES[row["role"]], set()).add(row["master"])
+    return {kind: masters[kind].pop() if len(masters[kind]) == 1 else kind
+            for kind in dict.fromkeys(ROLES.values()) if kind in masters}
 
 
 def worst_reach(registers, spares):
@@ -115,9 +126,9 @@ def rst_table(header, rows):
 def main():
     parser = argparse.ArgumentParser(
         description="Report, for each spare kind and clock, the worst x-plus-y distance from a register to "
-        "the nearest spare of that kind in a cluster on the register's clock, from the lists that "
-        "flow/scripts/spare_list.tcl writes. Fails on a distance over the limit, a clock with registers "
-        "and no cluster, or an incomplete cluster.")
+        "the nearest free spare of that kind in a cluster on the register's clock, from the lists that "
+        "flow/scripts/spare_list.tcl writes, and the spares already used. Fails on a distance over the "
+        "limit, a clock with registers and no cluster, or an incomplete cluster.")
     parser.add_argument("spares", help="spare list (CSV)")
     parser.add_argument("registers", help="register list (CSV)")
     parser.add_argument("--limit", required=True, type=float, help="worst distance allowed, um")
@@ -141,7 +152,22 @@ def main():
         print("spare_reach: FAIL, the lists could not be read")
         return 2
     clusters, problems = check_clusters(spares)
+    names = kind_names(spares)
     print(f"spare_reach: {len(spares)} spares in {len(clusters)} clusters from {arguments.spares}")
+
+    # list the used spares, which no register can count on
+    used = [row for row in spares if row["use"] == "used"]
+    for row in used:
+        print(f"spare_reach: used {row['instance']} (cluster {row['cluster']}, role {row['role']})")
+    for row in clock_cells:
+        if row["use"] == "used":
+            print(f"spare_reach: used {row['instance']} (cluster {row['cluster']}, {row['role']})")
+    used_by_kind = {}
+    for row in used:
+        if row["role"] in ROLES:
+            kind = names[ROLES[row["role"]]]
+            used_by_kind[kind] = used_by_kind.get(kind, 0) + 1
+    print(f"spare_reach: {len(used)} of {len(spares)} spares used, reach counted over the free ones")
     print(f"spare_reach: {len(registers)} registers from {arguments.registers}")
     print(f"spare_reach: limit {arguments.limit:g} um")
 
@@ -157,14 +183,15 @@ def main():
             continue
         if cluster_count[clock] == 0:
             problems.append(f"{clock} has {len(on_clock)} registers and no cluster")
-        for kind in KINDS:
-            candidates = [row for row in spares if row["master"] == kind and row["cluster"] in clusters
+        for key, kind in names.items():
+            candidates = [row for row in spares if row["role"] in ROLES and ROLES[row["role"]] == key
+                          and row["use"] == "free" and row["cluster"] in clusters
                           and clusters[row["cluster"]]["clock"] == clock]
             if not candidates:
                 rows.append([clock, kind, cluster_count[clock], len(on_clock), "none", "", "", "", "", "", "",
                              "no spare"])
                 if cluster_count[clock]:
-                    problems.append(f"{clock}: no {kind} spare")
+                    problems.append(f"{clock}: no free {kind} spare")
                 continue
             distance, register, spare = worst_reach(on_clock, candidates)
             verdict = "over" if distance > arguments.limit else "ok"
@@ -181,7 +208,9 @@ def main():
                       "nearest spare"], short)
     counts = ", ".join(f"{clock} {cluster_count[clock]}" for clock in clocks)
     verdict = "FAIL" if problems else "PASS"
-    text += f"\nLimit {arguments.limit:g} um. Clusters per clock: {counts or 'none'}. {verdict}.\n"
+    used_text = ", ".join(f"{kind} {count}" for kind, count in used_by_kind.items())
+    text += f"\nLimit {arguments.limit:g} um, free spares only. Clusters per clock: {counts or 'none'}. "
+    text += f"Used spares by kind: {used_text or 'none'}. {verdict}.\n"
     print(text, end="")
 
     if arguments.csv:

@@ -98,5 +98,51 @@ with open(sys.argv[2], "w", newline="") as stream:
 PYTHON
 expect role_removed 1 "incomplete" "$work/role_removed.csv"
 
+# Mark the nand2 spares used, cluster by cluster in the order above, until
+# the free ones leave a register out of reach. A used spare stays in the
+# list, so every cluster is still complete.
+marked=()
+shown=""
+for cluster in "${order[@]}"; do
+    marked+=("$cluster")
+    python3 - "$spares" "$work/nand2_used.csv" "${marked[@]}" <<'PYTHON'
+import csv, sys
+lines = open(sys.argv[1]).readlines()
+reader = csv.DictReader([line for line in lines if not line.startswith("#")])
+rows = list(reader)
+for row in rows:
+    if row["role"] == "nand2" and row["cluster"] in sys.argv[3:]:
+        row["use"] = "used"
+with open(sys.argv[2], "w", newline="") as stream:
+    stream.write("".join(line for line in lines if line.startswith("#")))
+    writer = csv.DictWriter(stream, reader.fieldnames, lineterminator="\n")
+    writer.writeheader()
+    writer.writerows(rows)
+PYTHON
+    if ! python3 "$check" "$work/nand2_used.csv" "$registers" --limit "$limit" > /dev/null 2>&1; then
+        shown=$cluster
+        break
+    fi
+done
+if [[ -z $shown ]]; then
+    echo "spare_reach test: no nand2 marked used breaks the reach"
+    failed=$((failed + 1))
+else
+    echo "spare_reach test: nand2 marked used in clusters ${marked[*]}"
+    expect nand2_used 1 "over the limit\|no free" "$work/nand2_used.csv"
+    if grep -q "^spare_reach: used spare_${shown}_nand2 (cluster $shown, role nand2)" "$work/nand2_used.log" \
+        && grep -q "Used spares by kind: [^ ]* ${#marked[@]}\." "$work/nand2_used.log"; then
+        echo "spare_reach test: nand2_used lists the used spares and counts ${#marked[@]}"
+        passed=$((passed + 1))
+    else
+        echo "spare_reach test: nand2_used does not list or count the used spares"
+        failed=$((failed + 1))
+    fi
+fi
+
+# A use other than free or used is not read.
+sed '0,/,free,/s//,spare,/' "$spares" > "$work/bad_use.csv"
+expect bad_use 2 "not free or used" "$work/bad_use.csv"
+
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
