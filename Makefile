@@ -984,9 +984,16 @@ define spare_reach
 	tests/checks/spare_reach.sh $(1)/results/$(2)_spares.csv $(1)/results/$(2)_registers.csv $(3)
 endef
 
-.PHONY: spares-plane-r12 spares-top-r12
+.PHONY: spares-plane-r12 spares-top-r12 test-spare-list
 spares-plane-r12: $(R12_PLANE)/results/eet_plane_spares.csv
 	$(call spare_reach,$(R12_PLANE),eet_plane,150)
+	$(MAKE) --no-print-directory test-spare-list
+
+# The spare list on the partition's routed DEF, which must give the rows of
+# the list built from its database, and on edited copies of it: spares used,
+# a spare of the wrong function and renamed cells
+test-spare-list: $(R12_PLANE)/results/eet_plane_spares.csv
+	tests/checks/spare_list.sh $(R12_PLANE)/results/6_final.def $<
 
 # picture of the partition's spare clusters, from its routed DEF
 $(R12_PLANE)/eet_plane_spares.png: $(R12_PLANE)/results/6_final.def flow/tumut_eet/eco_picture.py
