@@ -12,11 +12,13 @@ if [ ! -s "$netlist" ]; then
 fi
 rm -rf $out
 mkdir -p $out
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+cell_liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+sram_liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
 
 # find a flop deep in chains 1 and 2 of the good netlist
-python3 tests/scan/scan_chains.py --top eet_plane --cells $cells --out $out/chains.txt --flops $out/flops.txt \
-    "$netlist" > $out/trace.log || { echo "bad-scan: ERROR the good netlist does not trace"; exit 1; }
+echo "bad-scan: tracing $netlist"
+python3 tests/scan/scan_chains.py --top eet_plane --liberty $cell_liberty $sram_liberty --out $out/chains.txt \
+    --flops $out/flops.txt "$netlist" > $out/trace.log || { echo "bad-scan: ERROR the good netlist does not trace"; exit 1; }
 broken=$(awk '$1 == 1 && $2 == 100 { print $3 }' $out/flops.txt)
 unshifted=$(awk '$1 == 2 && $2 == 200 { print $3 }' $out/flops.txt)
 if [ -z "$broken" ] || [ -z "$unshifted" ]; then
@@ -68,4 +70,30 @@ tie_pin "$unshifted" SCE $out/scan_enable.v || exit 1
 expect_failure scan_enable "scan: chain 2 bit"
 
 echo "bad-scan: $((2 - failures)) of 2 broken netlists failed the check"
-[ $failures -eq 0 ]
+
+# Rename the scan flops, a buffer and an inverter in copies of the netlist
+# and the Liberty file. The tracer must find the same chains, and must fail
+# where the Liberty file keeps the old names.
+renames="s/\bsg13g2_sdfrbpq_1\b/eet_scan_flop/g; s/\bsg13g2_sdfrbpq_2\b/eet_scan_flop_2/g; s/\bsg13g2_buf_2\b/eet_buffer_2/g; s/\bsg13g2_inv_1\b/eet_inverter/g"
+sed "$renames" "$netlist" > $out/renamed.v
+sed "$renames" $cell_liberty > $out/renamed.lib
+renamed_failures=0
+echo "bad-scan: renamed: tracing $out/renamed.v on $out/renamed.lib"
+if python3 tests/scan/scan_chains.py --top eet_plane --liberty $out/renamed.lib $sram_liberty --out $out/renamed_chains.txt \
+    --flops $out/renamed_flops.txt $out/renamed.v > $out/renamed.log 2>&1 \
+    && cmp -s $out/renamed_chains.txt $out/chains.txt && cmp -s $out/renamed_flops.txt $out/flops.txt; then
+    echo "bad-scan: renamed: the same $(wc -l < $out/chains.txt) chains and $(wc -l < $out/flops.txt) flops"
+else
+    echo "bad-scan: renamed: ERROR the chains differ from those of the kit's names (see $out/renamed.log)"
+    renamed_failures=$((renamed_failures + 1))
+fi
+echo "bad-scan: renamed_unknown: tracing $out/renamed.v on the kit's Liberty file"
+if ! python3 tests/scan/scan_chains.py --top eet_plane --liberty $cell_liberty $sram_liberty --out $out/unknown_chains.txt \
+    $out/renamed.v > $out/renamed_unknown.log 2>&1 && grep -q "which no Liberty file or module describes" $out/renamed_unknown.log; then
+    echo "bad-scan: renamed_unknown: the trace failed as it must ($(grep -m 1 "^scan: ERROR" $out/renamed_unknown.log | cut -c1-120))"
+else
+    echo "bad-scan: renamed_unknown: ERROR the trace took cells that no Liberty file describes"
+    renamed_failures=$((renamed_failures + 1))
+fi
+echo "bad-scan: $((2 - renamed_failures)) of 2 renamed cases as expected"
+[ $failures -eq 0 ] && [ $renamed_failures -eq 0 ]

@@ -181,8 +181,77 @@ def port_bits(module, name):
     return [f"{name}[{index}]" for index in range(high, low + step, step)]
 
 
+LIBERTY_TOKEN = re.compile(r"""
+    (?P<space>\s+|\\\n)
+  | (?P<comment>/\*.*?\*/|//[^\n]*)
+  | (?P<string>"(?:[^"\\]|\\.)*")
+  | (?P<symbol>[{}():;,])
+  | (?P<word>[^\s{}():;,"]+)
+""", re.VERBOSE | re.DOTALL)
+
+
+class Group:
+    def __init__(self, kind, names):
+        self.kind = kind
+        self.names = names
+        self.attributes = {}
+        self.groups = []
+
+    def find(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+
+def read_liberty(path):
+    """The groups of a Liberty file, as nested Group objects."""
+    text = open(path).read()
+    tokens = []
+    for match in LIBERTY_TOKEN.finditer(text):
+        kind = match.lastgroup
+        if kind == "string":
+            tokens.append(match.group()[1:-1])
+        elif kind in ("symbol", "word"):
+            tokens.append(match.group())
+    root = Group("file", [])
+    stack = [root]
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "}":
+            stack.pop()
+            if not stack:
+                raise NetlistError(f"{path}: a group closes twice")
+            index += 1
+            continue
+        if token == ";":
+            index += 1
+            continue
+        following = tokens[index + 1] if index + 1 < len(tokens) else None
+        if following == ":":
+            # one token a value, since some files leave out the semicolon
+            stack[-1].attributes[token] = tokens[index + 2] if index + 2 < len(tokens) else ""
+            index += 3
+        elif following == "(":
+            close = tokens.index(")", index)
+            names = [name for name in tokens[index + 2:close] if name != ","]
+            index = close + 1
+            if index < len(tokens) and tokens[index] == "{":
+                group = Group(token, names)
+                stack[-1].groups.append(group)
+                stack.append(group)
+                index += 1
+            else:
+                stack[-1].attributes.setdefault(token, names)
+        else:
+            raise NetlistError(f"{path}: cannot read Liberty near '{token}'")
+    if len(stack) != 1:
+        raise NetlistError(f"{path}: ends inside a group")
+    return root
+
+
 class Cells:
-    """Cell kinds from the kit's Verilog models."""
+    """Cell kinds and pin roles from the Liberty files: scan flops by their
+    test cell, clock gates by their clock-gating pins, buffers and inverters
+    by their function."""
 
     def __init__(self, paths):
         self.buffers = set()
@@ -190,27 +259,58 @@ class Cells:
         self.scan_flops = set()
         self.clock_gates = set()
         self.outputs = {}
+        self.buses = {}
+        self.input = {}
+        self.clock = {}
+        self.scan_in = {}
+        self.scan_out = {}
         for path in paths:
-            text = open(path).read()
-            for match in re.finditer(r"^module\s+(\w+)\s*\(([^)]*)\)\s*;(.*?)^endmodule", text, re.M | re.S):
-                name, body = match.group(1), match.group(3)
-                inputs = re.findall(r"^\s*input\s+([\w\s,]+);", body, re.M)
-                outputs = re.findall(r"^\s*output\s+([\w\s,]+);", body, re.M)
-                inputs = [pin.strip() for group in inputs for pin in group.split(",")]
-                outputs = [pin.strip() for group in outputs for pin in group.split(",")]
-                self.outputs[name] = outputs
-                function = body.split("specify")[0]
-                gates = re.findall(r"^\s*(\w+)\s*\(", function, re.M)
-                if "SCD" in inputs and "Q" in outputs:
-                    self.scan_flops.add(name)
-                elif "CLK" in inputs and outputs == ["GCLK"]:
-                    self.clock_gates.add(name)
-                elif inputs == ["A"] and len(outputs) == 1 and gates == ["buf"]:
-                    self.buffers.add(name)
-                elif inputs == ["A"] and len(outputs) == 1 and gates == ["not"]:
-                    self.inverters.add(name)
+            for library in read_liberty(path).find("library"):
+                for cell in library.find("cell"):
+                    self.add(cell)
         if not self.scan_flops or not self.buffers or not self.inverters:
-            raise NetlistError("no scan flops, buffers or inverters in the cell models")
+            raise NetlistError("no scan flops, buffers or inverters in the Liberty files")
+
+    def add(self, cell):
+        name = cell.names[0]
+        pins = {pin.names[0]: pin for pin in cell.find("pin")}
+        inputs = [pin for pin, group in pins.items() if group.attributes.get("direction") == "input"]
+        outputs = [pin for pin, group in pins.items() if group.attributes.get("direction") == "output"]
+        buses = {bus.names[0]: bus.attributes.get("direction") for bus in cell.find("bus")}
+        self.outputs[name] = outputs + [bus for bus, direction in buses.items() if direction == "output"]
+        self.buses[name] = set(buses)
+
+        # a flop's clock from its ff group, its scan pins from its test cell
+        flops = cell.find("ff")
+        tests = cell.find("test_cell")
+        if flops and tests:
+            clock = re.sub(r"[!'()\s]", "", flops[0].attributes.get("clocked_on", ""))
+            roles = {}
+            for pin in tests[0].find("pin"):
+                roles.setdefault(pin.attributes.get("signal_type"), pin.names[0])
+            if clock in inputs and "test_scan_in" in roles and "test_scan_out" in roles:
+                self.scan_flops.add(name)
+                self.clock[name] = clock
+                self.scan_in[name] = roles["test_scan_in"]
+                self.scan_out[name] = roles["test_scan_out"]
+            return
+        if "clock_gating_integrated_cell" in cell.attributes:
+            clocks = [pin for pin in inputs if pins[pin].attributes.get("clock_gate_clock_pin") == "true"]
+            gated = [pin for pin in outputs if pins[pin].attributes.get("clock_gate_out_pin") == "true"]
+            if len(clocks) == 1 and len(gated) == 1:
+                self.clock_gates.add(name)
+                self.clock[name] = clocks[0]
+                self.outputs[name] = gated
+            return
+        if len(inputs) == 1 and len(outputs) == 1:
+            function = re.sub(r"\s", "", pins[outputs[0]].attributes.get("function", ""))
+            source = inputs[0]
+            if function in (source, f"({source})"):
+                self.buffers.add(name)
+                self.input[name] = source
+            elif function in (f"!{source}", f"!({source})", f"{source}'", f"({source})'"):
+                self.inverters.add(name)
+                self.input[name] = source
 
 
 class Level:
@@ -231,6 +331,7 @@ class Level:
         self.drivers = {}
         self.pins = {}
         self.flops = []
+        self.cell_of = {}
         self.blocks = []
         for cell, name, connections in module.instances:
             if cell in modules:
@@ -246,16 +347,21 @@ class Level:
                     for inner_bit, outer_bit in zip(inner, outer):
                         self.attach(name, cell, inner_bit, outer_bit, block.ports[pin] == "input")
                 continue
+            if cell not in cells.outputs:
+                raise NetlistError(f"{module.name}: {name} is a {cell}, which no Liberty file or module describes")
+            self.cell_of[name] = cell
             if cell in cells.scan_flops:
                 self.flops.append(name)
-            if cell not in cells.outputs:
-                continue
             for pin, terms in connections.items():
                 bits = expand(module, terms)
-                if len(bits) > 1:
+                is_input = pin not in cells.outputs[cell]
+                if len(bits) > 1 and pin in cells.buses[cell]:
+                    for position, bit in enumerate(reversed(bits)):
+                        self.attach(name, cell, f"{pin}[{position}]", bit, is_input)
+                elif len(bits) > 1:
                     raise NetlistError(f"{module.name}: {name}.{pin} has {len(bits)} bits")
-                if bits:
-                    self.attach(name, cell, pin, bits[0], pin not in cells.outputs.get(cell, []))
+                elif bits:
+                    self.attach(name, cell, pin, bits[0], is_input)
 
     def find(self, net):
         root = net
@@ -294,9 +400,9 @@ class Level:
                 return "an undriven net"
             instance, cell, _ = driver
             if cell in self.cells.buffers or cell in self.cells.inverters:
-                net = self.net_of(instance, "A")
+                net = self.net_of(instance, self.cells.input[cell])
             elif cell in self.cells.clock_gates:
-                net = self.net_of(instance, "CLK")
+                net = self.net_of(instance, self.cells.clock[cell])
             else:
                 return f"logic ({instance})"
         return "a loop"
@@ -316,11 +422,11 @@ class Level:
             if net in outputs:
                 links.append(("port", outputs[net], parity))
             for instance, cell, pin in self.loads.get(net, []):
-                if cell in self.cells.scan_flops and pin == "SCD":
+                if cell in self.cells.scan_flops and pin == self.cells.scan_in[cell]:
                     links.append(("flop", instance, parity))
                 elif cell in self.modules and pin.startswith("scan_in["):
                     links.append(("block", (instance, cell, pin), parity))
-                elif pin == "A" and (cell in self.cells.buffers or cell in self.cells.inverters):
+                elif pin == self.cells.input.get(cell):
                     out = self.cells.outputs[cell][0]
                     following = self.net_of(instance, out)
                     if following is not None:
@@ -378,9 +484,10 @@ class Tracer:
                     raise NetlistError(f"{name} chain {index}: loops at {target}")
                 flops.append(target)
                 length += 1
-                net = level.net_of(target, "Q")
+                scan_out = self.cells.scan_out[level.cell_of[target]]
+                net = level.net_of(target, scan_out)
                 if net is None:
-                    raise NetlistError(f"{name} chain {index}: {target} has no Q connection")
+                    raise NetlistError(f"{name} chain {index}: {target} has no {scan_out} connection")
                 last = target
             else:
                 instance, cell, pin = target
@@ -398,7 +505,7 @@ class Tracer:
                 last = f"{instance}.scan_out"
             if len(flops) > limit:
                 raise NetlistError(f"{name} chain {index}: does not end")
-        clocks = {level.clock_root(level.net_of(flop, "CLK")) for flop in flops}
+        clocks = {level.clock_root(level.net_of(flop, self.cells.clock[level.cell_of[flop]])) for flop in flops}
         for instance, cell, pin in entered:
             for port in self.cache[(cell, int(pin[len("scan_in["):-1]))]["clocks"]:
                 clocks.add(level.clock_root(level.net_of(instance, port)) if port in self.modules[cell].ports else port)
@@ -410,7 +517,7 @@ class Tracer:
 def main():
     parser = argparse.ArgumentParser(description="trace the scan chains of a netlist")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--cells", required=True, nargs="+", help="the kit's cell models")
+    parser.add_argument("--liberty", required=True, nargs="+", help="the Liberty files of the cells")
     parser.add_argument("--out", required=True, help="chain table for the testbench")
     parser.add_argument("--flops", help="every chain's flops in shift order")
     parser.add_argument("netlists", nargs="+")
@@ -429,7 +536,8 @@ def main():
                 modules[name] = module
         if options.top not in modules:
             raise NetlistError(f"no module {options.top} in the netlists")
-        tracer = Tracer(modules, Cells(options.cells))
+        print(f"scan: reading {' '.join(options.liberty)}", flush=True)
+        tracer = Tracer(modules, Cells(options.liberty))
         top = tracer.level(options.top)
         if "scan_in" not in top.module.ports or "scan_out" not in top.module.ports:
             raise NetlistError(f"{options.top} has no scan_in or scan_out port")
