@@ -41,7 +41,9 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 models="$cells/sg13g2_stdcell.v $cells/sg13g2_udp.v $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v
     $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-for model in $models; do
+liberty="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+    $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib"
+for model in $models $liberty; do
     if [ ! -s $model ]; then
         echo "scan-shift: ERROR no cell model $model"
         exit 1
@@ -52,7 +54,7 @@ mkdir -p $out
 
 # trace the chains
 echo "scan-shift: $level, tracing the chains of $*"
-python3 tests/scan/scan_chains.py --top $top --cells $cells/sg13g2_stdcell.v --out $out/chains.txt \
+python3 tests/scan/scan_chains.py --top $top --liberty $liberty --out $out/chains.txt \
     --flops $out/flops.txt "$@" | tee $out/trace.log
 traced=${PIPESTATUS[0]}
 if [ ! -s $out/chains.txt ]; then
