@@ -834,7 +834,8 @@ foreach number [lsort -integer [dict keys $cluster_numbers]] {
     }
 
     # The clock gate is held off by an enable tied low, and its test enable
-    # follows the scan enable. Any other enable makes it used.
+    # follows the scan enable. An enable tied high or on any other net makes
+    # it used.
     if {[dict exists $clock_gates_of $cluster]} {
         set inst [dict get $clock_gates_of $cluster]
         set used 0
@@ -851,10 +852,11 @@ foreach number [lsort -integer [dict keys $cluster_numbers]] {
             set input [input_of $inst $iterm $cluster]
             if {$input eq ""} continue
             if {[lindex $input 0] eq "tie"} {
-                if {[lindex $input 2] ne "0"} {
-                    problem "[$inst getName]: $pin is tied high"
+                if {[lindex $input 2] eq "0"} {
+                    incr held
+                } else {
+                    set used 1
                 }
-                incr held
             } elseif {![on_scan_enable [$iterm getNet]]} {
                 set used 1
             }

@@ -49,12 +49,13 @@ fi
 registers=$(($(rows "$work/given_registers.csv" | wc -l) - 1))
 
 # Two logic spare inputs and the spare flop's D of cluster c05 go onto the
-# outputs of three registers.
+# outputs of three registers, and its clock gate's GATE onto the high tie.
 mapfile -t sources < <(rows "$work/given_registers.csv" | tail -n +2 | cut -d, -f1 | grep -v '[\\[]' | head -3)
 if [[ ${#sources[@]} -ne 3 ]]; then
     fail "used: no three plain register names in the register list"
 else
-    if CONNECT="spare_c05_nand2/A=${sources[0]}/Q spare_c05_nor2/B=${sources[1]}/Q spare_c05_flop/D=${sources[2]}/Q" \
+    if CONNECT="spare_c05_nand2/A=${sources[0]}/Q spare_c05_nor2/B=${sources[1]}/Q spare_c05_flop/D=${sources[2]}/Q \
+        spare_c05_clock_gate/GATE=spare_c05_tiehi/L_HI" \
         DESIGN_DEF=$def LEFS="$tech_lef $cell_lef $sram_lef" EDITED_DEF=$work/used.def \
         openroad -no_init -threads 4 -exit tests/checks/spare_use.tcl > "$work/used_edit.log" 2>&1; then
         grep "^spare use:" "$work/used_edit.log"
@@ -64,11 +65,12 @@ else
     if run_list used "$work/used.def" "$cell_lef" "$liberty"; then
         used_rows=$(rows "$work/used.csv" | grep -c ',used,')
         grep ',used,' "$work/used.csv" | cut -d, -f1,3,9,10
-        if [[ $used_rows -eq 3 ]] \
+        if [[ $used_rows -eq 4 ]] \
             && grep -q "^spare_c05_nand2,.*,used,A=net " "$work/used.csv" \
             && grep -q "^spare_c05_nor2,.*,used,A=0 (spare_c05_tielo_0); B=net " "$work/used.csv" \
-            && grep -q "^spare_c05_flop,.*,used,CLK=clk_core; D=net [^;]*; RESET_B=1 (spare_c05_tiehi)" "$work/used.csv"; then
-            pass "used: the three spares are marked used with their new nets"
+            && grep -q "^spare_c05_flop,.*,used,CLK=clk_core; D=net [^;]*; RESET_B=1 (spare_c05_tiehi)" "$work/used.csv" \
+            && grep -q "^spare_c05_clock_gate,.*,used,CLK=clock clk_core; GATE=1 (spare_c05_tiehi); SCE=net " "$work/used.csv"; then
+            pass "used: the four spares are marked used with their new nets"
         else
             fail "used: $used_rows spares marked used, or their inputs are not given as nets"
         fi
