@@ -87,8 +87,8 @@ Metal-only changes
 
 From release 1.2 both levels hold spare clusters, listed in the hand-off
 views ``eet_plane_spares.csv`` and ``tumut_eet_spares.csv`` with each
-instance, its cell, role, cluster, clock, place and what its inputs are tied
-to. A cluster holds two inverters, two buffers, a NAND2, a NOR2, an
+instance, its cell, role, cluster, clock, place, whether it is free or used
+and what its inputs are on. A cluster holds two inverters, two buffers, a NAND2, a NOR2, an
 AND-OR-invert, an OR-AND-invert, an XNOR2, a MUX2, a scan flop with reset
 and three tie cells, and in a partition a clock gate held off in front of
 the flop (*Tumut-EET specification*, "Spare cells"). Every
@@ -114,6 +114,10 @@ To make a fix in the metal layers alone:
 4. Route only the changed nets, keep every cell where it stands, and
    check the base layers against the previous release (the frozen check's
    ``base_layers``).
+5. Make the spare list again. It marks each cell you took as used and gives
+   its new nets in place of the ties, and the reach table then counts only
+   the free spares, so you can see whether every register is still in reach
+   of each kind.
 
 A spare flop at the top hangs on a leaf of the tree that is not balanced for
 it: its clock arrives within 29 ps of the registers beside it

@@ -131,9 +131,10 @@ Weaknesses of release 1.2: the partition's spare flops stand off the scan
 chains behind clock gates held off (a fix links one in by metal, as the
 integration notes describe), and the scan tracer knows them by name; the
 top's spares moved up to 87 registers' clocks by more than 10 ps (66 ps at
-most); the spare list's checks know flip-flops by the kit's cell names; and
-the partition's spares cost 2.5% of its cell area, more than the aim of 1%,
-because the reach sets their count.
+most); the spare list checks each role's function but not its drive
+strength, so it does not tell `inv_1` from `inv_2`; and the partition's
+spares cost 2.5% of its cell area, more than the aim of 1%, because the
+reach sets their count.
 
 ## Hand-off views
 
@@ -178,7 +179,8 @@ python-sat, which `scripts/install.sh` installs.
 | `make layout-plane-r12`, `signoff-plane-r12`, `checks-plane-r12`, `views-plane-r12` | the release 1.2 partition's layout, sign-off, own checks and views |
 | `make trial-plane-r12`, `check-trial-r12`, `area-table-r12` | the release 1.2 partition without spares, its floorplan check with the planned spare area, and cells and area by kind at each stage for releases 1.0 and 1.2 |
 | `make layout-top-r12`, `signoff-top-r12`, `checks-top-r12`, `handoff-top-r12` | the release 1.2 top's spare stage on the routed release 1.1 top, its sign-off, own checks and hand-off views |
-| `make spares-plane-r12`, `spares-top-r12` | the spare list of each level, the reach report by kind and clock, and its failing cases (a cluster and a role removed) |
+| `make spares-plane-r12`, `spares-top-r12` | the spare list of each level, the reach report by kind and clock over the free spares, and its failing cases (a cluster and a role removed, spares marked used until a register is out of reach, an unknown use) |
+| `make test-spare-list` | the spare list on the partition's routed DEF and on edited copies: spares moved onto signal nets marked used, a spare of the wrong function, renamed cells with and without their Liberty, no Liberty |
 | `make rules-inputs-r12` | the rule report on both inputs of both release 1.2 levels |
 | `make picture-plane-r12` | picture of the partition's spare clusters |
 | `make layout-eco`, `signoff-eco`, `checks-eco`, `handoff-eco` | the ECO's layout stage, its sign-off, the own checks and the hand-off views on the ECO'd top |
