@@ -964,10 +964,13 @@ check-trial-r12:
 	$(R12_TRIAL_MAKE) check-floorplan-routed-plane PLANNED_AREA=$(R12_PLANNED_SPARE_AREA)
 
 # Spare lists of each level, a hand-off view, and the register lists beside
-# them: spare_lists LEVEL_DIR, NAME
+# them: spare_lists LEVEL_DIR, NAME. The cells are told apart by their
+# Liberty functions.
+SPARE_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
 define spare_lists
 $(1)/results/$(2)_spares.csv $(1)/results/$(2)_registers.csv &: $(1)/results/6_final.def flow/scripts/spare_list.tcl
-	$$(call layout_script,flow/scripts/spare_list.tcl,DESIGN_ODB=$(1)/results/6_final.odb \
+	$$(call layout_script,flow/scripts/spare_list.tcl,DESIGN_ODB=$(1)/results/6_final.odb LIB_FILES="$(SPARE_LIBS)" \
 	    SPARE_LIST=$(1)/results/$(2)_spares.csv REGISTER_LIST=$(1)/results/$(2)_registers.csv)
 endef
 $(eval $(call spare_lists,$(R12_PLANE),eet_plane))
@@ -981,9 +984,16 @@ define spare_reach
 	tests/checks/spare_reach.sh $(1)/results/$(2)_spares.csv $(1)/results/$(2)_registers.csv $(3)
 endef
 
-.PHONY: spares-plane-r12 spares-top-r12
+.PHONY: spares-plane-r12 spares-top-r12 test-spare-list
 spares-plane-r12: $(R12_PLANE)/results/eet_plane_spares.csv
 	$(call spare_reach,$(R12_PLANE),eet_plane,150)
+	$(MAKE) --no-print-directory test-spare-list
+
+# The spare list on the partition's routed DEF, which must give the rows of
+# the list built from its database, and on edited copies of it: spares used,
+# a spare of the wrong function and renamed cells
+test-spare-list: $(R12_PLANE)/results/eet_plane_spares.csv
+	tests/checks/spare_list.sh $(R12_PLANE)/results/6_final.def $<
 
 # picture of the partition's spare clusters, from its routed DEF
 $(R12_PLANE)/eet_plane_spares.png: $(R12_PLANE)/results/6_final.def flow/tumut_eet/eco_picture.py
