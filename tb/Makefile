@@ -25,11 +25,23 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
 cases:
 	cd $(ROOT) && python3 model/generate_cases.py
 
-# Fail where tests/cases no longer matches the model or the RTL's TEMPLATES
+# Fail where a case that the model writes no longer matches tests/cases or the RTL's TEMPLATES. Later
+# releases add cases of their own to the folder, so only the files that this generator writes are compared.
+GENERATOR ?= model/generate_cases.py
+CASES ?= $(ROOT)/tests/cases
+CASE_NAMES ?=
+
 check-cases:
 	rm -rf $(BUILD)/cases
-	cd $(ROOT) && python3 model/generate_cases.py --out $(BUILD)/cases > /dev/null
-	diff -rq $(BUILD)/cases $(ROOT)/tests/cases && echo "tests/cases matches the model"
+	cd $(ROOT) && python3 $(GENERATOR) $(CASE_NAMES) --out $(BUILD)/cases > /dev/null
+	@written=0; differ=0; \
+	for file in $(BUILD)/cases/*.hex; do \
+	  [ -f "$$file" ] || continue; written=$$((written + 1)); \
+	  if ! cmp -s $$file $(CASES)/$$(basename $$file); then echo "differs: $$(basename $$file)"; differ=$$((differ + 1)); fi; \
+	done; \
+	if [ $$written -eq 0 ]; then echo "check-cases: ERROR $(GENERATOR) wrote no case"; exit 1; fi; \
+	if [ $$differ -ne 0 ]; then echo "check-cases: $$differ of $$written files differ from $(CASES)"; exit 1; fi; \
+	echo "check-cases: the $$written files that $(GENERATOR) writes match $(CASES)"
 
 build: $(BUILD)/obj/Vtb_tumut_eet
 
@@ -47,9 +59,10 @@ run: build
 # Partition testbench, on the RTL folder PLANE_RTL
 PLANE_BUILD ?= $(BUILD)/plane
 PLANE_RTL ?= rtl
+PLANE_BENCH ?= tb/tb_eet_plane.sv
 PLANE_DESIGN := $(ROOT)/designs/eet_plane.json
 PLANE_SOURCES = $(patsubst rtl/%,$(PLANE_RTL)/%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PLANE_DESIGN))) \
-                tb/tb_eet_plane.sv
+                $(PLANE_BENCH)
 PLANE_FLAGS := $(subst --top-module tb_tumut_eet,--top-module tb_eet_plane,$(VERILATOR_FLAGS))
 
 plane-build: $(PLANE_BUILD)/obj/Vtb_eet_plane
