@@ -1113,6 +1113,23 @@ $(R13_SRC)/sources.stamp: $(TOP_RTL) tb/tb_tumut_eet.sv tb/tb_eet_plane.sv model
 .PHONY: r13-sources
 r13-sources: $(R13_SRC)/sources.stamp
 
+# The release 1.3 cases are written into tests/cases by the patched generator.
+# Its check writes every case again, those of release 1.2 too, and compares
+# each file that it writes with tests/cases, so it also fails where the rule
+# would change a release 1.2 case.
+R13_GENERATOR = $(R13_SRC)/model/generate_cases.py
+R13_CASES = isolated
+
+.PHONY: r13-cases check-r13-cases test-check-r13-cases
+r13-cases: $(R13_SRC)/sources.stamp
+	python3 $(R13_GENERATOR) $(R13_CASES) --out tests/cases
+
+check-r13-cases: $(R13_SRC)/sources.stamp
+	$(MAKE) --no-print-directory -f tb/Makefile check-cases GENERATOR=$(R13_GENERATOR) BUILD=$(CURDIR)/$(R13)
+
+test-check-r13-cases: $(R13_SRC)/sources.stamp
+	tests/checks/r13_cases.sh $(R13_GENERATOR) $(R13)/bad_cases
+
 # ------------------------------------------------------------------------------
 # Scan shift and reset checks
 # ------------------------------------------------------------------------------
