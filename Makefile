@@ -1130,6 +1130,60 @@ check-r13-cases: $(R13_SRC)/sources.stamp
 test-check-r13-cases: $(R13_SRC)/sources.stamp
 	tests/checks/r13_cases.sh $(R13_GENERATOR) $(R13)/bad_cases
 
+# Both release 1.3 benches, the top's and the patched partition bench, are
+# built on the release 1.3 RTL, where every run must pass, and on the release
+# 1.2 RTL, where the runs that the isolated-dot rule alters must fail with the
+# bench's own verdict and all others must pass. A crash or the watchdog is no
+# verdict.
+R13_BENCH = build/tb_r13
+R13_RELEASE_BENCH = build/tb_r13_release
+R13_PLANE_BENCH = $(R13_SRC)/tb/tb_eet_plane.sv
+R13_PLANE_RUNS = +test=isolated +verilator+rand+reset+2 +verilator+seed+17
+R13_TOP_ALTERED = isolated
+R13_PLANE_ALTERED = isolated registers
+R13_JOBS = 4
+
+$(R13)/release_bench.json: designs/tumut_eet_r13.json
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["files"] = [f.replace("$(R13_RTL)/", "$(ECO_RTL)/") for f in d["files"]]; json.dump(d, sys.stdout, indent=2)' $< > $@
+
+# The partition bench's runs: release 1.2's, then release 1.3's
+$(R13)/plane_bench.json: designs/eet_plane_r13.json signoff/eet_plane_r12.toml Makefile
+	@mkdir -p $(@D)
+	python3 -c 'import json, re, sys, tomllib; d = json.load(open(sys.argv[1])); b = [b for b in tomllib.load(open(sys.argv[2], "rb"))["extra_bench"] if b["top"] == "tb_eet_plane"][0]; d["bench"] = dict(top=b["top"], plusargs={re.search(r"test=(\w+)", r)[1]: r for r in b["plusargs"] + sys.argv[3:]}); json.dump(d, sys.stdout, indent=2)' \
+	    designs/eet_plane_r13.json signoff/eet_plane_r12.toml "$(R13_PLANE_RUNS)" > $@
+
+.PHONY: test-r13-bench
+test-r13-bench: $(R13_SRC)/sources.stamp $(ECO)/sources.stamp $(R13)/release_bench.json $(R13)/plane_bench.json
+	@echo "test-r13-bench: building the top bench on release 1.3 and release 1.2"
+	$(MAKE) --no-print-directory -C tb build DESIGN=$(CURDIR)/designs/tumut_eet_r13.json BUILD=$(CURDIR)/$(R13_BENCH) JOBS=$(R13_JOBS)
+	$(MAKE) --no-print-directory -C tb build DESIGN=$(CURDIR)/$(R13)/release_bench.json BUILD=$(CURDIR)/$(R13_RELEASE_BENCH) JOBS=$(R13_JOBS)
+	@echo "test-r13-bench: building the partition bench on release 1.3 and release 1.2"
+	$(MAKE) --no-print-directory -f tb/Makefile plane-build PLANE_RTL=$(R13_RTL) PLANE_BENCH=$(R13_PLANE_BENCH) \
+	    PLANE_BUILD=$(CURDIR)/$(R13_BENCH)/plane JOBS=$(R13_JOBS)
+	$(MAKE) --no-print-directory -f tb/Makefile plane-build PLANE_RTL=$(ECO_RTL) PLANE_BENCH=$(R13_PLANE_BENCH) \
+	    PLANE_BUILD=$(CURDIR)/$(R13_RELEASE_BENCH)/plane JOBS=$(R13_JOBS)
+	@rm -rf $(R13_BENCH)/runs $(R13_RELEASE_BENCH)/runs $(R13_BENCH)/plane/runs $(R13_RELEASE_BENCH)/plane/runs
+	@echo "test-r13-bench: top bench on release 1.3"
+	@python3 tb/run_bench.py --design designs/tumut_eet_r13.json --program $(R13_BENCH)/obj/Vtb_tumut_eet \
+	    --logs $(R13_BENCH)/runs --jobs $(R13_JOBS) || true
+	@echo "test-r13-bench: top bench on release 1.2"
+	@python3 tb/run_bench.py --design $(R13)/release_bench.json --program $(R13_RELEASE_BENCH)/obj/Vtb_tumut_eet \
+	    --logs $(R13_RELEASE_BENCH)/runs --jobs $(R13_JOBS) || true
+	@echo "test-r13-bench: partition bench on release 1.3"
+	@python3 tb/run_bench.py --design $(R13)/plane_bench.json --program $(R13_BENCH)/plane/obj/Vtb_eet_plane \
+	    --logs $(R13_BENCH)/plane/runs --jobs $(R13_JOBS) || true
+	@echo "test-r13-bench: partition bench on release 1.2"
+	@python3 tb/run_bench.py --design $(R13)/plane_bench.json --program $(R13_RELEASE_BENCH)/plane/obj/Vtb_eet_plane \
+	    --logs $(R13_RELEASE_BENCH)/plane/runs --jobs $(R13_JOBS) || true
+	@status=0; \
+	echo "test-r13-bench: verdicts of the top bench tb_tumut_eet"; \
+	tb/judge_runs.sh "test-r13-bench: top bench" $(R13_BENCH)/runs $(R13_RELEASE_BENCH)/runs $(R13_TOP_ALTERED) || status=1; \
+	echo "test-r13-bench: verdicts of the partition bench tb_eet_plane"; \
+	tb/judge_runs.sh "test-r13-bench: partition bench" $(R13_BENCH)/plane/runs $(R13_RELEASE_BENCH)/plane/runs \
+	    $(R13_PLANE_ALTERED) || status=1; \
+	exit $$status
+
 # ------------------------------------------------------------------------------
 # Scan shift and reset checks
 # ------------------------------------------------------------------------------

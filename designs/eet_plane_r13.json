@@ -55,7 +55,8 @@
       "widest": "+test=widest",
       "resets": "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
       "sweep": "+test=sweep +verilator+rand+reset+2 +verilator+seed+7",
-      "reserved": "+test=reserved"
+      "reserved": "+test=reserved",
+      "isolated": "+test=isolated"
     },
     "instance": "dut.u_plane_c"
   },
