@@ -1130,6 +1130,20 @@ check-r13-cases: $(R13_SRC)/sources.stamp
 test-check-r13-cases: $(R13_SRC)/sources.stamp
 	tests/checks/r13_cases.sh $(R13_GENERATOR) $(R13)/bad_cases
 
+# the patched partition bench alone, on the release 1.3 RTL
+.PHONY: r13-plane-bench
+r13-plane-bench: $(R13_SRC)/sources.stamp $(R13)/plane_bench.json
+	$(MAKE) --no-print-directory -f tb/Makefile plane-build PLANE_RTL=$(R13_RTL) PLANE_BENCH=$(R13_PLANE_BENCH) \
+	    PLANE_BUILD=$(CURDIR)/$(R13_BENCH)/plane JOBS=$(R13_JOBS)
+	python3 tb/run_bench.py --design $(R13)/plane_bench.json --program $(R13_BENCH)/plane/obj/Vtb_eet_plane \
+	    --logs $(R13_BENCH)/plane/runs --jobs $(R13_JOBS)
+
+# Each release 1.3 fault damages a fresh copy of the release 1.3 sources, and
+# some run must fail on it. The copy is made clean again at the end.
+.PHONY: test-r13-faults
+test-r13-faults: $(R13)/plane_bench.json
+	tests/faults/r13_faults.sh
+
 # Both release 1.3 benches, the top's and the patched partition bench, are
 # built on the release 1.3 RTL, where every run must pass, and on the release
 # 1.2 RTL, where the runs that the isolated-dot rule alters must fail with the
