@@ -65,3 +65,74 @@ Layout stage
 broken patched netlist. ``make signoff-eco`` runs the ECO's sign-off, and
 ``make checks-eco handoff-eco`` run the project's own checks and build the
 hand-off views on the ECO'd top.
+
+Release 1.3: isolated dots
+==========================
+
+Release 1.3 adds ``ISOLATED_DOT``, bit 16 of ``NO_MATCH_CODE`` (the
+interface document, section "Isolated dots"). As in release 1.1 the
+sources of the earlier releases stay as they are, and the change is a set
+of patches in ``eco/release_1.3``. ``make r13-sources`` copies ``rtl/``, both
+testbenches and the model to ``build/r13/src`` and applies the release 1.1
+patches and then every release 1.3 patch there.
+
+=====================  =====================================================================
+File                   Contents
+=====================  =====================================================================
+``rtl.patch``          the change to ``rtl/eet_pulse_generator.v``
+``model.patch``        the rule in ``model/eet_model.py``, and the case ``isolated`` in
+                       ``model/generate_cases.py``
+``tb_plane.patch``     the rule in the partition bench's model, and its run ``isolated``
+=====================  =====================================================================
+
+The top bench takes the new case by its name and has no release 1.3 patch.
+The case, ``tests/cases/isolated.program.hex`` and ``isolated.expect.hex``,
+is written by the patched generator (``make r13-cases``) and says so in its
+first line. ``make check-r13-cases`` writes every case again with the
+patched generator and fails where any file differs from ``tests/cases``.
+No release 1.2 case writes bit 16, so all of them come out unchanged. The
+tests in *Testbenches*, "Release 1.3: isolated dots", describe the runs.
+
+Failing first
+-------------
+
+``make test-r13-bench`` builds the top bench and the patched partition
+bench on the release 1.3 RTL and on the release 1.2 RTL (``build/eco/rtl``).
+Every run must pass on release 1.3. On release 1.2 the runs that the rule
+alters (the top's ``isolated``, the partition's ``isolated`` and
+``registers``) must end in the bench's own ``BENCH FAIL`` with a nonzero
+error count, and the others must pass. A crash or the watchdog is no
+verdict and fails the target. It ended:
+
+.. code-block:: text
+
+   test-r13-bench: top bench: PASS, all 12 runs pass on release 1.3; on release 1.2 the altered runs fail (1) and the rest pass
+   test-r13-bench: partition bench: PASS, all 6 runs pass on release 1.3; on release 1.2 the altered runs fail (2) and the rest pass
+
+Faults
+------
+
+Each script in ``tests/faults`` damages the release 1.3 copy of
+``eet_pulse_generator.v`` after ``make r13-sources`` and exits with an error
+if the damage did not apply (a second run on the same copy does).
+``make test-r13-faults`` runs both benches on each in turn and restores the
+copy at the end.
+
+======================  ===========================================  ====================================
+Script                  Damage                                       Runs that fail
+======================  ===========================================  ====================================
+``r13_density_two``     an isolated dot is taken at a density of     top ``isolated``; partition
+                        at most 2                                    ``isolated``, ``registers``
+``r13_center_ignored``  the center value is left out of the rule     top ``isolated``; partition
+                                                                     ``isolated``, ``registers``
+``r13_enable_ignored``  the rule acts whatever ``ISOLATED_DOT``      top: all but ``reserved``;
+                        holds                                        partition ``isolated``,
+                                                                     ``templates``, ``resets``
+``r13_reset_one``       ``ISOLATED_DOT`` resets to 1                 top: none; partition ``isolated``
+======================  ===========================================  ====================================
+
+No top run can catch ``r13_reset_one``. Only a full packet makes the
+configuration valid after a reset, and it writes every plane's
+``NO_MATCH_CODE``, so the reset value never reaches a code at the top.
+The partition run ``isolated`` prints a page after a reset without that
+write, and ``make r13-plane-bench`` runs the partition bench alone.
