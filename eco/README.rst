@@ -67,7 +67,7 @@ broken patched netlist. ``make signoff-eco`` runs the ECO's sign-off, and
 hand-off views on the ECO'd top.
 
 Release 1.3: isolated dots
-==========================
+--------------------------
 
 Release 1.3 adds ``ISOLATED_DOT``, bit 16 of ``NO_MATCH_CODE`` (the
 interface document, section "Isolated dots"). As in release 1.1 the
@@ -94,7 +94,7 @@ No release 1.2 case writes bit 16, so all of them come out unchanged. The
 tests in *Testbenches*, "Release 1.3: isolated dots", describe the runs.
 
 Failing first
--------------
+~~~~~~~~~~~~~
 
 ``make test-r13-bench`` builds the top bench and the patched partition
 bench on the release 1.3 RTL and on the release 1.2 RTL (``build/eco/rtl``).
@@ -110,11 +110,11 @@ verdict and fails the target. It ended:
    test-r13-bench: partition bench: PASS, all 6 runs pass on release 1.3; on release 1.2 the altered runs fail (2) and the rest pass
 
 Faults
-------
+~~~~~~
 
 Each script in ``tests/faults`` damages the release 1.3 copy of
 ``eet_pulse_generator.v`` after ``make r13-sources`` and exits with an error
-if the damage did not apply (a second run on the same copy does).
+if the damage did not apply, as on a second run on the same copy.
 ``make test-r13-faults`` runs both benches on each in turn and restores the
 copy at the end.
 
