@@ -1233,11 +1233,13 @@ test-start-check: $(R12_PLANE_RESULTS)/6_final.def
 	tests/eco/start_check.sh $< $(R12_PLANE_RESULTS)/6_final.gds $(R13_PLANE_START_SHA256)
 
 # synthesis of the patched RTL, which the equivalence check compares
-$(eval $(call stage_key,$(R13_PLANE)/keys/synth.key,$(R13_SRC)/sources.stamp,$(R13_RTL)/*.v tools/synthesis.tcl $(PLANE_SDC),$(TOOL_VERSIONS) effort high))
+$(eval $(call stage_key,$(R13_PLANE)/keys/synth_patched.key,$(R13_SRC)/sources.stamp,$(R13_RTL)/*.v tools/synthesis.tcl $(PLANE_SDC),$(TOOL_VERSIONS) effort high))
 
+ifneq ($(PLANE),$(R13_PLANE))
 $(R13_NETLIST): SYNTH_EFFORT = high
-$(R13_NETLIST): $(R13_PLANE)/keys/synth.key
+$(R13_NETLIST): $(R13_PLANE)/keys/synth_patched.key
 	$(call synthesize,eet_plane,$(@D),$(PLANE_SDC),$(R13_RTL))
+endif
 
 .PHONY: synth-plane-r13
 synth-plane-r13: $(R13_NETLIST)
@@ -1266,6 +1268,7 @@ $(R13_ECO)/final.def: $(R13_PLANE)/keys/metal.key
 # the stock final report and GDS on the changed database
 R13_PLANE_FLOW = $(call layout_flow,eet_plane,$(R13_PLANE),$(R13_NETLIST),$(PLANE_SDC))
 
+ifneq ($(PLANE),$(R13_PLANE))
 $(R13_PLANE_RESULTS)/6_1_fill.odb: $(R13_ECO)/final.def $(R13_NETLIST) flow/eet_plane/metal_database.tcl
 	@mkdir -p $(@D)
 	$(call layout_script,flow/eet_plane/metal_database.tcl,DEF=$< DESIGN_ODB=$@)
@@ -1276,9 +1279,95 @@ $(R13_PLANE_RESULTS)/6_final.def $(R13_PLANE_RESULTS)/6_final.v &: $(R13_PLANE_R
 
 $(R13_PLANE_RESULTS)/6_final.gds: $(R13_PLANE_RESULTS)/6_final.def
 	$(R13_PLANE_FLOW) do-gds
+endif
 
 .PHONY: layout-plane-r13
 layout-plane-r13: $(R13_PLANE_RESULTS)/6_final.gds
+
+# The spare list of the changed partition marks each spare used and its new
+# nets; the reach report counts the free ones. Both are hand-off views.
+$(eval $(call spare_lists,$(R13_PLANE),eet_plane))
+
+.PHONY: spares-plane-r13
+# After the change the reach of the free spares is reported against release
+# 1.2's limit, which held for a full set: a register over it (exit 1) is a
+# figure of the report, while a list that can't be read (exit 2) fails.
+spares-plane-r13: $(R13_PLANE_RESULTS)/eet_plane_spares.csv
+	@mkdir -p $(R13_PLANE)/reports
+	python3 flow/checks/spare_reach.py $< $(R13_PLANE_RESULTS)/eet_plane_registers.csv --limit 150 \
+	    --csv $(R13_PLANE)/reports/spare_reach.csv --rst $(R13_PLANE)/reports/spare_reach.rst || [ $$? -eq 1 ]
+	grep -c ",used," $< | sed 's/^/spares-plane-r13: used spares /'
+	cp $< $(R13_PLANE)/reports/eet_plane_spares_1.3.csv
+
+# The partition's own targets on the changed database, which is passed as
+# old so that nothing of it is built again by the release 1.0 rules.
+R13_PLANE_FILES_OLD = $(foreach file,synth/eet_plane.v results/6_final.odb results/6_final.def results/6_final.v \
+    results/6_final.gds results/6_final.spef,-o $(R13_PLANE)/$(file))
+R13_PLANE_MAKE = $(MAKE) --no-print-directory PLANE=$(R13_PLANE) PLANE_CONFIG=signoff/eet_plane_r13.toml \
+    DFT=build/dft_r13 XCHECK_RTL=$(R13_RTL) $(R13_PLANE_FILES_OLD)
+
+.PHONY: signoff-plane-r13 views-plane-r13 checks-plane-r13
+signoff-plane-r13: $(R13_PLANE_RESULTS)/6_final.gds $(R13_PLANE_RESULTS)/eet_plane_spares.csv $(R13_SRC)/sources.stamp
+	signoff run signoff/eet_plane_r13.toml -j $(THREADS) --out $(R13_PLANE)/signoff $(SIGNOFF_FLAGS)
+
+views-plane-r13: $(R13_PLANE_RESULTS)/6_final.gds
+	$(R13_PLANE_MAKE) views-plane
+
+checks-plane-r13: $(R13_PLANE_RESULTS)/6_final.gds $(R13_SRC)/sources.stamp
+	$(R13_PLANE_MAKE) check-routed-plane check-floorplan-routed-plane
+	$(R13_PLANE_MAKE) scan-shift-plane xcheck-plane
+
+# The top: release 1.2's routed top as it was released, with the release
+# 1.3 partition's views and GDS. Its own layout does not change.
+R13_TOP = build/tumut_eet_r13
+R13_TOP_RESULTS = $(R13_TOP)/results
+R13_TOP_VIEWS = PLANE_LEF=$(CURDIR)/$(R13_PLANE_RESULTS)/eet_plane.lef PLANE_GDS=$(CURDIR)/$(R13_PLANE_RESULTS)/6_final.gds \
+    PLANE_SLOW_LIB=$(CURDIR)/$(R13_PLANE_RESULTS)/eet_plane_slow.lib PLANE_FAST_LIB=$(CURDIR)/$(R13_PLANE_RESULTS)/eet_plane_fast.lib
+R13_TOP_FLOW = $(call layout_flow,tumut_eet,$(R13_TOP),$(R13_TOP)/synth/tumut_eet.v,$(TOP_SDC))
+
+$(R13_TOP)/start/6_final.def: $(R12_TOP_RESULTS)/6_final.def $(R12_TOP_RESULTS)/6_final.gds flow/scripts/start_check.sh
+	flow/scripts/start_check.sh $< $(R12_TOP_RESULTS)/6_final.gds $(R13_TOP_START_SHA256) $@
+
+$(R13_TOP)/synth/tumut_eet.v: $(R12_TOP)/synth/tumut_eet.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+ifneq ($(TOP),$(R13_TOP))
+$(R13_TOP_RESULTS)/6_final.def: $(R13_TOP)/start/6_final.def
+	@mkdir -p $(@D)
+	$(foreach file,6_final.odb 6_final.v 6_final.sdc 6_final.spef,cp $(R12_TOP_RESULTS)/$(file) $(@D)/$(file)$(newline))
+	cp $< $@
+
+$(R13_TOP_RESULTS)/6_final.gds: $(R13_TOP_RESULTS)/6_final.def $(R13_TOP)/synth/tumut_eet.v $(R13_PLANE_RESULTS)/6_final.gds \
+    $(R13_PLANE_RESULTS)/eet_plane.lef
+	$(R13_TOP_FLOW) do-gds $(R13_TOP_VIEWS)
+endif
+
+.PHONY: layout-top-r13 signoff-top-r13
+layout-top-r13: $(R13_TOP_RESULTS)/6_final.gds
+
+signoff-top-r13: $(R13_TOP_RESULTS)/6_final.gds $(R12_TOP_RESULTS)/tumut_eet_spares.csv $(R13_SRC)/sources.stamp
+	signoff run signoff/tumut_eet_r13.toml -j $(THREADS) --out $(R13_TOP)/signoff $(SIGNOFF_FLAGS)
+
+# the top's own checks and hand-off views, on the release 1.3 partition
+R13_TOP_MAKE = $(MAKE) --no-print-directory TOP=$(R13_TOP) PLANE=$(R13_PLANE) PLANE_CONFIG=signoff/eet_plane_r13.toml \
+    TOP_CONFIG=signoff/tumut_eet_r13.toml DFT=build/dft_r13 XCHECK_RTL=$(R13_RTL) PLANE_VIEWS=own FLAT_SETUP_MIN=0.30 \
+    $(R13_PLANE_FILES_OLD) $(foreach file,synth/tumut_eet.v results/6_final.odb results/6_final.def results/6_final.v \
+    results/6_final.gds results/6_final.spef,-o $(R13_TOP)/$(file))
+
+.PHONY: checks-top-r13 handoff-top-r13 rules-inputs-r13
+checks-top-r13: $(R13_TOP_RESULTS)/6_final.gds $(R13_SRC)/sources.stamp
+	$(R13_TOP_MAKE) check-routed-top extract-top
+	$(R13_TOP_MAKE) flat-timing-top insertion-delay-top
+	$(R13_TOP_MAKE) scan-shift-top xcheck-top xcheck-rtl
+
+handoff-top-r13: $(R13_TOP_RESULTS)/6_final.gds
+	$(R13_TOP_MAKE) views-top check-abstract check-handoff-timing test-handoff model-compare
+
+rules-inputs-r13: $(R13_TOP_RESULTS)/6_final.gds $(R13_PLANE_RESULTS)/eet_plane.lef
+	$(MAKE) --no-print-directory rules-inputs-table RULES_TOP=$(R13_TOP_RESULTS)/6_final.odb \
+	    RULES_PLANE=$(R13_PLANE_RESULTS)/6_final.odb RULES_PLANE_LEF=$(R13_PLANE_RESULTS)/eet_plane.lef \
+	    RULES_TABLE=build/rules/inputs_table_r13
 
 # the splice on its inputs, a wire on a kept layer and a held net changed
 .PHONY: test-splice

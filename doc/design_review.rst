@@ -318,3 +318,54 @@ built, and the run or test that answers each.
        and clock, failing on a list with a cluster or a role removed); scan
        shift through every chain of both levels, whose trace reports the
        partition's spare flops off the chains
+   * - 27
+     - The repository holds no routed database, so the metal-only change is
+       made on a rebuild of release 1.2. A rebuild that differs (one filler
+       a site over) passes the frozen check against itself, and the new
+       masks no longer fit wafers made on release 1.2's base masks.
+     - serious
+     - The stage first holds its start's routed DEF to release 1.2's
+       recorded SHA-256 and stops on a difference. A layer-by-layer XOR of
+       each level's release 1.3 GDS against release 1.2's fails on any
+       change on a kept layer.
+     - ``make test-start-check`` (the released DEF passes, a copy with one
+       filler moved stops the stage); ``make test-gds-xor`` (a GDS with one
+       shape moved on a kept layer fails); the XOR of both levels
+   * - 28
+     - A locked case that writes ``NO_MATCH_CODE`` with bit 16 set changes
+       its codes under the new rule, so under the release bars neither level
+       could pass.
+     - serious
+     - The release 1.3 configuration runs patched bench copies; a locked
+       case whose codes change would get its new expectation there, with the
+       reason. The locked originals keep running under release 1.2's
+       configuration.
+     - No locked case writes bit 16 (361 writes to ``NO_MATCH_CODE`` in the
+       programs, none with bit 16; ``make check-r13-cases`` writes every case
+       again with the patched model and all equal the committed ones). The
+       partition bench's own run ``registers`` writes bit 16 and is listed
+       as altered; ``make test-r13-bench``
+   * - 29
+     - With the bit clear every code is release 1.2's, so cases that keep
+       release 1.2's codes can't fail first, and two positive cases pass on
+       release 1.2 unless set up with care (the reset black no-match code
+       0x10 has bit 4 set; a trapped width saturates at 31).
+     - serious
+     - Only the altered runs fail first, with a black no-match code below
+       16 and width plus 16 plus increment below 31. Four faults show that
+       the other cases catch a wrong design: density taken as at most 2, the
+       center ignored, the enable ignored, a reset value of 1.
+     - ``make test-r13-bench`` (the altered runs fail on release 1.2 with
+       the bench's own verdict); the ``[[fault]]`` entries of the release
+       1.3 partition configuration and ``make test-r13-faults``
+   * - 30
+     - If release 1.2 routes no signal on Metal1, allowing Metal1 lets the
+       router add shapes there and remakes the finest mask for nothing.
+     - moderate
+     - The release 1.2 partition has no Metal1 wire or patch (Metal1 appears
+       only as the bottom of Via1), so the change is routed on Metal2 to
+       Metal4 through Via1 to Via3 and Metal1 stays kept. The frozen check
+       takes a new Via1's enclosure as a Metal1 change, so it holds the
+       layers above Metal4, and the XOR holds the Metal1 mask.
+     - ``[frozen]`` layers of the release 1.3 partition configuration; the
+       XOR's table of changed layers (Metal1 unchanged)

@@ -55,6 +55,11 @@ min = 0.30
 figure = "hold_slack_ns"
 min = 0.0
 
+# the spare list, a hand-off view, with the used spares marked
+[[rebuilt]]
+committed = "handoff/eet_plane_spares_1.3.csv"
+built = "build/eet_plane_r13/results/eet_plane_spares.csv"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/eet_plane/func.sdc"]
@@ -79,3 +84,41 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops replace the plain ones after the floorplan and the chains are stitched after global placement; the RTL ties scan_out low"
+
+[[extra_bench]]
+top = "tb_eet_plane"
+files = ["build/r13/src/tb/tb_eet_plane.sv"]
+plusargs = [
+    "+test=reset_values +verilator+rand+reset+2 +verilator+seed+11",
+    "+test=registers",
+    "+test=templates",
+    "+test=resets +verilator+rand+reset+2 +verilator+seed+13",
+    "+test=widths",
+    "+test=isolated +verilator+rand+reset+2 +verilator+seed+17",
+]
+
+# Faults of the isolated-dot rule that leave release 1.2's codes where the
+# rule must not act: each is planted in the release 1.3 RTL copy.
+[[fault]]
+name = "r13_density_two"
+build = "make r13-sources && tests/faults/r13_density_two.sh"
+fails = "bench"
+
+[[fault]]
+name = "r13_center_ignored"
+build = "make r13-sources && tests/faults/r13_center_ignored.sh"
+fails = "bench"
+
+[[fault]]
+name = "r13_enable_ignored"
+build = "make r13-sources && tests/faults/r13_enable_ignored.sh"
+fails = "bench"
+
+# After a reset only a full packet makes the configuration valid, and it
+# writes every NO_MATCH_CODE, so only the partition bench sees the reset
+# value of ISOLATED_DOT.
+[[fault]]
+name = "r13_reset_one"
+build = "make r13-sources && tests/faults/r13_reset_one.sh"
+command = "make r13-plane-bench"
+says = "FAIL  isolated"

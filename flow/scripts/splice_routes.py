@@ -47,8 +47,15 @@ def spliced_entry(edited, routed, mode):
     wires = routing(routed).rstrip().rstrip(";").rstrip()
     if mode == "route":
         return routed
+    # A statement that the start's wires already hold (the via down to the
+    # tap pin, mostly) is left out: drawn twice, it splits the extractor's
+    # graph of the net.
+    def statements(text):
+        return [part.strip() for part in re.split(r"\n\s*NEW ", " " + text) if part.strip()]
+    start = set(statements(routing(edited).rstrip().rstrip(";")))
+    branch = [part for part in statements(wires) if part not in start]
     body = edited.rstrip().rstrip(";").rstrip()
-    return body + "\n      NEW " + wires.lstrip() + " ;\n"
+    return body + "".join("\n      NEW " + part for part in branch) + " ;\n"
 
 
 def held_via(entry, bbox):

@@ -1,0 +1,104 @@
+include = "signoff/tumut_eet.limits.toml"
+name = "tumut_eet_r13"
+design = "designs/tumut_eet_r13.json"
+
+# The decks read the four partitions' layout in the top's GDS, on a die of
+# 5.7 mm2.
+patience = 3
+
+[vars]
+plane_views = "build/eet_plane_r13/results"
+
+[files]
+synth = "build/tumut_eet_r13/synth/tumut_eet.v"
+def = "build/tumut_eet_r13/results/6_final.def"
+gds = "build/tumut_eet_r13/results/6_final.gds"
+
+# Release 1.3 changes the partition alone, in its metal layers. The top's
+# own layout is release 1.2's routed top as released; it takes the release
+# 1.3 partition's views and GDS.
+[frozen]
+start = "build/tumut_eet_r13/start/6_final.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.3 leaves the top's own layout as release 1.2 released it"
+
+# Release 1.3 goals: nothing of the top changes, power within 1% of release
+# 1.2 (47.50 mW), and the release 1.2 margins.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
+[[goal]]
+figure = "power_mw"
+max = 47.98
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.30
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+# the top's spare list, a hand-off view, unchanged by release 1.3
+[[rebuilt]]
+committed = "handoff/tumut_eet_spares.csv"
+built = "build/tumut_eet_r12/results/tumut_eet_spares.csv"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tumut_eet/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tumut_eet/shift.sdc"]
+
+[[macro]]
+name = "eet_plane"
+lef = "$plane_views/eet_plane.lef"
+gds = "build/eet_plane_r13/results/6_final.gds"
+lib = { slow = "$plane_views/eet_plane_slow.lib", typical = "$plane_views/eet_plane_typ.lib", fast = "$plane_views/eet_plane_fast.lib" }
+report = "build/eet_plane_r13/signoff/report.json"
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops become scan flops after the floorplan and its four chains are stitched after global placement; the RTL ties scan_out[19:16] low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.read_gray", "u_fifo.write_gray"]
+reason = "the stream FIFO's pointers, Gray coded, each through a two-flop synchronizer into the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.core_ready"]
+reason = "rises once after the core reset is released and holds s_axis_tready low until then, through a two-flop synchronizer into clk_stream"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.gen_entry[*].word"]
+reason = "FIFO storage, written on clk_stream and read on clk_core only at entries that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_stream_n"]
+modes = ["func"]
+reason = "either pin resets both domains, asserted at once and released through each domain's two-flop reset synchronizer; test_mode bypasses them in shift"
