@@ -1269,9 +1269,12 @@ $(R13_ECO)/final.def: $(R13_PLANE)/keys/metal.key
 R13_PLANE_FLOW = $(call layout_flow,eet_plane,$(R13_PLANE),$(R13_NETLIST),$(PLANE_SDC))
 
 ifneq ($(PLANE),$(R13_PLANE))
-$(R13_PLANE_RESULTS)/6_1_fill.odb: $(R13_ECO)/final.def $(R13_NETLIST) flow/eet_plane/metal_database.tcl
+$(R13_PLANE_RESULTS)/6_1_fill.odb: $(R13_ECO)/final.def $(R13_NETLIST) flow/eet_plane/metal_database.tcl \
+    flow/eet_plane/metal_layers.tcl
 	@mkdir -p $(@D)
-	$(call layout_script,flow/eet_plane/metal_database.tcl,DEF=$< DESIGN_ODB=$@)
+	$(call layout_script,flow/eet_plane/metal_layers.tcl,START_ODB=$(R12_PLANE_RESULTS)/6_final.odb \
+	    LAYER_SETTINGS=$(R13_ECO)/layers.tcl)
+	$(call layout_script,flow/eet_plane/metal_database.tcl,DEF=$< DESIGN_ODB=$@ LAYER_SETTINGS=$(R13_ECO)/layers.tcl)
 	cp $(R13_PLANE)/start/6_final.sdc $(R13_PLANE_RESULTS)/6_1_fill.sdc
 
 $(R13_PLANE_RESULTS)/6_final.def $(R13_PLANE_RESULTS)/6_final.v &: $(R13_PLANE_RESULTS)/6_1_fill.odb
@@ -1283,6 +1286,25 @@ endif
 
 .PHONY: layout-plane-r13
 layout-plane-r13: $(R13_PLANE_RESULTS)/6_final.gds
+
+# Slack through every changed net before and after the change, at the slow
+# corner for setup and the fast one for hold, in both modes, on sign-off's
+# extracted wires. A net below the margins stops here: it would need a
+# repair with spare cells.
+R13_TIMING = $(R13_PLANE)/reports/changed_timing
+# The layout tool's timer drops the SDC's -reference_pin, so OpenROAD's runs
+# this report.
+metal_timing = DEF=$(1) SPEF=$(2)/$(CORNER_NAME_$(4)).spef CORNER_LIBS="$(PLANE_$(4)_LIBS)" MODE=$(3) \
+    MODE_SDC=constraints/eet_plane/$(3).sdc CHANGED_NETS=$(R13_ECO)/changed_nets.txt RESULT=$(R13_TIMING)/$(5)_$(3)_$(4).csv \
+    openroad -no_init -threads $(THREADS) -exit flow/eet_plane/metal_timing.tcl > $(R13_TIMING)/$(5)_$(3)_$(4).log 2>&1
+
+.PHONY: changed-timing-r13
+changed-timing-r13: $(R13_PLANE_RESULTS)/eet_plane_slow.lib
+	@mkdir -p $(R13_TIMING)
+	$(foreach mode,func shift,$(foreach corner,slow fast, \
+	    $(call metal_timing,$(R12_PLANE_RESULTS)/6_final.def,$(R12_PLANE)/extracted/parasitics,$(mode),$(corner),before)$(newline) \
+	    $(call metal_timing,$(R13_PLANE_RESULTS)/6_final.def,$(R13_PLANE)/extracted/parasitics,$(mode),$(corner),after)$(newline)))
+	python3 flow/checks/changed_timing.py $(R13_TIMING) --rst $(R13_PLANE)/reports/changed_timing.rst
 
 # The spare list of the changed partition marks each spare used and its new
 # nets; the reach report counts the free ones. Both are hand-off views.
@@ -1340,6 +1362,7 @@ $(R13_TOP_RESULTS)/6_final.def: $(R13_TOP)/start/6_final.def
 
 $(R13_TOP_RESULTS)/6_final.gds: $(R13_TOP_RESULTS)/6_final.def $(R13_TOP)/synth/tumut_eet.v $(R13_PLANE_RESULTS)/6_final.gds \
     $(R13_PLANE_RESULTS)/eet_plane.lef
+	@mkdir -p $(R13_TOP)/logs $(R13_TOP)/reports
 	$(R13_TOP_FLOW) do-gds $(R13_TOP_VIEWS)
 endif
 

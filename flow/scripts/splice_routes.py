@@ -54,6 +54,27 @@ def spliced_entry(edited, routed, mode):
         return [part.strip() for part in re.split(r"\n\s*NEW ", " " + text) if part.strip()]
     start = set(statements(routing(edited).rstrip().rstrip(";")))
     branch = [part for part in statements(wires) if part not in start]
+
+    # A branch's via down to the tap pin closer to the start's via on that
+    # pin than the cut spacing (0.19 um cuts, 0.22 um apart) would break the
+    # rule: it is left out, and a Metal2 stub joins the branch to the start
+    # via's Metal2 instead.
+    start_vias = [(int(x), int(y)) for x, y in re.findall(r"Metal1 \( (\d+) (\d+) \) Via1", routing(edited))]
+    kept = []
+    for part in branch:
+        via = re.fullmatch(r"Metal1 \( (\d+) (\d+) \) Via1\w*", part)
+        if via:
+            x, y = int(via.group(1)), int(via.group(2))
+            near = [(ox, oy) for ox, oy in start_vias if max(abs(ox - x), abs(oy - y)) < 410]
+            if near:
+                ox, oy = near[0]
+                if ox != x and oy != y:
+                    raise Unread(f"branch via at {x} {y} beside a start via at {ox} {oy}, not in line")
+                if (ox, oy) != (x, y):
+                    kept.append(f"Metal2 ( {ox} {oy} ) ( {x} {y} )")
+                continue
+        kept.append(part)
+    branch = kept
     body = edited.rstrip().rstrip(";").rstrip()
     return body + "".join("\n      NEW " + part for part in branch) + " ;\n"
 
@@ -228,8 +249,13 @@ def main():
 
     # the edited DEF with the new wiring of each changed net
     spliced = edited_text
-    for name in changed:
-        spliced = spliced.replace(edited_nets[name], spliced_entry(edited_nets[name], routed_nets[name], modes[name]), 1)
+    try:
+        for name in changed:
+            spliced = spliced.replace(edited_nets[name], spliced_entry(edited_nets[name], routed_nets[name], modes[name]), 1)
+    except Unread as error:
+        print(f"splice: ERROR {error}")
+        print("splice: FAIL")
+        return 1
     with open(args.output, "w") as stream:
         stream.write(spliced)
 
