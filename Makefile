@@ -1113,6 +1113,49 @@ $(R13_SRC)/sources.stamp: $(TOP_RTL) tb/tb_tumut_eet.sv tb/tb_eet_plane.sv model
 .PHONY: r13-sources
 r13-sources: $(R13_SRC)/sources.stamp
 
+# Layer comparison of two GDS files of one level
+#
+# gds_xor OLD, NEW, ALLOWED, TABLE compares the flat geometry and labels of
+# every layer and datatype and fails on a change to a layer that ALLOWED does
+# not name. The table is written to TABLE.csv and the log to TABLE.log. The
+# files are taken as they are, so a missing one fails the comparison instead
+# of being built here.
+PYTHON_EXE ?= python3
+GDS_XOR_LAYERS ?= $(PLATFORM_DIR)/sg13g2.lyp
+R13_METAL_LAYERS = Via1,Metal2,Via2,Metal3,Via3,Metal4
+
+define gds_xor
+	@mkdir -p $(dir $(4))
+	$(PYTHON_EXE) flow/checks/gds_xor.py $(1) $(2) --allow "$(3)" --layer-properties $(GDS_XOR_LAYERS) \
+	    --csv $(4).csv | tee $(4).log
+endef
+
+# any pair, for example make gds-xor XOR_NEW=build/r13/eet_plane/results/6_final.gds
+XOR_OLD ?= $(R12_PLANE_RESULTS)/6_final.gds
+XOR_NEW ?= $(XOR_OLD)
+XOR_ALLOW ?= $(R13_METAL_LAYERS)
+XOR_TABLE ?= build/xor/$(subst /,_,$(patsubst build/%,%,$(basename $(XOR_NEW))))
+
+.PHONY: gds-xor gds-xor-r12 test-gds-xor
+gds-xor:
+	$(call gds_xor,$(XOR_OLD),$(XOR_NEW),$(XOR_ALLOW),$(XOR_TABLE))
+
+# both release 1.2 levels against themselves, for the run times
+gds-xor-r12:
+	$(call gds_xor,$(R12_PLANE_RESULTS)/6_final.gds,$(R12_PLANE_RESULTS)/6_final.gds,$(R13_METAL_LAYERS),build/xor/eet_plane_r12)
+	$(call gds_xor,$(R12_TOP_RESULTS)/6_final.gds,$(R12_TOP_RESULTS)/6_final.gds,$(R13_METAL_LAYERS),build/xor/tumut_eet_r12)
+
+# The comparison on the routed release 1.2 partition: it passes against the
+# GDS itself and against the DEF merged again, fails on a kept layer's shape
+# or label moved by one grid step and passes on an allowed layer's. The merge
+# takes the kit's list of cells without GDS from the platform's settings.
+GDS_ALLOW_EMPTY := $(shell sed -n 's/^export GDS_ALLOW_EMPTY *= *//p' $(PLATFORM_DIR)/config.mk)
+
+test-gds-xor:
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' PYTHON_EXE=$(PYTHON_EXE) tests/checks/gds_xor.sh \
+	    $(R12_PLANE_RESULTS)/6_final.gds $(R12_PLANE_RESULTS)/6_final.def $(R12_PLANE)/objects/klayout.lyt \
+	    $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(notdir $(PLANE_SRAM)).gds
+
 # ------------------------------------------------------------------------------
 # Scan shift and reset checks
 # ------------------------------------------------------------------------------
