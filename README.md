@@ -180,6 +180,7 @@ python-sat, which `scripts/install.sh` installs.
 | `make layout-top-r12`, `signoff-top-r12`, `checks-top-r12`, `handoff-top-r12` | the release 1.2 top's spare stage on the routed release 1.1 top, its sign-off, own checks and hand-off views |
 | `make spares-plane-r12`, `spares-top-r12` | the spare list of each level, the reach report by kind and clock, and its failing cases (a cluster and a role removed) |
 | `make rules-inputs-r12` | the rule report on both inputs of both release 1.2 levels |
+| `make gds-xor`, `gds-xor-r12`, `test-gds-xor` | layer-by-layer XOR of two GDS files of one level against a list of layers that may change (`XOR_OLD`, `XOR_NEW`, `XOR_ALLOW`), both release 1.2 levels against themselves, and the comparison's passing and failing cases on the release 1.2 partition (see GDS comparison between releases) |
 | `make picture-plane-r12` | picture of the partition's spare clusters |
 | `make layout-eco`, `signoff-eco`, `checks-eco`, `handoff-eco` | the ECO's layout stage, its sign-off, the own checks and the hand-off views on the ECO'd top |
 | `make test-eco-bench`, `test-eco-patch` | the ECO bench on the patched RTL (must pass) and its `reserved` run on release 1.0 (must fail); the patch generator on bad netlists |
