@@ -182,6 +182,7 @@ python-sat, which `scripts/install.sh` installs.
 | `make spares-plane-r12`, `spares-top-r12` | the spare list of each level, the reach report by kind and clock over the free spares, and its failing cases (a cluster and a role removed, spares marked used until a register is out of reach, an unknown use) |
 | `make test-spare-list` | the spare list on the partition's routed DEF and on edited copies: spares moved onto signal nets marked used, a spare of the wrong function, renamed cells with and without their Liberty, no Liberty |
 | `make rules-inputs-r12` | the rule report on both inputs of both release 1.2 levels |
+| `make gds-xor`, `gds-xor-r12`, `test-gds-xor` | layer-by-layer XOR of two GDS files of one level against a list of layers that may change (`XOR_OLD`, `XOR_NEW`, `XOR_ALLOW`), both release 1.2 levels against themselves, and the comparison's passing and failing cases on the release 1.2 partition (see GDS comparison between releases) |
 | `make picture-plane-r12` | picture of the partition's spare clusters |
 | `make layout-eco`, `signoff-eco`, `checks-eco`, `handoff-eco` | the ECO's layout stage, its sign-off, the own checks and the hand-off views on the ECO'd top |
 | `make test-eco-bench`, `test-eco-patch` | the ECO bench on the patched RTL (must pass) and its `reserved` run on release 1.0 (must fail); the patch generator on bad netlists |
