@@ -1429,6 +1429,13 @@ gds-xor-r12:
 	$(call gds_xor,$(R12_PLANE_RESULTS)/6_final.gds,$(R12_PLANE_RESULTS)/6_final.gds,$(R13_METAL_LAYERS),build/xor/eet_plane_r12)
 	$(call gds_xor,$(R12_TOP_RESULTS)/6_final.gds,$(R12_TOP_RESULTS)/6_final.gds,$(R13_METAL_LAYERS),build/xor/tumut_eet_r12)
 
+# Release 1.3 against release 1.2 at each level: only the listed layers may
+# differ, and the tables are the mask list of the integration notes.
+.PHONY: xor-r13
+xor-r13: $(R13_PLANE_RESULTS)/6_final.gds $(R13_TOP_RESULTS)/6_final.gds
+	$(call gds_xor,$(R13_PLANE)/start/6_final.gds,$(R13_PLANE_RESULTS)/6_final.gds,$(R13_METAL_LAYERS),$(R13_PLANE)/reports/xor)
+	$(call gds_xor,$(R13_TOP)/start/6_final.gds,$(R13_TOP_RESULTS)/6_final.gds,$(R13_METAL_LAYERS),$(R13_TOP)/reports/xor)
+
 # The comparison on the routed release 1.2 partition: it passes against the
 # GDS itself and against the DEF merged again, fails on a kept layer's shape
 # or label moved by one grid step and passes on an allowed layer's. The merge
@@ -1494,16 +1501,33 @@ test-xcheck:
 
 # Whole sign-off
 #
-# Release 1.2: the release 1.0 partition and top and the release 1.1 ECO are
-# rebuilt as the starts of the release 1.2 layouts, then the release 1.2
-# partition is laid out and signed off, its views are written, the spares go
-# into the routed release 1.1 top and that is signed off, whose levels check
-# reads the partition's verdict. The project's own checks and the hand-off
-# views follow on the release 1.2 databases.
+# Release 1.3: the release 1.0 partition and top, the release 1.1 ECO and
+# both release 1.2 levels are rebuilt as the starts, the release 1.2
+# partition's routed DEF is held to its released hash, the metal-only change
+# is made on it and signed off, its views are written, and the top, release
+# 1.2's routed top as released with the new partition, is signed off, whose
+# levels check reads the partition's verdict. The project's own checks and
+# the hand-off views follow on the release 1.3 databases.
 
 # SIGNOFF_FLAGS passes --release or --record to every whole run.
 .PHONY: signoff
 signoff:
+	$(MAKE) --no-print-directory views-plane
+	$(MAKE) --no-print-directory layout-eco PLANE_VIEWS=own
+	$(MAKE) --no-print-directory views-plane-r12
+	$(MAKE) --no-print-directory layout-top-r12 $(R12_TOP_RESULTS)/tumut_eet_spares.csv
+	$(MAKE) --no-print-directory signoff-plane-r13
+	$(MAKE) --no-print-directory views-plane-r13
+	$(MAKE) --no-print-directory signoff-top-r13
+	$(MAKE) --no-print-directory checks-plane-r13 spares-plane-r13 changed-timing-r13 test-start-check test-splice
+	$(MAKE) --no-print-directory xor-r13 rules-inputs-r13
+	$(MAKE) --no-print-directory checks-top-r13
+	$(MAKE) --no-print-directory handoff-top-r13
+
+# Release 1.2 as it was signed off: its starts, both levels' sign-off, the
+# own checks and hand-off views on the release 1.2 databases.
+.PHONY: signoff-1.2
+signoff-1.2:
 	$(MAKE) --no-print-directory views-plane
 	$(MAKE) --no-print-directory layout-eco PLANE_VIEWS=own
 	$(MAKE) --no-print-directory signoff-plane-r12

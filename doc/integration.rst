@@ -106,14 +106,19 @@ To make a fix in the metal layers alone:
    logic and its Q to the loads. Its clock, reset, scan data and scan enable
    are already wired, and its Q keeps driving the next register on its
    chain, so the chain order in the scan hand-off stays as it is. In a
-   partition, also move the clock gate's GATE from ``tielo_1`` to
-   ``tiehi``, and link the flop into the nearest chain: take the scan data
+   partition, also move the clock gate's GATE from ``tielo_1`` to the
+   write enable of the register that the bit belongs with (release 1.3 takes
+   ``NO_MATCH_CODE``'s) or, for a bit written every cycle, to ``tiehi``,
+   and link the flop into the nearest chain: take the scan data
    net of a register nearby on the flop's SCD, drive that register's SCD
    from the flop's Q, and put the flop's SCE on that register's scan enable.
    Then the chain order in the scan hand-off gains the flop.
 4. Route only the changed nets, keep every cell where it stands, and
    check the base layers against the previous release (the frozen check's
-   ``base_layers``).
+   ``base_layers``). A net that only gains a load keeps its wires and takes a
+   branch, so that its wires on kept layers stay as they are. Compare each
+   level's GDS with the previous release's layer by layer (``make
+   xor-r13`` shows how).
 5. Make the spare list again. It marks each cell you took as used and gives
    its new nets in place of the ties, and the reach table then counts only
    the free spares, so you can see whether every register is still in reach

@@ -643,3 +643,79 @@ and in flat timing, for a later fix through long spare wires, where release
 the flow reads about 0.1 ns pessimistic against sign-off. Power may rise by
 2% over release 1.1 at each level (10.81 mW partition, 46.86 mW top).
 Hold stays at or above zero at both corners.
+
+Release 1.3: isolated dots
+--------------------------
+
+Release 1.3 adds one behaviour to the partition's pulse generator, the
+``ISOLATED_DOT`` bit of ``NO_MATCH_CODE`` (*Tumut-EET interface*, "Isolated
+dots"), and makes it in the metal layers alone on the routed release 1.2
+partition. Every cell, fill included, stays where release 1.2 put it, so a
+chip built on release 1.2's base masks takes release 1.3 with new masks for
+the changed layers only. The four partitions are one hardened block and all
+take it. The top's own layout is release 1.2's as released; it takes the
+release 1.3 partition's views and GDS.
+
+The change
+~~~~~~~~~~
+
+The rule sits in front of bit 4 of each pixel's code register
+(``code[4]`` and ``code[12]``): the register's old next state is ORed with
+an isolated-dot term formed from the registered density
+(``density_read``), the registered center (``center_read``) and the new
+enable. The enable is a new register, written with ``NO_MATCH_CODE`` and
+reset to 0. Everything the term reads is already a register one cycle
+ahead of the code register, so the rule adds no cycle and the summary is
+untouched. The RTL is release 1.2's with one more patch
+(``eco/release_1.3/rtl.patch``).
+
+On spares the term is, for each pixel, density = 1 decoded beside the
+density registers (an OR-AND-invert or NOR2 for two bits, a MUX2 that
+clears it with the third, a NAND2 with the lowest bit) and driven across
+the partition by a spare BUF2, then, beside the code register, a MUX2 that
+gates it with the center, an inverter on the old next state and an
+OR-AND-invert that forms the new one with the inverted enable. The enable
+is a partition spare flop on its own spare clock gate, whose GATE moves
+from its tie to ``NO_MATCH_CODE``'s write enable; its D comes from the
+input register ``word_in[16]`` and its reset from the partition reset's
+tree. It is linked into the nearest chain, ahead of
+``no_match_code[3]``, so full scan holds and that chain gains one flop.
+Sixteen spares and one spare clock gate take the change, each chosen
+nearest to the registers it serves; no net that the change loads exceeds
+the fanout limit of 8, so no spare buffer splits one. Sign-off's
+equivalence check proves the result against the synthesized patched RTL.
+
+Layers
+~~~~~~
+
+The change may touch Via1, Metal2, Via2, Metal3, Via3 and Metal4. Metal1
+(the cells' own and the finest mask), Via4, Metal5, TopVia1, TopMetal1 and
+the base layers stay as released, and with them the reserved Metal5
+tracks, the Metal5 and TopMetal1 power straps and the clock trunks on
+Metal5. The release 1.2 partition has no Metal1 wire or patch (Metal1
+appears only as the bottom of Via1), so no wire on Metal1 has to be cut.
+A new Via1 lands inside its cell's Metal1 pin, so the Metal1 mask does not
+change; the frozen check takes each new Via1's enclosure as a Metal1 change
+all the same, so its layers list holds the layers above Metal4 and the GDS
+comparison holds Metal1.
+
+Only the changed nets are routed. A net that the change creates, or that
+loses a pin (a tie net, a code register's old next state, the chain net
+that the flop cuts), is routed again whole on Metal2 to Metal4. A start
+net that only gains a load keeps its wires and gets a branch from its
+nearest pin to the new load, so that wires it has on Metal5 stay as they
+are. The count before the run is 44 nets: 16 new nets, 14 start nets that
+gain a branch, 11 tie nets and 3 start nets that lose a pin. The partition's
+sign-off goals hold cells added, removed, resized and moved at 0 and nets
+rerouted at 44; the top's hold all of them at 0.
+
+Antennas are repaired by layer changes alone, since a diode is a new cell,
+and the antenna check runs on the spliced layout. Timing is repaired with
+spare cells only where the changed paths need it.
+
+Margins
+~~~~~~~
+
+Power may rise by 1% over release 1.2 at each level (11.05 mW partition,
+47.98 mW top). Setup keeps 0.30 ns at the slow corner in the partition and
+in flat timing, and hold stays at or above zero at both corners.

@@ -235,7 +235,7 @@ def main():
             else:
                 held_only += 1
         if held_only:
-            print(f"splice: note: {held_only} router violations between held shapes alone")
+            print(f"splice: note: {held_only} router violations of the routing copy alone (between held shapes, or on a branch net's start vias)")
     except (OSError, Unread, ValueError, IndexError) as error:
         print(f"splice: ERROR {error}")
         print("splice: FAIL")
