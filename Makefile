@@ -1392,6 +1392,19 @@ rules-inputs-r13: $(R13_TOP_RESULTS)/6_final.gds $(R13_PLANE_RESULTS)/eet_plane.
 	    RULES_PLANE=$(R13_PLANE_RESULTS)/6_final.odb RULES_PLANE_LEF=$(R13_PLANE_RESULTS)/eet_plane.lef \
 	    RULES_TABLE=build/rules/inputs_table_r13
 
+# picture of the used spares (red), the registers they read and drive (blue)
+# and the changed nets' wires (Metal2 green, Metal3 orange, Metal4 purple)
+R13_PICTURE_REGISTERS = u_pulse_generator.density_read u_pulse_generator.center_read u_pulse_generator.code\[4\] \
+    u_pulse_generator.code\[12\] u_pulse_generator.u_no_match_gate word_in\[16\]
+$(R13_PLANE)/eet_plane_r13_change.png: $(R13_PLANE_RESULTS)/6_final.def flow/eet_plane/metal_picture.py
+	QT_QPA_PLATFORM=offscreen LAYOUT=$< IMAGE=$@ CHANGED_NETS=$(R13_ECO)/changed_nets.txt \
+	    SPARES_USED=$(R13_ECO)/spares_used.csv REGISTERS='$(R13_PICTURE_REGISTERS)' \
+	    LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef" \
+	    klayout -zz -r flow/eet_plane/metal_picture.py
+
+.PHONY: picture-plane-r13
+picture-plane-r13: $(R13_PLANE)/eet_plane_r13_change.png
+
 # the splice on its inputs, a wire on a kept layer and a held net changed
 .PHONY: test-splice
 test-splice: $(R13_ECO)/final.def
