@@ -136,3 +136,32 @@ configuration valid after a reset, and it writes every plane's
 ``NO_MATCH_CODE``, so the reset value never reaches a code at the top.
 The partition run ``isolated`` prints a page after a reset without that
 write, and ``make r13-plane-bench`` runs the partition bench alone.
+
+Metal-only stage
+~~~~~~~~~~~~~~~~
+
+``make layout-plane-r13`` makes the change on a copy of the routed release
+1.2 partition, in these steps, each a file of ``flow/``:
+
+1. ``scripts/start_check.sh`` copies the rebuilt release 1.2 DEF only if its
+   SHA-256 is the released one, and stops otherwise.
+2. ``eet_plane/metal_edit.tcl`` builds the patch from spare cells of the
+   release 1.2 spare list, the nearest free one of each kind first, moves
+   the pins, checks that no cell moved or changed master and writes the
+   changed nets with how each is routed: whole, or as a branch from its
+   nearest start pin when it only gains loads.
+3. ``scripts/hold_nets.py`` writes a routing copy of the DEF in which every
+   other net is special wiring, and ``eet_plane/metal_route.tcl`` routes the
+   changed nets there on Metal2 to Metal4, with antenna repair by jumpers.
+4. ``scripts/splice_routes.py`` puts the new wires into the edited DEF and
+   fails if any other net differs from the start, if a changed net has a
+   wire, patch or via outside the allowed layers, or if the router left a
+   violation on a changed net.
+5. ``eet_plane/metal_database.tcl`` reads the spliced DEF with the start's
+   routing layer settings, fails on an antenna violation, and the stock
+   flow writes the final report and the GDS.
+
+``make changed-timing-r13``, ``make xor-r13``, ``make spares-plane-r13`` and
+``make picture-plane-r13`` report on the result, and ``make signoff-plane-r13``
+and ``make signoff-top-r13`` sign both levels off. The run record *Release
+1.3: isolated dots in metal* gives the figures.

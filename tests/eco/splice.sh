@@ -31,7 +31,7 @@ expect() {
 expect given 0 "$eco/edited.def" "$eco/routed.def"
 
 # a changed net's wire moved to Metal5
-net=$(head -1 "$eco/changed_nets.txt")
+net=$(awk '$2 == "route" { print $1; exit }' "$eco/changed_nets.txt")
 awk -v net="$net" '$1 == "-" && $2 == net { inside = 1 } inside && /NEW Metal3/ && !done { sub(/NEW Metal3/, "NEW Metal5"); done = 1 } /;$/ { inside = 0 } { print }' \
     "$eco/routed.def" > "$work/metal5.def"
 expect metal5 1 "$eco/edited.def" "$work/metal5.def"
