@@ -29,6 +29,21 @@ eet_plane_r12,setup_slack_ns,1.07796
 eet_plane_r12,synth_cells,14398
 eet_plane_r12,timed_endpoints,12771
 eet_plane_r12,wire_length_um,1.32128e+06
+eet_plane_r13,bench_latency_excess_cycles,12
+eet_plane_r13,bench_latency_spread_cycles,0
+eet_plane_r13,bench_plane_pixels_per_cycle,2
+eet_plane_r13,cell_area_um2,293517
+eet_plane_r13,core_area_um2,1.01342e+06
+eet_plane_r13,die_area_um2,1.03566e+06
+eet_plane_r13,excepted_endpoints,0
+eet_plane_r13,exceptions,3
+eet_plane_r13,hold_slack_ns,0.064333
+eet_plane_r13,period_ns,8.695
+eet_plane_r13,power_mw,10.946
+eet_plane_r13,setup_slack_ns,1.07792
+eet_plane_r13,synth_cells,14439
+eet_plane_r13,timed_endpoints,12779
+eet_plane_r13,wire_length_um,1.32607e+06
 tumut_eet,bench_latency_excess_cycles,12
 tumut_eet,bench_latency_spread_cycles,0
 tumut_eet,bench_plane_pixels_per_cycle,2
