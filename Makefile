@@ -1527,6 +1527,7 @@ test-xcheck:
 signoff:
 	$(MAKE) --no-print-directory views-plane
 	$(MAKE) --no-print-directory layout-eco PLANE_VIEWS=own
+	$(MAKE) --no-print-directory layout-plane-r12
 	$(MAKE) --no-print-directory views-plane-r12
 	$(MAKE) --no-print-directory layout-top-r12 $(R12_TOP_RESULTS)/tumut_eet_spares.csv
 	$(MAKE) --no-print-directory signoff-plane-r13

@@ -15,6 +15,48 @@ Every figure in these notes comes from the release runs named in the
 README's table, on the layout of the release commit, unless a figure names
 another run.
 
+Release 1.3
+-----------
+
+Release 1.3 adds one behaviour: ``ISOLATED_DOT``, bit 16 of each plane's
+``NO_MATCH_CODE``, reset 0 (*Tumut-EET interface*, "Isolated dots"). Your
+driver must write bit 16 as 0 to keep release 1.2's codes; software that
+wrote unused bits as 1 now turns the rule on. The change is in the
+partitions' metal alone (run record *Release 1.3: isolated dots in metal*),
+on release 1.2's base masks. For you it changes:
+
+=====================  =============================================================
+View                   Release 1.3 against release 1.2
+=====================  =============================================================
+masks                  Via1, Metal2, Via2, Metal3, Via3 and Metal4 change, inside
+                       each partition only; every other layer, Metal1, Via4,
+                       Metal5, TopVia1 and TopMetal1 among them, and every base
+                       layer are release 1.2's (``make xor-r13``)
+pins, abstract (LEF)   ``eet_plane.lef``: the same pins, shapes, antenna figures and
+                       obstructions; the power pins ``VDD`` and ``VSS`` come first in
+                       the file, because the changed database was read from its DEF
+timing views           partition arcs within 12.6 ps at the slow corner and 5.3 ps at
+                       the fast one, except clock to ``scan_out[1]`` (72.1 ps slow,
+                       26.6 ps fast) and to ``out_code[7]``, ``out_code[11]``,
+                       ``out_code[5]`` and ``scan_out[3]`` (16.7 to 33.7 ps slow):
+                       their output nets run beside the new wires. @@TOPVIEWS13@@
+scan chains            each partition's chain 0 (``scan_in[4p]``) gains the
+                       isolated-dot flop ahead of ``no_match_code[3]``: 556, 555,
+                       555 and 554 flops (555, 555, 555, 554); the top's own four
+                       chains are unchanged (167, 168, 165 and 588)
+configuration          ``NO_MATCH_CODE[16]``, written with the word, between pages
+spare lists            ``eet_plane_spares_1.3.csv`` marks the 17 spares used (16
+                       cells and the flop's clock gate) with their new nets;
+                       ``tumut_eet_spares.csv`` is unchanged
+GDS, netlist, SPEF     the partition's: 44 nets routed again, no cell added, moved
+                       or resized; take the release 1.3 files. The top's DEF is
+                       release 1.2's byte for byte (SHA-256 32cfa42a)
+=====================  =============================================================
+
+The release 1.3 views land in ``build/tumut_eet_r13/results`` and
+``build/eet_plane_r13/results``, made by ``make handoff-top-r13`` and
+``make views-plane-r13``.
+
 Release 1.2
 -----------
 

@@ -71,7 +71,6 @@ step elaborate bash -c 'scripts/elaborate.sh && ! ELABORATE_SIZES=0 scripts/elab
 background_step function-top signoff run signoff/tumut_eet.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/function_top
 background_step function-eco bash -c "make eco-sources test-eco-bench && signoff run signoff/tumut_eet_eco.toml -j $jobs --only lock,design,bench,coverage,mutants --out build/ci/function_eco"
 background_step function-plane bash -c "signoff run signoff/eet_plane.toml -j 3 --only lock,design,bench,coverage,mutants --out build/ci/function_plane && make test-plane-bench"
-finish_steps
 
 # Release 1.3's function checks: the patched benches on release 1.3 (all
 # pass) and on release 1.2 (the altered runs fail), the cases against the

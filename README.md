@@ -20,6 +20,20 @@ notes [doc/integration.rst](doc/integration.rst) and the review table
 
 ## Releases
 
+Release 1.3 is commit @@R13_COMMIT@@. It adds the isolated-dot rule to the
+partition's pulse generator (`ISOLATED_DOT`, bit 16 of `NO_MATCH_CODE`,
+doc/interface.rst, "Isolated dots"): with the bit set, a set pixel whose
+3x3 density is 1 prints as a full pixel. The change is made in the metal
+layers alone on the routed release 1.2 partition, on 16 of its spare cells
+and one spare clock gate, with every cell, fill included, where release 1.2
+put it; only Via1, Metal2, Via2, Metal3, Via3 and Metal4 change, so a chip
+built on release 1.2's base masks takes release 1.3 with six new masks
+([runs/release_1.3.rst](runs/release_1.3.rst)). All four partitions take it,
+and the top's own layout is release 1.2's as released. The RTL, model and
+partition bench change by patches in [eco/release_1.3](eco/README.rst);
+the locked benches, cases and the release 1.1 patch are unchanged.
+@@R13_VERDICTS@@
+
 Release 1.2 is commit dae8b4a. It puts spare-cell clusters into both
 levels for metal-only fixes, inside the released outlines, and changes no
 function: the RTL is release 1.0's with release 1.1's patch, and the ports
@@ -77,30 +91,30 @@ run. "Partition" is `eet_plane` (laid out again in release 1.2, as
 the project's timing of both levels' netlists together on the wires that
 sign-off extracts. SRAM timing comes from the kit's Liberty at each corner.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Run |
-|---|---|---|---|---|---|
-| core clock, setup at slow corner (1.08 V, 125 C), OCV 5% | 8.695 ns, WNS >= 0 (1.2: >= +0.30 ns in the partition and flat) | partition +0.629 ns, top +1.653 ns, flat +0.628 ns | partition +0.629 ns, top +1.653 ns, flat +0.628 ns | partition +1.078 ns, top +1.645 ns, flat +1.078 ns | release sign-off of each level; `make flat-timing-top` |
-| stream clock 133 MHz, asynchronous | 7.518 ns, crossings <= 7.5 ns | met (top slack +1.653 ns is the worst of both clocks) | met (+1.653 ns) | met (+1.645 ns) | top release sign-off |
-| hold at slow and fast corners, 50 ps uncertainty | WNS >= 0 | partition +0.061 ns, top +0.099 ns, flat +0.026 ns | partition +0.061 ns, top +0.099 ns, flat +0.025 ns | partition +0.064 ns, top +0.099 ns, flat +0.032 ns | release sign-off of each level; flat run |
-| scan shift at 25 MHz | WNS >= 0 | setup: partition +30.995 ns, top +5.014 ns; hold: partition +0.061 ns, top +0.099 ns | setup: top +4.028 ns; hold: top +0.099 ns; partition unchanged | setup: partition +31.444 ns, top +4.004 ns; hold: partition +0.092 ns, top +0.099 ns | release sign-off of each level |
-| stream input delay / modulator output delay | 3.4 ns / 3.5 ns | met (sign-off's sdc and slack checks) | met | met | top release sign-off |
-| clock insertion through the hierarchy | <= 5.1 ns | 2.71 ns (partition pins 0.34 to 0.37 ns, budget 1.8 ns) | 2.71 ns (0.34 to 0.37 ns) | 2.75 ns (0.34 to 0.37 ns) | `make insertion-delay-top`, `make checks-eco`, `make checks-top-r12` |
-| partition utilization | 52% | 52.4% routed (114 rows, nearest row to 52%) | same partition | 52.1%, 293,517 um² with 7,366 um² of spares (nearest row) | partition release sign-off; `make checks-plane-r12` |
-| partition die area | <= 1,037,100 um² | 1,035,656 um² (2,403.36 x 430.92 um) | same partition | the same outline, held by `frozen` | sign-off `goals`, `frozen` |
-| top die area, aspect ratio | <= 5,716,000 um², 1.55 to 1.65 | 5,715,360 um² (3,024 x 1,890 um), 1.600 | the same outline | the same outline | sign-off `goals` |
-| channels between partitions | <= 40 um | 22.68 um | 22.68 um | 22.68 um | `make check-routed-top`, `make checks-eco`, `make checks-top-r12` |
-| static IR drop per rail, top + partition | <= 3% (1.0% + 2.0%) | VDD 0.14% + 0.15%, VSS 0.13% + 0.13% (top's are estimates, partitions by their own runs) | VDD 0.14% + 0.15%, VSS 0.13% + 0.13% (top's are estimates) | VDD 0.14% + 0.13%, VSS 0.13% + 0.13% (top's are estimates) | sign-off `ir` of both levels |
-| power (project goal, 1.2 only) | 1.2: <= 2% over 1.1 (11.03 mW, 47.80 mW) | partition 10.81 mW, top 46.86 mW (typical, bench workload) | the same | partition 10.94 mW, top 47.50 mW | sign-off `power`, `goals` |
-| spare cells (1.2 only) | every register within 150 um (partition) / 300 um (top) of a complete cluster on its clock | -- | -- | partition 35 clusters, worst 134.5 um; top 7 on `clk_core` and 3 on `clk_stream`, worst 271.6 um | `make spares-plane-r12`, `make spares-top-r12` |
-| clock nets above the leaf stage on Metal4/Metal5, padding, reserved Metal5 tracks | no violation | 0, 0, 0 at both levels, on the database and on the DEF | 0, 0, 0, on both | 0, 0, 0 at both levels, on both | rule report; `make rules-inputs-table`, `make rules-inputs-r12` |
-| reserved Metal5 tracks open in the hand-off abstract | every track | 1,124 of 1,124 (top), 256 of 256 (partition) | the same LEF, 1,124 of 1,124 | 1,124 of 1,124, 256 of 256 | `make check-abstract` |
-| hand-off SDC and SPEF give sign-off's slack | within 10 ps | WNS within 1.3 ps, every endpoint (5,557 func, 4,919 shift) within 1.3 ps, slow and fast | WNS and every endpoint (5,557 func, 4,919 shift) within 1.3 ps, slow and fast | WNS within 0.8 ps, every endpoint (5,577 func, 4,939 shift) within 1.2 ps, slow and fast | `make check-handoff-timing` |
-| latency, every pixel | <= 4 line periods + 16 cycles, identical | 4P + 12 for every pixel (spread 0, excess 12) | 4P + 12 (spread 0, excess 12) | 4P + 12 (spread 0, excess 12) | bench runs |
-| throughput | 2 pixels per plane per core cycle | 2.000 | 2.000 | 2.000 | bench run `workload` |
-| partition cells (estimate) | about 15,000 | 15,573 synthesized, 19,027 routed | same partition | 14,398 synthesized (high effort), 18,604 routed with 525 spares | sign-off `size`, `placement` |
-| top's own cells (estimate) | about 12,000 | 2,952 synthesized, 4,388 placed | 2,994 synthesized (patched RTL), 4,416 placed | 2,994 synthesized, 4,562 placed with 140 spares, 4 leaf buffers and 2 delay cells | top release sign-off |
-| ECO: cells added, start cells moved, clock tree | at most 45, none, unchanged | -- | 28 added, 0 moved, 0 removed or resized, clock tree unchanged, 92 nets rerouted | spares only: 0 start cells moved or removed, clock tree changed only by the spares | ECO sign-off `frozen`, `goals` |
-| DRC, LVS, router violations, antennas | none | none at both levels (SRAMs and, at the top, partitions as black boxes) | none | none at both levels | sign-off `drc`, `lvs`, `routing`, `antenna` |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Run |
+|---|---|---|---|---|---|---|
+| core clock, setup at slow corner (1.08 V, 125 C), OCV 5% | 8.695 ns, WNS >= 0 (1.2: >= +0.30 ns in the partition and flat) | partition +0.629 ns, top +1.653 ns, flat +0.628 ns | partition +0.629 ns, top +1.653 ns, flat +0.628 ns | partition +1.078 ns, top +1.645 ns, flat +1.078 ns | partition +1.078 ns, top @@TOP_SETUP@@, flat +1.078 ns | release sign-off of each level; `make flat-timing-top` |
+| stream clock 133 MHz, asynchronous | 7.518 ns, crossings <= 7.5 ns | met (top slack +1.653 ns is the worst of both clocks) | met (+1.653 ns) | met (+1.645 ns) | met (@@TOP_SETUP@@) | top release sign-off |
+| hold at slow and fast corners, 50 ps uncertainty | WNS >= 0 | partition +0.061 ns, top +0.099 ns, flat +0.026 ns | partition +0.061 ns, top +0.099 ns, flat +0.025 ns | partition +0.064 ns, top +0.099 ns, flat +0.032 ns | partition +0.064 ns, top @@TOP_HOLD@@, flat +0.032 ns | release sign-off of each level; flat run |
+| scan shift at 25 MHz | WNS >= 0 | setup: partition +30.995 ns, top +5.014 ns; hold: partition +0.061 ns, top +0.099 ns | setup: top +4.028 ns; hold: top +0.099 ns; partition unchanged | setup: partition +31.444 ns, top +4.004 ns; hold: partition +0.092 ns, top +0.099 ns | setup: partition +31.444 ns, top @@TOP_SHIFT_SETUP@@; hold: partition +0.094 ns, top @@TOP_SHIFT_HOLD@@ | release sign-off of each level |
+| stream input delay / modulator output delay | 3.4 ns / 3.5 ns | met (sign-off's sdc and slack checks) | met | met | met | top release sign-off |
+| clock insertion through the hierarchy | <= 5.1 ns | 2.71 ns (partition pins 0.34 to 0.37 ns, budget 1.8 ns) | 2.71 ns (0.34 to 0.37 ns) | 2.75 ns (0.34 to 0.37 ns) | 2.75 ns (0.34 to 0.37 ns) | `make insertion-delay-top`, `make checks-eco`, `make checks-top-r12` |
+| partition utilization | 52% | 52.4% routed (114 rows, nearest row to 52%) | same partition | 52.1%, 293,517 um² with 7,366 um² of spares (nearest row) | 52.1%, the same cells (frozen placement) | partition release sign-off; `make checks-plane-r12` |
+| partition die area | <= 1,037,100 um² | 1,035,656 um² (2,403.36 x 430.92 um) | same partition | the same outline, held by `frozen` | the same outline, held by `frozen` | sign-off `goals`, `frozen` |
+| top die area, aspect ratio | <= 5,716,000 um², 1.55 to 1.65 | 5,715,360 um² (3,024 x 1,890 um), 1.600 | the same outline | the same outline | the same outline | sign-off `goals` |
+| channels between partitions | <= 40 um | 22.68 um | 22.68 um | 22.68 um | 22.68 um | `make check-routed-top`, `make checks-eco`, `make checks-top-r12` |
+| static IR drop per rail, top + partition | <= 3% (1.0% + 2.0%) | VDD 0.14% + 0.15%, VSS 0.13% + 0.13% (top's are estimates, partitions by their own runs) | VDD 0.14% + 0.15%, VSS 0.13% + 0.13% (top's are estimates) | VDD 0.14% + 0.13%, VSS 0.13% + 0.13% (top's are estimates) | VDD @@TOP_IR_VDD@@ + 0.13%, VSS @@TOP_IR_VSS@@ + 0.13% (top's are estimates) | sign-off `ir` of both levels |
+| power (project goal, 1.2 only) | 1.2: <= 2% over 1.1 (11.03 mW, 47.80 mW) | partition 10.81 mW, top 46.86 mW (typical, bench workload) | the same | partition 10.94 mW, top 47.50 mW | partition 10.95 mW, top @@TOP_POWER@@ (1.3: <= 1% over 1.2, 11.05 mW, 47.98 mW) | sign-off `power`, `goals` |
+| spare cells (1.2 only) | every register within 150 um (partition) / 300 um (top) of a complete cluster on its clock | -- | -- | partition 35 clusters, worst 134.5 um; top 7 on `clk_core` and 3 on `clk_stream`, worst 271.6 um | 17 used in each partition (16 cells, one clock gate); the free spares' reach is reported: six kinds over 150 um after the change (worst 186.3 um); top unchanged | `make spares-plane-r12`, `make spares-top-r12` |
+| clock nets above the leaf stage on Metal4/Metal5, padding, reserved Metal5 tracks | no violation | 0, 0, 0 at both levels, on the database and on the DEF | 0, 0, 0, on both | 0, 0, 0 at both levels, on both | 0, 0, 0 at both levels, on both | rule report; `make rules-inputs-table`, `make rules-inputs-r12` |
+| reserved Metal5 tracks open in the hand-off abstract | every track | 1,124 of 1,124 (top), 256 of 256 (partition) | the same LEF, 1,124 of 1,124 | 1,124 of 1,124, 256 of 256 | @@TRACKS13@@ | `make check-abstract` |
+| hand-off SDC and SPEF give sign-off's slack | within 10 ps | WNS within 1.3 ps, every endpoint (5,557 func, 4,919 shift) within 1.3 ps, slow and fast | WNS and every endpoint (5,557 func, 4,919 shift) within 1.3 ps, slow and fast | WNS within 0.8 ps, every endpoint (5,577 func, 4,939 shift) within 1.2 ps, slow and fast | @@HANDOFF13@@ | `make check-handoff-timing` |
+| latency, every pixel | <= 4 line periods + 16 cycles, identical | 4P + 12 for every pixel (spread 0, excess 12) | 4P + 12 (spread 0, excess 12) | 4P + 12 (spread 0, excess 12) | 4P + 12 (spread 0, excess 12) | bench runs |
+| throughput | 2 pixels per plane per core cycle | 2.000 | 2.000 | 2.000 | 2.000 | bench run `workload` |
+| partition cells (estimate) | about 15,000 | 15,573 synthesized, 19,027 routed | same partition | 14,398 synthesized (high effort), 18,604 routed with 525 spares | 14,439 synthesized (patched RTL), 18,604 placed: the release 1.2 cells, 16 spares in use | sign-off `size`, `placement` |
+| top's own cells (estimate) | about 12,000 | 2,952 synthesized, 4,388 placed | 2,994 synthesized (patched RTL), 4,416 placed | 2,994 synthesized, 4,562 placed with 140 spares, 4 leaf buffers and 2 delay cells | unchanged: 4,562 placed | top release sign-off |
+| ECO: cells added, start cells moved, clock tree | at most 45, none, unchanged | -- | 28 added, 0 moved, 0 removed or resized, clock tree unchanged, 92 nets rerouted | spares only: 0 start cells moved or removed, clock tree changed only by the spares | 0 added, removed, resized or moved at both levels; 44 nets rerouted in the partition, 0 at the top; masks Via1 to Metal4 only (GDS XOR) | ECO sign-off `frozen`, `goals` |
+| DRC, LVS, router violations, antennas | none | none at both levels (SRAMs and, at the top, partitions as black boxes) | none | none at both levels | none at both levels | sign-off `drc`, `lvs`, `routing`, `antenna` |
 
 ## Status
 
