@@ -81,15 +81,19 @@ it was released, with its own checks and hand-off views in
 ## Targets and results
 
 Release 1.0 figures are from its release runs at commit 6bc296e, release
-1.1 figures from the release run at commit 2e301f4, and release 1.2 figures
-from its release runs at commits 0c80ca5 and dae8b4a, all recorded in
-[runs/signoff.csv](runs/signoff.csv), [runs/release.rst](runs/release.rst)
-and [runs/release_1.2.rst](runs/release_1.2.rst), unless a row names another
+1.1 figures from the release run at commit 2e301f4, release 1.2 figures
+from its release runs at commits 0c80ca5 and dae8b4a, and release 1.3
+figures from its release runs @@R13_RUNS@@, all recorded in
+[runs/signoff.csv](runs/signoff.csv), [runs/release.rst](runs/release.rst),
+[runs/release_1.2.rst](runs/release_1.2.rst) and
+[runs/release_1.3.rst](runs/release_1.3.rst), unless a row names another
 run. "Partition" is `eet_plane` (laid out again in release 1.2, as
-`eet_plane_r12`); "top" is `tumut_eet` (release 1.0), the ECO'd top
-`tumut_eet_eco` (release 1.1) and `tumut_eet_r12` (release 1.2); "flat" is
-the project's timing of both levels' netlists together on the wires that
-sign-off extracts. SRAM timing comes from the kit's Liberty at each corner.
+`eet_plane_r12`, and changed in metal in release 1.3, as `eet_plane_r13`);
+"top" is `tumut_eet` (release 1.0), the ECO'd top `tumut_eet_eco` (release
+1.1), `tumut_eet_r12` (release 1.2) and `tumut_eet_r13` (release 1.3, release
+1.2's routed top with the release 1.3 partition); "flat" is the project's
+timing of both levels' netlists together on the wires that sign-off
+extracts. SRAM timing comes from the kit's Liberty at each corner.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Run |
 |---|---|---|---|---|---|---|
@@ -118,17 +122,22 @@ sign-off extracts. SRAM timing comes from the kit's Liberty at each corner.
 
 ## Status
 
-Closed: release 1.2 passes the whole sign-off with the release bars in both
+Closed: release 1.3 passes the whole sign-off with the release bars in both
 modes (`func` and `shift`) at the slow, typical and fast corners: the
-partition in `signoff/eet_plane_r12.toml`, with its ports, pins, pin order
-and outline frozen against the release 1.0 partition, and the top in
-`signoff/tumut_eet_r12.toml`, frozen against the routed release 1.1 top
-except for the spares, with the power goals of release 1.2. Nothing is
-pending. The project's own checks (flat timing, insertion delay, the
-floorplan and manufacturability reports on both inputs, the reserved
-tracks in the abstracts, the spare reach report, the hand-off timing check,
-scan shift through all twenty chains and the reset X check) pass on the
-release 1.2 databases. The RTL is that of release 1.1.
+partition in `signoff/eet_plane_r13.toml`, with its ports, pins, pin order,
+outline, placement, base layers, clock tree and every layer from Via4 up
+frozen against the routed release 1.2 partition, and the top in
+`signoff/tumut_eet_r13.toml`, with everything the frozen check has, netlist
+and every layer included, frozen against the routed release 1.2 top, with
+the goals of release 1.3 (no cell added, removed, resized or moved, 44 nets
+rerouted in the partition and none at the top, power within 1% of release
+1.2). @@R13_STATUS@@ Nothing is pending. The project's own checks (flat
+timing, insertion delay, the floorplan and manufacturability reports on both
+inputs of both levels, the layer-by-layer GDS comparison with release 1.2,
+the changed nets' timing, the spare report, the reserved tracks in the
+abstracts, the hand-off timing check, scan shift through all twenty chains
+with partition chain 0 one flop longer, and the reset X check with the new
+register) pass on the release 1.3 databases.
 
 Not checked: metal density (no metal fill is laid), the inside of the
 kit's SRAMs (black boxes in DRC and LVS), glitch power, and the typical
@@ -136,26 +145,37 @@ corner in the hand-off timing check. The mutation check leaves two
 survivors of the top's bench (the ready synchronizer's first stage and the
 SRAM gating by `test_mode`) and two of the partition's (SRAM read enable
 during writes, `line_start_in` reset), within its bars; the testbench
-documentation gives the reason for each. The partition's own bench catches
-the lost reset of `NO_MATCH_CODE`; it is an extra bench, so at a release the
-partition's score stays at 29 of 30. The static IR drop is fed at every
-supply pin of each level's top layer, as the chip's grid will feed it.
+documentation gives the reason for each. No mutant of the default draw
+falls on the release 1.3 lines; the four faults of the release 1.3
+configuration stand for the rule's likely errors, and the lines are
+covered. The partition's own bench catches the lost reset of
+`NO_MATCH_CODE` and the reset value of `ISOLATED_DOT`; it is an extra bench,
+so at a release the partition's mutation score stays at 29 of 30 and the
+`ISOLATED_DOT` reset fault is shown by the partition bench, not by the
+design's bench. The static IR drop is fed at every supply pin of each
+level's top layer, as the chip's grid will feed it.
 
-Weaknesses of release 1.2: the partition's spare flops stand off the scan
-chains behind clock gates held off (a fix links one in by metal, as the
-integration notes describe), and the scan tracer knows them by name; the
-top's spares moved up to 87 registers' clocks by more than 10 ps (66 ps at
-most); the spare list checks each role's function but not its drive
-strength, so it does not tell `inv_1` from `inv_2`; and the partition's
-spares cost 2.5% of its cell area, more than the aim of 1%, because the
-reach sets their count.
+Weaknesses: the frozen check takes each new Via1's enclosure as a Metal1
+change, so it holds only the layers from Via4 up and the Metal1 mask rests
+on the project's GDS comparison, which found it unchanged; the GDS
+comparison does not compare cell names or hierarchy. The partition's other
+34 spare flops stand off the scan chains behind clock gates held off, and
+after release 1.3 six spare kinds have a register beyond 150 um of a free
+spare of that kind (worst 186.3 um). The routing copy holds a patch with two
+odd sides one 5 nm step wider, and the router's check of the routing copy
+is read only for the changed nets; sign-off's routing and DRC checks judge
+the spliced layout. The spare list checks each role's function but not its
+drive strength, and the partition's spares cost 2.5% of its cell area.
 
 ## Hand-off views
 
-Release 1.2's top views are in `build/tumut_eet_r12/results`, made by
-`make handoff-top-r12`, and its partition's in `build/eet_plane_r12/results`,
-made by `make views-plane-r12`; the spare lists are committed in
-[handoff/](handoff/README.rst). Release 1.1's top views are in
+Release 1.3's top views are in `build/tumut_eet_r13/results`, made by
+`make handoff-top-r13`, and its partition's in `build/eet_plane_r13/results`,
+made by `make views-plane-r13`; the spare lists are committed in
+[handoff/](handoff/README.rst), release 1.3's partition list as
+`eet_plane_spares_1.3.csv` with the used spares marked. Release 1.2's top
+views are in `build/tumut_eet_r12/results` (`make handoff-top-r12`) and its
+partition's in `build/eet_plane_r12/results` (`make views-plane-r12`). Release 1.1's top views are in
 `build/tumut_eet_eco/results` (`make handoff-eco`) and release 1.0's in
 `build/tumut_eet/results` (`make views-top`), both with the partition's in
 `build/eet_plane/results`. Release 1.2 keeps the pins, shapes and reserved
@@ -186,8 +206,13 @@ python-sat, which `scripts/install.sh` installs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks of both levels (bench, coverage, mutants), the partition testbench and its failing case, both levels through routing with their checks, early sign-off, the release 1.1 ECO, the release 1.2 layouts with their own checks and the spare reach report, scan shift and reset X checks |
-| `make signoff` | release 1.2 from a clean checkout: rebuilds the release 1.0 levels and the release 1.1 ECO as its starts, lays out and signs off the release 1.2 partition and top, runs the project's own checks on them (the trial without spares and the area table included) and builds the hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make ci` | the test command: function checks of both levels (bench, coverage, mutants), the partition testbench and its failing case, the release 1.3 function checks (patched benches on releases 1.3 and 1.2, cases, faults), both levels through routing with their checks, early sign-off, the release 1.1 ECO, the release 1.2 layouts with their own checks and the spare reach report, the release 1.3 metal-only stage with its failing cases, changed-net timing and GDS comparison, scan shift and reset X checks |
+| `make signoff` | release 1.3 from a clean checkout: rebuilds the release 1.0 levels, the release 1.1 ECO and both release 1.2 levels as its starts, makes the metal-only change on the release 1.2 partition, signs off both release 1.3 levels, runs the project's own checks on them and builds the hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff-1.2` | release 1.2 as it was signed off: its starts, both levels' sign-off, own checks and hand-off views |
+| `make layout-plane-r13`, `signoff-plane-r13`, `checks-plane-r13`, `views-plane-r13` | the release 1.3 metal-only stage on the release 1.2 partition, its sign-off, own checks and views |
+| `make layout-top-r13`, `signoff-top-r13`, `checks-top-r13`, `handoff-top-r13` | the release 1.2 top with the release 1.3 partition, its sign-off, own checks and hand-off views |
+| `make changed-timing-r13`, `spares-plane-r13`, `xor-r13`, `picture-plane-r13`, `rules-inputs-r13` | the changed nets' slack before and after, the spare report with the used spares, both levels' GDS against release 1.2, the change's picture, the rule report on both inputs of both levels |
+| `make test-r13-bench`, `test-r13-faults`, `check-r13-cases`, `test-start-check`, `test-splice` | the release 1.3 benches on releases 1.3 and 1.2, the faults, the cases against the patched model, the start check and the splice on good and bad inputs |
 | `make signoff-1.1` | release 1.1 as it was signed off: both release 1.0 levels, the ECO and its sign-off, the own checks and hand-off views on the ECO'd top |
 | `make signoff-1.0` | release 1.0 as it was signed off: both levels, the own checks on its top and its hand-off views |
 | `make layout-plane-r12`, `signoff-plane-r12`, `checks-plane-r12`, `views-plane-r12` | the release 1.2 partition's layout, sign-off, own checks and views |
