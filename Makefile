@@ -1534,7 +1534,7 @@ signoff:
 	$(MAKE) --no-print-directory views-plane-r13
 	$(MAKE) --no-print-directory signoff-top-r13
 	$(MAKE) --no-print-directory checks-plane-r13 spares-plane-r13 changed-timing-r13 test-start-check test-splice
-	$(MAKE) --no-print-directory xor-r13 rules-inputs-r13
+	$(MAKE) --no-print-directory xor-r13 test-gds-xor rules-inputs-r13
 	$(MAKE) --no-print-directory checks-top-r13
 	$(MAKE) --no-print-directory handoff-top-r13
 

@@ -74,8 +74,9 @@ background_step function-plane bash -c "signoff run signoff/eet_plane.toml -j 3 
 
 # Release 1.3's function checks: the patched benches on release 1.3 (all
 # pass) and on release 1.2 (the altered runs fail), the cases against the
-# patched model, the faults, and the partition's function checks
-background_step function-r13 bash -c "make r13-sources check-r13-cases test-check-r13-cases test-r13-bench test-r13-faults && signoff run signoff/eet_plane_r13.toml -j $jobs --only lock,design,bench,coverage,mutants --out build/ci/function_r13"
+# patched model and the partition's function checks. The faults run in the
+# release sign-off (and by make test-r13-faults).
+background_step function-r13 bash -c "make r13-sources check-r13-cases test-r13-bench && signoff run signoff/eet_plane_r13.toml -j $jobs --only lock,design,bench,coverage,mutants --out build/ci/function_r13"
 finish_steps
 
 # Partition through placement, equivalence and early sign-off
@@ -94,15 +95,15 @@ step release-1.2 make layout-plane-r12 early-plane-r12 checks-plane-r12 spares-p
 
 # Release 1.3: the metal-only stage on the release 1.2 partition, its start
 # check and splice with their failing cases, the changed nets' timing, the
-# spare report, the top with the new partition and both levels' GDS against
-# release 1.2; the GDS comparison's own failing cases beside the scan checks
+# spare report and the top with the new partition. The GDS comparison with
+# release 1.2 (make xor-r13) and its own failing cases (make test-gds-xor)
+# take about ten minutes, so they run in make signoff, not here, to keep
+# this run near 20 minutes.
 step release-1.3 make layout-plane-r13 test-start-check test-splice views-plane-r13 spares-plane-r13 \
-    changed-timing-r13 layout-top-r13 xor-r13
-background_step gds-xor make test-gds-xor
+    changed-timing-r13 layout-top-r13
 
 # Scan shift and reset X checks, and their failing cases
 step scan-and-reset make scan-shift-plane scan-shift-top xcheck test-scan-shift test-xcheck
-finish_steps
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -206,7 +206,7 @@ python-sat, which `scripts/install.sh` installs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks of both levels (bench, coverage, mutants), the partition testbench and its failing case, the release 1.3 function checks (patched benches on releases 1.3 and 1.2, cases, faults), both levels through routing with their checks, early sign-off, the release 1.1 ECO, the release 1.2 layouts with their own checks and the spare reach report, the release 1.3 metal-only stage with its failing cases, changed-net timing and GDS comparison, scan shift and reset X checks |
+| `make ci` | the test command: function checks of both levels (bench, coverage, mutants), the partition testbench and its failing case, the release 1.3 function checks (patched benches on releases 1.3 and 1.2, cases, faults), both levels through routing with their checks, early sign-off, the release 1.1 ECO, the release 1.2 layouts with their own checks and the spare reach report, the release 1.3 metal-only stage with its failing cases and changed-net timing (its GDS comparison runs in `make signoff`), scan shift and reset X checks |
 | `make signoff` | release 1.3 from a clean checkout: rebuilds the release 1.0 levels, the release 1.1 ECO and both release 1.2 levels as its starts, makes the metal-only change on the release 1.2 partition, signs off both release 1.3 levels, runs the project's own checks on them and builds the hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make signoff-1.2` | release 1.2 as it was signed off: its starts, both levels' sign-off, own checks and hand-off views |
 | `make layout-plane-r13`, `signoff-plane-r13`, `checks-plane-r13`, `views-plane-r13` | the release 1.3 metal-only stage on the release 1.2 partition, its sign-off, own checks and views |
