@@ -95,3 +95,20 @@ tumut_eet_r12,setup_slack_ns,1.64526
 tumut_eet_r12,synth_cells,2994
 tumut_eet_r12,timed_endpoints,5272
 tumut_eet_r12,wire_length_um,374811
+tumut_eet_r13,bench_latency_excess_cycles,12
+tumut_eet_r13,bench_latency_spread_cycles,0
+tumut_eet_r13,bench_plane_pixels_per_cycle,2
+tumut_eet_r13,cell_area_um2,101811
+tumut_eet_r13,core_area_um2,5.58821e+06
+tumut_eet_r13,die_area_um2,5.71536e+06
+tumut_eet_r13,die_aspect_ratio,1.6
+tumut_eet_r13,excepted_endpoints,372
+tumut_eet_r13,exceptions,16
+tumut_eet_r13,hold_slack_ns,0.099151
+tumut_eet_r13,max_delays_ns,7.5
+tumut_eet_r13,period_ns,8.695
+tumut_eet_r13,power_mw,47.5213
+tumut_eet_r13,setup_slack_ns,1.64526
+tumut_eet_r13,synth_cells,2994
+tumut_eet_r13,timed_endpoints,5272
+tumut_eet_r13,wire_length_um,374811
