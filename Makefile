@@ -1525,7 +1525,7 @@ test-xcheck:
 # SIGNOFF_FLAGS passes --release or --record to every whole run.
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory views-plane
+	$(MAKE) --no-print-directory finish-plane views-plane
 	$(MAKE) --no-print-directory layout-eco PLANE_VIEWS=own
 	$(MAKE) --no-print-directory layout-plane-r12
 	$(MAKE) --no-print-directory views-plane-r12
@@ -1542,7 +1542,7 @@ signoff:
 # own checks and hand-off views on the release 1.2 databases.
 .PHONY: signoff-1.2
 signoff-1.2:
-	$(MAKE) --no-print-directory views-plane
+	$(MAKE) --no-print-directory finish-plane views-plane
 	$(MAKE) --no-print-directory layout-eco PLANE_VIEWS=own
 	$(MAKE) --no-print-directory signoff-plane-r12
 	$(MAKE) --no-print-directory views-plane-r12
