@@ -1522,21 +1522,28 @@ test-xcheck:
 # levels check reads the partition's verdict. The project's own checks and
 # the hand-off views follow on the release 1.3 databases.
 
-# SIGNOFF_FLAGS passes --release or --record to every whole run.
+# SIGNOFF_FLAGS passes --release or --record to every whole run. A sign-off
+# that fails does not stop the own checks and hand-off views of the steps
+# after it; the run fails at the end, naming every step that failed.
+signoff_step = $(MAKE) --no-print-directory $(1) || failed="$$failed $(firstword $(1))"
+
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory finish-plane views-plane
-	$(MAKE) --no-print-directory layout-eco PLANE_VIEWS=own
-	$(MAKE) --no-print-directory layout-plane-r12
-	$(MAKE) --no-print-directory views-plane-r12
-	$(MAKE) --no-print-directory layout-top-r12 $(R12_TOP_RESULTS)/tumut_eet_spares.csv
-	$(MAKE) --no-print-directory signoff-plane-r13
-	$(MAKE) --no-print-directory views-plane-r13
-	$(MAKE) --no-print-directory signoff-top-r13
-	$(MAKE) --no-print-directory checks-plane-r13 spares-plane-r13 changed-timing-r13 test-start-check test-splice
-	$(MAKE) --no-print-directory xor-r13 test-gds-xor rules-inputs-r13
-	$(MAKE) --no-print-directory checks-top-r13
-	$(MAKE) --no-print-directory handoff-top-r13
+	@failed=""; \
+	$(call signoff_step,finish-plane views-plane); \
+	$(call signoff_step,layout-eco PLANE_VIEWS=own); \
+	$(call signoff_step,layout-plane-r12); \
+	$(call signoff_step,views-plane-r12); \
+	$(call signoff_step,layout-top-r12 $(R12_TOP_RESULTS)/tumut_eet_spares.csv); \
+	$(call signoff_step,signoff-plane-r13); \
+	$(call signoff_step,views-plane-r13); \
+	$(call signoff_step,signoff-top-r13); \
+	$(call signoff_step,checks-plane-r13 spares-plane-r13 changed-timing-r13 test-start-check test-splice); \
+	$(call signoff_step,xor-r13 test-gds-xor rules-inputs-r13); \
+	$(call signoff_step,checks-top-r13); \
+	$(call signoff_step,handoff-top-r13); \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 # Release 1.2 as it was signed off: its starts, both levels' sign-off, the
 # own checks and hand-off views on the release 1.2 databases.
