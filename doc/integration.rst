@@ -39,7 +39,11 @@ timing views           partition arcs within 12.6 ps at the slow corner and 5.3 
                        the fast one, except clock to ``scan_out[1]`` (72.1 ps slow,
                        26.6 ps fast) and to ``out_code[7]``, ``out_code[11]``,
                        ``out_code[5]`` and ``scan_out[3]`` (16.7 to 33.7 ps slow):
-                       their output nets run beside the new wires. @@TOPVIEWS13@@
+                       new wires now run beside their nets. In ``tumut_eet``'s views
+                       the same ports move (clock to ``scan_out[4p+1]`` by 72.1 ps
+                       slow, up to 48.7 ps fast) and every other arc is within
+                       16.6 ps slow and 5.1 ps fast; the views follow the routed
+                       top within 16 ps (``make model-compare``)
 scan chains            each partition's chain 0 (``scan_in[4p]``) gains the
                        isolated-dot flop ahead of ``no_match_code[3]``: 556, 555,
                        555 and 554 flops (555, 555, 555, 554); the top's own four

@@ -63,6 +63,10 @@ plane  1.2 --release: SIGNOFF PASS                 final    +1.078    0        +
 top    1.2 sign-off, --record: SIGNOFF PASS        final    +1.645    0        +0.099  --        0      101,811     release_1.2, 1f2a50c
 top    1.2 --release (FAIL: rebuilt spare list)    final    +1.645    0        +0.099  --        0      101,811     release_1.2, 6763636
 top    1.2 --release: SIGNOFF PASS                 final    +1.645    0        +0.099  --        0      101,811     release_1.2, dae8b4a
+plane  1.3 first try (FAIL: frozen Via4, Metal5)   final    +1.078    0        +0.064  --        0      293,517     release_1.3, 1e7717c
+plane  1.3 --record (FAIL: routing, drc V1.a)     final    +1.078    0        +0.064  --        0      293,517     release_1.3, f2e3ec9
+plane  1.3 --record: SIGNOFF PASS                 final    +1.078    0        +0.064  --        0      293,517     release_1.3, a75d622
+top    1.3 --record (open: frozen, goals)         final    +1.645    0        +0.099  --        0      101,811     release_1.3, 9dd6b73
 =====  ==========================================  =======  ========  =======  ======  ========  =====  ==========  ==========================
 
 Records
@@ -84,9 +88,12 @@ Record                        What it decided
 ``rules_clock_nets.rst``      rule script's clock nets on both inputs, clock gates, trunk blocks
 ``release_1.2.rst``           release 1.2's spare cells: area recovered by cause, spares, reach,
                               skew, timing and power, and the ways that failed
+``release_1.3.rst``           release 1.3's metal-only change: start check, spares used, nets
+                              and layers, masks, changed-path timing, sign-off, what failed
 ``signoff.csv``               the main figures of the last whole sign-off of each level
 ============================  ===================================================================
 
 The pictures ``eet_plane_routed.png`` and ``tumut_eet_routed.png`` show the
 routed levels, ``tumut_eet_eco_cells.png`` the ECO's cells and
-``eet_plane_r12_spares.png`` the release 1.2 partition's spare clusters.
+``eet_plane_r12_spares.png`` the release 1.2 partition's spare clusters and
+``eet_plane_r13_change.png`` the release 1.3 change.

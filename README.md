@@ -97,47 +97,56 @@ extracts. SRAM timing comes from the kit's Liberty at each corner.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Run |
 |---|---|---|---|---|---|---|
-| core clock, setup at slow corner (1.08 V, 125 C), OCV 5% | 8.695 ns, WNS >= 0 (1.2: >= +0.30 ns in the partition and flat) | partition +0.629 ns, top +1.653 ns, flat +0.628 ns | partition +0.629 ns, top +1.653 ns, flat +0.628 ns | partition +1.078 ns, top +1.645 ns, flat +1.078 ns | partition +1.078 ns, top @@TOP_SETUP@@, flat +1.078 ns | release sign-off of each level; `make flat-timing-top` |
-| stream clock 133 MHz, asynchronous | 7.518 ns, crossings <= 7.5 ns | met (top slack +1.653 ns is the worst of both clocks) | met (+1.653 ns) | met (+1.645 ns) | met (@@TOP_SETUP@@) | top release sign-off |
-| hold at slow and fast corners, 50 ps uncertainty | WNS >= 0 | partition +0.061 ns, top +0.099 ns, flat +0.026 ns | partition +0.061 ns, top +0.099 ns, flat +0.025 ns | partition +0.064 ns, top +0.099 ns, flat +0.032 ns | partition +0.064 ns, top @@TOP_HOLD@@, flat +0.032 ns | release sign-off of each level; flat run |
-| scan shift at 25 MHz | WNS >= 0 | setup: partition +30.995 ns, top +5.014 ns; hold: partition +0.061 ns, top +0.099 ns | setup: top +4.028 ns; hold: top +0.099 ns; partition unchanged | setup: partition +31.444 ns, top +4.004 ns; hold: partition +0.092 ns, top +0.099 ns | setup: partition +31.444 ns, top @@TOP_SHIFT_SETUP@@; hold: partition +0.094 ns, top @@TOP_SHIFT_HOLD@@ | release sign-off of each level |
+| core clock, setup at slow corner (1.08 V, 125 C), OCV 5% | 8.695 ns, WNS >= 0 (1.2: >= +0.30 ns in the partition and flat) | partition +0.629 ns, top +1.653 ns, flat +0.628 ns | partition +0.629 ns, top +1.653 ns, flat +0.628 ns | partition +1.078 ns, top +1.645 ns, flat +1.078 ns | partition +1.078 ns, top +1.645 ns, flat +1.078 ns | release sign-off of each level; `make flat-timing-top` |
+| stream clock 133 MHz, asynchronous | 7.518 ns, crossings <= 7.5 ns | met (top slack +1.653 ns is the worst of both clocks) | met (+1.653 ns) | met (+1.645 ns) | met (+1.645 ns) | top release sign-off |
+| hold at slow and fast corners, 50 ps uncertainty | WNS >= 0 | partition +0.061 ns, top +0.099 ns, flat +0.026 ns | partition +0.061 ns, top +0.099 ns, flat +0.025 ns | partition +0.064 ns, top +0.099 ns, flat +0.032 ns | partition +0.064 ns, top +0.099 ns, flat +0.032 ns | release sign-off of each level; flat run |
+| scan shift at 25 MHz | WNS >= 0 | setup: partition +30.995 ns, top +5.014 ns; hold: partition +0.061 ns, top +0.099 ns | setup: top +4.028 ns; hold: top +0.099 ns; partition unchanged | setup: partition +31.444 ns, top +4.004 ns; hold: partition +0.092 ns, top +0.099 ns | setup: partition +31.444 ns, top +4.004 ns; hold: partition +0.094 ns, top +0.099 ns | release sign-off of each level |
 | stream input delay / modulator output delay | 3.4 ns / 3.5 ns | met (sign-off's sdc and slack checks) | met | met | met | top release sign-off |
 | clock insertion through the hierarchy | <= 5.1 ns | 2.71 ns (partition pins 0.34 to 0.37 ns, budget 1.8 ns) | 2.71 ns (0.34 to 0.37 ns) | 2.75 ns (0.34 to 0.37 ns) | 2.75 ns (0.34 to 0.37 ns) | `make insertion-delay-top`, `make checks-eco`, `make checks-top-r12` |
 | partition utilization | 52% | 52.4% routed (114 rows, nearest row to 52%) | same partition | 52.1%, 293,517 um² with 7,366 um² of spares (nearest row) | 52.1%, the same cells (frozen placement) | partition release sign-off; `make checks-plane-r12` |
 | partition die area | <= 1,037,100 um² | 1,035,656 um² (2,403.36 x 430.92 um) | same partition | the same outline, held by `frozen` | the same outline, held by `frozen` | sign-off `goals`, `frozen` |
 | top die area, aspect ratio | <= 5,716,000 um², 1.55 to 1.65 | 5,715,360 um² (3,024 x 1,890 um), 1.600 | the same outline | the same outline | the same outline | sign-off `goals` |
 | channels between partitions | <= 40 um | 22.68 um | 22.68 um | 22.68 um | 22.68 um | `make check-routed-top`, `make checks-eco`, `make checks-top-r12` |
-| static IR drop per rail, top + partition | <= 3% (1.0% + 2.0%) | VDD 0.14% + 0.15%, VSS 0.13% + 0.13% (top's are estimates, partitions by their own runs) | VDD 0.14% + 0.15%, VSS 0.13% + 0.13% (top's are estimates) | VDD 0.14% + 0.13%, VSS 0.13% + 0.13% (top's are estimates) | VDD @@TOP_IR_VDD@@ + 0.13%, VSS @@TOP_IR_VSS@@ + 0.13% (top's are estimates) | sign-off `ir` of both levels |
-| power (project goal, 1.2 only) | 1.2: <= 2% over 1.1 (11.03 mW, 47.80 mW) | partition 10.81 mW, top 46.86 mW (typical, bench workload) | the same | partition 10.94 mW, top 47.50 mW | partition 10.95 mW, top @@TOP_POWER@@ (1.3: <= 1% over 1.2, 11.05 mW, 47.98 mW) | sign-off `power`, `goals` |
+| static IR drop per rail, top + partition | <= 3% (1.0% + 2.0%) | VDD 0.14% + 0.15%, VSS 0.13% + 0.13% (top's are estimates, partitions by their own runs) | VDD 0.14% + 0.15%, VSS 0.13% + 0.13% (top's are estimates) | VDD 0.14% + 0.13%, VSS 0.13% + 0.13% (top's are estimates) | VDD 0.14% + 0.13%, VSS 0.13% + 0.13% (top's are estimates) | sign-off `ir` of both levels |
+| power (project goal, 1.2 only) | 1.2: <= 2% over 1.1 (11.03 mW, 47.80 mW) | partition 10.81 mW, top 46.86 mW (typical, bench workload) | the same | partition 10.94 mW, top 47.50 mW | partition 10.95 mW, top 47.52 mW (1.3: <= 1% over 1.2, 11.05 mW, 47.98 mW) | sign-off `power`, `goals` |
 | spare cells (1.2 only) | every register within 150 um (partition) / 300 um (top) of a complete cluster on its clock | -- | -- | partition 35 clusters, worst 134.5 um; top 7 on `clk_core` and 3 on `clk_stream`, worst 271.6 um | 17 used in each partition (16 cells, one clock gate); the free spares' reach is reported: six kinds over 150 um after the change (worst 186.3 um); top unchanged | `make spares-plane-r12`, `make spares-top-r12` |
 | clock nets above the leaf stage on Metal4/Metal5, padding, reserved Metal5 tracks | no violation | 0, 0, 0 at both levels, on the database and on the DEF | 0, 0, 0, on both | 0, 0, 0 at both levels, on both | 0, 0, 0 at both levels, on both | rule report; `make rules-inputs-table`, `make rules-inputs-r12` |
-| reserved Metal5 tracks open in the hand-off abstract | every track | 1,124 of 1,124 (top), 256 of 256 (partition) | the same LEF, 1,124 of 1,124 | 1,124 of 1,124, 256 of 256 | @@TRACKS13@@ | `make check-abstract` |
-| hand-off SDC and SPEF give sign-off's slack | within 10 ps | WNS within 1.3 ps, every endpoint (5,557 func, 4,919 shift) within 1.3 ps, slow and fast | WNS and every endpoint (5,557 func, 4,919 shift) within 1.3 ps, slow and fast | WNS within 0.8 ps, every endpoint (5,577 func, 4,939 shift) within 1.2 ps, slow and fast | @@HANDOFF13@@ | `make check-handoff-timing` |
+| reserved Metal5 tracks open in the hand-off abstract | every track | 1,124 of 1,124 (top), 256 of 256 (partition) | the same LEF, 1,124 of 1,124 | 1,124 of 1,124, 256 of 256 | 1,124 of 1,124, 256 of 256 | `make check-abstract` |
+| hand-off SDC and SPEF give sign-off's slack | within 10 ps | WNS within 1.3 ps, every endpoint (5,557 func, 4,919 shift) within 1.3 ps, slow and fast | WNS and every endpoint (5,557 func, 4,919 shift) within 1.3 ps, slow and fast | WNS within 0.8 ps, every endpoint (5,577 func, 4,939 shift) within 1.2 ps, slow and fast | WNS within 0.8 ps, every endpoint (5,577 func, 4,939 shift) within 1.2 ps, slow and fast | `make check-handoff-timing` |
 | latency, every pixel | <= 4 line periods + 16 cycles, identical | 4P + 12 for every pixel (spread 0, excess 12) | 4P + 12 (spread 0, excess 12) | 4P + 12 (spread 0, excess 12) | 4P + 12 (spread 0, excess 12) | bench runs |
 | throughput | 2 pixels per plane per core cycle | 2.000 | 2.000 | 2.000 | 2.000 | bench run `workload` |
 | partition cells (estimate) | about 15,000 | 15,573 synthesized, 19,027 routed | same partition | 14,398 synthesized (high effort), 18,604 routed with 525 spares | 14,439 synthesized (patched RTL), 18,604 placed: the release 1.2 cells, 16 spares in use | sign-off `size`, `placement` |
 | top's own cells (estimate) | about 12,000 | 2,952 synthesized, 4,388 placed | 2,994 synthesized (patched RTL), 4,416 placed | 2,994 synthesized, 4,562 placed with 140 spares, 4 leaf buffers and 2 delay cells | unchanged: 4,562 placed | top release sign-off |
-| ECO: cells added, start cells moved, clock tree | at most 45, none, unchanged | -- | 28 added, 0 moved, 0 removed or resized, clock tree unchanged, 92 nets rerouted | spares only: 0 start cells moved or removed, clock tree changed only by the spares | 0 added, removed, resized or moved at both levels; 44 nets rerouted in the partition, 0 at the top; masks Via1 to Metal4 only (GDS XOR) | ECO sign-off `frozen`, `goals` |
+| ECO: cells added, start cells moved, clock tree | at most 45, none, unchanged | -- | 28 added, 0 moved, 0 removed or resized, clock tree unchanged, 92 nets rerouted | spares only: 0 start cells moved or removed, clock tree changed only by the spares | partition: 0 added, removed, resized or moved, 44 nets rerouted (sign-off `frozen`, `goals`); top: routed DEF byte for byte release 1.2's (start check; sign-off's `frozen` can't compare a layout with itself, open tool row); masks Via1 to Metal4 only (GDS XOR) | ECO sign-off `frozen`, `goals` |
 | DRC, LVS, router violations, antennas | none | none at both levels (SRAMs and, at the top, partitions as black boxes) | none | none at both levels | none at both levels | sign-off `drc`, `lvs`, `routing`, `antenna` |
 
 ## Status
 
-Closed: release 1.3 passes the whole sign-off with the release bars in both
-modes (`func` and `shift`) at the slow, typical and fast corners: the
-partition in `signoff/eet_plane_r13.toml`, with its ports, pins, pin order,
-outline, placement, base layers, clock tree and every layer from Via4 up
-frozen against the routed release 1.2 partition, and the top in
-`signoff/tumut_eet_r13.toml`, with everything the frozen check has, netlist
-and every layer included, frozen against the routed release 1.2 top, with
-the goals of release 1.3 (no cell added, removed, resized or moved, 44 nets
-rerouted in the partition and none at the top, power within 1% of release
-1.2). @@R13_STATUS@@ Nothing is pending. The project's own checks (flat
-timing, insertion delay, the floorplan and manufacturability reports on both
-inputs of both levels, the layer-by-layer GDS comparison with release 1.2,
-the changed nets' timing, the spare report, the reserved tracks in the
-abstracts, the hand-off timing check, scan shift through all twenty chains
-with partition chain 0 one flop longer, and the reset X check with the new
-register) pass on the release 1.3 databases.
+Release 1.3's partition passes the whole sign-off with the release bars in
+both modes (`func` and `shift`) at the slow, typical and fast corners, in
+`signoff/eet_plane_r13.toml`, with its ports, pins, pin order, outline,
+placement, base layers, clock tree and every layer from Via4 up frozen
+against the routed release 1.2 partition and the goals of release 1.3 (no
+cell added, removed, resized or moved, 44 nets rerouted, power within 1% of
+release 1.2). @@R13_STATUS@@
+
+Open, as tool rows in [tb/pending](tb/pending): the top's `frozen` check
+and the goals it measures (`cells_*`, `nets_rerouted`). Release 1.3 leaves
+the top's routed DEF byte for byte that of release 1.2, and the frozen check
+stops on a start whose content equals the final layout ("frozen.start is the
+final layout itself"), so it can judge nothing here. The project's start
+check stands in: the top's routed DEF must have release 1.2's SHA-256
+(32cfa42a) or the release 1.3 top is not built, and `make test-start-check`
+shows the check failing on a DEF with one filler moved. Every other check of
+the top passes, `levels` with the release 1.3 partition included, so the
+top's `--release` verdict is FAIL on these open rows alone.
+
+The project's own checks (flat timing, insertion delay, the floorplan and
+manufacturability reports on both inputs of both levels, the layer-by-layer
+GDS comparison with release 1.2, the changed nets' timing, the spare report,
+the reserved tracks in the abstracts, the hand-off timing check, scan shift
+through all twenty chains with partition chain 0 one flop longer, and the
+reset X check with the new register) pass on the release 1.3 databases.
 
 Not checked: metal density (no metal fill is laid), the inside of the
 kit's SRAMs (black boxes in DRC and LVS), glitch power, and the typical
