@@ -167,14 +167,17 @@ level's top layer, as the chip's grid will feed it.
 Weaknesses: the frozen check takes each new Via1's enclosure as a Metal1
 change, so it holds only the layers from Via4 up and the Metal1 mask rests
 on the project's GDS comparison, which found it unchanged; the GDS
-comparison does not compare cell names or hierarchy. The partition's other
-34 spare flops stand off the scan chains behind clock gates held off, and
+comparison does not compare cell names or hierarchy. The spare lists, the reach report and the scan tracer
+find registers, clock gates, ties, buffers and inverters by their Liberty
+functions, so a renamed library keeps them working; spares are still known
+by their instance names, and a role's drive strength is not checked. The
+partition's other 34 spare flops stand off the scan chains behind clock
+gates held off, and
 after release 1.3 six spare kinds have a register beyond 150 um of a free
 spare of that kind (worst 186.3 um). The routing copy holds a patch with two
 odd sides one 5 nm step wider, and the router's check of the routing copy
 is read only for the changed nets; sign-off's routing and DRC checks judge
-the spliced layout. The spare list checks each role's function but not its
-drive strength, and the partition's spares cost 2.5% of its cell area.
+the spliced layout. The partition's spares cost 2.5% of its cell area.
 
 ## Hand-off views
 
