@@ -139,6 +139,65 @@ tool's timer ignores the SDC's ``-reference_pin`` and read the reset port's
 removal at -0.137 ns; OpenROAD, which sign-off's reading agrees with, reads
 +0.605 ns, so this report runs in OpenROAD (``tools/README.rst``).
 
+Sign-off
+--------
+
+Both levels were signed off with ``--record`` in the project checkout, then
+with ``--release`` by ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout, a clone of 56472f4 with an empty build folder. That run rebuilt
+every start byte for byte (routed DEF SHA-256: release 1.0 partition
+be6c5a5e, release 1.1 top 4e2e70d9, release 1.2 partition 6325b895 and top
+32cfa42a) and the release 1.3 partition as in the project checkout
+(5a913cf4). The partition passed (SIGNOFF PASS, 33 passed, ``levels`` not
+applicable); the top passed 31 checks, ``lock``, ``rebuilt``, ``record``
+and ``levels`` among them, and failed on ``frozen`` and the goals it
+measures, the open tool rows below (SIGNOFF FAIL).
+
+=============================  ==============  ==============  ===============
+Figure                         Release 1.2     Release 1.3     Goal (1.3)
+=============================  ==============  ==============  ===============
+partition setup, slow (ns)     +1.078          +1.078          >= +0.30
+partition hold, fast (ns)      +0.064          +0.064          >= 0
+partition shift setup / hold   +31.444/+0.092  +31.444/+0.094  >= 0
+partition power (mW)           10.94           10.95           <= 11.05
+partition cells added,         --              0, 0, 0, 0      0
+removed, resized, moved
+partition nets rerouted        --              44              <= 44
+top setup, slow (ns)           +1.645          +1.645          >= +0.30
+top hold, fast (ns)            +0.099          +0.099          >= 0
+top shift setup / hold (ns)    +4.004/+0.099   +4.004/+0.099   >= 0
+top power (mW)                 47.50           47.52           <= 47.98
+flat setup / hold (ns)         +1.078/+0.032   +1.078/+0.032   >= +0.30 / 0
+insertion delay (ns)           2.749           2.749           <= 5.1
+static IR drop, partition      0.13%           0.13%           <= 2%
+=============================  ==============  ==============  ===============
+
+The partition's run passes every check, ``frozen`` with ports, pins, pin
+order, outline, placement, base layers, clock tree and the layers Via4,
+Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 against the routed release
+1.2 partition; ``equiv`` proves the spare mapping against the synthesized
+patched RTL and ``rtl`` against the patched RTL; ``faults`` shows the four
+faults of the rule caught (density taken as at most 2, the center ignored
+and the enable ignored by the bench, a reset value of 1 by the partition
+bench). The top's run passes every check but ``frozen`` and the goals that
+it measures: release 1.3 keeps the top's routed DEF byte for byte, and the
+check stops on a start equal to the final layout ("frozen.start is the
+final layout itself"). Those items stand open as tool rows in ``tb/pending``,
+with the start check (the routed DEF's SHA-256 equal to release 1.2's)
+standing in.
+
+Own checks on the release 1.3 databases (``make checks-plane-r13
+checks-top-r13 rules-inputs-r13 handoff-top-r13``): floorplan (partition
+52.1%, the same cells; top channels 22.68 um; routing layers of both),
+rule report 0/0/0 on the database and on the DEF of both levels, flat
+timing of both modes at both corners, insertion 2.749 ns (partition pins
+0.339 to 0.366 ns), scan shift through the 20 chains with partition chain 0
+at 556 flops (34 spare flops off the chains), the reset X check with the new
+register on both netlists and the RTL, the abstracts' reserved tracks
+(1,124 of 1,124, 256 of 256), and the hand-off timing check (WNS within
+0.8 ps, every endpoint within 1.2 ps, 5,577 functional and 4,939 shift
+endpoints, slow and fast).
+
 What failed on the way
 ----------------------
 

@@ -20,7 +20,7 @@ notes [doc/integration.rst](doc/integration.rst) and the review table
 
 ## Releases
 
-Release 1.3 is commit @@R13_COMMIT@@. It adds the isolated-dot rule to the
+Release 1.3 is commit 56472f4. It adds the isolated-dot rule to the
 partition's pulse generator (`ISOLATED_DOT`, bit 16 of `NO_MATCH_CODE`,
 doc/interface.rst, "Isolated dots"): with the bit set, a set pixel whose
 3x3 density is 1 prints as a full pixel. The change is made in the metal
@@ -32,7 +32,19 @@ built on release 1.2's base masks takes release 1.3 with six new masks
 and the top's own layout is release 1.2's as released. The RTL, model and
 partition bench change by patches in [eco/release_1.3](eco/README.rst);
 the locked benches, cases and the release 1.1 patch are unchanged.
-@@R13_VERDICTS@@
+`make signoff SIGNOFF_FLAGS=--release`, run whole from a clean clone of
+56472f4 with an empty build folder, rebuilt every start byte for byte
+(routed DEF SHA-256 be6c5a5e release 1.0 partition, 4e2e70d9 release 1.1
+top, 6325b895 and 32cfa42a release 1.2), made the change (partition DEF
+5a913cf4, as in the project checkout) and gave SIGNOFF PASS for
+`eet_plane_r13` (33 passed). `tumut_eet_r13` passed 31 checks, `levels`,
+`lock`, `rebuilt` and `record` among them, and failed only on the open tool
+rows of its `frozen` check (see Status), so its verdict is FAIL; the
+project's own checks and hand-off views followed in the same run. Later
+commits change documents and records only. The earlier releases' layouts
+rebuild byte for byte with release 1.3's scripts, as the starts show, and
+`make signoff-1.2`, `signoff-1.1` and `signoff-1.0` name their runs; those
+were not run whole this time.
 
 Release 1.2 is commit dae8b4a. It puts spare-cell clusters into both
 levels for metal-only fixes, inside the released outlines, and changes no
@@ -83,7 +95,7 @@ it was released, with its own checks and hand-off views in
 Release 1.0 figures are from its release runs at commit 6bc296e, release
 1.1 figures from the release run at commit 2e301f4, release 1.2 figures
 from its release runs at commits 0c80ca5 and dae8b4a, and release 1.3
-figures from its release runs @@R13_RUNS@@, all recorded in
+figures from its release runs (the record runs at a75d622 and 9dd6b73, the release run of a clean clone of 56472f4), all recorded in
 [runs/signoff.csv](runs/signoff.csv), [runs/release.rst](runs/release.rst),
 [runs/release_1.2.rst](runs/release_1.2.rst) and
 [runs/release_1.3.rst](runs/release_1.3.rst), unless a row names another
@@ -128,7 +140,7 @@ both modes (`func` and `shift`) at the slow, typical and fast corners, in
 placement, base layers, clock tree and every layer from Via4 up frozen
 against the routed release 1.2 partition and the goals of release 1.3 (no
 cell added, removed, resized or moved, 44 nets rerouted, power within 1% of
-release 1.2). @@R13_STATUS@@
+release 1.2). In the release run from a clean clone of 56472f4 it gave SIGNOFF PASS (33 passed; `levels` not applicable).
 
 Open, as tool rows in [tb/pending](tb/pending): the top's `frozen` check
 and the goals it measures (`cells_*`, `nets_rerouted`). Release 1.3 leaves
