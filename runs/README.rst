@@ -64,9 +64,11 @@ top    1.2 sign-off, --record: SIGNOFF PASS        final    +1.645    0        +
 top    1.2 --release (FAIL: rebuilt spare list)    final    +1.645    0        +0.099  --        0      101,811     release_1.2, 6763636
 top    1.2 --release: SIGNOFF PASS                 final    +1.645    0        +0.099  --        0      101,811     release_1.2, dae8b4a
 plane  1.3 first try (FAIL: frozen Via4, Metal5)   final    +1.078    0        +0.064  --        0      293,517     release_1.3, 1e7717c
-plane  1.3 --record (FAIL: routing, drc V1.a)     final    +1.078    0        +0.064  --        0      293,517     release_1.3, f2e3ec9
-plane  1.3 --record: SIGNOFF PASS                 final    +1.078    0        +0.064  --        0      293,517     release_1.3, a75d622
-top    1.3 --record (open: frozen, goals)         final    +1.645    0        +0.099  --        0      101,811     release_1.3, 9dd6b73
+plane  1.3 --record (FAIL: routing, drc V1.a)      final    +1.078    0        +0.064  --        0      293,517     release_1.3, f2e3ec9
+plane  1.3 --record: SIGNOFF PASS                  final    +1.078    0        +0.064  --        0      293,517     release_1.3, a75d622
+top    1.3 --record (open: frozen, goals)          final    +1.645    0        +0.099  --        0      101,811     release_1.3, 9dd6b73
+plane  1.3 --release, clean clone: SIGNOFF PASS    final    +1.078    0        +0.064  --        0      293,517     release_1.3, 56472f4
+top    1.3 --release, clean clone (FAIL: open)     final    +1.645    0        +0.099  --        0      101,811     release_1.3, 56472f4
 =====  ==========================================  =======  ========  =======  ======  ========  =====  ==========  ==========================
 
 Records

@@ -120,17 +120,17 @@ fails below 0.30 ns of functional setup or below 0 of hold, where a repair
 with spare cells would be needed; none was. An excerpt (ns, before /
 after):
 
-===================================  ===============  ==============  ===============
-Net                                  func setup slow  func hold fast  shift hold fast
-===================================  ===============  ==============  ===============
-``u_pulse_generator.density_read[7]``  7.744 / 4.673    0.173 / 0.209   0.173 / 0.209
-``eco13_p1_code`` (into ``code[12]``)  - / 4.673        - / 0.375       - / 0.375
-``eco13_p0_code`` (into ``code[4]``)   - / 5.358        - / 0.352       - / 0.352
-``eco13_dot_enable`` (the new flop)    - / 6.746        - / 0.219       - / 0.219
-``_00245_`` (the write enable)         4.666 / 4.577    0.639 / 0.507   0.639 / 0.507
-``net3741`` (reset tree)               2.099 / 2.033    0.631 / 0.605   -
-``u_pulse_generator.no_match_code[8]`` 7.196 / 7.162    0.182 / 0.105   0.182 / 0.105
-===================================  ===============  ==============  ===============
+======================================  ===============  ==============  ===============
+Net                                     func setup slow  func hold fast  shift hold fast
+======================================  ===============  ==============  ===============
+``u_pulse_generator.density_read[7]``   7.744 / 4.673    0.173 / 0.209   0.173 / 0.209
+``eco13_p1_code`` (into ``code[12]``)   - / 4.673        - / 0.375       - / 0.375
+``eco13_p0_code`` (into ``code[4]``)    - / 5.358        - / 0.352       - / 0.352
+``eco13_dot_enable`` (the new flop)     - / 6.746        - / 0.219       - / 0.219
+``_00245_`` (the write enable)          4.666 / 4.577    0.639 / 0.507   0.639 / 0.507
+``net3741`` (reset tree)                2.099 / 2.033    0.631 / 0.605   -
+``u_pulse_generator.no_match_code[8]``  7.196 / 7.162    0.182 / 0.105   0.182 / 0.105
+======================================  ===============  ==============  ===============
 
 The long wires cost about 3 ns of the density registers' 7.7 ns of setup
 slack; the partition's worst path is elsewhere and stays at +1.078 ns. The
