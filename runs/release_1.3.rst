@@ -151,7 +151,13 @@ be6c5a5e, release 1.1 top 4e2e70d9, release 1.2 partition 6325b895 and top
 (5a913cf4). The partition passed (SIGNOFF PASS, 33 passed, ``levels`` not
 applicable); the top passed 31 checks, ``lock``, ``rebuilt``, ``record``
 and ``levels`` among them, and failed on ``frozen`` and the goals it
-measures, the open tool rows below (SIGNOFF FAIL).
+measures, the open tool rows below (SIGNOFF FAIL). Every other step of
+the run passed, the own checks and hand-off views included, and it ended
+"signoff: FAIL in signoff-top-r13" after 80 minutes. The first clean run of
+``make signoff`` had stopped after two minutes, because the release 1.0
+partition's GDS was not built before the ECO's merge needed it (release
+1.2's ``make signoff`` had the same hole and was never run whole); the
+recipe now builds it first, and runs every step after a failed one.
 
 =============================  ==============  ==============  ===============
 Figure                         Release 1.2     Release 1.3     Goal (1.3)
