@@ -146,7 +146,7 @@ Both levels were signed off with ``--record`` in the project checkout, then
 with ``--release`` by ``make signoff SIGNOFF_FLAGS=--release`` from a clean
 checkout, a clone of 56472f4 with an empty build folder. That run rebuilt
 every start byte for byte (routed DEF SHA-256: release 1.0 partition
-be6c5a5e, release 1.1 top 4e2e70d9, release 1.2 partition 6325b895 and top
+be6c5a5e and top ec689e69, release 1.1 top 4e2e70d9, release 1.2 partition 6325b895 and top
 32cfa42a) and the release 1.3 partition as in the project checkout
 (5a913cf4). The partition passed (SIGNOFF PASS, 33 passed, ``levels`` not
 applicable); the top passed 31 checks, ``lock``, ``rebuilt``, ``record``

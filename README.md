@@ -34,8 +34,9 @@ partition bench change by patches in [eco/release_1.3](eco/README.rst);
 the locked benches, cases and the release 1.1 patch are unchanged.
 `make signoff SIGNOFF_FLAGS=--release`, run whole from a clean clone of
 56472f4 with an empty build folder, rebuilt every start byte for byte
-(routed DEF SHA-256 be6c5a5e release 1.0 partition, 4e2e70d9 release 1.1
-top, 6325b895 and 32cfa42a release 1.2), made the change (partition DEF
+(routed DEF SHA-256 be6c5a5e and ec689e69 release 1.0 partition and top,
+4e2e70d9 release 1.1 top, 6325b895 and 32cfa42a release 1.2), made the
+change (partition DEF
 5a913cf4, as in the project checkout) and gave SIGNOFF PASS for
 `eet_plane_r13` (33 passed). `tumut_eet_r13` passed 31 checks, `levels`,
 `lock`, `rebuilt` and `record` among them, and failed only on the open tool
