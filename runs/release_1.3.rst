@@ -204,6 +204,29 @@ register on both netlists and the RTL, the abstracts' reserved tracks
 0.8 ps, every endpoint within 1.2 ps, 5,577 functional and 4,939 shift
 endpoints, slow and fast).
 
+The release run's verdict lines, from its log (the partition, then the
+top's failing checks):
+
+.. code-block:: text
+
+   PASS  frozen       13 of 13 items passed, 88 s
+   PASS  equiv        6 of 6 items passed, 71 s
+   PASS  routing      6 of 6 items passed, 291 s
+   PASS  drc          3 of 3 items passed, 353 s
+   PASS  rtl          6 of 6 items passed, 977 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 77 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS eet_plane_r13: 33 passed; not applicable: levels
+
+   ERROR frozen       0 of 1 items passed, 2 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   PASS  levels       1 of 1 items passed, 0 s
+   ERROR goals        9 of 14 items passed, 0 s
+           error cells_added: this run measured no figure cells_added; ... [open: tool: ...]
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL tumut_eet_r13 (not signed off): 31 passed; failed: frozen, goals; not applicable: faults
+
 What failed on the way
 ----------------------
 
