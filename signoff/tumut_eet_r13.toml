@@ -16,35 +16,16 @@ gds = "build/tumut_eet_r13/results/6_final.gds"
 
 # Release 1.3 changes the partition alone, in its metal layers. The top's
 # own layout is release 1.2's routed top as released; it takes the release
-# 1.3 partition's views and GDS.
-[frozen]
-start = "build/tumut_eet_r13/start/6_final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.3 leaves the top's own layout as release 1.2 released it"
+# 1.3 partition's views and GDS. No [frozen] and no goals on the frozen
+# figures here: the top's routed DEF is release 1.2's file, so a comparison
+# with release 1.2's layout or netlist compares identical content and can
+# not fail. What holds the top's layout is the start check
+# (flow/scripts/start_check.sh: the routed DEF's SHA-256 must equal release
+# 1.2's, 32cfa42a...), seen failing on a moved filler in
+# `make test-start-check`.
 
-# Release 1.3 goals: nothing of the top changes, power within 1% of release
-# 1.2 (47.50 mW), and the release 1.2 margins.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
-
+# Release 1.3 goals: power within 1% of release 1.2 (47.50 mW), and the
+# release 1.2 margins.
 [[goal]]
 figure = "power_mw"
 max = 47.98
