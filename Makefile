@@ -45,7 +45,9 @@ PLANE_CONFIG ?= signoff/eet_plane.toml
 PLANE_RESULTS = $(PLANE)/results
 PLANE_NETLIST = $(PLANE)/synth/eet_plane.v
 PLANE_SDC := constraints/eet_plane/func.sdc
-PLANE_RTL = $(sort $(wildcard rtl/*.v))
+# the RTL folder; a later release gives its patched copy
+PLANE_RTL_DIR ?= rtl
+PLANE_RTL = $(sort $(wildcard $(PLANE_RTL_DIR)/*.v))
 PLANE_RULES = $(sort $(wildcard flow/rules/*))
 PLANE_FLOORPLAN_FILES = flow/eet_plane/config.mk flow/eet_plane/outline.mk flow/eet_plane/floorplan.mk \
     $(addprefix flow/eet_plane/,tracks.tcl pins.tcl macros.tcl scan_replace.tcl pdn.tcl rules.tcl) \
@@ -69,7 +71,7 @@ $(eval $(call stage_key,$(PLANE)/keys/place.key,$(PLANE)/keys/floorplan.key,$(PL
 
 # synthesis
 $(PLANE_NETLIST): $(PLANE)/keys/synth.key
-	$(call synthesize,eet_plane,$(@D),$(PLANE_SDC),rtl)
+	$(call synthesize,eet_plane,$(@D),$(PLANE_SDC),$(PLANE_RTL_DIR))
 
 .PHONY: synth-plane
 synth-plane: $(PLANE_NETLIST)
@@ -222,7 +224,7 @@ equiv-plane: $(PLANE_RESULTS)/3_place.odb
 	$(PLANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=3_netlist \
 	    DESIGN_ODB=$(CURDIR)/$(PLANE_RESULTS)/3_place.odb NETLIST=$(CURDIR)/$(PLANE)/eet_plane_placed.v \
 	    CHECK_NETLIST=$(CURDIR)/$(PLANE)/eet_plane_placed_check.v
-	$(call check_equivalence,eet_plane,$(PLANE)/equivalence,$(PLANE)/eet_plane_placed_check.v,tools/equivalence_plane.yaml,$(PLANE)/synth/stages,rtl)
+	$(call check_equivalence,eet_plane,$(PLANE)/equivalence,$(PLANE)/eet_plane_placed_check.v,tools/equivalence_plane.yaml,$(PLANE)/synth/stages,$(PLANE_RTL_DIR))
 
 # early sign-off: constraints in every mode and corner on the placed DEF
 .PHONY: early-plane
@@ -1511,6 +1513,66 @@ test-scan-shift: $(DFT_PLANE_NETLIST)
 
 test-xcheck:
 	tests/xcheck/bad_rtl.sh
+
+# ------------------------------------------------------------------------------
+# Release 1.4: the 135 MHz grade
+# ------------------------------------------------------------------------------
+
+# The release 1.4 sources are release 1.3's (release 1.0 with the release 1.1
+# and 1.3 patches) with eco/release_1.4/rtl.patch applied on top: the line
+# store's new read schedule.
+R14 = build/r14
+R14_SRC = $(R14)/src
+R14_RTL = $(R14_SRC)/rtl
+R14_PATCHES = $(R13_PATCHES) eco/release_1.4/rtl.patch
+
+$(R14_SRC)/sources.stamp: $(TOP_RTL) tb/tb_tumut_eet.sv tb/tb_eet_plane.sv model/eet_model.py model/generate_cases.py \
+    $(R14_PATCHES)
+	rm -rf $(R14_SRC)
+	mkdir -p $(R14_RTL) $(R14_SRC)/tb $(R14_SRC)/model
+	cp $(TOP_RTL) $(R14_RTL)/
+	cp tb/tb_tumut_eet.sv tb/tb_eet_plane.sv $(R14_SRC)/tb/
+	cp model/eet_model.py model/generate_cases.py $(R14_SRC)/model/
+	$(foreach patch,$(R14_PATCHES),patch -s -d $(R14_SRC) -p1 --no-backup-if-mismatch < $(patch)$(newline))
+	touch $@
+
+.PHONY: r14-sources
+r14-sources: $(R14_SRC)/sources.stamp
+
+# The grade's constraints: the partition's functional mode at 7.407 ns with
+# the line store's two-cycle read path; shift mode is release 1.0's.
+R14_PLANE_SDC = constraints/eet_plane/func_135.sdc
+
+# The partition is laid out again in its release 1.0 outline, pins and
+# reserved tracks, with release 1.2's spare clusters, from the patched RTL at
+# the grade's clock. The trial is the same layout without the spares.
+R14_PLANE = build/eet_plane_r14
+R14_TRIAL = build/eet_plane_trial14
+R14_PLANE_ARGS = POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/eet_plane/spares_place.tcl \
+    POST_CTS_TCL=$(CURDIR)/flow/eet_plane/spares_cts.tcl CTS_MAX_SLEW=0.10 SETUP_SLACK_MARGIN=0.3 \
+    ROUTED_SETUP_MARGIN=0.25 SDC_FILE=$(CURDIR)/$(R14_PLANE_SDC)
+r14_plane_settings = PLANE=$(1) PLANE_CONFIG=$(2) SYNTH_EFFORT=high PLANE_RTL_DIR=$(R14_RTL) PLANE_SDC=$(R14_PLANE_SDC) \
+    PLANE_FLOW_ARGS="$(R14_PLANE_ARGS) PLANE_SPARES=$(3)" PLANE_RELEASE_FILES="$(R12_PLANE_FILES)"
+r14_plane_make = $(MAKE) --no-print-directory $(call r14_plane_settings,$(1),$(2),$(3))
+
+R14_PLANE_MAKE = $(call r14_plane_make,$(R14_PLANE),signoff/eet_plane_r14.toml,1) DFT=build/dft_r14
+R14_TRIAL_MAKE = $(call r14_plane_make,$(R14_TRIAL),signoff/eet_plane_trial14.toml,0) DFT=build/dft_trial14
+
+.PHONY: trial-plane-r14 layout-plane-r14 views-plane-r14 place-trial-r14 place-plane-r14
+place-trial-r14: $(R14_SRC)/sources.stamp
+	$(R14_TRIAL_MAKE) place-plane
+
+trial-plane-r14: $(R14_SRC)/sources.stamp
+	$(R14_TRIAL_MAKE) finish-plane
+
+place-plane-r14: $(R14_SRC)/sources.stamp
+	$(R14_PLANE_MAKE) place-plane
+
+layout-plane-r14: $(R14_SRC)/sources.stamp
+	$(R14_PLANE_MAKE) finish-plane
+
+views-plane-r14: $(R14_SRC)/sources.stamp
+	$(R14_PLANE_MAKE) views-plane
 
 # Whole sign-off
 #
