@@ -248,6 +248,11 @@ TOP_CONFIG ?= signoff/tumut_eet.toml
 TOP_RESULTS = $(TOP)/results
 TOP_NETLIST = $(TOP)/synth/tumut_eet.v
 TOP_SDC := constraints/tumut_eet/func.sdc
+# each mode's top SDC, for the hand-off and flat timing; a grade gives its own
+TOP_func_SDC ?= $(TOP_SDC)
+TOP_shift_SDC ?= constraints/tumut_eet/shift.sdc
+FLAT_func_SDC ?= $(TOP_func_SDC)
+FLAT_shift_SDC ?= $(TOP_shift_SDC)
 TOP_RTL = $(sort $(wildcard rtl/*.v))
 TOP_FLOORPLAN_FILES = flow/tumut_eet/config.mk flow/tumut_eet/outline.mk flow/tumut_eet/floorplan.mk \
     $(addprefix flow/tumut_eet/,fastroute.tcl tracks.tcl pins.tcl rules.tcl partitions.tcl rows.tcl scan_replace.tcl pdn.tcl) \
@@ -433,10 +438,12 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval \
     HANDOFF_$(corner)_LIBS = $(HANDOFF_$(corner)_CELLS) $(TOP_VIEWS_DIR)/eet_plane_$(corner).lib$(newline) \
     HANDOFF_$(corner)_SPEF = $(TOP_EXTRACTED)/parasitics/$(CORNER_NAME_$(corner)).spef))
 
+$(TOP_RESULTS)/tumut_eet_func.sdc: $(TOP_func_SDC)
+$(TOP_RESULTS)/tumut_eet_shift.sdc: $(TOP_shift_SDC)
 $(TOP_RESULTS)/tumut_eet_func.sdc $(TOP_RESULTS)/tumut_eet_shift.sdc: $(TOP_RESULTS)/tumut_eet_%.sdc: \
-    constraints/tumut_eet/%.sdc flow/tumut_eet/handoff_sdc.tcl $(TOP_RESULTS)/6_final.def $(TOP_CORNER_SPEFS) \
+    flow/tumut_eet/handoff_sdc.tcl $(TOP_RESULTS)/6_final.def $(TOP_CORNER_SPEFS) \
     $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS_DIR)/eet_plane_$(corner).lib)
-	$(call layout_script,flow/tumut_eet/handoff_sdc.tcl,MODE=$* MODE_SDC=$< CORNERS="$(HANDOFF_CORNERS)" \
+	$(call layout_script,flow/tumut_eet/handoff_sdc.tcl,MODE=$* MODE_SDC=$(TOP_$*_SDC) CORNERS="$(HANDOFF_CORNERS)" \
 	    $(foreach corner,$(HANDOFF_CORNERS),LIBS_$(corner)="$(HANDOFF_$(corner)_LIBS)" SPEF_$(corner)=$(HANDOFF_$(corner)_SPEF)) \
 	    DESIGN_ODB=$(TOP_RESULTS)/6_final.odb HANDOFF_RUN="$(HANDOFF_RUN)" OUTPUT=$@) \
 	    > $(TOP)/logs/handoff_sdc_$*.log 2>&1 || { tail -5 $(TOP)/logs/handoff_sdc_$*.log; exit 1; }
@@ -627,7 +634,7 @@ flat-timing-top:
 	@mkdir -p $(TOP)/reports
 	failed=0; \
 	$(foreach mode,func shift,$(foreach corner,slow fast, \
-	    $(call flat_env,$(mode),$(corner),constraints/tumut_eet/$(mode).sdc) REPORT=$(TOP)/reports/flat_$(mode)_$(corner).rpt \
+	    $(call flat_env,$(mode),$(corner),$(FLAT_$(mode)_SDC)) REPORT=$(TOP)/reports/flat_$(mode)_$(corner).rpt \
 	    $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit flow/tumut_eet/flat_timing.tcl > $(TOP)/logs/flat_$(mode)_$(corner).log 2>&1 \
 	    || failed=1; grep -h "^flat: $(mode) $(corner) [a-zA-Z]" $(TOP)/logs/flat_$(mode)_$(corner).log;)) \
 	exit $$failed
@@ -645,7 +652,7 @@ insertion-delay-top:
 .PHONY: test-flat-top
 test-flat-top:
 	@mkdir -p $(TOP)/bad_flat
-	sed 's/-period 8.695/-period 2.0/' $(TOP_SDC) > $(TOP)/bad_flat/short_period.sdc
+	sed 's/-name clk_core -period [0-9.]*/-name clk_core -period 2.0/' $(TOP_SDC) > $(TOP)/bad_flat/short_period.sdc
 	{ cat $(TOP_SDC); echo 'set_clock_latency -source 3.0 [all_clocks]'; } > $(TOP)/bad_flat/late_clock.sdc
 	if $(call flat_env,func,slow,$(TOP)/bad_flat/short_period.sdc) REPORT=$(TOP)/bad_flat/flat.rpt \
 	    $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit flow/tumut_eet/flat_timing.tcl > $(TOP)/bad_flat/flat.log 2>&1; \
@@ -1546,17 +1553,35 @@ R14_PLANE_SDC = constraints/eet_plane/func_135.sdc
 # The partition is laid out again in its release 1.0 outline, pins and
 # reserved tracks, with release 1.2's spare clusters, from the patched RTL at
 # the grade's clock. The trial is the same layout without the spares.
+#
+# Repair after the tree keeps 0.1 ns of setup margin, not release 1.2's 0.3,
+# and global routing repairs nothing: the repair on the routed, extracted
+# wires keeps 0.40 ns instead. Global routing's estimates read the matcher
+# 0.6 ns worse than the routed wires do, so at 0.3 the first trial upsized
+# 825 cells there for paths that then routed with 1.13 ns to spare, and ended
+# 3,000 um2 over the trial's area.
 R14_PLANE = build/eet_plane_r14
 R14_TRIAL = build/eet_plane_trial14
 R14_PLANE_ARGS = POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/eet_plane/spares_place.tcl \
-    POST_CTS_TCL=$(CURDIR)/flow/eet_plane/spares_cts.tcl CTS_MAX_SLEW=0.10 SETUP_SLACK_MARGIN=0.3 \
-    ROUTED_SETUP_MARGIN=0.25 SDC_FILE=$(CURDIR)/$(R14_PLANE_SDC)
+    POST_CTS_TCL=$(CURDIR)/flow/eet_plane/spares_cts.tcl CTS_MAX_SLEW=0.10 SETUP_SLACK_MARGIN=0.1 \
+    SKIP_INCREMENTAL_REPAIR=1 ROUTED_SETUP_MARGIN=0.40 SDC_FILE=$(CURDIR)/$(R14_PLANE_SDC) $(R14_FLOW_EXTRA)
+R14_PLANE_FILES = $(R12_PLANE_FILES)
 r14_plane_settings = PLANE=$(1) PLANE_CONFIG=$(2) SYNTH_EFFORT=high PLANE_RTL_DIR=$(R14_RTL) PLANE_SDC=$(R14_PLANE_SDC) \
-    PLANE_FLOW_ARGS="$(R14_PLANE_ARGS) PLANE_SPARES=$(3)" PLANE_RELEASE_FILES="$(R12_PLANE_FILES)"
+    PLANE_FLOW_ARGS="$(R14_PLANE_ARGS) PLANE_SPARES=$(3)" PLANE_RELEASE_FILES="$(R14_PLANE_FILES)"
 r14_plane_make = $(MAKE) --no-print-directory $(call r14_plane_settings,$(1),$(2),$(3))
 
 R14_PLANE_MAKE = $(call r14_plane_make,$(R14_PLANE),signoff/eet_plane_r14.toml,1) DFT=build/dft_r14
 R14_TRIAL_MAKE = $(call r14_plane_make,$(R14_TRIAL),signoff/eet_plane_trial14.toml,0) DFT=build/dft_trial14
+
+# experiments on the trial: R14_EXPERIMENT names the folder, R14_FLOW_EXTRA
+# adds flow settings
+R14_EXPERIMENT ?= build/exp14
+R14_FLOW_EXTRA ?=
+.PHONY: experiment-r14
+R14_EXP_SPARES ?= 0
+R14_EXP_TARGET ?= grt-plane
+experiment-r14: $(R14_SRC)/sources.stamp
+	$(call r14_plane_make,$(R14_EXPERIMENT),signoff/eet_plane_trial14.toml,$(R14_EXP_SPARES)) $(R14_EXP_TARGET)
 
 .PHONY: trial-plane-r14 layout-plane-r14 views-plane-r14 place-trial-r14 place-plane-r14
 place-trial-r14: $(R14_SRC)/sources.stamp
@@ -1573,6 +1598,93 @@ layout-plane-r14: $(R14_SRC)/sources.stamp
 
 views-plane-r14: $(R14_SRC)/sources.stamp
 	$(R14_PLANE_MAKE) views-plane
+
+# The trial's floorplan check holds its routed cells, with the spares'
+# planned area added (35 clusters of 210.5 um2), inside the partition's
+# utilization window.
+.PHONY: check-trial-r14 checks-plane-r14
+check-trial-r14: $(R14_SRC)/sources.stamp
+	$(R14_TRIAL_MAKE) check-floorplan-routed-plane PLANNED_AREA=$(R12_PLANNED_SPARE_AREA)
+
+# The partition's frozen check compares it with the routed release 1.3
+# partition, copied so that later builds leave it.
+$(R14_PLANE)/start/6_final.def: $(R13_PLANE_RESULTS)/6_final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(eval $(call spare_lists,$(R14_PLANE),eet_plane))
+
+.PHONY: signoff-plane-r14 spares-plane-r14
+signoff-plane-r14: $(R14_PLANE)/start/6_final.def $(R14_PLANE)/results/eet_plane_spares.csv $(R14_SRC)/sources.stamp
+	$(R14_PLANE_MAKE) signoff-plane
+
+spares-plane-r14: $(R14_PLANE)/results/eet_plane_spares.csv
+	$(call spare_reach,$(R14_PLANE),eet_plane,150)
+
+# The top: release 1.3's routed top, which is release 1.2's file byte for
+# byte, with the release 1.4 partition's views and GDS, if it meets the
+# grade with them. The start check holds its DEF.
+R14_TOP = build/tumut_eet_r14
+R14_TOP_RESULTS = $(R14_TOP)/results
+R14_TOP_SDC = constraints/tumut_eet/func_135.sdc
+R14_TOP_VIEWS = PLANE_LEF=$(CURDIR)/$(R14_PLANE_RESULTS)/eet_plane.lef PLANE_GDS=$(CURDIR)/$(R14_PLANE_RESULTS)/6_final.gds \
+    PLANE_SLOW_LIB=$(CURDIR)/$(R14_PLANE_RESULTS)/eet_plane_slow.lib PLANE_FAST_LIB=$(CURDIR)/$(R14_PLANE_RESULTS)/eet_plane_fast.lib
+R14_TOP_FLOW = $(call layout_flow,tumut_eet,$(R14_TOP),$(R14_TOP)/synth/tumut_eet.v,$(R14_TOP_SDC))
+R14_PLANE_RESULTS = $(R14_PLANE)/results
+
+$(R14_TOP)/start/6_final.def: $(R12_TOP_RESULTS)/6_final.def $(R12_TOP_RESULTS)/6_final.gds flow/scripts/start_check.sh
+	flow/scripts/start_check.sh $< $(R12_TOP_RESULTS)/6_final.gds $(R13_TOP_START_SHA256) $@
+
+$(R14_TOP)/synth/tumut_eet.v: $(R12_TOP)/synth/tumut_eet.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+ifneq ($(TOP),$(R14_TOP))
+$(R14_TOP_RESULTS)/6_final.def: $(R14_TOP)/start/6_final.def
+	@mkdir -p $(@D)
+	$(foreach file,6_final.odb 6_final.v 6_final.sdc 6_final.spef,cp $(R12_TOP_RESULTS)/$(file) $(@D)/$(file)$(newline))
+	cp $< $@
+
+$(R14_TOP_RESULTS)/6_final.gds: $(R14_TOP_RESULTS)/6_final.def $(R14_TOP)/synth/tumut_eet.v $(R14_PLANE_RESULTS)/6_final.gds \
+    $(R14_PLANE_RESULTS)/eet_plane.lef
+	@mkdir -p $(R14_TOP)/logs $(R14_TOP)/reports
+	$(R14_TOP_FLOW) do-gds $(R14_TOP_VIEWS)
+endif
+
+# The partition's own checks on its routed database and netlist: floorplan
+# (utilization, pins, layers), rule report, scan shift and reset X check.
+checks-plane-r14: $(R14_SRC)/sources.stamp
+	$(R14_PLANE_MAKE) check-routed-plane check-floorplan-routed-plane
+	$(R14_PLANE_MAKE) scan-shift-plane xcheck-plane
+
+# the top's own checks and hand-off views, on the release 1.4 partition, with
+# the grade's SDC and, for flat timing alone, its flat-only constraints
+R14_TOP_MAKE = $(MAKE) --no-print-directory TOP=$(R14_TOP) PLANE=$(R14_PLANE) PLANE_CONFIG=signoff/eet_plane_r14.toml \
+    TOP_CONFIG=signoff/tumut_eet_r14.toml DFT=build/dft_r14 XCHECK_RTL=$(R14_RTL) PLANE_VIEWS=own FLAT_SETUP_MIN=0.30 \
+    TOP_SDC=$(R14_TOP_SDC) FLAT_func_SDC=constraints/tumut_eet/flat_func_135.sdc PLANE_SDC=$(R14_PLANE_SDC) \
+    PLANE_RTL_DIR=$(R14_RTL) $(foreach file,synth/eet_plane.v results/6_final.odb results/6_final.def results/6_final.v \
+    results/6_final.gds results/6_final.spef,-o $(R14_PLANE)/$(file)) $(foreach file,synth/tumut_eet.v results/6_final.odb \
+    results/6_final.def results/6_final.v results/6_final.gds results/6_final.spef,-o $(R14_TOP)/$(file))
+
+.PHONY: checks-top-r14 handoff-top-r14 rules-inputs-r14
+checks-top-r14: $(R14_TOP_RESULTS)/6_final.gds $(R14_SRC)/sources.stamp
+	$(R14_TOP_MAKE) check-routed-top extract-top
+	$(R14_TOP_MAKE) flat-timing-top insertion-delay-top test-flat-top
+	$(R14_TOP_MAKE) scan-shift-top xcheck-top xcheck-rtl
+
+handoff-top-r14: $(R14_TOP_RESULTS)/6_final.gds
+	$(R14_TOP_MAKE) views-top check-abstract check-handoff-timing test-handoff model-compare
+
+rules-inputs-r14: $(R14_TOP_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory rules-inputs-table RULES_TOP=$(R14_TOP_RESULTS)/6_final.odb \
+	    RULES_PLANE=$(R14_PLANE_RESULTS)/6_final.odb RULES_PLANE_LEF=$(R14_PLANE_RESULTS)/eet_plane.lef \
+	    RULES_TABLE=build/rules/inputs_table_r14
+
+.PHONY: layout-top-r14 signoff-top-r14
+layout-top-r14: $(R14_TOP_RESULTS)/6_final.gds
+
+signoff-top-r14: $(R14_TOP_RESULTS)/6_final.gds $(R12_TOP_RESULTS)/tumut_eet_spares.csv $(R14_SRC)/sources.stamp
+	signoff run signoff/tumut_eet_r14.toml -j $(THREADS) --out $(R14_TOP)/signoff $(SIGNOFF_FLAGS)
 
 # Whole sign-off
 #

@@ -707,7 +707,9 @@ nearest pin to the new load, so that wires it has on Metal5 stay as they
 are. The count before the run is 44 nets: 16 new nets, 14 start nets that
 gain a branch, 11 tie nets and 3 start nets that lose a pin. The partition's
 sign-off goals hold cells added, removed, resized and moved at 0 and nets
-rerouted at 44; the top's hold all of them at 0.
+rerouted at 44. The top's routed DEF is release 1.2's file, held by its
+SHA-256 (the start check), so the top's sign-off has no frozen check: a
+comparison of a layout with itself can not fail.
 
 Antennas are repaired by layer changes alone, since a diode is a new cell,
 and the antenna check runs on the spliced layout. Timing is repaired with

@@ -1,0 +1,50 @@
+include = "signoff/eet_plane.limits.toml"
+name = "eet_plane_trial14"
+design = "designs/eet_plane_r14.json"
+
+[files]
+synth = "build/eet_plane_trial14/synth/eet_plane.v"
+def = "build/eet_plane_trial14/results/6_final.def"
+gds = "build/eet_plane_trial14/results/6_final.gds"
+
+# The release 1.4 partition without its spare clusters, routed to show the
+# area that the spares find at the grade's clock. Only its layout, timing and
+# the floorplan check are read.
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eet_plane/func_135.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eet_plane/shift.sdc"]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.macro_pin]]
+name = ["u_line_store.g_bank*.u_memory.u_macro/A_DOUT*"]
+reason = "the SRAM Liberty gives A_DOUT a maximum capacitance of 6.4e-14 in picofarad units, below any load; the read data is held to the SDC's limits"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops replace the plain ones after the floorplan and the chains are stitched after global placement; the RTL ties scan_out low"
+
+[[extra_bench]]
+top = "tb_eet_plane"
+files = ["build/r14/src/tb/tb_eet_plane.sv", "tb/line_store_schedule.sv"]
+plusargs = [
+    "+test=reset_values +verilator+rand+reset+2 +verilator+seed+11",
+    "+test=registers",
+    "+test=templates",
+    "+test=resets +verilator+rand+reset+2 +verilator+seed+13",
+    "+test=widths",
+    "+test=isolated +verilator+rand+reset+2 +verilator+seed+17",
+]
+
