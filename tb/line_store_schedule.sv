@@ -75,9 +75,9 @@ module line_store_schedule (
 
 endmodule
 
-// Verilator builds a bind whose target module is absent without a message,
-// so the bench that carries this file also builds on a flat netlist, where
-// nothing is checked.
+// A bind whose target module is absent builds without a message in the
+// simulator, so the bench that carries this file also builds on a flat
+// netlist, where nothing is checked.
 bind eet_line_store line_store_schedule u_line_store_schedule (
     .clock         (clock),
     .reset_n       (reset_n),
