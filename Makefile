@@ -1680,6 +1680,9 @@ rules-inputs-r14: $(R14_TOP_RESULTS)/6_final.gds
 	    RULES_PLANE=$(R14_PLANE_RESULTS)/6_final.odb RULES_PLANE_LEF=$(R14_PLANE_RESULTS)/eet_plane.lef \
 	    RULES_TABLE=build/rules/inputs_table_r14
 
+# the release 1.4 benches with the line store checker, and their faults
+include tb/release_1.4.mk
+
 .PHONY: layout-top-r14 signoff-top-r14
 layout-top-r14: $(R14_TOP_RESULTS)/6_final.gds
 

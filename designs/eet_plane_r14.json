@@ -37,8 +37,7 @@
       "build/r14/src/rtl/eet_line_timer.v",
       "build/r14/src/rtl/eet_trapping.v",
       "build/r14/src/rtl/eet_framer.v",
-      "build/r14/src/tb/tb_tumut_eet.sv",
-      "tb/line_store_schedule.sv"
+      "build/r14/src/tb/tb_tumut_eet.sv"
     ],
     "inc": [],
     "data": [

@@ -48,8 +48,7 @@
   "bench": {
     "top": "tb_tumut_eet",
     "files": [
-      "build/r14/src/tb/tb_tumut_eet.sv",
-      "tb/line_store_schedule.sv"
+      "build/r14/src/tb/tb_tumut_eet.sv"
     ],
     "inc": [],
     "data": [
@@ -81,7 +80,7 @@
   "flow": {
     "config": "flow/tumut_eet/config.mk",
     "sdc": [
-      "constraints/tumut_eet/func.sdc"
+      "constraints/tumut_eet/func_135.sdc"
     ]
   },
   "goal": {

@@ -77,20 +77,25 @@ plusargs = [
 ]
 
 # Faults of the line-store schedule, each planted in the release 1.4 RTL
-# copy: a capture one edge early and an access between a read and its
-# capture fail the schedule assertion, and a read a cycle late adds a cycle
-# of latency, which the benches' latency check fails.
+# copy. The schedule's checker is bound beside the benches, which can't
+# reach inside the design, so the faults run the project's own test of both
+# benches with the checker at the grade's clock: a capture one edge early
+# and an access between a read and its capture fail the checker, and a read
+# issued a cycle late fails the benches' codes.
 [[fault]]
 name = "r14_capture_early"
 build = "make r14-sources && tests/faults/r14_capture_early.sh"
-fails = "bench"
-
-[[fault]]
-name = "r14_read_late"
-build = "make r14-sources && tests/faults/r14_read_late.sh"
-fails = "bench"
+command = "make test-r14-bench R14_PERIODS=7.407"
+says = "without a read two edges before"
 
 [[fault]]
 name = "r14_access_between"
 build = "make r14-sources && tests/faults/r14_access_between.sh"
-fails = "bench"
+command = "make test-r14-bench R14_PERIODS=7.407"
+says = "between a read and its capture"
+
+[[fault]]
+name = "r14_read_late"
+build = "make r14-sources && tests/faults/r14_read_late.sh"
+command = "make test-r14-bench R14_PERIODS=7.407"
+says = "WRONG: FAIL"

@@ -8,11 +8,14 @@ period=7.407
 stream=7.518
 faults="r14_capture_early r14_capture_late r14_read_late r14_access_between"
 plane_runs=build/r14/benches/plane_$period.json
+top_runs=build/r14/benches/top_$period.json
 
-if [ ! -f "$plane_runs" ]; then
-    echo "r14_faults: ERROR $plane_runs is missing (make $plane_runs)"
-    exit 1
-fi
+for runs in "$plane_runs" "$top_runs"; do
+    if [ ! -f "$runs" ]; then
+        echo "r14_faults: ERROR $runs is missing (make $runs)"
+        exit 1
+    fi
+done
 
 status=0
 for fault in $faults; do
@@ -28,14 +31,14 @@ for fault in $faults; do
 
     # both benches, with the line store checker, on the damaged copy
     echo "r14_faults: building both benches"
-    make --no-print-directory -C tb build DESIGN="$PWD/designs/tumut_eet_r14.json" BUILD="$PWD/$build/top" \
+    make --no-print-directory -C tb build DESIGN="$PWD/$top_runs" BUILD="$PWD/$build/top" \
         JOBS=$jobs > /dev/null || exit 1
     make --no-print-directory -f tb/Makefile plane-build PLANE_RTL=build/r14/src/rtl \
         PLANE_BENCH="build/r14/src/tb/tb_eet_plane.sv tb/line_store_schedule.sv" PLANE_BUILD="$PWD/$build/plane" \
         JOBS=$jobs > /dev/null || exit 1
     rm -rf "$build/$fault"
     echo "r14_faults: running both benches at core clock $period ns"
-    python3 tb/run_bench.py --design designs/tumut_eet_r14.json --program "$build/top/obj/Vtb_tumut_eet" \
+    python3 tb/run_bench.py --design "$top_runs" --program "$build/top/obj/Vtb_tumut_eet" \
         --logs "$build/$fault/top" --jobs $jobs | tail -n 1 | sed 's/^/    top bench: /'
     python3 tb/run_bench.py --design "$plane_runs" --program "$build/plane/obj/Vtb_eet_plane" \
         --logs "$build/$fault/plane" --jobs $jobs | tail -n 1 | sed 's/^/    partition bench: /'
