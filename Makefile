@@ -1680,6 +1680,17 @@ rules-inputs-r14: $(R14_TOP_RESULTS)/6_final.gds
 	    RULES_PLANE=$(R14_PLANE_RESULTS)/6_final.odb RULES_PLANE_LEF=$(R14_PLANE_RESULTS)/eet_plane.lef \
 	    RULES_TABLE=build/rules/inputs_table_r14
 
+# Cells and area by kind at each stage: release 1.3's partition (release
+# 1.2's cells), the release 1.4 trial and the release 1.4 partition.
+.PHONY: area-table-r14
+area-table-r14:
+	@mkdir -p build/area
+	$(foreach level,$(R12_PLANE) $(R14_TRIAL) $(R14_PLANE),$(foreach stage,1_synth 3_place 4_cts 6_final, \
+	    $(call layout_script,flow/checks/area_by_kind.tcl,DESIGN_ODB=$(level)/results/$(stage).odb \
+	    RESULT=build/area/$(notdir $(level))_$(stage).csv) > /dev/null$(newline)))
+	python3 flow/checks/area_table.py build/area $(notdir $(R12_PLANE) $(R14_TRIAL) $(R14_PLANE)) > build/area/area_by_kind_r14.rst
+	cat build/area/area_by_kind_r14.rst
+
 # the release 1.4 benches with the line store checker, and their faults
 include tb/release_1.4.mk
 
@@ -1691,13 +1702,14 @@ signoff-top-r14: $(R14_TOP_RESULTS)/6_final.gds $(R12_TOP_RESULTS)/tumut_eet_spa
 
 # Whole sign-off
 #
-# Release 1.3: the release 1.0 partition and top, the release 1.1 ECO and
-# both release 1.2 levels are rebuilt as the starts, the release 1.2
-# partition's routed DEF is held to its released hash, the metal-only change
-# is made on it and signed off, its views are written, and the top, release
-# 1.2's routed top as released with the new partition, is signed off, whose
-# levels check reads the partition's verdict. The project's own checks and
-# the hand-off views follow on the release 1.3 databases.
+# Release 1.4: the release 1.0 partition and top, the release 1.1 ECO, both
+# release 1.2 levels and the release 1.3 partition are rebuilt as the
+# starts; the release 1.4 partition is laid out at the grade's clock beside
+# its trial without spares, its views are written, and the top, release
+# 1.3's routed top held by its hash, is signed off with them, its levels
+# check reading the partition's verdict. The project's own checks, the
+# benches with the line store checker and the hand-off views follow on the
+# release 1.4 databases.
 
 # SIGNOFF_FLAGS passes --release or --record to every whole run. A sign-off
 # that fails does not stop the own checks and hand-off views of the steps
@@ -1712,6 +1724,29 @@ signoff:
 	$(call signoff_step,layout-plane-r12); \
 	$(call signoff_step,views-plane-r12); \
 	$(call signoff_step,layout-top-r12 $(R12_TOP_RESULTS)/tumut_eet_spares.csv); \
+	$(call signoff_step,layout-plane-r13 test-start-check); \
+	$(call signoff_step,layout-plane-r14); \
+	$(call signoff_step,views-plane-r14); \
+	$(call signoff_step,signoff-plane-r14); \
+	$(call signoff_step,layout-top-r14); \
+	$(call signoff_step,signoff-top-r14); \
+	$(call signoff_step,checks-plane-r14 spares-plane-r14 trial-plane-r14 check-trial-r14); \
+	$(call signoff_step,test-r14-bench); \
+	$(call signoff_step,checks-top-r14 rules-inputs-r14); \
+	$(call signoff_step,handoff-top-r14); \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+# Release 1.3, the 115 MHz grade, as it was signed off: its starts, the
+# metal-only change, both levels' sign-off, own checks and hand-off views.
+.PHONY: signoff-1.3
+signoff-1.3:
+	@failed=""; \
+	$(call signoff_step,finish-plane views-plane); \
+	$(call signoff_step,layout-eco PLANE_VIEWS=own); \
+	$(call signoff_step,layout-plane-r12); \
+	$(call signoff_step,views-plane-r12); \
+	$(call signoff_step,layout-top-r12 $(R12_TOP_RESULTS)/tumut_eet_spares.csv); \
 	$(call signoff_step,signoff-plane-r13); \
 	$(call signoff_step,views-plane-r13); \
 	$(call signoff_step,signoff-top-r13); \
@@ -1719,8 +1754,8 @@ signoff:
 	$(call signoff_step,xor-r13 test-gds-xor rules-inputs-r13); \
 	$(call signoff_step,checks-top-r13); \
 	$(call signoff_step,handoff-top-r13); \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+	if [ -n "$$failed" ]; then echo "signoff-1.3: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff-1.3: every step passed"
 
 # Release 1.2 as it was signed off: its starts, both levels' sign-off, the
 # own checks and hand-off views on the release 1.2 databases.

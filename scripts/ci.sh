@@ -77,6 +77,11 @@ background_step function-plane bash -c "signoff run signoff/eet_plane.toml -j 3 
 # patched model and the partition's function checks. The faults run in the
 # release sign-off (and by make test-r13-faults).
 background_step function-r13 bash -c "make r13-sources check-r13-cases test-r13-bench && signoff run signoff/eet_plane_r13.toml -j $jobs --only lock,design,bench,coverage,mutants --out build/ci/function_r13"
+
+# Release 1.4's function checks: both benches with the line store checker at
+# the grade's clocks and at 115 MHz, and the partition's function checks.
+# The faults run in the release sign-off (and by make test-r14-faults).
+background_step function-r14 bash -c "make r14-sources test-r14-bench && signoff run signoff/eet_plane_r14.toml -j $jobs --only lock,design,bench,coverage,mutants --out build/ci/function_r14"
 finish_steps
 
 # Partition through placement, equivalence and early sign-off
@@ -101,6 +106,12 @@ step release-1.2 make layout-plane-r12 early-plane-r12 checks-plane-r12 spares-p
 # this run near 20 minutes.
 step release-1.3 make layout-plane-r13 test-start-check test-splice views-plane-r13 spares-plane-r13 \
     changed-timing-r13 layout-top-r13
+
+# Release 1.4: the 135 MHz partition with its own checks, views and reach
+# report, the trial without spares and its floorplan check, and the top with
+# the new partition
+step release-1.4 make layout-plane-r14 checks-plane-r14 spares-plane-r14 views-plane-r14 trial-plane-r14 \
+    check-trial-r14 layout-top-r14
 
 # Scan shift and reset X checks, and their failing cases
 step scan-and-reset make scan-shift-plane scan-shift-top xcheck test-scan-shift test-xcheck
