@@ -99,3 +99,12 @@ name = "r14_read_late"
 build = "make r14-sources && tests/faults/r14_read_late.sh"
 command = "make test-r14-bench R14_PERIODS=7.407"
 says = "WRONG: FAIL"
+
+# A read at a line head on a line of one group reads a group past the line;
+# its data reaches only pixels outside the line, which the window masks, so
+# only the checker sees it.
+[[fault]]
+name = "r14_read_beyond_line"
+build = "make r14-sources && tests/faults/r14_read_beyond_line.sh"
+command = "make test-r14-bench R14_PERIODS=7.407"
+says = "beyond the line's"

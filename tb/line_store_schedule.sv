@@ -9,12 +9,16 @@ module line_store_schedule (
     input wire       test_mode,
     input wire [2:0] memory_enable,
     input wire [2:0] memory_write,
+    input wire [8:0] memory_address,
+    input wire [10:0] line_groups,
     input wire [2:0] capture_clock
 );
 
     reg [2:0] read_now;
     reg [2:0] access_now;
     reg       quiet_now;
+    reg [10:0] group_now;
+    reg [10:0] groups_now;
     reg [2:0] read_one_back;
     reg [2:0] read_two_back;
     reg [2:0] captured;
@@ -27,6 +31,8 @@ module line_store_schedule (
     always @(posedge clock) begin
         read_now = memory_enable & ~memory_write;
         access_now = memory_enable;
+        group_now = {memory_enable[2], memory_enable[1], memory_address};
+        groups_now = line_groups;
         quiet_now = reset_n && !scan_en && !test_mode;
         if (!reset_n)
             reset_seen = 1'b1;
@@ -62,6 +68,8 @@ module line_store_schedule (
                     $error("%m: bank %0d not captured at %0.3f ns, two edges after its read", bank, $realtime);
                 if (read_one_back[bank] && access_now[bank])
                     $error("%m: bank %0d accessed at %0.3f ns, between a read and its capture", bank, $realtime);
+                if (read_now[bank] && quiet_edges == 2'd3 && group_now >= groups_now)
+                    $error("%m: group %0d read at %0.3f ns, beyond the line's %0d groups", group_now, $realtime, groups_now);
                 if (captured[bank] && read_two_back[bank] && !announced) begin
                     $display("line_store_schedule: %m judging every read and capture");
                     announced = 1'b1;
@@ -85,5 +93,7 @@ bind eet_line_store line_store_schedule u_line_store_schedule (
     .test_mode     (test_mode),
     .memory_enable ({g_bank[2].u_memory.u_macro.A_MEN, g_bank[1].u_memory.u_macro.A_MEN, g_bank[0].u_memory.u_macro.A_MEN}),
     .memory_write  ({g_bank[2].u_memory.u_macro.A_WEN, g_bank[1].u_memory.u_macro.A_WEN, g_bank[0].u_memory.u_macro.A_WEN}),
+    .memory_address (memory_address),
+    .line_groups   (line_groups),
     .capture_clock ({g_bank[2].capture_clock, g_bank[1].capture_clock, g_bank[0].capture_clock})
 );

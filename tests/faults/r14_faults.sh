@@ -6,7 +6,7 @@ build=build/tb_r14_fault
 jobs=4
 period=7.407
 stream=7.518
-faults="r14_capture_early r14_capture_late r14_read_late r14_access_between"
+faults="r14_capture_early r14_capture_late r14_read_late r14_access_between r14_read_beyond_line"
 plane_runs=build/r14/benches/plane_$period.json
 top_runs=build/r14/benches/top_$period.json
 
