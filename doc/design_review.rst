@@ -369,3 +369,95 @@ built, and the run or test that answers each.
        layers above Metal4, and the XOR holds the Metal1 mask.
      - ``[frozen]`` layers of the release 1.3 partition configuration; the
        XOR's table of changed layers (Metal1 unchanged)
+
+Review of release 1.4
+---------------------
+
+These are the faults found in the plan for the 135 MHz grade before it was
+filed, each with the run or test that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 31
+     - The 52% window of the released outline allows 290,450 to 295,150 um2
+       of routed cells, and release 1.3 routes 293,517 um2 with its spares.
+       A matcher that compares column groups a cycle early needs a partial
+       count per template across an edge, about 384 scan flops per
+       partition (24,000 um2, 2 mW), far beyond the window and the power
+       goal.
+     - serious
+     - No register per template: the matcher is unchanged, and its worst
+       path (window to count) is repaired on the routed wires with one cell
+       resized. The only registers added are the line store's three
+       read-issued stages (the isolated-dot enable, a spare flop in release
+       1.3, is an ordinary register again). The trial without spares routes 286,447 um2,
+       under the 287,784 um2 left for the 35 clusters, and the partition
+       with them 293,042 um2 (52.0%). Repair after the tree keeps 0.1 ns of
+       setup margin and global routing repairs nothing, since its estimates
+       upsized 825 cells at 0.3 ns for paths that routed with 1.1 ns to
+       spare.
+     - floorplan check on the trial with the planned spare area
+       (``make check-trial-r14``) and on the partition
+       (``make checks-plane-r14``); ``make area-table-r14``; the power goal
+       of the release 1.4 partition configuration
+   * - 32
+     - Flat timing reads the top's SDC, where the partitions are macros and
+       their capture registers can't be named, so the two-cycle SRAM reads
+       fail there (up to 1.23 ns at the slow corner with the grade's top
+       SDC alone).
+     - serious
+     - A flat-only file, ``constraints/tumut_eet/flat_func_135.sdc``: the
+       grade's top SDC with the same exception on the four partitions'
+       SRAM outputs. Flat timing reads it and top sign-off does not; the
+       integration notes hand it on.
+     - ``make checks-top-r14`` (flat timing in both modes at both corners,
+       setup at least 0.30 ns)
+   * - 33
+     - A 7.5 ns bound on the crossings and reset inputs exceeds the 7.407 ns
+       core period, so two successive Gray codes of a FIFO pointer could be
+       in flight at once, and the stream side would see the FIFO emptier
+       than it is.
+     - serious
+     - The grade's top SDC bounds both directions and the reset inputs at
+       7.4 ns, with the reason in its comment.
+     - sign-off's ``sdc``, ``constrained`` and ``slack`` checks on the
+       release 1.4 top
+   * - 34
+     - A grade that keeps its spares but closes at zero slack leaves a later
+       metal-only fix through a long spare wire no room.
+     - moderate
+     - Setup at least 0.30 ns at the slow corner in both release 1.4
+       configurations and in flat timing.
+     - the ``setup_slack_ns`` goals; ``FLAT_SETUP_MIN`` of the flat check
+   * - 35
+     - Release 1.3's top is release 1.2's file, so a frozen check against
+       release 1.2 compares identical content: the check refuses it, or
+       would pass with nothing it could catch. Release 1.4 keeps the same
+       top.
+     - moderate
+     - Neither top configuration has a ``[frozen]`` or goals on the frozen
+       figures; the start check holds the top's routed DEF to its SHA-256.
+     - ``make test-start-check`` (a moved filler stops it); the top's
+       release runs
+   * - 36
+     - Moving the read a cycle earlier puts it in the cycle before a line
+       starts, where the registered line start is not yet seen, and a
+       read whose data is captured early or an access between a read and
+       its capture would pass every output check that the SRAM model's held
+       output can hide.
+     - serious
+     - Group 1 of a line is requested from the partition's unregistered
+       line and page start inputs. A checker bound beside the benches
+       fails on a capture without a read two edges before, a read not
+       captured, an access between, and a read of a group past the line.
+     - ``make test-r14-bench`` (both benches at 7.407 and 8.695 ns, every
+       run with the checker); ``make test-r14-faults`` and the release 1.4
+       partition configuration's faults; ``make compare-r14-outputs``
+       (every output equal to release 1.3's in every cycle)

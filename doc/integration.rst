@@ -15,6 +15,57 @@ Every figure in these notes comes from the release runs named in the
 README's table, on the layout of the release commit, unless a figure names
 another run.
 
+Release 1.4
+-----------
+
+Release 1.4 is the 135 MHz grade of release 1.3 for a 70-page engine: the
+same function, outline, ports, pins, pin order and reserved tracks, and the
+same latency in core cycles (four line periods and 12 cycles). The
+partitions are laid out again at 7.407 ns; the top's own layout is release
+1.3's, byte for byte (routed DEF SHA-256 32cfa42a). It drops into the chip
+where release 1.3 sits. The 115 MHz grade stays release 1.3. For you it
+changes:
+
+=====================  =============================================================
+View                   Release 1.4 against release 1.3
+=====================  =============================================================
+clock                  ``clk_core`` at 7.407 ns (135 MHz), setup uncertainty 0.261 ns,
+                       hold 0.05 ns, 5% derates; ``clk_stream`` (7.518 ns) and scan
+                       shift (40 ns) as before
+SDC                    ``tumut_eet_func.sdc`` is written from
+                       ``constraints/tumut_eet/func_135.sdc``: the new period, and
+                       the crossings and reset inputs bounded at 7.4 ns (release
+                       1.3: 7.5 ns); ``tumut_eet_shift.sdc`` is unchanged. If you
+                       time the block flat, use
+                       ``constraints/tumut_eet/flat_func_135.sdc``, which adds the
+                       line store's two-cycle SRAM read paths inside the four
+                       partitions; without it the capture registers (768 in all)
+                       read up to 1.23 ns short at the slow corner
+timing views           ``tumut_eet``'s functional arcs (``s_axis_*``, ``beam_*``,
+                       ``status_*``) are release 1.3's within 0.1 ps; clock to
+                       ``scan_out`` moves by up to 410 ps slow and 164 ps fast, and
+                       ``scan_in`` setup by up to 132 ps fast, since the partitions'
+                       chains were stitched again. In ``eet_plane.lef``'s timing
+                       views ``pixel_line_start`` and ``pixel_page_start`` setup
+                       grow by 1.01 and 0.96 ns slow, because they now also start a
+                       line-store read
+pins, abstract (LEF)   the same pins, shapes and obstructions; 1,124 of 1,124
+                       reserved Metal5 tracks open in ``tumut_eet.lef`` and 256 of
+                       256 in ``eet_plane.lef``
+power                  POWER_TOP at 135 MHz, against 47.52 mW at 115 MHz
+scan chains            each partition's chains hold 556, 556, 556 and 555 flops
+                       (release 1.3: 556, 555, 555 and 554); the top's own chains
+                       are unchanged
+spare lists            ``eet_plane_spares_1.4.csv``: the partition's 35 clusters
+                       in new places, all free; ``tumut_eet_spares.csv`` unchanged
+GDS, netlist, SPEF     the partition's are new; take the release 1.4 files. Every
+                       mask inside the partitions changes
+=====================  =============================================================
+
+The release 1.4 views land in ``build/tumut_eet_r14/results`` and
+``build/eet_plane_r14/results``, made by ``make handoff-top-r14`` and
+``make views-plane-r14``.
+
 Release 1.3
 -----------
 

@@ -721,3 +721,125 @@ Margins
 Power may rise by 1% over release 1.2 at each level (11.05 mW partition,
 47.98 mW top). Setup keeps 0.30 ns at the slow corner in the partition and
 in flat timing, and hold stays at or above zero at both corners.
+
+Release 1.4: the 135 MHz grade
+------------------------------
+
+Release 1.4 is a faster grade of the same block for a 70-page-per-minute
+engine of the same family. Its core clock runs at 135 MHz (7.407 ns), which
+keeps release 1.3's margin over the page rate: a letter page at 1200 dpi
+takes 13,200 x 5,116 x 7.407 ns = 0.50 s against the 0.857 s that 70 pages
+a minute allow. The function is release 1.3's, and so are the outlines,
+ports, pins, pin order, reserved tracks and the latency in core cycles
+(four line periods and 12 cycles), because the engine's beam timing is
+programmed in cycles. Both levels are laid out again from the release 1.4
+RTL where needed; the top's own layout is release 1.3's (release 1.2's
+file, byte for byte), which meets the grade with the new partition. The
+115 MHz grade stays release 1.3 and stays buildable (``make signoff-1.3``).
+
+Clocks and constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+===============  ==========  ========================  ========================================
+Clock            Period      Uncertainty (ns)          Constraints
+===============  ==========  ========================  ========================================
+``clk_core``     7.407 ns    setup 0.261, hold 0.05    ``constraints/eet_plane/func_135.sdc``,
+                                                       ``constraints/tumut_eet/func_135.sdc``
+``clk_stream``   7.518 ns    setup 0.226, hold 0.05    ``constraints/tumut_eet/func_135.sdc``
+shift mode       40 ns       setup 1.2, hold 0.05      release 1.0's ``shift.sdc`` files
+===============  ==========  ========================  ========================================
+
+The setup uncertainty stays at the locked 0.261 ns rather than 3% of the
+shorter period (0.222 ns), and the derates stay at 5%. The 115 MHz files of
+releases 1.0 to 1.3 are unchanged. The crossings between the clocks and the
+reset inputs are bounded at 7.4 ns, below the faster clock's period: at 135
+MHz the core's read pointer can advance every cycle, and a bound of a whole
+period would let two successive Gray codes of a FIFO pointer be in flight at
+once. The stream inputs keep 3.4 ns outside and the modulator outputs 3.5
+ns, which leaves 7.407 - 3.5 - 0.261 = 3.646 ns inside the block. The
+partition's port budgets stay 4.0 ns in and out, which leaves it 3.146 ns.
+
+Line-store schedule
+~~~~~~~~~~~~~~~~~~~
+
+The kit's Liberty gives the SRAM's clock-to-output at the slow corner as
+6.31 to 6.56 ns over the input slews, up to 6.9 ns with the 5% late derate.
+One 7.407 ns cycle less the uncertainty leaves 7.146 ns, so the read data
+can't be captured on the next edge. Release 1.4 keeps one read and one
+write-back every four cycles and moves the read a cycle earlier, so that
+its data has two cycles and reaches the window at the same cycle as before.
+
+=========================  ============================================
+Edge at the end of         Line store
+=========================  ============================================
+pair 0 of group g          SRAM reads group g + 1
+pair 1                     no access
+pair 2                     read data captured at the SRAM pins
+pair 3                     captured word staged; SRAM writes group g - 1
+=========================  ============================================
+
+The read is requested in the cycle before its edge: in pair 3 of the group
+before, and for group 1 of a line in the last cycle ahead of the line, which
+the partition's unregistered ``pixel_line_start`` and ``pixel_page_start``
+announce (their registered copies start the line a cycle later). Group 0 is
+still read after the previous line's last write-back, and its data is
+captured two edges later as well. The kit's SRAM model keeps ``A_DOUT``
+while the SRAM is not accessed, and a write, with ``A_REN`` low, leaves it
+unchanged too; the schedule relies only on the first, since nothing
+accesses the SRAM between a read and its capture. The RTL is release 1.3's
+with one more patch (``eco/release_1.4/rtl.patch``), which adds three
+registers (the read-issued stage of each bank's capture enable). Every
+output is release 1.3's in every core cycle, in every run of both benches
+at both clocks (``make compare-r14-outputs``).
+
+The partition's functional SDC gives every path through the SRAMs'
+``A_DOUT`` a multicycle of 2 for setup and 1 for hold. The shift mode, at
+40 ns, needs none. The top's SDC can't name the partitions' insides, so
+flat timing reads a flat-only file, ``constraints/tumut_eet/flat_func_135.sdc``:
+the grade's top SDC with the same exception on the four partitions'
+SRAMs. The top's sign-off does not read it. The exception rests on a
+checker bound beside the benches (``tb/line_store_schedule.sv``), which
+fails a run when a bank captures without a read exactly two edges before,
+when a read is not captured two edges later, or when a bank is accessed at
+the edge between a read and its capture. It runs in both benches at both
+clocks (``make test-r14-bench``) and fails on copies that capture one edge
+early, capture one edge late, or move the write-back between a read and its
+capture (``make test-r14-faults``).
+
+Margins and area
+~~~~~~~~~~~~~~~~
+
+The margin comes from the line store's second cycle and from repair at the
+right stage. The SRAM read path, release 1.3's worst at +1.078 ns of 8.695
+ns, would read about -0.2 ns in one 7.407 ns cycle; with two it leaves the
+list of worst paths. The worst path is now the matcher's first stage, from
+the window registers through the comparisons to a template's count, which
+routes at +0.325 ns before the repair on the routed wires and +0.575 ns
+after it, with one cell resized. The matcher is not restructured, so no
+register per template is added. The partition's repair after the tree keeps
+0.1 ns of setup margin and global routing repairs nothing, because global
+routing's estimates are pessimistic here: at release 1.2's 0.3 ns the first
+trial upsized 825 cells at global routing and routed with 1.13 ns to spare
+and 3,000 um2 over the trial's area. The repair on the routed, extracted
+wires keeps 0.40 ns.
+
+===================================  ===========  ===========
+Figure                               115 MHz      135 MHz
+                                     (1.3)        (1.4)
+===================================  ===========  ===========
+partition setup, slow corner         +1.078 ns    +0.673 ns
+partition hold                       +0.064 ns    +0.075 ns
+top setup, slow corner               +1.645 ns    +1.180 ns
+flat setup, slow corner              +1.078 ns    +0.672 ns
+flat hold                            +0.032 ns    +0.034 ns
+partition power                      10.95 mW     13.04 mW
+top power                            47.52 mW     POWER_TOP
+partition routed cells               293,517 um2  293,042 um2
+===================================  ===========  ===========
+
+Power is the sign-off's typical-corner figure on the bench workload at each
+grade's period, an estimate without glitch power. Its goal at 135 MHz is
+release 1.3's scaled by the clock (8.695 / 7.407) plus 3%: 13.23 mW for the
+partition and 57.46 mW for the top. The routed partition without spares
+takes 286,447 um2, so the 35 spare clusters (7,366 um2) fit the 52% window,
+and the partition with them routes at 52.0%.
