@@ -165,3 +165,17 @@ Metal-only stage
 ``make picture-plane-r13`` report on the result, and ``make signoff-plane-r13``
 and ``make signoff-top-r13`` sign both levels off. The run record *Release
 1.3: isolated dots in metal* gives the figures.
+
+Release 1.4: the 135 MHz grade
+------------------------------
+
+Release 1.4 keeps release 1.3's function at 135 MHz and changes the line
+store's read schedule (*Tumut-EET specification*, "Release 1.4: the 135 MHz
+grade"). Its RTL is release 1.3's with one more patch,
+``release_1.4/rtl.patch``, to ``eet_line_store.v`` and ``eet_plane.v``.
+``make r14-sources`` copies ``rtl/``, both benches and the model to
+``build/r14/src`` and applies the release 1.1 patches, the release 1.3
+patches and this one with ``patch -p1``. The designs
+``designs/eet_plane_r14.json`` and ``designs/tumut_eet_r14.json`` read that
+copy. The benches, cases and the earlier patches are unchanged.
+
