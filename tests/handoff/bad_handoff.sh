@@ -41,7 +41,7 @@ done
 
 # each case: name, expected message, settings
 cases=(
-    "input_delay|setup WNS .* FAIL|SDC=$work/input_delay.sdc"
+    "input_delay|endpoints [0-9]+ compared, [1-9][0-9]* beyond the tolerance|SDC=$work/input_delay.sdc"
     "wrong_reference|ps FAIL|SDC=$work/wrong_reference.sdc"
     "missing_reference|FAIL: SDC|SDC=$work/missing_reference.sdc"
     "missing_spef|FAIL: missing or empty input|SPEF=$work/none.spef"
