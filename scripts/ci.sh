@@ -79,9 +79,10 @@ background_step function-plane bash -c "signoff run signoff/eet_plane.toml -j 3 
 background_step function-r13 bash -c "make r13-sources check-r13-cases test-r13-bench && signoff run signoff/eet_plane_r13.toml -j $jobs --only lock,design,bench,coverage,mutants --out build/ci/function_r13"
 
 # Release 1.4's function checks: both benches with the line store checker at
-# the grade's clocks and at 115 MHz, and the partition's function checks.
-# The faults run in the release sign-off (and by make test-r14-faults).
-background_step function-r14 bash -c "make r14-sources test-r14-bench && signoff run signoff/eet_plane_r14.toml -j $jobs --only lock,design,bench,coverage,mutants --out build/ci/function_r14"
+# the grade's clocks and at 115 MHz, and the partition's design, bench and
+# coverage checks. Its mutants and faults run in the release sign-off (and
+# by make test-r14-faults), to keep this run near 20 minutes.
+background_step function-r14 bash -c "make r14-sources test-r14-bench && signoff run signoff/eet_plane_r14.toml -j $jobs --only lock,design,bench,coverage --out build/ci/function_r14"
 finish_steps
 
 # Partition through placement, equivalence and early sign-off
