@@ -52,7 +52,8 @@ timing views           ``tumut_eet``'s functional arcs (``s_axis_*``, ``beam_*``
 pins, abstract (LEF)   the same pins, shapes and obstructions; 1,124 of 1,124
                        reserved Metal5 tracks open in ``tumut_eet.lef`` and 256 of
                        256 in ``eet_plane.lef``
-power                  POWER_TOP at 135 MHz, against 47.52 mW at 115 MHz
+power                  56.49 mW for the block at 135 MHz (each partition 13.04 mW), against
+                       47.52 mW (10.95 mW) at 115 MHz; typical corner, bench workload
 scan chains            each partition's chains hold 556, 556, 556 and 555 flops
                        (release 1.3: 556, 555, 555 and 554); the top's own chains
                        are unchanged

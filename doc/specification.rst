@@ -833,7 +833,7 @@ top setup, slow corner               +1.645 ns    +1.180 ns
 flat setup, slow corner              +1.078 ns    +0.672 ns
 flat hold                            +0.032 ns    +0.034 ns
 partition power                      10.95 mW     13.04 mW
-top power                            47.52 mW     POWER_TOP
+top power                            47.52 mW     56.49 mW
 partition routed cells               293,517 um2  293,042 um2
 ===================================  ===========  ===========
 

@@ -69,6 +69,18 @@ plane  1.3 --record: SIGNOFF PASS                  final    +1.078    0        +
 top    1.3 --record (open: frozen, goals)          final    +1.645    0        +0.099  --        0      101,811     release_1.3, 9dd6b73
 plane  1.3 --release, clean clone: SIGNOFF PASS    final    +1.078    0        +0.064  --        0      293,517     release_1.3, 56472f4
 top    1.3 --release, clean clone (FAIL: open)     final    +1.645    0        +0.099  --        0      101,811     release_1.3, 56472f4
+plane  1.3 --release, GDS merged again: PASS       final    +1.078    0        +0.064  --        0      293,517     release_1.4, d2ac154
+top    1.3 --record, stopped (lvs: partition GDS)  final    --        --       --      --        --     --          release_1.4, d2ac154
+top    1.3 --record, no frozen: SIGNOFF PASS       final    +1.645    0        +0.099  --        0      101,811     release_1.4, 816c98b
+top    1.3 --release: SIGNOFF PASS                 final    +1.645    0        +0.099  --        0      101,811     release_1.4, 877bc72
+plane  1.4 trial, repair margin 0.3                routed   +1.130    0        +0.029  --        0      290,785     release_1.4, 998737d
+plane  1.4 margin 0.3 (FAIL: utilization 52.7%)    routed   +0.829    0        +0.053  --        0      296,807     release_1.4, 998737d
+plane  1.4 trial, margin 0.1, no read buffers      routed   +0.928    0        +0.036  --        0      289,175     release_1.4, experiment
+plane  1.4 margin 0.1, no read buffers             routed   +0.514    0        +0.068  --        0      294,417     release_1.4, experiment
+plane  1.4 same, no grt repair (FAIL: A_DOUT cap)  final    +0.463    0        +0.069  --        --     292,309     release_1.4, experiment
+plane  1.4 trial, no repair at global routing      routed   +0.620    0        +0.031  --        0      286,447     release_1.4, 816c98b
+plane  1.4 no repair at global routing             routed   +0.575    0        +0.082  --        0      293,042     release_1.4, 816c98b
+plane  1.4 --record: SIGNOFF PASS                  final    +0.673    0        +0.075  --        0      293,042     release_1.4, b45df9f
 =====  ==========================================  =======  ========  =======  ======  ========  =====  ==========  ==========================
 
 Records
@@ -92,10 +104,13 @@ Record                        What it decided
                               skew, timing and power, and the ways that failed
 ``release_1.3.rst``           release 1.3's metal-only change: start check, spares used, nets
                               and layers, masks, changed-path timing, sign-off, what failed
+``release_1.4.rst``           release 1.4, the 135 MHz grade: release 1.3's top verdict, the
+                              line store schedule and its checks, layouts and area, sign-off
 ``signoff.csv``               the main figures of the last whole sign-off of each level
 ============================  ===================================================================
 
 The pictures ``eet_plane_routed.png`` and ``tumut_eet_routed.png`` show the
 routed levels, ``tumut_eet_eco_cells.png`` the ECO's cells and
 ``eet_plane_r12_spares.png`` the release 1.2 partition's spare clusters and
-``eet_plane_r13_change.png`` the release 1.3 change.
+``eet_plane_r13_change.png`` the release 1.3 change, and
+``eet_plane_r14_routed.png`` the routed release 1.4 partition.

@@ -44,6 +44,22 @@ eet_plane_r13,setup_slack_ns,1.07792
 eet_plane_r13,synth_cells,14439
 eet_plane_r13,timed_endpoints,12779
 eet_plane_r13,wire_length_um,1.32607e+06
+eet_plane_r14,bench_latency_excess_cycles,12
+eet_plane_r14,bench_latency_spread_cycles,0
+eet_plane_r14,bench_plane_pixels_per_cycle,2
+eet_plane_r14,cell_area_um2,293042
+eet_plane_r14,core_area_um2,1.01342e+06
+eet_plane_r14,die_area_um2,1.03566e+06
+eet_plane_r14,excepted_endpoints,384
+eet_plane_r14,exceptions,5
+eet_plane_r14,hold_slack_ns,0.074993
+eet_plane_r14,multicycles,3
+eet_plane_r14,period_ns,7.407
+eet_plane_r14,power_mw,13.0362
+eet_plane_r14,setup_slack_ns,0.67259
+eet_plane_r14,synth_cells,14403
+eet_plane_r14,timed_endpoints,12795
+eet_plane_r14,wire_length_um,1.29458e+06
 tumut_eet,bench_latency_excess_cycles,12
 tumut_eet,bench_latency_spread_cycles,0
 tumut_eet,bench_plane_pixels_per_cycle,2
@@ -112,3 +128,20 @@ tumut_eet_r13,setup_slack_ns,1.64526
 tumut_eet_r13,synth_cells,2994
 tumut_eet_r13,timed_endpoints,5272
 tumut_eet_r13,wire_length_um,374811
+tumut_eet_r14,bench_latency_excess_cycles,12
+tumut_eet_r14,bench_latency_spread_cycles,0
+tumut_eet_r14,bench_plane_pixels_per_cycle,2
+tumut_eet_r14,cell_area_um2,101811
+tumut_eet_r14,core_area_um2,5.58821e+06
+tumut_eet_r14,die_area_um2,5.71536e+06
+tumut_eet_r14,die_aspect_ratio,1.6
+tumut_eet_r14,excepted_endpoints,372
+tumut_eet_r14,exceptions,16
+tumut_eet_r14,hold_slack_ns,0.099151
+tumut_eet_r14,max_delays_ns,14.9
+tumut_eet_r14,period_ns,7.407
+tumut_eet_r14,power_mw,56.4881
+tumut_eet_r14,setup_slack_ns,1.17975
+tumut_eet_r14,synth_cells,2994
+tumut_eet_r14,timed_endpoints,5272
+tumut_eet_r14,wire_length_um,374811

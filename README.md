@@ -6,8 +6,8 @@ yellow and black planes from the raster controller on a 32-bit AXI4-Stream,
 matches each pixel's 9x9 neighbourhood against 64 edge templates, turns the
 winning class into an 8-bit pulse code of sub-pixel position and width,
 widens lighter planes under darker edges, and sends each of the four beam
-modulators two codes per core cycle. It is built on IHP SG13G2 at 115 MHz as
-one top level, `tumut_eet`, holding four copies of the hardened partition
+modulators two codes per core cycle. It is built on IHP SG13G2 in two
+grades, 115 MHz (release 1.3) and 135 MHz (release 1.4), as one top level, `tumut_eet`, holding four copies of the hardened partition
 `eet_plane` (one per toner plane, each with three 512x64 SRAMs as its line
 store).
 
@@ -20,7 +20,27 @@ notes [doc/integration.rst](doc/integration.rst) and the review table
 
 ## Releases
 
-Release 1.3 is commit 56472f4. It adds the isolated-dot rule to the
+Release 1.4 is the 135 MHz grade for a 70-page engine of
+the same family. It keeps release 1.3's function, outlines, ports, pins, pin
+order, reserved tracks and latency in core cycles (four line periods and
+12), and runs `clk_core` at 7.407 ns with the locked setup uncertainty of
+0.261 ns. The line store reads the SRAM a cycle earlier and captures its
+data two edges later, with no access between, because the SRAM's
+clock-to-output leaves too little of one cycle (one RTL patch,
+[eco/release_1.4](eco/README.rst)); every output equals release 1.3's in
+every core cycle of every bench run. The partition is laid out again at the
+grade's clock in its released outline, 52.0% utilized with all 35 spare
+clusters, and the top's own layout is release 1.3's, byte for byte, with the
+new partition ([runs/release_1.4.rst](runs/release_1.4.rst)). The crossings
+and reset inputs are bounded at 7.4 ns, and flat timing of the whole block
+needs the flat-only constraints `constraints/tumut_eet/flat_func_135.sdc`.
+In the project checkout at b45df9f, `signoff run` with `--record` gave
+SIGNOFF PASS for `eet_plane_r14` (32 passed) and `tumut_eet_r14` (31
+passed), and the project's own checks, the benches with the line store
+checker and the hand-off checks passed on the same databases.
+
+The 115 MHz grade is release 1.3, commit 56472f4, and stays buildable with
+`make signoff-1.3`. It adds the isolated-dot rule to the
 partition's pulse generator (`ISOLATED_DOT`, bit 16 of `NO_MATCH_CODE`,
 doc/interface.rst, "Isolated dots"): with the bit set, a set pixel whose
 3x3 density is 1 prints as a full pixel. The change is made in the metal
@@ -38,11 +58,19 @@ the locked benches, cases and the release 1.1 patch are unchanged.
 4e2e70d9 release 1.1 top, 6325b895 and 32cfa42a release 1.2), made the
 change (partition DEF
 5a913cf4, as in the project checkout) and gave SIGNOFF PASS for
-`eet_plane_r13` (33 passed). `tumut_eet_r13` passed 31 checks, `levels`,
-`lock`, `rebuilt` and `record` among them, and failed only on the open tool
-rows of its `frozen` check (see Status), so its verdict is FAIL; the
-project's own checks and hand-off views followed in the same run. Later
-commits change documents and records only. The earlier releases' layouts
+`eet_plane_r13` (33 passed). `tumut_eet_r13` then had a frozen check
+against release 1.2 and passed every other check; a comparison of a layout
+with itself can't fail, and the check refused it, so its verdict was FAIL.
+Its configuration now has no frozen check and no goals on the frozen
+figures, and the start check (the routed DEF's SHA-256 equal to release
+1.2's 32cfa42a, seen failing in `make test-start-check`) holds the top's
+layout (commit d2ac154, which changes no layout). In the project checkout,
+after the partition was signed off again on its re-merged GDS
+(`eet_plane_r13` `--release` at d2ac154: SIGNOFF PASS, 33 passed),
+`tumut_eet_r13` gave SIGNOFF PASS with `--record` (checkout at 816c98b, 31
+passed) and with `--release` (checkout at 877bc72, 32 passed; `frozen` and
+`faults` not applicable), with nothing open. Later commits change documents
+and records only, apart from that configuration. The earlier releases' layouts
 rebuild byte for byte with release 1.3's scripts, as the starts show, and
 `make signoff-1.2`, `signoff-1.1` and `signoff-1.0` name their runs; those
 were not run whole this time.
@@ -96,63 +124,90 @@ it was released, with its own checks and hand-off views in
 Release 1.0 figures are from its release runs at commit 6bc296e, release
 1.1 figures from the release run at commit 2e301f4, release 1.2 figures
 from its release runs at commits 0c80ca5 and dae8b4a, and release 1.3
-figures from its release runs (the record runs at a75d622 and 9dd6b73, the release run of a clean clone of 56472f4), all recorded in
+figures from its release runs (the record runs at a75d622 and 9dd6b73, the release run of a clean clone of 56472f4), and release 1.4 figures from
+its record runs at b45df9f, all recorded in
 [runs/signoff.csv](runs/signoff.csv), [runs/release.rst](runs/release.rst),
-[runs/release_1.2.rst](runs/release_1.2.rst) and
-[runs/release_1.3.rst](runs/release_1.3.rst), unless a row names another
+[runs/release_1.2.rst](runs/release_1.2.rst),
+[runs/release_1.3.rst](runs/release_1.3.rst) and
+[runs/release_1.4.rst](runs/release_1.4.rst), unless a row names another
 run. "Partition" is `eet_plane` (laid out again in release 1.2, as
-`eet_plane_r12`, and changed in metal in release 1.3, as `eet_plane_r13`);
+`eet_plane_r12`, changed in metal in release 1.3, as `eet_plane_r13`, and
+laid out again at 135 MHz in release 1.4, as `eet_plane_r14`);
 "top" is `tumut_eet` (release 1.0), the ECO'd top `tumut_eet_eco` (release
-1.1), `tumut_eet_r12` (release 1.2) and `tumut_eet_r13` (release 1.3, release
-1.2's routed top with the release 1.3 partition); "flat" is the project's
+1.1), `tumut_eet_r12` (release 1.2), `tumut_eet_r13` (release 1.3, release
+1.2's routed top with the release 1.3 partition) and `tumut_eet_r14`
+(release 1.4, the same routed top with the release 1.4 partition, timed at
+135 MHz); "flat" is the project's
 timing of both levels' netlists together on the wires that sign-off
 extracts. SRAM timing comes from the kit's Liberty at each corner.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Run |
-|---|---|---|---|---|---|---|
-| core clock, setup at slow corner (1.08 V, 125 C), OCV 5% | 8.695 ns, WNS >= 0 (1.2: >= +0.30 ns in the partition and flat) | partition +0.629 ns, top +1.653 ns, flat +0.628 ns | partition +0.629 ns, top +1.653 ns, flat +0.628 ns | partition +1.078 ns, top +1.645 ns, flat +1.078 ns | partition +1.078 ns, top +1.645 ns, flat +1.078 ns | release sign-off of each level; `make flat-timing-top` |
-| stream clock 133 MHz, asynchronous | 7.518 ns, crossings <= 7.5 ns | met (top slack +1.653 ns is the worst of both clocks) | met (+1.653 ns) | met (+1.645 ns) | met (+1.645 ns) | top release sign-off |
-| hold at slow and fast corners, 50 ps uncertainty | WNS >= 0 | partition +0.061 ns, top +0.099 ns, flat +0.026 ns | partition +0.061 ns, top +0.099 ns, flat +0.025 ns | partition +0.064 ns, top +0.099 ns, flat +0.032 ns | partition +0.064 ns, top +0.099 ns, flat +0.032 ns | release sign-off of each level; flat run |
-| scan shift at 25 MHz | WNS >= 0 | setup: partition +30.995 ns, top +5.014 ns; hold: partition +0.061 ns, top +0.099 ns | setup: top +4.028 ns; hold: top +0.099 ns; partition unchanged | setup: partition +31.444 ns, top +4.004 ns; hold: partition +0.092 ns, top +0.099 ns | setup: partition +31.444 ns, top +4.004 ns; hold: partition +0.094 ns, top +0.099 ns | release sign-off of each level |
-| stream input delay / modulator output delay | 3.4 ns / 3.5 ns | met (sign-off's sdc and slack checks) | met | met | met | top release sign-off |
-| clock insertion through the hierarchy | <= 5.1 ns | 2.71 ns (partition pins 0.34 to 0.37 ns, budget 1.8 ns) | 2.71 ns (0.34 to 0.37 ns) | 2.75 ns (0.34 to 0.37 ns) | 2.75 ns (0.34 to 0.37 ns) | `make insertion-delay-top`, `make checks-eco`, `make checks-top-r12` |
-| partition utilization | 52% | 52.4% routed (114 rows, nearest row to 52%) | same partition | 52.1%, 293,517 um² with 7,366 um² of spares (nearest row) | 52.1%, the same cells (frozen placement) | partition release sign-off; `make checks-plane-r12` |
-| partition die area | <= 1,037,100 um² | 1,035,656 um² (2,403.36 x 430.92 um) | same partition | the same outline, held by `frozen` | the same outline, held by `frozen` | sign-off `goals`, `frozen` |
-| top die area, aspect ratio | <= 5,716,000 um², 1.55 to 1.65 | 5,715,360 um² (3,024 x 1,890 um), 1.600 | the same outline | the same outline | the same outline | sign-off `goals` |
-| channels between partitions | <= 40 um | 22.68 um | 22.68 um | 22.68 um | 22.68 um | `make check-routed-top`, `make checks-eco`, `make checks-top-r12` |
-| static IR drop per rail, top + partition | <= 3% (1.0% + 2.0%) | VDD 0.14% + 0.15%, VSS 0.13% + 0.13% (top's are estimates, partitions by their own runs) | VDD 0.14% + 0.15%, VSS 0.13% + 0.13% (top's are estimates) | VDD 0.14% + 0.13%, VSS 0.13% + 0.13% (top's are estimates) | VDD 0.14% + 0.13%, VSS 0.13% + 0.13% (top's are estimates) | sign-off `ir` of both levels |
-| power (project goal, 1.2 only) | 1.2: <= 2% over 1.1 (11.03 mW, 47.80 mW) | partition 10.81 mW, top 46.86 mW (typical, bench workload) | the same | partition 10.94 mW, top 47.50 mW | partition 10.95 mW, top 47.52 mW (1.3: <= 1% over 1.2, 11.05 mW, 47.98 mW) | sign-off `power`, `goals` |
-| spare cells (1.2 only) | every register within 150 um (partition) / 300 um (top) of a complete cluster on its clock | -- | -- | partition 35 clusters, worst 134.5 um; top 7 on `clk_core` and 3 on `clk_stream`, worst 271.6 um | 17 used in each partition (16 cells, one clock gate); the free spares' reach is reported: six kinds over 150 um after the change (worst 186.3 um); top unchanged | `make spares-plane-r12`, `make spares-top-r12` |
-| clock nets above the leaf stage on Metal4/Metal5, padding, reserved Metal5 tracks | no violation | 0, 0, 0 at both levels, on the database and on the DEF | 0, 0, 0, on both | 0, 0, 0 at both levels, on both | 0, 0, 0 at both levels, on both | rule report; `make rules-inputs-table`, `make rules-inputs-r12` |
-| reserved Metal5 tracks open in the hand-off abstract | every track | 1,124 of 1,124 (top), 256 of 256 (partition) | the same LEF, 1,124 of 1,124 | 1,124 of 1,124, 256 of 256 | 1,124 of 1,124, 256 of 256 | `make check-abstract` |
-| hand-off SDC and SPEF give sign-off's slack | within 10 ps | WNS within 1.3 ps, every endpoint (5,557 func, 4,919 shift) within 1.3 ps, slow and fast | WNS and every endpoint (5,557 func, 4,919 shift) within 1.3 ps, slow and fast | WNS within 0.8 ps, every endpoint (5,577 func, 4,939 shift) within 1.2 ps, slow and fast | WNS within 0.8 ps, every endpoint (5,577 func, 4,939 shift) within 1.2 ps, slow and fast | `make check-handoff-timing` |
-| latency, every pixel | <= 4 line periods + 16 cycles, identical | 4P + 12 for every pixel (spread 0, excess 12) | 4P + 12 (spread 0, excess 12) | 4P + 12 (spread 0, excess 12) | 4P + 12 (spread 0, excess 12) | bench runs |
-| throughput | 2 pixels per plane per core cycle | 2.000 | 2.000 | 2.000 | 2.000 | bench run `workload` |
-| partition cells (estimate) | about 15,000 | 15,573 synthesized, 19,027 routed | same partition | 14,398 synthesized (high effort), 18,604 routed with 525 spares | 14,439 synthesized (patched RTL), 18,604 placed: the release 1.2 cells, 16 spares in use | sign-off `size`, `placement` |
-| top's own cells (estimate) | about 12,000 | 2,952 synthesized, 4,388 placed | 2,994 synthesized (patched RTL), 4,416 placed | 2,994 synthesized, 4,562 placed with 140 spares, 4 leaf buffers and 2 delay cells | unchanged: 4,562 placed | top release sign-off |
-| ECO: cells added, start cells moved, clock tree | at most 45, none, unchanged | -- | 28 added, 0 moved, 0 removed or resized, clock tree unchanged, 92 nets rerouted | spares only: 0 start cells moved or removed, clock tree changed only by the spares | partition: 0 added, removed, resized or moved, 44 nets rerouted (sign-off `frozen`, `goals`); top: routed DEF byte for byte release 1.2's (start check; sign-off's `frozen` can't compare a layout with itself, open tool row); masks Via1 to Metal4 only (GDS XOR) | ECO sign-off `frozen`, `goals` |
-| DRC, LVS, router violations, antennas | none | none at both levels (SRAMs and, at the top, partitions as black boxes) | none | none at both levels | none at both levels | sign-off `drc`, `lvs`, `routing`, `antenna` |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 (135 MHz) | Run |
+|---|---|---|---|---|---|---|---|
+| core clock, setup at slow corner (1.08 V, 125 C), OCV 5% | 8.695 ns, WNS >= 0 (1.2: >= +0.30 ns in the partition and flat) | partition +0.629 ns, top +1.653 ns, flat +0.628 ns | partition +0.629 ns, top +1.653 ns, flat +0.628 ns | partition +1.078 ns, top +1.645 ns, flat +1.078 ns | partition +1.078 ns, top +1.645 ns, flat +1.078 ns | 7.407 ns, >= +0.30 ns: partition +0.673 ns, top +1.180 ns, flat +0.672 ns | release sign-off of each level; `make flat-timing-top` |
+| stream clock 133 MHz, asynchronous | 7.518 ns, crossings <= 7.5 ns | met (top slack +1.653 ns is the worst of both clocks) | met (+1.653 ns) | met (+1.645 ns) | met (+1.645 ns) | met (+1.180 ns is the worst of both clocks); crossings <= 7.4 ns | top release sign-off |
+| hold at slow and fast corners, 50 ps uncertainty | WNS >= 0 | partition +0.061 ns, top +0.099 ns, flat +0.026 ns | partition +0.061 ns, top +0.099 ns, flat +0.025 ns | partition +0.064 ns, top +0.099 ns, flat +0.032 ns | partition +0.064 ns, top +0.099 ns, flat +0.032 ns | partition +0.075 ns, top +0.099 ns, flat +0.034 ns | release sign-off of each level; flat run |
+| scan shift at 25 MHz | WNS >= 0 | setup: partition +30.995 ns, top +5.014 ns; hold: partition +0.061 ns, top +0.099 ns | setup: top +4.028 ns; hold: top +0.099 ns; partition unchanged | setup: partition +31.444 ns, top +4.004 ns; hold: partition +0.092 ns, top +0.099 ns | setup: partition +31.444 ns, top +4.004 ns; hold: partition +0.094 ns, top +0.099 ns | setup: partition +30.427 ns, top +4.004 ns; hold: partition +0.079 ns, top +0.099 ns | release sign-off of each level |
+| stream input delay / modulator output delay | 3.4 ns / 3.5 ns | met (sign-off's sdc and slack checks) | met | met | met | met, 3.646 ns left inside for the modulator outputs | top release sign-off |
+| clock insertion through the hierarchy | <= 5.1 ns | 2.71 ns (partition pins 0.34 to 0.37 ns, budget 1.8 ns) | 2.71 ns (0.34 to 0.37 ns) | 2.75 ns (0.34 to 0.37 ns) | 2.75 ns (0.34 to 0.37 ns) | 2.75 ns (0.35 to 0.37 ns) | `make insertion-delay-top`, `make checks-eco`, `make checks-top-r12` |
+| partition utilization | 52% | 52.4% routed (114 rows, nearest row to 52%) | same partition | 52.1%, 293,517 um² with 7,366 um² of spares (nearest row) | 52.1%, the same cells (frozen placement) | 52.0%, 293,042 um² with 7,366 um² of spares; trial without spares 286,447 um² (at most 287,784) | partition release sign-off; `make checks-plane-r12` |
+| partition die area | <= 1,037,100 um² | 1,035,656 um² (2,403.36 x 430.92 um) | same partition | the same outline, held by `frozen` | the same outline, held by `frozen` | the same outline, held by `frozen` | sign-off `goals`, `frozen` |
+| top die area, aspect ratio | <= 5,716,000 um², 1.55 to 1.65 | 5,715,360 um² (3,024 x 1,890 um), 1.600 | the same outline | the same outline | the same outline | the same outline (release 1.3's top) | sign-off `goals` |
+| channels between partitions | <= 40 um | 22.68 um | 22.68 um | 22.68 um | 22.68 um | 22.68 um | `make check-routed-top`, `make checks-eco`, `make checks-top-r12` |
+| static IR drop per rail, top + partition | <= 3% (1.0% + 2.0%) | VDD 0.14% + 0.15%, VSS 0.13% + 0.13% (top's are estimates, partitions by their own runs) | VDD 0.14% + 0.15%, VSS 0.13% + 0.13% (top's are estimates) | VDD 0.14% + 0.13%, VSS 0.13% + 0.13% (top's are estimates) | VDD 0.14% + 0.13%, VSS 0.13% + 0.13% (top's are estimates) | top 0.16%, partition 0.16% (worst rail of each; top's are estimates) | sign-off `ir` of both levels |
+| power (project goal, 1.2 only) | 1.2: <= 2% over 1.1 (11.03 mW, 47.80 mW) | partition 10.81 mW, top 46.86 mW (typical, bench workload) | the same | partition 10.94 mW, top 47.50 mW | partition 10.95 mW, top 47.52 mW (1.3: <= 1% over 1.2, 11.05 mW, 47.98 mW) | partition 13.04 mW, top 56.49 mW (1.4: <= 3% over 1.3 x 8.695 / 7.407, 13.23 mW, 57.46 mW) | sign-off `power`, `goals` |
+| spare cells (1.2 only) | every register within 150 um (partition) / 300 um (top) of a complete cluster on its clock | -- | -- | partition 35 clusters, worst 134.5 um; top 7 on `clk_core` and 3 on `clk_stream`, worst 271.6 um | 17 used in each partition (16 cells, one clock gate); the free spares' reach is reported: six kinds over 150 um after the change (worst 186.3 um); top unchanged | partition 35 clusters, all free, worst 130.7 um; top unchanged | `make spares-plane-r12`, `make spares-top-r12` |
+| clock nets above the leaf stage on Metal4/Metal5, padding, reserved Metal5 tracks | no violation | 0, 0, 0 at both levels, on the database and on the DEF | 0, 0, 0, on both | 0, 0, 0 at both levels, on both | 0, 0, 0 at both levels, on both | 0, 0, 0 at both levels, on both | rule report; `make rules-inputs-table`, `make rules-inputs-r12` |
+| reserved Metal5 tracks open in the hand-off abstract | every track | 1,124 of 1,124 (top), 256 of 256 (partition) | the same LEF, 1,124 of 1,124 | 1,124 of 1,124, 256 of 256 | 1,124 of 1,124, 256 of 256 | 1,124 of 1,124, 256 of 256 | `make check-abstract` |
+| hand-off SDC and SPEF give sign-off's slack | within 10 ps | WNS within 1.3 ps, every endpoint (5,557 func, 4,919 shift) within 1.3 ps, slow and fast | WNS and every endpoint (5,557 func, 4,919 shift) within 1.3 ps, slow and fast | WNS within 0.8 ps, every endpoint (5,577 func, 4,939 shift) within 1.2 ps, slow and fast | WNS within 0.8 ps, every endpoint (5,577 func, 4,939 shift) within 1.2 ps, slow and fast | WNS within 1.2 ps, every endpoint (5,577 func, 4,939 shift) within 1.2 ps, slow and fast | `make check-handoff-timing` |
+| latency, every pixel | <= 4 line periods + 16 cycles, identical | 4P + 12 for every pixel (spread 0, excess 12) | 4P + 12 (spread 0, excess 12) | 4P + 12 (spread 0, excess 12) | 4P + 12 (spread 0, excess 12) | 4P + 12 at 7.407 and 8.695 ns (spread 0, excess 12) | bench runs |
+| throughput | 2 pixels per plane per core cycle | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | bench run `workload` |
+| partition cells (estimate) | about 15,000 | 15,573 synthesized, 19,027 routed | same partition | 14,398 synthesized (high effort), 18,604 routed with 525 spares | 14,439 synthesized (patched RTL), 18,604 placed: the release 1.2 cells, 16 spares in use | 14,403 synthesized (patched RTL), 18,398 routed with 525 spares | sign-off `size`, `placement` |
+| top's own cells (estimate) | about 12,000 | 2,952 synthesized, 4,388 placed | 2,994 synthesized (patched RTL), 4,416 placed | 2,994 synthesized, 4,562 placed with 140 spares, 4 leaf buffers and 2 delay cells | unchanged: 4,562 placed | unchanged: 4,562 placed | top release sign-off |
+| ECO: cells added, start cells moved, clock tree | at most 45, none, unchanged | -- | 28 added, 0 moved, 0 removed or resized, clock tree unchanged, 92 nets rerouted | spares only: 0 start cells moved or removed, clock tree changed only by the spares | partition: 0 added, removed, resized or moved, 44 nets rerouted (sign-off `frozen`, `goals`); top: routed DEF byte for byte release 1.2's (start check; no frozen check, which can't compare a layout with itself); masks Via1 to Metal4 only (GDS XOR) | -- (partition laid out again; top's routed DEF byte for byte release 1.3's, start check) | ECO sign-off `frozen`, `goals` |
+| DRC, LVS, router violations, antennas | none | none at both levels (SRAMs and, at the top, partitions as black boxes) | none | none at both levels | none at both levels | none at both levels | sign-off `drc`, `lvs`, `routing`, `antenna` |
 
 ## Status
 
-Release 1.3's partition passes the whole sign-off with the release bars in
-both modes (`func` and `shift`) at the slow, typical and fast corners, in
-`signoff/eet_plane_r13.toml`, with its ports, pins, pin order, outline,
-placement, base layers, clock tree and every layer from Via4 up frozen
-against the routed release 1.2 partition and the goals of release 1.3 (no
-cell added, removed, resized or moved, 44 nets rerouted, power within 1% of
-release 1.2). In the release run from a clean clone of 56472f4 it gave SIGNOFF PASS (33 passed; `levels` not applicable).
+Release 1.4, the 135 MHz grade, passes the whole sign-off in both modes at
+the slow, typical and fast corners. `signoff/eet_plane_r14.toml` holds the
+partition's ports, pins, pin order and outline frozen against the routed
+release 1.3 partition, and the goals of the grade (period at most 7.407 ns,
+setup at least +0.30 ns, hold not negative, power at most 13.23 mW), with
+four faults of the line-store schedule. `signoff/tumut_eet_r14.toml` times
+release 1.3's routed top at the grade's clock with the release 1.4
+partition's views (period, setup, hold and power at most 57.46 mW); it has
+no frozen check, since the top's DEF is held by its hash. In the project checkout at b45df9f both gave SIGNOFF PASS with
+`--record` (`eet_plane_r14` 32 passed with `levels` not applicable,
+`tumut_eet_r14` 31 passed with `frozen` and `faults` not applicable); the
+release runs are under Releases.
 
-Open, as tool rows in [tb/pending](tb/pending): the top's `frozen` check
-and the goals it measures (`cells_*`, `nets_rerouted`). Release 1.3 leaves
-the top's routed DEF byte for byte that of release 1.2, and the frozen check
-stops on a start whose content equals the final layout ("frozen.start is the
-final layout itself"), so it can judge nothing here. The project's start
-check stands in: the top's routed DEF must have release 1.2's SHA-256
-(32cfa42a) or the release 1.3 top is not built, and `make test-start-check`
-shows the check failing on a DEF with one filler moved. Every other check of
-the top passes, `levels` with the release 1.3 partition included, so the
-top's `--release` verdict is FAIL on these open rows alone.
+Release 1.3's two levels pass the whole sign-off with their release bars,
+`tumut_eet_r13` now with nothing open (see Releases); tb/pending is empty.
+
+Release 1.4's own checks pass on its databases: flat timing in both modes at
+both corners with the flat-only constraints (setup +0.672 ns, hold +0.034
+ns), insertion delay (2.749 ns), the floorplan check (52.0%, channels 22.68
+um), the rule report on both inputs of both levels (0, 0, 0), scan shift
+through all twenty chains, the reset X check, the spare report (worst 130.7
+um, all free), 1,124 and 256 reserved tracks open in the abstracts, and the
+trial's floorplan check with the planned spare area (`make checks-plane-r14`,
+`make check-trial-r14`, `make checks-top-r14`, `make rules-inputs-r14`,
+`make spares-plane-r14`, `make handoff-top-r14`). Both benches pass every
+run with the line store checker at 7.407 and 8.695 ns, latency 4P + 12 with
+spread 0, and every output equals release 1.3's in every cycle
+(`make test-r14-bench`, `make compare-r14-outputs`).
+
+Release 1.4's weaknesses: the line store checker is bound beside the
+benches, which sign-off's design check does not allow in the design's own
+bench, so it runs in the project's test and the partition's extra bench;
+sign-off's mutant runs rebuild the RTL flat, where the bind finds no line
+store, so the mutant that reads group 1 at the head of a one-group line
+survives there (its data reaches only masked pixels), and the project's
+fault `r14_read_beyond_line` shows the checker catching it. The checker
+does not prove that every path through `A_DOUT` ends at a capture register.
+The trial without spares shows four clock trunk wires below Metal4 in the
+rule report; it is a study layout, and its floorplan check passes. Power is
+a typical-corner estimate without glitch power.
 
 The project's own checks (flat timing, insertion delay, the floorplan and
 manufacturability reports on both inputs of both levels, the layer-by-layer
@@ -194,6 +249,12 @@ the spliced layout. The partition's spares cost 2.5% of its cell area.
 
 ## Hand-off views
 
+Release 1.4's top views are in `build/tumut_eet_r14/results`, made by
+`make handoff-top-r14`, and its partition's in `build/eet_plane_r14/results`,
+made by `make views-plane-r14`; its partition spare list is committed as
+[handoff/eet_plane_spares_1.4.csv](handoff/README.rst). The flat-only
+constraints for timing the whole block flat are
+`constraints/tumut_eet/flat_func_135.sdc`.
 Release 1.3's top views are in `build/tumut_eet_r13/results`, made by
 `make handoff-top-r13`, and its partition's in `build/eet_plane_r13/results`,
 made by `make views-plane-r13`; the spare lists are committed in
@@ -231,8 +292,13 @@ python-sat, which `scripts/install.sh` installs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks of both levels (bench, coverage, mutants), the partition testbench and its failing case, the release 1.3 function checks (patched benches on releases 1.3 and 1.2, cases, faults), both levels through routing with their checks, early sign-off, the release 1.1 ECO, the release 1.2 layouts with their own checks and the spare reach report, the release 1.3 metal-only stage with its failing cases and changed-net timing (its GDS comparison runs in `make signoff`), scan shift and reset X checks |
-| `make signoff` | release 1.3 from a clean checkout: rebuilds the release 1.0 levels, the release 1.1 ECO and both release 1.2 levels as its starts, makes the metal-only change on the release 1.2 partition, signs off both release 1.3 levels, runs the project's own checks on them and builds the hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make ci` | the test command: function checks of both levels (bench, coverage, mutants), the partition testbench and its failing case, the release 1.3 function checks (patched benches on releases 1.3 and 1.2, cases, faults), the release 1.4 function checks (both benches with the line store checker at 7.407 and 8.695 ns, the partition's design, bench and coverage checks), both levels through routing with their checks, early sign-off, the release 1.1 ECO, the release 1.2 layouts with their own checks and the spare reach report, the release 1.3 metal-only stage with its failing cases and changed-net timing (its GDS comparison runs in `make signoff-1.3`), the release 1.4 partition and trial with their own checks and the top with the new partition, scan shift and reset X checks |
+| `make signoff` | release 1.4 from a clean checkout: rebuilds the release 1.0 levels, the release 1.1 ECO, both release 1.2 levels and the release 1.3 partition as its starts, lays out the release 1.4 partition and its trial, signs off both release 1.4 levels, runs the project's own checks and the benches with the line store checker, and builds the hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff-1.3` | release 1.3, the 115 MHz grade, as it was signed off: its starts, the metal-only change, both levels' sign-off, own checks and hand-off views |
+| `make layout-plane-r14`, `signoff-plane-r14`, `checks-plane-r14`, `views-plane-r14`, `spares-plane-r14` | the release 1.4 partition at 7.407 ns: layout, sign-off, own checks, views, spare list and reach report |
+| `make trial-plane-r14`, `check-trial-r14`, `area-table-r14` | the release 1.4 partition without spares, its floorplan check with the planned spare area, and cells and area by kind at each stage against release 1.3's partition |
+| `make layout-top-r14`, `signoff-top-r14`, `checks-top-r14`, `handoff-top-r14`, `rules-inputs-r14` | release 1.3's routed top with the release 1.4 partition, its sign-off at 135 MHz, own checks (flat timing with the flat-only constraints), hand-off views and the rule report on both inputs of both levels |
+| `make test-r14-bench`, `test-r14-faults`, `compare-r14-outputs` | both benches with the line store checker at both clocks, the five schedule faults, and every output of releases 1.3 and 1.4 compared cycle by cycle |
 | `make signoff-1.2` | release 1.2 as it was signed off: its starts, both levels' sign-off, own checks and hand-off views |
 | `make layout-plane-r13`, `signoff-plane-r13`, `checks-plane-r13`, `views-plane-r13` | the release 1.3 metal-only stage on the release 1.2 partition, its sign-off, own checks and views |
 | `make layout-top-r13`, `signoff-top-r13`, `checks-top-r13`, `handoff-top-r13` | the release 1.2 top with the release 1.3 partition, its sign-off, own checks and hand-off views |
