@@ -1691,6 +1691,19 @@ area-table-r14:
 	python3 flow/checks/area_table.py build/area $(notdir $(R12_PLANE) $(R14_TRIAL) $(R14_PLANE)) > build/area/area_by_kind_r14.rst
 	cat build/area/area_by_kind_r14.rst
 
+# The grade's period goal must fail on the 115 MHz SDC: the partition's
+# configuration with release 1.3's functional SDC, timed and judged alone.
+.PHONY: test-r14-period-goal
+test-r14-period-goal:
+	@mkdir -p build/r14_period
+	sed -e 's#constraints/eet_plane/func_135.sdc#constraints/eet_plane/func.sdc#' \
+	    -e '2s/^name = .*/name = "eet_plane_r14_115"/' signoff/eet_plane_r14.toml > build/r14_period/eet_plane_r14_115.toml
+	if signoff run build/r14_period/eet_plane_r14_115.toml -j $(THREADS) --only parasitics,slack,goals \
+	    --out build/r14_period/out > build/r14_period/run.log 2>&1; then \
+	    echo "test-r14-period-goal: ERROR the goals passed on the 115 MHz SDC"; exit 1; fi
+	grep "fail period_ns" build/r14_period/run.log
+	@echo "test-r14-period-goal: the period goal failed on the 115 MHz SDC, as it must"
+
 # the release 1.4 benches with the line store checker, and their faults
 include tb/release_1.4.mk
 

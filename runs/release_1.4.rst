@@ -224,6 +224,15 @@ power (13.23 / 57.46 mW)         13.04 mW          56.49 mW
 IR drop, worst rail              0.16%             0.16% (estimate)
 ===============================  ================  ================
 
+``make test-r14-period-goal`` runs the partition's configuration with
+release 1.3's functional SDC, and its goals fail as they must::
+
+    fail period_ns: 8.695 (at most 7.407)
+    fail setup_slack_ns: 0.060525 (at least 0.3)
+
+(the 115 MHz SDC has no two-cycle read path, so the capture registers
+bind there).
+
 The partition's worst path is the matcher's window to a template's count;
 its four faults (the checker's three rules and the read a cycle late) each
 fail the project's bench test with the expected message. The partition's
