@@ -209,14 +209,14 @@ The trial without spares shows four clock trunk wires below Metal4 in the
 rule report; it is a study layout, and its floorplan check passes. Power is
 a typical-corner estimate without glitch power.
 
-The project's own checks (flat timing, insertion delay, the floorplan and
+Release 1.3's own checks (flat timing, insertion delay, the floorplan and
 manufacturability reports on both inputs of both levels, the layer-by-layer
 GDS comparison with release 1.2, the changed nets' timing, the spare report,
 the reserved tracks in the abstracts, the hand-off timing check, scan shift
 through all twenty chains with partition chain 0 one flop longer, and the
 reset X check with the new register) pass on the release 1.3 databases.
 
-Not checked: metal density (no metal fill is laid), the inside of the
+Not checked, in both grades: metal density (no metal fill is laid), the inside of the
 kit's SRAMs (black boxes in DRC and LVS), glitch power, and the typical
 corner in the hand-off timing check. The mutation check leaves two
 survivors of the top's bench (the ready synchronizer's first stage and the
@@ -232,7 +232,7 @@ so at a release the partition's mutation score stays at 29 of 30 and the
 design's bench. The static IR drop is fed at every supply pin of each
 level's top layer, as the chip's grid will feed it.
 
-Weaknesses: the frozen check takes each new Via1's enclosure as a Metal1
+Release 1.3's weaknesses: the frozen check takes each new Via1's enclosure as a Metal1
 change, so it holds only the layers from Via4 up and the Metal1 mask rests
 on the project's GDS comparison, which found it unchanged; the GDS
 comparison does not compare cell names or hierarchy. The spare lists, the reach report and the scan tracer
