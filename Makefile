@@ -64,9 +64,10 @@ PLANE_RELEASE_FILES ?=
 # run the stock flow on the partition
 PLANE_FLOW = $(call layout_flow,eet_plane,$(PLANE),$(PLANE_NETLIST),$(PLANE_SDC)) $(PLANE_FLOW_ARGS)
 
-# keys
+# keys; the floorplan's timing repair reads the flow settings, so they are
+# in its key as in the placement's
 $(eval $(call stage_key,$(PLANE)/keys/synth.key,,$(PLANE_RTL) tools/synthesis.tcl $(PLANE_SDC),$(TOOL_VERSIONS)$(if $(SYNTH_EFFORT), effort $(SYNTH_EFFORT))))
-$(eval $(call stage_key,$(PLANE)/keys/floorplan.key,$(PLANE_NETLIST),$(PLANE_FLOORPLAN_FILES) $(PLANE_SDC),))
+$(eval $(call stage_key,$(PLANE)/keys/floorplan.key,$(PLANE_NETLIST),$(PLANE_FLOORPLAN_FILES) $(PLANE_SDC),$(PLANE_FLOW_ARGS)))
 $(eval $(call stage_key,$(PLANE)/keys/place.key,$(PLANE)/keys/floorplan.key,$(PLANE_PLACE_FILES),$(PLANE_FLOW_ARGS)))
 
 # synthesis
