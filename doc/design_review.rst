@@ -397,7 +397,7 @@ filed, each with the run or test that now covers it.
        path (window to count) is repaired on the routed wires with one cell
        resized. The only registers added are the line store's three
        read-issued stages (the isolated-dot enable, a spare flop in release
-       1.3, is an ordinary register again). The trial without spares routes 286,447 um2,
+       1.3, is an ordinary register again). The trial without spares routes 284,414 um2,
        under the 287,784 um2 left for the 35 clusters, and the partition
        with them 293,042 um2 (52.0%). Repair after the tree keeps 0.1 ns of
        setup margin and global routing repairs nothing, since its estimates

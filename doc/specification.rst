@@ -841,5 +841,5 @@ Power is the sign-off's typical-corner figure on the bench workload at each
 grade's period, an estimate without glitch power. Its goal at 135 MHz is
 release 1.3's scaled by the clock (8.695 / 7.407) plus 3%: 13.23 mW for the
 partition and 57.46 mW for the top. The routed partition without spares
-takes 286,447 um2, so the 35 spare clusters (7,366 um2) fit the 52% window,
+takes 284,414 um2, so the 35 spare clusters (7,366 um2) fit the 52% window,
 and the partition with them routes at 52.0%.

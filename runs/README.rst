@@ -78,9 +78,12 @@ plane  1.4 margin 0.3 (FAIL: utilization 52.7%)    routed   +0.829    0        +
 plane  1.4 trial, margin 0.1, no read buffers      routed   +0.928    0        +0.036  --        0      289,175     release_1.4, experiment
 plane  1.4 margin 0.1, no read buffers             routed   +0.514    0        +0.068  --        0      294,417     release_1.4, experiment
 plane  1.4 same, no grt repair (FAIL: A_DOUT cap)  final    +0.463    0        +0.069  --        --     292,309     release_1.4, experiment
-plane  1.4 trial, no repair at global routing      routed   +0.620    0        +0.031  --        0      286,447     release_1.4, 816c98b
+plane  1.4 trial, no repair at global routing      routed   +0.506    0        +0.074  --        0      284,414     release_1.4, 2d7df63
 plane  1.4 no repair at global routing             routed   +0.575    0        +0.082  --        0      293,042     release_1.4, 816c98b
 plane  1.4 --record: SIGNOFF PASS                  final    +0.673    0        +0.075  --        0      293,042     release_1.4, b45df9f
+top    1.4 --record: SIGNOFF PASS                  final    +1.180    0        +0.099  --        0      101,811     release_1.4, b45df9f
+plane  1.4 --release, clean clone: SIGNOFF PASS    final    +0.673    0        +0.075  --        0      293,042     release_1.4, 2d7df63
+top    1.4 --release, clean clone: SIGNOFF PASS    final    +1.180    0        +0.099  --        0      101,811     release_1.4, 2d7df63
 =====  ==========================================  =======  ========  =======  ======  ========  =====  ==========  ==========================
 
 Records

@@ -101,7 +101,7 @@ trial, repair margin 0.3 (release 1.2's)    +1.130      +0.029     290,785     5
 with spares, margin 0.3                     +0.829      +0.053     296,807     52.7% (FAIL)  998737d
 trial, margin 0.1, no buffers on read data  +0.928      +0.036     289,175     51.4%         experiment
 with spares, the same                       +0.514      +0.068     294,417     52.3%         experiment
-trial, no repair at global routing          +0.620      +0.031     286,447     50.9%         816c98b
+trial, no repair at global routing          +0.506      +0.074     284,414     50.5%         2d7df63
 with spares, the same (release 1.4)         +0.575      +0.082     293,042     52.0%         816c98b
 ==========================================  ==========  =========  ==========  ============  ==========
 
@@ -153,16 +153,16 @@ kind           synthesis cells  placed cells  after the tree cells  routed cells
 =============  ===============  ============  ====================  ============  =============  ==========  ==================  ==========
 antenna        0                0             53                    53            0              0           288                 288       
 clock_gate     42               42            42                    42            1,296          1,296       1,296               1,296     
-clock_tree     0                0             572                   572           0              0           7,475               7,475     
-flop           2223             2223          2223                  2223          108,902        141,240     141,307             141,307   
-hold           0                0             192                   192           0              0           2,235               2,235     
-logic          10490            10490         10490                 10490         101,186        101,370     101,630             101,630   
-logic_buffer   1646             1075          1002                  1002          10,360         6,240       5,890               5,890     
-port_buffer    0                79            80                    80            0              680         720                 720       
-repair_buffer  0                2398          2531                  2531          0              20,477      19,908              19,908    
+clock_tree     0                0             549                   549           0              0           6,608               6,608     
+flop           2223             2223          2223                  2223          108,902        141,249     141,304             141,304   
+hold           0                0             173                   189           0              0           1,983               2,117     
+logic          10490            10490         10481                 10481         101,186        101,385     101,514             101,518   
+logic_buffer   1646             1073          969                   969           10,360         6,205       5,588               5,588     
+port_buffer    0                79            82                    82            0              698         691                 691       
+repair_buffer  0                2438          2519                  2519          0              20,312      19,292              19,292    
 spare          0                0             0                     0             0              0           0                   0         
-tie            2                785           785                   785           14             5,697       5,697               5,697     
-total          14403            17092         17970                 17970         221,758        277,001     286,446             286,446   
+tie            2                787           787                   787           14             5,712       5,712               5,712     
+total          14403            17132         17878                 17894         221,758        276,857     284,277             284,414   
 =============  ===============  ============  ====================  ============  =============  ==========  ==================  ==========
 
 eet_plane_r14
@@ -185,6 +185,13 @@ tie            2                785           785                   785         
 total          14403            17679         18383                 18398         221,758        283,852     292,924             293,042   
 =============  ===============  ============  ====================  ============  =============  ==========  ==================  ==========
 
+The first trials in the project checkout were built on a floorplan left
+from the first one: the floorplan's timing repair reads the repair margin,
+which its stage key did not hold, so a later margin did not redo it. The
+key now holds the flow settings (as the placement's does), and the trial
+rebuilt from that key equals the release run's trial byte for byte
+(routed DEF ``2905bb4a...``). The trial's figures above are that run's.
+
 Sign-off
 --------
 
@@ -195,7 +202,20 @@ Run                                   Checkout    Verdict
                                                   ``record`` not applicable)
 ``tumut_eet_r14`` ``--record``        b45df9f     SIGNOFF PASS, 31 passed (``frozen``,
                                                   ``faults``, ``record`` not applicable)
+``eet_plane_r14`` ``--release``       2d7df63     SIGNOFF PASS, 33 passed (``levels`` not
+                                      (clean      applicable)
+                                      clone)
+``tumut_eet_r14`` ``--release``       2d7df63     SIGNOFF PASS, 32 passed (``frozen``,
+                                      (clean      ``faults`` not applicable)
+                                      clone)
 ====================================  ==========  =====================================
+
+``make signoff SIGNOFF_FLAGS=--release`` ran whole from a clean clone of
+2d7df63 with an empty build folder in 75 minutes and ended "signoff: every
+step passed". Every start rebuilt byte for byte (routed DEF SHA-256
+be6c5a5e and ec689e69 release 1.0, 4e2e70d9 release 1.1, 6325b895 and
+32cfa42a release 1.2, 5a913cf4 release 1.3), the release 1.4 partition as in
+the project checkout (050e6016), and the top's DEF stayed 32cfa42a.
 
 From the partition's record run::
 
@@ -252,7 +272,7 @@ Check                           Result
 ==============================  ==========================================================
 partition floorplan             52.0% routed (293,042 um2), pins, layers, SRAMs, keep-out;
                                 chains of 556, 556, 556 and 555 flops
-trial floorplan                 52.2% with 7,366 um2 of planned spares (286,447 um2 routed)
+trial floorplan                 51.8% with 7,366 um2 of planned spares (284,414 um2 routed)
 rule report, both inputs        0, 0, 0 on both levels, .odb and DEF
 flat timing, flat-only SDC      func slow setup +0.672 ns, hold +0.034 ns; func fast hold
                                 +0.056 ns; shift +4.004 ns / +0.053 ns

@@ -20,7 +20,7 @@ notes [doc/integration.rst](doc/integration.rst) and the review table
 
 ## Releases
 
-Release 1.4 is the 135 MHz grade for a 70-page engine of
+Release 1.4 is commit 2d7df63, the 135 MHz grade for a 70-page engine of
 the same family. It keeps release 1.3's function, outlines, ports, pins, pin
 order, reserved tracks and latency in core cycles (four line periods and
 12), and runs `clk_core` at 7.407 ns with the locked setup uncertainty of
@@ -36,8 +36,18 @@ and reset inputs are bounded at 7.4 ns, and flat timing of the whole block
 needs the flat-only constraints `constraints/tumut_eet/flat_func_135.sdc`.
 In the project checkout at b45df9f, `signoff run` with `--record` gave
 SIGNOFF PASS for `eet_plane_r14` (32 passed) and `tumut_eet_r14` (31
-passed), and the project's own checks, the benches with the line store
-checker and the hand-off checks passed on the same databases.
+passed). `make signoff SIGNOFF_FLAGS=--release`, run whole in 75 minutes
+from a clean clone of 2d7df63 with an empty build folder, rebuilt every
+start byte for byte (routed DEF SHA-256 be6c5a5e and ec689e69 release 1.0,
+4e2e70d9 release 1.1, 6325b895 and 32cfa42a release 1.2, 5a913cf4 release
+1.3), laid out the release 1.4 partition as in the project checkout
+(050e6016), gave SIGNOFF PASS for `eet_plane_r14` (33 passed, `levels` not
+applicable) and `tumut_eet_r14` (32 passed, `frozen` and `faults` not
+applicable), and ended "signoff: every step passed" after the project's own
+checks, the benches with the line store checker and the hand-off views and
+checks. Later commits add a test target (`make test-r14-period-goal`), put
+the flow settings into the partition's floorplan key (which changes no
+clean build), and change documents and records.
 
 The 115 MHz grade is release 1.3, commit 56472f4, and stays buildable with
 `make signoff-1.3`. It adds the isolated-dot rule to the
@@ -125,7 +135,7 @@ Release 1.0 figures are from its release runs at commit 6bc296e, release
 1.1 figures from the release run at commit 2e301f4, release 1.2 figures
 from its release runs at commits 0c80ca5 and dae8b4a, and release 1.3
 figures from its release runs (the record runs at a75d622 and 9dd6b73, the release run of a clean clone of 56472f4), and release 1.4 figures from
-its record runs at b45df9f, all recorded in
+its record runs at b45df9f and the release run of a clean clone of 2d7df63, all recorded in
 [runs/signoff.csv](runs/signoff.csv), [runs/release.rst](runs/release.rst),
 [runs/release_1.2.rst](runs/release_1.2.rst),
 [runs/release_1.3.rst](runs/release_1.3.rst) and
@@ -149,7 +159,7 @@ extracts. SRAM timing comes from the kit's Liberty at each corner.
 | scan shift at 25 MHz | WNS >= 0 | setup: partition +30.995 ns, top +5.014 ns; hold: partition +0.061 ns, top +0.099 ns | setup: top +4.028 ns; hold: top +0.099 ns; partition unchanged | setup: partition +31.444 ns, top +4.004 ns; hold: partition +0.092 ns, top +0.099 ns | setup: partition +31.444 ns, top +4.004 ns; hold: partition +0.094 ns, top +0.099 ns | setup: partition +30.427 ns, top +4.004 ns; hold: partition +0.079 ns, top +0.099 ns | release sign-off of each level |
 | stream input delay / modulator output delay | 3.4 ns / 3.5 ns | met (sign-off's sdc and slack checks) | met | met | met | met, 3.646 ns left inside for the modulator outputs | top release sign-off |
 | clock insertion through the hierarchy | <= 5.1 ns | 2.71 ns (partition pins 0.34 to 0.37 ns, budget 1.8 ns) | 2.71 ns (0.34 to 0.37 ns) | 2.75 ns (0.34 to 0.37 ns) | 2.75 ns (0.34 to 0.37 ns) | 2.75 ns (0.35 to 0.37 ns) | `make insertion-delay-top`, `make checks-eco`, `make checks-top-r12` |
-| partition utilization | 52% | 52.4% routed (114 rows, nearest row to 52%) | same partition | 52.1%, 293,517 um² with 7,366 um² of spares (nearest row) | 52.1%, the same cells (frozen placement) | 52.0%, 293,042 um² with 7,366 um² of spares; trial without spares 286,447 um² (at most 287,784) | partition release sign-off; `make checks-plane-r12` |
+| partition utilization | 52% | 52.4% routed (114 rows, nearest row to 52%) | same partition | 52.1%, 293,517 um² with 7,366 um² of spares (nearest row) | 52.1%, the same cells (frozen placement) | 52.0%, 293,042 um² with 7,366 um² of spares; trial without spares 284,414 um² (at most 287,784) | partition release sign-off; `make checks-plane-r12` |
 | partition die area | <= 1,037,100 um² | 1,035,656 um² (2,403.36 x 430.92 um) | same partition | the same outline, held by `frozen` | the same outline, held by `frozen` | the same outline, held by `frozen` | sign-off `goals`, `frozen` |
 | top die area, aspect ratio | <= 5,716,000 um², 1.55 to 1.65 | 5,715,360 um² (3,024 x 1,890 um), 1.600 | the same outline | the same outline | the same outline | the same outline (release 1.3's top) | sign-off `goals` |
 | channels between partitions | <= 40 um | 22.68 um | 22.68 um | 22.68 um | 22.68 um | 22.68 um | `make check-routed-top`, `make checks-eco`, `make checks-top-r12` |
@@ -178,8 +188,9 @@ release 1.3's routed top at the grade's clock with the release 1.4
 partition's views (period, setup, hold and power at most 57.46 mW); it has
 no frozen check, since the top's DEF is held by its hash. In the project checkout at b45df9f both gave SIGNOFF PASS with
 `--record` (`eet_plane_r14` 32 passed with `levels` not applicable,
-`tumut_eet_r14` 31 passed with `frozen` and `faults` not applicable); the
-release runs are under Releases.
+`tumut_eet_r14` 31 passed with `frozen` and `faults` not applicable), and in
+the release run from a clean clone of 2d7df63 with `--release` (33 and 32
+passed).
 
 Release 1.3's two levels pass the whole sign-off with their release bars,
 `tumut_eet_r13` now with nothing open (see Releases); tb/pending is empty.
