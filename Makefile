@@ -1557,10 +1557,9 @@ R14_PLANE_SDC = constraints/eet_plane/func_135.sdc
 #
 # Repair after the tree keeps 0.1 ns of setup margin, not release 1.2's 0.3,
 # and global routing repairs nothing: the repair on the routed, extracted
-# wires keeps 0.40 ns instead. Global routing's estimates read the matcher
-# 0.6 ns worse than the routed wires do, so at 0.3 the first trial upsized
-# 825 cells there for paths that then routed with 1.13 ns to spare, and ended
-# 3,000 um2 over the trial's area.
+# wires keeps 0.40 ns instead. At 0.3 the first trial upsized 825 cells at
+# global routing for matcher paths that then routed with 1.13 ns to spare,
+# and ended 3,000 um2 over the trial's area.
 R14_PLANE = build/eet_plane_r14
 R14_TRIAL = build/eet_plane_trial14
 R14_PLANE_ARGS = POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/eet_plane/spares_place.tcl \
