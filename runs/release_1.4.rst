@@ -285,6 +285,17 @@ hand-off timing                 WNS and every endpoint (5,577 func, 4,939 shift)
                                 1.2 ps, slow and fast
 ==============================  ==========================================================
 
+CI
+--
+
+``.ci/run`` on a clean clone of eedd7d9 with an empty home: 13 steps
+passed, none failed, in 24 min 14 s, with release 1.4's function checks
+(both benches with the checker at both clocks; the partition's design,
+bench and coverage checks, 193 s) and layouts (partition, trial, their
+checks and views, the top with the new partition, 219 s). An earlier run on
+b45df9f with the partition's mutants as well took 28 min 21 s beside a
+sign-off run; those mutants now run in the release sign-off only.
+
 What failed or was not checked
 ------------------------------
 
