@@ -62,8 +62,9 @@ built on release 1.2's base masks takes release 1.3 with six new masks
 and the top's own layout is release 1.2's as released. The RTL, model and
 partition bench change by patches in [eco/release_1.3](eco/README.rst);
 the locked benches, cases and the release 1.1 patch are unchanged.
-`make signoff SIGNOFF_FLAGS=--release`, run whole from a clean clone of
-56472f4 with an empty build folder, rebuilt every start byte for byte
+`make signoff SIGNOFF_FLAGS=--release` (now `make signoff-1.3`), run whole
+from a clean clone of 56472f4 with an empty build folder, rebuilt every
+start byte for byte
 (routed DEF SHA-256 be6c5a5e and ec689e69 release 1.0 partition and top,
 4e2e70d9 release 1.1 top, 6325b895 and 32cfa42a release 1.2), made the
 change (partition DEF
