@@ -310,8 +310,10 @@ What failed or was not checked
   capture register; the SDC's comment states it, and the flat timing with
   the top SDC alone shows the capture registers as the only endpoints that
   fail.
-- The trial without spares has four clock trunk wires below Metal4 (rule
-  report FAIL); it is not handed off, and its floorplan check passes.
+- The trials built on the stale floorplan (see Layouts) left one to four
+  clock trunk wires below Metal4 that the clean-up could not clear; the
+  trial rebuilt from the fixed key has none (rule report 0, 0, 0), and the
+  release partition has none.
 - Power is a typical-corner estimate from a run without cell delays, so
   glitch power is left out. Metal density and the SRAMs' insides are not
   checked, as before.

@@ -217,9 +217,7 @@ store, so the mutant that reads group 1 at the head of a one-group line
 survives there (its data reaches only masked pixels), and the project's
 fault `r14_read_beyond_line` shows the checker catching it. The checker
 does not prove that every path through `A_DOUT` ends at a capture register.
-The trial without spares shows four clock trunk wires below Metal4 in the
-rule report; it is a study layout, and its floorplan check passes. Power is
-a typical-corner estimate without glitch power.
+Power is a typical-corner estimate without glitch power.
 
 Release 1.3's own checks (flat timing, insertion delay, the floorplan and
 manufacturability reports on both inputs of both levels, the layer-by-layer
