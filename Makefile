@@ -1713,6 +1713,32 @@ layout-top-r14: $(R14_TOP_RESULTS)/6_final.gds
 signoff-top-r14: $(R14_TOP_RESULTS)/6_final.gds $(R12_TOP_RESULTS)/tumut_eet_spares.csv $(R14_SRC)/sources.stamp
 	signoff run signoff/tumut_eet_r14.toml -j $(THREADS) --out $(R14_TOP)/signoff $(SIGNOFF_FLAGS)
 
+# ------------------------------------------------------------------------------
+# Release 2.0: the wide-format derivative
+# ------------------------------------------------------------------------------
+
+# The release 2.0 sources are release 1.4's with the patches of eco/release_2.0
+# on top: the line store in two 1024x64 SRAMs, the legal line width up to
+# 16,376 pixels, and the model's limit.
+R20 = build/r20
+R20_SRC = $(R20)/src
+R20_RTL = $(R20_SRC)/rtl
+R20_PATCHES = $(R14_PATCHES) $(sort $(wildcard eco/release_2.0/*.patch))
+
+$(R20_SRC)/sources.stamp: $(TOP_RTL) tb/tb_tumut_eet.sv tb/tb_eet_plane.sv model/eet_model.py model/generate_cases.py \
+    $(R20_PATCHES)
+	rm -rf $(R20_SRC)
+	mkdir -p $(R20_RTL) $(R20_SRC)/tb $(R20_SRC)/model
+	cp $(TOP_RTL) $(R20_RTL)/
+	cp tb/tb_tumut_eet.sv tb/tb_eet_plane.sv $(R20_SRC)/tb/
+	cp model/eet_model.py model/generate_cases.py $(R20_SRC)/model/
+	$(foreach patch,$(R20_PATCHES),patch -s -d $(R20_SRC) -p1 --no-backup-if-mismatch < $(patch)$(newline))
+	rm $(R20_RTL)/eet_sram_512x64.v
+	touch $@
+
+.PHONY: r20-sources
+r20-sources: $(R20_SRC)/sources.stamp
+
 # Whole sign-off
 #
 # Release 1.4: the release 1.0 partition and top, the release 1.1 ECO, both
