@@ -8,7 +8,7 @@ is the 135 MHz grade of release 1.3. The two current grades are release 1.3
 and release 1.4, and the README's table gives their targets and results.
 
 =======  =======  ===========================================================  ======================
-Release  Commit   Change                                                       Built by
+Release  Commit   Change                                                       Make target
 =======  =======  ===========================================================  ======================
 1.4      2d7df63  135 MHz grade, the line store reads the SRAM a cycle         ``make signoff``
                   earlier, the partition is laid out again
@@ -20,9 +20,9 @@ Release  Commit   Change                                                       B
 =======  =======  ===========================================================  ======================
 
 Each release after 1.0 starts from routed layouts of the releases before
-it, and its release run rebuilds them from a clean checkout. The section of
-each release says which starts were rebuilt byte for byte, by the SHA-256
-of the routed DEF:
+it, and its make target builds them again as starts. The section of each
+release says which runs rebuilt them byte for byte. Their routed DEFs have
+these SHA-256:
 
 =============================  ==================
 Start                          Routed DEF SHA-256
