@@ -12,8 +12,9 @@ block's rows. The ports, their functions and the reset behavior are given in
 specification*.
 
 Every figure in these notes comes from the release runs named in the
-README's table, on the layout of the release commit, unless a figure names
-another run.
+README's table and in *Tumut-EET releases*, section Targets and results of
+releases 1.0 to 1.2, on the layout of the release commit, unless a figure
+names another run.
 
 Release 1.4
 -----------
@@ -490,8 +491,9 @@ sinks, rest on the partition's Liberty view, and are estimates.
 Hand-off views
 --------------
 
-The project's Makefile builds every view from a clean checkout. Look in the
-README for the state of sign-off before you take them.
+The project's Makefile builds every view from a clean checkout. Look in
+*Tumut-EET releases*, in the section of your release, for the state of
+sign-off before you take them.
 
 =====================  ==========================  =====================================================
 View                   Make target                 Contents
