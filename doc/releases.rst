@@ -40,8 +40,8 @@ Release 2.0: the wide-format derivative
 
 Release 2.0 is in progress. It is the wide-format derivative for lines of
 up to 16,376 pixels, with two 1024x64 SRAMs in each partition, aimed at the
-115 MHz targets in new outlines. No figures are given for it yet, and its column in the README's
-table reads "pending".
+115 MHz targets in new outlines. No figures are given for it yet, and its
+column in the README's table reads "pending".
 
 Release 1.4: the 135 MHz grade
 ------------------------------
