@@ -4,12 +4,14 @@ lassign $argv top out_dir sdc_file rtl_dir
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(SYNTH_THREADS)
 
-# libraries, slow corner, SRAM view last
+# libraries, slow corner, SRAM view last; the wide-format derivative names
+# its 1024x64 in SRAM
+set sram [expr {[info exists ::env(SRAM)] ? $::env(SRAM) : "RM_IHPSG13_1P_512x64_c2_bm_bist"}]
 read_liberty -dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*} \
     $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $platform/lib/${sram}_slow_1p08V_125C.lib
 read_lef -tech $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_lef $platform/lef/sg13g2_stdcell.lef $platform/lef/$sram.lef
 
 # Read the top's own file, and take each module below it from its file in the
 # RTL folder, one module a file.
