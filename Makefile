@@ -60,6 +60,7 @@ PLANE_PLACE_FILES = flow/eet_plane/place.mk flow/eet_plane/scan_stitch.tcl \
 # variables and the files that they name. Release 1.0 has none.
 PLANE_FLOW_ARGS ?=
 PLANE_RELEASE_FILES ?=
+PLANE_FLOORPLAN_EXTRA ?=
 
 # run the stock flow on the partition
 PLANE_FLOW = $(call layout_flow,eet_plane,$(PLANE),$(PLANE_NETLIST),$(PLANE_SDC)) $(PLANE_FLOW_ARGS)
@@ -67,7 +68,7 @@ PLANE_FLOW = $(call layout_flow,eet_plane,$(PLANE),$(PLANE_NETLIST),$(PLANE_SDC)
 # keys; the floorplan's timing repair reads the flow settings, so they are
 # in its key as in the placement's
 $(eval $(call stage_key,$(PLANE)/keys/synth.key,,$(PLANE_RTL) tools/synthesis.tcl $(PLANE_SDC),$(TOOL_VERSIONS)$(if $(SYNTH_EFFORT), effort $(SYNTH_EFFORT))))
-$(eval $(call stage_key,$(PLANE)/keys/floorplan.key,$(PLANE_NETLIST),$(PLANE_FLOORPLAN_FILES) $(PLANE_SDC),$(PLANE_FLOW_ARGS)))
+$(eval $(call stage_key,$(PLANE)/keys/floorplan.key,$(PLANE_NETLIST),$(PLANE_FLOORPLAN_FILES) $(PLANE_SDC) $(PLANE_FLOORPLAN_EXTRA),$(PLANE_FLOW_ARGS)))
 $(eval $(call stage_key,$(PLANE)/keys/place.key,$(PLANE)/keys/floorplan.key,$(PLANE_PLACE_FILES),$(PLANE_FLOW_ARGS)))
 
 # synthesis
@@ -152,7 +153,8 @@ finish-plane: $(PLANE_RESULTS)/6_final.gds
 
 # Hand-off views for the top: the abstract, a timing view at each corner,
 # each written in a session of its own, the netlist, SPEF and SDC.
-PLANE_SRAM = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist
+PLANE_SRAM_NAME ?= RM_IHPSG13_1P_512x64_c2_bm_bist
+PLANE_SRAM = $(PLATFORM_DIR)/lib/$(PLANE_SRAM_NAME)
 PLANE_slow_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLANE_SRAM)_slow_1p08V_125C.lib
 PLANE_typ_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLANE_SRAM)_typ_1p20V_25C.lib
 PLANE_fast_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLANE_SRAM)_fast_1p32V_m55C.lib
@@ -1738,6 +1740,49 @@ $(R20_SRC)/sources.stamp: $(TOP_RTL) tb/tb_tumut_eet.sv tb/tb_eet_plane.sv model
 
 .PHONY: r20-sources
 r20-sources: $(R20_SRC)/sources.stamp
+
+# The derivative's partition: release 1.2's spare clusters and flow settings,
+# the 1024x64 in place of the 512x64, its own outline, SRAM placement, pins,
+# grid and spare grid (flow/eet_plane_wide), at the product's clock.
+R20_SRAM = RM_IHPSG13_1P_1024x64_c2_bm_bist
+R20_PLANE_SDC = constraints/eet_plane/func_wide.sdc
+R20_PLANE = build/eet_plane_wide
+R20_PLANE_RESULTS = $(R20_PLANE)/results
+R20_FLOW_DIR = $(CURDIR)/flow/eet_plane_wide
+R20_FLOORPLAN ?= corners
+R20_PLANE_ARGS = DESIGN_CONFIG=$(R20_FLOW_DIR)/config.mk WIDE_FLOORPLAN=$(R20_FLOORPLAN) \
+    POST_GLOBAL_PLACE_TCL=$(R20_FLOW_DIR)/spares_place.tcl POST_CTS_TCL=$(CURDIR)/flow/eet_plane/spares_cts.tcl \
+    CTS_MAX_SLEW=0.10 SETUP_SLACK_MARGIN=0.3 ROUTED_SETUP_MARGIN=0.40 $(R20_FLOW_EXTRA)
+R20_FLOW_EXTRA ?=
+R20_FLOORPLAN_FILES = $(addprefix flow/eet_plane_wide/,config.mk outline.mk pins.tcl macros.tcl pdn.tcl)
+R20_PLANE_FILES = flow/eet_plane_wide/spares_place.tcl flow/eet_plane/spares_cts.tcl flow/scripts/spares.tcl
+r20_plane_settings = PLANE=$(1) PLANE_CONFIG=$(2) SYNTH_EFFORT=high PLANE_RTL_DIR=$(R20_RTL) PLANE_SDC=$(R20_PLANE_SDC) \
+    SRAM=$(R20_SRAM) PLANE_SRAM_NAME=$(R20_SRAM) PLANE_FLOORPLAN_EXTRA="$(R20_FLOORPLAN_FILES)" \
+    PLANE_FLOW_ARGS='$(R20_PLANE_ARGS) PLANE_SPARES=$(3)' PLANE_RELEASE_FILES="$(R20_PLANE_FILES)"
+r20_plane_make = $(MAKE) --no-print-directory $(call r20_plane_settings,$(1),$(2),$(3))
+R20_PLANE_MAKE = $(call r20_plane_make,$(R20_PLANE),signoff/eet_plane_wide.toml,1) DFT=build/dft_wide
+
+.PHONY: synth-plane-wide
+synth-plane-wide: $(R20_SRC)/sources.stamp
+	$(R20_PLANE_MAKE) synth-plane
+
+# Recompute the committed outline from the present synthesis.
+.PHONY: outline-plane-wide
+outline-plane-wide: synth-plane-wide
+	$(call layout_script,flow/eet_plane_wide/outline.tcl,PLATFORM_DIR=$(PLATFORM_DIR) \
+	    NETLIST=$(R20_PLANE)/synth/eet_plane.v OUTLINE=flow/eet_plane_wide/outline.mk)
+
+# The two floorplans judged at placement, each in a folder of its own beside
+# the partition's: corners (bank 0 north-west, bank 1 north-east) and west
+# (both SRAMs from the west). Each gives its placed DEF, report and picture.
+R20_CANDIDATES = corners west
+.PHONY: place-candidates-wide $(addprefix place-candidate-wide-,$(R20_CANDIDATES))
+place-candidates-wide: $(addprefix place-candidate-wide-,$(R20_CANDIDATES))
+
+$(addprefix place-candidate-wide-,$(R20_CANDIDATES)): place-candidate-wide-%: $(R20_SRC)/sources.stamp
+	$(call r20_plane_make,build/eet_plane_wide_$*,signoff/eet_plane_wide.toml,1) DFT=build/dft_wide_$* place-plane
+
+$(foreach candidate,$(R20_CANDIDATES),$(eval place-candidate-wide-$(candidate): R20_FLOORPLAN = $(candidate)))
 
 # Whole sign-off
 #
