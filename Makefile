@@ -1707,6 +1707,9 @@ test-r14-period-goal:
 # the release 1.4 benches with the line store checker, and their faults
 include tb/release_1.4.mk
 
+# the endpoints of the SRAMs' read data, which the two-cycle read path assumes
+include flow/checks/dout_endpoints.mk
+
 .PHONY: layout-top-r14 signoff-top-r14
 layout-top-r14: $(R14_TOP_RESULTS)/6_final.gds
 
