@@ -33,3 +33,12 @@ DOUT_R14_TOP_NETLIST ?= $(R14_TOP_RESULTS)/6_final.v
 check-dout-endpoints-r14:
 	$(MAKE) --no-print-directory check-dout-endpoints DOUT_PLANE_NETLIST=$(DOUT_R14_PLANE_NETLIST) \
 	    DOUT_TOP_NETLIST=$(DOUT_R14_TOP_NETLIST) DOUT_RESULT=$(DOUT_RESULT)/r14
+
+# The check must pass on release 1.4's netlists and fail on broken copies of
+# its partition.
+DOUT_WIDE_SRAM_LIB = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: test-dout-endpoints
+test-dout-endpoints:
+	LAYOUT_EXE=$(LAYOUT_EXE) LIBS="$(DOUT_LIBS)" WIDE_SRAM_LIB=$(DOUT_WIDE_SRAM_LIB) WORK=$(DOUT_RESULT)/test \
+	    tests/checks/dout_endpoints.sh $(DOUT_R14_PLANE_NETLIST) $(DOUT_R14_TOP_NETLIST)
