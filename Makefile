@@ -257,6 +257,12 @@ TOP_shift_SDC ?= constraints/tumut_eet/shift.sdc
 FLAT_func_SDC ?= $(TOP_func_SDC)
 FLAT_shift_SDC ?= $(TOP_shift_SDC)
 TOP_RTL = $(sort $(wildcard rtl/*.v))
+# the RTL that the top is synthesized from; a later release gives its patched copy
+TOP_RTL_DIR ?= rtl
+TOP_SYNTH_RTL = $(sort $(wildcard $(TOP_RTL_DIR)/*.v))
+# a later release's flow settings and the floorplan files that they name
+TOP_FLOW_ARGS ?=
+TOP_FLOORPLAN_EXTRA ?=
 TOP_FLOORPLAN_FILES = flow/tumut_eet/config.mk flow/tumut_eet/outline.mk flow/tumut_eet/floorplan.mk \
     $(addprefix flow/tumut_eet/,fastroute.tcl tracks.tcl pins.tcl rules.tcl partitions.tcl rows.tcl scan_replace.tcl pdn.tcl) \
     $(PLANE_RULES) tools/tools.mk
@@ -284,11 +290,11 @@ TOP_VIEWS = PLANE_LEF=$(CURDIR)/$(TOP_VIEWS_DIR)/eet_plane.lef PLANE_GDS=$(TOP_P
 TOP_VIEW_PREREQUISITES = $(if $(filter own,$(PLANE_VIEWS)),,$(TOP_PLANE_FILES))
 
 # run the stock flow on the top
-TOP_FLOW = $(call layout_flow,tumut_eet,$(TOP),$(TOP_NETLIST),$(TOP_SDC))
+TOP_FLOW = $(call layout_flow,tumut_eet,$(TOP),$(TOP_NETLIST),$(TOP_SDC)) $(TOP_FLOW_ARGS)
 
 # keys
-$(eval $(call stage_key,$(TOP)/keys/synth.key,$(TOP_VIEW_PREREQUISITES),$(TOP_RTL) tools/synthesis_top.tcl $(TOP_SDC) $(TOP_VIEWS_DIR)/eet_plane_slow.lib,$(TOOL_VERSIONS)))
-$(eval $(call stage_key,$(TOP)/keys/floorplan.key,$(TOP_NETLIST) $(TOP_VIEW_PREREQUISITES),$(TOP_FLOORPLAN_FILES) $(TOP_SDC) $(TOP_PLANE_FILES),))
+$(eval $(call stage_key,$(TOP)/keys/synth.key,$(TOP_VIEW_PREREQUISITES),$(TOP_SYNTH_RTL) tools/synthesis_top.tcl $(TOP_SDC) $(TOP_VIEWS_DIR)/eet_plane_slow.lib,$(TOOL_VERSIONS)))
+$(eval $(call stage_key,$(TOP)/keys/floorplan.key,$(TOP_NETLIST) $(TOP_VIEW_PREREQUISITES),$(TOP_FLOORPLAN_FILES) $(TOP_SDC) $(TOP_PLANE_FILES) $(TOP_FLOORPLAN_EXTRA),$(TOP_FLOW_ARGS)))
 $(eval $(call stage_key,$(TOP)/keys/place.key,$(TOP)/keys/floorplan.key,$(TOP_PLACE_FILES),))
 
 # Copy the placed partition once, so that its run can go on beside the top.
@@ -323,7 +329,7 @@ outline-top: $(TOP_VIEW_PREREQUISITES)
 # synthesis
 $(TOP_NETLIST): $(TOP)/keys/synth.key
 	@echo "partition views: $(PLANE_VIEWS), from $(TOP_VIEWS_DIR)"
-	$(call synthesize_top,$(@D),$(TOP_SDC),rtl,$(TOP_VIEWS_DIR)/eet_plane_slow.lib)
+	$(call synthesize_top,$(@D),$(TOP_SDC),$(TOP_RTL_DIR),$(TOP_VIEWS_DIR)/eet_plane_slow.lib)
 
 .PHONY: synth-top
 synth-top: $(TOP_NETLIST)
@@ -1752,7 +1758,8 @@ R20_PLANE_SDC = constraints/eet_plane/func_wide.sdc
 R20_PLANE = build/eet_plane_wide
 R20_PLANE_RESULTS = $(R20_PLANE)/results
 R20_FLOW_DIR = $(CURDIR)/flow/eet_plane_wide
-R20_FLOORPLAN ?= corners
+# The west floorplan was chosen at placement and global routing (runs/release_2.0.rst).
+R20_FLOORPLAN ?= west
 R20_PLANE_ARGS = DESIGN_CONFIG=$(R20_FLOW_DIR)/config.mk WIDE_FLOORPLAN=$(R20_FLOORPLAN) \
     POST_GLOBAL_PLACE_TCL=$(R20_FLOW_DIR)/spares_place.tcl POST_CTS_TCL=$(CURDIR)/flow/eet_plane/spares_cts.tcl \
     CTS_MAX_SLEW=0.10 SETUP_SLACK_MARGIN=0.3 ROUTED_SETUP_MARGIN=0.40 $(R20_FLOW_EXTRA)
@@ -1785,7 +1792,118 @@ place-candidates-wide: $(addprefix place-candidate-wide-,$(R20_CANDIDATES))
 $(addprefix place-candidate-wide-,$(R20_CANDIDATES)): place-candidate-wide-%: $(R20_SRC)/sources.stamp
 	$(call r20_plane_make,build/eet_plane_wide_$*,signoff/eet_plane_wide.toml,1) DFT=build/dft_wide_$* place-plane
 
-$(foreach candidate,$(R20_CANDIDATES),$(eval place-candidate-wide-$(candidate): R20_FLOORPLAN = $(candidate)))
+# the same candidates through the tree and global routing
+.PHONY: $(addprefix grt-candidate-wide-,$(R20_CANDIDATES))
+$(addprefix grt-candidate-wide-,$(R20_CANDIDATES)): grt-candidate-wide-%: place-candidate-wide-%
+	$(call r20_plane_make,build/eet_plane_wide_$*,signoff/eet_plane_wide.toml,1) DFT=build/dft_wide_$* grt-plane
+
+.PHONY: place-plane-wide layout-plane-wide views-plane-wide
+place-plane-wide: $(R20_SRC)/sources.stamp
+	$(R20_PLANE_MAKE) place-plane
+
+layout-plane-wide: $(R20_SRC)/sources.stamp
+	$(R20_PLANE_MAKE) finish-plane
+
+views-plane-wide: $(R20_SRC)/sources.stamp
+	$(R20_PLANE_MAKE) views-plane
+
+# The derivative's top: four release 2.0 partitions stacked at a pitch of
+# 498.96 um in the smallest outline of a ratio from 1.55 to 1.65
+# (flow/tumut_eet_wide), the base product's top constraints, and for flat
+# timing alone the flat-only file with the line store's exception.
+#
+# The top is laid out whole in build/tumut_eet_wide_base; its spare clusters
+# then go in on the routed database as in release 1.2 (spare_eco.tcl), into
+# build/tumut_eet_wide.
+R20_TOP_BASE = build/tumut_eet_wide_base
+R20_TOP = build/tumut_eet_wide
+R20_TOP_RESULTS = $(R20_TOP)/results
+R20_TOP_SDC = constraints/tumut_eet/func.sdc
+r20_top_make = $(MAKE) --no-print-directory TOP=$(1) PLANE=$(R20_PLANE) PLANE_CONFIG=signoff/eet_plane_wide.toml \
+    TOP_CONFIG=signoff/tumut_eet_wide.toml DFT=build/dft_wide XCHECK_RTL=$(R20_RTL) PLANE_VIEWS=own FLAT_SETUP_MIN=0.30 \
+    TOP_SDC=$(R20_TOP_SDC) FLAT_func_SDC=constraints/tumut_eet/flat_func_wide.sdc PLANE_SDC=$(R20_PLANE_SDC) \
+    PLANE_RTL_DIR=$(R20_RTL) TOP_RTL_DIR=$(R20_RTL) PLANE_SRAM_NAME=$(R20_SRAM) \
+    TOP_FLOW_ARGS="DESIGN_CONFIG=$(CURDIR)/flow/tumut_eet_wide/config.mk" \
+    TOP_FLOORPLAN_EXTRA="flow/tumut_eet_wide/config.mk flow/tumut_eet_wide/outline.mk" \
+    $(foreach file,synth/eet_plane.v results/6_final.odb results/6_final.def results/6_final.v results/6_final.gds \
+    results/6_final.spef results/eet_plane.lef results/eet_plane_slow.lib results/eet_plane_typ.lib \
+    results/eet_plane_fast.lib,-o $(R20_PLANE)/$(file))
+R20_TOP_MAKE = $(call r20_top_make,$(R20_TOP))
+R20_TOP_BASE_MAKE = $(call r20_top_make,$(R20_TOP_BASE))
+
+# Recompute the committed outline from the partition's abstract.
+.PHONY: outline-top-wide layout-top-wide place-top-wide
+outline-top-wide:
+	$(call layout_script,flow/tumut_eet_wide/outline.tcl,PLATFORM_DIR=$(PLATFORM_DIR) \
+	    PLANE_LEF=$(R20_PLANE_RESULTS)/eet_plane.lef OUTLINE=flow/tumut_eet_wide/outline.mk)
+
+place-top-wide: $(R20_SRC)/sources.stamp
+	$(R20_TOP_BASE_MAKE) place-top
+
+.PHONY: route-top-wide
+route-top-wide: $(R20_SRC)/sources.stamp
+	$(R20_TOP_BASE_MAKE) finish-top
+
+# spare clusters on the routed top, every start cell locked, as in release 1.2
+R20_TOP_START = $(R20_TOP)/start
+R20_TOP_VIEWS = PLANE_LEF=$(CURDIR)/$(R20_PLANE_RESULTS)/eet_plane.lef PLANE_GDS=$(CURDIR)/$(R20_PLANE_RESULTS)/6_final.gds \
+    PLANE_SLOW_LIB=$(CURDIR)/$(R20_PLANE_RESULTS)/eet_plane_slow.lib PLANE_FAST_LIB=$(CURDIR)/$(R20_PLANE_RESULTS)/eet_plane_fast.lib
+R20_TOP_FLOW = $(call layout_flow,tumut_eet,$(R20_TOP),$(R20_TOP)/synth/tumut_eet.v,$(R20_TOP_SDC)) \
+    DESIGN_CONFIG=$(CURDIR)/flow/tumut_eet_wide/config.mk
+$(eval $(call spare_lists,$(R20_TOP),tumut_eet))
+$(eval $(call spare_lists,$(R20_PLANE),eet_plane))
+
+$(R20_TOP_BASE)/results/6_final.def: $(R20_SRC)/sources.stamp
+	$(R20_TOP_BASE_MAKE) finish-top
+
+$(R20_TOP_START)/6_final.odb $(R20_TOP_START)/6_final.def $(R20_TOP_START)/6_final.sdc &: $(R20_TOP_BASE)/results/6_final.def
+	@mkdir -p $(R20_TOP_START)
+	$(foreach file,6_final.odb 6_final.def 6_final.sdc,cmp -s $(R20_TOP_BASE)/results/$(file) $(R20_TOP_START)/$(file) || \
+	    cp $(R20_TOP_BASE)/results/$(file) $(R20_TOP_START)/$(file)$(newline))
+
+$(R20_TOP)/synth/tumut_eet.v: $(R20_TOP_BASE)/results/6_final.def
+	@mkdir -p $(@D)
+	cmp -s $(R20_TOP_BASE)/synth/tumut_eet.v $@ || cp $(R20_TOP_BASE)/synth/tumut_eet.v $@
+
+$(eval $(call stage_key,$(R20_TOP)/keys/spares.key,$(R20_TOP_START)/6_final.odb $(R20_TOP)/synth/tumut_eet.v,$(R12_TOP_FILES) \
+    $(addprefix $(R20_PLANE_RESULTS)/eet_plane,.lef _slow.lib _fast.lib),))
+
+$(R20_TOP_RESULTS)/6_1_fill.odb: $(R20_TOP)/keys/spares.key
+	$(R20_TOP_FLOW) run $(R20_TOP_VIEWS) RUN_SCRIPT=$(CURDIR)/flow/tumut_eet/spare_eco.tcl RUN_LOG_NAME_STEM=6_0_spares \
+	    START_ODB=$(CURDIR)/$(R20_TOP_START)/6_final.odb START_SDC=$(CURDIR)/$(R20_TOP_START)/6_final.sdc SPARE_REACH=260
+	grep -h "^spares: .*clusters\|^spares: start cells\|^eco: .*timing on extracted" $(R20_TOP)/logs/6_0_spares.log
+
+$(R20_TOP_RESULTS)/6_final.def $(R20_TOP_RESULTS)/6_final.v &: $(R20_TOP_RESULTS)/6_1_fill.odb
+	cp $(R20_TOP_START)/6_final.sdc $(R20_TOP_RESULTS)/6_1_fill.sdc
+	cp $(R20_TOP_START)/6_final.sdc $(R20_TOP_RESULTS)/6_final.sdc
+	$(R20_TOP_FLOW) do-6_report $(R20_TOP_VIEWS)
+
+$(R20_TOP_RESULTS)/6_final.gds: $(R20_TOP_RESULTS)/6_final.def $(R20_PLANE_RESULTS)/6_final.gds
+	$(R20_TOP_FLOW) do-gds $(R20_TOP_VIEWS)
+
+.PHONY: layout-top-wide spares-top-wide spares-plane-wide
+layout-top-wide: $(R20_TOP_RESULTS)/6_final.gds
+
+spares-top-wide: $(R20_TOP)/results/tumut_eet_spares.csv
+	$(call spare_reach,$(R20_TOP),tumut_eet,300)
+
+spares-plane-wide: $(R20_PLANE)/results/eet_plane_spares.csv
+	$(call spare_reach,$(R20_PLANE),eet_plane,150)
+
+# Each candidate's record: the worst register paths and the padded density
+# over the matcher after placement and after global routing, in
+# reports/judge_STAGE.rpt beside the flow's congestion report.
+.PHONY: judge-plane $(addprefix judge-candidate-wide-,$(R20_CANDIDATES))
+judge-plane:
+	$(foreach stage,place grt,$(PLANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eet_plane_wide/judge.tcl RUN_LOG_NAME_STEM=judge_$(stage) \
+	    DESIGN_ODB=$(CURDIR)/$(PLANE_RESULTS)/$(if $(filter place,$(stage)),3_place,5_1_grt).odb STAGE=$(stage) \
+	    CANDIDATE=$(R20_FLOORPLAN) REPORT_SDC=$(CURDIR)/$(PLANE_SDC) REPORT=$(CURDIR)/$(PLANE)/reports/judge_$(stage).rpt$(newline))
+
+$(addprefix judge-candidate-wide-,$(R20_CANDIDATES)): judge-candidate-wide-%: grt-candidate-wide-%
+	$(call r20_plane_make,build/eet_plane_wide_$*,signoff/eet_plane_wide.toml,1) DFT=build/dft_wide_$* R20_FLOORPLAN=$* judge-plane
+
+$(foreach candidate,$(R20_CANDIDATES),$(eval place-candidate-wide-$(candidate) grt-candidate-wide-$(candidate) \
+    judge-candidate-wide-$(candidate): R20_FLOORPLAN = $(candidate)))
 
 # Whole sign-off
 #
