@@ -39,10 +39,12 @@ for netlist in "$@"; do
 done
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-models="$cells/sg13g2_stdcell.v $cells/sg13g2_udp.v $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+# the wide-format derivative names its 1024x64 in SRAM
+macro=${SRAM:-RM_IHPSG13_1P_512x64_c2_bm_bist}
+models="$cells/sg13g2_stdcell.v $cells/sg13g2_udp.v $sram/$macro.v
     $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 liberty="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-    $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib"
+    $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib"
 for model in $models $liberty; do
     if [ ! -s $model ]; then
         echo "scan-shift: ERROR no cell model $model"

@@ -55,7 +55,9 @@ fi
 # check the kit's models and the beats
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-models="$cells/sg13g2_stdcell.v $cells/sg13g2_udp.v $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+# the wide-format derivative names its 1024x64 in SRAM
+macro=${SRAM:-RM_IHPSG13_1P_512x64_c2_bm_bist}
+models="$cells/sg13g2_stdcell.v $cells/sg13g2_udp.v $sram/$macro.v
     $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 for file in $models $beats; do
     if [ ! -s $file ]; then
