@@ -1717,6 +1717,7 @@ include tb/release_1.4.mk
 
 # the endpoints of the SRAMs' read data, which the two-cycle read path assumes
 include flow/checks/dout_endpoints.mk
+include tools/wide.mk
 
 .PHONY: layout-top-r14 signoff-top-r14
 layout-top-r14: $(R14_TOP_RESULTS)/6_final.gds
@@ -1824,11 +1825,11 @@ r20_top_make = $(MAKE) --no-print-directory TOP=$(1) PLANE=$(R20_PLANE) PLANE_CO
     TOP_SDC=$(R20_TOP_SDC) FLAT_func_SDC=constraints/tumut_eet/flat_func_wide.sdc PLANE_SDC=$(R20_PLANE_SDC) \
     PLANE_RTL_DIR=$(R20_RTL) TOP_RTL_DIR=$(R20_RTL) PLANE_SRAM_NAME=$(R20_SRAM) \
     TOP_FLOW_ARGS="DESIGN_CONFIG=$(CURDIR)/flow/tumut_eet_wide/config.mk" \
-    TOP_FLOORPLAN_EXTRA="flow/tumut_eet_wide/config.mk flow/tumut_eet_wide/outline.mk" \
+    TOP_FLOORPLAN_EXTRA="flow/tumut_eet_wide/config.mk flow/tumut_eet_wide/outline.mk flow/tumut_eet_wide/post_cts.tcl" \
     $(foreach file,synth/eet_plane.v results/6_final.odb results/6_final.def results/6_final.v results/6_final.gds \
     results/6_final.spef results/eet_plane.lef results/eet_plane_slow.lib results/eet_plane_typ.lib \
     results/eet_plane_fast.lib,-o $(R20_PLANE)/$(file))
-R20_TOP_MAKE = $(call r20_top_make,$(R20_TOP))
+R20_TOP_MAKE = $(call r20_top_make,$(R20_TOP)) SRAM=$(R20_SRAM)
 R20_TOP_BASE_MAKE = $(call r20_top_make,$(R20_TOP_BASE))
 
 # Recompute the committed outline from the partition's abstract.
@@ -1853,8 +1854,11 @@ R20_TOP_FLOW = $(call layout_flow,tumut_eet,$(R20_TOP),$(R20_TOP)/synth/tumut_ee
 $(eval $(call spare_lists,$(R20_TOP),tumut_eet))
 $(eval $(call spare_lists,$(R20_PLANE),eet_plane))
 
-$(R20_TOP_BASE)/results/6_final.def: $(R20_SRC)/sources.stamp
+# The base layout's own make call decides, by its keys, what to redo.
+ifneq ($(TOP),$(R20_TOP_BASE))
+$(R20_TOP_BASE)/results/6_final.def: $(R20_SRC)/sources.stamp FORCE
 	$(R20_TOP_BASE_MAKE) finish-top
+endif
 
 $(R20_TOP_START)/6_final.odb $(R20_TOP_START)/6_final.def $(R20_TOP_START)/6_final.sdc &: $(R20_TOP_BASE)/results/6_final.def
 	@mkdir -p $(R20_TOP_START)
@@ -1866,11 +1870,13 @@ $(R20_TOP)/synth/tumut_eet.v: $(R20_TOP_BASE)/results/6_final.def
 	cmp -s $(R20_TOP_BASE)/synth/tumut_eet.v $@ || cp $(R20_TOP_BASE)/synth/tumut_eet.v $@
 
 $(eval $(call stage_key,$(R20_TOP)/keys/spares.key,$(R20_TOP_START)/6_final.odb $(R20_TOP)/synth/tumut_eet.v,$(R12_TOP_FILES) \
-    $(addprefix $(R20_PLANE_RESULTS)/eet_plane,.lef _slow.lib _fast.lib),))
+    $(addprefix $(R20_PLANE_RESULTS)/eet_plane,.lef _slow.lib _fast.lib),area 25 25 3162 2031 keepout 300.0 45.0 2708.0 2004.0 leaf reach 400))
 
+ifneq ($(TOP),$(R20_TOP))
 $(R20_TOP_RESULTS)/6_1_fill.odb: $(R20_TOP)/keys/spares.key
 	$(R20_TOP_FLOW) run $(R20_TOP_VIEWS) RUN_SCRIPT=$(CURDIR)/flow/tumut_eet/spare_eco.tcl RUN_LOG_NAME_STEM=6_0_spares \
-	    START_ODB=$(CURDIR)/$(R20_TOP_START)/6_final.odb START_SDC=$(CURDIR)/$(R20_TOP_START)/6_final.sdc SPARE_REACH=260
+	    START_ODB=$(CURDIR)/$(R20_TOP_START)/6_final.odb START_SDC=$(CURDIR)/$(R20_TOP_START)/6_final.sdc SPARE_REACH=260 \
+	    SPARE_AREA="25 25 3162 2031" SPARE_KEEPOUT="300.0 45.0 2708.0 2004.0" SPARE_LEAF_REACH=400
 	grep -h "^spares: .*clusters\|^spares: start cells\|^eco: .*timing on extracted" $(R20_TOP)/logs/6_0_spares.log
 
 $(R20_TOP_RESULTS)/6_final.def $(R20_TOP_RESULTS)/6_final.v &: $(R20_TOP_RESULTS)/6_1_fill.odb
@@ -1880,6 +1886,7 @@ $(R20_TOP_RESULTS)/6_final.def $(R20_TOP_RESULTS)/6_final.v &: $(R20_TOP_RESULTS
 
 $(R20_TOP_RESULTS)/6_final.gds: $(R20_TOP_RESULTS)/6_final.def $(R20_PLANE_RESULTS)/6_final.gds
 	$(R20_TOP_FLOW) do-gds $(R20_TOP_VIEWS)
+endif
 
 .PHONY: layout-top-wide spares-top-wide spares-plane-wide
 layout-top-wide: $(R20_TOP_RESULTS)/6_final.gds
@@ -1889,6 +1896,57 @@ spares-top-wide: $(R20_TOP)/results/tumut_eet_spares.csv
 
 spares-plane-wide: $(R20_PLANE)/results/eet_plane_spares.csv
 	$(call spare_reach,$(R20_PLANE),eet_plane,150)
+
+# The partition's sign-off and own checks on its routed database and
+# netlist: floorplan (utilization, pins, layers, each SRAM's keep-out), rule
+# report, scan shift and reset X check.
+R20_PLANE_CHECK_VARS = FLOORPLAN_SRAM=$(R20_SRAM) FLOORPLAN_SRAM_COUNT=2 FLOORPLAN_KEEPOUT=macros
+.PHONY: signoff-plane-wide checks-plane-wide
+signoff-plane-wide: $(R20_PLANE)/results/eet_plane_spares.csv $(R20_SRC)/sources.stamp
+	$(R20_PLANE_MAKE) signoff-plane
+
+checks-plane-wide: $(R20_SRC)/sources.stamp
+	$(R20_PLANE_MAKE) $(R20_PLANE_CHECK_VARS) check-routed-plane check-floorplan-routed-plane
+	$(R20_PLANE_MAKE) scan-shift-plane xcheck-plane
+
+# The top's sign-off, own checks and hand-off views, on the release 2.0
+# partition, with the product's top SDC and, for flat timing alone, the
+# flat-only constraints.
+.PHONY: signoff-top-wide checks-top-wide handoff-top-wide rules-inputs-wide
+signoff-top-wide: $(R20_TOP_RESULTS)/6_final.gds $(R20_TOP)/results/tumut_eet_spares.csv $(R20_SRC)/sources.stamp
+	signoff run signoff/tumut_eet_wide.toml -j $(THREADS) --out $(R20_TOP)/signoff $(SIGNOFF_FLAGS)
+
+checks-top-wide: $(R20_TOP_RESULTS)/6_final.gds $(R20_SRC)/sources.stamp
+	$(R20_TOP_MAKE) check-routed-top extract-top
+	$(R20_TOP_MAKE) flat-timing-top insertion-delay-top test-flat-top
+	$(R20_TOP_MAKE) scan-shift-top xcheck-top xcheck-rtl
+
+handoff-top-wide: $(R20_TOP_RESULTS)/6_final.gds
+	$(R20_TOP_MAKE) views-top check-abstract check-handoff-timing test-handoff model-compare
+
+rules-inputs-wide: $(R20_TOP_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory rules-inputs-table RULES_TOP=$(R20_TOP_RESULTS)/6_final.odb \
+	    RULES_PLANE=$(R20_PLANE_RESULTS)/6_final.odb RULES_PLANE_LEF=$(R20_PLANE_RESULTS)/eet_plane.lef \
+	    RULES_TABLE=build/rules/inputs_table_wide
+
+# every endpoint through the SRAMs' read data, on the routed partition alone
+# and flat
+.PHONY: check-dout-endpoints-wide
+check-dout-endpoints-wide: $(R20_TOP_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory check-dout-endpoints DOUT_PLANE_NETLIST=$(R20_PLANE_RESULTS)/6_final.v \
+	    DOUT_TOP_NETLIST=$(R20_TOP_RESULTS)/6_final.v DOUT_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    $(PLATFORM_DIR)/lib/$(R20_SRAM)_slow_1p08V_125C.lib" DOUT_RESULT=build/dout_endpoints/wide
+
+# The partition's part of CI at the product's clock: placement, the
+# equivalence check and early sign-off.
+.PHONY: equiv-plane-wide early-plane-wide ci-plane-wide
+equiv-plane-wide: $(R20_SRC)/sources.stamp
+	$(R20_PLANE_MAKE) equiv-plane-wide-netlist
+
+early-plane-wide: $(R20_SRC)/sources.stamp
+	$(R20_PLANE_MAKE) early-plane
+
+ci-plane-wide: place-plane-wide equiv-plane-wide early-plane-wide
 
 # Each candidate's record: the worst register paths and the padded density
 # over the matcher after placement and after global routing, in
@@ -1902,10 +1960,20 @@ judge-plane:
 $(addprefix judge-candidate-wide-,$(R20_CANDIDATES)): judge-candidate-wide-%: grt-candidate-wide-%
 	$(call r20_plane_make,build/eet_plane_wide_$*,signoff/eet_plane_wide.toml,1) DFT=build/dft_wide_$* R20_FLOORPLAN=$* judge-plane
 
+# the committed pictures of both candidates at placement
+.PHONY: pictures-candidates-wide
+pictures-candidates-wide: $(addprefix place-candidate-wide-,$(R20_CANDIDATES))
+	$(foreach candidate,$(R20_CANDIDATES),QT_QPA_PLATFORM=offscreen DEF=build/eet_plane_wide_$(candidate)/eet_plane_placed.def \
+	    IMAGE=runs/eet_plane_wide_$(candidate)_placed.png IMAGE_WIDTH=1200 \
+	    openroad -no_init -no_splash -exit flow/scripts/picture.tcl > /dev/null$(newline))
+
 $(foreach candidate,$(R20_CANDIDATES),$(eval place-candidate-wide-$(candidate) grt-candidate-wide-$(candidate) \
     judge-candidate-wide-$(candidate): R20_FLOORPLAN = $(candidate)))
 
 # Whole sign-off
+#
+# make signoff builds the current release of each product: release 1.4, the
+# 135 MHz grade, and release 2.0, the wide-format derivative (signoff-2.0).
 #
 # Release 1.4: the release 1.0 partition and top, the release 1.1 ECO, both
 # release 1.2 levels and the release 1.3 partition are rebuilt as the
@@ -1939,8 +2007,27 @@ signoff:
 	$(call signoff_step,test-r14-bench); \
 	$(call signoff_step,checks-top-r14 rules-inputs-r14); \
 	$(call signoff_step,handoff-top-r14); \
+	$(call signoff_step,check-dout-endpoints-r14 test-dout-endpoints); \
+	$(call signoff_step,signoff-2.0); \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# Release 2.0, the wide-format derivative, alone: its partition and views,
+# both levels' sign-off, own checks, benches with the line store checker and
+# hand-off views. It needs no earlier release's layout.
+.PHONY: signoff-2.0
+signoff-2.0:
+	@failed=""; \
+	$(call signoff_step,layout-plane-wide views-plane-wide spares-plane-wide); \
+	$(call signoff_step,signoff-plane-wide); \
+	$(call signoff_step,layout-top-wide spares-top-wide); \
+	$(call signoff_step,signoff-top-wide); \
+	$(call signoff_step,checks-plane-wide); \
+	$(call signoff_step,test-r20-bench test-r20-locked test-r20-wide-on-r14); \
+	$(call signoff_step,checks-top-wide rules-inputs-wide check-dout-endpoints-wide); \
+	$(call signoff_step,handoff-top-wide); \
+	if [ -n "$$failed" ]; then echo "signoff-2.0: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff-2.0: every step passed"
 
 # Release 1.3, the 115 MHz grade, as it was signed off: its starts, the
 # metal-only change, both levels' sign-off, own checks and hand-off views.

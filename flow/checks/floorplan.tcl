@@ -78,7 +78,11 @@ switch -- $level {
     }
 }
 set longest_chain 700
-set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+# The wide-format derivative names its SRAM, their count and a keep-out
+# round each SRAM in place of the one over the whole row.
+set sram_master [expr {[info exists ::env(FLOORPLAN_SRAM)] ? $::env(FLOORPLAN_SRAM) : "RM_IHPSG13_1P_512x64_c2_bm_bist"}]
+set sram_count [expr {[info exists ::env(FLOORPLAN_SRAM_COUNT)] ? $::env(FLOORPLAN_SRAM_COUNT) : 3}]
+set sram_keepout [expr {[info exists ::env(FLOORPLAN_KEEPOUT)] ? $::env(FLOORPLAN_KEEPOUT) : "row"}]
 set partition_master eet_plane
 set reserved_period [dbu 1.68]
 puts "floorplan check: $level from $design"
@@ -188,7 +192,7 @@ if {$level eq "eet_plane"} {
         list [$inst getName] $inst
     }]]
     set problems {}
-    if {[llength $srams] != 3} { lappend problems "[llength $srams] SRAMs, expected 3" }
+    if {[llength $srams] != $sram_count} { lappend problems "[llength $srams] SRAMs, expected $sram_count" }
     set row_y {}
     set last_x -1
     foreach entry $srams {
@@ -221,12 +225,21 @@ if {$level eq "eet_plane"} {
     # keep-out: no cell between the SRAM row and the north edge, nor within
     # 4 um of the pin edge
     set problems {}
-    if {[llength $srams]} {
-        set bottom [lindex [lsort -integer $row_y] 0]
-        set keepout [list [$core xMin] [expr {$bottom - [dbu 4.0]}] [$core xMax] [$core yMax]]
-        foreach name [cells_in $keepout] { lappend problems "$name lies in the SRAM keep-out" }
+    if {[llength $srams] && $sram_keepout eq "macros"} {
+        foreach entry $srams {
+            lassign [inst_box [lindex $entry 1]] x1 y1 x2 y2
+            set keepout [list [expr {$x1 - [dbu 10.0]}] [expr {$y1 - [dbu 4.0]}] [expr {$x2 + [dbu 10.0]}] [$core yMax]]
+            foreach name [cells_in $keepout] { lappend problems "$name lies in the keep-out of [lindex $entry 0]" }
+        }
+        verdict keepout $problems "4.0 um below each SRAM, 10.0 um beside it and all above it"
+    } else {
+        if {[llength $srams]} {
+            set bottom [lindex [lsort -integer $row_y] 0]
+            set keepout [list [$core xMin] [expr {$bottom - [dbu 4.0]}] [$core xMax] [$core yMax]]
+            foreach name [cells_in $keepout] { lappend problems "$name lies in the SRAM keep-out" }
+        }
+        verdict keepout $problems "4.0 um below the SRAM row and all above it"
     }
-    verdict keepout $problems "4.0 um below the SRAM row and all above it"
 }
 
 if {$level eq "tumut_eet"} {

@@ -7,9 +7,9 @@ set core [$block getCoreArea]
 # The logic lies in the band under the SRAMs and in the full-height region
 # beside them. Place the spare clusters on staggered rows over both, 220 um
 # apart along a row and 76 um between rows, so that every point of the logic
-# lies within 150 um (x plus y) of a cluster's centre: two rows in the band,
-# at 30 and 90 um, and rows from 166 um up in the full-height region, the
-# last site of a row pulled inside. Each spare flop sits behind its own
+# lies within 150 um (x plus y) of a cluster's cells: two rows in the band,
+# at 30 and 90 um, and rows from 20 um under the core's upper edge down to
+# the band in the full-height region, the last site of a row pulled inside. Each spare flop sits behind its own
 # clock gate, held off, and stays off the chains, as in the product.
 set sram_boxes {}
 foreach inst [$block getInsts] {
@@ -54,7 +54,7 @@ if {$::env(PLANE_SPARES)} {
     set rows [list [list 0 30.0 [expr {$core_left + 12.0}] [expr {$core_right - 12.0}]] \
         [list 1 90.0 [expr {$core_left + 12.0}] [expr {$core_right - 12.0}]]]
     set row 2
-    for {set y 166.0} {$y < $core_top - 20.0} {set y [expr {$y + 76.0}]} {
+    for {set y [expr {$core_top - 20.0}]} {$y > $band_top + 10.0} {set y [expr {$y - 76.0}]} {
         lappend rows [list $row $y [expr {$region_left + 12.0}] [expr {$region_right - 12.0}]]
         incr row
     }
@@ -84,3 +84,13 @@ foreach name $spares {
 }
 
 source [file join [file dirname [file normalize [info script]]] .. eet_plane scan_stitch.tcl]
+
+# Buffer each scan input, which the port buffering before stitching could
+# not see. In the product the hold repair put a delay cell there; here one
+# chain's input needed none and met its flop unbuffered.
+set block [ord::get_db_block]
+foreach term [$block getBTerms] {
+    if {![string match {scan_in*} [$term getName]] || [$term getNet] eq "NULL"} continue
+    insert_buffer -buffer_cell sg13g2_buf_1 -net [[$term getNet] getName] -buffer_name scan_input
+}
+puts "scan: scan inputs buffered"

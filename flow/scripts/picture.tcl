@@ -13,4 +13,5 @@ set options {}
 foreach layer $hidden {
     lappend options -display_option [list "Layers/$layer" false]
 }
-save_image -width 2400 {*}$options $::env(IMAGE)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 2400}]
+save_image -width $width {*}$options $::env(IMAGE)

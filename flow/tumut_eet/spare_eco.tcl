@@ -88,10 +88,12 @@ foreach inst [$block getInsts] {
 close $registers
 
 # Cluster sites in the strips beside the partitions, whose column with its
-# channels spans x 302.4 to 2705.76 um.
-set keepout [list 300.0 40.0 2708.0 1842.0]
+# channels spans x 302.4 to 2705.76 um. A top of another outline gives its
+# own area and keep-out.
+set area [expr {[info exists ::env(SPARE_AREA)] ? $::env(SPARE_AREA) : {25 25 3000 1865}}]
+set keepout [expr {[info exists ::env(SPARE_KEEPOUT)] ? $::env(SPARE_KEEPOUT) : {300.0 40.0 2708.0 1842.0}}]
 puts [exec python3 [file join [file dirname [file normalize [info script]]] .. scripts spare_sites.py] \
-    [file join $work registers.txt] --reach $::env(SPARE_REACH) --area 25 25 3000 1865 \
+    [file join $work registers.txt] --reach $::env(SPARE_REACH) --area {*}$area \
     --keepout {*}$keepout --output [file join $work sites.txt]]
 
 # The chain link nearest to X Y on CLOCK: a top register of that clock whose
@@ -126,9 +128,9 @@ proc chain_link {clock x y max_fanout} {
 # leaf_reach, a new leaf buffer beside the cluster takes the flop, driven
 # from the input net of the nearest leaf buffer while that net keeps two
 # free places; where no such net is left, the nearest free leaf takes the
-# flop at any distance.
+# flop at any distance. A top may set its own leaf_reach (SPARE_LEAF_REACH).
 set max_fanout 8
-set leaf_reach 120.0
+set leaf_reach [expr {[info exists ::env(SPARE_LEAF_REACH)] ? $::env(SPARE_LEAF_REACH) : 120.0}]
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
 set added {}
 set routed {}

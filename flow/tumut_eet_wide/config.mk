@@ -35,3 +35,12 @@ include $(WIDE_TOP_DIR)/outline.mk
 include $(TOP_FLOW_DIR)/place.mk
 include $(TOP_FLOW_DIR)/cts.mk
 include $(TOP_FLOW_DIR)/route.mk
+
+# The router's antenna repair after detailed routing places its diodes in a
+# session that has not set the rules' cell padding, and one diode abutted a
+# padded flop, which the clean-up stage then refused. Apply the rules ahead
+# of detailed routing too.
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/rules.tcl
+
+# clock buffers' input pins clear of the Metal4 straps before the repair
+export POST_CTS_TCL = $(WIDE_TOP_DIR)/post_cts.tcl

@@ -10,4 +10,4 @@ export CORE_AREA = 9.60 15.12 3178.08 2041.20
 export TOP_WEST_COLUMN = 302.40
 export TOP_PITCH = 498.96
 export TOP_M5_PERIOD = 33
-export TOP_M5_BANDS = 7 11
+export TOP_M5_BANDS = 9 13

@@ -52,8 +52,11 @@ set inset_x [expr {20 * $site}]
 set inset_y [expr {4 * 3.78}]
 
 # Metal5 straps: a period of 33 bands (55.44 um) divides the pitch of 297
-# bands, so every channel holds the same bands; take the third and seventh
-# band whose strap clears the partition below.
+# bands, so every channel holds the same bands. Take the first pair of bands
+# four apart, from the third band whose strap clears the partition below,
+# whose VDD strap lies less than a period less the pair's width above the
+# core's lower edge: the grid generator moves a pair that would cross into
+# the next period off the band grid.
 set band 1.68
 set m5_period 33
 set pitch_bands [expr {round($pitch / $band)}]
@@ -63,8 +66,22 @@ if {$pitch_bands % $m5_period} {
 set stack_height [expr {3 * $pitch + $plane_height}]
 set stack_bottom [expr {floor(($die_height - $stack_height) / 2 / $period + 1e-6) * $period}]
 set channel_first [expr {int(ceil(($stack_bottom + $plane_height - 0.5) / $band - 1e-6))}]
-set vdd_band [expr {($channel_first + 2) % $m5_period}]
-set vss_band [expr {($channel_first + 6) % $m5_period}]
+set channel_bands [expr {int(floor($channel / $band))}]
+set m5_pitch [expr {$m5_period * $band}]
+set core_bottom [expr {4 * 3.78}]
+set vdd_band {}
+for {set step 2} {$step + 4 < $channel_bands - 1} {incr step} {
+    set candidate [expr {($channel_first + $step) % $m5_period}]
+    set offset [expr {fmod($candidate * $band + 0.84 - $core_bottom + 10 * $m5_pitch, $m5_pitch)}]
+    if {$offset + 4 * $band + 1.0 < $m5_pitch - 0.5} {
+        set vdd_band $candidate
+        break
+    }
+}
+if {$vdd_band eq ""} {
+    error "outline: no pair of Metal5 bands fits the channel"
+}
+set vss_band [expr {($vdd_band + 4) % $m5_period}]
 
 puts [format "outline: die %.2f x %.2f um (%.0f um2), ratio %.3f, columns %.2f and %.2f um, channels %.2f um" \
     $die_width $die_height [expr {$die_width * $die_height}] $ratio $west_column $east_column $channel]
