@@ -843,3 +843,289 @@ release 1.3's scaled by the clock (8.695 / 7.407) plus 3%: 13.23 mW for the
 partition and 57.46 mW for the top. The routed partition without spares
 takes 284,414 um2, so the 35 spare clusters (7,366 um2) fit the 52% window,
 and the partition with them routes at 52.0%.
+
+Release 2.0: the wide-format derivative
+---------------------------------------
+
+Release 2.0 is a derivative of the block for wide-format engines, which
+print SRA3 and 13 in media and need lines of up to 16,376 pixels (13.65 in
+at 1200 dpi). The base product prints lines of up to 10,240 pixels
+(8.53 in). The derivative has release 1.4's function and line-store
+schedule at the product's 115 MHz clock. Each partition holds its line store
+in two 1024x64 SRAMs in place of three 512x64 ones, and both levels are laid
+out in new outlines. The ports, the register map, the isolated-dot and
+reserved-word rules, the throughput of two pixels per plane per core cycle
+and the latency of four line periods and 12 core cycles, for every pixel at
+every W, are those of the product. The RTL is release 1.4's with the patches
+in ``eco/release_2.0``: ``rtl.patch`` for the line store and the width check,
+and ``model.patch`` for the reference model.
+
+Line widths
+~~~~~~~~~~~
+
+``LINE_WIDTH`` keeps its 14-bit field. A legal W is a multiple of 8 from 8
+to 16,376, and P must be at least W/2 + 16, which is 8,204 cycles at
+W = 16,376. H must be at least 1, as before. A full packet that leaves W
+above 16,376, not a multiple of 8, or 0 leaves the configuration invalid and
+sets ``status_config_error``. Note that 16,384 written to the register is 0
+in the field (0x4000 truncated to 14 bits), so it is illegal as well. What
+the registers do at the edge widths is given in *Tumut-EET interface*,
+"Line width in release 2.0".
+
+An SRA3 page at 1200 dpi is 15,118 by 21,260 pixels. You send it at
+W = 15,120, the next multiple of 8, whose shortest period is
+P = 15,120/2 + 16 = 7,576 cycles. The page then takes
+21,260 × 7,576 × 8.695 ns = 1.40 s, about 42 pages per minute.
+
+Line store
+~~~~~~~~~~
+
+A word of the line store is one column group of eight pixels over the eight
+stored lines, 64 bits, and group g is word g. The store holds 2,047 words,
+the 2,047 groups of a 16,376-pixel line, in two ``eet_sram_1024x64``
+wrappers over the kit's ``RM_IHPSG13_1P_1024x64_c2_bm_bist``. Bit 10 of the
+group selects the bank and bits 9:0 the address:
+
+================  ====  ==============================  ============
+Groups (words)    Bank  Instance                        Address
+================  ====  ==============================  ============
+0 to 1,023        0     ``u_line_store.g_bank[0]``      0 to 1,023
+1,024 to 2,046    1     ``u_line_store.g_bank[1]``      0 to 1,022
+================  ====  ==============================  ============
+
+Address 1,023 of bank 1 is never used. The wrapper ties the macro's BIST
+port off and ``A_DLY`` high. The product's store holds 1,280 words in three
+512x64 SRAMs.
+
+Line-store schedule
+~~~~~~~~~~~~~~~~~~~
+
+The kit's Liberty gives the 1024x64's clock-to-output at the slow corner as
+7.16 to 7.58 ns over the input slews, 7.52 to 7.96 ns with the 5% late
+derate. An 8.695 ns cycle less the 0.261 ns setup uncertainty then leaves
+0.47 to 0.91 ns for the wire, the capture register's setup, the clock skew
+and the 0.30 ns of setup slack kept for spare fixes, which is too little for
+a capture on the next edge. The derivative therefore keeps release 1.4's
+schedule, with one read-modify-write every four cycles:
+
+=========================  =================================================
+Edge at the end of         Line store
+=========================  =================================================
+pair 0 of group g          the bank of group g + 1 reads it
+pair 1                     no access
+pair 2                     read data captured at the SRAM pins
+pair 3                     captured word staged; the bank of group g - 1
+                           writes it back
+=========================  =================================================
+
+As in release 1.4, group 0 of a line is read ahead after the previous line,
+and group 1 at the edge that ends the line's first cycle, requested from the
+partition's unregistered line and page start inputs. The read of group
+g + 1 inside the line is requested in pair 3 of group g - 1, and only while
+(g - 1) + 2 is below the line's group count. That sum is 12 bits wide. At W = 16,376 the line has
+2,047 groups, and in its last group an 11-bit sum of 2,046 + 2 would wrap to
+0, so the store would read word 0 once more, an access that the schedule
+does not have. The product's lines of at most 1,280 groups never reach the
+wrap.
+
+The kit's model of the 1024x64 keeps ``A_DOUT`` while the SRAM is not
+accessed, and a write (``A_REN`` low) leaves it unchanged too, as the
+512x64's model does. The schedule relies only on the first, since nothing
+accesses a bank between a read and its capture.
+
+Clocks and constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+===============  ==========  ========================  ==============================================
+Clock            Period      Uncertainty (ns)          Constraints
+===============  ==========  ========================  ==============================================
+``clk_core``     8.695 ns    setup 0.261, hold 0.05    ``constraints/eet_plane/func_wide.sdc``,
+                                                       ``constraints/tumut_eet/func.sdc``
+``clk_stream``   7.518 ns    setup 0.226, hold 0.05    ``constraints/tumut_eet/func.sdc``
+shift mode       40 ns       setup 1.2, hold 0.05      release 1.0's ``shift.sdc`` files
+===============  ==========  ========================  ==============================================
+
+The top's functional SDC is the base product's file, unchanged. The stream
+clock is asynchronous to the core clock, the crossings and the reset inputs
+are bounded at 7.5 ns, the stream inputs keep 3.4 ns outside and the
+modulator outputs 3.5 ns, which leaves 8.695 - 3.5 - 0.261 = 4.934 ns inside
+the block. Both clocks run at 25 MHz in the shift mode. The partition's port
+budgets stay 4.0 ns in and out.
+
+The partition's functional SDC is the product's with release 1.4's
+exception on the two 1024x64s: every path through ``A_DOUT`` has a
+multicycle of 2 for setup and 1 for hold. Flat timing reads the flat-only
+file ``constraints/tumut_eet/flat_func_wide.sdc``, which is the top's SDC
+with the same exception on the SRAMs of the four partitions. The top's
+sign-off does not read it.
+
+The exception holds only while the schedule is kept and every path through
+``A_DOUT`` ends at a capture register of its own bank, and two checks prove
+these. The line store checker (``tb/line_store_schedule.sv``), bound beside
+the benches, fails a run on release 1.4's rules: a capture without a read
+two edges before, a read not captured, or an access between a read and its
+capture. For the derivative it also fails any access that names a word
+other than the one the schedule expects. The endpoint check (``make
+check-dout-endpoints-wide``) walks from every ``A_DOUT`` bit of the routed
+partition, alone and in the flat top, and fails unless every endpoint is
+pin D of a capture register of the SRAM's own bank (*SRAM read data
+endpoints*).
+
+Outline
+~~~~~~~
+
+The partition keeps the released width of 2,403.36 um (core 2,393.76 um),
+so its pin columns stand on the same edges and the top's columns keep their
+roles. Its height follows the product's rule: the standard cells take 52% of
+the core less the SRAMs at the routed stage, in whole 3.78 um rows.
+``flow/eet_plane_wide/outline.tcl`` (``make outline-plane-wide``) derives it
+from the synthesized netlist and writes ``flow/eet_plane_wide/outline.mk``:
+
+1. The synthesized standard cells, with scan flops in place of the plain
+   ones, cover 250,768 um2.
+2. Release 1.4 grew from 254,025 um2 synthesized to 293,042 um2 routed,
+   spares included, a factor of 1.154, so the routed cells come to about
+   289,300 um2.
+3. At 52% they need 556,300 um2 of core. The two SRAMs, 784.48 by 336.46 um
+   each, add 527,892 um2, for a core of about 1,084,200 um2.
+4. Over the core width that is 452.9 um, or 119.8 rows, so the core has
+   120 rows (453.60 um), 51.9% once routed.
+5. With one row above and one below the core, the die is 2,403.36 by
+   461.16 um (122 rows), 1,108,333 um2, against the locked limit of
+   1,126,600 um2.
+
+The SRAMs stand in R0 against the north edge of the core, at y = 119.28 um
+on the 1.68 um period of the reserved tracks, with their pins facing the
+logic below them. The pins are on the west and east edges in the released
+order, on Metal3, five tracks (2.10 um) apart where the product has six, so
+that the 52 west pins fit the band under the SRAMs. Both columns are
+centred on that band. ``clk_core`` is on Metal5 on the west edge, in a free
+band clear of the partition's Metal5 straps, which keep bands 3 and 18 of
+every 30 as in the product, and the reserved tracks are kept as before.
+
+The top's outline follows from the partition's abstract.
+``flow/tumut_eet_wide/outline.tcl`` (``make outline-top-wide``) writes
+``flow/tumut_eet_wide/outline.mk``:
+
+1. The partitions are stacked c, m, y, k from north to south at a pitch of
+   33 periods of 15.12 um, 498.96 um. The channels are 498.96 - 461.16 =
+   37.80 um, within the limit of 40 um. The same pitch also holds a
+   partition of 123 to 126 rows.
+2. The stack takes three pitches and the partition's 31 periods (461.16 um
+   rounded up), and the south and north margins take three periods each, so
+   the die is 3 × 33 + 31 + 6 = 136 periods, 2,056.32 um high. The stack is
+   centred on the period grid, so the south margin is 45.36 um and the north
+   margin 52.92 um.
+3. The width is the smallest on the 0.48 um site grid with a ratio of at
+   least 1.55 that holds the 302.40 um west column, the partition and an
+   east column at least as wide as the product's 318.24 um. With
+   1.55 × 2,056.32 = 3,187.30 um this is 3,187.68 um, a ratio of 1.550, and
+   the east column is 481.92 um.
+4. The die is 6,554,890 um2, against the locked limit of 6,680,000 um2 and
+   a ratio of 1.55 to 1.65.
+
+The partitions stand at x = 302.40 um and y = 45.36 (k), 544.32 (y),
+1,043.28 (m) and 1,542.24 um (c). The top's Metal5 straps repeat every 33
+bands (55.44 um), which divides the pitch of 297 bands, so every channel
+holds the same bands. ``VDD`` takes band 9 and ``VSS`` band 13. The script
+takes the first pair, from the third band of a channel on, whose offset from
+the core's lower edge keeps both straps within one period, because the
+grid generator moves a pair that would cross into the next period off the
+band grid. The product's top has a period of 30 bands.
+
+Floorplan
+~~~~~~~~~
+
+The two SRAMs take 1,569 um of the core's width and 336.46 um of its
+height. The band under each one holds only about 51,000 um2 of cells,
+against about 190,000 um2 in the full-height region beside them, so most of
+the logic cannot stand in one long band as in the product. Two floorplans
+were judged at placement and global routing:
+
+* corners: bank 0 in the north-west corner and bank 1 in the north-east,
+  with the full-height region between them,
+* west: both SRAMs from the west edge, 10 um apart, with a full-height block
+  east of them.
+
+The units' registers are steered by placement regions, each a box inside
+its unit's zone, sized to hold the unit's registers at 45%
+(``flow/eet_plane_wide/macros.tcl``). The placer closes a region to every
+other cell, so the box leaves the rest of the zone to the logic between the
+registers, and the regions are removed after the first global placement
+(``flow/eet_plane_wide/spares_place.tcl``). The repairs and the detailed
+placement then use every row. In the corners floorplan the band under bank
+0 takes the input and configuration registers, the line store's control and
+bank 0's capture registers. The band under bank 1 takes bank 1's capture
+registers, the pulse generator's read and code registers, a quarter of the
+pulse table and the output registers, and the middle region the window, the
+matcher and the rest of the pulse table. In the west floorplan the band
+takes the input, configuration, line store and window registers, and the
+east block the matcher, the pulse generator and the output registers.
+
+``make judge-candidate-wide-corners`` and ``judge-candidate-wide-west``
+record each candidate at placement and after global routing. The figures
+below are still being measured, and every cell marked ``...`` waits for
+those runs.
+
+==========  ======================  ======================  ===========  ===========  ===================
+Candidate   Worst register path,    Worst register path,    Global-      Wire length  Matcher density,
+            placement (slow)        global routing (slow)   route                     mean/peak in
+                                                            overflow                  40 um bins
+==========  ======================  ======================  ===========  ===========  ===================
+corners     ...                     ...                     ...          ...          ...
+west        ...                     ...                     ...          ...          ...
+==========  ======================  ======================  ===========  ===========  ===================
+
+The release is laid out on the west floorplan (``R20_FLOORPLAN``), chosen
+on these runs. The pictures of both candidates at placement are
+``runs/eet_plane_wide_corners_placed.png`` and
+``runs/eet_plane_wide_west_placed.png``.
+
+Power
+~~~~~
+
+The 1024x64 takes more energy per access than the 512x64. In the kit's
+typical Liberty a read takes 91.83 pJ against 68.90 pJ and a write
+110.92 pJ against 80.02 pJ, 53.83 pJ more for each read-modify-write. At one
+read-modify-write every four cycles at 115 MHz this is 1.548 mW per
+partition. The goals add it to release 1.3's figures and keep 3% on top:
+
+=========  ===============================================  ==========
+Level      Goal                                             Limit
+=========  ===============================================  ==========
+partition  (10.946 + 1.548) × 1.03                          12.87 mW
+top        (47.521 + 4 × 1.548) × 1.03                      55.32 mW
+=========  ===============================================  ==========
+
+Power is the sign-off's typical-corner estimate on the bench workload,
+without glitch power.
+
+Verification
+~~~~~~~~~~~~
+
+Sign-off's design check takes at most twelve runs per bench, and the top
+bench has twelve. The derivative's top bench therefore folds its wide cases
+into one run, ``wide``, in the slot of ``widest``, and ``widest`` keeps
+running in the project's test of the locked benches (``make
+test-r20-locked``). The bench patch ``eco/release_2.0/tb.patch`` widens the
+benches' image buffers and fails a page wider than them, since a narrow
+buffer reads white on both releases. ``wide`` must fail on release 1.4's
+RTL (``make test-r20-wide-on-r14``). The faults ``tests/faults/r20_*.sh``
+move the bank boundary one word, keep the limit of 10,240 pixels, narrow the
+read ahead to 11 bits, capture one edge early and access a bank between a
+read and its capture, and each must fail.
+
+The bench patch, the run ``wide``, the checker's word check, the faults and
+the targets ``make test-r20-bench``, ``test-r20-locked`` and
+``test-r20-wide-on-r14`` are not yet in the repository. *Tumut-EET design
+review*, section Review of release 2.0, tracks them.
+
+For the integrator
+~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the product's clocks, modes, constraint file names,
+four scan chains per partition and hand-off views per corner. It changes the
+abstracts' outlines and pin positions, at both levels, and the top's Metal5
+period of 33 bands. If you time the block flat, you need
+``constraints/tumut_eet/flat_func_wide.sdc``. *Tumut-EET integration notes*,
+section Release 2.0, gives the details.
