@@ -101,7 +101,7 @@ Global registers
 =========  ================  ======  ============  ===================================================
 Address    Name              Bits    Reset         Function
 =========  ================  ======  ============  ===================================================
-0x000      ``LINE_WIDTH``    13:0    10240         W, pixels per line: a multiple of 8, 8 to 10,240
+0x000      ``LINE_WIDTH``    13:0    10240         W, pixels per line: a multiple of 8, 8 to 10,240 (16,376 in release 2.0)
 0x001      ``LINE_PERIOD``   15:0    5136          P, core cycles from one line start to the next
 0x002      ``PAGE_LINES``    15:0    13200         H, lines per page, 1 to 65,535
 0x003      ``STATUS_CLEAR``  2:0     --            write 1 to clear: 0 underrun, 1 framing, 2 configuration error
@@ -138,9 +138,9 @@ Validity
 The configuration is invalid after every reset. It becomes valid only at the
 end of a complete packet that starts at address 0 with N = 320 (a full
 packet), and only if the global registers then hold legal values: W a
-multiple of 8 from 8 to 10,240, P at least W/2 + 16, and H at least 1.
-A full packet with illegal values leaves the configuration invalid and sets
-``status_config_error``.
+multiple of 8 from 8 to 10,240 (16,376 in release 2.0), P at least
+W/2 + 16, and H at least 1. A full packet with illegal values leaves the
+configuration invalid and sets ``status_config_error``.
 
 Once valid, a complete packet of any length keeps it valid, provided the
 values are still legal after it. A complete packet that is not full, read
@@ -158,6 +158,30 @@ validity as it was. The configuration becomes invalid, and
 
 While the configuration is invalid, page beats are discarded and no page is
 printed, and a packet header is accepted at once.
+
+Line width in release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0, the wide-format derivative, accepts W from 8 to 16,376 in steps
+of 8. The field stays 14 bits wide, and P must still be at least W/2 + 16,
+which is 8,204 cycles at W = 16,376. Every other register and rule is as
+above. Bits above 13 are ignored on write, so a word of 16,384 (0x4000) puts
+0 in the field. An illegal W in a full packet leaves the configuration
+invalid and sets ``status_config_error``, and so does a later complete
+packet that leaves one, as for any illegal value.
+
+In the table, "flag" means that the configuration is left invalid and
+``status_config_error`` is set. Each row is a full packet with H of at
+least 1.
+
+=========  =================  =====================  ======================================
+W written  Field (13:0)       Releases 1.0 to 1.4    Release 2.0
+=========  =================  =====================  ======================================
+10,248     10,248 (0x2808)    flag, over 10,240      valid with P >= 5,140, else flag
+16,376     16,376 (0x3FF8)    flag, over 10,240      valid with P >= 8,204, else flag
+16,380     16,380 (0x3FFC)    flag                   flag, not a multiple of 8
+16,384     0 (0x0000)         flag, W = 0            flag, W = 0
+=========  =================  =====================  ======================================
 
 Pixel function
 --------------
