@@ -461,3 +461,101 @@ filed, each with the run or test that now covers it.
        run with the checker); ``make test-r14-faults`` and the release 1.4
        partition configuration's faults; ``make compare-r14-outputs``
        (every output equal to release 1.3's in every cycle)
+
+Review of release 2.0
+---------------------
+
+These are the faults found in the plan for the wide-format derivative before
+it was built. The last column says whether the target or check that covers
+each one is in the repository. Where it is not, the row is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 24 20 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - 37
+     - Two 1024x64 SRAMs leave a band about 112 um high under each, which
+       holds only about 51,000 um2 of cells, against about 190,000 um2 in
+       the full-height region beside them. The product's order, every unit
+       in one band under the SRAMs from west to east, does not fit. A
+       placement region closes its box to every other cell, so a region
+       drawn over a whole zone would leave the logic between the registers
+       no room.
+     - serious
+     - Each unit's registers are steered by a region inside its zone, sized
+       to hold them at 45%, for the first global placement only, and the
+       regions are removed after it. Two floorplans, corners and west, are
+       judged at placement and global routing, and the west one is laid
+       out.
+     - ``make judge-candidate-wide-corners`` and
+       ``judge-candidate-wide-west`` (worst register paths and matcher
+       density at placement and after global routing, beside the
+       congestion report); the floorplan check of ``make
+       checks-plane-wide``
+     - covered by these targets; the candidates' figures are not yet in
+       the specification's table
+   * - 38
+     - At W = 16,376 a line has 2,047 groups. An 11-bit read ahead
+       (group + 2) wraps to 0 in the last group, so the line store reads
+       word 0 once more, an access that the schedule does not have and
+       that an output check need not see.
+     - serious
+     - The read ahead and the group count it is compared with are 12 bits
+       wide (``eco/release_2.0/rtl.patch``).
+     - the line store checker, with every access naming the word the
+       schedule expects, in the bench run ``wide`` at W = 16,376 (``make
+       test-r20-bench``); the fault of an 11-bit read ahead in
+       ``tests/faults/r20_*.sh``
+     - open: the fix is in the patch, but the checker's word check, the
+       target and the fault are not in the repository
+   * - 39
+     - Sign-off's design check takes at most twelve runs per bench, and the
+       top bench has twelve, so the wide cases can't be a run of their
+       own. The benches' image buffers are 10,240 pixels wide, and past
+       their end a page reads white on both releases, so a wide case
+       passes on release 1.4 too.
+     - serious
+     - The derivative's top bench folds its wide cases into one run,
+       ``wide``, in the slot of ``widest``, which keeps running in the
+       project's test of the locked benches. The bench patch
+       (``eco/release_2.0/tb.patch``) widens the image buffers and fails a
+       page wider than them, and ``wide`` must fail on release 1.4's RTL.
+     - ``make test-r20-bench``, ``make test-r20-locked``, ``make
+       test-r20-wide-on-r14``
+     - open: ``make signoff-2.0`` calls the three targets, but none is
+       defined, and the bench patch is not in the repository
+   * - 40
+     - The die-area goals of both levels are fixed in the locked limits
+       (at most 1,126,600 um2 and 6,680,000 um2), not derived from a
+       routed area. An outline grown up to the limit would pass the goal
+       and miss the 52% rule.
+     - moderate
+     - The outlines are derived from the synthesized netlist and the
+       partition's abstract by ``make outline-plane-wide`` and ``make
+       outline-top-wide``, which write the committed outline files. They
+       give 1,108,333 um2 (120 core rows, 51.9% once routed) and
+       6,554,890 um2 at a ratio of 1.550, under the limits, and the
+       specification states each step.
+     - sign-off's ``goals`` (``die_area_um2``, ``die_aspect_ratio``) in
+       ``make signoff-plane-wide`` and ``signoff-top-wide``; the
+       utilization of the floorplan check in ``make checks-plane-wide``
+     - covered by these targets; no release run of either level is
+       recorded yet
+   * - 41
+     - CI runs near 20 minutes. The derivative at the product's clocks,
+       with its mutants, on top of every released level's layout would
+       take longer than that.
+     - moderate
+     - CI takes the derivative's function checks with mutants and its
+       partition through placement, equivalence and early sign-off (``make
+       ci-plane-wide``). The released levels' layouts leave CI as far as
+       its time needs and stay in ``make signoff``.
+     - a release 2.0 step in the CI script
+     - open: ``make ci-plane-wide`` exists, but the CI script has no
+       release 2.0 step and still lays out every released level
