@@ -16,6 +16,88 @@ README's table and in *Tumut-EET releases*, section Targets and results of
 releases 1.0 to 1.2, on the layout of the release commit, unless a figure
 names another run.
 
+Release 2.0: the wide-format derivative
+---------------------------------------
+
+Release 2.0 is a block of its own for wide-format engines, with lines of up
+to 16,376 pixels (*Tumut-EET interface*, "Line width in release 2.0"). Its
+function is release 1.4's at the product's 115 MHz clock. The ports,
+registers, clocks, modes, constraint file names, four scan chains per
+partition and hand-off views per corner are those of the product. It does
+not drop into the place of the product, because both levels have new
+outlines and pin positions. You place it in R0 at a y offset that is a
+multiple of 1.68 um, and of 15.12 um if your rows run through the block, as
+before. The release has not been signed off yet, so every figure below that
+only its runs can give is marked ``...``. For you it changes:
+
+=====================  =============================================================
+View                   Release 2.0 against release 1.3, the 115 MHz product
+=====================  =============================================================
+outline                ``tumut_eet`` 3,187.68 by 2,056.32 um (6.555 mm², ratio
+                       1.550), against 3,024 by 1,890 um. ``eet_plane`` 2,403.36 by
+                       461.16 um, against 430.92 um high. The partitions stand at
+                       x = 302.40 um and y = 45.36 (k), 544.32 (y), 1,043.28 (m) and
+                       1,542.24 um (c)
+pins                   the same ports on the same edges and layers, in the product's
+                       order, at the positions in the table below
+reserved tracks        every fourth Metal5 track, at y = 1.68·k um, as before:
+                       k = 1 to 1,223 in ``tumut_eet.lef`` and 1 to 274 in
+                       ``eet_plane.lef``; ``make check-abstract`` finds ... of 1,223
+                       and ... of 274 open
+Metal5 straps          the top's own straps repeat every 33 bands (55.44 um), in
+                       bands 9 and 13, where the product's repeat every 30; the
+                       partition keeps bands 3 and 18 of every 30. Every strap lies
+                       between two reserved tracks
+clocks                 ``clk_core`` at 8.695 ns, ``clk_stream`` at 7.518 ns and
+                       scan shift at 25 MHz, as the product; insertion delay ... ns
+                       at the slow corner, against the limit of 5.1 ns
+SDC                    ``tumut_eet_func.sdc`` and ``tumut_eet_shift.sdc``, written
+                       from the product's top constraints, which the derivative
+                       keeps. If you time the block flat, use
+                       ``constraints/tumut_eet/flat_func_wide.sdc``, which adds the
+                       line store's two-cycle SRAM read paths inside the four
+                       partitions; without it the 512 capture registers read up to
+                       ... ns short at the slow corner
+power                  at most 55.32 mW for the block and 12.87 mW for each
+                       partition at 115 MHz (typical corner, bench workload);
+                       the block takes ... mW and each partition ... mW
+scan chains            twenty, numbered as in the product: four per partition, of
+                       ... flops, and the top's own four, of ... flops
+spare lists            ``eet_plane_spares_2.0.csv`` and ``tumut_eet_spares_2.0.csv``
+GDS, netlist, SPEF     new at both levels, with two 1024x64 SRAMs in each partition
+                       in place of three 512x64 ones
+=====================  =============================================================
+
+The pins are on Metal3, the clocks on Metal5. At the top they stand six
+tracks (2.52 um) apart, centred on the middle of each edge, as in the
+product. In the partition they stand five tracks (2.10 um) apart, centred
+on the band under the SRAMs. The positions are those of the release
+layouts' floorplan logs.
+
+=============================================  ======  ==========  ==============================
+Ports                                          Edge    Layer       Position (um)
+=============================================  ======  ==========  ==============================
+``tumut_eet``: ``status_*``, ``rst_core_n``,   west    Metal3      66 pins, y = 946.26 to
+``rst_stream_n``, ``s_axis_*``, ``scan_en``,                       1,110.06
+``test_mode``, ``scan_in[19:0]``
+``tumut_eet``: ``clk_core``                    west    Metal5      y = 1,029.00
+``tumut_eet``: ``clk_stream``                  west    Metal5      y = 1,054.20
+``tumut_eet``: ``beam_*``, ``scan_out[19:0]``  east    Metal3      87 pins, y = 919.80 to
+                                                                   1,136.52
+``eet_plane``: ``pixel_*``, ``rst_core_n``,    west    Metal3      52 pins, y = 8.82 to 115.92
+``scan_en``, ``test_mode``, ``scan_in[3:0]``,
+``config_*``
+``eet_plane``: ``clk_core``                    west    Metal5      y = 68.04
+``eet_plane``: ``out_*``, ``scan_out[3:0]``    east    Metal3      35 pins, y = 26.46 to 97.86
+=============================================  ======  ==========  ==============================
+
+The supplies are as in the product: ``VDD`` and ``VSS`` on horizontal
+TopMetal2 straps over the block, and TopMetal1 straps in the partition.
+The release 2.0 views land in ``build/tumut_eet_wide/results`` and
+``build/eet_plane_wide/results``, made by ``make handoff-top-wide`` and
+``make views-plane-wide``. Each corner has its Liberty view and SPEF as in
+the product.
+
 Release 1.4
 -----------
 
