@@ -922,11 +922,11 @@ As in release 1.4, group 0 of a line is read ahead after the previous line,
 and group 1 at the edge that ends the line's first cycle, requested from the
 partition's unregistered line and page start inputs. The read of group
 g + 1 inside the line is requested in pair 3 of group g - 1, and only while
-(g - 1) + 2 is below the line's group count. That sum is 12 bits wide. At W = 16,376 the line has
-2,047 groups, and in its last group an 11-bit sum of 2,046 + 2 would wrap to
-0, so the store would read word 0 once more, an access that the schedule
-does not have. The product's lines of at most 1,280 groups never reach the
-wrap.
+(g - 1) + 2 is below the line's group count. That sum is 12 bits wide. At
+W = 16,376 the line has 2,047 groups, and in its last group an 11-bit sum
+of 2,046 + 2 would wrap to 0, so the store would read word 0 once more, an
+access that the schedule does not have. The product's lines of at most
+1,280 groups never reach the wrap.
 
 The kit's model of the 1024x64 keeps ``A_DOUT`` while the SRAM is not
 accessed, and a write (``A_REN`` low) leaves it unchanged too, as the
@@ -1040,7 +1040,7 @@ The two SRAMs take 1,569 um of the core's width and 336.46 um of its
 height. The band under each one holds only about 51,000 um2 of cells,
 against about 190,000 um2 in the full-height region beside them, so most of
 the logic cannot stand in one long band as in the product. Two floorplans
-were judged at placement and global routing:
+are judged at placement and global routing:
 
 * corners: bank 0 in the north-west corner and bank 1 in the north-east,
   with the full-height region between them,
@@ -1076,8 +1076,8 @@ corners     ...                     ...                     ...          ...    
 west        ...                     ...                     ...          ...          ...
 ==========  ======================  ======================  ===========  ===========  ===================
 
-The release is laid out on the west floorplan (``R20_FLOORPLAN``), chosen
-on these runs. The pictures of both candidates at placement are
+The release is laid out on the west floorplan (``R20_FLOORPLAN``). The
+pictures of both candidates at placement are
 ``runs/eet_plane_wide_corners_placed.png`` and
 ``runs/eet_plane_wide_west_placed.png``.
 
