@@ -43,6 +43,12 @@ up to 16,376 pixels, with two 1024x64 SRAMs in each partition, aimed at the
 115 MHz targets in new outlines. No figures are given for it yet, and its
 column in the README's table reads "pending".
 
+It is specified in *Tumut-EET specification*, section Release 2.0: the
+wide-format derivative, and what it changes for your chip is in *Tumut-EET
+integration notes*, section Release 2.0. The review of its plan, with the
+rows still open, is in *Tumut-EET design review*, section Review of release
+2.0.
+
 Release 1.4: the 135 MHz grade
 ------------------------------
 
