@@ -105,22 +105,57 @@ proc chain_link {clock x y max_fanout} {
     global chained
     set block [ord::get_db_block]
     set best {}
+    set best_full {}
     foreach inst [$block getInsts] {
         set scan_data [$inst findITerm SCD]
         if {$scan_data eq "NULL" || [string match spare_c* [$inst getName]] || [dict exists $chained [$inst getName]]} continue
         set data_net [$scan_data getNet]
         set enable_net [[$inst findITerm SCE] getNet]
         if {$data_net eq "NULL" || $enable_net eq "NULL" || [llength [$data_net getBTerms]] > 0} continue
-        if {[llength [$enable_net getITerms]] - 1 >= $max_fanout} continue
         set source [clock_source [[$inst findITerm CLK] getNet]]
         if {[lindex $source 0] ne $clock} continue
         lassign [center $inst] flop_x flop_y
         set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {[llength [$enable_net getITerms]] - 1 >= $max_fanout} {
+            if {![llength $best_full] || $distance < [lindex $best_full 2]} {
+                set best_full [list $inst $enable_net $distance]
+            }
+            continue
+        }
         if {![llength $best] || $distance < [lindex $best 2]} {
             set best [list $inst $enable_net $distance]
         }
     }
-    return [lrange $best 0 1]
+    if {[llength $best] || ![llength $best_full]} {
+        return [lrange $best 0 1]
+    }
+
+    # Every such register's scan enable net is full: take the nearest one,
+    # and the scan enable net with a free place whose driver lies nearest.
+    set enable {}
+    foreach net [$block getNets] {
+        set loads 0
+        set enables 0
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+                if {[[$iterm getMTerm] getName] eq "SCE"} { incr enables }
+            }
+        }
+        if {!$enables || $loads >= $max_fanout || $driver eq "NULL"} continue
+        lassign [center $driver] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {![llength $enable] || $distance < [lindex $enable 1]} {
+            set enable [list $net $distance]
+        }
+    }
+    if {![llength $enable]} {
+        return {}
+    }
+    return [list [lindex $best_full 0] [lindex $enable 0]]
 }
 
 # Hang each spare flop on the nearest ungated leaf of its clock with a free
