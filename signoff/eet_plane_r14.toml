@@ -80,8 +80,9 @@ plusargs = [
 # copy. The schedule's checker is bound beside the benches, which can't
 # reach inside the design, so the faults run the project's own test of both
 # benches with the checker at the grade's clock: a capture one edge early
-# and an access between a read and its capture fail the checker, and a read
-# issued a cycle late fails the benches' codes.
+# and an access between a read and its capture fail the checker. A read
+# issued a cycle late fails the benches' codes, and the checker, which holds
+# every access to the schedule, stops the run at that read first.
 [[fault]]
 name = "r14_capture_early"
 build = "make r14-sources && tests/faults/r14_capture_early.sh"
@@ -98,7 +99,7 @@ says = "between a read and its capture"
 name = "r14_read_late"
 build = "make r14-sources && tests/faults/r14_read_late.sh"
 command = "make test-r14-bench R14_PERIODS=7.407"
-says = "WRONG: FAIL"
+says = "read word 1 at"
 
 # A read at a line head on a line of one group reads a group past the line;
 # its data reaches only pixels outside the line, which the window masks, so
