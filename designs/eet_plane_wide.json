@@ -52,7 +52,7 @@
       "collisions": "+test=collisions",
       "codes": "+test=codes",
       "templates": "+test=templates",
-      "widest": "+test=widest",
+      "wide": "+test=wide",
       "resets": "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
       "sweep": "+test=sweep +verilator+rand+reset+2 +verilator+seed+7",
       "reserved": "+test=reserved",
