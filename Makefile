@@ -1739,6 +1739,9 @@ $(R20_SRC)/sources.stamp: $(TOP_RTL) tb/tb_tumut_eet.sv tb/tb_eet_plane.sv model
 .PHONY: r20-sources
 r20-sources: $(R20_SRC)/sources.stamp
 
+# the release 2.0 benches with the line store checker, the case wide, faults
+include tb/release_2.0.mk
+
 # Whole sign-off
 #
 # Release 1.4: the release 1.0 partition and top, the release 1.1 ECO, both
