@@ -37,7 +37,7 @@
 +    # Each reset falls past the SRAM boundary: in line 1 of the first page, while reads and
 +    # write-backs of the second SRAM are under way, and in line 0 of the second, with write-backs
 +    # alone.
-+    for which, name, width, line, group in ((CORE, "core", 10248, 1, 1100), (STREAM, "stream", WIDEST, 0, 1500)):
++    for which, name, width, line, group in ((CORE, "core", 10248, 1, 1030), (STREAM, "stream", WIDEST, 0, 1030)):
 +        program.step(f"full packet with a line width of {width:,} at its shortest period")
 +        legal = configuration.copy()
 +        legal.words[model.LINE_WIDTH] = width
