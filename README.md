@@ -309,6 +309,8 @@ python-sat, which `scripts/install.sh` installs.
 | `make trial-plane-r14`, `check-trial-r14`, `area-table-r14` | the release 1.4 partition without spares, its floorplan check with the planned spare area, and cells and area by kind at each stage against release 1.3's partition |
 | `make layout-top-r14`, `signoff-top-r14`, `checks-top-r14`, `handoff-top-r14`, `rules-inputs-r14` | release 1.3's routed top with the release 1.4 partition, its sign-off at 135 MHz, own checks (flat timing with the flat-only constraints), hand-off views and the rule report on both inputs of both levels |
 | `make test-r14-bench`, `test-r14-faults`, `compare-r14-outputs`, `test-r14-period-goal` | both benches with the line store checker at both clocks, the five schedule faults, every output of releases 1.3 and 1.4 compared cycle by cycle, and the period goal failing on the 115 MHz SDC |
+| `make test-r20-bench`, `test-r20-bench-limits`, `test-r20-locked`, `test-r20-wide-on-r14`, `test-r20-faults` | release 2.0, the wide-format derivative: both benches with the line store checker at 8.695 ns, the benches failing on pages beyond their memories, the locked top bench's twelve runs, `wide` and `widths` failing on release 1.4, and the five release 2.0 faults |
+| `make r20-cases`, `check-r20-cases`, `test-check-r20-cases` | the case `wide` from the release 2.0 generator, every case written again and compared with `tests/cases`, and that comparison on damaged copies |
 | `make signoff-1.2` | release 1.2 as it was signed off: its starts, both levels' sign-off, own checks and hand-off views |
 | `make layout-plane-r13`, `signoff-plane-r13`, `checks-plane-r13`, `views-plane-r13` | the release 1.3 metal-only stage on the release 1.2 partition, its sign-off, own checks and views |
 | `make layout-top-r13`, `signoff-top-r13`, `checks-top-r13`, `handoff-top-r13` | the release 1.2 top with the release 1.3 partition, its sign-off, own checks and hand-off views |
