@@ -1970,6 +1970,9 @@ pictures-candidates-wide: $(addprefix place-candidate-wide-,$(R20_CANDIDATES))
 $(foreach candidate,$(R20_CANDIDATES),$(eval place-candidate-wide-$(candidate) grt-candidate-wide-$(candidate) \
     judge-candidate-wide-$(candidate): R20_FLOORPLAN = $(candidate)))
 
+# the release 2.0 benches with the line store checker, the case wide, faults
+include tb/release_2.0.mk
+
 # Whole sign-off
 #
 # make signoff builds the current release of each product: release 1.4, the
