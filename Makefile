@@ -1762,11 +1762,12 @@ R20_FLOW_DIR = $(CURDIR)/flow/eet_plane_wide
 # The west floorplan was chosen at placement and global routing (runs/release_2.0.rst).
 R20_FLOORPLAN ?= west
 R20_PLANE_ARGS = DESIGN_CONFIG=$(R20_FLOW_DIR)/config.mk WIDE_FLOORPLAN=$(R20_FLOORPLAN) \
-    POST_GLOBAL_PLACE_TCL=$(R20_FLOW_DIR)/spares_place.tcl POST_CTS_TCL=$(CURDIR)/flow/eet_plane/spares_cts.tcl \
+    POST_GLOBAL_PLACE_TCL=$(R20_FLOW_DIR)/spares_place.tcl POST_CTS_TCL=$(R20_FLOW_DIR)/post_cts.tcl \
     CTS_MAX_SLEW=0.10 SETUP_SLACK_MARGIN=0.3 ROUTED_SETUP_MARGIN=0.40 $(R20_FLOW_EXTRA)
 R20_FLOW_EXTRA ?=
 R20_FLOORPLAN_FILES = $(addprefix flow/eet_plane_wide/,config.mk outline.mk pins.tcl macros.tcl pdn.tcl)
-R20_PLANE_FILES = flow/eet_plane_wide/spares_place.tcl flow/eet_plane/spares_cts.tcl flow/scripts/spares.tcl
+R20_PLANE_FILES = flow/eet_plane_wide/spares_place.tcl flow/eet_plane_wide/post_cts.tcl flow/eet_plane/spares_cts.tcl \
+    flow/scripts/spares.tcl flow/scripts/clock_buffers.tcl
 r20_plane_settings = PLANE=$(1) PLANE_CONFIG=$(2) SYNTH_EFFORT=high PLANE_RTL_DIR=$(R20_RTL) PLANE_SDC=$(R20_PLANE_SDC) \
     SRAM=$(R20_SRAM) PLANE_SRAM_NAME=$(R20_SRAM) PLANE_FLOORPLAN_EXTRA="$(R20_FLOORPLAN_FILES)" \
     PLANE_FLOW_ARGS='$(R20_PLANE_ARGS) PLANE_SPARES=$(3)' PLANE_RELEASE_FILES="$(R20_PLANE_FILES)"
@@ -1825,7 +1826,8 @@ r20_top_make = $(MAKE) --no-print-directory TOP=$(1) PLANE=$(R20_PLANE) PLANE_CO
     TOP_SDC=$(R20_TOP_SDC) FLAT_func_SDC=constraints/tumut_eet/flat_func_wide.sdc PLANE_SDC=$(R20_PLANE_SDC) \
     PLANE_RTL_DIR=$(R20_RTL) TOP_RTL_DIR=$(R20_RTL) PLANE_SRAM_NAME=$(R20_SRAM) \
     TOP_FLOW_ARGS="DESIGN_CONFIG=$(CURDIR)/flow/tumut_eet_wide/config.mk" \
-    TOP_FLOORPLAN_EXTRA="flow/tumut_eet_wide/config.mk flow/tumut_eet_wide/outline.mk flow/tumut_eet_wide/post_cts.tcl" \
+    TOP_FLOORPLAN_EXTRA="flow/tumut_eet_wide/config.mk flow/tumut_eet_wide/outline.mk flow/tumut_eet_wide/post_cts.tcl \
+    flow/scripts/clock_buffers.tcl" \
     $(foreach file,synth/eet_plane.v results/6_final.odb results/6_final.def results/6_final.v results/6_final.gds \
     results/6_final.spef results/eet_plane.lef results/eet_plane_slow.lib results/eet_plane_typ.lib \
     results/eet_plane_fast.lib,-o $(R20_PLANE)/$(file))
@@ -1943,8 +1945,12 @@ check-dout-endpoints-wide: $(R20_TOP_RESULTS)/6_final.gds
 equiv-plane-wide: $(R20_SRC)/sources.stamp
 	$(R20_PLANE_MAKE) equiv-plane-wide-netlist
 
+# The spare clock gates go in at the tree step, as in release 1.2, so the
+# early sign-off reads the database after the tree.
 early-plane-wide: $(R20_SRC)/sources.stamp
-	$(R20_PLANE_MAKE) early-plane
+	$(R20_PLANE_MAKE) cts-plane
+	$(call layout_script,flow/scripts/write_def.tcl,DESIGN_ODB=$(R20_PLANE_RESULTS)/4_cts.odb DEF=$(R20_PLANE)/eet_plane_cts.def)
+	signoff run signoff/eet_plane_wide.toml --early $(R20_PLANE)/eet_plane_cts.def --out $(R20_PLANE)/signoff_early
 
 ci-plane-wide: place-plane-wide equiv-plane-wide early-plane-wide
 

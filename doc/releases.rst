@@ -539,20 +539,59 @@ The targets below build and check the releases. Every result lands in
        1.3 function checks (patched benches on releases 1.3 and 1.2, cases,
        faults), the release 1.4 function checks (both benches with the line
        store checker at 7.407 and 8.695 ns, the partition's design, bench and
-       coverage checks), both levels through routing with their checks,
-       early sign-off, the release 1.1 ECO, the release 1.2 layouts with
-       their own checks and the spare reach report, the release 1.3
-       metal-only stage with its failing cases and changed-net timing (its
-       GDS comparison runs in ``make signoff-1.3``), the release 1.4
-       partition and trial with their own checks and the top with the new
-       partition, scan shift and reset X checks.
+       coverage checks), the release 2.0 function checks at 8.695 ns (both
+       benches with the checker, the locked top bench's runs, ``wide`` and
+       ``widths`` failing on release 1.4, the partition's design, bench,
+       coverage and mutant checks), both levels through routing with their
+       checks, early sign-off, the release 1.1 ECO, the release 2.0
+       partition through the tree with its equivalence check and early
+       sign-off, scan shift and reset X checks. The layouts of releases 1.2
+       to 1.4 left it for its time; ``make signoff`` rebuilds them.
    * - ``make signoff``
-     - Release 1.4 from a clean checkout. Rebuilds the release 1.0 levels,
-       the release 1.1 ECO, both release 1.2 levels and the release 1.3
-       partition as its starts, lays out the release 1.4 partition and its
-       trial, signs off both release 1.4 levels, runs the project's own
-       checks and the benches with the line store checker, and builds the
-       hand-off views. ``SIGNOFF_FLAGS=--release`` applies the release bars.
+     - The current release of each product from a clean checkout: release
+       1.4 (rebuilds the release 1.0 levels, the release 1.1 ECO, both
+       release 1.2 levels and the release 1.3 partition as its starts, lays
+       out the release 1.4 partition and its trial, signs off both release
+       1.4 levels, runs the project's own checks and the benches with the
+       line store checker, and builds the hand-off views), the A_DOUT
+       endpoint check on release 1.4, and release 2.0 (``make signoff-2.0``).
+       ``SIGNOFF_FLAGS=--release`` applies the release bars.
+   * - ``make signoff-2.0``
+     - Release 2.0, the wide-format derivative, alone: its partition and
+       views, spare lists, both levels' sign-off, own checks, the benches,
+       the A_DOUT endpoint check and the hand-off views.
+   * - ``make place-candidates-wide``, ``judge-candidate-wide-corners``,
+       ``judge-candidate-wide-west``, ``pictures-candidates-wide``
+     - The two release 2.0 floorplans at placement and global routing, the
+       record of each (worst register paths, padded density over the
+       matcher) and their pictures.
+   * - ``make layout-plane-wide``, ``views-plane-wide``,
+       ``spares-plane-wide``, ``signoff-plane-wide``, ``checks-plane-wide``,
+       ``ci-plane-wide``
+     - The release 2.0 partition: layout, views, spare list and reach
+       report, sign-off, own checks, and its part of CI.
+   * - ``make layout-top-wide``, ``spares-top-wide``, ``signoff-top-wide``,
+       ``checks-top-wide``, ``handoff-top-wide``, ``rules-inputs-wide``
+     - The release 2.0 top: layout with its spare stage, spare list and
+       reach report, sign-off, own checks (flat timing with the flat-only
+       constraints), hand-off views and the rule report on both inputs of
+       both levels.
+   * - ``make test-r20-bench``, ``test-r20-bench-limits``,
+       ``test-r20-locked``, ``test-r20-wide-on-r14``, ``test-r20-faults``
+     - Release 2.0's benches with the line store checker at 8.695 ns, the
+       benches failing on pages beyond their memories, the locked top
+       bench's twelve runs, ``wide`` and ``widths`` failing on release 1.4,
+       and the five release 2.0 faults.
+   * - ``make r20-cases``, ``check-r20-cases``, ``test-check-r20-cases``
+     - The case ``wide`` from the release 2.0 generator, every case written
+       again and compared with ``tests/cases``, and that comparison on
+       damaged copies.
+   * - ``make check-dout-endpoints-r14``, ``check-dout-endpoints-wide``,
+       ``check-dout-endpoints``, ``test-dout-endpoints``
+     - Every endpoint of the line store SRAMs' read data on the routed
+       partition and flat top of release 1.4 and of release 2.0, on the
+       netlists given in ``DOUT_PLANE_NETLIST`` and ``DOUT_TOP_NETLIST``,
+       and the check failing on broken copies.
    * - ``make signoff-1.3``
      - Release 1.3, the 115 MHz grade, as it was signed off: its starts, the
        metal-only change, both levels' sign-off, own checks and hand-off

@@ -83,6 +83,12 @@ background_step function-r13 bash -c "make r13-sources check-r13-cases test-r13-
 # coverage checks. Its mutants and faults run in the release sign-off (and
 # by make test-r14-faults), to keep this run near 20 minutes.
 background_step function-r14 bash -c "make r14-sources test-r14-bench && signoff run signoff/eet_plane_r14.toml -j $jobs --only lock,design,bench,coverage --out build/ci/function_r14"
+
+# Release 2.0's function checks at the product's clocks: both benches with
+# the line store checker, the locked top bench's runs on the derivative,
+# wide and widths failing on release 1.4, and the partition's design,
+# bench, coverage and mutant checks on the top bench with the case wide.
+background_step function-wide bash -c "make r20-sources test-r20-bench test-r20-locked test-r20-wide-on-r14 && signoff run signoff/eet_plane_wide.toml -j $jobs --only lock,design,bench,coverage,mutants --out build/ci/function_wide"
 finish_steps
 
 # Partition through placement, equivalence and early sign-off
@@ -94,25 +100,11 @@ step flow-top make ci-top
 # Release 1.1 ECO on the routed top, and the patch generator's failing cases
 step layout-eco make layout-eco test-eco-patch
 
-# Release 1.2: the partition with spares, its early sign-off, own checks and
-# reach report with its failing cases, then the spares on the release 1.1 top
-step release-1.2 make layout-plane-r12 early-plane-r12 checks-plane-r12 spares-plane-r12 views-plane-r12 \
-    layout-top-r12 spares-top-r12
-
-# Release 1.3: the metal-only stage on the release 1.2 partition, its start
-# check and splice with their failing cases, the changed nets' timing, the
-# spare report and the top with the new partition. The GDS comparison with
-# release 1.2 (make xor-r13) and its own failing cases (make test-gds-xor)
-# take about ten minutes, so they run in make signoff, not here, to keep
-# this run near 20 minutes.
-step release-1.3 make layout-plane-r13 test-start-check test-splice views-plane-r13 spares-plane-r13 \
-    changed-timing-r13 layout-top-r13
-
-# Release 1.4: the 135 MHz partition with its own checks, views and reach
-# report, the trial without spares and its floorplan check, and the top with
-# the new partition
-step release-1.4 make layout-plane-r14 checks-plane-r14 spares-plane-r14 views-plane-r14 trial-plane-r14 \
-    check-trial-r14 layout-top-r14
+# Release 2.0's partition through placement, the equivalence check and
+# early sign-off. The released levels' layouts (releases 1.2 to 1.4), which
+# make signoff rebuilds byte for byte with their own checks, leave this run
+# to keep it near 20 minutes.
+step flow-wide make ci-plane-wide
 
 # Scan shift and reset X checks, and their failing cases
 step scan-and-reset make scan-shift-plane scan-shift-top xcheck test-scan-shift test-xcheck

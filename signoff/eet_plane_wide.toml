@@ -68,3 +68,40 @@ plusargs = [
     "+test=widths",
     "+test=isolated +verilator+rand+reset+2 +verilator+seed+17",
 ]
+
+# Faults of the derivative's line store, each planted in the release 2.0
+# RTL copy. The schedule's checker is bound beside the benches, which can't
+# reach inside the design, so the faults run the project's own test of both
+# benches with the checker at the product's clock. The bank boundary one word
+# off and the 11-bit read ahead change no output, so only the checker sees
+# them; the old 10,240 limit fails the case wide's status checks.
+[[fault]]
+name = "r20_bank_boundary"
+build = "make r20-sources && tests/faults/r20_bank_boundary.sh"
+command = "make test-r20-bench"
+says = "where the schedule writes group"
+
+[[fault]]
+name = "r20_old_limit"
+build = "make r20-sources && tests/faults/r20_old_limit.sh"
+command = "make test-r20-bench"
+says = "status valid/config/framing/underrun"
+
+[[fault]]
+name = "r20_narrow_read_ahead"
+build = "make r20-sources && tests/faults/r20_narrow_read_ahead.sh"
+command = "make test-r20-bench"
+says = "where the schedule has no access"
+
+[[fault]]
+name = "r20_capture_early"
+build = "make r20-sources && tests/faults/r20_capture_early.sh"
+command = "make test-r20-bench"
+says = "without a read two edges before"
+
+[[fault]]
+name = "r20_access_between"
+build = "make r20-sources && tests/faults/r20_access_between.sh"
+command = "make test-r20-bench"
+says = "between a read and its capture"
+
