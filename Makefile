@@ -1910,6 +1910,7 @@ signoff-plane-wide: $(R20_PLANE)/results/eet_plane_spares.csv $(R20_SRC)/sources
 checks-plane-wide: $(R20_SRC)/sources.stamp
 	$(R20_PLANE_MAKE) $(R20_PLANE_CHECK_VARS) check-routed-plane check-floorplan-routed-plane
 	$(R20_PLANE_MAKE) scan-shift-plane xcheck-plane
+	LAYOUT_EXE=$(LAYOUT_EXE) tests/checks/bad_floorplan_wide.sh $(R20_PLANE_RESULTS)/6_final.odb
 
 # The top's sign-off, own checks and hand-off views, on the release 2.0
 # partition, with the product's top SDC and, for flat timing alone, the
