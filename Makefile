@@ -1831,7 +1831,10 @@ r20_top_make = $(MAKE) --no-print-directory TOP=$(1) PLANE=$(R20_PLANE) PLANE_CO
     $(foreach file,synth/eet_plane.v results/6_final.odb results/6_final.def results/6_final.v results/6_final.gds \
     results/6_final.spef results/eet_plane.lef results/eet_plane_slow.lib results/eet_plane_typ.lib \
     results/eet_plane_fast.lib,-o $(R20_PLANE)/$(file))
-R20_TOP_MAKE = $(call r20_top_make,$(R20_TOP)) SRAM=$(R20_SRAM)
+# The checks and views read the layout with its spares as it stands: its
+# files are never made again by the plain top flow of those calls.
+R20_TOP_MAKE = $(call r20_top_make,$(R20_TOP)) SRAM=$(R20_SRAM) $(foreach file,synth/tumut_eet.v results/6_final.odb \
+    results/6_final.def results/6_final.v results/6_final.gds results/6_final.spef results/6_final.sdc,-o $(R20_TOP)/$(file))
 R20_TOP_BASE_MAKE = $(call r20_top_make,$(R20_TOP_BASE))
 
 # Recompute the committed outline from the partition's abstract.
