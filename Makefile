@@ -506,12 +506,13 @@ RULES_TOP_DEF ?= $(RULES_TOP:.odb=.def)
 RULES_PLANE_DEF ?= $(RULES_PLANE:.odb=.def)
 RULES_PLANE_LEF ?= $(PLANE_RESULTS)/eet_plane.lef
 RULES_TABLE ?= build/rules/inputs_table
+RULES_SRAM_LEF ?= $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
 .PHONY: rules-inputs-table
 rules-inputs-table:
 	python3 flow/checks/rules_inputs.py --out $(RULES_TABLE) --layout-exe $(LAYOUT_EXE) \
 	    $(if $(RULES_PLANE),--level eet_plane $(RULES_PLANE) $(RULES_PLANE_DEF) \
-	        "$(RULES_CELL_LEFS) $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef") \
+	        "$(RULES_CELL_LEFS) $(RULES_SRAM_LEF)") \
 	    $(if $(RULES_TOP),--level tumut_eet $(RULES_TOP) $(RULES_TOP_DEF) "$(RULES_CELL_LEFS) $(RULES_PLANE_LEF)")
 
 # Hand-off timing
@@ -1933,7 +1934,7 @@ handoff-top-wide: $(R20_TOP_RESULTS)/6_final.gds
 rules-inputs-wide: $(R20_TOP_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory rules-inputs-table RULES_TOP=$(R20_TOP_RESULTS)/6_final.odb \
 	    RULES_PLANE=$(R20_PLANE_RESULTS)/6_final.odb RULES_PLANE_LEF=$(R20_PLANE_RESULTS)/eet_plane.lef \
-	    RULES_TABLE=build/rules/inputs_table_wide
+	    RULES_TABLE=build/rules/inputs_table_wide RULES_SRAM_LEF=$(PLATFORM_DIR)/lef/$(R20_SRAM).lef
 
 # every endpoint through the SRAMs' read data, on the routed partition alone
 # and flat
