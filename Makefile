@@ -628,6 +628,8 @@ FLAT_slow_CORNER = $(CORNER_NAME_slow)
 FLAT_fast_CORNER = $(CORNER_NAME_fast)
 INSERTION_LIMIT = 5.1
 PLANE_PIN_LIMIT = 1.8
+# the partition's share, checked where a release gives it
+PLANE_SHARE_LIMIT ?=
 
 .PHONY: extract-top
 extract-top: $(TOP_CORNER_SPEFS) $(PLANE_CORNER_SPEFS)
@@ -652,10 +654,22 @@ flat-timing-top:
 .PHONY: insertion-delay-top
 insertion-delay-top:
 	@mkdir -p $(TOP)/reports
-	$(call flat_env,func,slow,$(TOP_SDC)) INSERTION_LIMIT=$(INSERTION_LIMIT) PLANE_PIN_LIMIT=$(PLANE_PIN_LIMIT) REPORT=$(TOP)/reports/insertion_delay.rpt \
+	$(call flat_env,func,slow,$(TOP_SDC)) INSERTION_LIMIT=$(INSERTION_LIMIT) PLANE_PIN_LIMIT=$(PLANE_PIN_LIMIT) PLANE_SHARE_LIMIT=$(PLANE_SHARE_LIMIT) REPORT=$(TOP)/reports/insertion_delay.rpt \
 	    $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit flow/tumut_eet/insertion_delay.tcl > $(TOP)/logs/insertion_delay.log 2>&1 \
 	    || { grep "^insertion delay" $(TOP)/logs/insertion_delay.log; tail -3 $(TOP)/logs/insertion_delay.log; exit 1; }
 	grep "^insertion delay" $(TOP)/logs/insertion_delay.log
+
+# The partitions' share must fail under a limit of 1.0 ns, below any tree
+# across a partition.
+.PHONY: test-insertion-share
+test-insertion-share:
+	@mkdir -p $(TOP)/bad_flat
+	if $(call flat_env,func,slow,$(TOP_SDC)) INSERTION_LIMIT=$(INSERTION_LIMIT) PLANE_PIN_LIMIT=$(PLANE_PIN_LIMIT) \
+	    PLANE_SHARE_LIMIT=1.0 REPORT=$(TOP)/bad_flat/share.rpt $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit \
+	    flow/tumut_eet/insertion_delay.tcl > $(TOP)/bad_flat/share.log 2>&1; \
+	    then echo "test-insertion-share: the share passed a limit of 1.0 ns"; exit 1; fi
+	grep -h "inside: .* FAIL" $(TOP)/bad_flat/share.log
+	@echo "test-insertion-share: the partitions' share failed under 1.0 ns, as it must"
 
 # Both must fail on bad inputs: a clock cut to 2 ns for flat timing, and a
 # 3 ns source latency on both clocks for the insertion delay.
@@ -1762,9 +1776,15 @@ R20_PLANE_RESULTS = $(R20_PLANE)/results
 R20_FLOW_DIR = $(CURDIR)/flow/eet_plane_wide
 # The west floorplan was chosen at placement and global routing (runs/release_2.0.rst).
 R20_FLOORPLAN ?= west
+#
+# Buffers 300 um apart on the tree: with release 1.2's 160 um the trunk from
+# the west clock pin to the full-height block took 27 levels, and the routed
+# partition's latest register was clocked 2.997 ns after the pin, over its
+# 2.8 ns share; at 300 um the tree has 14 levels (make experiment-wide,
+# runs/release_2.0.rst).
 R20_PLANE_ARGS = DESIGN_CONFIG=$(R20_FLOW_DIR)/config.mk WIDE_FLOORPLAN=$(R20_FLOORPLAN) \
     POST_GLOBAL_PLACE_TCL=$(R20_FLOW_DIR)/spares_place.tcl POST_CTS_TCL=$(R20_FLOW_DIR)/post_cts.tcl \
-    CTS_MAX_SLEW=0.10 SETUP_SLACK_MARGIN=0.3 ROUTED_SETUP_MARGIN=0.40 $(R20_FLOW_EXTRA)
+    CTS_MAX_SLEW=0.10 CTS_BUF_DISTANCE=300 SETUP_SLACK_MARGIN=0.3 ROUTED_SETUP_MARGIN=0.40 $(R20_FLOW_EXTRA)
 R20_FLOW_EXTRA ?=
 R20_FLOORPLAN_FILES = $(addprefix flow/eet_plane_wide/,config.mk outline.mk pins.tcl macros.tcl pdn.tcl)
 R20_PLANE_FILES = flow/eet_plane_wide/spares_place.tcl flow/eet_plane_wide/post_cts.tcl flow/eet_plane/spares_cts.tcl \
@@ -1800,6 +1820,14 @@ $(addprefix place-candidate-wide-,$(R20_CANDIDATES)): place-candidate-wide-%: $(
 $(addprefix grt-candidate-wide-,$(R20_CANDIDATES)): grt-candidate-wide-%: place-candidate-wide-%
 	$(call r20_plane_make,build/eet_plane_wide_$*,signoff/eet_plane_wide.toml,1) DFT=build/dft_wide_$* grt-plane
 
+# experiments on the partition: R20_EXPERIMENT names the folder,
+# R20_FLOW_EXTRA adds flow settings, R20_EXP_TARGET the last stage
+R20_EXPERIMENT ?= build/exp_wide
+R20_EXP_TARGET ?= cts-plane
+.PHONY: experiment-wide
+experiment-wide: $(R20_SRC)/sources.stamp
+	$(call r20_plane_make,$(R20_EXPERIMENT),signoff/eet_plane_wide.toml,1) DFT=build/dft_exp_wide $(R20_EXP_TARGET)
+
 .PHONY: place-plane-wide layout-plane-wide views-plane-wide
 place-plane-wide: $(R20_SRC)/sources.stamp
 	$(R20_PLANE_MAKE) place-plane
@@ -1823,7 +1851,7 @@ R20_TOP = build/tumut_eet_wide
 R20_TOP_RESULTS = $(R20_TOP)/results
 R20_TOP_SDC = constraints/tumut_eet/func.sdc
 r20_top_make = $(MAKE) --no-print-directory TOP=$(1) PLANE=$(R20_PLANE) PLANE_CONFIG=signoff/eet_plane_wide.toml \
-    TOP_CONFIG=signoff/tumut_eet_wide.toml DFT=build/dft_wide XCHECK_RTL=$(R20_RTL) PLANE_VIEWS=own FLAT_SETUP_MIN=0.30 \
+    TOP_CONFIG=signoff/tumut_eet_wide.toml DFT=build/dft_wide XCHECK_RTL=$(R20_RTL) PLANE_VIEWS=own FLAT_SETUP_MIN=0.30 PLANE_SHARE_LIMIT=2.8 \
     TOP_SDC=$(R20_TOP_SDC) FLAT_func_SDC=constraints/tumut_eet/flat_func_wide.sdc PLANE_SDC=$(R20_PLANE_SDC) \
     PLANE_RTL_DIR=$(R20_RTL) TOP_RTL_DIR=$(R20_RTL) PLANE_SRAM_NAME=$(R20_SRAM) \
     TOP_FLOW_ARGS="DESIGN_CONFIG=$(CURDIR)/flow/tumut_eet_wide/config.mk" \
@@ -1925,7 +1953,7 @@ signoff-top-wide: $(R20_TOP_RESULTS)/6_final.gds $(R20_TOP)/results/tumut_eet_sp
 
 checks-top-wide: $(R20_TOP_RESULTS)/6_final.gds $(R20_SRC)/sources.stamp
 	$(R20_TOP_MAKE) check-routed-top extract-top
-	$(R20_TOP_MAKE) flat-timing-top insertion-delay-top test-flat-top
+	$(R20_TOP_MAKE) flat-timing-top insertion-delay-top test-flat-top test-insertion-share
 	$(R20_TOP_MAKE) scan-shift-top xcheck-top xcheck-rtl
 
 handoff-top-wide: $(R20_TOP_RESULTS)/6_final.gds

@@ -39,5 +39,31 @@ foreach partition {u_plane_c u_plane_m u_plane_y u_plane_k} {
     puts $report $line
     puts "insertion delay: $line"
 }
+# the partitions' share, from each one's clock pin to its latest register,
+# where a limit is given
+if {[info exists ::env(PLANE_SHARE_LIMIT)] && $::env(PLANE_SHARE_LIMIT) ne ""} {
+    set share_limit $::env(PLANE_SHARE_LIMIT)
+    foreach partition {u_plane_c u_plane_m u_plane_y u_plane_k} {
+        set entry [get_property [get_pins $partition/clk_core] arrival_max_rise]
+        set latest 0.0
+        set latest_pin ""
+        foreach pin [all_registers -clock clk_core -clock_pins] {
+            set name [get_full_name $pin]
+            if {![string match $partition/* $name]} continue
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival eq "" || $arrival eq "INF"} continue
+            if {$arrival > $latest} {
+                set latest $arrival
+                set latest_pin $name
+            }
+        }
+        set share [expr {$latest - $entry}]
+        set verdict [expr {$latest_pin ne "" && $share <= $share_limit ? "PASS" : "FAIL"}]
+        if {$verdict eq "FAIL"} { set failed 1 }
+        set line [format "%s inside: %.3f ns to %s, limit %.1f ns, %s" $partition $share $latest_pin $share_limit $verdict]
+        puts $report $line
+        puts "insertion delay: $line"
+    }
+}
 close $report
 exit $failed
