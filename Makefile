@@ -1951,12 +1951,21 @@ checks-plane-wide: $(R20_SRC)/sources.stamp
 signoff-top-wide: $(R20_TOP_RESULTS)/6_final.gds $(R20_TOP)/results/tumut_eet_spares.csv $(R20_SRC)/sources.stamp
 	signoff run signoff/tumut_eet_wide.toml -j $(THREADS) --out $(R20_TOP)/signoff $(SIGNOFF_FLAGS)
 
-checks-top-wide: $(R20_TOP_RESULTS)/6_final.gds $(R20_SRC)/sources.stamp
+# Those calls take the final files as they stand, so what they derive from
+# them (extracted wires, scan netlists, views) is dropped here whenever either
+# level's layout changes.
+$(R20_TOP)/layout.stamp: $(R20_TOP_RESULTS)/6_final.def $(R20_PLANE_RESULTS)/6_final.def
+	rm -rf $(R20_TOP)/extracted $(R20_TOP)/handoff $(R20_TOP)/bad_flat build/dft_wide
+	rm -f $(addprefix $(R20_TOP_RESULTS)/tumut_eet,.gds .lef _slow.lib _typ.lib _fast.lib .v _slow.spef _typ.spef \
+	    _fast.spef _func.sdc _shift.sdc)
+	touch $@
+
+checks-top-wide: $(R20_TOP_RESULTS)/6_final.gds $(R20_SRC)/sources.stamp $(R20_TOP)/layout.stamp
 	$(R20_TOP_MAKE) check-routed-top extract-top
 	$(R20_TOP_MAKE) flat-timing-top insertion-delay-top test-flat-top test-insertion-share
 	$(R20_TOP_MAKE) scan-shift-top xcheck-top xcheck-rtl
 
-handoff-top-wide: $(R20_TOP_RESULTS)/6_final.gds
+handoff-top-wide: $(R20_TOP_RESULTS)/6_final.gds $(R20_TOP)/layout.stamp
 	$(R20_TOP_MAKE) views-top check-abstract check-handoff-timing test-handoff model-compare
 
 rules-inputs-wide: $(R20_TOP_RESULTS)/6_final.gds

@@ -60,6 +60,22 @@ eet_plane_r14,setup_slack_ns,0.67259
 eet_plane_r14,synth_cells,14403
 eet_plane_r14,timed_endpoints,12795
 eet_plane_r14,wire_length_um,1.29458e+06
+eet_plane_wide,bench_latency_excess_cycles,12
+eet_plane_wide,bench_latency_spread_cycles,0
+eet_plane_wide,bench_plane_pixels_per_cycle,2
+eet_plane_wide,cell_area_um2,290571
+eet_plane_wide,core_area_um2,1.08581e+06
+eet_plane_wide,die_area_um2,1.10833e+06
+eet_plane_wide,excepted_endpoints,256
+eet_plane_wide,exceptions,5
+eet_plane_wide,hold_slack_ns,0.071815
+eet_plane_wide,multicycles,3
+eet_plane_wide,period_ns,8.695
+eet_plane_wide,power_mw,11.8031
+eet_plane_wide,setup_slack_ns,1.08172
+eet_plane_wide,synth_cells,14350
+eet_plane_wide,timed_endpoints,12391
+eet_plane_wide,wire_length_um,1.20253e+06
 tumut_eet,bench_latency_excess_cycles,12
 tumut_eet,bench_latency_spread_cycles,0
 tumut_eet,bench_plane_pixels_per_cycle,2
