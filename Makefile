@@ -659,6 +659,17 @@ insertion-delay-top:
 	    || { grep "^insertion delay" $(TOP)/logs/insertion_delay.log; tail -3 $(TOP)/logs/insertion_delay.log; exit 1; }
 	grep "^insertion delay" $(TOP)/logs/insertion_delay.log
 
+# A grade with a flat-only file must fail flat timing on its top SDC alone,
+# which times the line store's capture registers in one cycle.
+.PHONY: test-flat-exception
+test-flat-exception:
+	@mkdir -p $(TOP)/bad_flat
+	if $(call flat_env,func,slow,$(TOP_SDC)) REPORT=$(TOP)/bad_flat/no_exception.rpt \
+	    $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit flow/tumut_eet/flat_timing.tcl > $(TOP)/bad_flat/no_exception.log 2>&1; \
+	    then echo "test-flat-exception: flat timing passed without the line store's exception"; exit 1; fi
+	grep -h "^flat: func slow setup" $(TOP)/bad_flat/no_exception.log
+	@echo "test-flat-exception: flat timing failed on the top SDC alone, as it must"
+
 # The partitions' share must fail under a limit of 1.0 ns, below any tree
 # across a partition.
 .PHONY: test-insertion-share
@@ -1947,6 +1958,10 @@ checks-plane-wide: $(R20_SRC)/sources.stamp
 # The top's sign-off, own checks and hand-off views, on the release 2.0
 # partition, with the product's top SDC and, for flat timing alone, the
 # flat-only constraints.
+.PHONY: test-flat-exception-wide
+test-flat-exception-wide: $(R20_TOP)/layout.stamp
+	$(R20_TOP_MAKE) test-flat-exception
+
 .PHONY: signoff-top-wide checks-top-wide handoff-top-wide rules-inputs-wide
 signoff-top-wide: $(R20_TOP_RESULTS)/6_final.gds $(R20_TOP)/results/tumut_eet_spares.csv $(R20_SRC)/sources.stamp
 	signoff run signoff/tumut_eet_wide.toml -j $(THREADS) --out $(R20_TOP)/signoff $(SIGNOFF_FLAGS)
@@ -1962,7 +1977,7 @@ $(R20_TOP)/layout.stamp: $(R20_TOP_RESULTS)/6_final.def $(R20_PLANE_RESULTS)/6_f
 
 checks-top-wide: $(R20_TOP_RESULTS)/6_final.gds $(R20_SRC)/sources.stamp $(R20_TOP)/layout.stamp
 	$(R20_TOP_MAKE) check-routed-top extract-top
-	$(R20_TOP_MAKE) flat-timing-top insertion-delay-top test-flat-top test-insertion-share
+	$(R20_TOP_MAKE) flat-timing-top insertion-delay-top test-flat-top test-insertion-share test-flat-exception
 	$(R20_TOP_MAKE) scan-shift-top xcheck-top xcheck-rtl
 
 handoff-top-wide: $(R20_TOP_RESULTS)/6_final.gds $(R20_TOP)/layout.stamp
