@@ -161,3 +161,20 @@ tumut_eet_r14,setup_slack_ns,1.17975
 tumut_eet_r14,synth_cells,2994
 tumut_eet_r14,timed_endpoints,5272
 tumut_eet_r14,wire_length_um,374811
+tumut_eet_wide,bench_latency_excess_cycles,12
+tumut_eet_wide,bench_latency_spread_cycles,0
+tumut_eet_wide,bench_plane_pixels_per_cycle,2
+tumut_eet_wide,cell_area_um2,104560
+tumut_eet_wide,core_area_um2,6.41959e+06
+tumut_eet_wide,die_area_um2,6.55489e+06
+tumut_eet_wide,die_aspect_ratio,1.55019
+tumut_eet_wide,excepted_endpoints,372
+tumut_eet_wide,exceptions,16
+tumut_eet_wide,hold_slack_ns,0.085826
+tumut_eet_wide,max_delays_ns,7.5
+tumut_eet_wide,period_ns,8.695
+tumut_eet_wide,power_mw,51.1255
+tumut_eet_wide,setup_slack_ns,1.81366
+tumut_eet_wide,synth_cells,2993
+tumut_eet_wide,timed_endpoints,5270
+tumut_eet_wide,wire_length_um,420187
