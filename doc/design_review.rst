@@ -466,8 +466,9 @@ Review of release 2.0
 ---------------------
 
 These are the faults found in the plan for the wide-format derivative before
-it was built. The last column says whether the target or check that covers
-each one is in the repository. Where it is not, the row is open.
+it was built (its findings R29 to R33 are rows 37 to 41). The last column
+says whether the target or check that covers each one is in the repository
+and has run.
 
 .. list-table::
    :header-rows: 1
@@ -498,8 +499,10 @@ each one is in the repository. Where it is not, the row is open.
        density at placement and after global routing, beside the
        congestion report); the floorplan check of ``make
        checks-plane-wide``
-     - covered by these targets; the candidates' figures are not yet in
-       the specification's table
+     - covered: both candidates' figures (release flow of adafa73) are in
+       the specification's table and ``runs/release_2.0.rst``; the
+       floorplan check passes at 52.1% and fails on a register beside an
+       SRAM (``tests/checks/bad_floorplan_wide.sh``)
    * - 38
      - At W = 16,376 a line has 2,047 groups. An 11-bit read ahead
        (group + 2) wraps to 0 in the last group, so the line store reads
@@ -512,8 +515,10 @@ each one is in the repository. Where it is not, the row is open.
        schedule expects, in the bench run ``wide`` at W = 16,376 (``make
        test-r20-bench``); the fault of an 11-bit read ahead in
        ``tests/faults/r20_*.sh``
-     - open: the fix is in the patch, but the checker's word check, the
-       target and the fault are not in the repository
+     - covered: ``wide`` and ``widths`` pass with the checker; the fault
+       ``r20_narrow_read_ahead`` fails on "where the schedule has no
+       access" in ``make test-r20-faults`` and in the partition's
+       sign-off faults (5 of 5)
    * - 39
      - Sign-off's design check takes at most twelve runs per bench, and the
        top bench has twelve, so the wide cases can't be a run of their
@@ -528,8 +533,12 @@ each one is in the repository. Where it is not, the row is open.
        page wider than them, and ``wide`` must fail on release 1.4's RTL.
      - ``make test-r20-bench``, ``make test-r20-locked``, ``make
        test-r20-wide-on-r14``
-     - open: ``make signoff-2.0`` calls the three targets, but none is
-       defined, and the bench patch is not in the repository
+     - covered: the three targets pass (12 top and 6 partition runs on
+       release 2.0, the locked twelve with ``widest`` on release 2.0), and
+       ``wide`` and ``widths`` fail on release 1.4 with the benches' own
+       verdict; the twelve top runs took about 21 s of wall time on a
+       loaded machine against the design's 20 s, which sign-off's design
+       check accepted
    * - 40
      - The die-area goals of both levels are fixed in the locked limits
        (at most 1,126,600 um2 and 6,680,000 um2), not derived from a
@@ -557,5 +566,7 @@ each one is in the repository. Where it is not, the row is open.
        ci-plane-wide``). The released levels' layouts leave CI as far as
        its time needs and stay in ``make signoff``.
      - a release 2.0 step in the CI script
-     - open: ``make ci-plane-wide`` exists, but the CI script has no
-       release 2.0 step and still lays out every released level
+     - covered: the CI script runs the derivative's function checks with
+       its mutants (``function-wide``) and ``make ci-plane-wide``
+       (``flow-wide``); the layouts of releases 1.2 to 1.4 left it. The
+       measured CI time is in ``runs/release_2.0.rst``

@@ -27,8 +27,8 @@ partition and hand-off views per corner are those of the product. It does
 not drop into the place of the product, because both levels have new
 outlines and pin positions. You place it in R0 at a y offset that is a
 multiple of 1.68 um, and of 15.12 um if your rows run through the block, as
-before. The release has not been signed off yet, so every figure below that
-only its runs can give is marked ``...``. For you it changes:
+before. The figures below are from both levels' record runs and the hand-off views
+of f75236d (``runs/release_2.0.rst``). For you it changes:
 
 =====================  =============================================================
 View                   Release 2.0 against release 1.3, the 115 MHz product
@@ -42,14 +42,14 @@ pins                   the same ports on the same edges and layers, in the produ
                        order, at the positions in the table below
 reserved tracks        every fourth Metal5 track, at y = 1.68·k um, as before:
                        k = 1 to 1,223 in ``tumut_eet.lef`` and 1 to 274 in
-                       ``eet_plane.lef``; ``make check-abstract`` finds ... of 1,223
-                       and ... of 274 open
+                       ``eet_plane.lef``; ``make check-abstract`` finds 1,223 of 1,223
+                       and 274 of 274 open
 Metal5 straps          the top's own straps repeat every 33 bands (55.44 um), in
                        bands 9 and 13, where the product's repeat every 30; the
                        partition keeps bands 3 and 18 of every 30. Every strap lies
                        between two reserved tracks
 clocks                 ``clk_core`` at 8.695 ns, ``clk_stream`` at 7.518 ns and
-                       scan shift at 25 MHz, as the product; insertion delay ... ns
+                       scan shift at 25 MHz, as the product; insertion delay 3.27 ns
                        at the slow corner, against the limit of 5.1 ns
 SDC                    ``tumut_eet_func.sdc`` and ``tumut_eet_shift.sdc``, written
                        from the product's top constraints, which the derivative
@@ -57,12 +57,13 @@ SDC                    ``tumut_eet_func.sdc`` and ``tumut_eet_shift.sdc``, writt
                        ``constraints/tumut_eet/flat_func_wide.sdc``, which adds the
                        line store's two-cycle SRAM read paths inside the four
                        partitions; without it the 512 capture registers read up to
-                       ... ns short at the slow corner
+                       0.988 ns short at the slow corner
 power                  at most 55.32 mW for the block and 12.87 mW for each
                        partition at 115 MHz (typical corner, bench workload);
-                       the block takes ... mW and each partition ... mW
+                       the block takes 51.13 mW and each partition 11.80 mW
 scan chains            twenty, numbered as in the product: four per partition, of
-                       ... flops, and the top's own four, of ... flops
+                       539 flops, and the top's own four, of 167, 167, 165 and 588
+                       flops (the last on ``clk_stream``)
 spare lists            ``eet_plane_spares_2.0.csv`` and ``tumut_eet_spares_2.0.csv``
 GDS, netlist, SPEF     new at both levels, with two 1024x64 SRAMs in each partition
                        in place of three 512x64 ones

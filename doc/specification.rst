@@ -1063,18 +1063,26 @@ takes the input, configuration, line store and window registers, and the
 east block the matcher, the pulse generator and the output registers.
 
 ``make judge-candidate-wide-corners`` and ``judge-candidate-wide-west``
-record each candidate at placement and after global routing. The figures
-below are still being measured, and every cell marked ``...`` waits for
-those runs.
+record each candidate at placement and after global routing. With the
+release flow of adafa73:
 
-==========  ======================  ======================  ===========  ===========  ===================
-Candidate   Worst register path,    Worst register path,    Global-      Wire length  Matcher density,
-            placement (slow)        global routing (slow)   route                     mean/peak in
-                                                            overflow                  40 um bins
-==========  ======================  ======================  ===========  ===========  ===================
-corners     ...                     ...                     ...          ...          ...
-west        ...                     ...                     ...          ...          ...
-==========  ======================  ======================  ===========  ===========  ===================
+==========  ======================  ======================  ==============  ===========  ===================
+Candidate   Worst register path,    Worst register path,    Global-route    Wire length  Matcher density,
+            placement (slow)        global routing (slow)   overflow        (um)         mean / peak in
+                                                                                         40 um bins, routed
+==========  ======================  ======================  ==============  ===========  ===================
+corners     +1.314 ns               +0.822 ns               89 tracks       1,668,911    0.52 / 0.81
+west        +0.823 ns               +1.718 ns               2 tracks        1,538,381    0.57 / 0.83
+==========  ======================  ======================  ==============  ===========  ===================
+
+In the corners floorplan the band signals into the matcher all turn north
+where the band under bank 0 meets the middle region, and global routing
+overflows there (123% of the tracks at x = 763 um); its worst path, from
+the window into the matcher, loses half a nanosecond after the tree. The
+west floorplan keeps the matcher and the pulse table in one block, needs 8%
+less wire and routes almost without overflow, at a slightly higher density
+over the matcher. The run record (``runs/release_2.0.rst``) has the
+details.
 
 The release is laid out on the west floorplan (``R20_FLOORPLAN``). The
 pictures of both candidates at placement are
@@ -1115,10 +1123,14 @@ move the bank boundary one word, keep the limit of 10,240 pixels, narrow the
 read ahead to 11 bits, capture one edge early and access a bank between a
 read and its capture, and each must fail.
 
-The bench patch, the run ``wide``, the checker's word check, the faults and
-the targets ``make test-r20-bench``, ``test-r20-locked`` and
-``test-r20-wide-on-r14`` are not yet in the repository. *Tumut-EET design
-review*, section Review of release 2.0, tracks them.
+The schedule checker (``tb/line_store_schedule.sv``) follows each line from
+the line store's own pixel inputs and holds every SRAM access to the
+schedule: the edge and the word. It reads the number and depth of the banks
+from the line store, so it serves release 1.4's three SRAMs and the
+derivative's two. Two of the faults, the boundary one word early and the
+11-bit read ahead, change no output, so only the checker sees them; the
+sign-off's mutants run without it. No 14-bit width above 16,376 is a
+multiple of 8, so no packet can tell the decoder's upper limit from none.
 
 For the integrator
 ~~~~~~~~~~~~~~~~~~

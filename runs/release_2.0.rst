@@ -1,0 +1,179 @@
+Release 2.0: the wide-format derivative
+=======================================
+
+Release 2.0 takes lines of up to 16,376 pixels at the product's 115 MHz:
+release 1.4's function and line-store schedule with a line store of 2,047
+words in two 1024x64 SRAMs per partition, in new outlines at both levels.
+Its function, constraints, outline derivation and floorplan are in
+*Tumut-EET specification*, "Release 2.0: the wide-format derivative", and
+what changes for an integrator in *Tumut-EET integration notes*. Sign-off
+figures are recorded in ``runs/signoff.csv`` under ``eet_plane_wide`` and
+``tumut_eet_wide``.
+
+Floorplan
+---------
+
+Two floorplans were taken through placement, the tree and global routing
+with the release flow of adafa73 (``make judge-candidate-wide-corners
+judge-candidate-wide-west``), each with the units' registers steered by
+regions for the first global placement only:
+
+==========  ==============  ==============  =====================  ============  ==================
+Candidate   Worst register  Worst register  Global-route overflow  Wire length   Matcher density,
+            path, placed    path, global                           (um)          mean / peak,
+            (slow, ns)      routing (ns)                                         placed / routed
+==========  ==============  ==============  =====================  ============  ==================
+corners     +1.314          +0.822          89 tracks on 72 gcell  1,668,911     0.51 / 0.76,
+                                            edges, 123% at the                   0.52 / 0.81
+                                            west SRAM's corner
+west        +0.823          +1.718          2 tracks on 2 gcell    1,538,381     0.55 / 0.80,
+                                            edges, 112% at most                  0.57 / 0.83
+==========  ==============  ==============  =====================  ============  ==================
+
+The worst paths of both run from the window's column registers into the
+matcher's template counters; in the corners floorplan they lengthen after
+the tree, and global routing overflows where the band under bank 0 meets the
+middle region (the tightest gcells at x = 763 um, beside the SRAM's corner),
+where every band signal into the matcher turns north. The west floorplan
+keeps the matcher and the pulse table in one block, routes with 8% less
+wire and almost no overflow, and its worst path after routing is a matcher
+output into the pulse generator with 1.7 ns to spare; its matcher sits a
+little denser (mean 0.57 against 0.52). The release takes the west
+floorplan. Pictures: ``runs/eet_plane_wide_west_placed.png`` and
+``runs/eet_plane_wide_corners_placed.png``.
+
+Clock tree
+----------
+
+With the product's tree settings (buffers 160 um apart) the west partition's
+tree had 27 levels, and its latest register was clocked 2.997 ns after the
+partition's clock pin on the extracted wires (the layout of ef4e4e4,
+on the extracted wires), over the partition's share of 2.8 ns. The trunk
+runs 2,000 um from the west pin to the full-height block; with buffers
+300 um apart the tree has 14 levels and the latest register is 2.10 ns
+inside (flat insertion check). A buffer distance of 80 um gave the same
+latency as 300 at the tree stage (2.14 against 2.11 ns) with twice the
+levels.
+
+Two rule faults came with the new trees: clock buffers whose input pin lay
+under a Metal4 supply strap, between padded flops, so that the router
+jogged the trunk on Metal2 or Metal3 and the routed clean-up found no place
+to move them (two wires in the partition, one on the top's stream trunk).
+``flow/scripts/clock_buffers.tcl`` moves such buffers after the tree to the
+nearest free place with the pin clear (61 in the partition); the rule
+report is then 0, 0, 0. At the top the router's antenna repair after
+detailed routing had placed a diode against a padded flop, because that
+session had not applied the rules' padding; the derivative's top applies
+them before detailed routing.
+
+Layouts
+-------
+
+=================================  ============================  =================================
+Figure                             Partition ``eet_plane_wide``  Top ``tumut_eet_wide``
+=================================  ============================  =================================
+die                                2,403.36 x 461.16 um,         3,187.68 x 2,056.32 um,
+                                   1,108,333 um2 (at most        6,554,890 um2, ratio 1.550 (at
+                                   1,126,600)                    most 6,680,000, 1.55 to 1.65)
+utilization                        52.1% (290,570 um2)           --
+setup, slow corner                 +1.082 ns                     +1.814 ns
+hold, fast corner                  +0.072 ns                     +0.086 ns
+power, typical, bench workload     11.80 mW (at most 12.87)      51.13 mW (at most 55.32)
+spares                             46 clusters, worst 125.0 um   9 clusters, worst 280.0 um
+                                   (at most 150)                 (at most 300)
+scan chains                        4 of 539 flops                167, 167, 165, 588 flops
+=================================  ============================  =================================
+
+Setup, hold and power are the record runs' figures (``eet_plane_wide`` at
+checkout 3c731d4, ``tumut_eet_wide`` at 38e998e). The top is laid out whole
+(``build/tumut_eet_wide_base``) and then takes its spare clusters on the
+routed database as release 1.2's top did (``spare_eco.tcl``), with its own
+site area and keep-out. Two changes made that stage serve the new outline:
+a spare flop far from a free leaf now takes that leaf at up to 400 um rather
+than a new leaf buffer on a trunk net, whose rerouting left wires below
+Metal4; and where every stream-chain register near a cluster had a full
+scan enable net, the flop takes the nearest scan enable net with a free
+place.
+
+Own checks (f75236d)
+--------------------
+
+==============================================  ==============================================
+Check                                           Result
+==============================================  ==============================================
+floorplan, partition (``checks-plane-wide``)    PASS: 52.1%, 2 SRAMs R0 pins south, keep-out
+                                                of each SRAM, 52 + 35 pins, 4 chains of 539;
+                                                fails on a register beside an SRAM and on a
+                                                count of three SRAMs
+floorplan, top (``checks-top-wide``)            PASS: ratio 1.55, channels 37.80 um, halos,
+                                                66 + 87 pins, TopMetal2 4.00 um
+rule report, both inputs of both levels         0, 0, 0 (``rules-inputs-wide``)
+flat timing, flat-only constraints              func slow setup +1.080 ns, fast hold +0.062 ns;
+                                                shift slow setup +4.255 ns, fast hold +0.069 ns;
+                                                on the top SDC alone -0.988 ns at the capture
+                                                registers (``test-flat-exception-wide``)
+insertion delay, slow                           3.268 ns at the latest register (at most 5.1);
+                                                partition pins 0.878 to 0.954 ns (at most
+                                                1.8); 2.095 to 2.104 ns inside each partition
+                                                (at most 2.8; fails under 1.0)
+scan shift, reset X                             PASS at both levels, RTL and netlists
+A_DOUT endpoints (``check-dout-endpoints-wide``)  partition 2 SRAMs, 128 pins, 128 endpoints;
+                                                flat 8 SRAMs, 512 pins, 512 endpoints, each
+                                                the D pin of its bank's capture register
+reserved tracks in the abstracts                1,223 of 1,223 (top), 274 of 274 (partition)
+hand-off timing                                 WNS within 0.3 ps of sign-off, every endpoint
+                                                (5,575 func, 4,937 shift) within 0.8 ps, slow
+                                                and fast
+==============================================  ==============================================
+
+Benches
+-------
+
+``make test-r20-bench`` at 8.695 ns: the top bench's twelve runs, ``wide``
+among them, and the partition bench's six pass with the line store checker,
+latency 4P + 12 and spread 0. ``make test-r20-locked`` passes the locked top
+bench's twelve runs, ``widest`` among them, on the release 2.0 RTL. ``make
+test-r20-wide-on-r14`` shows ``wide`` (status 0100 where 1000 is expected
+after the W = 10,248 packet) and ``widths`` (7,928 errors from pair 6,145,
+where release 1.4's SRAMs end) failing on release 1.4's RTL. The five faults
+of ``make test-r20-faults`` each fail runs with a verdict; they are the
+partition's sign-off faults too (5 of 5 passed). The twelve top runs took
+about 21 s of wall time on a loaded machine, against the design's 20 s.
+
+Sign-off
+--------
+
+=========================================  ==========  ================================
+Run                                        Checkout    Verdict
+=========================================  ==========  ================================
+``eet_plane_wide`` ``--record``            3c731d4     SIGNOFF PASS, 31 passed
+``tumut_eet_wide`` ``--record``            38e998e     SIGNOFF PASS, 31 passed
+RELEASEROWS
+=========================================  ==========  ================================
+
+From the top's record run::
+
+    PASS  lvs          10 of 10 items passed, 639 s
+    PASS  drc          3 of 3 items passed, 1308 s
+    PASS  mutants      2 of 2 items passed, 1469 s
+    SIGNOFF PASS tumut_eet_wide: 31 passed; not applicable: frozen, faults, record
+
+CI
+--
+
+``.ci/run`` with no home folder, on a clean clone of adafa73: 12 steps
+passed, 0 failed, in 17 min 20 s, beside a top sign-off's RTL check on the
+same machine. The layouts of releases 1.2 to 1.4 left CI for the
+derivative's function checks with mutants (652 s, in the parallel group)
+and its partition through the tree (94 s); ``make signoff`` rebuilds them.
+
+Not done
+--------
+
+- The clean-checkout ``make signoff SIGNOFF_FLAGS=--release`` has not run,
+  so no release commit is named.
+- Metal density, the inside of the kit's SRAMs and glitch power are not
+  checked, as in the product; power is a typical-corner estimate.
+- The spare stage's two new rules were needed by this top alone; release
+  1.2's top takes neither (its clean-checkout rebuild is part of ``make
+  signoff``).
