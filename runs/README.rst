@@ -84,6 +84,12 @@ plane  1.4 --record: SIGNOFF PASS                  final    +0.673    0        +
 top    1.4 --record: SIGNOFF PASS                  final    +1.180    0        +0.099  --        0      101,811     release_1.4, b45df9f
 plane  1.4 --release, clean clone: SIGNOFF PASS    final    +0.673    0        +0.075  --        0      293,042     release_1.4, 2d7df63
 top    1.4 --release, clean clone: SIGNOFF PASS    final    +1.180    0        +0.099  --        0      101,811     release_1.4, 2d7df63
+plane  2.0 corners candidate                       grt      +0.822    0        --      89 trk    --     --          release_2.0, adafa73
+plane  2.0 west candidate                          grt      +1.718    0        --      2 trk     --     --          release_2.0, adafa73
+plane  2.0 tree at 160 um (over 2.8 ns inside)     final    +1.399    0        +0.041  --        0      291,111     release_2.0, ef4e4e4
+plane  2.0 --record: SIGNOFF PASS                  final    +1.082    0        +0.072  --        0      290,570     release_2.0, 3c731d4
+top    2.0 --record: SIGNOFF PASS                  final    +1.814    0        +0.086  --        0      104,560     release_2.0, 38e998e
+plane  2.0 --release: SIGNOFF PASS                 final    +1.082    0        +0.072  --        0      290,570     release_2.0, f75236d
 =====  ==========================================  =======  ========  =======  ======  ========  =====  ==========  ==========================
 
 Records
@@ -109,6 +115,9 @@ Record                        What it decided
                               and layers, masks, changed-path timing, sign-off, what failed
 ``release_1.4.rst``           release 1.4, the 135 MHz grade: release 1.3's top verdict, the
                               line store schedule and its checks, layouts and area, sign-off
+``release_2.0.rst``           release 2.0, the wide-format derivative: both floorplans judged
+                              at placement and global routing, the tree's buffer distance,
+                              layouts, own checks, benches, sign-off and CI
 ``signoff.csv``               the main figures of the last whole sign-off of each level
 ============================  ===================================================================
 

@@ -117,9 +117,10 @@ insertion delay, slow                           3.268 ns at the latest register 
                                                 1.8); 2.095 to 2.104 ns inside each partition
                                                 (at most 2.8; fails under 1.0)
 scan shift, reset X                             PASS at both levels, RTL and netlists
-A_DOUT endpoints (``check-dout-endpoints-wide``)  partition 2 SRAMs, 128 pins, 128 endpoints;
+A_DOUT endpoints                                partition 2 SRAMs, 128 pins, 128 endpoints;
                                                 flat 8 SRAMs, 512 pins, 512 endpoints, each
                                                 the D pin of its bank's capture register
+                                                (``check-dout-endpoints-wide``)
 reserved tracks in the abstracts                1,223 of 1,223 (top), 274 of 274 (partition)
 hand-off timing                                 WNS within 0.3 ps of sign-off, every endpoint
                                                 (5,575 func, 4,937 shift) within 0.8 ps, slow
