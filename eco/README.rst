@@ -179,3 +179,26 @@ patches and this one with ``patch -p1``. The designs
 ``designs/eet_plane_r14.json`` and ``designs/tumut_eet_r14.json`` read that
 copy. The benches, cases and the earlier patches are unchanged.
 
+
+Release 2.0: the wide-format derivative
+---------------------------------------
+
+Release 2.0 takes lines of up to 16,376 pixels with a line store of two
+1024x64 SRAMs (*Tumut-EET specification*, "Release 2.0: the wide-format
+derivative"). ``make r20-sources`` copies ``rtl/``, both benches and the
+model to ``build/r20/src``, applies the release 1.4 patches and then every
+patch of ``release_2.0/`` in name order, and drops the 512x64 wrapper:
+
+===================  ==========================================================
+Patch                Changes
+===================  ==========================================================
+``cases.patch``      the case generator: the run ``wide``
+``model.patch``      the model's legal width, up to 16,376
+``rtl.patch``        the line store in two banks with a 12-bit read ahead, the
+                     ``eet_sram_1024x64`` wrapper, the decoder's width limit
+``tb.patch``         both benches' image memories and the checks that fail a
+                     page wider than them; the partition bench's ``widths``
+===================  ==========================================================
+
+The designs ``designs/eet_plane_wide.json`` and ``designs/tumut_eet_wide.json``
+read that copy. The locked benches, cases and earlier patches are unchanged.
