@@ -168,6 +168,24 @@ same machine. The layouts of releases 1.2 to 1.4 left CI for the
 derivative's function checks with mutants (652 s, in the parallel group)
 and its partition through the tree (94 s); ``make signoff`` rebuilds them.
 
+Mutants
+-------
+
+The partition's sign-off mutants (release run, f75236d): all 28 of 30
+caught (2 proved equivalent), control 18 of 20 (2 set aside by rule),
+line and branch coverage 100%. The survivors:
+
+- 21: bit 53 of bank 1's captured word inverted into staging. The case
+  ``wide``'s whole 16,376-pixel page has two lines, so bank 1 never holds
+  data in rows of age 2 to 7. A wide page of at least eight lines is the
+  better test; it is not written yet, because it nearly doubles the run's
+  time against the bench's 20 s for twelve runs.
+- 103: ``line_groups > 1`` read as ``> 0`` at a line head, release 1.4's
+  survivor, whose extra read reaches only masked pixels; the checker
+  catches it (``tests/faults/r14_read_beyond_line.sh``).
+- 109: ``line_start_in`` without reset, and 3: ``no_match_code`` without
+  reset, as in the product.
+
 Not done
 --------
 

@@ -92,6 +92,14 @@ committed.
   with `--release`, see the release record); the clean-checkout
   `make signoff SIGNOFF_FLAGS=--release` has not been run, so no release
   commit is named yet.
+- Release 2.0's partition mutants: 28 of 30 caught and 18 of 20 control
+  (within the bars). Survivor 21, one bit of bank 1's data into staging
+  inverted, lives because the case `wide`'s whole 16,376-pixel page has two
+  lines, so bank 1's rows of age 2 to 7 never hold data; it needs a wide
+  page of at least eight lines within the bench's time, not yet written.
+  Survivor 103 (`line_groups > 1` as `> 0`) is release 1.4's, caught by the
+  checker's fault, and survivor 3 (`no_match_code` without reset) is the
+  product's.
 - Release 2.0's twelve top-bench runs take about 21 s of wall time on a
   loaded machine against the design's 20 s. Two of its faults (the bank
   boundary one word early, the 11-bit read ahead) change no output, so only
