@@ -176,10 +176,11 @@ caught (2 proved equivalent), control 18 of 20 (2 set aside by rule),
 line and branch coverage 100%. The survivors:
 
 - 21: bit 53 of bank 1's captured word inverted into staging. The case
-  ``wide``'s whole 16,376-pixel page has two lines, so bank 1 never holds
-  data in rows of age 2 to 7. A wide page of at least eight lines is the
-  better test; it is not written yet, because it nearly doubles the run's
-  time against the bench's 20 s for twelve runs.
+  ``wide``'s whole 16,376-pixel page then had two lines, so bank 1 never
+  held data in rows of age 2 to 7. The page now has nine lines, and
+  ``wide`` ends in ``BENCH FAIL`` with 62 errors on the same damage (fault
+  ``r20_bank1_bit`` in ``make test-r20-faults``). The mutation check has
+  not been run again since.
 - 103: ``line_groups > 1`` read as ``> 0`` at a line head, release 1.4's
   survivor, whose extra read reaches only masked pixels; the checker
   catches it (``tests/faults/r14_read_beyond_line.sh``).

@@ -94,14 +94,16 @@ committed.
   commit is named yet.
 - Release 2.0's partition mutants: 28 of 30 caught and 18 of 20 control
   (within the bars). Survivor 21, one bit of bank 1's data into staging
-  inverted, lives because the case `wide`'s whole 16,376-pixel page has two
-  lines, so bank 1's rows of age 2 to 7 never hold data; it needs a wide
-  page of at least eight lines within the bench's time, not yet written.
+  inverted, lived because the case `wide`'s whole 16,376-pixel page had two
+  lines. That page now has nine, and `wide` fails on the same damage
+  (`make test-r20-faults`), but sign-off's mutation check has not been run
+  again on it.
   Survivor 103 (`line_groups > 1` as `> 0`) is release 1.4's, caught by the
   checker's fault, and survivor 3 (`no_match_code` without reset) is the
   product's.
-- Release 2.0's twelve top-bench runs take about 21 s of wall time on a
-  loaded machine against the design's 20 s. Two of its faults (the bank
+- Release 2.0's twelve top-bench runs take 32 to 34 s one at a time on a
+  loaded machine against the design's 20 s, of which the nine-line `wide`
+  takes 9 to 12 s. Two of its faults (the bank
   boundary one word early, the 11-bit read ahead) change no output, so only
   the line store checker sees them, and sign-off's mutants run without it.
 - Not checked in either grade: metal density (no fill is laid), the inside
