@@ -28,7 +28,7 @@ refused "$folder/plane.log" "does not fit the bench's image" "partition page wid
 # 139,196 pairs run past the 131,072 expected words.
 echo "bench_limits: top bench, wide with its last page marked as 17 lines"
 cp tests/cases/wide.program.hex "$folder/tests/cases/"
-sed 's/^A0000002200C3FF8$/A0000011200C3FF8/' tests/cases/wide.expect.hex > "$folder/tests/cases/wide.expect.hex"
+sed 's/^A0000009200C3FF8$/A0000011200C3FF8/' tests/cases/wide.expect.hex > "$folder/tests/cases/wide.expect.hex"
 if cmp -s tests/cases/wide.expect.hex "$folder/tests/cases/wide.expect.hex"; then
     echo "bench_limits: ERROR the mark of the last page was not found"
     exit 1
