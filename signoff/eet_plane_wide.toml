@@ -105,3 +105,12 @@ build = "make r20-sources && tests/faults/r20_access_between.sh"
 command = "make test-r20-bench"
 says = "between a read and its capture"
 
+
+# Sign-off's mutation check once left this inversion alive, when the case
+# wide's whole page had two lines; its nine lines now fill every age of the
+# second SRAM's words, and the bench's codes fail.
+[[fault]]
+name = "r20_bank1_bit"
+build = "make r20-sources && tests/faults/r20_bank1_bit.sh"
+command = "make test-r20-bench"
+says = "codes kymc"
