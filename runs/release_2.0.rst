@@ -179,13 +179,17 @@ line and branch coverage 100%. The survivors:
   ``wide``'s whole 16,376-pixel page then had two lines, so bank 1 never
   held data in rows of age 2 to 7. The page now has nine lines, and
   ``wide`` ends in ``BENCH FAIL`` with 62 errors on the same damage (fault
-  ``r20_bank1_bit`` in ``make test-r20-faults``). The mutation check has
-  not been run again since.
+  ``r20_bank1_bit`` in ``make test-r20-faults``). The partition's function
+  checks run again on 0543eff (``signoff run signoff/eet_plane_wide.toml
+  --only lock,design,bench,coverage,mutants``): mutants all 30 of 30
+  caught, control 18 of 20, design and bench pass with the longer run.
 - 103: ``line_groups > 1`` read as ``> 0`` at a line head, release 1.4's
   survivor, whose extra read reaches only masked pixels; the checker
   catches it (``tests/faults/r14_read_beyond_line.sh``).
-- 109: ``line_start_in`` without reset, and 3: ``no_match_code`` without
-  reset, as in the product.
+- 109: ``line_start_in`` without reset, which no run tells apart: the
+  register is written in the first cycle after reset, before any line. No
+  better test yet. 3: ``no_match_code`` without reset, caught in the later
+  run.
 
 Not done
 --------

@@ -92,15 +92,12 @@ committed.
   with `--release`, see the release record); the clean-checkout
   `make signoff SIGNOFF_FLAGS=--release` has not been run, so no release
   commit is named yet.
-- Release 2.0's partition mutants: 28 of 30 caught and 18 of 20 control
-  (within the bars). Survivor 21, one bit of bank 1's data into staging
-  inverted, lived because the case `wide`'s whole 16,376-pixel page had two
-  lines. That page now has nine, and `wide` fails on the same damage
-  (`make test-r20-faults`), but sign-off's mutation check has not been run
-  again on it.
-  Survivor 103 (`line_groups > 1` as `> 0`) is release 1.4's, caught by the
-  checker's fault, and survivor 3 (`no_match_code` without reset) is the
-  product's.
+- Release 2.0's partition mutants, after the nine-line `wide` (function
+  run of 0543eff): all 30 of 30 caught, control 18 of 20. Survivor 103
+  (`line_groups > 1` as `> 0`) is release 1.4's, caught by the checker's
+  fault; survivor 109 (`line_start_in` without reset) has no better test
+  yet. The release runs of f75236d had 28 of 30 with survivor 21 (a bank 1
+  data bit), which the nine-line page now catches (fault `r20_bank1_bit`).
 - Release 2.0's twelve top-bench runs take 32 to 34 s one at a time on a
   loaded machine against the design's 20 s, of which the nine-line `wide`
   takes 9 to 12 s. Two of its faults (the bank
