@@ -42,8 +42,8 @@ Release 2.0 is the wide-format derivative for lines of up to 16,376
 pixels, with two 1024x64 SRAMs in each partition, at the 115 MHz targets
 in new outlines. Both levels pass sign-off with ``--record``
 (``eet_plane_wide`` 31 passed at checkout 3c731d4, ``tumut_eet_wide`` 31
-passed at 38e998e), and the partition with ``--release`` (32 passed at
-f75236d). The clean-checkout ``make signoff SIGNOFF_FLAGS=--release`` has
+passed at 38e998e) and with ``--release`` (32 passed each, at f75236d and
+e1b5314), in the project checkout. The clean-checkout ``make signoff SIGNOFF_FLAGS=--release`` has
 not run yet, so no release commit is named. Its figures are in the README's
 table and in ``runs/release_2.0.rst``.
 

@@ -150,6 +150,7 @@ Run                                        Checkout    Verdict
 ``eet_plane_wide`` ``--record``            3c731d4     SIGNOFF PASS, 31 passed
 ``tumut_eet_wide`` ``--record``            38e998e     SIGNOFF PASS, 31 passed
 ``eet_plane_wide`` ``--release``           f75236d     SIGNOFF PASS, 32 passed
+``tumut_eet_wide`` ``--release``           e1b5314     SIGNOFF PASS, 32 passed
 =========================================  ==========  ================================
 
 From the top's record run::

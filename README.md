@@ -60,7 +60,7 @@ each corner.
 | top's own cells (estimate) | about 12,000 | unchanged: 4,562 placed | unchanged: 4,562 placed | 2,993 synthesized | top release sign-off |
 | ECO: cells added, start cells moved, clock tree | at most 45, none, unchanged | partition: 0 added, removed, resized or moved, 44 nets rerouted (sign-off `frozen`, `goals`); top: routed DEF byte for byte release 1.2's (start check; no frozen check, which can't compare a layout with itself); masks Via1 to Metal4 only (GDS XOR) | -- (partition laid out again; top's routed DEF byte for byte release 1.3's, start check) | -- (new layouts) | ECO sign-off `frozen`, `goals` |
 | DRC, LVS, router violations, antennas | none | none at both levels | none at both levels | none at both levels | sign-off `drc`, `lvs`, `routing`, `antenna` |
-| sign-off verdict with the release bars | SIGNOFF PASS at both levels | `eet_plane_r13` 33 passed (clean clone of 56472f4, again at d2ac154), `tumut_eet_r13` 32 passed (877bc72) | `eet_plane_r14` 33 passed, `tumut_eet_r14` 32 passed (clean clone of 2d7df63) | `--record`: `eet_plane_wide` 31 passed (3c731d4), `tumut_eet_wide` 31 passed (38e998e); `--release`: `eet_plane_wide` 32 passed (f75236d); `tumut_eet_wide` not yet run with `--release` | `--release` sign-off of each level |
+| sign-off verdict with the release bars | SIGNOFF PASS at both levels | `eet_plane_r13` 33 passed (clean clone of 56472f4, again at d2ac154), `tumut_eet_r13` 32 passed (877bc72) | `eet_plane_r14` 33 passed, `tumut_eet_r14` 32 passed (clean clone of 2d7df63) | `--record`: `eet_plane_wide` 31 passed (3c731d4), `tumut_eet_wide` 31 passed (38e998e); `--release`: `eet_plane_wide` 32 passed (f75236d), `tumut_eet_wide` 32 passed (e1b5314), in the project checkout | `--release` sign-off of each level |
 
 ## Building
 
@@ -88,8 +88,8 @@ committed.
 
 ## Open
 
-- Release 2.0: both levels pass sign-off with `--record` (and the partition
-  with `--release`, see the release record); the clean-checkout
+- Release 2.0: both levels pass sign-off with `--record` and `--release`
+  in the project checkout; the clean-checkout
   `make signoff SIGNOFF_FLAGS=--release` has not been run, so no release
   commit is named yet.
 - Release 2.0's partition mutants, after the nine-line `wide` (function
