@@ -95,8 +95,11 @@ Metal4; and where every stream-chain register near a cluster had a full
 scan enable net, the flop takes the nearest scan enable net with a free
 place.
 
-Own checks (f75236d)
---------------------
+Own checks
+----------
+
+On the layouts that both levels' sign-off runs read (partition of 3c731d4,
+top of 38e998e):
 
 ==============================================  ==============================================
 Check                                           Result

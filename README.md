@@ -30,7 +30,7 @@ run. The partition is `eet_plane_r13` or `eet_plane_r14`, and the top is
 release 1.2's routed top with that partition (`tumut_eet_r13`,
 `tumut_eet_r14`). Release 2.0 figures are from the record runs of
 `eet_plane_wide` (checkout 3c731d4) and `tumut_eet_wide` (checkout 38e998e),
-its own checks and hand-off views at f75236d, in
+its own checks and hand-off views on the same layouts, in
 [runs/release_2.0.rst](runs/release_2.0.rst); its clean-checkout release run
 is still to come. "Flat" is both levels' netlists timed together on the
 wires that sign-off extracts. SRAM timing comes from the kit's Liberty at
