@@ -168,9 +168,12 @@ CI
 
 ``.ci/run`` with no home folder, on a clean clone of adafa73: 12 steps
 passed, 0 failed, in 17 min 20 s, beside a top sign-off's RTL check on the
-same machine. The layouts of releases 1.2 to 1.4 left CI for the
-derivative's function checks with mutants (652 s, in the parallel group)
-and its partition through the tree (94 s); ``make signoff`` rebuilds them.
+same machine. Again on a clean clone of bdbf252, with the nine-line
+``wide``: 12 passed, 0 failed, in 20 min 3 s (``function-wide`` 791 s in the
+parallel group, ``flow-wide`` 93 s), the first half beside the top's
+release sign-off. The layouts of releases 1.2 to 1.4 left CI for the
+derivative's function checks with mutants and its partition through the
+tree; ``make signoff`` rebuilds them.
 
 Mutants
 -------
