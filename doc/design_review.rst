@@ -548,14 +548,16 @@ and has run.
      - The outlines are derived from the synthesized netlist and the
        partition's abstract by ``make outline-plane-wide`` and ``make
        outline-top-wide``, which write the committed outline files. They
-       give 1,108,333 um2 (120 core rows, 51.9% once routed) and
+       give 1,108,333 um2 (120 core rows, 52.1% once routed) and
        6,554,890 um2 at a ratio of 1.550, under the limits, and the
        specification states each step.
      - sign-off's ``goals`` (``die_area_um2``, ``die_aspect_ratio``) in
        ``make signoff-plane-wide`` and ``signoff-top-wide``; the
        utilization of the floorplan check in ``make checks-plane-wide``
-     - covered by these targets; no release run of either level is
-       recorded yet
+     - covered by these targets, and by the clean-checkout release run
+       of commit 166ac38 (``make signoff SIGNOFF_FLAGS=--release``):
+       ``goals`` passed at both levels with 1,108,333 um2 and
+       6,554,890 um2 at 1.550, and the floorplan check gave 52.1% routed
    * - 41
      - CI runs near 20 minutes. The derivative at the product's clocks,
        with its mutants, on top of every released level's layout would

@@ -5,11 +5,15 @@ Tumut-EET is built on IHP SG13G2 as one top level, ``tumut_eet``, that holds
 four copies of the hardened partition ``eet_plane``, one per toner plane.
 Releases 1.0 to 1.3 run ``clk_core`` at 115 MHz (8.695 ns), and release 1.4
 is the 135 MHz grade of release 1.3. The two current grades are release 1.3
-and release 1.4, and the README's table gives their targets and results.
+and release 1.4. Release 2.0 is the wide-format derivative of release 1.4's
+function at 115 MHz. The README's table gives the targets and results of
+all three.
 
 =======  =======  ===========================================================  ======================
 Release  Commit   Change                                                       Make target
 =======  =======  ===========================================================  ======================
+2.0      166ac38  wide-format derivative: lines up to 16,376 pixels, two       ``make signoff-2.0``
+                  1024x64 SRAMs per partition, new outlines at both levels     (and ``make signoff``)
 1.4      2d7df63  135 MHz grade, the line store reads the SRAM a cycle         ``make signoff``
                   earlier, the partition is laid out again
 1.3      56472f4  isolated-dot rule, in the partition's metal layers alone     ``make signoff-1.3``
@@ -40,11 +44,22 @@ Release 2.0: the wide-format derivative
 
 Release 2.0 is the wide-format derivative for lines of up to 16,376
 pixels, with two 1024x64 SRAMs in each partition, at the 115 MHz targets
-in new outlines. Both levels pass sign-off with ``--record``
-(``eet_plane_wide`` 31 passed at checkout 3c731d4, ``tumut_eet_wide`` 31
-passed at 38e998e) and with ``--release`` (32 passed each, at f75236d and
-e1b5314), in the project checkout. The clean-checkout ``make signoff SIGNOFF_FLAGS=--release`` has
-not run yet, so no release commit is named. Its figures are in the README's
+in new outlines. Release 2.0 is commit 166ac38. Both levels passed sign-off
+with ``--record`` (``eet_plane_wide`` 31 passed at checkout 3c731d4,
+``tumut_eet_wide`` 31 passed at 38e998e) and with ``--release`` (32 passed
+each, at f75236d and e1b5314) in the project checkout.
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release``, ran whole in
+151 minutes from a clean clone of 166ac38 with an empty build folder. It
+rebuilt every start of the table above and release 1.4's partition
+(050e6016) byte for byte, signed off release 1.4 again (``eet_plane_r14``
+33 passed, ``tumut_eet_r14`` 32 passed), ran the A_DOUT endpoint check,
+laid out release 2.0 (routed DEF SHA-256: partition 4098d654, top
+204e82e1, the same as in the project checkout) and signed off both of its
+levels (``eet_plane_wide`` 32 passed, ``tumut_eet_wide`` 32 passed). It
+ended with "signoff: every step passed" after both releases' own checks,
+benches with the line store checker, and hand-off views and checks. Later
+commits change documents and records. The figures are in the README's
 table and in ``runs/release_2.0.rst``.
 
 It is specified in *Tumut-EET specification*, section Release 2.0: the

@@ -91,6 +91,8 @@ plane  2.0 --record: SIGNOFF PASS                  final    +1.082    0        +
 top    2.0 --record: SIGNOFF PASS                  final    +1.814    0        +0.086  --        0      104,560     release_2.0, 38e998e
 plane  2.0 --release: SIGNOFF PASS                 final    +1.082    0        +0.072  --        0      290,570     release_2.0, f75236d
 top    2.0 --release: SIGNOFF PASS                 final    +1.814    0        +0.086  --        0      104,560     release_2.0, e1b5314
+plane  2.0 --release, clean clone: SIGNOFF PASS    final    +1.082    0        +0.072  --        0      290,570     release_2.0, 166ac38
+top    2.0 --release, clean clone: SIGNOFF PASS    final    +1.814    0        +0.086  --        0      104,560     release_2.0, 166ac38
 =====  ==========================================  =======  ========  =======  ======  ========  =====  ==========  ==========================
 
 Records

@@ -154,7 +154,41 @@ Run                                        Checkout    Verdict
 ``tumut_eet_wide`` ``--record``            38e998e     SIGNOFF PASS, 31 passed
 ``eet_plane_wide`` ``--release``           f75236d     SIGNOFF PASS, 32 passed
 ``tumut_eet_wide`` ``--release``           e1b5314     SIGNOFF PASS, 32 passed
+``eet_plane_wide`` ``--release``, clean    166ac38     SIGNOFF PASS, 32 passed
+``tumut_eet_wide`` ``--release``, clean    166ac38     SIGNOFF PASS, 32 passed
 =========================================  ==========  ================================
+
+Release run
+-----------
+
+Release 2.0 is commit 166ac38. ``make signoff SIGNOFF_FLAGS=--release``
+ran whole from a clean clone of 166ac38 with an empty build folder, in 150
+min 50 s (457 min of user time, the flow pinned at 6 threads). It rebuilt
+the starts of releases 1.0 to 1.3 (routed DEF SHA-256 be6c5a5e, ec689e69,
+4e2e70d9, 6325b895, 32cfa42a, 5a913cf4) and release 1.4's partition
+(050e6016) byte for byte, and laid out release 2.0 as in the project
+checkout (partition 4098d654, base top 2c963bab, top with spares
+204e82e1). Its verdicts and last lines::
+
+    SIGNOFF PASS eet_plane_r14: 33 passed; not applicable: levels
+    SIGNOFF PASS tumut_eet_r14: 32 passed; not applicable: frozen, faults
+    dout endpoints: PASS, 2 SRAMs, 128 pins, 128 endpoints
+    dout endpoints: PASS, 8 SRAMs, 512 pins, 512 endpoints
+    PASS  faults       6 of 6 items passed, 204 s
+    SIGNOFF PASS eet_plane_wide: 32 passed; not applicable: frozen, levels
+    PASS  rtl          6 of 6 items passed, 2711 s
+    SIGNOFF PASS tumut_eet_wide: 32 passed; not applicable: frozen, faults
+    flat: func slow setup worst 1.080 ns total 0.000 ns at u_plane_m/u_pulse_generator.table_code[4]$_DFF_P_/D
+    flat: func fast hold worst 0.062 ns total 0.000 ns at u_decoder.remaining[6]$_DFFE_PP0P_/SCD
+    insertion delay: clk_core: 9315 clock pins, latest 3.268 ns at u_line_timer.lines_left[0]$_DFFE_PP0P_/CLK, PASS
+    12 passed, 0 failed (29.9 s of simulation)
+    signoff-2.0: every step passed
+    signoff: every step passed
+
+The figures of both levels equal those of the project checkout's runs
+(partition setup +1.082 ns, hold +0.072 ns, 11.80 mW; top +1.814 ns,
++0.086 ns, 51.13 mW). The release run covers the nine-line ``wide`` page,
+which came after the project checkout's release runs.
 
 From the top's record run::
 
@@ -178,9 +212,15 @@ tree; ``make signoff`` rebuilds them.
 Mutants
 -------
 
-The partition's sign-off mutants (release run, f75236d): all 28 of 30
-caught (2 proved equivalent), control 18 of 20 (2 set aside by rule),
-line and branch coverage 100%. The survivors:
+The partition's sign-off mutants in the clean release run (166ac38): all
+29 of 30 caught (2 proved equivalent and replaced), control 18 of 20 (2
+set aside by rule), line and branch coverage 100%; survivors 3 (all), 103
+and 109 (control). The top's: all 30 of 30 (2 proved equivalent), control
+18 of 20, survivors 98 and 104, which *Testbenches*, Mutants that survive,
+explains. Survivor 3, ``no_match_code`` without reset, is caught by the
+partition's own bench, which is an extra bench and does not count at a
+release. Earlier, in the project checkout's release run (f75236d): all 28
+of 30, control 18 of 20. The survivors there and since:
 
 - 21: bit 53 of bank 1's captured word inverted into staging. The case
   ``wide``'s whole 16,376-pixel page then had two lines, so bank 1 never
@@ -193,16 +233,21 @@ line and branch coverage 100%. The survivors:
 - 103: ``line_groups > 1`` read as ``> 0`` at a line head, release 1.4's
   survivor, whose extra read reaches only masked pixels; the checker
   catches it (``tests/faults/r14_read_beyond_line.sh``).
-- 109: ``line_start_in`` without reset, which no run tells apart: the
-  register is written in the first cycle after reset, before any line. No
-  better test yet. 3: ``no_match_code`` without reset, caught in the later
-  run.
+- 109: ``line_start_in`` without reset. In reset the register still
+  samples ``pixel_line_start``; a line start left over from the reset marks
+  one stored row, which the page start that every page begins with clears
+  before any pixel is inside. No port behaviour within the specification
+  shows it, and sign-off's proof of the mutant ends at its conflict limit
+  (``mutants/proofs/proof109.log``), so it stays a survivor (*Testbenches*,
+  Mutants that survive). 3: ``no_match_code`` without reset, caught in the
+  later run.
 
 Not done
 --------
 
-- The clean-checkout ``make signoff SIGNOFF_FLAGS=--release`` has not run,
-  so no release commit is named.
+- Mutants 103 and 109 (control) and 3 (all) survive the partition's release
+  run, and 98 and 104 (control) the top's, within the bars (see Mutants).
+
 - Metal density, the inside of the kit's SRAMs and glitch power are not
   checked, as in the product; power is a typical-corner estimate.
 - The spare stage's two new rules were needed by this top alone; release

@@ -28,11 +28,12 @@ of 2d7df63, all recorded in [runs/signoff.csv](runs/signoff.csv),
 [runs/release_1.4.rst](runs/release_1.4.rst), unless a row names another
 run. The partition is `eet_plane_r13` or `eet_plane_r14`, and the top is
 release 1.2's routed top with that partition (`tumut_eet_r13`,
-`tumut_eet_r14`). Release 2.0 figures are from the record runs of
-`eet_plane_wide` (checkout 3c731d4) and `tumut_eet_wide` (checkout 38e998e),
-its own checks and hand-off views on the same layouts, in
-[runs/release_2.0.rst](runs/release_2.0.rst); its clean-checkout release run
-is still to come. "Flat" is both levels' netlists timed together on the
+`tumut_eet_r14`). Release 2.0 (commit 166ac38) figures are from the record
+runs of `eet_plane_wide` (checkout 3c731d4) and `tumut_eet_wide` (checkout
+38e998e), its own checks and hand-off views on the same layouts, and the
+release run of a clean clone of 166ac38, which rebuilt the same layouts
+byte for byte and gave the same figures, in
+[runs/release_2.0.rst](runs/release_2.0.rst). "Flat" is both levels' netlists timed together on the
 wires that sign-off extracts. SRAM timing comes from the kit's Liberty at
 each corner.
 
@@ -60,7 +61,7 @@ each corner.
 | top's own cells (estimate) | about 12,000 | unchanged: 4,562 placed | unchanged: 4,562 placed | 2,993 synthesized | top release sign-off |
 | ECO: cells added, start cells moved, clock tree | at most 45, none, unchanged | partition: 0 added, removed, resized or moved, 44 nets rerouted (sign-off `frozen`, `goals`); top: routed DEF byte for byte release 1.2's (start check; no frozen check, which can't compare a layout with itself); masks Via1 to Metal4 only (GDS XOR) | -- (partition laid out again; top's routed DEF byte for byte release 1.3's, start check) | -- (new layouts) | ECO sign-off `frozen`, `goals` |
 | DRC, LVS, router violations, antennas | none | none at both levels | none at both levels | none at both levels | sign-off `drc`, `lvs`, `routing`, `antenna` |
-| sign-off verdict with the release bars | SIGNOFF PASS at both levels | `eet_plane_r13` 33 passed (clean clone of 56472f4, again at d2ac154), `tumut_eet_r13` 32 passed (877bc72) | `eet_plane_r14` 33 passed, `tumut_eet_r14` 32 passed (clean clone of 2d7df63) | `--record`: `eet_plane_wide` 31 passed (3c731d4), `tumut_eet_wide` 31 passed (38e998e); `--release`: `eet_plane_wide` 32 passed (f75236d), `tumut_eet_wide` 32 passed (e1b5314), in the project checkout | `--release` sign-off of each level |
+| sign-off verdict with the release bars | SIGNOFF PASS at both levels | `eet_plane_r13` 33 passed (clean clone of 56472f4, again at d2ac154), `tumut_eet_r13` 32 passed (877bc72) | `eet_plane_r14` 33 passed, `tumut_eet_r14` 32 passed (clean clone of 2d7df63) | `--record`: `eet_plane_wide` 31 passed (3c731d4), `tumut_eet_wide` 31 passed (38e998e); `--release`: `eet_plane_wide` 32 passed, `tumut_eet_wide` 32 passed (clean clone of 166ac38; before it f75236d, e1b5314) | `--release` sign-off of each level |
 
 ## Building
 
@@ -88,16 +89,16 @@ committed.
 
 ## Open
 
-- Release 2.0: both levels pass sign-off with `--record` and `--release`
-  in the project checkout; the clean-checkout
-  `make signoff SIGNOFF_FLAGS=--release` has not been run, so no release
-  commit is named yet.
-- Release 2.0's partition mutants, after the nine-line `wide` (function
-  run of 0543eff): all 30 of 30 caught, control 18 of 20. Survivor 103
-  (`line_groups > 1` as `> 0`) is release 1.4's, caught by the checker's
-  fault; survivor 109 (`line_start_in` without reset) has no better test
-  yet. The release runs of f75236d had 28 of 30 with survivor 21 (a bank 1
-  data bit), which the nine-line page now catches (fault `r20_bank1_bit`).
+- Release 2.0's partition mutants in its release run (166ac38): all 29 of
+  30 caught, control 18 of 20. Survivor 3 (`no_match_code` without reset)
+  is caught by the partition's own bench, which does not count at a
+  release. Survivor 103 (`line_groups > 1` as `> 0`) is release 1.4's,
+  caught by the checker's fault; survivor 109 (`line_start_in` without
+  reset) shows at no port within the specification, since every page
+  begins with a page start that clears it ([tb/README.rst](tb/README.rst),
+  Mutants that survive), and sign-off's proof of it ends undecided. The
+  runs of f75236d had 28 of 30 with survivor 21 (a bank 1 data bit), which
+  the nine-line page now catches.
 - Release 2.0's twelve top-bench runs take 32 to 34 s one at a time on a
   loaded machine against the design's 20 s, of which the nine-line `wide`
   takes 9 to 12 s. Two of its faults (the bank
