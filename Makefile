@@ -1750,6 +1750,32 @@ layout-top-r14: $(R14_TOP_RESULTS)/6_final.gds
 
 signoff-top-r14: $(R14_TOP_RESULTS)/6_final.gds $(R12_TOP_RESULTS)/tumut_eet_spares.csv $(R14_SRC)/sources.stamp
 	signoff run signoff/tumut_eet_r14.toml -j $(THREADS) --out $(R14_TOP)/signoff $(SIGNOFF_FLAGS)
+# ------------------------------------------------------------------------------
+# Release 1.5: power recovery of the 115 MHz product
+# ------------------------------------------------------------------------------
+
+# The release 1.5 sources are release 1.3's with the patch of eco/release_1.5
+# on top: clock gates on the window, matcher and pulse generator stages, the
+# trapping and framer registers, and each SRAM's inputs held still while it
+# is idle. The testbench and model are release 1.3's, unchanged.
+R15 = build/r15
+R15_SRC = $(R15)/src
+R15_RTL = $(R15_SRC)/rtl
+R15_PATCHES = $(R13_PATCHES) $(sort $(wildcard eco/release_1.5/*.patch))
+
+$(R15_SRC)/sources.stamp: $(TOP_RTL) tb/tb_tumut_eet.sv tb/tb_eet_plane.sv model/eet_model.py model/generate_cases.py \
+    $(R15_PATCHES)
+	rm -rf $(R15_SRC)
+	mkdir -p $(R15_RTL) $(R15_SRC)/tb $(R15_SRC)/model
+	cp $(TOP_RTL) $(R15_RTL)/
+	cp tb/tb_tumut_eet.sv tb/tb_eet_plane.sv $(R15_SRC)/tb/
+	cp model/eet_model.py model/generate_cases.py $(R15_SRC)/model/
+	$(foreach patch,$(R15_PATCHES),patch -s -d $(R15_SRC) -p1 --no-backup-if-mismatch < $(patch)$(newline))
+	touch $@
+
+.PHONY: r15-sources
+r15-sources: $(R15_SRC)/sources.stamp
+
 
 # ------------------------------------------------------------------------------
 # Release 2.0: the wide-format derivative
