@@ -1776,6 +1776,8 @@ $(R15_SRC)/sources.stamp: $(TOP_RTL) tb/tb_tumut_eet.sv tb/tb_eet_plane.sv model
 .PHONY: r15-sources
 r15-sources: $(R15_SRC)/sources.stamp
 
+include tb/release_1.5.mk
+
 
 # ------------------------------------------------------------------------------
 # Release 2.0: the wide-format derivative

@@ -1,0 +1,71 @@
+include = "signoff/eet_plane.limits.toml"
+name = "eet_plane_r15"
+design = "designs/eet_plane_r15.json"
+
+[files]
+synth = "build/eet_plane_r15/synth/eet_plane.v"
+def = "build/eet_plane_r15/results/6_final.def"
+gds = "build/eet_plane_r15/results/6_final.gds"
+
+# Release 1.5 lays the partition out again for power, from release 1.3's RTL
+# with the release 1.5 patch, at 8.695 ns. Its width, pins, pin order and
+# clock pin are release 1.3's; its height comes from the outline script and
+# is held by the locked die-area limit. The layout is new, so there is no
+# [frozen] start.
+#
+# Goals: power at most 9.85 mW, 10% below release 1.3's 10.946 mW and
+# rounded down; 0.30 ns of setup slack kept for a later fix through a spare
+# at the edge of its reach; hold not negative.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.30
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "power_mw"
+max = 9.85
+
+# the spare list, a hand-off view, against the one just built
+[[rebuilt]]
+committed = "handoff/eet_plane_spares_1.5.csv"
+built = "build/eet_plane_r15/results/eet_plane_spares.csv"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eet_plane/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eet_plane/shift.sdc"]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.macro_pin]]
+name = ["u_line_store.g_bank*.u_memory.u_macro/A_DOUT*"]
+reason = "the SRAM Liberty gives A_DOUT a maximum capacitance of 6.4e-14 in picofarad units, below any load; the read data is held to the SDC's limits"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops replace the plain ones after the floorplan and the chains are stitched after global placement; the RTL ties scan_out low"
+
+[[extra_bench]]
+top = "tb_eet_plane"
+files = ["build/r15/src/tb/tb_eet_plane.sv"]
+plusargs = [
+    "+test=reset_values +verilator+rand+reset+2 +verilator+seed+11",
+    "+test=registers",
+    "+test=templates",
+    "+test=resets +verilator+rand+reset+2 +verilator+seed+13",
+    "+test=widths",
+    "+test=isolated +verilator+rand+reset+2 +verilator+seed+17",
+]

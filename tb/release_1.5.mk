@@ -1,0 +1,1 @@
+# Release 1.5 benches, output comparison, faults and activity check
