@@ -1778,6 +1778,75 @@ r15-sources: $(R15_SRC)/sources.stamp
 
 include tb/release_1.5.mk
 
+# The release 1.5 partition: release 1.4's flow settings at the product's
+# clock, in the released width and pins, its height from the outline script
+# (flow/eet_plane_r15), release 1.2's spare clusters. The tree's buffers are
+# 300 um apart, as in release 2.0: at release 1.2's 160 um the trunk from the
+# west clock pin took 22 levels and 260 buffers, which drew 2.3 mW of release
+# 1.3's 10.95 mW.
+R15_PLANE = build/eet_plane_r15
+R15_PLANE_RESULTS = $(R15_PLANE)/results
+R15_PLANE_SDC = constraints/eet_plane/func.sdc
+R15_FLOW_DIR = $(CURDIR)/flow/eet_plane_r15
+R15_PLANE_ARGS = DESIGN_CONFIG=$(R15_FLOW_DIR)/config.mk \
+    POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/eet_plane/spares_place.tcl POST_CTS_TCL=$(CURDIR)/flow/eet_plane/spares_cts.tcl \
+    CTS_MAX_SLEW=0.10 CTS_BUF_DISTANCE=300 SETUP_SLACK_MARGIN=0.1 SKIP_INCREMENTAL_REPAIR=1 ROUTED_SETUP_MARGIN=0.40 \
+    $(R15_FLOW_EXTRA)
+R15_FLOW_EXTRA ?=
+R15_FLOORPLAN_FILES = flow/eet_plane_r15/config.mk flow/eet_plane_r15/outline.mk
+R15_PLANE_FILES = $(R12_PLANE_FILES)
+r15_plane_settings = PLANE=$(1) PLANE_CONFIG=$(2) SYNTH_EFFORT=high PLANE_RTL_DIR=$(R15_RTL) PLANE_SDC=$(R15_PLANE_SDC) \
+    PLANE_FLOORPLAN_EXTRA="$(R15_FLOORPLAN_FILES)" PLANE_FLOW_ARGS='$(R15_PLANE_ARGS) PLANE_SPARES=$(3)' \
+    PLANE_RELEASE_FILES="$(R15_PLANE_FILES)"
+r15_plane_make = $(MAKE) --no-print-directory $(call r15_plane_settings,$(1),$(2),$(3))
+R15_PLANE_MAKE = $(call r15_plane_make,$(R15_PLANE),signoff/eet_plane_r15.toml,1) DFT=build/dft_r15
+
+.PHONY: synth-plane-r15 outline-plane-r15
+synth-plane-r15: $(R15_SRC)/sources.stamp
+	$(R15_PLANE_MAKE) synth-plane
+
+# Recompute the committed outline from the present synthesis.
+outline-plane-r15: synth-plane-r15
+	$(call layout_script,flow/eet_plane_r15/outline.tcl,PLATFORM_DIR=$(PLATFORM_DIR) \
+	    NETLIST=$(R15_PLANE)/synth/eet_plane.v OUTLINE=flow/eet_plane_r15/outline.mk)
+
+# experiments on the partition: R15_EXPERIMENT names the folder,
+# R15_FLOW_EXTRA adds flow settings, R15_EXP_TARGET the last stage
+R15_EXPERIMENT ?= build/exp15
+R15_EXP_TARGET ?= cts-plane
+.PHONY: experiment-r15
+experiment-r15: $(R15_SRC)/sources.stamp
+	$(call r15_plane_make,$(R15_EXPERIMENT),signoff/eet_plane_r15.toml,1) DFT=build/dft_exp15 $(R15_EXP_TARGET)
+
+.PHONY: place-plane-r15 cts-plane-r15 grt-plane-r15 layout-plane-r15 views-plane-r15
+place-plane-r15: $(R15_SRC)/sources.stamp
+	$(R15_PLANE_MAKE) place-plane
+
+cts-plane-r15: $(R15_SRC)/sources.stamp
+	$(R15_PLANE_MAKE) cts-plane
+
+grt-plane-r15: $(R15_SRC)/sources.stamp
+	$(R15_PLANE_MAKE) grt-plane
+
+layout-plane-r15: $(R15_SRC)/sources.stamp
+	$(R15_PLANE_MAKE) finish-plane
+
+views-plane-r15: $(R15_SRC)/sources.stamp
+	$(R15_PLANE_MAKE) views-plane
+
+$(eval $(call spare_lists,$(R15_PLANE),eet_plane))
+
+.PHONY: signoff-plane-r15 spares-plane-r15 checks-plane-r15
+signoff-plane-r15: $(R15_PLANE)/results/eet_plane_spares.csv $(R15_SRC)/sources.stamp
+	$(R15_PLANE_MAKE) signoff-plane
+
+spares-plane-r15: $(R15_PLANE)/results/eet_plane_spares.csv
+	$(call spare_reach,$(R15_PLANE),eet_plane,150)
+
+checks-plane-r15: $(R15_SRC)/sources.stamp
+	$(R15_PLANE_MAKE) check-routed-plane check-floorplan-routed-plane
+	$(R15_PLANE_MAKE) scan-shift-plane xcheck-plane
+
 
 # ------------------------------------------------------------------------------
 # Release 2.0: the wide-format derivative

@@ -1,0 +1,31 @@
+# eet_plane layout settings, release 1.5
+
+export DESIGN_NAME = eet_plane
+export DESIGN_NICKNAME = eet_plane
+export PLATFORM = ihp-sg13g2
+
+R15_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PLANE_FLOW_DIR := $(abspath $(R15_FLOW_DIR)/../eet_plane)
+PROJECT_DIR := $(abspath $(R15_FLOW_DIR)/../..)
+
+export SDC_FILE = $(PROJECT_DIR)/constraints/eet_plane/func.sdc
+
+# libraries and corners
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+export LOAD_ADDITIONAL_FILES = 0
+
+# the product's stages, with release 1.5's outline
+include $(R15_FLOW_DIR)/outline.mk
+include $(PLANE_FLOW_DIR)/floorplan.mk
+include $(PLANE_FLOW_DIR)/place.mk
+include $(PLANE_FLOW_DIR)/cts.mk
+include $(PLANE_FLOW_DIR)/route.mk
