@@ -1847,6 +1847,102 @@ checks-plane-r15: $(R15_SRC)/sources.stamp
 	$(R15_PLANE_MAKE) check-routed-plane check-floorplan-routed-plane
 	$(R15_PLANE_MAKE) scan-shift-plane xcheck-plane
 
+# The release 1.5 top: four release 1.5 partitions in release 1.3's outline,
+# pins and pitch (flow/tumut_eet), with the product's constraints. It is laid
+# out whole in build/tumut_eet_r15_base; its spare clusters then go in on the
+# routed database as in release 1.2, into build/tumut_eet_r15.
+R15_TOP_BASE = build/tumut_eet_r15_base
+R15_TOP = build/tumut_eet_r15
+R15_TOP_RESULTS = $(R15_TOP)/results
+R15_TOP_SDC = constraints/tumut_eet/func.sdc
+r15_top_make = $(MAKE) --no-print-directory TOP=$(1) PLANE=$(R15_PLANE) PLANE_CONFIG=signoff/eet_plane_r15.toml \
+    TOP_CONFIG=signoff/tumut_eet_r15.toml DFT=build/dft_r15 XCHECK_RTL=$(R15_RTL) PLANE_VIEWS=own FLAT_SETUP_MIN=0.30 \
+    PLANE_SHARE_LIMIT=2.8 TOP_SDC=$(R15_TOP_SDC) PLANE_SDC=$(R15_PLANE_SDC) PLANE_RTL_DIR=$(R15_RTL) TOP_RTL_DIR=$(R15_RTL) \
+    $(foreach file,synth/eet_plane.v results/6_final.odb results/6_final.def results/6_final.v results/6_final.gds \
+    results/6_final.spef results/eet_plane.lef results/eet_plane_slow.lib results/eet_plane_typ.lib \
+    results/eet_plane_fast.lib,-o $(R15_PLANE)/$(file))
+R15_TOP_MAKE = $(call r15_top_make,$(R15_TOP)) $(foreach file,synth/tumut_eet.v results/6_final.odb \
+    results/6_final.def results/6_final.v results/6_final.gds results/6_final.spef results/6_final.sdc,-o $(R15_TOP)/$(file))
+R15_TOP_BASE_MAKE = $(call r15_top_make,$(R15_TOP_BASE))
+
+.PHONY: place-top-r15 route-top-r15
+place-top-r15: $(R15_SRC)/sources.stamp
+	$(R15_TOP_BASE_MAKE) place-top
+
+route-top-r15: $(R15_SRC)/sources.stamp
+	$(R15_TOP_BASE_MAKE) finish-top
+
+# spare clusters on the routed top, every start cell locked, as in release 1.2
+R15_TOP_START = $(R15_TOP)/start
+R15_TOP_VIEWS = PLANE_LEF=$(CURDIR)/$(R15_PLANE_RESULTS)/eet_plane.lef PLANE_GDS=$(CURDIR)/$(R15_PLANE_RESULTS)/6_final.gds \
+    PLANE_SLOW_LIB=$(CURDIR)/$(R15_PLANE_RESULTS)/eet_plane_slow.lib PLANE_FAST_LIB=$(CURDIR)/$(R15_PLANE_RESULTS)/eet_plane_fast.lib
+R15_TOP_FLOW = $(call layout_flow,tumut_eet,$(R15_TOP),$(R15_TOP)/synth/tumut_eet.v,$(R15_TOP_SDC))
+$(eval $(call spare_lists,$(R15_TOP),tumut_eet))
+
+ifneq ($(TOP),$(R15_TOP_BASE))
+$(R15_TOP_BASE)/results/6_final.def: $(R15_SRC)/sources.stamp FORCE
+	$(R15_TOP_BASE_MAKE) finish-top
+endif
+
+$(R15_TOP_START)/6_final.odb $(R15_TOP_START)/6_final.def $(R15_TOP_START)/6_final.sdc &: $(R15_TOP_BASE)/results/6_final.def
+	@mkdir -p $(R15_TOP_START)
+	$(foreach file,6_final.odb 6_final.def 6_final.sdc,cmp -s $(R15_TOP_BASE)/results/$(file) $(R15_TOP_START)/$(file) || \
+	    cp $(R15_TOP_BASE)/results/$(file) $(R15_TOP_START)/$(file)$(newline))
+
+$(R15_TOP)/synth/tumut_eet.v: $(R15_TOP_BASE)/results/6_final.def
+	@mkdir -p $(@D)
+	cmp -s $(R15_TOP_BASE)/synth/tumut_eet.v $@ || cp $(R15_TOP_BASE)/synth/tumut_eet.v $@
+
+$(eval $(call stage_key,$(R15_TOP)/keys/spares.key,$(R15_TOP_START)/6_final.odb $(R15_TOP)/synth/tumut_eet.v,$(R12_TOP_FILES) \
+    $(addprefix $(R15_PLANE_RESULTS)/eet_plane,.lef _slow.lib _fast.lib),reach 260))
+
+ifneq ($(TOP),$(R15_TOP))
+$(R15_TOP_RESULTS)/6_1_fill.odb: $(R15_TOP)/keys/spares.key
+	$(R15_TOP_FLOW) run $(R15_TOP_VIEWS) RUN_SCRIPT=$(CURDIR)/flow/tumut_eet/spare_eco.tcl RUN_LOG_NAME_STEM=6_0_spares \
+	    START_ODB=$(CURDIR)/$(R15_TOP_START)/6_final.odb START_SDC=$(CURDIR)/$(R15_TOP_START)/6_final.sdc SPARE_REACH=260
+	grep -h "^spares: .*clusters\|^spares: start cells\|^eco: .*timing on extracted" $(R15_TOP)/logs/6_0_spares.log
+
+$(R15_TOP_RESULTS)/6_final.def $(R15_TOP_RESULTS)/6_final.v &: $(R15_TOP_RESULTS)/6_1_fill.odb
+	cp $(R15_TOP_START)/6_final.sdc $(R15_TOP_RESULTS)/6_1_fill.sdc
+	cp $(R15_TOP_START)/6_final.sdc $(R15_TOP_RESULTS)/6_final.sdc
+	$(R15_TOP_FLOW) do-6_report $(R15_TOP_VIEWS)
+
+$(R15_TOP_RESULTS)/6_final.gds: $(R15_TOP_RESULTS)/6_final.def $(R15_PLANE_RESULTS)/6_final.gds
+	$(R15_TOP_FLOW) do-gds $(R15_TOP_VIEWS)
+endif
+
+.PHONY: layout-top-r15 spares-top-r15 signoff-top-r15
+layout-top-r15: $(R15_TOP_RESULTS)/6_final.gds
+
+spares-top-r15: $(R15_TOP)/results/tumut_eet_spares.csv
+	$(call spare_reach,$(R15_TOP),tumut_eet,300)
+
+signoff-top-r15: $(R15_TOP_RESULTS)/6_final.gds $(R15_TOP)/results/tumut_eet_spares.csv $(R15_SRC)/sources.stamp
+	signoff run signoff/tumut_eet_r15.toml -j $(THREADS) --out $(R15_TOP)/signoff $(SIGNOFF_FLAGS)
+
+# Those calls take the final files as they stand, so what they derive from
+# them (extracted wires, scan netlists, views) is dropped here whenever either
+# level's layout changes.
+$(R15_TOP)/layout.stamp: $(R15_TOP_RESULTS)/6_final.def $(R15_PLANE_RESULTS)/6_final.def
+	rm -rf $(R15_TOP)/extracted $(R15_TOP)/handoff $(R15_TOP)/bad_flat build/dft_r15
+	rm -f $(addprefix $(R15_TOP_RESULTS)/tumut_eet,.gds .lef _slow.lib _typ.lib _fast.lib .v _slow.spef _typ.spef \
+	    _fast.spef _func.sdc _shift.sdc)
+	touch $@
+
+.PHONY: checks-top-r15 handoff-top-r15 rules-inputs-r15
+checks-top-r15: $(R15_TOP_RESULTS)/6_final.gds $(R15_SRC)/sources.stamp $(R15_TOP)/layout.stamp
+	$(R15_TOP_MAKE) check-routed-top extract-top
+	$(R15_TOP_MAKE) flat-timing-top insertion-delay-top test-flat-top test-insertion-share
+	$(R15_TOP_MAKE) scan-shift-top xcheck-top xcheck-rtl
+
+handoff-top-r15: $(R15_TOP_RESULTS)/6_final.gds $(R15_TOP)/layout.stamp
+	$(R15_TOP_MAKE) views-top check-abstract check-handoff-timing test-handoff model-compare
+
+rules-inputs-r15: $(R15_TOP_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory rules-inputs-table RULES_TOP=$(R15_TOP_RESULTS)/6_final.odb \
+	    RULES_PLANE=$(R15_PLANE_RESULTS)/6_final.odb RULES_PLANE_LEF=$(R15_PLANE_RESULTS)/eet_plane.lef \
+	    RULES_TABLE=build/rules/inputs_table_r15
+
 
 # ------------------------------------------------------------------------------
 # Release 2.0: the wide-format derivative
