@@ -1793,7 +1793,7 @@ R15_PLANE_ARGS = DESIGN_CONFIG=$(R15_FLOW_DIR)/config.mk \
     CTS_MAX_SLEW=0.10 CTS_BUF_DISTANCE=300 SETUP_SLACK_MARGIN=0.1 SKIP_INCREMENTAL_REPAIR=1 ROUTED_SETUP_MARGIN=0.40 \
     $(R15_FLOW_EXTRA)
 R15_FLOW_EXTRA ?=
-R15_FLOORPLAN_FILES = flow/eet_plane_r15/config.mk flow/eet_plane_r15/outline.mk
+R15_FLOORPLAN_FILES = flow/eet_plane_r15/config.mk flow/eet_plane_r15/outline.mk flow/eet_plane_r15/reroute.tcl
 R15_PLANE_FILES = $(R12_PLANE_FILES)
 r15_plane_settings = PLANE=$(1) PLANE_CONFIG=$(2) SYNTH_EFFORT=high PLANE_RTL_DIR=$(R15_RTL) PLANE_SDC=$(R15_PLANE_SDC) \
     PLANE_FLOORPLAN_EXTRA="$(R15_FLOORPLAN_FILES)" PLANE_FLOW_ARGS='$(R15_PLANE_ARGS) PLANE_SPARES=$(3)' \
@@ -1846,6 +1846,20 @@ spares-plane-r15: $(R15_PLANE)/results/eet_plane_spares.csv
 checks-plane-r15: $(R15_SRC)/sources.stamp
 	$(R15_PLANE_MAKE) check-routed-plane check-floorplan-routed-plane
 	$(R15_PLANE_MAKE) scan-shift-plane xcheck-plane
+
+# CI's part: the placed netlist proved equal to the release 1.5 RTL, and the
+# early sign-off on the database after the tree, where the spare clock gates
+# go in.
+.PHONY: equiv-plane-r15 early-plane-r15 ci-plane-r15
+equiv-plane-r15: $(R15_SRC)/sources.stamp
+	$(R15_PLANE_MAKE) equiv-plane
+
+early-plane-r15: $(R15_SRC)/sources.stamp
+	$(R15_PLANE_MAKE) cts-plane
+	$(call layout_script,flow/scripts/write_def.tcl,DESIGN_ODB=$(R15_PLANE_RESULTS)/4_cts.odb DEF=$(R15_PLANE)/eet_plane_cts.def)
+	signoff run signoff/eet_plane_r15.toml --early $(R15_PLANE)/eet_plane_cts.def --out $(R15_PLANE)/signoff_early
+
+ci-plane-r15: place-plane-r15 equiv-plane-r15 early-plane-r15
 
 # The release 1.5 top: four release 1.5 partitions in release 1.3's outline,
 # pins and pitch (flow/tumut_eet), with the product's constraints. It is laid
@@ -1942,6 +1956,30 @@ rules-inputs-r15: $(R15_TOP_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory rules-inputs-table RULES_TOP=$(R15_TOP_RESULTS)/6_final.odb \
 	    RULES_PLANE=$(R15_PLANE_RESULTS)/6_final.odb RULES_PLANE_LEF=$(R15_PLANE_RESULTS)/eet_plane.lef \
 	    RULES_TABLE=build/rules/inputs_table_r15
+
+# The top keeps release 1.3's outline and pins: every pin of its abstract
+# (name, direction, use, layer and shape) must equal release 1.3's.
+PIN_COMPARE = python3 flow/checks/compare_pins.py --macro tumut_eet
+
+.PHONY: check-pins-r15 test-check-pins-r15
+check-pins-r15: $(R15_TOP_RESULTS)/6_final.gds $(R15_TOP)/layout.stamp
+	$(R13_TOP_MAKE) $(R13_TOP_RESULTS)/tumut_eet.lef
+	$(R15_TOP_MAKE) $(R15_TOP_RESULTS)/tumut_eet.lef
+	@mkdir -p $(R15_TOP)/reports
+	$(PIN_COMPARE) $(R13_TOP_RESULTS)/tumut_eet.lef $(R15_TOP_RESULTS)/tumut_eet.lef | tee $(R15_TOP)/reports/pins.txt
+
+# Move one pin by a track and rename another in a copy: the check must fail.
+test-check-pins-r15: check-pins-r15
+	@mkdir -p build/pins_bad
+	awk '/^ *PIN / && !moved { pin = 1 } pin && /RECT/ && !moved { $$2 += 0.48; $$4 += 0.48; moved = 1 } { print }' \
+	    $(R15_TOP_RESULTS)/tumut_eet.lef > build/pins_bad/moved.lef
+	awk '/^ *PIN / && !target { target = $$2; sub(target "$$", target "_renamed") } \
+	    target && !renamed && $$1 == "END" && $$2 == target { sub(target "$$", target "_renamed"); renamed = 1 } { print }' \
+	    $(R15_TOP_RESULTS)/tumut_eet.lef > build/pins_bad/renamed.lef
+	for copy in moved renamed; do \
+	  if $(PIN_COMPARE) $(R13_TOP_RESULTS)/tumut_eet.lef build/pins_bad/$$copy.lef; then \
+	    echo "test-check-pins-r15: ERROR the $$copy copy passed"; exit 1; fi; \
+	  echo "test-check-pins-r15: the $$copy copy fails, as it must"; done
 
 
 # ------------------------------------------------------------------------------

@@ -29,3 +29,10 @@ include $(PLANE_FLOW_DIR)/floorplan.mk
 include $(PLANE_FLOW_DIR)/place.mk
 include $(PLANE_FLOW_DIR)/cts.mk
 include $(PLANE_FLOW_DIR)/route.mk
+
+# Sign-off's extraction read the routed wire of this spare tie net in two
+# pieces: it is routed once more before the final database is written, with
+# Metal2 kept off the column from the a21oi pin up to the flop's D.
+export PRE_FINAL_REPORT_TCL = $(R15_FLOW_DIR)/reroute.tcl
+export REROUTE_NETS = spare_c01_tielo_0_net
+export REROUTE_KEEPOUT = Metal2 226.90 40.30 227.20 42.90
