@@ -2061,6 +2061,57 @@ pictures-candidates-wide: $(addprefix place-candidate-wide-,$(R20_CANDIDATES))
 $(foreach candidate,$(R20_CANDIDATES),$(eval place-candidate-wide-$(candidate) grt-candidate-wide-$(candidate) \
     judge-candidate-wide-$(candidate): R20_FLOORPLAN = $(candidate)))
 
+# Routed pictures of release 2.0, drawn from its release layouts alone (the
+# SHA-256 of each DEF is checked): SRAMs and partitions outlined and
+# labelled, cells coloured by unit, and at the top the partition's own cells
+# in each of its instances.
+R20_PLANE_SHA256 = 4098d6546177cc613853f060e1754815a3dbe2d25f5c00394d4d7cbe2ed39f86
+R20_TOP_SHA256 = 204e82e16cbb57274218f4fc5a0d8cda2fb81d82da089fa1595f6f937242ef70
+R20_PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(PLATFORM_DIR)/lef/$(R20_SRAM).lef
+R20_COMMON_UNITS = clock tree=clkbuf_*=ffffff;spare cells=spare_*=50ff50
+R20_PLANE_UNITS = line store=u_line_store.*=3d7dff;window=u_window.*=2fd6d6;matcher=u_matcher.*=ff4d4d;\
+    pulse generator=u_pulse_generator.*=ffa020;configuration=u_registers.*,u_config_gate.*=b36bff;\
+    input and frame delay=valid_in*,inside_in*,line_start_in*,page_start_in*,data_in*,write_in*,address_in*,word_in*,frame_*=ff66cc;\
+    $(R20_COMMON_UNITS)
+R20_TOP_UNITS = stream FIFO=u_fifo.*=c8c8ff;unpacker=u_unpacker.*=ffff40;packet decoder=u_decoder.*=d2b48c;\
+    config registers=u_registers.*=a0a000;line timer=u_line_timer.*=a0522d;resets=u_core_reset.*,u_stream_reset.*=ff00ff;\
+    trapping=u_trapping.*=2e8b57;framer=u_framer.*=ff8c69;$(R20_COMMON_UNITS)
+R20_SRAM_LABELS = u_line_store.g_bank[[]0[]].*=bank 0 SRAM;u_line_store.g_bank[[]1[]].*=bank 1 SRAM
+R20_PLANE_PICTURE = QT_QPA_PLATFORM=offscreen LAYOUT=$(R20_PLANE_RESULTS)/6_final.def SHA256=$(R20_PLANE_SHA256) \
+    WIDTH=2000 LEVELS=2 LEFS="$(R20_PICTURE_LEFS)" UNITS="$(R20_PLANE_UNITS)" MACROS="$(R20_SRAM_LABELS)" \
+    CAPTION="eet_plane_wide, release 2.0, routed"
+R20_TOP_PICTURE = QT_QPA_PLATFORM=offscreen LAYOUT=$(R20_TOP_RESULTS)/6_final.def SHA256=$(R20_TOP_SHA256) \
+    WIDTH=1600 LEVELS=2 LEFS="$(R20_PICTURE_LEFS) $(R20_PLANE_RESULTS)/eet_plane.lef" UNITS="$(R20_TOP_UNITS)" \
+    MACROS="u_plane_c=plane c;u_plane_m=plane m;u_plane_y=plane y;u_plane_k=plane k" LEGEND_TITLE=top \
+    INNER_DEF=$(R20_PLANE_RESULTS)/6_final.def INNER_MASTER=eet_plane INNER_UNITS="$(R20_PLANE_UNITS)" \
+    INNER_MACROS="$(R20_SRAM_LABELS)" INNER_LEGEND_TITLE="each partition" CAPTION="tumut_eet_wide, release 2.0, routed"
+
+.PHONY: picture-plane-wide picture-top-wide test-picture-wide
+picture-plane-wide: $(R20_PLANE_RESULTS)/6_final.def flow/tumut_eet/picture.py
+	$(R20_PLANE_PICTURE) IMAGE=runs/eet_plane_wide_routed.png klayout -zz -r flow/tumut_eet/picture.py
+
+picture-top-wide: $(R20_TOP_RESULTS)/6_final.def $(R20_PLANE_RESULTS)/6_final.def $(R20_PLANE_RESULTS)/eet_plane.lef \
+    flow/tumut_eet/picture.py
+	$(R20_TOP_PICTURE) IMAGE=runs/tumut_eet_wide_routed.png klayout -zz -r flow/tumut_eet/picture.py
+
+# The picture must refuse the partition's DEF under the top's SHA-256, and
+# a unit that no cell belongs to.
+test-picture-wide: $(R20_PLANE_RESULTS)/6_final.def flow/tumut_eet/picture.py
+	@rm -rf build/picture_test && mkdir -p build/picture_test
+	@echo "test-picture-wide: the partition's DEF taken for the top's"
+	@if $(R20_PLANE_PICTURE) SHA256=$(R20_TOP_SHA256) IMAGE=build/picture_test/hash.png \
+	    klayout -zz -r flow/tumut_eet/picture.py > build/picture_test/hash.log 2>&1; then \
+	    echo "test-picture-wide: FAIL, the picture was drawn"; exit 1; fi
+	@grep "not the expected" build/picture_test/hash.log
+	@echo "test-picture-wide: a unit named after a top-level block"
+	@if $(R20_PLANE_PICTURE) UNITS="$(R20_PLANE_UNITS);framer=u_framer.*=ff8c69" IMAGE=build/picture_test/unit.png \
+	    klayout -zz -r flow/tumut_eet/picture.py > build/picture_test/unit.log 2>&1; then \
+	    echo "test-picture-wide: FAIL, the picture was drawn"; exit 1; fi
+	@grep "no cell of the unit" build/picture_test/unit.log
+	@test ! -e build/picture_test/hash.png -a ! -e build/picture_test/unit.png
+	@echo "test-picture-wide: PASS, both were refused"
+
 # the release 2.0 benches with the line store checker, the case wide, faults
 include tb/release_2.0.mk
 
