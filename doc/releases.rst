@@ -62,6 +62,14 @@ benches with the line store checker, and hand-off views and checks. Later
 commits change documents and records. The figures are in the README's
 table and in ``runs/release_2.0.rst``.
 
+The pictures ``runs/eet_plane_wide_routed.png`` and
+``runs/tumut_eet_wide_routed.png`` show the routed partition and top of the
+release run, drawn from their DEFs (SHA-256 4098d654 and 204e82e1) with the
+SRAMs and partitions outlined and labelled and the cells coloured by unit.
+``make picture-plane-wide`` and ``make picture-top-wide`` draw them again
+from the layouts of ``make layout-plane-wide`` and ``make layout-top-wide``,
+and refuse a DEF of any other hash.
+
 It is specified in *Tumut-EET specification*, section Release 2.0: the
 wide-format derivative, and what it changes for your chip is in *Tumut-EET
 integration notes*, section Release 2.0. The review of its plan, with the
@@ -595,6 +603,11 @@ The targets below build and check the releases. Every result lands in
        reach report, sign-off, own checks (flat timing with the flat-only
        constraints), hand-off views and the rule report on both inputs of
        both levels.
+   * - ``make picture-plane-wide``, ``picture-top-wide``,
+       ``test-picture-wide``
+     - The pictures of the routed release 2.0 partition and top, into
+       ``runs/``, and the test that they refuse a DEF of another hash and a
+       unit that no cell belongs to.
    * - ``make test-r20-bench``, ``test-r20-bench-limits``,
        ``test-r20-locked``, ``test-r20-wide-on-r14``, ``test-r20-faults``
      - Release 2.0's benches with the line store checker at 8.695 ns, the

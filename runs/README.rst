@@ -129,3 +129,10 @@ routed levels, ``tumut_eet_eco_cells.png`` the ECO's cells and
 ``eet_plane_r12_spares.png`` the release 1.2 partition's spare clusters and
 ``eet_plane_r13_change.png`` the release 1.3 change, and
 ``eet_plane_r14_routed.png`` the routed release 1.4 partition.
+``eet_plane_wide_routed.png`` and ``tumut_eet_wide_routed.png`` show the
+routed release 2.0 partition and top, drawn by ``make picture-plane-wide``
+and ``make picture-top-wide`` from the release layouts' DEFs (SHA-256
+4098d654 and 204e82e1), with the SRAMs and partitions outlined and labelled
+and the cells coloured by unit. ``eet_plane_wide_west_placed.png`` and
+``eet_plane_wide_corners_placed.png`` are the two release 2.0 floorplans at
+placement.

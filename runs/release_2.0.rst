@@ -95,6 +95,41 @@ Metal4; and where every stream-chain register near a cluster had a full
 scan enable net, the flop takes the nearest scan enable net with a free
 place.
 
+Pictures
+--------
+
+``make picture-plane-wide`` and ``make picture-top-wide`` draw the routed
+layouts of the release run from their DEFs, the partition's (SHA-256
+4098d654) and the top's with its spares (204e82e1), and refuse a DEF with
+any other hash (``make test-picture-wide``). The layouts were laid out again
+for them on a checkout of a695ee3 (``make layout-plane-wide
+views-plane-wide spares-plane-wide``, then ``make layout-top-wide``), and
+both DEFs equal the release run's byte for byte. The SRAMs and partitions are
+outlined and labelled, and the cells are coloured by unit. Only registers and
+SRAMs keep their unit in the flat netlist's names, so every other cell takes
+the unit of most of the cells it drives, nearest first, and a cell that
+drives none of them takes the unit of its drivers. This colours 18,210 of
+the partition's 18,264 connected cells, all but the antenna diodes at its
+pins, and 4,543 of the top's 4,722. The 179 left at the top are the diodes
+on the partitions' pins (133) and the buffers between the top's ports and
+the partitions (46), which belong to no unit.
+
+.. figure:: eet_plane_wide_routed.png
+   :width: 100%
+
+   The routed release 2.0 partition (``make picture-plane-wide``, DEF
+   4098d654): both SRAMs from the west, the line store under bank 0 and
+   the pulse generator under bank 1, the rest of the pulse generator and
+   the matcher in the full-height block to the east.
+
+.. figure:: tumut_eet_wide_routed.png
+   :width: 100%
+
+   The routed release 2.0 top (``make picture-top-wide``, DEF 204e82e1):
+   the four partitions with their own cells, the stream FIFO, unpacker,
+   decoder and configuration registers in the west column, the line timer in
+   the middle channel, trapping and the framer in the east column.
+
 Own checks
 ----------
 
@@ -250,6 +285,8 @@ Not done
 
 - Metal density, the inside of the kit's SRAMs and glitch power are not
   checked, as in the product; power is a typical-corner estimate.
+- The pictures' unit of a cell without a hierarchical name is inferred
+  from the cells it drives and is not checked against the RTL's hierarchy.
 - The spare stage's two new rules were needed by this top alone; release
   1.2's top takes neither (its clean-checkout rebuild is part of ``make
   signoff``).
