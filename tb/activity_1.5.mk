@@ -15,7 +15,7 @@ ACTIVITY_DIR = $(R15_ACTIVITY)/$(ACTIVITY_NAME)
 # release 1.5 adds to release 1.3 and exactly the registers behind each. The
 # top bench is built with the monitor bound in, and only the locked run is
 # made, with its own plusargs. A bench failure stops the check.
-.PHONY: r15-activity-copy check-r15-activity
+.PHONY: r15-activity-copy check-r15-activity test-r15-activity
 r15-activity-copy: $(R15_SRC)/sources.stamp $(R13_SRC)/sources.stamp
 	@mkdir -p $(ACTIVITY_DIR)
 	rm -rf $(ACTIVITY_DIR)/activity.txt $(ACTIVITY_DIR)/table.txt $(ACTIVITY_DIR)/runs
@@ -38,3 +38,8 @@ r15-activity-copy: $(R15_SRC)/sources.stamp $(R13_SRC)/sources.stamp
 # the check on the release 1.5 RTL; the table is build/r15/activity/release/table.txt
 check-r15-activity:
 	$(MAKE) --no-print-directory r15-activity-copy ACTIVITY_NAME=release ACTIVITY_RTL=$(R15_RTL)
+
+# The check must fail on a copy with the window's gate held open and on one
+# whose second SRAM sees its data input move while idle, and pass on the RTL.
+test-r15-activity: $(R15_SRC)/sources.stamp $(R13_SRC)/sources.stamp
+	tests/activity/test_faults.sh
