@@ -59,20 +59,42 @@ proc overlaps_cell {block inst xlo ylo xhi yhi} {
     return 0
 }
 
-# The cell of the net in the row of a wire, nearest to it.
+# The row that holds a box starting at y from xlo to xhi, or NULL.
+proc row_under {block xlo y xhi} {
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$y == [$box yMin] && $xlo >= [$box xMin] && $xhi <= [$box xMax]} {
+            return $row
+        }
+    }
+    return NULL
+}
+
+# The cell of the net in the row of a wire, nearest to it. A wire that
+# climbs from a pin past the top or bottom of its row has no cell in its
+# own row; with TRUNK_MEND_NEXT_ROW set, the nearest cell of the net in the
+# rows next to it is taken then.
 proc nearest_cell {net x y} {
     set nearest ""
     set distance 0
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        if {$y < [$box yMin] || $y > [$box yMax]} continue
-        set gap [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
-        if {$nearest eq "" || $gap < $distance} {
-            set nearest $inst
-            set distance $gap
+    set reaches {0}
+    if {[info exists ::env(TRUNK_MEND_NEXT_ROW)] && $::env(TRUNK_MEND_NEXT_ROW)} {
+        lappend reaches 1
+    }
+    foreach reach $reaches {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            set margin [expr {$reach * [$box dy]}]
+            if {$y < [$box yMin] - $margin || $y > [$box yMax] + $margin} continue
+            set gap [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
+            if {$nearest eq "" || $gap < $distance} {
+                set nearest $inst
+                set distance $gap
+            }
         }
+        if {$nearest ne ""} break
     }
     return $nearest
 }
@@ -152,6 +174,41 @@ foreach line [trunk_offenders] {
         puts [format "eco: %s moved by %.2f um leaves %d wires" [$nearest getName] [expr {double($shift) / $dbu}] $left]
         $nearest setLocation $origin_x $origin_y
         reroute [signal_nets $nearest]
+    }
+
+    # With TRUNK_MEND_NEXT_ROW set, try the free places one and two rows away.
+    if {!$moved && [info exists ::env(TRUNK_MEND_NEXT_ROW)] && $::env(TRUNK_MEND_NEXT_ROW)} {
+        set origin_orient [$nearest getOrient]
+        foreach rows {1 -1 2 -2} {
+            foreach sites {0 1 -1 2 -2 4 -4 8 -8 16 -16} {
+                set shift [expr {$sites * $site_width}]
+                set lift [expr {$rows * [$box dy]}]
+                set row [row_under $block [expr {[$box xMin] + $shift}] [expr {[$box yMin] + $lift}] \
+                    [expr {[$box xMax] + $shift}]]
+                if {$row eq "NULL"} continue
+                if {[overlaps_cell $block $nearest [expr {[$box xMin] + $shift}] [expr {[$box yMin] + $lift}] \
+                        [expr {[$box xMax] + $shift}] [expr {[$box yMax] + $lift}]]} continue
+                $nearest setOrient [$row getOrient]
+                $nearest setLocation [expr {$origin_x + $shift}] [expr {$origin_y + $lift}]
+                set padding_offenders {}
+                if {[lindex [manufacturability::check_padding $block padding_offenders] 1]} {
+                    $nearest setOrient $origin_orient
+                    $nearest setLocation $origin_x $origin_y
+                    continue
+                }
+                reroute [signal_nets $nearest]
+                if {![llength [lsearch -all -index 1 [trunk_offenders] $name]]} {
+                    puts [format "eco: %s moved by %.2f um and %d rows, %s clean" [$nearest getName] \
+                        [expr {double($shift) / $dbu}] $rows $name]
+                    set moved 1
+                    break
+                }
+                $nearest setOrient $origin_orient
+                $nearest setLocation $origin_x $origin_y
+                reroute [signal_nets $nearest]
+            }
+            if {$moved} break
+        }
     }
     if {!$moved} {
         puts "eco: no shift of [$nearest getName] cleared $name"

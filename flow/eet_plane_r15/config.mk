@@ -30,6 +30,10 @@ include $(PLANE_FLOW_DIR)/place.mk
 include $(PLANE_FLOW_DIR)/cts.mk
 include $(PLANE_FLOW_DIR)/route.mk
 
+# The routed clean-up also moves a cell of the next row where a clock trunk
+# wire climbs past its own row, as the new gates' small trees need.
+export TRUNK_MEND_NEXT_ROW = 1
+
 # Sign-off's extraction read the routed wire of this spare tie net in two
 # pieces: it is routed once more before the final database is written, with
 # Metal2 kept off the column from the a21oi pin up to the flop's D.

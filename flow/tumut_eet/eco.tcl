@@ -118,17 +118,27 @@ proc mend {line} {
     set x [expr {round(($xlo + $xhi) / 2 * $dbu)}]
     set y [expr {round(($ylo + $yhi) / 2 * $dbu)}]
 
-    # the net's cells in the row of the wire, nearest first
+    # the net's cells in the row of the wire, nearest first; with
+    # TRUNK_MEND_NEXT_ROW set, those of the rows next to it where the wire
+    # climbs past its row and none is in it
+    set reaches {0}
+    if {[info exists ::env(TRUNK_MEND_NEXT_ROW)] && $::env(TRUNK_MEND_NEXT_ROW)} {
+        lappend reaches 1
+    }
     set candidates {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        if {$y < [$box yMin] || $y > [$box yMax]} continue
-        set gap [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
-        if {$gap < 10 * $dbu} {
-            lappend candidates [list $gap $inst]
+    foreach reach $reaches {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            set margin [expr {$reach * [$box dy]}]
+            if {$y < [$box yMin] - $margin || $y > [$box yMax] + $margin} continue
+            set gap [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
+            if {$gap < 10 * $dbu} {
+                lappend candidates [list $gap $inst]
+            }
         }
+        if {[llength $candidates]} break
     }
     set ordered {}
     foreach entry [lsort -integer -index 0 $candidates] {
