@@ -89,6 +89,13 @@ background_step function-r14 bash -c "make r14-sources test-r14-bench && signoff
 # wide and widths failing on release 1.4, and the partition's design,
 # bench, coverage and mutant checks on the top bench with the case wide.
 background_step function-wide bash -c "make r20-sources test-r20-bench test-r20-locked test-r20-wide-on-r14 && signoff run signoff/eet_plane_wide.toml -j $jobs --only lock,design,bench,coverage,mutants --out build/ci/function_wide"
+
+# Release 1.5's function checks: the locked benches on its RTL, the gated
+# clocks' and idle banks' activity with its failing copies, and both
+# levels' design, bench, coverage and mutant checks, which count the
+# patched lines. Its faults run in the release sign-off (and by make
+# test-r15-faults).
+background_step function-r15 bash -c "make r15-sources test-r15-bench check-r15-activity test-r15-activity && signoff run signoff/eet_plane_r15.toml -j $jobs --only lock,design,bench,coverage,mutants --out build/ci/function_r15_plane && signoff run signoff/tumut_eet_r15.toml -j $jobs --only lock,design,bench,coverage,mutants --out build/ci/function_r15_top"
 finish_steps
 
 # Partition through placement, equivalence and early sign-off
@@ -105,6 +112,10 @@ step layout-eco make layout-eco test-eco-patch
 # make signoff rebuilds byte for byte with their own checks, leave this run
 # to keep it near 20 minutes.
 step flow-wide make ci-plane-wide
+
+# Release 1.5's partition through placement, its equivalence check and the
+# early sign-off after the tree
+step flow-r15 make ci-plane-r15
 
 # Scan shift and reset X checks, and their failing cases
 step scan-and-reset make scan-shift-plane scan-shift-top xcheck test-scan-shift test-xcheck
