@@ -2358,8 +2358,39 @@ signoff:
 	$(call signoff_step,handoff-top-r14); \
 	$(call signoff_step,check-dout-endpoints-r14 test-dout-endpoints); \
 	$(call signoff_step,signoff-2.0); \
+	$(call signoff_step,signoff-1.5 R15_STARTS=built); \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# Release 1.5, the 115 MHz product laid out again for power: release 1.3's
+# levels as the pin comparison's reference, both release 1.5 levels with
+# their spare lists and sign-off, the benches, output comparison and
+# activity check, the own checks, the pin comparison and hand-off views.
+# Within make signoff the starts are already built (R15_STARTS=built).
+.PHONY: signoff-1.5
+signoff-1.5:
+	@failed=""; \
+	if [ "$(R15_STARTS)" != built ]; then \
+	  $(call signoff_step,finish-plane views-plane); \
+	  $(call signoff_step,layout-eco PLANE_VIEWS=own); \
+	  $(call signoff_step,layout-plane-r12); \
+	  $(call signoff_step,views-plane-r12); \
+	  $(call signoff_step,layout-top-r12 $(R12_TOP_RESULTS)/tumut_eet_spares.csv); \
+	  $(call signoff_step,layout-plane-r13); \
+	fi; \
+	$(call signoff_step,views-plane-r13); \
+	$(call signoff_step,layout-top-r13); \
+	$(call signoff_step,layout-plane-r15 views-plane-r15 spares-plane-r15); \
+	$(call signoff_step,signoff-plane-r15); \
+	$(call signoff_step,layout-top-r15 spares-top-r15); \
+	$(call signoff_step,signoff-top-r15); \
+	$(call signoff_step,checks-plane-r15); \
+	$(call signoff_step,test-r15-bench compare-r15-outputs check-r15-activity test-r15-activity); \
+	$(call signoff_step,checks-top-r15 rules-inputs-r15); \
+	$(call signoff_step,check-pins-r15 test-check-pins-r15); \
+	$(call signoff_step,handoff-top-r15); \
+	if [ -n "$$failed" ]; then echo "signoff-1.5: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff-1.5: every step passed"
 
 # Release 2.0, the wide-format derivative, alone: its partition and views,
 # both levels' sign-off, own checks, benches with the line store checker and
