@@ -1,1 +1,48 @@
 # Release 1.5 benches, output comparison, faults and activity check
+
+R15_BENCH = build/tb_r15
+R15_JOBS = 4
+R15_TOP_DESIGN = designs/tumut_eet_r15.json
+R15_PLANE_BENCH = $(R15_SRC)/tb/tb_eet_plane.sv
+R15_PLANE_RUNS = $(R15)/benches/plane.json
+R15_CORE_NS = 8.695
+R15_STREAM_NS = 7.518
+R15_BENCHES ?= top partition
+
+# Name each partition run after its test, as the top's runs are named.
+$(R15_PLANE_RUNS): designs/eet_plane_r15.json signoff/eet_plane_r15.toml
+	@mkdir -p $(@D)
+	python3 -c 'import json, re, sys, tomllib; d = json.load(open(sys.argv[1])); b = [b for b in tomllib.load(open(sys.argv[2], "rb"))["extra_bench"] if b["top"] == "tb_eet_plane"][0]; d["bench"] = dict(top=b["top"], plusargs={re.search(r"test=(\w+)", r)[1]: r for r in b["plusargs"]}); json.dump(d, sys.stdout, indent=2)' \
+	    $< signoff/eet_plane_r15.toml > $@
+
+# The locked top bench and the partition's extra bench on the release 1.5
+# RTL, without the line store checker. Every run must pass, and every top
+# run must show latency 4P + 12 with spread 0. R15_BENCHES picks the benches.
+.PHONY: test-r15-bench
+test-r15-bench: $(R15_SRC)/sources.stamp $(R15_PLANE_RUNS)
+	@case " $(R15_BENCHES) " in *" top "*|*" partition "*) ;; \
+	  *) echo "test-r15-bench: ERROR R15_BENCHES=$(R15_BENCHES) names neither top nor partition"; exit 1;; esac
+ifneq ($(filter top,$(R15_BENCHES)),)
+	@echo "test-r15-bench: building the top bench on release 1.5"
+	$(MAKE) --no-print-directory -C tb build DESIGN=$(CURDIR)/$(R15_TOP_DESIGN) BUILD=$(CURDIR)/$(R15_BENCH) JOBS=$(R15_JOBS)
+	@rm -rf $(R15_BENCH)/runs/top
+	@echo "test-r15-bench: top bench, core clock $(R15_CORE_NS) ns, stream clock $(R15_STREAM_NS) ns"
+	python3 tb/run_bench.py --design $(R15_TOP_DESIGN) --program $(R15_BENCH)/obj/Vtb_tumut_eet \
+	    --logs $(R15_BENCH)/runs/top --jobs $(R15_JOBS) || true
+endif
+ifneq ($(filter partition,$(R15_BENCHES)),)
+	@echo "test-r15-bench: building the partition bench on release 1.5"
+	$(MAKE) --no-print-directory -f tb/Makefile plane-build PLANE_RTL=$(R15_RTL) PLANE_BENCH=$(R15_PLANE_BENCH) \
+	    PLANE_BUILD=$(CURDIR)/$(R15_BENCH)/plane JOBS=$(R15_JOBS)
+	@rm -rf $(R15_BENCH)/runs/plane
+	@echo "test-r15-bench: partition bench, core clock $(R15_CORE_NS) ns"
+	python3 tb/run_bench.py --design $(R15_PLANE_RUNS) --program $(R15_BENCH)/plane/obj/Vtb_eet_plane \
+	    --logs $(R15_BENCH)/runs/plane --jobs $(R15_JOBS) || true
+endif
+	@status=0; \
+	echo "test-r15-bench: verdicts"; \
+	case " $(R15_BENCHES) " in *" top "*) \
+	  tb/judge_clock.sh top $(R15_BENCH)/runs/top 12 $(R15_CORE_NS) $(R15_STREAM_NS) 0 yes || status=1;; esac; \
+	case " $(R15_BENCHES) " in *" partition "*) \
+	  tb/judge_clock.sh partition $(R15_BENCH)/runs/plane 6 $(R15_CORE_NS) none 0 no || status=1;; esac; \
+	exit $$status
