@@ -1,4 +1,4 @@
-# Release 1.5 benches, output comparison, faults and activity check
+# Release 1.5 benches and output comparison
 
 R15_BENCH = build/tb_r15
 R15_JOBS = 4
@@ -46,3 +46,23 @@ endif
 	case " $(R15_BENCHES) " in *" partition "*) \
 	  tb/judge_clock.sh partition $(R15_BENCH)/runs/plane 6 $(R15_CORE_NS) none 0 no || status=1;; esac; \
 	exit $$status
+
+# Every output port of releases 1.3 and 1.5 in every core cycle of every run
+# of both benches, on the same benches and plusargs. R15_AS_IS=yes takes the
+# release 1.5 sources as they stand, for a damaged copy.
+R15_AS_IS ?= no
+
+.PHONY: compare-r15-outputs
+compare-r15-outputs: $(R15_PLANE_RUNS)
+	tests/r15/compare_outputs.sh$(if $(filter yes,$(R15_AS_IS)), --as-is)
+
+# The comparison must find the code register loading a cycle late, which
+# both benches pass.
+.PHONY: test-compare-r15
+test-compare-r15: $(R15_PLANE_RUNS)
+	@status=0; tests/r15/compare_outputs.sh --fault r15_code_late || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "test-compare-r15: PASS, the comparison finds r15_code_late"; \
+	else \
+	  echo "test-compare-r15: FAIL, the comparison ended with status $$status on r15_code_late, 1 expected"; exit 1; \
+	fi
