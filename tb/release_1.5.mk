@@ -1,4 +1,4 @@
-# Release 1.5 benches and output comparison
+# Release 1.5 benches, output comparison and faults
 
 R15_BENCH = build/tb_r15
 R15_JOBS = 4
@@ -46,6 +46,14 @@ endif
 	case " $(R15_BENCHES) " in *" partition "*) \
 	  tb/judge_clock.sh partition $(R15_BENCH)/runs/plane 6 $(R15_CORE_NS) none 0 no || status=1;; esac; \
 	exit $$status
+
+# Each fault puts one new gate's enable a cycle late in a fresh copy of the
+# release 1.5 sources. Some run of either bench must end in BENCH FAIL on it,
+# or, where both benches pass, the output comparison must find an output
+# that differs from release 1.3's. A crash or the watchdog is no verdict.
+.PHONY: test-r15-faults
+test-r15-faults: $(R15_PLANE_RUNS)
+	tests/faults/r15_faults.sh
 
 # Every output port of releases 1.3 and 1.5 in every core cycle of every run
 # of both benches, on the same benches and plusargs. R15_AS_IS=yes takes the
