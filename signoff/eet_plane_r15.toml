@@ -69,3 +69,67 @@ plusargs = [
     "+test=widths",
     "+test=isolated +verilator+rand+reset+2 +verilator+seed+17",
 ]
+
+# Faults of the release 1.5 clock gates in the partition, each the enable of
+# one gate registered so that it acts a cycle late, in the release 1.5 RTL
+# copy. The window's column gate fails the partition bench. A late code
+# stage shows the new NO_MATCH_CODE one cycle late while out_valid is low,
+# which the benches do not judge, so the output comparison with release 1.3
+# catches it. The matcher stages and the pulse table read change no output:
+# the first window after the column gate stops matches no template, so the
+# edge that each of them misses would load the value that it holds. Both
+# benches pass them and every output equals release 1.3's, so they fail
+# this check until they are answered.
+[[fault]]
+name = "r15_column_late"
+build = "make r15-sources && tests/faults/r15_column_late.sh"
+command = "make test-r15-bench R15_BENCHES=partition"
+says = "row 0 pair 0: codes a5a5, expected a5c3"
+
+[[fault]]
+name = "r15_code_late"
+build = "make r15-sources && tests/faults/r15_code_late.sh"
+command = "make compare-r15-outputs R15_AS_IS=yes"
+says = "tb_eet_plane.dut.u_output_trace: out_code 0x3c3c against 0x0"
+
+[[fault]]
+name = "r15_stage_1_pixel_0_late"
+build = "make r15-sources && tests/faults/r15_stage_1_pixel_0_late.sh"
+command = "make compare-r15-outputs R15_AS_IS=yes"
+says = "DIFFERENT"
+
+[[fault]]
+name = "r15_stage_2_pixel_0_late"
+build = "make r15-sources && tests/faults/r15_stage_2_pixel_0_late.sh"
+command = "make compare-r15-outputs R15_AS_IS=yes"
+says = "DIFFERENT"
+
+[[fault]]
+name = "r15_stage_3_pixel_0_late"
+build = "make r15-sources && tests/faults/r15_stage_3_pixel_0_late.sh"
+command = "make compare-r15-outputs R15_AS_IS=yes"
+says = "DIFFERENT"
+
+[[fault]]
+name = "r15_stage_1_pixel_1_late"
+build = "make r15-sources && tests/faults/r15_stage_1_pixel_1_late.sh"
+command = "make compare-r15-outputs R15_AS_IS=yes"
+says = "DIFFERENT"
+
+[[fault]]
+name = "r15_stage_2_pixel_1_late"
+build = "make r15-sources && tests/faults/r15_stage_2_pixel_1_late.sh"
+command = "make compare-r15-outputs R15_AS_IS=yes"
+says = "DIFFERENT"
+
+[[fault]]
+name = "r15_stage_3_pixel_1_late"
+build = "make r15-sources && tests/faults/r15_stage_3_pixel_1_late.sh"
+command = "make compare-r15-outputs R15_AS_IS=yes"
+says = "DIFFERENT"
+
+[[fault]]
+name = "r15_read_late"
+build = "make r15-sources && tests/faults/r15_read_late.sh"
+command = "make compare-r15-outputs R15_AS_IS=yes"
+says = "DIFFERENT"

@@ -80,3 +80,25 @@ scheme = "reset"
 from = ["rst_core_n", "rst_stream_n"]
 modes = ["func"]
 reason = "either pin resets both domains, asserted at once and released through each domain's two-flop reset synchronizer; test_mode bypasses them in shift"
+
+# Faults of the release 1.5 clock gates in the top's trapping and framer,
+# each the enable of one gate registered so that it acts a cycle late, in
+# the release 1.5 RTL copy. Each fails every run of the top bench on codes,
+# and the framer's also on latency.
+[[fault]]
+name = "r15_input_late"
+build = "make r15-sources && tests/faults/r15_input_late.sh"
+command = "make test-r15-bench R15_BENCHES=top"
+says = "codes kymc 96968787b4b4a5a5, expected 9696e1e1b4b4a5a5"
+
+[[fault]]
+name = "r15_result_late"
+build = "make r15-sources && tests/faults/r15_result_late.sh"
+command = "make test-r15-bench R15_BENCHES=top"
+says = "codes kymc 96968787d2d2a5a5, expected 9696e1e1b4b4a5a5"
+
+[[fault]]
+name = "r15_output_late"
+build = "make r15-sources && tests/faults/r15_output_late.sh"
+command = "make test-r15-bench R15_BENCHES=top"
+says = "row 0 pair 0: beam_line_start 0"
