@@ -1819,6 +1819,13 @@ R15_EXP_TARGET ?= cts-plane
 experiment-r15: $(R15_SRC)/sources.stamp
 	$(call r15_plane_make,$(R15_EXPERIMENT),signoff/eet_plane_r15.toml,1) DFT=build/dft_exp15 $(R15_EXP_TARGET)
 
+# The sign-off's power figure of an experiment's routed partition: the
+# release configuration with the experiment's files.
+.PHONY: power-experiment-r15
+power-experiment-r15:
+	sed 's|build/eet_plane_r15/|$(R15_EXPERIMENT)/|' signoff/eet_plane_r15.toml > $(R15_EXPERIMENT)/power.toml
+	signoff run $(R15_EXPERIMENT)/power.toml -j 4 --only power --out $(R15_EXPERIMENT)/so_power | tail -3
+
 .PHONY: place-plane-r15 cts-plane-r15 grt-plane-r15 layout-plane-r15 views-plane-r15
 place-plane-r15: $(R15_SRC)/sources.stamp
 	$(R15_PLANE_MAKE) place-plane
