@@ -1777,6 +1777,7 @@ $(R15_SRC)/sources.stamp: $(TOP_RTL) tb/tb_tumut_eet.sv tb/tb_eet_plane.sv model
 r15-sources: $(R15_SRC)/sources.stamp
 
 include tb/release_1.5.mk
+include flow/checks/power.mk
 
 
 # ------------------------------------------------------------------------------
