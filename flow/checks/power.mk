@@ -1,21 +1,38 @@
-# Power breakdown
+# Power breakdown and layout estimates
 
 # The sign-off's power run writes its database in an older schema than the
-# layout tool reads, so OpenROAD reads the run.
+# layout tool reads, so OpenROAD reads the run. The layout tool reads the
+# flow's own databases and writes them out as DEF for OpenROAD.
 POWER_EXE ?= openroad
 POWER_JOBS ?= 4
 POWER_LIMIT ?= 0.5
 POWER_CORNER = $(CORNER_NAME_typ)
 POWER_CELLS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+POWER_TECH_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 POWER_SCRIPTS = flow/checks/power_inputs.tcl
 
-# each level: its release's sources and the partition in a top
+# each level: its release's sources, the partition in a top, and the
+# flow's own cells and abstracts for the estimate
 POWER_SOURCES_eet_plane_r13 = $(R13_SRC)/sources.stamp
 POWER_SOURCES_tumut_eet_r13 = $(R13_SRC)/sources.stamp
 POWER_SOURCES_eet_plane_r15 = $(R15_SRC)/sources.stamp
 POWER_SOURCES_tumut_eet_r15 = $(R15_SRC)/sources.stamp
 POWER_PARTITION_tumut_eet_r13 = eet_plane_r13
 POWER_PARTITION_tumut_eet_r15 = eet_plane_r15
+POWER_PLANE_LIBS = $(POWER_CELLS) $(PLANE_SRAM)_typ_1p20V_25C.lib
+POWER_PLANE_LEFS = $(POWER_TECH_LEFS) $(PLATFORM_DIR)/lef/$(PLANE_SRAM_NAME).lef
+POWER_LIBS_eet_plane_r13 = $(POWER_PLANE_LIBS)
+POWER_LIBS_eet_plane_r15 = $(POWER_PLANE_LIBS)
+POWER_LIBS_tumut_eet_r13 = $(POWER_CELLS) build/eet_plane_r13/results/eet_plane_typ.lib
+POWER_LIBS_tumut_eet_r15 = $(POWER_CELLS) build/eet_plane_r15/results/eet_plane_typ.lib
+POWER_LEFS_eet_plane_r13 = $(POWER_PLANE_LEFS)
+POWER_LEFS_eet_plane_r15 = $(POWER_PLANE_LEFS)
+POWER_LEFS_tumut_eet_r13 = $(POWER_TECH_LEFS) build/eet_plane_r13/results/eet_plane.lef
+POWER_LEFS_tumut_eet_r15 = $(POWER_TECH_LEFS) build/eet_plane_r15/results/eet_plane.lef
+
+# The release 1.5 top is laid out whole before its spare clusters go in, so
+# its placement, tree and global routing are those of the base layout.
+POWER_STAGES_tumut_eet_r15 = build/tumut_eet_r15_base/results
 
 # power_level LEVEL
 #
@@ -57,3 +74,23 @@ $(foreach level,eet_plane_r13 tumut_eet_r13 eet_plane_r15 tumut_eet_r15,$(eval $
 .PHONY: power-breakdown-r13 power-breakdown-r15
 power-breakdown-r13: build/eet_plane_r13/power/breakdown.rst build/tumut_eet_r13/power/breakdown.rst
 power-breakdown-r15: build/eet_plane_r15/power/breakdown.rst build/tumut_eet_r15/power/breakdown.rst
+
+# power_estimate LEVEL
+#
+# The flow's databases are taken as they are and never built here: the
+# routed one must be there, the earlier stages are estimated where they are.
+define power_estimate
+.PHONY: power-estimate-$(1)
+power-estimate-$(1): build/$(1)/so_power/report.json $(if $(POWER_PARTITION_$(1)),build/$(POWER_PARTITION_$(1))/so_power/report.json)
+	LAYOUT_EXE=$(LAYOUT_EXE) POWER_EXE=$(POWER_EXE) PLATFORM_DIR=$(PLATFORM_DIR) POWER_LIBS="$(POWER_LIBS_$(1))" \
+	    LEFS="$(POWER_LEFS_$(1))" STAGES=$(or $(POWER_STAGES_$(1)),build/$(1)/results) \
+	    flow/checks/power_estimate.sh build/$(1)/so_power build/$(1)/results build/$(1)/power/estimate
+	python3 flow/checks/power_offsets.py --level $(1) --run build/$(1)/so_power --estimates build/$(1)/power/estimate \
+	    --out build/$(1)/power $(if $(POWER_PARTITION_$(1)),--partition eet_plane=build/$(POWER_PARTITION_$(1))/so_power)
+endef
+
+$(foreach level,eet_plane_r13 tumut_eet_r13 eet_plane_r15 tumut_eet_r15,$(eval $(call power_estimate,$(level))))
+
+.PHONY: power-estimate-r13 power-estimate-r15
+power-estimate-r13: power-estimate-eet_plane_r13 power-estimate-tumut_eet_r13
+power-estimate-r15: power-estimate-eet_plane_r15 power-estimate-tumut_eet_r15
