@@ -94,3 +94,11 @@ $(foreach level,eet_plane_r13 tumut_eet_r13 eet_plane_r15 tumut_eet_r15,$(eval $
 .PHONY: power-estimate-r13 power-estimate-r15
 power-estimate-r13: power-estimate-eet_plane_r13 power-estimate-tumut_eet_r13
 power-estimate-r15: power-estimate-eet_plane_r15 power-estimate-tumut_eet_r15
+
+# The tables must fail on damaged copies of a run's instance table: the
+# largest row zeroed, every row 1% low, a row taken out, a power as text.
+# Every row 0.2% low stays inside the limit and passes.
+.PHONY: test-power-breakdown
+test-power-breakdown: build/eet_plane_r15/power/breakdown.rst
+	tests/checks/power_breakdown.sh build/eet_plane_r15/so_power build/eet_plane_r15/power/breakdown \
+	    build/power_test
