@@ -274,9 +274,11 @@ def build(level, run, breakdown, out, limit, partition_runs):
         label = GROUP_LABELS.get(group, f"partitions ({', '.join(sorted(partitions))}, by their own runs)")
         group_rows.append([label, count, mw(internal), mw(switching), mw(leakage), mw(total), share(total, totals[4])])
     group_rows.append(["total", totals[0], mw(totals[1]), mw(totals[2]), mw(totals[3]), mw(totals[4]), "100.0"])
+    # The run's internal and switching figures leave the partitions out.
     checks.compare("groups, total", totals[4], run_total)
-    checks.compare("groups, internal", totals[1], figures["internal_power_mw"] * 1e-3)
-    checks.compare("groups, switching", totals[2], figures["switching_power_mw"] * 1e-3)
+    own = [totals[index] - (sums["partition"][index] if partitions else 0.0) for index in range(5)]
+    checks.compare("groups, internal in the level's own cells", own[1], figures["internal_power_mw"] * 1e-3)
+    checks.compare("groups, switching in the level's own cells", own[2], figures["switching_power_mw"] * 1e-3)
     partition_total = sums["partition"][4] if partitions else 0.0
     checks.compare("report_power total and partitions", float(design["total"]["total_w"]) + partition_total, run_total)
 
