@@ -86,7 +86,7 @@ power-estimate-$(1): build/$(1)/so_power/report.json $(if $(POWER_PARTITION_$(1)
 	    LEFS="$(POWER_LEFS_$(1))" STAGES=$(or $(POWER_STAGES_$(1)),build/$(1)/results) \
 	    flow/checks/power_estimate.sh build/$(1)/so_power build/$(1)/results build/$(1)/power/estimate
 	python3 flow/checks/power_offsets.py --level $(1) --run build/$(1)/so_power --estimates build/$(1)/power/estimate \
-	    --out build/$(1)/power $(if $(POWER_PARTITION_$(1)),--partition eet_plane=build/$(POWER_PARTITION_$(1))/so_power)
+	    --results build/$(1)/results --out build/$(1)/power $(if $(POWER_PARTITION_$(1)),--partition eet_plane=build/$(POWER_PARTITION_$(1))/so_power)
 endef
 
 $(foreach level,eet_plane_r13 tumut_eet_r13 eet_plane_r15 tumut_eet_r15,$(eval $(call power_estimate,$(level))))

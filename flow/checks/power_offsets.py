@@ -3,6 +3,8 @@
 
 import argparse
 import csv
+import hashlib
+import json
 import sys
 from pathlib import Path
 
@@ -31,6 +33,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--run", type=Path, required=True, help="the sign-off power run's folder")
     parser.add_argument("--estimates", type=Path, required=True, help="the estimate sessions' folder")
+    parser.add_argument("--results", type=Path, required=True, help="the flow's results folder")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--partition", action="append", default=[], metavar="CELL=RUN")
     parser.add_argument("--limit", type=float, default=0.5, help="largest error of the run's own sum, in percent")
@@ -44,6 +47,19 @@ def main():
             cell, _, path = item.partition("=")
             _, figures = read_figures(Path(path), FIGURES)
             partitions[cell] = figures["power_mw"] * 1e-3
+        # The estimates mean nothing against a run of another layout.
+        inputs = json.loads((args.run / "report.json").read_text()).get("inputs", {})
+        used = [digest for name, digest in inputs.items() if name.endswith("results/6_final.def")]
+        if len(used) != 1:
+            raise Failure(f"{args.run}/report.json names no routed DEF among its inputs")
+        layout = args.results / "6_final.def"
+        if not layout.is_file():
+            raise Failure(f"no {layout}")
+        digest = hashlib.sha256(layout.read_bytes()).hexdigest()
+        if digest != used[0]:
+            raise Failure(f"the run was made on the DEF {used[0][:8]}, and {layout} is {digest[:8]}: "
+                          f"make the run again")
+        print(f"{tag}: the run and the flow's results share the routed DEF {digest[:8]}")
         rows = read_tsv(args.run / "power" / "instances.tsv")
         own = sum(watts(row) for row in rows if row["cell"] not in partitions)
         count = {cell: sum(1 for row in rows if row["cell"] == cell) for cell in partitions}
