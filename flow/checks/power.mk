@@ -65,7 +65,7 @@ build/$(1)/power/breakdown/sram.tsv: build/$(1)/so_power/report.json flow/checks
 build/$(1)/power/breakdown.rst: build/$(1)/power/breakdown/instances.tsv build/$(1)/power/breakdown/sram.tsv \
     flow/checks/power_tables.py $(if $(POWER_PARTITION_$(1)),build/$(POWER_PARTITION_$(1))/so_power/report.json)
 	python3 flow/checks/power_tables.py --level $(1) --run build/$(1)/so_power --breakdown build/$(1)/power/breakdown \
-	    --out build/$(1)/power --limit $(POWER_LIMIT) \
+	    --out build/$(1)/power --limit $(POWER_LIMIT) --results build/$(1)/results \
 	    $(if $(POWER_PARTITION_$(1)),--partition eet_plane=build/$(POWER_PARTITION_$(1))/so_power)
 endef
 

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import hashlib
 import json
 import re
 import sys
@@ -219,9 +220,26 @@ def instance_powers(rows, partitions):
     return powers
 
 
-def build(level, run, breakdown, out, limit, partition_runs):
+def layout_note(level, run, report, results):
+    """A sentence on the run's routed DEF against the one in the results"""
+    used = [digest for name, digest in report.get("inputs", {}).items() if name.endswith("results/6_final.def")]
+    if results is None or len(used) != 1:
+        return ""
+    layout = results / "6_final.def"
+    if not layout.is_file():
+        return f"The run was made on the routed DEF {used[0][:8]}."
+    digest = hashlib.sha256(layout.read_bytes()).hexdigest()
+    if digest == used[0]:
+        return f"The run was made on the routed DEF {used[0][:8]}, the one in ``{results}``."
+    print(f"power tables: {level}: the run was made on the DEF {used[0][:8]}, and {layout} is now {digest[:8]}")
+    return (f"The run was made on the routed DEF {used[0][:8]}, and the level has been laid out again since "
+            f"(``{layout}`` is {digest[:8]}), so these tables are of the earlier layout.")
+
+
+def build(level, run, breakdown, out, limit, partition_runs, results=None):
     checks = Checks(level, limit)
     report, figures = read_figures(run, FIGURES)
+    note = layout_note(level, run, report, results)
     run_total = figures["power_mw"] * 1e-3
     top = report.get("top", level)
     partitions = {}
@@ -435,6 +453,8 @@ def build(level, run, breakdown, out, limit, partition_runs):
             f"Written by flow/checks/power_tables.py from the sign-off power run in ``{run}``: "
             f"{figures['power_mw']:.3f} mW on the locked workload, typical corner. "
             f"Every table adds up to that figure within {limit}%.", ""]
+    if note:
+        text += [note, ""]
     if partitions:
         text += [f"Each partition's power is the figure of its own power run, as the sign-off takes it: "
                  + ", ".join(f"{cell} {partitions[cell][3] * 1e3:.3f} mW ({partition_runs[cell]})"
@@ -465,6 +485,7 @@ def main():
     parser.add_argument("--limit", type=float, default=0.5, help="largest error of a sum, in percent")
     parser.add_argument("--partition", action="append", default=[], metavar="CELL=RUN",
                         help="a partition cell and the power run whose figure it draws")
+    parser.add_argument("--results", type=Path, help="the flow's results folder, to name a newer layout")
     args = parser.parse_args()
     partition_runs = {}
     for item in args.partition:
@@ -473,7 +494,7 @@ def main():
             parser.error(f"--partition {item}: give CELL=RUN")
         partition_runs[cell] = Path(path)
     try:
-        failed = build(args.level, args.run, args.breakdown, args.out, args.limit, partition_runs)
+        failed = build(args.level, args.run, args.breakdown, args.out, args.limit, partition_runs, args.results)
     except Failure as error:
         print(f"power tables: {args.level}: FAIL, {error}")
         return 1
