@@ -14,8 +14,10 @@ if {[catch {
     report_power -digits 6
     set file [open $out/design.tsv w]
     puts $file "group\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
-    foreach group {total sequential combinational clock macro pad} {values} [lmap {a b c d} [sta::design_power $scene] {list $a $b $c $d}] {
-        puts $file [join [concat $group $values] \t]
+    set values [sta::design_power $scene]
+    foreach group {total sequential combinational clock macro pad} {
+        puts $file [join [concat $group [lrange $values 0 3]] \t]
+        set values [lrange $values 4 end]
     }
 
     # save each leaf instance's power
