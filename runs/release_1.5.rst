@@ -13,34 +13,42 @@ routed, extracted layout at the typical corner.
 Power before and after
 ----------------------
 
-Each figure is the ``--only power`` run of its level, in the main
-checkout at f909efa (``git log -1``, with uncommitted changes to the
-Makefile). The runs were read as they stand in the build folder.
+=========  ============  ============  ===========  ==========
+Level      Release 1.3   Release 1.5   Change       Goal (1.5)
+=========  ============  ============  ===========  ==========
+partition  10.946 mW     8.885 mW      -18.8%       <= 9.85 mW
+top        47.521 mW     38.787 mW     -18.4%       <= 42.76 mW
+=========  ============  ============  ===========  ==========
 
-=============  ===========  =============  ====================  =========================================
-Level          Release 1.3  Release 1.5    Goal (1.5)            Runs
-=============  ===========  =============  ====================  =========================================
-partition      10.946 mW    8.885 mW       <= 9.85 mW            ``eet_plane_r13/so_power`` (DEF
-                                           (-18.8%)              5a913cf4), ``eet_plane_r15/so_power``
-                                                                 (DEF 6e43c215)
-top            no figure    not yet run    <= 42.76 mW           ``tumut_eet_r13/so_power`` (DEF
-                                                                 32cfa42a), ``tumut_eet_r15/so_power``
-=============  ===========  =============  ====================  =========================================
+Each figure is the ``--only power`` run of its level (``build/<level>/so_power``):
 
-The release 1.3 top's power run ended without a figure: the check adds
-each partition's figure from the partition's whole sign-off report, and
-there was none in the build folder when it ran ("macro.report: there is no
-file build/eet_plane_r13/signoff/report.json"). Its instance table holds
-3.737 mW in the top's own cells, and with four times the partition's
-10.946 mW that makes 47.521 mW, the 47.52 mW of the release 1.3 record.
-The breakdown of that top fails on the missing figure, as it must.
+=================  =========  =================================  ========  ==================================
+Run                Figure     Checkout                           DEF       Partition report
+=================  =========  =================================  ========  ==================================
+``eet_plane_r13``  10.946 mW  main, f909efa                      5a913cf4  --
+``tumut_eet_r13``  47.521 mW  main, 66da0dd                      32cfa42a  2ac67670 (``eet_plane_r13``)
+``eet_plane_r15``  8.885 mW   r15power, d84c853                  94e9040b  --
+``tumut_eet_r15``  38.787 mW  r15power, d84c853                  999717c8  5fbe2dcc (``eet_plane_r15``)
+=================  =========  =================================  ========  ==================================
+
+The DEF and partition report columns are the SHA-256 prefixes that each
+run lists among its inputs. The release 1.3 runs are main's, read from its
+build folder; main's checkout had uncommitted changes to the Makefile. The
+first release 1.3 top run ended without a figure, because the partition's
+sign-off report did not exist yet ("macro.report: there is no file
+build/eet_plane_r13/signoff/report.json"); the run above was made after
+it. Main's release 1.5 partition run (f909efa) was of an earlier layout
+(6e43c215) and also gave 8.885 mW; the partition was laid out again, so
+both release 1.5 runs were made in this worktree's build on main's
+current layouts, with inputs equal to those of main's partition record
+run at 3944e63 (8.885 mW).
 
 Partition breakdown
 -------------------
 
-``make power-breakdown-r13 power-breakdown-r15`` on the two partition runs
-(the tables and how they are made are in the checks guide, "Power
-breakdown"). Every table adds up to its run's figure to 0.001%.
+``make power-breakdown-r13 power-breakdown-r15``; the tables and how
+they are made are in the checks guide, "Power breakdown". Every table adds
+up to its run's figure to 0.001%.
 
 =================================  ============  ============  ==========
 Group (report_power's rule)        1.3 (mW)      1.5 (mW)      Change
@@ -69,11 +77,10 @@ spares             0.063         0.060         -0.003
 The new gates open in 80% of the workload's cycles (each matcher stage,
 the window's columns, the pulse generator's read and code stages), and the
 line store's gates of release 1.3 (bank 0's capture, staging and write
-data) in 22 to 23%. The register clock pins
-draw 0.578 mW less. The clock tree draws 0.279 mW more, all of it switching
-power of its nets (1.803 against 1.320 mW), with 593 buffers against 584:
-the release 1.5 tree is built with its buffers 300 um apart, and the gated
-subtrees are new.
+data) in 22 to 23%. The register clock pins draw 0.578 mW less. The clock
+tree draws 0.279 mW more, all of it switching power of its nets (1.803
+against 1.320 mW), with 593 buffers against 584: the release 1.5 tree is
+built with its buffers 300 um apart, and the gated subtrees are new.
 
 Nearly nine tenths of the drop is in the line store's SRAMs:
 
@@ -95,46 +102,74 @@ states falls by about three quarters. In this workload the duties add up
 exactly as reads and writes only in enabled cycles would (0.2299 + 0.2186 =
 0.4485). Weighed by those cycles instead of by the product, bank 0's
 ``A_CLK`` would draw 3.870 mW in release 1.3 and 3.848 mW in release 1.5
-(an estimate by hand from the Liberty's energies, not a run). The sign-off's
-figure keeps the product, and the release 1.5 figure meets its goal by it.
-Weighed by the cycles, the partition would draw about 11.62 against
-11.14 mW, 4% less.
+(an estimate by hand from the Liberty's energies, not a run). The
+sign-off's figure keeps the product, and release 1.5 meets its goals by
+it. Weighed by the cycles, the partition would draw about 11.62 against
+11.14 mW (4% less) and the top about 50.20 against 47.80 mW (5% less,
+above the top's goal).
+
+Top breakdown
+-------------
+
+Each partition counts with its own run's figure, as the sign-off adds it,
+so the top's own cells are all that the top's tables split further:
+
+=================================  ============  ============  ==========
+Top's own cells                    1.3 (mW)      1.5 (mW)      Change
+=================================  ============  ============  ==========
+clock: tree buffers, clock gates   1.453         1.244         -0.209
+sequential                         2.138         1.865         -0.273
+combinational                      0.146         0.140         -0.006
+partitions (4 x the partition)     43.784        35.538        -8.246
+total                              47.521        38.787        -8.734
+=================================  ============  ============  ==========
+
+The trapping's input and result gates and the framer's output gate open in
+74% of the cycles and hold 225 registers. The ungated core clock keeps 160
+registers against 389, and its registers and tree fall from 3.100 to
+1.579 mW. Of the units, the
+trapping falls from 0.766 to 0.594 mW and the framer from 0.313 to
+0.247 mW.
 
 Layout estimates
 ----------------
 
-``make power-estimate-r13 power-estimate-r15`` on the flow's databases,
-with the run's activity, against the run's figure:
+``make power-estimate-r13 power-estimate-r15``: OpenROAD's report_power on
+the flow's databases with the flow's parasitics and the run's activity,
+against the run's figure in the level's own cells (the top's partitions
+apart). Each run and the flow's results share their routed DEF.
 
-==================================  ==============  =============  ==============  =============
-Stage, parasitics                   1.3 estimate    offset         1.5 estimate    offset
-==================================  ==============  =============  ==============  =============
-placed, placement estimate          --              --             10.941 mW       +23.1%
-after the tree, placement estimate  --              --             8.999 mW        +1.3%
-globally routed, global routing     --              --             8.762 mW        -1.4%
-routed, placement estimate          11.044 mW       +0.9%          8.999 mW        +1.3%
-routed, the flow's own SPEF         10.978 mW       +0.3%          8.918 mW        +0.4%
-==================================  ==============  =============  ==============  =============
+==================================  ============  ============  ============  ============
+Stage, parasitics                   Partition     Partition     Top 1.3       Top 1.5
+                                    1.3           1.5
+==================================  ============  ============  ============  ============
+sign-off, own cells                 10.946 mW     8.885 mW      3.737 mW      3.249 mW
+placed, placement estimate          --            +23.1%        --            -12.2%
+after the tree, placement estimate  --            +1.3%         --            +1.3%
+globally routed, global routing     --            -1.4%         --            +0.5%
+routed, placement estimate          +0.9%         +1.3%         +3.4%         +3.1%
+routed, the flow's own SPEF         +0.3%         +0.4%         -0.4%         -0.1%
+==================================  ============  ============  ============  ============
 
-From the tree on, OpenROAD's report_power on the flow's wires stays within
-1.5% of the sign-off, so an idea can be judged there. Before the tree it
-reads 23% high, nearly all of it in the registers' internal power (7.225
-against 3.314 mW after the tree): each clock still reaches its registers
-as one unbuffered net. Release 1.3's partition is a metal edit of release 1.2's
-routed layout and has no earlier stages of its own. The layout tool's own
-report_power reads 12 to 18% low on the same databases (17.0% low on the
-run's own DEF and SPEF), and is not used for judging.
-
-Release 1.3's top has only its routed database: the estimate gives
-3.865 mW in the top's own cells on the placement estimate (+3.4%) and
-3.721 mW on the flow's SPEF (-0.4%) against the instance table's 3.737 mW.
+From the tree on, the estimate stays within 1.5% of the sign-off at the
+partition and within 3.4% at the top, so an idea can be judged there.
+Before the tree the partition reads 23% high, nearly all of it in the
+registers' internal power (7.225 against 3.314 mW after the tree), where
+each clock still reaches its registers as one unbuffered net, and the top
+reads 12% low. The release 1.5 top's earlier stages are those of its base
+layout, before the spare clusters. Release 1.3's partition is a metal edit
+of release 1.2's layout, and its top is release 1.2's, so neither has
+earlier stages of its own. The layout tool's own report_power reads 16 to
+22% low from the tree on, and 17.0% low on the partition run's own DEF and
+SPEF, and is not used for judging.
 
 Not run or open
 ---------------
 
-* The release 1.5 top's power run has not been read yet, and the release
-  1.3 top's run has no figure; both tops' tables wait for those runs.
-* The SRAM's read states weighed by duty products (above) are an estimate
-  by hand and change no check.
+* The SRAM's read states weighed by cycles (above) are an estimate by hand
+  and change no figure. Whether the goals hold under that weighting is
+  open.
 * The activity comes from a simulation without cell delays, so glitch
   power is left out at every stage, as in the sign-off.
+* A unit's share of the unnamed logic cells is read from their
+  connections, not from the RTL.
