@@ -1,0 +1,175 @@
+Release 1.5: power recovery of the 115 MHz product
+==================================================
+
+Release 1.5 lays release 1.3's product out again for at least 10% less
+power, at release 1.3's clock, outlines and pins, from release 1.3's RTL
+with the release 1.5 patch (clock gates on the window, each matcher stage,
+the pulse generator's read and code stages, the trapping and framer
+registers, and each SRAM's inputs held at zero while idle). Its goals are
+9.85 mW for the partition and 42.76 mW for the top. Power is the figure of
+the sign-off's ``power`` check: the locked workload's activity on the
+routed, extracted layout at the typical corner.
+
+Power before and after
+----------------------
+
+=========  ============  ============  ===========  ==========
+Level      Release 1.3   Release 1.5   Change       Goal (1.5)
+=========  ============  ============  ===========  ==========
+partition  10.946 mW     8.885 mW      -18.8%       <= 9.85 mW
+top        47.521 mW     38.787 mW     -18.4%       <= 42.76 mW
+=========  ============  ============  ===========  ==========
+
+Each figure is the ``--only power`` run of its level (``build/<level>/so_power``):
+
+=================  =========  =================================  ========  ==================================
+Run                Figure     Checkout                           DEF       Partition report
+=================  =========  =================================  ========  ==================================
+``eet_plane_r13``  10.946 mW  main, f909efa                      5a913cf4  --
+``tumut_eet_r13``  47.521 mW  main, 66da0dd                      32cfa42a  2ac67670 (``eet_plane_r13``)
+``eet_plane_r15``  8.885 mW   r15power, d84c853                  94e9040b  --
+``tumut_eet_r15``  38.787 mW  r15power, d84c853                  999717c8  5fbe2dcc (``eet_plane_r15``)
+=================  =========  =================================  ========  ==================================
+
+The DEF and partition report columns are the SHA-256 prefixes that each
+run lists among its inputs. The release 1.3 runs are main's, read from its
+build folder; main's checkout had uncommitted changes to the Makefile. The
+first release 1.3 top run ended without a figure, because the partition's
+sign-off report did not exist yet ("macro.report: there is no file
+build/eet_plane_r13/signoff/report.json"); the run above was made after
+it. Main's release 1.5 partition run (f909efa) was of an earlier layout
+(6e43c215) and also gave 8.885 mW; the partition was laid out again, so
+both release 1.5 runs were made in this worktree's build on main's
+current layouts, with inputs equal to those of main's partition record
+run at 3944e63 (8.885 mW).
+
+Partition breakdown
+-------------------
+
+``make power-breakdown-r13 power-breakdown-r15``; the tables and how
+they are made are in the checks guide, "Power breakdown". Every table adds
+up to its run's figure to 0.001%.
+
+=================================  ============  ============  ==========
+Group (report_power's rule)        1.3 (mW)      1.5 (mW)      Change
+=================================  ============  ============  ==========
+clock: tree buffers, clock gates   2.510         2.833         +0.323
+sequential                         3.951         3.408         -0.543
+of which register clock pins       3.684         3.106         -0.578
+combinational                      1.024         1.003         -0.021
+macro (three SRAMs)                3.461         1.641         -1.820
+total                              10.946        8.885         -2.061
+=================================  ============  ============  ==========
+
+=================  ============  ============  ==========
+Unit               1.3 (mW)      1.5 (mW)      Change
+=================  ============  ============  ==========
+u_line_store       4.229         2.371         -1.858
+u_matcher          3.303         2.896         -0.407
+u_window           0.450         0.402         -0.048
+u_pulse_generator  0.371         0.348         -0.023
+eet_plane          0.149         0.149         0
+u_registers        0.008         0.007         -0.001
+clock tree         2.370         2.649         +0.279
+spares             0.063         0.060         -0.003
+=================  ============  ============  ==========
+
+The new gates open in 80% of the workload's cycles (each matcher stage,
+the window's columns, the pulse generator's read and code stages), and the
+line store's gates of release 1.3 (bank 0's capture, staging and write
+data) in 22 to 23%. The register clock pins draw 0.578 mW less. The clock
+tree draws 0.279 mW more, all of it switching power of its nets (1.803
+against 1.320 mW), with 593 buffers against 584: the release 1.5 tree is
+built with its buffers 300 um apart, and the gated subtrees are new.
+
+Nearly nine tenths of the drop is in the line store's SRAMs:
+
+==============================  ============  ============
+SRAM part (uW)                  1.3           1.5
+==============================  ============  ============
+bank 0, ``A_CLK``               3,199.5       1,593.6
+bank 0, other pins, leakage     46.4          46.4
+banks 1 and 2, each             107.5         0.4
+==============================  ============  ============
+
+Banks 1 and 2 are idle through the whole workload, and with their inputs
+held at zero they draw only leakage. Bank 0's ``A_CLK`` power is the
+Liberty's energy of each state of ``A_MEN``, ``A_WEN`` and ``A_REN``,
+weighed by the product of the three pins' duties. Release 1.3 holds
+``A_REN`` as the inverse of ``A_WEN`` in every cycle (duty 0.770), and
+release 1.5 only in enabled cycles (duty 0.219), so the weight of the read
+states falls by about three quarters. In this workload the duties add up
+exactly as reads and writes only in enabled cycles would (0.2299 + 0.2186 =
+0.4485). Weighed by those cycles instead of by the product, bank 0's
+``A_CLK`` would draw 3.870 mW in release 1.3 and 3.848 mW in release 1.5
+(an estimate by hand from the Liberty's energies, not a run). The
+sign-off's figure keeps the product, and release 1.5 meets its goals by
+it. Weighed by the cycles, the partition would draw about 11.62 against
+11.14 mW (4% less) and the top about 50.20 against 47.80 mW (5% less,
+above the top's goal).
+
+Top breakdown
+-------------
+
+Each partition counts with its own run's figure, as the sign-off adds it,
+so the top's own cells are all that the top's tables split further:
+
+=================================  ============  ============  ==========
+Top's own cells                    1.3 (mW)      1.5 (mW)      Change
+=================================  ============  ============  ==========
+clock: tree buffers, clock gates   1.453         1.244         -0.209
+sequential                         2.138         1.865         -0.273
+combinational                      0.146         0.140         -0.006
+partitions (4 x the partition)     43.784        35.538        -8.246
+total                              47.521        38.787        -8.734
+=================================  ============  ============  ==========
+
+The trapping's input and result gates and the framer's output gate open in
+74% of the cycles and hold 225 registers. The ungated core clock keeps 160
+registers against 389, and its registers and tree fall from 3.100 to
+1.579 mW. Of the units, the
+trapping falls from 0.766 to 0.594 mW and the framer from 0.313 to
+0.247 mW.
+
+Layout estimates
+----------------
+
+``make power-estimate-r13 power-estimate-r15``: OpenROAD's report_power on
+the flow's databases with the flow's parasitics and the run's activity,
+against the run's figure in the level's own cells (the top's partitions
+apart). Each run and the flow's results share their routed DEF.
+
+==================================  ============  ============  ============  ============
+Stage, parasitics                   Partition     Partition     Top 1.3       Top 1.5
+                                    1.3           1.5
+==================================  ============  ============  ============  ============
+sign-off, own cells                 10.946 mW     8.885 mW      3.737 mW      3.249 mW
+placed, placement estimate          --            +23.1%        --            -12.2%
+after the tree, placement estimate  --            +1.3%         --            +1.3%
+globally routed, global routing     --            -1.4%         --            +0.5%
+routed, placement estimate          +0.9%         +1.3%         +3.4%         +3.1%
+routed, the flow's own SPEF         +0.3%         +0.4%         -0.4%         -0.1%
+==================================  ============  ============  ============  ============
+
+From the tree on, the estimate stays within 1.5% of the sign-off at the
+partition and within 3.4% at the top, so an idea can be judged there.
+Before the tree the partition reads 23% high, nearly all of it in the
+registers' internal power (7.225 against 3.314 mW after the tree), where
+each clock still reaches its registers as one unbuffered net, and the top
+reads 12% low. The release 1.5 top's earlier stages are those of its base
+layout, before the spare clusters. Release 1.3's partition is a metal edit
+of release 1.2's layout, and its top is release 1.2's, so neither has
+earlier stages of its own. The layout tool's own report_power reads 16 to
+22% low from the tree on, and 17.0% low on the partition run's own DEF and
+SPEF, and is not used for judging.
+
+Not run or open
+---------------
+
+* The SRAM's read states weighed by cycles (above) are an estimate by hand
+  and change no figure. Whether the goals hold under that weighting is
+  open.
+* The activity comes from a simulation without cell delays, so glitch
+  power is left out at every stage, as in the sign-off.
+* A unit's share of the unnamed logic cells is read from their
+  connections, not from the RTL.
