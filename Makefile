@@ -1785,14 +1785,18 @@ include flow/checks/power.mk
 # (flow/eet_plane_r15), release 1.2's spare clusters. The tree's buffers are
 # 300 um apart, as in release 2.0: at release 1.2's 160 um the trunk from the
 # west clock pin took 22 levels and 260 buffers, which drew 2.3 mW of release
-# 1.3's 10.95 mW.
+# 1.3's 10.95 mW, and on release 1.5's RTL 160 um gave 9.022 mW against
+# 8.885. The tree aims at a register clock slew of 0.15 ns at the slow
+# corner (0.10 before), 86.5 ps at the typical one against sign-off's
+# 150 ps, which took the partition from 8.885 to 8.618 mW; 0.20 ns gave
+# 8.704 mW and left a trunk wire below Metal4.
 R15_PLANE = build/eet_plane_r15
 R15_PLANE_RESULTS = $(R15_PLANE)/results
 R15_PLANE_SDC = constraints/eet_plane/func.sdc
 R15_FLOW_DIR = $(CURDIR)/flow/eet_plane_r15
 R15_PLANE_ARGS = DESIGN_CONFIG=$(R15_FLOW_DIR)/config.mk \
     POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/eet_plane/spares_place.tcl POST_CTS_TCL=$(CURDIR)/flow/eet_plane/spares_cts.tcl \
-    CTS_MAX_SLEW=0.10 CTS_BUF_DISTANCE=300 SETUP_SLACK_MARGIN=0.1 SKIP_INCREMENTAL_REPAIR=1 ROUTED_SETUP_MARGIN=0.40 \
+    CTS_MAX_SLEW=0.15 CTS_BUF_DISTANCE=300 SETUP_SLACK_MARGIN=0.1 SKIP_INCREMENTAL_REPAIR=1 ROUTED_SETUP_MARGIN=0.40 \
     $(R15_FLOW_EXTRA)
 R15_FLOW_EXTRA ?=
 R15_FLOORPLAN_FILES = flow/eet_plane_r15/config.mk flow/eet_plane_r15/outline.mk flow/eet_plane_r15/reroute.tcl
