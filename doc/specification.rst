@@ -1141,3 +1141,144 @@ abstracts' outlines and pin positions, at both levels, and the top's Metal5
 period of 33 bands. If you time the block flat, you need
 ``constraints/tumut_eet/flat_func_wide.sdc``. *Tumut-EET integration notes*,
 section Release 2.0, gives the details.
+
+Release 1.5: power recovery
+---------------------------
+
+Release 1.5 is release 1.3's 115 MHz product laid out again for lower power.
+Its function, ports, clocks, modes, constraints, outline, pins and targets
+are release 1.3's. The levels are ``eet_plane_r15`` and ``tumut_eet_r15``,
+and the RTL is release 1.3's with one more patch,
+``eco/release_1.5/rtl.patch``, which adds clock gates and holds the idle
+SRAMs' inputs still. ``TEMPLATES`` stays 64.
+
+Where the power is
+~~~~~~~~~~~~~~~~~~
+
+The sign-off's power check gives release 1.3 10.946 mW in each partition and
+47.521 mW at the top, of which 3.737 mW is in the top's own cells. Its
+instance table, summed by unit (``make power-breakdown-r13``), shows where
+the partition's power goes:
+
+=====================  ========  ===========================================
+Unit                   mW        Why
+=====================  ========  ===========================================
+line store             4.229     three SRAMs: bank 0 ``A_CLK`` 3.20 mW; the
+                                 two idle banks 0.11 mW each, because every
+                                 write-back word reached their data inputs
+matcher                3.303     520 registers on the ungated root clock
+                                 (2.57 mW), loaded in every cycle
+clock tree             2.370     584 buffers; the root tree from the west
+                                 clock pin had 22 levels of buffers 160 um
+                                 apart
+window, pulse          0.821     registers on the root clock
+generator
+other                  0.223     registers, configuration, spares
+=====================  ========  ===========================================
+
+The registers on the ungated root clock (755 of them) load in every cycle,
+also in line blanking and page gaps, where the window is white and the
+matcher computes the same result again.
+
+Goals
+~~~~~
+
+Both goals are 90% of release 1.3's figure, rounded down, so that meeting
+one is at least 10% less:
+
+=========  ================  ===============  ========
+Level      Release 1.3       90%              Goal
+=========  ================  ===============  ========
+partition  10.946 mW         9.851 mW         9.85 mW
+top        47.521 mW         42.769 mW        42.76 mW
+=========  ================  ===============  ========
+
+With each partition at its goal, the four take 39.40 mW, so the top's own
+cells may take at most 3.36 mW, 10% less than release 1.3's 3.737 mW.
+Splitting the top's goal as 4 x 9.85 mW plus 90% of 3.737 mW would give
+42.79 mW, above 42.769 mW. Setup keeps +0.30 ns at the slow corner at both
+levels and flat, for a later fix through a spare at the edge of its reach,
+and hold is not negative at either corner.
+
+Changes
+~~~~~~~
+
+Clock gates. Each new gate is the kit's latch-based gate behind
+``eet_clock_gate``, with its test enable on ``scan_en``, so every register
+shifts in ``shift``. Each enable is a register or a decode that is high in
+every edge in which the gate's registers can load a new value:
+
+===========================  ==========  ===================================================
+Gate                         Registers   Enable
+===========================  ==========  ===================================================
+window columns               120         a black pixel comes in, the five edges after one,
+                                         and reset
+matcher stage 1, 2, 3        each pixel  the stage before loaded in the edge before; stage 2
+                                         also after a write of a template enable or the
+                                         tolerance
+pulse generator read, code   each        the stage before loaded in the edge before, or its
+                                         table or ``NO_MATCH_CODE`` was written
+trapping input, result       225 with    a valid pair comes in, or the input registers
+framer output                the framer  hold one; the framer when a pair comes in or goes
+                                         out
+===========================  ==========  ===================================================
+
+The stage enables are set in reset, so every stage loads in reset and in the
+edges after it, as in release 1.3. *Testbenches*, section Release 1.5,
+lists the gates by instance.
+
+SRAM inputs. Each bank's address and data inputs are held at zero while
+another bank is accessed (``bank_select``, updated at each access), and its
+``A_WEN`` and ``A_REN`` are low outside its own access cycles. In the
+kit's Liberty every ``A_DIN`` and ``A_BM`` edge costs energy whether or not
+``A_MEN`` is high.
+
+Clock tree. The partition's tree places its buffers 300 um apart (release
+1.3: 160 um) and aims at a register clock slew of 0.15 ns at the slow
+corner (release 1.3: 0.10 ns). Each was judged by the sign-off's power
+figure of a routed experiment on the release 1.5 RTL: 160 um gave
+9.022 mW against 8.885 mW, and the slew of 0.15 ns took the partition to
+8.618 mW at a typical clock slew of 86.5 ps (sign-off allows 150 ps). A
+slew of 0.20 ns gave 8.704 mW and buffers 450 um apart gained nothing.
+The Metal4 and Metal5 trunk rule is kept. The routed clean-up moves a cell
+of the next row where a trunk wire climbs past its row, which the new
+gates' small trees needed.
+
+Cell sizing was not changed beyond the flow's own repair, which sizes for
+the slack margins.
+
+Measured power
+~~~~~~~~~~~~~~
+
+The sign-off's figures, at the typical corner on the locked ``workload``
+run, are in the README's table and in the run record *Release 1.5: power
+recovery*, with the breakdown before and after by group, unit, clock-gate
+group and SRAM pin. Note that the sign-off weighs each SRAM state of
+``A_MEN``, ``A_WEN`` and ``A_REN`` by the product of the three pins'
+duties. Release 1.5 drives ``A_REN`` only in read cycles, so the product
+reads the read states about three quarters low, and most of the
+partition's measured drop in the SRAMs rests on that weighting. The
+project's own estimate weighs the states by the cycles counted in the same
+run (``make power-cycles-r15``); its figures are in the run record.
+
+Outline
+~~~~~~~
+
+The partition keeps the released width of 2,403.36 um, its pins in the
+released order on the west and east edges and its clock pin on Metal5 on
+the west edge. The outline script (``make outline-plane-r15``) takes the
+synthesized area, release 1.4's growth to the routed stage (1.154) and 52%
+of the core less the three SRAMs. It gives 113 rows, over the locked die
+area of 1,037,100 um², so it keeps 112 core rows, release 1.3's outline of
+2,403.36 x 430.92 um, where the routed partition reaches 51.8%. The top
+keeps its released outline of 3,024 x 1,890 um, its pins and the partition
+pitch of 453.60 um, with channels of 22.68 um. ``make check-pins-r15``
+compares every pin of the top's abstract with release 1.3's.
+
+For the integrator
+~~~~~~~~~~~~~~~~~~
+
+Release 1.5 drops in where release 1.3 sits: the same outline, pins,
+clocks, modes and constraint files. The views are new, since both levels
+are laid out again. *Tumut-EET integration notes*, section Release 1.5,
+gives the details.
