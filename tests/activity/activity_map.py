@@ -70,6 +70,10 @@ def load(path):
             tolerated = gate.setdefault("tolerated", {})
             tolerated["after"] = expand_names(tolerated.get("after", []))
             tolerated["while"] = expand_names(tolerated.get("while", []))
+            withheld = gate.setdefault("withheld", {})
+            withheld["read_by"] = expand_names(withheld.get("read_by", []))
+            if withheld["read_by"] and not withheld.get("reason"):
+                raise ValueError(f"{module}: gate {name} names its readers without a reason")
         banks = expand_all(level.get("banks", {}))
         for name in level.get("accessed", []):
             if name not in banks:
@@ -173,6 +177,45 @@ def clocked_registers(text, clock):
     return names - {"begin", "end", "if", "else"}
 
 
+def check_readers(modules, level_module, module, name, registers, readers):
+    # Everything that reads the registers, through any chain of assigns, must be a block on a reader's clock.
+    text = modules[module]
+    clocks = set()
+    for reader in readers:
+        owner, instance = resolve(modules, level_module, reader)
+        found = instances(modules, owner).get(instance, ("", {}))
+        if owner != module or found[0] != GATE_MODULE:
+            return [f"{level_module}: {reader}, which reads {name}'s registers, is not a clock gate in {module}"]
+        clocks.add(found[1].get("gated_clock", ""))
+
+    def mentions(expression, names):
+        return any(re.search(r"\b" + re.escape(item) + r"\b", expression) for item in names)
+
+    derived = set(registers)
+    assigns = re.findall(r"\bassign\s+(\w+)[^=;]*=([^;]*);", text)
+    assigns += re.findall(r"\bwire\b\s*(?:\[[^\]]*\]\s*)?(\w+)\s*=([^;]*);", text)
+    while True:
+        more = {target for target, expression in assigns if mentions(expression, derived)} - derived
+        if not more:
+            break
+        derived |= more
+    problems = []
+    for block in always_blocks(text):
+        body = text[block["start"]:block["end"]]
+        body = re.sub(r"((?:^|;|\bbegin\b|\belse\b|\))\s*)\w+(\s*\[[^\]]*\])*\s*<=", r"\1",
+                      body.split(")", 1)[1], flags=re.M)
+        if mentions(body, derived) and block["clock"] not in clocks:
+            problems.append(f"{level_module}: {name}'s registers are read on {block['clock']}, not by a named reader")
+    for instance, (_, connections) in instances(modules, module).items():
+        if any(mentions(expression, derived) for expression in connections.values()):
+            problems.append(f"{level_module}: {name}'s registers reach the instance {instance}")
+    header = text[:re.search(r"\)\s*;", text).end()] if re.search(r"\)\s*;", text) else ""
+    for output in re.findall(r"\boutput\b[^;,)]*?(\w+)\s*(?=[,)])", header):
+        if output in derived:
+            problems.append(f"{level_module}: {name}'s registers reach the output {output}")
+    return problems
+
+
 def check_rtl(levels, rtl, base_rtl):
     # The map must name every gate that release 1.5 adds, and each gate's registers exactly.
     modules = read_modules(rtl)
@@ -207,8 +250,145 @@ def check_rtl(levels, rtl, base_rtl):
                 owner, instance = resolve(modules, level["module"], source)
                 if instances(modules, owner).get(instance, ("",))[0] != GATE_MODULE:
                     problems.append(f"{level['module']}: {source}, after which {name} may open, is not a clock gate")
+            if gate["withheld"]["read_by"]:
+                problems += check_readers(modules, level["module"], module, name, expected,
+                                          gate["withheld"]["read_by"])
     for module, instance in sorted(added - covered):
         problems.append(f"new clock gate {instance} in {module} is not in the map")
     if problems:
         raise ValueError("\n".join(problems))
     return sorted(added)
+
+
+# Bypass copies of the gated registers
+
+BYPASS = "_bypass"
+
+
+def blank_comments(text):
+    # comments become spaces, so that positions and lines stay those of the file
+    def blank(match):
+        return re.sub(r"[^\n]", " ", match.group(0))
+
+    return re.sub(r"/\*.*?\*/|//[^\n]*", blank, text, flags=re.S)
+
+
+def scope_at(text, position):
+    # the module and the labels of the begin blocks around a position
+    stack = []
+    module = None
+    for word in re.finditer(r"\bmodule\s+(\w+)|\bendmodule\b|\bbegin\b(?:\s*:\s*(\w+))?|\bend\b", text[:position]):
+        token = word.group(0)
+        if token.startswith("module"):
+            module, stack = word.group(1), []
+        elif token == "endmodule":
+            module, stack = None, []
+        elif token.startswith("begin"):
+            stack.append(word.group(2))
+        elif stack:
+            stack.pop()
+    return module, tuple(label for label in stack if label)
+
+
+def always_blocks(text):
+    # every always block on a rising edge: start, end, clock, registers and scope
+    blocks = []
+    for match in re.finditer(r"\balways\s*@\s*\(\s*posedge\s+(\w+)\b[^)]*\)", text):
+        end = statement_end(text, match.end())
+        body = text[match.end():end]
+        registers = set(re.findall(r"(?:^|;|\bbegin\b|\belse\b|\))\s*(\w+)\s*(?:\[[^\]]*\]\s*)*<=", body, re.M))
+        registers -= {"begin", "end", "if", "else"}
+        blocks.append(dict(start=match.start(), end=end, clock=match.group(1), registers=frozenset(registers),
+                           scope=scope_at(text, match.start())))
+    return blocks
+
+
+def rename_loads(body, registers):
+    # point the loads of the registers at their bypass copies, and leave every read
+    for register in registers:
+        body = re.sub(r"((?:^|;|\bbegin\b|\belse\b|\))\s*)" + register + r"(\s*(?:\[[^\]]*\]\s*)*<=)",
+                      r"\g<1>" + register + BYPASS + r"\g<2>", body, flags=re.M)
+    return body
+
+
+def declaration_end(text, module, scope, register):
+    # where a bypass copy of the register can be declared: after its own declaration
+    best = None
+    for match in re.finditer(r"\breg\b\s*(?:signed\s*)?(?:\[[^\]]*\]\s*)?((?:\w+\s*,\s*)*)" + register + r"\b", text):
+        found_module, found_scope = scope_at(text, match.start())
+        if found_module != module or scope[:len(found_scope)] != found_scope:
+            continue
+        if best is None or len(found_scope) >= len(best[1]):
+            best = (match, found_scope)
+    if best is None:
+        raise ValueError(f"{module}: no declaration of {register} around scope {'.'.join(scope) or 'top'}")
+    match = best[0]
+    header = re.search(r"\bmodule\s+" + module + r"\b", text)
+    body_start = header.start() + re.search(r"\)\s*;", text[header.start():]).end() if header else 0
+    if match.start() < body_start:
+        # a port: declare the copy at the start of the module's body
+        return body_start
+    return text.index(";", match.end()) + 1
+
+
+def bypass_sources(levels, rtl, base_rtl):
+    # Every file of the RTL, with a bypass copy of each register behind a mapped gate: release 1.3's own
+    # block for the register, clocked as it was there and loading <register>_bypass. The copies drive
+    # nothing in the design.
+    modules = read_modules(rtl)
+    files = {path.name: path.read_text() for path in sorted(Path(rtl).glob("*.v"))}
+    base_files = {path.name: blank_comments(path.read_text()) for path in sorted(Path(base_rtl).glob("*.v"))}
+    owners = {}
+    for name, text in files.items():
+        for match in re.finditer(r"\bmodule\s+(\w+)", blank_comments(text)):
+            owners[match.group(1)] = name
+    insertions = {}
+    declared = set()
+    copied = []
+    done = set()
+    for level in levels:
+        for gate_name, gate in level["gates"].items():
+            module, instance = resolve(modules, level["module"], gate_name)
+            if (module, instance) in done:
+                continue
+            done.add((module, instance))
+            connections = instances(modules, module)[instance][1]
+            gated, source = connections.get("gated_clock", ""), connections.get("clock", "")
+            name = owners.get(module)
+            if name is None or name not in base_files:
+                raise ValueError(f"{module}: no file of it in both {rtl} and {base_rtl}")
+            text = blank_comments(files[name])
+            base = base_files[name]
+            gated_blocks = [block for block in always_blocks(text) if block["clock"] == gated]
+            base_blocks = [block for block in always_blocks(base)
+                           if block["clock"] == source and block["scope"][0] == module]
+            if not gated_blocks:
+                raise ValueError(f"{module}: no register on {gated}, the clock of {instance}")
+            for block in gated_blocks:
+                matches = [other for other in base_blocks
+                           if other["scope"] == block["scope"] and other["registers"] == block["registers"]]
+                if not matches:
+                    raise ValueError(f"{module}: no block on {source} in {base_rtl} loads "
+                                     f"{sorted(block['registers'])} in {'.'.join(block['scope'][1]) or 'its top'}")
+                # blocks of one scope that load the same registers pair in their order
+                other = matches[0]
+                base_blocks.remove(other)
+                body = rename_loads(base[other["start"]:other["end"]], block["registers"])
+                loads = {register for found in always_blocks(body) for register in found["registers"]}
+                if loads != {register + BYPASS for register in block["registers"]}:
+                    raise ValueError(f"{module}: the bypass copy loads {sorted(loads)}")
+                insertions.setdefault(name, []).append((block["end"], "\n\n    " + body))
+                for register in sorted(block["registers"]):
+                    if register + BYPASS in text:
+                        raise ValueError(f"{module}: {register}{BYPASS} is already a name in {rtl}")
+                    position = declaration_end(text, module, block["scope"][1], register)
+                    if (name, position, register) not in declared:
+                        declared.add((name, position, register))
+                        insertions[name].append((position, f"\n    var type({register}) {register}{BYPASS};"))
+                copied.append((module, sorted(block["registers"])))
+    for name, items in insertions.items():
+        text = files[name]
+        for position, addition in sorted(items, key=lambda item: item[0], reverse=True):
+            text = text[:position] + addition + text[position:]
+        files[name] = text
+    return files, copied
