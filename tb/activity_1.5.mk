@@ -13,16 +13,18 @@ ACTIVITY_DIR = $(R15_ACTIVITY)/$(ACTIVITY_NAME)
 
 # The monitor is written from the map, which must name every clock gate that
 # release 1.5 adds to release 1.3 and exactly the registers behind each. The
-# top bench is built with the monitor bound in, and only the locked run is
-# made, with its own plusargs. A bench failure stops the check.
+# top bench is built on a copy of the RTL in which release 1.3's block of each
+# gated register also loads a bypass copy of it, with the monitor bound in,
+# and only the locked run is made, with its own plusargs. A bench failure
+# stops the check.
 .PHONY: r15-activity-copy check-r15-activity test-r15-activity
 r15-activity-copy: $(R15_SRC)/sources.stamp $(R13_SRC)/sources.stamp
 	@mkdir -p $(ACTIVITY_DIR)
 	rm -rf $(ACTIVITY_DIR)/activity.txt $(ACTIVITY_DIR)/table.txt $(ACTIVITY_DIR)/runs
 	python3 tests/activity/monitor.py $(R15_ACTIVITY_MAP) --rtl $(ACTIVITY_RTL) --base-rtl $(R13_RTL) \
-	    --report $(ACTIVITY_DIR)/activity.txt --out $(ACTIVITY_DIR)/monitor.sv
+	    --report $(ACTIVITY_DIR)/activity.txt --bypass-rtl $(ACTIVITY_DIR)/bypass_rtl --out $(ACTIVITY_DIR)/monitor.sv
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["files"] = [f.replace(sys.argv[2] + "/", sys.argv[3] + "/", 1) for f in d["files"]]; d["bench"]["files"].append(sys.argv[4]); json.dump(d, sys.stdout, indent=2)' \
-	    $(R15_ACTIVITY_DESIGN) $(R15_RTL) $(ACTIVITY_RTL) $(ACTIVITY_DIR)/monitor.sv > $(ACTIVITY_DIR)/design.json.new
+	    $(R15_ACTIVITY_DESIGN) $(R15_RTL) $(ACTIVITY_DIR)/bypass_rtl $(ACTIVITY_DIR)/monitor.sv > $(ACTIVITY_DIR)/design.json.new
 	cmp -s $(ACTIVITY_DIR)/design.json.new $(ACTIVITY_DIR)/design.json \
 	    && rm $(ACTIVITY_DIR)/design.json.new || mv $(ACTIVITY_DIR)/design.json.new $(ACTIVITY_DIR)/design.json
 	@echo "r15-activity: building the top bench on $(ACTIVITY_RTL) with the monitor"

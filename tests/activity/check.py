@@ -27,14 +27,16 @@ def parse(path):
         words = rest.split()
         fields = {key: value for key, value in FIELD.findall(rest)}
         try:
-            counts = {key: int(value) for key, value in fields.items() if key not in ("module", "shown")}
+            counts = {key: int(value) for key, value in fields.items() if key not in ("module", "shown", "withheld_shown", "read_shown")}
         except ValueError:
             problems.append(f"{path}:{number}: a count is not a number: {line[:80]}")
             continue
         if kind == "LEVEL":
             entry["level"] = dict(counts, module=fields.get("module"))
         elif kind == "GATE":
-            entry["gates"][words[0]] = dict(counts, shown=fields.get("shown", ""))
+            entry["gates"][words[0]] = dict(counts, shown=fields.get("shown", ""),
+                                            withheld_shown=fields.get("withheld_shown", ""),
+                                            read_shown=fields.get("read_shown", ""))
         elif kind == "BANK":
             entry["banks"][words[0]] = counts
         elif kind == "PIN":
@@ -46,6 +48,10 @@ def parse(path):
 
 def number(value):
     return f"{value:,}"
+
+
+def cycles_shown(text):
+    return ", ".join(item.replace("@", " at ").replace("us", " us") for item in text.split(",") if item)
 
 
 def judge(levels, pins, found):
@@ -66,21 +72,32 @@ def judge(levels, pins, found):
                 continue
             for name, gate in level["gates"].items():
                 counts = entry["gates"].get(name)
-                keys = ("edges", "required", "tolerated", "unneeded")
+                keys = ("edges", "required", "tolerated", "unneeded", "withheld", "read", "disagreed")
                 if not counts or any(key not in counts for key in keys):
                     failures.append(f"{short} {name}: gate not found in the report")
                     continue
-                edges, required, tolerated, unneeded = (counts[key] for key in keys)
-                gate_rows.append((short, name, edges, required, tolerated, unneeded, edges / total))
+                edges, required, tolerated, unneeded, withheld, read, disagreed = (counts[key] for key in keys)
+                readers = gate["withheld"]["read_by"]
+                gate_rows.append((short, name, edges, required, tolerated, unneeded, withheld,
+                                  read if readers else None, edges / total))
                 if edges != required + tolerated + unneeded:
                     failures.append(f"{short} {name}: {edges} edges are not {required} + {tolerated} + {unneeded}")
                 if required == 0:
                     failures.append(f"{short} {name}: no register behind the gate loaded a new value in the run")
                 if unneeded:
-                    first = ", ".join(item.replace("@", " at ").replace("us", " us")
-                                      for item in counts["shown"].split(",") if item)
                     failures.append(f"{short} {name}: {number(unneeded)} edges load nothing new and fall outside "
-                                    f"the gate's tolerance, first at core cycles {first}")
+                                    f"the gate's tolerance, first at core cycles {cycles_shown(counts['shown'])}")
+                if withheld and not readers:
+                    failures.append(f"{short} {name}: {number(withheld)} loads withheld, the gate closed where "
+                                    "release 1.3's register would load a new value, first at core cycles "
+                                    f"{cycles_shown(counts['withheld_shown'])}")
+                if read:
+                    failures.append(f"{short} {name}: at {number(read)} edges a reader took a value that the gate "
+                                    "had withheld, first at core cycles "
+                                    f"{cycles_shown(counts['read_shown'])}")
+                if disagreed:
+                    failures.append(f"{short} {name}: at {number(disagreed)} open edges the bypass copy differs "
+                                    "from what the registers loaded, so the withheld count cannot be trusted")
             for bank in level["banks"]:
                 counts = entry["banks"].get(bank)
                 if not counts or "idle" not in counts or "accesses" not in counts:
@@ -129,11 +146,13 @@ def table(title, run, gate_rows, bank_rows, pins, total, reset_cycles):
     lines = [title, "", f"Run: {run}, {number(total)} core cycles ({reset_cycles} in reset).", ""]
     lines.append("Clock gates")
     lines.append("")
-    header = f"{'level':10s} {'gate':40s} {'edges':>8s} {'required':>9s} {'tolerated':>10s} {'unneeded':>9s} {'open':>7s}"
+    header = (f"{'level':10s} {'gate':40s} {'edges':>8s} {'required':>9s} {'tolerated':>10s} {'unneeded':>9s} "
+              f"{'withheld':>9s} {'read':>6s} {'open':>7s}")
     lines += [header, "-" * len(header)]
-    for short, name, edges, required, tolerated, unneeded, share in gate_rows:
+    for short, name, edges, required, tolerated, unneeded, withheld, read, share in gate_rows:
+        shown = "-" if read is None else number(read)
         lines.append(f"{short:10s} {name:40s} {number(edges):>8s} {number(required):>9s} {number(tolerated):>10s} "
-                     f"{number(unneeded):>9s} {100 * share:6.1f}%")
+                     f"{number(unneeded):>9s} {number(withheld):>9s} {shown:>6s} {100 * share:6.1f}%")
     lines += ["", "SRAM banks", ""]
     pin_names = " ".join(pin.removeprefix("A_") for pin in pins)
     header = (f"{'level':10s} {'bank':24s} {'idle cycles':>11s} {'accesses':>9s} {'edges while idle':>16s} "
@@ -169,6 +188,11 @@ def main():
     for level in levels:
         for name, gate in level["gates"].items():
             lines.append(f"{level['module']} {name}: {tolerance(gate['tolerated'])}")
+    lines += ["", "Withheld loads that count only when read", ""]
+    for level in levels:
+        for name, gate in level["gates"].items():
+            if gate["withheld"]["read_by"]:
+                lines.append(f"{level['module']} {name}: read by " + ", ".join(gate["withheld"]["read_by"]))
     verdict = "FAIL" if failures else "PASS"
     lines += ["", f"Verdict: {verdict}"] + [f"  {failure}" for failure in failures]
     Path(arguments.table).write_text("\n".join(lines) + "\n")

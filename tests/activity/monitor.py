@@ -5,13 +5,13 @@ import argparse
 import sys
 from pathlib import Path
 
-from activity_map import check_rtl, load
+from activity_map import BYPASS, bypass_sources, check_rtl, load
 
 SHOWN = 5
 
 
-def concatenation(module, paths):
-    return "{" + ", ".join(f"{module}.{path}" for path in paths) + "}"
+def concatenation(module, paths, suffix=""):
+    return "{" + ", ".join(f"{module}.{path}{suffix}" for path in paths) + "}"
 
 
 def mask(indices, width):
@@ -22,8 +22,8 @@ def mask(indices, width):
 def gate_part(level, add):
     module = level["module"]
     gate_names = list(level["gates"])
-    sources = sorted({source for gate in level["gates"].values() for source in gate["tolerated"]["after"]}
-                     - set(gate_names))
+    sources = sorted({source for gate in level["gates"].values()
+                      for source in gate["tolerated"]["after"] + gate["withheld"]["read_by"]} - set(gate_names))
     clock_names = gate_names + sources
     clocks = len(clock_names)
 
@@ -44,6 +44,18 @@ def gate_part(level, add):
     add("    longint            unneeded [GATES];")
     add("    longint            shown_cycle [GATES][SHOWN];")
     add("    realtime           shown_time [GATES][SHOWN];")
+    add("    bit [GATES-1:0]    stale = '0;")
+    add("    bit [GATES-1:0]    stale_before;")
+    add("    bit [GATES-1:0]    withheld_now;")
+    add("    bit [GATES-1:0]    read_now;")
+    add("    bit [GATES-1:0]    disagreed_now;")
+    add("    longint            withheld [GATES];")
+    add("    longint            read [GATES];")
+    add("    longint            disagreed [GATES];")
+    add("    longint            withheld_cycle [GATES][SHOWN];")
+    add("    realtime           withheld_time [GATES][SHOWN];")
+    add("    longint            read_cycle [GATES][SHOWN];")
+    add("    realtime           read_time [GATES][SHOWN];")
     add("")
 
     # gated clocks
@@ -62,6 +74,8 @@ def gate_part(level, add):
         registers = concatenation(module, level["gates"][name]["registers"])
         add(f"    wire  [$bits({registers})-1:0] state_{index} = {registers};")
         add(f"    logic [$bits({registers})-1:0] state_before_{index};")
+        bypass = concatenation(module, level["gates"][name]["registers"], BYPASS)
+        add(f"    wire  [$bits({registers})-1:0] bypass_{index} = {bypass};")
     add("")
 
     def sample(add):
@@ -73,6 +87,7 @@ def gate_part(level, add):
 
     def judge(add):
         add("        // edges of each gate")
+        add("        stale_before = stale;")
         add("        for (int index = 0; index < CLOCKS; index++) begin")
         add("            opened[index] = rises[index] != rises_seen[index];")
         add("            rises_seen[index] = rises[index];")
@@ -92,6 +107,15 @@ def gate_part(level, add):
             excuse = " || ".join(terms) or "1'b0"
             add(f"        changed[{index}] = state_{index} != state_before_{index};")
             add(f"        excused[{index}] = {excuse};")
+            add(f"        stale[{index}] = !in_reset && bypass_{index} != state_{index};")
+            add(f"        withheld_now[{index}] = !opened[{index}] && stale[{index}];")
+            add(f"        disagreed_now[{index}] = opened[{index}] && bypass_{index} != state_{index};")
+            readers = level["gates"][name]["withheld"]["read_by"]
+            if readers:
+                indices = {clock_names.index(reader) for reader in readers}
+                add(f"        read_now[{index}] = stale_before[{index}] && |(opened & {mask(indices, clocks)});")
+            else:
+                add(f"        read_now[{index}] = 1'b0;")
         add("        for (int gate = 0; gate < GATES; gate++) if (opened[gate]) begin")
         add("            edges[gate]++;")
         add("            if (changed[gate])")
@@ -106,6 +130,23 @@ def gate_part(level, add):
         add("                unneeded[gate]++;")
         add("            end")
         add("        end")
+        add("        for (int gate = 0; gate < GATES; gate++) begin")
+        add("            if (withheld_now[gate]) begin")
+        add("                if (withheld[gate] < SHOWN) begin")
+        add("                    withheld_cycle[gate][withheld[gate]] = cycles;")
+        add("                    withheld_time[gate][withheld[gate]] = $realtime;")
+        add("                end")
+        add("                withheld[gate]++;")
+        add("            end")
+        add("            if (read_now[gate]) begin")
+        add("                if (read[gate] < SHOWN) begin")
+        add("                    read_cycle[gate][read[gate]] = cycles;")
+        add("                    read_time[gate][read[gate]] = $realtime;")
+        add("                end")
+        add("                read[gate]++;")
+        add("            end")
+        add("            disagreed[gate] += disagreed_now[gate];")
+        add("        end")
         add("        opened_before = opened;")
         add("")
 
@@ -119,6 +160,9 @@ def gate_part(level, add):
         add("            required[gate] = 0;")
         add("            tolerated[gate] = 0;")
         add("            unneeded[gate] = 0;")
+        add("            withheld[gate] = 0;")
+        add("            read[gate] = 0;")
+        add("            disagreed[gate] = 0;")
         add("        end")
 
     def report(add):
@@ -129,6 +173,19 @@ def gate_part(level, add):
         add("                if (shown > 0)")
         add("                    $fwrite(file, \",\");")
         add("                $fwrite(file, \"%0d@%0.3fus\", shown_cycle[gate][shown], shown_time[gate][shown] / 1000.0);")
+        add("            end")
+        add("            $fwrite(file, \" withheld=%0d read=%0d disagreed=%0d withheld_shown=\",")
+        add("                    withheld[gate], read[gate], disagreed[gate]);")
+        add("            for (int shown = 0; shown < SHOWN && shown < withheld[gate]; shown++) begin")
+        add("                if (shown > 0)")
+        add("                    $fwrite(file, \",\");")
+        add("                $fwrite(file, \"%0d@%0.3fus\", withheld_cycle[gate][shown], withheld_time[gate][shown] / 1000.0);")
+        add("            end")
+        add("            $fwrite(file, \" read_shown=\");")
+        add("            for (int shown = 0; shown < SHOWN && shown < read[gate]; shown++) begin")
+        add("                if (shown > 0)")
+        add("                    $fwrite(file, \",\");")
+        add("                $fwrite(file, \"%0d@%0.3fus\", read_cycle[gate][shown], read_time[gate][shown] / 1000.0);")
         add("            end")
         add("            $fwrite(file, \"\\n\");")
         add("        end")
@@ -294,22 +351,35 @@ def main():
     parser.add_argument("--rtl", required=True, help="RTL folder that the monitor watches")
     parser.add_argument("--base-rtl", required=True, help="RTL folder of the release before the gates")
     parser.add_argument("--report", required=True, help="file that the monitor appends its counts to")
+    parser.add_argument("--bypass-rtl", required=True,
+                        help="folder for the copy of the RTL with a bypass copy of every gated register")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     try:
         _, levels = load(arguments.map)
         added = check_rtl(levels, arguments.rtl, arguments.base_rtl)
+        files, copied = bypass_sources(levels, arguments.rtl, arguments.base_rtl)
     except (OSError, ValueError, KeyError) as problem:
         print(f"monitor: ERROR {arguments.map}:\n{problem}")
         sys.exit(1)
     print(f"monitor: {len(added)} clock gates new in {arguments.rtl}: "
           + ", ".join(f"{module}.{instance}" for module, instance in added))
 
+    # write only changed files, so that the bench is not built again for nothing
+    folder = Path(arguments.bypass_rtl)
+    folder.mkdir(parents=True, exist_ok=True)
+    for stale in set(path.name for path in folder.glob("*.v")) - set(files):
+        (folder / stale).unlink()
+    for name, text in files.items():
+        if not (folder / name).exists() or (folder / name).read_text() != text:
+            (folder / name).write_text(text)
+    print(f"monitor: {folder}, the RTL with {len(copied)} blocks of {arguments.base_rtl} loading bypass copies of "
+          f"{sum(len(registers) for _, registers in copied)} gated registers")
+
     lines = ["// Clock gate and SRAM input activity", "", "`timescale 1ns/1ps", ""]
     for level in levels:
         lines += level_monitor(level, arguments.map, arguments.report) + [""]
-    # rewrite only a changed monitor, so that the bench is not built again for nothing
     out = Path(arguments.out)
     out.parent.mkdir(parents=True, exist_ok=True)
     if not out.exists() or out.read_text() != "\n".join(lines):

@@ -64,7 +64,8 @@ echo "activity_faults: a map without the framer's gate"
 python3 -c 'import json, sys; m = json.load(open(sys.argv[1])); del m["levels"][1]["gates"]["u_framer.u_output_gate"]; json.dump(m, sys.stdout, indent=2)' \
     tests/activity/r15_rtl.json > "$build/map_short.json"
 if python3 tests/activity/monitor.py "$build/map_short.json" --rtl $rtl --base-rtl build/r13/src/rtl \
-    --report "$build/map_short.txt" --out "$build/map_short.sv" > "$build/map_short.log" 2>&1; then
+    --report "$build/map_short.txt" --bypass-rtl "$build/map_short_rtl" --out "$build/map_short.sv" \
+    > "$build/map_short.log" 2>&1; then
     echo "activity_faults: ERROR the monitor took a map without u_framer.u_output_gate"
     status=1
 elif grep -q 'u_output_gate in eet_framer is not in the map' "$build/map_short.log"; then
