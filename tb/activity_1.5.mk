@@ -41,7 +41,8 @@ r15-activity-copy: $(R15_SRC)/sources.stamp $(R13_SRC)/sources.stamp
 check-r15-activity:
 	$(MAKE) --no-print-directory r15-activity-copy ACTIVITY_NAME=release ACTIVITY_RTL=$(R15_RTL)
 
-# The check must fail on a copy with the window's gate held open and on one
-# whose second SRAM sees its data input move while idle, and pass on the RTL.
+# The check must fail on every damaged copy of tests/activity/test_faults.sh
+# and pass on the RTL. The mutants that the workload run cannot tell from the
+# RTL are listed there and must still pass.
 test-r15-activity: $(R15_SRC)/sources.stamp $(R13_SRC)/sources.stamp
 	tests/activity/test_faults.sh
