@@ -572,3 +572,73 @@ and has run.
        its mutants (``function-wide``) and ``make ci-plane-wide``
        (``flow-wide``); the layouts of releases 1.2 to 1.4 left it. The
        measured CI time is in ``runs/release_2.0.rst``
+
+Review of release 1.5
+---------------------
+
+These are the faults found in the plan for the power recovery of the
+115 MHz product before it was built (its findings R34 to R36 are rows 42
+to 44). The last column says whether the target or check that covers each
+one is in the repository and has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 24 20 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - 42
+     - With each partition at a goal of 9.85 mW the four take 39.40 mW, so
+       the top's own cells may take 3.37 mW, not 90% of their 3.737 mW;
+       a top built to that split sums to 42.787 mW, and a top at exactly
+       42.77 mW is 9.998% lower than release 1.3's 47.521 mW.
+     - moderate
+     - Both goals are 90% of release 1.3's figure rounded down: 9.85 mW
+       and 42.76 mW, the top's own cells at most 3.36 mW. The
+       specification derives them.
+     - sign-off's power goals in ``signoff/eet_plane_r15.toml`` and
+       ``signoff/tumut_eet_r15.toml``
+     - covered by the goals of both configurations; the measured figures
+       are in the README's table and ``runs/release_1.5.rst``
+   * - 43
+     - The plan took the SRAMs' share as a floor, but every ``A_DIN`` and
+       ``A_BM`` edge costs energy with ``A_MEN`` low, and a clock edge
+       does while ``A_REN`` or ``A_WEN`` is high. A write-back word driven
+       to all three banks costs the two idle banks about 0.30 mW per
+       partition.
+     - serious
+     - The breakdown splits the SRAMs' power by pin and bank. Each bank's
+       address and data are held at zero while another is accessed, and
+       ``A_REN`` and ``A_WEN`` are low outside its access cycles.
+     - ``make power-breakdown-r13 power-breakdown-r15`` (the SRAM tables
+       before and after); ``make check-r15-activity`` (no idle-bank input
+       edge that the next access does not need) and its failing copy
+       ``bank_unmasked`` in ``make test-r15-activity``
+     - covered: the idle banks fall from 107.5 to 0.4 uW each, and the
+       check passes on the RTL and fails on the copy. The sign-off weighs
+       bank 0's states by the product of its pins' duties, which reads
+       release 1.5's read states low; the cycle-counted estimate is in
+       ``runs/release_1.5.rst``
+   * - 44
+     - A gate held open loads its registers in every cycle, as in release
+       1.3, so no output differs and no run can fail on it, and sign-off's
+       mutants set such an enable aside.
+     - serious
+     - Each new gate keeps a fault with its enable late, which must fail a
+       run, and the project's own check counts each gated clock's edges in
+       the workload run against the edges that load a new value, the
+       loads that a closed gate withholds, and each idle bank's input
+       edges.
+     - ``make check-r15-activity`` and ``make test-r15-activity`` (copies
+       with a gate held open, an idle bank's data toggling, a missed pulse
+       table load, the trapping result held open, and two of the
+       mutation run's survivors); ``make test-r15-faults``; the
+       ``[[fault]]`` entries of both configurations
+     - covered on the RTL: the check passes there and fails on six
+       copies. Not run on the netlist. The one-cycle-late faults of the
+       six matcher stage gates and the pulse generator's read gate change
+       no output (see *Testbenches*, section Release 1.5)
