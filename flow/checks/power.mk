@@ -102,3 +102,38 @@ power-estimate-r15: power-estimate-eet_plane_r15 power-estimate-tumut_eet_r15
 test-power-breakdown: build/eet_plane_r15/power/breakdown.rst
 	tests/checks/power_breakdown.sh build/eet_plane_r15/so_power build/eet_plane_r15/power/breakdown \
 	    build/power_test
+
+# SRAM power by counted cycles
+#
+# The top bench of each release is built with a monitor in every SRAM and
+# only the locked workload run is made, with its own plusargs. The counts
+# are priced with the kit's typical Liberty of the SRAM and take the place
+# of the SRAM rows of the sign-off's power run of each level.
+SRAM_CYCLES_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(PLANE_SRAM_NAME)_typ_1p20V_25C.lib
+SRAM_CYCLES_JOBS ?= 4
+SRAM_CYCLES_MONITOR = flow/checks/sram_cycles.sv flow/checks/sram_cycles_bind.sv
+SRAM_CYCLES_DESIGN_r13 = designs/tumut_eet_r13.json
+SRAM_CYCLES_DESIGN_r15 = designs/tumut_eet_r15.json
+SRAM_CYCLES_SOURCES_r13 = $(R13_SRC)/sources.stamp
+SRAM_CYCLES_SOURCES_r15 = $(R15_SRC)/sources.stamp
+
+# sram_cycles_counts RELEASE
+define sram_cycles_counts
+build/$(1)/sram_cycles/counts.txt: $(SRAM_CYCLES_SOURCES_$(1)) $(SRAM_CYCLES_DESIGN_$(1)) $(SRAM_CYCLES_MONITOR)
+	@mkdir -p $$(@D)
+	rm -f $$@ $$(@D)/counts.part
+	printf '`define SRAM_CYCLES_REPORT "%s"\n' $$(@D)/counts.part > $$(@D)/report.sv.new
+	cmp -s $$(@D)/report.sv.new $$(@D)/report.sv && rm $$(@D)/report.sv.new || mv $$(@D)/report.sv.new $$(@D)/report.sv
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["files"] += sys.argv[2:]; json.dump(d, sys.stdout, indent=2)' \
+	    $(SRAM_CYCLES_DESIGN_$(1)) $$(@D)/report.sv $(SRAM_CYCLES_MONITOR) > $$(@D)/design.json.new
+	cmp -s $$(@D)/design.json.new $$(@D)/design.json && rm $$(@D)/design.json.new || mv $$(@D)/design.json.new $$(@D)/design.json
+	@echo "power-cycles: building the top bench of $(SRAM_CYCLES_DESIGN_$(1)) with the SRAM monitor"
+	$(MAKE) --no-print-directory -C tb build DESIGN=$(CURDIR)/$$(@D)/design.json BUILD=$(CURDIR)/$$(@D)/bench \
+	    JOBS=$(SRAM_CYCLES_JOBS)
+	@echo "power-cycles: workload run"
+	python3 tb/run_bench.py --design $$(@D)/design.json --program $$(@D)/bench/obj/Vtb_tumut_eet \
+	    --logs $$(@D)/runs --only workload --jobs 1
+	mv $$(@D)/counts.part $$@
+endef
+
+$(foreach release,r13 r15,$(eval $(call sram_cycles_counts,$(release))))
