@@ -137,3 +137,20 @@ build/$(1)/sram_cycles/counts.txt: $(SRAM_CYCLES_SOURCES_$(1)) $(SRAM_CYCLES_DES
 endef
 
 $(foreach release,r13 r15,$(eval $(call sram_cycles_counts,$(release))))
+
+SRAM_CYCLES_LEVELS_r13 = --partition eet_plane_r13 --top tumut_eet_r13
+SRAM_CYCLES_LEVELS_r15 = --partition eet_plane_r15 --top tumut_eet_r15 \
+    --before-counts build/r13/sram_cycles/counts.txt --before eet_plane_r13 tumut_eet_r13
+
+# power_cycles RELEASE, LEVELS: the levels whose power runs it reads, release
+# 1.3's as well for release 1.5
+define power_cycles
+.PHONY: power-cycles-$(1)
+power-cycles-$(1): $(foreach release,$(3),build/$(release)/sram_cycles/counts.txt) \
+    $(foreach level,$(2),build/$(level)/so_power/report.json)
+	python3 flow/checks/sram_cycles.py levels --counts build/$(1)/sram_cycles/counts.txt --liberty $(SRAM_CYCLES_LIB) \
+	    --design $(SRAM_CYCLES_DESIGN_$(1)) --log build/$(1)/sram_cycles/runs/workload.log $(SRAM_CYCLES_LEVELS_$(1))
+endef
+
+$(eval $(call power_cycles,r13,eet_plane_r13 tumut_eet_r13,r13))
+$(eval $(call power_cycles,r15,eet_plane_r13 tumut_eet_r13 eet_plane_r15 tumut_eet_r15,r13 r15))
