@@ -154,3 +154,11 @@ endef
 
 $(eval $(call power_cycles,r13,eet_plane_r13 tumut_eet_r13,r13))
 $(eval $(call power_cycles,r15,eet_plane_r13 tumut_eet_r13 eet_plane_r15 tumut_eet_r15,r13 r15))
+
+# The pricing must give the hand-worked energy of a made-up trace, and must
+# fail on counts cut short, on a count written as text and on a Liberty
+# without A_CLK's table for reads.
+.PHONY: test-power-cycles
+test-power-cycles: build/r13/sram_cycles/counts.txt build/r15/sram_cycles/counts.txt \
+    $(foreach level,eet_plane_r13 tumut_eet_r13 eet_plane_r15 tumut_eet_r15,build/$(level)/so_power/report.json)
+	tests/checks/power_cycles.sh $(SRAM_CYCLES_LIB) build/r13/sram_cycles build/r15/sram_cycles build/power_cycles_test
