@@ -100,13 +100,9 @@ weighed by the product of the three pins' duties. Release 1.3 holds
 release 1.5 only in enabled cycles (duty 0.219), so the weight of the read
 states falls by about three quarters. In this workload the duties add up
 exactly as reads and writes only in enabled cycles would (0.2299 + 0.2186 =
-0.4485). Weighed by those cycles instead of by the product, bank 0's
-``A_CLK`` would draw 3.870 mW in release 1.3 and 3.848 mW in release 1.5
-(an estimate by hand from the Liberty's energies, not a run). The
-sign-off's figure keeps the product, and release 1.5 meets its goals by
-it. Weighed by the cycles, the partition would draw about 11.62 against
-11.14 mW (4% less) and the top about 50.20 against 47.80 mW (5% less,
-above the top's goal).
+0.4485). The sign-off's figure keeps the product, and release 1.5 meets
+its goals by it. Counted by cycles, release 1.5 saves 4 to 5% (below, "SRAM
+power by counted cycles").
 
 Top breakdown
 -------------
@@ -163,12 +159,62 @@ earlier stages of its own. The layout tool's own report_power reads 16 to
 22% low from the tree on, and 17.0% low on the partition run's own DEF and
 SPEF, and is not used for judging.
 
+SRAM power by counted cycles
+----------------------------
+
+``make power-cycles-r13 power-cycles-r15`` counts every SRAM's ``A_CLK``
+rising edges by state and its input pin edges in the ``workload`` run of
+each release's top bench (``build/r13/sram_cycles`` and
+``build/r15/sram_cycles``, with ``runs/workload.log``, both ``BENCH PASS``),
+prices them with the kit's typical SRAM Liberty and puts them in place of
+the SRAM rows of the four power runs above (checks guide, "SRAM power by
+counted cycles"). The counts and tables were made on r15power at 1b28590.
+Every figure in this section is an estimate.
+
+In both releases bank 0 of each partition sees 3,840 writes and 3,651 reads
+in 16,701 edges, and banks 1 and 2 see no access. The states agree with
+the duties of the sign-off's activity (writes 0.2299, reads 0.2186):
+
+============================  ============  ============  ============  ============
+``u_plane_c``, uW             1.3 sign-off  1.3 counted   1.5 sign-off  1.5 counted
+============================  ============  ============  ============  ============
+bank 0, ``A_CLK``             3,199.5       3,870.1       1,593.6       3,847.7
+bank 0, other pins, leakage   46.4          46.5          46.4          46.5
+banks 1 and 2, each           107.5         82.7          0.4           0.4
+three SRAMs                   3,460.9       4,081.9       1,640.8       3,895.0
+============================  ============  ============  ============  ============
+
+Bank 0's ``A_CLK`` draws 22.4 uW more in release 1.3, from ``A_REN`` held
+high in its 9,210 idle cycles (0.3537 pJ each). Banks 1 and 2 of release
+1.3 see ``A_WEN`` or ``A_REN`` high in every cycle and the shared address
+and data moving, and those of release 1.5 see nothing.
+
+=========  ============  ============  ==========  ============  ============
+Level      1.3 (mW)      1.5 (mW)      Change      Goal (1.5)    90% of 1.3
+                                                                 counted
+=========  ============  ============  ==========  ============  ============
+partition  11.567        11.139        -3.7%       9.85          10.410
+top        50.050        47.819        -4.5%       42.76         45.045
+=========  ============  ============  ==========  ============  ============
+
+The top's figure is its run less four times the partition's SRAM rows,
+plus the twelve counted SRAMs, each partition with its own counts (bank
+0's pins draw 45.6 to 51.9 uW). By counted cycles release 1.5 saves
+0.428 mW in the partition: 0.241 mW in the cells other than the SRAMs, as
+the sign-off gives them, and 0.187 mW in the SRAMs. Neither level reaches
+the 10% saving, and ``make power-cycles-r15`` ends with::
+
+   power-cycles: eet_plane_r15 11.567 -> 11.139 mW (estimate), -3.7% against -10%: FAIL
+   power-cycles: tumut_eet_r15 50.050 -> 47.819 mW (estimate), -4.5% against -10%: FAIL
+
 Not run or open
 ---------------
 
-* The SRAM's read states weighed by cycles (above) are an estimate by hand
-  and change no figure. Whether the goals hold under that weighting is
-  open.
+* By counted SRAM cycles neither level saves 10%, and ``make
+  power-cycles-r15`` fails. The sign-off's figure is unchanged by the count
+  and meets both goals.
+* The cycle count prices RTL activity with the typical Liberty. It was not
+  checked against a simulation of the routed netlist.
 * The activity comes from a simulation without cell delays, so glitch
   power is left out at every stage, as in the sign-off.
 * A unit's share of the unnamed logic cells is read from their
