@@ -102,3 +102,63 @@ power-estimate-r15: power-estimate-eet_plane_r15 power-estimate-tumut_eet_r15
 test-power-breakdown: build/eet_plane_r15/power/breakdown.rst
 	tests/checks/power_breakdown.sh build/eet_plane_r15/so_power build/eet_plane_r15/power/breakdown \
 	    build/power_test
+
+# SRAM power by counted cycles
+#
+# The top bench of each release is built with a monitor in every SRAM and
+# only the locked workload run is made, with its own plusargs. The counts
+# are priced with the kit's typical Liberty of the SRAM and take the place
+# of the SRAM rows of the sign-off's power run of each level.
+SRAM_CYCLES_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(PLANE_SRAM_NAME)_typ_1p20V_25C.lib
+SRAM_CYCLES_JOBS ?= 4
+SRAM_CYCLES_MONITOR = flow/checks/sram_cycles.sv flow/checks/sram_cycles_bind.sv
+SRAM_CYCLES_DESIGN_r13 = designs/tumut_eet_r13.json
+SRAM_CYCLES_DESIGN_r15 = designs/tumut_eet_r15.json
+SRAM_CYCLES_SOURCES_r13 = $(R13_SRC)/sources.stamp
+SRAM_CYCLES_SOURCES_r15 = $(R15_SRC)/sources.stamp
+
+# sram_cycles_counts RELEASE
+define sram_cycles_counts
+build/$(1)/sram_cycles/counts.txt: $(SRAM_CYCLES_SOURCES_$(1)) $(SRAM_CYCLES_DESIGN_$(1)) $(SRAM_CYCLES_MONITOR)
+	@mkdir -p $$(@D)
+	rm -f $$@ $$(@D)/counts.part
+	printf '`define SRAM_CYCLES_REPORT "%s"\n' $$(@D)/counts.part > $$(@D)/report.sv.new
+	cmp -s $$(@D)/report.sv.new $$(@D)/report.sv && rm $$(@D)/report.sv.new || mv $$(@D)/report.sv.new $$(@D)/report.sv
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["files"] += sys.argv[2:]; json.dump(d, sys.stdout, indent=2)' \
+	    $(SRAM_CYCLES_DESIGN_$(1)) $$(@D)/report.sv $(SRAM_CYCLES_MONITOR) > $$(@D)/design.json.new
+	cmp -s $$(@D)/design.json.new $$(@D)/design.json && rm $$(@D)/design.json.new || mv $$(@D)/design.json.new $$(@D)/design.json
+	@echo "power-cycles: building the top bench of $(SRAM_CYCLES_DESIGN_$(1)) with the SRAM monitor"
+	$(MAKE) --no-print-directory -C tb build DESIGN=$(CURDIR)/$$(@D)/design.json BUILD=$(CURDIR)/$$(@D)/bench \
+	    JOBS=$(SRAM_CYCLES_JOBS)
+	@echo "power-cycles: workload run"
+	python3 tb/run_bench.py --design $$(@D)/design.json --program $$(@D)/bench/obj/Vtb_tumut_eet \
+	    --logs $$(@D)/runs --only workload --jobs 1
+	mv $$(@D)/counts.part $$@
+endef
+
+$(foreach release,r13 r15,$(eval $(call sram_cycles_counts,$(release))))
+
+SRAM_CYCLES_LEVELS_r13 = --partition eet_plane_r13 --top tumut_eet_r13
+SRAM_CYCLES_LEVELS_r15 = --partition eet_plane_r15 --top tumut_eet_r15 \
+    --before-counts build/r13/sram_cycles/counts.txt --before eet_plane_r13 tumut_eet_r13
+
+# power_cycles RELEASE, LEVELS: the levels whose power runs it reads, release
+# 1.3's as well for release 1.5
+define power_cycles
+.PHONY: power-cycles-$(1)
+power-cycles-$(1): $(foreach release,$(3),build/$(release)/sram_cycles/counts.txt) \
+    $(foreach level,$(2),build/$(level)/so_power/report.json)
+	python3 flow/checks/sram_cycles.py levels --counts build/$(1)/sram_cycles/counts.txt --liberty $(SRAM_CYCLES_LIB) \
+	    --design $(SRAM_CYCLES_DESIGN_$(1)) --log build/$(1)/sram_cycles/runs/workload.log $(SRAM_CYCLES_LEVELS_$(1))
+endef
+
+$(eval $(call power_cycles,r13,eet_plane_r13 tumut_eet_r13,r13))
+$(eval $(call power_cycles,r15,eet_plane_r13 tumut_eet_r13 eet_plane_r15 tumut_eet_r15,r13 r15))
+
+# The pricing must give the hand-worked energy of a made-up trace, and must
+# fail on counts cut short, on a count written as text and on a Liberty
+# without A_CLK's table for reads.
+.PHONY: test-power-cycles
+test-power-cycles: build/r13/sram_cycles/counts.txt build/r15/sram_cycles/counts.txt \
+    $(foreach level,eet_plane_r13 tumut_eet_r13 eet_plane_r15 tumut_eet_r15,build/$(level)/so_power/report.json)
+	tests/checks/power_cycles.sh $(SRAM_CYCLES_LIB) build/r13/sram_cycles build/r15/sram_cycles build/power_cycles_test
