@@ -1754,10 +1754,11 @@ signoff-top-r14: $(R14_TOP_RESULTS)/6_final.gds $(R12_TOP_RESULTS)/tumut_eet_spa
 # Release 1.5: power recovery of the 115 MHz product
 # ------------------------------------------------------------------------------
 
-# The release 1.5 sources are release 1.3's with the patch of eco/release_1.5
-# on top: clock gates on the window, matcher and pulse generator stages, the
-# trapping and framer registers, and each SRAM's inputs held still while it
-# is idle. The testbench and model are release 1.3's, unchanged.
+# The release 1.5 sources are release 1.3's with the patches of eco/release_1.5
+# on top. The RTL patch adds clock gates on the window, matcher and pulse
+# generator stages, the trapping and framer registers, and holds each SRAM's
+# inputs still while it is idle. The bench patch adds the partition bench's
+# run priority. The model and the top bench are release 1.3's.
 R15 = build/r15
 R15_SRC = $(R15)/src
 R15_RTL = $(R15_SRC)/rtl
