@@ -68,4 +68,5 @@ plusargs = [
     "+test=resets +verilator+rand+reset+2 +verilator+seed+13",
     "+test=widths",
     "+test=isolated +verilator+rand+reset+2 +verilator+seed+17",
+    "+test=priority",
 ]
