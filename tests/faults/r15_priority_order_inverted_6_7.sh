@@ -1,0 +1,19 @@
+#!/usr/bin/env bash
+# Fault: templates 6 and 7 compared the wrong way round in pixel 0
+
+set -eu
+file=build/r15/src/rtl/eet_matcher.v
+before=$(sha256sum < "$file")
+
+# Damage only the stage 2 contest of members 6 and 7 (templates 6 and 7) in group 0 of pixel 0,
+# where the sign-off's mutation run inverted the comparison.
+echo "r15_priority_order_inverted_6_7: comparison of templates 6 and 7 inverted, pixel 0, in $file"
+python3 tests/r15/damage_better.py "$file" order_inverted --pixel 0 --group 0 --contest 3
+
+if [ "$(sha256sum < "$file")" = "$before" ] \
+    || [ "$(grep -cF 'better_damaged(candidates[41:36], candidates[47:42])' "$file")" -ne 1 ] \
+    || [ "$(grep -cF '!(right[4:3] < left[4:3])' "$file")" -ne 1 ]; then
+    echo "r15_priority_order_inverted_6_7: ERROR the damage did not apply"
+    exit 1
+fi
+echo "r15_priority_order_inverted_6_7: applied"
