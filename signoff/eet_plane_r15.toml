@@ -68,6 +68,7 @@ plusargs = [
     "+test=resets +verilator+rand+reset+2 +verilator+seed+13",
     "+test=widths",
     "+test=isolated +verilator+rand+reset+2 +verilator+seed+17",
+    "+test=priority",
 ]
 
 # Faults of the release 1.5 clock gates in the partition, each the enable of
