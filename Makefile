@@ -1923,12 +1923,13 @@ $(R15_TOP)/synth/tumut_eet.v: $(R15_TOP_BASE)/results/6_final.def
 	cmp -s $(R15_TOP_BASE)/synth/tumut_eet.v $@ || cp $(R15_TOP_BASE)/synth/tumut_eet.v $@
 
 $(eval $(call stage_key,$(R15_TOP)/keys/spares.key,$(R15_TOP_START)/6_final.odb $(R15_TOP)/synth/tumut_eet.v,$(R12_TOP_FILES) \
-    $(addprefix $(R15_PLANE_RESULTS)/eet_plane,.lef _slow.lib _fast.lib),reach 260))
+    $(addprefix $(R15_PLANE_RESULTS)/eet_plane,.lef _slow.lib _fast.lib),reach 260 pad sg13g2_dlygate4sd3_1))
 
 ifneq ($(TOP),$(R15_TOP))
 $(R15_TOP_RESULTS)/6_1_fill.odb: $(R15_TOP)/keys/spares.key
 	$(R15_TOP_FLOW) run $(R15_TOP_VIEWS) RUN_SCRIPT=$(CURDIR)/flow/tumut_eet/spare_eco.tcl RUN_LOG_NAME_STEM=6_0_spares \
-	    START_ODB=$(CURDIR)/$(R15_TOP_START)/6_final.odb START_SDC=$(CURDIR)/$(R15_TOP_START)/6_final.sdc SPARE_REACH=260
+	    START_ODB=$(CURDIR)/$(R15_TOP_START)/6_final.odb START_SDC=$(CURDIR)/$(R15_TOP_START)/6_final.sdc SPARE_REACH=260 \
+	    PORT_HOLD_PAD_CELL=sg13g2_dlygate4sd3_1
 	grep -h "^spares: .*clusters\|^spares: start cells\|^eco: .*timing on extracted" $(R15_TOP)/logs/6_0_spares.log
 
 $(R15_TOP_RESULTS)/6_final.def $(R15_TOP_RESULTS)/6_final.v &: $(R15_TOP_RESULTS)/6_1_fill.odb
@@ -1988,8 +1989,8 @@ test-check-pins-r15: check-pins-r15
 	@mkdir -p build/pins_bad
 	awk '/^ *PIN / && !moved { pin = 1 } pin && /RECT/ && !moved { $$2 += 0.48; $$4 += 0.48; moved = 1 } { print }' \
 	    $(R15_TOP_RESULTS)/tumut_eet.lef > build/pins_bad/moved.lef
-	awk '/^ *PIN / && !target { target = $$2; sub(target "$$", target "_renamed") } \
-	    target && !renamed && $$1 == "END" && $$2 == target { sub(target "$$", target "_renamed"); renamed = 1 } { print }' \
+	python3 -c 'import re, sys; t = open(sys.argv[1]).read(); n = re.search(r"^\s*PIN (\S+)$$", t, re.M)[1]; \
+	    print(t.replace(f"PIN {n}\n", f"PIN {n}_renamed\n", 1).replace(f"END {n}\n", f"END {n}_renamed\n", 1), end="")' \
 	    $(R15_TOP_RESULTS)/tumut_eet.lef > build/pins_bad/renamed.lef
 	for copy in moved renamed; do \
 	  if $(PIN_COMPARE) $(R13_TOP_RESULTS)/tumut_eet.lef build/pins_bad/$$copy.lef; then \

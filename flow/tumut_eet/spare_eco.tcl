@@ -463,8 +463,12 @@ close $skew_report
 # over the port registers of both levels, which the release 1.2 partition's
 # tree moved 62 ps earlier than the top's own timing sees, and took the
 # scan_in[16] path 37 ps below zero there. A delay cell ahead of each first
-# register whose hold slack here is under pad_margin gives that back.
+# register whose hold slack here is under pad_margin gives that back. The
+# release 1.5 partition's tree moves them about 0.17 ns earlier at the fast
+# corner, more than the smallest delay cell covers, so PORT_HOLD_PAD_CELL
+# can name a longer one.
 set pad_margin 0.15
+set pad_cell [expr {[info exists ::env(PORT_HOLD_PAD_CELL)] ? $::env(PORT_HOLD_PAD_CELL) : "sg13g2_dlygate4sd1_1"}]
 set pads {}
 foreach term [$block getBTerms] {
     if {![string match scan_in* [$term getName]] || [$term getNet] eq "NULL"} continue
@@ -491,7 +495,7 @@ foreach term [$block getBTerms] {
         set slack [get_property [get_pins $pin_name] slack_min]
         if {$slack >= $pad_margin} continue
         lassign [center [$iterm getInst]] pad_x pad_y
-        set pad [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $pin_name] \
+        set pad [insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $pin_name] \
             -buffer_name port_hold_pad -net_name port_hold_pad_net -location [list [expr {$pad_x - 5.0}] $pad_y]]
         lappend pads [$block findInst [get_full_name $pad]]
         puts [format "spares: %s hold %.3f ns, a delay cell ahead of it (%s)" $pin_name $slack [$term getName]]

@@ -17,6 +17,9 @@ if [ ! -f "$plane_runs" ]; then
     exit 1
 fi
 
+# the partition bench's runs, as many as the release configuration lists
+plane_count=$(python3 -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$plane_runs") || exit 1
+
 # A fault script must refuse a copy that a fault has damaged already, in
 # its own file or in another.
 echo "r15_faults: r15_column_late, then r15_column_late and r15_output_late on its copy, which both must refuse"
@@ -66,7 +69,7 @@ for fault in $faults; do
     # A crash or the watchdog is no verdict.
     echo "r15_faults: verdicts"
     tb/judge_clock.sh top "$build/$fault/top" 12 $period $stream 0 yes > "$build/$fault/top.verdicts"
-    tb/judge_clock.sh partition "$build/$fault/plane" 6 $period none 0 no > "$build/$fault/plane.verdicts"
+    tb/judge_clock.sh partition "$build/$fault/plane" $plane_count $period none 0 no > "$build/$fault/plane.verdicts"
     grep -hv '^      ' "$build/$fault/top.verdicts" "$build/$fault/plane.verdicts" \
         | grep -v ' PASS  *latency 4P + 12, spread 0$\| PASS  *$' | sed 's/^/    /'
     top=$(awk '$2 == "top" && $3 == "FAIL" { printf "%s ", $1 }' "$build/$fault/top.verdicts")
