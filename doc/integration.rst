@@ -16,6 +16,53 @@ README's table and in *Tumut-EET releases*, section Targets and results of
 releases 1.0 to 1.2, on the layout of the release commit, unless a figure
 names another run.
 
+Release 1.5: power recovery
+---------------------------
+
+Release 1.5 is release 1.3's 115 MHz product laid out again for lower
+power: the same function, outline, ports, pins, pin order, reserved tracks,
+clocks, modes and constraint files, and the same latency (four line periods
+and 12 cycles). Both levels are new layouts, so every view is new. It drops
+into the chip where release 1.3 sits. For you it changes:
+
+=====================  =============================================================
+View                   Release 1.5 against release 1.3
+=====================  =============================================================
+power                  the sign-off's figure on the bench workload at the typical
+                       corner is 8.62 mW for each partition (10.95 mW), and the
+                       block's is given in the README's table. The sign-off weighs
+                       each SRAM state by the product of the SRAM pins' duties,
+                       which reads release 1.5's read cycles low; the project's own
+                       estimate with the states counted by cycle is in the run
+                       record *Release 1.5: power recovery*. Use that estimate
+                       for your supply budget
+clock gating           the partitions and the top's trapping and framer stop their
+                       registers' clocks in idle cycles (*Tumut-EET
+                       specification*, Release 1.5). Every gate's test enable is
+                       ``scan_en``, so scan shift clocks every register as before.
+                       The supply current per cycle now follows the page: it drops
+                       in line blanking and page gaps
+SDC                    ``tumut_eet_func.sdc`` and ``tumut_eet_shift.sdc`` are
+                       written from release 1.3's constraints; the gates' enables
+                       are timed as clock-gating checks inside the block
+timing views           new for both levels; insertion delay 3.35 ns at the slow
+                       corner (release 1.3: 2.75 ns), within 5.1 ns, and 0.53 to
+                       0.56 ns up to each partition's clock pin
+pins, abstract (LEF)   ``tumut_eet.lef``: the same pins and shapes as release 1.3's
+                       (``make check-pins-r15``); 1,124 of 1,124 reserved Metal5
+                       tracks open, and 256 of 256 in ``eet_plane.lef``
+scan chains            each partition's chains hold 558, 558, 558 and 557 flops
+                       (release 1.3: 556, 555, 555 and 554); the top's own chains
+                       hold 167, 166, 165 and 588
+spare lists            ``eet_plane_spares_1.5.csv`` (35 clusters, all free) and
+                       ``tumut_eet_spares_1.5.csv`` (8 clusters, all free)
+GDS, netlist, SPEF     new at both levels; take the release 1.5 files
+=====================  =============================================================
+
+The release 1.5 views land in ``build/tumut_eet_r15/results`` and
+``build/eet_plane_r15/results``, made by ``make handoff-top-r15`` and
+``make views-plane-r15``.
+
 Release 2.0: the wide-format derivative
 ---------------------------------------
 

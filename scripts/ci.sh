@@ -67,6 +67,9 @@ jobs=${CI_JOBS:-5}
 # Partition elaboration at 32, 48 and 64 templates, and at 0, which must fail
 step elaborate bash -c 'scripts/elaborate.sh && ! ELABORATE_SIZES=0 scripts/elaborate.sh'
 
+# Release 1.5's sources, which three steps below share
+step r15-sources make r15-sources
+
 # Specification and testbench of both levels and of the ECO, side by side
 background_step function-top signoff run signoff/tumut_eet.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/function_top
 background_step function-eco bash -c "make eco-sources test-eco-bench && signoff run signoff/tumut_eet_eco.toml -j $jobs --only lock,design,bench,coverage,mutants --out build/ci/function_eco"
@@ -93,9 +96,12 @@ background_step function-wide bash -c "make r20-sources test-r20-bench test-r20-
 # Release 1.5's function checks: the locked benches on its RTL, the gated
 # clocks' and idle banks' activity with its failing copies, and both
 # levels' design, bench, coverage and mutant checks, which count the
-# patched lines. Its faults run in the release sign-off (and by make
-# test-r15-faults).
-background_step function-r15 bash -c "make r15-sources test-r15-bench check-r15-activity test-r15-activity && signoff run signoff/eet_plane_r15.toml -j $jobs --only lock,design,bench,coverage,mutants --out build/ci/function_r15_plane && signoff run signoff/tumut_eet_r15.toml -j $jobs --only lock,design,bench,coverage,mutants --out build/ci/function_r15_top"
+# patched lines. The sources are made first, so that the three steps share
+# them. Its faults and the output comparison run in the release sign-off
+# (make signoff-1.5).
+background_step function-r15-bench make test-r15-bench check-r15-activity test-r15-activity
+background_step function-r15-plane signoff run signoff/eet_plane_r15.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/function_r15_plane
+background_step function-r15-top signoff run signoff/tumut_eet_r15.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/function_r15_top
 finish_steps
 
 # Partition through placement, equivalence and early sign-off
