@@ -39,6 +39,37 @@ release 1.2 top                32cfa42a
 release 1.3 partition          5a913cf4
 =============================  ==================
 
+Release 1.5: power recovery
+---------------------------
+
+Release 1.5 is release 1.3's 115 MHz product laid out again for lower
+power, with release 1.3's function, ports, pins, outlines, clocks, modes
+and targets. It adds clock gates on the window, the matcher's stages, the
+pulse generator's read and code stages, the trapping and the framer, holds
+each idle SRAM's inputs still, and builds the partition's clock tree with
+buffers 300 um apart and a register clock slew of 0.15 ns. The RTL change is
+one patch on release 1.3's (``eco/release_1.5/rtl.patch``), and every
+output equals release 1.3's in every core cycle of every locked run (``make
+compare-r15-outputs``).
+
+By the sign-off's power check the partition takes 8.62 mW against release
+1.3's 10.95 mW, within its goal of 9.85 mW. The sign-off weighs each SRAM
+state by the product of its pins' duties, which reads release 1.5's read
+cycles low, so most of that drop is in how the SRAMs are counted; the
+project's own estimate with the states counted by cycle (``make
+power-cycles-r15``) is the figure to budget with, and it falls short of
+10%. The run record *Release 1.5: power recovery* gives both, and the
+README lists the item as open.
+
+``make signoff-1.5`` builds release 1.5 alone: release 1.3's levels as the
+pin comparison's reference, both release 1.5 levels with their spare lists
+and sign-off, the benches, output comparison, activity check, own checks,
+pin comparison and hand-off views. ``make signoff`` ends with it. It is
+specified in *Tumut-EET specification*, section Release 1.5: power
+recovery, and what it changes for your chip is in *Tumut-EET integration
+notes*, section Release 1.5. The review of its plan is in *Tumut-EET design
+review*, section Review of release 1.5.
+
 Release 2.0: the wide-format derivative
 ---------------------------------------
 
