@@ -44,7 +44,7 @@ endif
 	case " $(R15_BENCHES) " in *" top "*) \
 	  tb/judge_clock.sh top $(R15_BENCH)/runs/top 12 $(R15_CORE_NS) $(R15_STREAM_NS) 0 yes || status=1;; esac; \
 	case " $(R15_BENCHES) " in *" partition "*) \
-	  tb/judge_clock.sh partition $(R15_BENCH)/runs/plane 6 $(R15_CORE_NS) none 0 no || status=1;; esac; \
+	  tb/judge_clock.sh partition $(R15_BENCH)/runs/plane 7 $(R15_CORE_NS) none 0 no || status=1;; esac; \
 	exit $$status
 
 # Each fault puts one new gate's enable a cycle late in a fresh copy of the

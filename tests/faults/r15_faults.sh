@@ -66,7 +66,7 @@ for fault in $faults; do
     # A crash or the watchdog is no verdict.
     echo "r15_faults: verdicts"
     tb/judge_clock.sh top "$build/$fault/top" 12 $period $stream 0 yes > "$build/$fault/top.verdicts"
-    tb/judge_clock.sh partition "$build/$fault/plane" 6 $period none 0 no > "$build/$fault/plane.verdicts"
+    tb/judge_clock.sh partition "$build/$fault/plane" 7 $period none 0 no > "$build/$fault/plane.verdicts"
     grep -hv '^      ' "$build/$fault/top.verdicts" "$build/$fault/plane.verdicts" \
         | grep -v ' PASS  *latency 4P + 12, spread 0$\| PASS  *$' | sed 's/^/    /'
     top=$(awk '$2 == "top" && $3 == "FAIL" { printf "%s ", $1 }' "$build/$fault/top.verdicts")

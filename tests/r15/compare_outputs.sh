@@ -6,6 +6,7 @@ build=build/r15_outputs
 jobs=4
 trace=tests/r15/output_trace.sv
 plane_runs=build/r15/benches/plane.json
+plane_bench=build/r15/src/tb/tb_eet_plane.sv
 sources=fresh
 fault=""
 case "${1:-}" in
@@ -16,7 +17,8 @@ case "${1:-}" in
 esac
 
 # Build both benches on one RTL copy with the trace bound to eet_plane and
-# tumut_eet: name, RTL folder, top design.
+# tumut_eet: name, RTL folder, top design. Both releases take the release 1.5
+# partition bench, whose run priority release 1.3's bench lacks.
 build_benches() {
     local name=$1 rtl=$2 design=$3
     mkdir -p "$build/$name"
@@ -25,7 +27,7 @@ build_benches() {
     make --no-print-directory -C tb build DESIGN="$PWD/$build/$name/top.json" BUILD="$PWD/$build/$name/top" \
         JOBS=$jobs > /dev/null || return 1
     make --no-print-directory -f tb/Makefile plane-build PLANE_RTL="$rtl" \
-        PLANE_BENCH="${rtl%/rtl}/tb/tb_eet_plane.sv $trace" PLANE_BUILD="$PWD/$build/$name/plane" JOBS=$jobs > /dev/null
+        PLANE_BENCH="$plane_bench $trace" PLANE_BUILD="$PWD/$build/$name/plane" JOBS=$jobs > /dev/null
 }
 
 # Run every run of both benches on one copy, as the sign-off starts them.
@@ -72,7 +74,8 @@ fi
 
 # Release 1.3's runs are kept while its sources, benches, trace and run
 # lists are unchanged, so that a series of damaged copies builds it once.
-r13_sum=$(cat build/r13/src/rtl/*.v build/r13/src/tb/*.sv $trace designs/tumut_eet_r13.json $plane_runs | sha256sum)
+r13_sum=$(cat build/r13/src/rtl/*.v build/r13/src/tb/tb_tumut_eet.sv $plane_bench $trace designs/tumut_eet_r13.json $plane_runs \
+    | sha256sum)
 if [ -f $build/r13/runs.sum ] && [ "$(cat $build/r13/runs.sum)" = "$r13_sum" ]; then
     echo "compare_outputs: release 1.3 runs kept from $build/r13/runs"
 else
