@@ -6,7 +6,7 @@ build=build/r15/activity
 rtl=build/r15/src/rtl
 
 # fault, the table rows to show, and the failure that the check must report for it
-faults=(held_open bank_unmasked pulse_table_missed result_held_open address_0_inverted white_left_bit_1)
+faults=(held_open bank_unmasked pulse_table_missed result_held_open address_0_inverted white_left_bit_1 read_enable_held)
 declare -A rows=(
     [held_open]='u_window\.u_column_gate '
     [bank_unmasked]='u_line_store\.g_bank\[1\] '
@@ -14,6 +14,7 @@ declare -A rows=(
     [result_held_open]='u_trapping\.u_(input|result)_gate '
     [address_0_inverted]='u_matcher\.g_pixel\[0\]\.u_stage_2_gate '
     [white_left_bit_1]='u_window\.u_column_gate '
+    [read_enable_held]='u_pulse_generator\.u_read_gate '
 )
 declare -A expected=(
     [held_open]='u_window\.u_column_gate: .* edges load nothing new'
@@ -22,13 +23,15 @@ declare -A expected=(
     [result_held_open]='u_trapping\.u_input_gate: at .* edges a reader took a value that the gate had withheld'
     [address_0_inverted]='u_matcher\.g_pixel\[[01]\]\.u_stage_2_gate: .* edges load nothing new'
     [white_left_bit_1]='u_window\.u_column_gate: .* edges load nothing new'
+    [read_enable_held]='u_pulse_generator\.u_read_gate: .* edges load nothing new'
 )
 
 # Mutants that the workload run cannot tell from the RTL. The check must pass
 # on them, with the gate's row shown, until the run or the check can see them.
-misses=(address_0_stuck read_enable_unreset)
+misses=(address_0_stuck read_enable_unreset stage_2_unreset)
 rows[address_0_stuck]='u_matcher\.g_pixel\[0\]\.u_stage_2_gate '
 rows[read_enable_unreset]='u_pulse_generator\.u_read_gate '
+rows[stage_2_unreset]='u_matcher\.g_pixel\[0\]\.u_stage_2_gate '
 
 # Copy the RTL, apply the fault and run the check. The status is the check's,
 # or 3 where the patch does not apply.
