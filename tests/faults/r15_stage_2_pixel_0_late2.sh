@@ -1,0 +1,28 @@
+#!/usr/bin/env bash
+# Fault: matcher's second stage of pixel 0 enabled two cycles late
+
+set -eu
+file=build/r15/src/rtl/eet_matcher.v
+
+# refuse a copy that a fault has damaged already
+if grep -q '_gate_late' build/r15/src/rtl/*.v; then
+    echo "r15_stage_2_pixel_0_late2: ERROR build/r15/src/rtl holds a late enable already (make r15-sources)"
+    exit 1
+fi
+before=$(sha256sum < "$file")
+
+# Pass stage_2_enable through two registers ahead of u_stage_2_gate of pixel 0 alone. Both are high in reset, as the enable is.
+echo "r15_stage_2_pixel_0_late2: stage_2_enable two cycles late at u_stage_2_gate of pixel 0 in $file"
+python3 tests/r15/late_enable.py "$file" u_stage_2_gate --reset 1 --cycles 2 --pixel 0
+
+# the gate must take the registered enable, and no other gate may change
+if [ "$(sha256sum < "$file")" = "$before" ] \
+    || [ "$(grep -cF '.enable      (pixel == 0 ? stage_2_gate_late_2 : stage_2_enable)' "$file")" -ne 1 ] \
+    || [ "$(grep -cF 'stage_2_gate_late_1 <= stage_2_enable;' "$file")" -ne 1 ] \
+    || [ "$(grep -cF 'stage_2_gate_late_2 <= stage_2_gate_late_1;' "$file")" -ne 1 ] \
+    || [ "$(grep -cF 'reg stage_2_gate_late_2;' "$file")" -ne 1 ] \
+    || [ "$(grep -c '\.enable .*_late' "$file")" -ne 1 ]; then
+    echo "r15_stage_2_pixel_0_late2: ERROR the damage did not apply"
+    exit 1
+fi
+echo "r15_stage_2_pixel_0_late2: applied"
