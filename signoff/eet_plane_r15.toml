@@ -78,9 +78,10 @@ plusargs = [
 # which the benches do not judge, so the output comparison with release 1.3
 # catches it. The matcher stages and the pulse table read change no output:
 # the first window after the column gate stops matches no template, so the
-# edge that each of them misses would load the value that it holds. Both
-# benches pass them and every output equals release 1.3's, so they fail
-# this check until they are answered.
+# edge that each of them misses would load the value that it holds. The
+# project's activity check sees each of them, because the gate then also
+# opens one edge after its stage before has stopped, an edge that loads
+# nothing new.
 [[fault]]
 name = "r15_column_late"
 build = "make r15-sources && tests/faults/r15_column_late.sh"
@@ -96,41 +97,41 @@ says = "tb_eet_plane.dut.u_output_trace: out_code 0x3c3c against 0x0"
 [[fault]]
 name = "r15_stage_1_pixel_0_late"
 build = "make r15-sources && tests/faults/r15_stage_1_pixel_0_late.sh"
-command = "make compare-r15-outputs R15_AS_IS=yes"
-says = "DIFFERENT"
+command = "make check-r15-activity"
+says = "u_plane_c u_matcher.g_pixel[0].u_stage_1_gate: "
 
 [[fault]]
 name = "r15_stage_2_pixel_0_late"
 build = "make r15-sources && tests/faults/r15_stage_2_pixel_0_late.sh"
-command = "make compare-r15-outputs R15_AS_IS=yes"
-says = "DIFFERENT"
+command = "make check-r15-activity"
+says = "u_plane_c u_matcher.g_pixel[0].u_stage_2_gate: "
 
 [[fault]]
 name = "r15_stage_3_pixel_0_late"
 build = "make r15-sources && tests/faults/r15_stage_3_pixel_0_late.sh"
-command = "make compare-r15-outputs R15_AS_IS=yes"
-says = "DIFFERENT"
+command = "make check-r15-activity"
+says = "u_plane_c u_matcher.g_pixel[0].u_stage_3_gate: "
 
 [[fault]]
 name = "r15_stage_1_pixel_1_late"
 build = "make r15-sources && tests/faults/r15_stage_1_pixel_1_late.sh"
-command = "make compare-r15-outputs R15_AS_IS=yes"
-says = "DIFFERENT"
+command = "make check-r15-activity"
+says = "u_plane_c u_matcher.g_pixel[1].u_stage_1_gate: "
 
 [[fault]]
 name = "r15_stage_2_pixel_1_late"
 build = "make r15-sources && tests/faults/r15_stage_2_pixel_1_late.sh"
-command = "make compare-r15-outputs R15_AS_IS=yes"
-says = "DIFFERENT"
+command = "make check-r15-activity"
+says = "u_plane_c u_matcher.g_pixel[1].u_stage_2_gate: "
 
 [[fault]]
 name = "r15_stage_3_pixel_1_late"
 build = "make r15-sources && tests/faults/r15_stage_3_pixel_1_late.sh"
-command = "make compare-r15-outputs R15_AS_IS=yes"
-says = "DIFFERENT"
+command = "make check-r15-activity"
+says = "u_plane_c u_matcher.g_pixel[1].u_stage_3_gate: "
 
 [[fault]]
 name = "r15_read_late"
 build = "make r15-sources && tests/faults/r15_read_late.sh"
-command = "make compare-r15-outputs R15_AS_IS=yes"
-says = "DIFFERENT"
+command = "make check-r15-activity"
+says = "u_plane_c u_pulse_generator.u_read_gate: "
