@@ -95,8 +95,17 @@ for fault in $faults; do
     differ_plane=$(awk '$1 == "plane" && $3 == "DIFFERENT," { sub(":", "", $2); printf "%s ", $2 }' "$build/$fault/compare.log")
     case $result in
         1) echo "$fault|output comparison, top [${differ_top% }], partition [${differ_plane% }]" >> $build/summary ;;
-        0) echo "$fault|SURVIVES, both benches pass and every output equals release 1.3's" >> $build/summary
-           status=1 ;;
+        0) # With every output equal, the activity check on the same copy must
+           # see the gate open at an edge that loads nothing new.
+           echo "r15_faults: every output equal; the activity check on the same copy"
+           make --no-print-directory check-r15-activity > "$build/$fault/activity.log" 2>&1
+           if [ $? -ne 0 ] && grep -q 'edges load nothing new\|loads withheld' "$build/$fault/activity.log"; then
+               grep -m 2 'edges load nothing new\|loads withheld' "$build/$fault/activity.log" | cut -c1-140 | sed 's/^ */    /'
+               echo "$fault|activity check, every output equal" >> $build/summary
+           else
+               echo "$fault|SURVIVES, both benches pass, every output equals release 1.3's and the activity check passes" >> $build/summary
+               status=1
+           fi ;;
         *) echo "$fault|comparison ERROR, see $build/$fault/compare.log" >> $build/summary
            status=1 ;;
     esac
