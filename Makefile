@@ -2337,7 +2337,8 @@ include tb/release_2.0.mk
 # Whole sign-off
 #
 # make signoff builds the current release of each product: release 1.4, the
-# 135 MHz grade, and release 2.0, the wide-format derivative (signoff-2.0).
+# 135 MHz grade, release 2.0, the wide-format derivative (signoff-2.0), and
+# release 1.5, the 115 MHz product laid out for power (signoff-1.5).
 #
 # Release 1.4: the release 1.0 partition and top, the release 1.1 ECO, both
 # release 1.2 levels and the release 1.3 partition are rebuilt as the

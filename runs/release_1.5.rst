@@ -207,6 +207,63 @@ the 10% saving, and ``make power-cycles-r15`` ends with::
    power-cycles: eet_plane_r15 11.567 -> 11.139 mW (estimate), -3.7% against -10%: FAIL
    power-cycles: tumut_eet_r15 50.050 -> 47.819 mW (estimate), -4.5% against -10%: FAIL
 
+Changes and their gains
+-----------------------
+
+Each change was judged by the sign-off's power check on a routed partition
+(``make experiment-r15``, ``make power-experiment-r15``) or on the release
+layouts:
+
+=================================================  ==========  ===========================================
+Change                                             Partition   Measured on
+=================================================  ==========  ===========================================
+release 1.3 as released                            10.946 mW   ``eet_plane_r13``, 5a913cf4
+gates, SRAM inputs held still, tree buffers        8.885 mW    first release 1.5 layout (record run at
+300 um apart, register clock slew 0.10 ns                      3944e63)
+the same with the tree's buffers 160 um apart      9.022 mW    experiment ``exp15_buf160``
+register clock slew 0.15 ns                        8.618 mW    experiment ``exp15_slew15``, then the
+                                                               release layout
+register clock slew 0.20 ns                        8.704 mW    experiment ``exp15_slew20``, one trunk
+                                                               wire below Metal4 left
+slew 0.15 ns, buffers 450 um apart                 8.618 mW    experiment ``exp15_slew15buf450``, one
+                                                               trunk wire below Metal4 left
+=================================================  ==========  ===========================================
+
+The tree's buffer distance gained 0.137 mW and the looser clock slew
+0.267 mW (sign-off's typical clock slew 86.5 ps against its limit of
+150 ps, setup +0.416 ns, hold +0.074 ns). A slew of 0.20 ns gained less,
+and 450 um nothing, and both left a clock trunk wire below Metal4, so
+release 1.5 keeps 0.15 ns and 300 um. By the unit table the gates and the
+held SRAM inputs gave the rest: the line store 1.86 mW (most of it the
+SRAM state weighting above), the matcher 0.41 mW, the window 0.05 mW, and
+at the top the trapping and the framer 0.24 mW. No cell was sized down
+beyond the flow's own repair.
+
+Layout runs that failed
+-----------------------
+
+* The first partition layout failed sign-off's parasitics check: the spare
+  net ``spare_c01_tielo_0_net`` was read back from the DEF in two pieces,
+  although its shapes touch. The router gave the same wire when the net was
+  routed alone, so ``flow/eet_plane_r15/reroute.tcl`` routes it once more
+  with Metal2 kept off the joint, before the final database is written.
+* The new gates' small trees left two clock trunk wires below Metal4 at
+  each level, where a wire climbs from a pin past the top of its row. The
+  routed clean-up now also moves a cell of the next row, and one or two
+  rows away (``TRUNK_MEND_NEXT_ROW``). Before that the top's spare change
+  stopped on the rule check.
+* Flat timing of the first release 1.5 top failed hold at the fast corner
+  by 26 ps on the scan inputs of the top's own chains (``scan_in[16]`` to
+  ``[18]``): the partition's new tree moves the mean clock arrival over the
+  port registers of both levels about 0.17 ns earlier than the top's own
+  timing sees. The pads ahead of those registers are now
+  ``sg13g2_dlygate4sd3_1`` (``PORT_HOLD_PAD_CELL``), and flat hold is
+  +0.080 ns.
+* The first ``--record`` of the partition with its faults failed the
+  faults check: the partition bench's new run ``priority`` broke the run
+  count of ``make test-r15-bench`` and the output comparison's release 1.3
+  bench. Both were mended (commit a2dafc7).
+
 Not run or open
 ---------------
 

@@ -72,9 +72,11 @@ if [ -n "$fault" ]; then
 fi
 
 # Release 1.3's runs are kept while its sources, benches, trace and run
-# lists are unchanged, so that a series of damaged copies builds it once.
+# lists are unchanged and its programs are there, which a trace of a
+# difference runs again, so that a series of damaged copies builds it once.
 r13_sum=$(cat build/r13/src/rtl/*.v build/r13/src/tb/*.sv build/r15/src/tb/tb_eet_plane.sv $trace designs/tumut_eet_r13.json $plane_runs | sha256sum)
-if [ -f $build/r13/runs.sum ] && [ "$(cat $build/r13/runs.sum)" = "$r13_sum" ]; then
+if [ -f $build/r13/runs.sum ] && [ "$(cat $build/r13/runs.sum)" = "$r13_sum" ] \
+    && [ -x $build/r13/top/obj/Vtb_tumut_eet ] && [ -x $build/r13/plane/obj/Vtb_eet_plane ]; then
     echo "compare_outputs: release 1.3 runs kept from $build/r13/runs"
 else
     echo "compare_outputs: building and running both benches on release 1.3"

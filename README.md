@@ -74,12 +74,15 @@ needs the Python package python-sat, which `scripts/install.sh` installs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which CI runs: function checks of both levels and of releases 1.3, 1.4 and 2.0 (release 2.0's with its mutants), both levels through routing, early sign-off, the ECO, release 2.0's partition through the tree with its equivalence check, scan shift and reset X checks |
-| `make signoff` | the current release of each product from a clean checkout: release 1.4 (its starts, both levels' sign-off, own checks, benches with the line store checker, hand-off views), the A_DOUT endpoint check, and release 2.0 (`SIGNOFF_FLAGS=--release` applies the release bars) |
+| `make ci` | the test command, which CI runs: function checks of both levels and of releases 1.3, 1.4, 1.5 and 2.0 (releases 1.5's and 2.0's with their mutants, release 1.5's with its activity check), both levels through routing, early sign-off, the ECO, the partitions of releases 2.0 and 1.5 through the tree with their equivalence checks, scan shift and reset X checks |
+| `make signoff` | the current release of each product from a clean checkout: release 1.4 (its starts, both levels' sign-off, own checks, benches with the line store checker, hand-off views), the A_DOUT endpoint check, release 2.0 and release 1.5 (`SIGNOFF_FLAGS=--release` applies the release bars) |
+| `make signoff-1.5` | release 1.5, the 115 MHz product laid out for power, alone: release 1.3's levels as reference, both layouts, sign-off, benches, output comparison, activity check, own checks, pin comparison and hand-off views |
 | `make signoff-2.0` | release 2.0, the wide-format derivative, alone: layouts, both levels' sign-off, own checks, benches and hand-off views |
 | `make signoff-1.3` | release 1.3, the 115 MHz grade, as it was signed off |
 | `make handoff-top-r14`, `views-plane-r14` | release 1.4's hand-off views of the top and the partition |
 | `make test-r14-bench`, `compare-r14-outputs` | both benches with the line store checker at both clocks, and every output of releases 1.3 and 1.4 compared cycle by cycle |
+| `make compare-r15-outputs`, `check-r15-activity` | every output of releases 1.3 and 1.5 compared cycle by cycle, and each gated clock's and idle SRAM's edges against the loads that need them |
+| `make power-breakdown-r15`, `power-cycles-r15` | release 1.5's power by group, unit, clock gate and SRAM pin, and the SRAMs priced by counted cycles (an estimate) |
 | `make test-r20-bench`, `check-dout-endpoints-wide` | release 2.0's benches with the line store checker, and every endpoint through the SRAMs' read data |
 | `make -f tb/Makefile run`, `make plane-bench` | the top-level and the partition testbench |
 
