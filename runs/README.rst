@@ -93,6 +93,17 @@ plane  2.0 --release: SIGNOFF PASS                 final    +1.082    0        +
 top    2.0 --release: SIGNOFF PASS                 final    +1.814    0        +0.086  --        0      104,560     release_2.0, e1b5314
 plane  2.0 --release, clean clone: SIGNOFF PASS    final    +1.082    0        +0.072  --        0      290,570     release_2.0, 166ac38
 top    2.0 --release, clean clone: SIGNOFF PASS    final    +1.814    0        +0.086  --        0      104,560     release_2.0, 166ac38
+plane  1.5 first layout (FAIL: parasitics, tie)    final    +0.407    0        +0.072  --        0      --          release_1.5, 55d5fdb
+plane  1.5 --record, slew 0.10: SIGNOFF PASS       final    +0.407    0        +0.072  --        0      291,645     release_1.5, 3944e63
+top    1.5 spares (FAIL: trunk wire below Metal4)  routed   +1.461    0        +0.064  --        --     --          release_1.5, 55d5fdb
+plane  1.5 tree at 160 um: 9.022 mW                final    --        --       --      --        0      --          release_1.5, experiment
+plane  1.5 clock slew 0.15 ns: 8.618 mW            final    +0.416    0        +0.074  --        0      --          release_1.5, experiment
+plane  1.5 clock slew 0.20 ns: 8.704 mW            final    +0.466    0        +0.078  --        0      --          release_1.5, experiment
+plane  1.5 slew 0.15, 450 um: 8.618 mW             final    +0.369    0        +0.087  --        0      --          release_1.5, experiment
+top    1.5 flat hold -0.026 before longer pads     final    +0.416    0        -0.026  --        0      --          release_1.5, ed29642
+plane  1.5 --record (FAIL: faults, bench count)    final    +0.416    0        +0.074  --        0      290,219     release_1.5, ed29642
+plane  1.5 --record (FAIL: faults, r15_code_late)  final    +0.416    0        +0.074  --        0      290,219     release_1.5, 91ab09e
+plane  1.5 --release: SIGNOFF PASS                 final    +0.416    0        +0.074  --        0      290,219     release_1.5, 1a1a8d8
 =====  ==========================================  =======  ========  =======  ======  ========  =====  ==========  ==========================
 
 Records
@@ -121,6 +132,9 @@ Record                        What it decided
 ``release_2.0.rst``           release 2.0, the wide-format derivative: both floorplans judged
                               at placement and global routing, the tree's buffer distance,
                               layouts, own checks, benches, sign-off and CI
+``release_1.5.rst``           release 1.5, the power recovery: release 1.3's power by group,
+                              unit, gate and SRAM pin, the changes and their gains, the
+                              layout estimates, the SRAMs by counted cycles, what failed
 ``signoff.csv``               the main figures of the last whole sign-off of each level
 ============================  ===================================================================
 
