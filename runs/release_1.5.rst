@@ -16,8 +16,8 @@ Power before and after
 =========  ============  ============  ===========  ==========
 Level      Release 1.3   Release 1.5   Change       Goal (1.5)
 =========  ============  ============  ===========  ==========
-partition  10.946 mW     8.885 mW      -18.8%       <= 9.85 mW
-top        47.521 mW     38.787 mW     -18.4%       <= 42.76 mW
+partition  10.946 mW     8.618 mW      -21.3%       <= 9.85 mW
+top        47.521 mW     37.961 mW     -20.1%       <= 42.76 mW
 =========  ============  ============  ===========  ==========
 
 Each figure is the ``--only power`` run of its level (``build/<level>/so_power``):
@@ -27,21 +27,19 @@ Run                Figure     Checkout                           DEF       Parti
 =================  =========  =================================  ========  ==================================
 ``eet_plane_r13``  10.946 mW  main, f909efa                      5a913cf4  --
 ``tumut_eet_r13``  47.521 mW  main, 66da0dd                      32cfa42a  2ac67670 (``eet_plane_r13``)
-``eet_plane_r15``  8.885 mW   r15power, d84c853                  94e9040b  --
-``tumut_eet_r15``  38.787 mW  r15power, d84c853                  999717c8  5fbe2dcc (``eet_plane_r15``)
+``eet_plane_r15``  8.618 mW   main, 1a1a8d8                      d4dc6931  --
+``tumut_eet_r15``  37.961 mW  main, 1a1a8d8                      dbd60e75  ``eet_plane_r15`` --release
 =================  =========  =================================  ========  ==================================
 
-The DEF and partition report columns are the SHA-256 prefixes that each
-run lists among its inputs. The release 1.3 runs are main's, read from its
-build folder; main's checkout had uncommitted changes to the Makefile. The
-first release 1.3 top run ended without a figure, because the partition's
-sign-off report did not exist yet ("macro.report: there is no file
+The DEF column is the SHA-256 prefix of the routed DEF that each run
+read. The release 1.5 runs are of the release layouts: the partition as
+signed off with ``--release`` at 1a1a8d8 (8.618 mW, the same figure), and
+the top on that partition's sign-off report. The first release 1.3 top run
+ended without a figure, because the partition's sign-off report did not
+exist yet ("macro.report: there is no file
 build/eet_plane_r13/signoff/report.json"); the run above was made after
-it. Main's release 1.5 partition run (f909efa) was of an earlier layout
-(6e43c215) and also gave 8.885 mW; the partition was laid out again, so
-both release 1.5 runs were made in this worktree's build on main's
-current layouts, with inputs equal to those of main's partition record
-run at 3944e63 (8.885 mW).
+it. An earlier release 1.5 layout, with the tree's register clock slew at
+0.10 ns, gave 8.885 mW and 38.787 mW.
 
 Partition breakdown
 -------------------
@@ -53,36 +51,36 @@ up to its run's figure to 0.001%.
 =================================  ============  ============  ==========
 Group (report_power's rule)        1.3 (mW)      1.5 (mW)      Change
 =================================  ============  ============  ==========
-clock: tree buffers, clock gates   2.510         2.833         +0.323
-sequential                         3.951         3.408         -0.543
-of which register clock pins       3.684         3.106         -0.578
-combinational                      1.024         1.003         -0.021
+clock: tree buffers, clock gates   2.510         2.587         +0.077
+sequential                         3.951         3.391         -0.560
+of which register clock pins       3.684         3.089         -0.595
+combinational                      1.024         0.999         -0.025
 macro (three SRAMs)                3.461         1.641         -1.820
-total                              10.946        8.885         -2.061
+total                              10.946        8.618         -2.328
 =================================  ============  ============  ==========
 
 =================  ============  ============  ==========
 Unit               1.3 (mW)      1.5 (mW)      Change
 =================  ============  ============  ==========
-u_line_store       4.229         2.371         -1.858
-u_matcher          3.303         2.896         -0.407
-u_window           0.450         0.402         -0.048
-u_pulse_generator  0.371         0.348         -0.023
+u_line_store       4.229         2.366         -1.863
+u_matcher          3.303         2.881         -0.422
+u_window           0.450         0.401         -0.049
+u_pulse_generator  0.371         0.347         -0.024
 eet_plane          0.149         0.149         0
 u_registers        0.008         0.007         -0.001
-clock tree         2.370         2.649         +0.279
+clock tree         2.370         2.405         +0.035
 spares             0.063         0.060         -0.003
 =================  ============  ============  ==========
 
 The new gates open in 80% of the workload's cycles (each matcher stage,
 the window's columns, the pulse generator's read and code stages), and the
 line store's gates of release 1.3 (bank 0's capture, staging and write
-data) in 22 to 23%. The register clock pins draw 0.578 mW less. The clock
-tree draws 0.279 mW more, all of it switching power of its nets (1.803
-against 1.320 mW), with 593 buffers against 584: the release 1.5 tree is
-built with its buffers 300 um apart, and the gated subtrees are new.
+data) in 22 to 23%. The register clock pins draw 0.595 mW less. The clock
+tree draws 0.035 mW more, with 608 buffers against 584: its buffers stand
+300 um apart and aim at a clock slew of 0.15 ns, and the gated subtrees are
+new. With a slew of 0.10 ns it drew 2.649 mW (593 buffers).
 
-Nearly nine tenths of the drop is in the line store's SRAMs:
+Nearly four fifths of the drop is in the line store's SRAMs:
 
 ==============================  ============  ============
 SRAM part (uW)                  1.3           1.5
@@ -113,19 +111,21 @@ so the top's own cells are all that the top's tables split further:
 =================================  ============  ============  ==========
 Top's own cells                    1.3 (mW)      1.5 (mW)      Change
 =================================  ============  ============  ==========
-clock: tree buffers, clock gates   1.453         1.244         -0.209
-sequential                         2.138         1.865         -0.273
-combinational                      0.146         0.140         -0.006
-partitions (4 x the partition)     43.784        35.538        -8.246
-total                              47.521        38.787        -8.734
+clock: tree buffers, clock gates   1.453         1.457         +0.004
+sequential                         2.138         1.877         -0.261
+combinational                      0.146         0.154         +0.008
+partitions (4 x the partition)     43.784        34.473        -9.311
+total                              47.521        37.961        -9.560
 =================================  ============  ============  ==========
 
 The trapping's input and result gates and the framer's output gate open in
-74% of the cycles and hold 225 registers. The ungated core clock keeps 160
+74% of the cycles and hold 225 registers. The ungated core clock keeps 162
 registers against 389, and its registers and tree fall from 3.100 to
-1.579 mW. Of the units, the
-trapping falls from 0.766 to 0.594 mW and the framer from 0.313 to
-0.247 mW.
+1.662 mW. Of the units, the trapping falls from 0.766 to 0.599 mW and the
+framer from 0.313 to 0.247 mW. The top's own cells take 3.488 mW, 6.7% below
+release 1.3's 3.737 mW and above the 3.36 mW that the goal's derivation
+leaves them with the partitions at their goal; the partitions' margin
+covers it.
 
 Layout estimates
 ----------------
@@ -139,17 +139,17 @@ apart). Each run and the flow's results share their routed DEF.
 Stage, parasitics                   Partition     Partition     Top 1.3       Top 1.5
                                     1.3           1.5
 ==================================  ============  ============  ============  ============
-sign-off, own cells                 10.946 mW     8.885 mW      3.737 mW      3.249 mW
-placed, placement estimate          --            +23.1%        --            -12.2%
-after the tree, placement estimate  --            +1.3%         --            +1.3%
-globally routed, global routing     --            -1.4%         --            +0.5%
-routed, placement estimate          +0.9%         +1.3%         +3.4%         +3.1%
-routed, the flow's own SPEF         +0.3%         +0.4%         -0.4%         -0.1%
+sign-off, own cells                 10.946 mW     8.618 mW      3.737 mW      3.488 mW
+placed, placement estimate          --            +27.0%        --            -16.8%
+after the tree, placement estimate  --            +1.4%         --            -0.4%
+globally routed, global routing     --            -0.9%         --            +0.0%
+routed, placement estimate          +0.9%         +1.4%         +3.4%         +3.0%
+routed, the flow's own SPEF         +0.3%         +0.4%         -0.4%         -0.3%
 ==================================  ============  ============  ============  ============
 
 From the tree on, the estimate stays within 1.5% of the sign-off at the
 partition and within 3.4% at the top, so an idea can be judged there.
-Before the tree the partition reads 23% high, nearly all of it in the
+Before the tree the partition reads 23 to 27% high, nearly all of it in the
 registers' internal power (7.225 against 3.314 mW after the tree), where
 each clock still reaches its registers as one unbuffered net, and the top
 reads 12% low. The release 1.5 top's earlier stages are those of its base
@@ -168,7 +168,9 @@ each release's top bench (``build/r13/sram_cycles`` and
 ``build/r15/sram_cycles``, with ``runs/workload.log``, both ``BENCH PASS``),
 prices them with the kit's typical SRAM Liberty and puts them in place of
 the SRAM rows of the four power runs above (checks guide, "SRAM power by
-counted cycles"). The counts and tables were made on r15power at 1b28590.
+counted cycles"). The counts were first made on r15power at 1b28590 for the
+layout with a clock slew of 0.10 ns, and the figures below again on main
+at 1a1a8d8 for the release layouts.
 Every figure in this section is an estimate.
 
 In both releases bank 0 of each partition sees 3,840 writes and 3,651 reads
@@ -193,19 +195,22 @@ and data moving, and those of release 1.5 see nothing.
 Level      1.3 (mW)      1.5 (mW)      Change      Goal (1.5)    90% of 1.3
                                                                  counted
 =========  ============  ============  ==========  ============  ============
-partition  11.567        11.139        -3.7%       9.85          10.410
-top        50.050        47.819        -4.5%       42.76         45.045
+partition  11.567        10.872        -6.0%       9.85          10.410
+top        50.050        46.993        -6.1%       42.76         45.045
 =========  ============  ============  ==========  ============  ============
 
 The top's figure is its run less four times the partition's SRAM rows,
 plus the twelve counted SRAMs, each partition with its own counts (bank
 0's pins draw 45.6 to 51.9 uW). By counted cycles release 1.5 saves
-0.428 mW in the partition: 0.241 mW in the cells other than the SRAMs, as
+0.695 mW in the partition: 0.508 mW in the cells other than the SRAMs, as
 the sign-off gives them, and 0.187 mW in the SRAMs. Neither level reaches
 the 10% saving, and ``make power-cycles-r15`` ends with::
 
-   power-cycles: eet_plane_r15 11.567 -> 11.139 mW (estimate), -3.7% against -10%: FAIL
-   power-cycles: tumut_eet_r15 50.050 -> 47.819 mW (estimate), -4.5% against -10%: FAIL
+   power-cycles: eet_plane_r15 11.567 -> 10.872 mW (estimate), -6.0% against -10%: FAIL
+   power-cycles: tumut_eet_r15 50.050 -> 46.993 mW (estimate), -6.1% against -10%: FAIL
+
+With the clock slew of 0.10 ns the counted figures were 11.139 mW (-3.7%)
+and 47.819 mW (-4.5%).
 
 Changes and their gains
 -----------------------
