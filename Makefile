@@ -1892,7 +1892,15 @@ r15_top_make = $(MAKE) --no-print-directory TOP=$(1) PLANE=$(R15_PLANE) PLANE_CO
     results/eet_plane_fast.lib,-o $(R15_PLANE)/$(file))
 R15_TOP_MAKE = $(call r15_top_make,$(R15_TOP)) $(foreach file,synth/tumut_eet.v results/6_final.odb \
     results/6_final.def results/6_final.v results/6_final.gds results/6_final.spef results/6_final.sdc,-o $(R15_TOP)/$(file))
-R15_TOP_BASE_MAKE = $(call r15_top_make,$(R15_TOP_BASE)) TOP_FLOW_ARGS="TRUNK_MEND_NEXT_ROW=1"
+R15_TOP_BASE_MAKE = $(call r15_top_make,$(R15_TOP_BASE)) TOP_FLOW_ARGS="TRUNK_MEND_NEXT_ROW=1 CLOCK_ROOT_SPLIT=1"
+
+# experiments on the top: R15_TOP_EXPERIMENT names the folder,
+# R15_TOP_EXTRA adds flow settings, R15_EXP_TARGET the last stage
+R15_TOP_EXPERIMENT ?= build/exptop15
+R15_TOP_EXTRA ?=
+.PHONY: experiment-top-r15
+experiment-top-r15: $(R15_SRC)/sources.stamp
+	$(call r15_top_make,$(R15_TOP_EXPERIMENT)) TOP_FLOW_ARGS="TRUNK_MEND_NEXT_ROW=1 CLOCK_ROOT_SPLIT=1 $(R15_TOP_EXTRA)" $(R15_EXP_TARGET)
 
 .PHONY: place-top-r15 route-top-r15
 place-top-r15: $(R15_SRC)/sources.stamp

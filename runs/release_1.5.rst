@@ -264,6 +264,12 @@ Layout runs that failed
   timing sees. The pads ahead of those registers are now
   ``sg13g2_dlygate4sd3_1`` (``PORT_HOLD_PAD_CELL``), and flat hold is
   +0.080 ns.
+* The first ``--record`` of the top on the released partition failed the
+  electrical check: the tree builder hung ten of ``clk_stream``'s leaf
+  buffers on its port net ("fanout ... worst clk_stream 10 (at most 8)" at
+  every corner and mode). The top's post-tree step now splits a clock port
+  net over the limit behind ``sg13g2_buf_8`` buffers at the centres of
+  their loads (``CLOCK_ROOT_SPLIT``), two of five leaves each here.
 * The first ``--record`` of the partition with its faults failed the
   faults check: the partition bench's new run ``priority`` broke the run
   count of ``make test-r15-bench`` and the output comparison's release 1.3

@@ -80,6 +80,21 @@ proc row_at {block x y} {
     return NULL
 }
 
+# Moves to try, as rows, sites and a mirror: with TRUNK_MEND_NEXT_ROW set,
+# first the cell mirrored in its place, which takes its pin to the other
+# side, then each shift as it is and mirrored.
+proc moves {} {
+    set mirror [expr {[info exists ::env(TRUNK_MEND_NEXT_ROW)] && $::env(TRUNK_MEND_NEXT_ROW)}]
+    set moves [expr {$mirror ? {0 0 1} : {}}]
+    foreach {rows sites} [shifts] {
+        lappend moves $rows $sites 0
+        if {$mirror} {
+            lappend moves $rows $sites 1
+        }
+    }
+    return $moves
+}
+
 # Moves to try, as pairs of rows and sites: first along the row, then one
 # and two rows away, out to 30 um from the crowded pin columns.
 proc shifts {} {
@@ -156,14 +171,18 @@ proc mend {line} {
         lassign [$nearest getLocation] origin_x origin_y
         set origin_orient [$nearest getOrient]
         set box [$nearest getBBox]
-        foreach {rows sites} [shifts] {
+        foreach {rows sites flip} [moves] {
             set shift [expr {$sites * $site_width}]
             set lift [expr {$rows * [$box dy]}]
             set row [row_at $block [expr {[$box xMin] + $shift}] [expr {[$box yMin] + $lift}]]
             if {$row eq "NULL"} continue
             if {[blocked $block $nearest [expr {[$box xMin] + $shift}] [expr {[$box yMin] + $lift}] \
                     [expr {[$box xMax] + $shift}] [expr {[$box yMax] + $lift}]]} continue
-            $nearest setOrient [$row getOrient]
+            set orient [$row getOrient]
+            if {$flip} {
+                set orient [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
+            }
+            $nearest setOrient $orient
             $nearest setLocation [expr {$origin_x + $shift}] [expr {$origin_y + $lift}]
             set padding_offenders {}
             if {[lindex [manufacturability::check_padding $block padding_offenders] 1]} {
@@ -196,6 +215,29 @@ proc mend {line} {
 for {set pass 1} {$pass <= 3 && [llength [trunk_offenders]]} {incr pass} {
     foreach line [trunk_offenders] {
         mend $line
+    }
+}
+
+# Where a move cleared nothing, route the net once more with the offending
+# layer kept off the wire's box, and keep it if fewer offenders remain.
+# Set by TRUNK_MEND_NEXT_ROW, as the moves of the next rows above.
+if {[info exists ::env(TRUNK_MEND_NEXT_ROW)] && $::env(TRUNK_MEND_NEXT_ROW)} {
+    set tech [ord::get_db_tech]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach line [trunk_offenders] {
+        lassign $line rule name layer xlo ylo xhi yhi
+        set block [ord::get_db_block]
+        set net [$block findNet $name]
+        set before [llength [trunk_offenders]]
+        set keepout [odb::dbObstruction_create $block [$tech findLayer $layer] [expr {round($xlo * $dbu)}] \
+            [expr {round($ylo * $dbu)}] [expr {round($xhi * $dbu)}] [expr {round($yhi * $dbu)}]]
+        reroute [list $net]
+        odb::dbObstruction_destroy $keepout
+        set after [llength [trunk_offenders]]
+        puts "eco: $name routed again with $layer kept off ($xlo, $ylo) to ($xhi, $yhi), offenders $before to $after"
+        if {$after >= $before} {
+            reroute [list $net]
+        }
     }
 }
 
