@@ -17,7 +17,7 @@ Power before and after
 Level      Release 1.3   Release 1.5   Change       Goal (1.5)
 =========  ============  ============  ===========  ==========
 partition  10.946 mW     8.618 mW      -21.3%       <= 9.85 mW
-top        47.521 mW     37.961 mW     -20.1%       <= 42.76 mW
+top        47.521 mW     37.992 mW     -20.1%       <= 42.76 mW
 =========  ============  ============  ===========  ==========
 
 Each figure is the ``--only power`` run of its level (``build/<level>/so_power``):
@@ -28,13 +28,13 @@ Run                Figure     Checkout                           DEF       Parti
 ``eet_plane_r13``  10.946 mW  main, f909efa                      5a913cf4  --
 ``tumut_eet_r13``  47.521 mW  main, 66da0dd                      32cfa42a  2ac67670 (``eet_plane_r13``)
 ``eet_plane_r15``  8.618 mW   main, 1a1a8d8                      d4dc6931  --
-``tumut_eet_r15``  37.961 mW  main, 1a1a8d8                      dbd60e75  ``eet_plane_r15`` --release
+``tumut_eet_r15``  37.992 mW  main, 35a8ac0                      b5197b81  ``eet_plane_r15`` --release
 =================  =========  =================================  ========  ==================================
 
 The DEF column is the SHA-256 prefix of the routed DEF that each run
 read. The release 1.5 runs are of the release layouts: the partition as
 signed off with ``--release`` at 1a1a8d8 (8.618 mW, the same figure), and
-the top on that partition's sign-off report. The first release 1.3 top run
+the top on that partition's sign-off report, at 35a8ac0. The first release 1.3 top run
 ended without a figure, because the partition's sign-off report did not
 exist yet ("macro.report: there is no file
 build/eet_plane_r13/signoff/report.json"); the run above was made after
@@ -111,18 +111,18 @@ so the top's own cells are all that the top's tables split further:
 =================================  ============  ============  ==========
 Top's own cells                    1.3 (mW)      1.5 (mW)      Change
 =================================  ============  ============  ==========
-clock: tree buffers, clock gates   1.453         1.457         +0.004
+clock: tree buffers, clock gates   1.453         1.488         +0.035
 sequential                         2.138         1.877         -0.261
-combinational                      0.146         0.154         +0.008
+combinational                      0.146         0.155         +0.009
 partitions (4 x the partition)     43.784        34.473        -9.311
-total                              47.521        37.961        -9.560
+total                              47.521        37.992        -9.529
 =================================  ============  ============  ==========
 
 The trapping's input and result gates and the framer's output gate open in
 74% of the cycles and hold 225 registers. The ungated core clock keeps 162
 registers against 389, and its registers and tree fall from 3.100 to
-1.662 mW. Of the units, the trapping falls from 0.766 to 0.599 mW and the
-framer from 0.313 to 0.247 mW. The top's own cells take 3.488 mW, 6.7% below
+1.661 mW. Of the units, the trapping falls from 0.766 to 0.600 mW and the
+framer from 0.313 to 0.247 mW. The top's own cells take 3.519 mW, 5.8% below
 release 1.3's 3.737 mW and above the 3.36 mW that the goal's derivation
 leaves them with the partitions at their goal; the partitions' margin
 covers it.
@@ -139,11 +139,11 @@ apart). Each run and the flow's results share their routed DEF.
 Stage, parasitics                   Partition     Partition     Top 1.3       Top 1.5
                                     1.3           1.5
 ==================================  ============  ============  ============  ============
-sign-off, own cells                 10.946 mW     8.618 mW      3.737 mW      3.488 mW
-placed, placement estimate          --            +27.0%        --            -16.8%
-after the tree, placement estimate  --            +1.4%         --            -0.4%
-globally routed, global routing     --            -0.9%         --            +0.0%
-routed, placement estimate          +0.9%         +1.4%         +3.4%         +3.0%
+sign-off, own cells                 10.946 mW     8.618 mW      3.737 mW      3.519 mW
+placed, placement estimate          --            +27.0%        --            -17.5%
+after the tree, placement estimate  --            +1.4%         --            -0.3%
+globally routed, global routing     --            -0.9%         --            +0.2%
+routed, placement estimate          +0.9%         +1.4%         +3.4%         +3.1%
 routed, the flow's own SPEF         +0.3%         +0.4%         -0.4%         -0.3%
 ==================================  ============  ============  ============  ============
 
@@ -196,7 +196,7 @@ Level      1.3 (mW)      1.5 (mW)      Change      Goal (1.5)    90% of 1.3
                                                                  counted
 =========  ============  ============  ==========  ============  ============
 partition  11.567        10.872        -6.0%       9.85          10.410
-top        50.050        46.993        -6.1%       42.76         45.045
+top        50.050        47.023        -6.0%       42.76         45.045
 =========  ============  ============  ==========  ============  ============
 
 The top's figure is its run less four times the partition's SRAM rows,
@@ -207,7 +207,7 @@ the sign-off gives them, and 0.187 mW in the SRAMs. Neither level reaches
 the 10% saving, and ``make power-cycles-r15`` ends with::
 
    power-cycles: eet_plane_r15 11.567 -> 10.872 mW (estimate), -6.0% against -10%: FAIL
-   power-cycles: tumut_eet_r15 50.050 -> 46.993 mW (estimate), -6.1% against -10%: FAIL
+   power-cycles: tumut_eet_r15 50.050 -> 47.023 mW (estimate), -6.0% against -10%: FAIL
 
 With the clock slew of 0.10 ns the counted figures were 11.139 mW (-3.7%)
 and 47.819 mW (-4.5%).
