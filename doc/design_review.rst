@@ -621,8 +621,9 @@ one is in the repository and has run.
      - covered: the idle banks fall from 107.5 to 0.4 uW each, and the
        check passes on the RTL and fails on the copy. The sign-off weighs
        bank 0's states by the product of its pins' duties, which reads
-       release 1.5's read states low; the cycle-counted estimate is in
-       ``runs/release_1.5.rst``
+       release 1.5's read states low; counted by cycle (``make
+       power-cycles-r15``, an estimate) the partition saves 6.0%, not
+       10%, and the power item is open in ``tb/pending``
    * - 44
      - A gate held open loads its registers in every cycle, as in release
        1.3, so no output differs and no run can fail on it, and sign-off's
@@ -638,7 +639,9 @@ one is in the repository and has run.
        table load, the trapping result held open, and two of the
        mutation run's survivors); ``make test-r15-faults``; the
        ``[[fault]]`` entries of both configurations
-     - covered on the RTL: the check passes there and fails on six
-       copies. Not run on the netlist. The one-cycle-late faults of the
-       six matcher stage gates and the pulse generator's read gate change
-       no output (see *Testbenches*, section Release 1.5)
+     - covered on the RTL: the check passes there and fails on seven
+       copies; three reset-only mutants pass it, listed. The one-cycle-late
+       faults of the six matcher stage gates and the pulse generator's read
+       gate change no output, and the activity check catches each of them;
+       the sign-off's faults check passes 9 of 9 in the partition's release
+       run (1a1a8d8). Not run on the netlist

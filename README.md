@@ -10,7 +10,9 @@ one top level, `tumut_eet`, holding four copies of the hardened partition
 `eet_plane` (one per toner plane, each with three 512x64 SRAMs as its line
 store), in two grades: 115 MHz (release 1.3) and 135 MHz (release 1.4).
 Release 2.0 is the wide-format derivative at 115 MHz: lines of up to 16,376
-pixels, with two 1024x64 SRAMs in each partition, in new outlines.
+pixels, with two 1024x64 SRAMs in each partition, in new outlines. Release
+1.5, laid out again for power, is the next 115 MHz release and is not yet
+released (see Open).
 
 <img src="runs/tumut_eet_routed.png" width="600" alt="Routed top level: four partitions stacked c, m, y, k, the stream interface in the west column, trapping and the framer in the east column">
 
@@ -92,6 +94,25 @@ committed.
 
 ## Open
 
+- Release 1.5's power saving of at least 10% is met by the sign-off's
+  figure (partition 8.62 mW, -21.3%; top 37.99 mW, -20.1%), but most of it
+  rests on how the sign-off weighs the SRAM states: it multiplies the
+  duties of `A_MEN`, `A_WEN` and `A_REN`, and release 1.5 drives `A_REN`
+  only in read cycles. With the states counted cycle by cycle (`make
+  power-cycles-r15`, an estimate) the saving is 6.0% at both levels, short
+  of 10%, so the item stands in `tb/pending` as a tool row. In the
+  partition the gates take 0.6 mW off the register clock pins, the tree's
+  settings 0.4 mW against release 1.3's settings on the same RTL, and the
+  idle SRAM inputs 0.2 mW (counted); the matcher's stages stay open in 80%
+  of the workload's cycles, which limits what the gates can save.
+- Release 1.5 is not yet released: `eet_plane_r15` passed `--release`
+  (32 passed), `tumut_eet_r15` passed `--record`, and the clean-checkout
+  `make signoff SIGNOFF_FLAGS=--release` has not been run with release 1.5
+  in it.
+- Release 1.5's activity check runs on the RTL, not on the netlists, and
+  three reset-only mutants (survivors 100, 105 and 90 of the mutation runs)
+  pass it; the workload run never switches SRAM banks, and the runs that do
+  (`widest`, `sweep`) fail the idle-bank rule at each switch.
 - Release 2.0's partition mutants in its release run (166ac38): all 29 of
   30 caught, control 18 of 20. Survivor 3 (`no_match_code` without reset)
   is caught by the partition's own bench, which does not count at a
