@@ -275,6 +275,36 @@ Layout runs that failed
   count of ``make test-r15-bench`` and the output comparison's release 1.3
   bench. Both were mended (commit a2dafc7).
 
+CI
+--
+
+``.ci/run`` on a clean clone of fba6ac7, with an empty ``HOME``, passed
+17 steps in 21 min 19 s of wall time, while the release 1.5 top's
+``--record`` run went on beside it on the same machine. Release 1.5 adds
+three function steps side by side (its benches and activity check, and
+both levels' function checks with mutants) and its partition through the
+tree with the equivalence check and early sign-off (``flow-r15``). In one
+step in series, the function checks took 23 min of an earlier clean-clone
+run of 28 min 51 s. The steps::
+
+   elaborate: PASS (7 s)
+   r15-sources: PASS (0 s)
+   function-top: PASS (629 s)
+   function-eco: PASS (720 s)
+   function-plane: PASS (625 s)
+   function-r13: PASS (686 s)
+   function-r14: PASS (250 s)
+   function-wide: PASS (733 s)
+   function-r15-bench: PASS (976 s)
+   function-r15-plane: PASS (521 s)
+   function-r15-top: PASS (725 s)
+   flow-plane: PASS (80 s)
+   flow-top: PASS (60 s)
+   layout-eco: PASS (17 s)
+   flow-wide: PASS (60 s)
+   flow-r15: PASS (62 s)
+   scan-and-reset: PASS (17 s)
+
 Not run or open
 ---------------
 
