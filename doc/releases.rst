@@ -12,6 +12,8 @@ all three.
 =======  =======  ===========================================================  ======================
 Release  Commit   Change                                                       Make target
 =======  =======  ===========================================================  ======================
+1.5      --       the 115 MHz product laid out again for power: clock gates,   ``make signoff-1.5``
+                  idle SRAM inputs held still, a new tree (not yet released)  (and ``make signoff``)
 2.0      166ac38  wide-format derivative: lines up to 16,376 pixels, two       ``make signoff-2.0``
                   1024x64 SRAMs per partition, new outlines at both levels     (and ``make signoff``)
 1.4      2d7df63  135 MHz grade, the line store reads the SRAM a cycle         ``make signoff``
