@@ -1270,7 +1270,10 @@ the west edge. The outline script (``make outline-plane-r15``) takes the
 synthesized area, release 1.4's growth to the routed stage (1.154) and 52%
 of the core less the three SRAMs. It gives 113 rows, over the locked die
 area of 1,037,100 um², so it keeps 112 core rows, release 1.3's outline of
-2,403.36 x 430.92 um, where the routed partition reaches 51.8%. The top
+2,403.36 x 430.92 um. The routed partition reaches 51.5% there, and 111
+rows (52.4%) would be nearer to 52%, since release 1.5's own growth from
+synthesis to routing came out at 1.127; the outline follows at the next
+layout. The top
 keeps its released outline of 3,024 x 1,890 um, its pins and the partition
 pitch of 453.60 um, with channels of 22.68 um. ``make check-pins-r15``
 compares every pin of the top's abstract with release 1.3's.

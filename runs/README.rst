@@ -104,6 +104,8 @@ top    1.5 flat hold -0.026 before longer pads     final    +0.416    0        -
 plane  1.5 --record (FAIL: faults, bench count)    final    +0.416    0        +0.074  --        0      290,219     release_1.5, ed29642
 plane  1.5 --record (FAIL: faults, r15_code_late)  final    +0.416    0        +0.074  --        0      290,219     release_1.5, 91ab09e
 plane  1.5 --release: SIGNOFF PASS                 final    +0.416    0        +0.074  --        0      290,219     release_1.5, 1a1a8d8
+top    1.5 --record (FAIL: clk_stream fanout 10)   final    --        --       --      --        --     --          release_1.5, 1a1a8d8
+top    1.5 --record: SIGNOFF PASS                  final    +1.873    0        +0.078  --        0      103,470     release_1.5, 4149717
 =====  ==========================================  =======  ========  =======  ======  ========  =====  ==========  ==========================
 
 Records

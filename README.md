@@ -51,7 +51,7 @@ each corner.
 | scan shift at 25 MHz | WNS >= 0 | setup: partition +31.444 ns, top +4.004 ns; hold: partition +0.094 ns, top +0.099 ns | setup: partition +30.782 ns, top +3.917 ns; hold: partition +0.074 ns, top +0.078 ns | setup: partition +30.427 ns, top +4.004 ns; hold: partition +0.079 ns, top +0.099 ns | setup: top +4.255 ns; hold: top +0.086 ns ; partition setup +29.377 ns, hold +0.072 ns | release sign-off of each level |
 | stream input delay / modulator output delay | 3.4 ns / 3.5 ns | met | met | met, 3.646 ns left inside for the modulator outputs | met, 2.516 ns left inside for the outputs | top release sign-off |
 | clock insertion through the hierarchy | <= 5.1 ns | 2.75 ns (0.34 to 0.37 ns) | 3.35 ns (partition pins 0.53 to 0.57 ns, 2.35 ns inside each partition, against 1.8 + 2.8) | 2.75 ns (0.35 to 0.37 ns) | 3.27 ns (partition pins 0.88 to 0.95 ns, 2.10 ns inside each partition, against 1.8 + 2.8) | `make insertion-delay-top`, `make checks-eco`, `make checks-top-r12` |
-| partition utilization | 52% | 52.1%, the same cells (frozen placement) | 51.8%, 112 core rows (the nearest row to 52%), 290,219 um² with the spares | 52.0%, 293,042 um² with 7,366 um² of spares; trial without spares 284,414 um² (at most 287,784) | 52.1%, 290,570 um² with 46 spare clusters | partition release sign-off; `make checks-plane-r12` |
+| partition utilization | 52% | 52.1%, the same cells (frozen placement) | 51.5% in 112 core rows, 290,219 um² with the spares: the floorplan check fails, since 111 rows (52.4%) are nearer to 52% (open) | 52.0%, 293,042 um² with 7,366 um² of spares; trial without spares 284,414 um² (at most 287,784) | 52.1%, 290,570 um² with 46 spare clusters | partition release sign-off; `make checks-plane-r12` |
 | partition die area | <= 1,037,100 um² | the same outline, held by `frozen` | 2,403.36 x 430.92 um, 1,035,656 um² (release 1.3's outline, held by the limit) | the same outline, held by `frozen` | 2,403.36 x 461.16 um, 1,108,333 um² (2.0's limit 1,126,600 um²) | sign-off `goals`, `frozen` |
 | top die area, aspect ratio | <= 5,716,000 um², 1.55 to 1.65 | the same outline | release 1.3's outline, 3,024 x 1,890 um, pins the same (`make check-pins-r15`) | the same outline (release 1.3's top) | 3,187.68 x 2,056.32 um, 6,554,890 um², 1.550 (2.0's limits 6,680,000 um², 1.55 to 1.65) | sign-off `goals` |
 | channels between partitions | <= 40 um | 22.68 um | 22.68 um | 22.68 um | 37.80 um | `make check-routed-top`, `make checks-eco`, `make checks-top-r12` |
@@ -109,6 +109,11 @@ committed.
   settings 0.4 mW against release 1.3's settings on the same RTL, and the
   idle SRAM inputs 0.2 mW (counted); the matcher's stages stay open in 80%
   of the workload's cycles, which limits what the gates can save.
+- Release 1.5's partition routes at 51.5% in 112 rows, and 111 rows
+  would be nearer to 52%: the outline script took release 1.4's growth from
+  synthesis to routing (1.154), and release 1.5's came out at 1.127 once the
+  tree's clock slew aim was loosened. The floorplan check fails on it
+  (`make checks-plane-r15`), and the outline must follow at the next layout.
 - Release 1.5 is not yet released: `eet_plane_r15` passed `--release`
   (32 passed), `tumut_eet_r15` passed `--record`, and the clean-checkout
   `make signoff SIGNOFF_FLAGS=--release` has not been run with release 1.5
