@@ -275,6 +275,44 @@ Layout runs that failed
   count of ``make test-r15-bench`` and the output comparison's release 1.3
   bench. Both were mended (commit a2dafc7).
 
+Sign-off and own checks
+-----------------------
+
+==============================  ===============================  ===================================================
+Run                             Checkout                         Verdict
+==============================  ===============================  ===================================================
+``eet_plane_r15 --record``      3944e63, clock slew 0.10 ns      SIGNOFF PASS, 30 passed, no faults listed yet
+``eet_plane_r15 --record``      ed29642, 91ab09e, slew 0.15 ns   FAIL: faults (the bench count, then r15_code_late)
+``eet_plane_r15 --release``     1a1a8d8                          SIGNOFF PASS, 32 passed, faults 9 of 9
+``tumut_eet_r15 --record``      1a1a8d8                          stopped on electrical: clk_stream fanout 10
+``tumut_eet_r15 --record``      4149717                          SIGNOFF PASS, 32 passed
+==============================  ===============================  ===================================================
+
+The project's own checks on the release layouts (partition d4dc6931, top
+b5197b81):
+
+=====================================  ===========================================================
+Check                                  Result
+=====================================  ===========================================================
+flat timing, both modes, slow and      setup +0.416 ns (func slow), hold +0.072 ns (fast), PASS
+fast (``make checks-top-r15``)
+insertion delay                        3.349 ns at the slow corner, partition pins 0.53 to 0.57 ns,
+                                       2.35 ns inside each partition, PASS
+floorplan check, partition             FAIL: 51.5% routed in 112 rows, 111 rows are nearer to 52%;
+(``make checks-plane-r15``)            outline, SRAMs, keep-outs, pins, layers and chains pass
+floorplan check, top                   PASS: 3,024 x 1,890 um, channels 22.68 um, pins, chains
+rule report on both inputs             0 violations at both levels (``make rules-inputs-r15``)
+scan shift, reset X                    PASS at both levels (4 partition chains of 558, 558, 558 and
+                                       557 flops, 20 top chains)
+spare reach                            partition 35 clusters, worst 133.8 um; top 8 clusters, worst
+                                       287.0 um, PASS
+reserved tracks in the abstracts       1,124 of 1,124 and 256 of 256 open, PASS
+hand-off timing                        WNS within 0.5 ps, every endpoint within 3.2 ps, PASS
+activity check                         PASS on the RTL; fails on 7 damaged copies (``make
+                                       test-r15-activity``)
+pin comparison with release 1.3        PASS: every pin the same; fails on a moved and a renamed pin
+=====================================  ===========================================================
+
 CI
 --
 
