@@ -56,6 +56,27 @@ endif
 test-r15-faults: $(R15_PLANE_RUNS)
 	tests/faults/r15_faults.sh
 
+# Prove each matcher stage and the pulse table read a cycle late equal to the
+# true release 1.5 partition at its ports, scan_en held low, both copies
+# powered up alike and starting in reset. A fault without the proof gets a
+# trace search, and fails the target with a trace as DIFFERENT, or without
+# one as UNDECIDED. Each proof takes two threads.
+R15_PROOF_JOBS = 2
+.PHONY: prove-r15-late-equivalent
+prove-r15-late-equivalent: $(R15_SRC)/sources.stamp
+	R15_PROOF_JOBS=$(R15_PROOF_JOBS) tests/r15/prove_late.sh
+
+# The proof must give the window's column shift a cycle late, which the
+# partition bench catches, a trace.
+.PHONY: test-prove-r15-late
+test-prove-r15-late: $(R15_SRC)/sources.stamp
+	@status=0; R15_PROOF_BUILD=build/r15/prove_refused tests/r15/prove_late.sh r15_column_late || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "test-prove-r15-late: PASS, the proof finds r15_column_late DIFFERENT"; \
+	else \
+	  echo "test-prove-r15-late: FAIL, the proof ended with status $$status on r15_column_late, 1 expected"; exit 1; \
+	fi
+
 # Every output port of releases 1.3 and 1.5 in every core cycle of every run
 # of both benches, on the same benches and plusargs. R15_AS_IS=yes takes the
 # release 1.5 sources as they stand, for a damaged copy.
