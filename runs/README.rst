@@ -106,6 +106,7 @@ plane  1.5 --record (FAIL: faults, r15_code_late)  final    +0.416    0        +
 plane  1.5 --release: SIGNOFF PASS                 final    +0.416    0        +0.074  --        0      290,219     release_1.5, 1a1a8d8
 top    1.5 --record (FAIL: clk_stream fanout 10)   final    --        --       --      --        --     --          release_1.5, 1a1a8d8
 top    1.5 --record: SIGNOFF PASS                  final    +1.873    0        +0.078  --        0      103,470     release_1.5, 4149717
+top    1.5 --release: SIGNOFF PASS                 final    +1.873    0        +0.078  --        0      103,470     release_1.5, 75d6824
 =====  ==========================================  =======  ========  =======  ======  ========  =====  ==========  ==========================
 
 Records

@@ -286,6 +286,7 @@ Run                             Checkout                         Verdict
 ``eet_plane_r15 --release``     1a1a8d8                          SIGNOFF PASS, 32 passed, faults 9 of 9
 ``tumut_eet_r15 --record``      1a1a8d8                          stopped on electrical: clk_stream fanout 10
 ``tumut_eet_r15 --record``      4149717                          SIGNOFF PASS, 32 passed
+``tumut_eet_r15 --release``     75d6824                          SIGNOFF PASS, 33 passed, faults 3 of 3
 ==============================  ===============================  ===================================================
 
 The project's own checks on the release layouts (partition d4dc6931, top

@@ -67,7 +67,7 @@ each corner.
 | top's own cells (estimate) | about 12,000 | unchanged: 4,562 placed | 2,991 synthesized | unchanged: 4,562 placed | 2,993 synthesized | top release sign-off |
 | ECO: cells added, start cells moved, clock tree | at most 45, none, unchanged | partition: 0 added, removed, resized or moved, 44 nets rerouted (sign-off `frozen`, `goals`); top: routed DEF byte for byte release 1.2's (start check; no frozen check, which can't compare a layout with itself); masks Via1 to Metal4 only (GDS XOR) | -- (new layouts) | -- (partition laid out again; top's routed DEF byte for byte release 1.3's, start check) | -- (new layouts) | ECO sign-off `frozen`, `goals` |
 | DRC, LVS, router violations, antennas | none | none at both levels | none at both levels | none at both levels | none at both levels | sign-off `drc`, `lvs`, `routing`, `antenna` |
-| sign-off verdict with the release bars | SIGNOFF PASS at both levels | `eet_plane_r13` 33 passed (clean clone of 56472f4, again at d2ac154), `tumut_eet_r13` 32 passed (877bc72) | `eet_plane_r15` 32 passed (1a1a8d8); `tumut_eet_r15` `--record` 32 passed (4149717); `--release` run: see Open | `eet_plane_r14` 33 passed, `tumut_eet_r14` 32 passed (clean clone of 2d7df63) | `--record`: `eet_plane_wide` 31 passed (3c731d4), `tumut_eet_wide` 31 passed (38e998e); `--release`: `eet_plane_wide` 32 passed, `tumut_eet_wide` 32 passed (clean clone of 166ac38; before it f75236d, e1b5314) | `--release` sign-off of each level |
+| sign-off verdict with the release bars | SIGNOFF PASS at both levels | `eet_plane_r13` 33 passed (clean clone of 56472f4, again at d2ac154), `tumut_eet_r13` 32 passed (877bc72) | `eet_plane_r15` 32 passed (1a1a8d8); `tumut_eet_r15` 33 passed (75d6824; `--record` 32 passed at 4149717) | `eet_plane_r14` 33 passed, `tumut_eet_r14` 32 passed (clean clone of 2d7df63) | `--record`: `eet_plane_wide` 31 passed (3c731d4), `tumut_eet_wide` 31 passed (38e998e); `--release`: `eet_plane_wide` 32 passed, `tumut_eet_wide` 32 passed (clean clone of 166ac38; before it f75236d, e1b5314) | `--release` sign-off of each level |
 
 ## Building
 
@@ -114,10 +114,11 @@ committed.
   synthesis to routing (1.154), and release 1.5's came out at 1.127 once the
   tree's clock slew aim was loosened. The floorplan check fails on it
   (`make checks-plane-r15`), and the outline must follow at the next layout.
-- Release 1.5 is not yet released: `eet_plane_r15` passed `--release`
-  (32 passed), `tumut_eet_r15` passed `--record`, and the clean-checkout
-  `make signoff SIGNOFF_FLAGS=--release` has not been run with release 1.5
-  in it.
+- Release 1.5 is not yet released: both levels passed `--release` in the
+  project checkout (`eet_plane_r15` 32 passed at 1a1a8d8, `tumut_eet_r15`
+  33 passed at 75d6824), but the clean-checkout `make signoff
+  SIGNOFF_FLAGS=--release` has not been run with release 1.5 in it, and the
+  power and floorplan items above stay open.
 - Release 1.5's activity check runs on the RTL, not on the netlists, and
   three reset-only mutants (survivors 100, 105 and 90 of the mutation runs)
   pass it; the workload run never switches SRAM banks, and the runs that do
