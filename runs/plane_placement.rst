@@ -116,7 +116,6 @@ Not run
 
 The clock tree, timing repair, routing and the full sign-off were not run,
 so hold is not repaired and every slack above rests on ideal clocks. The
-kit's SRAM Liberty gives ``A_DOUT`` a maximum capacitance of 6.4e-14 in a
-library whose unit is the picofarad, which no load meets. Every read data
-pin shows as a capacitance violation, and the full sign-off will need those
-pins listed with a limit of their own.
+kit's SRAM Liberty gives ``A_DOUT`` a maximum capacitance of 0.064 pF
+(64 fF), the last load point of the pin's delay and slew tables. The flow
+meets it by buffering the read data nets.

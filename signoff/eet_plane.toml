@@ -21,10 +21,6 @@ output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-[[timing.macro_pin]]
-name = ["u_line_store.g_bank*.u_memory.u_macro/A_DOUT*"]
-reason = "the SRAM Liberty gives A_DOUT a maximum capacitance of 6.4e-14 in picofarad units, below any load; the read data is held to the SDC's limits"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
