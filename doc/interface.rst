@@ -68,6 +68,11 @@ cyan, ``[15:8]`` magenta, ``[23:16]`` yellow and ``[31:24]`` black. Within
 each byte the lowest bit is the leftmost pixel, and 1 is a printed (black)
 pixel. A line of W pixels is W/8 beats, and ``tlast`` marks its last beat.
 
+A beat accepted at a ``clk_stream`` edge, with nothing before it in the
+FIFO, can be taken by a line slot whose first cycle begins at the third
+``clk_core`` rising edge after that edge or later (the fourth where the
+pointer synchronizer resolves late).
+
 A packet is one header and N data beats. The header carries the first word
 address in ``tdata[15:0]`` and N in ``tdata[31:16]``. Data beat n, counted
 from 0, writes ``tdata`` to address + n, which does not wrap at 0xFFFF. The
@@ -150,11 +155,13 @@ is not zero. Such a word sets ``status_config_error`` and leaves the
 validity as it was. The configuration becomes invalid, and
 ``status_config_error`` is set, when:
 
-* a packet is cut: ``tlast`` comes before data beat N, or does not come on it;
+* a packet is cut: ``tlast`` comes before data beat N - 1, or does not come
+  on it;
 * a packet is discarded because a page's lines were still due (the
   configuration becomes invalid once that page has drained);
 * packet data beats arrive with no header before them;
-* a complete packet leaves illegal global values.
+* a full packet, or a complete packet read while the configuration is
+  valid, leaves illegal global values.
 
 While the configuration is invalid, page beats are discarded and no page is
 printed, and a packet header is accepted at once.
@@ -253,8 +260,9 @@ With ``ISOLATED_DOT`` clear every code is that of release 1.2.
 
 Examples, with ``ISOLATED_DOT`` set unless stated:
 
-* An isolated dot whose window matches template 5, with pulse table entry
-  64 + 5 = 0x43 (start 2, width 3): its code is 0x53 (start 2, width 19).
+* An isolated dot whose class is template 48 (``TOLERANCE`` of 2 or more),
+  with pulse table entry 64 + 48 holding 0x43 (start 2, width 3): its code
+  is 0x53 (start 2, width 19).
 * An isolated dot with no match, ``NO_MATCH_CODE[15:8]`` = 0x0C (width 12):
   its code is 0x1C (width 28). With the reset value 0x1000 the black code
   0x10 already has bit 4 set and stays 0x10.
@@ -340,10 +348,10 @@ Page data in a line slot
 At the first cycle of the slot of beat g, a page data beat at the head is
 taken: its four pixel pairs are read in the next four cycles and it leaves
 the FIFO after the fourth. If ``tlast`` is set on beat g < W/8 - 1, the rest
-of the line is white and ``status_framing_error`` is set. If beat W/8 - 1 has
-no ``tlast``, the line is cut there: the following page data beats are
-discarded up to and including the next one with ``tlast``, and
-``status_framing_error`` is set.
+of the line is white, without ``status_underrun``, and
+``status_framing_error`` is set. If beat W/8 - 1 has no ``tlast``, the line
+is cut there: the following page data beats are discarded up to and
+including the next one with ``tlast``, and ``status_framing_error`` is set.
 
 If the head is not a page data beat when the slot of beat g begins (the FIFO
 is empty, the head is a page start or a packet beat, or a discard is still
@@ -358,6 +366,15 @@ before the first beat whose ``tuser`` is not ``2'b00``, so a page start or a
 packet is never discarded with page data. A discard of a packet ends with
 the first beat that has ``tlast``, or before the first beat that is not
 packet data (``tuser`` not ``2'b10``).
+
+When a discard of packet data, of the page data behind a discarded page
+start or of the rest of a cut line, or a packet, ends before a beat of
+another kind, that beat is left unhandled for one cycle. A line slot that
+begins in that cycle is white, with ``status_underrun``, and a page data
+beat at the head then waits for the next slot. After the last beat of a
+complete packet the head is handled again two cycles later, and after a
+header with ``tlast`` one cycle later. Other page data at the head with no
+page in flight is discarded one beat at a time and loses no cycle.
 
 Beats outside the line slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -380,7 +397,12 @@ packet data         discarded to ``tlast``, (4)     discarded to ``tlast``, (4) 
    taken as usual, and line slots that begin while the discard runs are white
    with ``status_underrun``.
 4. Packet data with no header before it: ``status_config_error`` is set and
-   the configuration becomes invalid.
+   the configuration becomes invalid. With a page in flight the
+   configuration becomes invalid once the page has drained, as in note 3.
+
+The lines of a page are due until the slot of beat W/8 - 1 of line H - 1
+begins, or until a beat with ``tlast`` ends line H - 1 early. From the next
+cycle until ``status_busy`` falls, the page is draining.
 
 A page start that arrives while the lines of the previous page are still due
 is always held at the FIFO head until that page has drained, so a page that
@@ -402,6 +424,14 @@ every reserved word of its packet, and a reserved word that is not zero in
 the same packet leaves ``status_config_error`` set. A reserved word in an
 earlier packet is cleared by it.
 ``status_config_valid`` and ``status_busy`` follow the state.
+
+A cut packet sets ``status_config_error`` and makes the configuration
+invalid at the beat that shows the cut: a header with ``tlast`` or N = 0, a
+data beat with ``tlast`` before beat N - 1, beat N - 1 without ``tlast``, or
+a beat of another kind. Each flag rises, and ``status_config_valid``
+changes, at most four cycles after the beat or slot that causes it, or,
+where the rules above wait for a drain, together with ``status_busy``
+falling.
 
 Resets
 ------
