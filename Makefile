@@ -1780,6 +1780,7 @@ r15-sources: $(R15_SRC)/sources.stamp
 include tb/release_1.5.mk
 include tb/activity_1.5.mk
 include flow/checks/power.mk
+include flow/checks/dout_load.mk
 include tb/priority_1.5.mk
 
 # The release 1.5 partition: release 1.4's flow settings at the product's

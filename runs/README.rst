@@ -107,6 +107,12 @@ plane  1.5 --release: SIGNOFF PASS                 final    +0.416    0        +
 top    1.5 --record (FAIL: clk_stream fanout 10)   final    --        --       --      --        --     --          release_1.5, 1a1a8d8
 top    1.5 --record: SIGNOFF PASS                  final    +1.873    0        +0.078  --        0      103,470     release_1.5, 4149717
 top    1.5 --release: SIGNOFF PASS                 final    +1.873    0        +0.078  --        0      103,470     release_1.5, 75d6824
+plane  1.0 timing group, A_DOUT 4.228 fF: PASS     final    +0.629    0        +0.061  --        --     --          dout_limit, 65165c1
+plane  1.2 timing group, A_DOUT 4.184 fF: PASS     final    +1.078    0        +0.064  --        --     --          dout_limit, 65165c1
+plane  1.3 timing group, A_DOUT 4.184 fF: PASS     final    +1.078    0        +0.064  --        --     --          dout_limit, 65165c1
+plane  1.4 timing group, A_DOUT 4.442 fF: PASS     final    +0.673    0        +0.075  --        --     --          dout_limit, 65165c1
+plane  2.0 timing group, A_DOUT 4.532 fF: PASS     final    +1.082    0        +0.072  --        --     --          dout_limit, 65165c1
+plane  1.5 timing group, A_DOUT 4.255 fF: PASS     final    +0.416    0        +0.074  --        --     --          dout_limit, 65165c1
 =====  ==========================================  =======  ========  =======  ======  ========  =====  ==========  ==========================
 
 Records
@@ -138,6 +144,8 @@ Record                        What it decided
 ``release_1.5.rst``           release 1.5, the power recovery: release 1.3's power by group,
                               unit, gate and SRAM pin, the changes and their gains, the
                               layout estimates, the SRAMs by counted cycles, what failed
+``dout_limit.rst``            the SRAM read data limit of 64 fF on every released partition:
+                              sign-off's timing group and the worst ``A_DOUT`` load of each
 ``signoff.csv``               the main figures of the last whole sign-off of each level
 ============================  ===================================================================
 

@@ -89,6 +89,7 @@ needs the Python package python-sat, which `scripts/install.sh` installs.
 | `make test-r14-bench`, `compare-r14-outputs` | both benches with the line store checker at both clocks, and every output of releases 1.3 and 1.4 compared cycle by cycle |
 | `make compare-r15-outputs`, `check-r15-activity` | every output of releases 1.3 and 1.5 compared cycle by cycle, and each gated clock's and idle SRAM's edges against the loads that need them |
 | `make power-breakdown-r15`, `power-cycles-r15` | release 1.5's power by group, unit, clock gate and SRAM pin, and the SRAMs priced by counted cycles (an estimate) |
+| `make dout-limit` | sign-off's timing group on every released partition's layout (built by its release target) and the worst SRAM read data load of each |
 | `make test-r20-bench`, `check-dout-endpoints-wide` | release 2.0's benches with the line store checker, and every endpoint through the SRAMs' read data |
 | `make -f tb/Makefile run`, `make plane-bench` | the top-level and the partition testbench |
 
