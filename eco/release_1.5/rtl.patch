@@ -74,7 +74,7 @@ diff -ruN a/rtl/eet_line_store.v b/rtl/eet_line_store.v
 diff -ruN a/rtl/eet_matcher.v b/rtl/eet_matcher.v
 --- a/rtl/eet_matcher.v
 +++ b/rtl/eet_matcher.v
-@@ -4,13 +4,18 @@
+@@ -4,17 +4,23 @@
      parameter TEMPLATES = 64
  ) (
      input  wire                 clock,
@@ -94,30 +94,36 @@ diff -ruN a/rtl/eet_matcher.v b/rtl/eet_matcher.v
  );
  
      localparam GROUPS = (TEMPLATES + 7) / 8;
-@@ -191,6 +196,31 @@
+     localparam NUMBER_WIDTH = (TEMPLATES > 32) ? 6 : 5;
++    localparam LOWER_TEMPLATES = TEMPLATES / 2;
+ 
+     // No template has more than 39 care bits.
+     localparam CARE_LIMIT = 45;
+@@ -191,6 +197,32 @@
          end
      endfunction
  
-+    // Each stage is a function of the stage before it, the window, and for
-+    // the second stage the template enables and tolerance. A stage loads in
-+    // the edge after the one that loaded its inputs, and the second stage
-+    // also in the edge after a write of its configuration; in any other edge
-+    // it would load the value that it holds, so its clock stops (release
-+    // 1.5). The enables are set in reset, so that every stage loads in reset
-+    // and in the edges after it as in every earlier release.
++    // A stage can take a new value only in the edge after the one that
++    // loaded its inputs, or for the second stage after a write of the
++    // template enables or the tolerance. The registered enables mark these
++    // edges. They and reset_flush are set in reset, and reset_flush stays
++    // set into the first edge after it.
 +    reg stage_1_enable;
 +    reg stage_2_enable;
 +    reg stage_3_enable;
++    reg reset_flush;
 +
 +    always @(posedge clock or negedge reset_n) begin
 +        if (!reset_n) begin
 +            stage_1_enable <= 1'b1;
 +            stage_2_enable <= 1'b1;
 +            stage_3_enable <= 1'b1;
++            reset_flush <= 1'b1;
 +        end else begin
 +            stage_1_enable <= window_enable;
 +            stage_2_enable <= stage_1_enable || config_loaded;
 +            stage_3_enable <= stage_2_enable;
++            reset_flush <= 1'b0;
 +        end
 +    end
 +
@@ -126,60 +132,130 @@ diff -ruN a/rtl/eet_matcher.v b/rtl/eet_matcher.v
      genvar pixel;
      genvar t;
      genvar k;
-@@ -210,6 +240,30 @@
+@@ -199,6 +231,9 @@
+         for (pixel = 0; pixel < 2; pixel = pixel + 1) begin : g_pixel
+             wire [80:0]            square;
+             wire [3*TEMPLATES-1:0] counts;
++            wire [3*TEMPLATES-1:0] counts_next;
++            wire [3:0]             density_a_next;
++            wire [6*GROUPS-1:0]    group_best_next;
+             wire [47:0]            group_candidates;
+             wire [23:0]            group_numbers;
+             wire [5:0]             winner;
+@@ -210,6 +245,66 @@
              reg  [NUMBER_WIDTH-1:0] number_c;
              reg  [3:0]             density_c;
              reg                    center_c;
++            wire                   stage_1_changed;
++            wire                   stage_1_upper_changed;
++            wire                   stage_2_changed;
++            wire                   stage_3_changed;
++            wire                   stage_1_open;
++            wire                   stage_1_upper_open;
++            wire                   stage_2_open;
++            wire                   stage_3_open;
 +            wire                   stage_1_clock;
++            wire                   stage_1_upper_clock;
 +            wire                   stage_2_clock;
 +            wire                   stage_3_clock;
 +
++            // Open a stage's gate only in an edge that gives it a new value.
++            // The stages have no reset, so in four states the compare is
++            // unknown until they have loaded. reset_flush holds the gates
++            // open through reset and the edge after it to load them.
++            // Stage 1 has a second gate for the upper half of the templates,
++            // because one compare over all its 197 registers left less than
++            // the 0.30 ns setup margin at the gate's enable.
++            assign stage_1_changed = |({counts_next[3*LOWER_TEMPLATES-1:0], density_a_next, window[40 + pixel]}
++                                       ^ {counts[3*LOWER_TEMPLATES-1:0], density_a, center_c});
++            assign stage_1_upper_changed = |(counts_next[3*TEMPLATES-1:3*LOWER_TEMPLATES]
++                                             ^ counts[3*TEMPLATES-1:3*LOWER_TEMPLATES]);
++            assign stage_2_changed = |({group_best_next, density_a} ^ {group_best, density_b});
++            assign stage_3_changed = |({winner[5], number[NUMBER_WIDTH-1:0], density_b}
++                                       ^ {edge_c, number_c, density_c});
++
++            assign stage_1_open = reset_flush || (stage_1_enable && stage_1_changed);
++            assign stage_1_upper_open = reset_flush || (stage_1_enable && stage_1_upper_changed);
++            assign stage_2_open = reset_flush || (stage_2_enable && stage_2_changed);
++            assign stage_3_open = reset_flush || (stage_3_enable && stage_3_changed);
++
 +            eet_clock_gate u_stage_1_gate (
 +                .clock       (clock),
-+                .enable      (stage_1_enable),
++                .enable      (stage_1_open),
 +                .scan_en     (scan_en),
 +                .gated_clock (stage_1_clock)
 +            );
 +
++            eet_clock_gate u_stage_1_upper_gate (
++                .clock       (clock),
++                .enable      (stage_1_upper_open),
++                .scan_en     (scan_en),
++                .gated_clock (stage_1_upper_clock)
++            );
++
 +            eet_clock_gate u_stage_2_gate (
 +                .clock       (clock),
-+                .enable      (stage_2_enable),
++                .enable      (stage_2_open),
 +                .scan_en     (scan_en),
 +                .gated_clock (stage_2_clock)
 +            );
 +
 +            eet_clock_gate u_stage_3_gate (
 +                .clock       (clock),
-+                .enable      (stage_3_enable),
++                .enable      (stage_3_open),
 +                .scan_en     (scan_en),
 +                .gated_clock (stage_3_clock)
 +            );
  
              // cut out the pixel's 9x9 square, raster order
              for (k = 0; k < 81; k = k + 1) begin : g_square
-@@ -233,13 +287,13 @@
+@@ -223,6 +318,7 @@
+                 localparam [CARE_LIMIT-1:0] VALUES = care_values(t);
+ 
+                 wire [CARE_LIMIT-1:0] difference;
++                wire [2:0]            count_next;
+                 reg  [2:0]            count;
+ 
+                 for (k = 0; k < CARE_LIMIT; k = k + 1) begin : g_care
+@@ -233,14 +329,24 @@
                      end
                  end
  
 -                always @(posedge clock)
-+                always @(posedge stage_1_clock)
-                     count <= mismatch_limit(difference);
+-                    count <= mismatch_limit(difference);
++                assign count_next = mismatch_limit(difference);
++
++                if (t < LOWER_TEMPLATES) begin
++                    always @(posedge stage_1_clock)
++                        count <= count_next;
++                end else begin
++                    always @(posedge stage_1_upper_clock)
++                        count <= count_next;
++                end
  
                  assign counts[3*t +: 3] = count;
++                assign counts_next[3*t +: 3] = count_next;
              end
  
 -            always @(posedge clock)
+-                density_a <= ones({square[50:48], square[41:39], square[32:30]});
++            assign density_a_next = ones({square[50:48], square[41:39], square[32:30]});
++
 +            always @(posedge stage_1_clock)
-                 density_a <= ones({square[50:48], square[41:39], square[32:30]});
++                density_a <= density_a_next;
  
              // find the best match within each group of eight (stage 2)
-@@ -259,11 +313,11 @@
+             for (group = 0; group < GROUPS; group = group + 1) begin : g_group
+@@ -259,11 +365,13 @@
                      end
                  end
  
 -                always @(posedge clock)
+-                    group_best[6*group +: 6] <= best_of_eight(candidates);
++                assign group_best_next[6*group +: 6] = best_of_eight(candidates);
++
 +                always @(posedge stage_2_clock)
-                     group_best[6*group +: 6] <= best_of_eight(candidates);
++                    group_best[6*group +: 6] <= group_best_next[6*group +: 6];
              end
  
 -            always @(posedge clock)
@@ -187,7 +263,7 @@ diff -ruN a/rtl/eet_matcher.v b/rtl/eet_matcher.v
                  density_b <= density_a;
  
              // find the best group (stage 3)
-@@ -282,7 +336,7 @@
+@@ -282,7 +390,7 @@
              assign winner = best_of_eight(group_candidates);
              assign number = {winner[2:0], group_numbers[3*winner[2:0] +: 3]};
  
@@ -196,7 +272,7 @@ diff -ruN a/rtl/eet_matcher.v b/rtl/eet_matcher.v
                  edge_c <= winner[5];
                  number_c <= number[NUMBER_WIDTH-1:0];
                  density_c <= density_b;
-@@ -291,7 +345,7 @@
+@@ -291,7 +399,7 @@
              // Take the center from the window, which has shifted it two
              // columns left by now. A delay line of its own would only repeat
              // window registers.
@@ -274,58 +350,94 @@ diff -ruN a/rtl/eet_pulse_generator.v b/rtl/eet_pulse_generator.v
      input  wire        config_write,
      input  wire [5:0]  config_address,
      input  wire [31:0] config_data,
-@@ -32,6 +33,10 @@
+@@ -32,6 +33,18 @@
      reg  [7:0]    density_read;
      reg           isolated_dot;
      wire [1:0]    dot;
 +    reg           read_enable;
 +    reg           code_enable;
++    reg           reset_flush;
++    wire [15:0]   table_code_next;
++    wire [15:0]   code_next;
++    wire [11:0]   summary_next;
++    wire          read_changed;
++    wire          code_changed;
++    wire          read_open;
++    wire          code_open;
 +    wire          read_clock;
 +    wire          code_clock;
  
      // hold the pulse table, one gated word per address
      genvar level;
-@@ -94,8 +99,38 @@
+@@ -94,29 +107,78 @@
      assign dot[0] = isolated_dot && center_read[0] && density_read[3:0] == 4'd1;
      assign dot[1] = isolated_dot && center_read[1] && density_read[7:4] == 4'd1;
  
-+    // The read stage is a function of the matcher's last stage and the pulse
-+    // table, and the code a function of the read stage and NO_MATCH_CODE. A
-+    // stage loads in the edge after the one that loaded its inputs or wrote
-+    // its configuration; in any other edge it would load the value that it
-+    // holds, so its clock stops. Both load in reset and after it as in every
-+    // earlier release (release 1.5).
++    // The read stage can take a new value only in the edge after the
++    // matcher's last stage loaded or a pulse table word was written, and the
++    // code stage only after the read stage loaded or NO_MATCH_CODE was
++    // written. The registered enables mark these edges. They and
++    // reset_flush are set in reset, and reset_flush stays set into the first
++    // edge after it.
 +    always @(posedge clock or negedge reset_n) begin
 +        if (!reset_n) begin
 +            read_enable <= 1'b1;
 +            code_enable <= 1'b1;
++            reset_flush <= 1'b1;
 +        end else begin
 +            read_enable <= result_enable || (config_write && config_address[5]);
 +            code_enable <= read_enable || (config_write && config_address == NO_MATCH_CODE);
++            reset_flush <= 1'b0;
 +        end
 +    end
 +
++    // next values of both stages
++    assign table_code_next = {entries[{center[1], template_number[11:6], 3'b000} +: 8],
++                              entries[{center[0], template_number[5:0], 3'b000} +: 8]};
++
++    assign code_next[7:0] = (edge_read[0] ? table_code[7:0] :
++                             center_read[0] ? no_match_code[15:8] : no_match_code[7:0])
++                            | {3'b000, dot[0], 4'b0000};
++    assign code_next[15:8] = (edge_read[1] ? table_code[15:8] :
++                              center_read[1] ? no_match_code[15:8] : no_match_code[7:0])
++                             | {3'b000, dot[1], 4'b0000};
++    assign summary_next = {edge_read[1], center_read[1], density_read[7:4],
++                           edge_read[0], center_read[0], density_read[3:0]};
++
++    // Open a stage's gate only in an edge that gives it a new value. The
++    // read stage has no reset, so in four states its compare is unknown
++    // until it has loaded. reset_flush holds both gates open through reset
++    // and the edge after it to load it.
++    assign read_changed = |({table_code_next, edge_found, center, density}
++                            ^ {table_code, edge_read, center_read, density_read});
++    assign code_changed = |({code_next, summary_next} ^ {code, summary});
++
++    assign read_open = reset_flush || (read_enable && read_changed);
++    assign code_open = reset_flush || (code_enable && code_changed);
++
 +    eet_clock_gate u_read_gate (
 +        .clock       (clock),
-+        .enable      (read_enable),
++        .enable      (read_open),
 +        .scan_en     (scan_en),
 +        .gated_clock (read_clock)
 +    );
 +
 +    eet_clock_gate u_code_gate (
 +        .clock       (clock),
-+        .enable      (code_enable),
++        .enable      (code_open),
 +        .scan_en     (scan_en),
 +        .gated_clock (code_clock)
 +    );
 +
      // read both entries
 -    always @(posedge clock) begin
+-        table_code[7:0] <= entries[{center[0], template_number[5:0], 3'b000} +: 8];
+-        table_code[15:8] <= entries[{center[1], template_number[11:6], 3'b000} +: 8];
 +    always @(posedge read_clock) begin
-         table_code[7:0] <= entries[{center[0], template_number[5:0], 3'b000} +: 8];
-         table_code[15:8] <= entries[{center[1], template_number[11:6], 3'b000} +: 8];
++        table_code <= table_code_next;
          edge_read <= edge_found;
-@@ -104,7 +139,7 @@
+         center_read <= center;
+         density_read <= density;
      end
  
      // choose the code
@@ -334,6 +446,20 @@ diff -ruN a/rtl/eet_pulse_generator.v b/rtl/eet_pulse_generator.v
          if (!reset_n) begin
              code <= 16'd0;
              summary <= 12'd0;
+         end else begin
+-            code[7:0] <= (edge_read[0] ? table_code[7:0] :
+-                          center_read[0] ? no_match_code[15:8] : no_match_code[7:0])
+-                         | {3'b000, dot[0], 4'b0000};
+-            code[15:8] <= (edge_read[1] ? table_code[15:8] :
+-                           center_read[1] ? no_match_code[15:8] : no_match_code[7:0])
+-                          | {3'b000, dot[1], 4'b0000};
+-            summary[5:0] <= {edge_read[0], center_read[0], density_read[3:0]};
+-            summary[11:6] <= {edge_read[1], center_read[1], density_read[7:4]};
++            code <= code_next;
++            summary <= summary_next;
+         end
+     end
+ 
 diff -ruN a/rtl/eet_sram_512x64.v b/rtl/eet_sram_512x64.v
 --- a/rtl/eet_sram_512x64.v
 +++ b/rtl/eet_sram_512x64.v
