@@ -69,15 +69,10 @@ plusargs = [
 
 # Faults of the release 1.5 clock gates in the partition, each the enable of
 # one gate registered so that it acts a cycle late, in the release 1.5 RTL
-# copy. The window's column gate fails the partition bench. A late code
-# stage shows the new NO_MATCH_CODE one cycle late while out_valid is low,
-# which the benches do not judge, so the output comparison with release 1.3
-# catches it. The matcher stages and the pulse table read change no output:
-# the first window after the column gate stops matches no template, so the
-# edge that each of them misses would load the value that it holds. The
-# project's activity check sees each of them, because the gate then also
-# opens one edge after its stage before has stopped, an edge that loads
-# nothing new.
+# copy. The matcher and pulse generator gates open only in an edge that
+# gives their stage a new value, so a late one lets that edge pass and opens
+# in the next, after the stage behind it has already compared. Each fails
+# the partition bench, as the window's column gate does.
 [[fault]]
 name = "r15_column_late"
 build = "make r15-sources && tests/faults/r15_column_late.sh"
@@ -87,47 +82,59 @@ says = "row 0 pair 0: codes a5a5, expected a5c3"
 [[fault]]
 name = "r15_code_late"
 build = "make r15-sources && tests/faults/r15_code_late.sh"
-command = "make compare-r15-outputs R15_AS_IS=yes"
-says = "tb_eet_plane.dut.u_output_trace: out_code 0x3c3c against 0x0"
+command = "make test-r15-bench R15_BENCHES=partition"
+says = "row 0 pair 3: summaries 000, expected 041"
 
 [[fault]]
 name = "r15_stage_1_pixel_0_late"
 build = "make r15-sources && tests/faults/r15_stage_1_pixel_0_late.sh"
-command = "make check-r15-activity"
-says = "u_plane_c u_matcher.g_pixel[0].u_stage_1_gate: "
+command = "make test-r15-bench R15_BENCHES=partition"
+says = "row 0 pair 3: summaries 040, expected 041"
+
+[[fault]]
+name = "r15_stage_1_upper_pixel_0_late"
+build = "make r15-sources && tests/faults/r15_stage_1_upper_pixel_0_late.sh"
+command = "make test-r15-bench R15_BENCHES=partition"
+says = "row 4 pair 2: codes 5a5a, expected 5a2a"
 
 [[fault]]
 name = "r15_stage_2_pixel_0_late"
 build = "make r15-sources && tests/faults/r15_stage_2_pixel_0_late.sh"
-command = "make check-r15-activity"
-says = "u_plane_c u_matcher.g_pixel[0].u_stage_2_gate: "
+command = "make test-r15-bench R15_BENCHES=partition"
+says = "row 0 pair 3: summaries 040, expected 041"
 
 [[fault]]
 name = "r15_stage_3_pixel_0_late"
 build = "make r15-sources && tests/faults/r15_stage_3_pixel_0_late.sh"
-command = "make check-r15-activity"
-says = "u_plane_c u_matcher.g_pixel[0].u_stage_3_gate: "
+command = "make test-r15-bench R15_BENCHES=partition"
+says = "row 0 pair 3: summaries 040, expected 041"
 
 [[fault]]
 name = "r15_stage_1_pixel_1_late"
 build = "make r15-sources && tests/faults/r15_stage_1_pixel_1_late.sh"
-command = "make check-r15-activity"
-says = "u_plane_c u_matcher.g_pixel[1].u_stage_1_gate: "
+command = "make test-r15-bench R15_BENCHES=partition"
+says = "row 0 pair 3: summaries 001, expected 041"
+
+[[fault]]
+name = "r15_stage_1_upper_pixel_1_late"
+build = "make r15-sources && tests/faults/r15_stage_1_upper_pixel_1_late.sh"
+command = "make test-r15-bench R15_BENCHES=partition"
+says = "row 4 pair 6: codes 5a5a, expected 2a5a"
 
 [[fault]]
 name = "r15_stage_2_pixel_1_late"
 build = "make r15-sources && tests/faults/r15_stage_2_pixel_1_late.sh"
-command = "make check-r15-activity"
-says = "u_plane_c u_matcher.g_pixel[1].u_stage_2_gate: "
+command = "make test-r15-bench R15_BENCHES=partition"
+says = "row 0 pair 3: summaries 001, expected 041"
 
 [[fault]]
 name = "r15_stage_3_pixel_1_late"
 build = "make r15-sources && tests/faults/r15_stage_3_pixel_1_late.sh"
-command = "make check-r15-activity"
-says = "u_plane_c u_matcher.g_pixel[1].u_stage_3_gate: "
+command = "make test-r15-bench R15_BENCHES=partition"
+says = "row 0 pair 3: summaries 001, expected 041"
 
 [[fault]]
 name = "r15_read_late"
 build = "make r15-sources && tests/faults/r15_read_late.sh"
-command = "make check-r15-activity"
-says = "u_plane_c u_pulse_generator.u_read_gate: "
+command = "make test-r15-bench R15_BENCHES=partition"
+says = "row 0 pair 3: summaries 000, expected 041"

@@ -86,8 +86,7 @@ R15_AS_IS ?= no
 compare-r15-outputs: $(R15_PLANE_RUNS)
 	tests/r15/compare_outputs.sh$(if $(filter yes,$(R15_AS_IS)), --as-is)
 
-# The comparison must find the code register loading a cycle late, which
-# both benches pass.
+# The comparison must find the code register loading a cycle late.
 .PHONY: test-compare-r15
 test-compare-r15: $(R15_PLANE_RUNS)
 	@status=0; tests/r15/compare_outputs.sh --fault r15_code_late || status=$$?; \

@@ -6,31 +6,34 @@ build=build/r15/activity
 rtl=build/r15/src/rtl
 
 # fault, the table rows to show, and the failure that the check must report for it
-faults=(held_open bank_unmasked pulse_table_missed result_held_open address_0_inverted white_left_bit_1 read_enable_held)
+faults=(held_open bank_unmasked pulse_table_missed result_held_open white_left_bit_1 stage_2_compare_dropped
+    read_compare_dropped)
 declare -A rows=(
     [held_open]='u_window\.u_column_gate '
     [bank_unmasked]='u_line_store\.g_bank\[1\] '
     [pulse_table_missed]='u_pulse_generator\.u_read_gate '
     [result_held_open]='u_trapping\.u_(input|result)_gate '
-    [address_0_inverted]='u_matcher\.g_pixel\[0\]\.u_stage_2_gate '
     [white_left_bit_1]='u_window\.u_column_gate '
-    [read_enable_held]='u_pulse_generator\.u_read_gate '
+    [stage_2_compare_dropped]='u_matcher\.g_pixel\[0\]\.u_stage_2_gate '
+    [read_compare_dropped]='u_pulse_generator\.u_read_gate '
 )
 declare -A expected=(
     [held_open]='u_window\.u_column_gate: .* edges load nothing new'
     [bank_unmasked]='u_line_store\.g_bank\[1\]: .* edges of A_DIN while the bank is idle'
     [pulse_table_missed]='u_pulse_generator\.u_read_gate: .* loads withheld'
     [result_held_open]='u_trapping\.u_input_gate: at .* edges a reader took a value that the gate had withheld'
-    [address_0_inverted]='u_matcher\.g_pixel\[[01]\]\.u_stage_2_gate: .* edges load nothing new'
     [white_left_bit_1]='u_window\.u_column_gate: .* edges load nothing new'
-    [read_enable_held]='u_pulse_generator\.u_read_gate: .* edges load nothing new'
+    [stage_2_compare_dropped]='u_matcher\.g_pixel\[[01]\]\.u_stage_2_gate: .* edges load nothing new'
+    [read_compare_dropped]='u_pulse_generator\.u_read_gate: .* edges load nothing new'
 )
 
 # Mutants that the workload run cannot tell from the RTL. The check must pass
 # on them, with the gate's row shown, until the run or the check can see them.
-misses=(address_0_stuck read_enable_unreset stage_2_unreset)
+misses=(address_0_stuck address_0_inverted read_enable_unreset read_enable_held stage_2_unreset)
 rows[address_0_stuck]='u_matcher\.g_pixel\[0\]\.u_stage_2_gate '
+rows[address_0_inverted]='u_matcher\.g_pixel\[0\]\.u_stage_2_gate '
 rows[read_enable_unreset]='u_pulse_generator\.u_read_gate '
+rows[read_enable_held]='u_pulse_generator\.u_read_gate '
 rows[stage_2_unreset]='u_matcher\.g_pixel\[0\]\.u_stage_2_gate '
 
 # Copy the RTL, apply the fault and run the check. The status is the check's,

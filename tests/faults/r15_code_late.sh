@@ -11,14 +11,14 @@ if grep -q '_gate_late' build/r15/src/rtl/*.v; then
 fi
 before=$(sha256sum < "$file")
 
-# Register code_enable ahead of u_code_gate alone. The register is high in reset, as the enable is.
-echo "r15_code_late: code_enable one cycle late at u_code_gate in $file"
+# Register code_open ahead of u_code_gate alone. The register is high in reset, as the enable is.
+echo "r15_code_late: code_open one cycle late at u_code_gate in $file"
 python3 tests/r15/late_enable.py "$file" u_code_gate --reset 1
 
-# the gate must take the registered enable, and no other gate may change
+# the gate must take the late enable, and no other gate may change
 if [ "$(sha256sum < "$file")" = "$before" ] \
     || [ "$(grep -cF '.enable      (code_gate_late)' "$file")" -ne 1 ] \
-    || [ "$(grep -cF 'code_gate_late <= code_enable;' "$file")" -ne 1 ] \
+    || [ "$(grep -cF 'code_gate_late <= code_open;' "$file")" -ne 1 ] \
     || [ "$(grep -cF 'reg code_gate_late;' "$file")" -ne 1 ] \
     || [ "$(grep -c '\.enable .*_late' "$file")" -ne 1 ]; then
     echo "r15_code_late: ERROR the damage did not apply"

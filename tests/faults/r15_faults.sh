@@ -8,9 +8,9 @@ period=8.695
 stream=7.518
 top_runs=designs/tumut_eet_r15.json
 plane_runs=build/r15/benches/plane.json
-faults="${*:-r15_column_late r15_stage_1_pixel_0_late r15_stage_2_pixel_0_late r15_stage_3_pixel_0_late
-    r15_stage_1_pixel_1_late r15_stage_2_pixel_1_late r15_stage_3_pixel_1_late r15_read_late r15_code_late
-    r15_input_late r15_result_late r15_output_late}"
+faults="${*:-r15_column_late r15_stage_1_pixel_0_late r15_stage_1_upper_pixel_0_late r15_stage_2_pixel_0_late
+    r15_stage_3_pixel_0_late r15_stage_1_pixel_1_late r15_stage_1_upper_pixel_1_late r15_stage_2_pixel_1_late
+    r15_stage_3_pixel_1_late r15_read_late r15_code_late r15_input_late r15_result_late r15_output_late}"
 
 if [ ! -f "$plane_runs" ]; then
     echo "r15_faults: ERROR $plane_runs is missing (make $plane_runs)"

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Fault: matcher's first stage of pixel 0 enabled one cycle late
+# Fault: lower gate of the matcher's first stage of pixel 0 enabled one cycle late
 
 set -eu
 file=build/r15/src/rtl/eet_matcher.v
@@ -11,14 +11,14 @@ if grep -q '_gate_late' build/r15/src/rtl/*.v; then
 fi
 before=$(sha256sum < "$file")
 
-# Register stage_1_enable ahead of u_stage_1_gate of pixel 0 alone. The register is high in reset, as the enable is.
-echo "r15_stage_1_pixel_0_late: stage_1_enable one cycle late at u_stage_1_gate of pixel 0 in $file"
+# Register stage_1_open ahead of u_stage_1_gate of pixel 0 alone. The register is high in reset, as the enable is.
+echo "r15_stage_1_pixel_0_late: stage_1_open one cycle late at u_stage_1_gate of pixel 0 in $file"
 python3 tests/r15/late_enable.py "$file" u_stage_1_gate --reset 1 --pixel 0
 
-# the gate must take the registered enable, and no other gate may change
+# the gate must take the late enable, and no other gate may change
 if [ "$(sha256sum < "$file")" = "$before" ] \
-    || [ "$(grep -cF '.enable      (pixel == 0 ? stage_1_gate_late : stage_1_enable)' "$file")" -ne 1 ] \
-    || [ "$(grep -cF 'stage_1_gate_late <= stage_1_enable;' "$file")" -ne 1 ] \
+    || [ "$(grep -cF '.enable      (pixel == 0 ? stage_1_gate_late : stage_1_open)' "$file")" -ne 1 ] \
+    || [ "$(grep -cF 'stage_1_gate_late <= stage_1_open;' "$file")" -ne 1 ] \
     || [ "$(grep -cF 'reg stage_1_gate_late;' "$file")" -ne 1 ] \
     || [ "$(grep -c '\.enable .*_late' "$file")" -ne 1 ]; then
     echo "r15_stage_1_pixel_0_late: ERROR the damage did not apply"

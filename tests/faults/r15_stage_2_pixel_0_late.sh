@@ -11,14 +11,14 @@ if grep -q '_gate_late' build/r15/src/rtl/*.v; then
 fi
 before=$(sha256sum < "$file")
 
-# Register stage_2_enable ahead of u_stage_2_gate of pixel 0 alone. The register is high in reset, as the enable is.
-echo "r15_stage_2_pixel_0_late: stage_2_enable one cycle late at u_stage_2_gate of pixel 0 in $file"
+# Register stage_2_open ahead of u_stage_2_gate of pixel 0 alone. The register is high in reset, as the enable is.
+echo "r15_stage_2_pixel_0_late: stage_2_open one cycle late at u_stage_2_gate of pixel 0 in $file"
 python3 tests/r15/late_enable.py "$file" u_stage_2_gate --reset 1 --pixel 0
 
-# the gate must take the registered enable, and no other gate may change
+# the gate must take the late enable, and no other gate may change
 if [ "$(sha256sum < "$file")" = "$before" ] \
-    || [ "$(grep -cF '.enable      (pixel == 0 ? stage_2_gate_late : stage_2_enable)' "$file")" -ne 1 ] \
-    || [ "$(grep -cF 'stage_2_gate_late <= stage_2_enable;' "$file")" -ne 1 ] \
+    || [ "$(grep -cF '.enable      (pixel == 0 ? stage_2_gate_late : stage_2_open)' "$file")" -ne 1 ] \
+    || [ "$(grep -cF 'stage_2_gate_late <= stage_2_open;' "$file")" -ne 1 ] \
     || [ "$(grep -cF 'reg stage_2_gate_late;' "$file")" -ne 1 ] \
     || [ "$(grep -c '\.enable .*_late' "$file")" -ne 1 ]; then
     echo "r15_stage_2_pixel_0_late: ERROR the damage did not apply"
