@@ -56,15 +56,16 @@ endif
 test-r15-faults: $(R15_PLANE_RUNS)
 	tests/faults/r15_faults.sh
 
-# Prove each matcher stage and the pulse table read a cycle late equal to the
-# true release 1.5 partition at its ports, scan_en held low, both copies
-# powered up alike and starting in reset. A fault without the proof gets a
-# trace search, and fails the target with a trace as DIFFERENT, or without
-# one as UNDECIDED. Each proof takes two threads.
+# Prove the faults of R15_PROOF_FAULTS equal to the true release 1.5
+# partition at its ports, scan_en held low, both copies powered up alike and
+# starting in reset. A fault without the proof gets a trace search, and fails
+# the target with a trace as DIFFERENT, or without one as UNDECIDED. Each
+# proof takes two threads. With no fault named the target fails.
 R15_PROOF_JOBS = 2
+R15_PROOF_FAULTS ?=
 .PHONY: prove-r15-late-equivalent
 prove-r15-late-equivalent: $(R15_SRC)/sources.stamp
-	R15_PROOF_JOBS=$(R15_PROOF_JOBS) tests/r15/prove_late.sh
+	R15_PROOF_JOBS=$(R15_PROOF_JOBS) tests/r15/prove_late.sh $(R15_PROOF_FAULTS)
 
 # The proof must give the window's column shift a cycle late, which the
 # partition bench catches, a trace.

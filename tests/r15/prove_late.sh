@@ -8,8 +8,12 @@ limit=${R15_PROOF_SECONDS:-3600}
 formal=tests/r15/formal
 files="eet_plane.v eet_plane_registers.v eet_line_store.v eet_sram_512x64.v eet_window.v eet_matcher.v
     eet_pulse_generator.v eet_clock_gate.v"
-faults="${*:-r15_stage_1_pixel_0_late r15_stage_2_pixel_0_late r15_stage_3_pixel_0_late r15_stage_1_pixel_1_late
-    r15_stage_2_pixel_1_late r15_stage_3_pixel_1_late r15_read_late}"
+faults="$*"
+
+if [ -z "$faults" ]; then
+    echo "prove_late: ERROR name the faults to prove, for example r15_column_late"
+    exit 2
+fi
 
 for tool in yosys sby yosys-abc yices-smt2; do
     if ! command -v $tool > /dev/null; then
