@@ -37,9 +37,11 @@ power                  the sign-off's figure on the bench workload at the typica
                        record *Release 1.5: power recovery*. Use that estimate
                        for your supply budget
 clock gating           the partitions and the top's trapping and framer stop their
-                       registers' clocks in idle cycles (*Tumut-EET
-                       specification*, Release 1.5). Every gate's test enable is
-                       ``scan_en``, so scan shift clocks every register as before.
+                       registers' clocks in idle cycles, and the matcher and pulse
+                       generator in every cycle that brings their registers no new
+                       value (*Tumut-EET specification*, Release 1.5). Every gate's
+                       test enable is ``scan_en``, so scan shift clocks every
+                       register as before.
                        The supply current per cycle now follows the page: it drops
                        in line blanking and page gaps
 SDC                    ``tumut_eet_func.sdc`` and ``tumut_eet_shift.sdc`` are

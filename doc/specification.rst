@@ -1205,27 +1205,39 @@ Changes
 
 Clock gates. Each new gate is the kit's latch-based gate behind
 ``eet_clock_gate``, with its test enable on ``scan_en``, so every register
-shifts in ``shift``. Each enable is a register or a decode that is high in
-every edge in which the gate's registers can load a new value:
+shifts in ``shift``. The window, trapping and framer gates open on a register
+or a decode that is high in every edge in which their registers can load a
+new value. The matcher and pulse generator gates open only in an edge in
+which their registers load a value other than the one they hold:
 
 ===========================  ==========  ===================================================
 Gate                         Registers   Enable
 ===========================  ==========  ===================================================
 window columns               120         a black pixel comes in, the five edges after one,
                                          and reset
-matcher stage 1, 2, 3        each pixel  the stage before loaded in the edge before; stage 2
-                                         also after a write of a template enable or the
-                                         tolerance
-pulse generator read, code   each        the stage before loaded in the edge before, or its
-                                         table or ``NO_MATCH_CODE`` was written
+matcher stage 1 (two         each pixel  the stage's next value differs from the one it
+gates), 2, 3                             holds, in the edge after the stage before it
+                                         loaded; stage 2 also after a write of a template
+                                         enable or the tolerance
+pulse generator read, code   each        the stage's next value differs from the one it
+                                         holds, in the edge after the stage before it
+                                         loaded or its table or ``NO_MATCH_CODE`` was
+                                         written
 trapping input, result       225 with    a valid pair comes in, or the input registers
 framer output                the framer  hold one; the framer when a pair comes in or goes
                                          out
 ===========================  ==========  ===================================================
 
-The stage enables are set in reset, so every stage loads in reset and in the
-edges after it, as in release 1.3. *Testbenches*, section Release 1.5,
-lists the gates by instance.
+The compare of a stage is an XOR of each register's D and Q and an OR over
+the stage, and it meets the stage's registered enable (set in reset) in an
+AND. The stage registers have no reset, so in a four-state simulation the
+compare is unknown until they have loaded. A register that is set in reset
+and cleared in the first edge after it therefore holds the matcher and pulse
+generator gates open in reset and in that edge. Stage 1 of each pixel has
+two gates, one for templates 0 to 31 with the density and center and one
+for templates 32 to 63, because one compare over all 197 registers of the
+stage leaves less than the 0.30 ns setup margin at the gate's enable.
+*Testbenches*, section Release 1.5, lists the gates by instance.
 
 SRAM inputs. Each bank's address and data inputs are held at zero while
 another bank is accessed (``bank_select``, updated at each access), and its
