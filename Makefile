@@ -2201,7 +2201,7 @@ spares-plane-wide: $(R20_PLANE)/results/eet_plane_spares.csv
 # The partition's sign-off and own checks on its routed database and
 # netlist: floorplan (utilization, pins, layers, each SRAM's keep-out), rule
 # report, scan shift and reset X check.
-R20_PLANE_CHECK_VARS = FLOORPLAN_SRAM=$(R20_SRAM) FLOORPLAN_SRAM_COUNT=2 FLOORPLAN_KEEPOUT=macros
+R20_PLANE_CHECK_VARS = FLOORPLAN_SRAM=$(R20_SRAM) FLOORPLAN_SRAM_COUNT=2 FLOORPLAN_KEEPOUT=macros FLOORPLAN_DIE_AREA_LIMIT=1126600
 .PHONY: signoff-plane-wide checks-plane-wide
 signoff-plane-wide: $(R20_PLANE)/results/eet_plane_spares.csv $(R20_SRC)/sources.stamp
 	$(R20_PLANE_MAKE) signoff-plane

@@ -131,17 +131,25 @@ if {$target eq ""} {
     set detail [format "%.1f %% (no target at this level)" [expr {100 * $utilization}]]
 } elseif {$routed} {
     # The core is the whole number of rows that comes nearest the target
-    # once routed, so one row more or less must not come nearer.
+    # once routed, so one row more or less must not come nearer. A row more
+    # that would take the die over its locked area is no choice.
     set row_area [expr {[um [$core dx]] * 3.78}]
+    set area_limit [setting FLOORPLAN_DIE_AREA_LIMIT 1037100]
+    set capped 0
     foreach rows {-1 1} {
+        if {$area_limit ne "" && [um [$die dx]] * ([um [$die dy]] + $rows * 3.78) > $area_limit} {
+            set capped 1
+            continue
+        }
         set other [expr {$cell_area / ($free_area + $rows * $row_area)}]
         if {abs($other - $target) < abs($utilization - $target)} {
             lappend problems [format "%.1f %% routed, and %+d row would give %.1f %%, nearer %.0f %%" \
                 [expr {100 * $utilization}] $rows [expr {100 * $other}] [expr {100 * $target}]]
         }
     }
-    set detail [format "%.1f %% routed (%.0f um2 of cells%s), target %.0f %% to the nearest row" [expr {100 * $utilization}] \
-        $cell_area [expr {$planned_area > 0 ? [format ", %.0f um2 of them planned" $planned_area] : ""}] [expr {100 * $target}]]
+    set detail [format "%.1f %% routed (%.0f um2 of cells%s), target %.0f %% to the nearest row%s" [expr {100 * $utilization}] \
+        $cell_area [expr {$planned_area > 0 ? [format ", %.0f um2 of them planned" $planned_area] : ""}] [expr {100 * $target}] \
+        [expr {$capped ? [format " within the die area limit of %.0f um2" $area_limit] : ""}]]
 } else {
     # Before routing the tree and repairs are still to come, so only an
     # excess counts.

@@ -45,10 +45,10 @@ puts [format "outline: standard cells %.0f um2, %d SRAMs %.0f um2" $cell_area $s
 # in the product. The core height is the whole number of 3.78 um rows whose
 # routed utilization over the core less the three SRAMs lies nearest 52%, with
 # one row above and below the core. The growth from this sum to the routed
-# cells, spares included, is release 1.4's: 254,025 um2 synthesized to
-# 293,042 um2 routed.
+# cells, spares included, is release 1.5's own: 266,829 um2 synthesized to
+# 307,532 um2 routed.
 set utilization 0.52
-set growth [expr {293042.0 / 254025.0}]
+set growth [expr {307532.0 / 266829.0}]
 set row 3.78
 set inset_x 4.80
 set inset_y $row
