@@ -381,6 +381,7 @@ proc in_row {block xlo y xhi} {
 }
 
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set trunk_mend [expr {[info exists ::env(TRUNK_MEND_NEXT_ROW)] && $::env(TRUNK_MEND_NEXT_ROW)}]
 foreach name [lsort -unique [lmap line [trunk_offenders] {lindex $line 1}]] {
     set net [$block findNet $name]
     reroute [list $net]
@@ -407,7 +408,18 @@ foreach name [lsort -unique [lmap line [trunk_offenders] {lindex $line 1}]] {
             }
             $buffer setLocation $origin_x $origin_y
         }
+        if {$trunk_mend && [llength [lsearch -all -index 1 [trunk_offenders] $name]]} {
+            reroute [list $net [[$buffer findITerm X] getNet]]
+        }
     }
+}
+
+# With TRUNK_MEND_NEXT_ROW set, the wires that no shift of a new buffer
+# cleared are routed again where the buffer stands, since the last shift
+# tried left them routed to its place, and the routed clean-up's moves of
+# cells in the next rows follow.
+if {$trunk_mend && [llength [trunk_offenders]]} {
+    source [file join [file dirname [file normalize [info script]]] trunk_mend.tcl]
 }
 puts "spares: [llength [trunk_offenders]] clock trunk wires below Metal4 remain"
 
@@ -415,7 +427,11 @@ puts "spares: [llength [trunk_offenders]] clock trunk wires below Metal4 remain"
 # partition's new views.
 set setup_margin 0.05
 set hold_margin 0.05
-source [file join [file dirname [file normalize [info script]]] .. scripts routed_timing.tcl]
+if {[info exists ::env(SPARE_REPAIR_LOCKED)] && $::env(SPARE_REPAIR_LOCKED)} {
+    source [file join [file dirname [file normalize [info script]]] spare_timing.tcl]
+} else {
+    source [file join [file dirname [file normalize [info script]]] .. scripts routed_timing.tcl]
+}
 
 # Report each spare flop's clock arrival against the other registers of its
 # leaf, or for a new leaf buffer, those of the leaves beside it on the same
@@ -536,7 +552,11 @@ if {[llength $pads]} {
     }
     global_route -end_incremental
     detailed_route -verbose 0
+    if {[info exists ::env(SPARE_REPAIR_LOCKED)] && $::env(SPARE_REPAIR_LOCKED)} {
+    source [file join [file dirname [file normalize [info script]]] spare_timing.tcl]
+} else {
     source [file join [file dirname [file normalize [info script]]] .. scripts routed_timing.tcl]
+}
 }
 
 # Mend antennas that the new wires made.
