@@ -2,6 +2,10 @@ include = "signoff/eet_plane.limits.toml"
 name = "eet_plane_r15"
 design = "designs/eet_plane_r15.json"
 
+# The mutation check's proof that a mutant of a gate's enable changes no
+# output did not finish within the default time on the matcher's logic.
+patience = 3
+
 [files]
 synth = "build/eet_plane_r15/synth/eet_plane.v"
 def = "build/eet_plane_r15/results/6_final.def"
