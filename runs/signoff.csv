@@ -63,18 +63,18 @@ eet_plane_r14,wire_length_um,1.29458e+06
 eet_plane_r15,bench_latency_excess_cycles,12
 eet_plane_r15,bench_latency_spread_cycles,0
 eet_plane_r15,bench_plane_pixels_per_cycle,2
-eet_plane_r15,cell_area_um2,290219
+eet_plane_r15,cell_area_um2,307532
 eet_plane_r15,core_area_um2,1.01342e+06
 eet_plane_r15,die_area_um2,1.03566e+06
 eet_plane_r15,excepted_endpoints,0
 eet_plane_r15,exceptions,3
-eet_plane_r15,hold_slack_ns,0.073959
+eet_plane_r15,hold_slack_ns,0.078892
 eet_plane_r15,period_ns,8.695
-eet_plane_r15,power_mw,8.61818
-eet_plane_r15,setup_slack_ns,0.41643
-eet_plane_r15,synth_cells,14720
-eet_plane_r15,timed_endpoints,12870
-eet_plane_r15,wire_length_um,1.43982e+06
+eet_plane_r15,power_mw,6.22499
+eet_plane_r15,setup_slack_ns,0.353876
+eet_plane_r15,synth_cells,15303
+eet_plane_r15,timed_endpoints,12884
+eet_plane_r15,wire_length_um,1.46407e+06
 eet_plane_wide,bench_latency_excess_cycles,12
 eet_plane_wide,bench_latency_spread_cycles,0
 eet_plane_wide,bench_plane_pixels_per_cycle,2
