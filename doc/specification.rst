@@ -1248,7 +1248,8 @@ kit's Liberty every ``A_DIN`` and ``A_BM`` edge costs energy whether or not
 Clock tree. The partition's tree places its buffers 300 um apart (release
 1.3: 160 um) and aims at a register clock slew of 0.15 ns at the slow
 corner (release 1.3: 0.10 ns). Each was judged by the sign-off's power
-figure of a routed experiment on the release 1.5 RTL: 160 um gave
+figure of a routed experiment on release 1.5's RTL before the matcher and
+pulse generator gates compared values: 160 um gave
 9.022 mW against 8.885 mW, and the slew of 0.15 ns took the partition to
 8.618 mW at a typical clock slew of 86.5 ps (sign-off allows 150 ps). A
 slew of 0.20 ns gave 8.704 mW and buffers 450 um apart gained nothing.
@@ -1279,13 +1280,13 @@ Outline
 The partition keeps the released width of 2,403.36 um, its pins in the
 released order on the west and east edges and its clock pin on Metal5 on
 the west edge. The outline script (``make outline-plane-r15``) takes the
-synthesized area, release 1.4's growth to the routed stage (1.154) and 52%
-of the core less the three SRAMs. It gives 113 rows, over the locked die
-area of 1,037,100 um², so it keeps 112 core rows, release 1.3's outline of
-2,403.36 x 430.92 um. The routed partition reaches 51.5% there, and 111
-rows (52.4%) would be nearer to 52%, since release 1.5's own growth from
-synthesis to routing came out at 1.127; the outline follows at the next
-layout. The top
+synthesized area (266,829 um² with scan flops), release 1.5's own growth to
+the routed stage (1.153, to 307,532 um²) and 52% of the core less the
+three SRAMs. It gives 115 rows, over the locked die area of
+1,037,100 um², so it keeps 112 core rows, release 1.3's outline of
+2,403.36 x 430.92 um, where the routed partition reaches 54.6%. The
+compares of the value-driven gates and the repair of their enables add the
+area over release 1.3's 293,537 um². The top
 keeps its released outline of 3,024 x 1,890 um, its pins and the partition
 pitch of 453.60 um, with channels of 22.68 um. ``make check-pins-r15``
 compares every pin of the top's abstract with release 1.3's.

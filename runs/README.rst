@@ -107,6 +107,16 @@ plane  1.5 --release: SIGNOFF PASS                 final    +0.416    0        +
 top    1.5 --record (FAIL: clk_stream fanout 10)   final    --        --       --      --        --     --          release_1.5, 1a1a8d8
 top    1.5 --record: SIGNOFF PASS                  final    +1.873    0        +0.078  --        0      103,470     release_1.5, 4149717
 top    1.5 --release: SIGNOFF PASS                 final    +1.873    0        +0.078  --        0      103,470     release_1.5, 75d6824
+plane  1.5 window copy in stage 1: 6.790 mW        routed   +0.220    0        +0.089  0         0      279,254     release_1.5, experiment
+plane  1.5 value gates, one compare: 6.040 mW      final    +0.274    0        --      0         0      --          release_1.5, experiment
+plane  1.5 value gates, stage 1 split: 6.225 mW    final    +0.354    0        +0.079  0         0      307,532     release_1.5, experiment
+top    1.5 spares: open trunk net (RCX-0577)       routed   --        --       --      --        --     --          release_1.5, before f890a5e
+top    1.5 spares: hold repair moved 4,217 nets    routed   +0.630    0        -1.096  --        --     --          release_1.5, before f890a5e
+top    1.5 spares, leaves 700 um: reach 308.4 um   routed   +1.268    0        +0.090  --        0      --          release_1.5, before f890a5e
+top    1.5 spares, clusters 240 um: 259.2 um       routed   +1.268    0        +0.089  --        0      --          release_1.5, f890a5e
+plane  1.5 --record (FAIL: rebuilt, spare list)    final    +0.354    0        +0.079  --        0      307,532     release_1.5, a397707
+plane  1.5 --release (FAIL: mutants 25 of 30)      final    +0.354    0        +0.079  --        0      307,532     release_1.5, c5f32ca
+plane  1.5 --release, patience 3 (FAIL: mutants)   final    +0.354    0        +0.079  --        0      307,532     release_1.5, bcc4f3a
 plane  1.0 timing group, A_DOUT 4.228 fF: PASS     final    +0.629    0        +0.061  --        --     --          dout_limit, 65165c1
 plane  1.2 timing group, A_DOUT 4.184 fF: PASS     final    +1.078    0        +0.064  --        --     --          dout_limit, 65165c1
 plane  1.3 timing group, A_DOUT 4.184 fF: PASS     final    +1.078    0        +0.064  --        --     --          dout_limit, 65165c1

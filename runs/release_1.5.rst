@@ -5,7 +5,8 @@ Release 1.5 lays release 1.3's product out again for at least 10% less
 power, at release 1.3's clock, outlines and pins, from release 1.3's RTL
 with the release 1.5 patch (clock gates on the window, each matcher stage,
 the pulse generator's read and code stages, the trapping and framer
-registers, and each SRAM's inputs held at zero while idle). Its goals are
+registers, the matcher's and pulse generator's gates opening only for a new
+value, and each SRAM's inputs held at zero while idle). Its goals are
 9.85 mW for the partition and 42.76 mW for the top. Power is the figure of
 the sign-off's ``power`` check: the locked workload's activity on the
 routed, extracted layout at the typical corner.
@@ -16,8 +17,8 @@ Power before and after
 =========  ============  ============  ===========  ==========
 Level      Release 1.3   Release 1.5   Change       Goal (1.5)
 =========  ============  ============  ===========  ==========
-partition  10.946 mW     8.618 mW      -21.3%       <= 9.85 mW
-top        47.521 mW     37.992 mW     -20.1%       <= 42.76 mW
+partition  10.946 mW     6.225 mW      -43.1%       <= 9.85 mW
+top        47.521 mW     28.165 mW     -40.7%       <= 42.76 mW
 =========  ============  ============  ===========  ==========
 
 Each figure is the ``--only power`` run of its level (``build/<level>/so_power``):
@@ -27,19 +28,24 @@ Run                Figure     Checkout                           DEF       Parti
 =================  =========  =================================  ========  ==================================
 ``eet_plane_r13``  10.946 mW  main, f909efa                      5a913cf4  --
 ``tumut_eet_r13``  47.521 mW  main, 66da0dd                      32cfa42a  2ac67670 (``eet_plane_r13``)
-``eet_plane_r15``  8.618 mW   main, 1a1a8d8                      d4dc6931  --
-``tumut_eet_r15``  37.992 mW  main, 35a8ac0                      b5197b81  ``eet_plane_r15`` --release
+``eet_plane_r15``  6.225 mW   main, c5f32ca                      f362d2a0  --
+``tumut_eet_r15``  28.165 mW  main, 53cac5a                      c0ce4984  ``eet_plane_r15`` --release (FAIL:
+                                                                           mutants)
 =================  =========  =================================  ========  ==================================
 
 The DEF column is the SHA-256 prefix of the routed DEF that each run
-read. The release 1.5 runs are of the release layouts: the partition as
-signed off with ``--release`` at 1a1a8d8 (8.618 mW, the same figure), and
-the top on that partition's sign-off report, at 35a8ac0. The first release 1.3 top run
+read. The release 1.5 runs are of the layouts with the value-driven gates:
+the partition's ``--record`` and ``--release`` runs gave the same 6.225 mW,
+and the top's run read the report of the partition's ``--release`` run at
+bcc4f3a. The release 1.3 runs were made again on the rebuilt layouts in
+this checkout and gave the same figures. The first release 1.3 top run
 ended without a figure, because the partition's sign-off report did not
 exist yet ("macro.report: there is no file
 build/eet_plane_r13/signoff/report.json"); the run above was made after
-it. An earlier release 1.5 layout, with the tree's register clock slew at
-0.10 ns, gave 8.885 mW and 38.787 mW.
+it. The first release 1.5 layout, whose gates opened on registered enables
+alone, gave 8.618 mW and 37.992 mW (DEFs d4dc6931 and b5197b81, at 1a1a8d8
+and 35a8ac0), and an earlier one with the tree's register clock slew at
+0.10 ns 8.885 mW and 38.787 mW.
 
 Partition breakdown
 -------------------
@@ -48,31 +54,44 @@ Partition breakdown
 they are made are in the checks guide, "Power breakdown". Every table adds
 up to its run's figure to 0.001%.
 
-=================================  ============  ============  ==========
-Group (report_power's rule)        1.3 (mW)      1.5 (mW)      Change
-=================================  ============  ============  ==========
-clock: tree buffers, clock gates   2.510         2.587         +0.077
-sequential                         3.951         3.391         -0.560
-of which register clock pins       3.684         3.089         -0.595
-combinational                      1.024         0.999         -0.025
-macro (three SRAMs)                3.461         1.641         -1.820
-total                              10.946        8.618         -2.328
-=================================  ============  ============  ==========
+=================================  ============  ============  ============  ==========
+Group (report_power's rule)        1.3 (mW)      1.5 first     1.5 (mW)      Change
+                                                 layout (mW)
+=================================  ============  ============  ============  ==========
+clock: tree buffers, clock gates   2.510         2.587         1.870         -0.640
+sequential                         3.951         3.391         1.645         -2.306
+of which register clock pins       3.684         3.089         1.339         -2.345
+combinational                      1.024         0.999         1.069         +0.045
+macro (three SRAMs)                3.461         1.641         1.641         -1.820
+total                              10.946        8.618         6.225         -4.721
+=================================  ============  ============  ============  ==========
 
-=================  ============  ============  ==========
-Unit               1.3 (mW)      1.5 (mW)      Change
-=================  ============  ============  ==========
-u_line_store       4.229         2.366         -1.863
-u_matcher          3.303         2.881         -0.422
-u_window           0.450         0.401         -0.049
-u_pulse_generator  0.371         0.347         -0.024
-eet_plane          0.149         0.149         0
-u_registers        0.008         0.007         -0.001
-clock tree         2.370         2.405         +0.035
-spares             0.063         0.060         -0.003
-=================  ============  ============  ==========
+=================  ============  ============  ============  ==========
+Unit               1.3 (mW)      1.5 first     1.5 (mW)      Change
+                                 layout (mW)
+=================  ============  ============  ============  ==========
+u_line_store       4.229         2.366         2.371         -1.858
+u_matcher          3.303         2.881         1.293         -2.010
+u_window           0.450         0.401         0.404         -0.046
+u_pulse_generator  0.371         0.347         0.242         -0.129
+eet_plane          0.149         0.149         0.150         +0.001
+u_registers        0.008         0.007         0.008         0
+clock tree         2.370         2.405         1.698         -0.672
+spares             0.063         0.060         0.060         -0.003
+=================  ============  ============  ============  ==========
 
-The new gates open in 80% of the workload's cycles (each matcher stage,
+"1.5 first layout" is the release 1.5 layout whose gates opened on the
+registered enables alone (routed DEF d4dc6931, 290,219 um2 of cells). In
+the release layout (f362d2a0) the matcher's and the pulse generator's
+gates open only for a new value. By clock gate (``make
+power-breakdown-r15``), the matcher's stage 1 takes 0.160 and 0.043 mW on
+its two gates of pixel 0 (open in 22.4% and 5.9% of the cycles), stage 2
+0.072 mW (19.9%) and stage 3 0.018 mW (18.2%); in the first layout the
+384 count registers of stage 1 alone drew 1.516 mW. The
+tree has 504 cells against 608, and the ungated ``clk_core`` still carries
+102 registers, the three SRAMs and 1.158 mW of tree.
+
+In the first layout the new gates opened in 80% of the workload's cycles (each matcher stage,
 the window's columns, the pulse generator's read and code stages), and the
 line store's gates of release 1.3 (bank 0's capture, staging and write
 data) in 22 to 23%. The register clock pins draw 0.595 mW less. The clock
@@ -108,24 +127,25 @@ Top breakdown
 Each partition counts with its own run's figure, as the sign-off adds it,
 so the top's own cells are all that the top's tables split further:
 
-=================================  ============  ============  ==========
-Top's own cells                    1.3 (mW)      1.5 (mW)      Change
-=================================  ============  ============  ==========
-clock: tree buffers, clock gates   1.453         1.488         +0.035
-sequential                         2.138         1.877         -0.261
-combinational                      0.146         0.155         +0.009
-partitions (4 x the partition)     43.784        34.473        -9.311
-total                              47.521        37.992        -9.529
-=================================  ============  ============  ==========
+=================================  ============  ============  ============  ==========
+Top's own cells                    1.3 (mW)      1.5 first     1.5 (mW)      Change
+                                                 layout (mW)
+=================================  ============  ============  ============  ==========
+clock: tree buffers, clock gates   1.453         1.488         1.248         -0.205
+sequential                         2.138         1.877         1.878         -0.260
+combinational                      0.146         0.155         0.140         -0.006
+partitions (4 x the partition)     43.784        34.473        24.900        -18.884
+total                              47.521        37.992        28.165        -19.356
+=================================  ============  ============  ============  ==========
 
 The trapping's input and result gates and the framer's output gate open in
-74% of the cycles and hold 225 registers. The ungated core clock keeps 162
-registers against 389, and its registers and tree fall from 3.100 to
-1.661 mW. Of the units, the trapping falls from 0.766 to 0.600 mW and the
-framer from 0.313 to 0.247 mW. The top's own cells take 3.519 mW, 5.8% below
-release 1.3's 3.737 mW and above the 3.36 mW that the goal's derivation
-leaves them with the partitions at their goal; the partitions' margin
-covers it.
+74% of the cycles and hold 225 registers. The ungated core clock keeps 163
+registers against 389. Of the units, the trapping falls from 0.766 to
+0.589 mW and the framer from 0.313 to 0.248 mW. The top's own cells take
+3.266 mW, 12.6% below release 1.3's 3.737 mW and within the 3.36 mW that
+the goal's derivation leaves them with the partitions at their goal. The
+top's RTL is the same in both release 1.5 layouts; its tree is new in the
+release layout, since the partitions' views changed.
 
 Layout estimates
 ----------------
@@ -133,7 +153,10 @@ Layout estimates
 ``make power-estimate-r13 power-estimate-r15``: OpenROAD's report_power on
 the flow's databases with the flow's parasitics and the run's activity,
 against the run's figure in the level's own cells (the top's partitions
-apart). Each run and the flow's results share their routed DEF.
+apart). Each run and the flow's results share their routed DEF. The
+release 1.5 columns are of the first release 1.5 layouts (DEFs d4dc6931
+and b5197b81); the estimates were not made again on the layouts with the
+value-driven gates.
 
 ==================================  ============  ============  ============  ============
 Stage, parasitics                   Partition     Partition     Top 1.3       Top 1.5
@@ -191,26 +214,31 @@ high in its 9,210 idle cycles (0.3537 pJ each). Banks 1 and 2 of release
 1.3 see ``A_WEN`` or ``A_REN`` high in every cycle and the shared address
 and data moving, and those of release 1.5 see nothing.
 
-=========  ============  ============  ==========  ============  ============
-Level      1.3 (mW)      1.5 (mW)      Change      Goal (1.5)    90% of 1.3
-                                                                 counted
-=========  ============  ============  ==========  ============  ============
-partition  11.567        10.872        -6.0%       9.85          10.410
-top        50.050        47.023        -6.0%       42.76         45.045
-=========  ============  ============  ==========  ============  ============
+=========  ============  ============  ============  ==========  ============
+Level      1.3 (mW)      1.5 first     1.5 (mW)      Change      90% of 1.3
+                         layout (mW)                             counted
+=========  ============  ============  ============  ==========  ============
+partition  11.567        10.872        8.479         -26.7%      10.410
+top        50.050        47.023        37.197        -25.7%      45.045
+=========  ============  ============  ============  ==========  ============
 
 The top's figure is its run less four times the partition's SRAM rows,
-plus the twelve counted SRAMs, each partition with its own counts (bank
-0's pins draw 45.6 to 51.9 uW). By counted cycles release 1.5 saves
-0.695 mW in the partition: 0.508 mW in the cells other than the SRAMs, as
-the sign-off gives them, and 0.187 mW in the SRAMs. Neither level reaches
-the 10% saving, and ``make power-cycles-r15`` ends with::
-
-   power-cycles: eet_plane_r15 11.567 -> 10.872 mW (estimate), -6.0% against -10%: FAIL
-   power-cycles: tumut_eet_r15 50.050 -> 47.023 mW (estimate), -6.0% against -10%: FAIL
-
-With the clock slew of 0.10 ns the counted figures were 11.139 mW (-3.7%)
-and 47.819 mW (-4.5%).
+plus the twelve counted SRAMs, each partition with its own counts. The
+line store is the same in both release 1.5 layouts, and so are the counts:
+bank 0 of each partition sees 3,840 writes and 3,651 reads, and its
+``A_CLK`` draws 3,847.7 uW by count against 1,640 uW by the sign-off's
+weighting. By counted cycles the release layout saves 3.088 mW in the
+partition, 26.7%, and 12.853 mW at the top, 25.7%, above the 10% of both
+goals. The release 1.5 figures are from ``python3
+flow/checks/sram_cycles.py levels`` with the partition's and the top's
+power runs above and the counts of the workload run at c5f32ca (``make
+power-cycles-r15`` reads the release 1.3 runs as well, and stopped here
+because the release 1.3 top's power run, made on a partition report of a
+power run alone, lists no partition power in its instance table). The
+release 1.3 figures and the first layout's are from ``make
+power-cycles-r15`` at 1a1a8d8, on the same release 1.3 layouts, which this
+checkout rebuilt byte for byte. With the clock slew of 0.10 ns the counted
+figures were 11.139 mW (-3.7%) and 47.819 mW (-4.5%).
 
 Changes and their gains
 -----------------------
@@ -232,17 +260,50 @@ register clock slew 0.20 ns                        8.704 mW    experiment ``exp1
                                                                wire below Metal4 left
 slew 0.15 ns, buffers 450 um apart                 8.618 mW    experiment ``exp15_slew15buf450``, one
                                                                trunk wire below Metal4 left
+stage 1 holds a copy of the 90-bit window, not     6.790 mW    experiment ``exp15_copy`` (branch
+the counts (one gate); not taken                               ``r15-match``), setup +0.220 ns
+value-driven matcher and pulse generator gates,    6.040 mW    experiment ``exp15_dgate_one``, setup
+one compare over each stage; not taken                         +0.274 ns
+the same with stage 1 split over two gates         6.225 mW    experiment ``exp15_dgate``, then the
+                                                               release layout
 =================================================  ==========  ===========================================
 
 The tree's buffer distance gained 0.137 mW and the looser clock slew
 0.267 mW (sign-off's typical clock slew 86.5 ps against its limit of
 150 ps, setup +0.416 ns, hold +0.074 ns). A slew of 0.20 ns gained less,
 and 450 um nothing, and both left a clock trunk wire below Metal4, so
-release 1.5 keeps 0.15 ns and 300 um. By the unit table the gates and the
-held SRAM inputs gave the rest: the line store 1.86 mW (most of it the
-SRAM state weighting above), the matcher 0.41 mW, the window 0.05 mW, and
-at the top the trapping and the framer 0.24 mW. No cell was sized down
-beyond the flow's own repair.
+release 1.5 keeps 0.15 ns and 300 um. By the unit table of that layout the
+gates and the held SRAM inputs gave the rest: the line store 1.86 mW (most
+of it the SRAM state weighting above), the matcher 0.41 mW, the window
+0.05 mW, and at the top the trapping and the framer 0.24 mW. No cell was
+sized down beyond the flow's own repair.
+
+That layout saved only 6.0% by counted SRAM cycles, because the matcher's
+stages stayed open in 80% of the workload's cycles. The activity check's
+table showed that their registers take a new value far less often (plane
+c, stage 1 of pixel 0: 3,781 of 13,327 open edges; stage 2 3,317; stage 3
+3,019; the pulse generator's read and code stages 3,862 of 13,365), and
+the 384 stage-1 count registers alone drew 1.516 mW. Two changes to the
+matcher were laid out and measured:
+
+* Stage 1 holding one copy of the 90-bit window for both pixels, and stage
+  2 counting the mismatches from it, removes 304 registers: 6.790 mW and
+  279,254 um2 of cells, but setup fell to +0.220 ns on the path from the
+  copy through the count and the best of eight to ``group_best`` (the
+  copy's gated clock 0.26 ns later than the capture register's). It would
+  also have taken the partition to 109 rows.
+* Gates that open only for a new value: each matcher and pulse generator
+  gate takes its registered enable AND a compare of the stage's D inputs
+  with its Q outputs. Stage 1 opens in 3,732 of 13,327 edges (plus 985 on
+  the second gate), stage 2 in 3,330, stage 3 in 3,032, the read and code
+  stages in 3,875. With one compare over each stage's 197 registers the
+  gate's enable left +0.274 ns (6.040 mW); with stage 1 split over two
+  gates (templates 0 to 31 with the density and center, and 32 to 63) the
+  gating checks keep +0.45 ns or more and the worst path is an SRAM
+  capture at +0.354 ns, for 6.225 mW. The compares add 9,244 um2 to the
+  synthesized cells and 17,313 um2 routed.
+
+Release 1.5 takes the value-driven gates with the split stage 1.
 
 Layout runs that failed
 -----------------------
@@ -270,6 +331,26 @@ Layout runs that failed
   every corner and mode). The top's post-tree step now splits a clock port
   net over the limit behind ``sg13g2_buf_8`` buffers at the centres of
   their loads (``CLOCK_ROOT_SPLIT``), two of five leaves each here.
+* The top's spare change on the partition with the value-driven gates
+  failed four times before it passed. First the extraction stopped on two
+  open nets (``clknet_15_11__f_clk_core`` and ``spare_c03_leaf``): where no
+  shift of a new leaf buffer kept its trunk net on Metal4 and Metal5, the
+  loop put the buffer back without routing the net again. Once the net was
+  routed again and the routed clean-up's cell moves followed, one trunk
+  wire stayed below Metal4 and hold fell to -0.229 ns. The timing repair
+  then legalized the whole filled top, moved cells under 4,217 nets and
+  reached -1.096 ns, and the run was stopped. With leaves reached up to
+  400 um, two clusters shared one leaf 290 um away and ``spare_c01_flop``
+  was clocked 0.89 ns after its chain neighbour (hold -0.101 ns at its scan
+  input). The change that passed reaches leaves up to 700 um, widens the
+  keep-out of a trunk wire's reroute step by step (cleared at 0.5 um),
+  repairs with the fill taken out and only new and resized cells legalized
+  (hold -0.154 to +0.089 ns, 162 nets routed again), and places clusters
+  for a reach of 240 um, since at 260 um a cluster's flop legalized 308 um
+  from a register (the limit is 300 um).
+* The first ``--record`` of the partition with the value-driven gates
+  failed only the rebuilt check: the committed spare list was the earlier
+  layout's.
 * The first ``--record`` of the partition with its faults failed the
   faults check: the partition bench's new run ``priority`` broke the run
   count of ``make test-r15-bench`` and the output comparison's release 1.3
@@ -287,69 +368,109 @@ Run                             Checkout                         Verdict
 ``tumut_eet_r15 --record``      1a1a8d8                          stopped on electrical: clk_stream fanout 10
 ``tumut_eet_r15 --record``      4149717                          SIGNOFF PASS, 32 passed
 ``tumut_eet_r15 --release``     75d6824                          SIGNOFF PASS, 33 passed, faults 3 of 3
+``eet_plane_r15 --record``      a397707, value-driven gates      FAIL: rebuilt (the earlier spare list), 30 passed;
+                                                                 mutants 90% and 80%, faults 11 of 11
+``eet_plane_r15 --release``     c5f32ca                          FAIL: mutants, 25 of 30 (83.3%) with the design's
+                                                                 own bench; 31 passed
+``eet_plane_r15 --release``     bcc4f3a, patience 3              FAIL: mutants, 25 of 30 again; 31 passed
 ==============================  ===============================  ===================================================
 
-The project's own checks on the release layouts (partition d4dc6931, top
-b5197b81):
+The first three runs are of the first layout (DEF d4dc6931), the last three
+of the layout with the value-driven gates (DEF f362d2a0). At a release only
+the design's own bench counts for the mutation check. Its survivors there
+are 3 (``NO_MATCH_CODE`` never reset) and 20 (a ``better`` input of pixel
+0's template 0), which the partition bench catches, 30 (one bit of one
+count of template 51 in pixel 1), which no bench catches, and 11 and 19,
+which change no output: with the reset flush stuck at 1, or a stage 2
+gate's registered enable stuck at 1 beside its compare, a gate only loads
+the value that its stage already holds. The check's proofs of 11 and 19
+did not finish, also with ``patience = 3``, so it counts them as
+survivors. ``make r15-activity-copy`` fails on copies with mutants 11
+(32 gates over, ``build/r15/activity/m11``), 90 and 96 (8 and 4 gates),
+each run once on the sources of c5f32ca; 19 opens no extra edge in the workload. The item
+stands in ``tb/pending``.
+
+The project's own checks on the layouts with the value-driven gates
+(partition f362d2a0, top c0ce4984), at f890a5e and c5f32ca:
 
 =====================================  ===========================================================
 Check                                  Result
 =====================================  ===========================================================
-flat timing, both modes, slow and      setup +0.416 ns (func slow), hold +0.072 ns (fast), PASS
+flat timing, both modes, slow and      setup +0.354 ns (func slow), hold +0.083 ns (fast), PASS
 fast (``make checks-top-r15``)
-insertion delay                        3.349 ns at the slow corner, partition pins 0.53 to 0.57 ns,
-                                       2.35 ns inside each partition, PASS
-floorplan check, partition             FAIL: 51.5% routed in 112 rows, 111 rows are nearer to 52%;
-(``make checks-plane-r15``)            outline, SRAMs, keep-outs, pins, layers and chains pass
+insertion delay                        3.637 ns at the slow corner, partition pins 0.551 to
+                                       0.593 ns, 2.175 ns inside each partition, PASS
+floorplan check, partition             PASS: 54.6% routed in 112 rows, the most that the locked
+(``make checks-plane-r15``)            die area allows; outline, SRAMs, keep-outs, pins, layers
+                                       and chains pass
 floorplan check, top                   PASS: 3,024 x 1,890 um, channels 22.68 um, pins, chains
 rule report on both inputs             0 violations at both levels (``make rules-inputs-r15``)
-scan shift, reset X                    PASS at both levels (4 partition chains of 558, 558, 558 and
-                                       557 flops, 20 top chains)
-spare reach                            partition 35 clusters, worst 133.8 um; top 8 clusters, worst
-                                       287.0 um, PASS
-reserved tracks in the abstracts       1,124 of 1,124 and 256 of 256 open, PASS
-hand-off timing                        WNS within 0.5 ps, every endpoint within 3.2 ps, PASS
-activity check                         PASS on the RTL; fails on 7 damaged copies (``make
-                                       test-r15-activity``)
+scan shift, reset X                    PASS at both levels (4 partition chains of 559, 559, 559 and
+                                       556 flops, 20 top chains)
+spare reach                            partition 35 clusters, worst 135.1 um; top 9 clusters, worst
+                                       259.2 um, PASS
+activity check                         PASS on the RTL, 47 gates and 12 banks; fails on 7 damaged
+                                       copies (``make test-r15-activity``, in CI)
 pin comparison with release 1.3        PASS: every pin the same; fails on a moved and a renamed pin
 =====================================  ===========================================================
+
+The reserved tracks in the abstracts and the hand-off timing check were
+not run on these layouts (``make handoff-top-r15`` needs the top's sign-off
+report of the layout; see below).
 
 CI
 --
 
-``.ci/run`` on a clean clone of fba6ac7, with an empty ``HOME``, passed
-17 steps in 21 min 19 s of wall time, while the release 1.5 top's
-``--record`` run went on beside it on the same machine. Release 1.5 adds
+``.ci/run`` on a clean clone of 53cac5a, with an empty ``HOME``, passed
+17 steps in 49 min 58 s of wall time, while the partition's ``--release``
+run and the power runs went on beside it on the same machine (a load of up
+to 28 on 15 cores); the function step of release 1.5's benches took 2,273 s
+of it. An earlier clean clone of fba6ac7, before the value-driven gates,
+passed in 21 min 19 s beside the top's ``--record``. Release 1.5 adds
 three function steps side by side (its benches and activity check, and
 both levels' function checks with mutants) and its partition through the
 tree with the equivalence check and early sign-off (``flow-r15``). In one
 step in series, the function checks took 23 min of an earlier clean-clone
-run of 28 min 51 s. The steps::
+run of 28 min 51 s. The steps of the clean clone of 53cac5a::
 
-   elaborate: PASS (7 s)
+   elaborate: PASS (14 s)
    r15-sources: PASS (0 s)
-   function-top: PASS (629 s)
-   function-eco: PASS (720 s)
-   function-plane: PASS (625 s)
-   function-r13: PASS (686 s)
-   function-r14: PASS (250 s)
-   function-wide: PASS (733 s)
-   function-r15-bench: PASS (976 s)
-   function-r15-plane: PASS (521 s)
-   function-r15-top: PASS (725 s)
-   flow-plane: PASS (80 s)
-   flow-top: PASS (60 s)
-   layout-eco: PASS (17 s)
-   flow-wide: PASS (60 s)
-   flow-r15: PASS (62 s)
-   scan-and-reset: PASS (17 s)
+   function-top: PASS (1324 s)
+   function-eco: PASS (1561 s)
+   function-plane: PASS (1404 s)
+   function-r13: PASS (1543 s)
+   function-r14: PASS (639 s)
+   function-wide: PASS (1624 s)
+   function-r15-bench: PASS (2273 s)
+   function-r15-plane: PASS (1377 s)
+   function-r15-top: PASS (1634 s)
+   flow-plane: PASS (197 s)
+   flow-top: PASS (133 s)
+   layout-eco: PASS (38 s)
+   flow-wide: PASS (162 s)
+   flow-r15: PASS (151 s)
+   scan-and-reset: PASS (30 s)
 
 Not run or open
 ---------------
 
-* By counted SRAM cycles neither level saves 10%, and ``make
-  power-cycles-r15`` fails. The sign-off's figure is unchanged by the count
-  and meets both goals.
+* The partition's ``--release`` fails the mutation check (25 of 30 with the
+  design's own bench), which is open in ``tb/pending``; the top's
+  ``--release`` was not run on these layouts, and neither was the
+  clean-checkout ``make signoff``.
+* The sign-off weighs each SRAM state by the product of its pins' duties,
+  which reads release 1.5's read states low. By counted cycles both levels
+  still save over 25% (an estimate).
+* Mutant 30 of the sign-off's draw (bit 1 of one triple's sum in template
+  51's count of pixel 1) fails no bench run; no page of the benches sets
+  two mismatches in that triple with the count near the tolerance. It is
+  listed, and a partition bench run aimed at it is still to be written.
+* ``make power-cycles-r15`` stops on the release 1.3 top's power run when
+  the release 1.3 partition's sign-off report is of a power run alone: that
+  run's instance table then lists no partition power. The release 1.5
+  figures were made with the same script on the release 1.5 runs alone.
+* The layout estimates and the hand-off views were not made again on the
+  layouts with the value-driven gates.
 * The cycle count prices RTL activity with the typical Liberty. It was not
   checked against a simulation of the routed netlist.
 * The activity comes from a simulation without cell delays, so glitch
