@@ -99,30 +99,28 @@ committed.
 
 ## Open
 
-- Release 1.5's power saving of at least 10% is met by the sign-off's
-  figure (partition 8.62 mW, -21.3%; top 37.99 mW, -20.1%), but most of it
-  rests on how the sign-off weighs the SRAM states: it multiplies the
-  duties of `A_MEN`, `A_WEN` and `A_REN`, and release 1.5 drives `A_REN`
-  only in read cycles. With the states counted cycle by cycle (`make
-  power-cycles-r15`, an estimate) the saving is 6.0% at both levels, short
-  of 10%, so the item stands in `tb/pending` as a tool row. In the
-  partition the gates take 0.6 mW off the register clock pins, the tree's
-  settings 0.4 mW against release 1.3's settings on the same RTL, and the
-  idle SRAM inputs 0.2 mW (counted); the matcher's stages stay open in 80%
-  of the workload's cycles, which limits what the gates can save.
-- Release 1.5's partition routes at 51.5% in 112 rows, and 111 rows
-  would be nearer to 52%: the outline script took release 1.4's growth from
-  synthesis to routing (1.154), and release 1.5's came out at 1.127 once the
-  tree's clock slew aim was loosened. The floorplan check fails on it
-  (`make checks-plane-r15`), and the outline must follow at the next layout.
-- Release 1.5 is not yet released: both levels passed `--release` in the
-  project checkout (`eet_plane_r15` 32 passed at 1a1a8d8, `tumut_eet_r15`
-  33 passed at 75d6824), but the clean-checkout `make signoff
-  SIGNOFF_FLAGS=--release` has not been run with release 1.5 in it, and the
-  power and floorplan items above stay open.
-- Release 1.5's activity check runs on the RTL, not on the netlists, and
-  three reset-only mutants (survivors 100, 105 and 90 of the mutation runs)
-  pass it; the workload run never switches SRAM banks, and the runs that do
+- Release 1.5 is not yet released. Its partition's `--release` run fails
+  the mutation check: with the design's own bench alone, 25 of 30 mutants
+  are caught (83.3%, at least 85%). The check's proofs that mutants 11 and
+  19 of the value-driven gates change no output stay undecided, also with
+  `patience = 3`, so they count as survivors; the item stands in
+  `tb/pending` as a tool row, with `make check-r15-activity` standing in
+  for mutant 11. Mutant 30 (one bit of one count of template 51) fails no
+  bench run and is a miss of the benches. The top's `--release` and the
+  clean-checkout `make signoff SIGNOFF_FLAGS=--release` have not been run
+  on the layouts with the value-driven gates.
+- Release 1.5's power goal is met by the sign-off's figure (partition
+  6.225 mW, -43.1%; top 28.165 mW, -40.7%) and by the SRAM states counted
+  cycle by cycle (`make power-cycles-r15`, an estimate: 8.479 and
+  37.197 mW, -26.7% and -25.7%). The sign-off weighs each SRAM state by the
+  product of its pins' duties, which reads release 1.5's read states low,
+  so use the counted figures for a supply budget.
+- Release 1.5's partition routes at 54.6% in 112 core rows: 115 rows would
+  be nearest 52%, but the locked die area of 1,037,100 um² allows 112. The
+  compares of the value-driven gates add 17,313 um² of routed cells.
+- Release 1.5's activity check runs on the RTL, not on the netlists; the
+  mutants of the configuration decode (105 and 107) and mutant 19 pass it,
+  the workload run never switches SRAM banks, and the runs that do
   (`widest`, `sweep`) fail the idle-bank rule at each switch.
 - Release 2.0's partition mutants in its release run (166ac38): all 29 of
   30 caught, control 18 of 20. Survivor 3 (`no_match_code` without reset)
