@@ -1932,13 +1932,13 @@ $(R15_TOP)/synth/tumut_eet.v: $(R15_TOP_BASE)/results/6_final.def
 	cmp -s $(R15_TOP_BASE)/synth/tumut_eet.v $@ || cp $(R15_TOP_BASE)/synth/tumut_eet.v $@
 
 $(eval $(call stage_key,$(R15_TOP)/keys/spares.key,$(R15_TOP_START)/6_final.odb $(R15_TOP)/synth/tumut_eet.v,$(R12_TOP_FILES) \
-    flow/tumut_eet/trunk_mend.tcl flow/tumut_eet/spare_timing.tcl $(addprefix $(R15_PLANE_RESULTS)/eet_plane,.lef _slow.lib _fast.lib),reach 240 pad sg13g2_dlygate4sd3_1 trunk mend leaf 700 locked repair))
+    flow/tumut_eet/trunk_mend.tcl flow/tumut_eet/spare_timing.tcl $(addprefix $(R15_PLANE_RESULTS)/eet_plane,.lef _slow.lib _fast.lib),reach 240 pad sg13g2_dlygate4sd3_1 trunk mend leaf 300 locked repair))
 
 ifneq ($(TOP),$(R15_TOP))
 $(R15_TOP_RESULTS)/6_1_fill.odb: $(R15_TOP)/keys/spares.key
 	$(R15_TOP_FLOW) run $(R15_TOP_VIEWS) RUN_SCRIPT=$(CURDIR)/flow/tumut_eet/spare_eco.tcl RUN_LOG_NAME_STEM=6_0_spares \
 	    START_ODB=$(CURDIR)/$(R15_TOP_START)/6_final.odb START_SDC=$(CURDIR)/$(R15_TOP_START)/6_final.sdc SPARE_REACH=240 \
-	    PORT_HOLD_PAD_CELL=sg13g2_dlygate4sd3_1 TRUNK_MEND_NEXT_ROW=1 SPARE_LEAF_REACH=700 \
+	    PORT_HOLD_PAD_CELL=sg13g2_dlygate4sd3_1 TRUNK_MEND_NEXT_ROW=1 SPARE_LEAF_REACH=300 \
 	    SPARE_REPAIR_LOCKED=1
 	grep -h "^spares: .*clusters\|^spares: start cells\|^eco: .*timing on extracted" $(R15_TOP)/logs/6_0_spares.log
 

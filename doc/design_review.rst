@@ -602,8 +602,9 @@ one is in the repository and has run.
        specification derives them.
      - sign-off's power goals in ``signoff/eet_plane_r15.toml`` and
        ``signoff/tumut_eet_r15.toml``
-     - covered by the goals of both configurations; the measured figures
-       are in the README's table and ``runs/release_1.5.rst``
+     - covered by the goals of both configurations: the partition takes
+       6.225 mW and the top 28.165 mW, whose own cells take 3.266 mW
+       (``runs/release_1.5.rst``)
    * - 43
      - The plan took the SRAMs' share as a floor, but every ``A_DIN`` and
        ``A_BM`` edge costs energy with ``A_MEN`` low, and a clock edge
@@ -622,8 +623,8 @@ one is in the repository and has run.
        check passes on the RTL and fails on the copy. The sign-off weighs
        bank 0's states by the product of its pins' duties, which reads
        release 1.5's read states low; counted by cycle (``make
-       power-cycles-r15``, an estimate) the partition saves 6.0%, not
-       10%, and the power item is open in ``tb/pending``
+       power-cycles-r15``, an estimate) the partition still saves 26.7%
+       and the top 25.7%
    * - 44
      - A gate held open loads its registers in every cycle, as in release
        1.3, so no output differs and no run can fail on it, and sign-off's
@@ -640,8 +641,9 @@ one is in the repository and has run.
        mutation run's survivors); ``make test-r15-faults``; the
        ``[[fault]]`` entries of both configurations
      - covered on the RTL: the check passes there and fails on seven
-       copies; three reset-only mutants pass it, listed. The one-cycle-late
-       faults of the six matcher stage gates and the pulse generator's read
-       gate change no output, and the activity check catches each of them;
-       the sign-off's faults check passes 9 of 9 in the partition's release
-       run (1a1a8d8). Not run on the netlist
+       copies; five listed copies pass it. With the value-driven gates a
+       one-cycle-late enable of a matcher or pulse generator gate fails the
+       partition bench, and the sign-off's faults check passes 11 of 11 in
+       the partition's release runs (c5f32ca, bcc4f3a). Mutants 11, 19, 90
+       and 96 of those gates change no output; the activity check fails on
+       11, 90 and 96 and passes on 19. Not run on the netlist

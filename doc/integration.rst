@@ -29,13 +29,13 @@ into the chip where release 1.3 sits. For you it changes:
 View                   Release 1.5 against release 1.3
 =====================  =============================================================
 power                  the sign-off's figure on the bench workload at the typical
-                       corner is 8.62 mW for each partition (10.95 mW), and the
-                       block's is given in the README's table. The sign-off weighs
+                       corner is 6.23 mW for each partition (10.95 mW) and
+                       28.17 mW for the block (47.52 mW). The sign-off weighs
                        each SRAM state by the product of the SRAM pins' duties,
-                       which reads release 1.5's read cycles low; the project's own
-                       estimate with the states counted by cycle is in the run
-                       record *Release 1.5: power recovery*. Use that estimate
-                       for your supply budget
+                       which reads release 1.5's read cycles low; with the states
+                       counted by cycle the estimate is 8.48 mW and 37.20 mW
+                       (run record *Release 1.5: power recovery*). Use that
+                       estimate for your supply budget
 clock gating           the partitions and the top's trapping and framer stop their
                        registers' clocks in idle cycles, and the matcher and pulse
                        generator in every cycle that brings their registers no new

@@ -13,7 +13,8 @@ all three.
 Release  Commit   Change                                                       Make target
 =======  =======  ===========================================================  ======================
 1.5      --       the 115 MHz product laid out again for power: clock gates,   ``make signoff-1.5``
-                  idle SRAM inputs held still, a new tree (not yet released)  (and ``make signoff``)
+                  value-driven gates, idle SRAM inputs held still, a new tree  (and ``make signoff``)
+                  (not yet released)
 2.0      166ac38  wide-format derivative: lines up to 16,376 pixels, two       ``make signoff-2.0``
                   1024x64 SRAMs per partition, new outlines at both levels     (and ``make signoff``)
 1.4      2d7df63  135 MHz grade, the line store reads the SRAM a cycle         ``make signoff``
@@ -47,21 +48,23 @@ Release 1.5: power recovery
 Release 1.5 is release 1.3's 115 MHz product laid out again for lower
 power, with release 1.3's function, ports, pins, outlines, clocks, modes
 and targets. It adds clock gates on the window, the matcher's stages, the
-pulse generator's read and code stages, the trapping and the framer, holds
-each idle SRAM's inputs still, and builds the partition's clock tree with
-buffers 300 um apart and a register clock slew of 0.15 ns. The RTL change is
-one patch on release 1.3's (``eco/release_1.5/rtl.patch``), and every
-output equals release 1.3's in every core cycle of every locked run (``make
-compare-r15-outputs``).
+pulse generator's read and code stages, the trapping and the framer, opens
+the matcher's and pulse generator's gates only in cycles that bring their
+registers a new value, holds each idle SRAM's inputs still, and builds the
+partition's clock tree with buffers 300 um apart and a register clock slew
+of 0.15 ns. The RTL change is one patch on release 1.3's
+(``eco/release_1.5/rtl.patch``), and every output equals release 1.3's in
+every core cycle of every locked run (``make compare-r15-outputs``).
 
-By the sign-off's power check the partition takes 8.62 mW against release
-1.3's 10.95 mW, within its goal of 9.85 mW. The sign-off weighs each SRAM
-state by the product of its pins' duties, which reads release 1.5's read
-cycles low, so most of that drop is in how the SRAMs are counted; the
-project's own estimate with the states counted by cycle (``make
-power-cycles-r15``) is the figure to budget with, and it falls short of
-10%. The run record *Release 1.5: power recovery* gives both, and the
-README lists the item as open.
+By the sign-off's power check the partition takes 6.23 mW against release
+1.3's 10.95 mW and the top 28.17 mW against 47.52 mW, within the goals of
+9.85 mW and 42.76 mW. The sign-off weighs each SRAM state by the product of
+its pins' duties, which reads release 1.5's read cycles low; with the
+states counted by cycle (``make power-cycles-r15``, an estimate) the
+partition takes 8.48 mW and the top 37.20 mW, 26.7% and 25.7% below
+release 1.3's counted figures. Release 1.5 is not yet released: the
+partition's ``--release`` run misses the mutation bar, and the README
+lists what is open.
 
 ``make signoff-1.5`` builds release 1.5 alone: release 1.3's levels as the
 pin comparison's reference, both release 1.5 levels with their spare lists
