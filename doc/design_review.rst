@@ -603,7 +603,7 @@ one is in the repository and has run.
      - sign-off's power goals in ``signoff/eet_plane_r15.toml`` and
        ``signoff/tumut_eet_r15.toml``
      - covered by the goals of both configurations: the partition takes
-       6.225 mW and the top 28.165 mW, whose own cells take 3.266 mW
+       6.225 mW and the top 28.181 mW, whose own cells take 3.281 mW
        (``runs/release_1.5.rst``)
    * - 43
      - The plan took the SRAMs' share as a floor, but every ``A_DIN`` and
@@ -624,7 +624,7 @@ one is in the repository and has run.
        bank 0's states by the product of its pins' duties, which reads
        release 1.5's read states low; counted by cycle (``make
        power-cycles-r15``, an estimate) the partition still saves 26.7%
-       and the top 25.7%
+       and the top 25.6%
    * - 44
      - A gate held open loads its registers in every cycle, as in release
        1.3, so no output differs and no run can fail on it, and sign-off's

@@ -30,10 +30,10 @@ View                   Release 1.5 against release 1.3
 =====================  =============================================================
 power                  the sign-off's figure on the bench workload at the typical
                        corner is 6.23 mW for each partition (10.95 mW) and
-                       28.17 mW for the block (47.52 mW). The sign-off weighs
+                       28.18 mW for the block (47.52 mW). The sign-off weighs
                        each SRAM state by the product of the SRAM pins' duties,
                        which reads release 1.5's read cycles low; with the states
-                       counted by cycle the estimate is 8.48 mW and 37.20 mW
+                       counted by cycle the estimate is 8.48 mW and 37.21 mW
                        (run record *Release 1.5: power recovery*). Use that
                        estimate for your supply budget
 clock gating           the partitions and the top's trapping and framer stop their
@@ -47,17 +47,17 @@ clock gating           the partitions and the top's trapping and framer stop the
 SDC                    ``tumut_eet_func.sdc`` and ``tumut_eet_shift.sdc`` are
                        written from release 1.3's constraints; the gates' enables
                        are timed as clock-gating checks inside the block
-timing views           new for both levels; insertion delay 3.35 ns at the slow
-                       corner (release 1.3: 2.75 ns), within 5.1 ns, and 0.53 to
-                       0.56 ns up to each partition's clock pin
+timing views           new for both levels; insertion delay 3.77 ns at the slow
+                       corner (release 1.3: 2.75 ns), within 5.1 ns, and 0.55 to
+                       0.59 ns up to each partition's clock pin
 pins, abstract (LEF)   ``tumut_eet.lef``: the same pins and shapes as release 1.3's
                        (``make check-pins-r15``); 1,124 of 1,124 reserved Metal5
                        tracks open, and 256 of 256 in ``eet_plane.lef``
-scan chains            each partition's chains hold 558, 558, 558 and 557 flops
+scan chains            each partition's chains hold 559, 559, 559 and 556 flops
                        (release 1.3: 556, 555, 555 and 554); the top's own chains
-                       hold 167, 166, 165 and 588
+                       hold 168, 167, 164 and 588
 spare lists            ``eet_plane_spares_1.5.csv`` (35 clusters, all free) and
-                       ``tumut_eet_spares_1.5.csv`` (8 clusters, all free)
+                       ``tumut_eet_spares_1.5.csv`` (9 clusters, all free)
 GDS, netlist, SPEF     new at both levels; take the release 1.5 files
 =====================  =============================================================
 

@@ -57,11 +57,11 @@ of 0.15 ns. The RTL change is one patch on release 1.3's
 every core cycle of every locked run (``make compare-r15-outputs``).
 
 By the sign-off's power check the partition takes 6.23 mW against release
-1.3's 10.95 mW and the top 28.17 mW against 47.52 mW, within the goals of
+1.3's 10.95 mW and the top 28.18 mW against 47.52 mW, within the goals of
 9.85 mW and 42.76 mW. The sign-off weighs each SRAM state by the product of
 its pins' duties, which reads release 1.5's read cycles low; with the
 states counted by cycle (``make power-cycles-r15``, an estimate) the
-partition takes 8.48 mW and the top 37.20 mW, 26.7% and 25.7% below
+partition takes 8.48 mW and the top 37.21 mW, 26.7% and 25.6% below
 release 1.3's counted figures. Release 1.5 is not yet released: the
 partition's ``--release`` run misses the mutation bar, and the README
 lists what is open.

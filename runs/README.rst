@@ -114,6 +114,8 @@ top    1.5 spares: open trunk net (RCX-0577)       routed   --        --       -
 top    1.5 spares: hold repair moved 4,217 nets    routed   +0.630    0        -1.096  --        --     --          release_1.5, before f890a5e
 top    1.5 spares, leaves 700 um: reach 308.4 um   routed   +1.268    0        +0.090  --        0      --          release_1.5, before f890a5e
 top    1.5 spares, clusters 240 um: 259.2 um       routed   +1.268    0        +0.089  --        0      --          release_1.5, f890a5e
+top    1.5 --record (FAIL: clock slew 162.8 ps)    final    --        --       --      --        --     --          release_1.5, f890a5e
+top    1.5 spares, leaves 300 um: 259.2 um         routed   +1.268    0        +0.089  --        0      --          release_1.5, f3dc35e
 plane  1.5 --record (FAIL: rebuilt, spare list)    final    +0.354    0        +0.079  --        0      307,532     release_1.5, a397707
 plane  1.5 --release (FAIL: mutants 25 of 30)      final    +0.354    0        +0.079  --        0      307,532     release_1.5, c5f32ca
 plane  1.5 --release, patience 3 (FAIL: mutants)   final    +0.354    0        +0.079  --        0      307,532     release_1.5, bcc4f3a

@@ -18,7 +18,7 @@ Power before and after
 Level      Release 1.3   Release 1.5   Change       Goal (1.5)
 =========  ============  ============  ===========  ==========
 partition  10.946 mW     6.225 mW      -43.1%       <= 9.85 mW
-top        47.521 mW     28.165 mW     -40.7%       <= 42.76 mW
+top        47.521 mW     28.181 mW     -40.7%       <= 42.76 mW
 =========  ============  ============  ===========  ==========
 
 Each figure is the ``--only power`` run of its level (``build/<level>/so_power``):
@@ -29,15 +29,16 @@ Run                Figure     Checkout                           DEF       Parti
 ``eet_plane_r13``  10.946 mW  main, f909efa                      5a913cf4  --
 ``tumut_eet_r13``  47.521 mW  main, 66da0dd                      32cfa42a  2ac67670 (``eet_plane_r13``)
 ``eet_plane_r15``  6.225 mW   main, c5f32ca                      f362d2a0  --
-``tumut_eet_r15``  28.165 mW  main, 53cac5a                      c0ce4984  ``eet_plane_r15`` --release (FAIL:
+``tumut_eet_r15``  28.181 mW  main, f3dc35e                      1de70eac  ``eet_plane_r15`` --release (FAIL:
                                                                            mutants)
 =================  =========  =================================  ========  ==================================
 
 The DEF column is the SHA-256 prefix of the routed DEF that each run
 read. The release 1.5 runs are of the layouts with the value-driven gates:
 the partition's ``--record`` and ``--release`` runs gave the same 6.225 mW,
-and the top's run read the report of the partition's ``--release`` run at
-bcc4f3a. The release 1.3 runs were made again on the rebuilt layouts in
+and the top's run, like its ``--record`` run (the same figure), read the
+report of the partition's ``--release`` run at bcc4f3a. A top layout before
+the last spare change (DEF c0ce4984) gave 28.165 mW. The release 1.3 runs were made again on the rebuilt layouts in
 this checkout and gave the same figures. The first release 1.3 top run
 ended without a figure, because the partition's sign-off report did not
 exist yet ("macro.report: there is no file
@@ -131,18 +132,18 @@ so the top's own cells are all that the top's tables split further:
 Top's own cells                    1.3 (mW)      1.5 first     1.5 (mW)      Change
                                                  layout (mW)
 =================================  ============  ============  ============  ==========
-clock: tree buffers, clock gates   1.453         1.488         1.248         -0.205
+clock: tree buffers, clock gates   1.453         1.488         1.262         -0.191
 sequential                         2.138         1.877         1.878         -0.260
 combinational                      0.146         0.155         0.140         -0.006
 partitions (4 x the partition)     43.784        34.473        24.900        -18.884
-total                              47.521        37.992        28.165        -19.356
+total                              47.521        37.992        28.181        -19.340
 =================================  ============  ============  ============  ==========
 
 The trapping's input and result gates and the framer's output gate open in
 74% of the cycles and hold 225 registers. The ungated core clock keeps 163
 registers against 389. Of the units, the trapping falls from 0.766 to
-0.589 mW and the framer from 0.313 to 0.248 mW. The top's own cells take
-3.266 mW, 12.6% below release 1.3's 3.737 mW and within the 3.36 mW that
+0.590 mW and the framer from 0.313 to 0.248 mW. The top's own cells take
+3.281 mW, 12.2% below release 1.3's 3.737 mW and within the 3.36 mW that
 the goal's derivation leaves them with the partitions at their goal. The
 top's RTL is the same in both release 1.5 layouts; its tree is new in the
 release layout, since the partitions' views changed.
@@ -219,7 +220,7 @@ Level      1.3 (mW)      1.5 first     1.5 (mW)      Change      90% of 1.3
                          layout (mW)                             counted
 =========  ============  ============  ============  ==========  ============
 partition  11.567        10.872        8.479         -26.7%      10.410
-top        50.050        47.023        37.197        -25.7%      45.045
+top        50.050        47.023        37.213        -25.6%      45.045
 =========  ============  ============  ============  ==========  ============
 
 The top's figure is its run less four times the partition's SRAM rows,
@@ -228,7 +229,7 @@ line store is the same in both release 1.5 layouts, and so are the counts:
 bank 0 of each partition sees 3,840 writes and 3,651 reads, and its
 ``A_CLK`` draws 3,847.7 uW by count against 1,640 uW by the sign-off's
 weighting. By counted cycles the release layout saves 3.088 mW in the
-partition, 26.7%, and 12.853 mW at the top, 25.7%, above the 10% of both
+partition, 26.7%, and 12.837 mW at the top, 25.6%, above the 10% of both
 goals. The release 1.5 figures are from ``python3
 flow/checks/sram_cycles.py levels`` with the partition's and the top's
 power runs above and the counts of the workload run at c5f32ca (``make
@@ -342,12 +343,17 @@ Layout runs that failed
   reached -1.096 ns, and the run was stopped. With leaves reached up to
   400 um, two clusters shared one leaf 290 um away and ``spare_c01_flop``
   was clocked 0.89 ns after its chain neighbour (hold -0.101 ns at its scan
-  input). The change that passed reaches leaves up to 700 um, widens the
+  input). The next change reached leaves up to 700 um, widened the
   keep-out of a trunk wire's reroute step by step (cleared at 0.5 um),
-  repairs with the fill taken out and only new and resized cells legalized
-  (hold -0.154 to +0.089 ns, 162 nets routed again), and places clusters
+  repaired with the fill taken out and only new and resized cells legalized
+  (hold -0.154 to +0.089 ns, 162 nets routed again), and placed clusters
   for a reach of 240 um, since at 260 um a cluster's flop legalized 308 um
-  from a register (the limit is 300 um).
+  from a register (the limit is 300 um). Its ``--record`` run (f890a5e)
+  failed the clock slew check: ``spare_c02_flop`` hung 309.6 um from its
+  leaf, 162.8 ps against 150 ps at the typical corner, 8 pins over, and
+  the run was stopped. The release layout reaches leaves up to 300 um, so
+  three clusters get a new leaf buffer (hold -0.232 to +0.089 ns in one
+  round, 174 nets, 0 trunk wires below Metal4, reach 259.2 um).
 * The first ``--record`` of the partition with the value-driven gates
   failed only the rebuilt check: the committed spare list was the earlier
   layout's.
@@ -391,14 +397,14 @@ each run once on the sources of c5f32ca; 19 opens no extra edge in the workload.
 stands in ``tb/pending``.
 
 The project's own checks on the layouts with the value-driven gates
-(partition f362d2a0, top c0ce4984), at f890a5e and c5f32ca:
+(partition f362d2a0 at f890a5e, top 1de70eac at f3dc35e):
 
 =====================================  ===========================================================
 Check                                  Result
 =====================================  ===========================================================
-flat timing, both modes, slow and      setup +0.354 ns (func slow), hold +0.083 ns (fast), PASS
+flat timing, both modes, slow and      setup +0.354 ns (func slow), hold +0.084 ns (fast), PASS
 fast (``make checks-top-r15``)
-insertion delay                        3.637 ns at the slow corner, partition pins 0.551 to
+insertion delay                        3.774 ns at the slow corner, partition pins 0.551 to
                                        0.593 ns, 2.175 ns inside each partition, PASS
 floorplan check, partition             PASS: 54.6% routed in 112 rows, the most that the locked
 (``make checks-plane-r15``)            die area allows; outline, SRAMs, keep-outs, pins, layers

@@ -36,9 +36,10 @@ runs of `eet_plane_wide` (checkout 3c731d4) and `tumut_eet_wide` (checkout
 release run of a clean clone of 166ac38, which rebuilt the same layouts
 byte for byte and gave the same figures, in
 [runs/release_2.0.rst](runs/release_2.0.rst). Release 1.5 figures are from
-the `--release` run of `eet_plane_r15` (checkout 1a1a8d8), the `--record`
-run of `tumut_eet_r15` (checkout 4149717), and the own checks and hand-off
-views on the same layouts, in [runs/release_1.5.rst](runs/release_1.5.rst).
+the `--release` run of `eet_plane_r15` (checkout bcc4f3a, routed DEF
+f362d2a0), the `--record` run of `tumut_eet_r15` (checkout f3dc35e, routed
+DEF 1de70eac), and the own checks and hand-off views on the same layouts,
+in [runs/release_1.5.rst](runs/release_1.5.rst).
 "Flat" is both levels' netlists timed together on the
 wires that sign-off extracts. SRAM timing comes from the kit's Liberty at
 each corner.
@@ -110,9 +111,9 @@ committed.
   clean-checkout `make signoff SIGNOFF_FLAGS=--release` have not been run
   on the layouts with the value-driven gates.
 - Release 1.5's power goal is met by the sign-off's figure (partition
-  6.225 mW, -43.1%; top 28.165 mW, -40.7%) and by the SRAM states counted
+  6.225 mW, -43.1%; top 28.181 mW, -40.7%) and by the SRAM states counted
   cycle by cycle (`make power-cycles-r15`, an estimate: 8.479 and
-  37.197 mW, -26.7% and -25.7%). The sign-off weighs each SRAM state by the
+  37.213 mW, -26.7% and -25.6%). The sign-off weighs each SRAM state by the
   product of its pins' duties, which reads release 1.5's read states low,
   so use the counted figures for a supply budget.
 - Release 1.5's partition routes at 54.6% in 112 core rows: 115 rows would
