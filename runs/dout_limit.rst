@@ -42,6 +42,11 @@ typical and fast corners read 2 to 4% lower than the slow one. Setup and
 hold are those recorded for each release (for example ``eet_plane`` +0.629
 and +0.061 ns, ``eet_plane_r14`` at 7.407 ns +0.673 and +0.075 ns).
 
+Release 1.5's partition was laid out again later with value-driven clock
+gates (routed DEF f362d2a0). Its whole ``--release`` run at bcc4f3a passes
+the electrical check, and the script reads a worst ``A_DOUT`` load of
+4.431 fF (bank 1 ``A_DOUT[4]``) from that run.
+
 Sign-off's capacitance lines::
 
    eet_plane_r15  capacitance/func/slow_1p08V_125C  0 pins over; worst u_line_store.g_bank[1].u_memory.u_macro/A_DOUT[37] 4.255 fF (at most 64)

@@ -179,20 +179,20 @@ tumut_eet_r14,wire_length_um,374811
 tumut_eet_r15,bench_latency_excess_cycles,12
 tumut_eet_r15,bench_latency_spread_cycles,0
 tumut_eet_r15,bench_plane_pixels_per_cycle,2
-tumut_eet_r15,cell_area_um2,103472
+tumut_eet_r15,cell_area_um2,102321
 tumut_eet_r15,core_area_um2,5.58821e+06
 tumut_eet_r15,die_area_um2,5.71536e+06
 tumut_eet_r15,die_aspect_ratio,1.6
 tumut_eet_r15,excepted_endpoints,372
 tumut_eet_r15,exceptions,16
-tumut_eet_r15,hold_slack_ns,0.078446
+tumut_eet_r15,hold_slack_ns,0.089418
 tumut_eet_r15,max_delays_ns,7.5
 tumut_eet_r15,period_ns,8.695
-tumut_eet_r15,power_mw,37.9919
-tumut_eet_r15,setup_slack_ns,1.87292
-tumut_eet_r15,synth_cells,2991
-tumut_eet_r15,timed_endpoints,5274
-tumut_eet_r15,wire_length_um,393370
+tumut_eet_r15,power_mw,28.1811
+tumut_eet_r15,setup_slack_ns,1.34405
+tumut_eet_r15,synth_cells,2987
+tumut_eet_r15,timed_endpoints,5276
+tumut_eet_r15,wire_length_um,389063
 tumut_eet_wide,bench_latency_excess_cycles,12
 tumut_eet_wide,bench_latency_spread_cycles,0
 tumut_eet_wide,bench_plane_pixels_per_cycle,2

@@ -46,29 +46,29 @@ each corner.
 
 | Target | Limit | 115 MHz, release 1.3 | 115 MHz, release 1.5 | 135 MHz, release 1.4 | Release 2.0 | Run |
 |---|---|---|---|---|---|---|
-| core clock, setup at slow corner (1.08 V, 125 C), OCV 5% | 8.695 ns, WNS >= 0 | partition +1.078 ns, top +1.645 ns, flat +1.078 ns | 8.695 ns, >= +0.30 ns: partition +0.416 ns, top +1.873 ns, flat +0.416 ns | 7.407 ns, >= +0.30 ns: partition +0.673 ns, top +1.180 ns, flat +0.672 ns | 8.695 ns, >= +0.30 ns: partition +1.082 ns, top +1.814 ns, flat +1.080 ns | release sign-off of each level; `make flat-timing-top` |
-| stream clock 133 MHz, asynchronous | 7.518 ns, crossings <= 7.5 ns | met (+1.645 ns) | met (+1.873 ns is the worst of both clocks); crossings <= 7.5 ns | met (+1.180 ns is the worst of both clocks); crossings <= 7.4 ns | met (+1.814 ns is the worst of both clocks); crossings <= 7.5 ns | top release sign-off |
-| hold at slow and fast corners, 50 ps uncertainty | WNS >= 0 | partition +0.064 ns, top +0.099 ns, flat +0.032 ns | partition +0.074 ns, top +0.078 ns, flat +0.072 ns | partition +0.075 ns, top +0.099 ns, flat +0.034 ns | partition +0.072 ns, top +0.086 ns, flat +0.062 ns | release sign-off of each level; flat run |
-| scan shift at 25 MHz | WNS >= 0 | setup: partition +31.444 ns, top +4.004 ns; hold: partition +0.094 ns, top +0.099 ns | setup: partition +30.782 ns, top +3.917 ns; hold: partition +0.074 ns, top +0.078 ns | setup: partition +30.427 ns, top +4.004 ns; hold: partition +0.079 ns, top +0.099 ns | setup: top +4.255 ns; hold: top +0.086 ns ; partition setup +29.377 ns, hold +0.072 ns | release sign-off of each level |
+| core clock, setup at slow corner (1.08 V, 125 C), OCV 5% | 8.695 ns, WNS >= 0 | partition +1.078 ns, top +1.645 ns, flat +1.078 ns | 8.695 ns, >= +0.30 ns: partition +0.354 ns, top +1.344 ns, flat +0.354 ns | 7.407 ns, >= +0.30 ns: partition +0.673 ns, top +1.180 ns, flat +0.672 ns | 8.695 ns, >= +0.30 ns: partition +1.082 ns, top +1.814 ns, flat +1.080 ns | release sign-off of each level; `make flat-timing-top` |
+| stream clock 133 MHz, asynchronous | 7.518 ns, crossings <= 7.5 ns | met (+1.645 ns) | met (+1.344 ns is the worst of both clocks); crossings <= 7.5 ns | met (+1.180 ns is the worst of both clocks); crossings <= 7.4 ns | met (+1.814 ns is the worst of both clocks); crossings <= 7.5 ns | top release sign-off |
+| hold at slow and fast corners, 50 ps uncertainty | WNS >= 0 | partition +0.064 ns, top +0.099 ns, flat +0.032 ns | partition +0.079 ns, top +0.089 ns, flat +0.084 ns | partition +0.075 ns, top +0.099 ns, flat +0.034 ns | partition +0.072 ns, top +0.086 ns, flat +0.062 ns | release sign-off of each level; flat run |
+| scan shift at 25 MHz | WNS >= 0 | setup: partition +31.444 ns, top +4.004 ns; hold: partition +0.094 ns, top +0.099 ns | setup: partition +30.720 ns, top +3.957 ns; hold: partition +0.079 ns, top +0.089 ns | setup: partition +30.427 ns, top +4.004 ns; hold: partition +0.079 ns, top +0.099 ns | setup: top +4.255 ns; hold: top +0.086 ns ; partition setup +29.377 ns, hold +0.072 ns | release sign-off of each level |
 | stream input delay / modulator output delay | 3.4 ns / 3.5 ns | met | met | met, 3.646 ns left inside for the modulator outputs | met, 2.516 ns left inside for the outputs | top release sign-off |
-| clock insertion through the hierarchy | <= 5.1 ns | 2.75 ns (0.34 to 0.37 ns) | 3.35 ns (partition pins 0.53 to 0.57 ns, 2.35 ns inside each partition, against 1.8 + 2.8) | 2.75 ns (0.35 to 0.37 ns) | 3.27 ns (partition pins 0.88 to 0.95 ns, 2.10 ns inside each partition, against 1.8 + 2.8) | `make insertion-delay-top`, `make checks-eco`, `make checks-top-r12` |
-| partition utilization | 52% | 52.1%, the same cells (frozen placement) | 51.5% in 112 core rows, 290,219 um² with the spares: the floorplan check fails, since 111 rows (52.4%) are nearer to 52% (open) | 52.0%, 293,042 um² with 7,366 um² of spares; trial without spares 284,414 um² (at most 287,784) | 52.1%, 290,570 um² with 46 spare clusters | partition release sign-off; `make checks-plane-r12` |
+| clock insertion through the hierarchy | <= 5.1 ns | 2.75 ns (0.34 to 0.37 ns) | 3.77 ns (partition pins 0.55 to 0.59 ns, 2.18 ns inside each partition, against 1.8 + 2.8) | 2.75 ns (0.35 to 0.37 ns) | 3.27 ns (partition pins 0.88 to 0.95 ns, 2.10 ns inside each partition, against 1.8 + 2.8) | `make insertion-delay-top`, `make checks-eco`, `make checks-top-r12` |
+| partition utilization | 52% | 52.1%, the same cells (frozen placement) | 54.6% in 112 core rows, 307,532 um² with the spares: 115 rows would be nearest 52%, over the locked die area, so the outline takes the most rows it allows (floorplan check PASS) | 52.0%, 293,042 um² with 7,366 um² of spares; trial without spares 284,414 um² (at most 287,784) | 52.1%, 290,570 um² with 46 spare clusters | partition release sign-off; `make checks-plane-r12` |
 | partition die area | <= 1,037,100 um² | the same outline, held by `frozen` | 2,403.36 x 430.92 um, 1,035,656 um² (release 1.3's outline, held by the limit) | the same outline, held by `frozen` | 2,403.36 x 461.16 um, 1,108,333 um² (2.0's limit 1,126,600 um²) | sign-off `goals`, `frozen` |
 | top die area, aspect ratio | <= 5,716,000 um², 1.55 to 1.65 | the same outline | release 1.3's outline, 3,024 x 1,890 um, pins the same (`make check-pins-r15`) | the same outline (release 1.3's top) | 3,187.68 x 2,056.32 um, 6,554,890 um², 1.550 (2.0's limits 6,680,000 um², 1.55 to 1.65) | sign-off `goals` |
 | channels between partitions | <= 40 um | 22.68 um | 22.68 um | 22.68 um | 37.80 um | `make check-routed-top`, `make checks-eco`, `make checks-top-r12` |
-| static IR drop per rail, top + partition | <= 3% (1.0% + 2.0%) | VDD 0.14% + 0.13%, VSS 0.13% + 0.13% (top's are estimates) | top 0.14% (an estimate), partition 0.12% | top 0.16%, partition 0.16% (worst rail of each; top's are estimates) | top VDD 0.11%, VSS 0.12% (estimates); partition VDD 0.14%, VSS 0.15% | sign-off `ir` of both levels |
-| power (project goal) | each release's goal, given with its figures | partition 10.95 mW, top 47.52 mW (1.3: <= 1% over 1.2, 11.05 mW, 47.98 mW) | partition 8.62 mW, top 37.99 mW (1.5: <= 90% of 1.3, 9.85 mW, 42.76 mW); by counted SRAM cycles 10.87 mW and 47.02 mW, 6.0% below 1.3, short of 10% (estimate, open) | partition 13.04 mW, top 56.49 mW (1.4: <= 3% over 1.3 x 8.695 / 7.407, 13.23 mW, 57.46 mW) | partition 11.80 mW, top 51.13 mW (2.0: 12.87 mW, 55.32 mW) | sign-off `power`, `goals` |
-| spare cells (goal of release 1.2 only) | every register within 150 um (partition) / 300 um (top) of a complete cluster on its clock | 17 used in each partition (16 cells, one clock gate); the free spares' reach is reported: six kinds over 150 um after the change (worst 186.3 um); top unchanged | release 1.2's mix: partition 35 clusters, all free, worst 133.8 um; top 8 clusters, worst 287.0 um | partition 35 clusters, all free, worst 130.7 um; top unchanged | partition 46 clusters, all free, worst 125.0 um; top 9 clusters, worst 280.0 um | `make spares-plane-r12`, `make spares-top-r12` |
+| static IR drop per rail, top + partition | <= 3% (1.0% + 2.0%) | VDD 0.14% + 0.13%, VSS 0.13% + 0.13% (top's are estimates) | top 0.11% (an estimate), partition 0.11% | top 0.16%, partition 0.16% (worst rail of each; top's are estimates) | top VDD 0.11%, VSS 0.12% (estimates); partition VDD 0.14%, VSS 0.15% | sign-off `ir` of both levels |
+| power (project goal) | each release's goal, given with its figures | partition 10.95 mW, top 47.52 mW (1.3: <= 1% over 1.2, 11.05 mW, 47.98 mW) | partition 6.23 mW, top 28.18 mW (1.5: <= 90% of 1.3, 9.85 mW, 42.76 mW); by counted SRAM cycles 8.48 mW and 37.21 mW, 26.7% and 25.6% below 1.3 (estimate) | partition 13.04 mW, top 56.49 mW (1.4: <= 3% over 1.3 x 8.695 / 7.407, 13.23 mW, 57.46 mW) | partition 11.80 mW, top 51.13 mW (2.0: 12.87 mW, 55.32 mW) | sign-off `power`, `goals` |
+| spare cells (goal of release 1.2 only) | every register within 150 um (partition) / 300 um (top) of a complete cluster on its clock | 17 used in each partition (16 cells, one clock gate); the free spares' reach is reported: six kinds over 150 um after the change (worst 186.3 um); top unchanged | release 1.2's mix: partition 35 clusters, all free, worst 135.1 um; top 9 clusters, worst 259.2 um | partition 35 clusters, all free, worst 130.7 um; top unchanged | partition 46 clusters, all free, worst 125.0 um; top 9 clusters, worst 280.0 um | `make spares-plane-r12`, `make spares-top-r12` |
 | clock nets above the leaf stage on Metal4/Metal5, padding, reserved Metal5 tracks | no violation | 0, 0, 0 at both levels, on both | 0, 0, 0 at both levels, on both | 0, 0, 0 at both levels, on both | 0, 0, 0 at both levels, on both | rule report; `make rules-inputs-table`, `make rules-inputs-r12` |
 | reserved Metal5 tracks open in the hand-off abstract | every track | 1,124 of 1,124, 256 of 256 | 1,124 of 1,124, 256 of 256 | 1,124 of 1,124, 256 of 256 | 274 of 274, 1,223 of 1,223 | `make check-abstract` |
 | hand-off SDC and SPEF give sign-off's slack | within 10 ps | WNS within 0.8 ps, every endpoint (5,577 func, 4,939 shift) within 1.2 ps, slow and fast | WNS within 0.5 ps, every endpoint (5,579 func, 4,941 shift) within 3.2 ps, slow and fast | WNS within 1.2 ps, every endpoint (5,577 func, 4,939 shift) within 1.2 ps, slow and fast | WNS within 0.3 ps, every endpoint (5,575 func, 4,937 shift) within 0.8 ps, slow and fast | `make check-handoff-timing` |
 | latency, every pixel | <= 4 line periods + 16 cycles, identical | 4P + 12 (spread 0, excess 12) | 4P + 12 (spread 0, excess 12), every output equal to 1.3's in every cycle | 4P + 12 at 7.407 and 8.695 ns (spread 0, excess 12) | 4P + 12 at 8.695 ns, W up to 16,376 (spread 0, excess 12) | bench runs |
 | throughput | 2 pixels per plane per core cycle | 2.000 | 2.000 | 2.000 | 2.000 | bench run `workload` |
-| partition cells (estimate) | about 15,000 | 14,439 synthesized (patched RTL), 18,604 placed: the release 1.2 cells, 16 spares in use | 14,720 synthesized, 18,444 placed with the spares | 14,403 synthesized (patched RTL), 18,398 routed with 525 spares | 14,350 synthesized, 18,264 routed with the spares | sign-off `size`, `placement` |
+| partition cells (estimate) | about 15,000 | 14,439 synthesized (patched RTL), 18,604 placed: the release 1.2 cells, 16 spares in use | 15,303 synthesized, 19,426 placed with the spares | 14,403 synthesized (patched RTL), 18,398 routed with 525 spares | 14,350 synthesized, 18,264 routed with the spares | sign-off `size`, `placement` |
 | top's own cells (estimate) | about 12,000 | unchanged: 4,562 placed | 2,991 synthesized | unchanged: 4,562 placed | 2,993 synthesized | top release sign-off |
 | ECO: cells added, start cells moved, clock tree | at most 45, none, unchanged | partition: 0 added, removed, resized or moved, 44 nets rerouted (sign-off `frozen`, `goals`); top: routed DEF byte for byte release 1.2's (start check; no frozen check, which can't compare a layout with itself); masks Via1 to Metal4 only (GDS XOR) | -- (new layouts) | -- (partition laid out again; top's routed DEF byte for byte release 1.3's, start check) | -- (new layouts) | ECO sign-off `frozen`, `goals` |
 | DRC, LVS, router violations, antennas | none | none at both levels | none at both levels | none at both levels | none at both levels | sign-off `drc`, `lvs`, `routing`, `antenna` |
-| sign-off verdict with the release bars | SIGNOFF PASS at both levels | `eet_plane_r13` 33 passed (clean clone of 56472f4, again at d2ac154), `tumut_eet_r13` 32 passed (877bc72) | `eet_plane_r15` 32 passed (1a1a8d8); `tumut_eet_r15` 33 passed (75d6824; `--record` 32 passed at 4149717) | `eet_plane_r14` 33 passed, `tumut_eet_r14` 32 passed (clean clone of 2d7df63) | `--record`: `eet_plane_wide` 31 passed (3c731d4), `tumut_eet_wide` 31 passed (38e998e); `--release`: `eet_plane_wide` 32 passed, `tumut_eet_wide` 32 passed (clean clone of 166ac38; before it f75236d, e1b5314) | `--release` sign-off of each level |
+| sign-off verdict with the release bars | SIGNOFF PASS at both levels | `eet_plane_r13` 33 passed (clean clone of 56472f4, again at d2ac154), `tumut_eet_r13` 32 passed (877bc72) | not yet: `eet_plane_r15` `--release` FAIL on mutants only, 31 passed (bcc4f3a; open, `tb/pending`); `tumut_eet_r15` `--record` FAIL on levels only (the partition's verdict), 31 passed (f3dc35e) | `eet_plane_r14` 33 passed, `tumut_eet_r14` 32 passed (clean clone of 2d7df63) | `--record`: `eet_plane_wide` 31 passed (3c731d4), `tumut_eet_wide` 31 passed (38e998e); `--release`: `eet_plane_wide` 32 passed, `tumut_eet_wide` 32 passed (clean clone of 166ac38; before it f75236d, e1b5314) | `--release` sign-off of each level |
 
 ## Building
 
