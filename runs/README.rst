@@ -116,6 +116,7 @@ top    1.5 spares, leaves 700 um: reach 308.4 um   routed   +1.268    0        +
 top    1.5 spares, clusters 240 um: 259.2 um       routed   +1.268    0        +0.089  --        0      --          release_1.5, f890a5e
 top    1.5 --record (FAIL: clock slew 162.8 ps)    final    --        --       --      --        --     --          release_1.5, f890a5e
 top    1.5 spares, leaves 300 um: 259.2 um         routed   +1.268    0        +0.089  --        0      --          release_1.5, f3dc35e
+top    1.5 --record (FAIL: levels)                 final    +1.344    0        +0.089  --        0      102,320     release_1.5, f3dc35e
 plane  1.5 --record (FAIL: rebuilt, spare list)    final    +0.354    0        +0.079  --        0      307,532     release_1.5, a397707
 plane  1.5 --release (FAIL: mutants 25 of 30)      final    +0.354    0        +0.079  --        0      307,532     release_1.5, c5f32ca
 plane  1.5 --release, patience 3 (FAIL: mutants)   final    +0.354    0        +0.079  --        0      307,532     release_1.5, bcc4f3a

@@ -379,10 +379,16 @@ Run                             Checkout                         Verdict
 ``eet_plane_r15 --release``     c5f32ca                          FAIL: mutants, 25 of 30 (83.3%) with the design's
                                                                  own bench; 31 passed
 ``eet_plane_r15 --release``     bcc4f3a, patience 3              FAIL: mutants, 25 of 30 again; 31 passed
+``tumut_eet_r15 --record``      f890a5e                          FAIL: clocks (slew 162.8 ps at a spare flop);
+                                                                 stopped
+``tumut_eet_r15 --record``      f3dc35e                          FAIL: levels only (the partition's verdict), 31
+                                                                 passed; mutants 96.7% and 70%, faults 3 of 3
 ==============================  ===============================  ===================================================
 
-The first three runs are of the first layout (DEF d4dc6931), the last three
-of the layout with the value-driven gates (DEF f362d2a0). At a release only
+The first three partition runs and the first three top runs are of the
+first layouts (DEFs d4dc6931 and b5197b81); the others are of the layouts
+with the value-driven gates (partition f362d2a0; top c0ce4984 at f890a5e
+and 1de70eac at f3dc35e). At a release only
 the design's own bench counts for the mutation check. Its survivors there
 are 3 (``NO_MATCH_CODE`` never reset) and 20 (a ``better`` input of pixel
 0's template 0), which the partition bench catches, 30 (one bit of one
@@ -415,14 +421,12 @@ scan shift, reset X                    PASS at both levels (4 partition chains o
                                        556 flops, 20 top chains)
 spare reach                            partition 35 clusters, worst 135.1 um; top 9 clusters, worst
                                        259.2 um, PASS
+reserved tracks in the abstracts       1,124 of 1,124 and 256 of 256 open, PASS
+hand-off timing                        WNS within 2.0 ps, every endpoint within 6.6 ps, PASS
 activity check                         PASS on the RTL, 47 gates and 12 banks; fails on 7 damaged
                                        copies (``make test-r15-activity``, in CI)
 pin comparison with release 1.3        PASS: every pin the same; fails on a moved and a renamed pin
 =====================================  ===========================================================
-
-The reserved tracks in the abstracts and the hand-off timing check were
-not run on these layouts (``make handoff-top-r15`` needs the top's sign-off
-report of the layout; see below).
 
 CI
 --
@@ -475,8 +479,8 @@ Not run or open
   the release 1.3 partition's sign-off report is of a power run alone: that
   run's instance table then lists no partition power. The release 1.5
   figures were made with the same script on the release 1.5 runs alone.
-* The layout estimates and the hand-off views were not made again on the
-  layouts with the value-driven gates.
+* The layout estimates were not made again on the layouts with the
+  value-driven gates.
 * The cycle count prices RTL activity with the typical Liberty. It was not
   checked against a simulation of the routed netlist.
 * The activity comes from a simulation without cell delays, so glitch

@@ -61,7 +61,7 @@ each corner.
 | spare cells (goal of release 1.2 only) | every register within 150 um (partition) / 300 um (top) of a complete cluster on its clock | 17 used in each partition (16 cells, one clock gate); the free spares' reach is reported: six kinds over 150 um after the change (worst 186.3 um); top unchanged | release 1.2's mix: partition 35 clusters, all free, worst 135.1 um; top 9 clusters, worst 259.2 um | partition 35 clusters, all free, worst 130.7 um; top unchanged | partition 46 clusters, all free, worst 125.0 um; top 9 clusters, worst 280.0 um | `make spares-plane-r12`, `make spares-top-r12` |
 | clock nets above the leaf stage on Metal4/Metal5, padding, reserved Metal5 tracks | no violation | 0, 0, 0 at both levels, on both | 0, 0, 0 at both levels, on both | 0, 0, 0 at both levels, on both | 0, 0, 0 at both levels, on both | rule report; `make rules-inputs-table`, `make rules-inputs-r12` |
 | reserved Metal5 tracks open in the hand-off abstract | every track | 1,124 of 1,124, 256 of 256 | 1,124 of 1,124, 256 of 256 | 1,124 of 1,124, 256 of 256 | 274 of 274, 1,223 of 1,223 | `make check-abstract` |
-| hand-off SDC and SPEF give sign-off's slack | within 10 ps | WNS within 0.8 ps, every endpoint (5,577 func, 4,939 shift) within 1.2 ps, slow and fast | WNS within 0.5 ps, every endpoint (5,579 func, 4,941 shift) within 3.2 ps, slow and fast | WNS within 1.2 ps, every endpoint (5,577 func, 4,939 shift) within 1.2 ps, slow and fast | WNS within 0.3 ps, every endpoint (5,575 func, 4,937 shift) within 0.8 ps, slow and fast | `make check-handoff-timing` |
+| hand-off SDC and SPEF give sign-off's slack | within 10 ps | WNS within 0.8 ps, every endpoint (5,577 func, 4,939 shift) within 1.2 ps, slow and fast | WNS within 2.0 ps, every endpoint (5,581 func, 4,943 shift) within 6.6 ps, slow and fast | WNS within 1.2 ps, every endpoint (5,577 func, 4,939 shift) within 1.2 ps, slow and fast | WNS within 0.3 ps, every endpoint (5,575 func, 4,937 shift) within 0.8 ps, slow and fast | `make check-handoff-timing` |
 | latency, every pixel | <= 4 line periods + 16 cycles, identical | 4P + 12 (spread 0, excess 12) | 4P + 12 (spread 0, excess 12), every output equal to 1.3's in every cycle | 4P + 12 at 7.407 and 8.695 ns (spread 0, excess 12) | 4P + 12 at 8.695 ns, W up to 16,376 (spread 0, excess 12) | bench runs |
 | throughput | 2 pixels per plane per core cycle | 2.000 | 2.000 | 2.000 | 2.000 | bench run `workload` |
 | partition cells (estimate) | about 15,000 | 14,439 synthesized (patched RTL), 18,604 placed: the release 1.2 cells, 16 spares in use | 15,303 synthesized, 19,426 placed with the spares | 14,403 synthesized (patched RTL), 18,398 routed with 525 spares | 14,350 synthesized, 18,264 routed with the spares | sign-off `size`, `placement` |
