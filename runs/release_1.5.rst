@@ -431,35 +431,37 @@ pin comparison with release 1.3        PASS: every pin the same; fails on a move
 CI
 --
 
-``.ci/run`` on a clean clone of 53cac5a, with an empty ``HOME``, passed
-17 steps in 49 min 58 s of wall time, while the partition's ``--release``
-run and the power runs went on beside it on the same machine (a load of up
-to 28 on 15 cores); the function step of release 1.5's benches took 2,273 s
-of it. An earlier clean clone of fba6ac7, before the value-driven gates,
+``.ci/run`` on a clean clone of e51a2f5, with an empty ``HOME``, passed
+17 steps in 36 min 55 s of wall time on an otherwise idle machine. The
+longest step is release 1.5's benches with the activity check and its
+damaged copies (1,709 s), which keeps CI well above its aim of 20 minutes.
+A clean clone of 53cac5a passed in 49 min 58 s while the partition's
+``--release`` run and the power runs shared the machine (a load of up to 28
+on 15 cores). An earlier clean clone of fba6ac7, before the value-driven gates,
 passed in 21 min 19 s beside the top's ``--record``. Release 1.5 adds
 three function steps side by side (its benches and activity check, and
 both levels' function checks with mutants) and its partition through the
 tree with the equivalence check and early sign-off (``flow-r15``). In one
 step in series, the function checks took 23 min of an earlier clean-clone
-run of 28 min 51 s. The steps of the clean clone of 53cac5a::
+run of 28 min 51 s. The steps of the clean clone of e51a2f5::
 
-   elaborate: PASS (14 s)
-   r15-sources: PASS (0 s)
-   function-top: PASS (1324 s)
-   function-eco: PASS (1561 s)
-   function-plane: PASS (1404 s)
-   function-r13: PASS (1543 s)
-   function-r14: PASS (639 s)
-   function-wide: PASS (1624 s)
-   function-r15-bench: PASS (2273 s)
-   function-r15-plane: PASS (1377 s)
-   function-r15-top: PASS (1634 s)
-   flow-plane: PASS (197 s)
-   flow-top: PASS (133 s)
-   layout-eco: PASS (38 s)
-   flow-wide: PASS (162 s)
-   flow-r15: PASS (151 s)
-   scan-and-reset: PASS (30 s)
+   elaborate: PASS (11 s)
+   r15-sources: PASS (1 s)
+   function-top: PASS (901 s)
+   function-eco: PASS (1084 s)
+   function-plane: PASS (1009 s)
+   function-r13: PASS (1099 s)
+   function-r14: PASS (406 s)
+   function-wide: PASS (1154 s)
+   function-r15-bench: PASS (1709 s)
+   function-r15-plane: PASS (961 s)
+   function-r15-top: PASS (1153 s)
+   flow-plane: PASS (141 s)
+   flow-top: PASS (98 s)
+   layout-eco: PASS (24 s)
+   flow-wide: PASS (103 s)
+   flow-r15: PASS (101 s)
+   scan-and-reset: PASS (27 s)
 
 Not run or open
 ---------------

@@ -110,6 +110,9 @@ committed.
   bench run and is a miss of the benches. The top's `--release` and the
   clean-checkout `make signoff SIGNOFF_FLAGS=--release` have not been run
   on the layouts with the value-driven gates.
+- CI takes 36 min 55 s on an idle machine (clean clone of e51a2f5),
+  above its aim of 20 minutes: release 1.5's benches with the activity
+  check and its damaged copies take 28 minutes of it.
 - Release 1.5's power goal is met by the sign-off's figure (partition
   6.225 mW, -43.1%; top 28.181 mW, -40.7%) and by the SRAM states counted
   cycle by cycle (`make power-cycles-r15`, an estimate: 8.479 and
