@@ -371,9 +371,9 @@ When a discard of packet data, of the page data behind a discarded page
 start or of the rest of a cut line, or a packet, ends before a beat of
 another kind, that beat is left unhandled for one cycle. A line slot that
 begins in that cycle is white, with ``status_underrun``, and a page data
-beat at the head then waits for the next slot. After the last beat of a
-complete packet the head is handled again two cycles later, and after a
-header with ``tlast`` one cycle later. Other page data at the head with no
+beat at the head then waits for the next slot. The head is left unhandled
+for the two cycles after the last beat of a complete packet, and for the
+cycle after a header with ``tlast``. Other page data at the head with no
 page in flight is discarded one beat at a time and loses no cycle.
 
 Beats outside the line slots
