@@ -1777,6 +1777,23 @@ $(R15_SRC)/sources.stamp: $(TOP_RTL) tb/tb_tumut_eet.sv tb/tb_eet_plane.sv model
 .PHONY: r15-sources
 r15-sources: $(R15_SRC)/sources.stamp
 
+# The release 1.5 case isolated_counts (release 1.3's isolated, then the
+# mismatch counts) is written into tests/cases by the generator
+# with eco/release_1.5/cases.patch. Its check writes every case again, those
+# of the earlier releases too, and compares each file with tests/cases.
+R15_GENERATOR = $(R15_SRC)/model/generate_cases.py
+R15_CASES = isolated_counts
+
+.PHONY: r15-cases check-r15-cases test-check-r15-cases
+r15-cases: $(R15_SRC)/sources.stamp
+	python3 $(R15_GENERATOR) $(R15_CASES) --out tests/cases
+
+check-r15-cases: $(R15_SRC)/sources.stamp
+	$(MAKE) --no-print-directory -f tb/Makefile check-cases GENERATOR=$(R15_GENERATOR) BUILD=$(CURDIR)/$(R15)
+
+test-check-r15-cases: $(R15_SRC)/sources.stamp
+	tests/checks/r15_cases.sh $(R15_GENERATOR) $(R15)/bad_cases
+
 include tb/release_1.5.mk
 include tb/activity_1.5.mk
 include flow/checks/power.mk
@@ -2411,7 +2428,7 @@ signoff-1.5:
 	$(call signoff_step,layout-top-r15 spares-top-r15); \
 	$(call signoff_step,signoff-top-r15); \
 	$(call signoff_step,checks-plane-r15); \
-	$(call signoff_step,test-r15-bench compare-r15-outputs check-r15-activity test-r15-activity); \
+	$(call signoff_step,test-r15-bench compare-r15-outputs check-r15-cases check-r15-activity test-r15-activity); \
 	$(call signoff_step,checks-top-r15 rules-inputs-r15); \
 	$(call signoff_step,check-pins-r15 test-check-pins-r15); \
 	$(call signoff_step,handoff-top-r15); \

@@ -56,7 +56,7 @@
       "resets": "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
       "sweep": "+test=sweep +verilator+rand+reset+2 +verilator+seed+7",
       "reserved": "+test=reserved",
-      "isolated": "+test=isolated"
+      "isolated_counts": "+test=isolated_counts"
     },
     "instance": "dut.u_plane_c"
   },

@@ -67,7 +67,7 @@
       "resets": "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
       "sweep": "+test=sweep +verilator+rand+reset+2 +verilator+seed+7",
       "reserved": "+test=reserved",
-      "isolated": "+test=isolated"
+      "isolated_counts": "+test=isolated_counts"
     }
   },
   "spec": "doc/interface.rst",

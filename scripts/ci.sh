@@ -99,7 +99,7 @@ background_step function-wide bash -c "make r20-sources test-r20-bench test-r20-
 # patched lines. The sources are made first, so that the three steps share
 # them. Its faults and the output comparison run in the release sign-off
 # (make signoff-1.5).
-background_step function-r15-bench make test-r15-bench check-r15-activity test-r15-activity
+background_step function-r15-bench make test-r15-bench check-r15-cases test-check-r15-cases check-r15-activity test-r15-activity
 background_step function-r15-plane signoff run signoff/eet_plane_r15.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/function_r15_plane
 background_step function-r15-top signoff run signoff/tumut_eet_r15.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/function_r15_top
 finish_steps

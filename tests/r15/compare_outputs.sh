@@ -50,11 +50,17 @@ if [ ! -f $plane_runs ]; then
     echo "compare_outputs: ERROR $plane_runs is missing (make $plane_runs)"
     exit 2
 fi
-if ! python3 -c 'import json, sys; a, b = (json.load(open(f))["bench"]["plusargs"] for f in sys.argv[1:]); sys.exit(a != b)' \
-    designs/tumut_eet_r13.json designs/tumut_eet_r15.json; then
-    echo "compare_outputs: ERROR the top runs of releases 1.3 and 1.5 differ"
+# Release 1.3's top bench makes release 1.5's runs, whose run isolated_counts
+# replays release 1.3's isolated and adds the mismatch counts, which are
+# release 1.3's function as well.
+r13_design=$build/tumut_eet_r13_runs.json
+mkdir -p $build
+if ! python3 -c 'import json, sys; a, b = (json.load(open(f)) for f in sys.argv[1:]); a["bench"]["plusargs"] = b["bench"]["plusargs"]; json.dump(a, sys.stdout, indent=2)' \
+    designs/tumut_eet_r13.json designs/tumut_eet_r15.json > $r13_design.new; then
+    echo "compare_outputs: ERROR no release 1.3 design with release 1.5's top runs"
     exit 2
 fi
+cmp -s $r13_design.new $r13_design && rm $r13_design.new || mv $r13_design.new $r13_design
 
 # fresh sources, or release 1.5 as it stands
 echo "compare_outputs: release 1.3 sources, release 1.5 sources ($sources${fault:+, with $fault})"
@@ -74,14 +80,14 @@ fi
 # Release 1.3's runs are kept while its sources, benches, trace and run
 # lists are unchanged and its programs are there, which a trace of a
 # difference runs again, so that a series of damaged copies builds it once.
-r13_sum=$(cat build/r13/src/rtl/*.v build/r13/src/tb/*.sv build/r15/src/tb/tb_eet_plane.sv $trace designs/tumut_eet_r13.json $plane_runs | sha256sum)
+r13_sum=$(cat build/r13/src/rtl/*.v build/r13/src/tb/*.sv build/r15/src/tb/tb_eet_plane.sv $trace $r13_design $plane_runs | sha256sum)
 if [ -f $build/r13/runs.sum ] && [ "$(cat $build/r13/runs.sum)" = "$r13_sum" ] \
     && [ -x $build/r13/top/obj/Vtb_tumut_eet ] && [ -x $build/r13/plane/obj/Vtb_eet_plane ]; then
     echo "compare_outputs: release 1.3 runs kept from $build/r13/runs"
 else
     echo "compare_outputs: building and running both benches on release 1.3"
     rm -f $build/r13/runs.sum
-    build_benches r13 build/r13/src/rtl designs/tumut_eet_r13.json || exit 2
+    build_benches r13 build/r13/src/rtl $r13_design || exit 2
     run_benches r13
     echo "$r13_sum" > $build/r13/runs.sum
 fi
