@@ -2363,9 +2363,10 @@ include tb/release_2.0.mk
 
 # Whole sign-off
 #
-# make signoff builds the current release of each product: release 1.4, the
-# 135 MHz grade, release 2.0, the wide-format derivative (signoff-2.0), and
-# release 1.5, the 115 MHz product laid out for power (signoff-1.5).
+# make signoff builds the current release of each product: release 1.5, the
+# 115 MHz product laid out for power (signoff-1.5, which builds the starts
+# that release 1.4 shares), release 1.4, the 135 MHz grade, and release 2.0,
+# the wide-format derivative (signoff-2.0).
 #
 # Release 1.4: the release 1.0 partition and top, the release 1.1 ECO, both
 # release 1.2 levels and the release 1.3 partition are rebuilt as the
@@ -2384,6 +2385,7 @@ signoff_step = $(MAKE) --no-print-directory $(1) || failed="$$failed $(firstword
 .PHONY: signoff
 signoff:
 	@failed=""; \
+	$(call signoff_step,signoff-1.5); \
 	$(call signoff_step,finish-plane views-plane); \
 	$(call signoff_step,layout-eco PLANE_VIEWS=own); \
 	$(call signoff_step,layout-plane-r12); \
@@ -2401,7 +2403,6 @@ signoff:
 	$(call signoff_step,handoff-top-r14); \
 	$(call signoff_step,check-dout-endpoints-r14 test-dout-endpoints); \
 	$(call signoff_step,signoff-2.0); \
-	$(call signoff_step,signoff-1.5 R15_STARTS=built); \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
@@ -2409,7 +2410,7 @@ signoff:
 # levels as the pin comparison's reference, both release 1.5 levels with
 # their spare lists and sign-off, the benches, output comparison and
 # activity check, the own checks, the pin comparison and hand-off views.
-# Within make signoff the starts are already built (R15_STARTS=built).
+# R15_STARTS=built skips the starts where they are known to be built.
 .PHONY: signoff-1.5
 signoff-1.5:
 	@failed=""; \
