@@ -155,33 +155,33 @@ Layout estimates
 the flow's databases with the flow's parasitics and the run's activity,
 against the run's figure in the level's own cells (the top's partitions
 apart). Each run and the flow's results share their routed DEF. The
-release 1.5 columns are of the first release 1.5 layouts (DEFs d4dc6931
-and b5197b81); the estimates were not made again on the layouts with the
-value-driven gates.
+release 1.5 columns are of the release layouts with the value-driven gates
+(DEFs f362d2a0 and 1de70eac), made again on main at b169aef.
 
 ==================================  ============  ============  ============  ============
 Stage, parasitics                   Partition     Partition     Top 1.3       Top 1.5
                                     1.3           1.5
 ==================================  ============  ============  ============  ============
-sign-off, own cells                 10.946 mW     8.618 mW      3.737 mW      3.519 mW
-placed, placement estimate          --            +27.0%        --            -17.5%
-after the tree, placement estimate  --            +1.4%         --            -0.3%
-globally routed, global routing     --            -0.9%         --            +0.2%
-routed, placement estimate          +0.9%         +1.4%         +3.4%         +3.1%
-routed, the flow's own SPEF         +0.3%         +0.4%         -0.4%         -0.3%
+sign-off, own cells                 10.946 mW     6.225 mW      3.737 mW      3.281 mW
+placed, placement estimate          --            -2.5%         --            -12.5%
+after the tree, placement estimate  --            +0.7%         --            -0.1%
+globally routed, global routing     --            -1.3%         --            -0.4%
+routed, placement estimate          +0.9%         +0.7%         +3.4%         +3.9%
+routed, the flow's own SPEF         +0.3%         +0.3%         -0.4%         -0.1%
 ==================================  ============  ============  ============  ============
 
-From the tree on, the estimate stays within 1.5% of the sign-off at the
-partition and within 3.4% at the top, so an idea can be judged there.
-Before the tree the partition reads 23 to 27% high, nearly all of it in the
-registers' internal power (7.225 against 3.314 mW after the tree), where
-each clock still reaches its registers as one unbuffered net, and the top
-reads 12% low. The release 1.5 top's earlier stages are those of its base
-layout, before the spare clusters. Release 1.3's partition is a metal edit
-of release 1.2's layout, and its top is release 1.2's, so neither has
-earlier stages of its own. The layout tool's own report_power reads 16 to
-22% low from the tree on, and 17.0% low on the partition run's own DEF and
-SPEF, and is not used for judging.
+From the tree on, the estimate stays within 1.3% of the sign-off at the
+partition and within 3.9% at the top, so an idea can be judged there. On
+the first release 1.5 layouts (DEFs d4dc6931 and b5197b81, registered gate
+enables) the partition read 27.0% high before the tree, nearly all of it in
+the registers' internal power, where each clock still reaches its registers
+as one unbuffered net; with the value-driven gates the placed partition
+reads 2.5% low. The top reads 12.5% low before the tree. The release 1.5
+top's earlier stages are those of its base layout, before the spare
+clusters. Release 1.3's partition is a metal edit of release 1.2's layout,
+and its top is release 1.2's, so neither has earlier stages of its own. The
+layout tool's own report_power reads 10 to 20% low from the tree on, and
+is not used for judging.
 
 SRAM power by counted cycles
 ----------------------------
@@ -383,24 +383,39 @@ Run                             Checkout                         Verdict
                                                                  stopped
 ``tumut_eet_r15 --record``      f3dc35e                          FAIL: levels only (the partition's verdict), 31
                                                                  passed; mutants 96.7% and 70%, faults 3 of 3
+``eet_plane_r15 --only``        f6563e3, before its commit       FAIL: design, bench/runs 13 (at most 12), with
+                                                                 counts as a run of its own
+``eet_plane_r15 --release``     f6563e3, run isolated_counts     SIGNOFF PASS, 32 passed; mutants 27 of 30 (90%)
+                                                                 and 16 of 20 (80%), faults 11 of 11
 ==============================  ===============================  ===================================================
 
 The first three partition runs and the first three top runs are of the
 first layouts (DEFs d4dc6931 and b5197b81); the others are of the layouts
 with the value-driven gates (partition f362d2a0; top c0ce4984 at f890a5e
 and 1de70eac at f3dc35e). At a release only
-the design's own bench counts for the mutation check. Its survivors there
-are 3 (``NO_MATCH_CODE`` never reset) and 20 (a ``better`` input of pixel
-0's template 0), which the partition bench catches, 30 (one bit of one
-count of template 51 in pixel 1), which no bench catches, and 11 and 19,
-which change no output: with the reset flush stuck at 1, or a stage 2
-gate's registered enable stuck at 1 beside its compare, a gate only loads
-the value that its stage already holds. The check's proofs of 11 and 19
-did not finish, also with ``patience = 3``, so it counts them as
-survivors. ``make r15-activity-copy`` fails on copies with mutants 11
-(32 gates over, ``build/r15/activity/m11``), 90 and 96 (8 and 4 gates),
-each run once on the sources of c5f32ca; 19 opens no extra edge in the workload. The item
-stands in ``tb/pending``.
+the design's own bench counts for the mutation check. In the runs at
+c5f32ca and bcc4f3a its survivors there were 3 (``NO_MATCH_CODE`` never
+reset) and 20 (a ``better`` input of pixel 0's template 0), which the
+partition bench catches, 30 (one bit of one count of template 51 in pixel
+1), which no bench caught, and 11 and 19, which change no output: with the
+reset flush stuck at 1, or a stage 2 gate's registered enable stuck at 1
+beside its compare, a gate only loads the value that its stage already
+holds. The check's proofs of 11 and 19 did not finish, also with
+``patience = 3``, so it counts them as survivors. ``make
+r15-activity-copy`` fails on copies with mutants 11 (32 gates over,
+``build/r15/activity/m11``), 90 and 96 (8 and 4 gates), each run once on
+the sources of c5f32ca; 19 opens no extra edge in the workload.
+
+The top bench's new run ``isolated_counts`` (*Testbenches*, "The run
+isolated_counts") answers 30 and 20: release 1.3's ``isolated``, then every
+template with two wrong care bits in a three of its count and every pair of
+templates in a group of eight where the higher one wins by one mismatch.
+The sign-off takes at most twelve runs of a bench, so it takes the slot of
+``isolated``; a first try with the counts as a run of their own failed the
+design check (13 runs). The ``--release`` run at f6563e3, with the same
+draw, caught 30, 20, 12 and 14 with it and passed: 27 of 30 and 16 of 20,
+survivors 3, 11, 19 and 90, 96, 105, 107, the proofs of 11 and 19 still
+undecided. Nothing is left in ``tb/pending``.
 
 The project's own checks on the layouts with the value-driven gates
 (partition f362d2a0 at f890a5e, top 1de70eac at f3dc35e):
@@ -466,23 +481,18 @@ run of 28 min 51 s. The steps of the clean clone of e51a2f5::
 Not run or open
 ---------------
 
-* The partition's ``--release`` fails the mutation check (25 of 30 with the
-  design's own bench), which is open in ``tb/pending``; the top's
-  ``--release`` was not run on these layouts, and neither was the
-  clean-checkout ``make signoff``.
+* The top's ``--release`` and the clean-checkout ``make signoff`` were
+  started from a clean clone of fe84117 and had not ended when this was
+  written.
+* The mutation check's proofs of mutants 11 and 19 stay undecided, so
+  both count as survivors; the check passes with them.
 * The sign-off weighs each SRAM state by the product of its pins' duties,
   which reads release 1.5's read states low. By counted cycles both levels
   still save over 25% (an estimate).
-* Mutant 30 of the sign-off's draw (bit 1 of one triple's sum in template
-  51's count of pixel 1) fails no bench run; no page of the benches sets
-  two mismatches in that triple with the count near the tolerance. It is
-  listed, and a partition bench run aimed at it is still to be written.
 * ``make power-cycles-r15`` stops on the release 1.3 top's power run when
   the release 1.3 partition's sign-off report is of a power run alone: that
   run's instance table then lists no partition power. The release 1.5
   figures were made with the same script on the release 1.5 runs alone.
-* The layout estimates were not made again on the layouts with the
-  value-driven gates.
 * The cycle count prices RTL activity with the typical Liberty. It was not
   checked against a simulation of the routed netlist.
 * The activity comes from a simulation without cell delays, so glitch

@@ -68,7 +68,7 @@ each corner.
 | top's own cells (estimate) | about 12,000 | unchanged: 4,562 placed | 2,991 synthesized | unchanged: 4,562 placed | 2,993 synthesized | top release sign-off |
 | ECO: cells added, start cells moved, clock tree | at most 45, none, unchanged | partition: 0 added, removed, resized or moved, 44 nets rerouted (sign-off `frozen`, `goals`); top: routed DEF byte for byte release 1.2's (start check; no frozen check, which can't compare a layout with itself); masks Via1 to Metal4 only (GDS XOR) | -- (new layouts) | -- (partition laid out again; top's routed DEF byte for byte release 1.3's, start check) | -- (new layouts) | ECO sign-off `frozen`, `goals` |
 | DRC, LVS, router violations, antennas | none | none at both levels | none at both levels | none at both levels | none at both levels | sign-off `drc`, `lvs`, `routing`, `antenna` |
-| sign-off verdict with the release bars | SIGNOFF PASS at both levels | `eet_plane_r13` 33 passed (clean clone of 56472f4, again at d2ac154), `tumut_eet_r13` 32 passed (877bc72) | not yet: `eet_plane_r15` `--release` FAIL on mutants only, 31 passed (bcc4f3a; open, `tb/pending`); `tumut_eet_r15` `--record` FAIL on levels only (the partition's verdict), 31 passed (f3dc35e) | `eet_plane_r14` 33 passed, `tumut_eet_r14` 32 passed (clean clone of 2d7df63) | `--record`: `eet_plane_wide` 31 passed (3c731d4), `tumut_eet_wide` 31 passed (38e998e); `--release`: `eet_plane_wide` 32 passed, `tumut_eet_wide` 32 passed (clean clone of 166ac38; before it f75236d, e1b5314) | `--release` sign-off of each level |
+| sign-off verdict with the release bars | SIGNOFF PASS at both levels | `eet_plane_r13` 33 passed (clean clone of 56472f4, again at d2ac154), `tumut_eet_r13` 32 passed (877bc72) | `eet_plane_r15` `--release` SIGNOFF PASS, 32 passed (f6563e3; FAIL on mutants at bcc4f3a before the run `isolated_counts`); `tumut_eet_r15` `--record` FAIL on levels only (the partition's verdict then), 31 passed (f3dc35e); its `--release` not yet | `eet_plane_r14` 33 passed, `tumut_eet_r14` 32 passed (clean clone of 2d7df63) | `--record`: `eet_plane_wide` 31 passed (3c731d4), `tumut_eet_wide` 31 passed (38e998e); `--release`: `eet_plane_wide` 32 passed, `tumut_eet_wide` 32 passed (clean clone of 166ac38; before it f75236d, e1b5314) | `--release` sign-off of each level |
 
 ## Building
 
@@ -82,7 +82,7 @@ needs the Python package python-sat, which `scripts/install.sh` installs.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command, which CI runs: function checks of both levels and of releases 1.3, 1.4, 1.5 and 2.0 (releases 1.5's and 2.0's with their mutants, release 1.5's with its activity check), both levels through routing, early sign-off, the ECO, the partitions of releases 2.0 and 1.5 through the tree with their equivalence checks, scan shift and reset X checks |
-| `make signoff` | the current release of each product from a clean checkout: release 1.4 (its starts, both levels' sign-off, own checks, benches with the line store checker, hand-off views), the A_DOUT endpoint check, release 2.0 and release 1.5 (`SIGNOFF_FLAGS=--release` applies the release bars) |
+| `make signoff` | the current release of each product from a clean checkout: release 1.5 (with the starts that release 1.4 shares), release 1.4 (both levels' sign-off, own checks, benches with the line store checker, hand-off views), the A_DOUT endpoint check and release 2.0 (`SIGNOFF_FLAGS=--release` applies the release bars) |
 | `make signoff-1.5` | release 1.5, the 115 MHz product laid out for power, alone: release 1.3's levels as reference, both layouts, sign-off, benches, output comparison, activity check, own checks, pin comparison and hand-off views |
 | `make signoff-2.0` | release 2.0, the wide-format derivative, alone: layouts, both levels' sign-off, own checks, benches and hand-off views |
 | `make signoff-1.3` | release 1.3, the 115 MHz grade, as it was signed off |
@@ -100,16 +100,17 @@ committed.
 
 ## Open
 
-- Release 1.5 is not yet released. Its partition's `--release` run fails
-  the mutation check: with the design's own bench alone, 25 of 30 mutants
-  are caught (83.3%, at least 85%). The check's proofs that mutants 11 and
-  19 of the value-driven gates change no output stay undecided, also with
-  `patience = 3`, so they count as survivors; the item stands in
-  `tb/pending` as a tool row, with `make check-r15-activity` standing in
-  for mutant 11. Mutant 30 (one bit of one count of template 51) fails no
-  bench run and is a miss of the benches. The top's `--release` and the
-  clean-checkout `make signoff SIGNOFF_FLAGS=--release` have not been run
-  on the layouts with the value-driven gates.
+- Release 1.5 is not yet released. Its partition's `--release` run at
+  f6563e3 passes (SIGNOFF PASS, 32 passed): with the top bench's new run
+  `isolated_counts` the mutation check catches 27 of 30 (90%, at least
+  85%) with the design's own bench, 30 (one bit of one count of template
+  51) and 20 (an input of the winner's selection) among them. The check's
+  proofs that mutants 11 and 19 of the value-driven gates change no output
+  stay undecided, so they still count as survivors; `make
+  check-r15-activity` fails on a copy with 11, and 19 stays unproved. The
+  top's `--release` and the clean-checkout `make signoff
+  SIGNOFF_FLAGS=--release` were started from a clean clone of fe84117 and
+  had not ended when this was written.
 - CI takes 36 min 55 s on an idle machine (clean clone of e51a2f5),
   above its aim of 20 minutes: release 1.5's benches with the activity
   check and its damaged copies take 28 minutes of it.
