@@ -450,6 +450,12 @@ CI
 17 steps in 36 min 55 s of wall time on an otherwise idle machine. The
 longest step is release 1.5's benches with the activity check and its
 damaged copies (1,709 s), which keeps CI well above its aim of 20 minutes.
+The damaged copies were checked one at a time; ``tests/activity/test_faults.sh``
+now checks three at a time (``ACTIVITY_FAULT_JOBS``), on sources made once
+beforehand, and ``make test-r15-activity`` took 6 min 23 s in the project
+checkout at 1199388 (the twelve copies 313 s), beside the clean-clone
+release run, with the same verdicts: the seven faults fail as they must and
+the five listed misses pass.
 A clean clone of 53cac5a passed in 49 min 58 s while the partition's
 ``--release`` run and the power runs shared the machine (a load of up to 28
 on 15 cores). An earlier clean clone of fba6ac7, before the value-driven gates,

@@ -56,10 +56,34 @@ check_copy() {
     return $result
 }
 
+# The copies are checked ACTIVITY_FAULT_JOBS at a time, each with its own
+# output, status and folder, on sources made once beforehand; their reports
+# are then read in order.
+fault_jobs=${ACTIVITY_FAULT_JOBS:-3}
+mkdir -p $build
+if ! make --no-print-directory r15-sources r13-sources > "$build/sources.log" 2>&1; then
+    echo "activity_faults: ERROR the release 1.3 and 1.5 sources were not made, see $build/sources.log"
+    exit 1
+fi
+start_all=$SECONDS
+for fault in "${faults[@]}" "${misses[@]}"; do
+    while [ "$(jobs -rp | wc -l)" -ge "$fault_jobs" ]; do wait -n; done
+    rm -f "$build/$fault.out" "$build/$fault.status"
+    { check_copy "$fault" > "$build/$fault.out" 2>&1; echo $? > "$build/$fault.status"; } &
+done
+wait
+echo "activity_faults: $((${#faults[@]} + ${#misses[@]})) copies checked in $((SECONDS - start_all)) s, $fault_jobs at a time"
+
+# the output and status of one copy's check; no status is no verdict (3)
+copy_result() {
+    cat "$build/$1.out" 2> /dev/null
+    return "$(cat "$build/$1.status" 2> /dev/null || echo 3)"
+}
+
 status=0
 for fault in "${faults[@]}"; do
     echo "activity_faults: $fault, a copy of $rtl with tests/activity/$fault.patch"
-    check_copy "$fault"
+    copy_result "$fault"
     result=$?
     [ $result -eq 3 ] && { status=1; continue; }
     if [ $result -eq 0 ]; then
@@ -87,7 +111,7 @@ done
 
 for fault in "${misses[@]}"; do
     echo "activity_faults: $fault, a copy of $rtl with tests/activity/$fault.patch, a listed miss"
-    check_copy "$fault"
+    copy_result "$fault"
     result=$?
     [ $result -eq 3 ] && { status=1; continue; }
     copy=$build/$fault

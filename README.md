@@ -111,9 +111,12 @@ committed.
   top's `--release` and the clean-checkout `make signoff
   SIGNOFF_FLAGS=--release` were started from a clean clone of fe84117 and
   had not ended when this was written.
-- CI takes 36 min 55 s on an idle machine (clean clone of e51a2f5),
-  above its aim of 20 minutes: release 1.5's benches with the activity
-  check and its damaged copies take 28 minutes of it.
+- CI took 36 min 55 s on an idle machine (clean clone of e51a2f5),
+  above its aim of 20 minutes: release 1.5's activity check on its twelve
+  damaged copies took 28 minutes of it, one copy at a time. The copies now
+  run three at a time: `make test-r15-activity` took 6 min 23 s in the
+  project checkout beside a release run (at 1199388). CI has not been
+  timed again since.
 - Release 1.5's power goal is met by the sign-off's figure (partition
   6.225 mW, -43.1%; top 28.181 mW, -40.7%) and by the SRAM states counted
   cycle by cycle (`make power-cycles-r15`, an estimate: 8.479 and
