@@ -121,6 +121,8 @@ plane  1.5 --record (FAIL: rebuilt, spare list)    final    +0.354    0        +
 plane  1.5 --release (FAIL: mutants 25 of 30)      final    +0.354    0        +0.079  --        0      307,532     release_1.5, c5f32ca
 plane  1.5 --release, patience 3 (FAIL: mutants)   final    +0.354    0        +0.079  --        0      307,532     release_1.5, bcc4f3a
 plane  1.5 --release: SIGNOFF PASS                 final    +0.354    0        +0.079  --        0      307,532     release_1.5, f6563e3
+plane  1.5 --release, clean clone: SIGNOFF PASS    final    +0.354    0        +0.079  --        0      307,532     release_1.5, fe84117
+top    1.5 --release, clean clone: SIGNOFF PASS    final    +1.344    0        +0.089  --        0      102,320     release_1.5, fe84117
 plane  1.0 timing group, A_DOUT 4.228 fF: PASS     final    +0.629    0        +0.061  --        --     --          dout_limit, 65165c1
 plane  1.2 timing group, A_DOUT 4.184 fF: PASS     final    +1.078    0        +0.064  --        --     --          dout_limit, 65165c1
 plane  1.3 timing group, A_DOUT 4.184 fF: PASS     final    +1.078    0        +0.064  --        --     --          dout_limit, 65165c1

@@ -387,6 +387,10 @@ Run                             Checkout                         Verdict
                                                                  counts as a run of its own
 ``eet_plane_r15 --release``     f6563e3, run isolated_counts     SIGNOFF PASS, 32 passed; mutants 27 of 30 (90%)
                                                                  and 16 of 20 (80%), faults 11 of 11
+``eet_plane_r15 --release``     clean clone of fe84117           SIGNOFF PASS, 32 passed; mutants 27 of 30 and 16
+                                                                 of 20, faults 11 of 11
+``tumut_eet_r15 --release``     clean clone of fe84117           SIGNOFF PASS, 33 passed; mutants 29 of 30 (96.7%)
+                                                                 and 14 of 20 (70%), faults 3 of 3
 ==============================  ===============================  ===================================================
 
 The first three partition runs and the first three top runs are of the
@@ -416,6 +420,28 @@ design check (13 runs). The ``--release`` run at f6563e3, with the same
 draw, caught 30, 20, 12 and 14 with it and passed: 27 of 30 and 16 of 20,
 survivors 3, 11, 19 and 90, 96, 105, 107, the proofs of 11 and 19 still
 undecided. Nothing is left in ``tb/pending``.
+
+The clean clone of fe84117, with an empty build folder, ran ``make signoff
+SIGNOFF_FLAGS=--release``, which now begins with release 1.5. Every start
+rebuilt byte for byte (routed DEFs be6c5a5e, ec689e69, 4e2e70d9, 6325b895,
+32cfa42a, 5a913cf4), and so did both release 1.5 layouts (f362d2a0 and
+1de70eac). From its two release 1.5 runs::
+
+    PASS  mutants      2 of 2 items passed, 792 s
+    PASS  faults       11 of 11 items passed, 210 s
+    figures: ... power_mw=6.225 period_ns=8.695 setup_slack_ns=0.35388 hold_slack_ns=0.078892 ...
+    SIGNOFF PASS eet_plane_r15: 32 passed; not applicable: frozen, levels
+
+    PASS  mutants      2 of 2 items passed, 1372 s
+    PASS  faults       3 of 3 items passed, 153 s
+    figures: ... power_mw=28.181 period_ns=8.695 setup_slack_ns=1.344 hold_slack_ns=0.089418 ...
+    SIGNOFF PASS tumut_eet_r15: 33 passed; not applicable: frozen
+
+In the same run the benches passed (top 12 of 12 runs, partition 7 of 7),
+the output comparison found releases 1.3 and 1.5 equal in every cycle of
+every run, ``isolated_counts`` included, ``make check-r15-cases`` matched
+all 24 files, and the activity check passed on the RTL (47 gates and 12
+banks).
 
 The project's own checks on the layouts with the value-driven gates
 (partition f362d2a0 at f890a5e, top 1de70eac at f3dc35e):
@@ -487,9 +513,9 @@ run of 28 min 51 s. The steps of the clean clone of e51a2f5::
 Not run or open
 ---------------
 
-* The top's ``--release`` and the clean-checkout ``make signoff`` were
-  started from a clean clone of fe84117 and had not ended when this was
-  written.
+* The clean-checkout ``make signoff`` of fe84117 had signed off release 1.5
+  at both levels and was still running its release 1.4 and 2.0 steps when
+  this was written.
 * The mutation check's proofs of mutants 11 and 19 stay undecided, so
   both count as survivors; the check passes with them.
 * The sign-off weighs each SRAM state by the product of its pins' duties,

@@ -36,10 +36,10 @@ runs of `eet_plane_wide` (checkout 3c731d4) and `tumut_eet_wide` (checkout
 release run of a clean clone of 166ac38, which rebuilt the same layouts
 byte for byte and gave the same figures, in
 [runs/release_2.0.rst](runs/release_2.0.rst). Release 1.5 figures are from
-the `--release` run of `eet_plane_r15` (checkout bcc4f3a, routed DEF
-f362d2a0), the `--record` run of `tumut_eet_r15` (checkout f3dc35e, routed
-DEF 1de70eac), and the own checks and hand-off views on the same layouts,
-in [runs/release_1.5.rst](runs/release_1.5.rst).
+the `--release` runs of `eet_plane_r15` and `tumut_eet_r15` in a clean
+clone of fe84117 (routed DEFs f362d2a0 and 1de70eac, the same figures as
+the earlier runs at bcc4f3a and f3dc35e), and the own checks and hand-off
+views on the same layouts, in [runs/release_1.5.rst](runs/release_1.5.rst).
 "Flat" is both levels' netlists timed together on the
 wires that sign-off extracts. SRAM timing comes from the kit's Liberty at
 each corner.
@@ -68,7 +68,7 @@ each corner.
 | top's own cells (estimate) | about 12,000 | unchanged: 4,562 placed | 2,991 synthesized | unchanged: 4,562 placed | 2,993 synthesized | top release sign-off |
 | ECO: cells added, start cells moved, clock tree | at most 45, none, unchanged | partition: 0 added, removed, resized or moved, 44 nets rerouted (sign-off `frozen`, `goals`); top: routed DEF byte for byte release 1.2's (start check; no frozen check, which can't compare a layout with itself); masks Via1 to Metal4 only (GDS XOR) | -- (new layouts) | -- (partition laid out again; top's routed DEF byte for byte release 1.3's, start check) | -- (new layouts) | ECO sign-off `frozen`, `goals` |
 | DRC, LVS, router violations, antennas | none | none at both levels | none at both levels | none at both levels | none at both levels | sign-off `drc`, `lvs`, `routing`, `antenna` |
-| sign-off verdict with the release bars | SIGNOFF PASS at both levels | `eet_plane_r13` 33 passed (clean clone of 56472f4, again at d2ac154), `tumut_eet_r13` 32 passed (877bc72) | `eet_plane_r15` `--release` SIGNOFF PASS, 32 passed (f6563e3; FAIL on mutants at bcc4f3a before the run `isolated_counts`); `tumut_eet_r15` `--record` FAIL on levels only (the partition's verdict then), 31 passed (f3dc35e); its `--release` not yet | `eet_plane_r14` 33 passed, `tumut_eet_r14` 32 passed (clean clone of 2d7df63) | `--record`: `eet_plane_wide` 31 passed (3c731d4), `tumut_eet_wide` 31 passed (38e998e); `--release`: `eet_plane_wide` 32 passed, `tumut_eet_wide` 32 passed (clean clone of 166ac38; before it f75236d, e1b5314) | `--release` sign-off of each level |
+| sign-off verdict with the release bars | SIGNOFF PASS at both levels | `eet_plane_r13` 33 passed (clean clone of 56472f4, again at d2ac154), `tumut_eet_r13` 32 passed (877bc72) | `eet_plane_r15` 32 passed, `tumut_eet_r15` 33 passed (clean clone of fe84117; the partition FAIL on mutants at bcc4f3a, before the run `isolated_counts`) | `eet_plane_r14` 33 passed, `tumut_eet_r14` 32 passed (clean clone of 2d7df63) | `--record`: `eet_plane_wide` 31 passed (3c731d4), `tumut_eet_wide` 31 passed (38e998e); `--release`: `eet_plane_wide` 32 passed, `tumut_eet_wide` 32 passed (clean clone of 166ac38; before it f75236d, e1b5314) | `--release` sign-off of each level |
 
 ## Building
 
@@ -100,17 +100,17 @@ committed.
 
 ## Open
 
-- Release 1.5 is not yet released. Its partition's `--release` run at
-  f6563e3 passes (SIGNOFF PASS, 32 passed): with the top bench's new run
-  `isolated_counts` the mutation check catches 27 of 30 (90%, at least
-  85%) with the design's own bench, 30 (one bit of one count of template
-  51) and 20 (an input of the winner's selection) among them. The check's
-  proofs that mutants 11 and 19 of the value-driven gates change no output
-  stay undecided, so they still count as survivors; `make
+- Release 1.5 passes `--release` at both levels from a clean clone of
+  fe84117 (partition 32 passed, top 33 passed). With the top bench's new
+  run `isolated_counts` the partition's mutation check catches 27 of 30
+  (90%, at least 85%) with the design's own bench, 30 (one bit of one count
+  of template 51) and 20 (an input of the winner's selection) among them.
+  The check's proofs that mutants 11 and 19 of the value-driven gates change
+  no output stay undecided, so they count as survivors; `make
   check-r15-activity` fails on a copy with 11, and 19 stays unproved. The
-  top's `--release` and the clean-checkout `make signoff
-  SIGNOFF_FLAGS=--release` were started from a clean clone of fe84117 and
-  had not ended when this was written.
+  same clean-checkout `make signoff SIGNOFF_FLAGS=--release` was still in
+  its release 1.4 and 2.0 steps when this was written, so no release 1.5
+  commit is named yet.
 - CI took 36 min 55 s on an idle machine (clean clone of e51a2f5),
   above its aim of 20 minutes: release 1.5's activity check on its twelve
   damaged copies took 28 minutes of it, one copy at a time. The copies now
