@@ -62,9 +62,12 @@ By the sign-off's power check the partition takes 6.23 mW against release
 its pins' duties, which reads release 1.5's read cycles low; with the
 states counted by cycle (``make power-cycles-r15``, an estimate) the
 partition takes 8.48 mW and the top 37.21 mW, 26.7% and 25.6% below
-release 1.3's counted figures. Release 1.5 is not yet released: the
-partition's ``--release`` run misses the mutation bar, and the README
-lists what is open.
+release 1.3's counted figures. Both levels pass the sign-off with the
+release bars from a clean clone of fe84117 (``eet_plane_r15`` 32 passed,
+``tumut_eet_r15`` 33 passed), and ``make signoff-1.5`` passed every step
+in that run. Release 1.5 is not yet released: its commit is named once the
+whole ``make signoff SIGNOFF_FLAGS=--release`` of that clone has ended, and
+the README lists what is open.
 
 ``make signoff-1.5`` builds release 1.5 alone: release 1.3's levels as the
 pin comparison's reference, both release 1.5 levels with their spare lists
