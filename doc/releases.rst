@@ -12,9 +12,8 @@ all three.
 =======  =======  ===========================================================  ======================
 Release  Commit   Change                                                       Make target
 =======  =======  ===========================================================  ======================
-1.5      --       the 115 MHz product laid out again for power: clock gates,   ``make signoff-1.5``
+1.5      fe84117  the 115 MHz product laid out again for power: clock gates,   ``make signoff-1.5``
                   value-driven gates, idle SRAM inputs held still, a new tree  (and ``make signoff``)
-                  (not yet released)
 2.0      166ac38  wide-format derivative: lines up to 16,376 pixels, two       ``make signoff-2.0``
                   1024x64 SRAMs per partition, new outlines at both levels     (and ``make signoff``)
 1.4      2d7df63  135 MHz grade, the line store reads the SRAM a cycle         ``make signoff``
@@ -65,9 +64,11 @@ partition takes 8.48 mW and the top 37.21 mW, 26.7% and 25.6% below
 release 1.3's counted figures. Both levels pass the sign-off with the
 release bars from a clean clone of fe84117 (``eet_plane_r15`` 32 passed,
 ``tumut_eet_r15`` 33 passed), and ``make signoff-1.5`` passed every step
-in that run. Release 1.5 is not yet released: its commit is named once the
-whole ``make signoff SIGNOFF_FLAGS=--release`` of that clone has ended, and
-the README lists what is open.
+in that run. The whole ``make signoff SIGNOFF_FLAGS=--release`` of that
+clone, with an empty build folder, ended "signoff: every step passed" in
+4 h 18 min, with releases 1.4 and 2.0 signed off again (``eet_plane_r14``
+33 passed, ``tumut_eet_r14`` 32, ``eet_plane_wide`` 32, ``tumut_eet_wide``
+32), so fe84117 is the release 1.5 commit. The README lists what is open.
 
 ``make signoff-1.5`` builds release 1.5 alone: release 1.3's levels as the
 pin comparison's reference, both release 1.5 levels with their spare lists

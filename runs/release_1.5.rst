@@ -441,7 +441,10 @@ In the same run the benches passed (top 12 of 12 runs, partition 7 of 7),
 the output comparison found releases 1.3 and 1.5 equal in every cycle of
 every run, ``isolated_counts`` included, ``make check-r15-cases`` matched
 all 24 files, and the activity check passed on the RTL (47 gates and 12
-banks).
+banks). The whole run, releases 1.5, 1.4 and 2.0, ended "signoff: every
+step passed" in 4 h 18 min (``eet_plane_r14`` 33 passed, ``tumut_eet_r14``
+32, ``eet_plane_wide`` 32, ``tumut_eet_wide`` 32), so fe84117 is the
+release 1.5 commit.
 
 The project's own checks on the layouts with the value-driven gates
 (partition f362d2a0 at f890a5e, top 1de70eac at f3dc35e):
@@ -513,9 +516,6 @@ run of 28 min 51 s. The steps of the clean clone of e51a2f5::
 Not run or open
 ---------------
 
-* The clean-checkout ``make signoff`` of fe84117 had signed off release 1.5
-  at both levels and was still running its release 1.4 and 2.0 steps when
-  this was written.
 * The mutation check's proofs of mutants 11 and 19 stay undecided, so
   both count as survivors; the check passes with them.
 * The sign-off weighs each SRAM state by the product of its pins' duties,

@@ -11,8 +11,7 @@ one top level, `tumut_eet`, holding four copies of the hardened partition
 store), in two grades: 115 MHz (release 1.3) and 135 MHz (release 1.4).
 Release 2.0 is the wide-format derivative at 115 MHz: lines of up to 16,376
 pixels, with two 1024x64 SRAMs in each partition, in new outlines. Release
-1.5, laid out again for power, is the next 115 MHz release and is not yet
-released (see Open).
+1.5 (commit fe84117) is the 115 MHz product laid out again for power.
 
 <img src="runs/tumut_eet_routed.png" width="600" alt="Routed top level: four partitions stacked c, m, y, k, the stream interface in the west column, trapping and the framer in the east column">
 
@@ -68,7 +67,7 @@ each corner.
 | top's own cells (estimate) | about 12,000 | unchanged: 4,562 placed | 2,991 synthesized | unchanged: 4,562 placed | 2,993 synthesized | top release sign-off |
 | ECO: cells added, start cells moved, clock tree | at most 45, none, unchanged | partition: 0 added, removed, resized or moved, 44 nets rerouted (sign-off `frozen`, `goals`); top: routed DEF byte for byte release 1.2's (start check; no frozen check, which can't compare a layout with itself); masks Via1 to Metal4 only (GDS XOR) | -- (new layouts) | -- (partition laid out again; top's routed DEF byte for byte release 1.3's, start check) | -- (new layouts) | ECO sign-off `frozen`, `goals` |
 | DRC, LVS, router violations, antennas | none | none at both levels | none at both levels | none at both levels | none at both levels | sign-off `drc`, `lvs`, `routing`, `antenna` |
-| sign-off verdict with the release bars | SIGNOFF PASS at both levels | `eet_plane_r13` 33 passed (clean clone of 56472f4, again at d2ac154), `tumut_eet_r13` 32 passed (877bc72) | `eet_plane_r15` 32 passed, `tumut_eet_r15` 33 passed (clean clone of fe84117; the partition FAIL on mutants at bcc4f3a, before the run `isolated_counts`) | `eet_plane_r14` 33 passed, `tumut_eet_r14` 32 passed (clean clone of 2d7df63) | `--record`: `eet_plane_wide` 31 passed (3c731d4), `tumut_eet_wide` 31 passed (38e998e); `--release`: `eet_plane_wide` 32 passed, `tumut_eet_wide` 32 passed (clean clone of 166ac38; before it f75236d, e1b5314) | `--release` sign-off of each level |
+| sign-off verdict with the release bars | SIGNOFF PASS at both levels | `eet_plane_r13` 33 passed (clean clone of 56472f4, again at d2ac154), `tumut_eet_r13` 32 passed (877bc72) | `eet_plane_r15` 32 passed, `tumut_eet_r15` 33 passed (clean clone of fe84117; the partition FAIL on mutants at bcc4f3a, before the run `isolated_counts`) | `eet_plane_r14` 33 passed, `tumut_eet_r14` 32 passed (clean clone of 2d7df63, again in the clean clone of fe84117) | `--record`: `eet_plane_wide` 31 passed (3c731d4), `tumut_eet_wide` 31 passed (38e998e); `--release`: `eet_plane_wide` 32 passed, `tumut_eet_wide` 32 passed (clean clone of 166ac38, again in the clean clone of fe84117; before it f75236d, e1b5314) | `--release` sign-off of each level |
 
 ## Building
 
@@ -108,9 +107,9 @@ committed.
   The check's proofs that mutants 11 and 19 of the value-driven gates change
   no output stay undecided, so they count as survivors; `make
   check-r15-activity` fails on a copy with 11, and 19 stays unproved. The
-  same clean-checkout `make signoff SIGNOFF_FLAGS=--release` was still in
-  its release 1.4 and 2.0 steps when this was written, so no release 1.5
-  commit is named yet.
+  whole `make signoff SIGNOFF_FLAGS=--release` of that clone, with an
+  empty build folder, ended "signoff: every step passed" in 4 h 18 min
+  (releases 1.5, 1.4 and 2.0), so fe84117 is the release 1.5 commit.
 - CI took 36 min 55 s on an idle machine (clean clone of e51a2f5),
   above its aim of 20 minutes: release 1.5's activity check on its twelve
   damaged copies took 28 minutes of it, one copy at a time. The copies now
